@@ -1,0 +1,375 @@
+Interface of the input port
+===========================
+
+``iport`` is one input port of a 64-port HyperX switch. It receives packets
+from one link on ``rx_clk``, routes each packet with dimension-adaptive
+routing, buffers its words in ``NUM_VCS`` virtual channels and sends them to
+the crossbar on ``clk`` when the central allocator grants. This document gives
+everything that is seen at the ports and in the configuration registers. A
+testbench written from it needs nothing else.
+
+Conventions
+-----------
+
+* Every functional port is sampled or driven on the rising edge of its clock.
+  Cycle ``n`` of a port is the clock period that ends with edge ``n``.
+* A valid signal qualifies the fields of its group. While a valid output is
+  low, every other output of its group is driven to zero.
+* ``NUM_VCS`` is a parameter of 6, 7 or 8 (delivered value: 8). VC ``v`` is
+  in VC class ``v mod 4``.
+* The region size is ``R = floor(256 / NUM_VCS)`` words (32, 36 or 42). The
+  upstream gets ``R - 1`` credits for each VC. The last slot is kept back to
+  close a packet that a link reset cuts off.
+
+Ports
+-----
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+=============== ===== ====== ===========================================================
+port            dir   width  meaning
+=============== ===== ====== ===========================================================
+``clk``         in    1      core clock, 900 MHz
+``rx_clk``      in    1      link receive clock, 781.25 MHz, asynchronous to ``clk``
+``rst_n``       in    1      core reset, active low, asynchronous assertion
+``rx_rst_n``    in    1      receive reset, active low, asynchronous assertion
+``scan_en``     in    1      scan shift enable; 0 in functional operation
+``test_mode``   in    1      test mode; 0 in functional operation
+``scan_in``     in    8      scan chain inputs
+``scan_out``    out   8      scan chain outputs; 0 in functional operation before scan insertion
+=============== ===== ====== ===========================================================
+
+Link ingress (west, ``rx_clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============== ===== ====== ===========================================================
+port            dir   width  meaning
+=============== ===== ====== ===========================================================
+``link_valid``  in    1      a word is present
+``link_data``   in    256    eight 32-bit flits; flit ``i`` is bits ``32i+31:32i``
+``link_count``  in    4      number of valid flits, 1 to 8, flits 0 up
+``link_tail``   in    1      the word ends its packet
+``link_vc``     in    3      virtual channel
+=============== ===== ====== ===========================================================
+
+The block does not interpret ``link_count`` or the flits beyond the header
+flit, and carries them to the crossbar unchanged.
+
+Credit return (west, ``clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================ ===== ====== ===========================================================
+port             dir   width  meaning
+================ ===== ====== ===========================================================
+``credit_ready`` out   1      link-ready level
+``credit_valid`` out   1      one credit is returned for ``credit_vc``
+``credit_vc``    out   3      VC of the credit
+================ ===== ====== ===========================================================
+
+Switch credit bus (north, ``clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================ ===== ====== ===========================================================
+port             dir   width  meaning
+================ ===== ====== ===========================================================
+``cbus_valid``   in    2      slot ``s`` carries an update
+``cbus_port``    in    12     slot ``s``: output port, bits ``6s+5:6s``
+``cbus_level``   in    32     slot ``s``: four 4-bit levels, class ``c`` in bits ``16s+4c+3:16s+4c``
+================ ===== ====== ===========================================================
+
+Allocator (east, ``clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===================== ===== ====== ======================================================
+port                  dir   width  meaning
+===================== ===== ====== ======================================================
+``alloc_req_valid``   out   1      a request for the next unrequested routed packet of a VC
+``alloc_req_vc``      out   3      VC of the packet
+``alloc_req_port``    out   6      output port from the route result
+``alloc_req_class``   out   2      VC class of the packet
+``alloc_req_length``  out   6      packet length in words, or 0 if the tail is not buffered yet
+``alloc_end_valid``   out   1      end notice for the oldest request of ``alloc_end_vc`` sent with length 0
+``alloc_end_vc``      out   3      VC of the end notice
+``alloc_grant_valid`` in    1      grant of the oldest ungranted request of ``alloc_grant_vc``
+``alloc_grant_vc``    in    3      VC of the grant
+``alloc_in_reset``    out   1      the port's core logic is in reset
+===================== ===== ====== ======================================================
+
+Crossbar (east, ``clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============== ===== ====== ===========================================================
+port            dir   width  meaning
+=============== ===== ====== ===========================================================
+``xbar_valid``  out   1      a word leaves
+``xbar_data``   out   256    the word, header flit updated as below
+``xbar_count``  out   4      valid flits, as received (0 for a closing word)
+``xbar_tail``   out   1      the word ends its packet
+``xbar_vc``     out   3      VC of the word
+=============== ===== ====== ===========================================================
+
+Every east output leaves a register, and every east input is registered
+before use. Scan ports and every port in shift mode take 30% of the period
+of their clock as input and output delay.
+
+Packet format
+-------------
+
+A packet is one or more words on one VC, the last with ``link_tail`` set.
+Words of different VCs may interleave on the link. The first word of a packet
+on a VC is its header word, and flit 0 of that word is the header flit:
+
+========= ============= ==========================================================
+bits      field         meaning
+========= ============= ==========================================================
+3:0       ``dest0``     destination coordinate in dimension 0
+7:4       ``dest1``     destination coordinate in dimension 1
+11:8      ``dest2``     destination coordinate in dimension 2
+16:12     ``terminal``  terminal at the destination switch, 0 to 18
+19:17     ``deroute``   bit ``17+d`` is set once the packet has derouted in dimension ``d``
+23:20     ``partition`` traffic partition, selects the route table entry
+25:24     ``type``      0 data, 1 configuration request, 2 configuration reply, 3 data
+31:26     ``user``      carried unchanged
+========= ============= ==========================================================
+
+Invalid packets
+~~~~~~~~~~~~~~~
+
+* A packet whose header has a terminal code of 19 to 31 is discarded with all
+  its words. One credit is returned for each discarded word.
+* A word on a VC at or above ``NUM_VCS`` is discarded. No credit is returned,
+  since the upstream never held one for that VC.
+* The error counter (register ``ERRORS``) counts each discarded header word.
+
+Routing
+-------
+
+Output ports
+~~~~~~~~~~~~
+
+=============== ============================================================
+port number     output
+=============== ============================================================
+``15d + k - 1`` network port of dimension ``d`` (0 to 2) at offset ``k`` (1 to 15)
+``45 + t``      terminal ``t`` (0 to 18)
+=============== ============================================================
+
+Offset ``k`` in dimension ``d`` leads to the switch whose coordinate ``d`` is
+``(self_d + k) mod 16``. ``self_d`` is field ``d`` of register ``SELF``.
+
+Congestion state
+~~~~~~~~~~~~~~~~
+
+For each output port ``p`` (0 to 63) and VC class ``c`` the block keeps:
+
+* ``level[p][c]``, 4 bits, the last level that the credit bus gave. Reset: 0.
+* ``reserved[p][c]``, 4 bits, packets routed to ``(p, c)`` whose grant has not
+  yet arrived. It saturates at 15 on the way up and at 0 on the way down.
+  Reset: 0.
+* ``cost[p][c] = min(level[p][c] + reserved[p][c], 31)``.
+
+A credit-bus slot with ``cbus_valid[s]`` set writes the four levels of port
+``cbus_port[s]``. When both slots name one port in one cycle, slot 1 wins. An
+update on the pins in cycle ``n`` is used by every decision whose first stage
+is in cycle ``n + 2`` or later. A bus update never changes ``reserved``.
+
+Hop choice
+~~~~~~~~~~
+
+A decision is made for each routed header, with ``c`` the class of its VC.
+Dimension ``d`` is unaligned when ``dest_d != self_d``. For an unaligned
+dimension:
+
+* The minimal offset is ``m = (dest_d - self_d) mod 16`` and its cost is
+  ``cost[15d + m - 1][c]``.
+* Deroutes are allowed when ``CONTROL.adaptive`` is 1, header bit ``17+d`` is
+  clear, and the minimal cost is at least the entry's deroute limit. The entry
+  is word ``{partition, dest_d}`` of route table ``d``.
+* Each offset ``k`` other than ``m`` whose bit ``k-1`` is set in the entry's
+  candidate mask is a deroute candidate with cost
+  ``cost[15d + k - 1][c] + DEROUTE_BIAS``.
+* The dimension's best candidate has the lowest cost. The minimal offset wins
+  a tie, then the lowest ``k``.
+
+The decision takes the best candidate of the unaligned dimension with the
+lowest cost, the lowest ``d`` on a tie. With all dimensions aligned it takes
+terminal port ``45 + terminal``. While ``CONTROL.adaptive`` is 0 the route
+tables are not read for decisions and their contents do not matter.
+
+A decision reserves its port and class: ``reserved[p][c]`` rises by one. The
+grant of that packet's request lowers it by one, within four cycles of the
+grant on the pins. A decision sees the reservation of the decision before it.
+At most one decision starts every two cycles.
+
+When a packet leaves, bit ``17+d`` of its header flit is set if its decision
+took a deroute in dimension ``d``. No other flit or field changes.
+
+Configuration
+-------------
+
+A configuration request is a header word of type 1 that also carries
+``link_tail``. Its own destination fields are not used: the port that receives
+it consumes it. A type-1 header without tail is routed as a data packet.
+
+============== ================================================================
+flit           request content
+============== ================================================================
+1              bit 0: write; bits 5:4: target (0 to 2 route table of dimension ``d``, 3 register); bits 15:8: address
+2              write data
+3              reply header flit
+============== ================================================================
+
+The reply is one word that takes the request's place in its VC, so it needs no
+credit of its own. It then leaves like any packet and is routed by its header
+flit:
+
+======= ===========================================================================
+flit    reply content
+======= ===========================================================================
+0       request flit 3 with bits 25:24 set to 2
+1       request flit 1
+2       read: the entry or register before any effect of this request; write: the write data
+3       status: 0 done, 1 no such register (no effect)
+4 to 7  0
+======= ===========================================================================
+
+The reply has ``count`` 4 and ``tail`` 1, on the request's VC. A request whose
+reply header has a terminal code of 19 to 31 is discarded as an invalid packet,
+and has no effect.
+
+Registers
+~~~~~~~~~
+
+======= ================ ======= ======= ==============================================
+address name             bits    reset   meaning
+======= ================ ======= ======= ==============================================
+0       ``SELF``         11:0    0       this switch's coordinates, ``self_d`` in bits ``4d+3:4d``
+1       ``DEROUTE_BIAS`` 3:0     4       added to the cost of every deroute candidate
+2       ``CONTROL``      0       0       ``adaptive``: allow deroutes
+3       ``ERRORS``       15:0    0       discarded header words, saturating; a write clears it
+4       ``PORT_INFO``    13:0    const   bits 3:0 ``NUM_VCS``, bits 13:8 ``R``; writes have no effect
+======= ================ ======= ======= ==============================================
+
+Unused bits read as 0. Any other address returns status 1. A route table
+entry holds the candidate mask in bits 14:0 and the deroute limit in bits
+18:15. Bits 31:19 are stored and read back. Table contents are undefined after
+power-up and are not changed by a reset.
+
+Ordering of configuration against traffic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A header that arrives on the link after a configuration request is routed
+  with the new table entry and register values.
+* A header that arrived before the request but has not been decided yet may
+  see the old or the new value. The order is free.
+* A register write takes effect at once for every later configuration read.
+
+Credit flow
+-----------
+
+The upstream holds credits for each VC and sends a word on VC ``v`` only when
+it holds a credit for ``v``, spending one per word.
+
+* While ``credit_ready`` is 0 the upstream holds no credits, sends nothing and
+  ignores ``credit_valid``. Words that arrive while it is 0 are discarded.
+* ``credit_valid`` is only asserted while ``credit_ready`` is 1.
+* After ``credit_ready`` rises, the block returns one credit for each free
+  slot of each region, less the kept slot, at one credit a cycle over all VCs.
+  The order between VCs is free. After a core reset this is ``R - 1`` per VC.
+* From then on one credit is returned for every word that leaves on the
+  crossbar and for every discarded word of a valid VC. A closing word returns
+  none: the region's free slots, less one, are what the upstream can hold.
+* Credits owed are never lost. When several are owed in one cycle, they are
+  returned in later cycles.
+
+Allocation and the crossbar
+---------------------------
+
+Requests
+~~~~~~~~
+
+* A packet is requested once it is routed and is the oldest unrequested
+  packet of its VC. At most two requests of a VC wait for a grant at one time.
+* ``alloc_req_length`` gives the packet's length in words when its tail is
+  buffered at the time of the request, and 0 otherwise.
+* For a request sent with length 0 one end notice follows on that VC, in
+  request order, at least three cycles before the cycle in which that
+  packet's tail leaves on the crossbar.
+* One request and one end notice can be sent in the same cycle.
+* Without contention a request leaves at most 9 core cycles after its header
+  word leaves the synchronizer. Without contention means that the route queue is empty,
+  the VC has fewer than two requests waiting and no unrequested packet ahead.
+
+Grants
+~~~~~~
+
+* The allocator grants the requests of one VC in request order. A grant
+  applies to the oldest ungranted request of its VC.
+* The allocator never grants a request that has not been sent, and keeps at
+  most two granted packets of this port whose tail has not left. The port
+  holds the second in advance.
+* The words of a granted packet leave in order on the crossbar. Packets never
+  interleave: once a packet has left its first word, only its words leave
+  until its tail. Granted packets leave in grant order.
+* A packet whose words are all buffered leaves one word a cycle. A packet
+  granted in advance leaves its first word in the cycle after
+  the tail of the packet before it, once that word is buffered.
+* A packet may be granted before all its words have arrived. Its words then
+  leave as they arrive, with gaps.
+
+Throughput
+~~~~~~~~~~
+
+* Link: one word per link cycle for packets of two words or more, on any mix
+  of VCs or on one VC, while grants keep up.
+* Crossbar: one word per core cycle from a standing backlog of packets of two
+  words or more, in one VC or across VCs.
+* Routing: one decision every two core cycles, so single-word packets at the
+  full link rate drain at 0.5 packets per core cycle.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released in step with its own clock
+inside the block. A reset lasts at least four cycles of both clocks. The other
+clock keeps running.
+
+* While either reset is active ``credit_ready`` is 0, and the asynchronous
+  FIFO is held empty. Link words are discarded from the start of either reset
+  until ``credit_ready`` rises again.
+* ``credit_ready`` rises when both domains are out of reset, every closing
+  word is written, and the receive side has seen the core side leave reset.
+* No port accepts a transfer while the logic behind it is in reset, and every
+  functional output other than ``credit_ready`` and ``alloc_in_reset`` is 0
+  while ``rst_n`` is active.
+
+Receive reset alone (``rx_rst_n``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Words still in the FIFO are lost. Words already buffered stay, and routing,
+  requests, grants and the crossbar carry on.
+* A VC whose packet is open (header buffered, tail not yet) is closed with an
+  empty tail word: ``count`` 0, ``tail`` 1, all flits 0. It uses the kept
+  slot if the region is full. The upstream abandons its own partial packet.
+* When ``credit_ready`` rises, the credits returned are the free slots less
+  one, counting closing words as occupied.
+
+Core reset alone (``rst_n``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The buffer, the route unit, the congestion state, the registers and the
+  credit state are cleared. Route table contents stay.
+* ``alloc_in_reset`` is 1 from the first clock edge of the reset until the
+  first edge after it ends. While it is 1 the allocator drops this port's
+  requests and grants and closes any packet that the port left open at the
+  crossbar. Grants received while it is 1 are ignored.
+* After the reset, the first request is sent no earlier than the second cycle
+  after ``alloc_in_reset`` falls.
+
+Test mode
+---------
+
+With ``test_mode`` at 1 the reset synchronizers are bypassed, so both resets
+act directly. ``scan_en`` enables every clock gate and selects the scan
+chains. The block has eight scan chains, split by clock domain.

@@ -1,0 +1,123 @@
+Input port plan
+===============
+
+``iport`` is one input port of a 64-port HyperX cluster switch: 45 network
+ports (three dimensions of 16 switches) and 19 terminal ports. The same hard
+block is placed 64 times. It takes packets from one link, routes each with
+dimension-adaptive routing, buffers its words in ``NUM_VCS`` virtual channels
+and sends them to the crossbar when the central allocator grants. It is built
+on ASAP7 with M8 and M9 removed, so signals and the power grid share M2 to M7,
+and it closes at 900 MHz at the slow corner (SS, 0.63 V, 100 C).
+
+What is seen at the ports and registers is specified in the interface
+document. This plan gives the pipeline, the units, the memories, clocking and
+the floorplan. The block is one flat level.
+
+Pipeline
+--------
+
+Data flows from west to east. Cycle numbers count core cycles from the cycle
+in which a word leaves the synchronizer (cycle 0, the FIFO's output register).
+
+===== ==================================================================================
+cycle what happens
+===== ==================================================================================
+0     word in the FIFO output register; header checks; push into the route queue or
+      overflow decision; configuration request decoded
+1     route table addresses leave registers (configuration access first, lookups slip)
+2     table data registered; configuration read data merged into the reply word
+3     word written into its VC region (data memories), sideband written for body words
+      and for headers that skipped a full route queue
+3, 4  hop choice: per-dimension best candidate, then the decision and the reservation
+5     route result registered by the buffer, sideband written through the write buffer
+6     request to the allocator
+===== ==================================================================================
+
+A decision starts every two cycles at most. The route queue holds four
+headers in arrival order. A header that finds it full is written to the
+sideband on arrival as unrouted, and is routed from its VC's prefetch register
+when it reaches the head of the VC, ahead of the queue, since it is older.
+
+Units and their internal interfaces
+-----------------------------------
+
+Every internal reset is synchronous and active low, taken from the reset
+synchronizers. Signals named below cross unit boundaries, and each is a
+register output unless marked combinational.
+
+Link ingress (``link_ingress``, ``async_fifo``, ``rx_clk`` and ``clk``)
+  Link pins are registered in the receive domain and written into an
+  eight-entry FIFO of 264-bit words with Gray-coded pointers. Each entry has
+  its own clock gate. The read side pops whenever the FIFO is not empty and
+  drives the cycle-0 word: ``fifo_valid``, ``fifo_data[255:0]``,
+  ``fifo_count[3:0]``, ``fifo_tail``, ``fifo_vc[2:0]``.
+
+Reset control (``reset_control``)
+  Synchronizes both resets and makes the cross-domain copies: ``core_rst_n``
+  (core logic), ``rx_reset_seen`` (clk domain: receive side in reset),
+  ``rx_side_rst_n`` (receive domain: either reset), ``rx_side_ready``
+  (clk domain: the receive side is out of reset and has seen the core side
+  leave reset). ``test_mode`` bypasses the synchronizers.
+
+Header decode and configuration (``header_decode``, ``config_regs``)
+  Tracks the open packet of each VC code, checks the header, discards invalid
+  packets and words that arrive while ``link_ready`` is 0, and carries the word
+  through cycles 1 to 3. It owns ``link_ready`` and writes the closing words.
+
+  * To the route unit, combinational in cycle 0: ``hdr_push``,
+    ``hdr_flit[31:0]``, ``hdr_vc[2:0]``; ``cfg_valid``, ``cfg_write``,
+    ``cfg_table[1:0]``, ``cfg_addr[7:0]``, ``cfg_wdata[31:0]``.
+  * From the route unit: ``rq_full`` (a push in this cycle would not fit),
+    ``cfg_rdata[31:0]`` (combinational, cycle 2 of the request).
+  * Register values to the route unit: ``self_coord[11:0]``,
+    ``deroute_bias[3:0]``, ``adaptive``.
+  * To the buffer, in cycle 3: ``wr_valid``, ``wr_vc[2:0]``,
+    ``wr_data[255:0]``, ``wr_count[3:0]``, ``wr_tail``, ``wr_header``,
+    ``wr_queued`` (a header now in the route queue: its sideband entry comes
+    with the route), ``wr_closing``.
+  * To the buffer: ``discard_valid``, ``discard_vc[2:0]`` (one credit owed),
+    ``link_ready``.
+
+Route unit (``route_unit``: ``route_queue``, ``route_lookup``,
+``hop_choice``, ``congestion_tracker``)
+  Registers the credit bus at the pins, keeps the congestion state, and makes
+  one decision every two cycles.
+
+  * To the buffer: ``route_valid``, ``route_overflow``, ``route_vc[2:0]``,
+    ``route_port[5:0]``, ``route_dim[1:0]`` (3: no deroute). Queue results come
+    in queue order, in cycle 5 of their header at the earliest.
+  * From the buffer: ``overflow_valid``, ``overflow_vc[2:0]``,
+    ``overflow_flit[31:0]``, held until the matching result;
+    ``release_valid``, ``release_port[5:0]``, ``release_class[1:0]`` at a
+    grant.
+
+VC buffer (``vc_buffer`` and its parts)
+  Write pointers, the four data memories, the sideband memory with its
+  two-entry write buffer, the per-VC look-ahead, the prefetch registers, the
+  request and grant logic, the output multiplexer and registers, and credit
+  return. It drives every ``alloc_`` and ``xbar_`` output and ``credit_valid``
+  and ``credit_vc``.
+
+Wrappers
+  ``clock_gate`` (the kit's ICG with test enable), ``sync_bit`` (two-stage
+  synchronizer), ``reset_sync``, ``data_mem`` (``sram2p_256x64``),
+  ``sideband_mem`` (``sram2p_256x32``), ``route_table_mem``
+  (``fakeram7_256x32``).
+
+Memories
+--------
+
+================= ================= ====== ================================================
+instance          macro             count  use
+================= ================= ====== ================================================
+data              ``sram2p_256x64`` 4      bits ``64d+63:64d`` of each word in memory ``d``
+sideband          ``sram2p_256x32`` 1      count, tail, header and route of each word
+route tables      ``fakeram7_256x32`` 3    candidate mask and deroute limit
+================= ================= ====== ================================================
+
+VC ``v`` owns words ``vR`` to ``vR + R - 1``. A read of the address being
+written returns the old data. The two-port memories have a project view
+(LEF, typical Liberty and model) generated by a script that follows the
+conventions of the kit's memory abstracts: pins on M4 along one edge,
+obstructions on M1 to M4, supply pins on M4, 218 ps clock to output, 50 ps
+setup and hold. Figures that rest on these views are estimates.

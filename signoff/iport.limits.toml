@@ -1,0 +1,95 @@
+kind = "block"
+kit = "asap7"
+cells = 100000                  # ceiling: twice the planned 50,000 instances
+
+[limits]
+ir_drop_pct = 3.0               # static drop on each rail
+
+[routing]
+top_layer = "M7"                # seven-layer stack: M8 and M9 removed
+top_supply_layer = "M7"
+
+[power]
+macro_mw.sram2p_256x64 = 4.0    # data buffer
+macro_mw.sram2p_256x32 = 2.5    # sideband
+macro_mw.fakeram7_256x32 = 2.5  # route tables
+
+[timing]
+max_delay_ns = 1.111            # crossings and asynchronous inputs: one core period at most
+
+# CLOCKS
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.111               # 900 MHz at SS
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "rx_clk"
+modes = ["func"]
+period_ns = 1.28                # 781.25 MHz link receive clock
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0                # scan shift at 100 MHz
+uncertainty_ns = [0.008, 0.030]
+
+# PORTS
+[[timing.port]]
+name = "link_*"                 # link ingress, west edge, on rx_clk
+modes = ["func"]
+input_ns = [0.0, 0.576]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = "credit_*"               # credit return, west edge
+modes = ["func"]
+output_ns = [0.0, 0.444]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = "xbar_*"                 # crossbar, east edge
+modes = ["func"]
+input_ns = [0.0, 0.722]
+output_ns = [0.0, 0.722]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = "alloc_*"                # central allocator, east edge
+modes = ["func"]
+input_ns = [0.0, 0.722]
+output_ns = [0.0, 0.722]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = "cbus_*"                 # switch credit bus, north edge
+modes = ["func"]
+input_ns = [0.0, 0.500]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = "*"                      # scan ports, and every port while shifting
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+# THROUGHPUT
+[[goal]]
+figure = "bench_link_words_per_cycle"
+min = 1.0
+
+[[goal]]
+figure = "bench_xbar_words_per_cycle"
+min = 1.0
+
+[[goal]]
+figure = "bench_route_decisions_per_cycle"
+min = 0.5
