@@ -264,6 +264,8 @@ Ordering of configuration against traffic
 * A header that arrived before the request but has not been decided yet may
   see the old or the new value. The order is free.
 * A register write takes effect at once for every later configuration read.
+* ``ERRORS`` counts every discarded header word that arrives after a write to
+  it, and none that arrived before.
 
 Credit flow
 -----------
