@@ -1,0 +1,139 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below was worked through as a
+concrete case and fixed in the plan. The last column names the testbench
+run, assertion, model or flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Back-to-back two-word packets at the full link rate asked for 1.30
+       sideband writes a cycle on one write port, and the FIFO overflowed
+       within about 30 cycles.
+     - serious
+     - Each sideband entry is written once (body words and overflowed headers
+       on arrival, queued headers with their route), through a two-entry write
+       buffer that gives arrivals priority and forwards to reads.
+     - Bench run ``workload`` (link phase, ``link_words_per_cycle``), the
+       buffer's assertion that no arrival is dropped, model
+       ``buffer_pipeline``.
+   * - With a standing backlog of two-word packets the tail was learnt on the
+       cycle it left, so each packet cost two or three idle cycles (0.40 to
+       0.50 words a cycle).
+     - serious
+     - Per-VC sideband look-ahead at least four words ahead, the length in the
+       request or an end notice three cycles early, one grant held in advance.
+     - Bench run ``workload`` (``xbar_words_per_cycle``).
+   * - Requests came only from the prefetch register, so two-word packets in
+       one VC left at 0.33 to 0.40 words a cycle.
+     - serious
+     - Up to two requests outstanding per VC from the look-ahead, granted in
+       order, and the next packet streams from memory after the tail.
+     - Bench run ``one_vc``.
+   * - A credit-bus update on the same edge as a reservation overwrote it, and
+       delta updates counted packets twice.
+     - serious
+     - The bus carries absolute levels, the tracker keeps a separate
+       reservation count per output and class released at grant, and hop
+       choice reads their sum formed on the write side.
+     - Route unit assertion of the two-cycle bound, bench run ``deroute``.
+   * - A configuration read replied without its data, which arrived a cycle
+       after the reply word was written.
+     - serious
+     - Configuration packets are one word, the table access takes the port at
+       cycle 1 ahead of lookups, and the data is merged before the write at
+       cycle 3.
+     - Bench run ``config``.
+   * - A route written while its header was being fetched was lost, and the
+       VC stalled for good.
+     - serious
+     - The read side stops at the first unwritten header entry, a route that
+       lands during a fetch is also written into the prefetch register, and a
+       read of the address being written returns the old data.
+     - Model ``buffer_pipeline``, the buffer's assertion that no entry is read
+       before it is written, bench runs ``single_word`` and ``workload``.
+   * - Five 42 um memories stacked to 210 um in a core about 192 um tall.
+     - serious
+     - The column holds the four data memories only, the sideband sits west
+       of it, and the column is split two and two if the core is too short.
+     - Floorplan check in CI.
+   * - No layer above M7 exists, so two-edge feed gave 26 to 31 mV of drop
+       against a limit of 18.9 to 21 mV.
+     - serious
+     - Supply pins at the strap ends on all four edges, and IR analysis with
+       its sources at those pins only.
+     - Sign-off ``ir`` check with those sources, grid track-share report.
+   * - The FIFO storage read was timed as a synchronous path, and all 2,112
+       storage paths failed setup.
+     - serious
+     - Every path between the clocks is bounded by ``set_max_delay
+       -ignore_clock_latency`` of one core period, hold cut, with a reason.
+     - Sign-off ``timing`` and ``crossings`` checks in ``func``, and the early
+       check in CI.
+   * - A receive-only reset made the core read eight old FIFO entries again,
+       and words in flight during a core reset overwrote unread entries.
+     - serious
+     - Either reset empties both FIFO halves, link words are discarded while
+       either half is in reset or link-ready is low, and link-ready rises only
+       when both are out of reset.
+     - Bench runs ``rx_reset`` and ``core_reset``, model ``credit_protocol``.
+   * - A full credit reload after a receive-only reset overran occupied
+       regions, and a closing word returned a credit never spent.
+     - serious
+     - The upstream zeroes its credits when link-ready falls, the block
+       returns one credit per free slot less the kept slot, closing words
+       counted as occupied.
+     - Model ``credit_protocol``, bench run ``rx_reset``.
+   * - A core reset during a ten-word packet left it open at the crossbar.
+     - serious
+     - A registered port-in-reset level on the east edge tells the allocator
+       to drop this port's requests and close its open packet. Grants are
+       ignored until the reset ends.
+     - Bench run ``core_reset``.
+   * - Terminal codes 19 to 31 could wrap to network outputs.
+     - minor
+     - Such packets are discarded and counted, with credits returned.
+     - Bench run ``invalid``.
+   * - Regions were fractional at 6 and 7 VCs.
+     - minor
+     - ``R = floor(256 / NUM_VCS)``, and VCs at or above ``NUM_VCS`` are
+       discarded and counted.
+     - Bench runs read ``PORT_INFO`` and count the credits, run ``invalid``.
+   * - A header routed from its prefetch register could starve behind a
+       queue that never empties.
+     - minor
+     - It is served ahead of the queue, since it is older.
+     - Bench run ``single_word``.
+   * - Cut-through packets could outrun their own arrival.
+     - minor
+     - ``xbar_valid`` qualifies each word and gaps inside a packet are
+       allowed.
+     - Bench runs ``workload`` and ``random``.
+   * - The deroute flag was never set on the way out.
+     - minor
+     - Set in the header flit from the route result as the header leaves.
+     - Bench run ``deroute``.
+   * - A configuration write against queued headers had no stated outcome.
+     - minor
+     - The interface specification states which entry a queued lookup sees.
+     - Bench run ``config``.
+   * - The typical-view derate was applied to setup only.
+     - minor
+     - The 10% derate applies to memory hold as well.
+     - Constraints, sign-off ``sdc`` check.
+   * - The write-pointer synchronizer was clocked by ``rx_clk``.
+     - minor
+     - It is clocked by ``clk``.
+     - Sign-off ``crossings`` check.
+   * - An empty VC's first word waited for a memory read, which broke the
+       nine-cycle bound.
+     - minor
+     - It bypasses into its prefetch register.
+     - Buffer assertion of the nine-cycle bound.
