@@ -1,0 +1,308 @@
+// Header checks, configuration requests and the word pipeline to the VC buffer.
+module header_decode #(parameter NUM_VCS = 8) (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         scan_en,
+    input  wire         rx_reset_seen,
+    input  wire         rx_side_ready,
+    input  wire         fifo_valid,
+    input  wire [255:0] fifo_data,
+    input  wire [3:0]   fifo_count,
+    input  wire         fifo_tail,
+    input  wire [2:0]   fifo_vc,
+    output wire         hdr_push,
+    output wire [31:0]  hdr_flit,
+    output wire [2:0]   hdr_vc,
+    input  wire         rq_full,
+    output wire         cfg_valid,
+    output wire         cfg_write,
+    output wire [1:0]   cfg_table,
+    output wire [7:0]   cfg_addr,
+    output wire [31:0]  cfg_wdata,
+    input  wire [31:0]  cfg_rdata,      // cycle 2 of the request, straight from the table
+    output wire [11:0]  self_coord,
+    output wire [3:0]   deroute_bias,
+    output wire         adaptive,
+    output wire         wr_valid,
+    output wire [2:0]   wr_vc,
+    output wire [255:0] wr_data,
+    output wire [3:0]   wr_count,
+    output wire         wr_tail,
+    output wire         wr_header,
+    output wire         wr_queued,
+    output wire         wr_closing,
+    output wire         discard_valid,
+    output wire [2:0]   discard_vc,
+    output wire         link_ready
+);
+
+    localparam [3:0] VC_COUNT = NUM_VCS[3:0];
+    localparam [4:0] LAST_TERMINAL = 5'd18;
+    localparam [1:0] TYPE_REQUEST = 2'd1;
+    localparam [1:0] TYPE_REPLY = 2'd2;
+    localparam [1:0] TARGET_REGISTERS = 2'd3;
+
+    // CYCLE 0 FIELDS
+    wire [31:0] header_flit = fifo_data[31:0];
+    wire request_write = fifo_data[32];
+    wire [1:0] request_target = fifo_data[37:36];
+    wire [7:0] request_address = fifo_data[47:40];
+    wire [31:0] write_flit = fifo_data[95:64];
+    wire [4:0] reply_terminal = fifo_data[112:108];
+    wire [31:0] reply_header = {fifo_data[127:122], TYPE_REPLY, fifo_data[119:96]};
+
+    // PACKET STATE PER VC CODE
+    reg  [7:0] open_packet;     // header taken, tail not yet
+    reg  [7:0] dropping;        // the open packet is being discarded
+    reg        link_ready_reg;
+
+    wire [7:0] kept_open = open_packet & ~dropping;
+
+    // CYCLE 0 CHECKS
+    wire accept = fifo_valid & link_ready_reg;
+    wire is_header = ~open_packet[fifo_vc];
+    wire vc_in_range = {1'b0, fifo_vc} < VC_COUNT;
+    wire config_request = (header_flit[25:24] == TYPE_REQUEST) & fifo_tail;
+    wire terminal_bad = header_flit[16:12] > LAST_TERMINAL;
+    wire reply_terminal_bad = reply_terminal > LAST_TERMINAL;
+    // A configuration request never uses its own destination, so it is
+    // checked on the terminal of its reply header instead.
+    wire header_bad = ~vc_in_range | (config_request ? reply_terminal_bad : terminal_bad);
+    wire word_bad = is_header ? header_bad : dropping[fifo_vc];
+
+    wire header_ok = accept & is_header & ~header_bad;
+    wire word_kept = accept & ~word_bad;
+    wire word_dropped = accept & word_bad;
+    wire credit_owed = word_dropped & vc_in_range;
+    wire error_found = accept & is_header & header_bad;
+    wire config_taken = header_ok & config_request;
+
+    // ROUTE QUEUE PUSH
+    assign hdr_push = header_ok & ~rq_full;
+    assign hdr_flit = (config_request ? reply_header : header_flit) & {32{hdr_push}};
+    assign hdr_vc = fifo_vc & {3{hdr_push}};
+
+    // ROUTE TABLE ACCESS
+    assign cfg_valid = config_taken & (request_target != TARGET_REGISTERS);
+    assign cfg_write = cfg_valid & request_write;
+    assign cfg_table = request_target & {2{cfg_valid}};
+    assign cfg_addr = request_address & {8{cfg_valid}};
+    assign cfg_wdata = write_flit & {32{cfg_valid}};
+
+    // CLOSING WORDS
+    // While the link is down, every open packet that is being kept gets one
+    // closing word, lowest VC first, and the open state of dropped packets is
+    // forgotten at once.
+    wire closing_emit = ~link_ready_reg & (|kept_open);
+    wire [7:0] closing_select = kept_open & (~kept_open + 8'd1);
+
+    wire [2:0] closing_vc;
+    assign closing_vc[0] = |(closing_select & 8'b1010_1010);
+    assign closing_vc[1] = |(closing_select & 8'b1100_1100);
+    assign closing_vc[2] = |(closing_select & 8'b1111_0000);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            open_packet <= 8'd0;
+            dropping <= 8'd0;
+        end else if (accept) begin
+            open_packet[fifo_vc] <= ~fifo_tail;
+            dropping[fifo_vc] <= ~fifo_tail & word_bad;
+        end else if (!link_ready_reg) begin
+            open_packet <= kept_open & ~closing_select;
+            dropping <= 8'd0;
+        end
+    end
+
+    // STAGE 1
+    wire stage1_load = word_kept | closing_emit;
+    wire stage1_clk;
+
+    clock_gate u_stage1_gate (
+        .clk         (clk),
+        .enable      (stage1_load),
+        .test_enable (scan_en),
+        .gated_clk   (stage1_clk)
+    );
+
+    reg         stage1_valid;
+    reg         discard_reg;
+    reg  [2:0]  discard_vc_reg;
+    reg         error_reg;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            stage1_valid <= 1'b0;
+            discard_reg <= 1'b0;
+            discard_vc_reg <= 3'd0;
+            error_reg <= 1'b0;
+        end else begin
+            stage1_valid <= stage1_load;
+            discard_reg <= credit_owed;
+            discard_vc_reg <= fifo_vc & {3{credit_owed}};
+            error_reg <= error_found;
+        end
+    end
+
+    reg [255:0] stage1_data;
+    reg [2:0]   stage1_vc;
+    reg [3:0]   stage1_count;
+    reg         stage1_tail;
+    reg         stage1_header;
+    reg         stage1_queued;
+    reg         stage1_closing;
+    reg         stage1_config;
+
+    always @(posedge stage1_clk) begin
+        stage1_data <= fifo_data;
+        stage1_vc <= closing_emit ? closing_vc : fifo_vc;
+        stage1_count <= fifo_count;
+        stage1_tail <= closing_emit | fifo_tail;
+        stage1_header <= header_ok;
+        stage1_queued <= hdr_push;
+        stage1_closing <= closing_emit;
+        stage1_config <= config_taken;
+    end
+
+    // CYCLE 1 REGISTER ACCESS
+    wire [31:0] stage1_request = stage1_data[63:32];
+    wire [31:0] stage1_write_data = stage1_data[95:64];
+    wire stage1_register_access = stage1_request[5:4] == TARGET_REGISTERS;
+    wire stage1_read = ~stage1_request[0];
+
+    wire [31:0] register_read_data;
+    wire unknown_address;
+
+    config_regs #(.NUM_VCS(NUM_VCS)) u_config_regs (
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .access_valid    (stage1_valid & stage1_config & stage1_register_access),
+        .access_write    (stage1_request[0]),
+        .access_addr     (stage1_request[15:8]),
+        .access_wdata    (stage1_write_data[11:0]),
+        .error_seen      (error_reg),
+        .read_data       (register_read_data),
+        .unknown_address (unknown_address),
+        .self_coord      (self_coord),
+        .deroute_bias    (deroute_bias),
+        .adaptive        (adaptive)
+    );
+
+    // REPLY WORD
+    wire [31:0] reply_value = (stage1_register_access & stage1_read) ? register_read_data : stage1_write_data;
+    wire [31:0] reply_status = {31'd0, stage1_register_access & unknown_address};
+    wire [31:0] reply_flit0 = {stage1_data[127:122], TYPE_REPLY, stage1_data[119:96]};
+    wire [255:0] reply_word = {128'd0, reply_status, reply_value, stage1_request, reply_flit0};
+
+    // STAGE 2
+    wire stage2_clk;
+
+    clock_gate u_stage2_gate (
+        .clk         (clk),
+        .enable      (stage1_valid),
+        .test_enable (scan_en),
+        .gated_clk   (stage2_clk)
+    );
+
+    reg stage2_valid;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            stage2_valid <= 1'b0;
+        else
+            stage2_valid <= stage1_valid;
+    end
+
+    reg [255:0] stage2_data;
+    reg [2:0]   stage2_vc;
+    reg [3:0]   stage2_count;
+    reg         stage2_tail;
+    reg         stage2_header;
+    reg         stage2_queued;
+    reg         stage2_closing;
+    reg         stage2_table_read;
+
+    always @(posedge stage2_clk) begin
+        stage2_data <= stage1_config ? reply_word : stage1_data;
+        stage2_vc <= stage1_vc;
+        stage2_count <= stage1_config ? 4'd4 : stage1_count;
+        stage2_tail <= stage1_tail;
+        stage2_header <= stage1_header;
+        stage2_queued <= stage1_queued;
+        stage2_closing <= stage1_closing;
+        stage2_table_read <= stage1_config & ~stage1_register_access & stage1_read;
+    end
+
+    // STAGE 3
+    wire stage3_clk;
+
+    clock_gate u_stage3_gate (
+        .clk         (clk),
+        .enable      (stage2_valid),
+        .test_enable (scan_en),
+        .gated_clk   (stage3_clk)
+    );
+
+    reg stage3_valid;
+    reg stage3_word;        // valid and not a closing word
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            stage3_valid <= 1'b0;
+            stage3_word <= 1'b0;
+        end else begin
+            stage3_valid <= stage2_valid;
+            stage3_word <= stage2_valid & ~stage2_closing;
+        end
+    end
+
+    reg [255:0] stage3_data;
+    reg [2:0]   stage3_vc;
+    reg [3:0]   stage3_count;
+    reg         stage3_tail;
+    reg         stage3_header;
+    reg         stage3_queued;
+    reg         stage3_closing;
+
+    // The table read data comes straight from the memory in cycle 2, so it
+    // goes through the merge mux alone into this stage.
+    always @(posedge stage3_clk) begin
+        stage3_data[63:0] <= stage2_data[63:0];
+        stage3_data[95:64] <= stage2_table_read ? cfg_rdata : stage2_data[95:64];
+        stage3_data[255:96] <= stage2_data[255:96];
+        stage3_vc <= stage2_vc;
+        stage3_count <= stage2_count;
+        stage3_tail <= stage2_tail;
+        stage3_header <= stage2_header;
+        stage3_queued <= stage2_queued;
+        stage3_closing <= stage2_closing;
+    end
+
+    // LINK READY
+    wire closing_in_flight = (stage1_valid & stage1_closing) | (stage2_valid & stage2_closing) | (stage3_valid & stage3_closing);
+    wire link_can_open = rx_side_ready & ~(|kept_open) & ~closing_in_flight;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            link_ready_reg <= 1'b0;
+        else if (rx_reset_seen)
+            link_ready_reg <= 1'b0;
+        else if (link_can_open)
+            link_ready_reg <= 1'b1;
+    end
+
+    // OUTPUTS TO THE BUFFER
+    assign wr_valid = stage3_valid;
+    assign wr_vc = stage3_vc & {3{stage3_valid}};
+    assign wr_data = stage3_data & {256{stage3_word}};
+    assign wr_count = stage3_count & {4{stage3_word}};
+    assign wr_tail = stage3_tail & stage3_valid;
+    assign wr_header = stage3_header & stage3_valid;
+    assign wr_queued = stage3_queued & stage3_valid;
+    assign wr_closing = stage3_closing & stage3_valid;
+
+    assign discard_valid = discard_reg;
+    assign discard_vc = discard_vc_reg;
+    assign link_ready = link_ready_reg;
+
+endmodule
