@@ -1,0 +1,282 @@
+// Route table port with lookup issue, configuration access and the table data stage.
+module route_lookup (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        scan_en,
+    // header sources
+    input  wire        push_valid,
+    input  wire [23:0] push_flit,
+    input  wire [2:0]  push_vc,
+    output wire        push_taken,
+    input  wire        queue_valid,
+    input  wire [23:0] queue_flit,
+    input  wire [2:0]  queue_vc,
+    output wire        queue_pop,
+    input  wire        overflow_valid,
+    input  wire [2:0]  overflow_vc,
+    input  wire [23:0] overflow_flit,
+    input  wire        result_valid,
+    input  wire        result_overflow,
+    // configuration access
+    input  wire        cfg_valid,
+    input  wire        cfg_write,
+    input  wire [1:0]  cfg_table,
+    input  wire [7:0]  cfg_addr,
+    input  wire [31:0] cfg_wdata,
+    output wire [31:0] cfg_rdata,
+    // registers
+    input  wire [11:0] self_coord,
+    input  wire        adaptive,
+    // table data stage
+    output reg         data_valid,
+    output reg         data_overflow,
+    output reg  [2:0]  data_vc,
+    output reg  [4:0]  data_terminal,
+    output reg  [44:0] data_minimal,     // one-hot minimal offset per dimension
+    output reg  [44:0] data_candidates,  // deroute offsets per dimension
+    output reg  [11:0] data_limit
+);
+
+    // ISSUE
+    reg lookup_valid;
+    reg overflow_issued;
+
+    wire port_free = !cfg_valid && !lookup_valid;
+    wire overflow_waiting = overflow_valid && !overflow_issued;
+    wire issue_overflow = port_free && overflow_waiting;
+
+    assign queue_pop = port_free && !overflow_waiting && queue_valid;
+    assign push_taken = port_free && !overflow_waiting && !queue_valid && push_valid;
+
+    wire issue = issue_overflow || queue_pop || push_taken;
+
+    reg [23:0] issue_flit;
+    reg [2:0]  issue_vc;
+
+    always @* begin
+        if (overflow_waiting) begin
+            issue_flit = overflow_flit;
+            issue_vc = overflow_vc;
+        end else if (queue_valid) begin
+            issue_flit = queue_flit;
+            issue_vc = queue_vc;
+        end else begin
+            issue_flit = push_flit;
+            issue_vc = push_vc;
+        end
+    end
+
+    // The overflow request stays asserted until its result leaves, so it is
+    // marked as issued to avoid a second lookup for the same header.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            lookup_valid <= 1'b0;
+            overflow_issued <= 1'b0;
+        end else begin
+            lookup_valid <= issue;
+            if (issue_overflow)
+                overflow_issued <= 1'b1;
+            else if (result_valid && result_overflow)
+                overflow_issued <= 1'b0;
+        end
+    end
+
+    // TABLE PORT
+    reg [2:0]  table_enable;
+    reg [2:0]  table_write;
+    reg [3:0]  table_partition;
+    reg [11:0] table_coordinate;
+    reg [31:0] table_wdata;
+    reg        config_read;
+    reg [1:0]  config_table;
+
+    wire [2:0] config_select = 3'b001 << cfg_table;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            table_enable <= 3'd0;
+            table_write <= 3'd0;
+            config_read <= 1'b0;
+        end else begin
+            table_enable <= cfg_valid ? config_select : {3{issue}};
+            table_write <= {3{cfg_valid && cfg_write}} & config_select;
+            config_read <= cfg_valid && !cfg_write;
+        end
+    end
+
+    wire port_clk;
+
+    clock_gate u_port_gate (
+        .clk         (clk),
+        .enable      (cfg_valid || issue),
+        .test_enable (scan_en),
+        .gated_clk   (port_clk)
+    );
+
+    reg       lookup_overflow;
+    reg [2:0] lookup_vc;
+    reg [4:0] lookup_terminal;
+    reg [2:0] lookup_derouted;
+
+    always @(posedge port_clk) begin
+        if (cfg_valid) begin
+            table_partition <= cfg_addr[7:4];
+            table_coordinate <= {3{cfg_addr[3:0]}};
+        end else begin
+            table_partition <= issue_flit[23:20];
+            table_coordinate <= issue_flit[11:0];
+        end
+        config_table <= cfg_table;
+        lookup_overflow <= issue_overflow;
+        lookup_vc <= issue_vc;
+        lookup_terminal <= issue_flit[16:12];
+        lookup_derouted <= issue_flit[19:17];
+    end
+
+    wire wdata_clk;
+
+    clock_gate u_wdata_gate (
+        .clk         (clk),
+        .enable      (cfg_valid && cfg_write),
+        .test_enable (scan_en),
+        .gated_clk   (wdata_clk)
+    );
+
+    always @(posedge wdata_clk)
+        table_wdata <= cfg_wdata;
+
+    // ROUTE TABLES
+    wire [95:0] table_data;
+
+    genvar dimension;
+    generate
+        for (dimension = 0; dimension < 3; dimension = dimension + 1) begin : table_dimension
+            route_table_mem u_table (
+                .clk     (clk),
+                .ce_in   (table_enable[dimension]),
+                .we_in   (table_write[dimension]),
+                .addr_in ({table_partition, table_coordinate[4*dimension +: 4]}),
+                .wd_in   (table_wdata),
+                .rd_out  (table_data[32*dimension +: 32])
+            );
+        end
+    endgenerate
+
+    // READ STAGE
+    reg        read_valid;
+    reg        read_overflow;
+    reg [2:0]  read_vc;
+    reg [4:0]  read_terminal;
+    reg [2:0]  read_derouted;
+    reg [11:0] read_destination;
+    reg        config_read_data;
+    reg [1:0]  config_read_table;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            read_valid <= 1'b0;
+            config_read_data <= 1'b0;
+        end else begin
+            read_valid <= lookup_valid;
+            config_read_data <= config_read;
+        end
+        config_read_table <= config_table;
+    end
+
+    wire read_clk;
+
+    clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (lookup_valid),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
+    );
+
+    always @(posedge read_clk) begin
+        read_overflow <= lookup_overflow;
+        read_vc <= lookup_vc;
+        read_terminal <= lookup_terminal;
+        read_derouted <= lookup_derouted;
+        read_destination <= table_coordinate;
+    end
+
+    // CONFIGURATION READ DATA
+    reg [31:0] addressed_data;
+
+    always @* begin
+        case (config_read_table)
+            2'd0:    addressed_data = table_data[31:0];
+            2'd1:    addressed_data = table_data[63:32];
+            default: addressed_data = table_data[95:64];
+        endcase
+    end
+
+    // Forced to zero outside a read so that unwritten table words stay out of the reply path
+    assign cfg_rdata = config_read_data ? addressed_data : 32'd0;
+
+    // DATA STAGE
+    reg [44:0] minimal;
+    reg [44:0] candidates;
+    reg [11:0] limit;
+    reg [3:0]  offset;
+    reg        deroute_allowed;
+    integer    index;
+    integer    step;
+
+    // The table words are masked whenever deroutes are off, because they are
+    // undefined until written and must not reach the decision.
+    always @* begin
+        for (index = 0; index < 3; index = index + 1) begin
+            offset = read_destination[4*index +: 4] - self_coord[4*index +: 4];
+            for (step = 1; step < 16; step = step + 1)
+                minimal[15*index + step - 1] = (offset == step[3:0]);
+            deroute_allowed = adaptive && !read_derouted[index] && offset != 4'd0;
+            candidates[15*index +: 15] = deroute_allowed ? table_data[32*index +: 15] & ~minimal[15*index +: 15] : 15'd0;
+            limit[4*index +: 4] = deroute_allowed ? table_data[32*index + 15 +: 4] : 4'd0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            data_valid <= 1'b0;
+        else
+            data_valid <= read_valid;
+    end
+
+    wire data_clk;
+
+    clock_gate u_data_gate (
+        .clk         (clk),
+        .enable      (read_valid),
+        .test_enable (scan_en),
+        .gated_clk   (data_clk)
+    );
+
+    always @(posedge data_clk) begin
+        data_overflow <= read_overflow;
+        data_vc <= read_vc;
+        data_terminal <= read_terminal;
+        data_minimal <= minimal;
+        data_candidates <= candidates;
+        data_limit <= limit;
+    end
+
+    // ASSERTIONS
+    reg [4:0] bound_history;
+
+    wire bound_start = push_valid && !queue_valid && !lookup_valid && !cfg_valid && !overflow_waiting;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            bound_history <= 5'd0;
+        else
+            bound_history <= {bound_history[3:0], bound_start};
+        if (rst_n) begin
+            assert (!bound_history[4] || (result_valid && !result_overflow))
+                else $error("route unit: header from an empty queue missed its result in cycle 5");
+            assert (!(cfg_valid && cfg_table == 2'd3)) else $error("route unit: configuration access to table 3");
+            assert (!(push_valid && cfg_valid)) else $error("route unit: header and configuration access in one cycle");
+        end
+    end
+
+endmodule
