@@ -59,7 +59,9 @@ module header_decode #(parameter NUM_VCS = 8) (
     wire [7:0] kept_open = open_packet & ~dropping;
 
     // CYCLE 0 CHECKS
-    wire accept = fifo_valid & link_ready_reg;
+    // Nothing is taken in the first cycle of a core reset either, so that a
+    // table write cannot slip into the route unit while it resets.
+    wire accept = fifo_valid & link_ready_reg & rst_n;
     wire is_header = ~open_packet[fifo_vc];
     wire vc_in_range = {1'b0, fifo_vc} < VC_COUNT;
     wire config_request = (header_flit[25:24] == TYPE_REQUEST) & fifo_tail;
