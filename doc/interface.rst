@@ -229,14 +229,14 @@ flit    reply content
 ======= ===========================================================================
 0       request flit 3 with bits 25:24 set to 2
 1       request flit 1
-2       read: the entry or register before any effect of this request; write: the write data
+2       read: the entry or register before any effect of this request (0 for no such register); write: the write data
 3       status: 0 done, 1 no such register (no effect)
 4 to 7  0
 ======= ===========================================================================
 
-The reply has ``count`` 4 and ``tail`` 1, on the request's VC. A request whose
-reply header has a terminal code of 19 to 31 is discarded as an invalid packet,
-and has no effect.
+The reply has ``count`` 4 and ``tail`` 1, on the request's VC. A request is
+checked only on its reply header: one whose reply header has a terminal code
+of 19 to 31 is discarded as an invalid packet, and has no effect.
 
 Registers
 ~~~~~~~~~
@@ -353,7 +353,8 @@ Receive reset alone (``rx_rst_n``)
   requests, grants and the crossbar carry on.
 * A VC whose packet is open (header buffered, tail not yet) is closed with an
   empty tail word: ``count`` 0, ``tail`` 1, all flits 0. It uses the kept
-  slot if the region is full. The upstream abandons its own partial packet.
+  slot if the region is full. The order of closing words between VCs is
+  free. The upstream abandons its own partial packet.
 * When ``credit_ready`` rises, the credits returned are the free slots less
   one, counting closing words as occupied.
 

@@ -121,3 +121,52 @@ written returns the old data. The two-port memories have a project view
 conventions of the kit's memory abstracts: pins on M4 along one edge,
 obstructions on M1 to M4, supply pins on M4, 218 ps clock to output, 50 ps
 setup and hold. Figures that rest on these views are estimates.
+
+Clocks and resets
+-----------------
+
+============ ========= ============================================================
+clock        period    drives
+============ ========= ============================================================
+``clk``      1.111 ns  everything but the receive side, including the synchronizer of the FIFO write pointer
+``rx_clk``   1.28 ns   link input registers, FIFO storage and write pointer, the read-pointer synchronizer
+============ ========= ============================================================
+
+The clocks are asynchronous. Every path from one to the other is either a
+Gray-coded pointer into a two-stage synchronizer, a level into a two-stage
+synchronizer, a reset into a reset synchronizer, or the FIFO storage read from
+the core side. Each such path is bounded by ``set_max_delay
+-ignore_clock_latency`` of one core period with the hold check cut. The storage
+read is safe because an entry is read only after its write pointer has passed
+the two-stage synchronizer, which takes at least one full core period after
+the entry was written.
+
+Each reset pin enters a reset synchronizer in its own domain (asynchronous
+assertion, synchronous release), and a second synchronizer carries it into the
+other domain. All other registers reset synchronously, because the kit's scan
+flop has no asynchronous reset. In ``test_mode`` the synchronizers pass the
+pins straight through.
+
+Timing budgets
+--------------
+
+Port delays count from the mean clock arrival at the registers. With 30 ps of
+setup uncertainty, the time left inside the block is:
+
+============== ============ ======== ===============================================
+interface      clock        delay    inside the block
+============== ============ ======== ===============================================
+``link_``      ``rx_clk``   576 ps   674 ps from pin to the input register
+``credit_``    ``clk``      444 ps   637 ps from register to pin
+``cbus_``      ``clk``      500 ps   581 ps from pin to the input register
+``alloc_``     ``clk``      722 ps   359 ps each way
+``xbar_``      ``clk``      722 ps   359 ps from register to pin
+============== ============ ======== ===============================================
+
+The east interfaces leave about a third of the period inside the block, so
+every east output leaves a register placed next to its pin, and every east
+input lands in a register next to its pin. The allocator sits across the die,
+so no east input is used in the cycle it arrives.
+
+The memories have typical views only. Their timing carries a 10% derate on
+setup and hold on top of the 5% on-chip variation of every other cell.
