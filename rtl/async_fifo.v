@@ -18,25 +18,27 @@ module async_fifo #(
     localparam POINTER_BITS = ADDRESS_BITS + 1;
 
     // WRITE SIDE
-    reg  [POINTER_BITS-1:0] write_pointer;
+    // The top bit of the binary pointer equals the top bit of its Gray code,
+    // so only the address is kept in binary.
+    reg  [ADDRESS_BITS-1:0] write_address;
     reg  [POINTER_BITS-1:0] write_gray;
     wire [POINTER_BITS-1:0] read_gray_synced;
+    wire [POINTER_BITS-1:0] write_pointer;
     wire [POINTER_BITS-1:0] write_pointer_next;
-    wire [ADDRESS_BITS-1:0] write_address;
     wire                    full;
     wire                    write_enable;
 
     assign full = write_gray == {~read_gray_synced[POINTER_BITS-1:POINTER_BITS-2], read_gray_synced[POINTER_BITS-3:0]};
     assign write_enable = write_valid & rx_rst_n & ~full;
-    assign write_address = write_pointer[ADDRESS_BITS-1:0];
+    assign write_pointer = {write_gray[POINTER_BITS-1], write_address};
     assign write_pointer_next = write_pointer + {{ADDRESS_BITS{1'b0}}, write_enable};
 
     always @(posedge rx_clk) begin
         if (!rx_rst_n) begin
-            write_pointer <= {POINTER_BITS{1'b0}};
+            write_address <= {ADDRESS_BITS{1'b0}};
             write_gray <= {POINTER_BITS{1'b0}};
         end else begin
-            write_pointer <= write_pointer_next;
+            write_address <= write_pointer_next[ADDRESS_BITS-1:0];
             write_gray <= write_pointer_next ^ (write_pointer_next >> 1);
         end
     end
@@ -97,23 +99,29 @@ module async_fifo #(
     endgenerate
 
     // READ SIDE
-    reg  [POINTER_BITS-1:0] read_pointer;
+    // A one-hot copy of the read address drives the output multiplexer, to
+    // keep the decode out of the path from the pointers to the output word.
+    reg  [ADDRESS_BITS-1:0] read_address;
+    reg  [DEPTH-1:0]        read_select;
+    wire [POINTER_BITS-1:0] read_pointer;
     wire [POINTER_BITS-1:0] read_pointer_next;
-    wire [ADDRESS_BITS-1:0] read_address;
     wire                    pop;
 
     assign pop = rst_n & (read_gray != write_gray_synced);
-    assign read_address = read_pointer[ADDRESS_BITS-1:0];
+    assign read_pointer = {read_gray[POINTER_BITS-1], read_address};
     assign read_pointer_next = read_pointer + {{ADDRESS_BITS{1'b0}}, pop};
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            read_pointer <= {POINTER_BITS{1'b0}};
+            read_address <= {ADDRESS_BITS{1'b0}};
             read_gray <= {POINTER_BITS{1'b0}};
+            read_select <= {{(DEPTH-1){1'b0}}, 1'b1};
             read_valid <= 1'b0;
         end else begin
-            read_pointer <= read_pointer_next;
+            read_address <= read_pointer_next[ADDRESS_BITS-1:0];
             read_gray <= read_pointer_next ^ (read_pointer_next >> 1);
+            if (pop)
+                read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
             read_valid <= pop;
         end
     end
@@ -122,7 +130,16 @@ module async_fifo #(
     // synchronizer. An entry is read only after its write pointer has passed
     // the two-stage synchronizer, so it has been stable for at least a core
     // cycle. The path is bounded by a maximum delay instead of being timed.
+    reg [WIDTH-1:0] selected_word;
+    integer         index;
+
+    always @(*) begin
+        selected_word = {WIDTH{1'b0}};
+        for (index = 0; index < DEPTH; index = index + 1)
+            selected_word = selected_word | (stored[index] & {WIDTH{pop & read_select[index]}});
+    end
+
     always @(posedge clk)
-        read_word <= pop ? stored[read_address] : {WIDTH{1'b0}};
+        read_word <= selected_word;
 
 endmodule
