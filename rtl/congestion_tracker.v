@@ -87,12 +87,10 @@ module congestion_tracker (
                 wire [3:0] level_next = slot_1_hit ? bus_level[16 + 4*vc_class +: 4] : slot_0_hit ? bus_level[4*vc_class +: 4] : level;
 
                 // A reservation and a release of one pair in one cycle cancel
-                wire [3:0] reserved_raised = release_hit ? reserved : (reserved == 4'd15 ? reserved : reserved + 4'd1);
-                wire [3:0] reserved_held = release_hit ? (reserved == 4'd0 ? reserved : reserved - 4'd1) : reserved;
-
-                // Both sums are formed ahead of the reservation, which arrives late in the cycle
-                wire [4:0] cost_raised = {1'b0, level_next} + {1'b0, reserved_raised};
-                wire [4:0] cost_held = {1'b0, level_next} + {1'b0, reserved_held};
+                wire count_up = reserve_hit && !release_hit && reserved != 4'd15;
+                wire count_down = release_hit && !reserve_hit && reserved != 4'd0;
+                wire [3:0] reserved_next = reserved + {{3{count_down}}, count_up || count_down};
+                wire [4:0] cost_next = {1'b0, level_next} + {1'b0, reserved_next};
 
                 always @(posedge group_clk) begin
                     if (!rst_n) begin
@@ -101,8 +99,8 @@ module congestion_tracker (
                         cost <= 5'd0;
                     end else begin
                         level <= level_next;
-                        reserved <= reserve_hit ? reserved_raised : reserved_held;
-                        cost <= reserve_hit ? cost_raised : cost_held;
+                        reserved <= reserved_next;
+                        cost <= cost_next;
                     end
                 end
 
