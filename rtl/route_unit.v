@@ -1,4 +1,4 @@
-// Route unit: header queue, route tables, hop choice and congestion state.
+// Routing of queued headers from the route tables and the congestion state.
 module route_unit #(parameter NUM_VCS = 8) (
     input  wire        clk,
     input  wire        rst_n,
