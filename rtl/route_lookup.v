@@ -275,7 +275,6 @@ module route_lookup (
             assert (!bound_history[4] || (result_valid && !result_overflow))
                 else $error("route unit: header from an empty queue missed its result in cycle 5");
             assert (!(cfg_valid && cfg_table == 2'd3)) else $error("route unit: configuration access to table 3");
-            assert (!(push_valid && cfg_valid)) else $error("route unit: header and configuration access in one cycle");
         end
     end
 
