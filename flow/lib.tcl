@@ -1,0 +1,309 @@
+proc to_um {value} {
+    return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc to_dbu {value} {
+    return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc write_stage {name {with_def 0}} {
+    global build_dir
+    write_db [file join $build_dir $name.odb]
+    if {$with_def} {
+        write_def [file join $build_dir $name.def]
+    }
+}
+
+proc instances_of {master_name} {
+    set by_name [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            dict set by_name [$inst getName] $inst
+        }
+    }
+    return [lmap name [lsort -dictionary [dict keys $by_name]] {dict get $by_name $name}]
+}
+
+proc figure {name value} {
+    puts [format "figure %-28s %s" $name $value]
+}
+
+# A macro is legal when it is fixed, inside the core, on the manufacturing
+# grid, in an orientation its LEF allows, and clear of every other macro.
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
+        }
+    }
+    set faults {}
+    foreach inst $macros {
+        set name [$inst getName]
+        set box [$inst getBBox]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            lappend faults "$name is [$inst getPlacementStatus], not fixed"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+            || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend faults "$name lies outside the core"
+        }
+        if {$grid > 0 && ([$box xMin] % $grid || [$box yMin] % $grid)} {
+            lappend faults "$name is off the manufacturing grid"
+        }
+        set master [$inst getMaster]
+        set orientation [$inst getOrient]
+        if {$orientation in {MY R180} && ![$master getSymmetryY]
+            || $orientation in {MX R180} && ![$master getSymmetryX]} {
+            lappend faults "$name is placed $orientation, which its LEF does not allow"
+        }
+        foreach other $macros {
+            if {[$other getName] <= $name} {
+                continue
+            }
+            set other_box [$other getBBox]
+            if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+                && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+                lappend faults "$name overlaps [$other getName]"
+            }
+        }
+    }
+    if {[llength $faults]} {
+        error "illegal macros: [join $faults {; }]"
+    }
+    puts "check_macros: [llength $macros] macros are legal"
+}
+
+# Every supply pin of every instance must sit on a net of its kind, and each
+# supply net must hang together from its pins. Until the cells are legal the
+# grid is checked alone, since a cell off its row touches no rail.
+proc check_supplies {{cells_legal 0}} {
+    set faults {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set kind [[$iterm getMTerm] getSigType]
+            if {$kind ni {POWER GROUND}} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne $kind} {
+                lappend faults "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $faults]} {
+        error "[llength $faults] supply pins are not on a supply net, such as [lrange $faults 0 4]"
+    }
+    foreach net_name {VDD VSS} {
+        if {$cells_legal} {
+            set connected [check_power_grid -net $net_name]
+        } else {
+            set connected [check_power_grid -net $net_name -floorplanning]
+        }
+        if {!$connected} {
+            error "$net_name does not hang together (check_power_grid)"
+        }
+    }
+    puts "check_supplies: every supply pin is connected and both grids hang together"
+}
+
+proc pin_edge {bterm} {
+    set die [[ord::get_db_block] getDieArea]
+    set edges {}
+    foreach bpin [$bterm getBPins] {
+        set box [$bpin getBBox]
+        if {[$box xMin] <= [$die xMin]} {
+            lappend edges west
+        } elseif {[$box xMax] >= [$die xMax]} {
+            lappend edges east
+        } elseif {[$box yMin] <= [$die yMin]} {
+            lappend edges south
+        } elseif {[$box yMax] >= [$die yMax]} {
+            lappend edges north
+        } else {
+            lappend edges inside
+        }
+    }
+    return [lsort -unique $edges]
+}
+
+proc check_pin_sides {} {
+    global port_edges
+    set faults {}
+    set counts [dict create]
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set name [$bterm getName]
+        set wanted ""
+        dict for {pattern edge} $port_edges {
+            if {[string match $pattern $name]} {
+                set wanted $edge
+                break
+            }
+        }
+        set edge [pin_edge $bterm]
+        dict incr counts $edge
+        if {$wanted eq ""} {
+            lappend faults "$name has no edge in the settings"
+        } elseif {$edge ne $wanted} {
+            lappend faults "$name is on '$edge', not $wanted"
+        }
+    }
+    if {[llength $faults]} {
+        error "[llength $faults] pins are on the wrong edge, such as: [join [lrange $faults 0 4] {; }]"
+    }
+    puts "check_pin_sides: pins per edge $counts"
+}
+
+# CLOCK DOMAINS
+# A register's domain is the clock port that its clock pin traces back to,
+# through buffers, inverters and clock gates.
+set clock_source_of_net [dict create]
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return "NULL"
+}
+
+proc clock_source {net} {
+    global clock_source_of_net
+    if {[dict exists $clock_source_of_net $net]} {
+        return [dict get $clock_source_of_net $net]
+    }
+    set source ""
+    if {[llength [$net getBTerms]]} {
+        set source [[lindex [$net getBTerms] 0] getName]
+    } else {
+        set driver [net_driver $net]
+        if {$driver ne "NULL"} {
+            set inst [$driver getInst]
+            set inputs {}
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend inputs $iterm
+                }
+            }
+            set clock_pin [$inst findITerm CLK]
+            if {$clock_pin ne "NULL"} {
+                set source [clock_source [$clock_pin getNet]]
+            } elseif {[llength $inputs] == 1} {
+                set source [clock_source [[lindex $inputs 0] getNet]]
+            }
+        }
+    }
+    dict set clock_source_of_net $net $source
+    return $source
+}
+
+proc register_domain {inst} {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+        set clock_pin [$inst findITerm clk]
+    }
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+        return ""
+    }
+    return [clock_source [$clock_pin getNet]]
+}
+
+proc is_register {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ASYNC)} [$master getName]]}]
+}
+
+# A crossing receiver is a register whose data input is reached, through
+# logic alone, from a register of another domain: the first stage of every
+# synchronizer and the registers that read the FIFO storage.
+set data_domains_of_net [dict create]
+
+proc data_domains {net} {
+    global data_domains_of_net
+    if {[dict exists $data_domains_of_net $net]} {
+        return [dict get $data_domains_of_net $net]
+    }
+    dict set data_domains_of_net $net {}
+    set domains {}
+    set driver [net_driver $net]
+    if {$driver ne "NULL"} {
+        set inst [$driver getInst]
+        if {[is_register $inst]} {
+            set domains [list [register_domain $inst]]
+        } else {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend domains {*}[data_domains [$iterm getNet]]
+                }
+            }
+            set domains [lsort -unique $domains]
+        }
+    }
+    dict set data_domains_of_net $net $domains
+    return $domains
+}
+
+proc is_crossing_receiver {inst} {
+    set data_pin [$inst findITerm D]
+    if {$data_pin eq "NULL" || [$data_pin getNet] eq "NULL"} {
+        return 0
+    }
+    set own [register_domain $inst]
+    foreach domain [data_domains [$data_pin getNet]] {
+        if {$domain ne $own} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc check_constraints {} {
+    if {![check_setup -verbose]} {
+        error "the constraints leave endpoints, inputs or registers untimed (check_setup)"
+    }
+    puts "check_constraints: every endpoint is constrained"
+}
+
+# A track counts as taken where a minimum-width wire on it would break the
+# spacing to a supply strap, so the share includes each strap's spacing.
+proc grid_track_share {layer_name} {
+    set block [ord::get_db_block]
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+    set tracks [$block findTrackGrid $layer]
+    set positions [expr {$horizontal ? [$tracks getGridY] : [$tracks getGridX]}]
+    set half_wire [expr {[$layer getWidth] / 2}]
+    set taken [dict create]
+    set net_shares {}
+    foreach net_name {VDD VSS} {
+        set net_taken 0
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire isVia] || [[$wire getTechLayer] getName] ne $layer_name} {
+                    continue
+                }
+                if {$horizontal} {
+                    lassign [list [$wire yMin] [$wire yMax] [expr {[$wire xMax] - [$wire xMin]}]] low high length
+                } else {
+                    lassign [list [$wire xMin] [$wire xMax] [expr {[$wire yMax] - [$wire yMin]}]] low high length
+                }
+                set reach [expr {[$layer getSpacing [expr {$high - $low}] $length] + $half_wire}]
+                foreach position $positions {
+                    if {$position > $low - $reach && $position < $high + $reach && ![dict exists $taken $position]} {
+                        dict set taken $position $net_name
+                        incr net_taken
+                    }
+                }
+            }
+        }
+        lappend net_shares [expr {double($net_taken) / [llength $positions]}]
+    }
+    return [list [expr {double([dict size $taken]) / [llength $positions]}] {*}$net_shares [llength $positions]]
+}

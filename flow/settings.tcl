@@ -1,0 +1,75 @@
+# DESIGN
+set design_name iport
+set min_routing_layer M2
+set max_routing_layer M7
+
+# LIBRARIES
+set setup_corner SS
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* *_ASAP7_75t_SL}
+
+# FLOORPLAN
+set core_utilization 0.48
+set core_aspect_ratio 1.6
+set core_margin 2.16                ;# eight rows between die and core
+set receive_strip_density 0.4       ;# before scan flops add a quarter
+
+# MACROS
+set data_memory_master sram2p_256x64
+set sideband_memory_master sram2p_256x32
+set route_table_master fakeram7_256x32
+set macro_halo 2.0
+set memory_gap 1.2                  ;# stacked memories keep to the row grid
+set east_band_width 14.0            ;# prefetch, output and allocator registers
+set pin_channel 8.0                 ;# from a macro's pin edge to its neighbour
+set north_band_depth 30.0           ;# tracker and hop choice under the credit bus
+
+# TAPS
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25.0
+set tap_reach 25.0                  ;# the kit allows 30 um from a tap
+
+# POWER GRID
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 5.4
+set m5_strap_offset 0.3
+set upper_strap_width 0.544         ;# M6 and M7
+set upper_strap_pitch 6.4           ;# per net, so VSS sits half a pitch from VDD
+set upper_strap_offset 1.6
+set v6_cut_pitch {0.08 0.08}
+set supply_pin_depth 1.0
+set grid_track_share_limit 0.25
+
+# PINS
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_corner_avoidance 3.0
+set port_edges {
+    link_*    west
+    credit_*  west
+    rx_clk    west
+    rx_rst_n  west
+    cbus_*    north
+    alloc_*   east
+    xbar_*    east
+    clk       south
+    rst_n     south
+    scan_*    south
+    test_mode south
+}
+
+# SCAN
+set scan_chain_count 8
+set scan_flop_map {
+    DFFHQNx1 SDFHx1
+    DFFHQNx2 SDFHx2
+    DFFHQNx3 SDFHx3
+}
+set scan_enable_buffer BUFx4f_ASAP7_75t_L
+set scan_enable_fanout 24
+set scan_band_height 10.0           ;# serpentine band inside each chain's strip
+
+# PLACEMENT
+set placement_density 0.62
+set setup_slack_margin 0.0
