@@ -1,0 +1,102 @@
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+
+set block [ord::get_db_block]
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# M6 and M7 carry one VDD and one VSS strap per pitch, half a pitch apart, and
+# run out to the die edge where the supply pins are cut.
+set upper_strap_spacing [expr {$upper_strap_pitch / 2 - $upper_strap_width}]
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
+    -pitch $m5_strap_pitch -offset $m5_strap_offset
+add_pdn_stripe -grid core -layer M6 -width $upper_strap_width -spacing $upper_strap_spacing \
+    -pitch $upper_strap_pitch -offset $upper_strap_offset -extend_to_boundary -snap_to_grid
+add_pdn_stripe -grid core -layer M7 -width $upper_strap_width -spacing $upper_strap_spacing \
+    -pitch $upper_strap_pitch -offset $upper_strap_offset -extend_to_boundary -snap_to_grid
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# The default V6 arrays stand 34 nm apart and the deck asks for 45 nm.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $v6_cut_pitch
+
+# MEMORY GRID
+# The core M5 straps cross every memory and land on its M4 supply stripes.
+define_pdn_grid -name memories -voltage_domains CORE -macro \
+    -cells [list $data_memory_master $sideband_memory_master $route_table_master] \
+    -halo [lrepeat 4 $macro_halo]
+add_pdn_connect -grid memories -layers {M4 M5}
+
+pdngen
+
+# SUPPLY PINS
+# No layer above M7 reaches the block, so the supply enters at the strap
+# ends: M7 on the north and south edges, M6 on the east and west edges.
+set die [$block getDieArea]
+set depth [to_dbu $supply_pin_depth]
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    $net setSpecial
+    set bterm [$block findBTerm $net_name]
+    if {$bterm eq "NULL"} {
+        set bterm [odb::dbBTerm_create $net $net_name]
+    }
+    $bterm setIoType INOUT
+    $bterm setSigType [$net getSigType]
+    set pin_count 0
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia]} {
+                continue
+            }
+            set layer [[$wire getTechLayer] getName]
+            set ends {}
+            if {$layer eq "M7"} {
+                if {[$wire yMin] <= [$die yMin]} {
+                    lappend ends [list [$wire xMin] [$die yMin] [$wire xMax] [expr {[$die yMin] + $depth}]]
+                }
+                if {[$wire yMax] >= [$die yMax]} {
+                    lappend ends [list [$wire xMin] [expr {[$die yMax] - $depth}] [$wire xMax] [$die yMax]]
+                }
+            } elseif {$layer eq "M6"} {
+                if {[$wire xMin] <= [$die xMin]} {
+                    lappend ends [list [$die xMin] [$wire yMin] [expr {[$die xMin] + $depth}] [$wire yMax]]
+                }
+                if {[$wire xMax] >= [$die xMax]} {
+                    lappend ends [list [expr {[$die xMax] - $depth}] [$wire yMin] [$die xMax] [$wire yMax]]
+                }
+            }
+            foreach end $ends {
+                set bpin [odb::dbBPin_create $bterm]
+                odb::dbBox_create $bpin [$wire getTechLayer] {*}$end
+                $bpin setPlacementStatus FIRM
+                incr pin_count
+            }
+        }
+    }
+    if {$pin_count == 0} {
+        error "no $net_name strap reaches the die edge"
+    }
+    figure ${net_name}_supply_pins $pin_count
+}
+
+# TRACK SHARE
+foreach layer_name {M6 M7} {
+    lassign [grid_track_share $layer_name] share vdd_share vss_share track_count
+    figure ${layer_name}_grid_track_share_pct [format "%.1f (VDD %.1f, VSS %.1f, of %d tracks)" \
+        [expr {100 * $share}] [expr {100 * $vdd_share}] [expr {100 * $vss_share}] $track_count]
+    if {$share > $grid_track_share_limit} {
+        error "the grid takes [format %.1f [expr {100 * $share}]]% of the $layer_name tracks"
+    }
+}
+
+# CHECKS
+check_supplies
+write_stage pdn
