@@ -367,4 +367,4 @@ foreach library [[ord::get_db] getLibs] {
     incr masters [llength [$library getMasters]]
 }
 write_file [file join $out_dir checked] "layers {$routing}\nmasters $masters\n"
-puts "derive_stack: OpenROAD reads $out_dir with routing layers $routing and $masters masters"
+puts "derive_stack: read back $out_dir with routing layers $routing and $masters masters"
