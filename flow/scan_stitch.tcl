@@ -1,0 +1,220 @@
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+
+set block [ord::get_db_block]
+
+# FIRST GLOBAL PLACEMENT
+global_placement -timing_driven -routability_driven -density $placement_density
+
+# SCAN FLOPS BY DOMAIN
+set flops_by_domain [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SI] eq "NULL" || ![is_register $inst]} {
+        continue
+    }
+    set domain [register_domain $inst]
+    if {$domain eq ""} {
+        error "the clock of scan flop [$inst getName] traces back to no port"
+    }
+    dict lappend flops_by_domain $domain $inst
+}
+set flop_total 0
+dict for {domain flops} $flops_by_domain {
+    incr flop_total [llength $flops]
+}
+
+# CHAINS PER DOMAIN
+# In proportion to the flop count, largest remainder first, at least one each.
+set chains_of [dict create]
+set remainders {}
+dict for {domain flops} $flops_by_domain {
+    set exact [expr {double($scan_chain_count) * [llength $flops] / $flop_total}]
+    dict set chains_of $domain [expr {max(1, int($exact))}]
+    lappend remainders [list $domain [expr {$exact - int($exact)}]]
+}
+foreach entry [lsort -real -decreasing -index 1 $remainders] {
+    if {[tcl::mathop::+ {*}[dict values $chains_of]] >= $scan_chain_count} {
+        break
+    }
+    dict incr chains_of [lindex $entry 0]
+}
+if {[tcl::mathop::+ {*}[dict values $chains_of]] != $scan_chain_count} {
+    error "the domains need more than $scan_chain_count chains"
+}
+
+# ORDER BY LOCATION
+# Each domain's flops are cut by x into strips of equal count, one a chain,
+# and each strip is walked south to north in bands, west to east and back.
+proc location_key {inst band} {
+    lassign [$inst getLocation] x y
+    set level [expr {$y / $band}]
+    return [list $level [expr {$level % 2 ? -$x : $x}]]
+}
+
+set band [to_dbu $scan_band_height]
+set chains {}
+foreach domain [lsort [dict keys $flops_by_domain]] {
+    set by_x [lmap inst [dict get $flops_by_domain $domain] {list [lindex [$inst getLocation] 0] $inst}]
+    set flops [lmap entry [lsort -integer -index 0 $by_x] {lindex $entry 1}]
+    set count [dict get $chains_of $domain]
+    set length [llength $flops]
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set strip [lrange $flops [expr {$chain * $length / $count}] [expr {($chain + 1) * $length / $count - 1}]]
+        set keyed [lmap inst $strip {list {*}[location_key $inst $band] $inst}]
+        set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+        lappend chains [list $domain $ordered]
+    }
+}
+
+# CHAIN ENDS
+# A chain never ends on a crossing receiver, such as a synchronizer's first
+# stage: the last flop that is not one moves to the end.
+set receivers 0
+for {set index 0} {$index < [llength $chains]} {incr index} {
+    lassign [lindex $chains $index] domain ordered
+    if {![is_crossing_receiver [lindex $ordered end]]} {
+        continue
+    }
+    set last [llength $ordered]
+    while {[incr last -1] >= 0 && [is_crossing_receiver [lindex $ordered $last]]} {}
+    if {$last < 0} {
+        error "chain $index holds crossing receivers only"
+    }
+    set keeper [lindex $ordered $last]
+    set ordered [concat [lreplace $ordered $last $last] [list $keeper]]
+    lset chains $index [list $domain $ordered]
+    incr receivers
+}
+
+# STITCHING
+# The chain runs from scan_in[i] through SI and QN of each flop to
+# scan_out[i]. The kit's scan flop has QN only, so the data inverts at each
+# stage. The constant that held each scan output low is taken off.
+proc output_net {inst pin_name} {
+    set iterm [$inst findITerm $pin_name]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_[string tolower $pin_name]"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+proc port_net {name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "the netlist has no port $name"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+# Logic left driving nothing once a scan output leaves its constant goes too.
+proc remove_dead_logic {net} {
+    if {[llength [$net getBTerms]]} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return 0
+        }
+    }
+    set driver [net_driver $net]
+    set removed 0
+    if {$driver ne "NULL" && ![is_register [$driver getInst]]} {
+        set inst [$driver getInst]
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+        incr removed
+        foreach input $inputs {
+            incr removed [remove_dead_logic $input]
+        }
+    }
+    odb::dbNet_destroy $net
+    return $removed
+}
+
+set removed_cells 0
+for {set index 0} {$index < [llength $chains]} {incr index} {
+    lassign [lindex $chains $index] domain ordered
+    set previous [port_net "scan_in\[$index\]"]
+    foreach inst $ordered {
+        [$inst findITerm SI] connect $previous
+        set previous [output_net $inst QN]
+    }
+    set scan_out [$block findBTerm "scan_out\[$index\]"]
+    set old_net [$scan_out getNet]
+    if {$old_net ne "NULL"} {
+        $scan_out disconnect
+        incr removed_cells [remove_dead_logic $old_net]
+    }
+    $scan_out connect $previous
+    puts [format "scan chain %d: %-7s %5d flops, from %s to %s" $index $domain [llength $ordered] \
+        [[lindex $ordered 0] getName] [[lindex $ordered end] getName]]
+}
+figure scan_chains [llength $chains]
+figure scan_chain_ends_moved $receivers
+figure scan_output_cells_removed $removed_cells
+
+# SCAN ENABLE TREE
+# Every scan enable, the clock gates' test enables included, hangs on a tree
+# of buffers. Loads are taken in chain order, so each buffer serves flops
+# that lie together, and the buffers of one level are grouped the same way.
+set enable_net [port_net scan_en]
+set loads {}
+foreach chain $chains {
+    foreach inst [lindex $chain 1] {
+        lappend loads [$inst findITerm SE]
+    }
+}
+foreach iterm [$enable_net getITerms] {
+    lappend loads $iterm
+}
+set buffer_master [[ord::get_db] findMaster $scan_enable_buffer]
+set level 0
+set buffer_count 0
+while {[llength $loads] > $scan_enable_fanout} {
+    set drivers {}
+    for {set first 0} {$first < [llength $loads]} {incr first $scan_enable_fanout} {
+        set group [lrange $loads $first [expr {$first + $scan_enable_fanout - 1}]]
+        set name "scan_enable_${level}_[llength $drivers]"
+        set net [odb::dbNet_create $block $name]
+        set buffer [odb::dbInst_create $block $buffer_master "${name}_buffer"]
+        set x 0
+        set y 0
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $net
+            lassign [[$iterm getInst] getLocation] load_x load_y
+            incr x $load_x
+            incr y $load_y
+        }
+        $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm Y] connect $net
+        lappend drivers [$buffer findITerm A]
+        incr buffer_count
+    }
+    set loads $drivers
+    incr level
+}
+foreach iterm $loads {
+    $iterm connect $enable_net
+}
+figure scan_enable_buffers "$buffer_count in $level levels"
+
+# CHECKS
+global_connect
+check_supplies
+check_macros
+check_constraints
+write_stage stitch 1
