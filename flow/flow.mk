@@ -1,0 +1,56 @@
+# SETTINGS
+FLOW_BUILD        := $(BUILD)/flow
+FLOW_THREADS      := 4
+FLOW_NETLIST      ?= $(SYNTH_NETLIST)
+FLOW_SDC          ?= $(FUNC_SDC)
+FLOW_PLATFORM     := $(PLATFORM_STAMP)
+FLOW_MEMORY_LEFS  := $(MEMORY_LEFS)
+FLOW_MEMORY_LIBS  := $(MEMORY_LIBS)
+FLOW_COMMON       := flow/setup.tcl flow/settings.tcl flow/lib.tcl $(FLOW_SDC) $(FLOW_PLATFORM) \
+                     $(FLOW_MEMORY_LEFS) $(FLOW_MEMORY_LIBS)
+
+FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+           NETLIST=$(FLOW_NETLIST) SDC=$(FLOW_SDC) \
+           MEMORY_LEFS="$(FLOW_MEMORY_LEFS)" MEMORY_LIBS="$(FLOW_MEMORY_LIBS)"
+
+# $(1) is the script and $(2) the database it starts from, none for the
+# floorplan, which reads the synthesized netlist.
+flow_run = mkdir -p $(FLOW_BUILD)/logs && set -o pipefail && \
+           $(FLOW_ENV) STAGE_INPUT=$(2) $(PNR) -no_init -exit -threads $(FLOW_THREADS) $(1) 2>&1 | tee $(FLOW_BUILD)/logs/$(basename $(notdir $(1))).log
+
+# STAGES
+.PHONY: floorplan global-place place check-floorplan check-floorplan-test
+
+floorplan: $(FLOW_BUILD)/scan.odb
+global-place: $(FLOW_BUILD)/stitch.odb
+place: $(FLOW_BUILD)/place.odb
+
+$(FLOW_BUILD)/floorplan.odb: flow/floorplan.tcl $(FLOW_NETLIST) $(FLOW_COMMON)
+	$(call flow_run,$<,)
+
+$(FLOW_BUILD)/macros.odb: flow/macros.tcl $(FLOW_BUILD)/floorplan.odb $(FLOW_COMMON)
+	$(call flow_run,$<,$(FLOW_BUILD)/floorplan.odb)
+
+$(FLOW_BUILD)/taps.odb: flow/taps.tcl $(FLOW_BUILD)/macros.odb $(FLOW_COMMON)
+	$(call flow_run,$<,$(FLOW_BUILD)/macros.odb)
+
+$(FLOW_BUILD)/pdn.odb: flow/pdn.tcl $(FLOW_BUILD)/taps.odb $(FLOW_COMMON)
+	$(call flow_run,$<,$(FLOW_BUILD)/taps.odb)
+
+$(FLOW_BUILD)/pins.odb: flow/pins.tcl $(FLOW_BUILD)/pdn.odb $(FLOW_COMMON)
+	$(call flow_run,$<,$(FLOW_BUILD)/pdn.odb)
+
+$(FLOW_BUILD)/scan.odb: flow/scan_swap.tcl $(FLOW_BUILD)/pins.odb $(FLOW_COMMON)
+	$(call flow_run,$<,$(FLOW_BUILD)/pins.odb)
+
+$(FLOW_BUILD)/stitch.odb: flow/scan_stitch.tcl $(FLOW_BUILD)/scan.odb $(FLOW_COMMON)
+	$(call flow_run,$<,$(FLOW_BUILD)/scan.odb)
+
+$(FLOW_BUILD)/place.odb: flow/place.tcl $(FLOW_BUILD)/stitch.odb $(FLOW_COMMON)
+	$(call flow_run,$<,$(FLOW_BUILD)/stitch.odb)
+
+$(FLOW_BUILD)/place.def $(FLOW_BUILD)/place.v: $(FLOW_BUILD)/place.odb
+
+# FLOORPLAN CHECK
+check-floorplan: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/floorplan.odb scripts/check_floorplan.tcl
+	$(call flow_run,scripts/check_floorplan.tcl,$(FLOW_BUILD)/place.odb)
