@@ -10,7 +10,7 @@ FLOW_COMMON       := flow/setup.tcl flow/settings.tcl flow/lib.tcl $(FLOW_SDC) $
                      $(FLOW_MEMORY_LEFS) $(FLOW_MEMORY_LIBS)
 
 FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
-           NETLIST=$(FLOW_NETLIST) SDC=$(FLOW_SDC) \
+           NETLIST=$(FLOW_NETLIST) SDC=$(FLOW_SDC) FLOORPLAN_DB=$(FLOW_BUILD)/floorplan.odb \
            MEMORY_LEFS="$(FLOW_MEMORY_LEFS)" MEMORY_LIBS="$(FLOW_MEMORY_LIBS)"
 
 # $(1) is the script and $(2) the database it starts from, none for the
@@ -54,3 +54,20 @@ $(FLOW_BUILD)/place.def $(FLOW_BUILD)/place.v: $(FLOW_BUILD)/place.odb
 # FLOORPLAN CHECK
 check-floorplan: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/floorplan.odb scripts/check_floorplan.tcl
 	$(call flow_run,scripts/check_floorplan.tcl,$(FLOW_BUILD)/place.odb)
+
+# The check must fail on a placed database with a memory turned back and a
+# link pin moved east, read with settings that ask for a square core and M8.
+FLOORPLAN_TEST := $(FLOW_BUILD)/check_test
+
+check-floorplan-test: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/floorplan.odb scripts/check_floorplan.tcl \
+                      tests/cases/floorplan_faults.tcl tests/cases/floorplan_settings.tcl \
+                      tests/cases/floorplan_expected.txt
+	mkdir -p $(FLOORPLAN_TEST)
+	$(call flow_run,tests/cases/floorplan_faults.tcl,$(FLOW_BUILD)/place.odb)
+	! $(FLOW_ENV) STAGE_INPUT=$(FLOORPLAN_TEST)/faulty.odb FLOORPLAN_SETTINGS=tests/cases/floorplan_settings.tcl \
+	    $(PNR) -no_init -exit -threads $(FLOW_THREADS) scripts/check_floorplan.tcl > $(FLOORPLAN_TEST)/check.log 2>&1
+	grep -E '^(PASS|FAIL) ' $(FLOORPLAN_TEST)/check.log
+	while read -r name; do \
+	    grep -q "^FAIL $$name" $(FLOORPLAN_TEST)/check.log || { echo "the check missed: $$name"; exit 1; }; \
+	done < tests/cases/floorplan_expected.txt
+	echo "check-floorplan-test: the check failed on every planted fault"
