@@ -28,11 +28,15 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $v6_cut_pitch
 
 # MEMORY GRID
-# The core M5 straps cross every memory and land on its M4 supply stripes.
+# Denser M5 straps over every memory land on its M4 supply stripes and rise
+# to the M6 straps, since the memories draw about half of the block's power.
 define_pdn_grid -name memories -voltage_domains CORE -macro \
     -cells [list $data_memory_master $sideband_memory_master $route_table_master] \
     -halo [lrepeat 4 $macro_halo]
+add_pdn_stripe -grid memories -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
+    -pitch $memory_strap_pitch -offset $m5_strap_offset
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen
 

@@ -44,6 +44,20 @@ figure setup_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cm
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# Static drop with the timer's default activity, the memories' Liberty power
+# and the resistances of the layer RC file, fed at the supply pins alone. It
+# is an estimate only: the sign-off drop takes the workload's activity.
+foreach net_name {VDD VSS} {
+    set_pdnsim_net_voltage -net $net_name -voltage [expr {$net_name eq "VDD" ? $supply_voltage : 0.0}]
+    utl::teeStringBegin
+    analyze_power_grid -net $net_name
+    set drop_report [utl::teeStringEnd]
+    if {![regexp {Percentage drop\s*:\s*([0-9.]+)} $drop_report -> drop]} {
+        error "no drop figure in the report of $net_name"
+    }
+    figure ${net_name}_drop_estimate_pct $drop
+}
+
 # Where the receive domain landed, against the strip planned for it.
 set receive_box {}
 foreach inst [$block getInsts] {

@@ -32,14 +32,16 @@ set tap_reach 25.0                  ;# the kit allows 30 um from a tap
 set rail_width 0.018
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072
-set m5_strap_pitch 5.4
+set m5_strap_pitch 2.7
 set m5_strap_offset 0.3
 set upper_strap_width 0.544         ;# M6 and M7
-set upper_strap_pitch 6.4           ;# per net, so VSS sits half a pitch from VDD
-set upper_strap_offset 1.6
+set upper_strap_pitch 5.76          ;# per net, so VSS sits half a pitch from VDD
+set upper_strap_offset 2.4
+set memory_strap_pitch 1.08         ;# M5 over the memories
 set v6_cut_pitch {0.08 0.08}
 set supply_pin_depth 1.0
 set grid_track_share_limit 0.25
+set supply_voltage 0.63             ;# slow corner
 
 # PINS
 set pin_layer_horizontal M4
