@@ -83,7 +83,7 @@ package iport_model;
             bit [31:0] span;
             if (high <= low)
                 return low;
-            span = bit'(high - low + 1);
+            span = 32'(high - low + 1);
             return low + int'(next() % span);
         endfunction
 
@@ -128,8 +128,7 @@ package iport_model;
         logic [255:0] data [$];
         logic [3:0]  count [$];
         logic [31:0] route_header;
-        route_view   view;
-        route_view   other_view;            // a write reply may be routed with the old or the new values
+        route_view   view;                  // values when the header arrived
         int          epoch;
         int          send_cycle;
         int          words_sent;
@@ -153,7 +152,6 @@ package iport_model;
             kind = KIND_DATA;
             route_header = '0;
             view = null;
-            other_view = null;
             epoch = 0;
             send_cycle = 0;
             words_sent = 0;
@@ -364,6 +362,10 @@ package iport_model;
         int          region;
         logic [31:0] table_entry [3][256];
         bit          table_known [3][256];
+        int          change_cycle [$];           // writes that can change a route, in arrival order
+        int          change_target [$];
+        int          change_address [$];
+        logic [31:0] change_value [$];
 
         function new();
             num_vcs = 0;
@@ -412,7 +414,14 @@ package iport_model;
         endfunction
 
         // Reply to one request. Sets known to 0 where flit 2 is not defined.
-        function logic [255:0] configure(logic [255:0] request, output bit known);
+        function void log_change(int when, int target, int address, logic [31:0] value);
+            change_cycle.push_back(when);
+            change_target.push_back(target);
+            change_address.push_back(address);
+            change_value.push_back(value);
+        endfunction
+
+        function logic [255:0] configure(logic [255:0] request, int when, output bit known);
             logic [31:0] command;
             logic [31:0] write_data;
             logic [31:0] old_value;
@@ -435,6 +444,7 @@ package iport_model;
                 if (write) begin
                     table_entry[target][address] = write_data;
                     table_known[target][address] = 1'b1;
+                    log_change(when, target, address, write_data);
                 end
             end else begin
                 case (address)
@@ -448,6 +458,8 @@ package iport_model;
                         known = 1'b0;
                     end
                 endcase
+                if (write && address < 3)
+                    log_change(when, 3, address, write_data);
                 if (write) begin
                     case (address)
                         0: self_coord = write_data[11:0];
@@ -495,10 +507,12 @@ package iport_model;
         packet_record open_on_link [MAX_VCS];
         int           link_words;
         int           discarded_words;
+        bit           closed [MAX_VCS];            // a closing word left since credit_ready last fell
 
         // buffer and crossbar
         expected_word expected [MAX_VCS][$];
         request_record requests [MAX_VCS][$];
+        request_record request_log [MAX_VCS][$];   // every request, never pruned
         request_record grant_order [$];
         int           granted_open;
         bit           in_packet;
@@ -542,6 +556,7 @@ package iport_model;
                 owed[v] = 0;
                 initial_credits[v] = 0;
                 open_on_link[v] = null;
+                closed[v] = 1'b0;
             end
         endfunction
 
@@ -629,14 +644,12 @@ package iport_model;
                 KIND_CONFIG: begin
                     bit known;
                     logic [255:0] reply;
-                    reply = state.configure(packet.data[0], known);
+                    reply = state.configure(packet.data[0], cycle, known);
                     entry = new(packet, reply, 4'd4, 1'b1, 1'b1, sample_time);
                     if (!known)
                         entry.mask[95:64] = '0;
                     if (registers_uncertain && packet.data[0][37:36] == 2'd3)
                         entry.mask[95:64] = '0;
-                    if (packet.data[0][32])
-                        packet.other_view = state.view(packet.route_header);
                     expected[vc].push_back(entry);
                 end
                 default: begin
@@ -746,6 +759,7 @@ package iport_model;
                 for (int v = 0; v < MAX_VCS; v++) begin
                     credits[v] = 0;
                     owed[v] = 0;
+                    closed[v] = 1'b0;
                 end
                 link_blocked = 1'b1;
                 return;
@@ -864,6 +878,7 @@ package iport_model;
                 fail($sformatf("request %0d cycles after alloc_in_reset fell", cycle - reset_fall_cycle));
             entry = new(vc, output_port, request_class, length, cycle);
             requests[vc].push_back(entry);
+            request_log[vc].push_back(entry);
         endfunction
 
         function void end_notice(int vc);
@@ -899,21 +914,67 @@ package iport_model;
             return ((data ^ wanted) & entry.mask) == '0 && count == entry.count && tail == entry.tail;
         endfunction
 
-        function logic [255:0] header_out(expected_word entry, int route_port, bit other);
+        // Values a decision may have used: those at the header's arrival, and each state after a
+        // later write that arrived before the request, since such a decision may see either.
+        function void candidate_views(packet_record packet, int last_cycle, ref route_view views [$]);
+            route_view current_view;
+            int first;
+            views.delete();
+            if (packet.view == null)
+                return;
+            views.push_back(packet.view);
+            first = state.change_cycle.size();
+            while (first > 0 && state.change_cycle[first-1] >= packet.send_cycle)
+                first--;
+            current_view = packet.view;
+            for (int index = first; index < state.change_cycle.size() && state.change_cycle[index] <= last_cycle; index++) begin
+                route_view next_view;
+                int target;
+                next_view = new();
+                next_view.self_coord = current_view.self_coord;
+                next_view.bias = current_view.bias;
+                next_view.adaptive = current_view.adaptive;
+                for (int d = 0; d < 3; d++) begin
+                    next_view.entry[d] = current_view.entry[d];
+                    next_view.entry_known[d] = current_view.entry_known[d];
+                end
+                target = state.change_target[index];
+                if (target == 3) begin
+                    case (state.change_address[index])
+                        0: next_view.self_coord = state.change_value[index][11:0];
+                        1: next_view.bias = state.change_value[index][3:0];
+                        default: next_view.adaptive = state.change_value[index][0];
+                    endcase
+                end else if (state.change_address[index] == partition_of(packet.route_header) * 16
+                                                           + coordinate(packet.route_header, target)) begin
+                    next_view.entry[target] = state.change_value[index];
+                    next_view.entry_known[target] = 1'b1;
+                end else begin
+                    continue;
+                end
+                views.push_back(next_view);
+                current_view = next_view;
+            end
+        endfunction
+
+        function logic [255:0] header_out(expected_word entry, int route_port, route_view view);
             logic [255:0] value;
-            packet_record packet;
             value = entry.data;
-            packet = entry.packet;
-            if (entry.header && packet.view != null)
-                value[31:0] = leaving_header((other && packet.other_view != null) ? packet.other_view : packet.view,
-                                             value[31:0], route_port);
+            if (entry.header && view != null)
+                value[31:0] = leaving_header(view, value[31:0], route_port);
             return value;
         endfunction
 
-        function bit fits_either(expected_word entry, logic [255:0] data, logic [3:0] count, bit tail, int route_port);
-            if (fits(entry, data, count, tail, header_out(entry, route_port, 1'b0)))
-                return 1'b1;
-            return entry.packet.other_view != null && fits(entry, data, count, tail, header_out(entry, route_port, 1'b1));
+        function bit fits_any(expected_word entry, logic [255:0] data, logic [3:0] count, bit tail, int route_port,
+                              int request_cycle);
+            route_view views [$];
+            if (!entry.header || entry.packet.view == null)
+                return fits(entry, data, count, tail, entry.data);
+            candidate_views(entry.packet, request_cycle, views);
+            foreach (views[index])
+                if (fits(entry, data, count, tail, header_out(entry, route_port, views[index])))
+                    return 1'b1;
+            return 1'b0;
         endfunction
 
         function string describe(logic [255:0] data, logic [3:0] count, bit tail);
@@ -963,7 +1024,7 @@ package iport_model;
                         finish_packet(null, tail);
                         return;
                     end
-                    if (entry.maybe && !fits_either(entry, data, count, tail, current.port)) begin
+                    if (entry.maybe && !fits_any(entry, data, count, tail, current.port, current.cycle)) begin
                         if (drop_lost(vc, entry.packet))
                             continue;
                     end
@@ -989,6 +1050,7 @@ package iport_model;
                     packet.cut = 1'b1;
                     packet.words_out++;
                 end
+                closed[vc] = 1'b1;
                 finish_packet(packet, 1'b1);
                 return;
             end
@@ -1001,10 +1063,10 @@ package iport_model;
                 return;
             end
             entry = expected[vc].pop_front();
-            if (!fits_either(entry, data, count, tail, current.port))
+            if (!fits_any(entry, data, count, tail, current.port, current.cycle))
                 fail($sformatf("VC %0d packet %0d word %0d differs:\n    seen     %s\n    expected %s", vc, entry.packet.id,
                                entry.packet.words_out, describe(data, count, tail),
-                               describe(header_out(entry, current.port, 1'b0), entry.count, entry.tail)));
+                               describe(header_out(entry, current.port, entry.packet.view), entry.count, entry.tail)));
             entry.packet.words_out++;
             if (!entry.no_credit)
                 owed[vc]++;
@@ -1064,7 +1126,9 @@ package iport_model;
                     end
                 if (requests[v].size() != 0)
                     fail($sformatf("VC %0d: %0d requests never completed", v, requests[v].size()));
-                if (valid_vc(v) && credits[v] != region - 1)
+                // A closing word outside the kept slot takes a slot from the reissue and returns none when it
+                // leaves, so the specification leaves such a VC one credit short until the next reset.
+                if (valid_vc(v) && credits[v] != region - 1 && !(closed[v] && credits[v] == region - 2))
                     fail($sformatf("VC %0d: upstream holds %0d credits after the drain, not R - 1 = %0d", v, credits[v], region - 1));
                 if (valid_vc(v) && !credits_uncertain && owed[v] != 0)
                     fail($sformatf("VC %0d: %0d credits owed after the drain", v, owed[v]));
@@ -1124,6 +1188,8 @@ package iport_model;
             bit saturated [PAIRS];
             int low [PORTS];
             int high [PORTS];
+            bit known_bound [PORTS];
+            route_view views [$];
             int checked;
             int skipped;
             checked = 0;
@@ -1149,25 +1215,25 @@ package iport_model;
                     continue;
                 end
                 vc_class = packet.vc % 4;
-                for (int p = 0; p < PORTS; p++) begin
-                    low[p] = 0;
-                    high[p] = 0;
-                end
-                for (int which = 0; which < 2; which++) begin
-                    route_view view;
-                    view = (which == 0) ? packet.view : packet.other_view;
-                    if (view == null)
-                        continue;
-                    choice.collect(view, packet.route_header);
+                for (int p = 0; p < PORTS; p++)
+                    known_bound[p] = 1'b0;
+                candidate_views(packet, packet.request_cycle, views);
+                fault = "";
+                foreach (views[which]) begin
+                    choice.collect(views[which], packet.route_header);
                     for (int index = 0; index < choice.count; index++) begin
                         int pair;
-                        pair = choice.port[index] * CLASSES + vc_class;
-                        cost_bounds(packet, by_pair[pair], saturated[pair], pair, low[choice.port[index]], high[choice.port[index]]);
+                        int p;
+                        p = choice.port[index];
+                        pair = p * CLASSES + vc_class;
+                        if (!known_bound[p])
+                            cost_bounds(packet, by_pair[pair], saturated[pair], pair, low[p], high[p]);
+                        known_bound[p] = 1'b1;
                     end
+                    fault = choice.judge(views[which], packet.route_header, packet.port, low, high);
+                    if (fault == "")
+                        break;
                 end
-                fault = choice.judge(packet.view, packet.route_header, packet.port, low, high);
-                if (fault != "" && packet.other_view != null)
-                    fault = choice.judge(packet.other_view, packet.route_header, packet.port, low, high);
                 if (fault != "") begin
                     cycle = packet.request_cycle;
                     fail($sformatf("route of packet %0d (VC %0d, header %h, sent in cycle %0d): %s", packet.id, packet.vc,

@@ -1,0 +1,1576 @@
+// Self-checking top-level testbench of the input port.
+module iport_tb;
+
+    timeunit 1ns;
+    timeprecision 100fs;
+
+    import iport_model::*;
+
+    // CLOCKS AND RESETS
+    localparam real RX_PERIOD = 1.28;
+    localparam real RX_PHASE = 0.3371;            // never lands on a core clock edge
+    localparam real LOSS_WINDOW = 16 * RX_PERIOD;  // words taken this soon before a receive reset may be lost in the FIFO
+
+    real  period = 1.111;
+    logic clk = 1'b0;
+    logic rx_clk = 1'b0;
+    logic rst_n = 1'b0;
+    logic rx_rst_n = 1'b0;
+
+    initial begin
+        if (!$value$plusargs("period_ns=%f", period))
+            period = 1.111;
+        forever begin
+            #(period / 2.0);
+            clk = ~clk;
+        end
+    end
+
+    initial begin
+        #(RX_PHASE);
+        forever begin
+            #(RX_PERIOD / 2.0);
+            rx_clk = ~rx_clk;
+        end
+    end
+
+    // DESIGN
+    logic         scan_en = 1'b0;
+    logic         test_mode = 1'b0;
+    logic [7:0]   scan_in = '0;
+    wire  [7:0]   scan_out;
+    logic         link_valid = 1'b0;
+    logic [255:0] link_data = '0;
+    logic [3:0]   link_count = '0;
+    logic         link_tail = 1'b0;
+    logic [2:0]   link_vc = '0;
+    wire          credit_ready;
+    wire          credit_valid;
+    wire  [2:0]   credit_vc;
+    logic [1:0]   cbus_valid = '0;
+    logic [11:0]  cbus_port = '0;
+    logic [31:0]  cbus_level = '0;
+    wire          alloc_req_valid;
+    wire  [2:0]   alloc_req_vc;
+    wire  [5:0]   alloc_req_port;
+    wire  [1:0]   alloc_req_class;
+    wire  [5:0]   alloc_req_length;
+    wire          alloc_end_valid;
+    wire  [2:0]   alloc_end_vc;
+    logic         alloc_grant_valid = 1'b0;
+    logic [2:0]   alloc_grant_vc = '0;
+    wire          alloc_in_reset;
+    wire          xbar_valid;
+    wire  [255:0] xbar_data;
+    wire  [3:0]   xbar_count;
+    wire          xbar_tail;
+    wire  [2:0]   xbar_vc;
+
+    iport dut (
+        .clk               (clk),
+        .rx_clk            (rx_clk),
+        .rst_n             (rst_n),
+        .rx_rst_n          (rx_rst_n),
+        .scan_en           (scan_en),
+        .test_mode         (test_mode),
+        .scan_in           (scan_in),
+        .scan_out          (scan_out),
+        .link_valid        (link_valid),
+        .link_data         (link_data),
+        .link_count        (link_count),
+        .link_tail         (link_tail),
+        .link_vc           (link_vc),
+        .credit_ready      (credit_ready),
+        .credit_valid      (credit_valid),
+        .credit_vc         (credit_vc),
+        .cbus_valid        (cbus_valid),
+        .cbus_port         (cbus_port),
+        .cbus_level        (cbus_level),
+        .alloc_req_valid   (alloc_req_valid),
+        .alloc_req_vc      (alloc_req_vc),
+        .alloc_req_port    (alloc_req_port),
+        .alloc_req_class   (alloc_req_class),
+        .alloc_req_length  (alloc_req_length),
+        .alloc_end_valid   (alloc_end_valid),
+        .alloc_end_vc      (alloc_end_vc),
+        .alloc_grant_valid (alloc_grant_valid),
+        .alloc_grant_vc    (alloc_grant_vc),
+        .alloc_in_reset    (alloc_in_reset),
+        .xbar_valid        (xbar_valid),
+        .xbar_data         (xbar_data),
+        .xbar_count        (xbar_count),
+        .xbar_tail         (xbar_tail),
+        .xbar_vc           (xbar_vc)
+    );
+
+    // TESTBENCH STATE
+    localparam int GRANT_HOLD = 0;
+    localparam int GRANT_PROMPT = 1;
+    localparam int GRANT_RANDOM = 2;
+    localparam int GRANT_MANUAL = 3;
+    localparam int BUS_QUIET = 0;
+    localparam int BUS_REFRESH = 1;
+    localparam int BUS_RANDOM = 2;
+
+    scoreboard    sb;
+    random_source rng;
+    string        test_name = "workload";
+    int           seed = 1;
+    int           cycle = 0;
+    int           rx_cycle = 0;
+    event         core_tick;
+    event         rx_tick;
+
+    // link driver
+    packet_record link_queue [MAX_VCS][$];
+    int           link_next [MAX_VCS];
+    bit           link_enable = 1'b0;
+    bit           whole_packets = 1'b0;          // start a packet only with credits for all of it
+    bit           idle_noise = 1'b0;             // random fields while a valid is low
+    bit           link_in_order = 1'b0;          // packets go in the order they were made, one at a time
+    int           link_gap_percent = 0;
+    int           link_stay_percent = 50;
+    int           link_last_vc = 0;
+    longint       link_sent = 0;
+    int           last_send_rx_cycle = 0;
+    bit           feed_enable = 1'b0;
+    bit           feed_mask [MAX_VCS];
+    int           feed_shortest = 2;
+    int           feed_longest = 8;
+    int           feed_long_percent = 0;
+    int           feed_invalid_percent = 0;
+    int           aligned_percent = 30;
+    int           partitions [$];
+
+    // allocator
+    int           grant_mode = GRANT_PROMPT;
+    bit           grant_hold [MAX_VCS];
+    int           grant_delay_max = 0;
+    int           manual_grants [$];
+    bit           junk_grants = 1'b0;
+    int           grant_ready_cycle [MAX_VCS][$];
+
+    // credit bus
+    int           bus_mode = BUS_QUIET;
+    logic [15:0]  truth [PORTS];
+    int           bus_directed [$];
+    logic [15:0]  bus_directed_levels [$];
+    int           bus_sweep = 0;
+    int           bus_busy_percent = 60;
+    int           bus_change_percent = 2;
+
+    // observation
+    longint       xbar_total = 0;
+    int           last_xbar_cycle = 0;
+    int           last_credit_cycle = 0;
+    int           ready_rise_cycle = -1;
+    int           ready_rise_rx_cycle = -1;
+    int           first_send_after_rise = -1;
+    bit           core_reset_pending = 1'b0;
+    bit           rst_previous = 1'b0;          // rst_n at the previous core clock edge
+    int           rst_high_edges = 0;
+    int           rx_low_edges = 8;
+    int           both_high_edges = 0;
+    bit           ready_seen = 1'b0;
+    bit           in_reset_seen = 1'b1;
+    int           in_reset_fall_cycle = -100;
+    int           reserved_count [PORTS][CLASSES];
+
+    initial begin
+        if (!$value$plusargs("test=%s", test_name))
+            test_name = "workload";
+        if (!$value$plusargs("seed=%d", seed))
+            seed = 1;
+        rng = new(64'(seed) * 64'd1000003 + 64'(test_name.len()));
+        sb = new();
+        for (int v = 0; v < MAX_VCS; v++) begin
+            link_next[v] = 0;
+            feed_mask[v] = 1'b1;
+            grant_hold[v] = 1'b0;
+        end
+        for (int p = 0; p < PORTS; p++) begin
+            truth[p] = '0;
+            for (int c = 0; c < CLASSES; c++)
+                reserved_count[p][c] = 0;
+        end
+        partitions.push_back(0);
+    end
+
+    // WATCHDOG
+    initial begin
+        #(400us);
+        $display("MISMATCH: watchdog, the run did not end within 400 us of simulated time");
+        $display("BENCH FAIL");
+        $finish;
+    end
+
+    // CORE CLOCK SIDE
+    always @(posedge clk) begin
+        cycle++;
+        sb.cycle = cycle;
+        observe();
+        allocate();
+        drive_bus();
+        track_resets();
+        if (sb.errors >= 30) begin
+            $display("BENCH FAIL: %0d mismatches, run stopped", sb.errors);
+            $finish;
+        end
+        ->core_tick;
+    end
+
+    function automatic bit any_set(logic [255:0] value);
+        return value !== '0;
+    endfunction
+
+    task automatic check_outputs();
+        bit in_reset;
+        in_reset = !rst_previous || (alloc_in_reset === 1'b1);
+        if ($isunknown({xbar_valid, alloc_req_valid, alloc_end_valid, credit_valid, credit_ready, alloc_in_reset}))
+            sb.fail("a valid, credit_ready or alloc_in_reset output is unknown");
+        if (xbar_valid !== 1'b1 && (any_set(xbar_data) || xbar_count !== '0 || xbar_tail !== 1'b0 || xbar_vc !== '0))
+            sb.fail("xbar_ fields are not zero while xbar_valid is 0");
+        if (alloc_req_valid !== 1'b1 && (alloc_req_vc !== '0 || alloc_req_port !== '0 || alloc_req_class !== '0
+                                          || alloc_req_length !== '0))
+            sb.fail("alloc_req_ fields are not zero while alloc_req_valid is 0");
+        if (alloc_end_valid !== 1'b1 && alloc_end_vc !== '0)
+            sb.fail("alloc_end_vc is not zero while alloc_end_valid is 0");
+        if (credit_valid !== 1'b1 && credit_vc !== '0)
+            sb.fail("credit_vc is not zero while credit_valid is 0");
+        if (!rst_previous && alloc_in_reset !== 1'b1)
+            sb.fail("alloc_in_reset is not 1 in the cycle after a clock edge in core reset");
+        if (!rst_previous && credit_ready !== 1'b0)
+            sb.fail("credit_ready is not 0 during core reset");
+        if (in_reset && (xbar_valid !== 1'b0 || alloc_req_valid !== 1'b0 || alloc_end_valid !== 1'b0 || credit_valid !== 1'b0))
+            sb.fail("a functional output is not 0 while the core logic is in reset");
+        if (alloc_in_reset === 1'b1 && rst_high_edges > 4)
+            sb.fail($sformatf("alloc_in_reset still 1 %0d cycles after the core reset ended", rst_high_edges));
+        if (rx_low_edges >= 4 && credit_ready !== 1'b0)
+            sb.fail("credit_ready is not 0 during a receive reset");
+        if (credit_ready === 1'b1 && !ready_seen && both_high_edges < 2)
+            sb.fail("credit_ready rose while a reset was active");
+    endtask
+
+    task automatic observe();
+        if (cycle <= 2)
+            return;
+        check_outputs();
+        if (xbar_valid === 1'b1) begin
+            sb.xbar(xbar_data, xbar_count, xbar_tail, int'(xbar_vc));
+            xbar_total++;
+            last_xbar_cycle = cycle;
+        end
+        if (alloc_req_valid === 1'b1) begin
+            sb.request(int'(alloc_req_vc), int'(alloc_req_port), int'(alloc_req_class), int'(alloc_req_length));
+            reserved_count[int'(alloc_req_port)][int'(alloc_req_vc) % 4]++;
+        end
+        if (alloc_end_valid === 1'b1)
+            sb.end_notice(int'(alloc_end_vc));
+        if (credit_ready === 1'b1 && !ready_seen) begin
+            ready_seen = 1'b1;
+            ready_rise_cycle = cycle;
+            ready_rise_rx_cycle = rx_cycle;
+            first_send_after_rise = -1;
+            sb.ready_changed(1'b1);
+        end else if (credit_ready !== 1'b1 && ready_seen) begin
+            ready_seen = 1'b0;
+            sb.ready_changed(1'b0);
+            abandon_open_packets();
+        end
+        if (credit_valid === 1'b1) begin
+            sb.credit(int'(credit_vc));
+            last_credit_cycle = cycle;
+        end
+        if (core_reset_pending) begin
+            core_reset_pending = 1'b0;
+            sb.core_reset(cycle, $realtime);
+            clear_reservations();
+        end
+        if (alloc_in_reset === 1'b1 && !in_reset_seen) begin
+            in_reset_seen = 1'b1;
+            if (!sb.core_in_reset)
+                sb.core_reset(cycle, $realtime);
+        end else if (alloc_in_reset === 1'b0 && in_reset_seen) begin
+            in_reset_seen = 1'b0;
+            in_reset_fall_cycle = cycle;
+            sb.core_reset_done(cycle);
+        end
+    endtask
+
+    task automatic track_resets();
+        rst_previous = (rst_n === 1'b1);
+        rst_high_edges = rst_previous ? rst_high_edges + 1 : 0;
+        if (rx_rst_n === 1'b0)
+            rx_low_edges++;
+        else
+            rx_low_edges = 0;
+        if (rst_n === 1'b1 && rx_rst_n === 1'b1)
+            both_high_edges++;
+        else
+            both_high_edges = 0;
+    endtask
+
+    function automatic void clear_reservations();
+        for (int p = 0; p < PORTS; p++)
+            for (int c = 0; c < CLASSES; c++)
+                reserved_count[p][c] = 0;
+    endfunction
+
+    // The upstream drops the rest of a packet that credit_ready falling cut off.
+    function automatic void abandon_open_packets();
+        for (int v = 0; v < MAX_VCS; v++)
+            if (link_next[v] > 0) begin
+                void'(link_queue[v].pop_front());
+                link_next[v] = 0;
+            end
+    endfunction
+
+    // ALLOCATOR
+    function automatic int pick_grant();
+        int chosen;
+        int oldest;
+        chosen = -1;
+        oldest = NEVER;
+        if (grant_mode == GRANT_MANUAL) begin
+            if (manual_grants.size() > 0 && sb.oldest_waiting(manual_grants[0]) != null)
+                return manual_grants.pop_front();
+            return -1;
+        end
+        if (grant_mode == GRANT_HOLD)
+            return -1;
+        for (int v = 0; v < MAX_VCS; v++) begin
+            request_record waiting;
+            if (grant_hold[v])
+                continue;
+            waiting = sb.oldest_waiting(v);
+            if (waiting == null)
+                continue;
+            if (grant_mode == GRANT_RANDOM) begin
+                while (grant_ready_cycle[v].size() < sb.waiting(v))
+                    grant_ready_cycle[v].push_back(cycle + rng.range(0, grant_delay_max));
+                if (grant_ready_cycle[v][0] > cycle)
+                    continue;
+            end
+            if (waiting.cycle < oldest) begin
+                oldest = waiting.cycle;
+                chosen = v;
+            end
+        end
+        return chosen;
+    endfunction
+
+    task automatic allocate();
+        int vc;
+        alloc_grant_valid <= 1'b0;
+        alloc_grant_vc <= idle_noise ? 3'(rng.next()) : 3'd0;
+        if (rst_n === 1'b0 || alloc_in_reset === 1'b1 || core_reset_pending || cycle <= 2) begin
+            for (int v = 0; v < MAX_VCS; v++)
+                grant_ready_cycle[v].delete();
+            if (junk_grants && rst_n === 1'b0 && rng.chance(60)) begin
+                alloc_grant_valid <= 1'b1;
+                alloc_grant_vc <= 3'(rng.next());
+            end
+            return;
+        end
+        if (sb.granted_open >= 2)
+            return;
+        vc = pick_grant();
+        if (vc < 0)
+            return;
+        reserved_count[sb.oldest_waiting(vc).port][vc % 4]--;
+        sb.grant(vc, cycle + 1);
+        if (grant_ready_cycle[vc].size() > 0)
+            void'(grant_ready_cycle[vc].pop_front());
+        alloc_grant_valid <= 1'b1;
+        alloc_grant_vc <= 3'(vc);
+    endtask
+
+    // CREDIT BUS
+    task automatic drive_bus();
+        int ports [2];
+        logic [15:0] levels [2];
+        bit used [2];
+        bit maybe;
+        for (int slot = 0; slot < 2; slot++) begin
+            used[slot] = 1'b0;
+            ports[slot] = 0;
+            levels[slot] = '0;
+            if (bus_directed.size() > 0) begin
+                ports[slot] = bus_directed.pop_front();
+                levels[slot] = bus_directed_levels.pop_front();
+                used[slot] = 1'b1;
+            end else if (bus_mode == BUS_REFRESH) begin
+                ports[slot] = bus_sweep;
+                levels[slot] = truth[bus_sweep];
+                used[slot] = 1'b1;
+                bus_sweep = (bus_sweep + 1) % PORTS;
+            end else if (bus_mode == BUS_RANDOM && rng.chance(bus_busy_percent)) begin
+                ports[slot] = rng.range(0, PORTS - 1);
+                if (rng.chance(bus_change_percent))
+                    truth[ports[slot]] = random_levels();
+                levels[slot] = truth[ports[slot]];
+                used[slot] = 1'b1;
+            end
+        end
+        // Both slots on one port: slot 0 carries other levels, which slot 1 must overrule.
+        if (bus_mode == BUS_RANDOM && used[0] && rng.chance(4)) begin
+            ports[1] = ports[0];
+            levels[1] = truth[ports[0]];
+            levels[0] = random_levels();
+            used[1] = 1'b1;
+        end
+        maybe = (rst_n !== 1'b1) || (alloc_in_reset === 1'b1) || core_reset_pending || (cycle - in_reset_fall_cycle < 3);
+        if (used[0] && !(used[1] && ports[1] == ports[0]))
+            sb.bus_update(cycle + 1, ports[0], levels[0], maybe);
+        if (used[1])
+            sb.bus_update(cycle + 1, ports[1], levels[1], maybe);
+        cbus_valid <= {used[1], used[0]};
+        cbus_port <= {used[1] ? 6'(ports[1]) : idle_noise ? 6'(rng.next()) : 6'd0,
+                      used[0] ? 6'(ports[0]) : idle_noise ? 6'(rng.next()) : 6'd0};
+        cbus_level <= {used[1] ? levels[1] : idle_noise ? 16'(rng.next()) : 16'd0,
+                       used[0] ? levels[0] : idle_noise ? 16'(rng.next()) : 16'd0};
+    endtask
+
+    function automatic logic [15:0] random_levels();
+        logic [15:0] value;
+        for (int c = 0; c < CLASSES; c++)
+            value[4*c +: 4] = rng.chance(70) ? 4'(rng.range(0, 5)) : 4'(rng.range(0, 15));
+        return value;
+    endfunction
+
+    function automatic int level_of(int output_port, int vc_class);
+        return int'(truth[output_port][4*vc_class +: 4]);
+    endfunction
+
+    function automatic void send_levels(int output_port, logic [15:0] levels);
+        bus_directed.push_back(output_port);
+        bus_directed_levels.push_back(levels);
+    endfunction
+
+    // LINK SIDE
+    always @(posedge rx_clk) begin
+        rx_cycle++;
+        drive_link();
+        ->rx_tick;
+    end
+
+    function automatic bit may_start(int vc);
+        packet_record packet;
+        if (link_queue[vc].size() == 0)
+            return 1'b0;
+        if (!sb.can_send(vc))
+            return 1'b0;
+        packet = link_queue[vc][0];
+        if (packet.send_limit >= 0 && link_next[vc] >= packet.send_limit)
+            return 1'b0;
+        if (whole_packets && link_next[vc] == 0 && sb.valid_vc(vc) && sb.credits[vc] < packet.length)
+            return 1'b0;
+        return 1'b1;
+    endfunction
+
+    task automatic drive_link();
+        int candidates [$];
+        int vc;
+        packet_record packet;
+        int index;
+        link_valid <= 1'b0;
+        link_data <= idle_noise ? rng.word() : '0;
+        link_count <= idle_noise ? 4'(rng.next()) : 4'd0;
+        link_tail <= idle_noise ? rng.chance(50) : 1'b0;
+        link_vc <= idle_noise ? 3'(rng.next()) : 3'd0;
+        if (!link_enable || !sb.vcs_known)
+            return;
+        if (feed_enable)
+            feed();
+        for (int v = 0; v < MAX_VCS; v++)
+            if (may_start(v))
+                candidates.push_back(v);
+        if (candidates.size() == 0)
+            return;
+        if (link_gap_percent > 0 && rng.chance(link_gap_percent))
+            return;
+        vc = candidates[rng.range(0, candidates.size() - 1)];
+        foreach (candidates[index_in_list])
+            if (candidates[index_in_list] == link_last_vc && rng.chance(link_stay_percent))
+                vc = link_last_vc;
+        if (link_in_order) begin
+            vc = oldest_queued();
+            if (!may_start(vc))
+                return;
+        end
+        link_last_vc = vc;
+        packet = link_queue[vc][0];
+        index = link_next[vc];
+        link_valid <= 1'b1;
+        link_data <= packet.data[index];
+        link_count <= packet.count[index];
+        link_tail <= (index == packet.length - 1);
+        link_vc <= 3'(vc);
+        sb.link_word(packet, index, $realtime + RX_PERIOD);
+        link_sent++;
+        last_send_rx_cycle = rx_cycle;
+        if (first_send_after_rise < 0 && ready_rise_rx_cycle >= 0)
+            first_send_after_rise = rx_cycle - ready_rise_rx_cycle;
+        if (index == packet.length - 1) begin
+            void'(link_queue[vc].pop_front());
+            link_next[vc] = 0;
+        end else begin
+            link_next[vc] = index + 1;
+        end
+    endtask
+
+    function automatic int oldest_queued();
+        int chosen;
+        chosen = -1;
+        for (int v = 0; v < MAX_VCS; v++)
+            if (link_queue[v].size() > 0 && (chosen < 0 || link_queue[v][0].id < link_queue[chosen][0].id))
+                chosen = v;
+        return chosen;
+    endfunction
+
+    function automatic void feed();
+        for (int v = 0; v < sb.num_vcs; v++)
+            if (feed_mask[v] && link_queue[v].size() < 2)
+                link_queue[v].push_back(random_packet(v));
+    endfunction
+
+    // PACKETS
+    function automatic int random_coordinate(int dimension);
+        int own;
+        own = int'(sb.state.self_coord[4*dimension +: 4]);
+        return rng.chance(aligned_percent) ? own : rng.range(0, 15);
+    endfunction
+
+    function automatic logic [31:0] random_header();
+        int kind;
+        kind = rng.chance(80) ? 0 : rng.chance(50) ? 3 : 2;
+        return make_header(random_coordinate(0), random_coordinate(1), random_coordinate(2), rng.range(0, 18),
+                           rng.chance(85) ? 0 : rng.range(0, 7), partitions[rng.range(0, partitions.size() - 1)],
+                           kind, rng.range(0, 63));
+    endfunction
+
+    function automatic packet_record data_packet(int vc, logic [31:0] header, int length);
+        packet_record packet;
+        packet = sb.new_packet(vc);
+        for (int index = 0; index < length; index++) begin
+            logic [255:0] value;
+            value = rng.word();
+            if (index == 0)
+                value[31:0] = header;
+            packet.add_word(value, 4'(rng.range(1, 8)));
+        end
+        return packet;
+    endfunction
+
+    function automatic packet_record random_packet(int vc);
+        logic [31:0] header;
+        int length;
+        length = rng.range(feed_shortest, feed_longest);
+        if (feed_long_percent > 0 && rng.chance(feed_long_percent))
+            length = rng.range(feed_longest, 48);
+        header = random_header();
+        if (rng.chance(feed_invalid_percent))
+            header[16:12] = 5'(rng.range(19, 31));
+        if (length == 1 && header[25:24] == 2'd1)
+            header[25:24] = 2'd0;
+        if (length > 1 && rng.chance(5))
+            header[25:24] = 2'd1;
+        return data_packet(vc, header, length);
+    endfunction
+
+    function automatic void queue_packet(packet_record packet);
+        link_queue[packet.vc].push_back(packet);
+    endfunction
+
+    function automatic logic [31:0] self_header(int terminal);
+        logic [11:0] own;
+        own = sb.state.self_coord;
+        return make_header(int'(own[3:0]), int'(own[7:4]), int'(own[11:8]), terminal, 0, 0, rng.range(0, 3), rng.range(0, 63));
+    endfunction
+
+    function automatic packet_record config_packet(int vc, bit write, int target, int address, logic [31:0] value,
+                                                   logic [31:0] reply_header);
+        packet_record packet;
+        logic [255:0] word;
+        logic [31:0] command;
+        word = rng.word();
+        command = rng.next();
+        command[0] = write;
+        command[5:4] = 2'(target);
+        command[15:8] = 8'(address);
+        word[31:0] = make_header(rng.range(0, 15), rng.range(0, 15), rng.range(0, 15), rng.range(0, 18),
+                                 rng.range(0, 7), rng.range(0, 15), 1, rng.range(0, 63));
+        word[63:32] = command;
+        word[95:64] = value;
+        word[127:96] = reply_header;
+        packet = sb.new_packet(vc);
+        packet.add_word(word, 4'(rng.range(4, 8)));
+        return packet;
+    endfunction
+
+    function automatic bit link_idle();
+        for (int v = 0; v < MAX_VCS; v++)
+            if (link_queue[v].size() > 0)
+                return 1'b0;
+        return 1'b1;
+    endfunction
+
+    // Expected route of one header from the levels this test set and the reservations it counts.
+    function automatic int expected_route(logic [31:0] header, int vc);
+        int cost [PORTS];
+        for (int p = 0; p < PORTS; p++) begin
+            cost[p] = level_of(p, vc % 4) + reserved_count[p][vc % 4];
+            cost[p] = (cost[p] > 31) ? 31 : cost[p];
+        end
+        return sb.choice.decide(sb.state.view(header), header, cost);
+    endfunction
+
+    real link_figure;
+    real xbar_figure;
+    real route_figure;
+
+    // TEST STEPS
+    // Kept in a class, so that each step is compiled once rather than at every call.
+    class test_steps;
+
+        task automatic set_level(int output_port, int vc_class, int level);
+            truth[output_port][4*vc_class +: 4] = 4'(level);
+            send_levels(output_port, truth[output_port]);
+        endtask
+
+        task automatic settle_bus();
+            while (bus_directed.size() > 0)
+                @(core_tick);
+            repeat (4) @(core_tick);
+        endtask
+
+        task automatic config_access(int vc, bit write, int target, int address, logic [31:0] value, bit wait_reply);
+            packet_record packet;
+            packet = config_packet(vc, write, target, address, value, self_header(rng.range(0, 18)));
+            queue_packet(packet);
+            if (wait_reply)
+                wait_left(packet);
+        endtask
+
+        // Wait until a packet has left, or was sent if the block discards it. Under manual
+        // grants the packet's VC gets one grant, so nothing older may wait on that VC.
+        task automatic wait_left(packet_record packet);
+            int limit;
+            bit granted;
+            limit = cycle + 3000;
+            granted = 1'b0;
+            while (packet.tail_cycle < 0 && packet.kind != KIND_BAD_TERMINAL && packet.kind != KIND_BAD_REPLY
+                   && packet.kind != KIND_BAD_VC || packet.words_sent < packet.length) begin
+                if (grant_mode == GRANT_MANUAL && !granted && sb.oldest_waiting(packet.vc) != null) begin
+                    manual_grants.push_back(packet.vc);
+                    granted = 1'b1;
+                end
+                @(core_tick);
+                if (cycle > limit) begin
+                    sb.fail($sformatf("packet %0d on VC %0d never left", packet.id, packet.vc));
+                    stop_run();
+                end
+            end
+        endtask
+
+        task automatic program_tables(int partition, int mask_percent, int highest_limit);
+            for (int d = 0; d < 3; d++)
+                for (int coordinate_value = 0; coordinate_value < 16; coordinate_value++) begin
+                    logic [31:0] entry;
+                    entry = rng.next();
+                    for (int bit_index = 0; bit_index < 15; bit_index++)
+                        entry[bit_index] = rng.chance(mask_percent);
+                    entry[18:15] = 4'(rng.range(0, highest_limit));
+                    config_access(rng.range(0, sb.num_vcs - 1), 1'b1, d, partition * 16 + coordinate_value, entry, 1'b0);
+                end
+        endtask
+
+        // WAITING
+        task automatic stop_run();
+            $display("BENCH FAIL: %0d mismatches", sb.errors);
+            $finish;
+        endtask
+
+        task automatic wait_cycles(int count);
+            repeat (count) @(core_tick);
+        endtask
+
+        task automatic wait_quiet(int limit);
+            int deadline;
+            deadline = cycle + limit;
+            while (!(link_idle() && sb.outstanding_words() == 0 && sb.outstanding_requests() == 0 && !sb.in_packet)) begin
+                @(core_tick);
+                if (cycle > deadline) begin
+                    sb.fail($sformatf("traffic did not drain within %0d cycles (%0d words and %0d requests outstanding)", limit,
+                                      sb.outstanding_words(), sb.outstanding_requests()));
+                    stop_run();
+                end
+            end
+        endtask
+
+        task automatic wait_credits_settled(int limit);
+            int deadline;
+            deadline = cycle + limit;
+            while (cycle - last_credit_cycle < 40) begin
+                @(core_tick);
+                if (cycle > deadline) begin
+                    sb.fail("credits kept arriving");
+                    stop_run();
+                end
+            end
+        endtask
+
+        task automatic wait_ready(int limit);
+            int deadline;
+            deadline = cycle + limit;
+            while (!ready_seen) begin
+                @(core_tick);
+                if (cycle > deadline) begin
+                    sb.fail($sformatf("credit_ready did not rise within %0d cycles", limit));
+                    stop_run();
+                end
+            end
+        endtask
+
+        // Wait until the link has sent and then run out of credits.
+        task automatic wait_link_stalled(int limit);
+            int deadline;
+            longint first_count;
+            deadline = cycle + limit;
+            first_count = link_sent;
+            while (link_sent == first_count || rx_cycle - last_send_rx_cycle < 40) begin
+                @(core_tick);
+                if (cycle > deadline) begin
+                    sb.fail("the link did not run out of credits");
+                    stop_run();
+                end
+            end
+        endtask
+
+        task automatic finish_run();
+            feed_enable = 1'b0;
+            link_enable = 1'b1;
+            grant_mode = GRANT_PROMPT;
+            for (int v = 0; v < MAX_VCS; v++) begin
+                grant_hold[v] = 1'b0;
+                foreach (link_queue[v][index])
+                    link_queue[v][index].send_limit = -1;
+            end
+            wait_quiet(40000);
+            wait_credits_settled(2000);
+            sb.drained_check();
+            sb.route_check();
+            $display("NOTE: %0d link words, %0d discarded, %0d crossbar words, %0d requests, %0d core cycles", sb.link_words,
+                     sb.discarded_words, xbar_total, sb.requests_seen, cycle);
+            if (sb.errors == 0)
+                $display("BENCH PASS");
+            else
+                $display("BENCH FAIL: %0d mismatches", sb.errors);
+            $finish;
+        endtask
+
+        // START
+        task automatic start_port();
+            int credited;
+            int per_vc;
+            packet_record request;
+            scan_en = 1'b0;
+            test_mode = 1'b0;
+            rst_n = 1'b0;
+            rx_rst_n = 1'b0;
+            #(10 * period + 0.23);
+            rx_rst_n = 1'b1;
+            #(3.7 * period);
+            rst_n = 1'b1;
+            wait_ready(500);
+            wait_credits_settled(2000);
+            credited = 0;
+            per_vc = sb.credits[0];
+            for (int v = 0; v < MAX_VCS; v++) begin
+                if (sb.credits[v] > 0)
+                    credited = v + 1;
+                if (sb.credits[v] > 0 && sb.credits[v] != per_vc)
+                    sb.fail($sformatf("VC %0d got %0d credits after the reset, VC 0 got %0d", v, sb.credits[v], per_vc));
+            end
+            if (credited < 6 || per_vc + 1 != 256 / credited)
+                sb.fail($sformatf("%0d VCs with %0d credits each fit no NUM_VCS of 6 to 8", credited, per_vc));
+            if (credited < 1)
+                stop_run();
+            sb.set_vcs(credited, per_vc + 1);
+            for (int v = 0; v < MAX_VCS; v++)
+                sb.owed[v] = 0;
+            $display("NOTE: credits after reset give NUM_VCS %0d and R %0d", credited, per_vc + 1);
+            link_enable = 1'b1;
+            request = config_packet(0, 1'b0, 3, 4, rng.next(), self_header(rng.range(0, 18)));
+            queue_packet(request);
+            wait_left(request);
+            $display("NOTE: PORT_INFO %h expected from the credits", sb.state.port_info());
+        endtask
+
+        task automatic set_register(int address, logic [31:0] value);
+            config_access(0, 1'b1, 3, address, value, 1'b1);
+        endtask
+
+        task automatic common_setup(bit adaptive);
+            logic [11:0] own;
+            own = 12'(rng.next());
+            set_register(0, {20'(rng.next()), own});
+            set_register(1, 32'(rng.range(0, 6)));
+            for (int index = 0; index < partitions.size(); index++)
+                program_tables(partitions[index], 20, 8);
+            wait_quiet(5000);
+            set_register(2, {31'(rng.next()), adaptive});
+            for (int p = 0; p < PORTS; p++)
+                truth[p] = random_levels();
+        endtask
+
+        // THROUGHPUT
+        task automatic measure_link(int window, output real rate);
+            longint first_count;
+            int first_cycle;
+            repeat (200) @(rx_tick);
+            first_count = link_sent;
+            first_cycle = rx_cycle;
+            repeat (window) @(rx_tick);
+            rate = real'(link_sent - first_count) / real'(rx_cycle - first_cycle);
+        endtask
+
+        // Hold grants until every VC is full of whole packets, then drain with prompt grants.
+        task automatic measure_xbar(int shortest, int longest, output real rate, output int words);
+            longint first_count;
+            int first_cycle;
+            first_cycle = cycle;
+            grant_mode = GRANT_HOLD;
+            whole_packets = 1'b1;
+            feed_shortest = shortest;
+            feed_longest = longest;
+            feed_enable = 1'b1;
+            wait_link_stalled(4000);
+            feed_enable = 1'b0;
+            wait_cycles(60);
+            for (int v = 0; v < MAX_VCS; v++)
+                link_queue[v].delete();
+            whole_packets = 1'b0;
+            first_count = xbar_total;
+            grant_mode = GRANT_PROMPT;
+            while (xbar_total == first_count) begin
+                @(core_tick);
+                if (cycle > first_cycle + 1000) begin
+                    sb.fail("nothing left the crossbar after the grants were released");
+                    stop_run();
+                end
+            end
+            first_cycle = last_xbar_cycle;
+            wait_quiet(4000);
+            words = int'(xbar_total - first_count);
+            rate = real'(words) / real'(last_xbar_cycle - first_cycle + 1);
+        endtask
+
+        // Decisions per cycle while single-word packets stand in every VC.
+        task automatic measure_route(int window, output real rate);
+            int first_requests;
+            int first_cycle;
+            grant_mode = GRANT_HOLD;
+            feed_shortest = 1;
+            feed_longest = 1;
+            feed_enable = 1'b1;
+            wait_link_stalled(4000);
+            grant_mode = GRANT_PROMPT;
+            wait_cycles(100);
+            first_requests = sb.requests_seen;
+            first_cycle = cycle;
+            wait_cycles(window);
+            rate = real'(sb.requests_seen - first_requests) / real'(cycle - first_cycle);
+            feed_enable = 1'b0;
+            for (int v = 0; v < MAX_VCS; v++)
+                if (link_next[v] == 0)
+                    link_queue[v].delete();
+        endtask
+
+        // RUNS
+        task automatic run_workload();
+            int words;
+            partitions = '{0, 5};
+            common_setup(1'b1);
+            bus_mode = BUS_REFRESH;
+
+            // link rate with prompt grants
+            grant_mode = GRANT_PROMPT;
+            feed_shortest = 2;
+            feed_longest = 8;
+            feed_enable = 1'b1;
+            measure_link(3000, link_figure);
+            feed_enable = 1'b0;
+            wait_quiet(5000);
+
+            // crossbar rate from a standing backlog
+            measure_xbar(2, 6, xbar_figure, words);
+            $display("NOTE: crossbar backlog of %0d words drained", words);
+
+            // decisions per cycle from single-word packets
+            measure_route(2000, route_figure);
+            wait_quiet(8000);
+
+            // mixed traffic
+            bus_mode = BUS_RANDOM;
+            bus_change_percent = 3;
+            grant_mode = GRANT_RANDOM;
+            grant_delay_max = 6;
+            feed_shortest = 1;
+            feed_longest = 12;
+            link_gap_percent = 10;
+            feed_enable = 1'b1;
+            for (int round = 0; round < 8; round++) begin
+                wait_cycles(500);
+                config_access(rng.range(0, sb.num_vcs - 1), 1'b0, rng.range(0, 3), rng.range(0, 4) + (round % 2) * 16, 0, 1'b0);
+            end
+            feed_enable = 1'b0;
+            link_gap_percent = 0;
+            $display("FIGURE link_words_per_cycle %0.4f", link_figure);
+            $display("FIGURE xbar_words_per_cycle %0.4f", xbar_figure);
+            $display("FIGURE route_decisions_per_cycle %0.4f", route_figure);
+            wait_quiet(10000);
+            $display("FIGURE cycles %0d", cycle);
+        endtask
+
+        task automatic run_one_vc();
+            int vc;
+            int words;
+            int total_words;
+            real rate;
+            real total_cycles;
+            vc = rng.range(0, sb.num_vcs - 1);
+            common_setup(1'b0);
+            bus_mode = BUS_REFRESH;
+            for (int v = 0; v < MAX_VCS; v++)
+                feed_mask[v] = (v == vc);
+            $display("NOTE: all traffic on VC %0d", vc);
+            grant_mode = GRANT_PROMPT;
+            feed_shortest = 2;
+            feed_longest = 2;
+            feed_enable = 1'b1;
+            measure_link(1500, rate);
+            $display("NOTE: link words per link cycle on one VC: %0.4f", rate);
+            if (rate < 1.0)
+                sb.fail($sformatf("the link carried %0.4f words per link cycle on one VC, not 1", rate));
+            feed_enable = 1'b0;
+            wait_quiet(5000);
+            total_words = 0;
+            total_cycles = 0.0;
+            for (int round = 0; round < 4; round++) begin
+                measure_xbar(2, 2, rate, words);
+                $display("NOTE: backlog of %0d words on one VC left at %0.4f words per cycle", words, rate);
+                if (rate < 1.0)
+                    sb.fail($sformatf("two-word packets of one VC left at %0.4f words per cycle, not 1", rate));
+            end
+            feed_shortest = 2;
+            feed_longest = 5;
+            grant_mode = GRANT_RANDOM;
+            grant_delay_max = 5;
+            feed_enable = 1'b1;
+            wait_cycles(1500);
+            feed_enable = 1'b0;
+        endtask
+
+        task automatic run_single_word();
+            real rate;
+            partitions = '{3};
+            common_setup(1'b1);
+            bus_mode = BUS_REFRESH;
+            grant_mode = GRANT_PROMPT;
+            feed_shortest = 1;
+            feed_longest = 1;
+            feed_enable = 1'b1;
+            wait_cycles(600);
+            measure_route(2000, rate);
+            $display("NOTE: %0.4f decisions per cycle from single-word packets", rate);
+            if (rate < 0.5)
+                sb.fail($sformatf("single-word packets drained at %0.4f decisions per cycle, below 0.5", rate));
+            wait_quiet(8000);
+            grant_mode = GRANT_RANDOM;
+            grant_delay_max = 4;
+            feed_enable = 1'b1;
+            wait_cycles(1500);
+            feed_enable = 1'b0;
+        endtask
+
+        task automatic wait_request(int vc, int known_requests, output request_record entry);
+            int deadline;
+            deadline = cycle + 300;
+            while (sb.request_log[vc].size() <= known_requests) begin
+                @(core_tick);
+                if (cycle > deadline) begin
+                    sb.fail($sformatf("no request on VC %0d", vc));
+                    stop_run();
+                end
+            end
+            entry = sb.request_log[vc][known_requests];
+        endtask
+
+        // Send one header and compare its request with the port stated by the case and by the model.
+        task automatic route_case(string name, int vc, logic [31:0] header, int stated, bit hold);
+            packet_record packet;
+            request_record entry;
+            int modelled;
+            int known_requests;
+            known_requests = sb.request_log[vc].size();
+            packet = data_packet(vc, header, rng.range(1, 3));
+            queue_packet(packet);
+            wait_request(vc, known_requests, entry);
+            reserved_count[entry.port][vc % 4]--;
+            modelled = expected_route(header, vc);
+            reserved_count[entry.port][vc % 4]++;
+            if (modelled != stated)
+                sb.fail($sformatf("case %s: the model gives port %0d, the case states %0d", name, modelled, stated));
+            if (entry.port != stated)
+                sb.fail($sformatf("case %s: VC %0d header %h requested port %0d, expected %0d", name, vc, header, entry.port, stated));
+            else
+                $display("NOTE: case %s: port %0d as expected", name, entry.port);
+            if (!hold) begin
+                wait_left(packet);
+                wait_cycles(6);
+            end
+        endtask
+
+        task automatic release_all(int vc);
+            while (sb.oldest_waiting(vc) != null) begin
+                manual_grants.push_back(vc);
+                while (manual_grants.size() > 0)
+                    @(core_tick);
+            end
+        endtask
+
+        task automatic run_deroute();
+            logic [31:0] header;
+            logic [31:0] entry;
+            grant_mode = GRANT_MANUAL;
+            bus_mode = BUS_QUIET;
+            set_register(0, 32'h0000_0C73);                      // self 3, 7, 12
+            set_register(1, 32'd4);
+            settle_bus();
+
+            // aligned and minimal routes
+            route_case("terminal", 0, make_header(3, 7, 12, 5, 0, 0, 0, 0), 50, 1'b0);
+            route_case("terminal 18", 1, make_header(3, 7, 12, 18, 0, 0, 3, 9), 63, 1'b0);
+            route_case("minimal dimension 0", 0, make_header(5, 7, 12, 0, 0, 0, 0, 0), 1, 1'b0);
+            route_case("minimal wraps", 2, make_header(1, 7, 12, 0, 0, 0, 0, 0), 13, 1'b0);
+            route_case("minimal dimension 2", 3, make_header(3, 7, 11, 0, 0, 0, 2, 0), 44, 1'b0);
+            set_level(1, 0, 6);
+            set_level(16, 0, 3);
+            settle_bus();
+            route_case("cheaper dimension 1", 0, make_header(5, 9, 12, 0, 0, 0, 0, 0), 16, 1'b0);
+            set_level(16, 0, 6);
+            settle_bus();
+            route_case("tie takes dimension 0", 4, make_header(5, 9, 12, 0, 0, 0, 0, 0), 1, 1'b0);
+            route_case("class 1 ignores class 0 levels", 1, make_header(5, 9, 12, 0, 0, 0, 0, 0), 1, 1'b0);
+            set_level(1, 1, 9);
+            settle_bus();
+            route_case("class 1 levels", 5, make_header(5, 9, 12, 0, 0, 0, 0, 0), 16, 1'b0);
+
+            // tables, limit and bias
+            entry = '0;
+            entry[3] = 1'b1;                                     // offset 4, port 3
+            entry[8] = 1'b1;                                     // offset 9, port 8
+            entry[1] = 1'b1;                                     // the minimal offset itself, never a deroute
+            entry[18:15] = 4'd6;
+            entry[31:19] = 13'h1abc;
+            config_access(0, 1'b1, 0, 16 * 2 + 5, entry, 1'b1);
+            config_access(0, 1'b1, 0, 16 * 2 + 6, 32'h0000_0000, 1'b1);
+            config_access(0, 1'b1, 1, 16 * 2 + 7, 32'h0000_0000, 1'b1);
+            config_access(0, 1'b1, 2, 16 * 2 + 12, 32'h0000_0000, 1'b1);
+            config_access(0, 1'b1, 1, 16 * 2 + 9, 32'h0000_0020, 1'b1);   // offset 6, port 20
+            config_access(0, 1'b1, 2, 16 * 2 + 0, 32'h0000_0000, 1'b1);
+            set_level(1, 0, 5);
+            set_level(3, 0, 0);
+            set_level(8, 0, 0);
+            settle_bus();
+            header = make_header(5, 7, 12, 0, 0, 2, 0, 0);
+            route_case("adaptive off", 0, header, 1, 1'b0);
+            set_register(2, 32'd1);
+            route_case("minimal cost below the limit", 0, header, 1, 1'b0);
+            set_level(1, 0, 6);
+            settle_bus();
+            route_case("lowest deroute offset on a tie", 0, header, 3, 1'b0);
+            set_level(3, 0, 1);
+            settle_bus();
+            route_case("cheaper deroute", 4, header, 8, 1'b0);
+            set_level(3, 0, 2);
+            set_level(8, 0, 2);
+            settle_bus();
+            route_case("minimal wins a tie with the bias", 0, header, 1, 1'b0);
+            set_register(1, 32'd0);
+            route_case("no bias", 0, header, 3, 1'b0);
+            set_register(1, 32'd15);
+            set_level(1, 0, 15);
+            settle_bus();
+            route_case("large bias", 4, header, 1, 1'b0);
+            set_register(1, 32'd4);
+            set_level(1, 0, 12);
+            settle_bus();
+            route_case("already derouted in dimension 0", 0, make_header(5, 7, 12, 0, 1, 2, 0, 0), 1, 1'b0);
+            route_case("derouted in another dimension", 0, make_header(5, 7, 12, 0, 6, 2, 0, 0), 3, 1'b0);
+            set_level(1, 0, 6);
+            set_level(3, 0, 0);
+            set_level(8, 0, 9);
+            set_level(16, 0, 4);
+            settle_bus();
+            route_case("deroute ties the next dimension", 0, make_header(5, 9, 12, 0, 0, 2, 0, 0), 3, 1'b0);
+            set_level(16, 0, 3);
+            settle_bus();
+            route_case("next dimension cheaper", 0, make_header(5, 9, 12, 0, 0, 2, 0, 0), 16, 1'b0);
+            set_level(16, 0, 15);
+            set_level(20, 0, 0);
+            settle_bus();
+            route_case("deroute in dimension 1", 4, make_header(3, 9, 12, 0, 0, 2, 0, 0), 20, 1'b0);
+
+            // a slot 1 update overrules slot 0 on the same port
+            set_level(3, 0, 0);
+            settle_bus();
+            truth[1][3:0] = 4'd9;
+            send_levels(1, truth[1]);
+            truth[1][3:0] = 4'd2;
+            send_levels(1, truth[1]);
+            settle_bus();
+            route_case("slot 1 wins", 0, header, 1, 1'b0);
+
+            // back-to-back decisions see each other's reservations while the bus rewrites the same pairs
+            set_register(1, 32'd0);
+            set_level(1, 0, 5);
+            set_level(3, 0, 5);
+            set_level(8, 0, 15);
+            settle_bus();
+            bus_mode = BUS_QUIET;
+            begin
+                packet_record first;
+                packet_record second;
+                request_record entry_one;
+                request_record entry_two;
+                int known_requests;
+                if (expected_route(header, 0) != 1)
+                    sb.fail("case back-to-back: the model does not give port 1 for the first decision");
+                known_requests = sb.request_log[0].size();
+                first = data_packet(0, header, 1);
+                second = data_packet(0, header, 1);
+                for (int repeat_count = 0; repeat_count < 40; repeat_count++) begin
+                    send_levels(1, truth[1]);
+                    send_levels(3, truth[3]);
+                end
+                queue_packet(first);
+                queue_packet(second);
+                wait_request(0, known_requests, entry_one);
+                wait_request(0, known_requests + 1, entry_two);
+                if (entry_one.port != 1 || entry_two.port != 3)
+                    sb.fail($sformatf("case back-to-back: ports %0d and %0d, expected 1 and then 3 (the second sees the first reservation)",
+                                      entry_one.port, entry_two.port));
+                else
+                    $display("NOTE: case back-to-back: ports 1 then 3 as expected");
+                settle_bus();
+            end
+            route_case("third sees two reservations", 4, header, 1, 1'b1);
+            route_case("fourth", 4, header, 3, 1'b1);
+            release_all(0);
+            release_all(4);
+            wait_quiet(2000);
+            wait_cycles(6);
+            set_level(3, 0, 0);
+            settle_bus();
+            route_case("reservations released by the grants", 0, header, 1, 1'b0);
+            set_register(2, 32'd0);
+        endtask
+
+        task automatic check_register(int address, logic [31:0] value);
+            config_access(rng.range(0, sb.num_vcs - 1), 1'b1, 3, address, value, 1'b0);
+            config_access(rng.range(0, sb.num_vcs - 1), 1'b0, 3, address, rng.next(), 1'b1);
+        endtask
+
+        task automatic run_config();
+            int addresses [$];
+            // reset values
+            for (int address = 0; address < 5; address++)
+                config_access(0, 1'b0, 3, address, rng.next(), 1'b1);
+
+            // registers, all bits written
+            for (int address = 0; address < 5; address++) begin
+                check_register(address, 32'hffff_ffff);
+                check_register(address, rng.next());
+                check_register(address, 32'h0000_0000);
+            end
+
+            // addresses with no register
+            addresses = '{5, 6, 7, 16, 128, 255};
+            foreach (addresses[index]) begin
+                config_access(index % sb.num_vcs, 1'b1, 3, addresses[index], rng.next(), 1'b0);
+                config_access(index % sb.num_vcs, 1'b0, 3, addresses[index], rng.next(), 1'b1);
+            end
+            for (int address = 0; address < 5; address++)
+                config_access(0, 1'b0, 3, address, rng.next(), 1'b1);
+
+            // route tables, written and read back at several addresses
+            addresses = '{0, 1, 90, 165, 254, 255};
+            for (int d = 0; d < 3; d++) begin
+                foreach (addresses[index])
+                    config_access(rng.range(0, sb.num_vcs - 1), 1'b1, d, addresses[index], rng.next(), 1'b0);
+                foreach (addresses[index])
+                    config_access(rng.range(0, sb.num_vcs - 1), 1'b0, d, addresses[index], rng.next(), 1'b0);
+                for (int extra = 0; extra < 6; extra++) begin
+                    int address;
+                    address = rng.range(0, 255);
+                    config_access(rng.range(0, sb.num_vcs - 1), 1'b1, d, address, rng.next(), 1'b0);
+                    config_access(rng.range(0, sb.num_vcs - 1), 1'b0, d, address, rng.next(), 1'b0);
+                end
+            end
+            wait_quiet(5000);
+
+            // ERRORS counts discarded headers and clears on a write
+            for (int count = 0; count < 3; count++)
+                queue_packet(data_packet(rng.range(0, sb.num_vcs - 1), make_header(1, 2, 3, 19 + count, 0, 0, 0, 0), rng.range(1, 4)));
+            config_access(0, 1'b0, 3, 3, 0, 1'b1);
+            config_access(0, 1'b1, 3, 3, 32'h0000_1234, 1'b1);
+            config_access(0, 1'b0, 3, 3, 0, 1'b1);
+            queue_packet(data_packet(1, make_header(1, 2, 3, 31, 0, 0, 0, 0), 2));
+            queue_packet(data_packet(1, make_header(1, 2, 3, 25, 0, 0, 0, 0), 1));
+            config_access(1, 1'b0, 3, 3, 0, 1'b1);
+            wait_quiet(5000);
+
+            // a header right after a configuration write is routed with the new values
+            link_in_order = 1'b1;
+            config_access(1, 1'b1, 3, 0, 32'h0000_0456, 1'b0);
+            route_case("SELF written just before", 2, make_header(6, 5, 4, 7, 0, 0, 0, 0), 45 + 7, 1'b0);
+            config_access(1, 1'b1, 3, 0, 32'h0000_0000, 1'b0);
+            route_case("SELF written back", 2, make_header(6, 5, 4, 7, 0, 0, 0, 0), 5, 1'b0);
+            set_level(5, 2, 9);
+            set_level(9, 2, 0);
+            settle_bus();
+            config_access(1, 1'b1, 1, 0, 32'h0000_0000, 1'b0);
+            config_access(1, 1'b1, 2, 0, 32'h0000_0000, 1'b0);
+            config_access(1, 1'b1, 3, 1, 32'h0000_0000, 1'b0);
+            config_access(1, 1'b1, 0, 6, 32'h0000_0100, 1'b0);          // offset 9, port 8
+            config_access(1, 1'b1, 3, 2, 32'h0000_0001, 1'b0);
+            route_case("table and CONTROL written just before", 2, make_header(6, 0, 0, 7, 0, 0, 0, 0), 8, 1'b0);
+            config_access(1, 1'b1, 0, 6, 32'h0000_0000, 1'b0);
+            route_case("table entry cleared just before", 2, make_header(6, 0, 0, 7, 0, 0, 0, 0), 5, 1'b0);
+            config_access(1, 1'b1, 3, 2, 32'h0000_0000, 1'b1);
+            link_in_order = 1'b0;
+
+            // configuration on every VC, replies to other switches, and a type 1 header without tail
+            for (int v = 0; v < sb.num_vcs; v++) begin
+                packet_record packet;
+                packet = config_packet(v, 1'b0, v % 4, rng.range(0, 255), 0,
+                                       make_header(rng.range(0, 15), rng.range(0, 15), 0, rng.range(0, 18), rng.range(0, 7), 0, 0, 0));
+                queue_packet(packet);
+                queue_packet(data_packet(v, make_header(rng.range(0, 15), 3, 0, 2, 0, 0, 1, 0), 3));
+            end
+            wait_quiet(5000);
+        endtask
+
+        task automatic run_invalid();
+            packet_record packet;
+            partitions = '{1};
+            common_setup(1'b1);
+            bus_mode = BUS_REFRESH;
+            grant_mode = GRANT_RANDOM;
+            grant_delay_max = 4;
+            config_access(0, 1'b1, 3, 3, 0, 1'b1);
+
+            // boundary terminals, alone and between good packets of the same VC
+            queue_packet(data_packet(0, make_header(1, 1, 1, 18, 0, 1, 0, 0), 2));
+            queue_packet(data_packet(0, make_header(1, 1, 1, 19, 0, 1, 0, 0), 3));
+            queue_packet(data_packet(0, make_header(1, 1, 1, 31, 0, 1, 3, 0), 1));
+            queue_packet(data_packet(0, make_header(1, 1, 1, 3, 0, 1, 0, 0), 2));
+            config_access(0, 1'b0, 3, 3, 0, 1'b1);
+
+            // mixed traffic with invalid packets
+            feed_shortest = 1;
+            feed_longest = 6;
+            feed_invalid_percent = 25;
+            feed_enable = 1'b1;
+            wait_cycles(2500);
+            feed_enable = 1'b0;
+            feed_invalid_percent = 0;
+            config_access(1, 1'b0, 3, 3, 0, 1'b1);
+
+            // a request whose reply header is invalid has no effect
+            packet = config_packet(2, 1'b1, 3, 0, 32'h0000_0abc, make_header(0, 0, 0, 20, 0, 0, 2, 0));
+            queue_packet(packet);
+            packet = config_packet(2, 1'b1, 0, 16 + 3, 32'h1234_5678, make_header(0, 0, 0, 30, 0, 0, 2, 0));
+            queue_packet(packet);
+            config_access(2, 1'b0, 3, 0, 0, 1'b1);
+            config_access(2, 1'b0, 0, 16 + 3, 0, 1'b1);
+            config_access(2, 1'b0, 3, 3, 0, 1'b1);
+
+            // VC codes at or above NUM_VCS
+            if (sb.num_vcs == MAX_VCS) begin
+                $display("NOTE: NUM_VCS is 8, so every VC code is valid and the invalid VC case is not reachable");
+            end else begin
+                for (int v = sb.num_vcs; v < MAX_VCS; v++) begin
+                    queue_packet(data_packet(v, make_header(1, 1, 1, 2, 0, 1, 0, 0), 3));
+                    queue_packet(data_packet(v, make_header(1, 1, 1, 2, 0, 1, 0, 0), 1));
+                end
+                queue_packet(data_packet(0, make_header(1, 1, 1, 4, 0, 1, 0, 0), 2));
+                wait_quiet(3000);
+                config_access(0, 1'b0, 3, 3, 0, 1'b1);
+            end
+            wait_quiet(5000);
+        endtask
+
+        // Assert the receive reset between clock edges, for more than four cycles of both clocks.
+        task automatic pulse_rx_reset(real length);
+            #(0.41);
+            rx_rst_n = 1'b0;
+            sb.rx_reset($realtime, LOSS_WINDOW);
+            #(length);
+            rx_rst_n = 1'b1;
+        endtask
+
+        task automatic pulse_core_reset(real length);
+            #(0.29);
+            rst_n = 1'b0;
+            core_reset_pending = 1'b1;
+            #(length);
+            rst_n = 1'b1;
+        endtask
+
+        task automatic run_rx_reset();
+            int full_vc;
+            int open_vc;
+            int occupied;
+            int asserted;
+            packet_record packet;
+            partitions = '{2};
+            common_setup(1'b1);
+            bus_mode = BUS_REFRESH;
+            full_vc = 1;
+            open_vc = 2;
+
+            // mid-traffic, with long packets open on several VCs
+            grant_mode = GRANT_RANDOM;
+            grant_delay_max = 8;
+            feed_shortest = 3;
+            feed_longest = 14;
+            feed_enable = 1'b1;
+            wait_cycles(1200);
+            asserted = cycle;
+            pulse_rx_reset(6.3 * RX_PERIOD);
+            wait_ready(400);
+            $display("NOTE: credit_ready rose %0d cycles after the receive reset was asserted", ready_rise_cycle - asserted);
+            wait_cycles(800);
+            feed_enable = 1'b0;
+            wait_quiet(8000);
+            wait_credits_settled(2000);
+
+            // a full region and an open packet, closed through the kept slot, with grants held
+            grant_hold[full_vc] = 1'b1;
+            grant_hold[open_vc] = 1'b1;
+            packet = data_packet(full_vc, random_header(), 48);
+            queue_packet(packet);
+            queue_packet(data_packet(open_vc, random_header(), 3));
+            packet = data_packet(open_vc, random_header(), 12);
+            packet.send_limit = 5;
+            queue_packet(packet);
+            while (!(sb.credits[full_vc] == 0 && packet.words_sent == 5))
+                @(core_tick);
+            wait_cycles(80);
+            occupied = sb.expected[open_vc].size();
+            pulse_rx_reset(5.2 * RX_PERIOD);
+            queue_packet(data_packet(0, random_header(), 2));
+            wait_ready(400);
+            wait_credits_settled(2000);
+            $display("NOTE: first link word %0d link cycles after credit_ready rose", first_send_after_rise);
+            if (sb.credits[full_vc] != 0)
+                sb.fail($sformatf("full VC %0d got %0d credits back after the receive reset, not 0", full_vc, sb.credits[full_vc]));
+            if (sb.credits[open_vc] != sb.region - 2 - occupied)
+                sb.fail($sformatf("VC %0d with %0d words and a closing word got %0d credits back, not %0d", open_vc, occupied,
+                                  sb.credits[open_vc], sb.region - 2 - occupied));
+            else
+                $display("NOTE: VC %0d with %0d words and a closing word got R - 2 - %0d credits back", open_vc, occupied, occupied);
+            grant_hold[full_vc] = 1'b0;
+            grant_hold[open_vc] = 1'b0;
+            wait_quiet(4000);
+
+            // again in mid-traffic, shortly after traffic resumes
+            feed_enable = 1'b1;
+            wait_cycles(150);
+            pulse_rx_reset(4.6 * RX_PERIOD);
+            wait_ready(400);
+            wait_cycles(1000);
+            feed_enable = 1'b0;
+        endtask
+
+        task automatic reset_checks_after_core_reset(logic [31:0] table_value);
+            config_access(0, 1'b0, 3, 0, 0, 1'b1);
+            config_access(0, 1'b0, 3, 1, 0, 1'b1);
+            config_access(0, 1'b0, 3, 2, 0, 1'b1);
+            config_access(0, 1'b0, 3, 3, 0, 1'b1);
+            config_access(0, 1'b0, 0, 16 * 4 + 5, 0, 1'b1);
+        endtask
+
+        task automatic run_core_reset();
+            logic [31:0] entry;
+            int deadline;
+            partitions = '{4};
+            common_setup(1'b1);
+            bus_mode = BUS_REFRESH;
+
+            // mid-traffic, with a long packet on the crossbar and grants during the reset
+            grant_mode = GRANT_RANDOM;
+            grant_delay_max = 6;
+            feed_shortest = 2;
+            feed_longest = 20;
+            feed_enable = 1'b1;
+            junk_grants = 1'b1;
+            wait_cycles(1500);
+            deadline = cycle + 5000;
+            while (!(sb.in_packet && sb.current != null && sb.current.packet != null && sb.current.packet.length > 8)) begin
+                @(core_tick);
+                if (cycle > deadline) begin
+                    sb.fail($sformatf("no long packet ever left (%0d crossbar words)", xbar_total));
+                    stop_run();
+                end
+            end
+            wait_cycles(3);
+            pulse_core_reset(6.4 * period);
+            link_enable = 1'b0;
+            wait_ready(400);
+            wait_credits_settled(2000);
+            for (int v = 0; v < sb.num_vcs; v++)
+                if (sb.credits[v] != sb.region - 1)
+                    sb.fail($sformatf("VC %0d got %0d credits after the core reset, not R - 1", v, sb.credits[v]));
+            link_enable = 1'b1;
+            wait_cycles(600);
+            feed_enable = 1'b0;
+            wait_quiet(5000);
+
+            // registers back at their reset values, table contents kept
+            for (int address = 0; address < 4; address++)
+                config_access(0, 1'b0, 3, address, 0, 1'b1);
+            config_access(0, 1'b0, 0, 16 * 4 + 5, 0, 1'b1);
+            config_access(0, 1'b0, 1, 16 * 4 + 9, 0, 1'b1);
+
+            // levels cleared, and bus updates during the reset ignored
+            grant_mode = GRANT_MANUAL;
+            bus_mode = BUS_QUIET;
+            set_register(1, 32'd0);
+            entry = '0;
+            entry[3] = 1'b1;                                      // offset 4, port 3
+            entry[18:15] = 4'd1;
+            config_access(0, 1'b1, 0, 16 * 4 + 5, entry, 1'b1);
+            config_access(0, 1'b1, 1, 16 * 4 + 0, 32'h0, 1'b1);
+            config_access(0, 1'b1, 2, 16 * 4 + 0, 32'h0, 1'b1);
+            set_register(2, 32'd1);
+            for (int c = 0; c < CLASSES; c++) begin
+                set_level(4, c, 9);
+                set_level(3, c, 0);
+            end
+            settle_bus();
+            route_case("level known_requests the reset", 0, make_header(5, 0, 0, 0, 0, 4, 0, 0), 3, 1'b0);
+            wait_cycles(7);
+            fork
+                pulse_core_reset(5.3 * period);
+                begin
+                    wait_cycles(1);
+                    for (int repeat_count = 0; repeat_count < 5; repeat_count++) begin
+                        send_levels(4, 16'h9999);
+                        wait_cycles(1);
+                    end
+                end
+            join
+            truth[4] = '0;
+            wait_ready(400);
+            wait_credits_settled(2000);
+            set_register(1, 32'd0);
+            set_register(2, 32'd1);
+            route_case("levels cleared by the reset", 0, make_header(5, 0, 0, 0, 0, 4, 0, 0), 4, 1'b0);
+            set_register(2, 32'd0);
+
+            // a link word and a grant as early as the rules allow after the reset
+            grant_mode = GRANT_PROMPT;
+            bus_mode = BUS_REFRESH;
+            feed_enable = 1'b1;
+            wait_cycles(400);
+            pulse_core_reset(4.7 * period);
+            wait_ready(400);
+            wait_cycles(200);
+            $display("NOTE: first link word %0d link cycles after credit_ready rose", first_send_after_rise);
+            wait_cycles(600);
+            feed_enable = 1'b0;
+            junk_grants = 1'b0;
+        endtask
+
+        task automatic run_random();
+            int rounds;
+            bit resets;
+            resets = $test$plusargs("resets");
+            idle_noise = 1'b1;
+            rounds = 3;
+            for (int round = 0; round < rounds; round++) begin
+                partitions = '{rng.range(0, 15), rng.range(0, 15)};
+                common_setup(rng.chance(75));
+                aligned_percent = rng.range(10, 60);
+                bus_mode = rng.chance(50) ? BUS_RANDOM : BUS_REFRESH;
+                bus_busy_percent = rng.range(20, 100);
+                bus_change_percent = rng.range(1, 10);
+                grant_mode = GRANT_RANDOM;
+                grant_delay_max = rng.range(0, 12);
+                feed_shortest = 1;
+                feed_longest = rng.range(2, 16);
+                feed_long_percent = rng.range(0, 4);
+                feed_invalid_percent = rng.range(0, 5);
+                link_gap_percent = rng.range(0, 40);
+                link_stay_percent = rng.range(0, 90);
+                for (int v = 0; v < MAX_VCS; v++)
+                    feed_mask[v] = rng.chance(80);
+                feed_mask[rng.range(0, sb.num_vcs - 1)] = 1'b1;
+                feed_enable = 1'b1;
+                for (int step = 0; step < 6; step++) begin
+                    wait_cycles(rng.range(200, 600));
+                    case (rng.range(0, 5))
+                        0: begin
+                            grant_mode = GRANT_HOLD;
+                            wait_cycles(rng.range(20, 200));
+                            grant_mode = GRANT_RANDOM;
+                        end
+                        1: config_access(rng.range(0, sb.num_vcs - 1), 1'b0, rng.range(0, 3), rng.range(0, 7), 0, 1'b0);
+                        2: config_access(rng.range(0, sb.num_vcs - 1), 1'b1, 3, 3, rng.next(), 1'b0);
+                        3: if (resets && step == 3) pulse_rx_reset(rng.range(5, 9) * RX_PERIOD);
+                        4: if (resets && step == 4) pulse_core_reset(rng.range(5, 9) * period);
+                        default: grant_delay_max = rng.range(0, 12);
+                    endcase
+                    if (!ready_seen)
+                        wait_ready(400);
+                end
+                feed_enable = 1'b0;
+                wait_quiet(20000);
+            end
+            link_gap_percent = 0;
+            feed_long_percent = 0;
+            feed_invalid_percent = 0;
+        endtask
+    endclass
+
+    // MAIN
+    test_steps steps;
+
+    initial begin
+        steps = new();
+        steps.wait_cycles(1);
+        steps.start_port();
+        case (test_name)
+            "workload":    steps.run_workload();
+            "one_vc":      steps.run_one_vc();
+            "single_word": steps.run_single_word();
+            "deroute":     steps.run_deroute();
+            "config":      steps.run_config();
+            "invalid":     steps.run_invalid();
+            "rx_reset":    steps.run_rx_reset();
+            "core_reset":  steps.run_core_reset();
+            "random":      steps.run_random();
+            default: begin
+                $display("MISMATCH: unknown test %s", test_name);
+                $display("BENCH FAIL");
+                $finish;
+            end
+        endcase
+        steps.finish_run();
+    end
+
+endmodule
