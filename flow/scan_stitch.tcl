@@ -44,6 +44,8 @@ if {[tcl::mathop::+ {*}[dict values $chains_of]] != $scan_chain_count} {
 # ORDER BY LOCATION
 # Each domain's flops are cut by x into strips of equal count, one a chain,
 # and each strip is walked south to north in bands, west to east and back.
+# Domains are taken in name order, so the receive domain (rx_clk) gets the
+# highest chain numbers.
 proc location_key {inst band} {
     lassign [$inst getLocation] x y
     set level [expr {$y / $band}]
@@ -66,8 +68,9 @@ foreach domain [lsort [dict keys $flops_by_domain]] {
 }
 
 # CHAIN ENDS
-# A chain never ends on a crossing receiver, such as a synchronizer's first
-# stage: the last flop that is not one moves to the end.
+# A chain never ends on a register that receives a clock crossing, such as a
+# synchronizer's first stage. The last flop that receives none moves to the
+# end instead.
 set receivers 0
 for {set index 0} {$index < [llength $chains]} {incr index} {
     lassign [lindex $chains $index] domain ordered
