@@ -311,3 +311,22 @@ proc grid_track_share {layer_name} {
     }
     return [list [expr {double([dict size $taken]) / [llength $positions]}] {*}$net_shares [llength $positions]]
 }
+
+# Buffers and inverters, whatever their names: one signal in, one out.
+proc is_buffer {inst} {
+    if {[is_register $inst]} {
+        return 0
+    }
+    set inputs 0
+    set outputs 0
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        switch [$mterm getIoType] {
+            INPUT {incr inputs}
+            OUTPUT {incr outputs}
+        }
+    }
+    return [expr {$inputs == 1 && $outputs == 1}]
+}

@@ -280,8 +280,7 @@ proc scan_inputs_reached {net {depth 0}} {
             continue
         }
         set inst [$iterm getInst]
-        set master_name [[$inst getMaster] getName]
-        if {$depth < 8 && [regexp {^(BUF|INV|HB)} $master_name]} {
+        if {$depth < 16 && [is_buffer $inst]} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     lappend reached {*}[scan_inputs_reached [$output getNet] [expr {$depth + 1}]]
@@ -294,10 +293,10 @@ proc scan_inputs_reached {net {depth 0}} {
 
 proc scan_outputs_reached {net {depth 0}} {
     set reached [lmap bterm [$net getBTerms] {$bterm getName}]
-    if {$depth < 8} {
+    if {$depth < 16} {
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            if {[$iterm isInputSignal] && [is_buffer $inst]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend reached {*}[scan_outputs_reached [$output getNet] [expr {$depth + 1}]]
