@@ -23,7 +23,8 @@ source [file join [dict get $options platform] platform.tcl]
 set_thread_count [dict get $options threads]
 
 # LIBRARIES
-# The slow corner times synthesis. LVT and RVT are mixed, and the memories'
+# The slow corner times synthesis with LVT and RVT mixed. SLVT stays out
+# until timing needs it, because its share of cells is capped. The memories'
 # typical-only views come last so that the cells set the units (ps, fF).
 foreach lib $platform_libs(SS) {
     if {![string match *_SLVT_* [file tail $lib]]} {
