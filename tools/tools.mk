@@ -35,7 +35,7 @@ $(SYNTH_NETLIST): tools/synth.tcl tools/tools.mk design.json $(DESIGN_FILES) $(F
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its own folder, so
 # it runs in the real build folder with every input one level below.
-EQUIV_DIR     := $(BUILD)/eqcheck
+EQUIV_DIR     := $(SYNTH_DIR)/eqcheck
 EQUIV_NETLIST ?= $(BUILD)/flow/place.v
 EQUIV_REMOVED := scan_out
 
