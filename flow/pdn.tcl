@@ -48,9 +48,15 @@ set depth [to_dbu $supply_pin_depth]
 foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
     $net setSpecial
+    # The grid generator leaves pins 32 nm deep where straps meet the die
+    # edge. They are replaced by deeper ones that a router at the top level
+    # can land on.
     set bterm [$block findBTerm $net_name]
     if {$bterm eq "NULL"} {
         set bterm [odb::dbBTerm_create $net $net_name]
+    }
+    foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
     }
     $bterm setIoType INOUT
     $bterm setSigType [$net getSigType]
@@ -90,6 +96,21 @@ foreach net_name {VDD VSS} {
     }
     figure ${net_name}_supply_pins $pin_count
 }
+
+# The drop analysis of sign-off feeds a net at its pins on their highest layer
+# alone, which would leave out the M6 pins. Every pin's centre is therefore
+# written out as a feed point, in the form of the power sources setting.
+set sources [open [file join $build_dir supply_sources.toml] w]
+foreach net_name {VDD VSS} {
+    set points {}
+    foreach bpin [[$block findBTerm $net_name] getBPins] {
+        set box [lindex [$bpin getBoxes] 0]
+        lappend points [format {["%s", %.3f, %.3f]} [[$box getTechLayer] getName] \
+            [to_um [expr {([$box xMin] + [$box xMax]) / 2}]] [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    }
+    puts $sources "sources.$net_name = \[[join $points {, }]\]"
+}
+close $sources
 
 # TRACK SHARE
 foreach layer_name {M6 M7} {
