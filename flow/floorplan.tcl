@@ -39,7 +39,8 @@ source $platform_tracks
 
 # RECEIVE STRIP
 # The receive domain's registers and clock gates are held in a strip along
-# the west edge, as wide as their area needs at the strip's density.
+# the west edge, as wide as their area needs at the strip's density. The
+# credit return registers join them, so that they too sit by their pins.
 set block [ord::get_db_block]
 set receive_cells {}
 set receive_area 0.0
@@ -55,6 +56,13 @@ foreach inst [$block getInsts] {
 }
 if {![llength $receive_cells]} {
     error "no register traces its clock to rx_clk"
+}
+foreach inst [port_registers credit_*] {
+    if {$inst ni $receive_cells} {
+        lappend receive_cells $inst
+        set master [$inst getMaster]
+        set receive_area [expr {$receive_area + [to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+    }
 }
 set strip_width [expr {ceil($receive_area / $receive_strip_density / $core_height / $site_width) * $site_width}]
 set region [odb::dbRegion_create $block receive_strip]

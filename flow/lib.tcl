@@ -330,3 +330,74 @@ proc is_buffer {inst} {
     }
     return [expr {$inputs == 1 && $outputs == 1}]
 }
+
+# PORT REGISTERS
+# The registers that a port reaches through buffers and at most one gate,
+# which is the reset or valid gating that synthesis puts at a port register.
+proc port_registers {pattern} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {![string match $pattern [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+            continue
+        }
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            lappend found {*}[registers_driving [$bterm getNet] 1]
+        } else {
+            lappend found {*}[registers_fed_by [$bterm getNet] 1]
+        }
+    }
+    return [lsort -unique $found]
+}
+
+proc registers_driving {net gates} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+        return {}
+    }
+    set inst [$driver getInst]
+    if {[is_register $inst]} {
+        return [expr {[[$inst getMaster] isBlock] ? {} : [list $inst]}]
+    }
+    if {![is_buffer $inst]} {
+        if {$gates == 0} {
+            return {}
+        }
+        incr gates -1
+    }
+    set found {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend found {*}[registers_driving [$iterm getNet] $gates]
+        }
+    }
+    return $found
+}
+
+proc registers_fed_by {net gates} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[is_register $inst]} {
+            if {![[$inst getMaster] isBlock]} {
+                lappend found $inst
+            }
+            continue
+        }
+        set left $gates
+        if {![is_buffer $inst]} {
+            if {$gates == 0} {
+                continue
+            }
+            incr left -1
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend found {*}[registers_fed_by [$output getNet] $left]
+            }
+        }
+    }
+    return $found
+}

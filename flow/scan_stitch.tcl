@@ -5,6 +5,46 @@ set block [ord::get_db_block]
 # FIRST GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $placement_density
 
+# PORT REGISTERS AT THEIR PINS
+# The east budgets leave about a third of the period inside the block, and
+# the credit bus must be registered before it fans out. The registers of the
+# east and north ports therefore move next to their pins (the mean of their
+# pins where one serves several), are legalized with the rest and stay fixed
+# from here on, so that the placer cannot trade their pin wire for logic.
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set pin_points [dict create]
+foreach {pattern edge} {xbar_* east alloc_* east cbus_* north} {
+    foreach bterm [$block getBTerms] {
+        if {![string match $pattern [$bterm getName]]} {
+            continue
+        }
+        set box [$bterm getBBox]
+        set point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $edge]
+        foreach inst [port_registers [string map {[ \\[ ] \\]} [$bterm getName]]] {
+            dict lappend pin_points $inst $point
+        }
+    }
+}
+dict for {inst points} $pin_points {
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+    set width [[$inst getMaster] getWidth]
+    if {[lindex $points 0 2] eq "east"} {
+        set x [expr {[$core xMax] - $width}]
+        set y [expr {[$core yMin] + ($y - [$core yMin]) / $row_height * $row_height}]
+    } else {
+        set x [expr {min($x, [$core xMax] - $width)}]
+        set y [expr {[$core yMax] - $row_height}]
+    }
+    $inst setLocation $x $y
+}
+detailed_placement
+dict for {inst points} $pin_points {
+    $inst setPlacementStatus FIRM
+}
+figure port_registers_fixed [dict size $pin_points]
+
 # SCAN FLOPS BY DOMAIN
 set flops_by_domain [dict create]
 foreach inst [$block getInsts] {
