@@ -10,6 +10,7 @@ package iport_model;
     localparam int LEVEL_MARGIN = 3;        // a bus update is used from the second cycle after it
     localparam int RELEASE_CYCLES = 4;      // a grant lowers the reservation within four cycles
     localparam int END_NOTICE_LEAD = 3;
+    localparam int BUFFERED_MARGIN = 30;    // cycles from the link to the buffer, with room to spare
     localparam int MAX_PRINTED_ERRORS = 12;
 
     // PACKET KINDS
@@ -213,6 +214,7 @@ package iport_model;
         bit           maybe;                // may be lost in the FIFO by a receive reset
         bit           no_credit;            // credit already counted in a reissue after a receive reset
         realtime      sample_time;
+        int           arrival_cycle;
         packet_record packet;
 
         function new(packet_record owner, logic [255:0] value, logic [3:0] flits, bit last, bit first, realtime sampled);
@@ -225,6 +227,7 @@ package iport_model;
             maybe = 1'b0;
             no_credit = 1'b0;
             sample_time = sampled;
+            arrival_cycle = 0;
         endfunction
     endclass
 
@@ -517,6 +520,9 @@ package iport_model;
         int           granted_open;
         bit           in_packet;
         request_record current;
+        bit           current_buffered;           // every word of the packet leaving was buffered at its start
+        int           last_word_cycle;
+        int           last_tail_cycle;
         int           xbar_words;
         int           requests_seen;
         int           reset_fall_cycle;
@@ -547,6 +553,9 @@ package iport_model;
             granted_open = 0;
             in_packet = 1'b0;
             current = null;
+            current_buffered = 1'b0;
+            last_word_cycle = -1;
+            last_tail_cycle = -1;
             xbar_words = 0;
             requests_seen = 0;
             reset_fall_cycle = -100;
@@ -646,6 +655,7 @@ package iport_model;
                     logic [255:0] reply;
                     reply = state.configure(packet.data[0], cycle, known);
                     entry = new(packet, reply, 4'd4, 1'b1, 1'b1, sample_time);
+                    entry.arrival_cycle = cycle;
                     if (!known)
                         entry.mask[95:64] = '0;
                     if (registers_uncertain && packet.data[0][37:36] == 2'd3)
@@ -654,6 +664,7 @@ package iport_model;
                 end
                 default: begin
                     entry = new(packet, packet.data[index], packet.count[index], last, first, sample_time);
+                    entry.arrival_cycle = cycle;
                     expected[vc].push_back(entry);
                 end
             endcase
@@ -742,6 +753,7 @@ package iport_model;
             granted_open = 0;
             in_packet = 1'b0;
             current = null;
+            last_tail_cycle = -1;
             for (int pair = 0; pair < PAIRS; pair++)
                 record_level(pair, when, 0, 1'b0);
         endfunction
@@ -982,6 +994,18 @@ package iport_model;
                              data[31:0], data[63:32], data[95:64], data[127:96]);
         endfunction
 
+        function bit all_buffered(int vc, packet_record packet);
+            if (packet.may_be_cut || packet.abandoned || packet.words_sent < packet.length)
+                return 1'b0;
+            foreach (expected[vc][index]) begin
+                if (expected[vc][index].packet != packet)
+                    break;
+                if (expected[vc][index].arrival_cycle + BUFFERED_MARGIN > cycle)
+                    return 1'b0;
+            end
+            return 1'b1;
+        endfunction
+
         // Drop the remaining entries of one packet, which a receive reset may have lost.
         function bit drop_lost(int vc, packet_record packet);
             while (expected[vc].size() > 0 && expected[vc][0].packet == packet) begin
@@ -1031,6 +1055,12 @@ package iport_model;
                     break;
                 end
                 current.packet = entry.packet;
+                current_buffered = all_buffered(vc, entry.packet);
+                if (last_tail_cycle >= 0 && cycle > last_tail_cycle + 1 && current.grant_cycle <= last_tail_cycle - 2
+                    && entry.arrival_cycle + BUFFERED_MARGIN <= last_tail_cycle)
+                    fail($sformatf("VC %0d: packet granted in advance in cycle %0d started %0d cycles after the tail before it",
+                                   vc, current.grant_cycle, cycle - last_tail_cycle));
+                last_word_cycle = cycle - 1;
                 entry.packet.request_cycle = current.cycle;
                 entry.packet.grant_cycle = current.grant_cycle;
                 entry.packet.port = current.port;
@@ -1063,6 +1093,10 @@ package iport_model;
                 return;
             end
             entry = expected[vc].pop_front();
+            if (current_buffered && cycle > last_word_cycle + 1)
+                fail($sformatf("VC %0d: packet %0d, buffered whole before it started, paused %0d cycles before word %0d", vc,
+                               entry.packet.id, cycle - last_word_cycle - 1, entry.packet.words_out));
+            last_word_cycle = cycle;
             if (!fits_any(entry, data, count, tail, current.port, current.cycle))
                 fail($sformatf("VC %0d packet %0d word %0d differs:\n    seen     %s\n    expected %s", vc, entry.packet.id,
                                entry.packet.words_out, describe(data, count, tail),
@@ -1078,6 +1112,7 @@ package iport_model;
             if (!tail)
                 return;
             in_packet = 1'b0;
+            last_tail_cycle = cycle;
             granted_open--;
             if (current != null) begin
                 foreach (requests[current.vc][index])

@@ -116,6 +116,7 @@ module iport_tb;
     random_source rng;
     string        test_name = "workload";
     int           seed = 1;
+    bit           trace = 1'b0;                  // print every event at the ports
     int           cycle = 0;
     int           rx_cycle = 0;
     event         core_tick;
@@ -181,6 +182,7 @@ module iport_tb;
             test_name = "workload";
         if (!$value$plusargs("seed=%d", seed))
             seed = 1;
+        trace = $test$plusargs("trace");
         rng = new(64'(seed) * 64'd1000003 + 64'(test_name.len()));
         sb = new();
         for (int v = 0; v < MAX_VCS; v++) begin
@@ -198,8 +200,8 @@ module iport_tb;
 
     // WATCHDOG
     initial begin
-        #(400us);
-        $display("MISMATCH: watchdog, the run did not end within 400 us of simulated time");
+        #(150us);
+        $display("MISMATCH: watchdog, the run did not end within 150 us of simulated time");
         $display("BENCH FAIL");
         $finish;
     end
@@ -255,6 +257,8 @@ module iport_tb;
         if (cycle <= 2)
             return;
         check_outputs();
+        if (trace)
+            trace_outputs();
         if (xbar_valid === 1'b1) begin
             sb.xbar(xbar_data, xbar_count, xbar_tail, int'(xbar_vc));
             xbar_total++;
@@ -295,6 +299,21 @@ module iport_tb;
             in_reset_fall_cycle = cycle;
             sb.core_reset_done(cycle);
         end
+    endtask
+
+    task automatic trace_outputs();
+        if (xbar_valid === 1'b1)
+            $display("TRACE %0d xbar vc %0d count %0d tail %0d flit0 %h", cycle, xbar_vc, xbar_count, xbar_tail, xbar_data[31:0]);
+        if (alloc_req_valid === 1'b1)
+            $display("TRACE %0d request vc %0d port %0d length %0d", cycle, alloc_req_vc, alloc_req_port, alloc_req_length);
+        if (alloc_end_valid === 1'b1)
+            $display("TRACE %0d end vc %0d", cycle, alloc_end_vc);
+        if (credit_valid === 1'b1)
+            $display("TRACE %0d credit vc %0d", cycle, credit_vc);
+        if (credit_ready !== ready_seen)
+            $display("TRACE %0d credit_ready %b", cycle, credit_ready);
+        if (alloc_grant_valid === 1'b1)
+            $display("TRACE %0d grant vc %0d", cycle, alloc_grant_vc);
     endtask
 
     task automatic track_resets();
@@ -507,6 +526,8 @@ module iport_tb;
         link_tail <= (index == packet.length - 1);
         link_vc <= 3'(vc);
         sb.link_word(packet, index, $realtime + RX_PERIOD);
+        if (trace)
+            $display("TRACE %0d link vc %0d word %0d of %0d flit0 %h", cycle, vc, index, packet.length, packet.data[index][31:0]);
         link_sent++;
         last_send_rx_cycle = rx_cycle;
         if (first_send_after_rise < 0 && ready_rise_rx_cycle >= 0)
@@ -615,6 +636,18 @@ module iport_tb;
         return 1'b1;
     endfunction
 
+    function automatic bit link_starved();
+        bit queued;
+        queued = 1'b0;
+        for (int v = 0; v < MAX_VCS; v++) begin
+            if (link_queue[v].size() > 0)
+                queued = 1'b1;
+            if (may_start(v))
+                return 1'b0;
+        end
+        return queued;
+    endfunction
+
     // Expected route of one header from the levels this test set and the reservations it counts.
     function automatic int expected_route(logic [31:0] header, int vc);
         int cost [PORTS];
@@ -711,7 +744,7 @@ module iport_tb;
         task automatic wait_credits_settled(int limit);
             int deadline;
             deadline = cycle + limit;
-            while (cycle - last_credit_cycle < 40) begin
+            while (cycle - last_credit_cycle < 40 || cycle - ready_rise_cycle < 40) begin
                 @(core_tick);
                 if (cycle > deadline) begin
                     sb.fail("credits kept arriving");
@@ -732,13 +765,11 @@ module iport_tb;
             end
         endtask
 
-        // Wait until the link has sent and then run out of credits.
+        // Wait until words are queued but none has gone for 40 link cycles.
         task automatic wait_link_stalled(int limit);
             int deadline;
-            longint first_count;
             deadline = cycle + limit;
-            first_count = link_sent;
-            while (link_sent == first_count || rx_cycle - last_send_rx_cycle < 40) begin
+            while (!link_starved() || rx_cycle - last_send_rx_cycle < 40) begin
                 @(core_tick);
                 if (cycle > deadline) begin
                     sb.fail("the link did not run out of credits");
@@ -903,11 +934,11 @@ module iport_tb;
             feed_enable = 1'b0;
             wait_quiet(5000);
 
-            // crossbar rate from a standing backlog
+            // crossbar from a backlog
             measure_xbar(2, 6, xbar_figure, words);
             $display("NOTE: crossbar backlog of %0d words drained", words);
 
-            // decisions per cycle from single-word packets
+            // routing from a backlog
             measure_route(2000, route_figure);
             wait_quiet(8000);
 
@@ -920,7 +951,7 @@ module iport_tb;
             feed_longest = 12;
             link_gap_percent = 10;
             feed_enable = 1'b1;
-            for (int round = 0; round < 8; round++) begin
+            for (int round = 0; round < 16; round++) begin
                 wait_cycles(500);
                 config_access(rng.range(0, sb.num_vcs - 1), 1'b0, rng.range(0, 3), rng.range(0, 4) + (round % 2) * 16, 0, 1'b0);
             end
@@ -1123,7 +1154,7 @@ module iport_tb;
             settle_bus();
             route_case("deroute in dimension 1", 4, make_header(3, 9, 12, 0, 0, 2, 0, 0), 20, 1'b0);
 
-            // a slot 1 update overrules slot 0 on the same port
+            // slot 1 wins
             set_level(3, 0, 0);
             settle_bus();
             truth[1][3:0] = 4'd9;
@@ -1133,7 +1164,7 @@ module iport_tb;
             settle_bus();
             route_case("slot 1 wins", 0, header, 1, 1'b0);
 
-            // back-to-back decisions see each other's reservations while the bus rewrites the same pairs
+            // back-to-back reservations under bus refresh
             set_register(1, 32'd0);
             set_level(1, 0, 5);
             set_level(3, 0, 5);
@@ -1189,7 +1220,7 @@ module iport_tb;
             for (int address = 0; address < 5; address++)
                 config_access(0, 1'b0, 3, address, rng.next(), 1'b1);
 
-            // registers, all bits written
+            // register writes and reads
             for (int address = 0; address < 5; address++) begin
                 check_register(address, 32'hffff_ffff);
                 check_register(address, rng.next());
@@ -1205,7 +1236,7 @@ module iport_tb;
             for (int address = 0; address < 5; address++)
                 config_access(0, 1'b0, 3, address, rng.next(), 1'b1);
 
-            // route tables, written and read back at several addresses
+            // route tables
             addresses = '{0, 1, 90, 165, 254, 255};
             for (int d = 0; d < 3; d++) begin
                 foreach (addresses[index])
@@ -1221,7 +1252,7 @@ module iport_tb;
             end
             wait_quiet(5000);
 
-            // ERRORS counts discarded headers and clears on a write
+            // ERRORS count and clear
             for (int count = 0; count < 3; count++)
                 queue_packet(data_packet(rng.range(0, sb.num_vcs - 1), make_header(1, 2, 3, 19 + count, 0, 0, 0, 0), rng.range(1, 4)));
             config_access(0, 1'b0, 3, 3, 0, 1'b1);
@@ -1232,7 +1263,7 @@ module iport_tb;
             config_access(1, 1'b0, 3, 3, 0, 1'b1);
             wait_quiet(5000);
 
-            // a header right after a configuration write is routed with the new values
+            // header right after a write
             link_in_order = 1'b1;
             config_access(1, 1'b1, 3, 0, 32'h0000_0456, 1'b0);
             route_case("SELF written just before", 2, make_header(6, 5, 4, 7, 0, 0, 0, 0), 45 + 7, 1'b0);
@@ -1252,7 +1283,7 @@ module iport_tb;
             config_access(1, 1'b1, 3, 2, 32'h0000_0000, 1'b1);
             link_in_order = 1'b0;
 
-            // configuration on every VC, replies to other switches, and a type 1 header without tail
+            // every VC, remote replies, untailed type 1
             for (int v = 0; v < sb.num_vcs; v++) begin
                 packet_record packet;
                 packet = config_packet(v, 1'b0, v % 4, rng.range(0, 255), 0,
@@ -1272,14 +1303,14 @@ module iport_tb;
             grant_delay_max = 4;
             config_access(0, 1'b1, 3, 3, 0, 1'b1);
 
-            // boundary terminals, alone and between good packets of the same VC
+            // boundary terminal codes
             queue_packet(data_packet(0, make_header(1, 1, 1, 18, 0, 1, 0, 0), 2));
             queue_packet(data_packet(0, make_header(1, 1, 1, 19, 0, 1, 0, 0), 3));
             queue_packet(data_packet(0, make_header(1, 1, 1, 31, 0, 1, 3, 0), 1));
             queue_packet(data_packet(0, make_header(1, 1, 1, 3, 0, 1, 0, 0), 2));
             config_access(0, 1'b0, 3, 3, 0, 1'b1);
 
-            // mixed traffic with invalid packets
+            // mixed traffic
             feed_shortest = 1;
             feed_longest = 6;
             feed_invalid_percent = 25;
@@ -1289,7 +1320,7 @@ module iport_tb;
             feed_invalid_percent = 0;
             config_access(1, 1'b0, 3, 3, 0, 1'b1);
 
-            // a request whose reply header is invalid has no effect
+            // invalid reply headers
             packet = config_packet(2, 1'b1, 3, 0, 32'h0000_0abc, make_header(0, 0, 0, 20, 0, 0, 2, 0));
             queue_packet(packet);
             packet = config_packet(2, 1'b1, 0, 16 + 3, 32'h1234_5678, make_header(0, 0, 0, 30, 0, 0, 2, 0));
@@ -1342,7 +1373,7 @@ module iport_tb;
             full_vc = 1;
             open_vc = 2;
 
-            // mid-traffic, with long packets open on several VCs
+            // reset in mid-traffic
             grant_mode = GRANT_RANDOM;
             grant_delay_max = 8;
             feed_shortest = 3;
@@ -1358,7 +1389,7 @@ module iport_tb;
             wait_quiet(8000);
             wait_credits_settled(2000);
 
-            // a full region and an open packet, closed through the kept slot, with grants held
+            // full region and open packet
             grant_hold[full_vc] = 1'b1;
             grant_hold[open_vc] = 1'b1;
             packet = data_packet(full_vc, random_header(), 48);
@@ -1387,7 +1418,7 @@ module iport_tb;
             grant_hold[open_vc] = 1'b0;
             wait_quiet(4000);
 
-            // again in mid-traffic, shortly after traffic resumes
+            // reset soon after restart
             feed_enable = 1'b1;
             wait_cycles(150);
             pulse_rx_reset(4.6 * RX_PERIOD);
@@ -1407,11 +1438,15 @@ module iport_tb;
         task automatic run_core_reset();
             logic [31:0] entry;
             int deadline;
+            int first_request;
+            int first_grant;
+            first_request = NEVER;
+            first_grant = NEVER;
             partitions = '{4};
             common_setup(1'b1);
             bus_mode = BUS_REFRESH;
 
-            // mid-traffic, with a long packet on the crossbar and grants during the reset
+            // reset during a long packet
             grant_mode = GRANT_RANDOM;
             grant_delay_max = 6;
             feed_shortest = 2;
@@ -1440,13 +1475,13 @@ module iport_tb;
             feed_enable = 1'b0;
             wait_quiet(5000);
 
-            // registers back at their reset values, table contents kept
+            // registers reset, tables kept
             for (int address = 0; address < 4; address++)
                 config_access(0, 1'b0, 3, address, 0, 1'b1);
             config_access(0, 1'b0, 0, 16 * 4 + 5, 0, 1'b1);
             config_access(0, 1'b0, 1, 16 * 4 + 9, 0, 1'b1);
 
-            // levels cleared, and bus updates during the reset ignored
+            // levels cleared by the reset
             grant_mode = GRANT_MANUAL;
             bus_mode = BUS_QUIET;
             set_register(1, 32'd0);
@@ -1462,7 +1497,7 @@ module iport_tb;
                 set_level(3, c, 0);
             end
             settle_bus();
-            route_case("level known_requests the reset", 0, make_header(5, 0, 0, 0, 0, 4, 0, 0), 3, 1'b0);
+            route_case("level before the reset", 0, make_header(5, 0, 0, 0, 0, 4, 0, 0), 3, 1'b0);
             wait_cycles(7);
             fork
                 pulse_core_reset(5.3 * period);
@@ -1482,7 +1517,7 @@ module iport_tb;
             route_case("levels cleared by the reset", 0, make_header(5, 0, 0, 0, 0, 4, 0, 0), 4, 1'b0);
             set_register(2, 32'd0);
 
-            // a link word and a grant as early as the rules allow after the reset
+            // earliest access after reset
             grant_mode = GRANT_PROMPT;
             bus_mode = BUS_REFRESH;
             feed_enable = 1'b1;
@@ -1491,6 +1526,14 @@ module iport_tb;
             wait_ready(400);
             wait_cycles(200);
             $display("NOTE: first link word %0d link cycles after credit_ready rose", first_send_after_rise);
+            for (int v = 0; v < MAX_VCS; v++)
+                foreach (sb.request_log[v][index])
+                    if (sb.request_log[v][index].cycle > in_reset_fall_cycle && sb.request_log[v][index].cycle < first_request) begin
+                        first_request = sb.request_log[v][index].cycle;
+                        first_grant = sb.request_log[v][index].grant_cycle;
+                    end
+            $display("NOTE: first request %0d cycles after alloc_in_reset fell, granted on the pins %0d cycles later",
+                     first_request - in_reset_fall_cycle, first_grant - first_request);
             wait_cycles(600);
             feed_enable = 1'b0;
             junk_grants = 1'b0;
