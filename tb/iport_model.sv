@@ -244,18 +244,17 @@ package iport_model;
 
         function void collect(route_view view, logic [31:0] header);
             count = 0;
-            for (int d = 0; d < 3; d++) begin
-                int best;
-                if (coordinate(header, d) == int'(view.self_coord[4*d +: 4]))
-                    continue;
-                best = minimal_offset(header, view.self_coord, d);
-                add(d, best, 1'b1, 0, 0);
-                if (view.adaptive && !header[17+d]) begin
-                    for (int k = 1; k < 16; k++)
-                        if (k != best && view.entry[d][k-1])
-                            add(d, k, 1'b0, int'(view.bias), int'(view.entry[d][18:15]));
+            for (int d = 0; d < 3; d++)
+                if (coordinate(header, d) != int'(view.self_coord[4*d +: 4])) begin
+                    int best;
+                    best = minimal_offset(header, view.self_coord, d);
+                    add(d, best, 1'b1, 0, 0);
+                    if (view.adaptive && !header[17+d]) begin
+                        for (int k = 1; k < 16; k++)
+                            if (k != best && view.entry[d][k-1])
+                                add(d, k, 1'b0, int'(view.bias), int'(view.entry[d][18:15]));
+                    end
                 end
-            end
         endfunction
 
         function void add(int d, int k, bit is_minimal, int extra, int threshold);
@@ -284,16 +283,15 @@ package iport_model;
                 return 45 + terminal_of(header);
             chosen = -1;
             chosen_cost = 0;
-            for (int index = 0; index < count; index++) begin
-                int total;
-                if (!minimal[index] && cost[port[minimal_index(dimension[index])]] < limit[index])
-                    continue;
-                total = cost[port[index]] + bias[index];
-                if (chosen < 0 || total < chosen_cost) begin
-                    chosen = index;
-                    chosen_cost = total;
+            for (int index = 0; index < count; index++)
+                if (minimal[index] || cost[port[minimal_index(dimension[index])]] >= limit[index]) begin
+                    int total;
+                    total = cost[port[index]] + bias[index];
+                    if (chosen < 0 || total < chosen_cost) begin
+                        chosen = index;
+                        chosen_cost = total;
+                    end
                 end
-            end
             return port[chosen];
         endfunction
 
@@ -318,17 +316,14 @@ package iport_model;
                 return $sformatf("deroute to port %0d while the minimal cost (at most %0d) is below the limit %0d",
                                  chosen_port, high[port[minimal_index(dimension[chosen])]], limit[chosen]);
             chosen_low = low[chosen_port] + bias[chosen];
-            for (int index = 0; index < count; index++) begin
-                int other_high;
-                if (index == chosen)
-                    continue;
-                if (!minimal[index] && low[port[minimal_index(dimension[index])]] < limit[index])
-                    continue;
-                other_high = high[port[index]] + bias[index];
-                if (chosen_low > other_high || (chosen_low == other_high && index < chosen))
-                    return $sformatf("port %0d (cost at least %0d) taken over port %0d (cost at most %0d)",
-                                     chosen_port, chosen_low, port[index], other_high);
-            end
+            for (int index = 0; index < count; index++)
+                if (index != chosen && (minimal[index] || low[port[minimal_index(dimension[index])]] >= limit[index])) begin
+                    int other_high;
+                    other_high = high[port[index]] + bias[index];
+                    if (chosen_low > other_high || (chosen_low == other_high && index < chosen))
+                        return $sformatf("port %0d (cost at least %0d) taken over port %0d (cost at most %0d)",
+                                         chosen_port, chosen_low, port[index], other_high);
+                end
             return "";
         endfunction
     endclass
@@ -852,9 +847,7 @@ package iport_model;
                 low = (level < low) ? level : low;
                 high = (level > high) ? level : high;
             end
-            for (int ahead = index + 1; ahead < history_cycle[pair].size(); ahead++) begin
-                if (history_cycle[pair][ahead] > last)
-                    break;
+            for (int ahead = index + 1; ahead < history_cycle[pair].size() && history_cycle[pair][ahead] <= last; ahead++) begin
                 low = (history_level[pair][ahead] < low) ? history_level[pair][ahead] : low;
                 high = (history_level[pair][ahead] > high) ? history_level[pair][ahead] : high;
             end
@@ -942,6 +935,8 @@ package iport_model;
             for (int index = first; index < state.change_cycle.size() && state.change_cycle[index] <= last_cycle; index++) begin
                 route_view next_view;
                 int target;
+                bit relevant;
+                relevant = 1'b1;
                 next_view = new();
                 next_view.self_coord = current_view.self_coord;
                 next_view.bias = current_view.bias;
@@ -962,10 +957,12 @@ package iport_model;
                     next_view.entry[target] = state.change_value[index];
                     next_view.entry_known[target] = 1'b1;
                 end else begin
-                    continue;
+                    relevant = 1'b0;
                 end
-                views.push_back(next_view);
-                current_view = next_view;
+                if (relevant) begin
+                    views.push_back(next_view);
+                    current_view = next_view;
+                end
             end
         endfunction
 
@@ -997,12 +994,9 @@ package iport_model;
         function bit all_buffered(int vc, packet_record packet);
             if (packet.may_be_cut || packet.abandoned || packet.words_sent < packet.length)
                 return 1'b0;
-            foreach (expected[vc][index]) begin
-                if (expected[vc][index].packet != packet)
-                    break;
+            for (int index = 0; index < expected[vc].size() && expected[vc][index].packet == packet; index++)
                 if (expected[vc][index].arrival_cycle + BUFFERED_MARGIN > cycle)
                     return 1'b0;
-            end
             return 1'b1;
         endfunction
 
@@ -1018,6 +1012,7 @@ package iport_model;
 
         function void xbar(logic [255:0] data, logic [3:0] count, bit tail, int vc);
             bit closing;
+            bit searching;
             expected_word entry;
             xbar_words++;
             closing = (count == 0 && tail && data == '0);
@@ -1035,7 +1030,8 @@ package iport_model;
                 end
                 in_packet = 1'b1;
                 current.started = 1'b1;
-                while (1) begin
+                searching = 1'b1;
+                while (searching) begin
                     if (expected[vc].size() == 0) begin
                         fail($sformatf("header leaves on VC %0d with nothing buffered: %s", vc, describe(data, count, tail)));
                         finish_packet(null, tail);
@@ -1048,11 +1044,9 @@ package iport_model;
                         finish_packet(null, tail);
                         return;
                     end
-                    if (entry.maybe && !fits_any(entry, data, count, tail, current.port, current.cycle)) begin
-                        if (drop_lost(vc, entry.packet))
-                            continue;
-                    end
-                    break;
+                    searching = 1'b0;
+                    if (entry.maybe && !fits_any(entry, data, count, tail, current.port, current.cycle))
+                        searching = drop_lost(vc, entry.packet);
                 end
                 current.packet = entry.packet;
                 current_buffered = all_buffered(vc, entry.packet);
@@ -1115,11 +1109,9 @@ package iport_model;
             last_tail_cycle = cycle;
             granted_open--;
             if (current != null) begin
-                foreach (requests[current.vc][index])
-                    if (requests[current.vc][index] == current) begin
+                for (int index = requests[current.vc].size() - 1; index >= 0; index--)
+                    if (requests[current.vc][index] == current)
                         requests[current.vc].delete(index);
-                        break;
-                    end
                 if (packet != null) begin
                     packet.tail_cycle = cycle;
                     if (current.length != 0 && current.length != packet.words_out)
@@ -1144,6 +1136,15 @@ package iport_model;
             return total;
         endfunction
 
+        function int outstanding_on(int vc);
+            int total;
+            total = 0;
+            foreach (expected[vc][index])
+                if (!expected[vc][index].maybe)
+                    total++;
+            return total;
+        endfunction
+
         function int outstanding_requests();
             int total;
             total = 0;
@@ -1154,11 +1155,8 @@ package iport_model;
 
         function void drained_check();
             for (int v = 0; v < MAX_VCS; v++) begin
-                foreach (expected[v][index])
-                    if (!expected[v][index].maybe) begin
-                        fail($sformatf("VC %0d: packet %0d word never left", v, expected[v][index].packet.id));
-                        break;
-                    end
+                if (outstanding_on(v) > 0)
+                    fail($sformatf("VC %0d: %0d buffered words never left", v, outstanding_on(v)));
                 if (requests[v].size() != 0)
                     fail($sformatf("VC %0d: %0d requests never completed", v, requests[v].size()));
                 // A closing word outside the kept slot takes a slot from the reissue and returns none when it
@@ -1200,12 +1198,12 @@ package iport_model;
             foreach (list[index]) begin
                 packet_record other;
                 other = list[index];
-                if (other == packet || other.epoch != packet.epoch)
-                    continue;
-                if (other.request_cycle < packet.send_cycle && other.grant_cycle > packet.request_cycle)
-                    reserved_low++;
-                if (other.send_cycle <= packet.request_cycle && other.grant_cycle + RELEASE_CYCLES >= packet.send_cycle)
-                    reserved_high++;
+                if (other != packet && other.epoch == packet.epoch) begin
+                    if (other.request_cycle < packet.send_cycle && other.grant_cycle > packet.request_cycle)
+                        reserved_low++;
+                    if (other.send_cycle <= packet.request_cycle && other.grant_cycle + RELEASE_CYCLES >= packet.send_cycle)
+                        reserved_high++;
+                end
             end
             if (saturated)
                 reserved_low = 0;
@@ -1217,14 +1215,43 @@ package iport_model;
             high = (high > 31) ? 31 : high;
         endfunction
 
-        // Every routed packet against the hop-choice rules.
-        function void route_check();
-            packet_record by_pair [PAIRS][$];
-            bit saturated [PAIRS];
+        function void check_route(packet_record packet, ref packet_record by_pair [PAIRS][$], ref bit saturated [PAIRS]);
             int low [PORTS];
             int high [PORTS];
             bit known_bound [PORTS];
             route_view views [$];
+            string fault;
+            int vc_class;
+            vc_class = packet.vc % 4;
+            for (int p = 0; p < PORTS; p++)
+                known_bound[p] = 1'b0;
+            candidate_views(packet, packet.request_cycle, views);
+            fault = "no view";
+            foreach (views[which])
+                if (fault != "") begin
+                    choice.collect(views[which], packet.route_header);
+                    for (int index = 0; index < choice.count; index++) begin
+                        int pair;
+                        int p;
+                        p = choice.port[index];
+                        pair = p * CLASSES + vc_class;
+                        if (!known_bound[p])
+                            cost_bounds(packet, by_pair[pair], saturated[pair], pair, low[p], high[p]);
+                        known_bound[p] = 1'b1;
+                    end
+                    fault = choice.judge(views[which], packet.route_header, packet.port, low, high);
+                end
+            if (fault != "") begin
+                cycle = packet.request_cycle;
+                fail($sformatf("route of packet %0d (VC %0d, header %h, sent in cycle %0d): %s", packet.id, packet.vc,
+                               packet.route_header, packet.send_cycle, fault));
+            end
+        endfunction
+
+        // Every routed packet against the hop-choice rules.
+        function void route_check();
+            packet_record by_pair [PAIRS][$];
+            bit saturated [PAIRS];
             int checked;
             int skipped;
             checked = 0;
@@ -1239,44 +1266,17 @@ package iport_model;
                 saturated[pair] = saturates(by_pair[pair]);
             foreach (packets[index]) begin
                 packet_record packet;
-                string fault;
-                int vc_class;
                 packet = packets[index];
-                if (packet.port < 0 || packet.view == null)
-                    continue;
-                if (packet.view.adaptive && !(packet.view.entry_known[0] && packet.view.entry_known[1]
-                                              && packet.view.entry_known[2])) begin
-                    skipped++;
-                    continue;
+                if (packet.port >= 0 && packet.view != null) begin
+                    if (packet.view.adaptive && !(packet.view.entry_known[0] && packet.view.entry_known[1]
+                                                  && packet.view.entry_known[2]))
+                        skipped++;
+                    else
+                        check_route(packet, by_pair, saturated);
+                    checked++;
                 end
-                vc_class = packet.vc % 4;
-                for (int p = 0; p < PORTS; p++)
-                    known_bound[p] = 1'b0;
-                candidate_views(packet, packet.request_cycle, views);
-                fault = "";
-                foreach (views[which]) begin
-                    choice.collect(views[which], packet.route_header);
-                    for (int index = 0; index < choice.count; index++) begin
-                        int pair;
-                        int p;
-                        p = choice.port[index];
-                        pair = p * CLASSES + vc_class;
-                        if (!known_bound[p])
-                            cost_bounds(packet, by_pair[pair], saturated[pair], pair, low[p], high[p]);
-                        known_bound[p] = 1'b1;
-                    end
-                    fault = choice.judge(views[which], packet.route_header, packet.port, low, high);
-                    if (fault == "")
-                        break;
-                end
-                if (fault != "") begin
-                    cycle = packet.request_cycle;
-                    fail($sformatf("route of packet %0d (VC %0d, header %h, sent in cycle %0d): %s", packet.id, packet.vc,
-                                   packet.route_header, packet.send_cycle, fault));
-                end
-                checked++;
             end
-            $display("NOTE: %0d routes checked against the hop-choice rules", checked);
+            $display("NOTE: %0d routes checked against the hop-choice rules", checked - skipped);
             if (skipped > 0)
                 $display("NOTE: %0d routes not checked, since a route table entry they use was never written", skipped);
         endfunction

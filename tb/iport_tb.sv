@@ -359,18 +359,15 @@ module iport_tb;
             return -1;
         for (int v = 0; v < MAX_VCS; v++) begin
             request_record waiting;
-            if (grant_hold[v])
-                continue;
+            bit due;
             waiting = sb.oldest_waiting(v);
-            if (waiting == null)
-                continue;
-            if (grant_mode == GRANT_RANDOM) begin
+            due = !grant_hold[v] && waiting != null;
+            if (due && grant_mode == GRANT_RANDOM) begin
                 while (grant_ready_cycle[v].size() < sb.waiting(v))
                     grant_ready_cycle[v].push_back(cycle + rng.range(0, grant_delay_max));
-                if (grant_ready_cycle[v][0] > cycle)
-                    continue;
+                due = grant_ready_cycle[v][0] <= cycle;
             end
-            if (waiting.cycle < oldest) begin
+            if (due && waiting.cycle < oldest) begin
                 oldest = waiting.cycle;
                 chosen = v;
             end
@@ -381,13 +378,17 @@ module iport_tb;
     task automatic allocate();
         int vc;
         alloc_grant_valid <= 1'b0;
-        alloc_grant_vc <= idle_noise ? 3'(rng.next()) : 3'd0;
+        alloc_grant_vc <= '0;
+        if (idle_noise)
+            alloc_grant_vc <= 3'(rng.next());
         if (rst_n === 1'b0 || alloc_in_reset === 1'b1 || core_reset_pending || cycle <= 2) begin
             for (int v = 0; v < MAX_VCS; v++)
                 grant_ready_cycle[v].delete();
-            if (junk_grants && rst_n === 1'b0 && rng.chance(60)) begin
-                alloc_grant_valid <= 1'b1;
-                alloc_grant_vc <= 3'(rng.next());
+            if (junk_grants && rst_n === 1'b0) begin
+                if (rng.chance(60)) begin
+                    alloc_grant_valid <= 1'b1;
+                    alloc_grant_vc <= 3'(rng.next());
+                end
             end
             return;
         end
@@ -423,37 +424,47 @@ module iport_tb;
                 levels[slot] = truth[bus_sweep];
                 used[slot] = 1'b1;
                 bus_sweep = (bus_sweep + 1) % PORTS;
-            end else if (bus_mode == BUS_RANDOM && rng.chance(bus_busy_percent)) begin
-                ports[slot] = rng.range(0, PORTS - 1);
-                if (rng.chance(bus_change_percent))
-                    truth[ports[slot]] = random_levels();
-                levels[slot] = truth[ports[slot]];
-                used[slot] = 1'b1;
+            end else if (bus_mode == BUS_RANDOM) begin
+                if (rng.chance(bus_busy_percent)) begin
+                    ports[slot] = rng.range(0, PORTS - 1);
+                    if (rng.chance(bus_change_percent))
+                        truth[ports[slot]] = random_levels();
+                    levels[slot] = truth[ports[slot]];
+                    used[slot] = 1'b1;
+                end
             end
         end
         // Both slots on one port: slot 0 carries other levels, which slot 1 must overrule.
-        if (bus_mode == BUS_RANDOM && used[0] && rng.chance(4)) begin
-            ports[1] = ports[0];
-            levels[1] = truth[ports[0]];
-            levels[0] = random_levels();
-            used[1] = 1'b1;
+        if (bus_mode == BUS_RANDOM && used[0]) begin
+            if (rng.chance(4)) begin
+                ports[1] = ports[0];
+                levels[1] = truth[ports[0]];
+                levels[0] = random_levels();
+                used[1] = 1'b1;
+            end
         end
         maybe = (rst_n !== 1'b1) || (alloc_in_reset === 1'b1) || core_reset_pending || (cycle - in_reset_fall_cycle < 3);
         if (used[0] && !(used[1] && ports[1] == ports[0]))
             sb.bus_update(cycle + 1, ports[0], levels[0], maybe);
         if (used[1])
             sb.bus_update(cycle + 1, ports[1], levels[1], maybe);
+        for (int slot = 0; slot < 2; slot++)
+            if (!used[slot] && idle_noise) begin
+                ports[slot] = rng.range(0, 63);
+                levels[slot] = 16'(rng.next());
+            end
         cbus_valid <= {used[1], used[0]};
-        cbus_port <= {used[1] ? 6'(ports[1]) : idle_noise ? 6'(rng.next()) : 6'd0,
-                      used[0] ? 6'(ports[0]) : idle_noise ? 6'(rng.next()) : 6'd0};
-        cbus_level <= {used[1] ? levels[1] : idle_noise ? 16'(rng.next()) : 16'd0,
-                       used[0] ? levels[0] : idle_noise ? 16'(rng.next()) : 16'd0};
+        cbus_port <= {6'(ports[1]), 6'(ports[0])};
+        cbus_level <= {levels[1], levels[0]};
     endtask
 
     function automatic logic [15:0] random_levels();
         logic [15:0] value;
         for (int c = 0; c < CLASSES; c++)
-            value[4*c +: 4] = rng.chance(70) ? 4'(rng.range(0, 5)) : 4'(rng.range(0, 15));
+            if (rng.chance(70))
+                value[4*c +: 4] = 4'(rng.range(0, 5));
+            else
+                value[4*c +: 4] = 4'(rng.range(0, 15));
         return value;
     endfunction
 
@@ -493,10 +504,16 @@ module iport_tb;
         packet_record packet;
         int index;
         link_valid <= 1'b0;
-        link_data <= idle_noise ? rng.word() : '0;
-        link_count <= idle_noise ? 4'(rng.next()) : 4'd0;
-        link_tail <= idle_noise ? rng.chance(50) : 1'b0;
-        link_vc <= idle_noise ? 3'(rng.next()) : 3'd0;
+        link_data <= '0;
+        link_count <= '0;
+        link_tail <= 1'b0;
+        link_vc <= '0;
+        if (idle_noise) begin
+            link_data <= rng.word();
+            link_count <= 4'(rng.next());
+            link_tail <= rng.chance(50);
+            link_vc <= 3'(rng.next());
+        end
         if (!link_enable || !sb.vcs_known)
             return;
         if (feed_enable)
@@ -506,12 +523,16 @@ module iport_tb;
                 candidates.push_back(v);
         if (candidates.size() == 0)
             return;
-        if (link_gap_percent > 0 && rng.chance(link_gap_percent))
-            return;
+        if (link_gap_percent > 0) begin
+            if (rng.chance(link_gap_percent))
+                return;
+        end
         vc = candidates[rng.range(0, candidates.size() - 1)];
         foreach (candidates[index_in_list])
-            if (candidates[index_in_list] == link_last_vc && rng.chance(link_stay_percent))
-                vc = link_last_vc;
+            if (candidates[index_in_list] == link_last_vc) begin
+                if (rng.chance(link_stay_percent))
+                    vc = link_last_vc;
+            end
         if (link_in_order) begin
             vc = oldest_queued();
             if (!may_start(vc))
@@ -559,15 +580,33 @@ module iport_tb;
     function automatic int random_coordinate(int dimension);
         int own;
         own = int'(sb.state.self_coord[4*dimension +: 4]);
-        return rng.chance(aligned_percent) ? own : rng.range(0, 15);
+        if (rng.chance(aligned_percent))
+            return own;
+        return rng.range(0, 15);
     endfunction
 
+    // Each draw stands in a statement of its own, since simulators order the arguments of one call differently.
     function automatic logic [31:0] random_header();
-        int kind;
-        kind = rng.chance(80) ? 0 : rng.chance(50) ? 3 : 2;
-        return make_header(random_coordinate(0), random_coordinate(1), random_coordinate(2), rng.range(0, 18),
-                           rng.chance(85) ? 0 : rng.range(0, 7), partitions[rng.range(0, partitions.size() - 1)],
-                           kind, rng.range(0, 63));
+        int field [8];
+        for (int d = 0; d < 3; d++)
+            field[d] = random_coordinate(d);
+        field[3] = rng.range(0, 18);
+        field[4] = 0;
+        if (!rng.chance(85))
+            field[4] = rng.range(0, 7);
+        field[5] = partitions[rng.range(0, partitions.size() - 1)];
+        field[6] = 0;
+        if (!rng.chance(80))
+            field[6] = rng.chance(50) ? 3 : 2;
+        field[7] = rng.range(0, 63);
+        return make_header(field[0], field[1], field[2], field[3], field[4], field[5], field[6], field[7]);
+    endfunction
+
+    function automatic logic [31:0] any_header(int terminal, int deroute, int kind);
+        int field [4];
+        for (int index = 0; index < 4; index++)
+            field[index] = rng.range(0, 15);
+        return make_header(field[0], field[1], field[2], terminal, deroute, field[3], kind, 0);
     endfunction
 
     function automatic packet_record data_packet(int vc, logic [31:0] header, int length);
@@ -587,15 +626,19 @@ module iport_tb;
         logic [31:0] header;
         int length;
         length = rng.range(feed_shortest, feed_longest);
-        if (feed_long_percent > 0 && rng.chance(feed_long_percent))
-            length = rng.range(feed_longest, 48);
+        if (feed_long_percent > 0) begin
+            if (rng.chance(feed_long_percent))
+                length = rng.range(feed_longest, 48);
+        end
         header = random_header();
         if (rng.chance(feed_invalid_percent))
             header[16:12] = 5'(rng.range(19, 31));
         if (length == 1 && header[25:24] == 2'd1)
             header[25:24] = 2'd0;
-        if (length > 1 && rng.chance(5))
-            header[25:24] = 2'd1;
+        if (length > 1) begin
+            if (rng.chance(5))
+                header[25:24] = 2'd1;
+        end
         return data_packet(vc, header, length);
     endfunction
 
@@ -605,8 +648,10 @@ module iport_tb;
 
     function automatic logic [31:0] self_header(int terminal);
         logic [11:0] own;
+        int kind;
         own = sb.state.self_coord;
-        return make_header(int'(own[3:0]), int'(own[7:4]), int'(own[11:8]), terminal, 0, 0, rng.range(0, 3), rng.range(0, 63));
+        kind = rng.range(0, 3);
+        return make_header(int'(own[3:0]), int'(own[7:4]), int'(own[11:8]), terminal, 0, partitions[0], kind, rng.range(0, 63));
     endfunction
 
     function automatic packet_record config_packet(int vc, bit write, int target, int address, logic [31:0] value,
@@ -614,13 +659,14 @@ module iport_tb;
         packet_record packet;
         logic [255:0] word;
         logic [31:0] command;
+        int terminal;
         word = rng.word();
         command = rng.next();
         command[0] = write;
         command[5:4] = 2'(target);
         command[15:8] = 8'(address);
-        word[31:0] = make_header(rng.range(0, 15), rng.range(0, 15), rng.range(0, 15), rng.range(0, 18),
-                                 rng.range(0, 7), rng.range(0, 15), 1, rng.range(0, 63));
+        terminal = rng.range(0, 18);
+        word[31:0] = any_header(terminal, rng.range(0, 7), 1);
         word[63:32] = command;
         word[95:64] = value;
         word[127:96] = reply_header;
@@ -677,6 +723,10 @@ module iport_tb;
             repeat (4) @(core_tick);
         endtask
 
+        task automatic config_any_vc(bit write, int target, int address, logic [31:0] value, bit wait_reply);
+            config_access(rng.range(0, sb.num_vcs - 1), write, target, address, value, wait_reply);
+        endtask
+
         task automatic config_access(int vc, bit write, int target, int address, logic [31:0] value, bit wait_reply);
             packet_record packet;
             packet = config_packet(vc, write, target, address, value, self_header(rng.range(0, 18)));
@@ -714,7 +764,7 @@ module iport_tb;
                     for (int bit_index = 0; bit_index < 15; bit_index++)
                         entry[bit_index] = rng.chance(mask_percent);
                     entry[18:15] = 4'(rng.range(0, highest_limit));
-                    config_access(rng.range(0, sb.num_vcs - 1), 1'b1, d, partition * 16 + coordinate_value, entry, 1'b0);
+                    config_any_vc(1'b1, d, partition * 16 + coordinate_value, entry, 1'b0);
                 end
         endtask
 
@@ -804,6 +854,7 @@ module iport_tb;
         task automatic start_port();
             int credited;
             int per_vc;
+            logic [31:0] value;
             packet_record request;
             scan_en = 1'b0;
             test_mode = 1'b0;
@@ -832,7 +883,8 @@ module iport_tb;
                 sb.owed[v] = 0;
             $display("NOTE: credits after reset give NUM_VCS %0d and R %0d", credited, per_vc + 1);
             link_enable = 1'b1;
-            request = config_packet(0, 1'b0, 3, 4, rng.next(), self_header(rng.range(0, 18)));
+            value = rng.next();
+            request = config_packet(0, 1'b0, 3, 4, value, self_header(rng.range(0, 18)));
             queue_packet(request);
             wait_left(request);
             $display("NOTE: PORT_INFO %h expected from the credits", sb.state.port_info());
@@ -842,8 +894,10 @@ module iport_tb;
             config_access(0, 1'b1, 3, address, value, 1'b1);
         endtask
 
+        // Adaptive routing stays off until every entry the traffic uses is written.
         task automatic common_setup(bit adaptive);
             logic [11:0] own;
+            set_register(2, 32'd0);
             own = 12'(rng.next());
             set_register(0, {20'(rng.next()), own});
             set_register(1, 32'(rng.range(0, 6)));
@@ -921,6 +975,7 @@ module iport_tb;
         // RUNS
         task automatic run_workload();
             int words;
+            int target;
             partitions = '{0, 5};
             common_setup(1'b1);
             bus_mode = BUS_REFRESH;
@@ -953,7 +1008,8 @@ module iport_tb;
             feed_enable = 1'b1;
             for (int round = 0; round < 16; round++) begin
                 wait_cycles(500);
-                config_access(rng.range(0, sb.num_vcs - 1), 1'b0, rng.range(0, 3), rng.range(0, 4) + (round % 2) * 16, 0, 1'b0);
+                target = rng.range(0, 3);
+                config_any_vc(1'b0, target, rng.range(0, 4) + (round % 2) * 16, 0, 1'b0);
             end
             feed_enable = 1'b0;
             link_gap_percent = 0;
@@ -1210,11 +1266,12 @@ module iport_tb;
         endtask
 
         task automatic check_register(int address, logic [31:0] value);
-            config_access(rng.range(0, sb.num_vcs - 1), 1'b1, 3, address, value, 1'b0);
-            config_access(rng.range(0, sb.num_vcs - 1), 1'b0, 3, address, rng.next(), 1'b1);
+            config_any_vc(1'b1, 3, address, value, 1'b0);
+            config_any_vc(1'b0, 3, address, rng.next(), 1'b1);
         endtask
 
         task automatic run_config();
+            int missing [$];
             int addresses [$];
             // reset values
             for (int address = 0; address < 5; address++)
@@ -1228,10 +1285,10 @@ module iport_tb;
             end
 
             // addresses with no register
-            addresses = '{5, 6, 7, 16, 128, 255};
-            foreach (addresses[index]) begin
-                config_access(index % sb.num_vcs, 1'b1, 3, addresses[index], rng.next(), 1'b0);
-                config_access(index % sb.num_vcs, 1'b0, 3, addresses[index], rng.next(), 1'b1);
+            missing = '{5, 6, 7, 16, 128, 255};
+            foreach (missing[index]) begin
+                config_access(index % sb.num_vcs, 1'b1, 3, missing[index], rng.next(), 1'b0);
+                config_access(index % sb.num_vcs, 1'b0, 3, missing[index], rng.next(), 1'b1);
             end
             for (int address = 0; address < 5; address++)
                 config_access(0, 1'b0, 3, address, rng.next(), 1'b1);
@@ -1240,21 +1297,24 @@ module iport_tb;
             addresses = '{0, 1, 90, 165, 254, 255};
             for (int d = 0; d < 3; d++) begin
                 foreach (addresses[index])
-                    config_access(rng.range(0, sb.num_vcs - 1), 1'b1, d, addresses[index], rng.next(), 1'b0);
+                    config_any_vc(1'b1, d, addresses[index], rng.next(), 1'b0);
                 foreach (addresses[index])
-                    config_access(rng.range(0, sb.num_vcs - 1), 1'b0, d, addresses[index], rng.next(), 1'b0);
+                    config_any_vc(1'b0, d, addresses[index], rng.next(), 1'b0);
                 for (int extra = 0; extra < 6; extra++) begin
                     int address;
                     address = rng.range(0, 255);
-                    config_access(rng.range(0, sb.num_vcs - 1), 1'b1, d, address, rng.next(), 1'b0);
-                    config_access(rng.range(0, sb.num_vcs - 1), 1'b0, d, address, rng.next(), 1'b0);
+                    config_any_vc(1'b1, d, address, rng.next(), 1'b0);
+                    config_any_vc(1'b0, d, address, rng.next(), 1'b0);
                 end
             end
             wait_quiet(5000);
 
             // ERRORS count and clear
-            for (int count = 0; count < 3; count++)
-                queue_packet(data_packet(rng.range(0, sb.num_vcs - 1), make_header(1, 2, 3, 19 + count, 0, 0, 0, 0), rng.range(1, 4)));
+            for (int count = 0; count < 3; count++) begin
+                int vc;
+                vc = rng.range(0, sb.num_vcs - 1);
+                queue_packet(data_packet(vc, make_header(1, 2, 3, 19 + count, 0, 0, 0, 0), rng.range(1, 4)));
+            end
             config_access(0, 1'b0, 3, 3, 0, 1'b1);
             config_access(0, 1'b1, 3, 3, 32'h0000_1234, 1'b1);
             config_access(0, 1'b0, 3, 3, 0, 1'b1);
@@ -1286,8 +1346,12 @@ module iport_tb;
             // every VC, remote replies, untailed type 1
             for (int v = 0; v < sb.num_vcs; v++) begin
                 packet_record packet;
-                packet = config_packet(v, 1'b0, v % 4, rng.range(0, 255), 0,
-                                       make_header(rng.range(0, 15), rng.range(0, 15), 0, rng.range(0, 18), rng.range(0, 7), 0, 0, 0));
+                int address;
+                logic [31:0] reply_header;
+                address = rng.range(0, 255);
+                reply_header = any_header(rng.range(0, 18), 0, 0);
+                reply_header[19:17] = 3'(rng.range(0, 7));
+                packet = config_packet(v, 1'b0, v % 4, address, 0, reply_header);
                 queue_packet(packet);
                 queue_packet(data_packet(v, make_header(rng.range(0, 15), 3, 0, 2, 0, 0, 1, 0), 3));
             end
@@ -1541,12 +1605,15 @@ module iport_tb;
 
         task automatic run_random();
             int rounds;
+            int target;
             bit resets;
             resets = $test$plusargs("resets");
             idle_noise = 1'b1;
             rounds = 3;
             for (int round = 0; round < rounds; round++) begin
-                partitions = '{rng.range(0, 15), rng.range(0, 15)};
+                partitions.delete();
+                partitions.push_back(rng.range(0, 15));
+                partitions.push_back(rng.range(0, 15));
                 common_setup(rng.chance(75));
                 aligned_percent = rng.range(10, 60);
                 bus_mode = rng.chance(50) ? BUS_RANDOM : BUS_REFRESH;
@@ -1572,8 +1639,11 @@ module iport_tb;
                             wait_cycles(rng.range(20, 200));
                             grant_mode = GRANT_RANDOM;
                         end
-                        1: config_access(rng.range(0, sb.num_vcs - 1), 1'b0, rng.range(0, 3), rng.range(0, 7), 0, 1'b0);
-                        2: config_access(rng.range(0, sb.num_vcs - 1), 1'b1, 3, 3, rng.next(), 1'b0);
+                        1: begin
+                            target = rng.range(0, 3);
+                            config_any_vc(1'b0, target, rng.range(0, 7), 0, 1'b0);
+                        end
+                        2: config_any_vc(1'b1, 3, 3, rng.next(), 1'b0);
                         3: if (resets && step == 3) pulse_rx_reset(rng.range(5, 9) * RX_PERIOD);
                         4: if (resets && step == 4) pulse_core_reset(rng.range(5, 9) * period);
                         default: grant_delay_max = rng.range(0, 12);
