@@ -1,0 +1,54 @@
+# MODEL CHECKING
+
+MODEL_DIR     := model
+MODEL_BUILD   := $(BUILD)/model
+MODEL_RUNS    := credit_protocol buffer_pipeline buffer_pipeline_one_vc
+MODEL_THREADS ?= 4
+MODEL_TIMEOUT ?= 300
+RUMUR         ?= rumur
+MODEL_CC      ?= cc
+
+.PHONY: model model-check-tools
+.SECONDARY: $(MODEL_RUNS:%=$(MODEL_BUILD)/%.c) $(MODEL_RUNS:%=$(MODEL_BUILD)/%.verifier)
+
+model: $(MODEL_RUNS:%=model-run-%)
+
+model-check-tools:
+	@command -v $(RUMUR) > /dev/null || { echo "model: $(RUMUR) not found (apt-get install rumur)" >&2; exit 1; }
+	@command -v $(MODEL_CC) > /dev/null || { echo "model: $(MODEL_CC) not found" >&2; exit 1; }
+
+# SECOND SIZE SET OF THE BUFFER MODEL
+
+$(MODEL_BUILD)/buffer_pipeline_one_vc.m: $(MODEL_DIR)/buffer_pipeline.m
+	@mkdir -p $(MODEL_BUILD)
+	sed 's/^  ONE_VC: false;/  ONE_VC: true;/' $< > $@
+	@grep -q '^  ONE_VC: true;' $@ || { echo "model: size switch not found in $<" >&2; rm -f $@; exit 1; }
+
+# GENERATE, COMPILE AND RUN
+
+$(MODEL_BUILD)/%.c: $(MODEL_DIR)/%.m | model-check-tools
+	@mkdir -p $(MODEL_BUILD)
+	$(RUMUR) --threads $(MODEL_THREADS) --output $@ $<
+
+$(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m | model-check-tools
+	$(RUMUR) --threads $(MODEL_THREADS) --output $@ $<
+
+$(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
+	$(MODEL_CC) -O2 -mcx16 -o $@ $< -lpthread
+
+# The verifier runs every time. A pass needs exit status 0 and the verifier's
+# own closing line, so a run that stops early or times out fails.
+model-run-%: $(MODEL_BUILD)/%.verifier
+	@echo "model: checking $* (time-out $(MODEL_TIMEOUT) s)"
+	@start=$$(date +%s); \
+	timeout $(MODEL_TIMEOUT) $< > $(MODEL_BUILD)/$*.log 2>&1; \
+	status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	if [ $$status -eq 124 ]; then \
+	  echo "model: $* FAILED, timed out after $(MODEL_TIMEOUT) s" >&2; exit 1; \
+	fi; \
+	if [ $$status -ne 0 ] || ! grep -q "No error found" $(MODEL_BUILD)/$*.log; then \
+	  grep -A3 "error trace for\|not hit\|violated" $(MODEL_BUILD)/$*.log | head -20 >&2; \
+	  echo "model: $* FAILED (status $$status), trace in $(MODEL_BUILD)/$*.log" >&2; exit 1; \
+	fi; \
+	echo "model: $* passed, $$(grep -o '[0-9]* states' $(MODEL_BUILD)/$*.log | tail -1) in $$seconds s"
