@@ -1,4 +1,4 @@
-// Reference model and scoreboard of the input port, written from its interface specification.
+// Reference model and scoreboard of the input port.
 package iport_model;
 
     // LIMITS
@@ -1159,8 +1159,8 @@ package iport_model;
                     fail($sformatf("VC %0d: %0d buffered words never left", v, outstanding_on(v)));
                 if (requests[v].size() != 0)
                     fail($sformatf("VC %0d: %0d requests never completed", v, requests[v].size()));
-                // A closing word outside the kept slot takes a slot from the reissue and returns none when it
-                // leaves, so the specification leaves such a VC one credit short until the next reset.
+                // A closing word outside the kept slot takes a slot from the reissue and returns no credit
+                // when it leaves, so such a VC stays one credit short until the next reset.
                 if (valid_vc(v) && credits[v] != region - 1 && !(closed[v] && credits[v] == region - 2))
                     fail($sformatf("VC %0d: upstream holds %0d credits after the drain, not R - 1 = %0d", v, credits[v], region - 1));
                 if (valid_vc(v) && !credits_uncertain && owed[v] != 0)

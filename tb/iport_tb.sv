@@ -112,8 +112,8 @@ module iport_tb;
     localparam int BUS_REFRESH = 1;
     localparam int BUS_RANDOM = 2;
 
-    scoreboard    sb;
-    random_source rng;
+    scoreboard    board;
+    random_source generator;
     string        test_name = "workload";
     int           seed = 1;
     bit           trace = 1'b0;                  // print every event at the ports
@@ -148,12 +148,12 @@ module iport_tb;
     bit           grant_hold [MAX_VCS];
     int           grant_delay_max = 0;
     int           manual_grants [$];
-    bit           junk_grants = 1'b0;
+    bit           stray_grants = 1'b0;
     int           grant_ready_cycle [MAX_VCS][$];
 
     // credit bus
     int           bus_mode = BUS_QUIET;
-    logic [15:0]  truth [PORTS];
+    logic [15:0]  port_levels [PORTS];
     int           bus_directed [$];
     logic [15:0]  bus_directed_levels [$];
     int           bus_sweep = 0;
@@ -183,15 +183,15 @@ module iport_tb;
         if (!$value$plusargs("seed=%d", seed))
             seed = 1;
         trace = $test$plusargs("trace");
-        rng = new(64'(seed) * 64'd1000003 + 64'(test_name.len()));
-        sb = new();
+        generator = new(64'(seed) * 64'd1000003 + 64'(test_name.len()));
+        board = new();
         for (int v = 0; v < MAX_VCS; v++) begin
             link_next[v] = 0;
             feed_mask[v] = 1'b1;
             grant_hold[v] = 1'b0;
         end
         for (int p = 0; p < PORTS; p++) begin
-            truth[p] = '0;
+            port_levels[p] = '0;
             for (int c = 0; c < CLASSES; c++)
                 reserved_count[p][c] = 0;
         end
@@ -209,13 +209,13 @@ module iport_tb;
     // CORE CLOCK SIDE
     always @(posedge clk) begin
         cycle++;
-        sb.cycle = cycle;
+        board.cycle = cycle;
         observe();
         allocate();
         drive_bus();
         track_resets();
-        if (sb.errors >= 30) begin
-            $display("BENCH FAIL: %0d mismatches, run stopped", sb.errors);
+        if (board.errors >= 500) begin
+            $display("BENCH FAIL: %0d mismatches, run stopped", board.errors);
             $finish;
         end
         ->core_tick;
@@ -229,28 +229,28 @@ module iport_tb;
         bit in_reset;
         in_reset = !rst_previous || (alloc_in_reset === 1'b1);
         if ($isunknown({xbar_valid, alloc_req_valid, alloc_end_valid, credit_valid, credit_ready, alloc_in_reset}))
-            sb.fail("a valid, credit_ready or alloc_in_reset output is unknown");
+            board.fail("a valid, credit_ready or alloc_in_reset output is unknown");
         if (xbar_valid !== 1'b1 && (any_set(xbar_data) || xbar_count !== '0 || xbar_tail !== 1'b0 || xbar_vc !== '0))
-            sb.fail("xbar_ fields are not zero while xbar_valid is 0");
+            board.fail("xbar_ fields are not zero while xbar_valid is 0");
         if (alloc_req_valid !== 1'b1 && (alloc_req_vc !== '0 || alloc_req_port !== '0 || alloc_req_class !== '0
                                           || alloc_req_length !== '0))
-            sb.fail("alloc_req_ fields are not zero while alloc_req_valid is 0");
+            board.fail("alloc_req_ fields are not zero while alloc_req_valid is 0");
         if (alloc_end_valid !== 1'b1 && alloc_end_vc !== '0)
-            sb.fail("alloc_end_vc is not zero while alloc_end_valid is 0");
+            board.fail("alloc_end_vc is not zero while alloc_end_valid is 0");
         if (credit_valid !== 1'b1 && credit_vc !== '0)
-            sb.fail("credit_vc is not zero while credit_valid is 0");
+            board.fail("credit_vc is not zero while credit_valid is 0");
         if (!rst_previous && alloc_in_reset !== 1'b1)
-            sb.fail("alloc_in_reset is not 1 in the cycle after a clock edge in core reset");
+            board.fail("alloc_in_reset is not 1 in the cycle after a clock edge in core reset");
         if (!rst_previous && credit_ready !== 1'b0)
-            sb.fail("credit_ready is not 0 during core reset");
+            board.fail("credit_ready is not 0 during core reset");
         if (in_reset && (xbar_valid !== 1'b0 || alloc_req_valid !== 1'b0 || alloc_end_valid !== 1'b0 || credit_valid !== 1'b0))
-            sb.fail("a functional output is not 0 while the core logic is in reset");
+            board.fail("a functional output is not 0 while the core logic is in reset");
         if (alloc_in_reset === 1'b1 && rst_high_edges > 4)
-            sb.fail($sformatf("alloc_in_reset still 1 %0d cycles after the core reset ended", rst_high_edges));
+            board.fail($sformatf("alloc_in_reset still 1 %0d cycles after the core reset ended", rst_high_edges));
         if (rx_low_edges >= 4 && credit_ready !== 1'b0)
-            sb.fail("credit_ready is not 0 during a receive reset");
+            board.fail("credit_ready is not 0 during a receive reset");
         if (credit_ready === 1'b1 && !ready_seen && both_high_edges < 2)
-            sb.fail("credit_ready rose while a reset was active");
+            board.fail("credit_ready rose while a reset was active");
     endtask
 
     task automatic observe();
@@ -260,44 +260,44 @@ module iport_tb;
         if (trace)
             trace_outputs();
         if (xbar_valid === 1'b1) begin
-            sb.xbar(xbar_data, xbar_count, xbar_tail, int'(xbar_vc));
+            board.xbar(xbar_data, xbar_count, xbar_tail, int'(xbar_vc));
             xbar_total++;
             last_xbar_cycle = cycle;
         end
         if (alloc_req_valid === 1'b1) begin
-            sb.request(int'(alloc_req_vc), int'(alloc_req_port), int'(alloc_req_class), int'(alloc_req_length));
+            board.request(int'(alloc_req_vc), int'(alloc_req_port), int'(alloc_req_class), int'(alloc_req_length));
             reserved_count[int'(alloc_req_port)][int'(alloc_req_vc) % 4]++;
         end
         if (alloc_end_valid === 1'b1)
-            sb.end_notice(int'(alloc_end_vc));
+            board.end_notice(int'(alloc_end_vc));
         if (credit_ready === 1'b1 && !ready_seen) begin
             ready_seen = 1'b1;
             ready_rise_cycle = cycle;
             ready_rise_rx_cycle = rx_cycle;
             first_send_after_rise = -1;
-            sb.ready_changed(1'b1);
+            board.ready_changed(1'b1);
         end else if (credit_ready !== 1'b1 && ready_seen) begin
             ready_seen = 1'b0;
-            sb.ready_changed(1'b0);
+            board.ready_changed(1'b0);
             abandon_open_packets();
         end
         if (credit_valid === 1'b1) begin
-            sb.credit(int'(credit_vc));
+            board.credit(int'(credit_vc));
             last_credit_cycle = cycle;
         end
         if (core_reset_pending) begin
             core_reset_pending = 1'b0;
-            sb.core_reset(cycle, $realtime);
+            board.core_reset(cycle, $realtime);
             clear_reservations();
         end
         if (alloc_in_reset === 1'b1 && !in_reset_seen) begin
             in_reset_seen = 1'b1;
-            if (!sb.core_in_reset)
-                sb.core_reset(cycle, $realtime);
+            if (!board.core_in_reset)
+                board.core_reset(cycle, $realtime);
         end else if (alloc_in_reset === 1'b0 && in_reset_seen) begin
             in_reset_seen = 1'b0;
             in_reset_fall_cycle = cycle;
-            sb.core_reset_done(cycle);
+            board.core_reset_done(cycle);
         end
     endtask
 
@@ -351,7 +351,7 @@ module iport_tb;
         chosen = -1;
         oldest = NEVER;
         if (grant_mode == GRANT_MANUAL) begin
-            if (manual_grants.size() > 0 && sb.oldest_waiting(manual_grants[0]) != null)
+            if (manual_grants.size() > 0 && board.oldest_waiting(manual_grants[0]) != null)
                 return manual_grants.pop_front();
             return -1;
         end
@@ -360,11 +360,11 @@ module iport_tb;
         for (int v = 0; v < MAX_VCS; v++) begin
             request_record waiting;
             bit due;
-            waiting = sb.oldest_waiting(v);
+            waiting = board.oldest_waiting(v);
             due = !grant_hold[v] && waiting != null;
             if (due && grant_mode == GRANT_RANDOM) begin
-                while (grant_ready_cycle[v].size() < sb.waiting(v))
-                    grant_ready_cycle[v].push_back(cycle + rng.range(0, grant_delay_max));
+                while (grant_ready_cycle[v].size() < board.waiting(v))
+                    grant_ready_cycle[v].push_back(cycle + generator.range(0, grant_delay_max));
                 due = grant_ready_cycle[v][0] <= cycle;
             end
             if (due && waiting.cycle < oldest) begin
@@ -380,25 +380,25 @@ module iport_tb;
         alloc_grant_valid <= 1'b0;
         alloc_grant_vc <= '0;
         if (idle_noise)
-            alloc_grant_vc <= 3'(rng.next());
+            alloc_grant_vc <= 3'(generator.next());
         if (rst_n === 1'b0 || alloc_in_reset === 1'b1 || core_reset_pending || cycle <= 2) begin
             for (int v = 0; v < MAX_VCS; v++)
                 grant_ready_cycle[v].delete();
-            if (junk_grants && rst_n === 1'b0) begin
-                if (rng.chance(60)) begin
+            if (stray_grants && rst_n === 1'b0) begin
+                if (generator.chance(60)) begin
                     alloc_grant_valid <= 1'b1;
-                    alloc_grant_vc <= 3'(rng.next());
+                    alloc_grant_vc <= 3'(generator.next());
                 end
             end
             return;
         end
-        if (sb.granted_open >= 2)
+        if (board.granted_open >= 2)
             return;
         vc = pick_grant();
         if (vc < 0)
             return;
-        reserved_count[sb.oldest_waiting(vc).port][vc % 4]--;
-        sb.grant(vc, cycle + 1);
+        reserved_count[board.oldest_waiting(vc).port][vc % 4]--;
+        board.grant(vc, cycle + 1);
         if (grant_ready_cycle[vc].size() > 0)
             void'(grant_ready_cycle[vc].pop_front());
         alloc_grant_valid <= 1'b1;
@@ -421,37 +421,37 @@ module iport_tb;
                 used[slot] = 1'b1;
             end else if (bus_mode == BUS_REFRESH) begin
                 ports[slot] = bus_sweep;
-                levels[slot] = truth[bus_sweep];
+                levels[slot] = port_levels[bus_sweep];
                 used[slot] = 1'b1;
                 bus_sweep = (bus_sweep + 1) % PORTS;
             end else if (bus_mode == BUS_RANDOM) begin
-                if (rng.chance(bus_busy_percent)) begin
-                    ports[slot] = rng.range(0, PORTS - 1);
-                    if (rng.chance(bus_change_percent))
-                        truth[ports[slot]] = random_levels();
-                    levels[slot] = truth[ports[slot]];
+                if (generator.chance(bus_busy_percent)) begin
+                    ports[slot] = generator.range(0, PORTS - 1);
+                    if (generator.chance(bus_change_percent))
+                        port_levels[ports[slot]] = random_levels();
+                    levels[slot] = port_levels[ports[slot]];
                     used[slot] = 1'b1;
                 end
             end
         end
         // Both slots on one port: slot 0 carries other levels, which slot 1 must overrule.
         if (bus_mode == BUS_RANDOM && used[0]) begin
-            if (rng.chance(4)) begin
+            if (generator.chance(4)) begin
                 ports[1] = ports[0];
-                levels[1] = truth[ports[0]];
+                levels[1] = port_levels[ports[0]];
                 levels[0] = random_levels();
                 used[1] = 1'b1;
             end
         end
         maybe = (rst_n !== 1'b1) || (alloc_in_reset === 1'b1) || core_reset_pending || (cycle - in_reset_fall_cycle < 3);
         if (used[0] && !(used[1] && ports[1] == ports[0]))
-            sb.bus_update(cycle + 1, ports[0], levels[0], maybe);
+            board.bus_update(cycle + 1, ports[0], levels[0], maybe);
         if (used[1])
-            sb.bus_update(cycle + 1, ports[1], levels[1], maybe);
+            board.bus_update(cycle + 1, ports[1], levels[1], maybe);
         for (int slot = 0; slot < 2; slot++)
             if (!used[slot] && idle_noise) begin
-                ports[slot] = rng.range(0, 63);
-                levels[slot] = 16'(rng.next());
+                ports[slot] = generator.range(0, 63);
+                levels[slot] = 16'(generator.next());
             end
         cbus_valid <= {used[1], used[0]};
         cbus_port <= {6'(ports[1]), 6'(ports[0])};
@@ -461,15 +461,15 @@ module iport_tb;
     function automatic logic [15:0] random_levels();
         logic [15:0] value;
         for (int c = 0; c < CLASSES; c++)
-            if (rng.chance(70))
-                value[4*c +: 4] = 4'(rng.range(0, 5));
+            if (generator.chance(70))
+                value[4*c +: 4] = 4'(generator.range(0, 5));
             else
-                value[4*c +: 4] = 4'(rng.range(0, 15));
+                value[4*c +: 4] = 4'(generator.range(0, 15));
         return value;
     endfunction
 
     function automatic int level_of(int output_port, int vc_class);
-        return int'(truth[output_port][4*vc_class +: 4]);
+        return int'(port_levels[output_port][4*vc_class +: 4]);
     endfunction
 
     function automatic void send_levels(int output_port, logic [15:0] levels);
@@ -488,12 +488,12 @@ module iport_tb;
         packet_record packet;
         if (link_queue[vc].size() == 0)
             return 1'b0;
-        if (!sb.can_send(vc))
+        if (!board.can_send(vc))
             return 1'b0;
         packet = link_queue[vc][0];
         if (packet.send_limit >= 0 && link_next[vc] >= packet.send_limit)
             return 1'b0;
-        if (whole_packets && link_next[vc] == 0 && sb.valid_vc(vc) && sb.credits[vc] < packet.length)
+        if (whole_packets && link_next[vc] == 0 && board.valid_vc(vc) && board.credits[vc] < packet.length)
             return 1'b0;
         return 1'b1;
     endfunction
@@ -509,12 +509,12 @@ module iport_tb;
         link_tail <= 1'b0;
         link_vc <= '0;
         if (idle_noise) begin
-            link_data <= rng.word();
-            link_count <= 4'(rng.next());
-            link_tail <= rng.chance(50);
-            link_vc <= 3'(rng.next());
+            link_data <= generator.word();
+            link_count <= 4'(generator.next());
+            link_tail <= generator.chance(50);
+            link_vc <= 3'(generator.next());
         end
-        if (!link_enable || !sb.vcs_known)
+        if (!link_enable || !board.vcs_known)
             return;
         if (feed_enable)
             feed();
@@ -524,13 +524,13 @@ module iport_tb;
         if (candidates.size() == 0)
             return;
         if (link_gap_percent > 0) begin
-            if (rng.chance(link_gap_percent))
+            if (generator.chance(link_gap_percent))
                 return;
         end
-        vc = candidates[rng.range(0, candidates.size() - 1)];
+        vc = candidates[generator.range(0, candidates.size() - 1)];
         foreach (candidates[index_in_list])
             if (candidates[index_in_list] == link_last_vc) begin
-                if (rng.chance(link_stay_percent))
+                if (generator.chance(link_stay_percent))
                     vc = link_last_vc;
             end
         if (link_in_order) begin
@@ -546,7 +546,7 @@ module iport_tb;
         link_count <= packet.count[index];
         link_tail <= (index == packet.length - 1);
         link_vc <= 3'(vc);
-        sb.link_word(packet, index, $realtime + RX_PERIOD);
+        board.link_word(packet, index, $realtime + RX_PERIOD);
         if (trace)
             $display("TRACE %0d link vc %0d word %0d of %0d flit0 %h", cycle, vc, index, packet.length, packet.data[index][31:0]);
         link_sent++;
@@ -571,7 +571,7 @@ module iport_tb;
     endfunction
 
     function automatic void feed();
-        for (int v = 0; v < sb.num_vcs; v++)
+        for (int v = 0; v < board.num_vcs; v++)
             if (feed_mask[v] && link_queue[v].size() < 2)
                 link_queue[v].push_back(random_packet(v));
     endfunction
@@ -579,10 +579,10 @@ module iport_tb;
     // PACKETS
     function automatic int random_coordinate(int dimension);
         int own;
-        own = int'(sb.state.self_coord[4*dimension +: 4]);
-        if (rng.chance(aligned_percent))
+        own = int'(board.state.self_coord[4*dimension +: 4]);
+        if (generator.chance(aligned_percent))
             return own;
-        return rng.range(0, 15);
+        return generator.range(0, 15);
     endfunction
 
     // Each draw stands in a statement of its own, since simulators order the arguments of one call differently.
@@ -590,34 +590,34 @@ module iport_tb;
         int field [8];
         for (int d = 0; d < 3; d++)
             field[d] = random_coordinate(d);
-        field[3] = rng.range(0, 18);
+        field[3] = generator.range(0, 18);
         field[4] = 0;
-        if (!rng.chance(85))
-            field[4] = rng.range(0, 7);
-        field[5] = partitions[rng.range(0, partitions.size() - 1)];
+        if (!generator.chance(85))
+            field[4] = generator.range(0, 7);
+        field[5] = partitions[generator.range(0, partitions.size() - 1)];
         field[6] = 0;
-        if (!rng.chance(80))
-            field[6] = rng.chance(50) ? 3 : 2;
-        field[7] = rng.range(0, 63);
+        if (!generator.chance(80))
+            field[6] = generator.chance(50) ? 3 : 2;
+        field[7] = generator.range(0, 63);
         return make_header(field[0], field[1], field[2], field[3], field[4], field[5], field[6], field[7]);
     endfunction
 
     function automatic logic [31:0] any_header(int terminal, int deroute, int kind);
         int field [4];
         for (int index = 0; index < 4; index++)
-            field[index] = rng.range(0, 15);
+            field[index] = generator.range(0, 15);
         return make_header(field[0], field[1], field[2], terminal, deroute, field[3], kind, 0);
     endfunction
 
     function automatic packet_record data_packet(int vc, logic [31:0] header, int length);
         packet_record packet;
-        packet = sb.new_packet(vc);
+        packet = board.new_packet(vc);
         for (int index = 0; index < length; index++) begin
             logic [255:0] value;
-            value = rng.word();
+            value = generator.word();
             if (index == 0)
                 value[31:0] = header;
-            packet.add_word(value, 4'(rng.range(1, 8)));
+            packet.add_word(value, 4'(generator.range(1, 8)));
         end
         return packet;
     endfunction
@@ -625,18 +625,18 @@ module iport_tb;
     function automatic packet_record random_packet(int vc);
         logic [31:0] header;
         int length;
-        length = rng.range(feed_shortest, feed_longest);
+        length = generator.range(feed_shortest, feed_longest);
         if (feed_long_percent > 0) begin
-            if (rng.chance(feed_long_percent))
-                length = rng.range(feed_longest, 48);
+            if (generator.chance(feed_long_percent))
+                length = generator.range(feed_longest, 48);
         end
         header = random_header();
-        if (rng.chance(feed_invalid_percent))
-            header[16:12] = 5'(rng.range(19, 31));
+        if (generator.chance(feed_invalid_percent))
+            header[16:12] = 5'(generator.range(19, 31));
         if (length == 1 && header[25:24] == 2'd1)
             header[25:24] = 2'd0;
         if (length > 1) begin
-            if (rng.chance(5))
+            if (generator.chance(5))
                 header[25:24] = 2'd1;
         end
         return data_packet(vc, header, length);
@@ -649,9 +649,9 @@ module iport_tb;
     function automatic logic [31:0] self_header(int terminal);
         logic [11:0] own;
         int kind;
-        own = sb.state.self_coord;
-        kind = rng.range(0, 3);
-        return make_header(int'(own[3:0]), int'(own[7:4]), int'(own[11:8]), terminal, 0, partitions[0], kind, rng.range(0, 63));
+        own = board.state.self_coord;
+        kind = generator.range(0, 3);
+        return make_header(int'(own[3:0]), int'(own[7:4]), int'(own[11:8]), terminal, 0, partitions[0], kind, generator.range(0, 63));
     endfunction
 
     function automatic packet_record config_packet(int vc, bit write, int target, int address, logic [31:0] value,
@@ -660,18 +660,18 @@ module iport_tb;
         logic [255:0] word;
         logic [31:0] command;
         int terminal;
-        word = rng.word();
-        command = rng.next();
+        word = generator.word();
+        command = generator.next();
         command[0] = write;
         command[5:4] = 2'(target);
         command[15:8] = 8'(address);
-        terminal = rng.range(0, 18);
-        word[31:0] = any_header(terminal, rng.range(0, 7), 1);
+        terminal = generator.range(0, 18);
+        word[31:0] = any_header(terminal, generator.range(0, 7), 1);
         word[63:32] = command;
         word[95:64] = value;
         word[127:96] = reply_header;
-        packet = sb.new_packet(vc);
-        packet.add_word(word, 4'(rng.range(4, 8)));
+        packet = board.new_packet(vc);
+        packet.add_word(word, 4'(generator.range(4, 8)));
         return packet;
     endfunction
 
@@ -701,7 +701,7 @@ module iport_tb;
             cost[p] = level_of(p, vc % 4) + reserved_count[p][vc % 4];
             cost[p] = (cost[p] > 31) ? 31 : cost[p];
         end
-        return sb.choice.decide(sb.state.view(header), header, cost);
+        return board.choice.decide(board.state.view(header), header, cost);
     endfunction
 
     real link_figure;
@@ -713,8 +713,8 @@ module iport_tb;
     class test_steps;
 
         task automatic set_level(int output_port, int vc_class, int level);
-            truth[output_port][4*vc_class +: 4] = 4'(level);
-            send_levels(output_port, truth[output_port]);
+            port_levels[output_port][4*vc_class +: 4] = 4'(level);
+            send_levels(output_port, port_levels[output_port]);
         endtask
 
         task automatic settle_bus();
@@ -724,12 +724,12 @@ module iport_tb;
         endtask
 
         task automatic config_any_vc(bit write, int target, int address, logic [31:0] value, bit wait_reply);
-            config_access(rng.range(0, sb.num_vcs - 1), write, target, address, value, wait_reply);
+            config_access(generator.range(0, board.num_vcs - 1), write, target, address, value, wait_reply);
         endtask
 
         task automatic config_access(int vc, bit write, int target, int address, logic [31:0] value, bit wait_reply);
             packet_record packet;
-            packet = config_packet(vc, write, target, address, value, self_header(rng.range(0, 18)));
+            packet = config_packet(vc, write, target, address, value, self_header(generator.range(0, 18)));
             queue_packet(packet);
             if (wait_reply)
                 wait_left(packet);
@@ -744,13 +744,13 @@ module iport_tb;
             granted = 1'b0;
             while (packet.tail_cycle < 0 && packet.kind != KIND_BAD_TERMINAL && packet.kind != KIND_BAD_REPLY
                    && packet.kind != KIND_BAD_VC || packet.words_sent < packet.length) begin
-                if (grant_mode == GRANT_MANUAL && !granted && sb.oldest_waiting(packet.vc) != null) begin
+                if (grant_mode == GRANT_MANUAL && !granted && board.oldest_waiting(packet.vc) != null) begin
                     manual_grants.push_back(packet.vc);
                     granted = 1'b1;
                 end
                 @(core_tick);
                 if (cycle > limit) begin
-                    sb.fail($sformatf("packet %0d on VC %0d never left", packet.id, packet.vc));
+                    board.fail($sformatf("packet %0d on VC %0d never left", packet.id, packet.vc));
                     stop_run();
                 end
             end
@@ -760,17 +760,17 @@ module iport_tb;
             for (int d = 0; d < 3; d++)
                 for (int coordinate_value = 0; coordinate_value < 16; coordinate_value++) begin
                     logic [31:0] entry;
-                    entry = rng.next();
+                    entry = generator.next();
                     for (int bit_index = 0; bit_index < 15; bit_index++)
-                        entry[bit_index] = rng.chance(mask_percent);
-                    entry[18:15] = 4'(rng.range(0, highest_limit));
+                        entry[bit_index] = generator.chance(mask_percent);
+                    entry[18:15] = 4'(generator.range(0, highest_limit));
                     config_any_vc(1'b1, d, partition * 16 + coordinate_value, entry, 1'b0);
                 end
         endtask
 
         // WAITING
         task automatic stop_run();
-            $display("BENCH FAIL: %0d mismatches", sb.errors);
+            $display("BENCH FAIL: %0d mismatches", board.errors);
             $finish;
         endtask
 
@@ -781,11 +781,11 @@ module iport_tb;
         task automatic wait_quiet(int limit);
             int deadline;
             deadline = cycle + limit;
-            while (!(link_idle() && sb.outstanding_words() == 0 && sb.outstanding_requests() == 0 && !sb.in_packet)) begin
+            while (!(link_idle() && board.outstanding_words() == 0 && board.outstanding_requests() == 0 && !board.in_packet)) begin
                 @(core_tick);
                 if (cycle > deadline) begin
-                    sb.fail($sformatf("traffic did not drain within %0d cycles (%0d words and %0d requests outstanding)", limit,
-                                      sb.outstanding_words(), sb.outstanding_requests()));
+                    board.fail($sformatf("traffic did not drain within %0d cycles (%0d words and %0d requests outstanding)", limit,
+                                      board.outstanding_words(), board.outstanding_requests()));
                     stop_run();
                 end
             end
@@ -797,7 +797,7 @@ module iport_tb;
             while (cycle - last_credit_cycle < 40 || cycle - ready_rise_cycle < 40) begin
                 @(core_tick);
                 if (cycle > deadline) begin
-                    sb.fail("credits kept arriving");
+                    board.fail("credits kept arriving");
                     stop_run();
                 end
             end
@@ -809,7 +809,7 @@ module iport_tb;
             while (!ready_seen) begin
                 @(core_tick);
                 if (cycle > deadline) begin
-                    sb.fail($sformatf("credit_ready did not rise within %0d cycles", limit));
+                    board.fail($sformatf("credit_ready did not rise within %0d cycles", limit));
                     stop_run();
                 end
             end
@@ -822,7 +822,7 @@ module iport_tb;
             while (!link_starved() || rx_cycle - last_send_rx_cycle < 40) begin
                 @(core_tick);
                 if (cycle > deadline) begin
-                    sb.fail("the link did not run out of credits");
+                    board.fail("the link did not run out of credits");
                     stop_run();
                 end
             end
@@ -839,14 +839,14 @@ module iport_tb;
             end
             wait_quiet(40000);
             wait_credits_settled(2000);
-            sb.drained_check();
-            sb.route_check();
-            $display("NOTE: %0d link words, %0d discarded, %0d crossbar words, %0d requests, %0d core cycles", sb.link_words,
-                     sb.discarded_words, xbar_total, sb.requests_seen, cycle);
-            if (sb.errors == 0)
+            board.drained_check();
+            board.route_check();
+            $display("NOTE: %0d link words, %0d discarded, %0d crossbar words, %0d requests, %0d core cycles", board.link_words,
+                     board.discarded_words, xbar_total, board.requests_seen, cycle);
+            if (board.errors == 0)
                 $display("BENCH PASS");
             else
-                $display("BENCH FAIL: %0d mismatches", sb.errors);
+                $display("BENCH FAIL: %0d mismatches", board.errors);
             $finish;
         endtask
 
@@ -867,27 +867,27 @@ module iport_tb;
             wait_ready(500);
             wait_credits_settled(2000);
             credited = 0;
-            per_vc = sb.credits[0];
+            per_vc = board.credits[0];
             for (int v = 0; v < MAX_VCS; v++) begin
-                if (sb.credits[v] > 0)
+                if (board.credits[v] > 0)
                     credited = v + 1;
-                if (sb.credits[v] > 0 && sb.credits[v] != per_vc)
-                    sb.fail($sformatf("VC %0d got %0d credits after the reset, VC 0 got %0d", v, sb.credits[v], per_vc));
+                if (board.credits[v] > 0 && board.credits[v] != per_vc)
+                    board.fail($sformatf("VC %0d got %0d credits after the reset, VC 0 got %0d", v, board.credits[v], per_vc));
             end
             if (credited < 6 || per_vc + 1 != 256 / credited)
-                sb.fail($sformatf("%0d VCs with %0d credits each fit no NUM_VCS of 6 to 8", credited, per_vc));
+                board.fail($sformatf("%0d VCs with %0d credits each fit no NUM_VCS of 6 to 8", credited, per_vc));
             if (credited < 1)
                 stop_run();
-            sb.set_vcs(credited, per_vc + 1);
+            board.set_vcs(credited, per_vc + 1);
             for (int v = 0; v < MAX_VCS; v++)
-                sb.owed[v] = 0;
+                board.owed[v] = 0;
             $display("NOTE: credits after reset give NUM_VCS %0d and R %0d", credited, per_vc + 1);
             link_enable = 1'b1;
-            value = rng.next();
-            request = config_packet(0, 1'b0, 3, 4, value, self_header(rng.range(0, 18)));
+            value = generator.next();
+            request = config_packet(0, 1'b0, 3, 4, value, self_header(generator.range(0, 18)));
             queue_packet(request);
             wait_left(request);
-            $display("NOTE: PORT_INFO %h expected from the credits", sb.state.port_info());
+            $display("NOTE: PORT_INFO %h expected from the credits", board.state.port_info());
         endtask
 
         task automatic set_register(int address, logic [31:0] value);
@@ -898,15 +898,15 @@ module iport_tb;
         task automatic common_setup(bit adaptive);
             logic [11:0] own;
             set_register(2, 32'd0);
-            own = 12'(rng.next());
-            set_register(0, {20'(rng.next()), own});
-            set_register(1, 32'(rng.range(0, 6)));
+            own = 12'(generator.next());
+            set_register(0, {20'(generator.next()), own});
+            set_register(1, 32'(generator.range(0, 6)));
             for (int index = 0; index < partitions.size(); index++)
                 program_tables(partitions[index], 20, 8);
             wait_quiet(5000);
-            set_register(2, {31'(rng.next()), adaptive});
+            set_register(2, {31'(generator.next()), adaptive});
             for (int p = 0; p < PORTS; p++)
-                truth[p] = random_levels();
+                port_levels[p] = random_levels();
         endtask
 
         // THROUGHPUT
@@ -941,7 +941,7 @@ module iport_tb;
             while (xbar_total == first_count) begin
                 @(core_tick);
                 if (cycle > first_cycle + 1000) begin
-                    sb.fail("nothing left the crossbar after the grants were released");
+                    board.fail("nothing left the crossbar after the grants were released");
                     stop_run();
                 end
             end
@@ -962,10 +962,10 @@ module iport_tb;
             wait_link_stalled(4000);
             grant_mode = GRANT_PROMPT;
             wait_cycles(100);
-            first_requests = sb.requests_seen;
+            first_requests = board.requests_seen;
             first_cycle = cycle;
             wait_cycles(window);
-            rate = real'(sb.requests_seen - first_requests) / real'(cycle - first_cycle);
+            rate = real'(board.requests_seen - first_requests) / real'(cycle - first_cycle);
             feed_enable = 1'b0;
             for (int v = 0; v < MAX_VCS; v++)
                 if (link_next[v] == 0)
@@ -1008,8 +1008,8 @@ module iport_tb;
             feed_enable = 1'b1;
             for (int round = 0; round < 16; round++) begin
                 wait_cycles(500);
-                target = rng.range(0, 3);
-                config_any_vc(1'b0, target, rng.range(0, 4) + (round % 2) * 16, 0, 1'b0);
+                target = generator.range(0, 3);
+                config_any_vc(1'b0, target, generator.range(0, 4) + (round % 2) * 16, 0, 1'b0);
             end
             feed_enable = 1'b0;
             link_gap_percent = 0;
@@ -1026,7 +1026,7 @@ module iport_tb;
             int total_words;
             real rate;
             real total_cycles;
-            vc = rng.range(0, sb.num_vcs - 1);
+            vc = generator.range(0, board.num_vcs - 1);
             common_setup(1'b0);
             bus_mode = BUS_REFRESH;
             for (int v = 0; v < MAX_VCS; v++)
@@ -1039,7 +1039,7 @@ module iport_tb;
             measure_link(1500, rate);
             $display("NOTE: link words per link cycle on one VC: %0.4f", rate);
             if (rate < 1.0)
-                sb.fail($sformatf("the link carried %0.4f words per link cycle on one VC, not 1", rate));
+                board.fail($sformatf("the link carried %0.4f words per link cycle on one VC, not 1", rate));
             feed_enable = 1'b0;
             wait_quiet(5000);
             total_words = 0;
@@ -1048,7 +1048,7 @@ module iport_tb;
                 measure_xbar(2, 2, rate, words);
                 $display("NOTE: backlog of %0d words on one VC left at %0.4f words per cycle", words, rate);
                 if (rate < 1.0)
-                    sb.fail($sformatf("two-word packets of one VC left at %0.4f words per cycle, not 1", rate));
+                    board.fail($sformatf("two-word packets of one VC left at %0.4f words per cycle, not 1", rate));
             end
             feed_shortest = 2;
             feed_longest = 5;
@@ -1072,7 +1072,7 @@ module iport_tb;
             measure_route(2000, rate);
             $display("NOTE: %0.4f decisions per cycle from single-word packets", rate);
             if (rate < 0.5)
-                sb.fail($sformatf("single-word packets drained at %0.4f decisions per cycle, below 0.5", rate));
+                board.fail($sformatf("single-word packets drained at %0.4f decisions per cycle, below 0.5", rate));
             wait_quiet(8000);
             grant_mode = GRANT_RANDOM;
             grant_delay_max = 4;
@@ -1084,14 +1084,14 @@ module iport_tb;
         task automatic wait_request(int vc, int known_requests, output request_record entry);
             int deadline;
             deadline = cycle + 300;
-            while (sb.request_log[vc].size() <= known_requests) begin
+            while (board.request_log[vc].size() <= known_requests) begin
                 @(core_tick);
                 if (cycle > deadline) begin
-                    sb.fail($sformatf("no request on VC %0d", vc));
+                    board.fail($sformatf("no request on VC %0d", vc));
                     stop_run();
                 end
             end
-            entry = sb.request_log[vc][known_requests];
+            entry = board.request_log[vc][known_requests];
         endtask
 
         // Send one header and compare its request with the port stated by the case and by the model.
@@ -1100,17 +1100,17 @@ module iport_tb;
             request_record entry;
             int modelled;
             int known_requests;
-            known_requests = sb.request_log[vc].size();
-            packet = data_packet(vc, header, rng.range(1, 3));
+            known_requests = board.request_log[vc].size();
+            packet = data_packet(vc, header, generator.range(1, 3));
             queue_packet(packet);
             wait_request(vc, known_requests, entry);
             reserved_count[entry.port][vc % 4]--;
             modelled = expected_route(header, vc);
             reserved_count[entry.port][vc % 4]++;
             if (modelled != stated)
-                sb.fail($sformatf("case %s: the model gives port %0d, the case states %0d", name, modelled, stated));
+                board.fail($sformatf("case %s: the model gives port %0d, the case states %0d", name, modelled, stated));
             if (entry.port != stated)
-                sb.fail($sformatf("case %s: VC %0d header %h requested port %0d, expected %0d", name, vc, header, entry.port, stated));
+                board.fail($sformatf("case %s: VC %0d header %h requested port %0d, expected %0d", name, vc, header, entry.port, stated));
             else
                 $display("NOTE: case %s: port %0d as expected", name, entry.port);
             if (!hold) begin
@@ -1120,7 +1120,7 @@ module iport_tb;
         endtask
 
         task automatic release_all(int vc);
-            while (sb.oldest_waiting(vc) != null) begin
+            while (board.oldest_waiting(vc) != null) begin
                 manual_grants.push_back(vc);
                 while (manual_grants.size() > 0)
                     @(core_tick);
@@ -1213,10 +1213,10 @@ module iport_tb;
             // slot 1 wins
             set_level(3, 0, 0);
             settle_bus();
-            truth[1][3:0] = 4'd9;
-            send_levels(1, truth[1]);
-            truth[1][3:0] = 4'd2;
-            send_levels(1, truth[1]);
+            port_levels[1][3:0] = 4'd9;
+            send_levels(1, port_levels[1]);
+            port_levels[1][3:0] = 4'd2;
+            send_levels(1, port_levels[1]);
             settle_bus();
             route_case("slot 1 wins", 0, header, 1, 1'b0);
 
@@ -1234,20 +1234,20 @@ module iport_tb;
                 request_record entry_two;
                 int known_requests;
                 if (expected_route(header, 0) != 1)
-                    sb.fail("case back-to-back: the model does not give port 1 for the first decision");
-                known_requests = sb.request_log[0].size();
+                    board.fail("case back-to-back: the model does not give port 1 for the first decision");
+                known_requests = board.request_log[0].size();
                 first = data_packet(0, header, 1);
                 second = data_packet(0, header, 1);
                 for (int repeat_count = 0; repeat_count < 40; repeat_count++) begin
-                    send_levels(1, truth[1]);
-                    send_levels(3, truth[3]);
+                    send_levels(1, port_levels[1]);
+                    send_levels(3, port_levels[3]);
                 end
                 queue_packet(first);
                 queue_packet(second);
                 wait_request(0, known_requests, entry_one);
                 wait_request(0, known_requests + 1, entry_two);
                 if (entry_one.port != 1 || entry_two.port != 3)
-                    sb.fail($sformatf("case back-to-back: ports %0d and %0d, expected 1 and then 3 (the second sees the first reservation)",
+                    board.fail($sformatf("case back-to-back: ports %0d and %0d, expected 1 and then 3 (the second sees the first reservation)",
                                       entry_one.port, entry_two.port));
                 else
                     $display("NOTE: case back-to-back: ports 1 then 3 as expected");
@@ -1267,7 +1267,7 @@ module iport_tb;
 
         task automatic check_register(int address, logic [31:0] value);
             config_any_vc(1'b1, 3, address, value, 1'b0);
-            config_any_vc(1'b0, 3, address, rng.next(), 1'b1);
+            config_any_vc(1'b0, 3, address, generator.next(), 1'b1);
         endtask
 
         task automatic run_config();
@@ -1275,36 +1275,36 @@ module iport_tb;
             int addresses [$];
             // reset values
             for (int address = 0; address < 5; address++)
-                config_access(0, 1'b0, 3, address, rng.next(), 1'b1);
+                config_access(0, 1'b0, 3, address, generator.next(), 1'b1);
 
             // register writes and reads
             for (int address = 0; address < 5; address++) begin
                 check_register(address, 32'hffff_ffff);
-                check_register(address, rng.next());
+                check_register(address, generator.next());
                 check_register(address, 32'h0000_0000);
             end
 
             // addresses with no register
             missing = '{5, 6, 7, 16, 128, 255};
             foreach (missing[index]) begin
-                config_access(index % sb.num_vcs, 1'b1, 3, missing[index], rng.next(), 1'b0);
-                config_access(index % sb.num_vcs, 1'b0, 3, missing[index], rng.next(), 1'b1);
+                config_access(index % board.num_vcs, 1'b1, 3, missing[index], generator.next(), 1'b0);
+                config_access(index % board.num_vcs, 1'b0, 3, missing[index], generator.next(), 1'b1);
             end
             for (int address = 0; address < 5; address++)
-                config_access(0, 1'b0, 3, address, rng.next(), 1'b1);
+                config_access(0, 1'b0, 3, address, generator.next(), 1'b1);
 
             // route tables
             addresses = '{0, 1, 90, 165, 254, 255};
             for (int d = 0; d < 3; d++) begin
                 foreach (addresses[index])
-                    config_any_vc(1'b1, d, addresses[index], rng.next(), 1'b0);
+                    config_any_vc(1'b1, d, addresses[index], generator.next(), 1'b0);
                 foreach (addresses[index])
-                    config_any_vc(1'b0, d, addresses[index], rng.next(), 1'b0);
+                    config_any_vc(1'b0, d, addresses[index], generator.next(), 1'b0);
                 for (int extra = 0; extra < 6; extra++) begin
                     int address;
-                    address = rng.range(0, 255);
-                    config_any_vc(1'b1, d, address, rng.next(), 1'b0);
-                    config_any_vc(1'b0, d, address, rng.next(), 1'b0);
+                    address = generator.range(0, 255);
+                    config_any_vc(1'b1, d, address, generator.next(), 1'b0);
+                    config_any_vc(1'b0, d, address, generator.next(), 1'b0);
                 end
             end
             wait_quiet(5000);
@@ -1312,8 +1312,8 @@ module iport_tb;
             // ERRORS count and clear
             for (int count = 0; count < 3; count++) begin
                 int vc;
-                vc = rng.range(0, sb.num_vcs - 1);
-                queue_packet(data_packet(vc, make_header(1, 2, 3, 19 + count, 0, 0, 0, 0), rng.range(1, 4)));
+                vc = generator.range(0, board.num_vcs - 1);
+                queue_packet(data_packet(vc, make_header(1, 2, 3, 19 + count, 0, 0, 0, 0), generator.range(1, 4)));
             end
             config_access(0, 1'b0, 3, 3, 0, 1'b1);
             config_access(0, 1'b1, 3, 3, 32'h0000_1234, 1'b1);
@@ -1344,16 +1344,16 @@ module iport_tb;
             link_in_order = 1'b0;
 
             // every VC, remote replies, untailed type 1
-            for (int v = 0; v < sb.num_vcs; v++) begin
+            for (int v = 0; v < board.num_vcs; v++) begin
                 packet_record packet;
                 int address;
                 logic [31:0] reply_header;
-                address = rng.range(0, 255);
-                reply_header = any_header(rng.range(0, 18), 0, 0);
-                reply_header[19:17] = 3'(rng.range(0, 7));
+                address = generator.range(0, 255);
+                reply_header = any_header(generator.range(0, 18), 0, 0);
+                reply_header[19:17] = 3'(generator.range(0, 7));
                 packet = config_packet(v, 1'b0, v % 4, address, 0, reply_header);
                 queue_packet(packet);
-                queue_packet(data_packet(v, make_header(rng.range(0, 15), 3, 0, 2, 0, 0, 1, 0), 3));
+                queue_packet(data_packet(v, make_header(generator.range(0, 15), 3, 0, 2, 0, 0, 1, 0), 3));
             end
             wait_quiet(5000);
         endtask
@@ -1394,10 +1394,10 @@ module iport_tb;
             config_access(2, 1'b0, 3, 3, 0, 1'b1);
 
             // VC codes at or above NUM_VCS
-            if (sb.num_vcs == MAX_VCS) begin
+            if (board.num_vcs == MAX_VCS) begin
                 $display("NOTE: NUM_VCS is 8, so every VC code is valid and the invalid VC case is not reachable");
             end else begin
-                for (int v = sb.num_vcs; v < MAX_VCS; v++) begin
+                for (int v = board.num_vcs; v < MAX_VCS; v++) begin
                     queue_packet(data_packet(v, make_header(1, 1, 1, 2, 0, 1, 0, 0), 3));
                     queue_packet(data_packet(v, make_header(1, 1, 1, 2, 0, 1, 0, 0), 1));
                 end
@@ -1412,7 +1412,7 @@ module iport_tb;
         task automatic pulse_rx_reset(real length);
             #(0.41);
             rx_rst_n = 1'b0;
-            sb.rx_reset($realtime, LOSS_WINDOW);
+            board.rx_reset($realtime, LOSS_WINDOW);
             #(length);
             rx_rst_n = 1'b1;
         endtask
@@ -1462,20 +1462,20 @@ module iport_tb;
             packet = data_packet(open_vc, random_header(), 12);
             packet.send_limit = 5;
             queue_packet(packet);
-            while (!(sb.credits[full_vc] == 0 && packet.words_sent == 5))
+            while (!(board.credits[full_vc] == 0 && packet.words_sent == 5))
                 @(core_tick);
             wait_cycles(80);
-            occupied = sb.expected[open_vc].size();
+            occupied = board.expected[open_vc].size();
             pulse_rx_reset(5.2 * RX_PERIOD);
             queue_packet(data_packet(0, random_header(), 2));
             wait_ready(400);
             wait_credits_settled(2000);
             $display("NOTE: first link word %0d link cycles after credit_ready rose", first_send_after_rise);
-            if (sb.credits[full_vc] != 0)
-                sb.fail($sformatf("full VC %0d got %0d credits back after the receive reset, not 0", full_vc, sb.credits[full_vc]));
-            if (sb.credits[open_vc] != sb.region - 2 - occupied)
-                sb.fail($sformatf("VC %0d with %0d words and a closing word got %0d credits back, not %0d", open_vc, occupied,
-                                  sb.credits[open_vc], sb.region - 2 - occupied));
+            if (board.credits[full_vc] != 0)
+                board.fail($sformatf("full VC %0d got %0d credits back after the receive reset, not 0", full_vc, board.credits[full_vc]));
+            if (board.credits[open_vc] != board.region - 2 - occupied)
+                board.fail($sformatf("VC %0d with %0d words and a closing word got %0d credits back, not %0d", open_vc, occupied,
+                                  board.credits[open_vc], board.region - 2 - occupied));
             else
                 $display("NOTE: VC %0d with %0d words and a closing word got R - 2 - %0d credits back", open_vc, occupied, occupied);
             grant_hold[full_vc] = 1'b0;
@@ -1516,13 +1516,13 @@ module iport_tb;
             feed_shortest = 2;
             feed_longest = 20;
             feed_enable = 1'b1;
-            junk_grants = 1'b1;
+            stray_grants = 1'b1;
             wait_cycles(1500);
             deadline = cycle + 5000;
-            while (!(sb.in_packet && sb.current != null && sb.current.packet != null && sb.current.packet.length > 8)) begin
+            while (!(board.in_packet && board.current != null && board.current.packet != null && board.current.packet.length > 8)) begin
                 @(core_tick);
                 if (cycle > deadline) begin
-                    sb.fail($sformatf("no long packet ever left (%0d crossbar words)", xbar_total));
+                    board.fail($sformatf("no long packet ever left (%0d crossbar words)", xbar_total));
                     stop_run();
                 end
             end
@@ -1531,9 +1531,9 @@ module iport_tb;
             link_enable = 1'b0;
             wait_ready(400);
             wait_credits_settled(2000);
-            for (int v = 0; v < sb.num_vcs; v++)
-                if (sb.credits[v] != sb.region - 1)
-                    sb.fail($sformatf("VC %0d got %0d credits after the core reset, not R - 1", v, sb.credits[v]));
+            for (int v = 0; v < board.num_vcs; v++)
+                if (board.credits[v] != board.region - 1)
+                    board.fail($sformatf("VC %0d got %0d credits after the core reset, not R - 1", v, board.credits[v]));
             link_enable = 1'b1;
             wait_cycles(600);
             feed_enable = 1'b0;
@@ -1573,7 +1573,7 @@ module iport_tb;
                     end
                 end
             join
-            truth[4] = '0;
+            port_levels[4] = '0;
             wait_ready(400);
             wait_credits_settled(2000);
             set_register(1, 32'd0);
@@ -1591,16 +1591,16 @@ module iport_tb;
             wait_cycles(200);
             $display("NOTE: first link word %0d link cycles after credit_ready rose", first_send_after_rise);
             for (int v = 0; v < MAX_VCS; v++)
-                foreach (sb.request_log[v][index])
-                    if (sb.request_log[v][index].cycle > in_reset_fall_cycle && sb.request_log[v][index].cycle < first_request) begin
-                        first_request = sb.request_log[v][index].cycle;
-                        first_grant = sb.request_log[v][index].grant_cycle;
+                foreach (board.request_log[v][index])
+                    if (board.request_log[v][index].cycle > in_reset_fall_cycle && board.request_log[v][index].cycle < first_request) begin
+                        first_request = board.request_log[v][index].cycle;
+                        first_grant = board.request_log[v][index].grant_cycle;
                     end
             $display("NOTE: first request %0d cycles after alloc_in_reset fell, granted on the pins %0d cycles later",
                      first_request - in_reset_fall_cycle, first_grant - first_request);
             wait_cycles(600);
             feed_enable = 1'b0;
-            junk_grants = 1'b0;
+            stray_grants = 1'b0;
         endtask
 
         task automatic run_random();
@@ -1612,41 +1612,41 @@ module iport_tb;
             rounds = 3;
             for (int round = 0; round < rounds; round++) begin
                 partitions.delete();
-                partitions.push_back(rng.range(0, 15));
-                partitions.push_back(rng.range(0, 15));
-                common_setup(rng.chance(75));
-                aligned_percent = rng.range(10, 60);
-                bus_mode = rng.chance(50) ? BUS_RANDOM : BUS_REFRESH;
-                bus_busy_percent = rng.range(20, 100);
-                bus_change_percent = rng.range(1, 10);
+                partitions.push_back(generator.range(0, 15));
+                partitions.push_back(generator.range(0, 15));
+                common_setup(generator.chance(75));
+                aligned_percent = generator.range(10, 60);
+                bus_mode = generator.chance(50) ? BUS_RANDOM : BUS_REFRESH;
+                bus_busy_percent = generator.range(20, 100);
+                bus_change_percent = generator.range(1, 10);
                 grant_mode = GRANT_RANDOM;
-                grant_delay_max = rng.range(0, 12);
+                grant_delay_max = generator.range(0, 12);
                 feed_shortest = 1;
-                feed_longest = rng.range(2, 16);
-                feed_long_percent = rng.range(0, 4);
-                feed_invalid_percent = rng.range(0, 5);
-                link_gap_percent = rng.range(0, 40);
-                link_stay_percent = rng.range(0, 90);
+                feed_longest = generator.range(2, 16);
+                feed_long_percent = generator.range(0, 4);
+                feed_invalid_percent = generator.range(0, 5);
+                link_gap_percent = generator.range(0, 40);
+                link_stay_percent = generator.range(0, 90);
                 for (int v = 0; v < MAX_VCS; v++)
-                    feed_mask[v] = rng.chance(80);
-                feed_mask[rng.range(0, sb.num_vcs - 1)] = 1'b1;
+                    feed_mask[v] = generator.chance(80);
+                feed_mask[generator.range(0, board.num_vcs - 1)] = 1'b1;
                 feed_enable = 1'b1;
                 for (int step = 0; step < 6; step++) begin
-                    wait_cycles(rng.range(200, 600));
-                    case (rng.range(0, 5))
+                    wait_cycles(generator.range(200, 600));
+                    case (generator.range(0, 5))
                         0: begin
                             grant_mode = GRANT_HOLD;
-                            wait_cycles(rng.range(20, 200));
+                            wait_cycles(generator.range(20, 200));
                             grant_mode = GRANT_RANDOM;
                         end
                         1: begin
-                            target = rng.range(0, 3);
-                            config_any_vc(1'b0, target, rng.range(0, 7), 0, 1'b0);
+                            target = generator.range(0, 3);
+                            config_any_vc(1'b0, target, generator.range(0, 7), 0, 1'b0);
                         end
-                        2: config_any_vc(1'b1, 3, 3, rng.next(), 1'b0);
-                        3: if (resets && step == 3) pulse_rx_reset(rng.range(5, 9) * RX_PERIOD);
-                        4: if (resets && step == 4) pulse_core_reset(rng.range(5, 9) * period);
-                        default: grant_delay_max = rng.range(0, 12);
+                        2: config_any_vc(1'b1, 3, 3, generator.next(), 1'b0);
+                        3: if (resets && step == 3) pulse_rx_reset(generator.range(5, 9) * RX_PERIOD);
+                        4: if (resets && step == 4) pulse_core_reset(generator.range(5, 9) * period);
+                        default: grant_delay_max = generator.range(0, 12);
                     endcase
                     if (!ready_seen)
                         wait_ready(400);
