@@ -275,13 +275,22 @@ it holds a credit for ``v``, spending one per word.
 
 * While ``credit_ready`` is 0 the upstream holds no credits, sends nothing and
   ignores ``credit_valid``. Words that arrive while it is 0 are discarded.
+* ``credit_ready`` stays 0 for at least 24 core cycles each time it falls. The
+  upstream must put its last word on the ``link_`` pins within 8 link cycles
+  of seeing it fall, so that no word sent before the fall arrives after the
+  rise.
 * ``credit_valid`` is only asserted while ``credit_ready`` is 1.
 * After ``credit_ready`` rises, the block returns one credit for each free
   slot of each region, less the kept slot, at one credit a cycle over all VCs.
   The order between VCs is free. After a core reset this is ``R - 1`` per VC.
-* From then on one credit is returned for every word that leaves on the
-  crossbar and for every discarded word of a valid VC. A closing word returns
-  none: the region's free slots, less one, are what the upstream can hold.
+* From then on the block keeps, for each VC, a balance of credits it owes:
+  it starts at the free slots less one (closing words count as occupied, so
+  it is -1 when a closing word took the kept slot), rises by one for every
+  word that leaves on the crossbar and for every discarded word of a valid
+  VC, and falls by one for every credit returned. A credit is returned only
+  while the balance is positive. Seen from the link, the upstream's credits
+  plus the words of the VC in the block never exceed ``R - 1``, except for
+  a closing word in the kept slot.
 * Credits owed are never lost. When several are owed in one cycle, they are
   returned in later cycles.
 
@@ -356,7 +365,9 @@ Receive reset alone (``rx_rst_n``)
   slot if the region is full. The order of closing words between VCs is
   free. The upstream abandons its own partial packet.
 * When ``credit_ready`` rises, the credits returned are the free slots less
-  one, counting closing words as occupied.
+  one, counting closing words as occupied. The VCs that get a closing word
+  are those with a packet open in the cycle the core side sees the reset. A
+  packet that is being discarded gets none.
 
 Core reset alone (``rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -93,7 +93,7 @@ Route unit (``route_unit``: ``route_queue``, ``route_lookup``,
 
 VC buffer (``vc_buffer`` and its parts)
   Write pointers, the four data memories, the sideband memory with its
-  two-entry write buffer, the per-VC look-ahead, the prefetch registers, the
+  write buffer, the per-VC look-ahead, the prefetch registers, the
   request and grant logic, the output multiplexer and registers, and credit
   return. It drives every ``alloc_`` and ``xbar_`` output and ``credit_valid``
   and ``credit_vc``.
@@ -170,3 +170,27 @@ so no east input is used in the cycle it arrives.
 
 The memories have typical views only. Their timing carries a 10% derate on
 setup and hold on top of the 5% on-chip variation of every other cell.
+
+Model checking
+--------------
+
+The link credit protocol and the buffer pipeline were model-checked before
+their control logic was written (``make model``). What the models check, their
+sizes and what they leave out are in ``model/README.rst``. They changed the
+plan in four places:
+
+* A closing word would have cost the upstream one credit for good, because it
+  was counted as occupied at the rise and also returned nothing when it left.
+  Credits now follow a signed balance per VC that starts at the free slots
+  less one, so every word that leaves raises it and a closing word in the kept
+  slot only brings it back to zero.
+* Words still on the link when ``credit_ready`` fell could arrive after a
+  short reset had ended, on top of a fresh set of credits. ``credit_ready``
+  now stays low for at least 24 core cycles, and the upstream must stop within
+  8 link cycles of the fall.
+* A header could be sent while its route was still waiting in the sideband
+  write buffer behind arrivals, and the late write then landed in a freed
+  slot. A word that leaves cancels its pending entry in the write buffer.
+* The two-entry write buffer overflowed behind the four-entry route queue
+  when seven VCs started packets in consecutive cycles and their second words
+  followed at the link rate. The write buffer holds at least four entries.
