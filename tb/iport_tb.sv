@@ -1095,7 +1095,9 @@ module iport_tb;
         endtask
 
         // Send one header and compare its request with the port stated by the case and by the model.
-        task automatic route_case(string name, int vc, logic [31:0] header, int stated, bit hold);
+        // An update port of 0 or more is sent on the credit bus as the header goes onto the link.
+        task automatic route_case(string name, int vc, logic [31:0] header, int stated, bit hold, int update_port = -1,
+                                  logic [15:0] update_levels = '0);
             packet_record packet;
             request_record entry;
             int modelled;
@@ -1103,6 +1105,12 @@ module iport_tb;
             known_requests = board.request_log[vc].size();
             packet = data_packet(vc, header, generator.range(1, 3));
             queue_packet(packet);
+            if (update_port >= 0) begin
+                while (packet.words_sent == 0)
+                    @(core_tick);
+                port_levels[update_port] = update_levels;
+                send_levels(update_port, update_levels);
+            end
             wait_request(vc, known_requests, entry);
             reserved_count[entry.port][vc % 4]--;
             modelled = expected_route(header, vc);
@@ -1219,6 +1227,12 @@ module iport_tb;
             send_levels(1, port_levels[1]);
             settle_bus();
             route_case("slot 1 wins", 0, header, 1, 1'b0);
+
+            // update as the header arrives
+            set_level(1, 0, 12);
+            set_level(3, 0, 0);
+            settle_bus();
+            route_case("bus update with the header", 0, header, 1, 1'b0, 1, {port_levels[1][15:4], 4'd2});
 
             // back-to-back reservations under bus refresh
             set_register(1, 32'd0);
