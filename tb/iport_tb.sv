@@ -887,7 +887,7 @@ module iport_tb;
             request = config_packet(0, 1'b0, 3, 4, value, self_header(generator.range(0, 18)));
             queue_packet(request);
             wait_left(request);
-            $display("NOTE: PORT_INFO %h expected from the credits", board.state.port_info());
+            $display("NOTE: PORT_INFO must read %h, from the credits", board.state.port_info());
         endtask
 
         task automatic set_register(int address, logic [31:0] value);
@@ -1120,7 +1120,7 @@ module iport_tb;
             if (entry.port != stated)
                 board.fail($sformatf("case %s: VC %0d header %h requested port %0d, expected %0d", name, vc, header, entry.port, stated));
             else
-                $display("NOTE: case %s: port %0d as expected", name, entry.port);
+                $display("NOTE: case %s: port %0d, correct", name, entry.port);
             if (!hold) begin
                 wait_left(packet);
                 wait_cycles(6);
@@ -1264,7 +1264,7 @@ module iport_tb;
                     board.fail($sformatf("case back-to-back: ports %0d and %0d, expected 1 and then 3 (the second sees the first reservation)",
                                       entry_one.port, entry_two.port));
                 else
-                    $display("NOTE: case back-to-back: ports 1 then 3 as expected");
+                    $display("NOTE: case back-to-back: ports 1 then 3, correct");
                 settle_bus();
             end
             route_case("third sees two reservations", 4, header, 1, 1'b1);
