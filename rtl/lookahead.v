@@ -1,0 +1,205 @@
+// Per-VC look-ahead that reads sideband entries ahead of the data and keeps them until their words leave.
+module lookahead #(
+    parameter NUM_VCS = 8
+) (
+    input  wire                    clk,
+    input  wire                    rst_n,
+    input  wire                    wr_valid,
+    input  wire [2:0]              wr_vc,
+    output wire                    sideband_read,
+    output wire [7:0]              sideband_address,
+    input  wire [14:0]             sideband_data,
+    input  wire [7:0]              pending_valid,    // entries still in the write buffer
+    input  wire [7:0][7:0]         pending_address,
+    input  wire                    entry_written,
+    input  wire [2:0]              entry_written_vc,
+    input  wire [NUM_VCS-1:0]      preferred,        // VCs of granted packets
+    output wire                    event_valid,      // an entry returns this cycle
+    output wire [2:0]              event_vc,
+    output wire                    event_header,
+    output wire                    event_tail,
+    output wire                    event_routed,
+    output wire [5:0]              event_port,
+    output wire [1:0]              event_dim,
+    input  wire                    event_hold,       // read it again later
+    input  wire                    event_pause,      // and stop this VC until it resumes
+    input  wire [NUM_VCS-1:0]      resume,
+    input  wire                    pop,
+    input  wire [2:0]              pop_vc,
+    output wire [NUM_VCS-1:0]      head_ready,
+    output wire [NUM_VCS-1:0][5:0] head_entry,       // header, tail, count
+    output wire [NUM_VCS-1:0]      queue_full
+);
+
+    localparam REGION = 256 / NUM_VCS;
+
+    // Eight entries keep four two-word packets known ahead of the data
+    localparam DEPTH = 8;
+
+    wire [NUM_VCS-1:0]      eligible;
+    wire [NUM_VCS-1:0][7:0] read_pointer;
+
+    // Read in flight, whose entry returns in the next cycle
+    reg       flight;
+    reg [2:0] flight_vc;
+    reg [7:0] flight_address;
+    reg       flight_stale;     // its entry was still in the write buffer
+
+    // READ CHOICE
+    // Granted VCs first, then round robin from the VC after the last one read
+    reg  [2:0]         last_vc;
+    wire [2:0]         rotated;
+    wire               choice_valid;
+    reg  [2:0]         choice;
+    integer            index;
+    wire [NUM_VCS-1:0] eligible_preferred = eligible & preferred;
+
+    round_robin #(
+        .NUM_VCS (NUM_VCS)
+    ) u_rotation (
+        .request (eligible),
+        .last    (last_vc),
+        .choice  (rotated),
+        .valid   (choice_valid)
+    );
+
+    always @(*) begin
+        choice = rotated;
+        for (index = NUM_VCS - 1; index >= 0; index = index - 1)
+            if (eligible_preferred[index])
+                choice = 3'(index);
+    end
+
+    assign sideband_read = choice_valid;
+    assign sideband_address = read_pointer[choice];
+
+    // STALE READS
+    // A queued header's entry is written with its route, so a read that finds it in the buffer is redone.
+    // Each VC's next address is compared in parallel, ahead of the read choice.
+    wire [NUM_VCS-1:0] unwritten;
+    wire               stale = unwritten[choice];
+
+    // RETURNED ENTRY
+    // Bits 3:0 count, 4 tail, 5 header, 6 routed, 12:7 route port, 14:13 route dimension
+    wire rewind = flight && (flight_stale || event_hold);
+    wire cancel = rewind && choice_valid && (choice == flight_vc);
+
+    assign event_valid = flight && !flight_stale;
+    assign event_vc = flight_vc;
+    assign event_header = sideband_data[5];
+    assign event_tail = sideband_data[4];
+    assign event_routed = sideband_data[6];
+    assign event_port = sideband_data[12:7];
+    assign event_dim = sideband_data[14:13];
+
+    wire       push = event_valid && !event_hold;
+    wire [5:0] push_entry = sideband_data[5:0];
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            flight <= 1'b0;
+            flight_vc <= 3'd0;
+            flight_address <= 8'd0;
+            flight_stale <= 1'b0;
+            last_vc <= 3'(NUM_VCS - 1);
+        end else begin
+            flight <= choice_valid && !cancel;
+            flight_vc <= choice;
+            flight_address <= sideband_address;
+            flight_stale <= stale;
+            if (choice_valid && !preferred[choice])
+                last_vc <= choice;
+        end
+    end
+
+    // PER-VC POINTERS AND QUEUES
+    genvar vc;
+    generate
+        for (vc = 0; vc < NUM_VCS; vc = vc + 1) begin : g_vc
+            localparam [7:0] FIRST = 8'(vc * REGION);
+            localparam [7:0] LAST = 8'(vc * REGION + REGION - 1);
+
+            wire written = wr_valid && (wr_vc == 3'(vc));
+            wire chosen = choice_valid && (choice == 3'(vc));
+            wire returned = flight && (flight_vc == 3'(vc));
+            wire rewound = rewind && returned;
+            wire advanced = chosen && !rewound;
+            wire pushed = push && returned;
+            wire popped = pop && (pop_vc == 3'(vc));
+
+            reg [7:0] pointer;
+            reg [5:0] unread;
+            reg       blocked;
+            reg       paused;
+            reg [5:0] queue [DEPTH];
+            reg [2:0] first;
+            reg [3:0] count;
+            reg [5:0] front;          // copy of the oldest entry, seen by the word choice without the queue multiplexer
+
+            wire landing = pushed && (count - 4'(popped) == 4'd0);
+
+            wire [3:0] committed = count + 4'(returned);
+
+            assign eligible[vc] = (unread != 6'd0) && (committed < 4'(DEPTH)) && !blocked && !paused;
+            assign unwritten[vc] = |(pending_valid & {
+                pending_address[7] == pointer, pending_address[6] == pointer,
+                pending_address[5] == pointer, pending_address[4] == pointer,
+                pending_address[3] == pointer, pending_address[2] == pointer,
+                pending_address[1] == pointer, pending_address[0] == pointer});
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    pointer <= FIRST;
+                    unread <= 6'd0;
+                    blocked <= 1'b0;
+                    paused <= 1'b0;
+                    first <= 3'd0;
+                    count <= 4'd0;
+                end else begin
+                    if (rewound)
+                        pointer <= flight_address;
+                    else if (advanced)
+                        pointer <= (pointer == LAST) ? FIRST : pointer + 8'd1;
+                    unread <= unread + 6'(written) + 6'(rewound) - 6'(advanced);
+
+                    // Blocked until the buffer writes this VC's oldest queued header
+                    if (chosen && !cancel && stale && !(entry_written && entry_written_vc == 3'(vc)))
+                        blocked <= 1'b1;
+                    else if (entry_written && entry_written_vc == 3'(vc))
+                        blocked <= 1'b0;
+
+                    if (resume[vc])
+                        paused <= 1'b0;
+                    else if (rewound && event_pause)
+                        paused <= 1'b1;
+
+                    if (popped)
+                        first <= first + 3'd1;
+                    count <= count + 4'(pushed) - 4'(popped);
+                end
+            end
+
+            always @(posedge clk) begin
+                if (pushed)
+                    queue[3'(first + count[2:0])] <= push_entry;
+                if (landing)
+                    front <= push_entry;
+                else if (popped)
+                    front <= queue[3'(first + 3'd1)];
+            end
+
+            assign read_pointer[vc] = pointer;
+            assign head_ready[vc] = count != 4'd0;
+            assign head_entry[vc] = front;
+            assign queue_full[vc] = count == 4'(DEPTH);
+        end
+    endgenerate
+
+    // ASSERTIONS
+    always @(posedge clk) begin
+        if (rst_n && pop)
+            assert (head_ready[pop_vc])
+            else $error("lookahead: word left on VC %0d before its sideband entry was read", pop_vc);
+    end
+
+endmodule
