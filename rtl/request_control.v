@@ -1,0 +1,324 @@
+// Allocator requests and end notices, built from route results and the look-ahead's entries.
+module request_control #(
+    parameter NUM_VCS = 8
+) (
+    input  wire                    clk,
+    input  wire                    rst_n,
+    input  wire                    route_valid,
+    input  wire                    route_overflow,
+    input  wire [5:0]              route_port,
+    input  wire [1:0]              route_dim,
+    input  wire [2:0]              overflow_vc,       // VC of the overflow request in flight
+    input  wire                    route_paired,      // queue result and its header's VC and packet number
+    input  wire [2:0]              route_paired_vc,
+    input  wire [5:0]              route_sequence,
+    input  wire                    route_tail,
+    input  wire                    route_in_time,
+    input  wire                    wr_valid,
+    input  wire [2:0]              wr_vc,
+    input  wire                    wr_header,
+    input  wire                    wr_tail,
+    input  wire [NUM_VCS-1:0][5:0] header_sequence,
+    input  wire [NUM_VCS-1:0]      packet_open,
+    input  wire [NUM_VCS-1:0][5:0] open_length,
+    input  wire [NUM_VCS-1:0][5:0] closed_sequence,
+    input  wire [NUM_VCS-1:0][5:0] closed_length,
+    input  wire                    event_valid,
+    input  wire [2:0]              event_vc,
+    input  wire                    event_header,
+    input  wire                    event_tail,
+    input  wire                    event_routed,
+    input  wire [5:0]              event_port,
+    input  wire [1:0]              event_dim,
+    output wire                    event_hold,
+    output wire                    event_pause,
+    output wire [NUM_VCS-1:0]      resume,
+    input  wire [NUM_VCS-1:0]      queue_full,
+    input  wire [NUM_VCS-1:0]      head_ready,
+    input  wire [NUM_VCS-1:0][5:0] head_entry,
+    input  wire [NUM_VCS-1:0][5:0] head_sequence,
+    input  wire [NUM_VCS-1:0][1:0] waiting,           // requests sent and not granted
+    output wire                    request_push,
+    output wire [2:0]              request_push_vc,
+    output wire [5:0]              request_push_port,
+    output wire [1:0]              request_push_dim,
+    output wire [NUM_VCS-1:0][3:0] end_owed,          // by the low two bits of the packet number
+    output wire [NUM_VCS-1:0]      end_recent,
+    output wire [NUM_VCS-1:0]      overflow_head,     // head is a header waiting for an overflow route
+    output reg                     alloc_req_valid,
+    output reg  [2:0]              alloc_req_vc,
+    output reg  [5:0]              alloc_req_port,
+    output reg  [1:0]              alloc_req_class,
+    output reg  [5:0]              alloc_req_length,
+    output reg                     alloc_end_valid,
+    output reg  [2:0]              alloc_end_vc
+);
+
+    // PER-VC STATE
+    // Packets of a VC are numbered from 0 in arrival order, modulo 64
+    reg [5:0] next_request [NUM_VCS];      // oldest unrequested packet
+    reg [5:0] scan_sequence [NUM_VCS];     // last header the look-ahead passed
+    reg       scan_inside [NUM_VCS];       // and its tail is not passed yet
+    reg [5:0] scan_length [NUM_VCS];
+
+    // The candidate is the oldest unrequested packet once its header is known
+    reg       candidate_valid [NUM_VCS];
+    reg       candidate_routed [NUM_VCS];
+    reg [5:0] candidate_port [NUM_VCS];
+    reg [1:0] candidate_dim [NUM_VCS];
+    reg [5:0] candidate_sequence [NUM_VCS];
+    reg       candidate_known [NUM_VCS];   // its length is known
+    reg [5:0] candidate_length [NUM_VCS];
+
+    reg [3:0] owed [NUM_VCS];
+    reg       recent [NUM_VCS];           // an end notice on the pins this cycle or the last
+    reg       earlier [NUM_VCS];
+
+    // STORED CANDIDATES
+    reg               stored_open [NUM_VCS];
+    reg               racing [NUM_VCS];
+    reg               stored_known [NUM_VCS];
+    reg [NUM_VCS-1:0] stored_ready;
+    integer           vc;
+
+    always @(*) begin
+        for (vc = 0; vc < NUM_VCS; vc = vc + 1) begin
+            stored_open[vc] = packet_open[vc] && (header_sequence[vc] == candidate_sequence[vc]);
+
+            // The entry returning now belongs to the candidate, and if it is the tail it gives the length at once
+            racing[vc] = event_valid && (event_vc == 3'(vc)) && !candidate_known[vc]
+                && (scan_inside[vc] ? (scan_sequence[vc] == candidate_sequence[vc])
+                                    : (scan_sequence[vc] + 6'd1 == candidate_sequence[vc]));
+            stored_known[vc] = candidate_known[vc] || (racing[vc] && event_tail);
+
+            // Without the length, a request waits for the tail unless it is not written yet or the look-ahead is full
+            stored_ready[vc] = candidate_valid[vc] && candidate_routed[vc] && (waiting[vc] != 2'd2)
+                && (stored_known[vc] || stored_open[vc] || queue_full[vc]);
+        end
+    end
+
+    // ROUTE RESULTS
+    // A result for the next packet to request goes to the pins in the next cycle, ahead of the stored candidates.
+    // Its VC is taken from the header it pairs with or from the overflow request, both registers here,
+    // which keeps the route unit's wires out of the selection.
+    wire       route_late = route_valid && route_overflow;
+    wire [2:0] fast_vc = route_late ? overflow_vc : route_paired_vc;
+    wire       paired_next = route_sequence == next_request[route_paired_vc];
+    wire       route_fresh = route_paired && paired_next;
+    wire       fresh_known = route_tail || (closed_sequence[route_paired_vc] == route_sequence);
+    wire [5:0] fresh_length = route_tail ? 6'd1 : closed_length[route_paired_vc];
+    wire       fresh_open = packet_open[route_paired_vc] && (header_sequence[route_paired_vc] == route_sequence);
+    wire       fast_known = route_late ? stored_known[fast_vc] : fresh_known;
+    wire       fast_open = route_late ? stored_open[fast_vc] : fresh_open;
+    wire       fast = (route_fresh || (route_late && candidate_valid[fast_vc]))
+                   && (waiting[fast_vc] != 2'd2) && (fast_known || fast_open || queue_full[fast_vc]);
+
+    wire [5:0] found_length = event_header ? 6'd1 : scan_length[event_vc] + 6'd1;
+
+    // REQUEST CHOICE
+    // Stored candidates take turns from the VC after the last request
+    reg  [2:0] last_vc;
+    wire [2:0] rotated;
+    wire       rotated_valid;
+
+    round_robin #(
+        .NUM_VCS (NUM_VCS)
+    ) u_rotation (
+        .request (stored_ready),
+        .last    (last_vc),
+        .choice  (rotated),
+        .valid   (rotated_valid)
+    );
+
+    wire       chosen_valid = fast || rotated_valid;
+    wire [2:0] chosen = fast ? fast_vc : rotated;
+    wire       chosen_known = fast ? fast_known : stored_known[rotated];
+    wire [5:0] stored_length = candidate_known[chosen] ? candidate_length[chosen] : found_length;
+    wire [5:0] chosen_length = (fast && route_fresh) ? fresh_length : stored_length;
+    wire [5:0] chosen_port = fast ? route_port : candidate_port[rotated];
+    wire [1:0] chosen_dim = fast ? route_dim : candidate_dim[rotated];
+    wire [1:0] chosen_tag = (fast && route_fresh) ? route_sequence[1:0] : candidate_sequence[chosen][1:0];
+
+    wire [NUM_VCS-1:0] requested = chosen_valid ? (NUM_VCS'(1) << chosen) : {NUM_VCS{1'b0}};
+
+    assign request_push = chosen_valid;
+    assign request_push_vc = chosen;
+    assign request_push_port = chosen_port;
+    assign request_push_dim = chosen_dim;
+    assign resume = requested;
+
+    // LOOK-AHEAD ENTRIES
+    // A header past the next packet to request is read again once that request is sent
+    wire [5:0] entry_next_request = next_request[event_vc];
+    wire [5:0] entry_new_packet = scan_sequence[event_vc] + 6'd1;
+    wire [5:0] entry_packet = event_header ? entry_new_packet : scan_sequence[event_vc];
+    wire [5:0] entry_distance = entry_new_packet - entry_next_request;
+    wire [5:0] entry_age = entry_packet - entry_next_request;
+    wire       entry_behind = entry_age >= 6'd32;             // already requested
+    wire       header_next = entry_distance == 6'd0;
+    wire       header_accepted = (entry_distance >= 6'd32) || header_next;
+
+    assign event_hold = event_valid && event_header && !header_accepted;
+    assign event_pause = event_hold;
+
+    wire taken = event_valid && (!event_header || header_accepted);
+    wire create = event_valid && event_header && header_next && !candidate_valid[event_vc];
+    wire owner = candidate_valid[event_vc] && (candidate_sequence[event_vc] == entry_packet);
+    wire length_found = taken && event_tail && owner;
+    wire notice = taken && event_tail && entry_behind && owed[event_vc][entry_packet[1:0]];
+
+    // REGISTERS
+    integer index;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            for (index = 0; index < NUM_VCS; index = index + 1) begin
+                next_request[index] <= 6'd0;
+                scan_sequence[index] <= 6'd63;
+                scan_inside[index] <= 1'b0;
+                scan_length[index] <= 6'd0;
+                candidate_valid[index] <= 1'b0;
+                candidate_routed[index] <= 1'b0;
+                candidate_port[index] <= 6'd0;
+                candidate_dim[index] <= 2'd0;
+                candidate_sequence[index] <= 6'd0;
+                candidate_known[index] <= 1'b0;
+                candidate_length[index] <= 6'd0;
+                owed[index] <= 4'd0;
+                recent[index] <= 1'b0;
+                earlier[index] <= 1'b0;
+            end
+            last_vc <= 3'(NUM_VCS - 1);
+        end else begin
+            for (index = 0; index < NUM_VCS; index = index + 1) begin
+
+                // Scan position
+                if (taken && event_vc == 3'(index)) begin
+                    if (event_header) begin
+                        scan_sequence[index] <= entry_new_packet;
+                        scan_inside[index] <= !event_tail;
+                        scan_length[index] <= 6'd1;
+                    end else begin
+                        if (scan_length[index] != 6'd63)
+                            scan_length[index] <= scan_length[index] + 6'd1;
+                        if (event_tail)
+                            scan_inside[index] <= 1'b0;
+                    end
+                end
+
+                // Candidate
+                if (requested[index]) begin
+                    next_request[index] <= next_request[index] + 6'd1;
+                    candidate_valid[index] <= 1'b0;
+                end else begin
+                    if (route_fresh && route_paired_vc == 3'(index)) begin
+                        candidate_valid[index] <= 1'b1;
+                        candidate_routed[index] <= 1'b1;
+                        candidate_port[index] <= route_port;
+                        candidate_dim[index] <= route_dim;
+                        candidate_sequence[index] <= route_sequence;
+                        candidate_known[index] <= fresh_known;
+                        candidate_length[index] <= fresh_length;
+                    end else if (route_late && overflow_vc == 3'(index)) begin
+                        candidate_routed[index] <= 1'b1;
+                        candidate_port[index] <= route_port;
+                        candidate_dim[index] <= route_dim;
+                    end else if (create && event_vc == 3'(index)) begin
+                        candidate_valid[index] <= 1'b1;
+                        candidate_routed[index] <= event_routed;
+                        candidate_port[index] <= event_port;
+                        candidate_dim[index] <= event_dim;
+                        candidate_sequence[index] <= entry_new_packet;
+                        candidate_known[index] <= event_tail;
+                        candidate_length[index] <= 6'd1;
+                    end
+                    if (length_found && event_vc == 3'(index)) begin
+                        candidate_known[index] <= 1'b1;
+                        candidate_length[index] <= found_length;
+                    end else if (wr_valid && wr_vc == 3'(index) && wr_tail && !wr_header && candidate_valid[index]
+                                 && stored_open[index]) begin
+                        candidate_known[index] <= 1'b1;
+                        candidate_length[index] <= (open_length[index] == 6'd63) ? 6'd63 : open_length[index] + 6'd1;
+                    end
+                end
+
+                // End notices owed
+                if (requested[index] && !chosen_known)
+                    owed[index][chosen_tag] <= 1'b1;
+                if (notice && event_vc == 3'(index))
+                    owed[index][entry_packet[1:0]] <= 1'b0;
+                recent[index] <= notice && (event_vc == 3'(index));
+                earlier[index] <= recent[index];
+            end
+            if (rotated_valid && !fast)
+                last_vc <= rotated;
+        end
+    end
+
+    // ALLOCATOR REGISTERS
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            alloc_req_valid <= 1'b0;
+            alloc_req_vc <= 3'd0;
+            alloc_req_port <= 6'd0;
+            alloc_req_class <= 2'd0;
+            alloc_req_length <= 6'd0;
+            alloc_end_valid <= 1'b0;
+            alloc_end_vc <= 3'd0;
+        end else begin
+            alloc_req_valid <= chosen_valid;
+            alloc_req_vc <= chosen_valid ? chosen : 3'd0;
+            alloc_req_port <= chosen_valid ? chosen_port : 6'd0;
+            alloc_req_class <= chosen_valid ? chosen[1:0] : 2'd0;
+            alloc_req_length <= (chosen_valid && chosen_known) ? chosen_length : 6'd0;
+            alloc_end_valid <= notice;
+            alloc_end_vc <= notice ? event_vc : 3'd0;
+        end
+    end
+
+    // OUTPUTS TO THE OTHER UNITS
+    genvar lane;
+    generate
+        for (lane = 0; lane < NUM_VCS; lane = lane + 1) begin : g_lane
+            assign end_owed[lane] = owed[lane];
+            assign end_recent[lane] = recent[lane] || earlier[lane];
+            assign overflow_head[lane] = candidate_valid[lane] && !candidate_routed[lane]
+                && head_ready[lane] && head_entry[lane][5]
+                && (head_sequence[lane] == candidate_sequence[lane]);
+        end
+    endgenerate
+
+    // ASSERTIONS
+    // A queued header routed in its cycle 5, with fewer than two requests waiting and none unrequested ahead,
+    // must be requested on the pins by its cycle 9
+    reg [1:0] deadline [NUM_VCS];
+
+    always @(posedge clk) begin
+        for (index = 0; index < NUM_VCS; index = index + 1) begin
+            if (!rst_n)
+                deadline[index] <= 2'd0;
+            else if (route_fresh && route_in_time && route_paired_vc == 3'(index) && waiting[index] != 2'd2
+                     && !requested[index])
+                deadline[index] <= 2'd3;
+            else if (requested[index])
+                deadline[index] <= 2'd0;
+            else if (deadline[index] != 2'd0)
+                deadline[index] <= deadline[index] - 2'd1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst_n) begin
+            for (index = 0; index < NUM_VCS; index = index + 1)
+                assert (!(deadline[index] == 2'd1 && !requested[index]))
+                else $error("request_control: VC %0d header not requested by its cycle 9", index);
+            assert (!(route_fresh && candidate_valid[route_paired_vc]))
+            else $error("request_control: route result for VC %0d over a waiting candidate", route_paired_vc);
+            assert (!(route_late && !(candidate_valid[overflow_vc] && !candidate_routed[overflow_vc])))
+            else $error("request_control: overflow result for VC %0d with no unrouted candidate", overflow_vc);
+            assert (!(chosen_valid && !chosen_known && owed[chosen][chosen_tag]))
+            else $error("request_control: end notice owed twice on VC %0d", chosen);
+        end
+    end
+
+endmodule
