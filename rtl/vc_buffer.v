@@ -1,0 +1,480 @@
+// VC buffer: word storage, look-ahead, allocator requests, crossbar output and credit return.
+module vc_buffer #(
+    parameter NUM_VCS = 8
+) (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         scan_en,
+    input  wire         wr_valid,
+    input  wire [2:0]   wr_vc,
+    input  wire [255:0] wr_data,
+    input  wire [3:0]   wr_count,
+    input  wire         wr_tail,
+    input  wire         wr_header,
+    input  wire         wr_queued,
+    input  wire         wr_closing,
+    input  wire         discard_valid,
+    input  wire [2:0]   discard_vc,
+    input  wire         link_ready,
+    input  wire         route_valid,
+    input  wire         route_overflow,
+    input  wire [2:0]   route_vc,
+    input  wire [5:0]   route_port,
+    input  wire [1:0]   route_dim,
+    output wire         overflow_valid,
+    output wire [2:0]   overflow_vc,
+    output wire [31:0]  overflow_flit,
+    output wire         release_valid,
+    output wire [5:0]   release_port,
+    output wire [1:0]   release_class,
+    output wire         credit_valid,
+    output wire [2:0]   credit_vc,
+    output wire         alloc_req_valid,
+    output wire [2:0]   alloc_req_vc,
+    output wire [5:0]   alloc_req_port,
+    output wire [1:0]   alloc_req_class,
+    output wire [5:0]   alloc_req_length,
+    output wire         alloc_end_valid,
+    output wire [2:0]   alloc_end_vc,
+    input  wire         alloc_grant_valid,
+    input  wire [2:0]   alloc_grant_vc,
+    output wire         alloc_in_reset,
+    output wire         xbar_valid,
+    output wire [255:0] xbar_data,
+    output wire [3:0]   xbar_count,
+    output wire         xbar_tail,
+    output wire [2:0]   xbar_vc
+);
+
+    // WRITE SIDE
+    wire [7:0]              write_address;
+    wire [5:0]              write_sequence;
+    wire [NUM_VCS-1:0][5:0] header_sequence;
+    wire [NUM_VCS-1:0]      packet_open;
+    wire [NUM_VCS-1:0][5:0] open_length;
+    wire [NUM_VCS-1:0][5:0] closed_sequence;
+    wire [NUM_VCS-1:0][5:0] closed_length;
+
+    write_control #(
+        .NUM_VCS (NUM_VCS)
+    ) u_write (
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .wr_valid        (wr_valid),
+        .wr_vc           (wr_vc),
+        .wr_header       (wr_header),
+        .wr_tail         (wr_tail),
+        .write_address   (write_address),
+        .write_sequence  (write_sequence),
+        .header_sequence (header_sequence),
+        .packet_open     (packet_open),
+        .open_length     (open_length),
+        .closed_sequence (closed_sequence),
+        .closed_length   (closed_length)
+    );
+
+    // DATA MEMORIES
+    // Memory d holds bits 64d+63:64d of every word
+    wire         memory_read;
+    wire [7:0]   memory_address;
+    wire [255:0] memory_data;
+
+    genvar part;
+    generate
+        for (part = 0; part < 4; part = part + 1) begin : g_data
+            data_mem u_data (
+                .clk        (clk),
+                .wr_en_in   (wr_valid),
+                .wr_addr_in (write_address),
+                .wd_in      (wr_data[64 * part +: 64]),
+                .rd_en_in   (memory_read),
+                .rd_addr_in (memory_address),
+                .rd_out     (memory_data[64 * part +: 64])
+            );
+        end
+    endgenerate
+
+    // SIDEBAND MEMORY AND ITS WRITE BUFFER
+    wire             route_paired;
+    wire [2:0]       route_paired_vc;
+    wire [5:0]       route_sequence;
+    wire             route_tail;
+    wire             route_in_time;
+    wire             sideband_write;
+    wire [7:0]       sideband_write_address;
+    wire [31:0]      sideband_write_data;
+    wire [7:0]       pending_valid;
+    wire [7:0][7:0]  pending_address;
+    wire             entry_written;
+    wire [2:0]       entry_written_vc;
+    wire             sideband_read;
+    wire [7:0]       sideband_read_address;
+    wire [31:0]      sideband_read_data;
+    wire [16:0]      sideband_spare_unused = sideband_read_data[31:15];
+
+    sideband_write_buffer u_sideband_buffer (
+        .clk                    (clk),
+        .rst_n                  (rst_n),
+        .wr_valid               (wr_valid),
+        .wr_vc                  (wr_vc),
+        .wr_count               (wr_count),
+        .wr_tail                (wr_tail),
+        .wr_header              (wr_header),
+        .wr_queued              (wr_queued),
+        .write_address          (write_address),
+        .write_sequence         (write_sequence),
+        .route_valid            (route_valid),
+        .route_overflow         (route_overflow),
+        .route_vc               (route_vc),
+        .route_port             (route_port),
+        .route_dim              (route_dim),
+        .route_paired           (route_paired),
+        .route_paired_vc        (route_paired_vc),
+        .route_sequence         (route_sequence),
+        .route_tail             (route_tail),
+        .route_in_time          (route_in_time),
+        .sideband_write         (sideband_write),
+        .sideband_write_address (sideband_write_address),
+        .sideband_write_data    (sideband_write_data),
+        .pending_valid          (pending_valid),
+        .pending_address        (pending_address),
+        .entry_written          (entry_written),
+        .entry_written_vc       (entry_written_vc)
+    );
+
+    sideband_mem u_sideband (
+        .clk        (clk),
+        .wr_en_in   (sideband_write),
+        .wr_addr_in (sideband_write_address),
+        .wd_in      (sideband_write_data),
+        .rd_en_in   (sideband_read),
+        .rd_addr_in (sideband_read_address),
+        .rd_out     (sideband_read_data)
+    );
+
+    // LOOK-AHEAD
+    wire                    event_valid;
+    wire [2:0]              event_vc;
+    wire                    event_header;
+    wire                    event_tail;
+    wire                    event_routed;
+    wire [5:0]              event_port;
+    wire [1:0]              event_dim;
+    wire                    event_hold;
+    wire                    event_pause;
+    wire [NUM_VCS-1:0]      resume;
+    wire                    entry_pop;
+    wire [2:0]              entry_pop_vc;
+    wire [NUM_VCS-1:0]      head_ready;
+    wire [NUM_VCS-1:0][5:0] head_entry;
+    wire [NUM_VCS-1:0]      queue_full;
+    wire [NUM_VCS-1:0]      granted;
+
+    lookahead #(
+        .NUM_VCS (NUM_VCS)
+    ) u_lookahead (
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .wr_valid         (wr_valid),
+        .wr_vc            (wr_vc),
+        .sideband_read    (sideband_read),
+        .sideband_address (sideband_read_address),
+        .sideband_data    (sideband_read_data[14:0]),
+        .pending_valid    (pending_valid),
+        .pending_address  (pending_address),
+        .entry_written    (entry_written),
+        .entry_written_vc (entry_written_vc),
+        .preferred        (granted),
+        .event_valid      (event_valid),
+        .event_vc         (event_vc),
+        .event_header     (event_header),
+        .event_tail       (event_tail),
+        .event_routed     (event_routed),
+        .event_port       (event_port),
+        .event_dim        (event_dim),
+        .event_hold       (event_hold),
+        .event_pause      (event_pause),
+        .resume           (resume),
+        .pop              (entry_pop),
+        .pop_vc           (entry_pop_vc),
+        .head_ready       (head_ready),
+        .head_entry       (head_entry),
+        .queue_full       (queue_full)
+    );
+
+    // REQUESTS AND END NOTICES
+    wire                    request_push;
+    wire [2:0]              request_push_vc;
+    wire [5:0]              request_push_port;
+    wire [1:0]              request_push_dim;
+    wire [NUM_VCS-1:0][1:0] waiting;
+    wire [NUM_VCS-1:0][3:0] end_owed;
+    wire [NUM_VCS-1:0]      end_recent;
+    wire [NUM_VCS-1:0]      overflow_head;
+    wire [NUM_VCS-1:0][5:0] head_sequence;
+
+    request_control #(
+        .NUM_VCS (NUM_VCS)
+    ) u_request (
+        .clk               (clk),
+        .rst_n             (rst_n),
+        .route_valid       (route_valid),
+        .route_overflow    (route_overflow),
+        .route_port        (route_port),
+        .route_dim         (route_dim),
+        .overflow_vc       (overflow_vc),
+        .route_paired      (route_paired),
+        .route_paired_vc   (route_paired_vc),
+        .route_sequence    (route_sequence),
+        .route_tail        (route_tail),
+        .route_in_time     (route_in_time),
+        .wr_valid          (wr_valid),
+        .wr_vc             (wr_vc),
+        .wr_header         (wr_header),
+        .wr_tail           (wr_tail),
+        .header_sequence   (header_sequence),
+        .packet_open       (packet_open),
+        .open_length       (open_length),
+        .closed_sequence   (closed_sequence),
+        .closed_length     (closed_length),
+        .event_valid       (event_valid),
+        .event_vc          (event_vc),
+        .event_header      (event_header),
+        .event_tail        (event_tail),
+        .event_routed      (event_routed),
+        .event_port        (event_port),
+        .event_dim         (event_dim),
+        .event_hold        (event_hold),
+        .event_pause       (event_pause),
+        .resume            (resume),
+        .queue_full        (queue_full),
+        .head_ready        (head_ready),
+        .head_entry        (head_entry),
+        .head_sequence     (head_sequence),
+        .waiting           (waiting),
+        .request_push      (request_push),
+        .request_push_vc   (request_push_vc),
+        .request_push_port (request_push_port),
+        .request_push_dim  (request_push_dim),
+        .end_owed          (end_owed),
+        .end_recent        (end_recent),
+        .overflow_head     (overflow_head),
+        .alloc_req_valid   (alloc_req_valid),
+        .alloc_req_vc      (alloc_req_vc),
+        .alloc_req_port    (alloc_req_port),
+        .alloc_req_class   (alloc_req_class),
+        .alloc_req_length  (alloc_req_length),
+        .alloc_end_valid   (alloc_end_valid),
+        .alloc_end_vc      (alloc_end_vc)
+    );
+
+    // GRANTS
+    wire       first_valid;
+    wire [2:0] first_vc;
+    wire [1:0] first_dim;
+    wire       second_valid;
+    wire [2:0] second_vc;
+    wire       first_done;
+
+    grant_control #(
+        .NUM_VCS (NUM_VCS)
+    ) u_grant (
+        .clk               (clk),
+        .rst_n             (rst_n),
+        .alloc_grant_valid (alloc_grant_valid),
+        .alloc_grant_vc    (alloc_grant_vc),
+        .alloc_in_reset    (alloc_in_reset),
+        .request_push      (request_push),
+        .request_push_vc   (request_push_vc),
+        .request_push_port (request_push_port),
+        .request_push_dim  (request_push_dim),
+        .waiting           (waiting),
+        .first_valid       (first_valid),
+        .first_vc          (first_vc),
+        .first_dim         (first_dim),
+        .second_valid      (second_valid),
+        .second_vc         (second_vc),
+        .granted           (granted),
+        .first_done        (first_done),
+        .release_valid     (release_valid),
+        .release_port      (release_port),
+        .release_class     (release_class)
+    );
+
+    // WORD CHOICE AND PREFETCH
+    wire [NUM_VCS-1:0]        prefetch_load;
+    wire                      prefetch_from_memory;
+    wire [NUM_VCS-1:0]        prefetch_ready;
+    wire [NUM_VCS-1:0][255:0] head_data;
+    wire                      word_valid;
+    wire [7:0]                word_address;
+    wire [NUM_VCS-1:0]        select_head;
+    wire                      select_memory;
+    wire [3:0]                word_count;
+    wire                      word_tail;
+    wire [2:0]                word_vc;
+    wire [2:0]                deroute_set;
+
+    read_control #(
+        .NUM_VCS (NUM_VCS)
+    ) u_read (
+        .clk                  (clk),
+        .rst_n                (rst_n),
+        .wr_valid             (wr_valid),
+        .wr_vc                (wr_vc),
+        .first_valid          (first_valid),
+        .first_vc             (first_vc),
+        .first_dim            (first_dim),
+        .second_valid         (second_valid),
+        .second_vc            (second_vc),
+        .first_done           (first_done),
+        .entry_ready          (head_ready),
+        .entry_head           (head_entry),
+        .entry_pop            (entry_pop),
+        .entry_pop_vc         (entry_pop_vc),
+        .end_owed             (end_owed),
+        .end_recent           (end_recent),
+        .refill_urgent        (overflow_head),
+        .memory_read          (memory_read),
+        .memory_address       (memory_address),
+        .prefetch_load        (prefetch_load),
+        .prefetch_from_memory (prefetch_from_memory),
+        .prefetch_ready       (prefetch_ready),
+        .head_sequence        (head_sequence),
+        .word_valid           (word_valid),
+        .word_address         (word_address),
+        .select_head          (select_head),
+        .select_memory        (select_memory),
+        .word_count           (word_count),
+        .word_tail            (word_tail),
+        .word_vc              (word_vc),
+        .deroute_set          (deroute_set)
+    );
+
+    prefetch_bank #(
+        .NUM_VCS (NUM_VCS)
+    ) u_prefetch (
+        .clk              (clk),
+        .scan_en          (scan_en),
+        .load             (prefetch_load),
+        .load_from_memory (prefetch_from_memory),
+        .write_data       (wr_data),
+        .memory_data      (memory_data),
+        .head_data        (head_data)
+    );
+
+    // OVERFLOW ROUTE REQUESTS
+    wire [NUM_VCS-1:0][31:0] head_flit;
+
+    genvar vc;
+    generate
+        for (vc = 0; vc < NUM_VCS; vc = vc + 1) begin : g_flit
+            assign head_flit[vc] = head_data[vc][31:0];
+        end
+    endgenerate
+
+    overflow_request #(
+        .NUM_VCS (NUM_VCS)
+    ) u_overflow (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .ready          (overflow_head & prefetch_ready),
+        .head_flit      (head_flit),
+        .route_valid    (route_valid),
+        .route_overflow (route_overflow),
+        .route_vc       (route_vc),
+        .overflow_valid (overflow_valid),
+        .overflow_vc    (overflow_vc),
+        .overflow_flit  (overflow_flit)
+    );
+
+    // CROSSBAR OUTPUT
+    xbar_output #(
+        .NUM_VCS (NUM_VCS)
+    ) u_xbar (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .word_valid    (word_valid),
+        .select_head   (select_head),
+        .select_memory (select_memory),
+        .word_count    (word_count),
+        .word_tail     (word_tail),
+        .word_vc       (word_vc),
+        .deroute_set   (deroute_set),
+        .head_data     (head_data),
+        .memory_data   (memory_data),
+        .xbar_valid    (xbar_valid),
+        .xbar_data     (xbar_data),
+        .xbar_count    (xbar_count),
+        .xbar_tail     (xbar_tail),
+        .xbar_vc       (xbar_vc)
+    );
+
+    // CREDIT RETURN
+    credit_return #(
+        .NUM_VCS (NUM_VCS)
+    ) u_credit (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .link_ready    (link_ready),
+        .wr_valid      (wr_valid),
+        .wr_vc         (wr_vc),
+        .leave_valid   (word_valid),
+        .leave_vc      (word_vc),
+        .discard_valid (discard_valid),
+        .discard_vc    (discard_vc),
+        .credit_valid  (credit_valid),
+        .credit_vc     (credit_vc)
+    );
+
+    // ASSERTIONS
+    // Shadow of which sideband entries hold the entry of the word now in their slot
+    localparam REGION = 256 / NUM_VCS;
+
+    reg [255:0]     entry_current;
+    reg [255:0]     slot_held;
+    reg             read_current;
+    reg [5:0]       region_words [NUM_VCS];
+    integer         index;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            entry_current <= 256'd0;
+            slot_held <= 256'd0;
+            read_current <= 1'b0;
+        end else begin
+            if (word_valid)
+                slot_held[word_address] <= 1'b0;
+            if (wr_valid)
+                slot_held[write_address] <= 1'b1;
+            if (wr_valid)
+                entry_current[write_address] <= !(wr_header && wr_queued);
+            if (entry_written)
+                entry_current[sideband_write_address] <= 1'b1;
+            read_current <= entry_current[sideband_read_address];
+        end
+    end
+
+    always @(posedge clk) begin
+        for (index = 0; index < NUM_VCS; index = index + 1)
+            if (!rst_n)
+                region_words[index] <= 6'd0;
+            else
+                region_words[index] <= region_words[index]
+                    + 6'(wr_valid && wr_vc == 3'(index)) - 6'(xbar_valid && xbar_vc == 3'(index));
+    end
+
+    always @(posedge clk) begin
+        if (rst_n) begin
+            assert (!(entry_written && !slot_held[sideband_write_address]))
+            else $error("vc_buffer: sideband entry written for a slot whose word has left");
+            assert (!(event_valid && !read_current))
+            else $error("vc_buffer: sideband entry on VC %0d read before it was written", event_vc);
+            assert (!(wr_valid && region_words[wr_vc] == 6'(REGION)))
+            else $error("vc_buffer: arrival dropped, region of VC %0d is full", wr_vc);
+            assert (!(wr_valid && wr_closing && !(wr_tail && !wr_header && wr_count == 4'd0)))
+            else $error("vc_buffer: closing word on VC %0d is not an empty tail", wr_vc);
+        end
+    end
+
+endmodule
