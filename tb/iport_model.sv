@@ -411,7 +411,7 @@ package iport_model;
             return value;
         endfunction
 
-        // Reply to one request. Sets known to 0 where flit 2 is not defined.
+        // Reply to one request. Sets known to 0 where flit 2 reads a table entry never written.
         function void log_change(int when, int target, int address, logic [31:0] value);
             change_cycle.push_back(when);
             change_target.push_back(target);
@@ -451,10 +451,7 @@ package iport_model;
                     2: old_value = {31'b0, adaptive};
                     3: old_value = {16'b0, errors[15:0]};
                     4: old_value = port_info();
-                    default: begin
-                        status = 1'b1;
-                        known = 1'b0;
-                    end
+                    default: status = 1'b1;
                 endcase
                 if (write && address < 3)
                     log_change(when, 3, address, write_data);
@@ -505,7 +502,6 @@ package iport_model;
         packet_record open_on_link [MAX_VCS];
         int           link_words;
         int           discarded_words;
-        bit           closed [MAX_VCS];            // a closing word left since credit_ready last fell
 
         // buffer and crossbar
         expected_word expected [MAX_VCS][$];
@@ -560,7 +556,6 @@ package iport_model;
                 owed[v] = 0;
                 initial_credits[v] = 0;
                 open_on_link[v] = null;
-                closed[v] = 1'b0;
             end
         endfunction
 
@@ -766,7 +761,6 @@ package iport_model;
                 for (int v = 0; v < MAX_VCS; v++) begin
                     credits[v] = 0;
                     owed[v] = 0;
-                    closed[v] = 1'b0;
                 end
                 link_blocked = 1'b1;
                 return;
@@ -808,8 +802,9 @@ package iport_model;
             else
                 owed[vc]--;
             credits[vc]++;
-            if (credits[vc] > region - 1)
-                fail($sformatf("upstream holds %0d credits for VC %0d, more than R - 1 = %0d", credits[vc], vc, region - 1));
+            if (credits[vc] + outstanding_on(vc) > region - 1 + closing_room(vc))
+                fail($sformatf("upstream holds %0d credits for VC %0d with %0d of its words in the block, more than R - 1 = %0d",
+                               credits[vc], vc, outstanding_on(vc), region - 1));
         endfunction
 
         // CREDIT BUS
@@ -1074,7 +1069,7 @@ package iport_model;
                     packet.cut = 1'b1;
                     packet.words_out++;
                 end
-                closed[vc] = 1'b1;
+                owed[vc]++;
                 finish_packet(packet, 1'b1);
                 return;
             end
@@ -1145,6 +1140,14 @@ package iport_model;
             return total;
         endfunction
 
+        // A closing word in the kept slot lets the VC hold one word more than R - 1.
+        function int closing_room(int vc);
+            foreach (expected[vc][index])
+                if (expected[vc][index].packet.may_be_cut)
+                    return 1;
+            return (in_packet && current != null && current.vc == vc && current.packet != null && current.packet.may_be_cut) ? 1 : 0;
+        endfunction
+
         function int outstanding_requests();
             int total;
             total = 0;
@@ -1159,9 +1162,7 @@ package iport_model;
                     fail($sformatf("VC %0d: %0d buffered words never left", v, outstanding_on(v)));
                 if (requests[v].size() != 0)
                     fail($sformatf("VC %0d: %0d requests never completed", v, requests[v].size()));
-                // A closing word outside the kept slot takes a slot from the reissue and returns no credit
-                // when it leaves, so such a VC stays one credit short until the next reset.
-                if (valid_vc(v) && credits[v] != region - 1 && !(closed[v] && credits[v] == region - 2))
+                if (valid_vc(v) && credits[v] != region - 1)
                     fail($sformatf("VC %0d: upstream holds %0d credits after the drain, not R - 1 = %0d", v, credits[v], region - 1));
                 if (valid_vc(v) && !credits_uncertain && owed[v] != 0)
                     fail($sformatf("VC %0d: %0d credits owed after the drain", v, owed[v]));

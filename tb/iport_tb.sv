@@ -165,6 +165,7 @@ module iport_tb;
     int           last_xbar_cycle = 0;
     int           last_credit_cycle = 0;
     int           ready_rise_cycle = -1;
+    int           ready_fall_cycle = -1;
     int           ready_rise_rx_cycle = -1;
     int           first_send_after_rise = -1;
     bit           core_reset_pending = 1'b0;
@@ -271,6 +272,8 @@ module iport_tb;
         if (alloc_end_valid === 1'b1)
             board.end_notice(int'(alloc_end_vc));
         if (credit_ready === 1'b1 && !ready_seen) begin
+            if (ready_fall_cycle >= 0 && cycle - ready_fall_cycle < 24)
+                board.fail($sformatf("credit_ready rose %0d cycles after it fell, not 24 or more", cycle - ready_fall_cycle));
             ready_seen = 1'b1;
             ready_rise_cycle = cycle;
             ready_rise_rx_cycle = rx_cycle;
@@ -278,6 +281,7 @@ module iport_tb;
             board.ready_changed(1'b1);
         end else if (credit_ready !== 1'b1 && ready_seen) begin
             ready_seen = 1'b0;
+            ready_fall_cycle = cycle;
             board.ready_changed(1'b0);
             abandon_open_packets();
         end
@@ -1356,6 +1360,15 @@ module iport_tb;
             route_case("table entry cleared just before", 2, make_header(6, 0, 0, 7, 0, 0, 0, 0), 5, 1'b0);
             config_access(1, 1'b1, 3, 2, 32'h0000_0000, 1'b1);
             link_in_order = 1'b0;
+
+            // request with a terminal code above 18 in its own header
+            begin
+                packet_record packet;
+                packet = config_packet(3, 1'b0, 3, 1, 0, self_header(4));
+                packet.data[0][16:12] = 5'd25;
+                queue_packet(packet);
+                wait_left(packet);
+            end
 
             // every VC, remote replies, untailed type 1
             for (int v = 0; v < board.num_vcs; v++) begin
