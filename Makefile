@@ -26,7 +26,20 @@ $(PLATFORM_STAMP): scripts/derive_stack.tcl
 	    || { tail -n 30 $(BUILD)/platform.log; exit 1; }
 
 # CI: bench, flow through placement, equivalence, early sign-off, floorplan check
-test: bench place eqcheck early check-floorplan
+TEST_STEPS := bench place eqcheck early check-floorplan check-floorplan-test
+
+test:
+	@mkdir -p $(BUILD); passed=0; failed=0; \
+	for step in $(TEST_STEPS); do \
+	    start=$$SECONDS; \
+	    if $(MAKE) --no-print-directory $$step > $(BUILD)/test-$$step.log 2>&1; then \
+	        passed=$$((passed + 1)); echo "PASS $$step ($$((SECONDS - start)) s)"; \
+	    else \
+	        failed=$$((failed + 1)); echo "FAIL $$step ($$((SECONDS - start)) s)"; tail -n 40 $(BUILD)/test-$$step.log; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/bench

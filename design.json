@@ -7,28 +7,100 @@
     "rtl/data_mem.v",
     "rtl/sideband_mem.v",
     "rtl/route_table_mem.v",
+    "rtl/reset_control.v",
+    "rtl/async_fifo.v",
+    "rtl/link_ingress.v",
+    "rtl/config_regs.v",
+    "rtl/header_decode.v",
+    "rtl/route_queue.v",
+    "rtl/route_lookup.v",
+    "rtl/hop_dimension.v",
+    "rtl/hop_choice.v",
+    "rtl/congestion_tracker.v",
+    "rtl/route_unit.v",
+    "rtl/round_robin.v",
+    "rtl/write_control.v",
+    "rtl/sideband_write_buffer.v",
+    "rtl/lookahead.v",
+    "rtl/read_control.v",
+    "rtl/prefetch_bank.v",
+    "rtl/overflow_request.v",
+    "rtl/request_control.v",
+    "rtl/grant_control.v",
+    "rtl/credit_return.v",
+    "rtl/xbar_output.v",
+    "rtl/vc_buffer.v",
     "rtl/iport.v"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "rx_clk", "period_ns": 1.28, "target_ns": 1.28}
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "rx_clk",
+      "period_ns": 1.28,
+      "target_ns": 1.28
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rx_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rx_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "iport_tb",
-    "files": ["tb/iport_model.sv", "tb/iport_tb.sv"],
+    "files": [
+      "tb/iport_model.sv",
+      "tb/iport_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=one_vc",
+      "+test=single_word",
+      "+test=deroute",
+      "+test=config",
+      "+test=invalid",
+      "+test=rx_reset",
+      "+test=core_reset",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3 +resets",
+      "+test=random +seed=4 +resets"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/iport_model.sv",
-  "macros": ["sram2p_256x64", "sram2p_256x32", "fakeram7_256x32"],
+  "macros": [
+    "sram2p_256x64",
+    "sram2p_256x32",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
