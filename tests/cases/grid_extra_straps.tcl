@@ -14,11 +14,15 @@ foreach wire [$swire getWires] {
     if {[$layer getName] ni {M6 M7}} {
         continue
     }
+    set box [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
     if {[$layer getDirection] eq "HORIZONTAL"} {
-        odb::dbSBox_create $swire $layer [$wire xMin] [expr {[$wire yMin] + $shift}] [$wire xMax] [expr {[$wire yMax] + $shift}] STRIPE
+        lset box 1 [expr {[lindex $box 1] + $shift}]
+        lset box 3 [expr {[lindex $box 3] + $shift}]
     } else {
-        odb::dbSBox_create $swire $layer [expr {[$wire xMin] + $shift}] [$wire yMin] [expr {[$wire xMax] + $shift}] [$wire yMax] STRIPE
+        lset box 0 [expr {[lindex $box 0] + $shift}]
+        lset box 2 [expr {[lindex $box 2] + $shift}]
     }
+    odb::dbSBox_create $swire $layer {*}$box STRIPE
     incr added
 }
 if {$added == 0} {
