@@ -1,0 +1,201 @@
+# SETTINGS
+CHECKS_BUILD     := $(BUILD)/checks
+CHECK_THREADS    := 3
+CHECK_NETLIST    ?= $(BUILD)/flow/place.v
+CHECK_FINAL_DB   ?= $(BUILD)/flow/final.odb
+CHECK_GRID_DB    ?= $(CHECK_FINAL_DB)
+CHECK_CLOCK_DB   ?= $(CHECK_FINAL_DB)
+CHECK_PLACED_DB  ?= $(BUILD)/flow/place.odb
+CHECK_GDS        ?= $(BUILD)/flow/final.gds
+CHECK_SPEF       ?=
+CHECK_SDC        ?= $(FUNC_SDC)
+CHECK_PYTHON     ?= $(or $(PYTHON_EXE),python3)
+
+KIT_VERILOG      := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_CELL_MODELS  := $(wildcard $(KIT_VERILOG)/asap7sc7p5t_*.v $(KIT_VERILOG)/empty.v)
+KIT_LAYER_NAMES  := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+OWN_CELL_MODELS  := $(wildcard tb/models/*.v)
+MEMORY_MODELS    := views/sram2p_256x64.v views/sram2p_256x32.v views/fakeram7_256x32.v
+
+include tools/checks_sim.mk
+
+CHECK_TARGETS := check-scan-shift check-unknown-outputs check-slvt-share check-grid-share \
+                 check-gds-layers check-clocks
+
+.PHONY: checks checks-test $(CHECK_TARGETS) $(addsuffix -test,$(CHECK_TARGETS))
+
+# ALL CHECKS
+# Every check runs even when an earlier one fails, and the target fails if any did.
+checks checks-test:
+	@failed=0; \
+	for target in $(addsuffix $(if $(filter checks-test,$@),-test),$(CHECK_TARGETS)); do \
+	    echo "== $$target"; \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed=$$((failed + 1)); \
+	done; \
+	echo "$@: $$failed of $(words $(CHECK_TARGETS)) failed"; \
+	test $$failed -eq 0
+
+# CELL MODELS
+# The kit models every cell under its RVT name only. Each flavour gets its
+# own renamed copy under build/, without the cells that tb/models holds.
+CELL_FLAVOURS  := R L SL
+CELL_MODELS    := $(foreach flavour,$(CELL_FLAVOURS), \
+                      $(patsubst %.v,$(CHECKS_BUILD)/cells/%_$(flavour).v,$(notdir $(KIT_CELL_MODELS))))
+OWN_CELL_NAMES := $(basename $(notdir $(OWN_CELL_MODELS)))
+
+$(CHECKS_BUILD)/cells/stamp: $(KIT_CELL_MODELS) $(OWN_CELL_MODELS) checks.mk
+	test -n "$(KIT_CELL_MODELS)" || { echo "no cell models under $(KIT_VERILOG)"; exit 1; }
+	mkdir -p $(@D)
+	for model in $(KIT_CELL_MODELS); do \
+	    for flavour in $(CELL_FLAVOURS); do \
+	        sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$model \
+	        | awk -v own="$(OWN_CELL_NAMES)" \
+	            'BEGIN { split(own, names, " "); for (i in names) skip[names[i]] = 1 } \
+	             /^module / { name = $$2; sub(/\(.*/, "", name); dropping = (name in skip) } \
+	             !dropping { print } \
+	             /^endmodule/ { dropping = 0 }' \
+	        > $(@D)/$$(basename $$model .v)_$$flavour.v; \
+	    done; \
+	done
+	touch $@
+
+# Prints a check's PASS and FAIL lines, tagged with $(1), or the end of
+# its log $(2) when it printed none.
+show_results = { sed -n 's/^\(PASS\|FAIL\) /\1 $(1)/p' $(2) | grep . || tail -n 20 $(2); }
+
+# $(1) is the script, $(2) its environment and $(3) the log.
+check_db_run = mkdir -p $(dir $(3)) && ( $(2) $(PNR) -no_init -exit -threads $(CHECK_THREADS) $(1) > $(3) 2>&1; \
+               status=$$?; $(call show_results,,$(3)); exit $$status )
+
+# SCAN SHIFT
+# $(1) is the netlist and $(2) the folder of the run.
+scan_shift = mkdir -p $(2) && traced=0 && shifted=0 && \
+    { python3 scripts/check_scan_shift.py $(1) $(2)/chains.svh || traced=1; } && \
+    printf '%s\n' +incdir+$(2) $(CELL_MODELS) $(OWN_CELL_MODELS) $(MEMORY_MODELS) $(1) \
+        scripts/check_scan_shift.sv > $(2)/files.f && \
+    { $(call check_sim,check_scan_shift,$(2)/files.f,$(2)/shift.log) || shifted=1; } && \
+    $(call show_results,,$(2)/shift.log) && \
+    test $$traced$$shifted = 00
+
+check-scan-shift: $(CHECK_NETLIST) $(CHECKS_BUILD)/cells/stamp scripts/check_scan_shift.py scripts/check_scan_shift.sv
+	$(call scan_shift,$(CHECK_NETLIST),$(CHECKS_BUILD)/scan)
+
+# The first flop of chain 2 takes scan_in[3] instead of scan_in[2].
+SCAN_TEST := $(CHECKS_BUILD)/scan_test
+
+check-scan-shift-test: $(CHECK_NETLIST) $(CHECKS_BUILD)/cells/stamp scripts/check_scan_shift.py scripts/check_scan_shift.sv
+	mkdir -p $(SCAN_TEST)
+	test "$$(grep -c '\.SI(scan_in\[2\])' $(CHECK_NETLIST))" = 1 \
+	    || { echo "no single flop takes scan_in[2] straight from its port"; exit 1; }
+	sed 's/\.SI(scan_in\[2\])/.SI(scan_in[3])/' $(CHECK_NETLIST) > $(SCAN_TEST)/broken.v
+	! ( $(call scan_shift,$(SCAN_TEST)/broken.v,$(SCAN_TEST)) ) > $(SCAN_TEST)/check.log 2>&1
+	cat $(SCAN_TEST)/check.log
+	grep -q '^FAIL shift chain 2:' $(SCAN_TEST)/check.log
+	@echo "$@: the check failed on the broken chain, as it must"
+
+# UNKNOWN CONTROL OUTPUTS
+UNKNOWN_DIR := $(CHECKS_BUILD)/unknown
+
+check-unknown-outputs: $(DESIGN_FILES) $(CHECK_NETLIST) $(CHECKS_BUILD)/cells/stamp scripts/check_unknown_outputs.sv
+	mkdir -p $(UNKNOWN_DIR)
+	printf '%s\n' $(DESIGN_FILES) $(MEMORY_MODELS) $(OWN_CELL_MODELS) scripts/check_unknown_outputs.sv \
+	    > $(UNKNOWN_DIR)/rtl.f
+	printf '%s\n' $(CELL_MODELS) $(OWN_CELL_MODELS) $(MEMORY_MODELS) $(CHECK_NETLIST) \
+	    scripts/check_unknown_outputs.sv > $(UNKNOWN_DIR)/netlist.f
+	rtl=0; netlist=0; \
+	$(call check_sim,check_unknown_outputs,$(UNKNOWN_DIR)/rtl.f,$(UNKNOWN_DIR)/rtl.log) || rtl=1; \
+	$(call check_sim,check_unknown_outputs,$(UNKNOWN_DIR)/netlist.f,$(UNKNOWN_DIR)/netlist.log) || netlist=1; \
+	$(call show_results,rtl ,$(UNKNOWN_DIR)/rtl.log); \
+	$(call show_results,netlist ,$(UNKNOWN_DIR)/netlist.log); \
+	test $$rtl$$netlist = 00
+
+# A copy of the RTL in which the occupancy count of each VC has no reset.
+UNKNOWN_TEST := $(CHECKS_BUILD)/unknown_test
+
+check-unknown-outputs-test: $(DESIGN_FILES) scripts/check_unknown_outputs.sv tests/cases/unknown_outputs_no_reset.patch
+	rm -rf $(UNKNOWN_TEST)
+	mkdir -p $(UNKNOWN_TEST)
+	cp --parents $(DESIGN_FILES) $(UNKNOWN_TEST)
+	patch -p1 -d $(UNKNOWN_TEST) < tests/cases/unknown_outputs_no_reset.patch
+	printf '%s\n' $(addprefix $(UNKNOWN_TEST)/,$(DESIGN_FILES)) $(MEMORY_MODELS) $(OWN_CELL_MODELS) \
+	    scripts/check_unknown_outputs.sv > $(UNKNOWN_TEST)/rtl.f
+	! $(call check_sim,check_unknown_outputs,$(UNKNOWN_TEST)/rtl.f,$(UNKNOWN_TEST)/rtl.log)
+	$(call show_results,rtl ,$(UNKNOWN_TEST)/rtl.log)
+	grep -q '^FAIL credit_valid:' $(UNKNOWN_TEST)/rtl.log
+	@echo "$@: the check failed on the register without reset, as it must"
+
+# SLVT SHARE
+check-slvt-share: $(CHECK_FINAL_DB) scripts/check_slvt_share.tcl
+	$(call check_db_run,scripts/check_slvt_share.tcl,CHECK_DB=$(CHECK_FINAL_DB),$(CHECKS_BUILD)/slvt/check.log)
+
+# Every third logic cell of the placed database turned SLVT.
+SLVT_TEST := $(CHECKS_BUILD)/slvt_test
+
+check-slvt-share-test: $(CHECK_PLACED_DB) scripts/check_slvt_share.tcl tests/cases/slvt_swap.tcl
+	mkdir -p $(SLVT_TEST)
+	CHECK_DB=$(CHECK_PLACED_DB) CHECK_OUTPUT=$(SLVT_TEST)/swapped.odb \
+	    $(PNR) -no_init -exit -threads $(CHECK_THREADS) tests/cases/slvt_swap.tcl > $(SLVT_TEST)/swap.log 2>&1 \
+	    || { tail -n 20 $(SLVT_TEST)/swap.log; exit 1; }
+	! ( $(call check_db_run,scripts/check_slvt_share.tcl,CHECK_DB=$(SLVT_TEST)/swapped.odb,$(SLVT_TEST)/check.log) )
+	grep -q '^FAIL SLVT share:' $(SLVT_TEST)/check.log
+	@echo "$@: the check failed on a third of the cells in SLVT, as it must"
+
+# GRID TRACK SHARE
+check-grid-share: $(CHECK_GRID_DB) scripts/check_grid_share.tcl
+	$(call check_db_run,scripts/check_grid_share.tcl,CHECK_DB=$(CHECK_GRID_DB),$(CHECKS_BUILD)/grid/check.log)
+
+# Every VDD strap on M6 and M7 of the placed database doubled.
+GRID_TEST := $(CHECKS_BUILD)/grid_test
+
+check-grid-share-test: $(CHECK_PLACED_DB) scripts/check_grid_share.tcl tests/cases/grid_extra_straps.tcl
+	mkdir -p $(GRID_TEST)
+	CHECK_DB=$(CHECK_PLACED_DB) CHECK_OUTPUT=$(GRID_TEST)/straps.odb \
+	    $(PNR) -no_init -exit -threads $(CHECK_THREADS) tests/cases/grid_extra_straps.tcl > $(GRID_TEST)/straps.log 2>&1 \
+	    || { tail -n 20 $(GRID_TEST)/straps.log; exit 1; }
+	! ( $(call check_db_run,scripts/check_grid_share.tcl,CHECK_DB=$(GRID_TEST)/straps.odb,$(GRID_TEST)/check.log) )
+	grep -q '^FAIL grid share M6:' $(GRID_TEST)/check.log
+	grep -q '^FAIL grid share M7:' $(GRID_TEST)/check.log
+	@echo "$@: the check failed on the doubled straps, as it must"
+
+# GDS LAYERS
+check-gds-layers: $(CHECK_GDS) scripts/check_gds_layers.py
+	$(CHECK_PYTHON) scripts/check_gds_layers.py $(CHECK_GDS) $(KIT_LAYER_NAMES)
+
+GDS_TEST := $(CHECKS_BUILD)/gds_test
+
+check-gds-layers-test: scripts/check_gds_layers.py tests/cases/gds_with_m8.py
+	mkdir -p $(GDS_TEST)
+	$(CHECK_PYTHON) tests/cases/gds_with_m8.py $(GDS_TEST)/m8.gds
+	! $(CHECK_PYTHON) scripts/check_gds_layers.py $(GDS_TEST)/m8.gds $(KIT_LAYER_NAMES) > $(GDS_TEST)/check.log 2>&1
+	cat $(GDS_TEST)/check.log
+	grep -q '^FAIL layers above M7: M8 ' $(GDS_TEST)/check.log
+	@echo "$@: the check failed on the M8 shape, as it must"
+
+# CLOCK TREES
+# $(1) is the database and $(2) the folder of the run. The table of both
+# corners is kept for the run records.
+clock_check = mkdir -p $(2) && status=0 && \
+    for corner in slow fast; do \
+        CHECK_DB=$(1) CHECK_CORNER=$$corner CHECK_SDC=$(CHECK_SDC) CHECK_SPEF=$(CHECK_SPEF) \
+        PLATFORM_DIR=$(PLATFORM_DIR) MEMORY_LIBS="$(MEMORY_LIBS)" \
+        $(PNR) -no_init -exit -threads $(CHECK_THREADS) scripts/check_clocks.tcl > $(2)/$$corner.log 2>&1 \
+            || status=1; \
+        $(call show_results,,$(2)/$$corner.log); \
+    done && \
+    for corner in slow fast; do sed -n '/^Clock tree at/,$$p' $(2)/$$corner.log; done > $(2)/table.txt && \
+    cat $(2)/table.txt && \
+    test $$status = 0
+
+check-clocks: $(CHECK_CLOCK_DB) scripts/check_clocks.tcl $(PLATFORM_STAMP)
+	$(call clock_check,$(CHECK_CLOCK_DB),$(CHECKS_BUILD)/clocks)
+
+# The placed database has no clock tree yet.
+CLOCK_TEST := $(CHECKS_BUILD)/clocks_test
+
+check-clocks-test: $(CHECK_PLACED_DB) scripts/check_clocks.tcl $(PLATFORM_STAMP)
+	mkdir -p $(CHECKS_BUILD)
+	! ( $(call clock_check,$(CHECK_PLACED_DB),$(CLOCK_TEST)) ) > $(CLOCK_TEST).log 2>&1
+	cat $(CLOCK_TEST).log
+	grep -q '^FAIL clock clk slow: no clock tree' $(CLOCK_TEST).log
+	grep -q '^FAIL clock rx_clk fast: no clock tree' $(CLOCK_TEST).log
+	@echo "$@: the check failed on the placed database without a tree, as it must"
