@@ -12,6 +12,7 @@ CONFIG  := signoff/iport.toml
 include tools/tools.mk
 include flow/flow.mk
 -include model/model.mk
+include checks.mk
 
 .PHONY: all platform test bench early signoff clean
 
@@ -49,6 +50,7 @@ early: place
 
 signoff:
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS)
+	$(MAKE) checks
 
 clean:
 	rm -rf $(BUILD)/*
