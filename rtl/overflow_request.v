@@ -15,41 +15,37 @@ module overflow_request #(
 );
 
     // CHOICE
-    // Several waiting heads are served round robin from the VC after the last one served
-    reg  [2:0] last_vc;
-    wire [2:0] chosen;
-    wire       chosen_valid;
+    // Several waiting heads are served round robin from the VC after the last one served.
+    // The VC whose result arrives now still shows as ready in this cycle, so it is left out.
+    wire               result = route_valid && route_overflow;
+    wire [NUM_VCS-1:0] answered = overflow_valid ? (NUM_VCS'(1) << overflow_vc) : {NUM_VCS{1'b0}};
+    reg  [2:0]         last_vc;
+    wire [2:0]         chosen;
+    wire               chosen_valid;
 
     round_robin #(
         .NUM_VCS (NUM_VCS)
     ) u_rotation (
-        .request (ready),
+        .request (ready & ~answered),
         .last    (last_vc),
         .choice  (chosen),
         .valid   (chosen_valid)
     );
 
     // REQUEST REGISTERS
-    // A request is held until its result and is followed by at least one idle cycle
-    wire result = route_valid && route_overflow;
-
+    // A request is held until its result, and the next one may follow in the cycle after the result
     always @(posedge clk) begin
         if (!rst_n) begin
             overflow_valid <= 1'b0;
             overflow_vc <= 3'd0;
             overflow_flit <= 32'd0;
             last_vc <= 3'(NUM_VCS - 1);
-        end else if (overflow_valid) begin
-            if (result) begin
-                overflow_valid <= 1'b0;
-                overflow_vc <= 3'd0;
-                overflow_flit <= 32'd0;
-            end
-        end else if (chosen_valid) begin
-            overflow_valid <= 1'b1;
-            overflow_vc <= chosen;
-            overflow_flit <= head_flit[chosen];
-            last_vc <= chosen;
+        end else if (!overflow_valid || result) begin
+            overflow_valid <= chosen_valid;
+            overflow_vc <= chosen_valid ? chosen : 3'd0;
+            overflow_flit <= chosen_valid ? head_flit[chosen] : 32'd0;
+            if (chosen_valid)
+                last_vc <= chosen;
         end
     end
 
