@@ -17,7 +17,6 @@ module grant_control #(
     output wire [1:0]              first_dim,
     output wire                    second_valid,
     output wire [2:0]              second_vc,
-    output wire [NUM_VCS-1:0]      granted,
     input  wire                    first_done,
     output reg                     release_valid,
     output reg  [5:0]              release_port,
@@ -144,9 +143,6 @@ module grant_control #(
     assign first_vc = first_entry[4:2];
     assign first_dim = first_entry[1:0];
     assign second_vc = second_entry[4:2];
-
-    assign granted = (first_valid ? (NUM_VCS'(1) << first_vc) : {NUM_VCS{1'b0}})
-                   | (second_valid ? (NUM_VCS'(1) << second_vc) : {NUM_VCS{1'b0}});
 
     // ASSERTIONS
     always @(posedge clk) begin

@@ -11,9 +11,10 @@ module lookahead #(
     input  wire [14:0]             sideband_data,
     input  wire [7:0]              pending_valid,    // entries still in the write buffer
     input  wire [7:0][7:0]         pending_address,
-    input  wire                    entry_written,
-    input  wire [2:0]              entry_written_vc,
-    input  wire [NUM_VCS-1:0]      preferred,        // VCs of granted packets
+    input  wire                    first_valid,      // VCs of the two granted packets
+    input  wire [2:0]              first_vc,
+    input  wire                    second_valid,
+    input  wire [2:0]              second_vc,
     output wire                    event_valid,      // an entry returns this cycle
     output wire [2:0]              event_vc,
     output wire                    event_header,
@@ -24,6 +25,8 @@ module lookahead #(
     input  wire                    event_hold,       // read it again later
     input  wire                    event_pause,      // and stop this VC until it resumes
     input  wire [NUM_VCS-1:0]      resume,
+    input  wire [NUM_VCS-1:0]      scan_stop,
+    input  wire [NUM_VCS-1:0]      requested,        // VCs with a request waiting for its grant
     input  wire                    pop,
     input  wire [2:0]              pop_vc,
     output wire [NUM_VCS-1:0]      head_ready,
@@ -43,16 +46,31 @@ module lookahead #(
     reg       flight;
     reg [2:0] flight_vc;
     reg [7:0] flight_address;
-    reg       flight_stale;     // its entry was still in the write buffer
 
     // READ CHOICE
-    // Granted VCs first, then round robin from the VC after the last one read
-    reg  [2:0]         last_vc;
-    wire [2:0]         rotated;
-    wire               choice_valid;
-    reg  [2:0]         choice;
-    integer            index;
-    wire [NUM_VCS-1:0] eligible_preferred = eligible & preferred;
+    // A VC about to send, granted or with a request waiting, comes first while it has fewer than two entries
+    // queued: the leaving packet's VC, then the next granted one, then the others in turn. After that the
+    // leaving packet's VC, the next granted VC, VCs with requests waiting and the rest, each group in turn
+    // from the VC after the last read.
+    wire [NUM_VCS-1:0][3:0] committed;
+    wire [NUM_VCS-1:0]      short_queue;
+    reg  [2:0]              last_vc;
+    wire [NUM_VCS-1:0]      first_mask = first_valid ? (NUM_VCS'(1) << first_vc) : {NUM_VCS{1'b0}};
+    wire [NUM_VCS-1:0]      second_mask = second_valid ? (NUM_VCS'(1) << second_vc) : {NUM_VCS{1'b0}};
+    wire [NUM_VCS-1:0]      sending = first_mask | second_mask | requested;
+    wire [NUM_VCS-1:0]      urgent = eligible & sending & short_queue;
+    wire                    first_wants = |(eligible & first_mask);
+    wire                    second_wants = |(eligible & second_mask);
+    wire                    first_urgent = |(urgent & first_mask);
+    wire                    second_urgent = |(urgent & second_mask);
+    wire [2:0]              rotated;
+    wire                    choice_valid;
+    wire [2:0]              rotated_urgent;
+    wire                    urgent_valid;
+    wire [2:0]              rotated_waiting;
+    wire                    waiting_valid;
+    wire                    preferred = |(eligible & sending);
+    reg  [2:0]              choice;
 
     round_robin #(
         .NUM_VCS (NUM_VCS)
@@ -63,28 +81,55 @@ module lookahead #(
         .valid   (choice_valid)
     );
 
+    round_robin #(
+        .NUM_VCS (NUM_VCS)
+    ) u_urgent_rotation (
+        .request (urgent),
+        .last    (last_vc),
+        .choice  (rotated_urgent),
+        .valid   (urgent_valid)
+    );
+
+    round_robin #(
+        .NUM_VCS (NUM_VCS)
+    ) u_waiting_rotation (
+        .request (eligible & requested),
+        .last    (last_vc),
+        .choice  (rotated_waiting),
+        .valid   (waiting_valid)
+    );
+
     always @(*) begin
-        choice = rotated;
-        for (index = NUM_VCS - 1; index >= 0; index = index - 1)
-            if (eligible_preferred[index])
-                choice = 3'(index);
+        if (first_urgent)
+            choice = first_vc;
+        else if (second_urgent)
+            choice = second_vc;
+        else if (urgent_valid)
+            choice = rotated_urgent;
+        else if (first_wants)
+            choice = first_vc;
+        else if (second_wants)
+            choice = second_vc;
+        else if (waiting_valid)
+            choice = rotated_waiting;
+        else
+            choice = rotated;
     end
 
     assign sideband_read = choice_valid;
     assign sideband_address = read_pointer[choice];
 
-    // STALE READS
-    // A queued header's entry is written with its route, so a read that finds it in the buffer is redone.
-    // Each VC's next address is compared in parallel, ahead of the read choice.
+    // UNWRITTEN ENTRIES
+    // A queued header's entry is written with its route, so a VC whose next entry is still in the write
+    // buffer, or is written in this cycle, is not read. Each VC's next address is compared in parallel.
     wire [NUM_VCS-1:0] unwritten;
-    wire               stale = unwritten[choice];
 
     // RETURNED ENTRY
     // Bits 3:0 count, 4 tail, 5 header, 6 routed, 12:7 route port, 14:13 route dimension
-    wire rewind = flight && (flight_stale || event_hold);
+    wire rewind = flight && event_hold;
     wire cancel = rewind && choice_valid && (choice == flight_vc);
 
-    assign event_valid = flight && !flight_stale;
+    assign event_valid = flight;
     assign event_vc = flight_vc;
     assign event_header = sideband_data[5];
     assign event_tail = sideband_data[4];
@@ -100,14 +145,12 @@ module lookahead #(
             flight <= 1'b0;
             flight_vc <= 3'd0;
             flight_address <= 8'd0;
-            flight_stale <= 1'b0;
             last_vc <= 3'(NUM_VCS - 1);
         end else begin
             flight <= choice_valid && !cancel;
             flight_vc <= choice;
             flight_address <= sideband_address;
-            flight_stale <= stale;
-            if (choice_valid && !preferred[choice])
+            if (choice_valid && (!preferred || urgent_valid))
                 last_vc <= choice;
         end
     end
@@ -129,7 +172,6 @@ module lookahead #(
 
             reg [7:0] pointer;
             reg [5:0] unread;
-            reg       blocked;
             reg       paused;
             reg [5:0] queue [DEPTH];
             reg [2:0] first;
@@ -138,9 +180,11 @@ module lookahead #(
 
             wire landing = pushed && (count - 4'(popped) == 4'd0);
 
-            wire [3:0] committed = count + 4'(returned);
-
-            assign eligible[vc] = (unread != 6'd0) && (committed < 4'(DEPTH)) && !blocked && !paused;
+            // The read in flight counts toward the queue
+            assign committed[vc] = count + 4'(returned);
+            assign short_queue[vc] = committed[vc] < 4'd2;
+            assign eligible[vc] = (unread != 6'd0) && (committed[vc] < 4'(DEPTH)) && !paused && !unwritten[vc]
+                               && !scan_stop[vc];
             assign unwritten[vc] = |(pending_valid & {
                 pending_address[7] == pointer, pending_address[6] == pointer,
                 pending_address[5] == pointer, pending_address[4] == pointer,
@@ -151,7 +195,6 @@ module lookahead #(
                 if (!rst_n) begin
                     pointer <= FIRST;
                     unread <= 6'd0;
-                    blocked <= 1'b0;
                     paused <= 1'b0;
                     first <= 3'd0;
                     count <= 4'd0;
@@ -161,12 +204,6 @@ module lookahead #(
                     else if (advanced)
                         pointer <= (pointer == LAST) ? FIRST : pointer + 8'd1;
                     unread <= unread + 6'(written) + 6'(rewound) - 6'(advanced);
-
-                    // Blocked until the buffer writes this VC's oldest queued header
-                    if (chosen && !cancel && stale && !(entry_written && entry_written_vc == 3'(vc)))
-                        blocked <= 1'b1;
-                    else if (entry_written && entry_written_vc == 3'(vc))
-                        blocked <= 1'b0;
 
                     if (resume[vc])
                         paused <= 1'b0;

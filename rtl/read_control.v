@@ -16,8 +16,7 @@ module read_control #(
     input  wire [NUM_VCS-1:0][5:0]   entry_head,       // header, tail, count
     output wire                      entry_pop,
     output wire [2:0]                entry_pop_vc,
-    input  wire [NUM_VCS-1:0][3:0]   end_owed,
-    input  wire [NUM_VCS-1:0]        end_recent,
+    input  wire [NUM_VCS-1:0][3:0]   end_held,         // tail held for its end notice, by packet number
     input  wire [NUM_VCS-1:0]        refill_urgent,    // head waits for an overflow route
     output wire                      memory_read,
     output wire [7:0]                memory_address,
@@ -88,7 +87,8 @@ module read_control #(
                                       : (leave ? two_waiting[first_vc] : (!available[first_vc] && one_waiting[first_vc])));
 
     // REFILL READ
-    // An overflow head takes the read port from the stream, since it could starve under load
+    // An overflow head takes the read port from the stream when no word needs it next cycle, which happens
+    // at every tail, so it is never starved and a packet never pauses for it
     wire [NUM_VCS-1:0] refill_need = one_waiting & ~available
                                    & ~((first_valid ? NUM_VCS'(1) : {NUM_VCS{1'b0}}) << first_vc);
     wire [NUM_VCS-1:0] urgent_need = refill_need & refill_urgent;
@@ -107,7 +107,8 @@ module read_control #(
         .valid   (refill_wanted)
     );
 
-    wire use_stream = stream && !urgent;
+    wire spare = !leave || (leave_tail && !second_unready);
+    wire use_stream = stream && !(urgent && spare);
     wire refill = !use_stream && refill_wanted;
 
     assign memory_read = use_stream || refill;
@@ -170,7 +171,7 @@ module read_control #(
             assign two_waiting[vc] = waiting > 6'd1;
             assign holding[vc] = held;
             assign head_in_flight[vc] = flight && (flight_vc == 3'(vc));
-            assign tail_allowed[vc] = !end_owed[vc][packet[1:0]] && !end_recent[vc];
+            assign tail_allowed[vc] = !end_held[vc][packet[1:0]];
             assign head_tails[vc] = entry_head[vc][4];
             assign can_leave[vc] = (held || head_in_flight[vc]) && entry_ready[vc]
                                 && (!entry_head[vc][4] || tail_allowed[vc]);

@@ -1,4 +1,4 @@
-// Allocator requests and end notices, built from route results and the look-ahead's entries.
+// Allocator requests and end notices, built from route results, the look-ahead's entries and the write side.
 module request_control #(
     parameter NUM_VCS = 8
 ) (
@@ -33,6 +33,7 @@ module request_control #(
     output wire                    event_hold,
     output wire                    event_pause,
     output wire [NUM_VCS-1:0]      resume,
+    output wire [NUM_VCS-1:0]      scan_stop,         // the next entry would be a header read again
     input  wire [NUM_VCS-1:0]      queue_full,
     input  wire [NUM_VCS-1:0]      head_ready,
     input  wire [NUM_VCS-1:0][5:0] head_entry,
@@ -42,8 +43,7 @@ module request_control #(
     output wire [2:0]              request_push_vc,
     output wire [5:0]              request_push_port,
     output wire [1:0]              request_push_dim,
-    output wire [NUM_VCS-1:0][3:0] end_owed,          // by the low two bits of the packet number
-    output wire [NUM_VCS-1:0]      end_recent,
+    output wire [NUM_VCS-1:0][3:0] end_held,          // tail may not leave, by the low two bits of the packet number
     output wire [NUM_VCS-1:0]      overflow_head,     // head is a header waiting for an overflow route
     output reg                     alloc_req_valid,
     output reg  [2:0]              alloc_req_vc,
@@ -70,12 +70,14 @@ module request_control #(
     reg       candidate_known [NUM_VCS];   // its length is known
     reg [5:0] candidate_length [NUM_VCS];
 
+    // A tail whose end notice is owed, or was on the pins this cycle or the last, is held
     reg [3:0] owed [NUM_VCS];
-    reg       recent [NUM_VCS];           // an end notice on the pins this cycle or the last
-    reg       earlier [NUM_VCS];
+    reg [3:0] recent [NUM_VCS];
+    reg [3:0] earlier [NUM_VCS];
 
     // STORED CANDIDATES
     reg               stored_open [NUM_VCS];
+    reg               stored_long [NUM_VCS];
     reg               racing [NUM_VCS];
     reg               stored_known [NUM_VCS];
     reg [NUM_VCS-1:0] stored_ready;
@@ -91,9 +93,11 @@ module request_control #(
                                     : (scan_sequence[vc] + 6'd1 == candidate_sequence[vc]));
             stored_known[vc] = candidate_known[vc] || (racing[vc] && event_tail);
 
-            // Without the length, a request waits for the tail unless it is not written yet or the look-ahead is full
+            // Without the length, a request waits for the tail unless the tail is not written yet, or the
+            // packet starts at the head of its VC and fills the look-ahead by itself
+            stored_long[vc] = queue_full[vc] && (head_sequence[vc] == candidate_sequence[vc]);
             stored_ready[vc] = candidate_valid[vc] && candidate_routed[vc] && (waiting[vc] != 2'd2)
-                && (stored_known[vc] || stored_open[vc] || queue_full[vc]);
+                && (stored_known[vc] || stored_open[vc] || stored_long[vc]);
         end
     end
 
@@ -110,8 +114,9 @@ module request_control #(
     wire       fresh_open = packet_open[route_paired_vc] && (header_sequence[route_paired_vc] == route_sequence);
     wire       fast_known = route_late ? stored_known[fast_vc] : fresh_known;
     wire       fast_open = route_late ? stored_open[fast_vc] : fresh_open;
+    wire       fast_long = route_late && stored_long[fast_vc];
     wire       fast = (route_fresh || (route_late && candidate_valid[fast_vc]))
-                   && (waiting[fast_vc] != 2'd2) && (fast_known || fast_open || queue_full[fast_vc]);
+                   && (waiting[fast_vc] != 2'd2) && (fast_known || fast_open || fast_long);
 
     wire [5:0] found_length = event_header ? 6'd1 : scan_length[event_vc] + 6'd1;
 
@@ -153,8 +158,6 @@ module request_control #(
     wire [5:0] entry_new_packet = scan_sequence[event_vc] + 6'd1;
     wire [5:0] entry_packet = event_header ? entry_new_packet : scan_sequence[event_vc];
     wire [5:0] entry_distance = entry_new_packet - entry_next_request;
-    wire [5:0] entry_age = entry_packet - entry_next_request;
-    wire       entry_behind = entry_age >= 6'd32;             // already requested
     wire       header_next = entry_distance == 6'd0;
     wire       header_accepted = (entry_distance >= 6'd32) || header_next;
 
@@ -165,7 +168,46 @@ module request_control #(
     wire create = event_valid && event_header && header_next && !candidate_valid[event_vc];
     wire owner = candidate_valid[event_vc] && (candidate_sequence[event_vc] == entry_packet);
     wire length_found = taken && event_tail && owner;
-    wire notice = taken && event_tail && entry_behind && owed[event_vc][entry_packet[1:0]];
+
+    // END NOTICES
+    // A packet requested with length 0 gets its notice once its tail is written, seen from the write side,
+    // so the notice does not wait for the look-ahead. Notices of a VC go in request order, from the oldest
+    // packet that owes one, and the VCs take turns.
+    reg [NUM_VCS-1:0] sendable;
+    reg [1:0]         oldest_tag [NUM_VCS];
+    reg [5:0]         oldest_packet;
+    reg               oldest_found;
+    integer           owner_vc;
+    integer           step;
+
+    always @(*) begin
+        for (owner_vc = 0; owner_vc < NUM_VCS; owner_vc = owner_vc + 1) begin
+            oldest_found = 1'b0;
+            oldest_tag[owner_vc] = head_sequence[owner_vc][1:0];
+            oldest_packet = head_sequence[owner_vc];
+            for (step = 3; step >= 0; step = step - 1)
+                if (owed[owner_vc][2'(head_sequence[owner_vc][1:0] + 2'(step))]) begin
+                    oldest_found = 1'b1;
+                    oldest_tag[owner_vc] = 2'(head_sequence[owner_vc][1:0] + 2'(step));
+                    oldest_packet = head_sequence[owner_vc] + 6'(step);
+                end
+            sendable[owner_vc] = oldest_found && !(packet_open[owner_vc] && header_sequence[owner_vc] == oldest_packet);
+        end
+    end
+
+    reg  [2:0] last_notice;
+    wire [2:0] notice_vc;
+    wire       notice;
+    wire [1:0] notice_tag = oldest_tag[notice_vc];
+
+    round_robin #(
+        .NUM_VCS (NUM_VCS)
+    ) u_notice_rotation (
+        .request (sendable),
+        .last    (last_notice),
+        .choice  (notice_vc),
+        .valid   (notice)
+    );
 
     // REGISTERS
     integer index;
@@ -185,10 +227,11 @@ module request_control #(
                 candidate_known[index] <= 1'b0;
                 candidate_length[index] <= 6'd0;
                 owed[index] <= 4'd0;
-                recent[index] <= 1'b0;
-                earlier[index] <= 1'b0;
+                recent[index] <= 4'd0;
+                earlier[index] <= 4'd0;
             end
             last_vc <= 3'(NUM_VCS - 1);
+            last_notice <= 3'(NUM_VCS - 1);
         end else begin
             for (index = 0; index < NUM_VCS; index = index + 1) begin
 
@@ -245,13 +288,15 @@ module request_control #(
                 // End notices owed
                 if (requested[index] && !chosen_known)
                     owed[index][chosen_tag] <= 1'b1;
-                if (notice && event_vc == 3'(index))
-                    owed[index][entry_packet[1:0]] <= 1'b0;
-                recent[index] <= notice && (event_vc == 3'(index));
+                if (notice && notice_vc == 3'(index))
+                    owed[index][notice_tag] <= 1'b0;
+                recent[index] <= (notice && notice_vc == 3'(index)) ? (4'd1 << notice_tag) : 4'd0;
                 earlier[index] <= recent[index];
             end
             if (rotated_valid && !fast)
                 last_vc <= rotated;
+            if (notice)
+                last_notice <= notice_vc;
         end
     end
 
@@ -272,7 +317,7 @@ module request_control #(
             alloc_req_class <= chosen_valid ? chosen[1:0] : 2'd0;
             alloc_req_length <= (chosen_valid && chosen_known) ? chosen_length : 6'd0;
             alloc_end_valid <= notice;
-            alloc_end_vc <= notice ? event_vc : 3'd0;
+            alloc_end_vc <= notice ? notice_vc : 3'd0;
         end
     end
 
@@ -280,8 +325,9 @@ module request_control #(
     genvar lane;
     generate
         for (lane = 0; lane < NUM_VCS; lane = lane + 1) begin : g_lane
-            assign end_owed[lane] = owed[lane];
-            assign end_recent[lane] = recent[lane] || earlier[lane];
+            assign end_held[lane] = owed[lane] | recent[lane] | earlier[lane];
+            assign scan_stop[lane] = !scan_inside[lane] && (6'(scan_sequence[lane] + 6'd1 - next_request[lane]) != 6'd0)
+                && (6'(scan_sequence[lane] + 6'd1 - next_request[lane]) < 6'd32);
             assign overflow_head[lane] = candidate_valid[lane] && !candidate_routed[lane]
                 && head_ready[lane] && head_entry[lane][5]
                 && (head_sequence[lane] == candidate_sequence[lane]);

@@ -25,8 +25,7 @@ module sideband_write_buffer (
     output wire [31:0]           sideband_write_data,
     output wire [7:0]            pending_valid,    // entries not yet written
     output wire [7:0][7:0]       pending_address,
-    output wire                  entry_written,    // a queued header's entry is written
-    output wire [2:0]            entry_written_vc
+    output wire                  entry_written     // a queued header's entry is written
 );
 
     // An entry lives from its header's write to its own sideband write. Routes pile up only while the
@@ -80,7 +79,6 @@ module sideband_write_buffer (
     assign sideband_write_data = arrival_write ? arrival_entry : buffer_entry;
 
     assign entry_written = buffer_write;
-    assign entry_written_vc = slot_vc[head_index];
 
     // PAIRING OF QUEUE RESULTS
     assign route_paired = queue_result;

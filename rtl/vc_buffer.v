@@ -106,7 +106,6 @@ module vc_buffer #(
     wire [7:0]       pending_valid;
     wire [7:0][7:0]  pending_address;
     wire             entry_written;
-    wire [2:0]       entry_written_vc;
     wire             sideband_read;
     wire [7:0]       sideband_read_address;
     wire [31:0]      sideband_read_data;
@@ -138,8 +137,7 @@ module vc_buffer #(
         .sideband_write_data    (sideband_write_data),
         .pending_valid          (pending_valid),
         .pending_address        (pending_address),
-        .entry_written          (entry_written),
-        .entry_written_vc       (entry_written_vc)
+        .entry_written          (entry_written)
     );
 
     sideband_mem u_sideband (
@@ -153,6 +151,12 @@ module vc_buffer #(
     );
 
     // LOOK-AHEAD
+    wire                    first_valid;
+    wire [2:0]              first_vc;
+    wire [1:0]              first_dim;
+    wire                    second_valid;
+    wire [2:0]              second_vc;
+    wire                    first_done;
     wire                    event_valid;
     wire [2:0]              event_vc;
     wire                    event_header;
@@ -163,12 +167,22 @@ module vc_buffer #(
     wire                    event_hold;
     wire                    event_pause;
     wire [NUM_VCS-1:0]      resume;
+    wire [NUM_VCS-1:0]      scan_stop;
+    wire [NUM_VCS-1:0][1:0] waiting;
+    wire [NUM_VCS-1:0]      requests_waiting;
+
+    genvar lane;
+    generate
+        for (lane = 0; lane < NUM_VCS; lane = lane + 1) begin : g_waiting
+            assign requests_waiting[lane] = waiting[lane] != 2'd0;
+        end
+    endgenerate
+
     wire                    entry_pop;
     wire [2:0]              entry_pop_vc;
     wire [NUM_VCS-1:0]      head_ready;
     wire [NUM_VCS-1:0][5:0] head_entry;
     wire [NUM_VCS-1:0]      queue_full;
-    wire [NUM_VCS-1:0]      granted;
 
     lookahead #(
         .NUM_VCS (NUM_VCS)
@@ -182,9 +196,10 @@ module vc_buffer #(
         .sideband_data    (sideband_read_data[14:0]),
         .pending_valid    (pending_valid),
         .pending_address  (pending_address),
-        .entry_written    (entry_written),
-        .entry_written_vc (entry_written_vc),
-        .preferred        (granted),
+        .first_valid      (first_valid),
+        .first_vc         (first_vc),
+        .second_valid     (second_valid),
+        .second_vc        (second_vc),
         .event_valid      (event_valid),
         .event_vc         (event_vc),
         .event_header     (event_header),
@@ -195,6 +210,8 @@ module vc_buffer #(
         .event_hold       (event_hold),
         .event_pause      (event_pause),
         .resume           (resume),
+        .scan_stop        (scan_stop),
+        .requested        (requests_waiting),
         .pop              (entry_pop),
         .pop_vc           (entry_pop_vc),
         .head_ready       (head_ready),
@@ -207,9 +224,7 @@ module vc_buffer #(
     wire [2:0]              request_push_vc;
     wire [5:0]              request_push_port;
     wire [1:0]              request_push_dim;
-    wire [NUM_VCS-1:0][1:0] waiting;
-    wire [NUM_VCS-1:0][3:0] end_owed;
-    wire [NUM_VCS-1:0]      end_recent;
+    wire [NUM_VCS-1:0][3:0] end_held;
     wire [NUM_VCS-1:0]      overflow_head;
     wire [NUM_VCS-1:0][5:0] head_sequence;
 
@@ -247,6 +262,7 @@ module vc_buffer #(
         .event_hold        (event_hold),
         .event_pause       (event_pause),
         .resume            (resume),
+        .scan_stop         (scan_stop),
         .queue_full        (queue_full),
         .head_ready        (head_ready),
         .head_entry        (head_entry),
@@ -256,8 +272,7 @@ module vc_buffer #(
         .request_push_vc   (request_push_vc),
         .request_push_port (request_push_port),
         .request_push_dim  (request_push_dim),
-        .end_owed          (end_owed),
-        .end_recent        (end_recent),
+        .end_held          (end_held),
         .overflow_head     (overflow_head),
         .alloc_req_valid   (alloc_req_valid),
         .alloc_req_vc      (alloc_req_vc),
@@ -269,12 +284,6 @@ module vc_buffer #(
     );
 
     // GRANTS
-    wire       first_valid;
-    wire [2:0] first_vc;
-    wire [1:0] first_dim;
-    wire       second_valid;
-    wire [2:0] second_vc;
-    wire       first_done;
 
     grant_control #(
         .NUM_VCS (NUM_VCS)
@@ -294,7 +303,6 @@ module vc_buffer #(
         .first_dim         (first_dim),
         .second_valid      (second_valid),
         .second_vc         (second_vc),
-        .granted           (granted),
         .first_done        (first_done),
         .release_valid     (release_valid),
         .release_port      (release_port),
@@ -332,8 +340,7 @@ module vc_buffer #(
         .entry_head           (head_entry),
         .entry_pop            (entry_pop),
         .entry_pop_vc         (entry_pop_vc),
-        .end_owed             (end_owed),
-        .end_recent           (end_recent),
+        .end_held             (end_held),
         .refill_urgent        (overflow_head),
         .memory_read          (memory_read),
         .memory_address       (memory_address),
