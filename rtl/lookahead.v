@@ -49,7 +49,8 @@ module lookahead #(
 
     // READ CHOICE
     // A VC about to send, granted or with a request waiting, comes first while it has fewer than two entries
-    // queued: the leaving packet's VC, then the next granted one, then the others in turn. After that the
+    // queued, or three for the leaving packet's VC, which uses one a cycle: the leaving packet's VC, then the
+    // next granted one, then the others in turn. After that the
     // leaving packet's VC, the next granted VC, VCs with requests waiting and the rest, each group in turn
     // from the VC after the last read.
     wire [NUM_VCS-1:0][3:0] committed;
@@ -61,7 +62,7 @@ module lookahead #(
     wire [NUM_VCS-1:0]      urgent = eligible & sending & short_queue;
     wire                    first_wants = |(eligible & first_mask);
     wire                    second_wants = |(eligible & second_mask);
-    wire                    first_urgent = |(urgent & first_mask);
+    wire                    first_urgent = first_valid && eligible[first_vc] && (committed[first_vc] < 4'd3);
     wire                    second_urgent = |(urgent & second_mask);
     wire [2:0]              rotated;
     wire                    choice_valid;
