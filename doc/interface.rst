@@ -37,7 +37,7 @@ port            dir   width  meaning
 ``scan_en``     in    1      scan shift enable; 0 in functional operation
 ``test_mode``   in    1      test mode; 0 in functional operation
 ``scan_in``     in    8      scan chain inputs
-``scan_out``    out   8      scan chain outputs; 0 in functional operation before scan insertion
+``scan_out``    out   8      scan chain outputs; meaningless in functional operation
 =============== ===== ====== ===========================================================
 
 Link ingress (west, ``rx_clk``)
@@ -302,8 +302,9 @@ Requests
 
 * A packet is requested once it is routed and is the oldest unrequested
   packet of its VC. At most two requests of a VC wait for a grant at one time.
-* ``alloc_req_length`` gives the packet's length in words when its tail is
-  buffered at the time of the request, and 0 otherwise.
+* ``alloc_req_length`` gives the packet's length in words, or 0 when the
+  length is not known yet. It is never 0 for a packet of up to eight words
+  whose tail was written to the buffer before the request left.
 * For a request sent with length 0 one end notice follows on that VC, in
   request order, at least three cycles before the cycle in which that
   packet's tail leaves on the crossbar.

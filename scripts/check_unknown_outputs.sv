@@ -90,11 +90,12 @@ module check_unknown_outputs;
     );
 
     // CONTROL OUTPUTS
-    localparam int OUTPUT_COUNT = 14;
+    // scan_out is left out: in functional mode it shows the last flop of its
+    // chain, which may hold no reset value, and it carries no meaning there.
+    localparam int OUTPUT_COUNT = 6;
     string names [OUTPUT_COUNT] = '{"credit_ready", "credit_valid", "alloc_req_valid", "alloc_end_valid",
-                                    "alloc_in_reset", "xbar_valid", "scan_out[0]", "scan_out[1]", "scan_out[2]",
-                                    "scan_out[3]", "scan_out[4]", "scan_out[5]", "scan_out[6]", "scan_out[7]"};
-    wire [OUTPUT_COUNT-1:0] controls = {scan_out, xbar_valid, alloc_in_reset, alloc_end_valid, alloc_req_valid,
+                                    "alloc_in_reset", "xbar_valid"};
+    wire [OUTPUT_COUNT-1:0] controls = {xbar_valid, alloc_in_reset, alloc_end_valid, alloc_req_valid,
                                         credit_valid, credit_ready};
 
     // UPSTREAM LINK
