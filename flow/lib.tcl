@@ -14,6 +14,21 @@ proc write_stage {name {with_def 0}} {
     }
 }
 
+# Read the SDC with its messages captured, so that a constraint that names
+# nothing stops the stage instead of passing with a warning. The timer links
+# the cells during the read, and the fast libraries' XNOR and XOR cells carry
+# an arc group that the slow ones lack (STA-1122), so that warning is a
+# library's and not the SDC's.
+proc read_constraints {sdc} {
+    utl::teeStringBegin
+    read_sdc $sdc
+    set messages [utl::teeStringEnd]
+    set warnings [regexp -all -inline -line {^\[WARNING STA-(?!1122\])\d+\].*$} $messages]
+    if {[llength $warnings]} {
+        error "the SDC left [llength $warnings] warnings, such as: [lindex $warnings 0]"
+    }
+}
+
 proc instances_of {master_name} {
     set by_name [dict create]
     foreach inst [[ord::get_db_block] getInsts] {

@@ -5,7 +5,9 @@ set max_routing_layer M7
 
 # LIBRARIES
 set setup_corner SS
+set hold_corner FF
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* *_ASAP7_75t_SL}
+set register_dont_use {SDFH*_ASAP7_75t_R DFFASRHQN*_ASAP7_75t_R ICG*_ASAP7_75t_R}   ;# flops and clock gates stay LVT
 
 # FLOORPLAN
 set core_utilization 0.48

@@ -6,8 +6,20 @@ set build_dir $env(FLOW_BUILD)
 set_thread_count $env(FLOW_THREADS)
 
 # TIMING LIBRARIES
-foreach lib [concat $platform_libs($setup_corner) $platform_macro_libs $env(MEMORY_LIBS)] {
-    read_liberty $lib
+# From the clock tree on, a stage sets two_corners before it sources this
+# file: setup is then timed on the slow libraries and hold on the fast ones.
+# The memories have a typical view only, which both corners read.
+if {[info exists two_corners] && $two_corners} {
+    define_corners slow fast
+    foreach corner {slow fast} library_corner [list $setup_corner $hold_corner] {
+        foreach lib [concat $platform_libs($library_corner) $platform_macro_libs $env(MEMORY_LIBS)] {
+            read_liberty -corner $corner $lib
+        }
+    }
+} else {
+    foreach lib [concat $platform_libs($setup_corner) $platform_macro_libs $env(MEMORY_LIBS)] {
+        read_liberty $lib
+    }
 }
 
 # DATABASE
@@ -24,18 +36,12 @@ if {$env(STAGE_INPUT) eq ""} {
 }
 
 # CONSTRAINTS
-# Read the SDC with its messages captured, so that a constraint that names
-# nothing stops the stage instead of passing with a warning.
-utl::teeStringBegin
-read_sdc $env(SDC)
-set sdc_messages [utl::teeStringEnd]
-set sdc_warnings [regexp -all -inline -line {^\[WARNING STA-\d+\].*$} $sdc_messages]
-if {[llength $sdc_warnings]} {
-    error "the SDC left [llength $sdc_warnings] warnings, such as: [lindex $sdc_warnings 0]"
-}
+# Stages behind the tree set clock_tree_built first, so that the port
+# budgets count from the registers' mean clock arrival.
+read_constraints $env(SDC)
 
 source $platform_rc
-set_dont_use $dont_use_cells
+set_dont_use [concat $dont_use_cells $register_dont_use]
 
 # ROUTING LAYERS
 # The floorplan stage has no tracks yet, and needs none of this.
