@@ -416,3 +416,96 @@ proc registers_fed_by {net gates} {
     }
     return $found
 }
+
+# BUFFER TREES
+# The nets of a tree that starts at a net and runs through buffers and
+# inverters. A net with a single load also leads on through a gate, such as
+# the test mode bypass behind a reset synchronizer.
+proc buffer_tree {net} {
+    set nets [list $net]
+    set buffers 0
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        set single [expr {[net_fanout [lindex $nets $index]] == 1}]
+        foreach iterm [[lindex $nets $index] getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [is_register $inst] || !([is_buffer $inst] || $single)} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                    incr buffers [is_buffer $inst]
+                }
+            }
+        }
+    }
+    return [list $nets $buffers]
+}
+
+proc net_fanout {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    return $loads
+}
+
+# Each tree is held to the fanout limit on every one of its nets, so that a
+# reset or scan enable that reaches thousands of flops is known to be built
+# of buffers.
+proc check_buffer_trees {roots fanout_limit} {
+    set faults {}
+    foreach {label net} $roots {
+        lassign [buffer_tree $net] nets buffers
+        set widest 0
+        foreach tree_net $nets {
+            set fanout [net_fanout $tree_net]
+            set widest [expr {max($widest, $fanout)}]
+            if {$fanout > $fanout_limit} {
+                lappend faults "$label: [$tree_net getName] drives $fanout loads"
+            }
+        }
+        figure ${label}_tree [format "%d buffers, %d nets, widest net %d loads" $buffers [llength $nets] $widest]
+    }
+    if {[llength $faults]} {
+        error "[llength $faults] tree nets exceed $fanout_limit loads, such as: [join [lrange $faults 0 2] {; }]"
+    }
+}
+
+# The scan enable is held at 0 in functional mode, so timing repair takes
+# its tree for a constant and merges its buffers. A stage that repairs marks
+# the tree first, and the mark stays in the database.
+proc keep_scan_enable_tree {} {
+    set block [ord::get_db_block]
+    lassign [buffer_tree [[$block findBTerm scan_en] getNet]] nets
+    foreach net $nets {
+        $net setDoNotTouch 1
+        set driver [net_driver $net]
+        if {$driver ne "NULL"} {
+            [$driver getInst] setDoNotTouch 1
+        }
+    }
+}
+
+# TIMING FIGURES
+proc report_stage_figures {} {
+    set block [ord::get_db_block]
+    set cell_area 0.0
+    set cells 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+            continue
+        }
+        set cell_area [expr {$cell_area + [to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+        incr cells
+    }
+    figure cells $cells
+    figure cell_area_um2 [format %.1f $cell_area]
+    figure setup_worst_slack_ps [format %.1f [worst_slack -max]]
+    figure setup_tns_ps [format %.1f [total_negative_slack -max]]
+    figure hold_worst_slack_ps [format %.1f [worst_slack -min]]
+    figure hold_tns_ps [format %.1f [total_negative_slack -min]]
+}

@@ -81,3 +81,11 @@ set scan_band_height 10.0           ;# serpentine band inside each chain's strip
 # PLACEMENT
 set placement_density 0.62
 set setup_slack_margin 0.0
+
+# CLOCK TREE
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set memory_clock_pin clk
+set hold_slack_margin 5.0           ;# ps, at the fast corner
+set reset_tree_fanout 100           ;# unbuffered, a reset or scan enable drives thousands

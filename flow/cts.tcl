@@ -1,0 +1,110 @@
+set two_corners 1
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+
+set block [ord::get_db_block]
+
+# MEMORY CLOCK PINS
+# The tree builder would give the memories a tree of their own, clocked well
+# ahead of the registers. Their clock pins leave the clock net for the build
+# and join the register tree after it.
+set memory_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set clock_pin [$inst findITerm $memory_clock_pin]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+        error "[$inst getName] has no connected pin $memory_clock_pin"
+    }
+    lappend memory_clocks $clock_pin [$clock_pin getNet]
+    $clock_pin disconnect
+}
+
+# CLOCK TREES
+set_wire_rc -clock -layer $clock_wire_layer
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$env(TREE_OPTIONS)
+
+# MEMORIES ON THE REGISTER TREE
+# Each memory takes the leaf net whose driver stands nearest its clock pin,
+# among the ungated leaves of its own clock.
+foreach {clock_pin clock_net} $memory_clocks {
+    lassign [buffer_tree $clock_net] nets
+    lassign [$clock_pin getAvgXY] found pin_x pin_y
+    set nearest ""
+    foreach net $nets {
+        set driver [net_driver $net]
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [is_register [$iterm getInst]] && [[$iterm getMTerm] getName] eq "CLK"} {
+                set leaf 1
+                break
+            }
+        }
+        if {!$leaf || $driver eq "NULL"} {
+            continue
+        }
+        lassign [$driver getAvgXY] found x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $net
+            set best $distance
+        }
+    }
+    if {$nearest eq ""} {
+        error "no leaf of [$clock_net getName] for [[$clock_pin getInst] getName]"
+    }
+    $clock_pin connect $nearest
+    puts [format "memory %-52s on %-24s %6.1f um from its driver" [[$clock_pin getInst] getName] \
+        [$nearest getName] [to_um $best]]
+}
+
+# CONSTRAINTS BEHIND THE TREE
+# The port budgets now follow the registers' mean clock arrival.
+set clock_tree_built 1
+read_constraints $env(SDC)
+estimate_parasitics -placement
+
+report_clock_skew -digits 1
+report_clock_latency -digits 1
+foreach clock {clk rx_clk} {
+    foreach corner {slow fast} {
+        figure ${clock}_insertion_${corner}_ps [format %.1f [mean_clock_arrival $clock $corner]]
+    }
+}
+
+# TIMING REPAIR
+# Setup is repaired against the slow corner and hold against the fast one,
+# each with the other corner held.
+keep_scan_enable_tree
+repair_design
+repair_timing -setup -setup_margin $setup_slack_margin
+set before_hold [llength [$block getInsts]]
+repair_timing -hold -hold_margin $hold_slack_margin
+figure hold_buffers [expr {[llength [$block getInsts]] - $before_hold}]
+detailed_placement
+optimize_mirroring
+
+# CHECKS
+check_placement -verbose
+check_supplies 1
+check_macros
+check_constraints
+set roots [list scan_enable [[$block findBTerm scan_en] getNet]]
+foreach inst [$block getInsts] {
+    if {[string match DFFASRHQN* [[$inst getMaster] getName]]
+        && [regexp {^u_reset\.u_(\w+)_sync\.second_stage} [$inst getName] -> reset_name]} {
+        lappend roots reset_$reset_name [[$inst findITerm QN] getNet]
+    }
+}
+check_buffer_trees $roots $reset_tree_fanout
+
+# REPORTS
+estimate_parasitics -placement
+report_stage_figures
+report_clock_skew -digits 1
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# OUTPUTS
+write_stage cts 1
