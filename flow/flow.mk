@@ -8,6 +8,8 @@ FLOW_MEMORY_LEFS  := $(MEMORY_LEFS)
 FLOW_MEMORY_LIBS  := $(MEMORY_LIBS)
 FLOW_COMMON       := flow/setup.tcl flow/settings.tcl flow/lib.tcl $(FLOW_SDC) $(FLOW_PLATFORM) \
                      $(FLOW_MEMORY_LEFS) $(FLOW_MEMORY_LIBS)
+FLOW_LIMITS       := signoff/iport.limits.toml
+FLOW_RCX_RULES    ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
 # Options of the clock tree command that only some place and route tools
 # take, such as a bound on skew, come from the tools' make include.
@@ -16,7 +18,7 @@ PNR_TREE_OPTIONS  ?=
 FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
            NETLIST=$(FLOW_NETLIST) SDC=$(FLOW_SDC) FLOORPLAN_DB=$(FLOW_BUILD)/floorplan.odb \
            MEMORY_LEFS="$(FLOW_MEMORY_LEFS)" MEMORY_LIBS="$(FLOW_MEMORY_LIBS)" \
-           TREE_OPTIONS="$(PNR_TREE_OPTIONS)"
+           TREE_OPTIONS="$(PNR_TREE_OPTIONS)" RCX_RULES=$(FLOW_RCX_RULES) SIGNOFF_LIMITS=$(FLOW_LIMITS)
 
 # $(1) is the script and $(2) the database it starts from, none for the
 # floorplan, which reads the synthesized netlist.
@@ -24,12 +26,14 @@ flow_run = mkdir -p $(FLOW_BUILD)/logs && set -o pipefail && \
            $(FLOW_ENV) STAGE_INPUT=$(2) $(PNR) -no_init -exit -threads $(FLOW_THREADS) $(1) 2>&1 | tee $(FLOW_BUILD)/logs/$(basename $(notdir $(1))).log
 
 # STAGES
-.PHONY: floorplan global-place place cts check-floorplan check-floorplan-test
+.PHONY: floorplan global-place place cts route final check-floorplan check-floorplan-test
 
 floorplan: $(FLOW_BUILD)/scan.odb
 global-place: $(FLOW_BUILD)/stitch.odb
 place: $(FLOW_BUILD)/place.odb
 cts: $(FLOW_BUILD)/cts.odb
+route: $(FLOW_BUILD)/route.odb
+final: $(FLOW_BUILD)/final.odb
 
 $(FLOW_BUILD)/floorplan.odb: flow/floorplan.tcl $(FLOW_NETLIST) $(FLOW_COMMON)
 	$(call flow_run,$<,)
@@ -59,6 +63,14 @@ $(FLOW_BUILD)/place.def $(FLOW_BUILD)/place.v: $(FLOW_BUILD)/place.odb
 
 $(FLOW_BUILD)/cts.odb: flow/cts.tcl $(FLOW_BUILD)/place.odb $(FLOW_COMMON)
 	$(call flow_run,$<,$(FLOW_BUILD)/place.odb)
+
+$(FLOW_BUILD)/route.odb: flow/route.tcl $(FLOW_BUILD)/cts.odb $(FLOW_COMMON)
+	$(call flow_run,$<,$(FLOW_BUILD)/cts.odb)
+
+$(FLOW_BUILD)/final.odb: flow/finish.tcl $(FLOW_BUILD)/route.odb $(FLOW_COMMON) $(FLOW_LIMITS)
+	$(call flow_run,$<,$(FLOW_BUILD)/route.odb)
+
+$(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef: $(FLOW_BUILD)/final.odb
 
 # FLOORPLAN CHECK
 check-floorplan: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/floorplan.odb scripts/check_floorplan.tcl

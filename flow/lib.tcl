@@ -509,3 +509,134 @@ proc report_stage_figures {} {
     figure hold_worst_slack_ps [format %.1f [worst_slack -min]]
     figure hold_tns_ps [format %.1f [total_negative_slack -min]]
 }
+
+# PARASITICS
+# One extraction serves both corners, as in the sign-off timing. The timer
+# takes the result through a SPEF, which is kept beside the stage's database.
+proc extract_wires {stage} {
+    global build_dir env
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $env(RCX_RULES)
+    write_spef [file join $build_dir $stage.spef]
+    read_wires $stage
+}
+
+proc read_wires {stage} {
+    global build_dir
+    set spef [file join $build_dir $stage.spef]
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+}
+
+# POWER
+# The memories' power, in mW, from the macro_mw keys of the sign-off
+# limits' power table.
+proc memory_power {config} {
+    set stream [open $config]
+    set text [read $stream]
+    close $stream
+    set found {}
+    foreach {line master milliwatts} [regexp -all -inline -line {^\s*macro_mw\.(\w+)\s*=\s*([0-9.]+)} $text] {
+        lappend found $master $milliwatts
+    }
+    if {![llength $found]} {
+        error "$config gives no memory power (macro_mw)"
+    }
+    return $found
+}
+
+# FILL CHECK
+# Every site of every row is taken when the cells, taps and fillers cover
+# exactly the rows' area.
+proc check_rows_filled {} {
+    set block [ord::get_db_block]
+    set row_area 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        incr row_area [expr {[$box dx] * [$box dy]}]
+    }
+    set cell_area 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} {
+            incr cell_area [expr {[$master getWidth] * [$master getHeight]}]
+        }
+    }
+    set empty [expr {($row_area - $cell_area) / double([$block getDbUnitsPerMicron]) ** 2}]
+    figure empty_row_area_um2 [format %.3f $empty]
+    if {$empty != 0} {
+        error "the rows hold [format %.3f $empty] um2 that no cell covers"
+    }
+}
+
+# ROUTING CHECKS
+# The overflow of the last line of the global router's congestion table.
+proc global_route_overflow {route_log} {
+    if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $route_log -> overflow]} {
+        error "the global route printed no congestion table"
+    }
+    return $overflow
+}
+
+# The router's report lists one marker to a "violation type" line.
+proc router_violations {report} {
+    if {![file exists $report]} {
+        return 0
+    }
+    set stream [open $report]
+    set count [regexp -all -line {^\s*violation type:} [read $stream]]
+    close $stream
+    return $count
+}
+
+# Signal and clock wires stay on the routing layers, and the technology has
+# no layer above the top one, so no shape can stand above it.
+proc check_layers_used {} {
+    global min_routing_layer max_routing_layer
+    set tech [ord::get_db_tech]
+    set top [[$tech findLayer $max_routing_layer] getRoutingLevel]
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top} {
+            error "the technology has [$layer getName] above $max_routing_layer"
+        }
+    }
+    set lowest [[$tech findLayer $min_routing_layer] getRoutingLevel]
+    set decoder [odb::dbWireDecoder]
+    set lengths [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        $decoder begin $wire
+        set previous ""
+        while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$op ni [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                    $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+                continue
+            }
+            set layer [$decoder getLayer]
+            if {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+                set point [$decoder getPoint]
+                if {$previous ne "" && [lindex $previous 2] eq $layer} {
+                    set length [expr {abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
+                    dict incr lengths [$layer getName] $length
+                }
+                set previous [list {*}[lrange $point 0 1] $layer]
+            } else {
+                set previous ""
+            }
+        }
+    }
+    set faults {}
+    dict for {layer_name length} $lengths {
+        figure wire_length_${layer_name}_um [format %.0f [to_um $length]]
+        set level [[$tech findLayer $layer_name] getRoutingLevel]
+        if {$level > $top || ($level < $lowest && [to_um $length] > 0)} {
+            lappend faults "$layer_name [format %.0f [to_um $length]] um"
+        }
+    }
+    if {[llength $faults]} {
+        error "signal wires off $min_routing_layer to $max_routing_layer: [join $faults {, }]"
+    }
+}

@@ -89,3 +89,10 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx1
 set memory_clock_pin clk
 set hold_slack_margin 5.0           ;# ps, at the fast corner
 set reset_tree_fanout 100           ;# unbuffered, a reset or scan enable drives thousands
+
+# ROUTING
+set min_clock_routing_layer M4
+set routing_layer_adjustment 0.25
+
+# FILL
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

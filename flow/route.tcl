@@ -1,0 +1,57 @@
+set two_corners 1
+set clock_tree_built 1
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+
+set block [ord::get_db_block]
+set reports [file join $build_dir reports]
+file mkdir $reports
+
+# GLOBAL ROUTE
+# Without -allow_congestion an overflow stops the stage, and the congestion
+# report shows where it was left.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_layer_adjustment
+utl::teeStringBegin
+global_route -congestion_report_file [file join $reports congestion.rpt] -verbose
+set overflow [global_route_overflow [utl::teeStringEnd]]
+figure global_route_overflow $overflow
+if {$overflow} {
+    error "the global route left $overflow tracks of overflow, listed in [file join $reports congestion.rpt]"
+}
+
+# REPAIR ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+report_stage_figures
+set before_repair [llength [$block getInsts]]
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_slack_margin
+repair_timing -hold -hold_margin $hold_slack_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $reports congestion_repair.rpt]
+figure repair_cells_added [expr {[llength [$block getInsts]] - $before_repair}]
+estimate_parasitics -global_routing
+report_stage_figures
+
+# DETAILED ROUTE
+set violations_report [file join $reports route_drc.rpt]
+detailed_route -output_drc $violations_report -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer -verbose 1
+set violations [router_violations $violations_report]
+figure router_violations $violations
+if {$violations} {
+    error "detailed routing left $violations violations, listed in $violations_report"
+}
+
+# CHECKS
+set antenna_violations [check_antennas -report_file [file join $reports antenna.rpt]]
+figure antenna_violations $antenna_violations
+if {$antenna_violations} {
+    error "$antenna_violations nets break the antenna rules"
+}
+check_layers_used
+check_placement -verbose
+check_macros
+
+# OUTPUTS
+write_stage route
