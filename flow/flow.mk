@@ -10,6 +10,9 @@ FLOW_COMMON       := flow/setup.tcl flow/settings.tcl flow/lib.tcl $(FLOW_SDC) $
                      $(FLOW_MEMORY_LEFS) $(FLOW_MEMORY_LIBS)
 FLOW_LIMITS       := signoff/iport.limits.toml
 FLOW_RCX_RULES    ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+FLOW_CELL_GDS     ?= $(addprefix $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_,L_220121a.gds R_220121a.gds SL_220121a.gds)
+FLOW_LEFS         := $(PLATFORM_DIR)/tech.lef $(PLATFORM_DIR)/cells.lef $(PLATFORM_DIR)/fakeram7_256x32.lef $(FLOW_MEMORY_LEFS)
+FLOW_BLACK_BOXES  := fakeram7_256x32 $(basename $(notdir $(FLOW_MEMORY_LEFS)))
 
 # Options of the clock tree command that only some place and route tools
 # take, such as a bound on skew, come from the tools' make include.
@@ -25,8 +28,14 @@ FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(
 flow_run = mkdir -p $(FLOW_BUILD)/logs && set -o pipefail && \
            $(FLOW_ENV) STAGE_INPUT=$(2) $(PNR) -no_init -exit -threads $(FLOW_THREADS) $(1) 2>&1 | tee $(FLOW_BUILD)/logs/$(basename $(notdir $(1))).log
 
+# The GDS merge: $(1) is the DEF and $(2) the GDS.
+gds_merge = mkdir -p $(FLOW_BUILD)/logs && set -o pipefail && \
+            klayout -zz -r flow/gds.py -rd def_file=$(1) -rd gds_file=$(2) -rd tech_file=$(PLATFORM_DIR)/asap7.lyt \
+                -rd lef_files="$(FLOW_LEFS)" -rd cell_gds="$(FLOW_CELL_GDS)" -rd black_boxes="$(FLOW_BLACK_BOXES)" \
+                2>&1 | tee $(FLOW_BUILD)/logs/$(basename $(notdir $(2)))_gds.log
+
 # STAGES
-.PHONY: floorplan global-place place cts route final check-floorplan check-floorplan-test
+.PHONY: floorplan global-place place cts route final gds check-floorplan check-floorplan-test
 
 floorplan: $(FLOW_BUILD)/scan.odb
 global-place: $(FLOW_BUILD)/stitch.odb
@@ -34,6 +43,7 @@ place: $(FLOW_BUILD)/place.odb
 cts: $(FLOW_BUILD)/cts.odb
 route: $(FLOW_BUILD)/route.odb
 final: $(FLOW_BUILD)/final.odb
+gds: $(FLOW_BUILD)/final.gds
 
 $(FLOW_BUILD)/floorplan.odb: flow/floorplan.tcl $(FLOW_NETLIST) $(FLOW_COMMON)
 	$(call flow_run,$<,)
@@ -71,6 +81,9 @@ $(FLOW_BUILD)/final.odb: flow/finish.tcl $(FLOW_BUILD)/route.odb $(FLOW_COMMON) 
 	$(call flow_run,$<,$(FLOW_BUILD)/route.odb)
 
 $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef: $(FLOW_BUILD)/final.odb
+
+$(FLOW_BUILD)/final.gds: flow/gds.py $(FLOW_BUILD)/final.def $(FLOW_PLATFORM) $(FLOW_MEMORY_LEFS)
+	$(call gds_merge,$(FLOW_BUILD)/final.def,$@)
 
 # FLOORPLAN CHECK
 check-floorplan: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/floorplan.odb scripts/check_floorplan.tcl
