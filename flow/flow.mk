@@ -35,7 +35,7 @@ gds_merge = mkdir -p $(FLOW_BUILD)/logs && set -o pipefail && \
                 2>&1 | tee $(FLOW_BUILD)/logs/$(basename $(notdir $(2)))_gds.log
 
 # STAGES
-.PHONY: floorplan global-place place cts route final gds check-floorplan check-floorplan-test
+.PHONY: floorplan global-place place cts route final gds eco check-floorplan check-floorplan-test
 
 floorplan: $(FLOW_BUILD)/scan.odb
 global-place: $(FLOW_BUILD)/stitch.odb
@@ -44,6 +44,7 @@ cts: $(FLOW_BUILD)/cts.odb
 route: $(FLOW_BUILD)/route.odb
 final: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
+eco: $(FLOW_BUILD)/eco.gds
 
 $(FLOW_BUILD)/floorplan.odb: flow/floorplan.tcl $(FLOW_NETLIST) $(FLOW_COMMON)
 	$(call flow_run,$<,)
@@ -84,6 +85,17 @@ $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef: $(FLOW_B
 
 $(FLOW_BUILD)/final.gds: flow/gds.py $(FLOW_BUILD)/final.def $(FLOW_PLATFORM) $(FLOW_MEMORY_LEFS)
 	$(call gds_merge,$(FLOW_BUILD)/final.def,$@)
+
+# ECO
+# Repairs what the extracted wires still miss, and copies the routed
+# database when nothing is left.
+$(FLOW_BUILD)/eco.odb: flow/eco.tcl $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef $(FLOW_COMMON)
+	$(call flow_run,$<,$(FLOW_BUILD)/final.odb)
+
+$(FLOW_BUILD)/eco.def $(FLOW_BUILD)/eco.v: $(FLOW_BUILD)/eco.odb
+
+$(FLOW_BUILD)/eco.gds: flow/gds.py $(FLOW_BUILD)/eco.def $(FLOW_PLATFORM) $(FLOW_MEMORY_LEFS)
+	$(call gds_merge,$(FLOW_BUILD)/eco.def,$@)
 
 # FLOORPLAN CHECK
 check-floorplan: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/floorplan.odb scripts/check_floorplan.tcl

@@ -489,7 +489,38 @@ proc keep_scan_enable_tree {} {
     }
 }
 
+# PARASITICS
+# One extraction serves both corners, as in the sign-off timing. The timer
+# takes the result through a SPEF, which is kept beside the stage's database.
+proc extract_wires {stage} {
+    global build_dir env
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $env(RCX_RULES)
+    write_spef [file join $build_dir $stage.spef]
+    read_wires $stage
+}
+
+proc read_wires {stage} {
+    global build_dir
+    set spef [file join $build_dir $stage.spef]
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+}
+
 # TIMING FIGURES
+# Endpoints that miss setup or hold at either corner, and pins over their
+# slew or capacitance limit.
+proc timing_faults {} {
+    set faults [dict create]
+    foreach {name delay} {setup max hold min} {
+        set paths [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
+        dict set faults ${name}_endpoints [llength $paths]
+    }
+    dict set faults slew_pins [sta::max_slew_violation_count]
+    dict set faults capacitance_pins [sta::max_capacitance_violation_count]
+    return $faults
+}
+
 proc report_stage_figures {} {
     set block [ord::get_db_block]
     set cell_area 0.0
@@ -510,25 +541,6 @@ proc report_stage_figures {} {
     figure hold_tns_ps [format %.1f [total_negative_slack -min]]
 }
 
-# PARASITICS
-# One extraction serves both corners, as in the sign-off timing. The timer
-# takes the result through a SPEF, which is kept beside the stage's database.
-proc extract_wires {stage} {
-    global build_dir env
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $env(RCX_RULES)
-    write_spef [file join $build_dir $stage.spef]
-    read_wires $stage
-}
-
-proc read_wires {stage} {
-    global build_dir
-    set spef [file join $build_dir $stage.spef]
-    read_spef -corner slow $spef
-    read_spef -corner fast $spef
-}
-
-# POWER
 # The memories' power, in mW, from the macro_mw keys of the sign-off
 # limits' power table.
 proc memory_power {config} {
