@@ -28,7 +28,8 @@ through the request logic (about 30 cells) to the request registers:
 A first placement put 58 of the ``xbar_data`` output registers up to 80 um
 from their pins, and the east budget leaves 359 ps inside the block. We fixed
 the 338 east and north port registers next to their pins before global
-placement. Every port path then met with more than 300 ps to spare.
+placement. After that no port path was among the five worst paths of
+``clk``, which all lie in the request logic (+71.9 to +77.4 ps).
 
 The early sign-off check (constraints, exceptions and taps in both modes) and
 the equivalence check of the placed netlist against the RTL both passed on
