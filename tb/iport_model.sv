@@ -137,6 +137,7 @@ package iport_model;
         bit          abandoned;
         bit          may_be_cut;
         bit          cut;
+        bit          closing_due;               // open in header decode at a receive reset, so a closing word follows
         int          request_cycle;
         int          grant_cycle;
         int          port;
@@ -160,6 +161,7 @@ package iport_model;
             abandoned = 1'b0;
             may_be_cut = 1'b0;
             cut = 1'b0;
+            closing_due = 1'b0;
             request_cycle = -1;
             grant_cycle = NEVER;
             port = -1;
@@ -500,8 +502,10 @@ package iport_model;
         bit           registers_uncertain;
         bit           credits_uncertain;
         packet_record open_on_link [MAX_VCS];
+        int           closing_waiting [MAX_VCS];  // closing words due that have not left
         int           link_words;
         int           discarded_words;
+        int           late_words;                 // sent after credit_ready fell, before the upstream stopped
 
         // buffer and crossbar
         expected_word expected [MAX_VCS][$];
@@ -541,6 +545,7 @@ package iport_model;
             credits_uncertain = 1'b0;
             link_words = 0;
             discarded_words = 0;
+            late_words = 0;
             granted_open = 0;
             in_packet = 1'b0;
             current = null;
@@ -556,6 +561,7 @@ package iport_model;
                 owed[v] = 0;
                 initial_credits[v] = 0;
                 open_on_link[v] = null;
+                closing_waiting[v] = 0;
             end
         endfunction
 
@@ -664,6 +670,17 @@ package iport_model;
             last_special_time = sample_time;
         endfunction
 
+        // A word the upstream put on the link after credit_ready fell and before it stopped.
+        // The block must drop it, return no credit for it and count no error.
+        function void late_word(packet_record packet);
+            link_words++;
+            discarded_words++;
+            late_words++;
+            packet.words_sent++;
+            packet.abandoned = 1'b1;
+            packet.may_be_cut = 1'b1;
+        endfunction
+
         function void classify(packet_record packet, realtime sample_time);
             logic [31:0] header;
             header = packet.data[0][31:0];
@@ -721,6 +738,27 @@ package iport_model;
                     open_on_link[v].may_be_cut = 1'b1;
                     open_on_link[v] = null;
                 end
+                mark_closing(v);
+            end
+        endfunction
+
+        // The packet open in header decode gets a closing word. Only a packet whose last
+        // buffered word surely arrived is counted, since credits are uncertain otherwise.
+        function void mark_closing(int vc);
+            packet_record packet;
+            packet = null;
+            if (expected[vc].size() > 0) begin
+                if (!expected[vc][$].tail && !expected[vc][$].maybe)
+                    packet = expected[vc][$].packet;
+            end else if (in_packet && current != null) begin
+                if (current.vc == vc)
+                    packet = current.packet;
+            end
+            if (packet == null)
+                return;
+            if (!packet.closing_due && !packet.cut) begin
+                packet.closing_due = 1'b1;
+                closing_waiting[vc]++;
             end
         endfunction
 
@@ -738,6 +776,7 @@ package iport_model;
                 expected[v].delete();
                 requests[v].delete();
                 open_on_link[v] = null;
+                closing_waiting[v] = 0;
             end
             grant_order.delete();
             granted_open = 0;
@@ -777,9 +816,9 @@ package iport_model;
                     else
                         occupied++;
                 end
+                // A closing word still buffered counts as occupied, and in the kept slot it makes the balance -1.
+                occupied += closing_waiting[v];
                 owed[v] = valid_vc(v) ? region - 1 - occupied : 0;
-                if (owed[v] < 0)
-                    owed[v] = 0;
             end
         endfunction
 
@@ -1068,6 +1107,8 @@ package iport_model;
                 if (packet != null) begin
                     packet.cut = 1'b1;
                     packet.words_out++;
+                    if (packet.closing_due && closing_waiting[vc] > 0)
+                        closing_waiting[vc]--;
                 end
                 owed[vc]++;
                 finish_packet(packet, 1'b1);

@@ -134,6 +134,15 @@ module iport_tb;
     int           link_last_vc = 0;
     longint       link_sent = 0;
     int           last_send_rx_cycle = 0;
+    int           link_script [$];               // VC of each scripted link cycle, -1 for an idle cycle
+    bit           script_only = 1'b0;            // no unscripted word goes while this is set
+    int           script_stalls = 0;             // scripted cycles held back for lack of a credit
+    int           late_link_cycles = 0;          // link cycles the upstream goes on sending after it sees credit_ready fall
+    bit           upstream_ready = 1'b0;         // credit_ready at the last link clock edge
+    int           late_left = 0;
+    int           late_credits [MAX_VCS];        // credits the upstream still spends while it has not stopped
+    int           fall_credits [MAX_VCS];
+    int           late_after_release = 0;        // late words sent with both resets released
     bit           feed_enable = 1'b0;
     bit           feed_mask [MAX_VCS];
     int           feed_shortest = 2;
@@ -282,8 +291,11 @@ module iport_tb;
         end else if (credit_ready !== 1'b1 && ready_seen) begin
             ready_seen = 1'b0;
             ready_fall_cycle = cycle;
+            for (int v = 0; v < MAX_VCS; v++)
+                fall_credits[v] = board.credits[v];
             board.ready_changed(1'b0);
-            abandon_open_packets();
+            if (late_link_cycles == 0)
+                abandon_open_packets();
         end
         if (credit_valid === 1'b1) begin
             board.credit(int'(credit_vc));
@@ -484,9 +496,40 @@ module iport_tb;
     // LINK SIDE
     always @(posedge rx_clk) begin
         rx_cycle++;
+        track_upstream();
         drive_link();
         ->rx_tick;
     end
+
+    // The upstream sees credit_ready at its own clock edge. With late_link_cycles set it goes
+    // on sending on the credits it held for that many link cycles more, as the interface allows.
+    task automatic track_upstream();
+        if (late_left > 0) begin
+            late_left--;
+            if (late_left == 0)
+                abandon_open_packets();
+        end
+        if (credit_ready === 1'b1) begin
+            upstream_ready = 1'b1;
+        end else if (upstream_ready) begin
+            upstream_ready = 1'b0;
+            if (late_link_cycles > 0) begin
+                late_left = late_link_cycles + 1;
+                for (int v = 0; v < MAX_VCS; v++)
+                    late_credits[v] = board.ready ? board.credits[v] : fall_credits[v];
+            end
+        end
+    endtask
+
+    function automatic bit late_may_send(int vc);
+        packet_record packet;
+        if (link_queue[vc].size() == 0)
+            return 1'b0;
+        packet = link_queue[vc][0];
+        if (packet.send_limit >= 0 && link_next[vc] >= packet.send_limit)
+            return 1'b0;
+        return !board.valid_vc(vc) || late_credits[vc] > 0;
+    endfunction
 
     function automatic bit may_start(int vc);
         packet_record packet;
@@ -505,8 +548,6 @@ module iport_tb;
     task automatic drive_link();
         int candidates [$];
         int vc;
-        packet_record packet;
-        int index;
         link_valid <= 1'b0;
         link_data <= '0;
         link_count <= '0;
@@ -520,8 +561,31 @@ module iport_tb;
         end
         if (!link_enable || !board.vcs_known)
             return;
+        if (late_left > 0) begin
+            if (feed_enable)
+                feed();
+            for (int v = 0; v < MAX_VCS; v++)
+                if (late_may_send(v))
+                    candidates.push_back(v);
+            if (candidates.size() > 0)
+                send_word(candidates[generator.range(0, candidates.size() - 1)], 1'b1);
+            return;
+        end
         if (feed_enable)
             feed();
+        if (link_script.size() > 0) begin
+            vc = link_script[0];
+            if (vc >= 0 && !may_start(vc)) begin
+                script_stalls++;
+                return;
+            end
+            void'(link_script.pop_front());
+            if (vc >= 0)
+                send_word(vc, 1'b0);
+            return;
+        end
+        if (script_only)
+            return;
         for (int v = 0; v < MAX_VCS; v++)
             if (may_start(v))
                 candidates.push_back(v);
@@ -542,6 +606,12 @@ module iport_tb;
             if (!may_start(vc))
                 return;
         end
+        send_word(vc, 1'b0);
+    endtask
+
+    task automatic send_word(int vc, bit late);
+        packet_record packet;
+        int index;
         link_last_vc = vc;
         packet = link_queue[vc][0];
         index = link_next[vc];
@@ -550,9 +620,17 @@ module iport_tb;
         link_count <= packet.count[index];
         link_tail <= (index == packet.length - 1);
         link_vc <= 3'(vc);
-        board.link_word(packet, index, $realtime + RX_PERIOD);
+        if (late) begin
+            board.late_word(packet);
+            late_credits[vc]--;
+            if (rst_n === 1'b1 && rx_rst_n === 1'b1)
+                late_after_release++;
+        end else begin
+            board.link_word(packet, index, $realtime + RX_PERIOD);
+        end
         if (trace)
-            $display("TRACE %0d link vc %0d word %0d of %0d flit0 %h", cycle, vc, index, packet.length, packet.data[index][31:0]);
+            $display("TRACE %0d link vc %0d word %0d of %0d flit0 %h%s", cycle, vc, index, packet.length, packet.data[index][31:0],
+                     late ? " late" : "");
         link_sent++;
         last_send_rx_cycle = rx_cycle;
         if (first_send_after_rise < 0 && ready_rise_rx_cycle >= 0)
@@ -976,6 +1054,249 @@ module iport_tb;
                     link_queue[v].delete();
         endtask
 
+        // DIRECTED TESTS FROM THE PROTOCOL MODELS
+        task automatic wait_words_out(packet_record packet, int words, string name);
+            int deadline;
+            deadline = cycle + 3000;
+            while (packet.words_out < words) begin
+                @(core_tick);
+                if (cycle > deadline) begin
+                    board.fail($sformatf("%s: packet %0d on VC %0d left %0d words, not %0d", name, packet.id, packet.vc,
+                                         packet.words_out, words));
+                    stop_run();
+                end
+            end
+        endtask
+
+        task automatic wait_closed(packet_record packet, string name);
+            int deadline;
+            deadline = cycle + 3000;
+            while (!packet.cut) begin
+                @(core_tick);
+                if (cycle > deadline) begin
+                    board.fail($sformatf("%s: no closing word left for packet %0d on VC %0d", name, packet.id, packet.vc));
+                    stop_run();
+                end
+            end
+        endtask
+
+        task automatic wait_script_done(int limit, bit whole_packets = 1'b1);
+            int deadline;
+            deadline = cycle + limit;
+            while (link_script.size() > 0 || whole_packets && !link_idle()) begin
+                @(core_tick);
+                if (cycle > deadline) begin
+                    board.fail($sformatf("scripted link words not sent within %0d cycles (%0d left)", limit, link_script.size()));
+                    stop_run();
+                end
+            end
+        endtask
+
+        task automatic expect_credits(int vc, int wanted, string name, string when);
+            if (board.credits[vc] != wanted)
+                board.fail($sformatf("%s: VC %0d holds %0d credits %s, not %0d", name, vc, board.credits[vc], when, wanted));
+        endtask
+
+        // A receive reset cuts two open packets: one whose header has left on the crossbar and
+        // one whose header waits for a grant. Once each closing word has left, the upstream must
+        // hold exactly R - 1 credits on both VCs.
+        task automatic closing_credit_case();
+            string name;
+            int sent_vc;
+            int held_vc;
+            packet_record sent_packet;
+            packet_record held_packet;
+            name = "directed test closing word credit";
+            sent_vc = 1;
+            held_vc = 3;
+            $display("NOTE: %s started in cycle %0d", name, cycle);
+            grant_mode = GRANT_PROMPT;
+            wait_quiet(5000);
+            wait_credits_settled(2000);
+            for (int v = 0; v < board.num_vcs; v++)
+                expect_credits(v, board.region - 1, name, "at the start");
+            grant_hold[held_vc] = 1'b1;
+            sent_packet = data_packet(sent_vc, random_header(), 2);
+            sent_packet.send_limit = 1;
+            queue_packet(sent_packet);
+            held_packet = data_packet(held_vc, random_header(), 2);
+            held_packet.send_limit = 1;
+            queue_packet(held_packet);
+            wait_words_out(sent_packet, 1, name);
+            wait_cycles(20);
+            wait_credits_settled(2000);
+            expect_credits(sent_vc, board.region - 1, name, "with its header gone and the body not sent");
+            expect_credits(held_vc, board.region - 2, name, "with its header buffered");
+
+            pulse_rx_reset(4.1 * RX_PERIOD);
+            wait_ready(400);
+            wait_credits_settled(2000);
+            expect_credits(held_vc, board.region - 3, name, "after the rise, with a header and a closing word buffered");
+            wait_closed(sent_packet, name);
+            grant_hold[held_vc] = 1'b0;
+            wait_closed(held_packet, name);
+            wait_quiet(3000);
+            wait_cycles(20);
+            wait_credits_settled(2000);
+            expect_credits(sent_vc, board.region - 1, name, "once its closing word left");
+            expect_credits(held_vc, board.region - 1, name, "once its header and closing word left");
+            $display("NOTE: %s: VC %0d and VC %0d hold %0d credits each once their closing words left", name, sent_vc, held_vc,
+                     board.credits[held_vc]);
+        endtask
+
+        // Short packets back to back on one VC, a reset of four cycles of both clocks, and an
+        // upstream that sends for eight link cycles after it sees credit_ready fall. None of
+        // those words may be written, credited or counted as an error.
+        task automatic late_words_case(bit core_side);
+            string name;
+            int vc;
+            int first_late;
+            int first_after;
+            name = core_side ? "directed test late link words, core reset" : "directed test late link words, receive reset";
+            vc = generator.range(0, board.num_vcs - 1);
+            $display("NOTE: %s started in cycle %0d on VC %0d", name, cycle, vc);
+            late_link_cycles = 8;
+            grant_mode = GRANT_PROMPT;
+            for (int v = 0; v < MAX_VCS; v++)
+                feed_mask[v] = (v == vc);
+            feed_shortest = 1;
+            feed_longest = 6;
+            feed_invalid_percent = core_side ? 30 : 0;
+            feed_enable = 1'b1;
+            wait_cycles(300);
+            first_late = board.late_words;
+            first_after = late_after_release;
+            if (core_side)
+                pulse_core_reset(4.1 * RX_PERIOD);
+            else
+                pulse_rx_reset(4.1 * RX_PERIOD);
+            wait_ready(400);
+            wait_cycles(300);
+            feed_enable = 1'b0;
+            feed_invalid_percent = 0;
+            for (int v = 0; v < MAX_VCS; v++)
+                feed_mask[v] = 1'b1;
+            wait_quiet(5000);
+            wait_credits_settled(2000);
+            for (int v = 0; v < board.num_vcs; v++)
+                expect_credits(v, board.region - 1, name, "after the drain");
+            config_access(vc, 1'b0, 3, 3, 0, 1'b1);
+            if (late_after_release == first_after)
+                board.fail($sformatf("%s: no late word was sent after the reset ended", name));
+            $display("NOTE: %s: %0d late words, %0d of them after the reset ended, none written or credited", name,
+                     board.late_words - first_late, late_after_release - first_after);
+        endtask
+
+        // Header with at most one unaligned dimension, so that its route needs no costs.
+        function automatic logic [31:0] fixed_route_header(int index, output int route_port);
+            logic [11:0] own;
+            int field [3];
+            int dimension;
+            int offset;
+            int terminal;
+            own = board.state.self_coord;
+            for (int d = 0; d < 3; d++)
+                field[d] = int'(own[4*d +: 4]);
+            dimension = index % 4;
+            offset = 1 + (index * 7) % 15;
+            terminal = (index * 5) % 19;
+            route_port = 45 + terminal;
+            if (dimension < 3) begin
+                field[dimension] = (field[dimension] + offset) % 16;
+                route_port = network_port(dimension, offset);
+            end
+            return make_header(field[0], field[1], field[2], terminal, 0, partitions[0], 0, index % 64);
+        endfunction
+
+        // Two-word packets on VC 0 and VC 1 whose headers are routed and granted at once while
+        // body words of the other VCs hold the sideband write port. Grants of the other VCs are
+        // held, so the crossbar is free for VC 0. Every packet of VC 0 and VC 1 must leave with
+        // its own data and route while their regions wrap several times.
+        task automatic route_race_case();
+            string name;
+            int rounds;
+            int ports [$];
+            packet_record watched [$];
+            name = "directed test route with the sideband port held";
+            $display("NOTE: %s started in cycle %0d", name, cycle);
+            if (board.state.adaptive)
+                board.fail($sformatf("%s needs adaptive routing off", name));
+            grant_mode = GRANT_PROMPT;
+            wait_quiet(5000);
+            wait_credits_settled(2000);
+            script_stalls = 0;
+            script_only = 1'b1;
+            for (int v = 2; v < board.num_vcs; v++) begin
+                grant_hold[v] = 1'b1;
+                queue_packet(data_packet(v, random_header(), 2 * board.region));
+                link_script.push_back(v);
+            end
+            wait_cycles(40);
+            rounds = board.region - 2;
+            for (int round = 0; round < rounds; round++) begin
+                for (int v = 0; v < 2; v++) begin
+                    packet_record packet;
+                    int route_port;
+                    packet = data_packet(v, fixed_route_header(2 * round + v, route_port), 2);
+                    queue_packet(packet);
+                    watched.push_back(packet);
+                    ports.push_back(route_port);
+                end
+                link_script.push_back(0);
+                link_script.push_back(1);
+                link_script.push_back(0);
+                link_script.push_back(1);
+                for (int v = 2; v < board.num_vcs; v++)
+                    link_script.push_back(v);
+            end
+            wait_script_done(8000, 1'b0);
+            script_only = 1'b0;
+            for (int v = 2; v < board.num_vcs; v++)
+                grant_hold[v] = 1'b0;
+            wait_quiet(8000);
+            foreach (watched[index])
+                if (watched[index].port != ports[index])
+                    board.fail($sformatf("%s: packet %0d on VC %0d left with port %0d, not %0d", name, watched[index].id,
+                                         watched[index].vc, watched[index].port, ports[index]));
+            $display("NOTE: %s: %0d packets on VC 0 and VC 1 checked, %0d scripted link cycles held for credits", name,
+                     watched.size(), script_stalls);
+        endtask
+
+        // Seven VCs start packets of three to six words on consecutive link cycles, the link
+        // idles one cycle and the second and third words follow at the full link rate. Routes
+        // then pile up behind the arrivals at the sideband write port, and none may be lost.
+        task automatic seven_headers_case();
+            string name;
+            int heads;
+            longint first_words;
+            name = "directed test seven headers";
+            heads = (board.num_vcs < 7) ? board.num_vcs : 7;
+            $display("NOTE: %s started in cycle %0d with %0d VCs", name, cycle, heads);
+            grant_mode = GRANT_PROMPT;
+            wait_quiet(8000);
+            wait_credits_settled(2000);
+            first_words = xbar_total;
+            script_stalls = 0;
+            for (int round = 0; round < 10; round++) begin
+                for (int v = 0; v < heads; v++)
+                    queue_packet(data_packet(v, random_header(), 3 + (round + v) % 4));
+                for (int step = 0; step < 3; step++) begin
+                    for (int v = 0; v < heads; v++)
+                        link_script.push_back(v);
+                    if (step == 0)
+                        link_script.push_back(-1);
+                end
+                wait_script_done(3000);
+                if (round % 2 == 0)
+                    wait_quiet(3000);
+                else
+                    wait_cycles(round);
+            end
+            wait_quiet(5000);
+            $display("NOTE: %s: %0d words in 10 rounds left the crossbar, %0d scripted link cycles held for credits", name,
+                     xbar_total - first_words, script_stalls);
+        endtask
+
         // RUNS
         task automatic run_workload();
             int words;
@@ -1061,6 +1382,10 @@ module iport_tb;
             feed_enable = 1'b1;
             wait_cycles(1500);
             feed_enable = 1'b0;
+            for (int v = 0; v < MAX_VCS; v++)
+                feed_mask[v] = 1'b1;
+
+            route_race_case();
         endtask
 
         task automatic run_single_word();
@@ -1083,6 +1408,8 @@ module iport_tb;
             feed_enable = 1'b1;
             wait_cycles(1500);
             feed_enable = 1'b0;
+
+            seven_headers_case();
         endtask
 
         task automatic wait_request(int vc, int known_requests, output request_record entry);
@@ -1463,6 +1790,7 @@ module iport_tb;
             bus_mode = BUS_REFRESH;
             full_vc = 1;
             open_vc = 2;
+            late_link_cycles = 8;
 
             // reset in mid-traffic
             grant_mode = GRANT_RANDOM;
@@ -1479,6 +1807,9 @@ module iport_tb;
             feed_enable = 1'b0;
             wait_quiet(8000);
             wait_credits_settled(2000);
+
+            closing_credit_case();
+            late_words_case(1'b0);
 
             // full region and open packet
             grant_hold[full_vc] = 1'b1;
@@ -1508,6 +1839,9 @@ module iport_tb;
             grant_hold[full_vc] = 1'b0;
             grant_hold[open_vc] = 1'b0;
             wait_quiet(4000);
+            wait_credits_settled(2000);
+            expect_credits(full_vc, board.region - 1, "full region", "once its closing word in the kept slot left");
+            expect_credits(open_vc, board.region - 1, "open packet", "once its words and closing word left");
 
             // reset soon after restart
             feed_enable = 1'b1;
@@ -1536,6 +1870,7 @@ module iport_tb;
             partitions = '{4};
             common_setup(1'b1);
             bus_mode = BUS_REFRESH;
+            late_link_cycles = 8;
 
             // reset during a long packet
             grant_mode = GRANT_RANDOM;
@@ -1565,6 +1900,8 @@ module iport_tb;
             wait_cycles(600);
             feed_enable = 1'b0;
             wait_quiet(5000);
+
+            late_words_case(1'b1);
 
             // registers reset, tables kept
             for (int address = 0; address < 4; address++)
