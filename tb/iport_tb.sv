@@ -1608,6 +1608,50 @@ module iport_tb;
             settle_bus();
             route_case("reservations released by the grants", 0, header, 1, 1'b0);
             set_register(2, 32'd0);
+            saturation_case();
+        endtask
+
+        // Send a probe header that can take port 1 or port 16 and compare its request.
+        task automatic probe_route(string name, int vc, int stated);
+            request_record entry;
+            int known_requests;
+            known_requests = board.request_log[vc].size();
+            queue_packet(data_packet(vc, make_header(5, 9, 12, 0, 0, 0, 0, 0), 1));
+            wait_request(vc, known_requests, entry);
+            if (entry.port != stated)
+                board.fail($sformatf("case %s: port %0d, expected %0d", name, entry.port, stated));
+            else
+                $display("NOTE: case %s: port %0d, correct", name, entry.port);
+        endtask
+
+        // Seventeen decisions to port 1 in class 0 with no grant, then eighteen grants there.
+        // The reservation must stop at 15 on the way up and at 0 on the way down.
+        task automatic saturation_case();
+            packet_record fill [$];
+            set_register(2, 32'd0);
+            set_level(1, 0, 0);
+            set_level(16, 0, 14);
+            settle_bus();
+            // Spaced out so that every header is routed from the route queue on arrival.
+            for (int index = 0; index < 17; index++) begin
+                fill.push_back(data_packet(0, make_header(5, 7, 12, 0, 0, 0, 0, index), 1));
+                queue_packet(fill[index]);
+                wait_cycles(4);
+            end
+            wait_cycles(40);
+            probe_route("fifteen reservations cost more than level 14", 4, 16);
+            set_level(16, 0, 15);
+            settle_bus();
+            probe_route("reservations stop at 15", 4, 1);
+            grant_mode = GRANT_PROMPT;
+            wait_quiet(2000);
+            grant_mode = GRANT_MANUAL;
+            wait_cycles(8);
+            set_level(16, 0, 1);
+            settle_bus();
+            probe_route("reservations stop at 0", 4, 1);
+            release_all(4);
+            wait_quiet(2000);
         endtask
 
         task automatic check_register(int address, logic [31:0] value);
