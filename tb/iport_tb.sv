@@ -923,8 +923,8 @@ module iport_tb;
             wait_credits_settled(2000);
             board.drained_check();
             board.route_check();
-            $display("NOTE: %0d link words, %0d discarded, %0d crossbar words, %0d requests, %0d core cycles", board.link_words,
-                     board.discarded_words, xbar_total, board.requests_seen, cycle);
+            $display("NOTE: %0d link words, %0d discarded (%0d of them late), %0d crossbar words, %0d requests, %0d core cycles",
+                     board.link_words, board.discarded_words, board.late_words, xbar_total, board.requests_seen, cycle);
             if (board.errors == 0)
                 $display("BENCH PASS");
             else
@@ -2016,6 +2016,8 @@ module iport_tb;
             int target;
             bit resets;
             resets = $test$plusargs("resets");
+            if (resets)
+                late_link_cycles = 8;
             idle_noise = 1'b1;
             rounds = 3;
             for (int round = 0; round < rounds; round++) begin
