@@ -25,8 +25,10 @@ set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$env(TREE_OPTIONS)
 
 # MEMORIES ON THE REGISTER TREE
-# Each memory takes the leaf net whose driver stands nearest its clock pin,
-# among the ungated leaves of its own clock.
+# Each memory is clocked from the ungated leaf of its own clock whose driver
+# stands nearest its clock pin, taken one or more buffers up the tree. The
+# earlier edge spares hold buffers on the memory inputs, which need 55 ps of
+# hold with the derate, and gives the read data that time back.
 foreach {clock_pin clock_net} $memory_clocks {
     lassign [buffer_tree $clock_net] nets
     lassign [$clock_pin getAvgXY] found pin_x pin_y
@@ -53,9 +55,20 @@ foreach {clock_pin clock_net} $memory_clocks {
     if {$nearest eq ""} {
         error "no leaf of [$clock_net getName] for [[$clock_pin getInst] getName]"
     }
+    for {set level 0} {$level < $memory_clock_advance} {incr level} {
+        set buffer [[net_driver $nearest] getInst]
+        if {![is_buffer $buffer]} {
+            break
+        }
+        foreach iterm [$buffer getITerms] {
+            if {[$iterm isInputSignal]} {
+                set nearest [$iterm getNet]
+            }
+        }
+    }
     $clock_pin connect $nearest
-    puts [format "memory %-52s on %-24s %6.1f um from its driver" [[$clock_pin getInst] getName] \
-        [$nearest getName] [to_um $best]]
+    puts [format "memory %-52s on %-24s %d levels above the leaves" [[$clock_pin getInst] getName] \
+        [$nearest getName] $level]
 }
 
 # CONSTRAINTS BEHIND THE TREE

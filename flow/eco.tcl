@@ -27,12 +27,20 @@ if {[tcl::mathop::+ {*}[dict values $left]] == 0} {
     }
 
     # REPAIR
+    # Only what fails is repaired, so that cells that meet their limits keep
+    # their wires.
     remove_fillers
     keep_scan_enable_tree
     global_route -start_incremental
-    repair_design
-    repair_timing -setup -setup_margin $setup_slack_margin
-    repair_timing -hold -hold_margin $hold_slack_margin
+    if {[dict get $left slew_pins] || [dict get $left capacitance_pins]} {
+        repair_design
+    }
+    if {[dict get $left setup_endpoints]} {
+        repair_timing -setup -setup_margin 0
+    }
+    if {[dict get $left hold_endpoints]} {
+        repair_timing -hold -hold_margin $eco_hold_margin
+    }
 
     # Cells that the repair left as they were are locked for the legalizer,
     # so that only new and resized cells move.

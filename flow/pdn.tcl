@@ -40,51 +40,6 @@ add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen
 
-# M4 STRAPS
-# M6 and M7 are held to a quarter of their tracks, and most of the drop lies
-# in the mesh between the edges and the middle of the core, so M4 carries
-# current across the core beside M6. The grid generator cannot lay a via
-# along a rail that an M4 strap covers, so the straps are drawn here, each
-# over one rail of its own net, where the rail's via stacks to the M5 straps
-# already pass through it. The memories' pins are on M4, so the short rail
-# pieces in their pin channels get no strap.
-set m4 [[ord::get_db_tech] findLayer M4]
-set core [$block getCoreArea]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set half_width [expr {[to_dbu $m4_strap_width] / 2}]
-set rails [dict create]
-foreach net_name {VDD VSS} {
-    dict set rails $net_name {}
-    foreach swire [[$block findNet $net_name] getSWires] {
-        foreach wire [$swire getWires] {
-            if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M2" && [$wire getWireShapeType] eq "FOLLOWPIN"} {
-                set row [expr {(([$wire yMin] + [$wire yMax]) / 2 - [$core yMin] + $row_height / 2) / $row_height}]
-                dict lappend rails $net_name [list $row $wire]
-            }
-        }
-    }
-}
-# The rails of a net lie on every other row boundary, so VSS straps start
-# an odd number of rows, about half the interval, above the first VDD rail.
-set first_vdd_row [tcl::mathfunc::min {*}[lmap rail [dict get $rails VDD] {lindex $rail 0}]]
-foreach net_name {VDD VSS} first_row [list $first_vdd_row [expr {$first_vdd_row + ($m4_strap_rows / 2 | 1)}]] {
-    set swire [lindex [[$block findNet $net_name] getSWires] 0]
-    set straps 0
-    foreach rail [dict get $rails $net_name] {
-        lassign $rail row wire
-        if {($row - $first_row) % $m4_strap_rows || [to_um [expr {[$wire xMax] - [$wire xMin]}]] < $m4_strap_min_length} {
-            continue
-        }
-        set middle [expr {([$wire yMin] + [$wire yMax]) / 2}]
-        odb::dbSBox_create $swire $m4 [$wire xMin] [expr {$middle - $half_width}] [$wire xMax] [expr {$middle + $half_width}] STRIPE
-        incr straps
-    }
-    if {$straps == 0} {
-        error "no $net_name rail lies on a row for an M4 strap"
-    }
-    figure ${net_name}_m4_straps $straps
-}
-
 # SUPPLY PINS
 # No layer above M7 reaches the block, so the supply enters at the strap
 # ends: M7 on the north and south edges, M6 on the east and west edges.
@@ -158,7 +113,7 @@ foreach net_name {VDD VSS} {
 close $sources
 
 # TRACK SHARE
-foreach layer_name {M4 M5 M6 M7} {
+foreach layer_name {M5 M6 M7} {
     lassign [grid_track_share $layer_name] share vdd_share vss_share track_count
     figure ${layer_name}_grid_track_share_pct [format "%.1f (VDD %.1f, VSS %.1f, of %d tracks)" \
         [expr {100 * $share}] [expr {100 * $vdd_share}] [expr {100 * $vss_share}] $track_count]

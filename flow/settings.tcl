@@ -32,9 +32,6 @@ set tap_reach 25.0                  ;# the kit allows 30 um from a tap
 
 # POWER GRID
 set rail_width 0.018
-set m4_strap_width 0.216
-set m4_strap_rows 10                ;# rows from one strap of a net to its next
-set m4_strap_min_length 20.0       ;# shorter rail pieces lie in the memories' pin channels
 set m5_strap_width 0.312
 set m5_strap_spacing 0.072
 set m5_strap_pitch 2.7
@@ -87,12 +84,16 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set memory_clock_pin clk
+set memory_clock_advance 1          ;# tree levels above the leaves
 set hold_slack_margin 5.0           ;# ps, at the fast corner
 set reset_tree_fanout 100           ;# unbuffered, a reset or scan enable drives thousands
 
 # ROUTING
 set min_clock_routing_layer M4
 set routing_layer_adjustment 0.25
+
+# ECO
+set eco_hold_margin 1.0             ;# ps, for the sign-off extraction's small differences
 
 # FILL
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
