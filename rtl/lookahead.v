@@ -59,10 +59,17 @@ module lookahead #(
     wire [NUM_VCS-1:0]      first_mask = first_valid ? (NUM_VCS'(1) << first_vc) : {NUM_VCS{1'b0}};
     wire [NUM_VCS-1:0]      second_mask = second_valid ? (NUM_VCS'(1) << second_vc) : {NUM_VCS{1'b0}};
     wire [NUM_VCS-1:0]      sending = first_mask | second_mask | requested;
-    wire [NUM_VCS-1:0]      urgent = eligible & sending & short_queue;
     wire                    first_wants = |(eligible & first_mask);
     wire                    second_wants = |(eligible & second_mask);
-    wire                    first_urgent = first_valid && eligible[first_vc] && (committed[first_vc] < 4'd3);
+
+    // The leaving packet's VC gives up its first pick once the entry of its tail is at the front, because
+    // the packet needs no more entries. Otherwise a run of single-word packets keeps the next granted VC
+    // from reading its header entry in time to start after that tail.
+    wire                    first_ending = first_valid && head_ready[first_vc] && head_entry[first_vc][4];
+    wire [NUM_VCS-1:0]      ending_mask = first_ending ? (first_mask & ~second_mask) : {NUM_VCS{1'b0}};
+    wire [NUM_VCS-1:0]      urgent = eligible & sending & short_queue & ~ending_mask;
+    wire                    first_urgent = first_valid && eligible[first_vc] && (committed[first_vc] < 4'd3)
+                                        && !first_ending;
     wire                    second_urgent = |(urgent & second_mask);
     wire [2:0]              rotated;
     wire                    choice_valid;
