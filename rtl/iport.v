@@ -170,6 +170,7 @@ module iport #(
     wire        overflow_valid;
     wire [2:0]  overflow_vc;
     wire [31:0] overflow_flit;
+    wire        overflow_taken;
     wire        release_valid;
     wire [5:0]  release_port;
     wire [1:0]  release_class;
@@ -204,6 +205,7 @@ module iport #(
         .overflow_valid (overflow_valid),
         .overflow_vc    (overflow_vc),
         .overflow_flit  (overflow_flit),
+        .overflow_taken (overflow_taken),
         .release_valid  (release_valid),
         .release_port   (release_port),
         .release_class  (release_class)
@@ -235,6 +237,7 @@ module iport #(
         .overflow_valid    (overflow_valid),
         .overflow_vc       (overflow_vc),
         .overflow_flit     (overflow_flit),
+        .overflow_taken    (overflow_taken),
         .release_valid     (release_valid),
         .release_port      (release_port),
         .release_class     (release_class),

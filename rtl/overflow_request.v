@@ -1,4 +1,4 @@
-// Route request for a VC head whose header skipped the full route queue.
+// Route requests for VC heads whose headers skipped the full route queue.
 module overflow_request #(
     parameter NUM_VCS = 8
 ) (
@@ -11,14 +11,49 @@ module overflow_request #(
     input  wire [2:0]               route_vc,
     output reg                      overflow_valid,
     output reg  [2:0]               overflow_vc,
-    output reg  [31:0]              overflow_flit
+    output reg  [31:0]              overflow_flit,
+    input  wire                     overflow_taken,
+    output wire [2:0]               result_vc       // VC of the oldest lookup under way
 );
 
+    // LOOKUPS UNDER WAY
+    // Results come back in the order the lookups were taken. A lookup is taken one cycle after its issue
+    // and answered four cycles later, and issues are two cycles apart, so at most two are owed at a time.
+    wire result = route_valid && route_overflow;
+    wire push = overflow_valid && overflow_taken;
+
+    reg  [1:0] owed_count;
+    reg  [2:0] owed_first;
+    reg  [2:0] owed_second;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            owed_count <= 2'd0;
+        else
+            owed_count <= owed_count + 2'(push) - 2'(result);
+    end
+
+    always @(posedge clk) begin
+        if (result) begin
+            owed_first <= (owed_count == 2'd1) ? overflow_vc : owed_second;
+            owed_second <= overflow_vc;
+        end else if (push) begin
+            if (owed_count == 2'd0)
+                owed_first <= overflow_vc;
+            else
+                owed_second <= overflow_vc;
+        end
+    end
+
+    assign result_vc = owed_first;
+
     // CHOICE
-    // Several waiting heads are served round robin from the VC after the last one served.
-    // The VC whose result arrives now still shows as ready in this cycle, so it is left out.
-    wire               result = route_valid && route_overflow;
-    wire [NUM_VCS-1:0] answered = overflow_valid ? (NUM_VCS'(1) << overflow_vc) : {NUM_VCS{1'b0}};
+    // Waiting heads are offered round robin, from the VC after the last one offered. The head on offer and
+    // the heads whose lookups are under way still show as ready until their results land, so they are left
+    // out, which also keeps a VC from having two lookups at once.
+    wire [NUM_VCS-1:0] offered = overflow_valid ? (NUM_VCS'(1) << overflow_vc) : {NUM_VCS{1'b0}};
+    wire [NUM_VCS-1:0] first_owed = (owed_count != 2'd0) ? (NUM_VCS'(1) << owed_first) : {NUM_VCS{1'b0}};
+    wire [NUM_VCS-1:0] second_owed = (owed_count == 2'd2) ? (NUM_VCS'(1) << owed_second) : {NUM_VCS{1'b0}};
     reg  [2:0]         last_vc;
     wire [2:0]         chosen;
     wire               chosen_valid;
@@ -26,21 +61,21 @@ module overflow_request #(
     round_robin #(
         .NUM_VCS (NUM_VCS)
     ) u_rotation (
-        .request (ready & ~answered),
+        .request (ready & ~offered & ~first_owed & ~second_owed),
         .last    (last_vc),
         .choice  (chosen),
         .valid   (chosen_valid)
     );
 
     // REQUEST REGISTERS
-    // A request is held until its result, and the next one may follow in the cycle after the result
+    // A request is held until the route unit takes it, and the next one is offered in the following cycle
     always @(posedge clk) begin
         if (!rst_n) begin
             overflow_valid <= 1'b0;
             overflow_vc <= 3'd0;
             overflow_flit <= 32'd0;
             last_vc <= 3'(NUM_VCS - 1);
-        end else if (!overflow_valid || result) begin
+        end else if (!overflow_valid || overflow_taken) begin
             overflow_valid <= chosen_valid;
             overflow_vc <= chosen_valid ? chosen : 3'd0;
             overflow_flit <= chosen_valid ? head_flit[chosen] : 32'd0;
@@ -51,9 +86,14 @@ module overflow_request #(
 
     // ASSERTIONS
     always @(posedge clk) begin
-        if (rst_n && result)
-            assert (overflow_valid && route_vc == overflow_vc)
+        if (rst_n) begin
+            assert (!(result && !(owed_count != 2'd0 && route_vc == owed_first)))
             else $error("overflow_request: overflow result for VC %0d that was not requested", route_vc);
+            assert (!(push && !result && owed_count == 2'd2))
+            else $error("overflow_request: a third overflow lookup under way");
+            assert (!(overflow_taken && !overflow_valid))
+            else $error("overflow_request: taken with no request on offer");
+        end
     end
 
 endmodule

@@ -8,7 +8,7 @@ module request_control #(
     input  wire                    route_overflow,
     input  wire [5:0]              route_port,
     input  wire [1:0]              route_dim,
-    input  wire [2:0]              overflow_vc,       // VC of the overflow request in flight
+    input  wire [2:0]              overflow_result_vc, // VC of the oldest overflow lookup under way
     input  wire                    route_paired,      // queue result and its header's VC and packet number
     input  wire [2:0]              route_paired_vc,
     input  wire [5:0]              route_sequence,
@@ -103,10 +103,10 @@ module request_control #(
 
     // ROUTE RESULTS
     // A result for the next packet to request goes to the pins in the next cycle, ahead of the stored candidates.
-    // Its VC is taken from the header it pairs with or from the overflow request, both registers here,
-    // which keeps the route unit's wires out of the selection.
+    // Its VC is taken from the header it pairs with or from the oldest overflow lookup, both registers
+    // here, which keeps the route unit's wires out of the selection.
     wire       route_late = route_valid && route_overflow;
-    wire [2:0] fast_vc = route_late ? overflow_vc : route_paired_vc;
+    wire [2:0] fast_vc = route_late ? overflow_result_vc : route_paired_vc;
     wire       paired_next = route_sequence == next_request[route_paired_vc];
     wire       route_fresh = route_paired && paired_next;
     wire       fresh_known = route_tail || (closed_sequence[route_paired_vc] == route_sequence);
@@ -262,7 +262,7 @@ module request_control #(
                         candidate_sequence[index] <= route_sequence;
                         candidate_known[index] <= fresh_known;
                         candidate_length[index] <= fresh_length;
-                    end else if (route_late && overflow_vc == 3'(index)) begin
+                    end else if (route_late && overflow_result_vc == 3'(index)) begin
                         candidate_routed[index] <= 1'b1;
                         candidate_port[index] <= route_port;
                         candidate_dim[index] <= route_dim;
@@ -360,8 +360,8 @@ module request_control #(
                 else $error("request_control: VC %0d header not requested by its cycle 9", index);
             assert (!(route_fresh && candidate_valid[route_paired_vc]))
             else $error("request_control: route result for VC %0d over a waiting candidate", route_paired_vc);
-            assert (!(route_late && !(candidate_valid[overflow_vc] && !candidate_routed[overflow_vc])))
-            else $error("request_control: overflow result for VC %0d with no unrouted candidate", overflow_vc);
+            assert (!(route_late && !(candidate_valid[overflow_result_vc] && !candidate_routed[overflow_result_vc])))
+            else $error("request_control: overflow result for VC %0d with no unrouted candidate", overflow_result_vc);
             assert (!(chosen_valid && !chosen_known && owed[chosen][chosen_tag]))
             else $error("request_control: end notice owed twice on VC %0d", chosen);
         end

@@ -15,6 +15,7 @@ module route_lookup (
     input  wire        overflow_valid,
     input  wire [2:0]  overflow_vc,
     input  wire [23:0] overflow_flit,
+    output reg         overflow_taken,
     input  wire        result_valid,
     input  wire        result_overflow,
     // configuration access
@@ -39,14 +40,12 @@ module route_lookup (
 
     // ISSUE
     reg lookup_valid;
-    reg overflow_issued;
 
     wire port_free = !cfg_valid && !lookup_valid;
-    wire overflow_waiting = overflow_valid && !overflow_issued;
-    wire issue_overflow = port_free && overflow_waiting;
+    wire issue_overflow = port_free && overflow_valid;
 
-    assign queue_pop = port_free && !overflow_waiting && queue_valid;
-    assign push_taken = port_free && !overflow_waiting && !queue_valid && push_valid;
+    assign queue_pop = port_free && !overflow_valid && queue_valid;
+    assign push_taken = port_free && !overflow_valid && !queue_valid && push_valid;
 
     wire issue = issue_overflow || queue_pop || push_taken;
 
@@ -54,7 +53,7 @@ module route_lookup (
     reg [2:0]  issue_vc;
 
     always @* begin
-        if (overflow_waiting) begin
+        if (overflow_valid) begin
             issue_flit = overflow_flit;
             issue_vc = overflow_vc;
         end else if (queue_valid) begin
@@ -66,18 +65,17 @@ module route_lookup (
         end
     end
 
-    // The overflow request stays asserted until its result leaves, so it is
-    // marked as issued to avoid a second lookup for the same header.
+    // The overflow request is acknowledged from a register in the cycle after
+    // its issue. The port is busy in that cycle, so the request still on offer
+    // is never issued twice, and the buffer's choice of the next one does not
+    // wait for the issue logic.
     always @(posedge clk) begin
         if (!rst_n) begin
             lookup_valid <= 1'b0;
-            overflow_issued <= 1'b0;
+            overflow_taken <= 1'b0;
         end else begin
             lookup_valid <= issue;
-            if (issue_overflow)
-                overflow_issued <= 1'b1;
-            else if (result_valid && result_overflow)
-                overflow_issued <= 1'b0;
+            overflow_taken <= issue_overflow;
         end
     end
 
@@ -264,7 +262,7 @@ module route_lookup (
     // ASSERTIONS
     reg [4:0] bound_history;
 
-    wire bound_start = push_valid && !queue_valid && !lookup_valid && !cfg_valid && !overflow_waiting;
+    wire bound_start = push_valid && !queue_valid && !lookup_valid && !cfg_valid && !overflow_valid;
 
     always @(posedge clk) begin
         if (!rst_n)

@@ -33,6 +33,7 @@ module route_unit #(parameter NUM_VCS = 8) (
     input  wire        overflow_valid,
     input  wire [2:0]  overflow_vc,
     input  wire [31:0] overflow_flit,
+    output wire        overflow_taken,
     input  wire        release_valid,
     input  wire [5:0]  release_port,
     input  wire [1:0]  release_class
@@ -86,6 +87,7 @@ module route_unit #(parameter NUM_VCS = 8) (
         .overflow_valid  (overflow_valid),
         .overflow_vc     (overflow_vc),
         .overflow_flit   (overflow_flit[23:0]),
+        .overflow_taken  (overflow_taken),
         .result_valid    (route_valid),
         .result_overflow (route_overflow),
         .cfg_valid       (cfg_valid),
@@ -159,8 +161,23 @@ module route_unit #(parameter NUM_VCS = 8) (
     );
 
     // ASSERTIONS
+    // Overflow lookups under way, by VC, kept for the checks only
+    reg [7:0] overflow_owed;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            overflow_owed <= 8'd0;
+        else
+            overflow_owed <= (overflow_owed | ((overflow_valid && overflow_taken) ? (8'd1 << overflow_vc) : 8'd0))
+                & ~((route_valid && route_overflow) ? (8'd1 << route_vc) : 8'd0);
+    end
+
     always @(posedge clk) begin
         if (rst_n) begin
+            assert (!(overflow_valid && !overflow_taken && overflow_owed[overflow_vc]))
+                else $error("route unit: second overflow request for VC %0d while its lookup is under way", overflow_vc);
+            assert (!(route_valid && route_overflow && !overflow_owed[route_vc]))
+                else $error("route unit: overflow result for VC %0d that was not requested", route_vc);
             assert (!hdr_push || {1'b0, hdr_vc} < VC_COUNT) else $error("route unit: header on VC %0d", hdr_vc);
             assert (!overflow_valid || {1'b0, overflow_vc} < VC_COUNT) else $error("route unit: overflow request on VC %0d", overflow_vc);
             assert (!hdr_push || hdr_flit[16:12] < 5'd19) else $error("route unit: terminal code %0d", hdr_flit[16:12]);

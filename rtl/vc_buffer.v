@@ -24,6 +24,7 @@ module vc_buffer #(
     output wire         overflow_valid,
     output wire [2:0]   overflow_vc,
     output wire [31:0]  overflow_flit,
+    input  wire         overflow_taken,
     output wire         release_valid,
     output wire [5:0]   release_port,
     output wire [1:0]   release_class,
@@ -227,6 +228,7 @@ module vc_buffer #(
     wire [NUM_VCS-1:0][3:0] end_held;
     wire [NUM_VCS-1:0]      overflow_head;
     wire [NUM_VCS-1:0][5:0] head_sequence;
+    wire [2:0]              overflow_result_vc;
 
     request_control #(
         .NUM_VCS (NUM_VCS)
@@ -237,7 +239,7 @@ module vc_buffer #(
         .route_overflow    (route_overflow),
         .route_port        (route_port),
         .route_dim         (route_dim),
-        .overflow_vc       (overflow_vc),
+        .overflow_result_vc (overflow_result_vc),
         .route_paired      (route_paired),
         .route_paired_vc   (route_paired_vc),
         .route_sequence    (route_sequence),
@@ -392,7 +394,9 @@ module vc_buffer #(
         .route_vc       (route_vc),
         .overflow_valid (overflow_valid),
         .overflow_vc    (overflow_vc),
-        .overflow_flit  (overflow_flit)
+        .overflow_flit  (overflow_flit),
+        .overflow_taken (overflow_taken),
+        .result_vc      (overflow_result_vc)
     );
 
     // CROSSBAR OUTPUT
