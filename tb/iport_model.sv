@@ -524,6 +524,8 @@ package iport_model;
 
         // congestion history, one list per (port, class)
         int           history_cycle [PAIRS][$];
+        packet_record stranded [$];               // routed, then cleared by a core reset before leaving
+        logic [PORTS-1:0] stranded_ports [$];
         int           history_level [PAIRS][$];
         bit           history_maybe [PAIRS][$];
         bit           core_in_reset;
@@ -1247,6 +1249,10 @@ package iport_model;
                         reserved_high++;
                 end
             end
+            foreach (stranded[index])
+                if (stranded[index].epoch == packet.epoch && stranded[index].vc % 4 == pair % CLASSES
+                    && stranded[index].send_cycle <= packet.request_cycle && stranded_ports[index][pair / CLASSES])
+                    reserved_high++;
             if (saturated)
                 reserved_low = 0;
             if (reserved_high > 15)
@@ -1290,6 +1296,37 @@ package iport_model;
             end
         endfunction
 
+        // Packets routed but cleared by a core reset before their request was seen. Their
+        // reservation stood until the reset, on any port that their header could take.
+        function void find_stranded();
+            hop_choice spare;
+            spare = new();
+            stranded.delete();
+            stranded_ports.delete();
+            foreach (packets[index]) begin
+                packet_record packet;
+                route_view views [$];
+                logic [PORTS-1:0] possible;
+                packet = packets[index];
+                if (packet.port < 0 && packet.view != null && packet.words_out == 0) begin
+                    possible = '0;
+                    candidate_views(packet, NEVER, views);
+                    foreach (views[which]) begin
+                        spare.collect(views[which], packet.route_header);
+                        if (spare.count == 0)
+                            possible[45 + terminal_of(packet.route_header)] = 1'b1;
+                        for (int candidate = 0; candidate < spare.count; candidate++)
+                            possible[spare.port[candidate]] = 1'b1;
+                        for (int d = 0; d < 3; d++)
+                            if (views[which].adaptive && !views[which].entry_known[d] && !packet.route_header[17+d])
+                                possible[15*d +: 15] = '1;
+                    end
+                    stranded.push_back(packet);
+                    stranded_ports.push_back(possible);
+                end
+            end
+        endfunction
+
         // Every routed packet against the hop-choice rules.
         function void route_check();
             packet_record by_pair [PAIRS][$];
@@ -1298,6 +1335,7 @@ package iport_model;
             int skipped;
             checked = 0;
             skipped = 0;
+            find_stranded();
             foreach (packets[index]) begin
                 packet_record packet;
                 packet = packets[index];
