@@ -37,6 +37,8 @@ A decision starts every two cycles at most. The route queue holds four
 headers in arrival order. A header that finds it full is written to the
 sideband on arrival as unrouted, and is routed from its VC's prefetch register
 when it reaches the head of the VC, ahead of the queue, since it is older.
+Up to two such lookups are under way at once, so a backlog of headers that
+all skipped the queue is still routed at one decision every two cycles.
 
 Units and their internal interfaces
 -----------------------------------
@@ -87,7 +89,11 @@ Route unit (``route_unit``: ``route_queue``, ``route_lookup``,
     ``route_port[5:0]``, ``route_dim[1:0]`` (3: no deroute). Queue results come
     in queue order, in cycle 5 of their header at the earliest.
   * From the buffer: ``overflow_valid``, ``overflow_vc[2:0]``,
-    ``overflow_flit[31:0]``, held until the matching result;
+    ``overflow_flit[31:0]``, the oldest waiting VC head that skipped the full
+    queue. The route unit answers with ``overflow_taken`` (a register, high in
+    the cycle after the lookup starts), and the buffer then offers the next
+    such head. Up to two overflow lookups are under way, and their results
+    come back in the order they started;
     ``release_valid``, ``release_port[5:0]``, ``release_class[1:0]`` at a
     grant.
 
