@@ -1262,6 +1262,53 @@ module iport_tb;
                      watched.size(), script_stalls);
         endtask
 
+        // A header that skipped the full route queue reaches the head of its VC while another
+        // VC streams a long packet from memory, so its refill and its late route compete with
+        // the stream for the read ports.
+        task automatic overflow_head_case();
+            string name;
+            int stream_vc;
+            int head_vc;
+            int others [$];
+            packet_record stream_packet;
+            name = "directed test overflow header behind a stream";
+            stream_vc = 1;
+            head_vc = 2;
+            for (int v = 0; v < board.num_vcs; v++)
+                if (v != stream_vc && v != head_vc)
+                    others.push_back(v);
+            $display("NOTE: %s started in cycle %0d", name, cycle);
+            for (int round = 0; round < 3; round++) begin
+                grant_mode = GRANT_PROMPT;
+                wait_quiet(8000);
+                wait_credits_settled(2000);
+                grant_mode = GRANT_MANUAL;
+                stream_packet = data_packet(stream_vc, random_header(), 24);
+                queue_packet(stream_packet);
+                queue_packet(data_packet(head_vc, random_header(), 1));
+                for (int index = 0; index < 24; index++)
+                    link_script.push_back(stream_vc);
+                link_script.push_back(head_vc);
+                for (int index = 0; index < 12 + 2 * round; index++) begin
+                    queue_packet(data_packet(others[index % others.size()], random_header(), 1));
+                    link_script.push_back(others[index % others.size()]);
+                end
+                queue_packet(data_packet(head_vc, random_header(), 10 + 3 * round));
+                for (int index = 0; index < 10 + 3 * round; index++)
+                    link_script.push_back(head_vc);
+                script_only = 1'b1;
+                wait_script_done(3000, 1'b0);
+                script_only = 1'b0;
+                wait_cycles(40);
+                manual_grants.push_back(head_vc);
+                manual_grants.push_back(stream_vc);
+                wait_words_out(stream_packet, stream_packet.length, name);
+                grant_mode = GRANT_PROMPT;
+            end
+            wait_quiet(8000);
+            $display("NOTE: %s: 3 rounds done", name);
+        endtask
+
         // Seven VCs start packets of three to six words on consecutive link cycles, the link
         // idles one cycle and the second and third words follow at the full link rate. Routes
         // then pile up behind the arrivals at the sideband write port, and none may be lost.
@@ -1410,6 +1457,7 @@ module iport_tb;
             feed_enable = 1'b0;
 
             seven_headers_case();
+            overflow_head_case();
         endtask
 
         task automatic wait_request(int vc, int known_requests, output request_record entry);
