@@ -13,6 +13,7 @@ const
   ROUTE_STAGES: 5;            -- a header taken at once has its result in cycle 5
   MAX_WAITING: 2;             -- requests of one VC waiting for a grant
   MAX_GRANTED: 2;             -- granted packets of the port whose tail has not left
+  MAX_OWED: 2;                -- overflow lookups under way
 
 type
   VcIndex: 0..NUM_VCS - 1;
@@ -77,8 +78,10 @@ type
     decision_valid: array [StageIndex] of boolean;
     decision: array [StageIndex] of Decision;
     overflow_valid: boolean;
-    overflow_issued: boolean;
+    overflow_taken: boolean;                  -- registered acknowledge of the issue
     overflow_header: Header;
+    owed_count: 0..MAX_OWED;
+    owed: array [0..MAX_OWED - 1] of Header;  -- lookups under way, oldest first
 
     -- SIDEBAND AND DATA MEMORIES
     write_count: 0..WRITE_BUFFER_DEPTH;
@@ -197,6 +200,7 @@ var header: Header;
 var entry: SidebandEntry;
 var prefetch_known: boolean;
 var overflow_head: boolean;
+var under_way: boolean;
 begin
   n := s;
 
@@ -403,15 +407,19 @@ begin
     n.data[header.slot].decided := true;
 
     if s.decision[ROUTE_STAGES].overflow then
-      assert s.overflow_valid & s.overflow_issued & s.overflow_header.slot = header.slot
-        "overflow result does not match the held request";
+      assert s.owed_count > 0 & s.owed[0].slot = header.slot
+        "overflow result does not match the oldest lookup under way";
       assert s.prefetch[header.vc].state = HOLDING
              & slot_at(header.vc, s.head[header.vc], 0) = header.slot
         "overflow header left its prefetch register before its route";
       n.prefetch[header.vc].routed := true;
-      n.overflow_valid := false;
-      n.overflow_issued := false;
-      undefine n.overflow_header;
+      for i: 0..MAX_OWED - 1 do
+        if i + 1 < s.owed_count then
+          n.owed[i] := s.owed[i + 1];
+        end;
+      end;
+      n.owed_count := s.owed_count - 1;
+      undefine n.owed[n.owed_count];
     else
       assert n.write_count < WRITE_BUFFER_DEPTH "sideband write buffer overflow";
       n.write_buffer[n.write_count] := header;
@@ -428,7 +436,8 @@ begin
 
   -- ROUTE UNIT ISSUE
 
-  -- one decision every two cycles, the overflow header ahead of the queue
+  -- one decision every two cycles, the overflow header ahead of the queue,
+  -- acknowledged from a register in the next cycle, when no issue is allowed
 
   for i: 2..ROUTE_STAGES do
     n.decision_valid[i] := s.decision_valid[i - 1];
@@ -443,12 +452,14 @@ begin
 
   issue_allowed := !s.decision_valid[1];
   issued := false;
-  if issue_allowed & s.overflow_valid & !s.overflow_issued then
+  n.overflow_taken := false;
+  if issue_allowed & s.overflow_valid then
+    assert !s.overflow_taken "overflow request issued twice";
     issued := true;
     n.decision_valid[1] := true;
     n.decision[1].header := s.overflow_header;
     n.decision[1].overflow := true;
-    n.overflow_issued := true;
+    n.overflow_taken := true;
   elsif issue_allowed & s.queue_count > 0 then
     issued := true;
     n.decision_valid[1] := true;
@@ -506,11 +517,35 @@ begin
 
   -- OVERFLOW ROUTE REQUEST
 
-  if !s.overflow_valid then
+  -- the request on offer is held until it is taken and then joins the lookups
+  -- under way, and the next offer leaves out the VCs of both
+
+  if s.overflow_valid & s.overflow_taken then
+    assert n.owed_count < MAX_OWED "more overflow lookups under way than allowed";
+    n.owed[n.owed_count] := s.overflow_header;
+    n.owed_count := n.owed_count + 1;
+  end;
+
+  if !s.overflow_valid | s.overflow_taken then
+    n.overflow_valid := false;
+    undefine n.overflow_header;
     taken := false;
     candidate := s.turn;
     for i: VcIndex do
-      if !taken & s.prefetch[candidate].state = HOLDING & !s.prefetch[candidate].routed then
+      under_way := false;
+      if s.overflow_valid then
+        if s.overflow_header.vc = candidate then
+          under_way := true;
+        end;
+      end;
+      for j: 0..MAX_OWED - 1 do
+        if j < s.owed_count then
+          if s.owed[j].vc = candidate then
+            under_way := true;
+          end;
+        end;
+      end;
+      if !taken & !under_way & s.prefetch[candidate].state = HOLDING & !s.prefetch[candidate].routed then
         slot := slot_at(candidate, s.head[candidate], 0);
         if s.prefetch[candidate].known then
           overflow_head := s.prefetch[candidate].overflow;
@@ -522,7 +557,6 @@ begin
         if overflow_head then
           taken := true;
           n.overflow_valid := true;
-          n.overflow_issued := false;
           n.overflow_header.vc := candidate;
           n.overflow_header.slot := slot;
           n.overflow_header.kind := s.data[slot].kind;
@@ -600,7 +634,8 @@ begin
     s.decision_valid[i] := false;
   end;
   s.overflow_valid := false;
-  s.overflow_issued := false;
+  s.overflow_taken := false;
+  s.owed_count := 0;
   s.write_count := 0;
   for slot: SlotIndex do
     s.sideband[slot].written := false;
@@ -657,6 +692,12 @@ cover "route queue full"
 
 cover "overflow header waits while the queue holds a header"
   s.overflow_valid & s.queue_count > 0;
+
+cover "two overflow lookups under way"
+  ONE_VC | s.owed_count = MAX_OWED;
+
+cover "overflow request offered while a lookup is under way"
+  ONE_VC | s.overflow_valid & !s.overflow_taken & s.owed_count > 0;
 
 cover "write buffer holds two routes"
   ONE_VC | s.write_count >= 2;
