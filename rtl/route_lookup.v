@@ -39,21 +39,35 @@ module route_lookup (
 );
 
     // ISSUE
-    reg lookup_valid;
+    reg       lookup_valid;
+    reg [3:0] queue_passed;     // overflow issues while the queue head waited
 
+    // Overflow requests go first, but the queue head waits behind at most
+    // fifteen of them. Neither side is older in general: a header skips the
+    // queue because older headers fill it, and a backlog of overflow heads
+    // could otherwise hold the queue for good.
     wire port_free = !cfg_valid && !lookup_valid;
-    wire issue_overflow = port_free && overflow_valid;
+    wire queue_first = queue_passed == 4'd15;
+    wire take_overflow = overflow_valid && (!queue_valid || !queue_first);
+    wire issue_overflow = port_free && take_overflow;
 
-    assign queue_pop = port_free && !overflow_valid && queue_valid;
+    assign queue_pop = port_free && !take_overflow && queue_valid;
     assign push_taken = port_free && !overflow_valid && !queue_valid && push_valid;
 
     wire issue = issue_overflow || queue_pop || push_taken;
+
+    always @(posedge clk) begin
+        if (!rst_n || queue_pop)
+            queue_passed <= 4'd0;
+        else if (issue_overflow && queue_valid)
+            queue_passed <= queue_passed + 4'd1;
+    end
 
     reg [23:0] issue_flit;
     reg [2:0]  issue_vc;
 
     always @* begin
-        if (overflow_valid) begin
+        if (take_overflow) begin
             issue_flit = overflow_flit;
             issue_vc = overflow_vc;
         end else if (queue_valid) begin
