@@ -6,6 +6,10 @@ requirements and the plan. Each finding below was worked through as a
 concrete case and fixed in the plan. The last column names the testbench
 run, assertion, model or flow run that covers it.
 
+The change that let two overflow lookups be under way was reviewed the same
+way, by a reviewer who had only the requirements, the plan and the interface
+specification. Its findings follow the first table.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 8 34 28
@@ -145,3 +149,52 @@ run, assertion, model or flow run that covers it.
        and up to two overflow lookups are under way, results in order.
      - Bench runs ``single_word`` and ``workload``
        (``route_decisions_per_cycle``), model ``buffer_pipeline``.
+
+Review of the overflow change
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Four headers fill the route queue on VC 0, then single-word packets
+       stream on VCs 1 to 7 and every header skips the queue. Overflow heads
+       fill every decision slot, so the queue, whose headers are older, is
+       never served and VC 0 stops.
+     - serious
+     - Overflow lookups still go first, but the queue head waits behind at
+       most fifteen of them.
+     - The route unit's issue rule. No directed test yet (open).
+   * - 31 single-word packets on one VC at the full link rate: 11 headers
+       skip the queue and each is routed only as the VC head, about one
+       packet every 13 cycles.
+     - serious
+     - None in this design. Routing from the look-ahead would need the header
+       fields in the sideband. The limit is stated in the plan and the
+       interface specification.
+     - Open, listed in the README.
+   * - A second write of an overflow route into the sideband write buffer,
+       which has no bound for overflow results, could overflow it.
+     - serious
+     - Not present in the RTL: an overflow route goes into the request logic
+       only, and the sideband entry is written once on arrival. The plan now
+       says so.
+     - Buffer assertion that no sideband entry is written twice.
+   * - The offer changes between the lookup start and ``overflow_taken``, so
+       the answer is credited to another VC.
+     - serious
+     - Not present in the RTL: the offer register is held until
+       ``overflow_taken``. The plan now says so.
+     - Buffer assertions on overflow results, bench runs ``single_word`` and
+       ``workload``.
+   * - A header pushed into an empty queue while two older overflow heads
+       are offered is requested in cycle 10.
+     - minor
+     - The interface specification's definition of "without contention"
+       now excludes offered or pending overflow lookups.
+     - Route unit assertion of its share of the bound.
+

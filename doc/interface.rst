@@ -311,7 +311,8 @@ Requests
 * One request and one end notice can be sent in the same cycle.
 * Without contention a request leaves at most 9 core cycles after its header
   word leaves the synchronizer. Without contention means that the route queue is empty,
-  the VC has fewer than two requests waiting and no unrequested packet ahead.
+  no header that skipped the queue is offered or being looked up, the VC has
+  fewer than two requests waiting and no unrequested packet ahead.
 
 Grants
 ~~~~~~
@@ -338,7 +339,9 @@ Throughput
 * Crossbar: one word per core cycle from a standing backlog of packets of two
   words or more, in one VC or across VCs.
 * Routing: one decision every two core cycles, so single-word packets at the
-  full link rate drain at 0.5 packets per core cycle.
+  full link rate drain at 0.5 packets per core cycle when they are spread over
+  several VCs. A backlog of single-word packets in one VC whose headers
+  skipped the full route queue drains at about one packet every 13 cycles.
 
 Resets
 ------

@@ -36,9 +36,21 @@ cycle what happens
 A decision starts every two cycles at most. The route queue holds four
 headers in arrival order. A header that finds it full is written to the
 sideband on arrival as unrouted, and is routed from its VC's prefetch register
-when it reaches the head of the VC, ahead of the queue, since it is older.
-Up to two such lookups are under way at once, so a backlog of headers that
-all skipped the queue is still routed at one decision every two cycles.
+when it reaches the head of the VC. Its route goes into the request logic and
+is never written to the sideband, whose entry was written once on arrival.
+Such overflow lookups go ahead of the queue, but the queue head waits behind
+at most fifteen of them, because neither side is older in general: a header
+skips the queue only because older headers fill it. Up to two overflow
+lookups are under way at once, so a backlog of headers that skipped the queue
+in several VCs is still routed at one decision every two cycles.
+
+Within one VC, a header that skipped the queue is routed only once every
+older word of that VC has left. A backlog of single-word packets that all
+skipped the queue in a single VC therefore drains at about one packet every
+13 cycles (an estimate from the pipeline timing, with grants three cycles
+after each request). Spread over several VCs it drains at one decision every
+two cycles. Routing such headers from the look-ahead would need their header
+fields in the sideband entry, and is not done.
 
 Units and their internal interfaces
 -----------------------------------
@@ -90,9 +102,9 @@ Route unit (``route_unit``: ``route_queue``, ``route_lookup``,
     in queue order, in cycle 5 of their header at the earliest.
   * From the buffer: ``overflow_valid``, ``overflow_vc[2:0]``,
     ``overflow_flit[31:0]``, the oldest waiting VC head that skipped the full
-    queue. The route unit answers with ``overflow_taken`` (a register, high in
-    the cycle after the lookup starts), and the buffer then offers the next
-    such head. Up to two overflow lookups are under way, and their results
+    queue. The offer is held until the route unit answers with
+    ``overflow_taken`` (a register, high in the cycle after the lookup
+    starts), and the buffer then offers the next such head. Up to two overflow lookups are under way, and their results
     come back in the order they started;
     ``release_valid``, ``release_port[5:0]``, ``release_class[1:0]`` at a
     grant.
