@@ -183,7 +183,9 @@ Review of the overflow change
      - Not present in the RTL: an overflow route goes into the request logic
        only, and the sideband entry is written once on arrival. The plan now
        says so.
-     - Buffer assertion that no sideband entry is written twice.
+     - Buffer assertion that no sideband entry is written for a slot whose
+       word has left, and the sideband write buffer's assertion that every
+       route result pairs with a queued header.
    * - The offer changes between the lookup start and ``overflow_taken``, so
        the answer is credited to another VC.
      - serious
