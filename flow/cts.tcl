@@ -26,9 +26,11 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$e
 
 # MEMORIES ON THE REGISTER TREE
 # Each memory is clocked from the ungated leaf of its own clock whose driver
-# stands nearest its clock pin, taken one or more buffers up the tree. The
-# earlier edge spares hold buffers on the memory inputs, which need 55 ps of
-# hold with the derate, and gives the read data that time back.
+# stands nearest its clock pin, taken up the tree through as many buffers as
+# the settings ask. The earlier edge spares hold buffers on the memory
+# inputs, which need 55 ps of hold with the derate, and gives the read data
+# that time back. Only buffers are climbed, since an inverter would turn the
+# edge over.
 foreach {clock_pin clock_net} $memory_clocks {
     lassign [buffer_tree $clock_net] nets
     lassign [$clock_pin getAvgXY] found pin_x pin_y
@@ -57,7 +59,7 @@ foreach {clock_pin clock_net} $memory_clocks {
     }
     for {set level 0} {$level < $memory_clock_advance} {incr level} {
         set buffer [[net_driver $nearest] getInst]
-        if {![is_buffer $buffer]} {
+        if {![is_buffer $buffer] || ![string match BUF* [[$buffer getMaster] getName]]} {
             break
         }
         foreach iterm [$buffer getITerms] {
@@ -69,6 +71,26 @@ foreach {clock_pin clock_net} $memory_clocks {
     $clock_pin connect $nearest
     puts [format "memory %-52s on %-24s %d levels above the leaves" [[$clock_pin getInst] getName] \
         [$nearest getName] $level]
+
+    # The memory's clock must reach its port through buffers and an even
+    # number of inverters, with no clock gate on the way.
+    set net $nearest
+    set inversions 0
+    while {![llength [$net getBTerms]]} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+            error "the clock of [[$clock_pin getInst] getName] passes [expr {$driver eq "NULL" ? "no driver" : [[$driver getInst] getName]}]"
+        }
+        incr inversions [string match INV* [[[$driver getInst] getMaster] getName]]
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[$iterm isInputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+    }
+    if {$inversions % 2} {
+        error "the clock of [[$clock_pin getInst] getName] is inverted"
+    }
 }
 
 # CONSTRAINTS BEHIND THE TREE
@@ -94,6 +116,11 @@ repair_timing -setup -setup_margin $setup_slack_margin
 set before_hold [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_slack_margin
 figure hold_buffers [expr {[llength [$block getInsts]] - $before_hold}]
+
+# PORT BUFFERS
+# After hold repair, which puts buffers on most input ports anyway.
+buffer_ports_alone $port_buffer_cell $ports_without_buffer
+
 detailed_placement
 optimize_mirroring
 

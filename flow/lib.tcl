@@ -419,13 +419,14 @@ proc registers_fed_by {net gates} {
 
 # BUFFER TREES
 # The nets of a tree that starts at a net and runs through buffers and
-# inverters. A net with a single load also leads on through a gate, such as
-# the test mode bypass behind a reset synchronizer.
-proc buffer_tree {net} {
+# inverters. With through_gates, a net with a single load also leads on
+# through a gate, such as the test mode bypass behind a reset synchronizer.
+# A clock tree is walked without it, so that no clock gate is passed.
+proc buffer_tree {net {through_gates 0}} {
     set nets [list $net]
     set buffers 0
     for {set index 0} {$index < [llength $nets]} {incr index} {
-        set single [expr {[net_fanout [lindex $nets $index]] == 1}]
+        set single [expr {$through_gates && [net_fanout [lindex $nets $index]] == 1}]
         foreach iterm [[lindex $nets $index] getITerms] {
             set inst [$iterm getInst]
             if {![$iterm isInputSignal] || [is_register $inst] || !([is_buffer $inst] || $single)} {
@@ -458,7 +459,7 @@ proc net_fanout {net} {
 proc check_buffer_trees {roots fanout_limit} {
     set faults {}
     foreach {label net} $roots {
-        lassign [buffer_tree $net] nets buffers
+        lassign [buffer_tree $net 1] nets buffers
         set widest 0
         foreach tree_net $nets {
             set fanout [net_fanout $tree_net]
@@ -505,6 +506,59 @@ proc read_wires {stage} {
     set spef [file join $build_dir $stage.spef]
     read_spef -corner slow $spef
     read_spef -corner fast $spef
+}
+
+# PORT BUFFERS
+# The buffers or inverters that stand alone at a port: the driver of an
+# output, or every cell that an input reaches. Empty where logic meets the
+# port.
+proc port_buffers {bterm} {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] eq "OUTPUT"} {
+        set driver [net_driver $net]
+        if {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
+            return [list [$driver getInst]]
+        }
+        return {}
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            if {![is_buffer [$iterm getInst]]} {
+                return {}
+            }
+            lappend loads [$iterm getInst]
+        }
+    }
+    return $loads
+}
+
+# Every switching port gets a buffer of its own where logic meets it, placed
+# at its pin, and the port buffers are kept from timing repair, which would
+# otherwise take some out again on short port paths.
+proc buffer_ports_alone {buffer_cell skipped} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set added 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $skipped} {
+            continue
+        }
+        set buffers [port_buffers $bterm]
+        if {![llength $buffers]} {
+            set box [$bterm getBBox]
+            set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+            set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+            set buffers [sta::sta_to_db_inst [insert_buffer -buffer_cell $buffer_cell -net [$net getName] \
+                -location [list [to_um $x] [to_um $y]] -buffer_name port_buffer -net_name port_net]]
+            incr added
+        }
+        foreach buffer $buffers {
+            $buffer setDoNotTouch 1
+        }
+    }
+    figure port_buffers_added $added
 }
 
 # TIMING FIGURES

@@ -79,6 +79,10 @@ set scan_band_height 10.0           ;# serpentine band inside each chain's strip
 set placement_density 0.62
 set setup_slack_margin 0.0
 
+# PORT BUFFERS
+set port_buffer_cell BUFx4_ASAP7_75t_L
+set ports_without_buffer {clk rx_clk scan_en test_mode}   ;# clocks, and controls held in both modes
+
 # CLOCK TREE
 set clock_wire_layer M5
 set clock_root_buffer BUFx16f_ASAP7_75t_L
