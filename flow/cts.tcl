@@ -108,8 +108,8 @@ foreach clock {clk rx_clk} {
 }
 
 # TIMING REPAIR
-# Setup is repaired against the slow corner and hold against the fast one,
-# each with the other corner held.
+# Setup is repaired at the slow corner and hold at the fast one, with both
+# corners timed throughout.
 keep_scan_enable_tree
 repair_design
 repair_timing -setup -setup_margin $setup_slack_margin

@@ -7,8 +7,8 @@ set reports [file join $build_dir reports]
 file mkdir $reports
 
 # GLOBAL ROUTE
-# Without -allow_congestion an overflow stops the stage, and the congestion
-# report shows where it was left.
+# Any overflow left in the congestion table stops the stage before detailed
+# routing, and the congestion report shows where it lies.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_layer_adjustment
 utl::teeStringBegin
