@@ -10,6 +10,7 @@ SIGNOFF ?= signoff
 CONFIG  := signoff/iport.toml
 
 include tools/tools.mk
+include tools/bench.mk
 include flow/flow.mk
 -include model/model.mk
 include checks.mk
@@ -27,7 +28,7 @@ $(PLATFORM_STAMP): scripts/derive_stack.tcl
 	    || { tail -n 30 $(BUILD)/platform.log; exit 1; }
 
 # CI: bench, flow through placement, equivalence, early sign-off, floorplan check
-TEST_STEPS := bench place eqcheck early check-floorplan check-floorplan-test
+TEST_STEPS := bench bench-assert bench-assert-test place eqcheck early check-floorplan check-floorplan-test
 
 test:
 	@mkdir -p $(BUILD); passed=0; failed=0; \
