@@ -145,8 +145,9 @@ specification. Its findings follow the first table.
        0.46 to 0.49 decisions a cycle, because every header in it had skipped
        the full route queue and only one overflow request could be in flight.
      - serious
-     - The route unit acknowledges each overflow request as its lookup starts,
-       and up to two overflow lookups are under way, results in order.
+     - The route unit acknowledges each overflow request in the cycle after
+       its lookup starts, and up to two overflow lookups are under way,
+       results in order.
      - Bench runs ``single_word`` and ``workload``
        (``route_decisions_per_cycle``), model ``buffer_pipeline``.
 

@@ -101,8 +101,8 @@ Route unit (``route_unit``: ``route_queue``, ``route_lookup``,
     ``route_port[5:0]``, ``route_dim[1:0]`` (3: no deroute). Queue results come
     in queue order, in cycle 5 of their header at the earliest.
   * From the buffer: ``overflow_valid``, ``overflow_vc[2:0]``,
-    ``overflow_flit[31:0]``, the oldest waiting VC head that skipped the full
-    queue. The offer is held until the route unit answers with
+    ``overflow_flit[31:0]``, a waiting VC head that skipped the full queue,
+    chosen round robin from the VC after the last one offered. The offer is held until the route unit answers with
     ``overflow_taken`` (a register, high in the cycle after the lookup
     starts), and the buffer then offers the next such head. Up to two overflow lookups are under way, and their results
     come back in the order they started;
