@@ -187,6 +187,15 @@ module iport_tb;
     int           in_reset_fall_cycle = -100;
     int           reserved_count [PORTS][CLASSES];
 
+    // request latency without contention
+    localparam int LATENCY_LIMIT = 9;
+    int           unrequested = 0;               // routed headers taken and not yet requested
+    bit           unrequested_unsure = 1'b1;     // a reset may have lost some, until the port is idle
+    realtime      watch_written [MAX_VCS][$];    // when the header's FIFO entry and write pointer were written
+    int           watch_synced [MAX_VCS][$];     // first core edge after that, which loads the pointer synchronizer
+    int           latency_worst = 0;
+    int           latency_checked = 0;
+
     initial begin
         if (!$value$plusargs("test=%s", test_name))
             test_name = "workload";
@@ -277,6 +286,17 @@ module iport_tb;
         if (alloc_req_valid === 1'b1) begin
             board.request(int'(alloc_req_vc), int'(alloc_req_port), int'(alloc_req_class), int'(alloc_req_length));
             reserved_count[int'(alloc_req_port)][int'(alloc_req_vc) % 4]++;
+            check_latency(int'(alloc_req_vc));
+        end
+        for (int v = 0; v < MAX_VCS; v++)
+            foreach (watch_synced[v][index])
+                if (watch_synced[v][index] < 0 && $realtime > watch_written[v][index])
+                    watch_synced[v][index] = cycle;
+        if (unrequested_unsure) begin
+            if (link_idle() && board.outstanding_words() == 0 && board.outstanding_requests() == 0) begin
+                unrequested = 0;
+                unrequested_unsure = 1'b0;
+            end
         end
         if (alloc_end_valid === 1'b1)
             board.end_notice(int'(alloc_end_vc));
@@ -305,6 +325,7 @@ module iport_tb;
             core_reset_pending = 1'b0;
             board.core_reset(cycle, $realtime);
             clear_reservations();
+            forget_latency(1'b0);
         end
         if (alloc_in_reset === 1'b1 && !in_reset_seen) begin
             in_reset_seen = 1'b1;
@@ -331,6 +352,54 @@ module iport_tb;
         if (alloc_grant_valid === 1'b1)
             $display("TRACE %0d grant vc %0d", cycle, alloc_grant_vc);
     endtask
+
+    // A header taken while every earlier one was requested meets an empty route queue. With
+    // fewer than two requests waiting on its VC it meets no contention. Configuration requests
+    // and invalid headers in the 16 link cycles before are kept out, since they hold the
+    // route table port or header decode.
+    task automatic watch_latency(packet_record packet);
+        if (!board.link_blocked && packet.kind == KIND_DATA) begin
+            if (!unrequested_unsure && unrequested == 0 && board.waiting(packet.vc) < 2
+                && $realtime - board.last_special_time > 16 * RX_PERIOD) begin
+                watch_written[packet.vc].push_back($realtime + 2 * RX_PERIOD);
+                watch_synced[packet.vc].push_back(-1);
+            end
+        end
+        if (!board.link_blocked && (packet.kind == KIND_DATA || packet.kind == KIND_CONFIG))
+            unrequested++;
+    endtask
+
+    // The link register takes the header one link cycle after it is driven and the FIFO one
+    // cycle later. The two-stage synchronizer then passes the pointer, and the output register
+    // holds the word from the edge after (cycle 0). A request loaded at the edge that ends
+    // cycle n is seen here one edge later.
+    task automatic check_latency(int vc);
+        int latency;
+        int synced;
+        unrequested--;
+        if (unrequested < 0)
+            forget_latency(1'b1);
+        if (watch_synced[vc].size() == 0)
+            return;
+        void'(watch_written[vc].pop_front());
+        synced = watch_synced[vc].pop_front();
+        latency = cycle - synced - 3;
+        latency_checked++;
+        if (latency > latency_worst)
+            latency_worst = latency;
+        if (synced < 0 || latency > LATENCY_LIMIT)
+            board.fail($sformatf("request of VC %0d without contention in cycle %0d after its header left the synchronizer, not %0d or less",
+                                 vc, latency, LATENCY_LIMIT));
+    endtask
+
+    function automatic void forget_latency(bit unsure);
+        unrequested = 0;
+        unrequested_unsure = unsure;
+        for (int v = 0; v < MAX_VCS; v++) begin
+            watch_written[v].delete();
+            watch_synced[v].delete();
+        end
+    endfunction
 
     task automatic track_resets();
         rst_previous = (rst_n === 1'b1);
@@ -627,6 +696,8 @@ module iport_tb;
                 late_after_release++;
         end else begin
             board.link_word(packet, index, $realtime + RX_PERIOD);
+            if (index == 0)
+                watch_latency(packet);
         end
         if (trace)
             $display("TRACE %0d link vc %0d word %0d of %0d flit0 %h%s", cycle, vc, index, packet.length, packet.data[index][31:0],
@@ -925,6 +996,8 @@ module iport_tb;
             board.route_check();
             $display("NOTE: %0d link words, %0d discarded (%0d of them late), %0d crossbar words, %0d requests, %0d core cycles",
                      board.link_words, board.discarded_words, board.late_words, xbar_total, board.requests_seen, cycle);
+            $display("NOTE: %0d requests without contention checked, the latest in cycle %0d after its header left the synchronizer",
+                     latency_checked, latency_worst);
             if (board.errors == 0)
                 $display("BENCH PASS");
             else
@@ -1657,6 +1730,124 @@ module iport_tb;
             route_case("reservations released by the grants", 0, header, 1, 1'b0);
             set_register(2, 32'd0);
             saturation_case();
+            reservation_sweep();
+            latency_sweep();
+        endtask
+
+        // Two-word packets one at a time on every VC, 64 on each so that the packet numbers
+        // wrap, each sent once the one before is requested. Every request is held to the
+        // nine-cycle bound.
+        task automatic latency_sweep();
+            int first_checked;
+            first_checked = latency_checked;
+            grant_mode = GRANT_PROMPT;
+            wait_quiet(2000);
+            for (int v = 0; v < board.num_vcs; v++)
+                for (int index = 0; index < 64; index++) begin
+                    request_record entry;
+                    int known_requests;
+                    known_requests = board.request_log[v].size();
+                    queue_packet(data_packet(v, sweep_header(index % 3, index % 15 + 1, -1, index), 2));
+                    wait_request(v, known_requests, entry);
+                end
+            wait_quiet(2000);
+            grant_mode = GRANT_MANUAL;
+            $display("NOTE: case request latency of single packets on every VC: %0d requests checked", latency_checked - first_checked);
+        endtask
+
+        // Header of a single-word class 0 packet with SELF at 0: offset k in dimension d, and
+        // offset 1 in dimension other_dimension unless that is negative.
+        function automatic logic [31:0] sweep_header(int dimension, int offset, int other_dimension, int user);
+            int field [3];
+            for (int d = 0; d < 3; d++)
+                field[d] = 0;
+            field[dimension] = offset;
+            if (other_dimension >= 0)
+                field[other_dimension] = 1;
+            return make_header(field[0], field[1], field[2], 0, 0, 0, 0, user);
+        endfunction
+
+        task automatic sweep_packet(string name, int vc, logic [31:0] header, int stated, bit grant);
+            packet_record packet;
+            request_record entry;
+            int known_requests;
+            known_requests = board.request_log[vc].size();
+            packet = data_packet(vc, header, 1);
+            queue_packet(packet);
+            wait_request(vc, known_requests, entry);
+            if (entry.port != stated)
+                board.fail($sformatf("case %s: VC %0d header %h requested port %0d, expected %0d", name, vc, header, entry.port,
+                                     stated));
+            if (grant)
+                wait_left(packet);
+        endtask
+
+        // After a core reset with level 9 on every network port, each port must cost 0 again.
+        // SELF is 0 and routing minimal, and a probe can take the port or one of another
+        // dimension whose cost is 0 or 1.
+        task automatic cleared_sweep();
+            int mismatches;
+            mismatches = board.errors;
+            grant_mode = GRANT_PROMPT;
+            for (int p = 0; p < 45; p++) begin
+                int dimension;
+                dimension = p / 15;
+                if (p == 30) begin
+                    set_level(0, 0, 1);
+                    settle_bus();
+                end
+                sweep_packet($sformatf("port %0d cleared by the reset", p), 0, sweep_header(dimension, p % 15 + 1, (dimension + 1) % 3, p),
+                             p, 1'b1);
+            end
+            set_level(0, 0, 0);
+            settle_bus();
+            grant_mode = GRANT_MANUAL;
+            if (board.errors == mismatches)
+                $display("NOTE: case every network port cleared by the reset: correct");
+        endtask
+
+        // Every network port in class 0: a decision must reserve it, a grant of another port
+        // must leave that reservation alone, and its own grant must release it. A probe that
+        // can take the port or one of another dimension shows the reservation.
+        task automatic reservation_sweep();
+            int mismatches;
+            mismatches = board.errors;
+            set_register(0, 32'd0);
+            set_register(2, 32'd0);
+            for (int p = 0; p < 45; p++)
+                set_level(p, 0, 0);
+            settle_bus();
+            for (int p = 0; p < 45; p++) begin
+                int dimension;
+                int offset;
+                int other_dimension;
+                int other_port;
+                int other_offset;
+                string name;
+                dimension = p / 15;
+                offset = p % 15 + 1;
+                other_dimension = (dimension + 1) % 3;
+                other_port = network_port(other_dimension, 1);
+                other_offset = offset % 15 + 1;
+                if (p == 30) begin
+                    set_level(0, 0, 1);
+                    settle_bus();
+                end
+                name = $sformatf("reservation of port %0d", p);
+                sweep_packet(name, 0, sweep_header(dimension, offset, -1, p), p, 1'b0);
+                sweep_packet(name, 4, sweep_header(dimension, other_offset, -1, p), network_port(dimension, other_offset), 1'b1);
+                sweep_packet(name, 4, sweep_header(dimension, offset, other_dimension, p), other_port, 1'b0);
+                release_all(0);
+                release_all(4);
+                wait_quiet(2000);
+                wait_cycles(6);
+                name = $sformatf("release of port %0d", p);
+                sweep_packet(name, 4, sweep_header(dimension, offset, other_dimension, p), p, 1'b1);
+            end
+            set_level(0, 0, 0);
+            settle_bus();
+            if (board.errors == mismatches)
+                $display("NOTE: case reservation and release of every network port: correct");
         endtask
 
         // Send a probe header that can take port 1 or port 16 and compare its request.
@@ -1859,6 +2050,7 @@ module iport_tb;
             #(0.41);
             rx_rst_n = 1'b0;
             board.rx_reset($realtime, LOSS_WINDOW);
+            forget_latency(1'b1);
             #(length);
             rx_rst_n = 1'b1;
         endtask
@@ -2012,6 +2204,10 @@ module iport_tb;
             config_access(0, 1'b1, 1, 16 * 4 + 0, 32'h0, 1'b1);
             config_access(0, 1'b1, 2, 16 * 4 + 0, 32'h0, 1'b1);
             set_register(2, 32'd1);
+            for (int p = 0; p < 45; p++) begin
+                port_levels[p] = 16'h9999;
+                send_levels(p, port_levels[p]);
+            end
             for (int c = 0; c < CLASSES; c++) begin
                 set_level(4, c, 9);
                 set_level(3, c, 0);
@@ -2029,13 +2225,15 @@ module iport_tb;
                     end
                 end
             join
-            port_levels[4] = '0;
+            for (int p = 0; p < PORTS; p++)
+                port_levels[p] = '0;
             wait_ready(400);
             wait_credits_settled(2000);
             set_register(1, 32'd0);
             set_register(2, 32'd1);
             route_case("levels cleared by the reset", 0, make_header(5, 0, 0, 0, 0, 4, 0, 0), 4, 1'b0);
             set_register(2, 32'd0);
+            cleared_sweep();
 
             // earliest access after reset
             grant_mode = GRANT_PROMPT;
