@@ -65,3 +65,7 @@ $(EQUIV_DIR)/passed: $(EQUIV_NETLIST) $(SYNTH_NETLIST) tools/eqcheck/job.yaml to
 	    || { tail -n 20 eqcheck.out; exit 1; }
 	grep -h "Verdict" $(EQUIV_DIR)/eqcheck.out
 	touch $@
+
+# CLOCK TREE
+# The tree builder spends skew on timing unless it is bounded.
+PNR_TREE_OPTIONS := -max_skew 25
