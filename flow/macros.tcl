@@ -10,11 +10,13 @@ set site [[lindex [$block getRows] 0] getSite]
 set site_width [to_um [$site getWidth]]
 set row_height [to_um [$site getHeight]]
 
-# Lower-left corners go on the site and row grid, so cut rows end cleanly.
+# Lower-left corners go on the site grid in x, so cut rows end cleanly, and
+# on a multiple of 2.16 um in y, the common multiple of the row height and the
+# M4 pitch, so that the memories' M4 pins sit on routing tracks.
 proc place_on_grid {inst x y orientation} {
-    global core_left core_bottom site_width row_height macro_halo
+    global core_left core_bottom site_width macro_pitch_y macro_halo
     set x [expr {$core_left + round(($x - $core_left) / $site_width) * $site_width}]
-    set y [expr {$core_bottom + round(($y - $core_bottom) / $row_height) * $row_height}]
+    set y [expr {$core_bottom + round(($y - $core_bottom) / $macro_pitch_y) * $macro_pitch_y}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
     set box [$inst getBBox]

@@ -101,6 +101,8 @@ foreach net_name {VDD VSS} {
 # alone, which would leave out the M6 pins. Every pin's centre is therefore
 # written out as a feed point, in the form of the power sources setting.
 set sources [open [file join $build_dir supply_sources.toml] w]
+puts $sources "# Feed points at the supply pins, written by flow/pdn.tcl"
+puts $sources {[power]}
 foreach net_name {VDD VSS} {
     set points {}
     foreach bpin [[$block findBTerm $net_name] getBPins] {

@@ -20,6 +20,7 @@ set data_memory_master sram2p_256x64
 set sideband_memory_master sram2p_256x32
 set route_table_master fakeram7_256x32
 set macro_halo 2.0
+set macro_pitch_y 2.16               ;# eight rows, 45 M4 tracks
 set memory_gap 1.2                  ;# stacked memories keep to the row grid
 set east_band_width 14.0            ;# prefetch, output and allocator registers
 set pin_channel 8.0                 ;# from a macro's pin edge to its neighbour
