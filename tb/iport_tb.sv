@@ -996,8 +996,9 @@ module iport_tb;
             board.route_check();
             $display("NOTE: %0d link words, %0d discarded (%0d of them late), %0d crossbar words, %0d requests, %0d core cycles",
                      board.link_words, board.discarded_words, board.late_words, xbar_total, board.requests_seen, cycle);
-            $display("NOTE: %0d requests without contention checked, the latest in cycle %0d after its header left the synchronizer",
-                     latency_checked, latency_worst);
+            if (latency_checked > 0)
+                $display("NOTE: %0d requests without contention checked, the latest in cycle %0d after its header left the synchronizer",
+                         latency_checked, latency_worst);
             if (board.errors == 0)
                 $display("BENCH PASS");
             else
