@@ -15,9 +15,9 @@ include flow/flow.mk
 -include model/model.mk
 include checks.mk
 
-.PHONY: all platform test bench early signoff clean
+.PHONY: all platform views test bench early signoff clean
 
-all: place
+all: eco
 
 # DERIVED STACK
 platform: $(PLATFORM_STAMP)
@@ -49,7 +49,14 @@ bench:
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/flow/place.def -j $(THREADS) --out $(BUILD)/signoff/early
 
-signoff:
+# Memory views, rebuilt for sign-off's comparison with the committed ones
+views: $(BUILD)/views/sram2p_256x64.lib
+
+$(BUILD)/views/sram2p_256x64.lib: scripts/make_sram_views.tcl
+	mkdir -p $(BUILD)/views
+	tclsh scripts/make_sram_views.tcl $(BUILD)/views
+
+signoff: views eco
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS)
 	$(MAKE) checks
 
