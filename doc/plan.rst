@@ -208,7 +208,9 @@ plan in four places:
   8 link cycles of the fall.
 * A header could be sent while its route was still waiting in the sideband
   write buffer behind arrivals, and the late write then landed in a freed
-  slot. A word that leaves cancels its pending entry in the write buffer.
+  slot. A word now leaves only after its sideband entry has been written and
+  read, so no write can come after it (an assertion in the buffer checks
+  this).
 * The two-entry write buffer overflowed behind the four-entry route queue
   when seven VCs started packets in consecutive cycles and their second words
   followed at the link rate. The write buffer holds at least four entries.
