@@ -26,9 +26,14 @@ foreach library [[ord::get_db] getLibs] {
 }
 set site_width [to_um [$site getWidth]]
 set row_height [to_um [$site getHeight]]
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [expr {round(sqrt($core_area / $core_aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {round($core_aspect_ratio * $core_width / $row_height) * $row_height}]
+# The outline is frozen once the RTL is. Before that it follows the area.
+if {[info exists frozen_core]} {
+    lassign $frozen_core core_width core_height
+} else {
+    set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+    set core_width [expr {round(sqrt($core_area / $core_aspect_ratio) / $site_width) * $site_width}]
+    set core_height [expr {round($core_aspect_ratio * $core_width / $row_height) * $row_height}]
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 
