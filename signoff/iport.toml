@@ -61,3 +61,34 @@ reason = "the length is counted only for a packet not yet requested, which canno
 module = "request_control"
 text = ["route_fresh && route_in_time && route_paired_vc", "else if (deadline[index] != 2'd0)"]
 reason = "the counter serves only the nine-cycle assertion; a queue result that arrives in its cycle 5 is requested at once, so the counter is never armed"
+
+# CLOCK DOMAIN CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.u_fifo.read_gray", "u_ingress.u_fifo.write_gray"]
+reason = "Gray-coded FIFO pointers: one bit changes per step, each bit through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset.rx_side_active"]
+reason = "level that the receive side is out of reset and has seen the core leave reset, synchronized into clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress.u_fifo.g_entry[*].word"]
+to = ["u_ingress.u_fifo.read_word"]
+reason = "FIFO storage is read only after the entry's write pointer has passed the two-stage synchronizer into clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_core_seen_sync.first_stage", "u_reset.u_core_seen_sync.second_stage", "u_reset.u_core_sync.first_stage", "u_reset.u_core_sync.second_stage"]
+modes = ["func"]
+reason = "core reset pin into its reset synchronizers in clk and in rx_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n"]
+to = ["u_reset.u_rx_seen_sync.first_stage", "u_reset.u_rx_seen_sync.second_stage", "u_reset.u_rx_sync.first_stage", "u_reset.u_rx_sync.second_stage"]
+modes = ["func"]
+reason = "receive reset pin into its reset synchronizers in rx_clk and in clk"
