@@ -48,3 +48,43 @@ slow corner (SS, 0.63 V, 100 C) in ``func`` unless the record says otherwise.
      - n/a
      - n/a
      - n/a
+   * - `placement-2 <placement-trial.rst>`_
+     - b6b689e
+     - detailed placement (CI, clean checkout)
+     - +65.4
+     - 0
+     - not run
+     - not run
+     - not run
+     - 45,830 placed
+     - 54.1% after placement
+   * - `route-1 <route-1.rst>`_
+     - 21b622b
+     - routed, ECO (nothing to fix)
+     - +30.4 (flow)
+     - 0
+     - +4.7 (flow)
+     - 0
+     - 0 router violations
+     - 49,001
+     - 7,389 standard cells + 4,213 macros
+   * - `signoff-1 <signoff-1.rst>`_
+     - f5ebf15
+     - whole sign-off
+     - +59.7
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 49,001
+     - core 20,217, die 21,498
+   * - `crossings-1 <signoff-1.rst>`_
+     - 21b622b
+     - sign-off crossings alone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
