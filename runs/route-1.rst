@@ -19,8 +19,9 @@ slow corner is 231 ps for ``clk`` and 180 ps for ``rx_clk``, with the tree's
 skew bounded at 25 ps.
 
 The first attempt stopped at global routing with one track of overflow on one
-gcell edge, twice on the same netlist with the placement moved. More
-congestion iterations and a lighter adjustment on M6 and M7 left it at one.
+gcell edge. Each of three changes, tried one at a time, still left one edge
+over: 100 congestion iterations in place of 50, a lighter adjustment on M6
+and M7, and a placement density of 0.58 in place of 0.62. None was kept.
 The router's report placed it on M2, against the adjusted capacity, with free
 tracks left on that edge; M2 carries 16% of its tracks. A lighter adjustment
 on M2 alone (0.20 against 0.25 on the other layers) removed it, and detailed
