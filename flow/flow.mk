@@ -35,7 +35,7 @@ gds_merge = mkdir -p $(FLOW_BUILD)/logs && set -o pipefail && \
                 2>&1 | tee $(FLOW_BUILD)/logs/$(basename $(notdir $(2)))_gds.log
 
 # STAGES
-.PHONY: floorplan global-place place cts route final gds eco check-floorplan check-floorplan-test
+.PHONY: floorplan global-place place cts route final gds eco handoff check-floorplan check-floorplan-test
 
 floorplan: $(FLOW_BUILD)/scan.odb
 global-place: $(FLOW_BUILD)/stitch.odb
@@ -96,6 +96,34 @@ $(FLOW_BUILD)/eco.def $(FLOW_BUILD)/eco.v: $(FLOW_BUILD)/eco.odb
 
 $(FLOW_BUILD)/eco.gds: flow/gds.py $(FLOW_BUILD)/eco.def $(FLOW_PLATFORM) $(FLOW_MEMORY_LEFS)
 	$(call gds_merge,$(FLOW_BUILD)/eco.def,$@)
+
+# HANDOFF
+# Views for chip integration, from the database that the ECO stage wrote.
+# Each corner's timing model is written in a session of its own.
+HANDOFF_DIR     := $(FLOW_BUILD)/handoff
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_SDC     := $(HANDOFF_DIR)/func.sdc
+
+handoff: $(HANDOFF_DIR)/iport.lef
+
+$(HANDOFF_DIR)/iport.lef: flow/handoff.tcl $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco.gds $(FLOW_COMMON)
+	mkdir -p $(HANDOFF_DIR)
+	sed '/^set_driving_cell/d' $(FLOW_SDC) > $(HANDOFF_SDC)
+	! grep -q set_driving_cell $(HANDOFF_SDC)
+	for corner in $(HANDOFF_CORNERS); do \
+	    $(FLOW_ENV) STAGE_INPUT=$(FLOW_BUILD)/eco.odb HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) \
+	        HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_SPEF=$(FLOW_BUILD)/eco.spef \
+	        $(PNR) -no_init -exit -threads $(FLOW_THREADS) $< > $(HANDOFF_DIR)/handoff_$$corner.log 2>&1 \
+	        || { tail -n 30 $(HANDOFF_DIR)/handoff_$$corner.log; exit 1; }; \
+	done
+	cp $(FLOW_BUILD)/eco.v $(HANDOFF_DIR)/iport.v
+	cp $(FLOW_BUILD)/eco.gds $(HANDOFF_DIR)/iport.gds
+	cp $(FLOW_BUILD)/eco.spef $(HANDOFF_DIR)/iport.spef
+	cp $(FLOW_SDC) $(HANDOFF_DIR)/iport.sdc
+	HANDOFF_CHECK=1 HANDOFF_DIR=$(HANDOFF_DIR) PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
+	    openroad -no_init -exit -threads 1 flow/handoff.tcl > $(HANDOFF_DIR)/check.log 2>&1 \
+	    || { tail -n 30 $(HANDOFF_DIR)/check.log; exit 1; }
+	grep '^handoff' $(HANDOFF_DIR)/check.log
 
 # FLOORPLAN CHECK
 check-floorplan: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/floorplan.odb scripts/check_floorplan.tcl
