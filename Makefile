@@ -17,7 +17,7 @@ include checks.mk
 
 .PHONY: all platform views test bench early signoff clean
 
-all: eco
+all: eco handoff
 
 # DERIVED STACK
 platform: $(PLATFORM_STAMP)

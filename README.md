@@ -67,8 +67,10 @@ Open:
   directed test holds the queue under a sustained stream of overflow heads.
 - The memories have project views with typical timing only, and no GDS:
   they are black boxes in DRC and LVS.
-- The hand-off views (LEF, Liberty timing model, SPEF) are not written by
-  `make` yet.
+- The hand-off views (`make handoff`: abstract LEF, timing models at SS, TT
+  and FF, netlist, GDS, SPEF, SDC, and `scripts/derive_stack.tcl`) are
+  written but not yet checked beyond their pin lists. The flow extracts one
+  SPEF for all corners.
 - Flat timing across a hierarchy does not apply: the block is one flat level.
 
 ## Using it
@@ -81,8 +83,8 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the bench again with the RTL assertions on and its failing run, the
 flow from synthesis through placement, the equivalence check of the placed
 netlist, the early sign-off check on the placed design, and the floorplan and
-scan check with its failing run. `make` builds through the routed GDS and the
-ECO stage, and `make signoff` runs the whole sign-off and the project's own
+scan check with its failing run. `make` builds through the routed GDS, the
+ECO stage and the hand-off views in `build/flow/handoff/`, and `make signoff` runs the whole sign-off and the project's own
 checks (`make checks`). `make model` runs the protocol models (outside CI,
 needs the `rumur` package).
 
