@@ -28,6 +28,8 @@ technology.load(tech_file)
 options = technology.load_layout_options
 options.lefdef_config.lef_files = [os.path.abspath(path) for path in lef_files.split()]
 options.lefdef_config.read_lef_with_def = False
+# Placement fences are no layout and would land on a layer the kit lacks.
+options.lefdef_config.produce_regions = False
 layout = db.Layout()
 layout.dbu = DBU
 layout.read(def_file, options)
