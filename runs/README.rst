@@ -88,3 +88,13 @@ slow corner (SS, 0.63 V, 100 C) in ``func`` unless the record says otherwise.
      - n/a
      - n/a
      - n/a
+   * - `checks-1 <checks-1.rst>`_
+     - 21b622b
+     - the project's own checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 49,001
+     - n/a
