@@ -18,7 +18,7 @@ typical-only views, so slack, power and IR drop are estimates.
 
 | target | limit | measured |
 |---|---|---|
-| core clock `clk`, setup at SS, func | 1.111 ns | +59.7 ps WNS, TNS 0 |
+| core clock `clk`, setup at SS, func | 1.111 ns | +59.7 ps WNS, TNS 0 (placed, ideal clocks: +65.4 ps, run placement-2) |
 | receive clock `rx_clk` | 1.28 ns | met (in the setup figure above) |
 | hold at FF (and SS, TT), func and shift | 0 | +4.3 ps worst |
 | port budgets (link 576, credit 444, cbus 500, alloc and xbar 722 ps) | as the limits | sign-off `sdc`, `constrained`, `slack` pass |
