@@ -98,3 +98,23 @@ slow corner (SS, 0.63 V, 100 C) in ``func`` unless the record says otherwise.
      - n/a
      - 49,001
      - n/a
+   * - `signoff-2 <signoff-2.rst>`_
+     - 21b622b
+     - whole sign-off, SIGNOFF PASS
+     - +59.7
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 49,001
+     - core 20,217, die 21,498
+   * - `gds-2 <signoff-2.rst>`_
+     - 21b622b and the GDS merge without fences
+     - DRC, LVS and rebuilt views on the new GDS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - see record
+     - 49,001
+     - n/a

@@ -12,9 +12,10 @@ and is placed 64 times in the switch.
 <img src="runs/route.png" width="150" alt="routed iport: route tables in the north half, sideband and data memory column in the east">
 
 The figures below come from commit 21b622b: the layout that its flow builds
-(`make eco`) and a whole run of the sign-off command on it (run `signoff-1` in
-[runs/README.rst](runs/README.rst)). Memory timing and power rest on
-typical-only views, so slack, power and IR drop are estimates.
+(`make eco`) and a whole run of the sign-off command on it, which gave
+SIGNOFF PASS (run `signoff-2` in [runs/README.rst](runs/README.rst)).
+Memory timing and power rest on typical-only views, so slack, power and IR
+drop are estimates.
 
 | target | limit | measured |
 |---|---|---|
@@ -45,32 +46,37 @@ Closed:
   coverage of 99.5% of lines and 99.8% of branches and 27 of 30 and 19 of 20
   mutants caught. The RTL assertions run in a second pass of the bench
   (`make bench-assert`), because the sign-off bench builds without them.
-- The flow from synthesis to a routed GDS, with a scripted ECO stage.
-- A whole sign-off run (`signoff-1`): 28 checks passed. Crossings failed for
-  want of `[[crossing]]` entries, which were then added and pass on their own
-  (`crossings-1`). The record check failed because no record existed yet.
+- The flow from synthesis to a routed GDS, with a scripted ECO stage and the
+  hand-off views.
+- Sign-off: a whole run of the sign-off command gave SIGNOFF PASS
+  (`signoff-2`), and the project's own checks pass: scan shift through all
+  eight chains, no unknown control output after reset, SLVT share, grid track
+  share, no GDS shape above M7, and the clock trees (`checks-1`). The GDS
+  check first found the placement fence on a layer of its own; the GDS was
+  streamed again without it and DRC and LVS passed again (`gds-2`).
+  `signoff/pending` is empty of rows, so it is not kept.
 - RTL freeze: the RTL is frozen at commit 21b622b. The measured area is
   5,495 um2 of standard cells and 4,213 um2 of memories, which at 48% and
   aspect 1.6 gives a core of 112.428 x 179.820 um and a die of 116.748 x
-  184.140 um. An RTL change from now on needs a reason from a report, a
-  review or a failing test, written in its commit.
+  184.140 um, now fixed in `flow/settings.tcl`. An RTL change from now on
+  needs a reason from a report, a review or a failing test, written in its
+  commit.
 
 Open:
 
-- The block is not signed off: the whole sign-off run with the crossing
-  entries and the recorded figures has not given SIGNOFF PASS yet (see
-  [signoff/pending](signoff/pending)).
+- `make signoff` has not been run from a clean checkout in one piece; its
+  parts ran one after the other on one build folder.
 - A backlog of single-word packets in one VC whose headers skipped the full
   route queue drains at about one packet every 13 cycles, not one every two
   (doc/plan.rst, section Pipeline). No bench run measures it.
 - The route queue head waits behind at most fifteen overflow lookups. No
   directed test holds the queue under a sustained stream of overflow heads.
 - The memories have project views with typical timing only, and no GDS:
-  they are black boxes in DRC and LVS.
+  they are black boxes in DRC and LVS, and their figures are estimates.
 - The hand-off views (`make handoff`: abstract LEF, timing models at SS, TT
   and FF, netlist, GDS, SPEF, SDC, and `scripts/derive_stack.tcl`) are
-  written but not yet checked beyond their pin lists. The flow extracts one
-  SPEF for all corners.
+  checked only for their pin lists. The flow extracts one SPEF for all
+  corners.
 - Flat timing across a hierarchy does not apply: the block is one flat level.
 
 ## Using it
@@ -103,6 +109,6 @@ step.
 | `flow/` | the layout flow, one script per stage |
 | `scripts/` | the derived seven-layer stack, the project's own checks, the layout picture |
 | `model/` | Murphi models of the credit protocol and the buffer pipeline |
-| `signoff/` | sign-off configuration, locked limits, supply feed points, pending list |
+| `signoff/` | sign-off configuration, locked limits, supply feed points |
 | `doc/` | the plan, the interface specification, the design review |
 | `runs/` | the run table, run records and the layout pictures |
