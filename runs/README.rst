@@ -110,11 +110,11 @@ slow corner (SS, 0.63 V, 100 C) in ``func`` unless the record says otherwise.
      - core 20,217, die 21,498
    * - `gds-2 <signoff-2.rst>`_
      - 21b622b and the GDS merge without fences
-     - DRC, LVS and rebuilt views on the new GDS
+     - DRC, LVS and rebuilt views on the new GDS, all pass
      - n/a
      - n/a
      - n/a
      - n/a
-     - see record
+     - 0
      - 49,001
      - n/a

@@ -18,7 +18,14 @@ signoff-1, after the crossing entries had been added (commit 21b622b). It took
 The figures equal those of signoff-1. Afterwards the project's GDS check found
 the receive domain's placement fence drawn on GDS layer 26 (checks-1). The GDS
 was streamed again without it, and DRC, LVS and the comparison of rebuilt
-views were run again on the new GDS (run gds-2).
+views were run again on the new GDS (run gds-2):
+
+.. code-block:: text
+
+   PASS  rebuilt      5 of 5 items passed, 0 s
+   PASS  lvs          7 of 7 items passed, 203 s
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 46 of the die's 228 windows; --seed draws others
 
 What this run does not cover: a ``make signoff`` from a clean checkout in one
 piece (the flow, the sign-off command and the project's checks ran one after
