@@ -87,7 +87,8 @@ port                  dir   width  meaning
 ``alloc_req_valid``   out   1      a request for the next unrequested routed packet of a VC
 ``alloc_req_vc``      out   3      VC of the packet
 ``alloc_req_port``    out   6      output port from the route result
-``alloc_req_class``   out   2      VC class of the packet
+``alloc_req_class``   out   2      class of ``alloc_req_out_vc``
+``alloc_req_out_vc``  out   3      VC of the packet on the next link (see Output VC)
 ``alloc_req_length``  out   6      packet length in words, or 0 if the tail is not buffered yet
 ``alloc_end_valid``   out   1      end notice for the oldest request of ``alloc_end_vc`` sent with length 0
 ``alloc_end_vc``      out   3      VC of the end notice
@@ -106,7 +107,7 @@ port            dir   width  meaning
 ``xbar_data``   out   256    the word, header flit updated as below
 ``xbar_count``  out   4      valid flits, as received (0 for a closing word)
 ``xbar_tail``   out   1      the word ends its packet
-``xbar_vc``     out   3      VC of the word
+``xbar_vc``     out   3      VC of the word on the next link (see Output VC)
 =============== ===== ====== ===========================================================
 
 Every east output leaves a register, and every east input is registered
@@ -130,7 +131,8 @@ bits      field         meaning
 19:17     ``deroute``   bit ``17+d`` is set once the packet has derouted in dimension ``d``
 23:20     ``partition`` traffic partition, selects the route table entry
 25:24     ``type``      0 data, 1 configuration request, 2 configuration reply, 3 data
-31:26     ``user``      carried unchanged
+28:26     ``hops``      network hops the packet has taken, 0 when a terminal sends it
+31:29     ``user``      carried unchanged
 ========= ============= ==========================================================
 
 Invalid packets
@@ -140,6 +142,13 @@ Invalid packets
   its words. One credit is returned for each discarded word.
 * A word on a VC at or above ``NUM_VCS`` is discarded. No credit is returned,
   since the upstream never held one for that VC.
+* A packet that would leave this switch on a network port (0 to 44) with a
+  ``hops`` field of ``NUM_VCS`` or more is discarded with all its words, and
+  one credit is returned for each. A data packet leaves on a network port when
+  one of its coordinates differs from ``SELF``, and a listed packet (see
+  Configuration) when the first entry of its list is below 45.
+* A single-word packet of type 1 or 2 whose list length (flit 4, bits 2:0) is
+  5 to 7 is discarded, and one credit is returned.
 * The error counter (register ``ERRORS``) counts each discarded header word.
 
 Routing
@@ -177,7 +186,8 @@ is in cycle ``n + 2`` or later. A bus update never changes ``reserved``.
 Hop choice
 ~~~~~~~~~~
 
-A decision is made for each routed header, with ``c`` the class of its VC.
+A decision is made for each header routed by its destination. For a network
+port ``c`` is ``hops mod 4``, the class of its output VC (see Output VC).
 Dimension ``d`` is unaligned when ``dest_d != self_d``. For an unaligned
 dimension:
 
@@ -196,21 +206,67 @@ The decision takes the best candidate of the unaligned dimension with the
 lowest cost, the lowest ``d`` on a tie. With all dimensions aligned it takes
 terminal port ``45 + terminal``. While ``CONTROL.adaptive`` is 0 the route
 tables are not read for decisions and their contents do not matter.
+A listed packet takes the first port of its list without a decision.
 
-A decision reserves its port and class: ``reserved[p][c]`` rises by one. The
-grant of that packet's request lowers it by one, within four cycles of the
-grant on the pins. A decision sees the reservation of the decision before it.
-At most one decision starts every two cycles.
+Every routed header reserves its port and the class of its output VC:
+``reserved[p][c]`` rises by one. The grant of that packet's request lowers
+it by one, within four cycles of the grant on the pins. A decision sees the
+reservation of the decision before it. At most one route (decision or
+listed) starts every two cycles.
+
+Output VC
+~~~~~~~~~
+
+Each network hop moves a packet one VC up, so the VCs that a packet holds
+rise along its path and no cycle of buffers can wait on itself. A route by
+destination has at most two hops in each dimension, six in all, and a
+``NUM_VCS`` of 6 or more covers them.
+
+* A packet that leaves on a network port goes out on VC ``hops``, the value
+  of the field on arrival, and its ``hops`` field rises by one.
+* A packet that leaves on a terminal port keeps its VC and its ``hops``.
+* The requests and ``xbar_vc`` carry this output VC, and the VC class of a
+  packet (for its cost, its reservation and ``alloc_req_class``) is the
+  class of its output VC.
 
 When a packet leaves, bit ``17+d`` of its header flit is set if its decision
-took a deroute in dimension ``d``. No other flit or field changes.
+took a deroute in dimension ``d``, its ``hops`` field changes as above, and
+the list of a listed packet moves up one entry. No other flit or field
+changes.
 
 Configuration
 -------------
 
-A configuration request is a header word of type 1 that also carries
-``link_tail``. Its own destination fields are not used: the port that receives
-it consumes it. A type-1 header without tail is routed as a data packet.
+Configuration packets are single words of type 1 (request) or 2 (reply) that
+also carry ``link_tail``. Each has a list of output ports in flit 4, so that
+a terminal can reach every port of every switch and get its reply back
+before any route table or ``SELF`` register is written. A packet of type 1
+or 2 with more than one word is a data packet, and its flit 4 is not read.
+
+====== ======================================================================
+bits   list field (flit 4)
+====== ======================================================================
+2:0    length ``n``, 0 to 4
+8:3    entry 0, the output port at this switch
+14:9   entry 1
+20:15  entry 2
+26:21  entry 3
+31:27  carried unchanged
+====== ======================================================================
+
+* A configuration packet with a length of 1 to 4 is a listed packet. It is
+  sent to the port of entry 0, with no table lookup and no decision, and
+  leaves with its list moved up one: entry ``e`` takes entry ``e + 1``, entry
+  3 becomes 0 and the length falls by one. Its output VC and ``hops`` follow
+  Output VC.
+* A request with a length of 0 is consumed by the port that receives it.
+* A reply with a length of 0 is routed by its destination like a data
+  packet.
+
+A terminal reaches a network port of a remote switch by listing the outputs
+to the neighbour switch that drives that port (up to three) and then the
+output into the port, four entries at most. A terminal port is configured by
+its own terminal with an empty list.
 
 ============== ================================================================
 flit           request content
@@ -218,25 +274,35 @@ flit           request content
 1              bit 0: write; bits 5:4: target (0 to 2 route table of dimension ``d``, 3 register); bits 15:8: address
 2              write data
 3              reply header flit
+4              list to the port
+5              list for the reply
 ============== ================================================================
 
 The reply is one word that takes the request's place in its VC, so it needs no
-credit of its own. It then leaves like any packet and is routed by its header
-flit:
+credit of its own. It then leaves like any packet, by its list or, with an
+empty list, by its destination:
 
 ======= ===========================================================================
 flit    reply content
 ======= ===========================================================================
-0       request flit 3 with bits 25:24 set to 2
+0       request flit 3 with bits 25:24 set to 2 and bits 28:26 set to the request's ``hops``
 1       request flit 1
 2       read: the entry or register before any effect of this request (0 for no such register); write: the write data
 3       status: 0 done, 1 no such register (no effect)
-4 to 7  0
+4       request flit 5
+5 to 7  0
 ======= ===========================================================================
 
-The reply has ``count`` 4 and ``tail`` 1, on the request's VC. A request is
-checked only on its reply header: one whose reply header has a terminal code
-of 19 to 31 is discarded as an invalid packet, and has no effect.
+The reply has ``count`` 5 and ``tail`` 1, on the request's VC. It continues
+the request's hop count, so the VCs stay in rising order over the request and
+its reply, which together take at most ``NUM_VCS`` network hops. The longest
+request takes four and the longest reply three, which fits a ``NUM_VCS`` of 7
+or 8. At 6 a port four hops away is configured from a terminal nearer to it.
+
+A listed packet is checked like a data packet. A request that is consumed is
+checked only on its reply: one whose reply would be an invalid packet, by
+the rules of Invalid packets applied at this switch, is discarded and has no
+effect.
 
 Registers
 ~~~~~~~~~
@@ -275,10 +341,14 @@ it holds a credit for ``v``, spending one per word.
 
 * While ``credit_ready`` is 0 the upstream holds no credits, sends nothing and
   ignores ``credit_valid``. Words that arrive while it is 0 are discarded.
-* ``credit_ready`` stays 0 for at least 24 core cycles each time it falls. The
-  upstream must put its last word on the ``link_`` pins within 8 link cycles
-  of seeing it fall, so that no word sent before the fall arrives after the
-  rise.
+* ``credit_ready`` stays 0 for at least 256 core cycles (284 ns) each time it
+  falls, and link words are discarded until it rises.
+* The link round trip, from a fall of ``credit_ready`` at this block's pin to
+  the arrival on the ``link_`` pins of the last word that the upstream sent
+  before it saw the fall, must not exceed 256 ns. That is 20 m of cable each
+  way at 5 ns/m and 56 ns for the serializers and the upstream's reaction.
+  The remaining 28 ns cover the block's own input register, FIFO and
+  synchronizer, so no word sent before a fall is accepted after the rise.
 * ``credit_valid`` is only asserted while ``credit_ready`` is 1.
 * After ``credit_ready`` rises, the block returns one credit for each free
   slot of each region, less the kept slot, at one credit a cycle over all VCs.
@@ -301,7 +371,8 @@ Requests
 ~~~~~~~~
 
 * A packet is requested once it is routed and is the oldest unrequested
-  packet of its VC. At most two requests of a VC wait for a grant at one time.
+  packet of its VC. At most three requests of a VC wait for a grant at one
+  time.
 * ``alloc_req_length`` gives the packet's length in words, or 0 when the
   length is not known yet. It is never 0 for a packet of up to eight words
   whose tail was written to the buffer before the request left.
@@ -312,7 +383,7 @@ Requests
 * Without contention a request leaves at most 9 core cycles after its header
   word leaves the synchronizer. Without contention means that the route queue is empty,
   no header that skipped the queue is offered or being looked up, the VC has
-  fewer than two requests waiting and no unrequested packet ahead.
+  fewer than three requests waiting and no unrequested packet ahead.
 
 Grants
 ~~~~~~
@@ -320,8 +391,10 @@ Grants
 * The allocator grants the requests of one VC in request order. A grant
   applies to the oldest ungranted request of its VC.
 * The allocator never grants a request that has not been sent, and keeps at
-  most two granted packets of this port whose tail has not left. The port
-  holds the second in advance.
+  most three granted packets of this port whose tail has not left. The port
+  holds the second and third in advance. A grant may be on the pins in any
+  cycle after its request was, and in any cycle after the tail that freed
+  its place.
 * The words of a granted packet leave in order on the crossbar. Packets never
   interleave: once a packet has left its first word, only its words leave
   until its tail. Granted packets leave in grant order.
@@ -333,6 +406,11 @@ Grants
 
 Throughput
 ~~~~~~~~~~
+
+The figures hold for an allocator that, without contention, puts each grant
+on the pins at most three cycles after its request and at most three cycles
+after the tail that freed its place (two cycles of arbitration after the
+request register, with the wires across the die).
 
 * Link: one word per link cycle for packets of two words or more, on any mix
   of VCs or on one VC, while grants keep up.
@@ -354,7 +432,8 @@ clock keeps running.
   FIFO is held empty. Link words are discarded from the start of either reset
   until ``credit_ready`` rises again.
 * ``credit_ready`` rises when both domains are out of reset, every closing
-  word is written, and the receive side has seen the core side leave reset.
+  word is written, the receive side has seen the core side leave reset, and
+  it has been 0 for 256 core cycles.
 * No port accepts a transfer while the logic behind it is in reset, and every
   functional output other than ``credit_ready`` and ``alloc_in_reset`` is 0
   while ``rst_n`` is active.

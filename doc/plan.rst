@@ -79,7 +79,8 @@ Header decode and configuration (``header_decode``, ``config_regs``)
   through cycles 1 to 3. It owns ``link_ready`` and writes the closing words.
 
   * To the route unit, combinational in cycle 0: ``hdr_push``,
-    ``hdr_flit[31:0]``, ``hdr_vc[2:0]``; ``cfg_valid``, ``cfg_write``,
+    ``hdr_flit[31:0]``, ``hdr_list[31:0]`` (flit 4 of a listed packet, 0
+    otherwise), ``hdr_vc[2:0]``; ``cfg_valid``, ``cfg_write``,
     ``cfg_table[1:0]``, ``cfg_addr[7:0]``, ``cfg_wdata[31:0]``.
   * From the route unit: ``rq_full`` (a push in this cycle would not fit),
     ``cfg_rdata[31:0]`` (combinational, cycle 2 of the request).
@@ -98,16 +99,19 @@ Route unit (``route_unit``: ``route_queue``, ``route_lookup``,
   one decision every two cycles.
 
   * To the buffer: ``route_valid``, ``route_overflow``, ``route_vc[2:0]``,
-    ``route_port[5:0]``, ``route_dim[1:0]`` (3: no deroute). Queue results come
-    in queue order, in cycle 5 of their header at the earliest.
+    ``route_port[5:0]``, ``route_dim[1:0]`` (3: no deroute),
+    ``route_out_vc[2:0]`` (the output VC), ``route_listed`` (the list moves up
+    on the way out). Queue results come in queue order, in cycle 5 of their
+    header at the earliest.
   * From the buffer: ``overflow_valid``, ``overflow_vc[2:0]``,
-    ``overflow_flit[31:0]``, a waiting VC head that skipped the full queue,
+    ``overflow_flit[31:0]``, ``overflow_list[31:0]`` (flit 4 of that word), a
+    waiting VC head that skipped the full queue,
     chosen round robin from the VC after the last one offered. The offer is held until the route unit answers with
     ``overflow_taken`` (a register, high in the cycle after the lookup
     starts), and the buffer then offers the next such head. Up to two overflow lookups are under way, and their results
     come back in the order they started;
-    ``release_valid``, ``release_port[5:0]``, ``release_class[1:0]`` at a
-    grant.
+    ``release_valid``, ``release_port[5:0]``, ``release_class[1:0]`` (class of
+    the packet's output VC) at a grant.
 
 VC buffer (``vc_buffer`` and its parts)
   Write pointers, the four data memories, the sideband memory with its
@@ -189,6 +193,62 @@ so no east input is used in the cycle it arrives.
 The memories have typical views only. Their timing carries a 10% derate on
 setup and hold on top of the 5% on-chip variation of every other cell.
 
+Network rules
+-------------
+
+Output VC
+  Each network hop moves a packet one VC up, taken from the ``hops`` field
+  of its header, which the terminal sends as 0 and every network hop raises
+  by one. A VC buffer therefore waits only on buffers of higher VCs at the
+  next switch, and no cycle of full buffers can form. Without this, four
+  switches at the corners of a square with all traffic in one class hold
+  each other's buffers for good, which a testbench of one port cannot show.
+  A route by destination takes at most two hops a dimension, six in all,
+  so VCs 0 to 5 serve every route. The route unit forms ``route_out_vc``
+  beside the decision, the cost and the reservation use its class, and the
+  output stage writes the new ``hops`` into the header.
+
+Configuration path
+  Only the port that receives a request can consume it, and the 45 network
+  ports of a switch see only what other switches send them. A request
+  therefore carries a list of up to four output ports, taken one a switch
+  without the tables, and its reply carries its own list back. A network
+  port of a remote switch is at most three hops from the terminal to the
+  neighbour that drives it, plus the hop into it. The reply continues the
+  request's hop count, so requests and replies stay in the VC order above,
+  and the pair takes at most seven network hops.
+
+Allocator loop
+  With a standing backlog of two-word packets in one VC a request must be
+  granted every two cycles. A request slot is free again two cycles after
+  its grant reaches the pins (the grant register, then the new request
+  register), so a grant three cycles after its request gives a loop of five
+  cycles per slot, and three slots give 0.6 grants a cycle. Two slots would
+  give 0.4, and 0.5 only with an allocator of one cycle. In the same way a
+  grant that comes three cycles after the tail that freed its place reaches
+  the output five cycles after that tail, which two packets of two words
+  cover, so the port holds two grants in advance and the allocator keeps
+  three granted packets. The look-ahead holds enough entries for the
+  packets between the one leaving and the last one requested.
+
+Link round trip
+  After a fall of ``credit_ready`` the upstream goes on sending until it sees
+  the fall, and its words arrive up to one round trip later. The block keeps
+  ``credit_ready`` low and discards link words for 256 core cycles (284 ns)
+  after each fall, against a specified round trip of at most 256 ns and
+  about 7 ns of its own input register, FIFO and synchronizer. A reset
+  shorter than that still holds the link down for the whole time.
+
+Kept slot across repeated resets
+  The credit balance of a VC starts at the free slots less one, closing
+  words counted as occupied, and a credit is returned only while it is
+  positive. The words of a VC, the upstream's credits and the words in
+  flight then add up to at most ``R - 1`` whenever the balance is 0 or more,
+  so a closing word always finds a free slot. The balance is -1 only just
+  after a rise whose closing word took the kept slot, and then the upstream
+  holds no credit and cannot have opened a packet, so a second reset needs
+  no closing word.
+
 Model checking
 --------------
 
@@ -204,8 +264,9 @@ plan in four places:
   slot only brings it back to zero.
 * Words still on the link when ``credit_ready`` fell could arrive after a
   short reset had ended, on top of a fresh set of credits. ``credit_ready``
-  now stays low for at least 24 core cycles, and the upstream must stop within
-  8 link cycles of the fall.
+  now stays low for a fixed time after each fall. The model has no time, so
+  the length of that time is set by the link round trip (see Link round trip
+  below).
 * A header could be sent while its route was still waiting in the sideband
   write buffer behind arrivals, and the late write then landed in a freed
   slot. A word now leaves only after its sideband entry has been written and
