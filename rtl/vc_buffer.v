@@ -21,9 +21,12 @@ module vc_buffer #(
     input  wire [2:0]   route_vc,
     input  wire [5:0]   route_port,
     input  wire [1:0]   route_dim,
+    input  wire [2:0]   route_out_vc,
+    input  wire         route_listed,
     output wire         overflow_valid,
     output wire [2:0]   overflow_vc,
     output wire [31:0]  overflow_flit,
+    output wire [31:0]  overflow_list,
     input  wire         overflow_taken,
     output wire         release_valid,
     output wire [5:0]   release_port,
@@ -34,6 +37,7 @@ module vc_buffer #(
     output wire [2:0]   alloc_req_vc,
     output wire [5:0]   alloc_req_port,
     output wire [1:0]   alloc_req_class,
+    output wire [2:0]   alloc_req_out_vc,
     output wire [5:0]   alloc_req_length,
     output wire         alloc_end_valid,
     output wire [2:0]   alloc_end_vc,
@@ -398,6 +402,14 @@ module vc_buffer #(
         .overflow_taken (overflow_taken),
         .result_vc      (overflow_result_vc)
     );
+
+    // OUTPUT VC AND LIST
+    // Until the output VC is stored with the route, every packet keeps its own VC and no list is offered
+    wire [2:0] route_out_vc_unused = route_out_vc;
+    wire       route_listed_unused = route_listed;
+
+    assign alloc_req_out_vc = alloc_req_vc;
+    assign overflow_list = 32'd0;
 
     // CROSSBAR OUTPUT
     xbar_output #(
