@@ -281,21 +281,22 @@ module header_decode #(parameter NUM_VCS = 8) (
     end
 
     // LINK READY
-    // Link-ready stays low for at least 24 cycles, so that every word the
-    // upstream sent before it saw the fall has left the FIFO and been dropped.
-    localparam QUIET_CYCLES = 5'd24;
+    // The count runs to 255 while link-ready is low, so the level stays low
+    // for 256 cycles after each fall. Words that the upstream sent before it
+    // saw the fall arrive up to one link round trip later and are dropped.
+    localparam [7:0] QUIET_LAST = 8'd255;
 
-    reg [4:0] quiet_count;
+    reg [7:0] quiet_count;
 
     always @(posedge clk) begin
         if (!rst_n || link_ready_reg)
-            quiet_count <= 5'd0;
-        else if (quiet_count != QUIET_CYCLES)
-            quiet_count <= quiet_count + 5'd1;
+            quiet_count <= 8'd0;
+        else if (quiet_count != QUIET_LAST)
+            quiet_count <= quiet_count + 8'd1;
     end
 
     wire closing_in_flight = (stage1_valid & stage1_closing) | (stage2_valid & stage2_closing) | (stage3_valid & stage3_closing);
-    wire link_can_open = rx_side_ready & ~(|kept_open) & ~closing_in_flight & (quiet_count == QUIET_CYCLES);
+    wire link_can_open = rx_side_ready & ~(|kept_open) & ~closing_in_flight & (quiet_count == QUIET_LAST);
 
     always @(posedge clk) begin
         if (!rst_n)
