@@ -68,17 +68,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=one_vc",
-      "+test=single_word",
       "+test=deroute",
       "+test=config",
-      "+test=invalid",
-      "+test=rx_reset",
-      "+test=core_reset",
+      "+test=resets",
       "+test=random +seed=1",
-      "+test=random +seed=2",
       "+test=random +seed=3 +resets",
-      "+test=random +seed=4 +resets"
+      "+test=output_vc",
+      "+test=listed_config",
+      "+test=long_link +round_trip_ns=256",
+      "+test=overflow",
+      "+test=double_reset",
+      "+test=allocator_latency"
     ]
   },
   "spec": "doc/interface.rst",

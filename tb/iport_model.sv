@@ -19,6 +19,15 @@ package iport_model;
     localparam int KIND_BAD_TERMINAL = 2;
     localparam int KIND_BAD_REPLY = 3;
     localparam int KIND_BAD_VC = 4;
+    localparam int KIND_LISTED = 5;         // sent to the first port of its list
+    localparam int KIND_BAD_HOPS = 6;
+    localparam int KIND_BAD_LIST = 7;
+    localparam int FIRST_TERMINAL_PORT = 45;
+
+    function automatic bit discarded_kind(int kind);
+        return kind == KIND_BAD_TERMINAL || kind == KIND_BAD_REPLY || kind == KIND_BAD_VC || kind == KIND_BAD_HOPS
+               || kind == KIND_BAD_LIST;
+    endfunction
 
     // HEADER FIELDS
     function automatic int coordinate(logic [31:0] flit, int dimension);
@@ -37,8 +46,12 @@ package iport_model;
         return int'(flit[25:24]);
     endfunction
 
+    function automatic int hops_of(logic [31:0] flit);
+        return int'(flit[28:26]);
+    endfunction
+
     function automatic logic [31:0] make_header(int dest0, int dest1, int dest2, int terminal, int deroute,
-                                                int partition, int kind, int user);
+                                                int partition, int kind, int hops, int user = 0);
         logic [31:0] flit;
         flit = '0;
         flit[3:0] = dest0[3:0];
@@ -48,8 +61,44 @@ package iport_model;
         flit[19:17] = deroute[2:0];
         flit[23:20] = partition[3:0];
         flit[25:24] = kind[1:0];
-        flit[31:26] = user[5:0];
+        flit[28:26] = hops[2:0];
+        flit[31:29] = user[2:0];
         return flit;
+    endfunction
+
+    // PORT LIST
+    function automatic int list_length(logic [31:0] list);
+        return int'(list[2:0]);
+    endfunction
+
+    function automatic int list_entry(logic [31:0] list, int index);
+        return int'(list[3 + 6*index +: 6]);
+    endfunction
+
+    function automatic logic [31:0] make_list(int length, int entry0, int entry1 = 0, int entry2 = 0, int entry3 = 0,
+                                              int carried = 0);
+        logic [31:0] list;
+        list[2:0] = length[2:0];
+        list[8:3] = entry0[5:0];
+        list[14:9] = entry1[5:0];
+        list[20:15] = entry2[5:0];
+        list[26:21] = entry3[5:0];
+        list[31:27] = carried[4:0];
+        return list;
+    endfunction
+
+    function automatic logic [31:0] moved_list(logic [31:0] list);
+        logic [31:0] moved;
+        moved = list;
+        moved[2:0] = list[2:0] - 3'd1;
+        moved[20:3] = list[26:9];
+        moved[26:21] = '0;
+        return moved;
+    endfunction
+
+    // Network ports take the hops field as their VC, terminal ports keep the packet's own.
+    function automatic int output_vc(logic [31:0] header, int vc, int route_port);
+        return (route_port < FIRST_TERMINAL_PORT) ? hops_of(header) : vc;
     endfunction
 
     function automatic int minimal_offset(logic [31:0] flit, logic [11:0] self_coord, int dimension);
@@ -58,6 +107,15 @@ package iport_model;
 
     function automatic int network_port(int dimension, int offset);
         return 15 * dimension + offset - 1;
+    endfunction
+
+    // Header of the reply to a request: its flit 3, typed as a reply, with the request's hop count.
+    function automatic logic [31:0] reply_header(logic [255:0] request);
+        logic [31:0] header;
+        header = request[127:96];
+        header[25:24] = 2'd2;
+        header[28:26] = request[28:26];
+        return header;
     endfunction
 
     // RANDOM NUMBERS
@@ -129,6 +187,8 @@ package iport_model;
         logic [255:0] data [$];
         logic [3:0]  count [$];
         logic [31:0] route_header;
+        bit          listed;                    // routed by the list in route_list, with no decision
+        logic [31:0] route_list;
         route_view   view;                  // values when the header arrived
         int          epoch;
         int          send_cycle;
@@ -146,6 +206,11 @@ package iport_model;
         int          first_cycle;
         int          tail_cycle;
         int          words_out;
+        int          out_vc;                    // xbar_vc of its header
+        int          request_out_vc;
+        int          request_class;
+        logic [31:0] out_header;                // header flit and list as they left
+        logic [31:0] out_list;
 
         function new(int number, int channel);
             id = number;
@@ -153,6 +218,8 @@ package iport_model;
             length = 0;
             kind = KIND_DATA;
             route_header = '0;
+            listed = 1'b0;
+            route_list = '0;
             view = null;
             epoch = 0;
             send_cycle = 0;
@@ -170,6 +237,11 @@ package iport_model;
             first_cycle = -1;
             tail_cycle = -1;
             words_out = 0;
+            out_vc = -1;
+            request_out_vc = -1;
+            request_class = -1;
+            out_header = '0;
+            out_list = '0;
         endfunction
 
         function void add_word(logic [255:0] value, logic [3:0] flits);
@@ -184,6 +256,7 @@ package iport_model;
         int           vc;
         int           port;
         int           vc_class;
+        int           out_vc;
         int           length;
         int           cycle;
         int           end_cycle;
@@ -192,10 +265,11 @@ package iport_model;
         bit           started;
         packet_record packet;
 
-        function new(int channel, int output_port, int request_class, int words, int when);
+        function new(int channel, int output_port, int request_class, int output_channel, int words, int when);
             vc = channel;
             port = output_port;
             vc_class = request_class;
+            out_vc = output_channel;
             length = words;
             cycle = when;
             end_cycle = -1;
@@ -468,11 +542,11 @@ package iport_model;
                 end
             end
             reply = '0;
-            reply[31:0] = request[127:96];
-            reply[25:24] = 2'd2;
+            reply[31:0] = reply_header(request);
             reply[63:32] = command;
             reply[95:64] = write ? write_data : old_value;
             reply[127:96] = {31'b0, status};
+            reply[159:128] = request[191:160];
             if (write)
                 known = 1'b1;
             return reply;
@@ -513,6 +587,7 @@ package iport_model;
         request_record request_log [MAX_VCS][$];   // every request, never pruned
         request_record grant_order [$];
         int           granted_open;
+        int           tails_done;                 // granted packets whose tail has left, over the run
         bit           in_packet;
         request_record current;
         bit           current_buffered;           // every word of the packet leaving was buffered at its start
@@ -549,6 +624,7 @@ package iport_model;
             discarded_words = 0;
             late_words = 0;
             granted_open = 0;
+            tails_done = 0;
             in_packet = 1'b0;
             current = null;
             current_buffered = 1'b0;
@@ -601,13 +677,7 @@ package iport_model;
         endfunction
 
         // LINK
-        function bit can_send(int vc);
-            if (!vcs_known || vc >= num_vcs)
-                return vcs_known && ready;
-            return ready && credits[vc] > 0;
-        endfunction
-
-        // One word driven on the link; sample_time is the edge at which the block takes it.
+        // One word on the link_ pins; sample_time is the edge at which the block takes it.
         function void link_word(packet_record packet, int index, realtime sample_time);
             int vc;
             bit first;
@@ -617,6 +687,7 @@ package iport_model;
             first = (index == 0);
             last = (index == packet.length - 1);
             link_words++;
+            packet.words_sent++;
             if (!valid_vc(vc)) begin
                 if (first) begin
                     packet.kind = KIND_BAD_VC;
@@ -625,55 +696,55 @@ package iport_model;
                         state.count_error();
                 end
                 discarded_words++;
-                packet.words_sent++;
+                return;
+            end
+
+            // Words that meet a blocked link were sent on credits that the fall of credit_ready took back.
+            if (link_blocked) begin
+                if (credits[vc] > 0)
+                    credits[vc]--;
+                discarded_words++;
                 return;
             end
             if (credits[vc] <= 0)
                 fail($sformatf("the testbench sent on VC %0d without a credit", vc));
             else
                 credits[vc]--;
-            packet.words_sent++;
-            if (link_blocked) begin
-                discarded_words++;
-                return;
-            end
             if (first) begin
                 packet.send_cycle = cycle;
                 packet.epoch = epoch;
                 classify(packet, sample_time);
             end
             open_on_link[vc] = last ? null : packet;
-            case (packet.kind)
-                KIND_BAD_TERMINAL, KIND_BAD_REPLY: begin
-                    discarded_words++;
-                    owed[vc]++;
-                end
-                KIND_CONFIG: begin
-                    bit known;
-                    logic [255:0] reply;
-                    reply = state.configure(packet.data[0], cycle, known);
-                    entry = new(packet, reply, 4'd4, 1'b1, 1'b1, sample_time);
-                    entry.arrival_cycle = cycle;
-                    if (!known)
-                        entry.mask[95:64] = '0;
-                    if (registers_uncertain && packet.data[0][37:36] == 2'd3)
-                        entry.mask[95:64] = '0;
-                    expected[vc].push_back(entry);
-                end
-                default: begin
-                    entry = new(packet, packet.data[index], packet.count[index], last, first, sample_time);
-                    entry.arrival_cycle = cycle;
-                    expected[vc].push_back(entry);
-                end
-            endcase
+            if (discarded_kind(packet.kind)) begin
+                discarded_words++;
+                owed[vc]++;
+                return;
+            end
+            if (packet.kind == KIND_CONFIG) begin
+                bit known;
+                logic [255:0] reply;
+                reply = state.configure(packet.data[0], cycle, known);
+                entry = new(packet, reply, 4'd5, 1'b1, 1'b1, sample_time);
+                entry.arrival_cycle = cycle;
+                if (!known)
+                    entry.mask[95:64] = '0;
+                if (registers_uncertain && packet.data[0][37:36] == 2'd3)
+                    entry.mask[95:64] = '0;
+                expected[vc].push_back(entry);
+                return;
+            end
+            entry = new(packet, packet.data[index], packet.count[index], last, first, sample_time);
+            entry.arrival_cycle = cycle;
+            expected[vc].push_back(entry);
         endfunction
 
         function void note_special(realtime sample_time);
             last_special_time = sample_time;
         endfunction
 
-        // A word the upstream put on the link after credit_ready fell and before it stopped.
-        // The block must drop it, return no credit for it and count no error.
+        // A word that the upstream sent before it saw credit_ready fall, and that reaches the
+        // pins after the fall. The block must drop it, return no credit for it and count no error.
         function void late_word(packet_record packet);
             link_words++;
             discarded_words++;
@@ -683,28 +754,78 @@ package iport_model;
             packet.may_be_cut = 1'b1;
         endfunction
 
+        // Whether a header would leave this switch on a network port, by SELF as it stands.
+        function bit leaves_on_network(logic [31:0] header, logic [31:0] list, bit listed);
+            if (listed)
+                return list_entry(list, 0) < FIRST_TERMINAL_PORT;
+            for (int d = 0; d < 3; d++)
+                if (coordinate(header, d) != int'(state.self_coord[4*d +: 4]))
+                    return 1'b1;
+            return 1'b0;
+        endfunction
+
+        function bit too_many_hops(logic [31:0] header, logic [31:0] list, bit listed);
+            return hops_of(header) >= num_vcs && leaves_on_network(header, list, listed);
+        endfunction
+
+        function void discard(packet_record packet, int kind, realtime sample_time);
+            packet.kind = kind;
+            note_special(sample_time);
+            state.count_error();
+        endfunction
+
         function void classify(packet_record packet, realtime sample_time);
             logic [31:0] header;
+            logic [31:0] list;
             header = packet.data[0][31:0];
-            if (type_of(header) == 1 && packet.length == 1) begin
-                logic [31:0] reply_header;
-                reply_header = packet.data[0][127:96];
-                note_special(sample_time);
-                if (terminal_of(reply_header) > 18) begin
-                    packet.kind = KIND_BAD_REPLY;
-                    state.count_error();
+            list = packet.data[0][159:128];
+            if ((type_of(header) == 1 || type_of(header) == 2) && packet.length == 1) begin
+                if (list_length(list) > 4) begin
+                    discard(packet, KIND_BAD_LIST, sample_time);
                     return;
                 end
-                packet.kind = KIND_CONFIG;
-                reply_header[25:24] = 2'd2;
-                packet.route_header = reply_header;
-                packet.view = state.view(reply_header);
-                return;
+                if (list_length(list) > 0) begin
+                    if (terminal_of(header) > 18) begin
+                        discard(packet, KIND_BAD_TERMINAL, sample_time);
+                        return;
+                    end
+                    if (too_many_hops(header, list, 1'b1)) begin
+                        discard(packet, KIND_BAD_HOPS, sample_time);
+                        return;
+                    end
+                    packet.kind = KIND_LISTED;
+                    packet.route_header = header;
+                    packet.listed = 1'b1;
+                    packet.route_list = list;
+                    return;
+                end
+                if (type_of(header) == 1) begin
+                    logic [31:0] reply;
+                    logic [31:0] reply_list;
+                    bit listed;
+                    reply = reply_header(packet.data[0]);
+                    reply_list = packet.data[0][191:160];
+                    listed = list_length(reply_list) > 0;
+                    note_special(sample_time);
+                    if (terminal_of(reply) > 18 || list_length(reply_list) > 4 || too_many_hops(reply, reply_list, listed)) begin
+                        discard(packet, KIND_BAD_REPLY, sample_time);
+                        return;
+                    end
+                    packet.kind = KIND_CONFIG;
+                    packet.route_header = reply;
+                    packet.listed = listed;
+                    packet.route_list = reply_list;
+                    if (!listed)
+                        packet.view = state.view(reply);
+                    return;
+                end
             end
             if (terminal_of(header) > 18) begin
-                packet.kind = KIND_BAD_TERMINAL;
-                note_special(sample_time);
-                state.count_error();
+                discard(packet, KIND_BAD_TERMINAL, sample_time);
+                return;
+            end
+            if (too_many_hops(header, '0, 1'b0)) begin
+                discard(packet, KIND_BAD_HOPS, sample_time);
                 return;
             end
             packet.kind = KIND_DATA;
@@ -906,18 +1027,21 @@ package iport_model;
             return null;
         endfunction
 
-        function void request(int vc, int output_port, int request_class, int length);
+        function void request(int vc, int output_port, int request_class, int out_vc, int length);
             request_record entry;
             requests_seen++;
             if (!valid_vc(vc))
                 fail($sformatf("request for VC %0d, at or above NUM_VCS", vc));
-            if (request_class != vc % 4)
-                fail($sformatf("request of VC %0d carries class %0d, not %0d", vc, request_class, vc % 4));
-            if (waiting(vc) >= 2)
-                fail($sformatf("third request of VC %0d waiting for a grant", vc));
+            if (!valid_vc(out_vc))
+                fail($sformatf("request of VC %0d for output VC %0d, at or above NUM_VCS", vc, out_vc));
+            if (request_class != out_vc % 4)
+                fail($sformatf("request of VC %0d for output VC %0d carries class %0d, not %0d", vc, out_vc, request_class,
+                               out_vc % 4));
+            if (waiting(vc) >= 3)
+                fail($sformatf("fourth request of VC %0d waiting for a grant", vc));
             if (cycle < reset_fall_cycle + 1)
                 fail($sformatf("request %0d cycles after alloc_in_reset fell", cycle - reset_fall_cycle));
-            entry = new(vc, output_port, request_class, length, cycle);
+            entry = new(vc, output_port, request_class, out_vc, length, cycle);
             requests[vc].push_back(entry);
             request_log[vc].push_back(entry);
         endfunction
@@ -949,10 +1073,9 @@ package iport_model;
         endfunction
 
         // CROSSBAR
-        function bit fits(expected_word entry, logic [255:0] data, logic [3:0] count, bit tail, logic [255:0] header_data);
-            logic [255:0] wanted;
-            wanted = entry.header ? header_data : entry.data;
-            return ((data ^ wanted) & entry.mask) == '0 && count == entry.count && tail == entry.tail;
+        function bit fits(expected_word entry, logic [255:0] data, logic [3:0] count, bit tail, logic [255:0] wanted,
+                          logic [255:0] mask);
+            return ((data ^ wanted) & mask) == '0 && count == entry.count && tail == entry.tail;
         endfunction
 
         // Values a decision may have used: those at the header's arrival, and each state after a
@@ -1002,29 +1125,48 @@ package iport_model;
             end
         endfunction
 
+        // The header word as it leaves: deroute flag, hop count and the list moved up.
         function logic [255:0] header_out(expected_word entry, int route_port, route_view view);
             logic [255:0] value;
             value = entry.data;
-            if (entry.header && view != null)
+            if (!entry.header)
+                return value;
+            if (entry.packet.listed)
+                value[159:128] = moved_list(value[159:128]);
+            else if (view != null)
                 value[31:0] = leaving_header(view, value[31:0], route_port);
+            if (route_port < FIRST_TERMINAL_PORT)
+                value[28:26] = value[28:26] + 3'd1;
             return value;
+        endfunction
+
+        // The specification gives no code for a hop count of 8, which a packet with hops 7
+        // reaches on a network port when NUM_VCS is 8, so that field is not compared.
+        function logic [255:0] compared_bits(expected_word entry, int route_port);
+            logic [255:0] mask;
+            mask = entry.mask;
+            if (entry.header && route_port < FIRST_TERMINAL_PORT && entry.data[28:26] == 3'd7)
+                mask[28:26] = '0;
+            return mask;
         endfunction
 
         function bit fits_any(expected_word entry, logic [255:0] data, logic [3:0] count, bit tail, int route_port,
                               int request_cycle);
             route_view views [$];
+            logic [255:0] mask;
+            mask = compared_bits(entry, route_port);
             if (!entry.header || entry.packet.view == null)
-                return fits(entry, data, count, tail, entry.data);
+                return fits(entry, data, count, tail, header_out(entry, route_port, null), mask);
             candidate_views(entry.packet, request_cycle, views);
             foreach (views[index])
-                if (fits(entry, data, count, tail, header_out(entry, route_port, views[index])))
+                if (fits(entry, data, count, tail, header_out(entry, route_port, views[index]), mask))
                     return 1'b1;
             return 1'b0;
         endfunction
 
         function string describe(logic [255:0] data, logic [3:0] count, bit tail);
-            return $sformatf("count %0d tail %0d flit0 %h flit1 %h flit2 %h flit3 %h", count, tail,
-                             data[31:0], data[63:32], data[95:64], data[127:96]);
+            return $sformatf("count %0d tail %0d flit0 %h flit1 %h flit2 %h flit3 %h flit4 %h", count, tail,
+                             data[31:0], data[63:32], data[95:64], data[127:96], data[159:128]);
         endfunction
 
         function bit all_buffered(int vc, packet_record packet);
@@ -1046,24 +1188,36 @@ package iport_model;
             return 1'b1;
         endfunction
 
-        function void xbar(logic [255:0] data, logic [3:0] count, bit tail, int vc);
+        // Port and output VC of a request against the packet that it started.
+        function void check_request(request_record entry, packet_record packet);
+            int wanted_vc;
+            if (packet.listed && entry.port != list_entry(packet.route_list, 0))
+                fail($sformatf("VC %0d: listed packet %0d requested port %0d, not the first entry %0d of its list", entry.vc,
+                               packet.id, entry.port, list_entry(packet.route_list, 0)));
+            wanted_vc = output_vc(packet.route_header, packet.vc, entry.port);
+            if (entry.out_vc != wanted_vc)
+                fail($sformatf("VC %0d: packet %0d to port %0d (hops %0d) requested output VC %0d, not %0d", entry.vc, packet.id,
+                               entry.port, hops_of(packet.route_header), entry.out_vc, wanted_vc));
+        endfunction
+
+        // One word on the crossbar; out_vc is xbar_vc, and the oldest grant names the buffer VC.
+        function void xbar(logic [255:0] data, logic [3:0] count, bit tail, int out_vc);
             bit closing;
             bit searching;
+            int vc;
             expected_word entry;
             xbar_words++;
             closing = (count == 0 && tail && data == '0);
             if (!in_packet) begin
                 if (grant_order.size() == 0) begin
-                    fail($sformatf("word on VC %0d leaves with no grant held", vc));
+                    fail($sformatf("word on output VC %0d leaves with no grant held", out_vc));
                     return;
                 end
                 current = grant_order.pop_front();
-                if (current.vc != vc) begin
-                    fail($sformatf("packet of VC %0d leaves, but the oldest grant is for VC %0d", vc, current.vc));
-                    granted_open--;
-                    current = null;
-                    return;
-                end
+                vc = current.vc;
+                if (out_vc != current.out_vc)
+                    fail($sformatf("VC %0d: packet leaves on xbar_vc %0d, its request gave output VC %0d", vc, out_vc,
+                                   current.out_vc));
                 in_packet = 1'b1;
                 current.started = 1'b1;
                 searching = 1'b1;
@@ -1085,6 +1239,7 @@ package iport_model;
                         searching = drop_lost(vc, entry.packet);
                 end
                 current.packet = entry.packet;
+                check_request(current, entry.packet);
                 current_buffered = all_buffered(vc, entry.packet);
                 if (last_tail_cycle >= 0 && cycle > last_tail_cycle + 1 && current.grant_cycle <= last_tail_cycle - 2
                     && entry.arrival_cycle + BUFFERED_MARGIN <= last_tail_cycle)
@@ -1097,9 +1252,17 @@ package iport_model;
                 entry.packet.request_length = current.length;
                 entry.packet.end_cycle = current.end_cycle;
                 entry.packet.first_cycle = cycle;
-            end else if (vc != current.vc) begin
-                fail($sformatf("word of VC %0d interleaves a packet of VC %0d", vc, current.vc));
-                return;
+                entry.packet.out_vc = out_vc;
+                entry.packet.request_out_vc = current.out_vc;
+                entry.packet.request_class = current.vc_class;
+                entry.packet.out_header = data[31:0];
+                entry.packet.out_list = data[159:128];
+            end else begin
+                vc = current.vc;
+                if (out_vc != current.out_vc) begin
+                    fail($sformatf("VC %0d: word on xbar_vc %0d inside a packet on output VC %0d", vc, out_vc, current.out_vc));
+                    return;
+                end
             end
             if (closing) begin
                 packet_record packet;
@@ -1146,6 +1309,7 @@ package iport_model;
             in_packet = 1'b0;
             last_tail_cycle = cycle;
             granted_open--;
+            tails_done++;
             if (current != null) begin
                 for (int index = requests[current.vc].size() - 1; index >= 0; index--)
                     if (requests[current.vc][index] == current)
@@ -1214,6 +1378,11 @@ package iport_model;
                 fail("a packet is still open on the crossbar after the drain");
         endfunction
 
+        // Class that a packet reserves on one port: that of its output VC there.
+        function int reservation_class(packet_record packet, int route_port);
+            return output_vc(packet.route_header, packet.vc, route_port) % 4;
+        endfunction
+
         // Whether more than fifteen reservations of one pair may have stood at once.
         function bit saturates(packet_record list [$]);
             foreach (list[first]) begin
@@ -1250,7 +1419,7 @@ package iport_model;
                 end
             end
             foreach (stranded[index])
-                if (stranded[index].epoch == packet.epoch && stranded[index].vc % 4 == pair % CLASSES
+                if (stranded[index].epoch == packet.epoch && reservation_class(stranded[index], pair / CLASSES) == pair % CLASSES
                     && stranded[index].send_cycle <= packet.request_cycle && stranded_ports[index][pair / CLASSES])
                     reserved_high++;
             if (saturated)
@@ -1270,7 +1439,7 @@ package iport_model;
             route_view views [$];
             string fault;
             int vc_class;
-            vc_class = packet.vc % 4;
+            vc_class = hops_of(packet.route_header) % 4;
             for (int p = 0; p < PORTS; p++)
                 known_bound[p] = 1'b0;
             candidate_views(packet, packet.request_cycle, views);
@@ -1308,6 +1477,12 @@ package iport_model;
                 route_view views [$];
                 logic [PORTS-1:0] possible;
                 packet = packets[index];
+                if (packet.port < 0 && packet.listed && !discarded_kind(packet.kind) && packet.words_out == 0) begin
+                    possible = '0;
+                    possible[list_entry(packet.route_list, 0)] = 1'b1;
+                    stranded.push_back(packet);
+                    stranded_ports.push_back(possible);
+                end
                 if (packet.port < 0 && packet.view != null && packet.words_out == 0) begin
                     possible = '0;
                     candidate_views(packet, NEVER, views);
@@ -1339,8 +1514,8 @@ package iport_model;
             foreach (packets[index]) begin
                 packet_record packet;
                 packet = packets[index];
-                if (packet.port >= 0 && packet.view != null)
-                    by_pair[packet.port * CLASSES + packet.vc % 4].push_back(packet);
+                if (packet.port >= 0 && (packet.view != null || packet.listed))
+                    by_pair[packet.port * CLASSES + reservation_class(packet, packet.port)].push_back(packet);
             end
             for (int pair = 0; pair < PAIRS; pair++)
                 saturated[pair] = saturates(by_pair[pair]);

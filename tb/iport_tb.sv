@@ -54,6 +54,7 @@ module iport_tb;
     wire  [2:0]   alloc_req_vc;
     wire  [5:0]   alloc_req_port;
     wire  [1:0]   alloc_req_class;
+    wire  [2:0]   alloc_req_out_vc;
     wire  [5:0]   alloc_req_length;
     wire          alloc_end_valid;
     wire  [2:0]   alloc_end_vc;
@@ -90,6 +91,7 @@ module iport_tb;
         .alloc_req_vc      (alloc_req_vc),
         .alloc_req_port    (alloc_req_port),
         .alloc_req_class   (alloc_req_class),
+        .alloc_req_out_vc  (alloc_req_out_vc),
         .alloc_req_length  (alloc_req_length),
         .alloc_end_valid   (alloc_end_valid),
         .alloc_end_vc      (alloc_end_vc),
@@ -137,12 +139,26 @@ module iport_tb;
     int           link_script [$];               // VC of each scripted link cycle, -1 for an idle cycle
     bit           script_only = 1'b0;            // no unscripted word goes while this is set
     int           script_stalls = 0;             // scripted cycles held back for lack of a credit
-    int           late_link_cycles = 0;          // link cycles the upstream goes on sending after it sees credit_ready fall
-    bit           upstream_ready = 1'b0;         // credit_ready at the last link clock edge
-    int           late_left = 0;
-    int           late_credits [MAX_VCS];        // credits the upstream still spends while it has not stopped
-    int           fall_credits [MAX_VCS];
-    int           late_after_release = 0;        // late words sent with both resets released
+    int           late_after_release = 0;        // old words on the pins with both resets released
+    realtime      latest_old_word = 0;           // longest time from a fall of credit_ready to an old word on the pins
+
+    // link round trip
+    localparam int READY_FALL = -1;
+    localparam int READY_RISE = -2;
+    real          round_trip = 16.0;             // ns from a fall of credit_ready to the last old word taken at the pins
+    int           link_delay = 0;                // link cycles from the upstream to the link_ pins
+    real          return_delay = 0.0;            // ns from the credit_ pins to the upstream
+    realtime      return_time [$];
+    int           return_event [$];              // VC of a credit, or a change of credit_ready
+    packet_record flight_packet [$];             // words on their way to the link_ pins
+    int           flight_index [$];
+    int           flight_falls [$];
+    int           flight_due [$];
+    bit           upstream_ready = 1'b0;         // credit_ready as the upstream sees it
+    int           upstream_credits [MAX_VCS];
+    int           upstream_falls = 0;            // falls of credit_ready that the upstream has seen
+    int           block_falls = 0;               // falls of credit_ready at the pins
+    realtime      block_fall_time = 0;
     bit           feed_enable = 1'b0;
     bit           feed_mask [MAX_VCS];
     int           feed_shortest = 2;
@@ -153,12 +169,18 @@ module iport_tb;
     int           partitions [$];
 
     // allocator
+    localparam int GRANTED_PLACES = 3;
     int           grant_mode = GRANT_PROMPT;
+    int           grant_latency = 1;             // prompt grants: cycles after the request or the tail that freed a place
     bit           grant_hold [MAX_VCS];
     int           grant_delay_max = 0;
     int           manual_grants [$];
     bit           stray_grants = 1'b0;
     int           grant_ready_cycle [MAX_VCS][$];
+    int           free_places [$];               // cycles in which the free granted places fell free, oldest first
+    int           tails_counted = 0;
+    int           prompt_grants = 0;
+    int           late_prompt_grants = 0;        // prompt grants that a grant of another VC held back
 
     // credit bus
     int           bus_mode = BUS_QUIET;
@@ -189,6 +211,8 @@ module iport_tb;
 
     // request latency without contention
     localparam int LATENCY_LIMIT = 9;
+    localparam int READY_LOW_CYCLES = 256;
+    localparam int READY_WAIT = 1000;             // cycles from a reset to the rise of credit_ready, with room to spare
     int           unrequested = 0;               // routed headers taken and not yet requested
     bit           unrequested_unsure = 1'b1;     // a reset may have lost some, until the port is idle
     realtime      watch_written [MAX_VCS][$];    // when the header's FIFO entry and write pointer were written
@@ -204,11 +228,17 @@ module iport_tb;
         trace = $test$plusargs("trace");
         generator = new(64'(seed) * 64'd1000003 + 64'(test_name.len()));
         board = new();
+        if ($value$plusargs("round_trip_ns=%f", round_trip))
+            $display("NOTE: link round trip %0.1f ns", round_trip);
+        set_round_trip(round_trip);
         for (int v = 0; v < MAX_VCS; v++) begin
             link_next[v] = 0;
             feed_mask[v] = 1'b1;
             grant_hold[v] = 1'b0;
+            upstream_credits[v] = 0;
         end
+        for (int place = 0; place < GRANTED_PLACES; place++)
+            free_places.push_back(-100);
         for (int p = 0; p < PORTS; p++) begin
             port_levels[p] = '0;
             for (int c = 0; c < CLASSES; c++)
@@ -252,7 +282,7 @@ module iport_tb;
         if (xbar_valid !== 1'b1 && (any_set(xbar_data) || xbar_count !== '0 || xbar_tail !== 1'b0 || xbar_vc !== '0))
             board.fail("xbar_ fields are not zero while xbar_valid is 0");
         if (alloc_req_valid !== 1'b1 && (alloc_req_vc !== '0 || alloc_req_port !== '0 || alloc_req_class !== '0
-                                          || alloc_req_length !== '0))
+                                          || alloc_req_out_vc !== '0 || alloc_req_length !== '0))
             board.fail("alloc_req_ fields are not zero while alloc_req_valid is 0");
         if (alloc_end_valid !== 1'b1 && alloc_end_vc !== '0)
             board.fail("alloc_end_vc is not zero while alloc_end_valid is 0");
@@ -284,9 +314,11 @@ module iport_tb;
             last_xbar_cycle = cycle;
         end
         if (alloc_req_valid === 1'b1) begin
-            board.request(int'(alloc_req_vc), int'(alloc_req_port), int'(alloc_req_class), int'(alloc_req_length));
-            reserved_count[int'(alloc_req_port)][int'(alloc_req_vc) % 4]++;
+            board.request(int'(alloc_req_vc), int'(alloc_req_port), int'(alloc_req_class), int'(alloc_req_out_vc),
+                          int'(alloc_req_length));
+            reserved_count[int'(alloc_req_port)][int'(alloc_req_class)]++;
             check_latency(int'(alloc_req_vc));
+            watch_progress(int'(alloc_req_vc));
         end
         for (int v = 0; v < MAX_VCS; v++)
             foreach (watch_synced[v][index])
@@ -298,28 +330,31 @@ module iport_tb;
                 unrequested_unsure = 1'b0;
             end
         end
+        check_progress();
         if (alloc_end_valid === 1'b1)
             board.end_notice(int'(alloc_end_vc));
         if (credit_ready === 1'b1 && !ready_seen) begin
-            if (ready_fall_cycle >= 0 && cycle - ready_fall_cycle < 24)
-                board.fail($sformatf("credit_ready rose %0d cycles after it fell, not 24 or more", cycle - ready_fall_cycle));
+            if (ready_fall_cycle >= 0 && cycle - ready_fall_cycle < READY_LOW_CYCLES)
+                board.fail($sformatf("credit_ready rose %0d cycles after it fell, not %0d or more", cycle - ready_fall_cycle,
+                                     READY_LOW_CYCLES));
             ready_seen = 1'b1;
             ready_rise_cycle = cycle;
             ready_rise_rx_cycle = rx_cycle;
             first_send_after_rise = -1;
             board.ready_changed(1'b1);
+            send_back(READY_RISE);
         end else if (credit_ready !== 1'b1 && ready_seen) begin
             ready_seen = 1'b0;
             ready_fall_cycle = cycle;
-            for (int v = 0; v < MAX_VCS; v++)
-                fall_credits[v] = board.credits[v];
+            block_fall_time = $realtime - period;
+            block_falls++;
             board.ready_changed(1'b0);
-            if (late_link_cycles == 0)
-                abandon_open_packets();
+            send_back(READY_FALL);
         end
         if (credit_valid === 1'b1) begin
             board.credit(int'(credit_vc));
             last_credit_cycle = cycle;
+            send_back(int'(credit_vc));
         end
         if (core_reset_pending) begin
             core_reset_pending = 1'b0;
@@ -342,7 +377,8 @@ module iport_tb;
         if (xbar_valid === 1'b1)
             $display("TRACE %0d xbar vc %0d count %0d tail %0d flit0 %h", cycle, xbar_vc, xbar_count, xbar_tail, xbar_data[31:0]);
         if (alloc_req_valid === 1'b1)
-            $display("TRACE %0d request vc %0d port %0d length %0d", cycle, alloc_req_vc, alloc_req_port, alloc_req_length);
+            $display("TRACE %0d request vc %0d port %0d out vc %0d length %0d", cycle, alloc_req_vc, alloc_req_port,
+                     alloc_req_out_vc, alloc_req_length);
         if (alloc_end_valid === 1'b1)
             $display("TRACE %0d end vc %0d", cycle, alloc_end_vc);
         if (credit_valid === 1'b1)
@@ -354,18 +390,18 @@ module iport_tb;
     endtask
 
     // A header taken while every earlier one was requested meets an empty route queue. With
-    // fewer than two requests waiting on its VC it meets no contention. Configuration requests
+    // fewer than three requests waiting on its VC it meets no contention. Configuration requests
     // and invalid headers in the 16 link cycles before are kept out, since they hold the
     // route table port or header decode.
     task automatic watch_latency(packet_record packet);
         if (!board.link_blocked && packet.kind == KIND_DATA) begin
-            if (!unrequested_unsure && unrequested == 0 && board.waiting(packet.vc) < 2
+            if (!unrequested_unsure && unrequested == 0 && board.waiting(packet.vc) < 3
                 && $realtime - board.last_special_time > 16 * RX_PERIOD) begin
                 watch_written[packet.vc].push_back($realtime + 2 * RX_PERIOD);
                 watch_synced[packet.vc].push_back(-1);
             end
         end
-        if (!board.link_blocked && (packet.kind == KIND_DATA || packet.kind == KIND_CONFIG))
+        if (!board.link_blocked && (packet.kind == KIND_DATA || packet.kind == KIND_CONFIG || packet.kind == KIND_LISTED))
             unrequested++;
     endtask
 
@@ -401,6 +437,64 @@ module iport_tb;
         end
     endfunction
 
+    // ROUTING PROGRESS
+    // While a VC holds headers not yet requested, the wait for its next request is bounded. A
+    // header that finds three ahead of it in the route queue reaches the head after those three
+    // have started their lookups, and each of the four waits there behind at most fifteen
+    // overflow lookups. With one lookup started every two cycles that is 4 x 16 x 2 cycles to its
+    // own lookup, and the request follows within the nine cycles that the pipeline takes from
+    // a header to its request. A header that skipped the queue waits for less: at most one
+    // lookup of every other VC and one of the queue.
+    localparam int PROGRESS_BOUND = 4 * 16 * 2 + 9;
+    localparam int PROGRESS_ARRIVAL = 14;          // link pins to the earliest request: link register, FIFO, synchronizer, pipeline
+    bit           progress_watch = 1'b0;
+    int           progress_arrival [MAX_VCS][$];
+    int           progress_last [MAX_VCS];
+    int           progress_worst [MAX_VCS];
+    bit           progress_failed [MAX_VCS];
+
+    function automatic void progress_start();
+        progress_watch = 1'b1;
+        for (int v = 0; v < MAX_VCS; v++) begin
+            progress_arrival[v].delete();
+            progress_last[v] = cycle;
+            progress_worst[v] = 0;
+            progress_failed[v] = 1'b0;
+        end
+    endfunction
+
+    function automatic void watch_arrival(packet_record packet);
+        if (progress_watch && !board.link_blocked
+            && (packet.kind == KIND_DATA || packet.kind == KIND_CONFIG || packet.kind == KIND_LISTED))
+            progress_arrival[packet.vc].push_back(cycle);
+    endfunction
+
+    function automatic void watch_progress(int vc);
+        if (!progress_watch || progress_arrival[vc].size() == 0)
+            return;
+        void'(progress_arrival[vc].pop_front());
+        progress_last[vc] = cycle;
+    endfunction
+
+    function automatic void check_progress();
+        for (int v = 0; v < MAX_VCS; v++)
+            if (progress_watch && progress_arrival[v].size() > 0) begin
+                int since;
+                int waited;
+                since = progress_last[v];
+                if (progress_arrival[v][0] + PROGRESS_ARRIVAL > since)
+                    since = progress_arrival[v][0] + PROGRESS_ARRIVAL;
+                waited = cycle - since;
+                if (waited > progress_worst[v])
+                    progress_worst[v] = waited;
+                if (waited > PROGRESS_BOUND && !progress_failed[v]) begin
+                    progress_failed[v] = 1'b1;
+                    board.fail($sformatf("VC %0d: no request for %0d cycles while %0d of its headers wait, more than %0d",
+                                         v, waited, progress_arrival[v].size(), PROGRESS_BOUND));
+                end
+            end
+    endfunction
+
     task automatic track_resets();
         rst_previous = (rst_n === 1'b1);
         rst_high_edges = rst_previous ? rst_high_edges + 1 : 0;
@@ -430,11 +524,23 @@ module iport_tb;
     endfunction
 
     // ALLOCATOR
+    // Pin cycle from which a prompt grant of this request is due: grant_latency cycles after the
+    // request, and after the tail that freed the place it takes.
+    function automatic int grant_due(request_record waiting);
+        int since;
+        since = waiting.cycle;
+        if (free_places.size() > 0 && free_places[0] > since)
+            since = free_places[0];
+        return since + grant_latency;
+    endfunction
+
     function automatic int pick_grant();
         int chosen;
         int oldest;
         chosen = -1;
         oldest = NEVER;
+        if (free_places.size() == 0)
+            return -1;
         if (grant_mode == GRANT_MANUAL) begin
             if (manual_grants.size() > 0 && board.oldest_waiting(manual_grants[0]) != null)
                 return manual_grants.pop_front();
@@ -452,6 +558,8 @@ module iport_tb;
                     grant_ready_cycle[v].push_back(cycle + generator.range(0, grant_delay_max));
                 due = grant_ready_cycle[v][0] <= cycle;
             end
+            if (due && grant_mode == GRANT_PROMPT)
+                due = grant_due(waiting) <= cycle + 1;
             if (due && waiting.cycle < oldest) begin
                 oldest = waiting.cycle;
                 chosen = v;
@@ -462,6 +570,11 @@ module iport_tb;
 
     task automatic allocate();
         int vc;
+        request_record waiting;
+        while (tails_counted < board.tails_done) begin
+            free_places.push_back(cycle);
+            tails_counted++;
+        end
         alloc_grant_valid <= 1'b0;
         alloc_grant_vc <= '0;
         if (idle_noise)
@@ -469,6 +582,10 @@ module iport_tb;
         if (rst_n === 1'b0 || alloc_in_reset === 1'b1 || core_reset_pending || cycle <= 2) begin
             for (int v = 0; v < MAX_VCS; v++)
                 grant_ready_cycle[v].delete();
+            free_places.delete();
+            for (int place = 0; place < GRANTED_PLACES; place++)
+                free_places.push_back(-100);
+            tails_counted = board.tails_done;
             if (stray_grants && rst_n === 1'b0) begin
                 if (generator.chance(60)) begin
                     alloc_grant_valid <= 1'b1;
@@ -477,13 +594,21 @@ module iport_tb;
             end
             return;
         end
-        if (board.granted_open >= 2)
+        if (board.granted_open >= GRANTED_PLACES)
             return;
         vc = pick_grant();
         if (vc < 0)
             return;
-        reserved_count[board.oldest_waiting(vc).port][vc % 4]--;
+        waiting = board.oldest_waiting(vc);
+        if (grant_mode == GRANT_PROMPT) begin
+            prompt_grants++;
+            if (cycle + 1 > grant_due(waiting))
+                late_prompt_grants++;
+        end
+        reserved_count[waiting.port][waiting.vc_class]--;
         board.grant(vc, cycle + 1);
+        if (free_places.size() > 0)
+            void'(free_places.pop_front());
         if (grant_ready_cycle[vc].size() > 0)
             void'(grant_ready_cycle[vc].pop_front());
         alloc_grant_valid <= 1'b1;
@@ -570,53 +695,59 @@ module iport_tb;
         ->rx_tick;
     end
 
-    // The upstream sees credit_ready at its own clock edge. With late_link_cycles set it goes
-    // on sending on the credits it held for that many link cycles more, as the interface allows.
+    // The round trip is split between the two directions. Words take whole link cycles, and the
+    // return path takes the rest, less the core cycle in which the testbench sees a pin change.
+    function automatic void set_round_trip(real total);
+        round_trip = total;
+        link_delay = int'($floor(total / 2.0 / RX_PERIOD)) - 1;
+        if (link_delay < 0)
+            link_delay = 0;
+        return_delay = total - (link_delay + 1) * RX_PERIOD - period;
+        if (return_delay < 0.0)
+            return_delay = 0.0;
+    endfunction
+
+    function automatic void send_back(int what);
+        return_time.push_back($realtime + return_delay);
+        return_event.push_back(what);
+    endfunction
+
+    // The upstream takes credit_ready and credits one return delay after the pins show them.
+    // It zeroes its credits and drops its partial packets as soon as it sees the fall.
     task automatic track_upstream();
-        if (late_left > 0) begin
-            late_left--;
-            if (late_left == 0)
-                abandon_open_packets();
-        end
-        if (credit_ready === 1'b1) begin
-            upstream_ready = 1'b1;
-        end else if (upstream_ready) begin
-            upstream_ready = 1'b0;
-            if (late_link_cycles > 0) begin
-                late_left = late_link_cycles + 1;
+        while (return_time.size() > 0 && return_time[0] <= $realtime) begin
+            int what;
+            void'(return_time.pop_front());
+            what = return_event.pop_front();
+            if (what == READY_FALL) begin
+                upstream_ready = 1'b0;
+                upstream_falls++;
                 for (int v = 0; v < MAX_VCS; v++)
-                    late_credits[v] = board.ready ? board.credits[v] : fall_credits[v];
+                    upstream_credits[v] = 0;
+                abandon_open_packets();
+            end else if (what == READY_RISE) begin
+                upstream_ready = 1'b1;
+            end else if (upstream_ready) begin
+                upstream_credits[what]++;
             end
         end
     endtask
 
-    function automatic bit late_may_send(int vc);
-        packet_record packet;
-        if (link_queue[vc].size() == 0)
-            return 1'b0;
-        packet = link_queue[vc][0];
-        if (packet.send_limit >= 0 && link_next[vc] >= packet.send_limit)
-            return 1'b0;
-        return !board.valid_vc(vc) || late_credits[vc] > 0;
-    endfunction
-
     function automatic bit may_start(int vc);
         packet_record packet;
-        if (link_queue[vc].size() == 0)
+        if (link_queue[vc].size() == 0 || !upstream_ready)
             return 1'b0;
-        if (!board.can_send(vc))
+        if (board.valid_vc(vc) && upstream_credits[vc] <= 0)
             return 1'b0;
         packet = link_queue[vc][0];
         if (packet.send_limit >= 0 && link_next[vc] >= packet.send_limit)
             return 1'b0;
-        if (whole_packets && link_next[vc] == 0 && board.valid_vc(vc) && board.credits[vc] < packet.length)
+        if (whole_packets && link_next[vc] == 0 && board.valid_vc(vc) && upstream_credits[vc] < packet.length)
             return 1'b0;
         return 1'b1;
     endfunction
 
     task automatic drive_link();
-        int candidates [$];
-        int vc;
         link_valid <= 1'b0;
         link_data <= '0;
         link_count <= '0;
@@ -628,18 +759,15 @@ module iport_tb;
             link_tail <= generator.chance(50);
             link_vc <= 3'(generator.next());
         end
-        if (!link_enable || !board.vcs_known)
-            return;
-        if (late_left > 0) begin
-            if (feed_enable)
-                feed();
-            for (int v = 0; v < MAX_VCS; v++)
-                if (late_may_send(v))
-                    candidates.push_back(v);
-            if (candidates.size() > 0)
-                send_word(candidates[generator.range(0, candidates.size() - 1)], 1'b1);
-            return;
-        end
+        if (link_enable && board.vcs_known)
+            upstream_send();
+        if (flight_due.size() > 0 && flight_due[0] <= rx_cycle)
+            deliver();
+    endtask
+
+    task automatic upstream_send();
+        int candidates [$];
+        int vc;
         if (feed_enable)
             feed();
         if (link_script.size() > 0) begin
@@ -650,7 +778,7 @@ module iport_tb;
             end
             void'(link_script.pop_front());
             if (vc >= 0)
-                send_word(vc, 1'b0);
+                send_word(vc);
             return;
         end
         if (script_only)
@@ -675,43 +803,65 @@ module iport_tb;
             if (!may_start(vc))
                 return;
         end
-        send_word(vc, 1'b0);
+        send_word(vc);
     endtask
 
-    task automatic send_word(int vc, bit late);
+    // The upstream spends a credit and puts the word on its way to the pins.
+    task automatic send_word(int vc);
         packet_record packet;
         int index;
         link_last_vc = vc;
         packet = link_queue[vc][0];
         index = link_next[vc];
-        link_valid <= 1'b1;
-        link_data <= packet.data[index];
-        link_count <= packet.count[index];
-        link_tail <= (index == packet.length - 1);
-        link_vc <= 3'(vc);
-        if (late) begin
-            board.late_word(packet);
-            late_credits[vc]--;
-            if (rst_n === 1'b1 && rx_rst_n === 1'b1)
-                late_after_release++;
-        end else begin
-            board.link_word(packet, index, $realtime + RX_PERIOD);
-            if (index == 0)
-                watch_latency(packet);
-        end
-        if (trace)
-            $display("TRACE %0d link vc %0d word %0d of %0d flit0 %h%s", cycle, vc, index, packet.length, packet.data[index][31:0],
-                     late ? " late" : "");
-        link_sent++;
+        if (board.valid_vc(vc))
+            upstream_credits[vc]--;
+        flight_packet.push_back(packet);
+        flight_index.push_back(index);
+        flight_falls.push_back(upstream_falls);
+        flight_due.push_back(rx_cycle + link_delay);
         last_send_rx_cycle = rx_cycle;
-        if (first_send_after_rise < 0 && ready_rise_rx_cycle >= 0)
-            first_send_after_rise = rx_cycle - ready_rise_rx_cycle;
         if (index == packet.length - 1) begin
             void'(link_queue[vc].pop_front());
             link_next[vc] = 0;
         end else begin
             link_next[vc] = index + 1;
         end
+    endtask
+
+    // A word reaches the pins. One sent before the upstream saw the last fall of credit_ready is
+    // old, and the block must drop it, even when it arrives after the next rise.
+    task automatic deliver();
+        packet_record packet;
+        int index;
+        bit old;
+        packet = flight_packet.pop_front();
+        index = flight_index.pop_front();
+        old = (flight_falls.pop_front() != block_falls);
+        void'(flight_due.pop_front());
+        link_valid <= 1'b1;
+        link_data <= packet.data[index];
+        link_count <= packet.count[index];
+        link_tail <= (index == packet.length - 1);
+        link_vc <= 3'(packet.vc);
+        if (old) begin
+            board.late_word(packet);
+            if (rst_n === 1'b1 && rx_rst_n === 1'b1)
+                late_after_release++;
+            if ($realtime + RX_PERIOD - block_fall_time > latest_old_word)
+                latest_old_word = $realtime + RX_PERIOD - block_fall_time;
+        end else begin
+            board.link_word(packet, index, $realtime + RX_PERIOD);
+            if (index == 0) begin
+                watch_latency(packet);
+                watch_arrival(packet);
+            end
+            if (first_send_after_rise < 0 && ready_rise_rx_cycle >= 0)
+                first_send_after_rise = rx_cycle - ready_rise_rx_cycle;
+        end
+        if (trace)
+            $display("TRACE %0d link vc %0d word %0d of %0d flit0 %h%s", cycle, packet.vc, index, packet.length,
+                     packet.data[index][31:0], old ? " old" : "");
+        link_sent++;
     endtask
 
     function automatic int oldest_queued();
@@ -740,7 +890,7 @@ module iport_tb;
 
     // Each draw stands in a statement of its own, since simulators order the arguments of one call differently.
     function automatic logic [31:0] random_header();
-        int field [8];
+        int field [9];
         for (int d = 0; d < 3; d++)
             field[d] = random_coordinate(d);
         field[3] = generator.range(0, 18);
@@ -751,15 +901,26 @@ module iport_tb;
         field[6] = 0;
         if (!generator.chance(80))
             field[6] = generator.chance(50) ? 3 : 2;
-        field[7] = generator.range(0, 63);
-        return make_header(field[0], field[1], field[2], field[3], field[4], field[5], field[6], field[7]);
+        field[7] = 0;
+        if (generator.chance(50))
+            field[7] = generator.range(0, 7);
+        field[8] = generator.range(0, 7);
+        return make_header(field[0], field[1], field[2], field[3], field[4], field[5], field[6], field[7], field[8]);
     endfunction
 
-    function automatic logic [31:0] any_header(int terminal, int deroute, int kind);
+    function automatic logic [31:0] any_header(int terminal, int deroute, int kind, int hops = 0);
         int field [4];
         for (int index = 0; index < 4; index++)
             field[index] = generator.range(0, 15);
-        return make_header(field[0], field[1], field[2], terminal, deroute, field[3], kind, 0);
+        return make_header(field[0], field[1], field[2], terminal, deroute, field[3], kind, hops);
+    endfunction
+
+    // A list of random ports, network or terminal, with random carried bits.
+    function automatic logic [31:0] random_list(int length);
+        logic [31:0] list;
+        list = generator.next();
+        list[2:0] = 3'(length);
+        return list;
     endfunction
 
     function automatic packet_record data_packet(int vc, logic [31:0] header, int length);
@@ -776,6 +937,7 @@ module iport_tb;
     endfunction
 
     function automatic packet_record random_packet(int vc);
+        packet_record packet;
         logic [31:0] header;
         int length;
         length = generator.range(feed_shortest, feed_longest);
@@ -786,13 +948,26 @@ module iport_tb;
         header = random_header();
         if (generator.chance(feed_invalid_percent))
             header[16:12] = 5'(generator.range(19, 31));
-        if (length == 1 && header[25:24] == 2'd1)
-            header[25:24] = 2'd0;
+        if (length == 1 && generator.chance(3))
+            header[25:24] = 2'd1;
         if (length > 1) begin
             if (generator.chance(5))
                 header[25:24] = 2'd1;
         end
-        return data_packet(vc, header, length);
+        packet = data_packet(vc, header, length);
+
+        // Single words of type 1 or 2 carry a list: type 1 only a full one, since an empty one
+        // would make a configuration request.
+        if (length == 1 && (header[25:24] == 2'd1 || header[25:24] == 2'd2)) begin
+            int list_size;
+            list_size = generator.range(1, 4);
+            if (header[25:24] == 2'd2 && generator.chance(40))
+                list_size = 0;
+            if (generator.chance(feed_invalid_percent))
+                list_size = generator.range(5, 7);
+            packet.data[0][159:128] = random_list(list_size);
+        end
+        return packet;
     endfunction
 
     function automatic void queue_packet(packet_record packet);
@@ -804,11 +979,14 @@ module iport_tb;
         int kind;
         own = board.state.self_coord;
         kind = generator.range(0, 3);
-        return make_header(int'(own[3:0]), int'(own[7:4]), int'(own[11:8]), terminal, 0, partitions[0], kind, generator.range(0, 63));
+        return make_header(int'(own[3:0]), int'(own[7:4]), int'(own[11:8]), terminal, 0, partitions[0], kind, 0,
+                           generator.range(0, 7));
     endfunction
 
+    // A request that the port consumes: its own list is empty, and reply_list is the reply's.
     function automatic packet_record config_packet(int vc, bit write, int target, int address, logic [31:0] value,
-                                                   logic [31:0] reply_header);
+                                                   logic [31:0] reply_header, logic [31:0] reply_list = '0,
+                                                   int hops = -1);
         packet_record packet;
         logic [255:0] word;
         logic [31:0] command;
@@ -819,10 +997,14 @@ module iport_tb;
         command[5:4] = 2'(target);
         command[15:8] = 8'(address);
         terminal = generator.range(0, 18);
-        word[31:0] = any_header(terminal, generator.range(0, 7), 1);
+        if (hops < 0)
+            hops = generator.range(0, 3);
+        word[31:0] = any_header(terminal, generator.range(0, 7), 1, hops);
         word[63:32] = command;
         word[95:64] = value;
         word[127:96] = reply_header;
+        word[130:128] = 3'd0;
+        word[191:160] = reply_list;
         packet = board.new_packet(vc);
         packet.add_word(word, 4'(generator.range(4, 8)));
         return packet;
@@ -832,7 +1014,7 @@ module iport_tb;
         for (int v = 0; v < MAX_VCS; v++)
             if (link_queue[v].size() > 0)
                 return 1'b0;
-        return 1'b1;
+        return flight_due.size() == 0;
     endfunction
 
     function automatic bit link_starved();
@@ -848,10 +1030,13 @@ module iport_tb;
     endfunction
 
     // Expected route of one header from the levels this test set and the reservations it counts.
-    function automatic int expected_route(logic [31:0] header, int vc);
+    // A decision costs network ports in the class of the header's hop count.
+    function automatic int expected_route(logic [31:0] header);
         int cost [PORTS];
+        int vc_class;
+        vc_class = hops_of(header) % 4;
         for (int p = 0; p < PORTS; p++) begin
-            cost[p] = level_of(p, vc % 4) + reserved_count[p][vc % 4];
+            cost[p] = level_of(p, vc_class) + reserved_count[p][vc_class];
             cost[p] = (cost[p] > 31) ? 31 : cost[p];
         end
         return board.choice.decide(board.state.view(header), header, cost);
@@ -895,8 +1080,7 @@ module iport_tb;
             bit granted;
             limit = cycle + 3000;
             granted = 1'b0;
-            while (packet.tail_cycle < 0 && packet.kind != KIND_BAD_TERMINAL && packet.kind != KIND_BAD_REPLY
-                   && packet.kind != KIND_BAD_VC || packet.words_sent < packet.length) begin
+            while (packet.tail_cycle < 0 && !discarded_kind(packet.kind) || packet.words_sent < packet.length) begin
                 if (grant_mode == GRANT_MANUAL && !granted && board.oldest_waiting(packet.vc) != null) begin
                     manual_grants.push_back(packet.vc);
                     granted = 1'b1;
@@ -944,13 +1128,23 @@ module iport_tb;
             end
         endtask
 
+        function automatic int credits_owed();
+            int total;
+            total = 0;
+            if (board.vcs_known && board.ready && !board.credits_uncertain)
+                for (int v = 0; v < board.num_vcs; v++)
+                    if (board.owed[v] > 0)
+                        total += board.owed[v];
+            return total;
+        endfunction
+
         task automatic wait_credits_settled(int limit);
             int deadline;
             deadline = cycle + limit;
-            while (cycle - last_credit_cycle < 40 || cycle - ready_rise_cycle < 40) begin
+            while (cycle - last_credit_cycle < 40 || cycle - ready_rise_cycle < 40 || credits_owed() > 0) begin
                 @(core_tick);
                 if (cycle > deadline) begin
-                    board.fail("credits kept arriving");
+                    board.fail($sformatf("credits still owed (%0d) or arriving after %0d cycles", credits_owed(), limit));
                     stop_run();
                 end
             end
@@ -1020,7 +1214,7 @@ module iport_tb;
             rx_rst_n = 1'b1;
             #(3.7 * period);
             rst_n = 1'b1;
-            wait_ready(500);
+            wait_ready(READY_WAIT);
             wait_credits_settled(2000);
             credited = 0;
             per_vc = board.credits[0];
@@ -1203,7 +1397,7 @@ module iport_tb;
             expect_credits(held_vc, board.region - 2, name, "with its header buffered");
 
             pulse_rx_reset(4.1 * RX_PERIOD);
-            wait_ready(400);
+            wait_ready(READY_WAIT);
             wait_credits_settled(2000);
             expect_credits(held_vc, board.region - 3, name, "after the rise, with a header and a closing word buffered");
             wait_closed(sent_packet, name);
@@ -1229,7 +1423,6 @@ module iport_tb;
             name = core_side ? "directed test late link words, core reset" : "directed test late link words, receive reset";
             vc = generator.range(0, board.num_vcs - 1);
             $display("NOTE: %s started in cycle %0d on VC %0d", name, cycle, vc);
-            late_link_cycles = 8;
             grant_mode = GRANT_PROMPT;
             for (int v = 0; v < MAX_VCS; v++)
                 feed_mask[v] = (v == vc);
@@ -1244,7 +1437,7 @@ module iport_tb;
                 pulse_core_reset(4.1 * RX_PERIOD);
             else
                 pulse_rx_reset(4.1 * RX_PERIOD);
-            wait_ready(400);
+            wait_ready(READY_WAIT);
             wait_cycles(300);
             feed_enable = 1'b0;
             feed_invalid_percent = 0;
@@ -1279,7 +1472,7 @@ module iport_tb;
                 field[dimension] = (field[dimension] + offset) % 16;
                 route_port = network_port(dimension, offset);
             end
-            return make_header(field[0], field[1], field[2], terminal, 0, partitions[0], 0, index % 64);
+            return make_header(field[0], field[1], field[2], terminal, 0, partitions[0], 0, 0, index % 8);
         endfunction
 
         // Two-word packets on VC 0 and VC 1 whose headers are routed and granted at once while
@@ -1418,6 +1611,534 @@ module iport_tb;
                      xbar_total - first_words, script_stalls);
         endtask
 
+        // OUTPUT VC
+        // Send one packet, wait until it has left and compare its port, its output VC on the
+        // request and on the crossbar, the request's class and the hop count it left with.
+        task automatic leave_case(string name, int vc, logic [31:0] header, int port, int out_vc, int hops,
+                                  logic [31:0] list = '0, int length = 2);
+            packet_record packet;
+            packet = data_packet(vc, header, length);
+            if (length == 1)
+                packet.data[0][159:128] = list;
+            queue_packet(packet);
+            wait_left(packet);
+            check_leaving(name, packet, port, out_vc, hops);
+        endtask
+
+        // A hop count below 0 is not compared.
+        task automatic check_leaving(string name, packet_record packet, int port, int out_vc, int hops);
+            if (packet.port != port || packet.out_vc != out_vc || packet.request_out_vc != out_vc
+                || packet.request_class != out_vc % 4 || hops >= 0 && hops_of(packet.out_header) != hops)
+                board.fail($sformatf("case %s: VC %0d left on port %0d, request VC %0d class %0d, xbar_vc %0d, hops %0d; expected port %0d, VC %0d class %0d, hops %0d",
+                                     name, packet.vc, packet.port, packet.request_out_vc, packet.request_class, packet.out_vc,
+                                     hops_of(packet.out_header), port, out_vc, out_vc % 4, hops));
+            else
+                $display("NOTE: case %s: VC %0d to port %0d on VC %0d, class %0d, hops %s, correct", name, packet.vc, port,
+                         out_vc, out_vc % 4, (hops < 0) ? "not compared" : $sformatf("%0d", hops));
+        endtask
+
+        task automatic expect_errors(string name, int wanted);
+            if (board.state.errors != wanted)
+                board.fail($sformatf("case %s: the model counts %0d errors, the case expects %0d", name, board.state.errors, wanted));
+            config_access(0, 1'b0, 3, 3, 0, 1'b1);
+        endtask
+
+        task automatic run_output_vc();
+            int errors_before;
+            grant_mode = GRANT_PROMPT;
+            bus_mode = BUS_QUIET;
+            set_register(0, 32'h0000_0C73);                      // self 3, 7, 12
+            set_register(1, 32'd4);
+            set_register(2, 32'd0);
+            settle_bus();
+
+            // every hop count to a network port and to a terminal port
+            errors_before = board.state.errors;
+            for (int hops = 0; hops < 8; hops++) begin
+                int vc;
+                int dimension;
+                int offset;
+                int field [3];
+                vc = (3 * hops + 1) % board.num_vcs;
+                dimension = hops % 3;
+                offset = hops + 1;
+                field = '{3, 7, 12};
+                field[dimension] = (field[dimension] + offset) % 16;
+                if (hops < board.num_vcs && hops < 7)
+                    leave_case($sformatf("hops %0d to a network port", hops), vc,
+                               make_header(field[0], field[1], field[2], 4, 0, 0, 0, hops, 5), network_port(dimension, offset),
+                               hops, hops + 1);
+                else if (hops >= board.num_vcs)
+                    queue_packet(data_packet(vc, make_header(field[0], field[1], field[2], 4, 0, 0, 0, hops, 5), 2));
+                leave_case($sformatf("hops %0d to a terminal port", hops), vc, make_header(3, 7, 12, 2 * hops, 0, 0, 3, hops, 2),
+                           45 + 2 * hops, vc, hops);
+            end
+            wait_quiet(2000);
+            expect_errors("too many hops for a network port", errors_before + 8 - board.num_vcs);
+
+            // the class of the output VC picks the cost
+            set_level(1, 0, 0);
+            set_level(16, 0, 6);
+            set_level(1, 1, 6);
+            set_level(16, 1, 0);
+            settle_bus();
+            leave_case("VC 0 with hops 1 costs in class 1", 0, make_header(5, 9, 12, 0, 0, 0, 0, 1), 16, 1, 2);
+            leave_case("VC 1 with hops 0 costs in class 0", 1, make_header(5, 9, 12, 0, 0, 0, 0, 0), 1, 0, 1);
+            leave_case("VC 5 with hops 4 costs in class 0", 5, make_header(5, 9, 12, 0, 0, 0, 0, 4), 1, 4, 5);
+            leave_case("VC 4 with hops 5 costs in class 1", 4, make_header(5, 9, 12, 0, 0, 0, 0, 5), 16, 5, 6);
+
+            // reservation and release in the class of the output VC, not of the VC
+            for (int c = 0; c < CLASSES; c++) begin
+                set_level(1, c, 1);
+                set_level(16, c, 0);
+            end
+            settle_bus();
+            grant_hold[0] = 1'b1;
+            grant_hold[2] = 1'b1;
+            route_case("held, reserves port 16 in class 1", 0, make_header(5, 9, 12, 0, 0, 0, 0, 1), 16, 1'b1);
+            route_case("VC 2 in class 1 sees that reservation", 2, make_header(5, 9, 12, 0, 0, 0, 0, 1), 1, 1'b1);
+            route_case("VC 4 in class 0 does not see it", 4, make_header(5, 9, 12, 0, 0, 0, 0, 0), 16, 1'b0);
+            grant_hold[0] = 1'b0;
+            grant_hold[2] = 1'b0;
+            wait_quiet(2000);
+            wait_cycles(6);
+            route_case("grants release class 1", 6, make_header(5, 9, 12, 0, 0, 0, 0, 1), 16, 1'b0);
+            for (int c = 0; c < CLASSES; c++) begin
+                set_level(1, c, 0);
+                set_level(16, c, 0);
+            end
+            settle_bus();
+            square_case();
+        endtask
+
+        // Four switches at the corners of a square, A(0,0), B(1,0), C(1,1) and D(0,1), each send
+        // a packet two hops round the square: A to C by B, B to D by C, C to A by D and D to B
+        // by A. In one VC these four would hold each other's buffers. The port plays each
+        // corner in turn and sees there the packet that starts (hops 0, from a terminal on
+        // VC 0), the one that turns (hops 1, on VC 0) and the one that ends (hops 2, on VC 1).
+        // Turning packets must leave one VC above starting ones.
+        task automatic square_case();
+            int corner_x [4];
+            int corner_y [4];
+            string corner_name [4];
+            corner_x = '{0, 1, 1, 0};
+            corner_y = '{0, 0, 1, 1};
+            corner_name = '{"A", "B", "C", "D"};
+            for (int corner = 0; corner < 4; corner++) begin
+                int next;
+                int after;
+                int previous;
+                int ahead_port;
+                int back_port;
+                next = (corner + 1) % 4;
+                after = (corner + 2) % 4;
+                previous = (corner + 3) % 4;
+                set_register(0, {20'd0, 4'd0, 4'(corner_y[corner]), 4'(corner_x[corner])});
+
+                // the port toward the next corner, and the other minimal port of a packet two corners on
+                if (corner_x[next] != corner_x[corner]) begin
+                    ahead_port = network_port(0, (corner_x[next] - corner_x[corner]) & 15);
+                    back_port = network_port(1, (corner_y[after] - corner_y[corner]) & 15);
+                end else begin
+                    ahead_port = network_port(1, (corner_y[next] - corner_y[corner]) & 15);
+                    back_port = network_port(0, (corner_x[after] - corner_x[corner]) & 15);
+                end
+                set_level(back_port, 0, 1);
+                settle_bus();
+                leave_case($sformatf("square corner %s, start to %s", corner_name[corner], corner_name[after]), 0,
+                           make_header(corner_x[after], corner_y[after], 0, 1, 0, 0, 0, 0), ahead_port, 0, 1);
+                leave_case($sformatf("square corner %s, turn from %s to %s", corner_name[corner], corner_name[previous],
+                                     corner_name[next]), 0,
+                           make_header(corner_x[next], corner_y[next], 0, 2, 0, 0, 0, 1), ahead_port, 1, 2);
+                leave_case($sformatf("square corner %s, end from %s", corner_name[corner], corner_name[after]), 1,
+                           make_header(corner_x[corner], corner_y[corner], 0, 3, 0, 0, 0, 2), 48, 1, 2);
+                set_level(back_port, 0, 0);
+            end
+        endtask
+
+        // LISTED CONFIGURATION
+        // A single word of type 1 or 2 with a list. The header's own destination would route it
+        // elsewhere, so a lookup or decision shows up as a wrong port.
+        function automatic logic [255:0] listed_word(int kind, int hops, logic [31:0] list, bit write, int target,
+                                                    int address, logic [31:0] value);
+            logic [255:0] word;
+            logic [31:0] command;
+            word = generator.word();
+            command = generator.next();
+            command[0] = write;
+            command[5:4] = 2'(target);
+            command[15:8] = 8'(address);
+            word[31:0] = make_header(9, 1, 5, 6, 0, 0, kind, hops, 3);
+            word[63:32] = command;
+            word[95:64] = value;
+            word[127:96] = self_header(2);
+            word[159:128] = list;
+            return word;
+        endfunction
+
+        task automatic listed_case(string name, int vc, logic [255:0] word, int port, int out_vc, int hops);
+            packet_record packet;
+            logic [31:0] moved;
+            packet = board.new_packet(vc);
+            packet.add_word(word, 4'(generator.range(5, 8)));
+            queue_packet(packet);
+            wait_left(packet);
+            check_leaving(name, packet, port, out_vc, hops);
+            moved = moved_list(word[159:128]);
+            if (packet.out_list != moved)
+                board.fail($sformatf("case %s: list %h left as %h, not %h", name, word[159:128], packet.out_list, moved));
+        endtask
+
+        // A request that the port consumes, and its reply by list or by destination.
+        task automatic reply_case(string name, int vc, int hops, bit write, int address, logic [31:0] value,
+                                  logic [31:0] reply_header, logic [31:0] reply_list, int port, int out_vc, int out_hops);
+            packet_record packet;
+            logic [31:0] moved;
+            packet = config_packet(vc, write, 3, address, value, reply_header, reply_list, hops);
+            queue_packet(packet);
+            wait_left(packet);
+            check_leaving(name, packet, port, out_vc, out_hops);
+            moved = (list_length(reply_list) > 0) ? moved_list(reply_list) : reply_list;
+            if (packet.out_list != moved)
+                board.fail($sformatf("case %s: reply list %h left as %h, not %h", name, reply_list, packet.out_list, moved));
+        endtask
+
+        task automatic run_listed_config();
+            int errors;
+            int top_hops;
+            logic [31:0] entry;
+            grant_mode = GRANT_PROMPT;
+            bus_mode = BUS_QUIET;
+            set_register(0, 32'h0000_0C73);                      // self 3, 7, 12
+            set_register(2, 32'd1);
+            entry = 32'h0000_7fff;
+            config_access(0, 1'b1, 0, 9, entry, 1'b1);           // partition 0, coordinate 9: every deroute
+            settle_bus();
+            errors = board.state.errors;
+
+            // requests and replies forwarded by their lists, with no effect here
+            listed_case("request listed to a network port", 2,
+                        listed_word(1, 1, make_list(3, 7, 20, 50, 0, 21), 1'b1, 3, 0, 32'h0000_0aaa), 7, 1, 2);
+            listed_case("request listed to a terminal port", 3,
+                        listed_word(1, 2, make_list(1, 49, 0, 0, 0, 9), 1'b1, 3, 1, 32'h0000_000c), 49, 3, 2);
+            listed_case("request with a full list", 1,
+                        listed_word(1, 0, make_list(4, 44, 0, 63, 30), 1'b1, 0, 16 * 0 + 9, 32'h0000_0000), 44, 0, 1);
+            listed_case("reply listed to a network port", 6,
+                        listed_word(2, 3, make_list(2, 15, 60), 1'b0, 3, 0, 0), 15, 3, 4);
+            listed_case("reply listed to a terminal port", 5,
+                        listed_word(2, 0, make_list(2, 63, 1), 1'b0, 3, 0, 0), 63, 5, 0);
+            config_access(0, 1'b0, 3, 0, 0, 1'b1);
+            config_access(0, 1'b0, 3, 1, 0, 1'b1);
+            config_access(0, 1'b0, 0, 9, 0, 1'b1);
+            set_register(2, 32'd0);
+
+            // requests consumed here, replies by list and by destination
+            reply_case("reply by list to a network port", 4, 2, 1'b0, 4, 0, self_header(1), make_list(2, 3, 52), 3, 2, 3);
+            reply_case("reply by list to a terminal port", 2, 1, 1'b1, 1, 32'd7, self_header(1), make_list(1, 55), 55, 2, 1);
+            reply_case("reply by destination to a network port", 3, 1, 1'b0, 0, 0,
+                       make_header(3, 2, 12, 7, 0, 0, 0, 0), '0, 15 + 10, 1, 2);
+            reply_case("reply by destination to a terminal port", 7, 3, 1'b0, 1, 0, self_header(8), '0, 53, 7, 3);
+            config_access(0, 1'b0, 3, 1, 0, 1'b1);
+
+            // lists of 5 to 7 entries are discarded
+            for (int length = 5; length < 8; length++) begin
+                packet_record packet;
+                packet = board.new_packet(length - 4);
+                packet.add_word(listed_word((length == 6) ? 2 : 1, 0, random_list(length), 1'b1, 3, 1, 32'd11), 4'd5);
+                queue_packet(packet);
+                wait_left(packet);
+            end
+            begin
+                packet_record packet;
+                packet = config_packet(0, 1'b1, 3, 1, 32'd13, self_header(1), random_list(6), 0);
+                queue_packet(packet);
+                wait_left(packet);
+            end
+            wait_quiet(2000);
+            expect_errors("lists of 5 to 7", errors + 4);
+            config_access(0, 1'b0, 3, 1, 0, 1'b1);
+
+            // a listed packet is checked like a data packet, and a longer packet of type 1 or 2 is one
+            queue_packet(data_packet(0, make_header(1, 1, 1, 25, 0, 0, 1, 0), 1));
+            link_queue[0][$].data[0][159:128] = make_list(1, 50);
+            for (int kind = 1; kind < 3; kind++) begin
+                packet_record packet;
+                packet = data_packet(kind, make_header(3, 7, 12, 9, 0, 0, kind, 0), 2);
+                packet.data[0][159:128] = random_list(6);
+                queue_packet(packet);
+                wait_left(packet);
+                check_leaving($sformatf("two words of type %0d are data", kind), packet, 54, kind, 0);
+            end
+            wait_quiet(2000);
+            expect_errors("listed with terminal 25", errors + 5);
+
+            // the hop limit at a network first hop
+            top_hops = board.num_vcs - 1;
+            listed_case("listed, highest hop count to a network port", 0,
+                        listed_word(1, top_hops, make_list(2, 40, 7), 1'b0, 3, 0, 0), 40, top_hops, (top_hops < 7) ? top_hops + 1 : -1);
+            if (board.num_vcs == MAX_VCS) begin
+                $display("NOTE: NUM_VCS is 8, so every hop count is legal and the hop limit is not reachable");
+            end else begin
+                errors = board.state.errors;
+                listed_case("listed, hops NUM_VCS to a terminal port", 1,
+                            listed_word(1, board.num_vcs, make_list(1, 46), 1'b0, 3, 0, 0), 46, 1, board.num_vcs);
+                queue_packet(data_packet(1, make_header(9, 1, 5, 6, 0, 0, 2, board.num_vcs), 1));
+                link_queue[1][$].data[0][159:128] = make_list(1, 12);
+                queue_packet(data_packet(2, make_header(9, 1, 5, 6, 0, 0, 0, board.num_vcs), 3));
+                queue_packet(config_packet(3, 1'b1, 3, 1, 32'd2, self_header(1), make_list(1, 12), board.num_vcs));
+                wait_quiet(2000);
+                expect_errors("hops NUM_VCS to a network port", errors + 3);
+                config_access(0, 1'b0, 3, 1, 0, 1'b1);
+            end
+        endtask
+
+        // LONG LINK
+        // Traffic on every VC over a link whose round trip is the longest allowed, with the
+        // shortest receive reset and then the shortest core reset. Words that the upstream sent
+        // before it saw credit_ready fall arrive up to a round trip later, after a short reset has
+        // ended, and the block must drop every one of them.
+        task automatic run_long_link();
+            int first_old;
+            int first_after;
+            int rx_low;
+            partitions = '{6};
+            common_setup(1'b1);
+            bus_mode = BUS_REFRESH;
+            grant_mode = GRANT_RANDOM;
+            grant_delay_max = 4;
+            feed_shortest = 1;
+            feed_longest = 8;
+            feed_enable = 1'b1;
+            wait_cycles(800);
+            first_old = board.late_words;
+            first_after = late_after_release;
+            pulse_rx_reset(4.1 * RX_PERIOD);
+            wait_ready(READY_WAIT);
+            rx_low = ready_rise_cycle - ready_fall_cycle;
+            wait_cycles(600);
+            pulse_core_reset(4.1 * RX_PERIOD);
+            wait_ready(READY_WAIT);
+            wait_cycles(600);
+            feed_enable = 1'b0;
+            wait_quiet(8000);
+            wait_credits_settled(2000);
+            for (int v = 0; v < board.num_vcs; v++)
+                expect_credits(v, board.region - 1, "long link", "after the drain");
+            $display("NOTE: long link: round trip %0.1f ns, credit_ready low for %0d and %0d cycles", round_trip, rx_low,
+                     ready_rise_cycle - ready_fall_cycle);
+            $display("NOTE: long link: %0d old words dropped, %0d of them after a reset ended, the last %0.1f ns after a fall",
+                     board.late_words - first_old, late_after_release - first_after, latest_old_word);
+            if (late_after_release == first_after)
+                board.fail("long link: no old word arrived after a reset ended, so the case shows nothing");
+        endtask
+
+        // SUSTAINED OVERFLOW
+        // A burst of single-word packets on VC 0 fills the route queue, and single-word packets on
+        // VCs 1 up then keep the link busy, so that headers skipping the full queue wait at every
+        // VC head. Every VC, VC 0 first, must keep getting requests within the progress bound
+        // throughout, not only drain at the end.
+        task automatic overflow_burst(int count);
+            for (int index = 0; index < count; index++) begin
+                queue_packet(data_packet(0, random_header() & ~32'h1f00_0000, 1));
+                link_script.push_back(0);
+            end
+        endtask
+
+        task automatic run_overflow();
+            int first_requests;
+            int vc0_requests;
+            real rate;
+            partitions = '{3};
+            common_setup(1'b1);
+            bus_mode = BUS_REFRESH;
+            grant_mode = GRANT_PROMPT;
+            grant_latency = 3;
+            wait_quiet(3000);
+            wait_credits_settled(2000);
+            first_requests = board.request_log[0].size();
+            progress_start();
+            overflow_burst(board.region - 1);
+            feed_mask[0] = 1'b0;
+            feed_shortest = 1;
+            feed_longest = 1;
+            feed_enable = 1'b1;
+            wait_cycles(1000);
+            overflow_burst(board.region - 1);
+            wait_cycles(1000);
+            feed_enable = 1'b0;
+            feed_mask[0] = 1'b1;
+            wait_quiet(8000);
+            progress_watch = 1'b0;
+            vc0_requests = board.request_log[0].size() - first_requests;
+            $display("NOTE: sustained overflow: %0d requests on VC 0, longest waits %0d %0d %0d %0d %0d %0d %0d %0d cycles (bound %0d)",
+                     vc0_requests, progress_worst[0], progress_worst[1], progress_worst[2], progress_worst[3],
+                     progress_worst[4], progress_worst[5], progress_worst[6], progress_worst[7], PROGRESS_BOUND);
+            if (vc0_requests != 2 * (board.region - 1))
+                board.fail($sformatf("sustained overflow: %0d requests on VC 0, not %0d", vc0_requests, 2 * (board.region - 1)));
+            grant_latency = 1;
+
+            // single-word packets from a backlog, then the directed cases of overflowed headers
+            grant_mode = GRANT_PROMPT;
+            feed_enable = 1'b1;
+            wait_cycles(600);
+            measure_route(2000, rate);
+            $display("NOTE: %0.4f decisions per cycle from single-word packets", rate);
+            if (rate < 0.5)
+                board.fail($sformatf("single-word packets drained at %0.4f decisions per cycle, below 0.5", rate));
+            wait_quiet(8000);
+            grant_mode = GRANT_RANDOM;
+            grant_delay_max = 4;
+            feed_enable = 1'b1;
+            wait_cycles(1500);
+            feed_enable = 1'b0;
+            seven_headers_case();
+            overflow_head_case();
+        endtask
+
+        // DOUBLE RESET
+        // VC 0 holds R - 1 words, its last packet open, and gets no grant. A receive reset closes
+        // that packet in the kept slot, so the balance starts at -1. Then words leave one at a
+        // time, the upstream opens a packet with every credit it gets, and a second receive reset
+        // follows. With one word gone the upstream never gets a credit and the second reset needs
+        // no closing word. With two gone it gets one, opens a packet, and the second closing word
+        // needs a slot while the first is still buffered.
+        bit eager_upstream = 1'b0;
+        int eager_headers = 0;
+
+        task automatic eager_sender();
+            forever begin
+                @(rx_tick);
+                if (eager_upstream && upstream_credits[0] > 0 && link_queue[0].size() == 0) begin
+                    packet_record packet;
+                    packet = data_packet(0, fixed_header(45 + eager_headers % 19), 4);
+                    packet.send_limit = 1;
+                    queue_packet(packet);
+                    eager_headers++;
+                end
+            end
+        endtask
+
+        function automatic logic [31:0] fixed_header(int route_port);
+            logic [11:0] own;
+            own = board.state.self_coord;
+            return make_header(int'(own[3:0]), int'(own[7:4]), int'(own[11:8]), route_port - 45, 0, 0, 0, 0);
+        endfunction
+
+        task automatic release_words(int count);
+            packet_record packet;
+            for (int index = 0; index < count; index++) begin
+                packet = board.expected[0][0].packet;
+                manual_grants.push_back(0);
+                wait_words_out(packet, 1, "double reset");
+            end
+        endtask
+
+        task automatic double_reset_round(int leaving);
+            string name;
+            packet_record open_packet;
+            int first_eager;
+            name = $sformatf("double reset, %0d words out between the resets", leaving);
+            grant_mode = GRANT_PROMPT;
+            wait_quiet(5000);
+            wait_credits_settled(2000);
+            expect_credits(0, board.region - 1, name, "at the start");
+            grant_mode = GRANT_MANUAL;
+            for (int index = 0; index < board.region - 2; index++)
+                queue_packet(data_packet(0, fixed_header(45 + index % 19), 1));
+            open_packet = data_packet(0, fixed_header(60), 3);
+            open_packet.send_limit = 1;
+            queue_packet(open_packet);
+            while (open_packet.words_sent == 0)
+                @(core_tick);
+            wait_cycles(80);
+            expect_credits(0, 0, name, "with R - 1 words buffered");
+
+            pulse_rx_reset(4.1 * RX_PERIOD);
+            wait_ready(READY_WAIT);
+            wait_credits_settled(2000);
+            expect_credits(0, 0, name, "after the first rise, with the closing word in the kept slot");
+            first_eager = eager_headers;
+            eager_upstream = 1'b1;
+            release_words(leaving);
+            wait_cycles(40);
+            wait_credits_settled(2000);
+            wait_cycles(2 * int'(return_delay / period) + 40);
+            expect_credits(0, leaving - 1 - (eager_headers - first_eager), name, "with the words gone and the new headers sent");
+            if (eager_headers - first_eager != leaving - 1)
+                board.fail($sformatf("%s: the upstream opened %0d packets, not %0d", name, eager_headers - first_eager, leaving - 1));
+
+            pulse_rx_reset(4.1 * RX_PERIOD);
+            eager_upstream = 1'b0;
+            wait_ready(READY_WAIT);
+            wait_credits_settled(2000);
+            expect_credits(0, 0, name, "after the second rise");
+            grant_mode = GRANT_PROMPT;
+            wait_quiet(5000);
+            wait_credits_settled(2000);
+            expect_credits(0, board.region - 1, name, "once every word and closing word left");
+            $display("NOTE: case %s: %0d packets opened between the resets, credits correct throughout", name,
+                     eager_headers - first_eager);
+        endtask
+
+        task automatic run_double_reset();
+            grant_mode = GRANT_PROMPT;
+            bus_mode = BUS_QUIET;
+            fork
+                eager_sender();
+            join_none
+            double_reset_round(1);
+            double_reset_round(2);
+        endtask
+
+        // ALLOCATOR LATENCY
+        // Crossbar rate from a backlog of two-word packets in one VC and across VCs, with each
+        // grant exactly three cycles after its request and after the tail that freed its place.
+        task automatic run_allocator_latency();
+            int vc;
+            int words;
+            real rate;
+            vc = generator.range(0, board.num_vcs - 1);
+            common_setup(1'b0);
+            bus_mode = BUS_REFRESH;
+            grant_latency = 3;
+            for (int round = 0; round < 2; round++) begin
+                for (int v = 0; v < MAX_VCS; v++)
+                    feed_mask[v] = (round == 0) ? (v == vc) : 1'b1;
+                prompt_grants = 0;
+                late_prompt_grants = 0;
+                measure_xbar(2, 2, rate, words);
+                $display("NOTE: grants three cycles late: backlog of %0d words %s left at %0.4f words per cycle, %0d of %0d grants a cycle later for another due at once",
+                         words, (round == 0) ? $sformatf("on VC %0d", vc) : "across VCs", rate, late_prompt_grants, prompt_grants);
+                if (rate < 1.0)
+                    board.fail($sformatf("two-word packets %s left at %0.4f words per cycle with grants three cycles late, not 1",
+                                         (round == 0) ? "of one VC" : "across VCs", rate));
+            end
+
+            // the link on one VC, then random grants
+            for (int v = 0; v < MAX_VCS; v++)
+                feed_mask[v] = (v == vc);
+            feed_shortest = 2;
+            feed_longest = 2;
+            feed_enable = 1'b1;
+            measure_link(1500, rate);
+            $display("NOTE: link words per link cycle on one VC: %0.4f", rate);
+            if (rate < 1.0)
+                board.fail($sformatf("the link carried %0.4f words per link cycle on one VC, not 1", rate));
+            feed_enable = 1'b0;
+            wait_quiet(5000);
+            grant_latency = 1;
+            feed_shortest = 2;
+            feed_longest = 5;
+            grant_mode = GRANT_RANDOM;
+            grant_delay_max = 5;
+            feed_enable = 1'b1;
+            wait_cycles(1500);
+            feed_enable = 1'b0;
+            for (int v = 0; v < MAX_VCS; v++)
+                feed_mask[v] = 1'b1;
+            route_race_case();
+        endtask
+
         // RUNS
         task automatic run_workload();
             int words;
@@ -1425,6 +2146,7 @@ module iport_tb;
             partitions = '{0, 5};
             common_setup(1'b1);
             bus_mode = BUS_REFRESH;
+            grant_latency = 3;
 
             // link rate with prompt grants
             grant_mode = GRANT_PROMPT;
@@ -1466,74 +2188,6 @@ module iport_tb;
             $display("FIGURE cycles %0d", cycle);
         endtask
 
-        task automatic run_one_vc();
-            int vc;
-            int words;
-            int total_words;
-            real rate;
-            real total_cycles;
-            vc = generator.range(0, board.num_vcs - 1);
-            common_setup(1'b0);
-            bus_mode = BUS_REFRESH;
-            for (int v = 0; v < MAX_VCS; v++)
-                feed_mask[v] = (v == vc);
-            $display("NOTE: all traffic on VC %0d", vc);
-            grant_mode = GRANT_PROMPT;
-            feed_shortest = 2;
-            feed_longest = 2;
-            feed_enable = 1'b1;
-            measure_link(1500, rate);
-            $display("NOTE: link words per link cycle on one VC: %0.4f", rate);
-            if (rate < 1.0)
-                board.fail($sformatf("the link carried %0.4f words per link cycle on one VC, not 1", rate));
-            feed_enable = 1'b0;
-            wait_quiet(5000);
-            total_words = 0;
-            total_cycles = 0.0;
-            for (int round = 0; round < 4; round++) begin
-                measure_xbar(2, 2, rate, words);
-                $display("NOTE: backlog of %0d words on one VC left at %0.4f words per cycle", words, rate);
-                if (rate < 1.0)
-                    board.fail($sformatf("two-word packets of one VC left at %0.4f words per cycle, not 1", rate));
-            end
-            feed_shortest = 2;
-            feed_longest = 5;
-            grant_mode = GRANT_RANDOM;
-            grant_delay_max = 5;
-            feed_enable = 1'b1;
-            wait_cycles(1500);
-            feed_enable = 1'b0;
-            for (int v = 0; v < MAX_VCS; v++)
-                feed_mask[v] = 1'b1;
-
-            route_race_case();
-        endtask
-
-        task automatic run_single_word();
-            real rate;
-            partitions = '{3};
-            common_setup(1'b1);
-            bus_mode = BUS_REFRESH;
-            grant_mode = GRANT_PROMPT;
-            feed_shortest = 1;
-            feed_longest = 1;
-            feed_enable = 1'b1;
-            wait_cycles(600);
-            measure_route(2000, rate);
-            $display("NOTE: %0.4f decisions per cycle from single-word packets", rate);
-            if (rate < 0.5)
-                board.fail($sformatf("single-word packets drained at %0.4f decisions per cycle, below 0.5", rate));
-            wait_quiet(8000);
-            grant_mode = GRANT_RANDOM;
-            grant_delay_max = 4;
-            feed_enable = 1'b1;
-            wait_cycles(1500);
-            feed_enable = 1'b0;
-
-            seven_headers_case();
-            overflow_head_case();
-        endtask
-
         task automatic wait_request(int vc, int known_requests, output request_record entry);
             int deadline;
             deadline = cycle + 300;
@@ -1565,9 +2219,9 @@ module iport_tb;
                 send_levels(update_port, update_levels);
             end
             wait_request(vc, known_requests, entry);
-            reserved_count[entry.port][vc % 4]--;
-            modelled = expected_route(header, vc);
-            reserved_count[entry.port][vc % 4]++;
+            reserved_count[entry.port][entry.vc_class]--;
+            modelled = expected_route(header);
+            reserved_count[entry.port][entry.vc_class]++;
             if (modelled != stated)
                 board.fail($sformatf("case %s: the model gives port %0d, the case states %0d", name, modelled, stated));
             if (entry.port != stated)
@@ -1599,7 +2253,7 @@ module iport_tb;
 
             // aligned and minimal routes
             route_case("terminal", 0, make_header(3, 7, 12, 5, 0, 0, 0, 0), 50, 1'b0);
-            route_case("terminal 18", 1, make_header(3, 7, 12, 18, 0, 0, 3, 9), 63, 1'b0);
+            route_case("terminal 18", 1, make_header(3, 7, 12, 18, 0, 0, 3, 0, 1), 63, 1'b0);
             route_case("minimal dimension 0", 0, make_header(5, 7, 12, 0, 0, 0, 0, 0), 1, 1'b0);
             route_case("minimal wraps", 2, make_header(1, 7, 12, 0, 0, 0, 0, 0), 13, 1'b0);
             route_case("minimal dimension 2", 3, make_header(3, 7, 11, 0, 0, 0, 2, 0), 44, 1'b0);
@@ -1610,10 +2264,10 @@ module iport_tb;
             set_level(16, 0, 6);
             settle_bus();
             route_case("tie takes dimension 0", 4, make_header(5, 9, 12, 0, 0, 0, 0, 0), 1, 1'b0);
-            route_case("class 1 ignores class 0 levels", 1, make_header(5, 9, 12, 0, 0, 0, 0, 0), 1, 1'b0);
+            route_case("class 1 ignores class 0 levels", 1, make_header(5, 9, 12, 0, 0, 0, 0, 1), 1, 1'b0);
             set_level(1, 1, 9);
             settle_bus();
-            route_case("class 1 levels", 5, make_header(5, 9, 12, 0, 0, 0, 0, 0), 16, 1'b0);
+            route_case("class 1 levels", 5, make_header(5, 9, 12, 0, 0, 0, 0, 1), 16, 1'b0);
 
             // tables, limit and bias
             entry = '0;
@@ -1700,7 +2354,7 @@ module iport_tb;
                 request_record entry_one;
                 request_record entry_two;
                 int known_requests;
-                if (expected_route(header, 0) != 1)
+                if (expected_route(header) != 1)
                     board.fail("case back-to-back: the model does not give port 1 for the first decision");
                 known_requests = board.request_log[0].size();
                 first = data_packet(0, header, 1);
@@ -1765,7 +2419,7 @@ module iport_tb;
             field[dimension] = offset;
             if (other_dimension >= 0)
                 field[other_dimension] = 1;
-            return make_header(field[0], field[1], field[2], 0, 0, 0, 0, user);
+            return make_header(field[0], field[1], field[2], 0, 0, 0, 0, 0, user);
         endfunction
 
         task automatic sweep_packet(string name, int vc, logic [31:0] header, int stated, bit grant);
@@ -1874,7 +2528,7 @@ module iport_tb;
             settle_bus();
             // Spaced out so that every header is routed from the route queue on arrival.
             for (int index = 0; index < 17; index++) begin
-                fill.push_back(data_packet(0, make_header(5, 7, 12, 0, 0, 0, 0, index), 1));
+                fill.push_back(data_packet(0, make_header(5, 7, 12, 0, 0, 0, 0, 0, index), 1));
                 queue_packet(fill[index]);
                 wait_cycles(4);
             end
@@ -1966,9 +2620,9 @@ module iport_tb;
             config_access(1, 1'b1, 3, 1, 32'h0000_0000, 1'b0);
             config_access(1, 1'b1, 0, 6, 32'h0000_0100, 1'b0);          // offset 9, port 8
             config_access(1, 1'b1, 3, 2, 32'h0000_0001, 1'b0);
-            route_case("table and CONTROL written just before", 2, make_header(6, 0, 0, 7, 0, 0, 0, 0), 8, 1'b0);
+            route_case("table and CONTROL written just before", 2, make_header(6, 0, 0, 7, 0, 0, 0, 2), 8, 1'b0);
             config_access(1, 1'b1, 0, 6, 32'h0000_0000, 1'b0);
-            route_case("table entry cleared just before", 2, make_header(6, 0, 0, 7, 0, 0, 0, 0), 5, 1'b0);
+            route_case("table entry cleared just before", 2, make_header(6, 0, 0, 7, 0, 0, 0, 2), 5, 1'b0);
             config_access(1, 1'b1, 3, 2, 32'h0000_0000, 1'b1);
             link_in_order = 1'b0;
 
@@ -2075,7 +2729,6 @@ module iport_tb;
             bus_mode = BUS_REFRESH;
             full_vc = 1;
             open_vc = 2;
-            late_link_cycles = 8;
 
             // reset in mid-traffic
             grant_mode = GRANT_RANDOM;
@@ -2086,7 +2739,7 @@ module iport_tb;
             wait_cycles(1200);
             asserted = cycle;
             pulse_rx_reset(6.3 * RX_PERIOD);
-            wait_ready(400);
+            wait_ready(READY_WAIT);
             $display("NOTE: credit_ready rose %0d cycles after the receive reset was asserted", ready_rise_cycle - asserted);
             wait_cycles(800);
             feed_enable = 1'b0;
@@ -2110,8 +2763,10 @@ module iport_tb;
             wait_cycles(80);
             occupied = board.expected[open_vc].size();
             pulse_rx_reset(5.2 * RX_PERIOD);
+            while (upstream_ready)
+                @(rx_tick);
             queue_packet(data_packet(0, random_header(), 2));
-            wait_ready(400);
+            wait_ready(READY_WAIT);
             wait_credits_settled(2000);
             $display("NOTE: first link word %0d link cycles after credit_ready rose", first_send_after_rise);
             if (board.credits[full_vc] != 0)
@@ -2132,7 +2787,7 @@ module iport_tb;
             feed_enable = 1'b1;
             wait_cycles(150);
             pulse_rx_reset(4.6 * RX_PERIOD);
-            wait_ready(400);
+            wait_ready(READY_WAIT);
             wait_cycles(1000);
             feed_enable = 1'b0;
         endtask
@@ -2155,7 +2810,6 @@ module iport_tb;
             partitions = '{4};
             common_setup(1'b1);
             bus_mode = BUS_REFRESH;
-            late_link_cycles = 8;
 
             // reset during a long packet
             grant_mode = GRANT_RANDOM;
@@ -2176,7 +2830,7 @@ module iport_tb;
             wait_cycles(3);
             pulse_core_reset(6.4 * period);
             link_enable = 1'b0;
-            wait_ready(400);
+            wait_ready(READY_WAIT);
             wait_credits_settled(2000);
             for (int v = 0; v < board.num_vcs; v++)
                 if (board.credits[v] != board.region - 1)
@@ -2228,7 +2882,7 @@ module iport_tb;
             join
             for (int p = 0; p < PORTS; p++)
                 port_levels[p] = '0;
-            wait_ready(400);
+            wait_ready(READY_WAIT);
             wait_credits_settled(2000);
             set_register(1, 32'd0);
             set_register(2, 32'd1);
@@ -2242,7 +2896,7 @@ module iport_tb;
             feed_enable = 1'b1;
             wait_cycles(400);
             pulse_core_reset(4.7 * period);
-            wait_ready(400);
+            wait_ready(READY_WAIT);
             wait_cycles(200);
             $display("NOTE: first link word %0d link cycles after credit_ready rose", first_send_after_rise);
             for (int v = 0; v < MAX_VCS; v++)
@@ -2263,8 +2917,6 @@ module iport_tb;
             int target;
             bit resets;
             resets = $test$plusargs("resets");
-            if (resets)
-                late_link_cycles = 8;
             idle_noise = 1'b1;
             rounds = 3;
             for (int round = 0; round < rounds; round++) begin
@@ -2306,7 +2958,7 @@ module iport_tb;
                         default: grant_delay_max = generator.range(0, 12);
                     endcase
                     if (!ready_seen)
-                        wait_ready(400);
+                        wait_ready(READY_WAIT);
                 end
                 feed_enable = 1'b0;
                 wait_quiet(20000);
@@ -2325,15 +2977,23 @@ module iport_tb;
         steps.wait_cycles(1);
         steps.start_port();
         case (test_name)
-            "workload":    steps.run_workload();
-            "one_vc":      steps.run_one_vc();
-            "single_word": steps.run_single_word();
-            "deroute":     steps.run_deroute();
-            "config":      steps.run_config();
-            "invalid":     steps.run_invalid();
-            "rx_reset":    steps.run_rx_reset();
-            "core_reset":  steps.run_core_reset();
-            "random":      steps.run_random();
+            "workload":          steps.run_workload();
+            "deroute":           steps.run_deroute();
+            "config": begin
+                steps.run_config();
+                steps.run_invalid();
+            end
+            "resets": begin
+                steps.run_rx_reset();
+                steps.run_core_reset();
+            end
+            "random":            steps.run_random();
+            "output_vc":         steps.run_output_vc();
+            "listed_config":     steps.run_listed_config();
+            "long_link":         steps.run_long_link();
+            "overflow":          steps.run_overflow();
+            "double_reset":      steps.run_double_reset();
+            "allocator_latency": steps.run_allocator_latency();
             default: begin
                 $display("MISMATCH: unknown test %s", test_name);
                 $display("BENCH FAIL");
