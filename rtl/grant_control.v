@@ -11,10 +11,15 @@ module grant_control #(
     input  wire [2:0]              request_push_vc,
     input  wire [5:0]              request_push_port,
     input  wire [1:0]              request_push_dim,
+    input  wire [2:0]              request_push_out_vc,
+    input  wire                    request_push_listed,
     output wire [NUM_VCS-1:0][1:0] waiting,           // requests sent and not yet granted
     output wire                    first_valid,       // oldest granted packet
     output wire [2:0]              first_vc,
     output wire [1:0]              first_dim,
+    output wire [2:0]              first_out_vc,
+    output wire                    first_listed,
+    output wire                    first_network,     // leaves on a network port
     output wire                    second_valid,
     output wire [2:0]              second_vc,
     input  wire                    first_done,
@@ -46,6 +51,8 @@ module grant_control #(
     reg [2:0] push_vc;
     reg [5:0] push_port;
     reg [1:0] push_dim;
+    reg [2:0] push_out_vc;
+    reg       push_listed;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -57,17 +64,23 @@ module grant_control #(
         end
         push_port <= request_push_port;
         push_dim <= request_push_dim;
+        push_out_vc <= request_push_out_vc;
+        push_listed <= request_push_listed;
     end
 
+    // Network ports are 0 to 44
+    wire        push_network = push_port < 6'd45;
+    wire [12:0] push_entry = {push_port, push_dim, push_out_vc, push_listed, push_network};
+
     wire [NUM_VCS-1:0][1:0] waiting_count;
-    wire [NUM_VCS-1:0][5:0] first_port;
-    wire [NUM_VCS-1:0][1:0] first_dim_waiting;
+    wire [NUM_VCS-1:0][5:0] oldest_port;
+    wire [NUM_VCS-1:0][6:0] oldest_route;   // dimension, output VC, listed, network
 
     genvar vc;
     generate
         for (vc = 0; vc < NUM_VCS; vc = vc + 1) begin : g_vc
-            reg [1:0] count;
-            reg [7:0] entry [2];      // port, dimension
+            reg [1:0]  count;
+            reg [12:0] entry [2];     // port, dimension, output VC, listed, network
 
             wire pushed = push_valid && (push_vc == 3'(vc));
             wire popped = grant_valid && (grant_vc == 3'(vc));
@@ -85,18 +98,19 @@ module grant_control #(
                 if (popped)
                     entry[0] <= entry[1];
                 if (pushed)
-                    entry[place] <= {push_port, push_dim};
+                    entry[place] <= push_entry;
             end
 
             // A request can be sent in the cycle its predecessor's grant is taken
             assign waiting[vc] = count + 2'(pushed) - 2'(popped);
             assign waiting_count[vc] = count;
-            assign first_port[vc] = entry[0][7:2];
-            assign first_dim_waiting[vc] = entry[0][1:0];
+            assign oldest_port[vc] = entry[0][12:7];
+            assign oldest_route[vc] = entry[0][6:0];
         end
     endgenerate
 
     // RELEASE NOTICES
+    // The reservation was made in the class of the output VC
     always @(posedge clk) begin
         if (!rst_n) begin
             release_valid <= 1'b0;
@@ -104,8 +118,8 @@ module grant_control #(
             release_class <= 2'd0;
         end else begin
             release_valid <= grant_valid;
-            release_port <= grant_valid ? first_port[grant_vc] : 6'd0;
-            release_class <= grant_valid ? grant_vc[1:0] : 2'd0;
+            release_port <= grant_valid ? oldest_port[grant_vc] : 6'd0;
+            release_class <= grant_valid ? oldest_route[grant_vc][3:2] : 2'd0;
         end
     end
 
@@ -113,11 +127,11 @@ module grant_control #(
     // The registered grant joins the end of the queue at once, so it can start in the next cycle.
     // The allocator keeps at most two granted packets whose tail has not left, so two entries suffice.
     reg [1:0] granted_count;
-    reg [4:0] granted_entry [2];     // VC, dimension
+    reg [9:0] granted_entry [2];     // VC, dimension, output VC, listed, network
 
-    wire [4:0] new_entry = {grant_vc, first_dim_waiting[grant_vc]};
-    wire [4:0] first_entry = (granted_count != 2'd0) ? granted_entry[0] : new_entry;
-    wire [4:0] second_entry = (granted_count == 2'd2) ? granted_entry[1] : new_entry;
+    wire [9:0] new_entry = {grant_vc, oldest_route[grant_vc]};
+    wire [9:0] first_entry = (granted_count != 2'd0) ? granted_entry[0] : new_entry;
+    wire [9:0] second_entry = (granted_count == 2'd2) ? granted_entry[1] : new_entry;
     // The allocator grants only requests that wait, so the registered grant is used without that check
     wire [1:0] total = granted_count + 2'(grant_valid);
 
@@ -140,9 +154,12 @@ module grant_control #(
         end
     end
 
-    assign first_vc = first_entry[4:2];
-    assign first_dim = first_entry[1:0];
-    assign second_vc = second_entry[4:2];
+    assign first_vc = first_entry[9:7];
+    assign first_dim = first_entry[6:5];
+    assign first_out_vc = first_entry[4:2];
+    assign first_listed = first_entry[1];
+    assign first_network = first_entry[0];
+    assign second_vc = second_entry[9:7];
 
     // ASSERTIONS
     always @(posedge clk) begin

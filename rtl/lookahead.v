@@ -8,7 +8,7 @@ module lookahead #(
     input  wire [2:0]              wr_vc,
     output wire                    sideband_read,
     output wire [7:0]              sideband_address,
-    input  wire [14:0]             sideband_data,
+    input  wire [18:0]             sideband_data,
     input  wire [7:0]              pending_valid,    // entries still in the write buffer
     input  wire [7:0][7:0]         pending_address,
     input  wire                    first_valid,      // VCs of the two granted packets
@@ -22,6 +22,8 @@ module lookahead #(
     output wire                    event_routed,
     output wire [5:0]              event_port,
     output wire [1:0]              event_dim,
+    output wire [2:0]              event_out_vc,
+    output wire                    event_listed,
     input  wire                    event_hold,       // read it again later
     input  wire                    event_pause,      // and stop this VC until it resumes
     input  wire [NUM_VCS-1:0]      resume,
@@ -133,7 +135,8 @@ module lookahead #(
     wire [NUM_VCS-1:0] unwritten;
 
     // RETURNED ENTRY
-    // Bits 3:0 count, 4 tail, 5 header, 6 routed, 12:7 route port, 14:13 route dimension
+    // Bits 3:0 count, 4 tail, 5 header, 6 routed, 12:7 route port, 14:13 route dimension, 17:15 output VC,
+    // 18 listed
     wire rewind = flight && event_hold;
     wire cancel = rewind && choice_valid && (choice == flight_vc);
 
@@ -144,6 +147,8 @@ module lookahead #(
     assign event_routed = sideband_data[6];
     assign event_port = sideband_data[12:7];
     assign event_dim = sideband_data[14:13];
+    assign event_out_vc = sideband_data[17:15];
+    assign event_listed = sideband_data[18];
 
     wire       push = event_valid && !event_hold;
     wire [5:0] push_entry = sideband_data[5:0];

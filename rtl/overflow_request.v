@@ -6,12 +6,15 @@ module overflow_request #(
     input  wire                     rst_n,
     input  wire [NUM_VCS-1:0]       ready,          // head header held in its prefetch register
     input  wire [NUM_VCS-1:0][31:0] head_flit,
+    input  wire [NUM_VCS-1:0][31:0] head_list,      // flit 4 as stored
+    input  wire [NUM_VCS-1:0]       head_single,    // the head word is also its packet's tail
     input  wire                     route_valid,
     input  wire                     route_overflow,
     input  wire [2:0]               route_vc,
     output reg                      overflow_valid,
     output reg  [2:0]               overflow_vc,
     output reg  [31:0]              overflow_flit,
+    output reg  [31:0]              overflow_list,
     input  wire                     overflow_taken,
     output wire [2:0]               result_vc       // VC of the oldest lookup under way
 );
@@ -67,6 +70,14 @@ module overflow_request #(
         .valid   (chosen_valid)
     );
 
+    // LIST OF THE CHOSEN HEAD
+    // Only single-word packets of type 1 or 2 carry a list. A listed word was stored with bit 2 of its length
+    // set and the length less one below it, which is undone here.
+    wire [31:0] stored_list = head_list[chosen];
+    wire [1:0]  chosen_type = head_flit[chosen][25:24];
+    wire        chosen_config = head_single[chosen] && (chosen_type == 2'd1 || chosen_type == 2'd2);
+    wire [31:0] chosen_list = stored_list[2] ? {stored_list[31:3], 3'(stored_list[1:0]) + 3'd1} : stored_list;
+
     // REQUEST REGISTERS
     // A request is held until the route unit takes it, and the next one is offered in the following cycle
     always @(posedge clk) begin
@@ -74,11 +85,13 @@ module overflow_request #(
             overflow_valid <= 1'b0;
             overflow_vc <= 3'd0;
             overflow_flit <= 32'd0;
+            overflow_list <= 32'd0;
             last_vc <= 3'(NUM_VCS - 1);
         end else if (!overflow_valid || overflow_taken) begin
             overflow_valid <= chosen_valid;
             overflow_vc <= chosen_valid ? chosen : 3'd0;
             overflow_flit <= chosen_valid ? head_flit[chosen] : 32'd0;
+            overflow_list <= (chosen_valid && chosen_config) ? chosen_list : 32'd0;
             if (chosen_valid)
                 last_vc <= chosen;
         end

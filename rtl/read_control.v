@@ -9,6 +9,9 @@ module read_control #(
     input  wire                      first_valid,      // oldest granted packet
     input  wire [2:0]                first_vc,
     input  wire [1:0]                first_dim,
+    input  wire [2:0]                first_out_vc,
+    input  wire                      first_listed,
+    input  wire                      first_network,
     input  wire                      second_valid,     // the packet granted after it
     input  wire [2:0]                second_vc,
     output wire                      first_done,       // its tail leaves
@@ -31,7 +34,11 @@ module read_control #(
     output wire [3:0]                word_count,
     output wire                      word_tail,
     output wire [2:0]                word_vc,
-    output wire [2:0]                deroute_set
+    output wire [2:0]                word_out_vc,
+    output wire [2:0]                deroute_set,      // header changes on the way out
+    output wire                      hops_write,
+    output wire [2:0]                hops_value,
+    output wire                      list_shift
 );
 
     localparam REGION = 256 / NUM_VCS;
@@ -187,7 +194,16 @@ module read_control #(
     assign word_count = leave ? head_count : 4'd0;
     assign word_tail = leave_tail;
     assign word_vc = leave ? first_vc : 3'd0;
-    assign deroute_set = (leave && head_header && first_dim != 2'd3) ? (3'd1 << first_dim) : 3'd0;
+    assign word_out_vc = leave ? first_out_vc : 3'd0;
+
+    // HEADER CHANGES
+    // The output VC of a network port is the hops field on arrival, so the new field is that VC plus one
+    wire header_leaves = leave && head_header;
+
+    assign deroute_set = (header_leaves && first_dim != 2'd3) ? (3'd1 << first_dim) : 3'd0;
+    assign hops_write = header_leaves && first_network;
+    assign hops_value = first_out_vc + 3'd1;
+    assign list_shift = header_leaves && first_listed;
 
     assign entry_pop = leave;
     assign entry_pop_vc = first_vc;

@@ -8,6 +8,8 @@ module request_control #(
     input  wire                    route_overflow,
     input  wire [5:0]              route_port,
     input  wire [1:0]              route_dim,
+    input  wire [2:0]              route_out_vc,
+    input  wire                    route_listed,
     input  wire [2:0]              overflow_result_vc, // VC of the oldest overflow lookup under way
     input  wire                    route_paired,      // queue result and its header's VC and packet number
     input  wire [2:0]              route_paired_vc,
@@ -30,6 +32,8 @@ module request_control #(
     input  wire                    event_routed,
     input  wire [5:0]              event_port,
     input  wire [1:0]              event_dim,
+    input  wire [2:0]              event_out_vc,
+    input  wire                    event_listed,
     output wire                    event_hold,
     output wire                    event_pause,
     output wire [NUM_VCS-1:0]      resume,
@@ -43,12 +47,15 @@ module request_control #(
     output wire [2:0]              request_push_vc,
     output wire [5:0]              request_push_port,
     output wire [1:0]              request_push_dim,
+    output wire [2:0]              request_push_out_vc,
+    output wire                    request_push_listed,
     output wire [NUM_VCS-1:0][3:0] end_held,          // tail may not leave, by the low two bits of the packet number
     output wire [NUM_VCS-1:0]      overflow_head,     // head is a header waiting for an overflow route
     output reg                     alloc_req_valid,
     output reg  [2:0]              alloc_req_vc,
     output reg  [5:0]              alloc_req_port,
     output reg  [1:0]              alloc_req_class,
+    output reg  [2:0]              alloc_req_out_vc,
     output reg  [5:0]              alloc_req_length,
     output reg                     alloc_end_valid,
     output reg  [2:0]              alloc_end_vc
@@ -66,6 +73,8 @@ module request_control #(
     reg       candidate_routed [NUM_VCS];
     reg [5:0] candidate_port [NUM_VCS];
     reg [1:0] candidate_dim [NUM_VCS];
+    reg [2:0] candidate_out_vc [NUM_VCS];
+    reg       candidate_listed [NUM_VCS];
     reg [5:0] candidate_sequence [NUM_VCS];
     reg       candidate_known [NUM_VCS];   // its length is known
     reg [5:0] candidate_length [NUM_VCS];
@@ -142,6 +151,8 @@ module request_control #(
     wire [5:0] chosen_length = (fast && route_fresh) ? fresh_length : stored_length;
     wire [5:0] chosen_port = fast ? route_port : candidate_port[rotated];
     wire [1:0] chosen_dim = fast ? route_dim : candidate_dim[rotated];
+    wire [2:0] chosen_out_vc = fast ? route_out_vc : candidate_out_vc[rotated];
+    wire       chosen_listed = fast ? route_listed : candidate_listed[rotated];
     wire [1:0] chosen_tag = (fast && route_fresh) ? route_sequence[1:0] : candidate_sequence[chosen][1:0];
 
     wire [NUM_VCS-1:0] requested = chosen_valid ? (NUM_VCS'(1) << chosen) : {NUM_VCS{1'b0}};
@@ -150,6 +161,8 @@ module request_control #(
     assign request_push_vc = chosen;
     assign request_push_port = chosen_port;
     assign request_push_dim = chosen_dim;
+    assign request_push_out_vc = chosen_out_vc;
+    assign request_push_listed = chosen_listed;
     assign resume = requested;
 
     // LOOK-AHEAD ENTRIES
@@ -223,6 +236,8 @@ module request_control #(
                 candidate_routed[index] <= 1'b0;
                 candidate_port[index] <= 6'd0;
                 candidate_dim[index] <= 2'd0;
+                candidate_out_vc[index] <= 3'd0;
+                candidate_listed[index] <= 1'b0;
                 candidate_sequence[index] <= 6'd0;
                 candidate_known[index] <= 1'b0;
                 candidate_length[index] <= 6'd0;
@@ -259,6 +274,8 @@ module request_control #(
                         candidate_routed[index] <= 1'b1;
                         candidate_port[index] <= route_port;
                         candidate_dim[index] <= route_dim;
+                        candidate_out_vc[index] <= route_out_vc;
+                        candidate_listed[index] <= route_listed;
                         candidate_sequence[index] <= route_sequence;
                         candidate_known[index] <= fresh_known;
                         candidate_length[index] <= fresh_length;
@@ -266,11 +283,15 @@ module request_control #(
                         candidate_routed[index] <= 1'b1;
                         candidate_port[index] <= route_port;
                         candidate_dim[index] <= route_dim;
+                        candidate_out_vc[index] <= route_out_vc;
+                        candidate_listed[index] <= route_listed;
                     end else if (create && event_vc == 3'(index)) begin
                         candidate_valid[index] <= 1'b1;
                         candidate_routed[index] <= event_routed;
                         candidate_port[index] <= event_port;
                         candidate_dim[index] <= event_dim;
+                        candidate_out_vc[index] <= event_out_vc;
+                        candidate_listed[index] <= event_listed;
                         candidate_sequence[index] <= entry_new_packet;
                         candidate_known[index] <= event_tail;
                         candidate_length[index] <= 6'd1;
@@ -307,6 +328,7 @@ module request_control #(
             alloc_req_vc <= 3'd0;
             alloc_req_port <= 6'd0;
             alloc_req_class <= 2'd0;
+            alloc_req_out_vc <= 3'd0;
             alloc_req_length <= 6'd0;
             alloc_end_valid <= 1'b0;
             alloc_end_vc <= 3'd0;
@@ -314,7 +336,8 @@ module request_control #(
             alloc_req_valid <= chosen_valid;
             alloc_req_vc <= chosen_valid ? chosen : 3'd0;
             alloc_req_port <= chosen_valid ? chosen_port : 6'd0;
-            alloc_req_class <= chosen_valid ? chosen[1:0] : 2'd0;
+            alloc_req_class <= chosen_valid ? chosen_out_vc[1:0] : 2'd0;
+            alloc_req_out_vc <= chosen_valid ? chosen_out_vc : 3'd0;
             alloc_req_length <= (chosen_valid && chosen_known) ? chosen_length : 6'd0;
             alloc_end_valid <= notice;
             alloc_end_vc <= notice ? notice_vc : 3'd0;

@@ -15,6 +15,8 @@ module sideband_write_buffer (
     input  wire [2:0]            route_vc,
     input  wire [5:0]            route_port,
     input  wire [1:0]            route_dim,
+    input  wire [2:0]            route_out_vc,
+    input  wire                  route_listed,
     output wire                  route_paired,     // queue result for the oldest route-waiting header
     output wire [2:0]            route_paired_vc,
     output wire [5:0]            route_sequence,
@@ -35,7 +37,8 @@ module sideband_write_buffer (
     localparam INDEX = 3;
 
     // SIDEBAND ENTRY
-    // Bits 3:0 count, 4 tail, 5 header, 6 routed, 12:7 route port, 14:13 route dimension
+    // Bits 3:0 count, 4 tail, 5 header, 6 routed, 12:7 route port, 14:13 route dimension, 17:15 output VC,
+    // 18 listed
 
     reg [7:0] slot_address [DEPTH];
     reg [2:0] slot_vc [DEPTH];
@@ -44,6 +47,8 @@ module sideband_write_buffer (
     reg       slot_tail [DEPTH];
     reg [5:0] slot_port [DEPTH];
     reg [1:0] slot_dim [DEPTH];
+    reg [2:0] slot_out_vc [DEPTH];
+    reg       slot_listed [DEPTH];
     reg [2:0] slot_age [DEPTH];
 
     // Three pointers with a wrap bit: oldest entry, oldest route-waiting entry, next free entry
@@ -70,9 +75,12 @@ module sideband_write_buffer (
 
     wire [5:0] head_port = holding_routed ? slot_port[head_index] : route_port;
     wire [1:0] head_dim = holding_routed ? slot_dim[head_index] : route_dim;
+    wire [2:0] head_out_vc = holding_routed ? slot_out_vc[head_index] : route_out_vc;
+    wire       head_listed = holding_routed ? slot_listed[head_index] : route_listed;
 
-    wire [31:0] arrival_entry = {17'd0, 2'd0, 6'd0, 1'b0, wr_header, wr_tail, wr_count};
-    wire [31:0] buffer_entry = {17'd0, head_dim, head_port, 1'b1, 1'b1, slot_tail[head_index], slot_count[head_index]};
+    wire [31:0] arrival_entry = {13'd0, 1'b0, 3'd0, 2'd0, 6'd0, 1'b0, wr_header, wr_tail, wr_count};
+    wire [31:0] buffer_entry = {13'd0, head_listed, head_out_vc, head_dim, head_port, 1'b1, 1'b1,
+                                slot_tail[head_index], slot_count[head_index]};
 
     assign sideband_write = arrival_write || buffer_write;
     assign sideband_write_address = arrival_write ? write_address : slot_address[head_index];
@@ -116,6 +124,8 @@ module sideband_write_buffer (
         if (queue_result) begin
             slot_port[route_index] <= route_port;
             slot_dim[route_index] <= route_dim;
+            slot_out_vc[route_index] <= route_out_vc;
+            slot_listed[route_index] <= route_listed;
         end
     end
 

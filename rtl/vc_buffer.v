@@ -78,6 +78,16 @@ module vc_buffer #(
         .closed_length   (closed_length)
     );
 
+    // LISTED WORDS
+    // The list length of a listed word is stored less one, with bit 2 set to mark it. The way out then
+    // moves the list up with no arithmetic on the memory data, and the offer to the route unit undoes it.
+    wire [1:0]   write_type = wr_data[25:24];
+    wire [2:0]   write_length = wr_data[130:128];
+    wire         write_listed = wr_header && wr_tail && (write_type == 2'd1 || write_type == 2'd2)
+                             && write_length != 3'd0 && write_length <= 3'd4;
+    wire [255:0] stored_data = {wr_data[255:131], write_listed ? {1'b1, 2'(write_length - 3'd1)} : write_length,
+                                wr_data[127:0]};
+
     // DATA MEMORIES
     // Memory d holds bits 64d+63:64d of every word
     wire         memory_read;
@@ -91,7 +101,7 @@ module vc_buffer #(
                 .clk        (clk),
                 .wr_en_in   (wr_valid),
                 .wr_addr_in (write_address),
-                .wd_in      (wr_data[64 * part +: 64]),
+                .wd_in      (stored_data[64 * part +: 64]),
                 .rd_en_in   (memory_read),
                 .rd_addr_in (memory_address),
                 .rd_out     (memory_data[64 * part +: 64])
@@ -114,7 +124,7 @@ module vc_buffer #(
     wire             sideband_read;
     wire [7:0]       sideband_read_address;
     wire [31:0]      sideband_read_data;
-    wire [16:0]      sideband_spare_unused = sideband_read_data[31:15];
+    wire [12:0]      sideband_spare_unused = sideband_read_data[31:19];
 
     sideband_write_buffer u_sideband_buffer (
         .clk                    (clk),
@@ -132,6 +142,8 @@ module vc_buffer #(
         .route_vc               (route_vc),
         .route_port             (route_port),
         .route_dim              (route_dim),
+        .route_out_vc           (route_out_vc),
+        .route_listed           (route_listed),
         .route_paired           (route_paired),
         .route_paired_vc        (route_paired_vc),
         .route_sequence         (route_sequence),
@@ -159,6 +171,9 @@ module vc_buffer #(
     wire                    first_valid;
     wire [2:0]              first_vc;
     wire [1:0]              first_dim;
+    wire [2:0]              first_out_vc;
+    wire                    first_listed;
+    wire                    first_network;
     wire                    second_valid;
     wire [2:0]              second_vc;
     wire                    first_done;
@@ -169,6 +184,8 @@ module vc_buffer #(
     wire                    event_routed;
     wire [5:0]              event_port;
     wire [1:0]              event_dim;
+    wire [2:0]              event_out_vc;
+    wire                    event_listed;
     wire                    event_hold;
     wire                    event_pause;
     wire [NUM_VCS-1:0]      resume;
@@ -198,7 +215,7 @@ module vc_buffer #(
         .wr_vc            (wr_vc),
         .sideband_read    (sideband_read),
         .sideband_address (sideband_read_address),
-        .sideband_data    (sideband_read_data[14:0]),
+        .sideband_data    (sideband_read_data[18:0]),
         .pending_valid    (pending_valid),
         .pending_address  (pending_address),
         .first_valid      (first_valid),
@@ -212,6 +229,8 @@ module vc_buffer #(
         .event_routed     (event_routed),
         .event_port       (event_port),
         .event_dim        (event_dim),
+        .event_out_vc     (event_out_vc),
+        .event_listed     (event_listed),
         .event_hold       (event_hold),
         .event_pause      (event_pause),
         .resume           (resume),
@@ -229,6 +248,8 @@ module vc_buffer #(
     wire [2:0]              request_push_vc;
     wire [5:0]              request_push_port;
     wire [1:0]              request_push_dim;
+    wire [2:0]              request_push_out_vc;
+    wire                    request_push_listed;
     wire [NUM_VCS-1:0][3:0] end_held;
     wire [NUM_VCS-1:0]      overflow_head;
     wire [NUM_VCS-1:0][5:0] head_sequence;
@@ -243,6 +264,8 @@ module vc_buffer #(
         .route_overflow    (route_overflow),
         .route_port        (route_port),
         .route_dim         (route_dim),
+        .route_out_vc      (route_out_vc),
+        .route_listed      (route_listed),
         .overflow_result_vc (overflow_result_vc),
         .route_paired      (route_paired),
         .route_paired_vc   (route_paired_vc),
@@ -265,6 +288,8 @@ module vc_buffer #(
         .event_routed      (event_routed),
         .event_port        (event_port),
         .event_dim         (event_dim),
+        .event_out_vc      (event_out_vc),
+        .event_listed      (event_listed),
         .event_hold        (event_hold),
         .event_pause       (event_pause),
         .resume            (resume),
@@ -278,12 +303,15 @@ module vc_buffer #(
         .request_push_vc   (request_push_vc),
         .request_push_port (request_push_port),
         .request_push_dim  (request_push_dim),
+        .request_push_out_vc (request_push_out_vc),
+        .request_push_listed (request_push_listed),
         .end_held          (end_held),
         .overflow_head     (overflow_head),
         .alloc_req_valid   (alloc_req_valid),
         .alloc_req_vc      (alloc_req_vc),
         .alloc_req_port    (alloc_req_port),
         .alloc_req_class   (alloc_req_class),
+        .alloc_req_out_vc  (alloc_req_out_vc),
         .alloc_req_length  (alloc_req_length),
         .alloc_end_valid   (alloc_end_valid),
         .alloc_end_vc      (alloc_end_vc)
@@ -303,10 +331,15 @@ module vc_buffer #(
         .request_push_vc   (request_push_vc),
         .request_push_port (request_push_port),
         .request_push_dim  (request_push_dim),
+        .request_push_out_vc (request_push_out_vc),
+        .request_push_listed (request_push_listed),
         .waiting           (waiting),
         .first_valid       (first_valid),
         .first_vc          (first_vc),
         .first_dim         (first_dim),
+        .first_out_vc      (first_out_vc),
+        .first_listed      (first_listed),
+        .first_network     (first_network),
         .second_valid      (second_valid),
         .second_vc         (second_vc),
         .first_done        (first_done),
@@ -327,7 +360,11 @@ module vc_buffer #(
     wire [3:0]                word_count;
     wire                      word_tail;
     wire [2:0]                word_vc;
+    wire [2:0]                word_out_vc;
     wire [2:0]                deroute_set;
+    wire                      hops_write;
+    wire [2:0]                hops_value;
+    wire                      list_shift;
 
     read_control #(
         .NUM_VCS (NUM_VCS)
@@ -339,6 +376,9 @@ module vc_buffer #(
         .first_valid          (first_valid),
         .first_vc             (first_vc),
         .first_dim            (first_dim),
+        .first_out_vc         (first_out_vc),
+        .first_listed         (first_listed),
+        .first_network        (first_network),
         .second_valid         (second_valid),
         .second_vc            (second_vc),
         .first_done           (first_done),
@@ -361,7 +401,11 @@ module vc_buffer #(
         .word_count           (word_count),
         .word_tail            (word_tail),
         .word_vc              (word_vc),
-        .deroute_set          (deroute_set)
+        .word_out_vc          (word_out_vc),
+        .deroute_set          (deroute_set),
+        .hops_write           (hops_write),
+        .hops_value           (hops_value),
+        .list_shift           (list_shift)
     );
 
     prefetch_bank #(
@@ -371,18 +415,22 @@ module vc_buffer #(
         .scan_en          (scan_en),
         .load             (prefetch_load),
         .load_from_memory (prefetch_from_memory),
-        .write_data       (wr_data),
+        .write_data       (stored_data),
         .memory_data      (memory_data),
         .head_data        (head_data)
     );
 
     // OVERFLOW ROUTE REQUESTS
     wire [NUM_VCS-1:0][31:0] head_flit;
+    wire [NUM_VCS-1:0][31:0] head_list;
+    wire [NUM_VCS-1:0]       head_single;
 
     genvar vc;
     generate
         for (vc = 0; vc < NUM_VCS; vc = vc + 1) begin : g_flit
             assign head_flit[vc] = head_data[vc][31:0];
+            assign head_list[vc] = head_data[vc][159:128];
+            assign head_single[vc] = head_entry[vc][4];
         end
     endgenerate
 
@@ -393,23 +441,18 @@ module vc_buffer #(
         .rst_n          (rst_n),
         .ready          (overflow_head & prefetch_ready),
         .head_flit      (head_flit),
+        .head_list      (head_list),
+        .head_single    (head_single),
         .route_valid    (route_valid),
         .route_overflow (route_overflow),
         .route_vc       (route_vc),
         .overflow_valid (overflow_valid),
         .overflow_vc    (overflow_vc),
         .overflow_flit  (overflow_flit),
+        .overflow_list  (overflow_list),
         .overflow_taken (overflow_taken),
         .result_vc      (overflow_result_vc)
     );
-
-    // OUTPUT VC AND LIST
-    // Until the output VC is stored with the route, every packet keeps its own VC and no list is offered
-    wire [2:0] route_out_vc_unused = route_out_vc;
-    wire       route_listed_unused = route_listed;
-
-    assign alloc_req_out_vc = alloc_req_vc;
-    assign overflow_list = 32'd0;
 
     // CROSSBAR OUTPUT
     xbar_output #(
@@ -422,8 +465,11 @@ module vc_buffer #(
         .select_memory (select_memory),
         .word_count    (word_count),
         .word_tail     (word_tail),
-        .word_vc       (word_vc),
+        .word_out_vc   (word_out_vc),
         .deroute_set   (deroute_set),
+        .hops_write    (hops_write),
+        .hops_value    (hops_value),
+        .list_shift    (list_shift),
         .head_data     (head_data),
         .memory_data   (memory_data),
         .xbar_valid    (xbar_valid),
@@ -457,6 +503,8 @@ module vc_buffer #(
     reg [255:0]     entry_current;
     reg [255:0]     slot_held;
     reg             read_current;
+    reg             left_valid;
+    reg [2:0]       left_vc;
     reg [5:0]       region_words [NUM_VCS];
     integer         index;
 
@@ -465,7 +513,11 @@ module vc_buffer #(
             entry_current <= 256'd0;
             slot_held <= 256'd0;
             read_current <= 1'b0;
+            left_valid <= 1'b0;
+            left_vc <= 3'd0;
         end else begin
+            left_valid <= word_valid;
+            left_vc <= word_vc;
             if (word_valid)
                 slot_held[word_address] <= 1'b0;
             if (wr_valid)
@@ -484,7 +536,7 @@ module vc_buffer #(
                 region_words[index] <= 6'd0;
             else
                 region_words[index] <= region_words[index]
-                    + 6'(wr_valid && wr_vc == 3'(index)) - 6'(xbar_valid && xbar_vc == 3'(index));
+                    + 6'(wr_valid && wr_vc == 3'(index)) - 6'(left_valid && left_vc == 3'(index));
     end
 
     always @(posedge clk) begin
