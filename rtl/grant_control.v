@@ -22,6 +22,8 @@ module grant_control #(
     output wire                    first_network,     // leaves on a network port
     output wire                    second_valid,
     output wire [2:0]              second_vc,
+    output wire                    third_valid,
+    output wire [2:0]              third_vc,
     input  wire                    first_done,
     output reg                     release_valid,
     output reg  [5:0]              release_port,
@@ -80,11 +82,11 @@ module grant_control #(
     generate
         for (vc = 0; vc < NUM_VCS; vc = vc + 1) begin : g_vc
             reg [1:0]  count;
-            reg [12:0] entry [2];     // port, dimension, output VC, listed, network
+            reg [12:0] entry [3];     // port, dimension, output VC, listed, network
 
-            wire pushed = push_valid && (push_vc == 3'(vc));
-            wire popped = grant_valid && (grant_vc == 3'(vc));
-            wire place = count[1] || (count[0] && !popped);
+            wire       pushed = push_valid && (push_vc == 3'(vc));
+            wire       popped = grant_valid && (grant_vc == 3'(vc));
+            wire [1:0] place = count - 2'(popped);
 
             always @(posedge clk) begin
                 if (!rst_n)
@@ -93,10 +95,12 @@ module grant_control #(
                     count <= count + 2'(pushed) - 2'(popped);
             end
 
-            // Two entries in order: a grant moves the second forward
+            // Three entries in order: a grant moves the others forward
             always @(posedge clk) begin
-                if (popped)
+                if (popped) begin
                     entry[0] <= entry[1];
+                    entry[1] <= entry[2];
+                end
                 if (pushed)
                     entry[place] <= push_entry;
             end
@@ -125,18 +129,20 @@ module grant_control #(
 
     // GRANTED PACKETS
     // The registered grant joins the end of the queue at once, so it can start in the next cycle.
-    // The allocator keeps at most two granted packets whose tail has not left, so two entries suffice.
+    // The allocator keeps at most three granted packets whose tail has not left, so three entries suffice.
     reg [1:0] granted_count;
-    reg [9:0] granted_entry [2];     // VC, dimension, output VC, listed, network
+    reg [9:0] granted_entry [3];     // VC, dimension, output VC, listed, network
 
     wire [9:0] new_entry = {grant_vc, oldest_route[grant_vc]};
     wire [9:0] first_entry = (granted_count != 2'd0) ? granted_entry[0] : new_entry;
-    wire [9:0] second_entry = (granted_count == 2'd2) ? granted_entry[1] : new_entry;
+    wire [9:0] second_entry = (granted_count[1]) ? granted_entry[1] : new_entry;
+    wire [9:0] third_entry = (granted_count == 2'd3) ? granted_entry[2] : new_entry;
     // The allocator grants only requests that wait, so the registered grant is used without that check
     wire [1:0] total = granted_count + 2'(grant_valid);
 
     assign first_valid = total != 2'd0;
-    assign second_valid = total == 2'd2;
+    assign second_valid = total[1];
+    assign third_valid = total == 2'd3;
 
     always @(posedge clk) begin
         if (!rst_n)
@@ -148,9 +154,11 @@ module grant_control #(
     always @(posedge clk) begin
         if (first_done) begin
             granted_entry[0] <= second_entry;
+            granted_entry[1] <= third_entry;
         end else begin
             granted_entry[0] <= first_entry;
             granted_entry[1] <= second_entry;
+            granted_entry[2] <= third_entry;
         end
     end
 
@@ -160,16 +168,17 @@ module grant_control #(
     assign first_listed = first_entry[1];
     assign first_network = first_entry[0];
     assign second_vc = second_entry[9:7];
+    assign third_vc = third_entry[9:7];
 
     // ASSERTIONS
     always @(posedge clk) begin
         if (rst_n) begin
             assert (!(grant_valid && waiting_count[grant_vc] == 2'd0))
             else $error("grant_control: grant for VC %0d with no request waiting", grant_vc);
-            assert (!(grant_valid && granted_count == 2'd2))
-            else $error("grant_control: third granted packet before a tail left");
-            assert (!(request_push && waiting[request_push_vc] == 2'd2))
-            else $error("grant_control: third request waiting on VC %0d", request_push_vc);
+            assert (!(grant_valid && granted_count == 2'd3))
+            else $error("grant_control: fourth granted packet before a tail left");
+            assert (!(request_push && waiting[request_push_vc] == 2'd3))
+            else $error("grant_control: fourth request waiting on VC %0d", request_push_vc);
         end
     end
 

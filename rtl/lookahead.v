@@ -11,10 +11,12 @@ module lookahead #(
     input  wire [18:0]             sideband_data,
     input  wire [7:0]              pending_valid,    // entries still in the write buffer
     input  wire [7:0][7:0]         pending_address,
-    input  wire                    first_valid,      // VCs of the two granted packets
+    input  wire                    first_valid,      // VCs of the three granted packets
     input  wire [2:0]              first_vc,
     input  wire                    second_valid,
     input  wire [2:0]              second_vc,
+    input  wire                    third_valid,
+    input  wire [2:0]              third_vc,
     output wire                    event_valid,      // an entry returns this cycle
     output wire [2:0]              event_vc,
     output wire                    event_header,
@@ -38,8 +40,10 @@ module lookahead #(
 
     localparam REGION = 256 / NUM_VCS;
 
-    // Eight entries keep four two-word packets known ahead of the data
-    localparam DEPTH = 8;
+    // Twelve entries hold six two-word packets: the one leaving, two granted in advance and three requested
+    localparam DEPTH = 12;
+    localparam INDEX = $clog2(DEPTH);
+    localparam COUNT = $clog2(DEPTH + 1);
 
     wire [NUM_VCS-1:0]      eligible;
     wire [NUM_VCS-1:0][7:0] read_pointer;
@@ -55,12 +59,13 @@ module lookahead #(
     // next granted one, then the others in turn. After that the
     // leaving packet's VC, the next granted VC, VCs with requests waiting and the rest, each group in turn
     // from the VC after the last read.
-    wire [NUM_VCS-1:0][3:0] committed;
+    wire [NUM_VCS-1:0][COUNT-1:0] committed;
     wire [NUM_VCS-1:0]      short_queue;
     reg  [2:0]              last_vc;
     wire [NUM_VCS-1:0]      first_mask = first_valid ? (NUM_VCS'(1) << first_vc) : {NUM_VCS{1'b0}};
     wire [NUM_VCS-1:0]      second_mask = second_valid ? (NUM_VCS'(1) << second_vc) : {NUM_VCS{1'b0}};
-    wire [NUM_VCS-1:0]      sending = first_mask | second_mask | requested;
+    wire [NUM_VCS-1:0]      third_mask = third_valid ? (NUM_VCS'(1) << third_vc) : {NUM_VCS{1'b0}};
+    wire [NUM_VCS-1:0]      sending = first_mask | second_mask | third_mask | requested;
     wire                    first_wants = |(eligible & first_mask);
     wire                    second_wants = |(eligible & second_mask);
 
@@ -70,7 +75,7 @@ module lookahead #(
     wire                    first_ending = first_valid && head_ready[first_vc] && head_entry[first_vc][4];
     wire [NUM_VCS-1:0]      ending_mask = first_ending ? (first_mask & ~second_mask) : {NUM_VCS{1'b0}};
     wire [NUM_VCS-1:0]      urgent = eligible & sending & short_queue & ~ending_mask;
-    wire                    first_urgent = first_valid && eligible[first_vc] && (committed[first_vc] < 4'd3)
+    wire                    first_urgent = first_valid && eligible[first_vc] && (committed[first_vc] < COUNT'(3))
                                         && !first_ending;
     wire                    second_urgent = |(urgent & second_mask);
     wire [2:0]              rotated;
@@ -186,17 +191,20 @@ module lookahead #(
             reg [7:0] pointer;
             reg [5:0] unread;
             reg       paused;
-            reg [5:0] queue [DEPTH];
-            reg [2:0] first;
-            reg [3:0] count;
-            reg [5:0] front;          // copy of the oldest entry, seen by the word choice without the queue multiplexer
+            reg [5:0]       queue [DEPTH];
+            reg [INDEX-1:0] first;
+            reg [INDEX-1:0] last;
+            reg [COUNT-1:0] count;
+            reg [5:0]       front;    // copy of the oldest entry, seen by the word choice without the queue multiplexer
 
-            wire landing = pushed && (count - 4'(popped) == 4'd0);
+            wire             landing = pushed && (count - COUNT'(popped) == COUNT'(0));
+            wire [INDEX-1:0] first_next = (first == INDEX'(DEPTH - 1)) ? INDEX'(0) : first + INDEX'(1);
+            wire [INDEX-1:0] last_next = (last == INDEX'(DEPTH - 1)) ? INDEX'(0) : last + INDEX'(1);
 
             // The read in flight counts toward the queue
-            assign committed[vc] = count + 4'(returned);
-            assign short_queue[vc] = committed[vc] < 4'd2;
-            assign eligible[vc] = (unread != 6'd0) && (committed[vc] < 4'(DEPTH)) && !paused && !unwritten[vc]
+            assign committed[vc] = count + COUNT'(returned);
+            assign short_queue[vc] = committed[vc] < COUNT'(2);
+            assign eligible[vc] = (unread != 6'd0) && (committed[vc] < COUNT'(DEPTH)) && !paused && !unwritten[vc]
                                && !scan_stop[vc];
             assign unwritten[vc] = |(pending_valid & {
                 pending_address[7] == pointer, pending_address[6] == pointer,
@@ -209,8 +217,9 @@ module lookahead #(
                     pointer <= FIRST;
                     unread <= 6'd0;
                     paused <= 1'b0;
-                    first <= 3'd0;
-                    count <= 4'd0;
+                    first <= INDEX'(0);
+                    last <= INDEX'(0);
+                    count <= COUNT'(0);
                 end else begin
                     if (rewound)
                         pointer <= flight_address;
@@ -224,24 +233,26 @@ module lookahead #(
                         paused <= 1'b1;
 
                     if (popped)
-                        first <= first + 3'd1;
-                    count <= count + 4'(pushed) - 4'(popped);
+                        first <= first_next;
+                    if (pushed)
+                        last <= last_next;
+                    count <= count + COUNT'(pushed) - COUNT'(popped);
                 end
             end
 
             always @(posedge clk) begin
                 if (pushed)
-                    queue[3'(first + count[2:0])] <= push_entry;
+                    queue[last] <= push_entry;
                 if (landing)
                     front <= push_entry;
                 else if (popped)
-                    front <= queue[3'(first + 3'd1)];
+                    front <= queue[first_next];
             end
 
             assign read_pointer[vc] = pointer;
-            assign head_ready[vc] = count != 4'd0;
+            assign head_ready[vc] = count != COUNT'(0);
             assign head_entry[vc] = front;
-            assign queue_full[vc] = count == 4'(DEPTH);
+            assign queue_full[vc] = count == COUNT'(DEPTH);
         end
     endgenerate
 

@@ -19,7 +19,7 @@ module read_control #(
     input  wire [NUM_VCS-1:0][5:0]   entry_head,       // header, tail, count
     output wire                      entry_pop,
     output wire [2:0]                entry_pop_vc,
-    input  wire [NUM_VCS-1:0][3:0]   end_held,         // tail held for its end notice, by packet number
+    input  wire [NUM_VCS-1:0][7:0]   end_held,         // tail held for its end notice, by packet number
     input  wire [NUM_VCS-1:0]        refill_urgent,    // head waits for an overflow route
     output wire                      memory_read,
     output wire [7:0]                memory_address,
@@ -178,7 +178,7 @@ module read_control #(
             assign two_waiting[vc] = waiting > 6'd1;
             assign holding[vc] = held;
             assign head_in_flight[vc] = flight && (flight_vc == 3'(vc));
-            assign tail_allowed[vc] = !end_held[vc][packet[1:0]];
+            assign tail_allowed[vc] = !end_held[vc][packet[2:0]];
             assign head_tails[vc] = entry_head[vc][4];
             assign can_leave[vc] = (held || head_in_flight[vc]) && entry_ready[vc]
                                 && (!entry_head[vc][4] || tail_allowed[vc]);

@@ -49,7 +49,7 @@ module request_control #(
     output wire [1:0]              request_push_dim,
     output wire [2:0]              request_push_out_vc,
     output wire                    request_push_listed,
-    output wire [NUM_VCS-1:0][3:0] end_held,          // tail may not leave, by the low two bits of the packet number
+    output wire [NUM_VCS-1:0][7:0] end_held,          // tail may not leave, by the low three bits of the packet number
     output wire [NUM_VCS-1:0]      overflow_head,     // head is a header waiting for an overflow route
     output reg                     alloc_req_valid,
     output reg  [2:0]              alloc_req_vc,
@@ -79,10 +79,11 @@ module request_control #(
     reg       candidate_known [NUM_VCS];   // its length is known
     reg [5:0] candidate_length [NUM_VCS];
 
-    // A tail whose end notice is owed, or was on the pins this cycle or the last, is held
-    reg [3:0] owed [NUM_VCS];
-    reg [3:0] recent [NUM_VCS];
-    reg [3:0] earlier [NUM_VCS];
+    // A tail whose end notice is owed, or was on the pins this cycle or the last, is held. Up to six packets
+    // of a VC are requested and not yet gone, three granted and three waiting, so three bits tell them apart.
+    reg [7:0] owed [NUM_VCS];
+    reg [7:0] recent [NUM_VCS];
+    reg [7:0] earlier [NUM_VCS];
 
     // STORED CANDIDATES
     reg               stored_open [NUM_VCS];
@@ -105,7 +106,7 @@ module request_control #(
             // Without the length, a request waits for the tail unless the tail is not written yet, or the
             // packet starts at the head of its VC and fills the look-ahead by itself
             stored_long[vc] = queue_full[vc] && (head_sequence[vc] == candidate_sequence[vc]);
-            stored_ready[vc] = candidate_valid[vc] && candidate_routed[vc] && (waiting[vc] != 2'd2)
+            stored_ready[vc] = candidate_valid[vc] && candidate_routed[vc] && (waiting[vc] != 2'd3)
                 && (stored_known[vc] || stored_open[vc] || stored_long[vc]);
         end
     end
@@ -125,7 +126,7 @@ module request_control #(
     wire       fast_open = route_late ? stored_open[fast_vc] : fresh_open;
     wire       fast_long = route_late && stored_long[fast_vc];
     wire       fast = (route_fresh || (route_late && candidate_valid[fast_vc]))
-                   && (waiting[fast_vc] != 2'd2) && (fast_known || fast_open || fast_long);
+                   && (waiting[fast_vc] != 2'd3) && (fast_known || fast_open || fast_long);
 
     wire [5:0] found_length = event_header ? 6'd1 : scan_length[event_vc] + 6'd1;
 
@@ -153,7 +154,7 @@ module request_control #(
     wire [1:0] chosen_dim = fast ? route_dim : candidate_dim[rotated];
     wire [2:0] chosen_out_vc = fast ? route_out_vc : candidate_out_vc[rotated];
     wire       chosen_listed = fast ? route_listed : candidate_listed[rotated];
-    wire [1:0] chosen_tag = (fast && route_fresh) ? route_sequence[1:0] : candidate_sequence[chosen][1:0];
+    wire [2:0] chosen_tag = (fast && route_fresh) ? route_sequence[2:0] : candidate_sequence[chosen][2:0];
 
     wire [NUM_VCS-1:0] requested = chosen_valid ? (NUM_VCS'(1) << chosen) : {NUM_VCS{1'b0}};
 
@@ -187,7 +188,7 @@ module request_control #(
     // so the notice does not wait for the look-ahead. Notices of a VC go in request order, from the oldest
     // packet that owes one, and the VCs take turns.
     reg [NUM_VCS-1:0] sendable;
-    reg [1:0]         oldest_tag [NUM_VCS];
+    reg [2:0]         oldest_tag [NUM_VCS];
     reg [5:0]         oldest_packet;
     reg               oldest_found;
     integer           owner_vc;
@@ -196,12 +197,12 @@ module request_control #(
     always @(*) begin
         for (owner_vc = 0; owner_vc < NUM_VCS; owner_vc = owner_vc + 1) begin
             oldest_found = 1'b0;
-            oldest_tag[owner_vc] = head_sequence[owner_vc][1:0];
+            oldest_tag[owner_vc] = head_sequence[owner_vc][2:0];
             oldest_packet = head_sequence[owner_vc];
-            for (step = 3; step >= 0; step = step - 1)
-                if (owed[owner_vc][2'(head_sequence[owner_vc][1:0] + 2'(step))]) begin
+            for (step = 5; step >= 0; step = step - 1)
+                if (owed[owner_vc][3'(head_sequence[owner_vc][2:0] + 3'(step))]) begin
                     oldest_found = 1'b1;
-                    oldest_tag[owner_vc] = 2'(head_sequence[owner_vc][1:0] + 2'(step));
+                    oldest_tag[owner_vc] = 3'(head_sequence[owner_vc][2:0] + 3'(step));
                     oldest_packet = head_sequence[owner_vc] + 6'(step);
                 end
             sendable[owner_vc] = oldest_found && !(packet_open[owner_vc] && header_sequence[owner_vc] == oldest_packet);
@@ -211,7 +212,7 @@ module request_control #(
     reg  [2:0] last_notice;
     wire [2:0] notice_vc;
     wire       notice;
-    wire [1:0] notice_tag = oldest_tag[notice_vc];
+    wire [2:0] notice_tag = oldest_tag[notice_vc];
 
     round_robin #(
         .NUM_VCS (NUM_VCS)
@@ -241,9 +242,9 @@ module request_control #(
                 candidate_sequence[index] <= 6'd0;
                 candidate_known[index] <= 1'b0;
                 candidate_length[index] <= 6'd0;
-                owed[index] <= 4'd0;
-                recent[index] <= 4'd0;
-                earlier[index] <= 4'd0;
+                owed[index] <= 8'd0;
+                recent[index] <= 8'd0;
+                earlier[index] <= 8'd0;
             end
             last_vc <= 3'(NUM_VCS - 1);
             last_notice <= 3'(NUM_VCS - 1);
@@ -311,7 +312,7 @@ module request_control #(
                     owed[index][chosen_tag] <= 1'b1;
                 if (notice && notice_vc == 3'(index))
                     owed[index][notice_tag] <= 1'b0;
-                recent[index] <= (notice && notice_vc == 3'(index)) ? (4'd1 << notice_tag) : 4'd0;
+                recent[index] <= (notice && notice_vc == 3'(index)) ? (8'd1 << notice_tag) : 8'd0;
                 earlier[index] <= recent[index];
             end
             if (rotated_valid && !fast)
@@ -358,7 +359,7 @@ module request_control #(
     endgenerate
 
     // ASSERTIONS
-    // A queued header routed in its cycle 5, with fewer than two requests waiting and none unrequested ahead,
+    // A queued header routed in its cycle 5, with fewer than three requests waiting and none unrequested ahead,
     // must be requested on the pins by its cycle 9
     reg [1:0] deadline [NUM_VCS];
 
@@ -366,7 +367,7 @@ module request_control #(
         for (index = 0; index < NUM_VCS; index = index + 1) begin
             if (!rst_n)
                 deadline[index] <= 2'd0;
-            else if (route_fresh && route_in_time && route_paired_vc == 3'(index) && waiting[index] != 2'd2
+            else if (route_fresh && route_in_time && route_paired_vc == 3'(index) && waiting[index] != 2'd3
                      && !requested[index])
                 deadline[index] <= 2'd3;
             else if (requested[index])

@@ -176,6 +176,8 @@ module vc_buffer #(
     wire                    first_network;
     wire                    second_valid;
     wire [2:0]              second_vc;
+    wire                    third_valid;
+    wire [2:0]              third_vc;
     wire                    first_done;
     wire                    event_valid;
     wire [2:0]              event_vc;
@@ -222,6 +224,8 @@ module vc_buffer #(
         .first_vc         (first_vc),
         .second_valid     (second_valid),
         .second_vc        (second_vc),
+        .third_valid      (third_valid),
+        .third_vc         (third_vc),
         .event_valid      (event_valid),
         .event_vc         (event_vc),
         .event_header     (event_header),
@@ -250,7 +254,7 @@ module vc_buffer #(
     wire [1:0]              request_push_dim;
     wire [2:0]              request_push_out_vc;
     wire                    request_push_listed;
-    wire [NUM_VCS-1:0][3:0] end_held;
+    wire [NUM_VCS-1:0][7:0] end_held;
     wire [NUM_VCS-1:0]      overflow_head;
     wire [NUM_VCS-1:0][5:0] head_sequence;
     wire [2:0]              overflow_result_vc;
@@ -342,6 +346,8 @@ module vc_buffer #(
         .first_network     (first_network),
         .second_valid      (second_valid),
         .second_vc         (second_vc),
+        .third_valid       (third_valid),
+        .third_vc          (third_vc),
         .first_done        (first_done),
         .release_valid     (release_valid),
         .release_port      (release_port),
