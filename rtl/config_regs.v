@@ -10,6 +10,7 @@ module config_regs #(parameter NUM_VCS = 8) (
     output reg  [31:0] read_data,       // value before this request
     output wire        unknown_address,
     output wire [11:0] self_coord,
+    output wire [11:0] self_coord_next, // with this cycle's write applied
     output wire [3:0]  deroute_bias,
     output wire        adaptive
 );
@@ -77,6 +78,7 @@ module config_regs #(parameter NUM_VCS = 8) (
     end
 
     assign self_coord = self_value;
+    assign self_coord_next = write_self ? access_wdata[11:0] : self_value;
     assign deroute_bias = bias_value;
     assign adaptive = adaptive_value;
 

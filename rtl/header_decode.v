@@ -12,6 +12,7 @@ module header_decode #(parameter NUM_VCS = 8) (
     input  wire [2:0]   fifo_vc,
     output wire         hdr_push,
     output wire [31:0]  hdr_flit,
+    output wire [31:0]  hdr_list,
     output wire [2:0]   hdr_vc,
     input  wire         rq_full,
     output wire         cfg_valid,
@@ -41,6 +42,8 @@ module header_decode #(parameter NUM_VCS = 8) (
     localparam [1:0] TYPE_REQUEST = 2'd1;
     localparam [1:0] TYPE_REPLY = 2'd2;
     localparam [1:0] TARGET_REGISTERS = 2'd3;
+    localparam [2:0] LIST_ENTRIES = 3'd4;
+    localparam [5:0] FIRST_TERMINAL_PORT = 6'd45;
 
     // CYCLE 0 FIELDS
     wire [31:0] header_flit = fifo_data[31:0];
@@ -48,8 +51,9 @@ module header_decode #(parameter NUM_VCS = 8) (
     wire [1:0] request_target = fifo_data[37:36];
     wire [7:0] request_address = fifo_data[47:40];
     wire [31:0] write_flit = fifo_data[95:64];
-    wire [4:0] reply_terminal = fifo_data[112:108];
-    wire [31:0] reply_header = {fifo_data[127:122], TYPE_REPLY, fifo_data[119:96]};
+    wire [31:0] own_list = fifo_data[159:128];
+    wire [31:0] reply_list = fifo_data[191:160];
+    wire [31:0] reply_header = {fifo_data[127:125], header_flit[28:26], TYPE_REPLY, fifo_data[119:96]};
 
     // PACKET STATE PER VC CODE
     reg  [7:0] open_packet;     // header taken, tail not yet
@@ -58,18 +62,31 @@ module header_decode #(parameter NUM_VCS = 8) (
 
     wire [7:0] kept_open = open_packet & ~dropping;
 
+    // PACKET KIND
+    wire is_header = ~open_packet[fifo_vc];
+    wire config_word = (header_flit[25] ^ header_flit[24]) & fifo_tail;
+    wire config_request = (header_flit[25:24] == TYPE_REQUEST) & fifo_tail;
+    wire consumed = config_request & (own_list[2:0] == 3'd0);
+
+    // A consumed request is checked as the reply that takes its place
+    wire [31:0] checked_flit = consumed ? reply_header : header_flit;
+    wire [31:0] checked_list = consumed ? reply_list : own_list;
+    wire [2:0] list_length = checked_list[2:0];
+    wire listed = config_word & (list_length != 3'd0) & (list_length <= LIST_ENTRIES);
+    wire list_bad = config_word & (list_length > LIST_ENTRIES);
+
+    // A write to SELF in cycle 1 already counts for the header behind it
+    wire [11:0] self_now;
+    wire network_first = listed ? (checked_list[8:3] < FIRST_TERMINAL_PORT) : (checked_flit[11:0] != self_now);
+    wire hops_bad = network_first & ({1'b0, checked_flit[28:26]} >= VC_COUNT);
+
     // CYCLE 0 CHECKS
     // Nothing is taken in the first cycle of a core reset either, so that a
     // table write cannot slip into the route unit while it resets.
     wire accept = fifo_valid & link_ready_reg & rst_n;
-    wire is_header = ~open_packet[fifo_vc];
     wire vc_in_range = {1'b0, fifo_vc} < VC_COUNT;
-    wire config_request = (header_flit[25:24] == TYPE_REQUEST) & fifo_tail;
-    wire terminal_bad = header_flit[16:12] > LAST_TERMINAL;
-    wire reply_terminal_bad = reply_terminal > LAST_TERMINAL;
-    // A configuration request never uses its own destination, so it is
-    // checked on the terminal of its reply header instead.
-    wire header_bad = ~vc_in_range | (config_request ? reply_terminal_bad : terminal_bad);
+    wire terminal_bad = checked_flit[16:12] > LAST_TERMINAL;
+    wire header_bad = ~vc_in_range | terminal_bad | list_bad | hops_bad;
     wire word_bad = is_header ? header_bad : dropping[fifo_vc];
 
     wire header_ok = accept & is_header & ~header_bad;
@@ -77,11 +94,12 @@ module header_decode #(parameter NUM_VCS = 8) (
     wire word_dropped = accept & word_bad;
     wire credit_owed = word_dropped & vc_in_range;
     wire error_found = accept & is_header & header_bad;
-    wire config_taken = header_ok & config_request;
+    wire config_taken = header_ok & consumed;
 
     // ROUTE QUEUE PUSH
     assign hdr_push = header_ok & ~rq_full;
-    assign hdr_flit = (config_request ? reply_header : header_flit) & {32{hdr_push}};
+    assign hdr_flit = checked_flit & {32{hdr_push}};
+    assign hdr_list = checked_list & {32{hdr_push & listed}};
     assign hdr_vc = fifo_vc & {3{hdr_push}};
 
     // ROUTE TABLE ACCESS
@@ -186,6 +204,7 @@ module header_decode #(parameter NUM_VCS = 8) (
         .read_data       (register_read_data),
         .unknown_address (unknown_address),
         .self_coord      (self_coord),
+        .self_coord_next (self_now),
         .deroute_bias    (deroute_bias),
         .adaptive        (adaptive)
     );
@@ -193,8 +212,8 @@ module header_decode #(parameter NUM_VCS = 8) (
     // REPLY WORD
     wire [31:0] reply_value = (stage1_register_access & stage1_read) ? register_read_data : stage1_write_data;
     wire [31:0] reply_status = {31'd0, stage1_register_access & unknown_address};
-    wire [31:0] reply_flit0 = {stage1_data[127:122], TYPE_REPLY, stage1_data[119:96]};
-    wire [255:0] reply_word = {128'd0, reply_status, reply_value, stage1_request, reply_flit0};
+    wire [31:0] reply_flit0 = {stage1_data[127:125], stage1_data[28:26], TYPE_REPLY, stage1_data[119:96]};
+    wire [255:0] reply_word = {96'd0, stage1_data[191:160], reply_status, reply_value, stage1_request, reply_flit0};
 
     // STAGE 2
     wire stage2_clk;
@@ -227,7 +246,7 @@ module header_decode #(parameter NUM_VCS = 8) (
     always @(posedge stage2_clk) begin
         stage2_data <= stage1_config ? reply_word : stage1_data;
         stage2_vc <= stage1_vc;
-        stage2_count <= stage1_config ? 4'd4 : stage1_count;
+        stage2_count <= stage1_config ? 4'd5 : stage1_count;
         stage2_tail <= stage1_tail;
         stage2_header <= stage1_header;
         stage2_queued <= stage1_queued;
