@@ -1,5 +1,5 @@
 // Two-stage hop choice from the table data and the congestion costs.
-module hop_choice (
+module hop_choice #(parameter NUM_VCS = 8) (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         scan_en,
@@ -7,6 +7,8 @@ module hop_choice (
     input  wire         data_valid,
     input  wire         data_overflow,
     input  wire [2:0]   data_vc,
+    input  wire [2:0]   data_out_vc,
+    input  wire         data_listed,
     input  wire [4:0]   data_terminal,
     input  wire [44:0]  data_minimal,
     input  wire [44:0]  data_candidates,
@@ -26,14 +28,18 @@ module hop_choice (
     output reg          route_overflow,
     output reg  [2:0]   route_vc,
     output reg  [5:0]   route_port,
-    output reg  [1:0]   route_dim
+    output reg  [1:0]   route_dim,
+    output reg  [2:0]   route_out_vc,
+    output reg          route_listed
 );
 
     localparam TERMINAL_BASE = 6'd45;
     localparam NO_DEROUTE = 2'd3;
+    localparam [3:0] VC_COUNT = NUM_VCS[3:0];
 
     // STAGE 1: BEST OFFSET PER DIMENSION
-    assign read_class = data_vc[1:0];
+    // Costs are read in the class of the output VC
+    assign read_class = data_out_vc[1:0];
 
     wire [44:0] best;
     wire [17:0] best_cost;
@@ -59,6 +65,8 @@ module hop_choice (
     reg        stage_valid;
     reg        stage_overflow;
     reg [2:0]  stage_vc;
+    reg [2:0]  stage_out_vc;
+    reg        stage_listed;
     reg [4:0]  stage_terminal;
     reg [2:0]  stage_unaligned;
     reg [44:0] stage_best;
@@ -84,6 +92,8 @@ module hop_choice (
     always @(posedge stage_clk) begin
         stage_overflow <= data_overflow;
         stage_vc <= data_vc;
+        stage_out_vc <= data_out_vc;
+        stage_listed <= data_listed;
         stage_terminal <= data_terminal;
         stage_unaligned[0] <= |data_minimal[14:0];
         stage_unaligned[1] <= |data_minimal[29:15];
@@ -107,7 +117,7 @@ module hop_choice (
     assign reserve_valid = stage_valid;
     assign reserve_candidates = stage_best;
     assign reserve_select = select;
-    assign reserve_class = stage_vc[1:0];
+    assign reserve_class = stage_out_vc[1:0];
 
     // Port number 15 d + k - 1 of each dimension's best offset k
     reg [17:0] dimension_port;
@@ -146,6 +156,8 @@ module hop_choice (
         route_vc <= stage_valid ? stage_vc : 3'd0;
         route_port <= stage_valid ? chosen_port : 6'd0;
         route_dim <= stage_valid ? chosen_dimension : 2'd0;
+        route_out_vc <= stage_valid ? stage_out_vc : 3'd0;
+        route_listed <= stage_valid && stage_listed;
     end
 
     // ASSERTIONS
@@ -154,6 +166,10 @@ module hop_choice (
             assert (!(data_valid && stage_valid)) else $error("hop choice: decisions started in consecutive cycles");
             assert (!stage_valid || (select & (select - 3'd1)) == 3'd0) else $error("hop choice: two dimensions chosen");
             assert (!stage_valid || (select == 3'd0) == (stage_unaligned == 3'd0)) else $error("hop choice: no dimension chosen");
+            assert (!stage_valid || !stage_listed || stage_derouted == 3'd0) else $error("hop choice: listed packet derouted");
+            assert (!route_valid || {1'b0, route_out_vc} < VC_COUNT) else $error("hop choice: output VC %0d", route_out_vc);
+            assert (!route_valid || route_port < TERMINAL_BASE || route_out_vc == route_vc)
+                else $error("hop choice: terminal port %0d on VC %0d for a packet on VC %0d", route_port, route_out_vc, route_vc);
         end
     end
 

@@ -34,6 +34,7 @@ module iport #(
     output wire [2:0]   alloc_req_vc,
     output wire [5:0]   alloc_req_port,
     output wire [1:0]   alloc_req_class,
+    output wire [2:0]   alloc_req_out_vc,
     output wire [5:0]   alloc_req_length,
     output wire         alloc_end_valid,
     output wire [2:0]   alloc_end_vc,
@@ -97,6 +98,7 @@ module iport #(
     // HEADER DECODE
     wire         hdr_push;
     wire [31:0]  hdr_flit;
+    wire [31:0]  hdr_list;
     wire [2:0]   hdr_vc;
     wire         rq_full;
     wire         cfg_valid;
@@ -135,6 +137,7 @@ module iport #(
         .fifo_vc       (fifo_vc),
         .hdr_push      (hdr_push),
         .hdr_flit      (hdr_flit),
+        .hdr_list      (hdr_list),
         .hdr_vc        (hdr_vc),
         .rq_full       (rq_full),
         .cfg_valid     (cfg_valid),
@@ -167,9 +170,12 @@ module iport #(
     wire [2:0]  route_vc;
     wire [5:0]  route_port;
     wire [1:0]  route_dim;
+    wire [2:0]  route_out_vc;
+    wire        route_listed;
     wire        overflow_valid;
     wire [2:0]  overflow_vc;
     wire [31:0] overflow_flit;
+    wire [31:0] overflow_list;
     wire        overflow_taken;
     wire        release_valid;
     wire [5:0]  release_port;
@@ -186,6 +192,7 @@ module iport #(
         .cbus_level     (cbus_level),
         .hdr_push       (hdr_push),
         .hdr_flit       (hdr_flit),
+        .hdr_list       (hdr_list),
         .hdr_vc         (hdr_vc),
         .rq_full        (rq_full),
         .cfg_valid      (cfg_valid),
@@ -202,9 +209,12 @@ module iport #(
         .route_vc       (route_vc),
         .route_port     (route_port),
         .route_dim      (route_dim),
+        .route_out_vc   (route_out_vc),
+        .route_listed   (route_listed),
         .overflow_valid (overflow_valid),
         .overflow_vc    (overflow_vc),
         .overflow_flit  (overflow_flit),
+        .overflow_list  (overflow_list),
         .overflow_taken (overflow_taken),
         .release_valid  (release_valid),
         .release_port   (release_port),
@@ -234,9 +244,12 @@ module iport #(
         .route_vc          (route_vc),
         .route_port        (route_port),
         .route_dim         (route_dim),
+        .route_out_vc      (route_out_vc),
+        .route_listed      (route_listed),
         .overflow_valid    (overflow_valid),
         .overflow_vc       (overflow_vc),
         .overflow_flit     (overflow_flit),
+        .overflow_list     (overflow_list),
         .overflow_taken    (overflow_taken),
         .release_valid     (release_valid),
         .release_port      (release_port),
@@ -247,6 +260,7 @@ module iport #(
         .alloc_req_vc      (alloc_req_vc),
         .alloc_req_port    (alloc_req_port),
         .alloc_req_class   (alloc_req_class),
+        .alloc_req_out_vc  (alloc_req_out_vc),
         .alloc_req_length  (alloc_req_length),
         .alloc_end_valid   (alloc_end_valid),
         .alloc_end_vc      (alloc_end_vc),

@@ -1,20 +1,20 @@
 // Route table port with lookup issue, configuration access and the table data stage.
-module route_lookup (
+module route_lookup #(parameter NUM_VCS = 8) (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        scan_en,
     // header sources
     input  wire        push_valid,
-    input  wire [23:0] push_flit,
+    input  wire [27:0] push_fields,    // listed, hops, flit 23:0 (entry 0 in 5:0 when listed)
     input  wire [2:0]  push_vc,
     output wire        push_taken,
     input  wire        queue_valid,
-    input  wire [23:0] queue_flit,
+    input  wire [27:0] queue_fields,
     input  wire [2:0]  queue_vc,
     output wire        queue_pop,
     input  wire        overflow_valid,
     input  wire [2:0]  overflow_vc,
-    input  wire [23:0] overflow_flit,
+    input  wire [27:0] overflow_fields,
     output reg         overflow_taken,
     input  wire        result_valid,
     input  wire        result_overflow,
@@ -32,6 +32,8 @@ module route_lookup (
     output reg         data_valid,
     output reg         data_overflow,
     output reg  [2:0]  data_vc,
+    output reg  [2:0]  data_out_vc,
+    output reg         data_listed,
     output reg  [4:0]  data_terminal,
     output reg  [44:0] data_minimal,     // one-hot minimal offset per dimension
     output reg  [44:0] data_candidates,  // deroute offsets per dimension
@@ -63,21 +65,25 @@ module route_lookup (
             queue_passed <= queue_passed + 4'd1;
     end
 
-    reg [23:0] issue_flit;
+    reg [27:0] issue_fields;
     reg [2:0]  issue_vc;
 
     always @* begin
         if (take_overflow) begin
-            issue_flit = overflow_flit;
+            issue_fields = overflow_fields;
             issue_vc = overflow_vc;
         end else if (queue_valid) begin
-            issue_flit = queue_flit;
+            issue_fields = queue_fields;
             issue_vc = queue_vc;
         end else begin
-            issue_flit = push_flit;
+            issue_fields = push_fields;
             issue_vc = push_vc;
         end
     end
+
+    wire [23:0] issue_flit = issue_fields[23:0];
+    wire [2:0]  issue_hops = issue_fields[26:24];
+    wire        issue_listed = issue_fields[27];
 
     // The overflow request is acknowledged from a register in the cycle after
     // its issue. The port is busy in that cycle, so the request still on offer
@@ -110,7 +116,7 @@ module route_lookup (
             table_write <= 3'd0;
             config_read <= 1'b0;
         end else begin
-            table_enable <= cfg_valid ? config_select : {3{issue}};
+            table_enable <= cfg_valid ? config_select : {3{issue && !issue_listed}};
             table_write <= {3{cfg_valid && cfg_write}} & config_select;
             config_read <= cfg_valid && !cfg_write;
         end
@@ -129,6 +135,8 @@ module route_lookup (
     reg [2:0] lookup_vc;
     reg [4:0] lookup_terminal;
     reg [2:0] lookup_derouted;
+    reg [2:0] lookup_hops;
+    reg       lookup_listed;
 
     always @(posedge port_clk) begin
         if (cfg_valid) begin
@@ -143,6 +151,8 @@ module route_lookup (
         lookup_vc <= issue_vc;
         lookup_terminal <= issue_flit[16:12];
         lookup_derouted <= issue_flit[19:17];
+        lookup_hops <= issue_hops;
+        lookup_listed <= issue_listed;
     end
 
     wire wdata_clk;
@@ -181,6 +191,8 @@ module route_lookup (
     reg [4:0]  read_terminal;
     reg [2:0]  read_derouted;
     reg [11:0] read_destination;
+    reg [2:0]  read_hops;
+    reg        read_listed;
     reg        config_read_data;
     reg [1:0]  config_read_table;
 
@@ -210,6 +222,8 @@ module route_lookup (
         read_terminal <= lookup_terminal;
         read_derouted <= lookup_derouted;
         read_destination <= table_coordinate;
+        read_hops <= lookup_hops;
+        read_listed <= lookup_listed;
     end
 
     // CONFIGURATION READ DATA
@@ -227,6 +241,17 @@ module route_lookup (
     assign cfg_rdata = config_read_data ? addressed_data : 32'd0;
 
     // DATA STAGE
+    localparam [3:0] VC_COUNT = NUM_VCS[3:0];
+    localparam [5:0] FIRST_TERMINAL_PORT = 6'd45;
+
+    // A listed header takes its entry 0 port without a table word. A header
+    // whose hops field has no VC left was checked against an earlier SELF as
+    // bound for a terminal, so it stays on the terminal if SELF has changed.
+    wire [5:0]  listed_port = read_destination[5:0];
+    wire [63:0] listed_decode = 64'd1 << listed_port;
+    wire        hops_high = {1'b0, read_hops} >= VC_COUNT;
+    wire        destination_route = !read_listed && !hops_high;
+
     reg [44:0] minimal;
     reg [44:0] candidates;
     reg [11:0] limit;
@@ -239,14 +264,19 @@ module route_lookup (
     // undefined until written and must not reach the decision.
     always @* begin
         for (index = 0; index < 3; index = index + 1) begin
-            offset = read_destination[4*index +: 4] - self_coord[4*index +: 4];
+            offset = (read_destination[4*index +: 4] - self_coord[4*index +: 4]) & {4{destination_route}};
             for (step = 1; step < 16; step = step + 1)
-                minimal[15*index + step - 1] = (offset == step[3:0]);
+                minimal[15*index + step - 1] = (offset == step[3:0]) || (read_listed && listed_decode[15*index + step - 1]);
             deroute_allowed = adaptive && !read_derouted[index] && offset != 4'd0;
             candidates[15*index +: 15] = deroute_allowed ? table_data[32*index +: 15] & ~minimal[15*index +: 15] : 15'd0;
             limit[4*index +: 4] = deroute_allowed ? table_data[32*index + 15 +: 4] : 4'd0;
         end
     end
+
+    // A network hop leaves on VC hops, a terminal keeps the arrival VC
+    wire network_port = read_listed ? listed_port < FIRST_TERMINAL_PORT : destination_route && read_destination != self_coord;
+    wire [2:0] out_vc = network_port ? read_hops : read_vc;
+    wire [4:0] listed_terminal = listed_port[4:0] - FIRST_TERMINAL_PORT[4:0];
 
     always @(posedge clk) begin
         if (!rst_n)
@@ -267,7 +297,9 @@ module route_lookup (
     always @(posedge data_clk) begin
         data_overflow <= read_overflow;
         data_vc <= read_vc;
-        data_terminal <= read_terminal;
+        data_out_vc <= out_vc;
+        data_listed <= read_listed;
+        data_terminal <= read_listed ? listed_terminal : read_terminal;
         data_minimal <= minimal;
         data_candidates <= candidates;
         data_limit <= limit;

@@ -1,21 +1,21 @@
-// Four-entry queue of header flits waiting for a route table lookup.
+// Four-entry queue of headers waiting for a route table lookup.
 module route_queue (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        scan_en,
     input  wire        push_valid,
-    input  wire [23:0] push_flit,
+    input  wire [27:0] push_fields,
     input  wire [2:0]  push_vc,
     input  wire        push_taken,    // the push went straight to a lookup
     input  wire        pop,
     output wire        head_valid,
-    output wire [23:0] head_flit,
+    output wire [27:0] head_fields,
     output wire [2:0]  head_vc,
     output reg         full
 );
 
     localparam DEPTH = 4;
-    localparam WIDTH = 27;
+    localparam WIDTH = 31;
 
     // POINTERS
     reg [1:0] write_pointer;
@@ -58,7 +58,7 @@ module route_queue (
             );
 
             always @(posedge entry_clk)
-                entry <= {push_vc, push_flit};
+                entry <= {push_vc, push_fields};
 
             assign entries[WIDTH*index +: WIDTH] = entry;
         end
@@ -68,8 +68,8 @@ module route_queue (
     wire [WIDTH-1:0] head = entries[WIDTH*read_pointer +: WIDTH];
 
     assign head_valid = (count != 3'd0);
-    assign head_flit = head[23:0];
-    assign head_vc = head[26:24];
+    assign head_fields = head[27:0];
+    assign head_vc = head[30:28];
 
     // ASSERTIONS
     always @(posedge clk) begin

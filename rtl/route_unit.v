@@ -10,6 +10,7 @@ module route_unit #(parameter NUM_VCS = 8) (
     // header decode
     input  wire        hdr_push,
     input  wire [31:0] hdr_flit,
+    input  wire [31:0] hdr_list,
     input  wire [2:0]  hdr_vc,
     output wire        rq_full,
     // configuration table access
@@ -29,10 +30,13 @@ module route_unit #(parameter NUM_VCS = 8) (
     output wire [2:0]  route_vc,
     output wire [5:0]  route_port,
     output wire [1:0]  route_dim,
+    output wire [2:0]  route_out_vc,
+    output wire        route_listed,
     // from the VC buffer
     input  wire        overflow_valid,
     input  wire [2:0]  overflow_vc,
     input  wire [31:0] overflow_flit,
+    input  wire [31:0] overflow_list,
     output wire        overflow_taken,
     input  wire        release_valid,
     input  wire [5:0]  release_port,
@@ -41,52 +45,66 @@ module route_unit #(parameter NUM_VCS = 8) (
 
     localparam [3:0] VC_COUNT = NUM_VCS[3:0];
 
+    // ROUTING FIELDS
+    // A listed header needs no destination, so entry 0 of its list takes the
+    // place of the coordinates on the way to the data stage.
+    wire hdr_listed = hdr_list[2:0] != 3'd0 && hdr_list[2:0] <= 3'd4;
+    wire overflow_listed = overflow_list[2:0] != 3'd0 && overflow_list[2:0] <= 3'd4;
+
+    wire [27:0] hdr_fields = {hdr_listed, hdr_flit[28:26], hdr_flit[23:12], hdr_listed ? {6'd0, hdr_list[8:3]} : hdr_flit[11:0]};
+    wire [27:0] overflow_fields = {overflow_listed, overflow_flit[28:26], overflow_flit[23:12],
+                                   overflow_listed ? {6'd0, overflow_list[8:3]} : overflow_flit[11:0]};
+
     // HEADER QUEUE
     wire        push_taken;
     wire        queue_pop;
     wire        queue_valid;
-    wire [23:0] queue_flit;
+    wire [27:0] queue_fields;
     wire [2:0]  queue_vc;
 
     route_queue u_queue (
-        .clk        (clk),
-        .rst_n      (rst_n),
-        .scan_en    (scan_en),
-        .push_valid (hdr_push),
-        .push_flit  (hdr_flit[23:0]),
-        .push_vc    (hdr_vc),
-        .push_taken (push_taken),
-        .pop        (queue_pop),
-        .head_valid (queue_valid),
-        .head_flit  (queue_flit),
-        .head_vc    (queue_vc),
-        .full       (rq_full)
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .scan_en     (scan_en),
+        .push_valid  (hdr_push),
+        .push_fields (hdr_fields),
+        .push_vc     (hdr_vc),
+        .push_taken  (push_taken),
+        .pop         (queue_pop),
+        .head_valid  (queue_valid),
+        .head_fields (queue_fields),
+        .head_vc     (queue_vc),
+        .full        (rq_full)
     );
 
     // TABLE LOOKUP
     wire        data_valid;
     wire        data_overflow;
     wire [2:0]  data_vc;
+    wire [2:0]  data_out_vc;
+    wire        data_listed;
     wire [4:0]  data_terminal;
     wire [44:0] data_minimal;
     wire [44:0] data_candidates;
     wire [11:0] data_limit;
 
-    route_lookup u_lookup (
+    route_lookup #(
+        .NUM_VCS (NUM_VCS)
+    ) u_lookup (
         .clk             (clk),
         .rst_n           (rst_n),
         .scan_en         (scan_en),
         .push_valid      (hdr_push),
-        .push_flit       (hdr_flit[23:0]),
+        .push_fields     (hdr_fields),
         .push_vc         (hdr_vc),
         .push_taken      (push_taken),
         .queue_valid     (queue_valid),
-        .queue_flit      (queue_flit),
+        .queue_fields    (queue_fields),
         .queue_vc        (queue_vc),
         .queue_pop       (queue_pop),
         .overflow_valid  (overflow_valid),
         .overflow_vc     (overflow_vc),
-        .overflow_flit   (overflow_flit[23:0]),
+        .overflow_fields (overflow_fields),
         .overflow_taken  (overflow_taken),
         .result_valid    (route_valid),
         .result_overflow (route_overflow),
@@ -101,6 +119,8 @@ module route_unit #(parameter NUM_VCS = 8) (
         .data_valid      (data_valid),
         .data_overflow   (data_overflow),
         .data_vc         (data_vc),
+        .data_out_vc     (data_out_vc),
+        .data_listed     (data_listed),
         .data_terminal   (data_terminal),
         .data_minimal    (data_minimal),
         .data_candidates (data_candidates),
@@ -115,13 +135,17 @@ module route_unit #(parameter NUM_VCS = 8) (
     wire [2:0]   reserve_select;
     wire [1:0]   reserve_class;
 
-    hop_choice u_hop (
+    hop_choice #(
+        .NUM_VCS (NUM_VCS)
+    ) u_hop (
         .clk                (clk),
         .rst_n              (rst_n),
         .scan_en            (scan_en),
         .data_valid         (data_valid),
         .data_overflow      (data_overflow),
         .data_vc            (data_vc),
+        .data_out_vc        (data_out_vc),
+        .data_listed        (data_listed),
         .data_terminal      (data_terminal),
         .data_minimal       (data_minimal),
         .data_candidates    (data_candidates),
@@ -138,7 +162,9 @@ module route_unit #(parameter NUM_VCS = 8) (
         .route_overflow     (route_overflow),
         .route_vc           (route_vc),
         .route_port         (route_port),
-        .route_dim          (route_dim)
+        .route_dim          (route_dim),
+        .route_out_vc       (route_out_vc),
+        .route_listed       (route_listed)
     );
 
     // CONGESTION STATE
