@@ -187,25 +187,24 @@ module request_control #(
     // A packet requested with length 0 gets its notice once its tail is written, seen from the write side,
     // so the notice does not wait for the look-ahead. Notices of a VC go in request order, from the oldest
     // packet that owes one, and the VCs take turns.
+    // The packets that owe a notice lie within six of the head packet. The open packet is the newest of its
+    // VC, so it is the oldest that owes one only when it is the only one, which needs no search.
     reg [NUM_VCS-1:0] sendable;
     reg [2:0]         oldest_tag [NUM_VCS];
-    reg [5:0]         oldest_packet;
-    reg               oldest_found;
+    reg [5:0]         open_distance;
     integer           owner_vc;
     integer           step;
 
     always @(*) begin
         for (owner_vc = 0; owner_vc < NUM_VCS; owner_vc = owner_vc + 1) begin
-            oldest_found = 1'b0;
             oldest_tag[owner_vc] = head_sequence[owner_vc][2:0];
-            oldest_packet = head_sequence[owner_vc];
             for (step = 5; step >= 0; step = step - 1)
-                if (owed[owner_vc][3'(head_sequence[owner_vc][2:0] + 3'(step))]) begin
-                    oldest_found = 1'b1;
+                if (owed[owner_vc][3'(head_sequence[owner_vc][2:0] + 3'(step))])
                     oldest_tag[owner_vc] = 3'(head_sequence[owner_vc][2:0] + 3'(step));
-                    oldest_packet = head_sequence[owner_vc] + 6'(step);
-                end
-            sendable[owner_vc] = oldest_found && !(packet_open[owner_vc] && header_sequence[owner_vc] == oldest_packet);
+            open_distance = header_sequence[owner_vc] - head_sequence[owner_vc];
+            sendable[owner_vc] = (owed[owner_vc] != 8'd0)
+                && !(packet_open[owner_vc] && open_distance < 6'd6
+                     && owed[owner_vc] == (8'd1 << header_sequence[owner_vc][2:0]));
         end
     end
 
