@@ -903,7 +903,7 @@ module iport_tb;
             field[6] = generator.chance(50) ? 3 : 2;
         field[7] = 0;
         if (generator.chance(50))
-            field[7] = generator.range(0, 7);
+            field[7] = generator.range(0, board.num_vcs - 1);
         field[8] = generator.range(0, 7);
         return make_header(field[0], field[1], field[2], field[3], field[4], field[5], field[6], field[7], field[8]);
     endfunction
@@ -948,6 +948,8 @@ module iport_tb;
         header = random_header();
         if (generator.chance(feed_invalid_percent))
             header[16:12] = 5'(generator.range(19, 31));
+        if (generator.chance(feed_invalid_percent) && board.num_vcs < MAX_VCS)
+            header[28:26] = 3'(generator.range(board.num_vcs, MAX_VCS - 1));
         if (length == 1 && generator.chance(3))
             header[25:24] = 2'd1;
         if (length > 1) begin
@@ -1702,7 +1704,7 @@ module iport_tb;
             grant_hold[2] = 1'b0;
             wait_quiet(2000);
             wait_cycles(6);
-            route_case("grants release class 1", 6, make_header(5, 9, 12, 0, 0, 0, 0, 1), 16, 1'b0);
+            route_case("grants release class 1", 4, make_header(5, 9, 12, 0, 0, 0, 0, 1), 16, 1'b0);
             for (int c = 0; c < CLASSES; c++) begin
                 set_level(1, c, 0);
                 set_level(16, c, 0);
@@ -1823,7 +1825,7 @@ module iport_tb;
                         listed_word(1, 2, make_list(1, 49, 0, 0, 0, 9), 1'b1, 3, 1, 32'h0000_000c), 49, 3, 2);
             listed_case("request with a full list", 1,
                         listed_word(1, 0, make_list(4, 44, 0, 63, 30), 1'b1, 0, 16 * 0 + 9, 32'h0000_0000), 44, 0, 1);
-            listed_case("reply listed to a network port", 6,
+            listed_case("reply listed to a network port", 0,
                         listed_word(2, 3, make_list(2, 15, 60), 1'b0, 3, 0, 0), 15, 3, 4);
             listed_case("reply listed to a terminal port", 5,
                         listed_word(2, 0, make_list(2, 63, 1), 1'b0, 3, 0, 0), 63, 5, 0);
@@ -1837,7 +1839,7 @@ module iport_tb;
             reply_case("reply by list to a terminal port", 2, 1, 1'b1, 1, 32'd7, self_header(1), make_list(1, 55), 55, 2, 1);
             reply_case("reply by destination to a network port", 3, 1, 1'b0, 0, 0,
                        make_header(3, 2, 12, 7, 0, 0, 0, 0), '0, 15 + 10, 1, 2);
-            reply_case("reply by destination to a terminal port", 7, 3, 1'b0, 1, 0, self_header(8), '0, 53, 7, 3);
+            reply_case("reply by destination to a terminal port", 5, 3, 1'b0, 1, 0, self_header(8), '0, 53, 5, 3);
             config_access(0, 1'b0, 3, 1, 0, 1'b1);
 
             // lists of 5 to 7 entries are discarded
@@ -2090,6 +2092,56 @@ module iport_tb;
             double_reset_round(2);
         endtask
 
+        // Three buffered packets granted one a cycle, so that the second and third are held in
+        // advance. Each must start in the cycle after the tail before it, also when the third is
+        // in the VC of the first and its head comes from memory behind it.
+        task automatic advance_case();
+            int vcs [3];
+            int lengths [3];
+            int rounds;
+            packet_record packets [3];
+            grant_mode = GRANT_PROMPT;
+            wait_quiet(3000);
+            wait_credits_settled(2000);
+            rounds = 0;
+            for (int pattern = 0; pattern < 4; pattern++) begin
+                int known [3];
+                case (pattern)
+                    0: vcs = '{0, 1, 0};
+                    1: vcs = '{2, 2, 2};
+                    2: vcs = '{3, 4, 5};
+                    default: vcs = '{5, 1, 5};
+                endcase
+                for (int shape = 0; shape < 4; shape++) begin
+                    lengths = '{(shape < 2) ? 1 : 6, 1 + shape % 2, 1 + shape % 2};
+                    grant_mode = GRANT_MANUAL;
+                    for (int index = 0; index < 3; index++) begin
+                        known[index] = board.request_log[vcs[index]].size();
+                        packets[index] = data_packet(vcs[index], fixed_header(45 + index), lengths[index]);
+                        queue_packet(packets[index]);
+                    end
+                    for (int index = 0; index < 3; index++) begin
+                        request_record entry;
+                        wait_request(vcs[index], known[index] + ((index == 2 && vcs[2] == vcs[0]) ? 1 : 0)
+                                                              + ((index == 2 && vcs[2] == vcs[1]) ? 1 : 0)
+                                                              + ((index == 1 && vcs[1] == vcs[0]) ? 1 : 0), entry);
+                    end
+                    wait_cycles(40);
+                    for (int index = 0; index < 3; index++)
+                        manual_grants.push_back(vcs[index]);
+                    wait_words_out(packets[2], lengths[2], "three granted packets");
+                    for (int index = 1; index < 3; index++)
+                        if (packets[index].first_cycle != packets[index-1].tail_cycle + 1)
+                            board.fail($sformatf("three granted packets on VCs %0d %0d %0d: packet %0d started %0d cycles after the tail before it",
+                                                 vcs[0], vcs[1], vcs[2], index + 1, packets[index].first_cycle - packets[index-1].tail_cycle));
+                    rounds++;
+                end
+            end
+            grant_mode = GRANT_PROMPT;
+            wait_quiet(3000);
+            $display("NOTE: case three granted packets: %0d rounds, second and third started after the tail before them", rounds);
+        endtask
+
         // ALLOCATOR LATENCY
         // Crossbar rate from a backlog of two-word packets in one VC and across VCs, with each
         // grant exactly three cycles after its request and after the tail that freed its place.
@@ -2136,6 +2188,7 @@ module iport_tb;
             feed_enable = 1'b0;
             for (int v = 0; v < MAX_VCS; v++)
                 feed_mask[v] = 1'b1;
+            advance_case();
             route_race_case();
         endtask
 
