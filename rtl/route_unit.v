@@ -209,7 +209,8 @@ module route_unit #(parameter NUM_VCS = 8) (
             assert (!hdr_push || hdr_flit[16:12] < 5'd19) else $error("route unit: terminal code %0d", hdr_flit[16:12]);
             assert (!overflow_valid || overflow_flit[16:12] < 5'd19) else $error("route unit: terminal code %0d", overflow_flit[16:12]);
             assert (!hdr_push || hdr_list[2:0] <= 3'd4) else $error("route unit: header with a list of %0d entries", hdr_list[2:0]);
-            assert (!overflow_valid || overflow_list[2:0] <= 3'd4) else $error("route unit: overflow head with a list of %0d entries", overflow_list[2:0]);
+            assert (!overflow_valid || overflow_list[2:0] <= 3'd4)
+                else $error("route unit: overflow head with a list of %0d entries", overflow_list[2:0]);
         end
     end
 
