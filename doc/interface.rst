@@ -143,8 +143,8 @@ Invalid packets
 * A word on a VC at or above ``NUM_VCS`` is discarded. No credit is returned,
   since the upstream never held one for that VC.
 * A packet that would leave this switch on a network port (0 to 44) with a
-  ``hops`` field of ``NUM_VCS`` or more is discarded with all its words, and
-  one credit is returned for each. A data packet leaves on a network port when
+  ``hops`` field of ``NUM_VCS`` or more, or of 7 (the field could not rise),
+  is discarded with all its words, and one credit is returned for each. A data packet leaves on a network port when
   one of its coordinates differs from ``SELF``, and a listed packet (see
   Configuration) when the first entry of its list is below 45.
 * A single-word packet of type 1 or 2 whose list length (flit 4, bits 2:0) is
@@ -329,6 +329,9 @@ Ordering of configuration against traffic
   with the new table entry and register values.
 * A header that arrived before the request but has not been decided yet may
   see the old or the new value. The order is free.
+* A header that was accepted with a ``hops`` field that leaves no VC for a
+  network hop, because all its coordinates matched ``SELF``, goes to its
+  terminal port even if ``SELF`` changes before its decision.
 * A register write takes effect at once for every later configuration read.
 * ``ERRORS`` counts every discarded header word that arrives after a write to
   it, and none that arrived before.

@@ -40,6 +40,7 @@ module check_scan_shift;
         .alloc_req_vc      (),
         .alloc_req_port    (),
         .alloc_req_class   (),
+        .alloc_req_out_vc  (),
         .alloc_req_length  (),
         .alloc_end_valid   (),
         .alloc_end_vc      (),

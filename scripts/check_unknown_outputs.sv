@@ -42,6 +42,7 @@ module check_unknown_outputs;
     wire  [2:0]   alloc_req_vc;
     wire  [5:0]   alloc_req_port;
     wire  [1:0]   alloc_req_class;
+    wire  [2:0]   alloc_req_out_vc;
     wire  [5:0]   alloc_req_length;
     wire          alloc_end_valid;
     wire  [2:0]   alloc_end_vc;
@@ -76,6 +77,7 @@ module check_unknown_outputs;
         .alloc_req_vc      (alloc_req_vc),
         .alloc_req_port    (alloc_req_port),
         .alloc_req_class   (alloc_req_class),
+        .alloc_req_out_vc  (alloc_req_out_vc),
         .alloc_req_length  (alloc_req_length),
         .alloc_end_valid   (alloc_end_valid),
         .alloc_end_vc      (alloc_end_vc),
