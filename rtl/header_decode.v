@@ -38,6 +38,7 @@ module header_decode #(parameter NUM_VCS = 8) (
 );
 
     localparam [3:0] VC_COUNT = NUM_VCS[3:0];
+    localparam [3:0] HOPS_LIMIT = (NUM_VCS < 7) ? NUM_VCS[3:0] : 4'd7;   // the field must still rise by one
     localparam [4:0] LAST_TERMINAL = 5'd18;
     localparam [1:0] TYPE_REQUEST = 2'd1;
     localparam [1:0] TYPE_REPLY = 2'd2;
@@ -78,7 +79,7 @@ module header_decode #(parameter NUM_VCS = 8) (
     // A write to SELF in cycle 1 already counts for the header behind it
     wire [11:0] self_now;
     wire network_first = listed ? (checked_list[8:3] < FIRST_TERMINAL_PORT) : (checked_flit[11:0] != self_now);
-    wire hops_bad = network_first & ({1'b0, checked_flit[28:26]} >= VC_COUNT);
+    wire hops_bad = network_first & ({1'b0, checked_flit[28:26]} >= HOPS_LIMIT);
 
     // CYCLE 0 CHECKS
     // Nothing is taken in the first cycle of a core reset either, so that a
