@@ -2,14 +2,15 @@
 
 MODEL_DIR     := model
 MODEL_BUILD   := $(BUILD)/model
-MODEL_RUNS    := credit_protocol buffer_pipeline buffer_pipeline_one_vc
+MODEL_RUNS    := credit_protocol buffer_pipeline buffer_pipeline_one_vc vc_order
 MODEL_THREADS ?= 4
 MODEL_TIMEOUT ?= 300
 RUMUR         ?= rumur
 MODEL_CC      ?= cc
 
-.PHONY: model model-check-tools
-.SECONDARY: $(MODEL_RUNS:%=$(MODEL_BUILD)/%.c) $(MODEL_RUNS:%=$(MODEL_BUILD)/%.verifier)
+.PHONY: model model-check-tools model-keep-vc
+.SECONDARY: $(MODEL_RUNS:%=$(MODEL_BUILD)/%.c) $(MODEL_RUNS:%=$(MODEL_BUILD)/%.verifier) \
+            $(MODEL_BUILD)/vc_order_keep_vc.c $(MODEL_BUILD)/vc_order_keep_vc.verifier
 
 model: $(MODEL_RUNS:%=model-run-%)
 
@@ -23,6 +24,16 @@ $(MODEL_BUILD)/buffer_pipeline_one_vc.m: $(MODEL_DIR)/buffer_pipeline.m
 	@mkdir -p $(MODEL_BUILD)
 	sed 's/^  ONE_VC: false;/  ONE_VC: true;/' $< > $@
 	@grep -q '^  ONE_VC: true;' $@ || { echo "model: size switch not found in $<" >&2; rm -f $@; exit 1; }
+
+# NETWORK WITHOUT THE OUTPUT VC RULE
+
+$(MODEL_BUILD)/vc_order_keep_vc.m: $(MODEL_DIR)/vc_order.m
+	@mkdir -p $(MODEL_BUILD)
+	sed 's/^  KEEP_VC: false;/  KEEP_VC: true;/' $< > $@
+	@grep -q '^  KEEP_VC: true;' $@ || { echo "model: VC switch not found in $<" >&2; rm -f $@; exit 1; }
+
+# One thread searches breadth first, so the trace is a shortest one.
+$(MODEL_BUILD)/vc_order_keep_vc.c: MODEL_THREADS = 1
 
 # GENERATE, COMPILE AND RUN
 
@@ -52,3 +63,14 @@ model-run-%: $(MODEL_BUILD)/%.verifier
 	  echo "model: $* FAILED (status $$status), trace in $(MODEL_BUILD)/$*.log" >&2; exit 1; \
 	fi; \
 	echo "model: $* passed, $$(grep -o '[0-9]* states' $(MODEL_BUILD)/$*.log | tail -1) in $$seconds s"
+
+# This variant must deadlock, so it passes only on the verifier's deadlock
+# report. It is not part of make model.
+model-keep-vc: $(MODEL_BUILD)/vc_order_keep_vc.verifier
+	@echo "model: checking vc_order with every packet kept in its VC (must deadlock)"
+	@timeout $(MODEL_TIMEOUT) $< > $(MODEL_BUILD)/vc_order_keep_vc.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 0 ] || [ $$status -eq 124 ] || ! grep -q "^[[:space:]]*deadlock" $(MODEL_BUILD)/vc_order_keep_vc.log; then \
+	  echo "model: vc_order_keep_vc FAILED, no deadlock found (status $$status)" >&2; exit 1; \
+	fi; \
+	echo "model: vc_order_keep_vc deadlocks after $$(grep -c 'Rule .* fired' $(MODEL_BUILD)/vc_order_keep_vc.log) rules, trace in $(MODEL_BUILD)/vc_order_keep_vc.log"
