@@ -11,8 +11,8 @@ const
   QUEUE_DEPTH: ONE_VC ? 2 : 1;  -- route queue entries
   WRITE_BUFFER_DEPTH: 4;
   ROUTE_STAGES: 5;            -- a header taken at once has its result in cycle 5
-  MAX_WAITING: 2;             -- requests of one VC waiting for a grant
-  MAX_GRANTED: 2;             -- granted packets of the port whose tail has not left
+  MAX_WAITING: 3;             -- requests of one VC waiting for a grant
+  MAX_GRANTED: 3;             -- granted packets of the port whose tail has not left
   MAX_OWED: 2;                -- overflow lookups under way
 
 type
@@ -662,9 +662,10 @@ end;
 -- CYCLE WITH ITS INPUTS
 
 -- The upstream sends a word only on a credit, and the allocator grants only a
--- waiting request while fewer than two of this port's packets are granted. The
--- grant input stands for the output of the grant register, so the allocator's
--- own delay is part of its free choice.
+-- waiting request while fewer than three of this port's packets are granted.
+-- The grant input stands for the output of the grant register, and the
+-- allocator may grant in any later cycle, so every delay after the request or
+-- after the tail that freed a place is explored, three cycles included.
 ruleset arrival_vc: VcChoice; arrival_kind: Kind; grant_vc: VcChoice do
   rule "cycle"
     (arrival_vc = NUM_VCS -> arrival_kind = HEAD)
@@ -720,8 +721,12 @@ cover "granted header at the head while its route entry is in the write buffer"
 cover "next packet of the same VC streams after the tail"
   !ONE_VC | s.stream_valid & !s.started;
 
-cover "two requests of one VC waiting"
-  exists vc: VcIndex do s.waiting[vc] = MAX_WAITING end;
+-- two VCs of three slots hold at most two packets a VC
+cover "three requests of one VC waiting"
+  !ONE_VC | exists vc: VcIndex do s.waiting[vc] = MAX_WAITING end;
 
-cover "two grants held"
-  s.granted_count = MAX_GRANTED;
+cover "three grants held while the first packet streams"
+  s.granted_count = MAX_GRANTED & s.started;
+
+cover "two grants held in advance of a header at the head"
+  s.granted_count = MAX_GRANTED & !s.started;
