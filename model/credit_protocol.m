@@ -468,6 +468,9 @@ invariant "no credits while credit_ready is 0"
 invariant "upstream holds no credits while it sees credit_ready at 0"
   !up_ready -> forall v: VcIndex do up_credits[v] = 0 end;
 
+invariant "a closing word is due only where a slot is free"
+  forall v: VcIndex do closing_due[v] -> regions[v].count < REGION end;
+
 liveness "full credit comes back once resets stop"
   resets_over & ready & up_ready
   & forall v: VcIndex do
@@ -478,6 +481,15 @@ liveness "full credit comes back once resets stop"
 
 cover "closing word in the kept slot"
   exists v: VcIndex do owed[v] = -1 end;
+
+-- A full region holds a closing word. The core has not seen the receive reset
+-- asserted here yet, so that closing word was due from an earlier one.
+cover "second receive reset before the rise, closing word in the kept slot"
+  rx_reset & !rx_reset_seen & !ready
+  & exists v: VcIndex do regions[v].count = REGION end;
+
+cover "second receive reset after the rise, closing word in the kept slot"
+  rx_reset & ready & exists v: VcIndex do owed[v] = -1 end;
 
 cover "receive reset with a packet open in each VC"
   rx_reset & forall v: VcIndex do receive[v] = OPEN end;
