@@ -764,8 +764,13 @@ package iport_model;
             return 1'b0;
         endfunction
 
+        // A hop count of 7 has no successor in its field, so it never takes a network hop either.
+        function bit no_network_vc(logic [31:0] header);
+            return hops_of(header) >= num_vcs || hops_of(header) == 7;
+        endfunction
+
         function bit too_many_hops(logic [31:0] header, logic [31:0] list, bit listed);
-            return hops_of(header) >= num_vcs && leaves_on_network(header, list, listed);
+            return no_network_vc(header) && leaves_on_network(header, list, listed);
         endfunction
 
         function void discard(packet_record packet, int kind, realtime sample_time);
@@ -1140,26 +1145,14 @@ package iport_model;
             return value;
         endfunction
 
-        // The specification gives no code for a hop count of 8, which a packet with hops 7
-        // reaches on a network port when NUM_VCS is 8, so that field is not compared.
-        function logic [255:0] compared_bits(expected_word entry, int route_port);
-            logic [255:0] mask;
-            mask = entry.mask;
-            if (entry.header && route_port < FIRST_TERMINAL_PORT && entry.data[28:26] == 3'd7)
-                mask[28:26] = '0;
-            return mask;
-        endfunction
-
         function bit fits_any(expected_word entry, logic [255:0] data, logic [3:0] count, bit tail, int route_port,
                               int request_cycle);
             route_view views [$];
-            logic [255:0] mask;
-            mask = compared_bits(entry, route_port);
             if (!entry.header || entry.packet.view == null)
-                return fits(entry, data, count, tail, header_out(entry, route_port, null), mask);
+                return fits(entry, data, count, tail, header_out(entry, route_port, null), entry.mask);
             candidate_views(entry.packet, request_cycle, views);
             foreach (views[index])
-                if (fits(entry, data, count, tail, header_out(entry, route_port, views[index]), mask))
+                if (fits(entry, data, count, tail, header_out(entry, route_port, views[index]), entry.mask))
                     return 1'b1;
             return 1'b0;
         endfunction
@@ -1439,6 +1432,17 @@ package iport_model;
             route_view views [$];
             string fault;
             int vc_class;
+
+            // Accepted with no VC for a network hop, so all its coordinates matched SELF then.
+            if (no_network_vc(packet.route_header)) begin
+                if (packet.port != FIRST_TERMINAL_PORT + terminal_of(packet.route_header)) begin
+                    cycle = packet.request_cycle;
+                    fail($sformatf("packet %0d (VC %0d, header %h) with hops %0d took port %0d, not its terminal port %0d",
+                                   packet.id, packet.vc, packet.route_header, hops_of(packet.route_header), packet.port,
+                                   FIRST_TERMINAL_PORT + terminal_of(packet.route_header)));
+                end
+                return;
+            end
             vc_class = hops_of(packet.route_header) % 4;
             for (int p = 0; p < PORTS; p++)
                 known_bound[p] = 1'b0;

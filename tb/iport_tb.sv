@@ -888,6 +888,11 @@ module iport_tb;
         return generator.range(0, 15);
     endfunction
 
+    // Highest hop count that still leaves a VC for a network hop.
+    function automatic int highest_hops();
+        return (board.num_vcs < 7) ? board.num_vcs - 1 : 6;
+    endfunction
+
     // Each draw stands in a statement of its own, since simulators order the arguments of one call differently.
     function automatic logic [31:0] random_header();
         int field [9];
@@ -903,7 +908,7 @@ module iport_tb;
             field[6] = generator.chance(50) ? 3 : 2;
         field[7] = 0;
         if (generator.chance(50))
-            field[7] = generator.range(0, board.num_vcs - 1);
+            field[7] = generator.range(0, highest_hops());
         field[8] = generator.range(0, 7);
         return make_header(field[0], field[1], field[2], field[3], field[4], field[5], field[6], field[7], field[8]);
     endfunction
@@ -948,8 +953,8 @@ module iport_tb;
         header = random_header();
         if (generator.chance(feed_invalid_percent))
             header[16:12] = 5'(generator.range(19, 31));
-        if (generator.chance(feed_invalid_percent) && board.num_vcs < MAX_VCS)
-            header[28:26] = 3'(generator.range(board.num_vcs, MAX_VCS - 1));
+        if (generator.chance(feed_invalid_percent))
+            header[28:26] = 3'(generator.range(highest_hops() + 1, 7));
         if (length == 1 && generator.chance(3))
             header[25:24] = 2'd1;
         if (length > 1) begin
@@ -1414,9 +1419,9 @@ module iport_tb;
                      board.credits[held_vc]);
         endtask
 
-        // Short packets back to back on one VC, a reset of four cycles of both clocks, and an
-        // upstream that sends for eight link cycles after it sees credit_ready fall. None of
-        // those words may be written, credited or counted as an error.
+        // Short packets back to back on one VC and a reset of four cycles of both clocks, shorter
+        // than the link round trip, so that the upstream's last words arrive after the reset has
+        // ended. None of them may be written, credited or counted as an error.
         task automatic late_words_case(bit core_side);
             string name;
             int vc;
@@ -1666,17 +1671,17 @@ module iport_tb;
                 offset = hops + 1;
                 field = '{3, 7, 12};
                 field[dimension] = (field[dimension] + offset) % 16;
-                if (hops < board.num_vcs && hops < 7)
+                if (hops <= highest_hops())
                     leave_case($sformatf("hops %0d to a network port", hops), vc,
                                make_header(field[0], field[1], field[2], 4, 0, 0, 0, hops, 5), network_port(dimension, offset),
                                hops, hops + 1);
-                else if (hops >= board.num_vcs)
+                else
                     queue_packet(data_packet(vc, make_header(field[0], field[1], field[2], 4, 0, 0, 0, hops, 5), 2));
                 leave_case($sformatf("hops %0d to a terminal port", hops), vc, make_header(3, 7, 12, 2 * hops, 0, 0, 3, hops, 2),
                            45 + 2 * hops, vc, hops);
             end
             wait_quiet(2000);
-            expect_errors("too many hops for a network port", errors_before + 8 - board.num_vcs);
+            expect_errors("too many hops for a network port", errors_before + 7 - highest_hops());
 
             // the class of the output VC picks the cost
             set_level(1, 0, 0);
@@ -1875,22 +1880,34 @@ module iport_tb;
             expect_errors("listed with terminal 25", errors + 5);
 
             // the hop limit at a network first hop
-            top_hops = board.num_vcs - 1;
-            listed_case("listed, highest hop count to a network port", 0,
-                        listed_word(1, top_hops, make_list(2, 40, 7), 1'b0, 3, 0, 0), 40, top_hops, (top_hops < 7) ? top_hops + 1 : -1);
-            if (board.num_vcs == MAX_VCS) begin
-                $display("NOTE: NUM_VCS is 8, so every hop count is legal and the hop limit is not reachable");
-            end else begin
-                errors = board.state.errors;
-                listed_case("listed, hops NUM_VCS to a terminal port", 1,
-                            listed_word(1, board.num_vcs, make_list(1, 46), 1'b0, 3, 0, 0), 46, 1, board.num_vcs);
-                queue_packet(data_packet(1, make_header(9, 1, 5, 6, 0, 0, 2, board.num_vcs), 1));
-                link_queue[1][$].data[0][159:128] = make_list(1, 12);
-                queue_packet(data_packet(2, make_header(9, 1, 5, 6, 0, 0, 0, board.num_vcs), 3));
-                queue_packet(config_packet(3, 1'b1, 3, 1, 32'd2, self_header(1), make_list(1, 12), board.num_vcs));
-                wait_quiet(2000);
-                expect_errors("hops NUM_VCS to a network port", errors + 3);
-                config_access(0, 1'b0, 3, 1, 0, 1'b1);
+            top_hops = highest_hops();
+            listed_case("listed, highest hop count for a network port", 0,
+                        listed_word(1, top_hops, make_list(2, 40, 7), 1'b0, 3, 0, 0), 40, top_hops, top_hops + 1);
+            errors = board.state.errors;
+            listed_case("listed, one hop more to a terminal port", 1,
+                        listed_word(1, top_hops + 1, make_list(1, 46), 1'b0, 3, 0, 0), 46, 1, top_hops + 1);
+            leave_case("one hop more to a terminal port", 4, make_header(3, 7, 12, 11, 0, 0, 0, top_hops + 1), 56, 4, top_hops + 1);
+            queue_packet(data_packet(1, make_header(9, 1, 5, 6, 0, 0, 2, top_hops + 1), 1));
+            link_queue[1][$].data[0][159:128] = make_list(1, 12);
+            queue_packet(data_packet(2, make_header(9, 1, 5, 6, 0, 0, 0, top_hops + 1), 3));
+            queue_packet(config_packet(3, 1'b1, 3, 1, 32'd2, self_header(1), make_list(1, 12), top_hops + 1));
+            wait_quiet(2000);
+            expect_errors("one hop more to a network port", errors + 3);
+            config_access(0, 1'b0, 3, 1, 0, 1'b1);
+
+            // accepted for its terminal with no VC for a network hop, then SELF changes behind it
+            begin
+                packet_record packet;
+                link_in_order = 1'b1;
+                for (int index = 0; index < 6; index++)
+                    queue_packet(data_packet(3, make_header(9, 1, 5, index, 0, 0, 0, 0), 1));
+                packet = data_packet(2, make_header(3, 7, 12, 13, 0, 0, 0, 7), 2);
+                queue_packet(packet);
+                config_access(1, 1'b1, 3, 0, 32'h0000_0456, 1'b0);
+                wait_left(packet);
+                check_leaving("hops 7 kept on its terminal across a SELF write", packet, 58, 2, 7);
+                config_access(1, 1'b1, 3, 0, 32'h0000_0c73, 1'b1);
+                link_in_order = 1'b0;
             end
         endtask
 
