@@ -71,12 +71,13 @@ module overflow_request #(
     );
 
     // LIST OF THE CHOSEN HEAD
-    // Only single-word packets of type 1 or 2 carry a list. A listed word was stored with bit 2 of its length
-    // set and the length less one below it, which is undone here.
+    // Only single-word packets of type 1 or 2 carry a list. A listed word was stored moved up, with bit 2 of
+    // its length set, the length less one below it and entry 0 in the field of entry 3, which is undone here.
     wire [31:0] stored_list = head_list[chosen];
     wire [1:0]  chosen_type = head_flit[chosen][25:24];
     wire        chosen_config = head_single[chosen] && (chosen_type == 2'd1 || chosen_type == 2'd2);
-    wire [31:0] chosen_list = stored_list[2] ? {stored_list[31:3], 3'(stored_list[1:0]) + 3'd1} : stored_list;
+    wire [31:0] received_list = {stored_list[31:27], stored_list[20:3], stored_list[26:21], 3'(stored_list[1:0]) + 3'd1};
+    wire [31:0] chosen_list = stored_list[2] ? received_list : stored_list;
 
     // REQUEST REGISTERS
     // A request is held until the route unit takes it, and the next one is offered in the following cycle

@@ -79,14 +79,16 @@ module vc_buffer #(
     );
 
     // LISTED WORDS
-    // The list length of a listed word is stored less one, with bit 2 set to mark it. The way out then
-    // moves the list up with no arithmetic on the memory data, and the offer to the route unit undoes it.
+    // A listed word is stored with its list already moved up and its length less one, bit 2 set to mark it,
+    // and entry 0 kept in the field of entry 3. The way out then only clears bits, and the offer to the
+    // route unit puts the list back as received.
     wire [1:0]   write_type = wr_data[25:24];
-    wire [2:0]   write_length = wr_data[130:128];
+    wire [31:0]  write_list = wr_data[159:128];
+    wire [2:0]   write_length = write_list[2:0];
     wire         write_listed = wr_header && wr_tail && (write_type == 2'd1 || write_type == 2'd2)
                              && write_length != 3'd0 && write_length <= 3'd4;
-    wire [255:0] stored_data = {wr_data[255:131], write_listed ? {1'b1, 2'(write_length - 3'd1)} : write_length,
-                                wr_data[127:0]};
+    wire [31:0]  moved_list = {write_list[31:27], write_list[8:3], write_list[26:9], 1'b1, 2'(write_length - 3'd1)};
+    wire [255:0] stored_data = {wr_data[255:160], write_listed ? moved_list : write_list, wr_data[127:0]};
 
     // DATA MEMORIES
     // Memory d holds bits 64d+63:64d of every word

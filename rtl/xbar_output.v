@@ -13,7 +13,7 @@ module xbar_output #(
     input  wire [2:0]                deroute_set,    // header flit bits 19:17 to set
     input  wire                      hops_write,     // header flit bits 28:26 to replace
     input  wire [2:0]                hops_value,
-    input  wire                      list_shift,     // flit 4 list to move up
+    input  wire                      list_shift,     // flit 4 list to finish moving up
     input  wire [NUM_VCS-1:0][255:0] head_data,
     input  wire [255:0]              memory_data,
     output reg                       xbar_valid,
@@ -23,23 +23,25 @@ module xbar_output #(
     output reg  [2:0]                xbar_vc
 );
 
+    // HEADER CHANGES
+    // Bits that a header change replaces or clears are masked in the selects, and new values come from the
+    // grant, so the memory data passes through the AND-OR alone. A listed word was stored moved up, and
+    // only its entry 0 copy in the field of entry 3 and the bit 2 mark of its length are cleared here.
+    wire [255:0] cleared = {101'd0, {6{list_shift}}, 18'd0, list_shift, 101'd0, {3{hops_write}}, 26'd0};
+    wire [255:0] memory_enable = {256{select_memory && rst_n}} & ~cleared;
+    wire [255:0] inserted = {227'd0, hops_value & {3{hops_write}}, 6'd0, deroute_set, 17'd0} & {256{rst_n}};
+
     // OUTPUT MULTIPLEXER
-    // One-hot selects keep the multiplexer a flat AND-OR in front of the registers
+    // One-hot selects keep the multiplexer a flat AND-OR in front of the registers. The memory data, which
+    // arrives last, joins at the end.
     reg [255:0] selected_data;
     integer vc;
 
     always @(*) begin
-        selected_data = memory_data & {256{select_memory && rst_n}};
+        selected_data = inserted;
         for (vc = 0; vc < NUM_VCS; vc = vc + 1)
-            selected_data = selected_data | (head_data[vc] & {256{select_head[vc] && rst_n}});
-
-        // Header changes take registered selects and values from the grant, never a decode of the word
-        selected_data[19:17] = selected_data[19:17] | (deroute_set & {3{rst_n}});
-        if (hops_write && rst_n)
-            selected_data[28:26] = hops_value;
-        // A listed word is stored with its list length less one and bit 2 set, so only bit 2 is cleared here
-        if (list_shift && rst_n)
-            selected_data[154:128] = {6'd0, selected_data[154:137], 1'b0, selected_data[129:128]};
+            selected_data = selected_data | (head_data[vc] & {256{select_head[vc] && rst_n}} & ~cleared);
+        selected_data = selected_data | (memory_data & memory_enable);
     end
 
     // EAST REGISTERS
