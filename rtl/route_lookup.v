@@ -241,7 +241,7 @@ module route_lookup #(parameter NUM_VCS = 8) (
     assign cfg_rdata = config_read_data ? addressed_data : 32'd0;
 
     // DATA STAGE
-    localparam [3:0] VC_COUNT = NUM_VCS[3:0];
+    localparam [3:0] HOPS_LIMIT = (NUM_VCS < 7) ? NUM_VCS[3:0] : 4'd7;   // as in header decode
     localparam [5:0] FIRST_TERMINAL_PORT = 6'd45;
 
     // A listed header takes its entry 0 port without a table word. A header
@@ -249,7 +249,7 @@ module route_lookup #(parameter NUM_VCS = 8) (
     // bound for a terminal, so it stays on the terminal if SELF has changed.
     wire [5:0]  listed_port = read_destination[5:0];
     wire [63:0] listed_decode = 64'd1 << listed_port;
-    wire        hops_high = {1'b0, read_hops} >= VC_COUNT;
+    wire        hops_high = {1'b0, read_hops} >= HOPS_LIMIT;
     wire        destination_route = !read_listed && !hops_high;
 
     reg [44:0] minimal;
