@@ -40,7 +40,7 @@ specification. Its findings follow the first table.
      - serious
      - Up to two requests outstanding per VC from the look-ahead, granted in
        order, and the next packet streams from memory after the tail.
-     - Bench run ``one_vc``.
+     - Bench run ``allocator_latency`` (one VC).
    * - A credit-bus update on the same edge as a reservation overwrote it, and
        delta updates counted packets twice.
      - serious
@@ -62,7 +62,7 @@ specification. Its findings follow the first table.
        lands during a fetch is also written into the prefetch register, and a
        read of the address being written returns the old data.
      - Model ``buffer_pipeline``, the buffer's assertion that no entry is read
-       before it is written, bench runs ``single_word`` and ``workload``.
+       before it is written, bench runs ``overflow`` and ``workload``.
    * - Five 42 um memories stacked to 210 um in a core about 192 um tall.
      - serious
      - The column holds the four data memories only, the sideband sits west
@@ -87,34 +87,34 @@ specification. Its findings follow the first table.
      - Either reset empties both FIFO halves, link words are discarded while
        either half is in reset or link-ready is low, and link-ready rises only
        when both are out of reset.
-     - Bench runs ``rx_reset`` and ``core_reset``, model ``credit_protocol``.
+     - Bench run ``resets``, model ``credit_protocol``.
    * - A full credit reload after a receive-only reset overran occupied
        regions, and a closing word returned a credit never spent.
      - serious
      - The upstream zeroes its credits when link-ready falls, the block
        returns one credit per free slot less the kept slot, closing words
        counted as occupied.
-     - Model ``credit_protocol``, bench run ``rx_reset``.
+     - Model ``credit_protocol``, bench run ``resets``.
    * - A core reset during a ten-word packet left it open at the crossbar.
      - serious
      - A registered port-in-reset level on the east edge tells the allocator
        to drop this port's requests and close its open packet. Grants are
        ignored until the reset ends.
-     - Bench run ``core_reset``.
+     - Bench run ``resets``.
    * - Terminal codes 19 to 31 could wrap to network outputs.
      - minor
      - Such packets are discarded and counted, with credits returned.
-     - Bench run ``invalid``.
+     - Bench run ``config``.
    * - Regions were fractional at 6 and 7 VCs.
      - minor
      - ``R = floor(256 / NUM_VCS)``, and VCs at or above ``NUM_VCS`` are
        discarded and counted.
-     - Bench runs read ``PORT_INFO`` and count the credits, run ``invalid``.
+     - Bench runs read ``PORT_INFO`` and count the credits, run ``config``.
    * - A header routed from its prefetch register could starve behind a
        queue that never empties.
      - minor
      - It is served ahead of the queue, since it is older.
-     - Bench run ``single_word``.
+     - Bench run ``overflow``.
    * - Cut-through packets could outrun their own arrival.
      - minor
      - ``xbar_valid`` qualifies each word and gaps inside a packet are
@@ -148,7 +148,7 @@ specification. Its findings follow the first table.
      - The route unit acknowledges each overflow request in the cycle after
        its lookup starts, and up to two overflow lookups are under way,
        results in order.
-     - Bench runs ``single_word`` and ``workload``
+     - Bench runs ``overflow`` and ``workload``
        (``route_decisions_per_cycle``), model ``buffer_pipeline``.
 
 Review of the overflow change
@@ -169,7 +169,7 @@ Review of the overflow change
      - serious
      - Overflow lookups still go first, but the queue head waits behind at
        most fifteen of them.
-     - The route unit's issue rule. No directed test yet (open).
+     - The route unit's issue rule, bench run ``overflow``.
    * - 31 single-word packets on one VC at the full link rate: 11 headers
        skip the queue and each is routed only as the VC head, about one
        packet every 13 cycles.
@@ -192,7 +192,7 @@ Review of the overflow change
      - serious
      - Not present in the RTL: the offer register is held until
        ``overflow_taken``. The plan now says so.
-     - Buffer assertions on overflow results, bench runs ``single_word`` and
+     - Buffer assertions on overflow results, bench runs ``overflow`` and
        ``workload``.
    * - A header pushed into an empty queue while two older overflow heads
        are offered is requested in cycle 10.
@@ -201,3 +201,72 @@ Review of the overflow change
        now excludes offered or pending overflow lookups.
      - Route unit assertion of its share of the bound.
 
+Second review of the plan
+-------------------------
+
+A second reviewer read the requirements and the plan and worked six cases
+through them. Each was then turned into a directed bench run and run on the
+RTL as it stood before any change (the testbench's record lists the
+failures), and the design was fixed where the run failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Four switches around a square send all traffic in one VC class, each
+       packet turning at the next corner. Every packet holds a full buffer
+       that the next one waits on, and no credit ever returns. A one-port
+       bench drains its outputs and cannot show it.
+     - serious
+     - Header field ``hops``: a network hop leaves on VC ``hops`` and raises
+       it, so VCs rise along every path (VCs 0 to 5 for six hops). The
+       class of the output VC drives cost, reservation and requests.
+     - Model ``vc_order`` (the old rule deadlocks in 12 steps), bench run
+       ``output_vc``.
+   * - Configuration packets are link-local, so the 45 network ports of a
+       switch, which only see traffic from other switches, could never be
+       configured.
+     - serious
+     - A configuration packet carries a list of up to four output ports,
+       each taken without the tables, and is consumed at an empty list. Its
+       reply carries its own list and continues the hop count.
+     - Bench run ``listed_config``.
+   * - With 25 ns of cable each way and a reset of 10 cycles,
+       ``credit_ready`` was low for about 25 ns, and about 20 words sent
+       before the upstream saw the fall arrived after the rise, one of them
+       decoded as a header.
+     - serious
+     - ``credit_ready`` stays low for 256 core cycles (284 ns) after every
+       fall, against a specified link round trip of at most 256 ns.
+     - Bench run ``long_link`` at a 256 ns round trip with the shortest
+       reset.
+   * - A burst on VC 0 fills the route queue, then single-word packets on
+       VCs 1 to 7 at the full link rate skip it for good and VC 0 stops.
+     - serious
+     - None needed: this was found in the review of the overflow change and
+       the queue head already waits behind at most fifteen overflow
+       lookups.
+     - Bench run ``overflow`` (longest request wait 22 to 26 cycles against
+       a bound of 137).
+   * - A region holds 31 words and its closing word, one word leaves and
+       its credit lets the upstream open a packet, and a second receive
+       reset finds no slot for its closing word.
+     - serious
+     - None needed: the credit balance starts at -1 when the closing word
+       took the kept slot, so no credit returns until a second word leaves,
+       and a closing word always finds a slot.
+     - Bench run ``double_reset``, model ``credit_protocol`` (covers for
+       the second reset).
+   * - Two requests per VC cover the allocator loop only with one-cycle
+       arbitration. With two cycles, two-word packets in one VC leave at
+       0.8 words a cycle.
+     - serious
+     - The allocator may grant three cycles after a request or after the
+       tail that freed a place. The port keeps three requests a VC, holds
+       two grants in advance and looks twelve entries ahead.
+     - Bench run ``allocator_latency`` and the ``workload`` figures, both
+       with grants three cycles late.

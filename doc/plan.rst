@@ -254,8 +254,10 @@ Model checking
 
 The link credit protocol and the buffer pipeline were model-checked before
 their control logic was written (``make model``). What the models check, their
-sizes and what they leave out are in ``model/README.rst``. They changed the
-plan in four places:
+sizes and what they leave out are in ``model/README.rst``. A third model,
+``vc_order``, takes four switches around a square and checks the output VC
+rule for deadlock. With every packet kept in its arrival VC it finds the
+deadlock in 12 steps. The first two models changed the plan in four places:
 
 * A closing word would have cost the upstream one credit for good, because it
   was counted as occupied at the rise and also returned nothing when it left.

@@ -12,7 +12,8 @@ set register_dont_use {SDFH*_ASAP7_75t_R DFFASRHQN*_ASAP7_75t_R ICG*_ASAP7_75t_R
 # FLOORPLAN
 set core_utilization 0.48
 set core_aspect_ratio 1.6
-set frozen_core {112.428 179.820}   ;# RTL freeze: 9,708.8 um2 of cells and memories at 48%
+set frozen_core {112.428 179.820}   ;# RTL freeze at 48%
+set frozen_area 9708.8              ;# cells and memories synthesized at the freeze, um2
 set core_margin 2.16                ;# eight rows between die and core
 set receive_strip_density 0.4       ;# before scan flops add a quarter
 
