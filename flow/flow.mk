@@ -35,6 +35,9 @@ gds_merge = mkdir -p $(FLOW_BUILD)/logs && set -o pipefail && \
                 2>&1 | tee $(FLOW_BUILD)/logs/$(basename $(notdir $(2)))_gds.log
 
 # STAGES
+# A stage writes its DEF, netlist and SPEF beside its database. Their rules
+# run a recipe, so that make reads their new dates and the GDS merge and the
+# later checks follow them.
 .PHONY: floorplan global-place place cts route final gds eco handoff check-floorplan check-floorplan-test
 
 floorplan: $(FLOW_BUILD)/scan.odb
@@ -71,6 +74,7 @@ $(FLOW_BUILD)/place.odb: flow/place.tcl $(FLOW_BUILD)/stitch.odb $(FLOW_COMMON)
 	$(call flow_run,$<,$(FLOW_BUILD)/stitch.odb)
 
 $(FLOW_BUILD)/place.def $(FLOW_BUILD)/place.v: $(FLOW_BUILD)/place.odb
+	@test -e $@ || { echo "$@ was not written with its database"; exit 1; }
 
 $(FLOW_BUILD)/cts.odb: flow/cts.tcl $(FLOW_BUILD)/place.odb $(FLOW_COMMON)
 	$(call flow_run,$<,$(FLOW_BUILD)/place.odb)
@@ -82,6 +86,7 @@ $(FLOW_BUILD)/final.odb: flow/finish.tcl $(FLOW_BUILD)/route.odb $(FLOW_COMMON) 
 	$(call flow_run,$<,$(FLOW_BUILD)/route.odb)
 
 $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef: $(FLOW_BUILD)/final.odb
+	@test -e $@ || { echo "$@ was not written with its database"; exit 1; }
 
 $(FLOW_BUILD)/final.gds: flow/gds.py $(FLOW_BUILD)/final.def $(FLOW_PLATFORM) $(FLOW_MEMORY_LEFS)
 	$(call gds_merge,$(FLOW_BUILD)/final.def,$@)
@@ -93,6 +98,7 @@ $(FLOW_BUILD)/eco.odb: flow/eco.tcl $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.
 	$(call flow_run,$<,$(FLOW_BUILD)/final.odb)
 
 $(FLOW_BUILD)/eco.def $(FLOW_BUILD)/eco.v: $(FLOW_BUILD)/eco.odb
+	@test -e $@ || { echo "$@ was not written with its database"; exit 1; }
 
 $(FLOW_BUILD)/eco.gds: flow/gds.py $(FLOW_BUILD)/eco.def $(FLOW_PLATFORM) $(FLOW_MEMORY_LEFS)
 	$(call gds_merge,$(FLOW_BUILD)/eco.def,$@)
