@@ -110,6 +110,7 @@ module iport_tb;
     localparam int GRANT_PROMPT = 1;
     localparam int GRANT_RANDOM = 2;
     localparam int GRANT_MANUAL = 3;
+    localparam int GRANT_ORDERED = 4;            // VCs from manual_grants, each as a prompt grant would be due, then grant_block
     localparam int BUS_QUIET = 0;
     localparam int BUS_REFRESH = 1;
     localparam int BUS_RANDOM = 2;
@@ -181,6 +182,8 @@ module iport_tb;
     int           tails_counted = 0;
     int           prompt_grants = 0;
     int           late_prompt_grants = 0;        // prompt grants that a grant of another VC held back
+    int           grant_block [$];               // VCs granted in consecutive cycles once every one is due
+    int           block_left = 0;
 
     // credit bus
     int           bus_mode = BUS_QUIET;
@@ -534,6 +537,51 @@ module iport_tb;
         return since + grant_latency;
     endfunction
 
+    function automatic request_record nth_waiting(int vc, int skipped);
+        foreach (board.requests[vc][index])
+            if (!board.requests[vc][index].granted) begin
+                if (skipped == 0)
+                    return board.requests[vc][index];
+                skipped--;
+            end
+        return null;
+    endfunction
+
+    // Whether the block can start on the pins in cycle when, with each of its grants due as a
+    // prompt grant would be. A granted packet frees its place at its tail. Once the crossbar is
+    // busy, the packet leaving and every buffered packet granted in advance behind it leave one
+    // word a cycle, so their tails are known ahead.
+    function automatic bit block_due(int when);
+        int places [$];
+        int taken [MAX_VCS];
+        int tail;
+        bit known;
+        places = free_places;
+        known = board.in_packet && board.current != null && board.current.packet != null && board.current.length > 0;
+        tail = known ? cycle + board.current.length - board.current.packet.words_out : board.last_tail_cycle;
+        if (known)
+            places.push_back(tail);
+        known = known || board.last_tail_cycle == cycle;
+        foreach (board.grant_order[index]) begin
+            known = known && board.grant_order[index].length > 0 && board.grant_order[index].grant_cycle < tail;
+            tail += board.grant_order[index].length;
+            if (known)
+                places.push_back(tail);
+        end
+        for (int v = 0; v < MAX_VCS; v++)
+            taken[v] = 0;
+        foreach (grant_block[index]) begin
+            request_record entry;
+            entry = nth_waiting(grant_block[index], taken[grant_block[index]]);
+            taken[grant_block[index]]++;
+            if (entry == null || index >= places.size())
+                return 1'b0;
+            if (when + index < entry.cycle + grant_latency || when + index < places[index] + grant_latency)
+                return 1'b0;
+        end
+        return 1'b1;
+    endfunction
+
     function automatic int pick_grant();
         int chosen;
         int oldest;
@@ -544,6 +592,20 @@ module iport_tb;
         if (grant_mode == GRANT_MANUAL) begin
             if (manual_grants.size() > 0 && board.oldest_waiting(manual_grants[0]) != null)
                 return manual_grants.pop_front();
+            return -1;
+        end
+        if (grant_mode == GRANT_ORDERED) begin
+            if (manual_grants.size() == 0 && grant_block.size() > 0 && block_due(cycle + 1)) begin
+                manual_grants = grant_block;
+                block_left = grant_block.size();
+                grant_block.delete();
+            end
+            if (manual_grants.size() > 0 && board.oldest_waiting(manual_grants[0]) != null
+                && (block_left > 0 || grant_due(board.oldest_waiting(manual_grants[0])) <= cycle + 1)) begin
+                if (block_left > 0)
+                    block_left--;
+                return manual_grants.pop_front();
+            end
             return -1;
         end
         if (grant_mode == GRANT_HOLD)
@@ -2159,6 +2221,149 @@ module iport_tb;
             $display("NOTE: case three granted packets: %0d rounds, second and third started after the tail before them", rounds);
         endtask
 
+        // LATE GRANTS
+        // Two packets of one VC and one of another are granted in consecutive cycles, in each
+        // order, with every word buffered long before. Three single-word leads can take the
+        // granted places first, on a third VC or on the VC of either packet, where they also
+        // hold back the requests behind them until their grants let them out. The three grants
+        // start once each is due a set number of cycles after its request and after the tail
+        // that freed its place.
+        int late_checked = 0;
+        int late_rounds = 0;
+        int late_distance [5];                   // request to grant of the three, 1 to 4 cycles and more
+
+        function automatic void late_fail(string text);
+            if (board.errors >= MAX_PRINTED_ERRORS)
+                $display("MISMATCH cycle %0d: %s", cycle, text);
+            board.fail(text);
+        endfunction
+
+        task automatic late_grant_round(int order, int first_vc, int second_vc, int length, int lead_vc, int latency);
+            int vcs [3];
+            int count [MAX_VCS];
+            string name;
+            packet_record packets [3];
+            packet_record in_order [$];
+            case (order)
+                0: vcs = '{first_vc, second_vc, first_vc};
+                1: vcs = '{first_vc, first_vc, second_vc};
+                default: vcs = '{second_vc, first_vc, first_vc};
+            endcase
+            name = $sformatf("late grants %s on VCs %0d %0d %0d, %0d words each, %s, grants due %0d cycles after request and tail",
+                             (order == 0) ? "A B A" : (order == 1) ? "A A B" : "B A A", vcs[0], vcs[1], vcs[2], length,
+                             (lead_vc < 0) ? "no leads" : $sformatf("three leads on VC %0d", lead_vc), latency);
+            grant_mode = GRANT_MANUAL;
+
+            // one header every three link cycles, so that none skips the route queue
+            script_only = 1'b1;
+            for (int index = 0; index < 3 && lead_vc >= 0; index++) begin
+                in_order.push_back(data_packet(lead_vc, fixed_header(55 + index), 1));
+                queue_packet(in_order[$]);
+                link_script.push_back(lead_vc);
+                link_script.push_back(-1);
+                link_script.push_back(-1);
+            end
+            for (int index = 0; index < 3; index++) begin
+                packets[index] = data_packet(vcs[index], fixed_header(45 + index), length);
+                queue_packet(packets[index]);
+                in_order.push_back(packets[index]);
+                for (int word = 0; word < length; word++)
+                    link_script.push_back(vcs[index]);
+                link_script.push_back(-1);
+                link_script.push_back(-1);
+            end
+            wait_script_done(3000);
+            script_only = 1'b0;
+
+            // every request that three waiting ones allow
+            for (int v = 0; v < MAX_VCS; v++)
+                count[v] = 0;
+            foreach (in_order[index])
+                count[in_order[index].vc]++;
+            wait_cycles(BUFFERED_MARGIN + 4);
+            for (int v = 0; v < MAX_VCS; v++)
+                if (board.waiting(v) != ((count[v] > 3) ? 3 : count[v])) begin
+                    board.fail($sformatf("%s: %0d requests wait on VC %0d before the grants, not %0d", name, board.waiting(v), v,
+                                         (count[v] > 3) ? 3 : count[v]));
+                    stop_run();
+                end
+
+            grant_latency = latency;
+            for (int index = 0; index < in_order.size() - 3; index++)
+                manual_grants.push_back(in_order[index].vc);
+            for (int index = 0; index < 3; index++)
+                grant_block.push_back(vcs[index]);
+            grant_mode = GRANT_ORDERED;
+            wait_words_out(packets[2], length, name);
+            grant_mode = GRANT_MANUAL;
+
+            // each packet granted before the tail ahead of it starts right after that tail
+            for (int index = 1; index < in_order.size(); index++) begin
+                packet_record ahead;
+                packet_record packet;
+                ahead = in_order[index-1];
+                packet = in_order[index];
+                if (packet.grant_cycle < ahead.tail_cycle) begin
+                    late_checked++;
+                    if (packet.first_cycle != ahead.tail_cycle + 1)
+                        late_fail($sformatf("%s: packet %0d of %0d (VC %0d, requested in cycle %0d, granted in cycle %0d) started in cycle %0d, %0d cycles after the tail of packet %0d (VC %0d, granted in cycle %0d) in cycle %0d",
+                                            name, index + 1, in_order.size(), packet.vc, packet.request_cycle, packet.grant_cycle,
+                                            packet.first_cycle, packet.first_cycle - ahead.tail_cycle, index, ahead.vc,
+                                            ahead.grant_cycle, ahead.tail_cycle));
+                end
+            end
+            if (packets[1].grant_cycle != packets[0].grant_cycle + 1 || packets[2].grant_cycle != packets[1].grant_cycle + 1)
+                late_fail($sformatf("%s: the three grants came in cycles %0d %0d %0d, not in consecutive cycles (requests in %0d %0d %0d)",
+                                    name, packets[0].grant_cycle, packets[1].grant_cycle, packets[2].grant_cycle,
+                                    packets[0].request_cycle, packets[1].request_cycle, packets[2].request_cycle));
+            for (int index = 0; index < 3; index++) begin
+                int distance;
+                distance = packets[index].grant_cycle - packets[index].request_cycle;
+                late_distance[(distance > 4) ? 4 : distance - 1]++;
+            end
+            late_rounds++;
+        endtask
+
+        task automatic late_grant_case();
+            int first_vc;
+            int second_vc;
+            int third_vc;
+            int saved_latency;
+            first_vc = board.num_vcs - 1;
+            second_vc = 1;
+            third_vc = 3;
+            saved_latency = grant_latency;
+            for (int index = 0; index < 5; index++)
+                late_distance[index] = 0;
+            $display("NOTE: case late grants started in cycle %0d", cycle);
+            grant_mode = GRANT_PROMPT;
+            wait_quiet(3000);
+            wait_credits_settled(2000);
+            for (int lead = 0; lead < 4; lead++)
+                for (int order = 0; order < 3; order++)
+                    for (int length = 1; length < 3; length++)
+                        for (int latency = 1; latency < 4; latency++) begin
+                            int lead_vc;
+                            case (lead)
+                                0: lead_vc = -1;
+                                1: lead_vc = third_vc;
+                                2: lead_vc = first_vc;
+                                default: lead_vc = second_vc;
+                            endcase
+                            if (lead > 0 || latency == 1)
+                                late_grant_round(order, first_vc, second_vc, length, lead_vc, latency);
+                        end
+            grant_latency = saved_latency;
+            grant_mode = GRANT_PROMPT;
+            wait_quiet(3000);
+            if (late_checked < 2 * late_rounds)
+                board.fail($sformatf("case late grants: only %0d packets of %0d rounds were granted before the tail ahead of them",
+                                     late_checked, late_rounds));
+            $display("NOTE: case late grants: %0d rounds, %0d packets granted before the tail ahead of them checked, request to grant of the three %0d, %0d, %0d, %0d and %0d times 1, 2, 3, 4 and more cycles",
+                     late_rounds, late_checked, late_distance[0], late_distance[1], late_distance[2], late_distance[3],
+                     late_distance[4]);
+        endtask
+
         // ALLOCATOR LATENCY
         // Crossbar rate from a backlog of two-word packets in one VC and across VCs, with each
         // grant exactly three cycles after its request and after the tail that freed its place.
@@ -2206,6 +2411,7 @@ module iport_tb;
             for (int v = 0; v < MAX_VCS; v++)
                 feed_mask[v] = 1'b1;
             advance_case();
+            late_grant_case();
             route_race_case();
         endtask
 
