@@ -56,8 +56,9 @@ $(BUILD)/views/sram2p_256x64.lib: scripts/make_sram_views.tcl
 	mkdir -p $(BUILD)/views
 	tclsh scripts/make_sram_views.tcl $(BUILD)/views
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
 signoff: views eco
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS)
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks
 
 clean:
