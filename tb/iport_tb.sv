@@ -2663,6 +2663,40 @@ module iport_tb;
             saturation_case();
             reservation_sweep();
             latency_sweep();
+            held_latency_case();
+        endtask
+
+        // A two-word packet on VC 2 behind a 16-word packet of the same VC whose grant is held. One
+        // request waits, so the new one meets no contention and must leave within the nine-cycle
+        // bound. Eight rounds take the packet numbers of the VC through 16 values.
+        task automatic held_latency_case();
+            string name;
+            int vc;
+            int first_checked;
+            name = "directed test request behind a held packet";
+            vc = 2;
+            first_checked = latency_checked;
+            grant_mode = GRANT_PROMPT;
+            wait_quiet(2000);
+            for (int round = 0; round < 8; round++) begin
+                packet_record held;
+                request_record entry;
+                int known_requests;
+                known_requests = board.request_log[vc].size();
+                grant_hold[vc] = 1'b1;
+                held = data_packet(vc, fixed_header(45 + round), 16);
+                queue_packet(held);
+                wait_request(vc, known_requests, entry);
+                wait_cycles(BUFFERED_MARGIN);
+                queue_packet(data_packet(vc, fixed_header(53 + round), 2));
+                wait_request(vc, known_requests + 1, entry);
+                grant_hold[vc] = 1'b0;
+                wait_quiet(2000);
+            end
+            grant_mode = GRANT_MANUAL;
+            if (latency_checked - first_checked < 8)
+                board.fail($sformatf("%s: %0d requests held to the nine-cycle bound, not 8", name, latency_checked - first_checked));
+            $display("NOTE: %s: %0d requests checked", name, latency_checked - first_checked);
         endtask
 
         // Two-word packets one at a time on every VC, 64 on each so that the packet numbers
