@@ -71,12 +71,14 @@ module lookahead #(
 
     // The leaving packet's VC gives up its first pick once the entry of its tail is at the front, because
     // the packet needs no more entries. Otherwise a run of single-word packets keeps the next granted VC
-    // from reading its header entry in time to start after that tail.
+    // from reading its header entry in time to start after that tail. It keeps the pick when the next
+    // granted packet is its own, which then needs its entries one a cycle as well.
+    wire                    second_same_vc = second_valid && (second_vc == first_vc);
     wire                    first_ending = first_valid && head_ready[first_vc] && head_entry[first_vc][4];
     wire [NUM_VCS-1:0]      ending_mask = first_ending ? (first_mask & ~second_mask) : {NUM_VCS{1'b0}};
     wire [NUM_VCS-1:0]      urgent = eligible & sending & short_queue & ~ending_mask;
     wire                    first_urgent = first_valid && eligible[first_vc] && (committed[first_vc] < COUNT'(3))
-                                        && !first_ending;
+                                        && (!first_ending || second_same_vc);
     wire                    second_urgent = |(urgent & second_mask);
     wire [2:0]              rotated;
     wire                    choice_valid;
@@ -114,21 +116,34 @@ module lookahead #(
         .valid   (waiting_valid)
     );
 
+    // The leaving packet's VC also gives up its pick while the entry of its tail returns from the memory,
+    // if the next granted packet is on another VC and has no entry read yet. The memory output only
+    // selects between two finished choices, to keep it off the long path.
+    wire       second_missing = second_valid && !second_same_vc && eligible[second_vc]
+                             && (committed[second_vc] == COUNT'(0));
+    wire       tail_returning = flight && (flight_vc == first_vc) && sideband_data[4];
+    reg  [2:0] other_choice;
+
     always @(*) begin
-        if (first_urgent)
-            choice = first_vc;
-        else if (second_urgent)
-            choice = second_vc;
+        if (second_urgent)
+            other_choice = second_vc;
         else if (urgent_valid)
-            choice = rotated_urgent;
+            other_choice = rotated_urgent;
         else if (first_wants)
-            choice = first_vc;
+            other_choice = first_vc;
         else if (second_wants)
-            choice = second_vc;
+            other_choice = second_vc;
         else if (waiting_valid)
-            choice = rotated_waiting;
+            other_choice = rotated_waiting;
         else
-            choice = rotated;
+            other_choice = rotated;
+    end
+
+    always @(*) begin
+        if (first_urgent && !(second_missing && tail_returning))
+            choice = first_vc;
+        else
+            choice = other_choice;
     end
 
     assign sideband_read = choice_valid;

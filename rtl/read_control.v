@@ -95,7 +95,8 @@ module read_control #(
 
     // REFILL READ
     // An overflow head takes the read port from the stream when no word needs it next cycle, which happens
-    // at every tail, so it is never starved and a packet never pauses for it
+    // at every tail, so it is never starved and a packet never pauses for it. A tail followed by a granted
+    // packet of the same VC is not such a cycle, because that packet's first word is the one being read.
     wire [NUM_VCS-1:0] refill_need = one_waiting & ~available
                                    & ~((first_valid ? NUM_VCS'(1) : {NUM_VCS{1'b0}}) << first_vc);
     wire [NUM_VCS-1:0] urgent_need = refill_need & refill_urgent;
@@ -114,7 +115,8 @@ module read_control #(
         .valid   (refill_wanted)
     );
 
-    wire spare = !leave || (leave_tail && !second_unready);
+    wire second_same_vc = second_valid && (second_vc == first_vc);
+    wire spare = !leave || (leave_tail && !second_unready && !second_same_vc);
     wire use_stream = stream && !(urgent && spare);
     wire refill = !use_stream && refill_wanted;
 
