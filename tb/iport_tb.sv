@@ -3277,6 +3277,57 @@ module iport_tb;
             feed_long_percent = 0;
             feed_invalid_percent = 0;
         endtask
+
+        // Packets of one to three words at the full link rate on a few VCs, with grants held, prompt
+        // 1 to 3 cycles after the request, or random. The scoreboard's rule for a packet granted in
+        // advance does the checking. This run is not in the listed set, because today's RTL can start
+        // such a packet up to seven cycles after the tail ahead of it.
+        task automatic run_advance_stress();
+            idle_noise = 1'b1;
+            for (int round = 0; round < 4; round++) begin
+                partitions.delete();
+                partitions.push_back(generator.range(0, 15));
+                common_setup(generator.chance(50));
+                aligned_percent = generator.range(10, 60);
+                bus_mode = BUS_REFRESH;
+                feed_shortest = 1;
+                feed_longest = generator.range(1, 3);
+                feed_long_percent = generator.range(0, 10);
+                feed_invalid_percent = 0;
+                link_gap_percent = generator.range(0, 20);
+                link_stay_percent = generator.range(0, 90);
+                for (int v = 0; v < MAX_VCS; v++)
+                    feed_mask[v] = generator.chance(35);
+                feed_mask[generator.range(0, board.num_vcs - 1)] = 1'b1;
+                feed_mask[generator.range(0, board.num_vcs - 1)] = 1'b1;
+                feed_enable = 1'b1;
+
+                for (int step = 0; step < 12; step++)
+                    case (generator.range(0, 3))
+                        0: begin
+                            grant_mode = GRANT_HOLD;
+                            wait_cycles(generator.range(20, 200));
+                        end
+                        1: begin
+                            grant_mode = GRANT_PROMPT;
+                            grant_latency = generator.range(1, 3);
+                            wait_cycles(generator.range(50, 300));
+                        end
+                        default: begin
+                            grant_mode = GRANT_RANDOM;
+                            grant_delay_max = generator.range(0, 4);
+                            wait_cycles(generator.range(50, 300));
+                        end
+                    endcase
+
+                grant_mode = GRANT_PROMPT;
+                grant_latency = 1;
+                feed_enable = 1'b0;
+                wait_quiet(20000);
+            end
+            link_gap_percent = 0;
+            feed_long_percent = 0;
+        endtask
     endclass
 
     // MAIN
@@ -3304,6 +3355,7 @@ module iport_tb;
             "overflow":          steps.run_overflow();
             "double_reset":      steps.run_double_reset();
             "allocator_latency": steps.run_allocator_latency();
+            "advance_stress":    steps.run_advance_stress();
             default: begin
                 $display("MISMATCH: unknown test %s", test_name);
                 $display("BENCH FAIL");
