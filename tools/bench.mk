@@ -44,3 +44,42 @@ bench-assert-test:
 
 bench-assert-fault:
 	@$(call bench_assert,$(BENCH_ASSERT_DIR)/fault/rtl,$(BENCH_ASSERT_DIR)/fault)
+
+# STRESS OF GRANTS HELD IN ADVANCE
+# Packets of one to three words at the full link rate on a few VCs, with
+# grants one to three cycles after their request, checked by the
+# scoreboard's rule for a packet granted in advance. Today's RTL misses that
+# rule on some seeds, where a route still waits for its sideband write behind
+# arriving words, so this target is expected to fail until the buffer is
+# mended. It stays out of make test and the sign-off bench. Each seed runs on
+# one thread, BENCH_THREADS seeds at a time.
+BENCH_STRESS_DIR   := $(BUILD)/bench_stress
+BENCH_STRESS_SEEDS ?= $(shell seq 1 200)
+
+.PHONY: bench-stress
+
+bench-stress:
+	@rm -rf $(BENCH_STRESS_DIR)/seeds && mkdir -p $(BENCH_STRESS_DIR)/seeds && \
+    python3 -c 'import json, sys; d = json.load(open("design.json")); \
+        print("\n".join(d["files"] + sys.argv[1:] + d["bench"]["files"]))' \
+        $(BENCH_MODELS) > $(BENCH_STRESS_DIR)/files.f && \
+    printf '%s\n' $(BENCH_STRESS_SEEDS) | xargs -P $(BENCH_THREADS) -I SEED sh -c \
+        '$(SIM) sim -f $(BENCH_STRESS_DIR)/files.f --top iport_tb --timescale 1ns/1ps --seed 1 \
+             --threads 1 --build-threads 1 +test=advance_stress +seed=SEED +period_ns=$(BENCH_PERIOD) \
+             > $(BENCH_STRESS_DIR)/seeds/seedSEED.log 2>&1; \
+         echo $$? > $(BENCH_STRESS_DIR)/seeds/seedSEED.status'; \
+    failed=0; total=0; \
+    for seed in $(BENCH_STRESS_SEEDS); do \
+        total=$$((total + 1)); log=$(BENCH_STRESS_DIR)/seeds/seed$$seed.log; \
+        if [ "$$(cat $(BENCH_STRESS_DIR)/seeds/seed$$seed.status 2>/dev/null)" = 0 ] \
+           && [ "$$(grep -v '^poppy:' $$log | tail -n 1)" = "BENCH PASS" ]; then \
+            echo "PASS seed $$seed"; \
+        else \
+            failed=$$((failed + 1)); \
+            line=$$(grep -v 'warning:' $$log 2>/dev/null | grep -m 1 -iE '^MISMATCH|error|assert|BENCH FAIL'); \
+            [ -n "$$line" ] || line=$$(grep -v '^poppy:' $$log 2>/dev/null | tail -n 1); \
+            echo "FAIL seed $$seed: $${line:-no log $$log}"; \
+        fi; \
+    done; \
+    echo "bench-stress: $$failed of $$total seeds failed"; \
+    test $$total -gt 0 && test $$failed -eq 0
