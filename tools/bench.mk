@@ -52,9 +52,10 @@ bench-assert-fault:
 # rule on some seeds, where a route still waits for its sideband write behind
 # arriving words, so this target is expected to fail until the buffer is
 # mended. It stays out of make test and the sign-off bench. Each seed runs on
-# one thread, BENCH_THREADS seeds at a time.
+# one thread, BENCH_THREADS seeds at a time. Seed 237 adds a pause inside a
+# packet buffered whole, a second miss not yet diagnosed.
 BENCH_STRESS_DIR   := $(BUILD)/bench_stress
-BENCH_STRESS_SEEDS ?= $(shell seq 1 200)
+BENCH_STRESS_SEEDS ?= $(shell seq 1 200) 237
 
 .PHONY: bench-stress
 
