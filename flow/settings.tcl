@@ -99,6 +99,7 @@ set reset_tree_fanout 100           ;# unbuffered, a reset or scan enable drives
 set min_clock_routing_layer M4
 set routing_layer_adjustment 0.25
 set m2_layer_adjustment 0.20        ;# M2 carries a sixth of its tracks, the pin spots are its only crowd
+set m3_layer_adjustment 0.10        ;# the busiest vertical layer, one track short in the core's middle at 0.20 and 0.25
 
 # ECO
 set eco_hold_margin 1.0             ;# ps, for the sign-off extraction's small differences
