@@ -120,6 +120,13 @@ VC buffer (``vc_buffer`` and its parts)
   return. It drives every ``alloc_`` and ``xbar_`` output and ``credit_valid``
   and ``credit_vc``.
 
+  The sideband entry of a header holds its output VC (bits 17:15) and the
+  listed flag (bit 18) beside the route. The look-ahead keeps twelve entries
+  a VC, enough for the six two-word packets between the one leaving and the
+  last one requested. A listed word is written with its list already moved
+  up, so the output stage only masks bits behind the memory data, and the
+  new ``hops`` comes from the stored output VC on a registered select.
+
 Wrappers
   ``clock_gate`` (the kit's ICG with test enable), ``sync_bit`` (two-stage
   synchronizer), ``reset_sync``, ``data_mem`` (``sram2p_256x64``),
