@@ -118,3 +118,33 @@ slow corner (SS, 0.63 V, 100 C) in ``func`` unless the record says otherwise.
      - 0
      - 49,001
      - n/a
+   * - `bench-cases <bench-cases.rst>`_
+     - 767725d and f7ce80c
+     - RTL testbench, six directed runs of the second review
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `route-2 <route-2.rst>`_
+     - 2502b47
+     - routed, ECO (nothing to fix), after one global route with overflow
+     - +55.5 (flow)
+     - 0
+     - +2.1 (flow)
+     - 0
+     - 0 router violations
+     - 51,252
+     - 7,755 standard cells + 4,213 macros
+   * - `signoff-3 <signoff-3.rst>`_
+     - 2502b47
+     - make signoff from a clean checkout, SIGNOFF PASS
+     - +92.9
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 51,252
+     - core 20,217, die 21,498
