@@ -19,7 +19,7 @@ FUNC_SDC     ?= constraints/func.sdc
 SYNTH_DIR     := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 
-.PHONY: synth eqcheck
+.PHONY: synth equivalence
 
 synth: $(SYNTH_NETLIST)
 
@@ -39,7 +39,7 @@ EQUIV_DIR     := $(SYNTH_DIR)/eqcheck
 EQUIV_NETLIST ?= $(BUILD)/flow/place.v
 EQUIV_REMOVED := scan_out
 
-eqcheck: $(EQUIV_DIR)/passed
+equivalence: $(EQUIV_DIR)/passed
 
 $(EQUIV_DIR)/passed: $(EQUIV_NETLIST) $(SYNTH_NETLIST) tools/eqcheck/job.yaml tools/eqcheck/remove_outputs.py
 	rm -rf $(EQUIV_DIR)
