@@ -93,8 +93,7 @@ Header decode and configuration (``header_decode``, ``config_regs``)
   * To the buffer: ``discard_valid``, ``discard_vc[2:0]`` (one credit owed),
     ``link_ready``.
 
-Route unit (``route_unit``: ``route_queue``, ``route_lookup``,
-``hop_choice``, ``congestion_tracker``)
+Route unit (``route_unit``: ``route_queue``, ``route_lookup``, ``hop_choice``, ``congestion_tracker``)
   Registers the credit bus at the pins, keeps the congestion state, and makes
   one decision every two cycles.
 
@@ -136,13 +135,13 @@ Wrappers
 Memories
 --------
 
-================= ================= ====== ================================================
-instance          macro             count  use
-================= ================= ====== ================================================
-data              ``sram2p_256x64`` 4      bits ``64d+63:64d`` of each word in memory ``d``
-sideband          ``sram2p_256x32`` 1      count, tail, header and route of each word
-route tables      ``fakeram7_256x32`` 3    candidate mask and deroute limit
-================= ================= ====== ================================================
+================= =================== ====== ================================================
+instance          macro               count  use
+================= =================== ====== ================================================
+data              ``sram2p_256x64``   4      bits ``64d+63:64d`` of each word in memory ``d``
+sideband          ``sram2p_256x32``   1      count, tail, header and route of each word
+route tables      ``fakeram7_256x32`` 3      candidate mask and deroute limit
+================= =================== ====== ================================================
 
 VC ``v`` owns words ``vR`` to ``vR + R - 1``. A read of the address being
 written returns the old data. The two-port memories have a project view

@@ -31,20 +31,20 @@ check but ``record``, whose figures had moved with the RTL:
            fail setup_slack_ns: 0.087722, recorded as 0.059683 (within 0.0222)
            fail synth_cells: 41013, recorded as 38479 (within 770)
 
-============================== ================= =================
-figure                         signoff-2         signoff-3
-============================== ================= =================
-setup WNS, func, SS            +59.7 ps          +92.9 ps
-hold WNS, worst mode and corner +4.3 ps          +4.4 ps (FF)
-port-register skew, clk (SS)   38.3 ps           36.9 ps
-clock-pin slew at TT           31.2 ps           32.1 ps
-synthesized cells              38,479            40,921
-placed and routed cells        49,001            51,252
-power, workload at TT          59.8 mW           60.0 mW (46.6 mW memories)
-static IR drop                 2.92%             2.91% (VSS), 2.85% (VDD)
-coverage, lines and branches   99.5%, 99.8%      99.3%, 99.6%
-mutants caught                 27 of 30, 19/20   27 of 30, 19/20
-============================== ================= =================
+================================= ================= ==========================
+figure                            signoff-2         signoff-3
+================================= ================= ==========================
+setup WNS, func, SS               +59.7 ps          +92.9 ps
+hold WNS, worst mode and corner   +4.3 ps           +4.4 ps (FF)
+port-register skew, clk (SS)      38.3 ps           36.9 ps
+clock-pin slew at TT              31.2 ps           32.1 ps
+synthesized cells                 38,479            40,921
+placed and routed cells           49,001            51,252
+power, workload at TT             59.8 mW           60.0 mW (46.6 mW memories)
+static IR drop                    2.92%             2.91% (VSS), 2.85% (VDD)
+coverage, lines and branches      99.5%, 99.8%      99.3%, 99.6%
+mutants caught                    27 of 30, 19/20   27 of 30, 19/20
+================================= ================= ==========================
 
 The worst setup path is now inside the look-ahead, and the east outputs keep
 177 ps of slack. The surviving mutants are 3 (the read-side refill
