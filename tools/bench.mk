@@ -53,7 +53,8 @@ bench-assert-fault:
 # arriving words, so this target is expected to fail until the buffer is
 # mended. It stays out of make test and the sign-off bench. Each seed runs on
 # one thread, BENCH_THREADS seeds at a time. Seed 237 adds a pause inside a
-# packet buffered whole, a second miss not yet diagnosed.
+# packet buffered whole, a second miss, where the look-ahead reads the second
+# entry of the leaving VC's next packet one cycle late.
 BENCH_STRESS_DIR   := $(BUILD)/bench_stress
 BENCH_STRESS_SEEDS ?= $(shell seq 1 200) 237
 
