@@ -77,11 +77,16 @@ Open:
   words at the full link rate, a packet granted in advance sometimes starts 1
   to 7 cycles after the tail before it, where the interface specification
   says the next cycle. Its route still waits for the sideband write port
-  behind arriving words when its grant comes. Seed 237 also shows a one-cycle
-  pause inside a packet buffered whole, not yet diagnosed. The sustained
-  figures are not affected (the workload run measures 1.0), but the rule is
-  missed. A fix would hand routes to the look-ahead before they are written,
-  which changes the model-checked write rule.
+  behind arriving words when its grant comes. The sustained figures are not
+  affected (the workload run measures 1.0), but the rule is missed. A fix
+  would hand routes to the look-ahead before they are written, which changes
+  the model-checked write rule.
+- Seed 237 of the same test shows a one-cycle pause inside a packet buffered
+  whole. The look-ahead gives up the leaving VC's read at a tail while the
+  next grant is not yet seen, though that VC's own next packet is requested
+  and is granted a cycle later, so its second entry is read one cycle late.
+  Keeping the read in that case cures the seed, but it moved the late starts
+  above from 28 to 29 of 201 seeds and was not taken.
 - A backlog of single-word packets in one VC whose headers skipped the full
   route queue drains at about one packet every 13 cycles, not one every two
   (doc/plan.rst, section Pipeline). No bench run measures it.
