@@ -2025,6 +2025,90 @@ module iport_tb;
             end
         endtask
 
+        // ONE VC DRAIN
+        // R - 1 single-word packets on one VC reach the link at the full rate while grants are
+        // held, so the route queue fills and later headers skip it. Such a header is routed only
+        // after the packet ahead of it has left, so its request follows that packet's tail. The
+        // interface shows no queue: a packet requested after the packet ahead had left is taken
+        // as one whose header skipped it, and its gap between tails at the crossbar is measured.
+        localparam int DRAIN_STALL_LIMIT = 64;
+
+        task automatic one_vc_drain_case();
+            string name;
+            int vc;
+            int count;
+            int left;
+            int release_cycle;
+            int last_left_cycle;
+            int skipped;
+            int skipped_cycles;
+            real figure;
+            packet_record burst [$];
+            name = "one VC overflow drain";
+            vc = 1;
+            grant_mode = GRANT_PROMPT;
+            grant_latency = 3;
+            wait_quiet(8000);
+            wait_credits_settled(2000);
+            $display("NOTE: %s started in cycle %0d on VC %0d", name, cycle, vc);
+
+            // burst under held grants
+            grant_mode = GRANT_HOLD;
+            script_stalls = 0;
+            count = board.region - 1;
+            for (int index = 0; index < count; index++) begin
+                burst.push_back(data_packet(vc, random_header() & ~32'h1f00_0000, 1));
+                queue_packet(burst[index]);
+                link_script.push_back(vc);
+            end
+            script_only = 1'b1;
+            wait_script_done(1000);
+            script_only = 1'b0;
+            wait_cycles(60);
+            if (script_stalls != 0)
+                board.fail($sformatf("%s: %0d link cycles of the burst held for credits", name, script_stalls));
+
+            // drain with prompt grants
+            grant_mode = GRANT_PROMPT;
+            release_cycle = cycle;
+            last_left_cycle = cycle;
+            left = 0;
+            while (left < count) begin
+                int done;
+                @(core_tick);
+                done = 0;
+                foreach (burst[index])
+                    if (burst[index].tail_cycle >= 0)
+                        done++;
+                if (done > left)
+                    last_left_cycle = cycle;
+                left = done;
+                if (cycle - last_left_cycle > DRAIN_STALL_LIMIT) begin
+                    board.fail($sformatf("%s: no packet left for %0d cycles with %0d of %0d still buffered", name,
+                                         DRAIN_STALL_LIMIT, count - left, count));
+                    stop_run();
+                end
+            end
+
+            // gaps of packets requested after the packet ahead had left
+            skipped = 0;
+            skipped_cycles = 0;
+            for (int index = 1; index < count; index++)
+                if (burst[index].request_cycle > burst[index - 1].tail_cycle) begin
+                    skipped++;
+                    skipped_cycles += burst[index].tail_cycle - burst[index - 1].tail_cycle;
+                end
+            if (skipped == 0) begin
+                board.fail($sformatf("%s: every request came before the packet ahead had left, so nothing was measured", name));
+                stop_run();
+            end
+            figure = real'(skipped_cycles) / real'(skipped);
+            $display("NOTE: %s: %0d packets left in %0d cycles after the release, %0d of them requested only after the packet ahead had left",
+                     name, count, last_left_cycle - release_cycle, skipped);
+            $display("NOTE: figure one_vc_overflow_cycles_per_packet = %0.2f (cycles between crossbar tails, over those %0d packets)",
+                     figure, skipped);
+        endtask
+
         task automatic run_overflow();
             int first_requests;
             int vc0_requests;
@@ -2074,6 +2158,7 @@ module iport_tb;
             feed_enable = 1'b0;
             seven_headers_case();
             overflow_head_case();
+            one_vc_drain_case();
         endtask
 
         // DOUBLE RESET
