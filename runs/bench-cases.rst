@@ -66,3 +66,11 @@ bench is limited to twelve runs, so older runs were folded into others:
 ``invalid`` into ``config``, ``rx_reset`` and ``core_reset`` into
 ``resets``, ``single_word`` into ``overflow`` and ``one_vc`` into
 ``allocator_latency``. Random seeds 2 and 4 were dropped.
+
+A later phase of the ``overflow`` run (commit b08874b) measures the stated
+limit of one VC: 31 single-word packets on VC 1 at the full link rate under
+held grants, then grants three cycles after each request. The 10 packets
+requested only after the packet ahead had left, whose headers had skipped
+the full route queue, left 13.00 cycles apart. A sign-off run of lock,
+design, bench, coverage and mutants on that commit passed, with the same
+coverage (99.3% of lines, 99.6% of branches) and the same four survivors.

@@ -88,8 +88,10 @@ Open:
   Keeping the read in that case cures the seed, but it moved the late starts
   above from 28 to 29 of 201 seeds and was not taken.
 - A backlog of single-word packets in one VC whose headers skipped the full
-  route queue drains at about one packet every 13 cycles, not one every two
-  (doc/plan.rst, section Pipeline). No bench run measures it.
+  route queue drains at one packet every 13 cycles, not one every two
+  (doc/plan.rst, section Pipeline). The `overflow` run measures 13.00 cycles
+  a packet over the 10 of 31 packets of such a burst that skipped the queue
+  (commit b08874b). Across several VCs the rate of 0.5 holds.
 - Four mutants survive (sign-off report of `signoff-3`): the receive reset
   synchronizer's first stage without reset and a route-unit counter kept
   across a core reset, which no test from the specification can tell apart,
