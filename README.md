@@ -15,7 +15,7 @@ The figures below come from commit 2502b47: a `make signoff` from a clean
 checkout, which built the layout and gave SIGNOFF PASS with the project's own
 checks passing (run `signoff-3` in [runs/README.rst](runs/README.rst)).
 Later commits leave the RTL, constraints and layout scripts as they were and
-change the testbench, the documents and the names of two make targets.
+change only the testbench, the documents and the make targets around them.
 Memory timing and power rest on typical-only views, so slack, power and IR
 drop are estimates.
 
