@@ -93,3 +93,25 @@ min = 1.0
 [[goal]]
 figure = "bench_route_decisions_per_cycle"
 min = 0.5
+
+# Throughput with all traffic on one VC, as at a terminal port, where every
+# packet arrives on VC 0: packets of two words or more for the link and the
+# crossbar, single-word packets for the routing rate
+[[goal]]
+figure = "bench_one_vc_link_words_per_cycle"
+min = 1.0
+
+[[goal]]
+figure = "bench_one_vc_xbar_words_per_cycle"
+min = 1.0
+
+[[goal]]
+figure = "bench_one_vc_route_decisions_per_cycle"
+min = 0.5
+
+# OUTLINE
+# Frozen at RTL freeze: core 112.428 x 179.820 um (aspect 1.6, 48% of the
+# frozen cell and memory area) inside a die of 116.748 x 184.140 um
+[[goal]]
+figure = "die_area_um2"
+max = 21498.0
