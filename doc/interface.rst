@@ -420,9 +420,12 @@ request register, with the wires across the die).
 * Crossbar: one word per core cycle from a standing backlog of packets of two
   words or more, in one VC or across VCs.
 * Routing: one decision every two core cycles, so single-word packets at the
-  full link rate drain at 0.5 packets per core cycle when they are spread over
-  several VCs. A backlog of single-word packets in one VC whose headers
-  skipped the full route queue drains at about one packet every 13 cycles.
+  full link rate drain at 0.5 packets per core cycle, on one VC or spread
+  over several. The route queue holds ``R - 1`` headers, as many as one VC
+  can buffer, so the headers of one VC always find room in it. Headers that
+  found it full, which takes more than ``R - 1`` unrouted headers of several
+  VCs, are routed only at the head of their VC: once the queue has drained,
+  those left drain at about one packet every 13 cycles in each VC.
 
 Resets
 ------

@@ -33,24 +33,45 @@ cycle what happens
 6     request to the allocator
 ===== ==================================================================================
 
-A decision starts every two cycles at most. The route queue holds four
-headers in arrival order. A header that finds it full is written to the
-sideband on arrival as unrouted, and is routed from its VC's prefetch register
-when it reaches the head of the VC. Its route goes into the request logic and
-is never written to the sideband, whose entry was written once on arrival.
-Such overflow lookups go ahead of the queue, but the queue head waits behind
-at most fifteen of them, because neither side is older in general: a header
-skips the queue only because older headers fill it. Up to two overflow
-lookups are under way at once, so a backlog of headers that skipped the queue
-in several VCs is still routed at one decision every two cycles.
+A decision starts every two cycles at most. The route queue holds ``R - 1``
+headers in arrival order, where ``R = 256 / NUM_VCS`` is the size of a VC
+region (31 headers at eight VCs, 41 at six). A region holds at most
+``R - 1`` packets besides the kept slot, so the headers of one VC never fill
+the queue, whatever the burst, and all traffic on one VC is routed at one
+decision every two cycles. Only headers of several VCs together can fill it.
+
+A header that finds the queue full is written to the sideband on arrival as
+unrouted, and is routed from its VC's prefetch register when it reaches the
+head of the VC. Its route goes into the request logic and is never written to
+the sideband, whose entry was written once on arrival. Such overflow lookups
+go ahead of the queue, but the queue head waits behind at most fifteen of
+them, because neither side is older in general: a header skips the queue only
+because older headers fill it. Up to two overflow lookups are under way at
+once. While the queue holds a header, decisions go on at one every two
+cycles, so a full queue of ``R - 1`` headers keeps the router busy for
+``2(R - 1)`` cycles while the headers that skipped it reach their heads.
 
 Within one VC, a header that skipped the queue is routed only once every
-older word of that VC has left. A backlog of single-word packets that all
-skipped the queue in a single VC therefore drains at about one packet every
-13 cycles (an estimate from the pipeline timing, with grants three cycles
-after each request). Spread over several VCs it drains at one decision every
-two cycles. Routing such headers from the look-ahead would need their header
-fields in the sideband entry, and is not done.
+older word of that VC has left, which takes about 13 cycles a packet for
+single-word packets with grants three cycles after each request. This rate
+is reached only after the queue has drained, by headers that skipped it
+while more than ``R - 1`` headers of several VCs waited. Routing such headers
+from the look-ahead would need their header fields in the sideband entry,
+which has 25 bits left beside the count, tail and header flags against 28
+bits of routing fields, and is not done.
+
+A queued header's sideband entry is written with its route, through the
+write buffer, which gives arrivals the write port. The write buffer holds
+``R + 3`` entries: the queue, the decision in flight and the routes waiting
+for the port. When the look-ahead reads an entry whose route is in the
+write buffer, it takes the entry from the buffer instead of the memory. If it
+keeps the entry, the buffer drops that write: the look-ahead reads an entry
+again only if it did not keep it (a header past the VC's next request), so
+the dropped write is never needed, and no write can land in a slot after its
+word has left. An entry that it does not keep stays in the buffer, to be
+written or taken again. A packet granted in advance therefore starts in the
+cycle after the tail before it even while arrivals hold the write port. An
+entry whose route has not come yet still stops its VC's look-ahead.
 
 Units and their internal interfaces
 -----------------------------------
