@@ -270,3 +270,55 @@ failures), and the design was fixed where the run failed.
        two grants in advance and looks twelve entries ahead.
      - Bench run ``allocator_latency`` and the ``workload`` figures, both
        with grants three cycles late.
+
+Review of the route queue change
+--------------------------------
+
+The plan's answer to the one-VC routing rate (a route queue of ``R - 1``
+headers, and routed entries taken from the sideband write buffer) was given
+to a reviewer who had only the requirements, the plan and the interface
+specification, with the RTL for today's cycle timing. The reviewer worked
+bursts on one, two and eight VCs, single-word and two-word packets, resets
+in a burst, a header read again by the look-ahead, grants three cycles late
+and the worst arrival pattern for the write port. No lost, doubled or late
+write was found, the write buffer was shown to need at most ``R + 2``
+entries, and one VC's unrouted headers never exceed ``R - 1``. Four faults
+were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A two-word packet whose route comes after its tail and the next
+       header were written cannot be requested from its route result. Every
+       later route of that VC then comes back while an older packet is
+       unrequested and goes through the look-ahead, three cycles a packet,
+       so one VC settles at 0.33 decisions a cycle. A grant one cycle late
+       does the same.
+     - serious
+     - Each VC keeps its routed candidates in a small queue beside the
+       look-ahead, so that the next is ready when a request is sent.
+     - Bench run ``workload`` (``one_vc_route_decisions_per_cycle``).
+   * - Table requests at the link rate on one VC take the table port in
+       most cycles, and their replies' routes issue only in link gaps.
+     - minor
+     - The interface specification counts one decision for each table
+       access.
+     - Statement only.
+   * - A look-ahead read of an entry that the write buffer writes in the
+       same cycle returns the old entry.
+     - minor
+     - An entry being written in that cycle is also taken from the buffer.
+     - Buffer assertion on reads of unwritten entries, model
+       ``buffer_pipeline``.
+   * - The plan's model section and the buffer's assertion still required
+       every entry to be written before it is read.
+     - minor
+     - The rule is now written, or taken from the buffer with its write
+       dropped. The model drops a write when the look-ahead keeps the entry,
+       with a queue of one region less one.
+     - Model ``buffer_pipeline``, buffer assertions.

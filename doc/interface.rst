@@ -425,7 +425,8 @@ request register, with the wires across the die).
   can buffer, so the headers of one VC always find room in it. Headers that
   found it full, which takes more than ``R - 1`` unrouted headers of several
   VCs, are routed only at the head of their VC: once the queue has drained,
-  those left drain at about one packet every 13 cycles in each VC.
+  those left drain at about one packet every 13 cycles in each VC. Each
+  table access by a configuration request costs one decision.
 
 Resets
 ------

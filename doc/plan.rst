@@ -64,7 +64,8 @@ A queued header's sideband entry is written with its route, through the
 write buffer, which gives arrivals the write port. The write buffer holds
 ``R + 3`` entries: the queue, the decision in flight and the routes waiting
 for the port. When the look-ahead reads an entry whose route is in the
-write buffer, it takes the entry from the buffer instead of the memory. If it
+write buffer, or is being written from it in that cycle, it takes the entry
+from the buffer instead of the memory. If it
 keeps the entry, the buffer drops that write: the look-ahead reads an entry
 again only if it did not keep it (a header past the VC's next request), so
 the dropped write is never needed, and no write can land in a slot after its
@@ -72,6 +73,20 @@ word has left. An entry that it does not keep stays in the buffer, to be
 written or taken again. A packet granted in advance therefore starts in the
 cycle after the tail before it even while arrivals hold the write port. An
 entry whose route has not come yet still stops its VC's look-ahead.
+
+A route that comes back for a packet that is not its VC's next to request
+(because an older packet of the VC is still unrequested, or three requests
+already wait) is requested later from the look-ahead. That path takes three
+cycles a packet, from a request to the next header's entry and its
+candidate, so one VC's routes, which come every two cycles, would fall
+further behind with each packet and settle at one request every three
+cycles. Each VC therefore keeps its routed candidates in a small queue
+beside the look-ahead, so that the next one is ready when a request is sent.
+
+A table access by a configuration request takes the table port in its
+cycle 1, and a lookup due in that cycle waits. A burst of table requests
+therefore routes fewer than one header every two cycles, one decision slot
+lost for each table access.
 
 Units and their internal interfaces
 -----------------------------------
@@ -299,8 +314,8 @@ deadlock in 12 steps. The first two models changed the plan in four places:
 * A header could be sent while its route was still waiting in the sideband
   write buffer behind arrivals, and the late write then landed in a freed
   slot. A word now leaves only after its sideband entry has been written and
-  read, so no write can come after it (an assertion in the buffer checks
-  this).
+  read, or taken from the write buffer with its write dropped, so no write
+  can come after it (assertions in the buffer check this).
 * The two-entry write buffer overflowed behind the four-entry route queue
   when seven VCs started packets in consecutive cycles and their second words
   followed at the link rate. The write buffer holds at least four entries.
