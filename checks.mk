@@ -1,12 +1,12 @@
 # SETTINGS
 CHECKS_BUILD     := $(BUILD)/checks
 CHECK_THREADS    := 3
-CHECK_NETLIST    ?= $(BUILD)/flow/place.v
-CHECK_FINAL_DB   ?= $(BUILD)/flow/final.odb
+CHECK_NETLIST    ?= $(BUILD)/flow/eco.v
+CHECK_FINAL_DB   ?= $(BUILD)/flow/eco.odb
 CHECK_GRID_DB    ?= $(CHECK_FINAL_DB)
 CHECK_CLOCK_DB   ?= $(CHECK_FINAL_DB)
 CHECK_PLACED_DB  ?= $(BUILD)/flow/place.odb
-CHECK_GDS        ?= $(BUILD)/flow/final.gds
+CHECK_GDS        ?= $(BUILD)/flow/eco.gds
 CHECK_SPEF       ?=
 CHECK_SDC        ?= $(FUNC_SDC)
 CHECK_PYTHON     ?= $(or $(PYTHON_EXE),python3)
@@ -199,3 +199,28 @@ check-clocks-test: $(CHECK_PLACED_DB) scripts/check_clocks.tcl $(PLATFORM_STAMP)
 	grep -q '^FAIL clock clk slow: no clock tree' $(CLOCK_TEST).log
 	grep -q '^FAIL clock rx_clk fast: no clock tree' $(CLOCK_TEST).log
 	@echo "$@: the check failed on the placed database without a tree, as it must"
+
+# PLANTED FAULTS
+# The sign-off faults check plants each of these in a copy of the project
+# and its build, then runs the check on the damaged file, which make must
+# not rebuild (make -o). Each overwrites the file that its check reads.
+.PHONY: fault-slvt-swap fault-grid-straps fault-gds-m8 fault-floorplan
+
+fault-slvt-swap:
+	CHECK_DB=$(CHECK_FINAL_DB) CHECK_OUTPUT=$(CHECK_FINAL_DB) \
+	    $(PNR) -no_init -exit -threads $(CHECK_THREADS) tests/cases/slvt_swap.tcl
+
+fault-grid-straps:
+	CHECK_DB=$(CHECK_GRID_DB) CHECK_OUTPUT=$(CHECK_GRID_DB) \
+	    $(PNR) -no_init -exit -threads $(CHECK_THREADS) tests/cases/grid_extra_straps.tcl
+
+fault-gds-m8:
+	$(CHECK_PYTHON) tests/cases/gds_with_m8.py $(CHECK_GDS)
+
+# The floorplan faults, read with the settings that ask for a square core
+# and M8, replace the placed database.
+fault-floorplan:
+	mkdir -p $(FLOW_BUILD)/check_test
+	$(call flow_run,tests/cases/floorplan_faults.tcl,$(FLOW_BUILD)/place.odb)
+	cp $(FLOW_BUILD)/check_test/faulty.odb $(FLOW_BUILD)/place.odb
+	sed -n '/^# A square core/,$$p' tests/cases/floorplan_settings.tcl >> flow/settings.tcl

@@ -92,3 +92,44 @@ from = ["rx_rst_n"]
 to = ["u_reset.u_rx_seen_sync.first_stage", "u_reset.u_rx_seen_sync.second_stage", "u_reset.u_rx_sync.first_stage", "u_reset.u_rx_sync.second_stage"]
 modes = ["func"]
 reason = "receive reset pin into its reset synchronizers in rx_clk and in clk"
+
+# PLANTED FAULTS OF THE PROJECT'S OWN CHECKS
+[[fault]]
+name = "assertion_fault"
+patch = "tests/cases/assertion_fault.patch"
+command = "make bench-assert"
+says = "overflow_request: a third overflow lookup under way"
+
+[[fault]]
+name = "unknown_outputs_no_reset"
+patch = "tests/cases/unknown_outputs_no_reset.patch"
+command = "make -o build/flow/eco.v check-unknown-outputs"
+says = "FAIL rtl credit_valid"
+
+[[fault]]
+name = "slvt_swap"
+build = "make fault-slvt-swap"
+command = "make -o build/flow/eco.odb check-slvt-share"
+says = "FAIL SLVT share"
+needs = ["build/flow/eco.odb"]
+
+[[fault]]
+name = "grid_extra_straps"
+build = "make fault-grid-straps"
+command = "make -o build/flow/eco.odb check-grid-share"
+says = "FAIL grid share M6"
+needs = ["build/flow/eco.odb"]
+
+[[fault]]
+name = "gds_with_m8"
+build = "make fault-gds-m8"
+command = "make -o build/flow/eco.gds check-gds-layers"
+says = "FAIL layers above M7: M8"
+needs = ["build/flow/eco.gds"]
+
+[[fault]]
+name = "floorplan_faults"
+build = "make fault-floorplan"
+command = "make -o build/flow/place.odb -o build/flow/floorplan.odb check-floorplan"
+says = "FAIL data memory column"
+needs = ["build/flow/place.odb", "build/flow/floorplan.odb"]

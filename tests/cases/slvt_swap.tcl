@@ -9,7 +9,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {![regsub {_ASAP7_75t_(L|R)$} [$master getName] {_ASAP7_75t_SL} twin_name]} {
         continue
     }
-    if {[$master getType] ne "CORE" || [incr index] % 3} {
+    if {[$master getType] ne "CORE" || [$inst isDoNotTouch] || [incr index] % 3} {
         continue
     }
     set twin [$db findMaster $twin_name]
