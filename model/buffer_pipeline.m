@@ -244,8 +244,10 @@ begin
 
     n.started := leave_kind = HEAD;
     if leave_kind != HEAD then
-      if s.granted_count > 1 then
-        n.granted[0] := s.granted[1];
+      for i: 0..MAX_GRANTED - 2 do
+        if i + 1 < s.granted_count then
+          n.granted[i] := s.granted[i + 1];
+        end;
       end;
       n.granted_count := s.granted_count - 1;
       undefine n.granted[n.granted_count];
