@@ -3,13 +3,19 @@
 -- Two VCs of three slots let requests of different VCs meet at every shared
 -- port. Packets of one VC follow each other on the crossbar only with more
 -- slots than that size allows, so a second run takes one VC of six slots.
+-- Two VCs of three slots never fill a queue of R - 1 entries, so a third run
+-- shortens it to one entry, with one-word packets only, to reach headers that
+-- skip it.
 const
   ONE_VC: false;
+  SHORT_QUEUE: false;
   NUM_VCS: ONE_VC ? 1 : 2;
   REGION: ONE_VC ? 6 : 3;     -- slots of one VC region
   CREDITS: REGION - 1;        -- one slot is kept back for a closing word
-  QUEUE_DEPTH: ONE_VC ? 2 : 1;  -- route queue entries
-  WRITE_BUFFER_DEPTH: 4;
+  QUEUE_DEPTH: SHORT_QUEUE ? 1 : REGION - 1;
+  DECISIONS_IN_FLIGHT: 1;
+  PORT_WAITING: 3;            -- routes that arrivals can hold back from the port
+  WRITE_BUFFER_DEPTH: QUEUE_DEPTH + DECISIONS_IN_FLIGHT + PORT_WAITING;
   ROUTE_STAGES: 5;            -- a header taken at once has its result in cycle 5
   MAX_WAITING: 3;             -- requests of one VC waiting for a grant
   MAX_GRANTED: 3;             -- granted packets of the port whose tail has not left
@@ -47,6 +53,7 @@ type
   SidebandEntry: record
     written: boolean;         -- holds the entry of the word now in the slot
     routed: boolean;
+    dropped: boolean;         -- its route write was dropped at a look-ahead keep
   end;
 
   -- what the data memory holds, kept for the checks only
@@ -93,7 +100,9 @@ type
     head: array [VcIndex] of Position;
     allocated: array [VcIndex] of Fill;       -- arrived and not left
     written: array [VcIndex] of Fill;         -- in the data memory
-    looked: array [VcIndex] of Fill;          -- sideband entries read ahead
+    looked: array [VcIndex] of Fill;          -- sideband entries read ahead and kept
+    kept_routed: array [SlotIndex] of boolean; -- route flag of a kept entry
+    paused: array [VcIndex] of boolean;       -- look-ahead waits for the next request
     next_request: array [VcIndex] of Fill;    -- oldest unrequested header
     waiting: array [VcIndex] of 0..MAX_WAITING;
     prefetch: array [VcIndex] of Prefetch;
@@ -144,28 +153,16 @@ begin
   return false;
 end;
 
--- sideband read with forwarding from the write buffer, also what the
--- look-ahead kept of an entry it has read
-function sideband_read(slot: SlotIndex): SidebandEntry;
-var entry: SidebandEntry;
+function buffered(slot: SlotIndex): boolean;
 begin
   for i: 0..WRITE_BUFFER_DEPTH - 1 do
     if i < s.write_count then
       if s.write_buffer[i].slot = slot then
-        entry.written := true;
-        entry.routed := true;
-        return entry;
+        return true;
       end;
     end;
   end;
-  return s.sideband[slot];
-end;
-
-function routed_entry(slot: SlotIndex): boolean;
-var entry: SidebandEntry;
-begin
-  entry := sideband_read(slot);
-  return entry.routed;
+  return false;
 end;
 
 function packet_length(kind: Kind): 1..2;
@@ -185,7 +182,8 @@ var leave_vc: VcIndex;
 var leave_slot: SlotIndex;
 var leave_kind: Kind;
 var from_prefetch: boolean;
-var cancelled: boolean;
+var keep: boolean;
+var dropped: boolean;
 var want_stream: boolean;
 var stream_vc: VcIndex;
 var stream_offset: 0..1;
@@ -197,8 +195,10 @@ var candidate: VcIndex;
 var slot: SlotIndex;
 var word: Word;
 var header: Header;
-var entry: SidebandEntry;
+var from_buffer: boolean;
+var routed: boolean;
 var prefetch_known: boolean;
+var look_known: boolean;
 var overflow_head: boolean;
 var under_way: boolean;
 begin
@@ -215,8 +215,7 @@ begin
       leave_vc := s.stream_vc;
     elsif !s.started then
       leave_vc := s.granted[0];
-      if s.prefetch[leave_vc].state = HOLDING
-         & (s.prefetch[leave_vc].known | s.looked[leave_vc] > 0) then
+      if s.prefetch[leave_vc].state = HOLDING & s.looked[leave_vc] > 0 then
         departing := true;
         from_prefetch := true;
       end;
@@ -228,6 +227,8 @@ begin
   if departing then
     leave_slot := slot_at(leave_vc, s.head[leave_vc], 0);
     assert s.written[leave_vc] > 0 & s.data[leave_slot].present "word left before it was written";
+    assert s.looked[leave_vc] > 0 "word left before the look-ahead kept its sideband entry";
+    assert !buffered(leave_slot) "word left while its route waits in the write buffer";
     if !from_prefetch then
       assert s.stream_slot = leave_slot "stream read a slot other than the head";
       assert s.prefetch[leave_vc].state = EMPTY "prefetch register kept a copy of a streamed word";
@@ -259,22 +260,19 @@ begin
     n.data[leave_slot].requested := false;
     n.sideband[leave_slot].written := false;
     undefine n.sideband[leave_slot].routed;
+    n.sideband[leave_slot].dropped := false;
+    undefine n.kept_routed[leave_slot];
 
-    -- a header that leaves cancels its route entry still in the write buffer
-    cancelled := false;
-    for i: 0..WRITE_BUFFER_DEPTH - 1 do
-      if i < s.write_count then
-        if s.write_buffer[i].slot = leave_slot then
-          cancelled := true;
-        elsif cancelled then
-          n.write_buffer[i - 1] := s.write_buffer[i];
-        end;
+    if leave_kind != HEAD & s.granted_count > 1 then
+      if s.granted[1] = leave_vc then
+        slot := slot_at(leave_vc, s.head[leave_vc], 1);
+      else
+        slot := slot_at(s.granted[1], s.head[s.granted[1]], 0);
       end;
+      cover "tail leaves while the next granted header's route has not reached the memory"
+        buffered(slot) | s.sideband[slot].dropped;
     end;
-    if cancelled then
-      n.write_count := s.write_count - 1;
-      undefine n.write_buffer[n.write_count];
-    end;
+
     n.head[leave_vc] := (s.head[leave_vc] + 1) % REGION;
     n.allocated[leave_vc] := s.allocated[leave_vc] - 1;
     n.written[leave_vc] := s.written[leave_vc] - 1;
@@ -385,12 +383,15 @@ begin
   end;
 
   -- write buffer drains only when no arrival holds the port
+  cover "route held in the write buffer by an arrival write" port_busy & n.write_count > 0;
   if !port_busy & n.write_count > 0 then
     header := n.write_buffer[0];
     assert n.data[header.slot].present "route entry written after its header left";
     assert !s.sideband[header.slot].written "sideband entry written twice";
     n.sideband[header.slot].written := true;
     n.sideband[header.slot].routed := true;
+    cover "entry read and not kept is written to memory"
+      !SHORT_QUEUE | s.paused[header.vc] & slot_at(header.vc, s.head[header.vc], s.looked[header.vc]) = header.slot;
     for i: 0..WRITE_BUFFER_DEPTH - 1 do
       if i + 1 < n.write_count then
         n.write_buffer[i] := n.write_buffer[i + 1];
@@ -496,6 +497,7 @@ begin
     word.slot := slot_at(arrival_vc, s.head[arrival_vc], s.allocated[arrival_vc]);
     -- rq_full is registered, and a pop in the same cycle does not clear it
     word.queued := arrival_kind != BODY & s.queue_count < QUEUE_DEPTH;
+    assert !ONE_VC | arrival_kind = BODY | word.queued "header of the only VC skipped the route queue";
     n.stage_valid[1] := true;
     n.stage[1] := word;
     n.allocated[arrival_vc] := n.allocated[arrival_vc] + 1;
@@ -552,7 +554,7 @@ begin
         if s.prefetch[candidate].known then
           overflow_head := s.prefetch[candidate].overflow;
         elsif s.looked[candidate] > 0 then
-          overflow_head := s.data[slot].kind != BODY & !routed_entry(slot);
+          overflow_head := s.data[slot].kind != BODY & !s.kept_routed[slot];
         else
           overflow_head := false;
         end;
@@ -570,26 +572,64 @@ begin
 
   -- LOOK-AHEAD
 
-  -- one sideband read a cycle, never at a header whose route is pending
+  -- one sideband read a cycle, never at a header whose route is pending and
+  -- never on a VC that waits for its next request
 
   taken := false;
   candidate := s.turn;
   for i: VcIndex do
-    if !taken & s.looked[candidate] < s.written[candidate] then
+    if !taken & !s.paused[candidate] & s.looked[candidate] < s.written[candidate] then
       slot := slot_at(candidate, s.head[candidate], s.looked[candidate]);
       if !route_pending(slot) then
         taken := true;
-        entry := sideband_read(slot);
-        assert entry.written "look-ahead read a sideband entry before it was written";
-        n.looked[candidate] := s.looked[candidate] + 1;
+        from_buffer := buffered(slot);
+        if from_buffer then
+          assert s.data[slot].present & s.data[slot].kind != BODY & s.data[slot].decided
+            "write buffer holds a route for a slot without its routed header";
+          routed := true;
+        else
+          assert !s.sideband[slot].dropped "look-ahead read a sideband entry whose write was dropped";
+          assert s.sideband[slot].written "look-ahead read a stale sideband entry";
+          routed := s.sideband[slot].routed;
+        end;
+
+        -- A header past the next request is not kept. It is read again once
+        -- that request is sent, so its write must stay in the buffer.
+        keep := s.data[slot].kind = BODY | s.looked[candidate] <= s.next_request[candidate];
+        if keep then
+          n.looked[candidate] := s.looked[candidate] + 1;
+          n.kept_routed[slot] := routed;
+        else
+          n.paused[candidate] := true;
+        end;
+        cover "entry taken from the write buffer and kept" keep & from_buffer;
+        cover "entry taken from the write buffer and not kept"
+          !ONE_VC & !SHORT_QUEUE | !keep & from_buffer;
+
+        -- drop the write of a kept entry unless the port wrote it this cycle
+        if keep & from_buffer then
+          dropped := false;
+          for j: 0..WRITE_BUFFER_DEPTH - 1 do
+            if j < n.write_count then
+              if n.write_buffer[j].slot = slot then
+                dropped := true;
+              elsif dropped then
+                n.write_buffer[j - 1] := n.write_buffer[j];
+              end;
+            end;
+          end;
+          if dropped then
+            n.write_count := n.write_count - 1;
+            undefine n.write_buffer[n.write_count];
+            n.sideband[slot].dropped := true;
+          end;
+        end;
       end;
     end;
     candidate := next_vc(candidate);
   end;
   if departing then
-    if n.looked[leave_vc] > 0 then
-      n.looked[leave_vc] := n.looked[leave_vc] - 1;
-    end;
+    n.looked[leave_vc] := n.looked[leave_vc] - 1;
   end;
 
   -- REQUESTS
@@ -602,9 +642,13 @@ begin
       prefetch_known := s.next_request[candidate] = 0
                         & s.prefetch[candidate].state != EMPTY
                         & s.prefetch[candidate].routed;
-      if prefetch_known
-         | (s.next_request[candidate] < s.looked[candidate] & routed_entry(slot)) then
+      look_known := false;
+      if s.next_request[candidate] < s.looked[candidate] then
+        look_known := s.kept_routed[slot];
+      end;
+      if prefetch_known | look_known then
         taken := true;
+        n.paused[candidate] := false;
         assert s.data[slot].present & s.data[slot].kind != BODY "request pointer off a header";
         assert s.data[slot].decided "header requested before it was routed";
         n.data[slot].requested := true;
@@ -641,6 +685,7 @@ begin
   s.write_count := 0;
   for slot: SlotIndex do
     s.sideband[slot].written := false;
+    s.sideband[slot].dropped := false;
     s.data[slot].present := false;
     s.data[slot].decided := false;
     s.data[slot].requested := false;
@@ -651,6 +696,7 @@ begin
     s.allocated[vc] := 0;
     s.written[vc] := 0;
     s.looked[vc] := 0;
+    s.paused[vc] := false;
     s.next_request[vc] := 0;
     s.waiting[vc] := 0;
     s.prefetch[vc].state := EMPTY;
@@ -673,6 +719,7 @@ ruleset arrival_vc: VcChoice; arrival_kind: Kind; grant_vc: VcChoice do
     (arrival_vc = NUM_VCS -> arrival_kind = HEAD)
     & (arrival_vc != NUM_VCS ->
          s.allocated[arrival_vc] < CREDITS
+         & (SHORT_QUEUE -> arrival_kind = SINGLE)
          & (s.upstream_open[arrival_vc] -> arrival_kind = BODY)
          & (!s.upstream_open[arrival_vc] -> arrival_kind != BODY))
     & (grant_vc != NUM_VCS ->
@@ -688,22 +735,27 @@ end;
 liveness "every buffered packet can leave"
   forall vc: VcIndex do s.allocated[vc] = 0 end;
 
+-- the header issued last is still buffered, so at most R - 2 are queued
+invariant "the only VC never fills the route queue"
+  !ONE_VC | s.queue_count < QUEUE_DEPTH;
+
 -- COLLISIONS THAT MUST BE REACHED
 
 cover "route queue full"
-  s.queue_count = QUEUE_DEPTH;
+  ONE_VC | s.queue_count = QUEUE_DEPTH;
+
+cover "header skipped a full route queue"
+  !SHORT_QUEUE
+  | exists i: 1..3 do s.stage_valid[i] & s.stage[i].kind != BODY & !s.stage[i].queued end;
 
 cover "overflow header waits while the queue holds a header"
-  s.overflow_valid & s.queue_count > 0;
+  !SHORT_QUEUE | s.overflow_valid & s.queue_count > 0;
 
 cover "two overflow lookups under way"
-  ONE_VC | s.owed_count = MAX_OWED;
+  !SHORT_QUEUE | s.owed_count = MAX_OWED;
 
 cover "overflow request offered while a lookup is under way"
-  ONE_VC | s.overflow_valid & !s.overflow_taken & s.owed_count > 0;
-
-cover "write buffer holds two routes"
-  ONE_VC | s.write_count >= 2;
+  !SHORT_QUEUE | s.overflow_valid & !s.overflow_taken & s.owed_count > 0;
 
 cover "look-ahead stopped at a header whose route is pending"
   exists vc: VcIndex do
@@ -713,12 +765,10 @@ cover "look-ahead stopped at a header whose route is pending"
 cover "route landed while its header was loading"
   exists vc: VcIndex do s.prefetch[vc].state = LOADING & s.prefetch[vc].routed end;
 
-cover "granted header at the head while its route entry is in the write buffer"
-  ONE_VC
-  | s.granted_count > 0 & !s.started
-  & exists i: 0..WRITE_BUFFER_DEPTH - 1 do
-      i < s.write_count & s.write_buffer[i].slot = slot_at(s.granted[0], s.head[s.granted[0]], 0)
-    end;
+cover "granted header at the head whose route has not reached the memory"
+  s.granted_count > 0 & !s.started
+  & (buffered(slot_at(s.granted[0], s.head[s.granted[0]], 0))
+     | s.sideband[slot_at(s.granted[0], s.head[s.granted[0]], 0)].dropped);
 
 cover "next packet of the same VC streams after the tail"
   !ONE_VC | s.stream_valid & !s.started;
@@ -728,7 +778,7 @@ cover "three requests of one VC waiting"
   !ONE_VC | exists vc: VcIndex do s.waiting[vc] = MAX_WAITING end;
 
 cover "three grants held while the first packet streams"
-  s.granted_count = MAX_GRANTED & s.started;
+  SHORT_QUEUE | s.granted_count = MAX_GRANTED & s.started;
 
 cover "two grants held in advance of a header at the head"
   s.granted_count = MAX_GRANTED & !s.started;

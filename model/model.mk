@@ -2,7 +2,7 @@
 
 MODEL_DIR     := model
 MODEL_BUILD   := $(BUILD)/model
-MODEL_RUNS    := credit_protocol buffer_pipeline buffer_pipeline_one_vc vc_order
+MODEL_RUNS    := credit_protocol buffer_pipeline buffer_pipeline_one_vc buffer_pipeline_short_queue vc_order
 MODEL_THREADS ?= 4
 MODEL_TIMEOUT ?= 300
 RUMUR         ?= rumur
@@ -18,12 +18,17 @@ model-check-tools:
 	@command -v $(RUMUR) > /dev/null || { echo "model: $(RUMUR) not found (apt-get install rumur)" >&2; exit 1; }
 	@command -v $(MODEL_CC) > /dev/null || { echo "model: $(MODEL_CC) not found" >&2; exit 1; }
 
-# SECOND SIZE SET OF THE BUFFER MODEL
+# OTHER SIZE SETS OF THE BUFFER MODEL
 
 $(MODEL_BUILD)/buffer_pipeline_one_vc.m: $(MODEL_DIR)/buffer_pipeline.m
 	@mkdir -p $(MODEL_BUILD)
 	sed 's/^  ONE_VC: false;/  ONE_VC: true;/' $< > $@
 	@grep -q '^  ONE_VC: true;' $@ || { echo "model: size switch not found in $<" >&2; rm -f $@; exit 1; }
+
+$(MODEL_BUILD)/buffer_pipeline_short_queue.m: $(MODEL_DIR)/buffer_pipeline.m
+	@mkdir -p $(MODEL_BUILD)
+	sed 's/^  SHORT_QUEUE: false;/  SHORT_QUEUE: true;/' $< > $@
+	@grep -q '^  SHORT_QUEUE: true;' $@ || { echo "model: queue switch not found in $<" >&2; rm -f $@; exit 1; }
 
 # NETWORK WITHOUT THE OUTPUT VC RULE
 
