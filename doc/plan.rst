@@ -319,3 +319,11 @@ deadlock in 12 steps. The first two models changed the plan in four places:
 * The two-entry write buffer overflowed behind the four-entry route queue
   when seven VCs started packets in consecutive cycles and their second words
   followed at the link rate. The write buffer holds at least four entries.
+
+For the route queue of ``R - 1`` headers the buffer model takes routed
+entries from the write buffer and drops a write when the look-ahead keeps
+its entry. It runs in three size sets, since two VCs of three slots can no
+longer fill a queue of one region less one: two VCs, one VC, and two VCs
+with a one-entry queue that headers do skip. A copy that also drops the
+write of an entry the look-ahead does not keep fails in 20 cycles, with a
+header read again from a slot whose write was dropped.
