@@ -300,8 +300,9 @@ were found.
        so one VC settles at 0.33 decisions a cycle. A grant one cycle late
        does the same.
      - serious
-     - Each VC keeps its routed candidates in a small queue beside the
-       look-ahead, so that the next is ready when a request is sent.
+     - Each VC keeps the routed packet after its candidate, and the
+       look-ahead reads one header past the next request, so that the next
+       is ready when a request is sent.
      - Bench run ``workload`` (``one_vc_route_decisions_per_cycle``).
    * - Table requests at the link rate on one VC take the table port in
        most cycles, and their replies' routes issue only in link gaps.

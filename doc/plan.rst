@@ -80,8 +80,11 @@ already wait) is requested later from the look-ahead. That path takes three
 cycles a packet, from a request to the next header's entry and its
 candidate, so one VC's routes, which come every two cycles, would fall
 further behind with each packet and settle at one request every three
-cycles. Each VC therefore keeps its routed candidates in a small queue
-beside the look-ahead, so that the next one is ready when a request is sent.
+cycles. Each VC therefore keeps, beside its candidate, the routed packet
+after it, filled from a route result one packet ahead or from a routed
+header entry, since the look-ahead now reads one header past the next
+request. The following packet moves up in the edge that sends the request,
+so the next one can go out in the next cycle.
 
 A table access by a configuration request takes the table port in its
 cycle 1, and a lookup due in that cycle waits. A burst of table requests
