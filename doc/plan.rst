@@ -304,3 +304,139 @@ deadlock in 12 steps. The first two models changed the plan in four places:
 * The two-entry write buffer overflowed behind the four-entry route queue
   when seven VCs started packets in consecutive cycles and their second words
   followed at the link rate. The write buffer holds at least four entries.
+
+Floorplan
+---------
+
+The outline was frozen at the RTL freeze from 9,708.8 um2 of synthesized
+cells and memories (``frozen_area`` in the flow settings) at 48% and an
+aspect of 1.6:
+
+* Core area 9,708.8 / 0.48 = 20,226.7 um2. Its width,
+  sqrt(20,226.7 / 1.6) = 112.43 um, is rounded to 2,082 sites of 0.054 um
+  (112.428 um), and its height, 1.6 x 112.428 = 179.885 um, to 666 rows of
+  0.27 um (179.820 um). The core holds 20,216.8 um2, aspect 1.599, 48.02% at
+  the freeze.
+* The die adds eight rows (2.16 um) on every side, so that the supply pins
+  and the port buffers stand clear of the core edge: 116.748 x 184.140 um,
+  21,498 um2.
+* The RTL of the second review fills 49.77% of the same core at the
+  floorplan (route-2, and ``make floorplan`` at commit 51aaba4).
+
+Data flows from west to east. The link pins spread over the west edge flit
+by flit, and the receive domain's registers and clock gates are held in a
+strip along that edge (9.774 um wide, 2,410 cells and 703 um2 at a density
+of 0.4). Header decode and the route unit fill the middle and the north,
+the buffer's memories stand in one column near the east edge, and the
+output registers stand in the band east of them.
+
+The four data memories (``sram2p_256x64``, 16.72 x 42.0 um) need
+4 x 42.0 + 3 x 1.2 um of gaps + 2 x 2.0 um of halo = 175.6 um, which fits
+the 179.82 um core height, so they stand in one column, centred, from
+y = 6.48 to 178.08 um. Every one is mirrored so that its pins face east,
+and memory ``d`` stands level with the ``xbar_data`` bits ``64d+63:64d``
+that it holds. The column's west edge is at x = 83.862 um: the core's east
+edge less the 14.0 um east band and one memory width. Memory corners sit on
+a 2.16 um grid in y (eight rows and 45 M4 tracks), so that the memories' M4
+pins land on tracks.
+
+The three route tables (``fakeram7_256x32``, 8.36 x 42.0 um) stand in a row
+in the north half at y = 110.16 um, 30 um below the core top, which leaves a
+band for the congestion tracker and hop choice under the credit bus pins.
+They start 8 um east of the receive strip (x = 19.926, 36.288 and
+52.650 um). The sideband memory (``sram2p_256x32``) faces the data column
+across an 8 um channel at x = 67.500 um. Level with the core middle it would
+crowd the route tables' channel, so it stands just below them at
+y = 60.48 um. Every memory has a 2.0 um halo, and 8.0 um are kept between a
+memory's pin edge and its neighbour.
+
+The east band (14.0 um) holds the prefetch, output and allocator registers.
+The 340 registers of the east and north ports are placed next to their pins
+after the first global placement and stay fixed.
+
+===== ==== ===== ============= ============= ======================================
+edge  pins layer usable length tracks        use
+===== ==== ===== ============= ============= ======================================
+west  272  M4    178.14 um     3,711         link, credit, ``rx_clk``, ``rx_rst_n``
+east  295  M4    178.14 um     3,711         crossbar, allocator
+north 46   M5    80.86 um      1,684         credit bus, west of the memory column
+south 20   M5    110.75 um     2,307         ``clk``, ``rst_n``, scan, ``test_mode``
+===== ==== ===== ============= ============= ======================================
+
+Tracks are 0.048 um apart on both layers. Pins stand 3.0 um clear of the
+corners and at least two tracks apart (0.096 um), so
+the densest edge, the east, uses 295 x 0.096 = 28.3 um of its 178 um. The
+pin counts are those of the abstract of ``make handoff`` at commit 51aaba4.
+
+Power grid
+----------
+
+* M1 and M2 carry the rails (0.018 um) along the rows.
+* M5 straps of 0.312 um, VDD and VSS 0.072 um apart, repeat every 2.7 um
+  (ten rows). Over the memories the M5 straps are 0.12 um every 1.08 um and
+  land on the memories' M4 supply stripes.
+* M6 and M7 straps are 0.544 um wide, the widest entry of those layers'
+  width tables, with VDD and VSS half a pitch apart.
+
+The M6 and M7 pitch follows from the specification's 25% of the tracks. A
+0.544 um strap, with the wide-metal spacing of 0.072 um and half a track
+width (0.016 um) on each side, takes 0.72 um, or 11.25 tracks of 0.064 um.
+Two straps (VDD and VSS) per pitch at 25% need a pitch of at least
+2 x 0.72 / 0.25 = 5.76 um, which is the one used. Measured on the routed
+layout, the grid takes 23.9% of the 2,877 M6 tracks and 23.5% of the 1,824
+M7 tracks (signoff-3).
+
+The supply enters at the strap ends, because no layer above M7 reaches the
+block. Each strap that meets the die edge gets a pin 1.0 um deep: M7 on the
+north and south edges, M6 on the east and west edges. The abstract has 100
+VDD and 102 VSS pins (``make handoff``, commit 51aaba4).
+
+The flow's own drop estimate, at the slow corner with default activity,
+was 3.40% on VDD and 3.38% on VSS after placement (route-2), and 3.62% and
+3.63% on the routed layout of commit 51aaba4. Sign-off, at the typical corner
+with the workload's activity and the supply pins as sources, measured 2.91%
+on VSS and 2.85% on VDD (20.4 mV), against the specification's 3% per rail
+(signoff-3). Both are estimates, since the memories' power comes from their
+typical-only views.
+
+Clock trees and scan
+--------------------
+
+``clk`` enters at the middle of the south edge and ``rx_clk`` at the middle
+of the west edge. Each gets a buffered tree on M5 wires from a BUFx16f root,
+with the tree builder's skew bound at 25 ps. The memories take their clock
+one buffer level above the leaf nearest their clock pin, which gives them an
+edge about one buffer stage early. That spares hold buffers on the memory
+inputs, which need 55 ps of hold with the derate, and gives the read data
+the time back.
+
+The clock gates are the kit's ICG with test enable, 73 in all:
+
+* ``rx_clk``: one for each of the eight FIFO entries.
+* ``clk``: 45 for the congestion tracker's groups, eight for the prefetch
+  registers (one a VC), four for the route queue slots, and eight for the
+  decode, lookup and hop choice stages.
+
+============================== ========= ========== ================================
+figure                         ``clk``   ``rx_clk`` source
+============================== ========= ========== ================================
+mean arrival at registers, SS  222.8 ps  202.5 ps   ``make eco``, commit 51aaba4
+mean arrival at registers, FF  132.0 ps  124.2 ps   ``make eco``, commit 51aaba4
+skew at the port registers, SS 36.9 ps   6.3 ps     signoff-3 (limit 55.6 ps)
+============================== ========= ========== ================================
+
+Scan replaces every flop but the eight reset synchronizer flops, whose
+asynchronous reset the kit's scan flop lacks. The eight chains never change
+clock, and chains are shared out in proportion to each domain's flops:
+
+============ ========== ======================
+chains       clock      flops a chain
+============ ========== ======================
+0 to 5       ``clk``    1,505 or 1,506
+6 and 7      ``rx_clk`` 1,196 and 1,197
+============ ========== ======================
+
+That is 11,428 scan flops (``make eco``, commit 51aaba4). Shift runs at
+100 MHz, so a load of the longest chain takes 15.1 us. Each chain is walked
+in bands of 10 um, south to north, and never ends on a synchronizer's first
+stage.
