@@ -14,6 +14,7 @@ include tools/bench.mk
 include flow/flow.mk
 -include model/model.mk
 include checks.mk
+include handoff.mk
 
 .PHONY: all platform views test bench early signoff clean
 
