@@ -9,13 +9,22 @@ VIEW_PYTHON      ?= $(or $(PYTHON_EXE),python3)
 PARENT_CORNERS   := SS FF
 
 # The parent's slack of each interface must come within this many ps of the
-# flat timing's. The model tables are interpolated at the slews and loads of
-# the parent, and flat timing takes clock reconvergence credit between the
-# reference register and the port register, which the model cannot hold.
-# Both are a few ps, so 10 ps is kept.
+# flat timing's. The parent drives each input through a real BUFx4, where
+# flat timing adds only the load-dependent part of the driving cell's delay
+# (2.5 ps on the link), and the model's tables are interpolated at the
+# parent's slews and loads. The clock pins take the same driving cell in
+# both. That leaves a few ps, so 10 ps is allowed.
 INTERFACE_TOLERANCE := 10
 
 .PHONY: pin-table check-views check-views-test check-parent-timing check-parent-timing-test handoff-checks
+
+# SHIFT MODE CONSTRAINTS
+# The timing models are written in functional mode. The shift mode's
+# constraints go out beside the functional ones.
+handoff: $(HANDOFF_DIR)/iport_shift.sdc
+
+$(HANDOFF_DIR)/iport_shift.sdc: constraints/shift.sdc $(HANDOFF_DIR)/iport.lef
+	cp $< $@
 
 # PIN TABLE
 # Written into the integration notes' folder from the abstract of this build.
