@@ -1,0 +1,303 @@
+Integration of the input port
+=============================
+
+``iport`` is one input port of the 64-port HyperX switch, hardened as one
+flat block and placed 64 times. It is built for the seven-layer stack
+(ASAP7 without M8 and M9) and closes at 900 MHz at the slow corner. These
+notes give what the switch needs to place, feed, clock, reset and test the
+copies. What is seen at the ports is specified in the interface
+specification (Interface of the input port), and the floorplan, grid and
+clock trees are derived in the plan (Input port plan).
+
+Views
+-----
+
+``make handoff`` builds every view from the database of the ECO stage into
+``build/flow/handoff/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - view
+     - file
+     - notes
+   * - abstract
+     - ``iport.lef``
+     - pins, supply pins at the strap ends, M1 to M7 obstructed over the
+       whole outline
+   * - timing models
+     - ``iport_SS.lib``, ``iport_TT.lib``, ``iport_FF.lib``
+     - functional mode, one corner a session, with the routed wires
+   * - layout
+     - ``iport.gds``
+     - merged with the kit's cell layouts, memories as empty cells
+   * - netlist
+     - ``iport.v``
+     - final netlist with scan, flat
+   * - parasitics
+     - ``iport.spef``
+     - one extraction for every corner
+   * - functional constraints
+     - ``iport.sdc``
+     - as sign-off reads them, driving cells included
+   * - shift constraints
+     - ``iport_shift.sdc``
+     - scan shift at 100 MHz
+   * - technology set-up
+     - ``scripts/derive_stack.tcl``
+     - builds the seven-layer stack from the kit (``make platform``)
+
+Each timing model is written in a session that has loaded only its own
+corner, because with several corners loaded every model gets the
+slow corner's clock-to-output. The models are written from a copy of the
+functional constraints without ``set_driving_cell`` (``func.sdc`` in the
+same folder), since a driving cell on a clock port would add its delay to
+every arc. The abstract is written in the slow session. A last session
+checks that the abstract holds both supplies and that every model has
+exactly the abstract's signal pins.
+
+The memories have project views with typical timing only and no layout.
+Every figure that rests on them is an estimate: the block's internal slack
+through the memories, its power (60.0 mW at TT with the workload, 46.6 mW
+of it in the memories) and its static drop. The port paths themselves
+start and end at flops, so the models' arcs do not pass through a memory.
+The GDS holds the three memory masters as empty cells, which the chip's
+merge must fill once layouts exist.
+
+Placement
+---------
+
+The block is placed in R0 only. The abstract declares no symmetry, and a
+mirrored copy would put the link on the east edge or the credit bus on the
+south, against the switch's data flow. The block's rows, sites and the
+tracks of M2 to M7 start from its origin as in the derived stack, so the
+origin must lie on a grid of 1.728 um in x (the least common multiple of the
+0.054 um site and the 0.036, 0.048 and 0.064 um vertical pitches) and
+8.64 um in y (the 0.27 um row and the 0.036, 0.048 and 0.064 um horizontal
+pitches), with the top's tracks made by the same script.
+
+The abstract obstructs M1 to M7 over the whole outline, so the top routes
+around the copies, in channels between them. No layer above M7 may cross a
+copy: the derivative has no M8 or M9, and the chip must not gain a shape
+above M7 over the block in any flow that still knows those layers.
+
+Pins
+----
+
+Signal pins stand on M4 on the west and east edges and on M5 on the north
+and south edges, two tracks apart at least. The table below comes from the
+abstract of commit 51aaba4.
+
+.. include:: pins.rst
+
+Power
+-----
+
+The block draws its supply through the ends of its own straps, 1.0 um deep
+into the outline. The M6 straps end in pins on the west and east edges and
+the M7 straps on the north and south edges, 0.544 um wide, with one VDD and
+one VSS strap every 5.76 um: VSS at 4.560 + 5.76k um and VDD at
+7.440 + 5.76k um from the block's origin, along each edge. The top must
+continue its own M6 and M7 straps onto these pins on all four edges, at the
+same positions and width. Sign-off feeds the block at every pin, so a pin
+left unfed raises the drop above the figures below.
+
+With the workload's activity at TT, the block's own static drop from its
+pins is 2.91% on VSS and 2.85% on VDD (20.4 mV, sign-off of commit 2502b47,
+an estimate). The top's drop from the bumps to these pins adds to it. The
+specification's 3% a rail is for the whole path, so only 0.09% on VSS and
+0.15% on VDD are left for the top as the layout stands. Either the top's
+grid holds its drop to the pins to that, or the 3% is shared out between
+the levels anew.
+
+Clocks and timing
+-----------------
+
+``clk`` (900 MHz, pin in the middle of the south edge) and ``rx_clk``
+(781.25 MHz, pin in the middle of the west edge) each drive a tree inside
+the block. ``rx_clk`` is asynchronous to ``clk``: the top must not time
+paths between them, and every crossing is bounded inside the block. The
+top's tree must balance its registers against the block's, whose mean clock
+arrival, from the block's clock pin driven by the budget's driving cell, is
+given below.
+
+========== ============== ============== ====================================
+clock      SS             FF             skew at port registers (SS)
+========== ============== ============== ====================================
+``clk``    222.9 ps       131.9 ps       36.9 ps (limit 55.6 ps, 5%)
+``rx_clk`` 202.5 ps       124.1 ps       6.3 ps
+========== ============== ============== ====================================
+
+The arrivals come from the flat timing of the hand-off's netlist and SPEF
+(``make check-parent-timing``, commit 51aaba4), the skews from the sign-off
+of commit 2502b47. The models carry the same insertion as the minimum and
+maximum clock tree paths of their clock pins. A top timed with ideal
+clocks gets that insertion taken off every arc, so the top must be timed
+with propagated clocks.
+
+The models' setup and hold arcs carry the block's 5% of on-chip variation,
+but their clock-to-output arcs do not. The top must therefore derate the
+block's delay arcs itself, as it does for the memories:
+
+.. code-block:: tcl
+
+   set_timing_derate -early -cell_delay 0.95 [get_lib_cells */iport]
+   set_timing_derate -late -cell_delay 1.05 [get_lib_cells */iport]
+
+The output arcs also seem to index their load by the whole net, the
+block's own port wire included, while the top's timer gives them its
+external load alone. The load axis of ``credit_ready`` starts at 6.2 fF,
+and the slow model, derated, leaves it 16.8 ps earlier than flat timing
+does. Looked up at 16.2 fF, the 10 fF of the budget on top of the axis's
+first point, the same table gives the flat arrival within 1 ps. Its setup
+slack is 350.8 ps flat, so the top loses nothing by it today, but the views
+must be mended before that budget is spent.
+
+Port budgets count from the mean clock arrival at the block's registers and
+hold at every corner. The top may spend the delay below outside the block,
+with the drivers and loads that the block was closed against: every input
+driven by a ``BUFx4_ASAP7_75t_L`` and every output loaded with 10 fF.
+
+=============== =========== ========== =========== ===================================
+interface       clock       direction  budget      pins
+=============== =========== ========== =========== ===================================
+link            ``rx_clk``  in         576 ps      ``link_*``
+credit return   ``clk``     out        444 ps      ``credit_*``
+credit bus      ``clk``     in         500 ps      ``cbus_*``
+allocator       ``clk``     in, out    722 ps      ``alloc_*``
+crossbar        ``clk``     out        722 ps      ``xbar_*``
+scan            the chain's in, out    30% of the  ``scan_in``, ``scan_out``
+                                       period
+=============== =========== ========== =========== ===================================
+
+Every hold budget is 0 ps: data may change at the mean clock arrival and
+not before. The resets (``rst_n``, ``rx_rst_n``) are asynchronous and are
+bounded to 1,111 ps from the pin.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released inside the block in
+step with its own clock, and must last at least four cycles of both clocks
+while the other clock keeps running. What the ports show follows the
+interface specification's section Resets:
+
+================ ================ =================================================================
+reset            domain           ports while it is asserted
+================ ================ =================================================================
+``rx_rst_n``     ``rx_clk``       ``credit_ready`` 0, link words discarded and the FIFO emptied, while
+                                  buffered packets are still requested and sent on the crossbar
+``rst_n``        ``clk``          ``credit_ready`` 0, ``alloc_in_reset`` 1 and every other functional
+                                  output 0, with grants ignored
+================ ================ =================================================================
+
+After either reset, ``credit_ready`` stays 0 for at least 256 core cycles
+(284 ns) from its fall. After a core reset, the allocator must drop the
+port's requests and grants and close any packet that the port left open at
+the crossbar while ``alloc_in_reset`` is 1, and the first request comes no
+earlier than the second cycle after it falls.
+
+Scan
+----
+
+The block has eight scan chains, each on one clock, from ``scan_in[i]`` to
+``scan_out[i]``:
+
+========== ========== ================
+chains     clock      flops a chain
+========== ========== ================
+0 to 5     ``clk``    1,505 or 1,506
+6 and 7    ``rx_clk`` 1,196 and 1,197
+========== ========== ================
+
+``scan_en`` at 1 selects the chains and enables every clock gate, and
+``test_mode`` at 1 bypasses the reset synchronizers. Both are 0 in
+functional operation, and the timing models assume so. The kit's scan flop
+has an inverted output only, so the data inverts at every flop of a chain.
+Shift runs at 100 MHz on both clocks, with 30% of the period as the
+budget of each scan port. The eight reset synchronizer flops are not on a
+chain.
+
+Network rules
+-------------
+
+The block relies on the switch and the network to keep these rules:
+
+* Output VC. A packet moves one VC up at every network hop, and
+  ``NUM_VCS`` (8) covers the six hops of a route by destination. The
+  switch sends each word on the next link on the VC that ``xbar_vc`` gives
+  (interface specification, section Output VC).
+* Configuration. Only the port that receives a request consumes it, so a
+  network port of a remote switch is configured by a listed packet of up to
+  four output ports (section Configuration).
+* Link round trip. From a fall of ``credit_ready`` at the block's pin to the
+  last word that the upstream sent before it saw the fall, at most 256 ns
+  (section Credit flow).
+* Allocator. Grants of one VC come in request order, at most three granted
+  packets of the port have not left, and the port's throughput holds while
+  each grant comes at most three cycles after its request and after the
+  tail that freed its place (sections Grants and Throughput). Slower grants
+  cost throughput, not correctness.
+
+Checks of the views
+-------------------
+
+``make check-views`` holds the abstract to the layout and the netlist: the
+same signal pins and directions as the netlist's ports, every pin shape
+holding the GDS label of its name on its layer and every label on a pin,
+the same outline, and no shape above M7. On the views of commit 51aaba4 it
+passes: 633 signal pins, 835 pin shapes with their labels, 116.748 x
+184.140 um on both, and shapes on M1 to M7 and the threshold layers only.
+
+``make check-parent-timing`` builds a parent (``iport_pair``, written by
+``scripts/make_parent.py`` from the abstract) with two copies placed side by
+side in R0 and a flop outside every interface pin of both, a launch flop and
+a ``BUFx4_ASAP7_75t_L`` ahead of each input and a capture flop behind 10 fF
+on each output. It reads the models at SS and at FF, each in its own
+session, with propagated clocks, the driving cell on the copies' clock pins
+and the delay derate above. The outside flops' latencies are set so that
+each interface spends exactly its budget outside the first copy, counted
+from the reference register that the block's own constraints chose. The
+slack of each interface, setup and hold, must not be negative and must come
+within 10 ps of the flat timing of the hand-off's netlist and SPEF with the
+functional constraints. The parent drives each input through a real buffer
+where flat timing adds only the load-dependent part of the driving cell's
+delay (2.5 ps on the link), and the model's tables are interpolated at the
+parent's slews and loads, which leaves a few ps.
+
+============= ==== ====== ====== ====== ====== ====== ====== ====== ======
+..                 setup at SS          hold at SS           FF difference
+------------------ -------------------- -------------------- -------------
+interface     dir  parent flat   diff   parent flat   diff   setup  hold
+============= ==== ====== ====== ====== ====== ====== ====== ====== ======
+link          in   467.8  463.0  +4.8   39.1   43.9   -4.8   +3.3   -3.7
+credit bus    in   349.5  344.7  +4.8   61.7   65.6   -3.9   +3.7   -3.4
+allocator     in   109.8  104.8  +5.0   64.7   65.1   -0.4   +3.9   -3.4
+allocator     out  188.5  189.3  -0.8   110.0  107.5  +2.4   -2.1   +2.5
+crossbar      out  172.2  172.9  -0.8   109.6  106.8  +2.8   -2.1   +2.6
+credit return out  367.6  350.8  +16.8  147.1  146.0  +1.1   +8.4   +2.7
+============= ==== ====== ====== ====== ====== ====== ====== ====== ======
+
+Slack and differences are in ps, the parent's less the flat timing's.
+The check fails on the setup of ``credit_ready`` at SS, for the reason given
+under Clocks and timing. Without the delay derate every output differed by
+8 to 40 ps. ``make check-parent-timing-test`` requires the check to fail on
+a slow model whose link pins need 60 ps more setup, which it does (link
+setup at SS 55.2 ps worse than flat).
+
+Neither check covers the following:
+
+* One SPEF serves every corner. The kit has one set of extraction rules, so
+  the flow, the models and sign-off all use the same wires at SS, TT and FF.
+  A kit with corner rules would need one SPEF and one model session each.
+* The memories have typical views at every corner, so the models' FF and SS
+  figures hold typical memory timing behind the 10% derate. The port paths
+  do not pass through a memory.
+* The TT model, shift mode and the scan ports are not timed in the parent,
+  and the parent has no routing, so its own wires are left out.
+* The models leave out exceptions with ``-through`` or ``-to``. The block's
+  exceptions are the clock crossings and resets inside it, which no port
+  path uses.
+* The abstract has no antenna figures, and the memories are empty cells in
+  the GDS, so the chip's DRC, LVS and antenna checks cannot see into them.
