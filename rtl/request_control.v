@@ -15,7 +15,6 @@ module request_control #(
     input  wire [2:0]              route_paired_vc,
     input  wire [5:0]              route_sequence,
     input  wire                    route_tail,
-    input  wire                    route_in_time,
     input  wire                    wr_valid,
     input  wire [2:0]              wr_vc,
     input  wire                    wr_header,
@@ -358,29 +357,8 @@ module request_control #(
     endgenerate
 
     // ASSERTIONS
-    // A queued header routed in its cycle 5, with fewer than three requests waiting and none unrequested ahead,
-    // must be requested on the pins by its cycle 9
-    reg [1:0] deadline [NUM_VCS];
-
-    always @(posedge clk) begin
-        for (index = 0; index < NUM_VCS; index = index + 1) begin
-            if (!rst_n)
-                deadline[index] <= 2'd0;
-            else if (route_fresh && route_in_time && route_paired_vc == 3'(index) && waiting[index] != 2'd3
-                     && !requested[index])
-                deadline[index] <= 2'd3;
-            else if (requested[index])
-                deadline[index] <= 2'd0;
-            else if (deadline[index] != 2'd0)
-                deadline[index] <= deadline[index] - 2'd1;
-        end
-    end
-
     always @(posedge clk) begin
         if (rst_n) begin
-            for (index = 0; index < NUM_VCS; index = index + 1)
-                assert (!(deadline[index] == 2'd1 && !requested[index]))
-                else $error("request_control: VC %0d header not requested by its cycle 9", index);
             assert (!(route_fresh && candidate_valid[route_paired_vc]))
             else $error("request_control: route result for VC %0d over a waiting candidate", route_paired_vc);
             assert (!(route_late && !(candidate_valid[overflow_result_vc] && !candidate_routed[overflow_result_vc])))

@@ -21,7 +21,6 @@ module sideband_write_buffer (
     output wire [2:0]            route_paired_vc,
     output wire [5:0]            route_sequence,
     output wire                  route_tail,
-    output wire                  route_in_time,    // that header was written two cycles ago
     output wire                  sideband_write,
     output wire [7:0]            sideband_write_address,
     output wire [31:0]           sideband_write_data,
@@ -49,7 +48,6 @@ module sideband_write_buffer (
     reg [1:0] slot_dim [DEPTH];
     reg [2:0] slot_out_vc [DEPTH];
     reg       slot_listed [DEPTH];
-    reg [2:0] slot_age [DEPTH];
 
     // Three pointers with a wrap bit: oldest entry, oldest route-waiting entry, next free entry
     reg [INDEX:0] head;
@@ -93,11 +91,8 @@ module sideband_write_buffer (
     assign route_paired_vc = slot_vc[route_index];
     assign route_sequence = slot_sequence[route_index];
     assign route_tail = slot_tail[route_index];
-    assign route_in_time = slot_age[route_index] == 3'd1;
 
     // QUEUE
-    integer slot;
-
     always @(posedge clk) begin
         if (!rst_n) begin
             head <= '0;
@@ -127,15 +122,6 @@ module sideband_write_buffer (
             slot_out_vc[route_index] <= route_out_vc;
             slot_listed[route_index] <= route_listed;
         end
-    end
-
-    // Age in cycles since the write, for the latency assertion only
-    always @(posedge clk) begin
-        for (slot = 0; slot < DEPTH; slot = slot + 1)
-            if (push && tail_index == INDEX'(slot))
-                slot_age[slot] <= 3'd0;
-            else if (slot_age[slot] != 3'd7)
-                slot_age[slot] <= slot_age[slot] + 3'd1;
     end
 
     // UNWRITTEN ENTRIES

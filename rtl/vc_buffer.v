@@ -116,7 +116,6 @@ module vc_buffer #(
     wire [2:0]       route_paired_vc;
     wire [5:0]       route_sequence;
     wire             route_tail;
-    wire             route_in_time;
     wire             sideband_write;
     wire [7:0]       sideband_write_address;
     wire [31:0]      sideband_write_data;
@@ -150,7 +149,6 @@ module vc_buffer #(
         .route_paired_vc        (route_paired_vc),
         .route_sequence         (route_sequence),
         .route_tail             (route_tail),
-        .route_in_time          (route_in_time),
         .sideband_write         (sideband_write),
         .sideband_write_address (sideband_write_address),
         .sideband_write_data    (sideband_write_data),
@@ -277,7 +275,6 @@ module vc_buffer #(
         .route_paired_vc   (route_paired_vc),
         .route_sequence    (route_sequence),
         .route_tail        (route_tail),
-        .route_in_time     (route_in_time),
         .wr_valid          (wr_valid),
         .wr_vc             (wr_vc),
         .wr_header         (wr_header),

@@ -57,11 +57,6 @@ module = "request_control"
 text = ["(open_length[index] == 6'd63) ? 6'd63"]
 reason = "the length is counted only for a packet not yet requested, which cannot leave, so at most R - 1 (41 at six VCs) of its words are buffered and the count never reaches 63"
 
-[[coverage.exclude]]
-module = "request_control"
-text = ["route_fresh && route_in_time && route_paired_vc", "else if (deadline[index] != 2'd0)"]
-reason = "the counter serves only the nine-cycle assertion; a queue result that arrives in its cycle 5 is requested at once, so the counter is never armed"
-
 # CLOCK DOMAIN CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
