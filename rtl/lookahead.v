@@ -9,8 +9,13 @@ module lookahead #(
     output wire                    sideband_read,
     output wire [7:0]              sideband_address,
     input  wire [18:0]             sideband_data,
-    input  wire [7:0]              pending_valid,    // entries still in the write buffer
-    input  wire [7:0][7:0]         pending_address,
+    output wire                    returning,        // the read in flight returns its entry
+    output wire [7:0]              returning_address,
+    input  wire                    buffer_taken,     // from the write buffer instead of the memory
+    input  wire                    buffer_refused,   // a queued header whose route has not come
+    input  wire [18:0]             buffer_entry,
+    input  wire                    route_paired,     // a queued header of route_paired_vc is routed
+    input  wire [2:0]              route_paired_vc,
     input  wire                    first_valid,      // VCs of the three granted packets
     input  wire [2:0]              first_vc,
     input  wire                    second_valid,
@@ -49,9 +54,10 @@ module lookahead #(
     wire [NUM_VCS-1:0][7:0] read_pointer;
 
     // Read in flight, whose entry returns in the next cycle
-    reg       flight;
-    reg [2:0] flight_vc;
-    reg [7:0] flight_address;
+    reg         flight;
+    reg  [2:0]  flight_vc;
+    reg  [7:0]  flight_address;
+    wire [18:0] entry_data;
 
     // READ CHOICE
     // A VC about to send, granted or with a request waiting, comes first while it has fewer than two entries
@@ -121,7 +127,7 @@ module lookahead #(
     // selects between two finished choices, to keep it off the long path.
     wire       second_missing = second_valid && !second_same_vc && eligible[second_vc]
                              && (committed[second_vc] == COUNT'(0));
-    wire       tail_returning = flight && (flight_vc == first_vc) && sideband_data[4];
+    wire       tail_returning = event_valid && (flight_vc == first_vc) && entry_data[4];
     reg  [2:0] other_choice;
 
     always @(*) begin
@@ -149,29 +155,29 @@ module lookahead #(
     assign sideband_read = choice_valid;
     assign sideband_address = read_pointer[choice];
 
-    // UNWRITTEN ENTRIES
-    // A queued header's entry is written with its route, so a VC whose next entry is still in the write
-    // buffer, or is written in this cycle, is not read. Each VC's next address is compared in parallel.
-    wire [NUM_VCS-1:0] unwritten;
-
     // RETURNED ENTRY
     // Bits 3:0 count, 4 tail, 5 header, 6 routed, 12:7 route port, 14:13 route dimension, 17:15 output VC,
-    // 18 listed
-    wire rewind = flight && event_hold;
+    // 18 listed. A queued header still in the write buffer returns from there. One whose route has not
+    // come is read again once it has, and its VC stops until then.
+    wire rewind = flight && (buffer_refused || event_hold);
     wire cancel = rewind && choice_valid && (choice == flight_vc);
 
-    assign event_valid = flight;
+    assign entry_data = buffer_taken ? buffer_entry : sideband_data;
+    assign returning = flight;
+    assign returning_address = flight_address;
+
+    assign event_valid = flight && !buffer_refused;
     assign event_vc = flight_vc;
-    assign event_header = sideband_data[5];
-    assign event_tail = sideband_data[4];
-    assign event_routed = sideband_data[6];
-    assign event_port = sideband_data[12:7];
-    assign event_dim = sideband_data[14:13];
-    assign event_out_vc = sideband_data[17:15];
-    assign event_listed = sideband_data[18];
+    assign event_header = entry_data[5];
+    assign event_tail = entry_data[4];
+    assign event_routed = entry_data[6];
+    assign event_port = entry_data[12:7];
+    assign event_dim = entry_data[14:13];
+    assign event_out_vc = entry_data[17:15];
+    assign event_listed = entry_data[18];
 
     wire       push = event_valid && !event_hold;
-    wire [5:0] push_entry = sideband_data[5:0];
+    wire [5:0] push_entry = entry_data[5:0];
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -202,10 +208,13 @@ module lookahead #(
             wire advanced = chosen && !rewound;
             wire pushed = push && returned;
             wire popped = pop && (pop_vc == 3'(vc));
+            wire refused = buffer_refused && returned;
+            wire routed = route_paired && (route_paired_vc == 3'(vc));
 
             reg [7:0] pointer;
             reg [5:0] unread;
             reg       paused;
+            reg       blocked;    // next entry waits for its route
             reg [5:0]       queue [DEPTH];
             reg [INDEX-1:0] first;
             reg [INDEX-1:0] last;
@@ -219,19 +228,15 @@ module lookahead #(
             // The read in flight counts toward the queue
             assign committed[vc] = count + COUNT'(returned);
             assign short_queue[vc] = committed[vc] < COUNT'(2);
-            assign eligible[vc] = (unread != 6'd0) && (committed[vc] < COUNT'(DEPTH)) && !paused && !unwritten[vc]
+            assign eligible[vc] = (unread != 6'd0) && (committed[vc] < COUNT'(DEPTH)) && !paused && !blocked
                                && !scan_stop[vc];
-            assign unwritten[vc] = |(pending_valid & {
-                pending_address[7] == pointer, pending_address[6] == pointer,
-                pending_address[5] == pointer, pending_address[4] == pointer,
-                pending_address[3] == pointer, pending_address[2] == pointer,
-                pending_address[1] == pointer, pending_address[0] == pointer});
 
             always @(posedge clk) begin
                 if (!rst_n) begin
                     pointer <= FIRST;
                     unread <= 6'd0;
                     paused <= 1'b0;
+                    blocked <= 1'b0;
                     first <= INDEX'(0);
                     last <= INDEX'(0);
                     count <= COUNT'(0);
@@ -246,6 +251,12 @@ module lookahead #(
                         paused <= 1'b0;
                     else if (rewound && event_pause)
                         paused <= 1'b1;
+
+                    // Routes come in queue order, so the next one of this VC is the entry it waits for
+                    if (routed)
+                        blocked <= 1'b0;
+                    else if (refused)
+                        blocked <= 1'b1;
 
                     if (popped)
                         first <= first_next;

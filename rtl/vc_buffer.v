@@ -119,17 +119,25 @@ module vc_buffer #(
     wire             sideband_write;
     wire [7:0]       sideband_write_address;
     wire [31:0]      sideband_write_data;
-    wire [7:0]       pending_valid;
-    wire [7:0][7:0]  pending_address;
     wire             entry_written;
+    wire             returning;
+    wire [7:0]       returning_address;
+    wire             event_hold;
+    wire             buffer_taken;
+    wire             buffer_refused;
+    wire [18:0]      buffer_entry;
+    wire             entry_dropped;
     wire             sideband_read;
     wire [7:0]       sideband_read_address;
     wire [31:0]      sideband_read_data;
     wire [12:0]      sideband_spare_unused = sideband_read_data[31:19];
 
-    sideband_write_buffer u_sideband_buffer (
+    sideband_write_buffer #(
+        .NUM_VCS (NUM_VCS)
+    ) u_sideband_buffer (
         .clk                    (clk),
         .rst_n                  (rst_n),
+        .scan_en                (scan_en),
         .wr_valid               (wr_valid),
         .wr_vc                  (wr_vc),
         .wr_count               (wr_count),
@@ -152,9 +160,14 @@ module vc_buffer #(
         .sideband_write         (sideband_write),
         .sideband_write_address (sideband_write_address),
         .sideband_write_data    (sideband_write_data),
-        .pending_valid          (pending_valid),
-        .pending_address        (pending_address),
-        .entry_written          (entry_written)
+        .entry_written          (entry_written),
+        .read_valid             (returning),
+        .read_address           (returning_address),
+        .read_kept              (!event_hold),
+        .read_taken             (buffer_taken),
+        .read_refused           (buffer_refused),
+        .taken_entry            (buffer_entry),
+        .entry_dropped          (entry_dropped)
     );
 
     sideband_mem u_sideband (
@@ -188,7 +201,6 @@ module vc_buffer #(
     wire [1:0]              event_dim;
     wire [2:0]              event_out_vc;
     wire                    event_listed;
-    wire                    event_hold;
     wire                    event_pause;
     wire [NUM_VCS-1:0]      resume;
     wire [NUM_VCS-1:0]      scan_stop;
@@ -218,8 +230,13 @@ module vc_buffer #(
         .sideband_read    (sideband_read),
         .sideband_address (sideband_read_address),
         .sideband_data    (sideband_read_data[18:0]),
-        .pending_valid    (pending_valid),
-        .pending_address  (pending_address),
+        .returning        (returning),
+        .returning_address (returning_address),
+        .buffer_taken     (buffer_taken),
+        .buffer_refused   (buffer_refused),
+        .buffer_entry     (buffer_entry),
+        .route_paired     (route_paired),
+        .route_paired_vc  (route_paired_vc),
         .first_valid      (first_valid),
         .first_vc         (first_vc),
         .second_valid     (second_valid),
@@ -502,10 +519,12 @@ module vc_buffer #(
     );
 
     // ASSERTIONS
-    // Shadow of which sideband entries hold the entry of the word now in their slot
+    // Shadows of which sideband entries hold the entry of the word now in their slot, and of which words
+    // had their entry taken from the write buffer and kept
     localparam REGION = 256 / NUM_VCS;
 
     reg [255:0]     entry_current;
+    reg [255:0]     entry_kept;
     reg [255:0]     slot_held;
     reg             read_current;
     reg             left_valid;
@@ -516,6 +535,7 @@ module vc_buffer #(
     always @(posedge clk) begin
         if (!rst_n) begin
             entry_current <= 256'd0;
+            entry_kept <= 256'd0;
             slot_held <= 256'd0;
             read_current <= 1'b0;
             left_valid <= 1'b0;
@@ -531,6 +551,10 @@ module vc_buffer #(
                 entry_current[write_address] <= !(wr_header && wr_queued);
             if (entry_written)
                 entry_current[sideband_write_address] <= 1'b1;
+            if (wr_valid)
+                entry_kept[write_address] <= 1'b0;
+            if (entry_dropped)
+                entry_kept[returning_address] <= 1'b1;
             read_current <= entry_current[sideband_read_address];
         end
     end
@@ -548,8 +572,11 @@ module vc_buffer #(
         if (rst_n) begin
             assert (!(entry_written && !slot_held[sideband_write_address]))
             else $error("vc_buffer: sideband entry written for a slot whose word has left");
-            assert (!(event_valid && !read_current))
-            else $error("vc_buffer: sideband entry on VC %0d read before it was written", event_vc);
+            assert (!(event_valid && !buffer_taken && !read_current))
+            else $error("vc_buffer: sideband entry on VC %0d read before it was written or taken", event_vc);
+            assert (!(event_valid && entry_kept[returning_address]))
+            else $error("vc_buffer: entry on VC %0d read again after it was taken and kept, its write dropped",
+                        event_vc);
             assert (!(wr_valid && region_words[wr_vc] == 6'(REGION)))
             else $error("vc_buffer: arrival dropped, region of VC %0d is full", wr_vc);
             assert (!(wr_valid && wr_closing && !(wr_tail && !wr_header && wr_count == 4'd0)))
