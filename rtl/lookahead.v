@@ -78,13 +78,16 @@ module lookahead #(
     // The leaving packet's VC gives up its first pick once the entry of its tail is at the front, because
     // the packet needs no more entries. Otherwise a run of single-word packets keeps the next granted VC
     // from reading its header entry in time to start after that tail. It keeps the pick when the next
-    // granted packet is its own, which then needs its entries one a cycle as well.
+    // granted packet is its own, which then needs its entries one a cycle as well. With no next grant
+    // seen yet it also keeps the pick while it has a request waiting, because that grant is most likely
+    // its own and arrives a cycle later.
     wire                    second_same_vc = second_valid && (second_vc == first_vc);
     wire                    first_ending = first_valid && head_ready[first_vc] && head_entry[first_vc][4];
-    wire [NUM_VCS-1:0]      ending_mask = first_ending ? (first_mask & ~second_mask) : {NUM_VCS{1'b0}};
+    wire                    first_yields = first_ending && !second_same_vc && (second_valid || !requested[first_vc]);
+    wire [NUM_VCS-1:0]      ending_mask = first_yields ? first_mask : {NUM_VCS{1'b0}};
     wire [NUM_VCS-1:0]      urgent = eligible & sending & short_queue & ~ending_mask;
     wire                    first_urgent = first_valid && eligible[first_vc] && (committed[first_vc] < COUNT'(3))
-                                        && (!first_ending || second_same_vc);
+                                        && !first_yields;
     wire                    second_urgent = |(urgent & second_mask);
     wire [2:0]              rotated;
     wire                    choice_valid;
