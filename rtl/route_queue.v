@@ -1,5 +1,7 @@
-// Four-entry queue of headers waiting for a route table lookup.
-module route_queue (
+// Queue of headers waiting for a route table lookup, as many as one VC region holds packets.
+module route_queue #(
+    parameter NUM_VCS = 8
+) (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        scan_en,
@@ -14,45 +16,60 @@ module route_queue (
     output reg         full
 );
 
-    localparam DEPTH = 4;
+    // R - 1 headers: the head register and the store behind it
+    localparam DEPTH = 256 / NUM_VCS - 1;
+    localparam STORE = DEPTH - 1;
+    localparam INDEX = $clog2(STORE);
+    localparam COUNT = $clog2(DEPTH + 1);
     localparam WIDTH = 31;
 
     // POINTERS
-    reg [1:0] write_pointer;
-    reg [1:0] read_pointer;
-    reg [2:0] count;
+    reg [INDEX-1:0] write_pointer;
+    reg [INDEX-1:0] read_pointer;
+    reg [COUNT-1:0] count;
 
     wire enqueue = push_valid && !push_taken;
-    wire [2:0] count_next = count + {2'd0, enqueue} - {2'd0, pop};
+    wire empty = count == COUNT'(0);
+    wire stored = count > COUNT'(1);
+    wire [COUNT-1:0] count_next = count + COUNT'(enqueue) - COUNT'(pop);
+
+    // The head register takes the oldest stored header at a pop, or the push when nothing is stored
+    wire head_from_store = pop && stored;
+    wire head_from_push = enqueue && (empty || (pop && !stored));
+    wire store_write = enqueue && !head_from_push;
+
+    function automatic [INDEX-1:0] following(input [INDEX-1:0] index);
+        following = (index == INDEX'(STORE - 1)) ? INDEX'(0) : index + INDEX'(1);
+    endfunction
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            write_pointer <= 2'd0;
-            read_pointer <= 2'd0;
-            count <= 3'd0;
+            write_pointer <= '0;
+            read_pointer <= '0;
+            count <= '0;
             full <= 1'b0;
         end else begin
-            if (enqueue)
-                write_pointer <= write_pointer + 2'd1;
-            if (pop)
-                read_pointer <= read_pointer + 2'd1;
+            if (store_write)
+                write_pointer <= following(write_pointer);
+            if (head_from_store)
+                read_pointer <= following(read_pointer);
             count <= count_next;
-            full <= (count_next == DEPTH);
+            full <= (count_next == COUNT'(DEPTH));
         end
     end
 
-    // ENTRIES
-    wire [DEPTH*WIDTH-1:0] entries;
+    // STORE
+    wire [STORE-1:0][WIDTH-1:0] entries;
 
     genvar index;
     generate
-        for (index = 0; index < DEPTH; index = index + 1) begin : slot
+        for (index = 0; index < STORE; index = index + 1) begin : slot
             wire entry_clk;
             reg [WIDTH-1:0] entry;
 
             clock_gate u_gate (
                 .clk         (clk),
-                .enable      (enqueue && write_pointer == index),
+                .enable      (store_write && write_pointer == INDEX'(index)),
                 .test_enable (scan_en),
                 .gated_clk   (entry_clk)
             );
@@ -60,23 +77,35 @@ module route_queue (
             always @(posedge entry_clk)
                 entry <= {push_vc, push_fields};
 
-            assign entries[WIDTH*index +: WIDTH] = entry;
+            assign entries[index] = entry;
         end
     endgenerate
 
     // HEAD
-    wire [WIDTH-1:0] head = entries[WIDTH*read_pointer +: WIDTH];
+    // The lookup issue reads the head from a register, so the store's multiplexer stays off that path
+    wire            head_clk;
+    reg [WIDTH-1:0] head;
 
-    assign head_valid = (count != 3'd0);
+    clock_gate u_head_gate (
+        .clk         (clk),
+        .enable      (head_from_store || head_from_push),
+        .test_enable (scan_en),
+        .gated_clk   (head_clk)
+    );
+
+    always @(posedge head_clk)
+        head <= head_from_store ? entries[read_pointer] : {push_vc, push_fields};
+
+    assign head_valid = !empty;
     assign head_fields = head[27:0];
     assign head_vc = head[30:28];
 
     // ASSERTIONS
     always @(posedge clk) begin
         if (rst_n) begin
-            assert (!(push_valid && count == DEPTH)) else $error("route queue: push while full");
-            assert (!(pop && count == 3'd0)) else $error("route queue: pop while empty");
-            assert (!(push_taken && count != 3'd0)) else $error("route queue: header passed a non-empty queue");
+            assert (!(push_valid && count == COUNT'(DEPTH))) else $error("route queue: push while full");
+            assert (!(pop && empty)) else $error("route queue: pop while empty");
+            assert (!(push_taken && !empty)) else $error("route queue: header passed a non-empty queue");
         end
     end
 

@@ -62,7 +62,9 @@ module route_unit #(parameter NUM_VCS = 8) (
     wire [27:0] queue_fields;
     wire [2:0]  queue_vc;
 
-    route_queue u_queue (
+    route_queue #(
+        .NUM_VCS (NUM_VCS)
+    ) u_queue (
         .clk         (clk),
         .rst_n       (rst_n),
         .scan_en     (scan_en),

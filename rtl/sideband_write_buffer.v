@@ -38,9 +38,10 @@ module sideband_write_buffer #(
 );
 
     // An entry lives from its header's write to its own sideband write, or until the look-ahead takes
-    // and keeps it. Routes pile up only while the route queue drains, so eight entries cover the queue
-    // of four, the decisions in flight and the routes that arrivals keep from the port.
-    localparam DEPTH = 8;
+    // and keeps it. Entries without a route are at most the R - 1 queued headers and three decisions in
+    // flight. A push leaves the port free for a routed entry at the head, so the buffer grows only
+    // while it holds no routed entry, and R + 2 entries suffice. One more is kept as a margin.
+    localparam DEPTH = 256 / NUM_VCS + 3;
     localparam INDEX = $clog2(DEPTH);
 
     // SIDEBAND ENTRY
