@@ -14,6 +14,7 @@ module grant_control #(
     input  wire [2:0]              request_push_out_vc,
     input  wire                    request_push_listed,
     output wire [NUM_VCS-1:0][1:0] waiting,           // requests sent and not yet granted
+    output wire [NUM_VCS-1:0]      grantable,         // one of them was on the pins before this cycle
     output wire                    first_valid,       // oldest granted packet
     output wire [2:0]              first_vc,
     output wire [1:0]              first_dim,
@@ -108,6 +109,7 @@ module grant_control #(
             // A request can be sent in the cycle its predecessor's grant is taken
             assign waiting[vc] = count + 2'(pushed) - 2'(popped);
             assign waiting_count[vc] = count;
+            assign grantable[vc] = place != 2'd0;
             assign oldest_port[vc] = entry[0][12:7];
             assign oldest_route[vc] = entry[0][6:0];
         end

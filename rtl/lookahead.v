@@ -36,6 +36,7 @@ module lookahead #(
     input  wire [NUM_VCS-1:0]      resume,
     input  wire [NUM_VCS-1:0]      scan_stop,
     input  wire [NUM_VCS-1:0]      requested,        // VCs with a request waiting for its grant
+    input  wire [NUM_VCS-1:0]      grantable,        // and one that can be granted on the pins now
     input  wire                    pop,
     input  wire [2:0]              pop_vc,
     output wire [NUM_VCS-1:0]      head_ready,
@@ -62,39 +63,59 @@ module lookahead #(
     // READ CHOICE
     // A VC about to send, granted or with a request waiting, comes first while it has fewer than two entries
     // queued, or three for the leaving packet's VC, which uses one a cycle: the leaving packet's VC, then the
-    // next granted one, then the others in turn. After that the
-    // leaving packet's VC, the next granted VC, VCs with requests waiting and the rest, each group in turn
-    // from the VC after the last read.
+    // next granted one, then the one granted after it, then VCs whose next packet may be granted now and
+    // has no entry read, then the others in turn. A VC whose packet has its tail queued needs no more
+    // entries for it and steps back. After that the leaving packet's VC, the next granted VC, VCs with
+    // requests waiting and the rest, each group in turn from the VC after the last read.
     wire [NUM_VCS-1:0][COUNT-1:0] committed;
     wire [NUM_VCS-1:0]      short_queue;
+    wire [NUM_VCS-1:0]      tail_queued;
     reg  [2:0]              last_vc;
     wire [NUM_VCS-1:0]      first_mask = first_valid ? (NUM_VCS'(1) << first_vc) : {NUM_VCS{1'b0}};
     wire [NUM_VCS-1:0]      second_mask = second_valid ? (NUM_VCS'(1) << second_vc) : {NUM_VCS{1'b0}};
     wire [NUM_VCS-1:0]      third_mask = third_valid ? (NUM_VCS'(1) << third_vc) : {NUM_VCS{1'b0}};
     wire [NUM_VCS-1:0]      sending = first_mask | second_mask | third_mask | requested;
-    wire                    first_wants = |(eligible & first_mask);
-    wire                    second_wants = |(eligible & second_mask);
 
-    // The leaving packet's VC gives up its first pick once the entry of its tail is at the front, because
+    // The leaving packet's VC gives up its first pick once the entry of its tail is queued, because
     // the packet needs no more entries. Otherwise a run of single-word packets keeps the next granted VC
     // from reading its header entry in time to start after that tail. It keeps the pick when the next
     // granted packet is its own, which then needs its entries one a cycle as well. With no next grant
     // seen yet it also keeps the pick while it has a request waiting, because that grant is most likely
-    // its own and arrives a cycle later.
+    // its own and arrives a cycle later. It gives the pick up after all to a VC that may be granted now
+    // and has no entry read, unless its own next packet is waiting for its second entry.
     wire                    second_same_vc = second_valid && (second_vc == first_vc);
-    wire                    first_ending = first_valid && head_ready[first_vc] && head_entry[first_vc][4];
-    wire                    first_yields = first_ending && !second_same_vc && (second_valid || !requested[first_vc]);
+    wire [NUM_VCS-1:0]      headless;
+    wire                    header_missing = |(headless & ~first_mask);
+    wire                    first_ending = first_valid && tail_queued[first_vc];
+    wire [NUM_VCS-1:0]      second_needed;
+    wire                    first_yields = first_ending && !second_same_vc
+                                        && (second_valid || !requested[first_vc]
+                                            || (header_missing && !second_needed[first_vc]));
     wire [NUM_VCS-1:0]      ending_mask = first_yields ? first_mask : {NUM_VCS{1'b0}};
-    wire [NUM_VCS-1:0]      urgent = eligible & sending & short_queue & ~ending_mask;
+
+    // The next granted packet steps back in the same way once its tail is queued, so that the packet granted
+    // after it reads its header in time, unless that packet is on the same VC
+    wire                    second_apart = second_valid && !second_same_vc && !(third_valid && third_vc == second_vc);
+    wire                    second_ending = second_apart && tail_queued[second_vc];
+    wire [NUM_VCS-1:0]      second_ending_mask = second_ending ? second_mask : {NUM_VCS{1'b0}};
+    wire [NUM_VCS-1:0]      covered = tail_queued & ~first_mask & ~second_mask;
+    wire [NUM_VCS-1:0]      urgent = eligible & sending & short_queue & ~ending_mask & ~second_ending_mask & ~covered;
+
+    // Past the tail of its granted packet a VC reads only for a request waiting
+    wire                    first_wants = |(eligible & first_mask) && (!first_ending || requested[first_vc]);
+    wire                    second_wants = |(eligible & second_mask) && (!second_ending || requested[second_vc]);
     wire                    first_urgent = first_valid && eligible[first_vc] && (committed[first_vc] < COUNT'(3))
                                         && !first_yields;
     wire                    second_urgent = |(urgent & second_mask);
+    wire                    third_urgent = |(urgent & third_mask);
     wire [2:0]              rotated;
     wire                    choice_valid;
     wire [2:0]              rotated_urgent;
     wire                    urgent_valid;
     wire [2:0]              rotated_waiting;
     wire                    waiting_valid;
+    wire [2:0]              rotated_headless;
+    wire                    headless_valid;
     wire                    preferred = |(eligible & sending);
     reg  [2:0]              choice;
 
@@ -118,6 +139,15 @@ module lookahead #(
 
     round_robin #(
         .NUM_VCS (NUM_VCS)
+    ) u_headless_rotation (
+        .request (headless),
+        .last    (last_vc),
+        .choice  (rotated_headless),
+        .valid   (headless_valid)
+    );
+
+    round_robin #(
+        .NUM_VCS (NUM_VCS)
     ) u_waiting_rotation (
         .request (eligible & requested),
         .last    (last_vc),
@@ -126,16 +156,24 @@ module lookahead #(
     );
 
     // The leaving packet's VC also gives up its pick while the entry of its tail returns from the memory,
-    // if the next granted packet is on another VC and has no entry read yet. The memory output only
-    // selects between two finished choices, to keep it off the long path.
+    // if the next granted packet is on another VC and has no entry read yet, and the next granted VC
+    // likewise for the packet granted after it. The returning entry only selects between finished
+    // choices, to keep the memory output off the long path.
     wire       second_missing = second_valid && !second_same_vc && eligible[second_vc]
                              && (committed[second_vc] == COUNT'(0));
     wire       tail_returning = event_valid && (flight_vc == first_vc) && entry_data[4];
+    wire       third_missing = second_apart && third_valid && (third_vc != first_vc) && eligible[third_vc]
+                            && short_queue[third_vc];
+    wire       second_tail_returning = event_valid && (flight_vc == second_vc) && entry_data[4];
     reg  [2:0] other_choice;
 
     always @(*) begin
         if (second_urgent)
             other_choice = second_vc;
+        else if (third_urgent)
+            other_choice = third_vc;
+        else if (headless_valid)
+            other_choice = rotated_headless;
         else if (urgent_valid)
             other_choice = rotated_urgent;
         else if (first_wants)
@@ -151,6 +189,8 @@ module lookahead #(
     always @(*) begin
         if (first_urgent && !(second_missing && tail_returning))
             choice = first_vc;
+        else if (second_urgent && third_missing && second_tail_returning)
+            choice = third_vc;
         else
             choice = other_choice;
     end
@@ -222,6 +262,8 @@ module lookahead #(
             reg [INDEX-1:0] first;
             reg [INDEX-1:0] last;
             reg [COUNT-1:0] count;
+            reg [COUNT-1:0] tails;
+            reg             last_tail;    // the newest entry queued is a tail
             reg [5:0]       front;    // copy of the oldest entry, seen by the word choice without the queue multiplexer
 
             wire             landing = pushed && (count - COUNT'(popped) == COUNT'(0));
@@ -243,6 +285,8 @@ module lookahead #(
                     first <= INDEX'(0);
                     last <= INDEX'(0);
                     count <= COUNT'(0);
+                    tails <= COUNT'(0);
+                    last_tail <= 1'b0;
                 end else begin
                     if (rewound)
                         pointer <= flight_address;
@@ -266,6 +310,9 @@ module lookahead #(
                     if (pushed)
                         last <= last_next;
                     count <= count + COUNT'(pushed) - COUNT'(popped);
+                    tails <= tails + COUNT'(pushed && push_entry[4]) - COUNT'(popped && front[4]);
+                    if (pushed)
+                        last_tail <= push_entry[4];
                 end
             end
 
@@ -282,6 +329,18 @@ module lookahead #(
             assign head_ready[vc] = count != COUNT'(0);
             assign head_entry[vc] = front;
             assign queue_full[vc] = count == COUNT'(DEPTH);
+            assign tail_queued[vc] = tails != COUNT'(0);
+
+            // The next packet to be granted has no entry read, and its grant may be on the pins now
+            wire [1:0] granted = 2'(first_mask[vc]) + 2'(second_mask[vc]) + 2'(third_mask[vc]);
+
+            assign headless[vc] = eligible[vc] && grantable[vc] && !returned
+                               && (count == COUNT'(0) || (last_tail && tails == COUNT'(granted)));
+
+            // A tail at the front and the next packet's header behind it, which needs its second entry next.
+            // A header still returning is taken as such, to keep the memory output off this path.
+            assign second_needed[vc] = (count != COUNT'(0)) && front[4] && (committed[vc] == COUNT'(2))
+                                    && (returned || !last_tail);
         end
     endgenerate
 

@@ -206,6 +206,7 @@ module vc_buffer #(
     wire [NUM_VCS-1:0]      scan_stop;
     wire [NUM_VCS-1:0][1:0] waiting;
     wire [NUM_VCS-1:0]      requests_waiting;
+    wire [NUM_VCS-1:0]      grantable;
 
     genvar lane;
     generate
@@ -257,6 +258,7 @@ module vc_buffer #(
         .resume           (resume),
         .scan_stop        (scan_stop),
         .requested        (requests_waiting),
+        .grantable        (grantable),
         .pop              (entry_pop),
         .pop_vc           (entry_pop_vc),
         .head_ready       (head_ready),
@@ -354,6 +356,7 @@ module vc_buffer #(
         .request_push_out_vc (request_push_out_vc),
         .request_push_listed (request_push_listed),
         .waiting           (waiting),
+        .grantable         (grantable),
         .first_valid       (first_valid),
         .first_vc          (first_vc),
         .first_dim         (first_dim),
