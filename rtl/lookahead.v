@@ -9,8 +9,13 @@ module lookahead #(
     output wire                    sideband_read,
     output wire [7:0]              sideband_address,
     input  wire [18:0]             sideband_data,
-    input  wire [7:0]              pending_valid,    // entries still in the write buffer
-    input  wire [7:0][7:0]         pending_address,
+    output wire                    returning,        // the read in flight returns its entry
+    output wire [7:0]              returning_address,
+    input  wire                    buffer_taken,     // from the write buffer instead of the memory
+    input  wire                    buffer_refused,   // a queued header whose route has not come
+    input  wire [18:0]             buffer_entry,
+    input  wire                    route_paired,     // a queued header of route_paired_vc is routed
+    input  wire [2:0]              route_paired_vc,
     input  wire                    first_valid,      // VCs of the three granted packets
     input  wire [2:0]              first_vc,
     input  wire                    second_valid,
@@ -31,6 +36,7 @@ module lookahead #(
     input  wire [NUM_VCS-1:0]      resume,
     input  wire [NUM_VCS-1:0]      scan_stop,
     input  wire [NUM_VCS-1:0]      requested,        // VCs with a request waiting for its grant
+    input  wire [NUM_VCS-1:0]      grantable,        // and one that can be granted on the pins now
     input  wire                    pop,
     input  wire [2:0]              pop_vc,
     output wire [NUM_VCS-1:0]      head_ready,
@@ -49,43 +55,67 @@ module lookahead #(
     wire [NUM_VCS-1:0][7:0] read_pointer;
 
     // Read in flight, whose entry returns in the next cycle
-    reg       flight;
-    reg [2:0] flight_vc;
-    reg [7:0] flight_address;
+    reg         flight;
+    reg  [2:0]  flight_vc;
+    reg  [7:0]  flight_address;
+    wire [18:0] entry_data;
 
     // READ CHOICE
     // A VC about to send, granted or with a request waiting, comes first while it has fewer than two entries
     // queued, or three for the leaving packet's VC, which uses one a cycle: the leaving packet's VC, then the
-    // next granted one, then the others in turn. After that the
-    // leaving packet's VC, the next granted VC, VCs with requests waiting and the rest, each group in turn
-    // from the VC after the last read.
+    // next granted one, then the one granted after it, then VCs whose next packet may be granted now and
+    // has no entry read, then the others in turn. A VC whose packet has its tail queued needs no more
+    // entries for it and steps back. After that the leaving packet's VC, the next granted VC, VCs with
+    // requests waiting and the rest, each group in turn from the VC after the last read.
     wire [NUM_VCS-1:0][COUNT-1:0] committed;
     wire [NUM_VCS-1:0]      short_queue;
+    wire [NUM_VCS-1:0]      tail_queued;
     reg  [2:0]              last_vc;
     wire [NUM_VCS-1:0]      first_mask = first_valid ? (NUM_VCS'(1) << first_vc) : {NUM_VCS{1'b0}};
     wire [NUM_VCS-1:0]      second_mask = second_valid ? (NUM_VCS'(1) << second_vc) : {NUM_VCS{1'b0}};
     wire [NUM_VCS-1:0]      third_mask = third_valid ? (NUM_VCS'(1) << third_vc) : {NUM_VCS{1'b0}};
     wire [NUM_VCS-1:0]      sending = first_mask | second_mask | third_mask | requested;
-    wire                    first_wants = |(eligible & first_mask);
-    wire                    second_wants = |(eligible & second_mask);
 
-    // The leaving packet's VC gives up its first pick once the entry of its tail is at the front, because
+    // The leaving packet's VC gives up its first pick once the entry of its tail is queued, because
     // the packet needs no more entries. Otherwise a run of single-word packets keeps the next granted VC
     // from reading its header entry in time to start after that tail. It keeps the pick when the next
-    // granted packet is its own, which then needs its entries one a cycle as well.
+    // granted packet is its own, which then needs its entries one a cycle as well. With no next grant
+    // seen yet it also keeps the pick while it has a request waiting, because that grant is most likely
+    // its own and arrives a cycle later. It gives the pick up after all to a VC that may be granted now
+    // and has no entry read, unless its own next packet is waiting for its second entry.
     wire                    second_same_vc = second_valid && (second_vc == first_vc);
-    wire                    first_ending = first_valid && head_ready[first_vc] && head_entry[first_vc][4];
-    wire [NUM_VCS-1:0]      ending_mask = first_ending ? (first_mask & ~second_mask) : {NUM_VCS{1'b0}};
-    wire [NUM_VCS-1:0]      urgent = eligible & sending & short_queue & ~ending_mask;
+    wire [NUM_VCS-1:0]      headless;
+    wire                    header_missing = |(headless & ~first_mask);
+    wire                    first_ending = first_valid && tail_queued[first_vc];
+    wire [NUM_VCS-1:0]      second_needed;
+    wire                    first_yields = first_ending && !second_same_vc
+                                        && (second_valid || !requested[first_vc]
+                                            || (header_missing && !second_needed[first_vc]));
+    wire [NUM_VCS-1:0]      ending_mask = first_yields ? first_mask : {NUM_VCS{1'b0}};
+
+    // The next granted packet steps back in the same way once its tail is queued, so that the packet granted
+    // after it reads its header in time, unless that packet is on the same VC
+    wire                    second_apart = second_valid && !second_same_vc && !(third_valid && third_vc == second_vc);
+    wire                    second_ending = second_apart && tail_queued[second_vc];
+    wire [NUM_VCS-1:0]      second_ending_mask = second_ending ? second_mask : {NUM_VCS{1'b0}};
+    wire [NUM_VCS-1:0]      covered = tail_queued & ~first_mask & ~second_mask;
+    wire [NUM_VCS-1:0]      urgent = eligible & sending & short_queue & ~ending_mask & ~second_ending_mask & ~covered;
+
+    // Past the tail of its granted packet a VC reads only for a request waiting
+    wire                    first_wants = |(eligible & first_mask) && (!first_ending || requested[first_vc]);
+    wire                    second_wants = |(eligible & second_mask) && (!second_ending || requested[second_vc]);
     wire                    first_urgent = first_valid && eligible[first_vc] && (committed[first_vc] < COUNT'(3))
-                                        && (!first_ending || second_same_vc);
+                                        && !first_yields;
     wire                    second_urgent = |(urgent & second_mask);
+    wire                    third_urgent = |(urgent & third_mask);
     wire [2:0]              rotated;
     wire                    choice_valid;
     wire [2:0]              rotated_urgent;
     wire                    urgent_valid;
     wire [2:0]              rotated_waiting;
     wire                    waiting_valid;
+    wire [2:0]              rotated_headless;
+    wire                    headless_valid;
     wire                    preferred = |(eligible & sending);
     reg  [2:0]              choice;
 
@@ -109,6 +139,15 @@ module lookahead #(
 
     round_robin #(
         .NUM_VCS (NUM_VCS)
+    ) u_headless_rotation (
+        .request (headless),
+        .last    (last_vc),
+        .choice  (rotated_headless),
+        .valid   (headless_valid)
+    );
+
+    round_robin #(
+        .NUM_VCS (NUM_VCS)
     ) u_waiting_rotation (
         .request (eligible & requested),
         .last    (last_vc),
@@ -117,16 +156,24 @@ module lookahead #(
     );
 
     // The leaving packet's VC also gives up its pick while the entry of its tail returns from the memory,
-    // if the next granted packet is on another VC and has no entry read yet. The memory output only
-    // selects between two finished choices, to keep it off the long path.
+    // if the next granted packet is on another VC and has no entry read yet, and the next granted VC
+    // likewise for the packet granted after it. The returning entry only selects between finished
+    // choices, to keep the memory output off the long path.
     wire       second_missing = second_valid && !second_same_vc && eligible[second_vc]
                              && (committed[second_vc] == COUNT'(0));
-    wire       tail_returning = flight && (flight_vc == first_vc) && sideband_data[4];
+    wire       tail_returning = event_valid && (flight_vc == first_vc) && entry_data[4];
+    wire       third_missing = second_apart && third_valid && (third_vc != first_vc) && eligible[third_vc]
+                            && short_queue[third_vc];
+    wire       second_tail_returning = event_valid && (flight_vc == second_vc) && entry_data[4];
     reg  [2:0] other_choice;
 
     always @(*) begin
         if (second_urgent)
             other_choice = second_vc;
+        else if (third_urgent)
+            other_choice = third_vc;
+        else if (headless_valid)
+            other_choice = rotated_headless;
         else if (urgent_valid)
             other_choice = rotated_urgent;
         else if (first_wants)
@@ -142,6 +189,8 @@ module lookahead #(
     always @(*) begin
         if (first_urgent && !(second_missing && tail_returning))
             choice = first_vc;
+        else if (second_urgent && third_missing && second_tail_returning)
+            choice = third_vc;
         else
             choice = other_choice;
     end
@@ -149,29 +198,29 @@ module lookahead #(
     assign sideband_read = choice_valid;
     assign sideband_address = read_pointer[choice];
 
-    // UNWRITTEN ENTRIES
-    // A queued header's entry is written with its route, so a VC whose next entry is still in the write
-    // buffer, or is written in this cycle, is not read. Each VC's next address is compared in parallel.
-    wire [NUM_VCS-1:0] unwritten;
-
     // RETURNED ENTRY
     // Bits 3:0 count, 4 tail, 5 header, 6 routed, 12:7 route port, 14:13 route dimension, 17:15 output VC,
-    // 18 listed
-    wire rewind = flight && event_hold;
+    // 18 listed. A queued header still in the write buffer returns from there. One whose route has not
+    // come is read again once it has, and its VC stops until then.
+    wire rewind = flight && (buffer_refused || event_hold);
     wire cancel = rewind && choice_valid && (choice == flight_vc);
 
-    assign event_valid = flight;
+    assign entry_data = buffer_taken ? buffer_entry : sideband_data;
+    assign returning = flight;
+    assign returning_address = flight_address;
+
+    assign event_valid = flight && !buffer_refused;
     assign event_vc = flight_vc;
-    assign event_header = sideband_data[5];
-    assign event_tail = sideband_data[4];
-    assign event_routed = sideband_data[6];
-    assign event_port = sideband_data[12:7];
-    assign event_dim = sideband_data[14:13];
-    assign event_out_vc = sideband_data[17:15];
-    assign event_listed = sideband_data[18];
+    assign event_header = entry_data[5];
+    assign event_tail = entry_data[4];
+    assign event_routed = entry_data[6];
+    assign event_port = entry_data[12:7];
+    assign event_dim = entry_data[14:13];
+    assign event_out_vc = entry_data[17:15];
+    assign event_listed = entry_data[18];
 
     wire       push = event_valid && !event_hold;
-    wire [5:0] push_entry = sideband_data[5:0];
+    wire [5:0] push_entry = entry_data[5:0];
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -202,14 +251,19 @@ module lookahead #(
             wire advanced = chosen && !rewound;
             wire pushed = push && returned;
             wire popped = pop && (pop_vc == 3'(vc));
+            wire refused = buffer_refused && returned;
+            wire routed = route_paired && (route_paired_vc == 3'(vc));
 
             reg [7:0] pointer;
             reg [5:0] unread;
             reg       paused;
+            reg       blocked;    // next entry waits for its route
             reg [5:0]       queue [DEPTH];
             reg [INDEX-1:0] first;
             reg [INDEX-1:0] last;
             reg [COUNT-1:0] count;
+            reg [COUNT-1:0] tails;
+            reg             last_tail;    // the newest entry queued is a tail
             reg [5:0]       front;    // copy of the oldest entry, seen by the word choice without the queue multiplexer
 
             wire             landing = pushed && (count - COUNT'(popped) == COUNT'(0));
@@ -219,22 +273,20 @@ module lookahead #(
             // The read in flight counts toward the queue
             assign committed[vc] = count + COUNT'(returned);
             assign short_queue[vc] = committed[vc] < COUNT'(2);
-            assign eligible[vc] = (unread != 6'd0) && (committed[vc] < COUNT'(DEPTH)) && !paused && !unwritten[vc]
+            assign eligible[vc] = (unread != 6'd0) && (committed[vc] < COUNT'(DEPTH)) && !paused && !blocked
                                && !scan_stop[vc];
-            assign unwritten[vc] = |(pending_valid & {
-                pending_address[7] == pointer, pending_address[6] == pointer,
-                pending_address[5] == pointer, pending_address[4] == pointer,
-                pending_address[3] == pointer, pending_address[2] == pointer,
-                pending_address[1] == pointer, pending_address[0] == pointer});
 
             always @(posedge clk) begin
                 if (!rst_n) begin
                     pointer <= FIRST;
                     unread <= 6'd0;
                     paused <= 1'b0;
+                    blocked <= 1'b0;
                     first <= INDEX'(0);
                     last <= INDEX'(0);
                     count <= COUNT'(0);
+                    tails <= COUNT'(0);
+                    last_tail <= 1'b0;
                 end else begin
                     if (rewound)
                         pointer <= flight_address;
@@ -247,11 +299,20 @@ module lookahead #(
                     else if (rewound && event_pause)
                         paused <= 1'b1;
 
+                    // Routes come in queue order, so the next one of this VC is the entry it waits for
+                    if (routed)
+                        blocked <= 1'b0;
+                    else if (refused)
+                        blocked <= 1'b1;
+
                     if (popped)
                         first <= first_next;
                     if (pushed)
                         last <= last_next;
                     count <= count + COUNT'(pushed) - COUNT'(popped);
+                    tails <= tails + COUNT'(pushed && push_entry[4]) - COUNT'(popped && front[4]);
+                    if (pushed)
+                        last_tail <= push_entry[4];
                 end
             end
 
@@ -268,6 +329,18 @@ module lookahead #(
             assign head_ready[vc] = count != COUNT'(0);
             assign head_entry[vc] = front;
             assign queue_full[vc] = count == COUNT'(DEPTH);
+            assign tail_queued[vc] = tails != COUNT'(0);
+
+            // The next packet to be granted has no entry read, and its grant may be on the pins now
+            wire [1:0] granted = 2'(first_mask[vc]) + 2'(second_mask[vc]) + 2'(third_mask[vc]);
+
+            assign headless[vc] = eligible[vc] && grantable[vc] && !returned
+                               && (count == COUNT'(0) || (last_tail && tails == COUNT'(granted)));
+
+            // A tail at the front and the next packet's header behind it, which needs its second entry next.
+            // A header still returning is taken as such, to keep the memory output off this path.
+            assign second_needed[vc] = (count != COUNT'(0)) && front[4] && (committed[vc] == COUNT'(2))
+                                    && (returned || !last_tail);
         end
     endgenerate
 
