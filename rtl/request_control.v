@@ -68,14 +68,13 @@ module request_control #(
     reg       scan_inside [NUM_VCS];       // and its tail is not passed yet
     reg [5:0] scan_length [NUM_VCS];
 
-    // The candidate is the oldest unrequested packet once its header is known
+    // The candidate is the oldest unrequested packet (next_request) once its header is known
     reg       candidate_valid [NUM_VCS];
     reg       candidate_routed [NUM_VCS];
     reg [5:0] candidate_port [NUM_VCS];
     reg [1:0] candidate_dim [NUM_VCS];
     reg [2:0] candidate_out_vc [NUM_VCS];
     reg       candidate_listed [NUM_VCS];
-    reg [5:0] candidate_sequence [NUM_VCS];
     reg       candidate_known [NUM_VCS];   // its length is known
     reg [5:0] candidate_length [NUM_VCS];
 
@@ -95,17 +94,17 @@ module request_control #(
 
     always @(*) begin
         for (vc = 0; vc < NUM_VCS; vc = vc + 1) begin
-            stored_open[vc] = packet_open[vc] && (header_sequence[vc] == candidate_sequence[vc]);
+            stored_open[vc] = packet_open[vc] && (header_sequence[vc] == next_request[vc]);
 
             // The entry returning now belongs to the candidate, and if it is the tail it gives the length at once
             racing[vc] = event_valid && (event_vc == 3'(vc)) && !candidate_known[vc]
-                && (scan_inside[vc] ? (scan_sequence[vc] == candidate_sequence[vc])
-                                    : (scan_sequence[vc] + 6'd1 == candidate_sequence[vc]));
+                && (scan_inside[vc] ? (scan_sequence[vc] == next_request[vc])
+                                    : (scan_sequence[vc] + 6'd1 == next_request[vc]));
             stored_known[vc] = candidate_known[vc] || (racing[vc] && event_tail);
 
             // Without the length, a request waits for the tail unless the tail is not written yet, or the
             // packet starts at the head of its VC and fills the look-ahead by itself
-            stored_long[vc] = queue_full[vc] && (head_sequence[vc] == candidate_sequence[vc]);
+            stored_long[vc] = queue_full[vc] && (head_sequence[vc] == next_request[vc]);
             stored_ready[vc] = candidate_valid[vc] && candidate_routed[vc] && (waiting[vc] != 2'd3)
                 && (stored_known[vc] || stored_open[vc] || stored_long[vc]);
         end
@@ -154,7 +153,7 @@ module request_control #(
     wire [1:0] chosen_dim = fast ? route_dim : candidate_dim[rotated];
     wire [2:0] chosen_out_vc = fast ? route_out_vc : candidate_out_vc[rotated];
     wire       chosen_listed = fast ? route_listed : candidate_listed[rotated];
-    wire [2:0] chosen_tag = (fast && route_fresh) ? route_sequence[2:0] : candidate_sequence[chosen][2:0];
+    wire [2:0] chosen_tag = next_request[chosen][2:0];
 
     wire [NUM_VCS-1:0] requested = chosen_valid ? (NUM_VCS'(1) << chosen) : {NUM_VCS{1'b0}};
 
@@ -180,7 +179,7 @@ module request_control #(
 
     wire taken = event_valid && (!event_header || header_accepted);
     wire create = event_valid && event_header && header_next && !candidate_valid[event_vc];
-    wire owner = candidate_valid[event_vc] && (candidate_sequence[event_vc] == entry_packet);
+    wire owner = candidate_valid[event_vc] && (next_request[event_vc] == entry_packet);
     wire length_found = taken && event_tail && owner;
 
     // END NOTICES
@@ -238,7 +237,6 @@ module request_control #(
                 candidate_dim[index] <= 2'd0;
                 candidate_out_vc[index] <= 3'd0;
                 candidate_listed[index] <= 1'b0;
-                candidate_sequence[index] <= 6'd0;
                 candidate_known[index] <= 1'b0;
                 candidate_length[index] <= 6'd0;
                 owed[index] <= 8'd0;
@@ -276,7 +274,6 @@ module request_control #(
                         candidate_dim[index] <= route_dim;
                         candidate_out_vc[index] <= route_out_vc;
                         candidate_listed[index] <= route_listed;
-                        candidate_sequence[index] <= route_sequence;
                         candidate_known[index] <= fresh_known;
                         candidate_length[index] <= fresh_length;
                     end else if (route_late && overflow_result_vc == 3'(index)) begin
@@ -292,7 +289,6 @@ module request_control #(
                         candidate_dim[index] <= event_dim;
                         candidate_out_vc[index] <= event_out_vc;
                         candidate_listed[index] <= event_listed;
-                        candidate_sequence[index] <= entry_new_packet;
                         candidate_known[index] <= event_tail;
                         candidate_length[index] <= 6'd1;
                     end
@@ -353,7 +349,7 @@ module request_control #(
                 && (6'(scan_sequence[lane] + 6'd1 - next_request[lane]) < 6'd32);
             assign overflow_head[lane] = candidate_valid[lane] && !candidate_routed[lane]
                 && head_ready[lane] && head_entry[lane][5]
-                && (head_sequence[lane] == candidate_sequence[lane]);
+                && (head_sequence[lane] == next_request[lane]);
         end
     endgenerate
 
