@@ -78,6 +78,16 @@ module request_control #(
     reg       candidate_known [NUM_VCS];   // its length is known
     reg [5:0] candidate_length [NUM_VCS];
 
+    // The routed packet after the candidate, kept from its route result or its header entry so that it can be
+    // requested in the cycle after the candidate. Only the valid bit is reset.
+    reg       following_valid [NUM_VCS];
+    reg [5:0] following_port [NUM_VCS];
+    reg [1:0] following_dim [NUM_VCS];
+    reg [2:0] following_out_vc [NUM_VCS];
+    reg       following_listed [NUM_VCS];
+    reg       following_known [NUM_VCS];
+    reg [5:0] following_length [NUM_VCS];
+
     // A tail whose end notice is owed, or was on the pins this cycle or the last, is held. Up to six packets
     // of a VC are requested and not yet gone, three granted and three waiting, so three bits tell them apart.
     reg [7:0] owed [NUM_VCS];
@@ -116,8 +126,12 @@ module request_control #(
     // here, which keeps the route unit's wires out of the selection.
     wire       route_late = route_valid && route_overflow;
     wire [2:0] fast_vc = route_late ? overflow_result_vc : route_paired_vc;
-    wire       paired_next = route_sequence == next_request[route_paired_vc];
-    wire       route_fresh = route_paired && paired_next;
+    // A result one packet further on is kept as the following packet, or two on when the candidate is
+    // requested in the same cycle
+    wire [5:0] route_ahead = route_sequence - next_request[route_paired_vc];
+    wire       route_fresh = route_paired && (route_ahead == 6'd0);
+    wire       route_following = route_paired && (route_ahead == 6'd1);
+    wire       route_second = route_paired && (route_ahead == 6'd2);
     wire       fresh_known = route_tail || (closed_sequence[route_paired_vc] == route_sequence);
     wire [5:0] fresh_length = route_tail ? 6'd1 : closed_length[route_paired_vc];
     wire       fresh_open = packet_open[route_paired_vc] && (header_sequence[route_paired_vc] == route_sequence);
@@ -166,21 +180,26 @@ module request_control #(
     assign resume = requested;
 
     // LOOK-AHEAD ENTRIES
-    // A header past the next packet to request is read again once that request is sent
+    // A routed header one past the next packet to request is kept, and a header further on, or an unrouted
+    // one, is read again once that request is sent
     wire [5:0] entry_next_request = next_request[event_vc];
     wire [5:0] entry_new_packet = scan_sequence[event_vc] + 6'd1;
     wire [5:0] entry_packet = event_header ? entry_new_packet : scan_sequence[event_vc];
     wire [5:0] entry_distance = entry_new_packet - entry_next_request;
+    wire [5:0] entry_offset = entry_packet - entry_next_request;
     wire       header_next = entry_distance == 6'd0;
-    wire       header_accepted = (entry_distance >= 6'd32) || header_next;
+    wire       header_following = (entry_distance == 6'd1) && event_routed;
+    wire       header_accepted = (entry_distance >= 6'd32) || header_next || header_following;
 
     assign event_hold = event_valid && event_header && !header_accepted;
     assign event_pause = event_hold;
 
     wire taken = event_valid && (!event_header || header_accepted);
     wire create = event_valid && event_header && header_next && !candidate_valid[event_vc];
-    wire owner = candidate_valid[event_vc] && (next_request[event_vc] == entry_packet);
+    wire follow = event_valid && event_header && header_following;
+    wire owner = candidate_valid[event_vc] && (entry_offset == 6'd0);
     wire length_found = taken && event_tail && owner;
+    wire following_found = taken && event_tail && following_valid[event_vc] && (entry_offset == 6'd1);
 
     // END NOTICES
     // A packet requested with length 0 gets its notice once its tail is written, seen from the write side,
@@ -239,6 +258,7 @@ module request_control #(
                 candidate_listed[index] <= 1'b0;
                 candidate_known[index] <= 1'b0;
                 candidate_length[index] <= 6'd0;
+                following_valid[index] <= 1'b0;
                 owed[index] <= 8'd0;
                 recent[index] <= 8'd0;
                 earlier[index] <= 8'd0;
@@ -262,11 +282,40 @@ module request_control #(
                     end
                 end
 
-                // Candidate
+                // Candidate, which the following packet replaces when it is requested
                 if (requested[index]) begin
                     next_request[index] <= next_request[index] + 6'd1;
-                    candidate_valid[index] <= 1'b0;
+                    candidate_valid[index] <= following_valid[index] || (route_following && route_paired_vc == 3'(index))
+                        || (follow && event_vc == 3'(index));
+                    if (following_valid[index]) begin
+                        candidate_routed[index] <= 1'b1;
+                        candidate_port[index] <= following_port[index];
+                        candidate_dim[index] <= following_dim[index];
+                        candidate_out_vc[index] <= following_out_vc[index];
+                        candidate_listed[index] <= following_listed[index];
+                        candidate_known[index] <= following_known[index] || (following_found && event_vc == 3'(index));
+                        candidate_length[index] <= following_known[index] ? following_length[index] : found_length;
+                    end else if (route_following && route_paired_vc == 3'(index)) begin
+                        candidate_routed[index] <= 1'b1;
+                        candidate_port[index] <= route_port;
+                        candidate_dim[index] <= route_dim;
+                        candidate_out_vc[index] <= route_out_vc;
+                        candidate_listed[index] <= route_listed;
+                        candidate_known[index] <= fresh_known;
+                        candidate_length[index] <= fresh_length;
+                    end else if (follow && event_vc == 3'(index)) begin
+                        candidate_routed[index] <= 1'b1;
+                        candidate_port[index] <= event_port;
+                        candidate_dim[index] <= event_dim;
+                        candidate_out_vc[index] <= event_out_vc;
+                        candidate_listed[index] <= event_listed;
+                        candidate_known[index] <= event_tail;
+                        candidate_length[index] <= 6'd1;
+                    end
+                    following_valid[index] <= route_second && route_paired_vc == 3'(index);
                 end else begin
+                    if ((route_following && route_paired_vc == 3'(index)) || (follow && event_vc == 3'(index)))
+                        following_valid[index] <= 1'b1;
                     if (route_fresh && route_paired_vc == 3'(index)) begin
                         candidate_valid[index] <= 1'b1;
                         candidate_routed[index] <= 1'b1;
@@ -317,6 +366,32 @@ module request_control #(
         end
     end
 
+    // FOLLOWING PACKET
+    // A route result fills the entry ahead of a header entry, which comes only after it
+    always @(posedge clk) begin
+        for (index = 0; index < NUM_VCS; index = index + 1) begin
+            if (route_paired && route_paired_vc == 3'(index)
+                && (requested[index] ? route_ahead == 6'd2 : route_ahead == 6'd1)) begin
+                following_port[index] <= route_port;
+                following_dim[index] <= route_dim;
+                following_out_vc[index] <= route_out_vc;
+                following_listed[index] <= route_listed;
+                following_known[index] <= fresh_known;
+                following_length[index] <= fresh_length;
+            end else if (follow && event_vc == 3'(index) && !following_valid[index] && !requested[index]) begin
+                following_port[index] <= event_port;
+                following_dim[index] <= event_dim;
+                following_out_vc[index] <= event_out_vc;
+                following_listed[index] <= event_listed;
+                following_known[index] <= event_tail;
+                following_length[index] <= 6'd1;
+            end else if (following_found && event_vc == 3'(index)) begin
+                following_known[index] <= 1'b1;
+                following_length[index] <= found_length;
+            end
+        end
+    end
+
     // ALLOCATOR REGISTERS
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -345,7 +420,7 @@ module request_control #(
     generate
         for (lane = 0; lane < NUM_VCS; lane = lane + 1) begin : g_lane
             assign end_held[lane] = owed[lane] | recent[lane] | earlier[lane];
-            assign scan_stop[lane] = !scan_inside[lane] && (6'(scan_sequence[lane] + 6'd1 - next_request[lane]) != 6'd0)
+            assign scan_stop[lane] = !scan_inside[lane] && (6'(scan_sequence[lane] + 6'd1 - next_request[lane]) > 6'd1)
                 && (6'(scan_sequence[lane] + 6'd1 - next_request[lane]) < 6'd32);
             assign overflow_head[lane] = candidate_valid[lane] && !candidate_routed[lane]
                 && head_ready[lane] && head_entry[lane][5]
@@ -379,6 +454,8 @@ module request_control #(
                 else $error("request_control: VC %0d header not requested by its cycle 9", index);
             assert (!(route_fresh && candidate_valid[route_paired_vc]))
             else $error("request_control: route result for VC %0d over a waiting candidate", route_paired_vc);
+            assert (!(route_following && following_valid[route_paired_vc] && !requested[route_paired_vc]))
+            else $error("request_control: route result for VC %0d over a kept following packet", route_paired_vc);
             assert (!(route_late && !(candidate_valid[overflow_result_vc] && !candidate_routed[overflow_result_vc])))
             else $error("request_control: overflow result for VC %0d with no unrouted candidate", overflow_result_vc);
             assert (!(chosen_valid && !chosen_known && owed[chosen][chosen_tag]))
