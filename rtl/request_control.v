@@ -4,6 +4,7 @@ module request_control #(
 ) (
     input  wire                    clk,
     input  wire                    rst_n,
+    input  wire                    scan_en,
     input  wire                    route_valid,
     input  wire                    route_overflow,
     input  wire [5:0]              route_port,
@@ -79,14 +80,14 @@ module request_control #(
     reg [5:0] candidate_length [NUM_VCS];
 
     // The routed packet after the candidate, kept from its route result or its header entry so that it can be
-    // requested in the cycle after the candidate. Only the valid bit is reset.
-    reg       following_valid [NUM_VCS];
-    reg [5:0] following_port [NUM_VCS];
-    reg [1:0] following_dim [NUM_VCS];
-    reg [2:0] following_out_vc [NUM_VCS];
-    reg       following_listed [NUM_VCS];
-    reg       following_known [NUM_VCS];
-    reg [5:0] following_length [NUM_VCS];
+    // requested in the cycle after the candidate. Its fields are clock-gated and only the valid bit is reset.
+    reg                     following_valid [NUM_VCS];
+    wire [NUM_VCS-1:0][5:0] following_port;
+    wire [NUM_VCS-1:0][1:0] following_dim;
+    wire [NUM_VCS-1:0][2:0] following_out_vc;
+    wire [NUM_VCS-1:0]      following_listed;
+    wire [NUM_VCS-1:0]      following_known;
+    wire [NUM_VCS-1:0][5:0] following_length;
 
     // A tail whose end notice is owed, or was on the pins this cycle or the last, is held. Up to six packets
     // of a VC are requested and not yet gone, three granted and three waiting, so three bits tell them apart.
@@ -367,30 +368,67 @@ module request_control #(
     end
 
     // FOLLOWING PACKET
-    // A route result fills the entry ahead of a header entry, which comes only after it
-    always @(posedge clk) begin
-        for (index = 0; index < NUM_VCS; index = index + 1) begin
-            if (route_paired && route_paired_vc == 3'(index)
-                && (requested[index] ? route_ahead == 6'd2 : route_ahead == 6'd1)) begin
-                following_port[index] <= route_port;
-                following_dim[index] <= route_dim;
-                following_out_vc[index] <= route_out_vc;
-                following_listed[index] <= route_listed;
-                following_known[index] <= fresh_known;
-                following_length[index] <= fresh_length;
-            end else if (follow && event_vc == 3'(index) && !following_valid[index] && !requested[index]) begin
-                following_port[index] <= event_port;
-                following_dim[index] <= event_dim;
-                following_out_vc[index] <= event_out_vc;
-                following_listed[index] <= event_listed;
-                following_known[index] <= event_tail;
-                following_length[index] <= 6'd1;
-            end else if (following_found && event_vc == 3'(index)) begin
-                following_known[index] <= 1'b1;
-                following_length[index] <= found_length;
+    // A packet's route result always comes before its header entry can be read, so the route takes priority.
+    // The length has its own gate, because the look-ahead can still find it after the fields are loaded.
+    genvar channel;
+    generate
+        for (channel = 0; channel < NUM_VCS; channel = channel + 1) begin : g_following
+            wire from_route = route_paired && (route_paired_vc == 3'(channel))
+                && (requested[channel] ? (route_ahead == 6'd2) : (route_ahead == 6'd1));
+            wire from_header = follow && (event_vc == 3'(channel)) && !following_valid[channel] && !requested[channel];
+            wire found = following_found && (event_vc == 3'(channel));
+            wire fields_clk;
+            wire length_clk;
+
+            reg [5:0] port;
+            reg [1:0] dim;
+            reg [2:0] out_vc;
+            reg       listed;
+            reg       known;
+            reg [5:0] length;
+
+            clock_gate u_fields_gate (
+                .clk         (clk),
+                .enable      (from_route || from_header),
+                .test_enable (scan_en),
+                .gated_clk   (fields_clk)
+            );
+
+            clock_gate u_length_gate (
+                .clk         (clk),
+                .enable      (from_route || from_header || found),
+                .test_enable (scan_en),
+                .gated_clk   (length_clk)
+            );
+
+            always @(posedge fields_clk) begin
+                port <= from_route ? route_port : event_port;
+                dim <= from_route ? route_dim : event_dim;
+                out_vc <= from_route ? route_out_vc : event_out_vc;
+                listed <= from_route ? route_listed : event_listed;
             end
+
+            always @(posedge length_clk) begin
+                if (from_route) begin
+                    known <= fresh_known;
+                    length <= fresh_length;
+                end else if (from_header) begin
+                    known <= event_tail;
+                    length <= 6'd1;
+                end else begin
+                    known <= 1'b1;
+                    length <= found_length;
+                end
+            end
+
+            assign following_port[channel] = port;
+            assign following_dim[channel] = dim;
+            assign following_out_vc[channel] = out_vc;
+            assign following_listed[channel] = listed;
+            assign following_known[channel] = known;
+            assign following_length[channel] = length;
         end
-    end
+    endgenerate
 
     // ALLOCATOR REGISTERS
     always @(posedge clk) begin

@@ -266,6 +266,7 @@ module vc_buffer #(
     ) u_request (
         .clk               (clk),
         .rst_n             (rst_n),
+        .scan_en           (scan_en),
         .route_valid       (route_valid),
         .route_overflow    (route_overflow),
         .route_port        (route_port),
