@@ -4,6 +4,7 @@ module request_control #(
 ) (
     input  wire                    clk,
     input  wire                    rst_n,
+    input  wire                    scan_en,
     input  wire                    route_valid,
     input  wire                    route_overflow,
     input  wire [5:0]              route_port,
@@ -67,16 +68,25 @@ module request_control #(
     reg       scan_inside [NUM_VCS];       // and its tail is not passed yet
     reg [5:0] scan_length [NUM_VCS];
 
-    // The candidate is the oldest unrequested packet once its header is known
+    // The candidate is the oldest unrequested packet (next_request) once its header is known
     reg       candidate_valid [NUM_VCS];
     reg       candidate_routed [NUM_VCS];
     reg [5:0] candidate_port [NUM_VCS];
     reg [1:0] candidate_dim [NUM_VCS];
     reg [2:0] candidate_out_vc [NUM_VCS];
     reg       candidate_listed [NUM_VCS];
-    reg [5:0] candidate_sequence [NUM_VCS];
     reg       candidate_known [NUM_VCS];   // its length is known
     reg [5:0] candidate_length [NUM_VCS];
+
+    // The routed packet after the candidate, kept from its route result or its header entry so that it can be
+    // requested in the cycle after the candidate. Its fields are clock-gated and only the valid bit is reset.
+    reg                     following_valid [NUM_VCS];
+    wire [NUM_VCS-1:0][5:0] following_port;
+    wire [NUM_VCS-1:0][1:0] following_dim;
+    wire [NUM_VCS-1:0][2:0] following_out_vc;
+    wire [NUM_VCS-1:0]      following_listed;
+    wire [NUM_VCS-1:0]      following_known;
+    wire [NUM_VCS-1:0][5:0] following_length;
 
     // A tail whose end notice is owed, or was on the pins this cycle or the last, is held. Up to six packets
     // of a VC are requested and not yet gone, three granted and three waiting, so three bits tell them apart.
@@ -94,17 +104,17 @@ module request_control #(
 
     always @(*) begin
         for (vc = 0; vc < NUM_VCS; vc = vc + 1) begin
-            stored_open[vc] = packet_open[vc] && (header_sequence[vc] == candidate_sequence[vc]);
+            stored_open[vc] = packet_open[vc] && (header_sequence[vc] == next_request[vc]);
 
             // The entry returning now belongs to the candidate, and if it is the tail it gives the length at once
             racing[vc] = event_valid && (event_vc == 3'(vc)) && !candidate_known[vc]
-                && (scan_inside[vc] ? (scan_sequence[vc] == candidate_sequence[vc])
-                                    : (scan_sequence[vc] + 6'd1 == candidate_sequence[vc]));
+                && (scan_inside[vc] ? (scan_sequence[vc] == next_request[vc])
+                                    : (scan_sequence[vc] + 6'd1 == next_request[vc]));
             stored_known[vc] = candidate_known[vc] || (racing[vc] && event_tail);
 
             // Without the length, a request waits for the tail unless the tail is not written yet, or the
             // packet starts at the head of its VC and fills the look-ahead by itself
-            stored_long[vc] = queue_full[vc] && (head_sequence[vc] == candidate_sequence[vc]);
+            stored_long[vc] = queue_full[vc] && (head_sequence[vc] == next_request[vc]);
             stored_ready[vc] = candidate_valid[vc] && candidate_routed[vc] && (waiting[vc] != 2'd3)
                 && (stored_known[vc] || stored_open[vc] || stored_long[vc]);
         end
@@ -116,8 +126,12 @@ module request_control #(
     // here, which keeps the route unit's wires out of the selection.
     wire       route_late = route_valid && route_overflow;
     wire [2:0] fast_vc = route_late ? overflow_result_vc : route_paired_vc;
-    wire       paired_next = route_sequence == next_request[route_paired_vc];
-    wire       route_fresh = route_paired && paired_next;
+    // A result one packet further on is kept as the following packet, or two on when the candidate is
+    // requested in the same cycle
+    wire [5:0] route_ahead = route_sequence - next_request[route_paired_vc];
+    wire       route_fresh = route_paired && (route_ahead == 6'd0);
+    wire       route_following = route_paired && (route_ahead == 6'd1);
+    wire       route_second = route_paired && (route_ahead == 6'd2);
     wire       fresh_known = route_tail || (closed_sequence[route_paired_vc] == route_sequence);
     wire [5:0] fresh_length = route_tail ? 6'd1 : closed_length[route_paired_vc];
     wire       fresh_open = packet_open[route_paired_vc] && (header_sequence[route_paired_vc] == route_sequence);
@@ -153,7 +167,7 @@ module request_control #(
     wire [1:0] chosen_dim = fast ? route_dim : candidate_dim[rotated];
     wire [2:0] chosen_out_vc = fast ? route_out_vc : candidate_out_vc[rotated];
     wire       chosen_listed = fast ? route_listed : candidate_listed[rotated];
-    wire [2:0] chosen_tag = (fast && route_fresh) ? route_sequence[2:0] : candidate_sequence[chosen][2:0];
+    wire [2:0] chosen_tag = next_request[chosen][2:0];
 
     wire [NUM_VCS-1:0] requested = chosen_valid ? (NUM_VCS'(1) << chosen) : {NUM_VCS{1'b0}};
 
@@ -166,21 +180,26 @@ module request_control #(
     assign resume = requested;
 
     // LOOK-AHEAD ENTRIES
-    // A header past the next packet to request is read again once that request is sent
+    // A routed header one past the next packet to request is kept, and a header further on, or an unrouted
+    // one, is read again once that request is sent
     wire [5:0] entry_next_request = next_request[event_vc];
     wire [5:0] entry_new_packet = scan_sequence[event_vc] + 6'd1;
     wire [5:0] entry_packet = event_header ? entry_new_packet : scan_sequence[event_vc];
     wire [5:0] entry_distance = entry_new_packet - entry_next_request;
+    wire [5:0] entry_offset = entry_packet - entry_next_request;
     wire       header_next = entry_distance == 6'd0;
-    wire       header_accepted = (entry_distance >= 6'd32) || header_next;
+    wire       header_following = (entry_distance == 6'd1) && event_routed;
+    wire       header_accepted = (entry_distance >= 6'd32) || header_next || header_following;
 
     assign event_hold = event_valid && event_header && !header_accepted;
     assign event_pause = event_hold;
 
     wire taken = event_valid && (!event_header || header_accepted);
     wire create = event_valid && event_header && header_next && !candidate_valid[event_vc];
-    wire owner = candidate_valid[event_vc] && (candidate_sequence[event_vc] == entry_packet);
+    wire follow = event_valid && event_header && header_following;
+    wire owner = candidate_valid[event_vc] && (entry_offset == 6'd0);
     wire length_found = taken && event_tail && owner;
+    wire following_found = taken && event_tail && following_valid[event_vc] && (entry_offset == 6'd1);
 
     // END NOTICES
     // A packet requested with length 0 gets its notice once its tail is written, seen from the write side,
@@ -237,9 +256,9 @@ module request_control #(
                 candidate_dim[index] <= 2'd0;
                 candidate_out_vc[index] <= 3'd0;
                 candidate_listed[index] <= 1'b0;
-                candidate_sequence[index] <= 6'd0;
                 candidate_known[index] <= 1'b0;
                 candidate_length[index] <= 6'd0;
+                following_valid[index] <= 1'b0;
                 owed[index] <= 8'd0;
                 recent[index] <= 8'd0;
                 earlier[index] <= 8'd0;
@@ -263,11 +282,40 @@ module request_control #(
                     end
                 end
 
-                // Candidate
+                // Candidate, which the following packet replaces when it is requested
                 if (requested[index]) begin
                     next_request[index] <= next_request[index] + 6'd1;
-                    candidate_valid[index] <= 1'b0;
+                    candidate_valid[index] <= following_valid[index] || (route_following && route_paired_vc == 3'(index))
+                        || (follow && event_vc == 3'(index));
+                    if (following_valid[index]) begin
+                        candidate_routed[index] <= 1'b1;
+                        candidate_port[index] <= following_port[index];
+                        candidate_dim[index] <= following_dim[index];
+                        candidate_out_vc[index] <= following_out_vc[index];
+                        candidate_listed[index] <= following_listed[index];
+                        candidate_known[index] <= following_known[index] || (following_found && event_vc == 3'(index));
+                        candidate_length[index] <= following_known[index] ? following_length[index] : found_length;
+                    end else if (route_following && route_paired_vc == 3'(index)) begin
+                        candidate_routed[index] <= 1'b1;
+                        candidate_port[index] <= route_port;
+                        candidate_dim[index] <= route_dim;
+                        candidate_out_vc[index] <= route_out_vc;
+                        candidate_listed[index] <= route_listed;
+                        candidate_known[index] <= fresh_known;
+                        candidate_length[index] <= fresh_length;
+                    end else if (follow && event_vc == 3'(index)) begin
+                        candidate_routed[index] <= 1'b1;
+                        candidate_port[index] <= event_port;
+                        candidate_dim[index] <= event_dim;
+                        candidate_out_vc[index] <= event_out_vc;
+                        candidate_listed[index] <= event_listed;
+                        candidate_known[index] <= event_tail;
+                        candidate_length[index] <= 6'd1;
+                    end
+                    following_valid[index] <= route_second && route_paired_vc == 3'(index);
                 end else begin
+                    if ((route_following && route_paired_vc == 3'(index)) || (follow && event_vc == 3'(index)))
+                        following_valid[index] <= 1'b1;
                     if (route_fresh && route_paired_vc == 3'(index)) begin
                         candidate_valid[index] <= 1'b1;
                         candidate_routed[index] <= 1'b1;
@@ -275,7 +323,6 @@ module request_control #(
                         candidate_dim[index] <= route_dim;
                         candidate_out_vc[index] <= route_out_vc;
                         candidate_listed[index] <= route_listed;
-                        candidate_sequence[index] <= route_sequence;
                         candidate_known[index] <= fresh_known;
                         candidate_length[index] <= fresh_length;
                     end else if (route_late && overflow_result_vc == 3'(index)) begin
@@ -291,7 +338,6 @@ module request_control #(
                         candidate_dim[index] <= event_dim;
                         candidate_out_vc[index] <= event_out_vc;
                         candidate_listed[index] <= event_listed;
-                        candidate_sequence[index] <= entry_new_packet;
                         candidate_known[index] <= event_tail;
                         candidate_length[index] <= 6'd1;
                     end
@@ -319,6 +365,69 @@ module request_control #(
                 last_notice <= notice_vc;
         end
     end
+
+    // FOLLOWING PACKET
+    // A packet's route result always comes before its header entry can be read, so the route takes priority.
+    // The length has its own gate, because the look-ahead can still find it after the fields are loaded.
+    genvar channel;
+    generate
+        for (channel = 0; channel < NUM_VCS; channel = channel + 1) begin : g_following
+            wire from_route = route_paired && (route_paired_vc == 3'(channel))
+                && (requested[channel] ? (route_ahead == 6'd2) : (route_ahead == 6'd1));
+            wire from_header = follow && (event_vc == 3'(channel)) && !following_valid[channel] && !requested[channel];
+            wire found = following_found && (event_vc == 3'(channel));
+            wire fields_clk;
+            wire length_clk;
+
+            reg [5:0] port;
+            reg [1:0] dim;
+            reg [2:0] out_vc;
+            reg       listed;
+            reg       known;
+            reg [5:0] length;
+
+            clock_gate u_fields_gate (
+                .clk         (clk),
+                .enable      (from_route || from_header),
+                .test_enable (scan_en),
+                .gated_clk   (fields_clk)
+            );
+
+            clock_gate u_length_gate (
+                .clk         (clk),
+                .enable      (from_route || from_header || found),
+                .test_enable (scan_en),
+                .gated_clk   (length_clk)
+            );
+
+            always @(posedge fields_clk) begin
+                port <= from_route ? route_port : event_port;
+                dim <= from_route ? route_dim : event_dim;
+                out_vc <= from_route ? route_out_vc : event_out_vc;
+                listed <= from_route ? route_listed : event_listed;
+            end
+
+            always @(posedge length_clk) begin
+                if (from_route) begin
+                    known <= fresh_known;
+                    length <= fresh_length;
+                end else if (from_header) begin
+                    known <= event_tail;
+                    length <= 6'd1;
+                end else begin
+                    known <= 1'b1;
+                    length <= found_length;
+                end
+            end
+
+            assign following_port[channel] = port;
+            assign following_dim[channel] = dim;
+            assign following_out_vc[channel] = out_vc;
+            assign following_listed[channel] = listed;
+            assign following_known[channel] = known;
+            assign following_length[channel] = length;
+        end
+    endgenerate
 
     // ALLOCATOR REGISTERS
     always @(posedge clk) begin
@@ -348,11 +457,11 @@ module request_control #(
     generate
         for (lane = 0; lane < NUM_VCS; lane = lane + 1) begin : g_lane
             assign end_held[lane] = owed[lane] | recent[lane] | earlier[lane];
-            assign scan_stop[lane] = !scan_inside[lane] && (6'(scan_sequence[lane] + 6'd1 - next_request[lane]) != 6'd0)
+            assign scan_stop[lane] = !scan_inside[lane] && (6'(scan_sequence[lane] + 6'd1 - next_request[lane]) > 6'd1)
                 && (6'(scan_sequence[lane] + 6'd1 - next_request[lane]) < 6'd32);
             assign overflow_head[lane] = candidate_valid[lane] && !candidate_routed[lane]
                 && head_ready[lane] && head_entry[lane][5]
-                && (head_sequence[lane] == candidate_sequence[lane]);
+                && (head_sequence[lane] == next_request[lane]);
         end
     endgenerate
 
@@ -361,6 +470,8 @@ module request_control #(
         if (rst_n) begin
             assert (!(route_fresh && candidate_valid[route_paired_vc]))
             else $error("request_control: route result for VC %0d over a waiting candidate", route_paired_vc);
+            assert (!(route_following && following_valid[route_paired_vc] && !requested[route_paired_vc]))
+            else $error("request_control: route result for VC %0d over a kept following packet", route_paired_vc);
             assert (!(route_late && !(candidate_valid[overflow_result_vc] && !candidate_routed[overflow_result_vc])))
             else $error("request_control: overflow result for VC %0d with no unrouted candidate", overflow_result_vc);
             assert (!(chosen_valid && !chosen_known && owed[chosen][chosen_tag]))
