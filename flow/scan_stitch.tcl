@@ -57,28 +57,16 @@ foreach inst [$block getInsts] {
     }
     dict lappend flops_by_domain $domain $inst
 }
-set flop_total 0
-dict for {domain flops} $flops_by_domain {
-    incr flop_total [llength $flops]
-}
 
 # CHAINS PER DOMAIN
-# In proportion to the flop count, largest remainder first, at least one each.
-set chains_of [dict create]
-set remainders {}
-dict for {domain flops} $flops_by_domain {
-    set exact [expr {double($scan_chain_count) * [llength $flops] / $flop_total}]
-    dict set chains_of $domain [expr {max(1, int($exact))}]
-    lappend remainders [list $domain [expr {$exact - int($exact)}]]
-}
-foreach entry [lsort -real -decreasing -index 1 $remainders] {
-    if {[tcl::mathop::+ {*}[dict values $chains_of]] >= $scan_chain_count} {
-        break
-    }
-    dict incr chains_of [lindex $entry 0]
+# Fixed by the settings, because the constraints time each scan output
+# against its chain's clock.
+set chains_of [dict create {*}$scan_chains_by_domain]
+if {[lsort [dict keys $chains_of]] ne [lsort [dict keys $flops_by_domain]]} {
+    error "scan chains are set for [dict keys $chains_of], the flops are in [dict keys $flops_by_domain]"
 }
 if {[tcl::mathop::+ {*}[dict values $chains_of]] != $scan_chain_count} {
-    error "the domains need more than $scan_chain_count chains"
+    error "the domains have [tcl::mathop::+ {*}[dict values $chains_of]] chains, not $scan_chain_count"
 }
 
 # ORDER BY LOCATION

@@ -69,6 +69,7 @@ set port_edges {
 
 # SCAN
 set scan_chain_count 8
+set scan_chains_by_domain {clk 6 rx_clk 2}  ;# scan_out[0] to [5] on clk, [6] and [7] on rx_clk
 set scan_flop_map {
     DFFHQNx1 SDFHx1
     DFFHQNx2 SDFHx2
