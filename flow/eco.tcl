@@ -12,7 +12,7 @@ file mkdir $reports
 # read rather than made again here, because extraction drops the router's
 # patches from the database that this stage writes.
 read_wires final
-set left [timing_faults]
+set left [timing_faults $eco_hold_margin]
 dict for {name count} $left {
     figure eco_${name}_before $count
 }
@@ -112,7 +112,7 @@ write_verilog -remove_cells [concat $tap_master $filler_cells] [file join $build
 # REPORTS
 extract_wires eco
 report_stage_figures
-dict for {name count} [timing_faults] {
+dict for {name count} [timing_faults $eco_hold_margin] {
     figure eco_${name}_after $count
 }
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1

@@ -564,10 +564,10 @@ proc buffer_ports_alone {buffer_cell skipped} {
 # TIMING FIGURES
 # Endpoints that miss setup or hold at either corner, and pins over their
 # slew or capacitance limit.
-proc timing_faults {} {
+proc timing_faults {{hold_margin 0}} {
     set faults [dict create]
-    foreach {name delay} {setup max hold min} {
-        set paths [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
+    foreach {name delay margin} [list setup max 0 hold min $hold_margin] {
+        set paths [find_timing_paths -path_delay $delay -slack_max $margin -group_path_count 100000 -endpoint_path_count 1]
         dict set faults ${name}_endpoints [llength $paths]
     }
     dict set faults slew_pins [sta::max_slew_violation_count]

@@ -103,7 +103,7 @@ set m2_layer_adjustment 0.20        ;# M2 carries a sixth of its tracks, the pin
 set m3_layer_adjustment 0.10        ;# the busiest vertical layer, one track short in the core's middle at 0.20 and 0.25
 
 # ECO
-set eco_hold_margin 1.0             ;# ps, for the sign-off extraction's small differences
+set eco_hold_margin 5.0             ;# ps, sign-off takes each corner's own reference register for port paths
 
 # FILL
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
