@@ -1114,6 +1114,9 @@ module iport_tb;
     real link_figure;
     real xbar_figure;
     real route_figure;
+    real one_vc_link_figure;
+    real one_vc_xbar_figure;
+    real one_vc_route_figure;
 
     // TEST STEPS
     // Kept in a class, so that each step is compiled once rather than at every call.
@@ -1389,6 +1392,54 @@ module iport_tb;
             for (int v = 0; v < MAX_VCS; v++)
                 if (link_next[v] == 0)
                     link_queue[v].delete();
+        endtask
+
+        // A burst of R - 1 single-word packets on one VC at the full link rate, which fills its
+        // region. Every packet is routed by its destination, so each request marks one decision.
+        // Grants come one cycle after each request, so the three requests a VC may have waiting
+        // and the three granted places never hold a request back and the rate is the router's.
+        task automatic measure_one_vc_route(int vc, output real rate);
+            packet_record burst [$];
+            int count;
+            int most_waiting;
+            int deadline;
+            int span;
+            grant_mode = GRANT_PROMPT;
+            grant_latency = 1;
+            wait_quiet(8000);
+            wait_credits_settled(2000);
+            count = board.region - 1;
+            script_stalls = 0;
+            for (int index = 0; index < count; index++) begin
+                burst.push_back(data_packet(vc, random_header() & ~32'h1f00_0000, 1));
+                queue_packet(burst[index]);
+                link_script.push_back(vc);
+            end
+            script_only = 1'b1;
+            most_waiting = 0;
+            prompt_grants = 0;
+            late_prompt_grants = 0;
+            deadline = cycle + 8000;
+            while (burst[count - 1].tail_cycle < 0) begin
+                @(core_tick);
+                if (board.waiting(vc) > most_waiting)
+                    most_waiting = board.waiting(vc);
+                if (cycle > deadline) begin
+                    board.fail($sformatf("one-VC routing burst: the last of %0d packets did not leave within 8000 cycles", count));
+                    stop_run();
+                end
+            end
+            script_only = 1'b0;
+            if (script_stalls != 0)
+                board.fail($sformatf("one-VC routing burst: %0d link cycles held for credits", script_stalls));
+            if (most_waiting >= 3 || late_prompt_grants > 0)
+                board.fail($sformatf("one-VC routing burst: %0d grants late and up to %0d requests waiting, so the allocator set the rate",
+                                     late_prompt_grants, most_waiting));
+            span = burst[count - 1].request_cycle - burst[0].request_cycle;
+            rate = real'(count - 1) / real'(span);
+            $display("NOTE: one-VC routing burst of %0d packets on VC %0d: requests from cycle %0d to %0d, at most %0d waiting",
+                     count, vc, burst[0].request_cycle, burst[count - 1].request_cycle, most_waiting);
+            grant_latency = 3;
         endtask
 
         // DIRECTED TESTS FROM THE PROTOCOL MODELS
@@ -2014,24 +2065,51 @@ module iport_tb;
         endtask
 
         // SUSTAINED OVERFLOW
-        // A burst of single-word packets on VC 0 fills the route queue, and single-word packets on
-        // VCs 1 up then keep the link busy, so that headers skipping the full queue wait at every
-        // VC head. Every VC, VC 0 first, must keep getting requests within the progress bound
-        // throughout, not only drain at the end.
+        // Bursts of single-word packets on every VC, interleaved at the full link rate, put more
+        // than R - 1 unrouted headers of several VCs in front of the router, so later headers skip
+        // the full route queue. Single-word packets on VCs 1 up then keep the link busy, so that
+        // such headers wait at every VC head. Every VC, VC 0 first, must keep getting requests
+        // within the progress bound throughout, not only drain at the end.
         task automatic overflow_burst(int count);
-            for (int index = 0; index < count; index++) begin
-                queue_packet(data_packet(0, random_header() & ~32'h1f00_0000, 1));
-                link_script.push_back(0);
-            end
+            for (int index = 0; index < count; index++)
+                for (int v = 0; v < board.num_vcs; v++) begin
+                    queue_packet(data_packet(v, random_header() & ~32'h1f00_0000, 1));
+                    link_script.push_back(v);
+                end
         endtask
 
+        // At most one route starts every two cycles and the queue holds R - 1 headers, so of the
+        // routed headers that reach the pins in a stretch of W cycles at least the number less
+        // W / 2 + 2 and less R - 1 found the queue full. One cycle of the W / 2 + 2 covers the
+        // synchronizer, which can shift the arrivals at the router by a cycle against the pins.
+        function automatic int fewest_skipped(int first_cycle, int last_cycle);
+            int arrivals [$];
+            int best;
+            foreach (board.packets[index])
+                if (board.packets[index].request_cycle >= 0 && board.packets[index].send_cycle >= first_cycle
+                    && board.packets[index].send_cycle <= last_cycle)
+                    arrivals.push_back(board.packets[index].send_cycle);
+            arrivals.sort();
+            best = 0;
+            for (int start = 0; start < arrivals.size(); start++)
+                for (int stop = start; stop < arrivals.size(); stop++) begin
+                    int bound;
+                    bound = (stop - start + 1) - ((arrivals[stop] - arrivals[start] + 1) / 2 + 2) - (board.region - 1);
+                    if (bound > best)
+                        best = bound;
+                end
+            return best;
+        endfunction
+
         // ONE VC DRAIN
-        // R - 1 single-word packets on one VC reach the link at the full rate while grants are
-        // held, so the route queue fills and later headers skip it. Such a header is routed only
-        // after the packet ahead of it has left, so its request follows that packet's tail. The
-        // interface shows no queue: a packet requested after the packet ahead had left is taken
-        // as one whose header skipped it, and its gap between tails at the crossbar is measured.
+        // R - 1 single-word packets on one VC reach the link at the full link rate while grants
+        // are held, then drain with grants three cycles after each request. The specification's
+        // routing rate drains them at one packet every two cycles or faster. The span from the
+        // first tail to the last is held to 2 (R - 2) cycles plus DRAIN_ALLOWANCE: the requests
+        // go out in rounds of up to three, one round per grant round trip, so the first and the
+        // last round can each fall one cycle behind an even spacing.
         localparam int DRAIN_STALL_LIMIT = 64;
+        localparam int DRAIN_ALLOWANCE = 2;
 
         task automatic one_vc_drain_case();
             string name;
@@ -2040,9 +2118,9 @@ module iport_tb;
             int left;
             int release_cycle;
             int last_left_cycle;
+            int span;
             int skipped;
             int skipped_cycles;
-            real figure;
             packet_record burst [$];
             name = "one VC overflow drain";
             vc = 1;
@@ -2090,7 +2168,8 @@ module iport_tb;
                 end
             end
 
-            // gaps of packets requested after the packet ahead had left
+            // drain rate, and the gaps of packets requested only after the packet ahead had left
+            span = burst[count - 1].tail_cycle - burst[0].tail_cycle;
             skipped = 0;
             skipped_cycles = 0;
             for (int index = 1; index < count; index++)
@@ -2098,19 +2177,22 @@ module iport_tb;
                     skipped++;
                     skipped_cycles += burst[index].tail_cycle - burst[index - 1].tail_cycle;
                 end
-            if (skipped == 0) begin
-                board.fail($sformatf("%s: every request came before the packet ahead had left, so nothing was measured", name));
-                stop_run();
-            end
-            figure = real'(skipped_cycles) / real'(skipped);
-            $display("NOTE: %s: %0d packets left in %0d cycles after the release, %0d of them requested only after the packet ahead had left",
-                     name, count, last_left_cycle - release_cycle, skipped);
-            $display("NOTE: figure one_vc_overflow_cycles_per_packet = %0.2f (cycles between crossbar tails, over those %0d packets)",
-                     figure, skipped);
+            $display("NOTE: %s: %0d packets left in %0d cycles after the release, tails %0d cycles apart from first to last (bound %0d)",
+                     name, count, last_left_cycle - release_cycle, span, 2 * (count - 1) + DRAIN_ALLOWANCE);
+            $display("NOTE: figure one_vc_overflow_cycles_per_packet = %0.2f (cycles between the first and the last crossbar tail, per packet)",
+                     real'(span) / real'(count - 1));
+            if (skipped > 0)
+                $display("NOTE: %s: %0d packets requested only after the packet ahead had left, %0.2f cycles apart", name,
+                         skipped, real'(skipped_cycles) / real'(skipped));
+            if (span > 2 * (count - 1) + DRAIN_ALLOWANCE)
+                board.fail($sformatf("%s: %0d single-word packets on one VC left over %0d cycles, more than the %0d of one every two cycles",
+                                     name, count, span, 2 * (count - 1) + DRAIN_ALLOWANCE));
         endtask
 
         task automatic run_overflow();
             int first_requests;
+            int first_cycle;
+            int skipped;
             int vc0_requests;
             real rate;
             partitions = '{3};
@@ -2121,6 +2203,7 @@ module iport_tb;
             wait_quiet(3000);
             wait_credits_settled(2000);
             first_requests = board.request_log[0].size();
+            first_cycle = cycle;
             progress_start();
             overflow_burst(board.region - 1);
             feed_mask[0] = 1'b0;
@@ -2134,6 +2217,10 @@ module iport_tb;
             feed_mask[0] = 1'b1;
             wait_quiet(8000);
             progress_watch = 1'b0;
+            skipped = fewest_skipped(first_cycle, cycle);
+            $display("NOTE: sustained overflow: at least %0d headers found the route queue full", skipped);
+            if (skipped < 1)
+                board.fail("sustained overflow: no header needs to have skipped the route queue, so the bound went untested");
             vc0_requests = board.request_log[0].size() - first_requests;
             $display("NOTE: sustained overflow: %0d requests on VC 0, longest waits %0d %0d %0d %0d %0d %0d %0d %0d cycles (bound %0d)",
                      vc0_requests, progress_worst[0], progress_worst[1], progress_worst[2], progress_worst[3],
@@ -2546,6 +2633,27 @@ module iport_tb;
             $display("FIGURE xbar_words_per_cycle %0.4f", xbar_figure);
             $display("FIGURE route_decisions_per_cycle %0.4f", route_figure);
             wait_quiet(10000);
+
+            // all traffic on VC 0, as at a terminal port
+            bus_mode = BUS_REFRESH;
+            grant_mode = GRANT_PROMPT;
+            grant_latency = 3;
+            for (int v = 0; v < MAX_VCS; v++)
+                feed_mask[v] = (v == 0);
+            feed_shortest = 2;
+            feed_longest = 8;
+            feed_enable = 1'b1;
+            measure_link(2000, one_vc_link_figure);
+            feed_enable = 1'b0;
+            wait_quiet(5000);
+            measure_xbar(2, 2, one_vc_xbar_figure, words);
+            $display("NOTE: one-VC crossbar backlog of %0d words drained", words);
+            measure_one_vc_route(0, one_vc_route_figure);
+            for (int v = 0; v < MAX_VCS; v++)
+                feed_mask[v] = 1'b1;
+            $display("FIGURE one_vc_link_words_per_cycle %0.4f", one_vc_link_figure);
+            $display("FIGURE one_vc_xbar_words_per_cycle %0.4f", one_vc_xbar_figure);
+            $display("FIGURE one_vc_route_decisions_per_cycle %0.4f", one_vc_route_figure);
             $display("FIGURE cycles %0d", cycle);
         endtask
 
