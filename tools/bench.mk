@@ -48,17 +48,22 @@ bench-assert-fault:
 # STRESS OF GRANTS HELD IN ADVANCE
 # Packets of one to three words at the full link rate on a few VCs, with
 # grants one to three cycles after their request, checked by the
-# scoreboard's rule for a packet granted in advance. Today's RTL misses that
-# rule on some seeds, where a route still waits for its sideband write behind
-# arriving words, so this target is expected to fail until the buffer is
-# mended. It stays out of make test and the sign-off bench. Each seed runs on
-# one thread, BENCH_THREADS seeds at a time. Seed 237 adds a pause inside a
-# packet buffered whole, a second miss, where the look-ahead reads the second
-# entry of the leaving VC's next packet one cycle late.
-BENCH_STRESS_DIR   := $(BUILD)/bench_stress
+# scoreboard's rule for a packet granted in advance and its rule against a
+# pause inside a packet buffered whole. Each seed runs in Poppy on one
+# thread, BENCH_THREADS seeds at a time. All 201 seeds run in make checks,
+# and the slice in make test. The slice holds seed 237, which paused inside
+# a packet buffered whole when the look-ahead gave up the leaving VC's read
+# at a tail, and nine seeds that started a packet granted in advance two to
+# eight cycles late while its route waited in the sideband write buffer.
+BENCH_STRESS_DIR   ?= $(BUILD)/bench_stress
 BENCH_STRESS_SEEDS ?= $(shell seq 1 200) 237
+BENCH_STRESS_SLICE := 2 22 32 43 64 109 111 184 194 237
 
-.PHONY: bench-stress
+.PHONY: bench-stress bench-stress-slice
+
+bench-stress-slice:
+	@$(MAKE) --no-print-directory bench-stress BENCH_STRESS_SEEDS="$(BENCH_STRESS_SLICE)" \
+	    BENCH_STRESS_DIR=$(BUILD)/bench_stress_slice
 
 bench-stress:
 	@rm -rf $(BENCH_STRESS_DIR)/seeds && mkdir -p $(BENCH_STRESS_DIR)/seeds && \
