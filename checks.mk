@@ -25,14 +25,17 @@ CHECK_TARGETS := check-scan-shift check-unknown-outputs check-slvt-share check-g
 .PHONY: checks checks-test $(CHECK_TARGETS) $(addsuffix -test,$(CHECK_TARGETS))
 
 # ALL CHECKS
-# Every check runs even when an earlier one fails, and the target fails if any did.
+# Every check runs even when an earlier one fails, and the target fails if any did. The
+# stress test has no planted fault of its own: it was seen to fail on the RTL before the
+# look-ahead took routes from the sideband write buffer.
 checks checks-test:
 	@failed=0; \
-	for target in $(addsuffix $(if $(filter checks-test,$@),-test),$(CHECK_TARGETS)); do \
+	targets="$(addsuffix $(if $(filter checks-test,$@),-test),$(CHECK_TARGETS)) $(if $(filter checks,$@),bench-stress)"; \
+	for target in $$targets; do \
 	    echo "== $$target"; \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed=$$((failed + 1)); \
 	done; \
-	echo "$@: $$failed of $(words $(CHECK_TARGETS)) failed"; \
+	echo "$@: $$failed of $$(echo $$targets | wc -w) failed"; \
 	test $$failed -eq 0
 
 # CELL MODELS
