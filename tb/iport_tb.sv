@@ -442,13 +442,16 @@ module iport_tb;
 
     // ROUTING PROGRESS
     // While a VC holds headers not yet requested, the wait for its next request is bounded. A
-    // header that finds three ahead of it in the route queue reaches the head after those three
-    // have started their lookups, and each of the four waits there behind at most fifteen
-    // overflow lookups. With one lookup started every two cycles that is 4 x 16 x 2 cycles to its
-    // own lookup, and the request follows within the nine cycles that the pipeline takes from
-    // a header to its request. A header that skipped the queue waits for less: at most one
-    // lookup of every other VC and one of the queue.
-    localparam int PROGRESS_BOUND = 4 * 16 * 2 + 9;
+    // header that finds R - 2 ahead of it in the route queue reaches the head after those have
+    // started their lookups, and each of the R - 1 waits there behind at most fifteen overflow
+    // lookups. With one lookup started every two cycles that is (R - 1) x 16 x 2 cycles to its
+    // own lookup, 992 at eight VCs, and the request follows within the nine cycles that the
+    // pipeline takes from a header to its request. A header that skipped the queue waits for
+    // less, since it is looked up ahead of the queue and in turn with the heads of other VCs.
+    function automatic int progress_bound();
+        return (board.region - 1) * 16 * 2 + 9;
+    endfunction
+
     localparam int PROGRESS_ARRIVAL = 14;          // link pins to the earliest request: link register, FIFO, synchronizer, pipeline
     bit           progress_watch = 1'b0;
     int           progress_arrival [MAX_VCS][$];
@@ -490,10 +493,10 @@ module iport_tb;
                 waited = cycle - since;
                 if (waited > progress_worst[v])
                     progress_worst[v] = waited;
-                if (waited > PROGRESS_BOUND && !progress_failed[v]) begin
+                if (waited > progress_bound() && !progress_failed[v]) begin
                     progress_failed[v] = 1'b1;
                     board.fail($sformatf("VC %0d: no request for %0d cycles while %0d of its headers wait, more than %0d",
-                                         v, waited, progress_arrival[v].size(), PROGRESS_BOUND));
+                                         v, waited, progress_arrival[v].size(), progress_bound()));
                 end
             end
     endfunction
@@ -2103,13 +2106,13 @@ module iport_tb;
 
         // ONE VC DRAIN
         // R - 1 single-word packets on one VC reach the link at the full link rate while grants
-        // are held, then drain with grants three cycles after each request. The specification's
-        // routing rate drains them at one packet every two cycles or faster. The span from the
-        // first tail to the last is held to 2 (R - 2) cycles plus DRAIN_ALLOWANCE: the requests
-        // go out in rounds of up to three, one round per grant round trip, so the first and the
-        // last round can each fall one cycle behind an even spacing.
+        // are held, then drain with grants three cycles after each request. At the specification's
+        // routing rate they leave one every two cycles or faster, so the tails may span at most
+        // 2 (R - 2) cycles from the first to the last. No allowance is added for the start, since
+        // the span starts at the first tail and so leaves out the grant latency, which the
+        // specification does not give. None is added for the end either: the burst arrived long
+        // before the release, and every request of the drain meets the same three-cycle grant.
         localparam int DRAIN_STALL_LIMIT = 64;
-        localparam int DRAIN_ALLOWANCE = 2;
 
         task automatic one_vc_drain_case();
             string name;
@@ -2178,15 +2181,15 @@ module iport_tb;
                     skipped_cycles += burst[index].tail_cycle - burst[index - 1].tail_cycle;
                 end
             $display("NOTE: %s: %0d packets left in %0d cycles after the release, tails %0d cycles apart from first to last (bound %0d)",
-                     name, count, last_left_cycle - release_cycle, span, 2 * (count - 1) + DRAIN_ALLOWANCE);
+                     name, count, last_left_cycle - release_cycle, span, 2 * (count - 1));
             $display("NOTE: figure one_vc_overflow_cycles_per_packet = %0.2f (cycles between the first and the last crossbar tail, per packet)",
                      real'(span) / real'(count - 1));
             if (skipped > 0)
                 $display("NOTE: %s: %0d packets requested only after the packet ahead had left, %0.2f cycles apart", name,
                          skipped, real'(skipped_cycles) / real'(skipped));
-            if (span > 2 * (count - 1) + DRAIN_ALLOWANCE)
+            if (span > 2 * (count - 1))
                 board.fail($sformatf("%s: %0d single-word packets on one VC left over %0d cycles, more than the %0d of one every two cycles",
-                                     name, count, span, 2 * (count - 1) + DRAIN_ALLOWANCE));
+                                     name, count, span, 2 * (count - 1)));
         endtask
 
         task automatic run_overflow();
@@ -2224,7 +2227,7 @@ module iport_tb;
             vc0_requests = board.request_log[0].size() - first_requests;
             $display("NOTE: sustained overflow: %0d requests on VC 0, longest waits %0d %0d %0d %0d %0d %0d %0d %0d cycles (bound %0d)",
                      vc0_requests, progress_worst[0], progress_worst[1], progress_worst[2], progress_worst[3],
-                     progress_worst[4], progress_worst[5], progress_worst[6], progress_worst[7], PROGRESS_BOUND);
+                     progress_worst[4], progress_worst[5], progress_worst[6], progress_worst[7], progress_bound());
             if (vc0_requests != 2 * (board.region - 1))
                 board.fail($sformatf("sustained overflow: %0d requests on VC 0, not %0d", vc0_requests, 2 * (board.region - 1)));
             grant_latency = 1;
