@@ -214,6 +214,11 @@ it by one, within four cycles of the grant on the pins. A decision sees the
 reservation of the decision before it. At most one route (decision or
 listed) starts every two cycles.
 
+Headers that found the route queue full (see Throughput) are looked up
+ahead of it, but the head of the queue waits behind at most fifteen such
+lookups. When the heads of several VCs wait for such a lookup, they are
+looked up in turn, and the order within a turn is free.
+
 Output VC
 ~~~~~~~~~
 
@@ -403,7 +408,9 @@ Grants
   until its tail. Granted packets leave in grant order.
 * A packet whose words are all buffered leaves one word a cycle. A packet
   granted in advance leaves its first word in the cycle after
-  the tail of the packet before it, once that word is buffered.
+  the tail of the packet before it, once that word is buffered. The delay
+  from a grant to the first word of a packet granted while no packet is
+  leaving is not specified.
 * A packet may be granted before all its words have arrived. Its words then
   leave as they arrive, with gaps.
 
@@ -439,7 +446,8 @@ clock keeps running.
   until ``credit_ready`` rises again.
 * ``credit_ready`` rises when both domains are out of reset, every closing
   word is written, the receive side has seen the core side leave reset, and
-  it has been 0 for 256 core cycles.
+  it has been 0 for 256 core cycles. The number of cycles from the release of
+  a reset pin to the rise is not specified.
 * No port accepts a transfer while the logic behind it is in reset, and every
   functional output other than ``credit_ready`` and ``alloc_in_reset`` is 0
   while ``rst_n`` is active.
