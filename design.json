@@ -74,7 +74,7 @@
       "+test=random +seed=1",
       "+test=random +seed=3 +resets",
       "+test=output_vc",
-      "+test=listed_config",
+      "+test=advance_stress +seed=11",
       "+test=long_link +round_trip_ns=256",
       "+test=overflow",
       "+test=double_reset",

@@ -3475,9 +3475,8 @@ module iport_tb;
         endtask
 
         // Packets of one to three words at the full link rate on a few VCs, with grants held, prompt
-        // 1 to 3 cycles after the request, or random. The scoreboard's rule for a packet granted in
-        // advance does the checking. This run is not in the listed set, because today's RTL can start
-        // such a packet up to seven cycles after the tail ahead of it.
+        // 1 to 3 cycles after the request, or random. The scoreboard's rules for a packet granted in
+        // advance and for a packet buffered whole do the checking.
         task automatic run_advance_stress();
             idle_noise = 1'b1;
             for (int round = 0; round < 4; round++) begin
@@ -3545,7 +3544,10 @@ module iport_tb;
                 steps.run_core_reset();
             end
             "random":            steps.run_random();
-            "output_vc":         steps.run_output_vc();
+            "output_vc": begin
+                steps.run_output_vc();
+                steps.run_listed_config();
+            end
             "listed_config":     steps.run_listed_config();
             "long_link":         steps.run_long_link();
             "overflow":          steps.run_overflow();
