@@ -74,7 +74,7 @@
       "+test=random +seed=1",
       "+test=random +seed=3 +resets",
       "+test=output_vc",
-      "+test=advance_stress +seed=11",
+      "+test=advance_stress +seed=92",
       "+test=long_link +round_trip_ns=256",
       "+test=overflow",
       "+test=double_reset",
