@@ -2539,6 +2539,36 @@ module iport_tb;
                      late_distance[4]);
         endtask
 
+        // KNOWN LENGTHS
+        // On every VC three single-word packets hold the requests while a packet of nine to sixteen
+        // words arrives whole behind them, so its request leaves after its tail was written. Its
+        // length must then be 0 or the number of words that leave, which the scoreboard checks.
+        task automatic known_length_case();
+            packet_record long_packets [$];
+            int stated;
+            grant_mode = GRANT_PROMPT;
+            wait_quiet(5000);
+            wait_credits_settled(2000);
+            grant_mode = GRANT_HOLD;
+            for (int v = 0; v < board.num_vcs; v++) begin
+                for (int index = 0; index < 3; index++)
+                    queue_packet(data_packet(v, random_header() & ~32'h1f00_0000, 1));
+                long_packets.push_back(data_packet(v, random_header() & ~32'h1f00_0000, 9 + (3 * v) % 8));
+                queue_packet(long_packets[v]);
+            end
+            while (!link_idle())
+                @(core_tick);
+            wait_cycles(BUFFERED_MARGIN);
+            grant_mode = GRANT_PROMPT;
+            wait_quiet(5000);
+            stated = 0;
+            foreach (long_packets[index])
+                if (long_packets[index].request_length != 0)
+                    stated++;
+            $display("NOTE: case known lengths: %0d of %0d packets of 9 to 16 words requested with their length", stated,
+                     long_packets.size());
+        endtask
+
         // ALLOCATOR LATENCY
         // Crossbar rate from a backlog of two-word packets in one VC and across VCs, with each
         // grant exactly three cycles after its request and after the tail that freed its place.
@@ -2588,6 +2618,7 @@ module iport_tb;
             advance_case();
             late_grant_case();
             route_race_case();
+            known_length_case();
         endtask
 
         // RUNS
