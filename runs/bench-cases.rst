@@ -74,3 +74,147 @@ requested only after the packet ahead had left, whose headers had skipped
 the full route queue, left 13.00 cycles apart. A sign-off run of lock,
 design, bench, coverage and mutants on that commit passed, with the same
 coverage (99.3% of lines, 99.6% of branches) and the same four survivors.
+
+One-VC throughput and the route queue of R - 1 headers
+------------------------------------------------------
+
+The specification now sets the link, crossbar and routing goals for traffic
+on one VC as well (section Throughput), and the route queue holds ``R - 1``
+headers, so one VC's headers never skip it. The bench was extended from the
+specification before the RTL changed:
+
+* The ``workload`` run ends with all traffic on VC 0. It prints
+  ``one_vc_link_words_per_cycle`` (packets of two to eight words, grants three
+  cycles after the request and after the tail that freed the place),
+  ``one_vc_xbar_words_per_cycle`` (a backlog of two-word packets drained with
+  the same grants) and ``one_vc_route_decisions_per_cycle``. For the last, a
+  burst of ``R - 1`` single-word packets fills the region at the full link
+  rate. Each request marks one decision, and the figure counts the requests
+  from the first of the burst to the last. Grants come one cycle after each
+  request, and the run fails if three requests of the VC ever wait, so the
+  allocator never sets the rate. The main phase of mixed traffic is
+  unchanged, and the run grows from 16,663 to about 19,600 cycles.
+* The ``overflow`` run sends its bursts of single-word packets on every VC
+  at once. At most one route starts every two cycles and the queue holds
+  ``R - 1`` headers, so among the routed headers that reach the pins in a
+  stretch of ``W`` cycles, at least their number less ``W / 2 + 2`` and less
+  ``R - 1`` found the queue full. The run fails unless that count is at least
+  one. With the larger queue the routing progress bound is now
+  ``32 (R - 1) + 9`` cycles, 1001 at eight VCs, in place of 137.
+* The one-VC drain of that run fails when the tails of its ``R - 1``
+  single-word packets span more than ``2 (R - 2)`` cycles, 60 at eight VCs.
+  The span starts at the first tail, so it leaves out the grant latency,
+  and every packet of the burst was buffered long before the release, so no
+  allowance is added at either end.
+
+* One seed of the stress test of grants held in advance (``advance_stress``,
+  seed 92) is now among the twelve runs, in the place of ``listed_config``,
+  which follows ``output_vc`` in one run. Ten seeds of it run in ``make
+  test`` and all 201 in ``make checks``.
+* The ``allocator_latency`` run ends with a known-length case. On every VC a
+  packet of nine to sixteen words arrives whole behind three waiting
+  requests, so its request carries its length, which the scoreboard compares
+  with the words that leave.
+
+Each new check was seen to fail once. The skip count gave 0 with the link
+idle 60% of the time in that phase, and the one-VC routing burst failed with
+grants six cycles after each request ("up to 3 requests waiting").
+
+Results
+~~~~~~~
+
+The bench was run in Verilator with the sign-off build on the RTL of commit
+51aaba4 (a route queue of four headers), of commit 3692175 (routes taken
+from the sideband write buffer) and of commit 4c495ab (the route queue of
+``R - 1`` headers), and on 4c495ab with the per-VC routed candidates of
+commit ad15ca5 merged in, which the design review of the route queue change
+asked for. The stress counts are from ``make bench-stress``, except the
+28 of 51aaba4, which is the README's (the ten seeds of the slice all fail
+there).
+
+===================================== ========= ========= ========= =========
+figure or check                       51aaba4   3692175   4c495ab   with
+                                                                    ad15ca5
+===================================== ========= ========= ========= =========
+``link_words_per_cycle``              1.0       1.0       1.0       1.0
+``xbar_words_per_cycle``              1.0       1.0       1.0       1.0
+``route_decisions_per_cycle``         0.552     0.5535    0.5655    0.551
+``one_vc_link_words_per_cycle``       1.0       1.0       1.0       1.0
+``one_vc_xbar_words_per_cycle``       1.0       1.0       1.0       1.0
+``one_vc_route_decisions_per_cycle``  0.184     0.184     0.5       0.5
+one-VC drain, tail span (bound 60)    176       186       86        50
+headers that skipped, at least        166       171       187       169
+longest wait for a request (1001)     101       109       379       230
+stress seeds failing of 201           28        0         0         2
+===================================== ========= ========= ========= =========
+
+On 51aaba4 and 3692175 the one-VC routing burst still skips the queue of
+four, and nine or ten packets of the one-VC drain leave 13.00 cycles apart.
+On 4c495ab every header of the burst is routed from the queue at one
+decision every two cycles (31 requests from cycle 19500 to 19560), but the
+drain under held grants takes 2.87 cycles a packet and the ``overflow`` run
+fails, also with the RTL assertions on (``make bench-assert``, 11 of 12).
+This is the fault that the design review found, where each request after
+the third comes from the look-ahead. With ad15ca5 merged in, the drain takes
+1.67 cycles a packet, and all twelve runs pass in both simulators. That copy
+starts a packet granted in advance two cycles late on stress seeds 135 and
+237, so the two changes still have to be joined and run again.
+
+The twelve runs on 4c495ab took 6.3 s together in the sign-off bench. The
+longest were ``workload`` (1.3 s, 19,563 cycles), ``resets`` (0.7 s) and
+``overflow`` (0.8 s).
+
+Mutants
+~~~~~~~
+
+The sign-off draw left four survivors on 51aaba4. They were matched by place
+on the newest RTL:
+
+* Mutant 25 counts VC 5 as always having a request waiting, which moves that
+  VC ahead in the look-ahead's choice of sideband reads. With the route
+  queue of ``R - 1`` headers it starts a packet granted in advance two cycles
+  late on about one stress seed in ten (20 of 201 on 4c495ab, none on
+  3692175), seed 92 among them on both copies, so that seed went into the
+  twelve runs. The sign-off mutant check on 4c495ab with ad15ca5 merged in
+  now shows it caught by ``advance_stress``.
+* Mutant 3 compares VC 3 as if it were VC 2 in the read port's refill
+  rotation, so after a refill of VC 2 a lower VC is refilled before VC 3.
+  The refills feed the lookups of heads that skipped the route queue, so
+  only the order of those lookups within a turn changes. A copy made by
+  hand failed exactly the stress seeds that the unchanged copy fails, over
+  seeds 1 to 500. The specification (section Hop choice) now says that such
+  heads are looked up in turn, in a free order within a turn. A directed
+  case would need two VCs to wait for a refill in the cycle after a refill
+  of VC 2 while a stream holds the read port, and was not written.
+* Mutant 19 leaves the first stage of the receive reset synchronizer without
+  reset, so the receive side leaves every receive reset after the first one
+  link cycle early. Link words are discarded until ``credit_ready`` rises,
+  which needs 256 core cycles low, so at most that rise moves by a link
+  cycle. The specification (section Resets) now says that the delay from a
+  reset's release to the rise is not specified.
+* Mutant 101 (102 on the newest RTL) keeps the count of overflow lookups
+  that passed the queue head across a core reset, so after the reset the
+  head can go first after fewer than fifteen of them. Fifteen is an upper
+  bound in the specification (section Hop choice), which the mutant keeps.
+
+With the route queue of ``R - 1`` headers, mutant 94 (bit 3 of VC 4's length
+count held at 0) survived as well, since no run requested a packet of more
+than eight words after its tail was buffered. The known-length case catches
+it (13 words requested as 5 on a copy made by hand). Mutant 29 (the
+candidate's routed flag in the request logic of ad15ca5) survives and has no
+test yet.
+
+The last sign-off run of the design, bench, coverage and mutant checks,
+on 4c495ab with ad15ca5 merged in and the bench of this record:
+
+=========================== ==================================================
+check                       result
+=========================== ==================================================
+bench                       12 of 12 runs pass, 6.1 s of simulation
+coverage                    99.106% of lines, 99.388% of branches
+mutants                     27 of 30 and 19 of 20 caught, survivors 3, 19, 29
+                            and 102
+=========================== ==================================================
+
+On 4c495ab alone the coverage and mutant checks do not run, because the
+``overflow`` run fails with no mutant on.
