@@ -156,11 +156,13 @@ module lookahead #(
     );
 
     // The leaving packet's VC also gives up its pick while the entry of its tail returns from the memory,
-    // if the next granted packet is on another VC and has no entry read yet, and the next granted VC
-    // likewise for the packet granted after it. The returning entry only selects between finished
-    // choices, to keep the memory output off the long path.
+    // if the next granted packet is on another VC and has no entry read yet, or if a VC that may be granted
+    // now has none, because a grant on the pins in this cycle starts after a tail that leaves in the next.
+    // The next granted VC does likewise for the packet granted after it. The returning entry only selects
+    // between finished choices, to keep the memory output off the long path.
     wire       second_missing = second_valid && !second_same_vc && eligible[second_vc]
                              && (committed[second_vc] == COUNT'(0));
+    wire       first_gives = second_missing || (header_missing && !second_same_vc);
     wire       tail_returning = event_valid && (flight_vc == first_vc) && entry_data[4];
     wire       third_missing = second_apart && third_valid && (third_vc != first_vc) && eligible[third_vc]
                             && short_queue[third_vc];
@@ -187,7 +189,7 @@ module lookahead #(
     end
 
     always @(*) begin
-        if (first_urgent && !(second_missing && tail_returning))
+        if (first_urgent && !(first_gives && tail_returning))
             choice = first_vc;
         else if (second_urgent && third_missing && second_tail_returning)
             choice = third_vc;
