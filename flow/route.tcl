@@ -13,6 +13,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_layer_adjustment
 set_global_routing_layer_adjustment M2 $m2_layer_adjustment
 set_global_routing_layer_adjustment M3 $m3_layer_adjustment
+set_global_routing_layer_adjustment M6 $grid_layer_adjustment
+set_global_routing_layer_adjustment M7 $grid_layer_adjustment
 utl::teeStringBegin
 global_route -congestion_report_file [file join $reports congestion.rpt] -verbose
 set overflow [global_route_overflow [utl::teeStringEnd]]

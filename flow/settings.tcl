@@ -101,6 +101,7 @@ set min_clock_routing_layer M4
 set routing_layer_adjustment 0.25
 set m2_layer_adjustment 0.20        ;# M2 carries a sixth of its tracks, the pin spots are its only crowd
 set m3_layer_adjustment 0.10        ;# the busiest vertical layer, one track short in the core's middle at 0.20 and 0.25
+set grid_layer_adjustment 0.15      ;# M6 and M7, whose straps already block a quarter of the tracks
 
 # ECO
 set eco_hold_margin 5.0             ;# ps, sign-off takes each corner's own reference register for port paths
