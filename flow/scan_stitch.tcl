@@ -11,13 +11,10 @@ global_placement -timing_driven -routability_driven -density $placement_density
 # east and north ports therefore move next to their pins (the mean of their
 # pins where one serves several), are legalized with the rest and stay fixed
 # from here on, so that the placer cannot trade their pin wire for logic.
-# The credit outputs on the west edge join them, because a timing model
-# looks up an output's delay at the outside load alone, and a long wire
-# inside the block made the model of credit_ready 17 ps fast.
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set pin_points [dict create]
-foreach {pattern edge} {xbar_* east alloc_* east cbus_* north credit_* west} {
+foreach {pattern edge} {xbar_* east alloc_* east cbus_* north} {
     foreach bterm [$block getBTerms] {
         if {![string match $pattern [$bterm getName]]} {
             continue
@@ -35,9 +32,6 @@ dict for {inst points} $pin_points {
     set width [[$inst getMaster] getWidth]
     if {[lindex $points 0 2] eq "east"} {
         set x [expr {[$core xMax] - $width}]
-        set y [expr {[$core yMin] + ($y - [$core yMin]) / $row_height * $row_height}]
-    } elseif {[lindex $points 0 2] eq "west"} {
-        set x [$core xMin]
         set y [expr {[$core yMin] + ($y - [$core yMin]) / $row_height * $row_height}]
     } else {
         set x [expr {min($x, [$core xMax] - $width)}]
