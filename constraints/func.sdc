@@ -15,6 +15,12 @@ set_case_analysis 0 [get_ports test_mode]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# Every output reaches its pin within 60 ps of slew, so that the top sees a
+# driver that its budget can rely on, and the timing models, which look an
+# output's delay up at the outside load alone, stay close to flat timing.
+# Repair left an INVx1 on credit_ready, 16 ps slower flat than modelled.
+set_max_transition 60 [all_outputs]
+
 # ON-CHIP VARIATION
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
