@@ -57,10 +57,15 @@ $(BUILD)/views/sram2p_256x64.lib: scripts/make_sram_views.tcl
 	mkdir -p $(BUILD)/views
 	tclsh scripts/make_sram_views.tcl $(BUILD)/views
 
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
-signoff: views eco
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) checks
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
+# The own checks and the checks of the hand-off views run even when the
+# sign-off command fails, and the target fails if any of the three did.
+signoff: views eco handoff
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory handoff-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*
