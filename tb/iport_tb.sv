@@ -2192,6 +2192,60 @@ module iport_tb;
                                      name, count, span, 2 * (count - 1)));
         endtask
 
+        // OVERFLOWED LONG PACKETS
+        // The other VCs keep the route queue full with single-word packets at the full link rate.
+        // Among them VC 5 sends a single-word packet and, right behind it, a ten-word packet to
+        // one port, so both headers skip the queue and the long one is looked up at the head of
+        // its VC before its tail entry has been read. Its port must be reserved once and be free
+        // again after the grant: a probe that can take it or a port of a higher dimension at the
+        // same level must take it.
+        task automatic overflow_reservation_case();
+            string name;
+            int head_vc;
+            int offset;
+            int mismatches;
+            name = "directed test overflowed long packets reserve once";
+            head_vc = 5;
+            offset = 3;
+            mismatches = board.errors;
+            grant_mode = GRANT_PROMPT;
+            grant_latency = 1;
+            wait_quiet(8000);
+            set_register(0, 32'd0);
+            set_register(2, 32'd0);
+            set_level(network_port(0, offset), 0, 0);
+            set_level(network_port(1, 1), 0, 0);
+            settle_bus();
+            wait_credits_settled(2000);
+            $display("NOTE: %s started in cycle %0d on VC %0d", name, cycle, head_vc);
+            for (int round = 0; round < 3; round++) begin
+                for (int step = 0; step < 24; step++) begin
+                    for (int v = 0; v < board.num_vcs; v++)
+                        if (v != head_vc) begin
+                            queue_packet(data_packet(v, random_header() & ~32'h1f00_0000, 1));
+                            link_script.push_back(v);
+                        end
+                    if (step == 12 + 2 * round) begin
+                        queue_packet(data_packet(head_vc, sweep_header(0, offset, -1, step), 1));
+                        link_script.push_back(head_vc);
+                        queue_packet(data_packet(head_vc, sweep_header(0, offset, -1, step + 1), 10));
+                        for (int word = 0; word < 10; word++)
+                            link_script.push_back(head_vc);
+                    end
+                end
+                script_only = 1'b1;
+                wait_script_done(3000);
+                script_only = 1'b0;
+                wait_quiet(8000);
+                wait_cycles(6);
+                sweep_packet($sformatf("%s, round %0d", name, round), head_vc, sweep_header(0, offset, 1, round),
+                             network_port(0, offset), 1'b1);
+            end
+            wait_quiet(8000);
+            if (board.errors == mismatches)
+                $display("NOTE: %s: 3 rounds, port %0d free after each", name, network_port(0, offset));
+        endtask
+
         task automatic run_overflow();
             int first_requests;
             int first_cycle;
@@ -2249,6 +2303,7 @@ module iport_tb;
             seven_headers_case();
             overflow_head_case();
             one_vc_drain_case();
+            overflow_reservation_case();
         endtask
 
         // DOUBLE RESET
