@@ -387,7 +387,9 @@ Requests
 * For a request sent with length 0 one end notice follows on that VC, in
   request order, at least three cycles before the cycle in which that
   packet's tail leaves on the crossbar.
-* One request and one end notice can be sent in the same cycle.
+* One request and one end notice can be sent in the same cycle. At most one
+  request is sent a cycle, and when packets of several VCs can be requested,
+  the order between VCs is free.
 * Without contention a request leaves at most 9 core cycles after its header
   word leaves the synchronizer. Without contention means that the route queue is empty,
   no header that skipped the queue is offered or being looked up, the VC has
@@ -408,9 +410,12 @@ Grants
   until its tail. Granted packets leave in grant order.
 * A packet whose words are all buffered leaves one word a cycle. A packet
   granted in advance leaves its first word in the cycle after
-  the tail of the packet before it, once that word is buffered. The delay
-  from a grant to the first word of a packet granted while no packet is
-  leaving is not specified.
+  the tail of the packet before it, once that word is buffered. A packet is
+  granted in advance when its grant is on the pins at least two cycles
+  before that tail leaves, because the grant is registered before use. The
+  delay from a grant to the first word is not specified for a grant that
+  comes later than that, nor for a packet granted while no packet is
+  leaving.
 * A packet may be granted before all its words have arrived. Its words then
   leave as they arrive, with gaps.
 
