@@ -170,51 +170,38 @@ Mutants
 The sign-off draw left four survivors on 51aaba4. They were matched by place
 on the newest RTL:
 
-* Mutant 25 counts VC 5 as always having a request waiting, which moves that
-  VC ahead in the look-ahead's choice of sideband reads. With the route
-  queue of ``R - 1`` headers it starts a packet granted in advance two cycles
-  late on about one stress seed in ten (20 of 201 on 4c495ab, none on
-  3692175), seed 92 among them on both copies, so that seed went into the
-  twelve runs. The sign-off mutant check on 4c495ab with ad15ca5 merged in
-  now shows it caught by ``advance_stress``.
-* Mutant 3 compares VC 3 as if it were VC 2 in the read port's refill
-  rotation, so after a refill of VC 2 a lower VC is refilled before VC 3.
-  The refills feed the lookups of heads that skipped the route queue, so
-  only the order of those lookups within a turn changes. A copy made by
-  hand failed exactly the stress seeds that the unchanged copy fails, over
-  seeds 1 to 500. The specification (section Hop choice) now says that such
-  heads are looked up in turn, in a free order within a turn. A directed
-  case would need two VCs to wait for a refill in the cycle after a refill
-  of VC 2 while a stream holds the read port, and was not written.
-* Mutant 19 leaves the first stage of the receive reset synchronizer without
-  reset, so the receive side leaves every receive reset after the first one
-  link cycle early. Link words are discarded until ``credit_ready`` rises,
-  which needs 256 core cycles low, so at most that rise moves by a link
-  cycle. The specification (section Resets) now says that the delay from a
-  reset's release to the rise is not specified.
-* Mutant 101 (102 on the newest RTL) keeps the count of overflow lookups
-  that passed the queue head across a core reset, so after the reset the
-  head can go first after fewer than fifteen of them. Fifteen is an upper
-  bound in the specification (section Hop choice), which the mutant keeps.
+* Mutant 25 counts VC 5 as having a request waiting in the look-ahead's read
+choice. We ran the twelve runs with ``+trace`` on the RTL and on a copy with
+the mutation made by hand, and compared the first difference at the ports.
+Three runs (``deroute``, ``output_vc``, ``double_reset``) do not differ. In
+six the first difference is a single-word packet whose grant reached the
+pins in the cycle of the tail ahead of it, or while no packet was leaving,
+and which started three cycles after its grant instead of two. For example,
+in ``advance_stress`` seed 92 the packet of VC 3 granted in cycle 741, the
+cycle of the VC 5 tail ahead of it, left in cycle 744 instead of 743. In the
+other three (``resets``, ``random`` seed 3, ``overflow``) a request of VC 5
+left earlier, in two of them ahead of a request of another VC.
 
-With the route queue of ``R - 1`` headers, mutant 94 (bit 3 of VC 4's length
-count held at 0) survived as well, since no run requested a packet of more
-than eight words after its tail was buffered. The known-length case catches
-it (13 words requested as 5 on a copy made by hand). Mutant 29 (the
-candidate's routed flag in the request logic of ad15ca5) survives and has no
-test yet.
+The scoreboard holds a packet to the cycle after the tail only when its
+grant was on the pins two cycles or more before that tail. The
+specification (section Grants) now says so and leaves the delay after a
+later grant unspecified, and section Requests now says that the order of
+requests between VCs is free. Stress seeds 201 to 252 on the copy with the
+mutation all pass. This is evidence, not a proof, that the mutant changes
+only what these rules leave free, so it stays a survivor.
 
-The last sign-off run of the design, bench, coverage and mutant checks,
-on 4c495ab with ad15ca5 merged in and the bench of this record:
+The same traffic with the long packet on every VC in turn, two rounds
+each, fails on the RTL. In the second round on VC 5, five single-word
+packets granted in advance (VCs 4, 7, 1, 3 and 2, the first granted in
+cycle 14914) each started two cycles after the tail ahead of them. That
+variant is not among the twelve runs and the fault is open.
 
 =========================== ==================================================
 check                       result
 =========================== ==================================================
-bench                       12 of 12 runs pass, 6.1 s of simulation
-coverage                    99.106% of lines, 99.388% of branches
-mutants                     27 of 30 and 19 of 20 caught, survivors 3, 19, 29
+bench                       12 of 12 runs pass, 9.5 s of simulation
+                            (``overflow`` 1.2 s)
+coverage                    99.777% of lines, 99.592% of branches
+mutants                     27 of 30 and 19 of 20 caught, survivors 3, 19, 25
                             and 102
 =========================== ==================================================
-
-On 4c495ab alone the coverage and mutant checks do not run, because the
-``overflow`` run fails with no mutant on.
