@@ -2201,11 +2201,21 @@ module iport_tb;
         // same level must take it.
         task automatic overflow_reservation_case();
             string name;
-            int head_vc;
+            int first_vc;
+            int last_vc;
+            int rounds;
             int offset;
             int mismatches;
             name = "directed test overflowed long packets reserve once";
-            head_vc = 5;
+            first_vc = 5;
+            last_vc = 5;
+            rounds = 3;
+            // Every VC in turn, two rounds each, with +all_vcs (make bench-overflow-all-vcs)
+            if ($test$plusargs("all_vcs")) begin
+                first_vc = 0;
+                last_vc = board.num_vcs - 1;
+                rounds = 2;
+            end
             offset = 3;
             mismatches = board.errors;
             grant_mode = GRANT_PROMPT;
@@ -2217,8 +2227,9 @@ module iport_tb;
             set_level(network_port(1, 1), 0, 0);
             settle_bus();
             wait_credits_settled(2000);
-            $display("NOTE: %s started in cycle %0d on VC %0d", name, cycle, head_vc);
-            for (int round = 0; round < 3; round++) begin
+            $display("NOTE: %s started in cycle %0d on VCs %0d to %0d", name, cycle, first_vc, last_vc);
+            for (int head_vc = first_vc; head_vc <= last_vc; head_vc++)
+            for (int round = 0; round < rounds; round++) begin
                 for (int step = 0; step < 24; step++) begin
                     for (int v = 0; v < board.num_vcs; v++)
                         if (v != head_vc) begin
@@ -2243,7 +2254,8 @@ module iport_tb;
             end
             wait_quiet(8000);
             if (board.errors == mismatches)
-                $display("NOTE: %s: 3 rounds, port %0d free after each", name, network_port(0, offset));
+                $display("NOTE: %s: %0d rounds on each of VCs %0d to %0d, port %0d free after each", name, rounds,
+                         first_vc, last_vc, network_port(0, offset));
         endtask
 
         task automatic run_overflow();
