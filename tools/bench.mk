@@ -90,3 +90,28 @@ bench-stress:
     done; \
     echo "bench-stress: $$failed of $$total seeds failed"; \
     test $$total -gt 0 && test $$failed -eq 0
+
+# OVERFLOWED LONG PACKETS ON EVERY VC
+# The overflow run's case of a single-word and a ten-word packet that both
+# skip the full route queue, taken on every VC in turn (+all_vcs) instead of
+# VC 5 alone. Packets granted in advance start two cycles after the tail
+# before them in VC 5's second round, so this target fails on today's RTL;
+# it stays out of the sign-off bench, whose coverage and mutant checks a
+# failing run would stop, and is listed in signoff/pending.
+BENCH_ALL_VCS_DIR := $(BUILD)/bench_all_vcs
+
+.PHONY: bench-overflow-all-vcs
+
+bench-overflow-all-vcs:
+	@mkdir -p $(BENCH_ALL_VCS_DIR) && \
+    python3 -c 'import json, sys; d = json.load(open("design.json")); \
+        print("\n".join(d["files"] + sys.argv[1:] + d["bench"]["files"]))' \
+        $(BENCH_MODELS) > $(BENCH_ALL_VCS_DIR)/files.f && \
+    log=$(BENCH_ALL_VCS_DIR)/overflow.log; \
+    if $(SIM) sim -f $(BENCH_ALL_VCS_DIR)/files.f --top iport_tb --timescale 1ns/1ps --seed 1 \
+           --threads 1 --build-threads $(BENCH_THREADS) +test=overflow +all_vcs +period_ns=$(BENCH_PERIOD) > $$log 2>&1 \
+       && [ "$$(grep -v '^poppy:' $$log | tail -n 1)" = "BENCH PASS" ]; then \
+        echo "PASS bench-overflow-all-vcs"; \
+    else \
+        echo "FAIL bench-overflow-all-vcs"; grep -v 'warning:' $$log | grep -m 5 -iE '^MISMATCH|error|assert|BENCH FAIL'; exit 1; \
+    fi
