@@ -158,15 +158,18 @@ module lookahead #(
     // The leaving packet's VC also gives up its pick while the entry of its tail returns from the memory,
     // if the next granted packet is on another VC and has no entry read yet, or if a VC that may be granted
     // now has none, because a grant on the pins in this cycle starts after a tail that leaves in the next.
-    // The next granted VC does likewise for the packet granted after it. The returning entry only selects
-    // between finished choices, to keep the memory output off the long path.
+    // The next granted VC does likewise for the packet granted after it, or with no third grant seen yet
+    // for a VC that may be granted now, whose grant on the pins starts after the next granted tail. The
+    // returning entry only selects between finished choices, to keep the memory output off the long path.
     wire       second_missing = second_valid && !second_same_vc && eligible[second_vc]
                              && (committed[second_vc] == COUNT'(0));
     wire       first_gives = second_missing || (header_missing && !second_same_vc);
     wire       tail_returning = event_valid && (flight_vc == first_vc) && entry_data[4];
     wire       third_missing = second_apart && third_valid && (third_vc != first_vc) && eligible[third_vc]
                             && short_queue[third_vc];
+    wire       second_gives = third_missing || (second_apart && !third_valid && header_missing);
     wire       second_tail_returning = event_valid && (flight_vc == second_vc) && entry_data[4];
+    wire [2:0] second_gives_to = third_missing ? third_vc : rotated_headless;
     reg  [2:0] other_choice;
 
     always @(*) begin
@@ -191,8 +194,8 @@ module lookahead #(
     always @(*) begin
         if (first_urgent && !(first_gives && tail_returning))
             choice = first_vc;
-        else if (second_urgent && third_missing && second_tail_returning)
-            choice = third_vc;
+        else if (second_urgent && second_gives && second_tail_returning)
+            choice = second_gives_to;
         else
             choice = other_choice;
     end
