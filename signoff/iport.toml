@@ -93,7 +93,7 @@ reason = "receive reset pin into its reset synchronizers in rx_clk and in clk"
 name = "assertion_fault"
 patch = "tests/cases/assertion_fault.patch"
 command = "make bench-assert"
-says = "overflow_request: a third overflow lookup under way"
+says = "overflow_request: taken with no request on offer"
 
 [[fault]]
 name = "unknown_outputs_no_reset"
