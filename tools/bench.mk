@@ -94,10 +94,9 @@ bench-stress:
 # OVERFLOWED LONG PACKETS ON EVERY VC
 # The overflow run's case of a single-word and a ten-word packet that both
 # skip the full route queue, taken on every VC in turn (+all_vcs) instead of
-# VC 5 alone. Packets granted in advance start two cycles after the tail
-# before them in VC 5's second round, so this target fails on today's RTL;
-# it stays out of the sign-off bench, whose coverage and mutant checks a
-# failing run would stop, and is listed in signoff/pending.
+# VC 5 alone. Packets granted in advance once started two cycles after the
+# tail before them in VC 5's second round. It runs in make test and make
+# checks, outside the sign-off bench, which has no room for a thirteenth run.
 BENCH_ALL_VCS_DIR := $(BUILD)/bench_all_vcs
 
 .PHONY: bench-overflow-all-vcs
