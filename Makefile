@@ -29,7 +29,7 @@ $(PLATFORM_STAMP): scripts/derive_stack.tcl
 	    || { tail -n 30 $(BUILD)/platform.log; exit 1; }
 
 # CI: bench, flow through placement, equivalence, early sign-off, floorplan check
-TEST_STEPS := bench bench-assert bench-assert-test bench-stress-slice place equivalence early check-floorplan check-floorplan-test
+TEST_STEPS := bench bench-assert bench-assert-test bench-stress-slice bench-overflow-all-vcs place equivalence early check-floorplan check-floorplan-test
 
 test:
 	@mkdir -p $(BUILD); passed=0; failed=0; \
