@@ -87,7 +87,7 @@ Pins
 
 Signal pins stand on M4 on the west and east edges and on M5 on the north
 and south edges, two tracks apart at least. The table below comes from the
-abstract of commit 51aaba4.
+abstract of commit c442b2e.
 
 .. include:: pins.rst
 
@@ -104,12 +104,12 @@ same positions and width. Sign-off feeds the block at every pin, so a pin
 left unfed raises the drop above the figures below.
 
 With the workload's activity at TT, the block's own static drop from its
-pins is 2.91% on VSS and 2.85% on VDD (20.4 mV, sign-off of commit 2502b47,
-an estimate). The top's drop from the bumps to these pins adds to it. The
-specification's 3% a rail is for the whole path, so only 0.09% on VSS and
-0.15% on VDD are left for the top as the layout stands. Either the top's
-grid holds its drop to the pins to that, or the 3% is shared out between
-the levels anew.
+pins is 2.96% on VSS and 2.90% on VDD (20.7 mV, sign-off of commit c442b2e,
+run release-1.0, an estimate). The top's drop from the bumps to these pins
+adds to it. The specification's 3% a rail is for the whole path, so only
+0.04% on VSS and 0.10% on VDD are left for the top as the layout stands.
+Either the top's grid holds its drop to the pins to that, or the 3% is
+shared out between the levels anew.
 
 Clocks and timing
 -----------------
@@ -125,13 +125,13 @@ given below.
 ========== ============== ============== ====================================
 clock      SS             FF             skew at port registers (SS)
 ========== ============== ============== ====================================
-``clk``    222.9 ps       131.9 ps       36.9 ps (limit 55.6 ps, 5%)
-``rx_clk`` 202.5 ps       124.1 ps       6.3 ps
+``clk``    241.9 ps       145.0 ps       45.5 ps, worst of both clocks
+``rx_clk`` 187.0 ps       113.9 ps       (limit 55.6 ps, 5%)
 ========== ============== ============== ====================================
 
-The arrivals come from the flat timing of the hand-off's netlist and SPEF
-(``make check-parent-timing``, commit 51aaba4), the skews from the sign-off
-of commit 2502b47. The models carry the same insertion as the minimum and
+The arrivals are the mean clock arrivals at the registers and the skew the
+worst at the port registers, from the sign-off of commit c442b2e (run
+release-1.0). The models carry the same insertion as the minimum and
 maximum clock tree paths of their clock pins. A top timed with ideal
 clocks gets that insertion taken off every arc, so the top must be timed
 with propagated clocks.
@@ -145,14 +145,12 @@ block's delay arcs itself, as it does for the memories:
    set_timing_derate -early -cell_delay 0.95 [get_lib_cells */iport]
    set_timing_derate -late -cell_delay 1.05 [get_lib_cells */iport]
 
-The output arcs also seem to index their load by the whole net, the
-block's own port wire included, while the top's timer gives them its
-external load alone. The load axis of ``credit_ready`` starts at 6.2 fF,
-and the slow model, derated, leaves it 16.8 ps earlier than flat timing
-does. Looked up at 16.2 fF, the 10 fF of the budget on top of the axis's
-first point, the same table gives the flat arrival within 1 ps. Its setup
-slack is 350.8 ps flat, so the top loses nothing by it today, but the views
-must be mended before that budget is spent.
+The output arcs look their delay up at the top's external load alone,
+without the block's own port wire. Behind a weak driver that made the slow
+model of ``credit_ready`` 16.8 ps earlier than flat timing, so every output
+is now held to 60 ps of slew, which leaves a strong driver at each port,
+and the model comes within a few ps of flat timing on every interface
+(Checks of the views, below).
 
 Port budgets count from the mean clock arrival at the block's registers and
 hold at every corner. The top may spend the delay below outside the block,
@@ -246,7 +244,7 @@ Checks of the views
 ``make check-views`` holds the abstract to the layout and the netlist: the
 same signal pins and directions as the netlist's ports, every pin shape
 holding the GDS label of its name on its layer and every label on a pin,
-the same outline, and no shape above M7. On the views of commit 51aaba4 it
+the same outline, and no shape above M7. On the views of commit c442b2e it
 passes: 633 signal pins, 835 pin shapes with their labels, 116.748 x
 184.140 um on both, and shapes on M1 to M7 and the threshold layers only.
 
@@ -271,20 +269,21 @@ parent's slews and loads, which leaves a few ps.
 ------------------ -------------------- -------------------- -------------
 interface     dir  parent flat   diff   parent flat   diff   setup  hold
 ============= ==== ====== ====== ====== ====== ====== ====== ====== ======
-link          in   467.8  463.0  +4.8   39.1   43.9   -4.8   +3.3   -3.7
-credit bus    in   349.5  344.7  +4.8   61.7   65.6   -3.9   +3.7   -3.4
-allocator     in   109.8  104.8  +5.0   64.7   65.1   -0.4   +3.9   -3.4
-allocator     out  188.5  189.3  -0.8   110.0  107.5  +2.4   -2.1   +2.5
-crossbar      out  172.2  172.9  -0.8   109.6  106.8  +2.8   -2.1   +2.6
-credit return out  367.6  350.8  +16.8  147.1  146.0  +1.1   +8.4   +2.7
+link          in   474.9  470.6  +4.2   49.5   51.2   -1.7   +3.2   -1.6
+credit bus    in   344.2  339.2  +5.0   73.2   76.2   -3.0   +5.0   -2.9
+allocator     in   153.1  148.3  +4.8   77.4   80.2   -2.8   +3.7   -2.9
+allocator     out  199.6  199.2  +0.3   103.2  99.9   +3.2   -1.0   +3.7
+crossbar      out  192.0  191.9  +0.1   103.7  100.4  +3.3   -1.1   +3.5
+credit return out  340.9  340.8  +0.1   159.7  153.3  +6.4   -1.3   +7.2
 ============= ==== ====== ====== ====== ====== ====== ====== ====== ======
 
-Slack and differences are in ps, the parent's less the flat timing's.
-The check fails on the setup of ``credit_ready`` at SS, for the reason given
-under Clocks and timing. Without the delay derate every output differed by
-8 to 40 ps. ``make check-parent-timing-test`` requires the check to fail on
-a slow model whose link pins need 60 ps more setup, which it does (link
-setup at SS 55.2 ps worse than flat).
+Slack and differences are in ps, the parent's less the flat timing's, on
+the views of commit c442b2e (run release-1.0). The check passes: the
+largest difference is 7.2 ps, on the hold of the credit outputs at FF.
+Without the delay derate every output differed by 8 to 40 ps, and before
+outputs were held to 60 ps of slew the setup of ``credit_ready`` differed
+by 16.8 ps. ``make check-parent-timing-test`` requires the check to fail on
+a slow model whose link pins need 60 ps more setup, which it does.
 
 Neither check covers the following:
 

@@ -346,8 +346,10 @@ aspect of 1.6:
 * The die adds eight rows (2.16 um) on every side, so that the supply pins
   and the port buffers stand clear of the core edge: 116.748 x 184.140 um,
   21,498 um2.
-* The RTL of the second review fills 49.77% of the same core at the
-  floorplan (route-2, and ``make floorplan`` at commit 51aaba4).
+* The RTL of the second review filled 49.77% of the same core at the
+  floorplan (route-2). The route queue of ``R - 1`` headers and the larger
+  write buffer take it to 54.21% (``make floorplan``, commit c442b2e, run
+  release-1.0).
 
 Data flows from west to east. The link pins spread over the west edge flit
 by flit, and the receive domain's registers and clock gates are held in a
@@ -392,7 +394,7 @@ south 20   M5    110.75 um     2,307         ``clk``, ``rst_n``, scan, ``test_mo
 Tracks are 0.048 um apart on both layers. Pins stand 3.0 um clear of the
 corners and at least two tracks apart (0.096 um), so
 the densest edge, the east, uses 295 x 0.096 = 28.3 um of its 178 um. The
-pin counts are those of the abstract of ``make handoff`` at commit 51aaba4.
+pin counts are those of the abstract of ``make handoff`` at commit c442b2e.
 
 Power grid
 ----------
@@ -410,20 +412,21 @@ width (0.016 um) on each side, takes 0.72 um, or 11.25 tracks of 0.064 um.
 Two straps (VDD and VSS) per pitch at 25% need a pitch of at least
 2 x 0.72 / 0.25 = 5.76 um, which is the one used. Measured on the routed
 layout, the grid takes 23.9% of the 2,877 M6 tracks and 23.5% of the 1,824
-M7 tracks (signoff-3).
+M7 tracks (signoff-3, and the same on the layout of release-1.0).
 
 The supply enters at the strap ends, because no layer above M7 reaches the
 block. Each strap that meets the die edge gets a pin 1.0 um deep: M7 on the
 north and south edges, M6 on the east and west edges. The abstract has 100
-VDD and 102 VSS pins (``make handoff``, commit 51aaba4).
+VDD and 102 VSS pins (``make handoff``, commit c442b2e).
 
-The flow's own drop estimate, at the slow corner with default activity,
-was 3.40% on VDD and 3.38% on VSS after placement (route-2), and 3.62% and
-3.63% on the routed layout of commit 51aaba4. Sign-off, at the typical corner
-with the workload's activity and the supply pins as sources, measured 2.91%
-on VSS and 2.85% on VDD (20.4 mV), against the specification's 3% per rail
-(signoff-3). Both are estimates, since the memories' power comes from their
-typical-only views.
+The flow's own drop estimate, at the slow corner with default activity, is
+2.79% on VDD and 2.88% on VSS after placement and 3.31% and 3.32% on the
+routed layout (commit c442b2e). Sign-off, at the typical corner with the
+workload's activity and the supply pins as sources, measured 2.96% on VSS
+and 2.90% on VDD (20.7 mV), against the specification's 3% per rail
+(release-1.0). Both are estimates, since the memories' power comes from
+their typical-only views. A denser grid within the 25% track share gains
+about 1%, and wider M5 straps overflowed the global route (route-3).
 
 Clock trees and scan
 --------------------
@@ -436,33 +439,38 @@ edge about one buffer stage early. That spares hold buffers on the memory
 inputs, which need 55 ps of hold with the derate, and gives the read data
 the time back.
 
-The clock gates are the kit's ICG with test enable, 73 in all:
+The clock gates are the kit's ICG with test enable, 186 in all
+(commit c442b2e):
 
 * ``rx_clk``: one for each of the eight FIFO entries.
-* ``clk``: 45 for the congestion tracker's groups, eight for the prefetch
-  registers (one a VC), four for the route queue slots, and eight for the
+* ``clk``: 45 for the congestion tracker's groups, 70 for the sideband
+  write buffer (two an entry), 31 for the route queue's slots and its head
+  register, 16 for the routed packet that each VC keeps after its
+  candidate, eight for the prefetch registers (one a VC), and eight for the
   decode, lookup and hop choice stages.
 
 ============================== ========= ========== ================================
 figure                         ``clk``   ``rx_clk`` source
 ============================== ========= ========== ================================
-mean arrival at registers, SS  222.8 ps  202.5 ps   ``make eco``, commit 51aaba4
-mean arrival at registers, FF  132.0 ps  124.2 ps   ``make eco``, commit 51aaba4
-skew at the port registers, SS 36.9 ps   6.3 ps     signoff-3 (limit 55.6 ps)
+mean arrival at registers, SS  241.9 ps  187.0 ps   release-1.0
+mean arrival at registers, FF  145.0 ps  113.9 ps   release-1.0
+skew at the port registers, SS 45.5 ps   45.5 ps    release-1.0, worst of both clocks
 ============================== ========= ========== ================================
 
 Scan replaces every flop but the eight reset synchronizer flops, whose
 asynchronous reset the kit's scan flop lacks. The eight chains never change
-clock, and chains are shared out in proportion to each domain's flops:
+clock: six run on ``clk`` and two on ``rx_clk``, a split that the flow
+settings fix because the constraints time each scan port against its
+chain's clock.
 
 ============ ========== ======================
 chains       clock      flops a chain
 ============ ========== ======================
-0 to 5       ``clk``    1,505 or 1,506
+0 to 5       ``clk``    1,846
 6 and 7      ``rx_clk`` 1,196 and 1,197
 ============ ========== ======================
 
-That is 11,428 scan flops (``make eco``, commit 51aaba4). Shift runs at
-100 MHz, so a load of the longest chain takes 15.1 us. Each chain is walked
+That is 13,469 scan flops (``make eco``, commit c442b2e). Shift runs at
+100 MHz, so a load of the longest chain takes 18.5 us. Each chain is walked
 in bands of 10 um, south to north, and never ends on a synchronizer's first
 stage.

@@ -148,3 +148,23 @@ slow corner (SS, 0.63 V, 100 C) in ``func`` unless the record says otherwise.
      - 0
      - 51,252
      - core 20,217, die 21,498
+   * - `route-3 <route-3.rst>`_
+     - 4c495ab with ad15ca5
+     - routed, partial sign-off (slack, electrical, power, IR)
+     - +36.2 (flow)
+     - 0
+     - +1.4 (flow), -3.1 sign-off before the ECO margin
+     - 0
+     - 0 router violations
+     - 59,415
+     - 9,088 standard cells + 4,213 macros
+   * - `release-1.0 <release-1.0.rst>`_
+     - c442b2e
+     - make signoff from a clean checkout, then sign-off with --record and with --release
+     - +41.3
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 60,789
+     - core 20,217, die 21,498
