@@ -70,8 +70,12 @@ Closed:
   scripted ECO stage and the hand-off views, and the checks of the hand-off
   views (`make handoff-checks`): the abstract against the GDS labels and the
   netlist, and a parent design with two instances timed through the
-  Liberty models at SS and FF against flat timing. doc/integration.rst
-  tells the switch how to place and connect the block.
+  Liberty models at SS and FF against flat timing (largest difference 7.2
+  ps, tolerance 10 ps). They leave out the TT model, shift mode, the
+  parent's own wires and antenna figures, and the memories keep their
+  typical views at every corner (doc/integration.rst, section Checks of the
+  views). doc/integration.rst tells the switch how to place and connect the
+  block.
 - Sign-off and release 1.0: SIGNOFF PASS with `--release` (31 checks pass,
   nothing pending), and the project's own checks pass (8 of 8: scan shift
   through all eight chains, no unknown control output after reset, SLVT
