@@ -7,7 +7,6 @@ CHECK_GRID_DB    ?= $(CHECK_FINAL_DB)
 CHECK_CLOCK_DB   ?= $(CHECK_FINAL_DB)
 CHECK_PLACED_DB  ?= $(BUILD)/flow/place.odb
 CHECK_GDS        ?= $(BUILD)/flow/eco.gds
-CHECK_SPEF       ?=
 CHECK_SDC        ?= $(FUNC_SDC)
 CHECK_PYTHON     ?= $(or $(PYTHON_EXE),python3)
 
@@ -179,7 +178,7 @@ check-gds-layers-test: scripts/check_gds_layers.py tests/cases/gds_with_m8.py
 # corners is kept for the run records.
 clock_check = mkdir -p $(2) && status=0 && \
     for corner in slow fast; do \
-        CHECK_DB=$(1) CHECK_CORNER=$$corner CHECK_SDC=$(CHECK_SDC) CHECK_SPEF=$(CHECK_SPEF) \
+        CHECK_DB=$(1) CHECK_CORNER=$$corner CHECK_SDC=$(CHECK_SDC) \
         PLATFORM_DIR=$(PLATFORM_DIR) MEMORY_LIBS="$(MEMORY_LIBS)" \
         $(PNR) -no_init -exit -threads $(CHECK_THREADS) scripts/check_clocks.tcl > $(2)/$$corner.log 2>&1 \
             || status=1; \
@@ -192,16 +191,30 @@ clock_check = mkdir -p $(2) && status=0 && \
 check-clocks: $(CHECK_CLOCK_DB) scripts/check_clocks.tcl $(PLATFORM_STAMP)
 	$(call clock_check,$(CHECK_CLOCK_DB),$(CHECKS_BUILD)/clocks)
 
-# The placed database has no clock tree yet.
-CLOCK_TEST := $(CHECKS_BUILD)/clocks_test
+# The placed database has no clock tree yet. The routed one is then linked
+# into a folder of its own, first with no SPEF beside it and then with a copy
+# of its SPEF that lacks every second net.
+CLOCK_TEST   := $(CHECKS_BUILD)/clocks_test
+CLOCK_ROUTED := $(CLOCK_TEST)/routed/$(notdir $(CHECK_CLOCK_DB))
 
-check-clocks-test: $(CHECK_PLACED_DB) scripts/check_clocks.tcl $(PLATFORM_STAMP)
+check-clocks-test: $(CHECK_PLACED_DB) $(CHECK_CLOCK_DB) scripts/check_clocks.tcl $(PLATFORM_STAMP)
 	mkdir -p $(CHECKS_BUILD)
 	! ( $(call clock_check,$(CHECK_PLACED_DB),$(CLOCK_TEST)) ) > $(CLOCK_TEST).log 2>&1
 	cat $(CLOCK_TEST).log
 	grep -q '^FAIL clock clk slow: no clock tree' $(CLOCK_TEST).log
 	grep -q '^FAIL clock rx_clk fast: no clock tree' $(CLOCK_TEST).log
-	@echo "$@: the check failed on the placed database without a tree, as it must"
+	mkdir -p $(dir $(CLOCK_ROUTED))
+	rm -f $(basename $(CLOCK_ROUTED)).spef
+	ln -sf $(abspath $(CHECK_CLOCK_DB)) $(CLOCK_ROUTED)
+	! ( $(call clock_check,$(CLOCK_ROUTED),$(dir $(CLOCK_ROUTED))) ) > $(CLOCK_TEST)/routed.log 2>&1
+	cat $(CLOCK_TEST)/routed.log
+	grep -q '^FAIL clock parasitics slow: .* is routed, but .*\.spef is missing' $(CLOCK_TEST)/routed.log
+	awk '/^\*D_NET/ { nets++; skip = nets % 2 == 0 } !skip { print } /^\*END/ { skip = 0 }' \
+	    $(basename $(CHECK_CLOCK_DB)).spef > $(basename $(CLOCK_ROUTED)).spef
+	! ( $(call clock_check,$(CLOCK_ROUTED),$(dir $(CLOCK_ROUTED))) ) > $(CLOCK_TEST)/half_spef.log 2>&1
+	cat $(CLOCK_TEST)/half_spef.log
+	grep -q '^FAIL clock parasitics fast: [0-9]* of [0-9]* tree drivers have no wires' $(CLOCK_TEST)/half_spef.log
+	@echo "$@: the check failed on the placed database without a tree and on the routed one without its whole SPEF, as it must"
 
 # PLANTED FAULTS
 # The sign-off faults check plants each of these in a copy of the project

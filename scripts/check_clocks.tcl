@@ -16,9 +16,26 @@ read_sdc $env(CHECK_SDC)
 unset_timing_derate
 set_propagated_clock [all_clocks]
 source $platform_rc
-if {[info exists env(CHECK_SPEF)] && $env(CHECK_SPEF) ne ""} {
-    read_spef $env(CHECK_SPEF)
-    set parasitics "parasitics from $env(CHECK_SPEF)"
+
+# PARASITICS
+# A routed database is timed with the SPEF written beside it, because the
+# estimate from placement reads the slew at the memory clock pins a third or
+# more too high. Only a database without routing gets the estimate.
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+set spef_file "[file rootname $env(CHECK_DB)].spef"
+if {$routed} {
+    if {![file exists $spef_file]} {
+        puts "FAIL clock parasitics $corner: $env(CHECK_DB) is routed, but $spef_file is missing"
+        exit 1
+    }
+    read_spef $spef_file
+    set parasitics "extracted parasitics from $spef_file"
 } else {
     estimate_parasitics -placement
     set parasitics "parasitics estimated from placement"
@@ -102,6 +119,59 @@ foreach clock_name $clock_names {
     } else {
         puts "PASS clock $clock_name $corner: $figure"
     }
+}
+
+# ANNOTATION
+# Every driver on the trees must have its wires in the SPEF. A driver that
+# the SPEF leaves out is timed with its pin loads alone.
+if {$routed} {
+    with_output_to_variable annotation_report {report_parasitic_annotation -report_unannotated}
+    set unannotated [dict create]
+    set reported -1
+    foreach line [split $annotation_report "\n"] {
+        set line [string trim $line]
+        if {[regexp {^Found (\d+) unannotated drivers} $line -> count]} {
+            set reported $count
+        } elseif {$line ne "" && ![string match "Found *" $line]} {
+            dict set unannotated [string map {\\ ""} $line] 1
+        }
+    }
+    if {$reported != [dict size $unannotated]} {
+        puts "FAIL clock parasitics $corner: the annotation report of $spef_file could not be read"
+        incr failures
+    } else {
+        set drivers 0
+        set missing {}
+        dict for {net depth} $depth_of_net {
+            if {$depth < 0} {
+                continue
+            }
+            set names {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                }
+            }
+            foreach bterm [$net getBTerms] {
+                lappend names [$bterm getName]
+            }
+            foreach name $names {
+                incr drivers
+                if {[dict exists $unannotated $name]} {
+                    lappend missing $name
+                }
+            }
+        }
+        if {[llength $missing]} {
+            puts "FAIL clock parasitics $corner: [llength $missing] of $drivers tree drivers have no wires in $spef_file\
+                (first [lindex $missing 0])"
+            incr failures
+        } else {
+            puts "PASS clock parasitics $corner: all $drivers tree drivers annotated from $spef_file"
+        }
+    }
+} else {
+    puts "PASS clock parasitics $corner: estimated from placement, $env(CHECK_DB) has no routing"
 }
 
 # UTILIZATION
