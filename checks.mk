@@ -19,7 +19,7 @@ MEMORY_MODELS    := views/sram2p_256x64.v views/sram2p_256x32.v views/fakeram7_2
 include tools/checks_sim.mk
 
 CHECK_TARGETS := check-scan-shift check-unknown-outputs check-slvt-share check-grid-share \
-                 check-gds-layers check-clocks
+                 check-gds-layers check-clocks check-hold-buffers
 
 .PHONY: checks checks-test $(CHECK_TARGETS) $(addsuffix -test,$(CHECK_TARGETS))
 
@@ -215,6 +215,43 @@ check-clocks-test: $(CHECK_PLACED_DB) $(CHECK_CLOCK_DB) scripts/check_clocks.tcl
 	cat $(CLOCK_TEST)/half_spef.log
 	grep -q '^FAIL clock parasitics fast: [0-9]* of [0-9]* tree drivers have no wires' $(CLOCK_TEST)/half_spef.log
 	@echo "$@: the check failed on the placed database without a tree and on the routed one without its whole SPEF, as it must"
+
+# HOLD BUFFERS
+# Hold repair should mend the few paths that the clock tree leaves short,
+# not every scan and data input, so the routed netlist is held to 1,500 hold
+# buffers (2.5% of about 60,000 placed cells).
+HOLD_BUFFER_LIMIT ?= 1500
+
+check-hold-buffers: $(CHECK_NETLIST) scripts/hold_buffers.py
+	mkdir -p $(CHECKS_BUILD)/hold
+	set -o pipefail; python3 scripts/hold_buffers.py $(CHECK_NETLIST) --limit $(HOLD_BUFFER_LIMIT) \
+	    | tee $(CHECKS_BUILD)/hold/check.log
+
+# Six hold buffers, one for each class of load and two in a chain to a scan
+# input, against a limit of four. Then the same netlist cut short, and with
+# one buffer connected by order.
+HOLD_TEST := $(CHECKS_BUILD)/hold_test
+HOLD_CASE := tests/cases/hold_buffers_over.v
+
+check-hold-buffers-test: scripts/hold_buffers.py $(HOLD_CASE)
+	mkdir -p $(HOLD_TEST)
+	! python3 scripts/hold_buffers.py $(HOLD_CASE) --limit 4 > $(HOLD_TEST)/over.log 2>&1
+	cat $(HOLD_TEST)/over.log
+	grep -q '^FAIL hold buffers: 6 in 9 placed cells, above the limit of 4$$' $(HOLD_TEST)/over.log
+	test "$$(grep -cE '^(scan SI|flop D|hold buffer|macro pin|output port|logic) .* 1 +[0-9]+$$' $(HOLD_TEST)/over.log)" = 6
+	grep -qE '^scan SI .* 1 +2$$' $(HOLD_TEST)/over.log
+	head -n 50 $(HOLD_CASE) > $(HOLD_TEST)/cut.v
+	! python3 scripts/hold_buffers.py $(HOLD_TEST)/cut.v --limit 4 > $(HOLD_TEST)/cut.log 2>&1
+	cat $(HOLD_TEST)/cut.log
+	grep -q '^FAIL hold buffers: cannot parse line 50 of $(HOLD_TEST)/cut.v: expected' $(HOLD_TEST)/cut.log
+	test "$$(grep -c 'hold5 (.A(q0), .Y(data_out))' $(HOLD_CASE))" = 1 \
+	    || { echo "no single line of $(HOLD_CASE) connects hold5 by name"; exit 1; }
+	sed 's/hold5 (.A(q0), .Y(data_out))/hold5 (q0, data_out)/' $(HOLD_CASE) > $(HOLD_TEST)/by_order.v
+	! python3 scripts/hold_buffers.py $(HOLD_TEST)/by_order.v --limit 4 > $(HOLD_TEST)/by_order.log 2>&1
+	cat $(HOLD_TEST)/by_order.log
+	grep -q '^FAIL hold buffers: cannot parse line [0-9]* of $(HOLD_TEST)/by_order.v: connections by order' \
+	    $(HOLD_TEST)/by_order.log
+	@echo "$@: the check failed on too many hold buffers and on both netlists it cannot parse, as it must"
 
 # PLANTED FAULTS
 # The sign-off faults check plants each of these in a copy of the project

@@ -170,7 +170,7 @@ slow corner (SS, 0.63 V, 100 C) in ``func`` unless the record says otherwise.
      - core 20,217, die 21,498
    * - `checks-2 <checks-2.rst>`_
      - 6bacf10 and the checks' change, on a layout of the RTL before e6bea78
-     - the clock tree check
+     - the clock and hold buffer checks
      - n/a
      - n/a
      - n/a

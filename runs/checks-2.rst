@@ -1,7 +1,7 @@
 Own checks on a layout built before release 1.0
 ===============================================
 
-The clock check ran on a layout whose synthesis gave 46,277 cells (the RTL
+Both checks ran on one layout, whose synthesis gave 46,277 cells (the RTL
 before e6bea78) and whose ECO stage reports 59,753 placed cells. It is not
 the release-1.0 layout (46,537 synthesized and 60,789 placed cells), which
 was not rebuilt for this run. The flow was not run again, and the other own
@@ -48,3 +48,47 @@ is over every sink, memories and gated branches included.
 clock tree), on the routed database linked into a folder without its SPEF,
 and on the same database beside a copy of its SPEF without every second net
 (412 of 1005 tree drivers unannotated).
+
+Hold buffers
+------------
+
+``make check-hold-buffers`` is new. It reads the routed netlist
+(``eco.v``), takes every instance named ``hold<N>``, which is how the
+repair in the clock tree, routing and ECO stages names its buffers, and
+sorts each by what its output drives and by where its chain of hold buffers
+ends. It fails, with the target of 1,500:
+
+.. code-block:: text
+
+   class        BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R             total         chain end
+   scan SI                   4741              1164              5905              6850
+   flop D                     273               262               535              1537
+   hold buffer               1189              1160              2349                 0
+   macro pin                  145                34               179               454
+   output port                  0                 0                 0                 0
+   logic                       75                42               117               251
+   mixed                       21                 0                21                14
+   no load                      0                 0                 0                 0
+   total                     6444              2662              9106              9106
+
+   hold_buffers 9106
+   placed_cells 59753
+   macros 8
+   The hold buffers form 6740 chains of up to 8 in series.
+   The placed cells leave out 0 fill, tap and decap cells.
+   FAIL hold buffers: 9106 in 59753 placed cells, above the limit of 1500
+
+The placed cell count leaves out fill, tap and decap cells and equals the
+ECO stage's own figure. The hold buffers take 741.5 um2, 8.1% of the
+9,167.4 um2 of cells that the ECO stage reports. Three quarters of them
+(6,850) lie on chains that end at a scan input, so the paths from one scan
+flop to the next are where fewer buffers would gain most. The memory pins
+take 454, mostly write data (``wd_in``). route-1 saw 6,448 hold buffers with
+every flop in LVT, against about 2,700 when repair could turn flops into RVT.
+
+``make check-hold-buffers-test`` failed, as it must, on a small netlist of
+six hold buffers against a limit of four, on that netlist cut short, and on
+a copy with one buffer connected by order.
+
+The bad input is not planted by the sign-off ``faults`` check, since the
+routed netlist fails the check as it stands.

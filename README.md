@@ -86,6 +86,11 @@ Closed:
 
 Open:
 
+- The routed netlist holds 9,106 hold buffers (6,444 BUFx2 and 2,662 BUFx4)
+  in 59,753 placed cells, against a target of 1,500, so
+  `make check-hold-buffers` fails and `make checks` with it (run `checks-2`,
+  on a layout built before release 1.0). The chains of 6,850 of them end at
+  scan inputs.
 - Four mutants survive: 3 (the refill rotation of overflow lookups) and 25
   (one VC counted as always having a request waiting) change only the order
   of lookups within a turn and the start of a packet granted late, which the
@@ -131,7 +136,11 @@ and scan check with its failing run. `make` builds through the routed GDS,
 the ECO stage and the hand-off views in `build/flow/handoff/`, and
 `make signoff` runs the whole sign-off, the project's own checks
 (`make checks`, with all 201 stress seeds) and the checks of the hand-off
-views (`make handoff-checks`). `make model` runs the protocol and network
+views (`make handoff-checks`). The own checks cover the scan shift through
+every chain, unknown control outputs after reset, the SLVT share, the grid
+track share, GDS shapes above M7, the clock trees on the routed database's
+extracted wires, the hold buffers of the routed netlist (at most 1,500), and
+the stress and long-packet runs. `make model` runs the protocol and network
 models (outside CI, needs the `rumur` package).
 
 The block needs the sign-off command `signoff`, whose SIGNOFF PASS alone signs
