@@ -205,7 +205,7 @@ The block has eight scan chains, each on one clock, from ``scan_in[i]`` to
 ========== ========== ================
 chains     clock      flops a chain
 ========== ========== ================
-0 to 5     ``clk``    1,505 or 1,506
+0 to 5     ``clk``    1,846
 6 and 7    ``rx_clk`` 1,196 and 1,197
 ========== ========== ================
 

@@ -471,6 +471,43 @@ chains       clock      flops a chain
 ============ ========== ======================
 
 That is 13,469 scan flops (``make eco``, commit c442b2e). Shift runs at
-100 MHz, so a load of the longest chain takes 18.5 us. Each chain is walked
-in bands of 10 um, south to north, and never ends on a synchronizer's first
-stage.
+100 MHz, so a load of the longest chain takes 18.5 us.
+
+The chains are stitched twice. After the first global placement each
+domain's flops are cut by x into strips and walked in bands of 10 um, so
+that placement sees chains of short links. That order knows nothing of the
+clock tree, and in release 1.0 the routed netlist held 7,472 hold buffers,
+5,207 of them on a scan input. Neighbours on one leaf met shift hold with
+20 ps to spare, but neighbours on different branches saw 20 ps or more of
+skew with little common path to take back (4.6 ps of reconvergence credit
+between the branches below ``clkbuf_2_0`` and ``clkbuf_2_1``).
+
+Once the tree is built, the flops of each domain are therefore walked
+through it depth first, from the clock port down. At every net the walk
+takes next whichever branch or flop lies nearest to the last flop taken,
+measured to the mean position of a branch's flops. Neighbours then share a
+leaf wherever they can, and a link between two leaves stays under the
+lowest buffer that drives both, whose path is common to launch and
+capture. The walk is cut into the domain's chains, which differ in length by
+one flop at most. Where a chain would end on a crossing receiver, the last
+flop of that chain that receives none moves to its end, so the lengths stay
+as cut and no flop leaves its chain. Hold repair follows the new chains.
+
+Hold repair also takes the kit's delay cells (HB2xp67 to HB4xp67), which
+the ban on weak cells otherwise keeps out. At FF an HB4xp67 gives about
+38 ps for the area of a BUFx4, which gives 17 ps, so one cell stands where a
+chain of buffers stood, at the memory inputs (55 ps of hold with the
+derate) and the input ports above all. Every input budget lets data change
+at the registers' mean clock arrival, so a register that an input feeds
+misses hold at FF by the 8 ps of uncertainty, the 5% derates on both clock
+paths (about 14 ps) and its own hold time. A delay cell drives weakly, so
+one that would drive several loads with a memory among them, such as the
+write data of the three route tables, is replaced by a buffer. Hold is
+repaired after the tree on estimated wires and in the ECO stage on the
+extracted ones, and not on the global routes, whose estimate added some
+700 buffers that the extracted wires did not need.
+
+Clocking the input registers one stage early was tried as well. It saved
+about 60 hold buffers, but hung those registers on nets above the leaves
+with up to 55 loads, where the credit bus registers saw 95 ps of clock slew
+at TT against the limit of 60 ps, so it was not kept.

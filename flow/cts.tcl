@@ -93,6 +93,135 @@ foreach {clock_pin clock_net} $memory_clocks {
     }
 }
 
+# SCAN CHAINS IN TREE ORDER
+# The chains were stitched by location before the tree existed, so many
+# neighbours hang on different branches and see the branches' skew with
+# little common path to take back in shift. Each domain's flops are now
+# walked through its tree depth first, and at each net the nearest branch or
+# flop comes next, so that neighbours share a leaf wherever they can and a
+# link between leaves stays within the branch above them. The walk is then
+# cut into the domain's chains, of equal length.
+set flops_by_domain [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SI] ne "NULL" && [is_register $inst]} {
+        dict lappend flops_by_domain [register_domain $inst] $inst
+    }
+}
+set chains_of [dict create {*}$scan_chains_by_domain]
+if {[lsort [dict keys $chains_of]] ne [lsort [dict keys $flops_by_domain]]} {
+    error "scan chains are set for [dict keys $chains_of], the flops are in [dict keys $flops_by_domain]"
+}
+
+# The net above a clock net, through a buffer, an inverter or a clock gate.
+proc clock_parent {net} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+        error "clock net [$net getName] has no driver"
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL" && [is_buffer $inst]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                set input $iterm
+            }
+        }
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        error "clock net [$net getName] is driven by [$inst getName], which is no buffer or clock gate"
+    }
+    return [$input getNet]
+}
+
+proc distance {from to} {
+    expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}
+}
+
+# Depth first from a net, nearest first among what hangs on it. The walk's
+# place is the last flop taken.
+proc walk_tree {net} {
+    global below centre place walked
+    set items [dict get $below $net]
+    while {[llength $items]} {
+        set best 0
+        set best_distance ""
+        for {set index 0} {$index < [llength $items]} {incr index} {
+            set item_distance [distance $place [dict get $centre [lindex $items $index]]]
+            if {$best_distance eq "" || $item_distance < $best_distance} {
+                set best $index
+                set best_distance $item_distance
+            }
+        }
+        set item [lindex $items $best]
+        set items [lreplace $items $best $best]
+        if {[dict exists $below $item]} {
+            walk_tree $item
+        } else {
+            lappend walked $item
+            set place [dict get $centre $item]
+        }
+    }
+}
+
+set chains {}
+foreach domain [lsort [dict keys $flops_by_domain]] {
+    set below [dict create]
+    set centre [dict create]
+    set sums [dict create]
+    set roots {}
+    set leaves [dict create]
+    foreach inst [dict get $flops_by_domain $domain] {
+        set point [[$inst findITerm SI] getAvgXY]
+        dict set centre $inst [lrange $point 1 2]
+        set net [[$inst findITerm CLK] getNet]
+        dict lappend below $net $inst
+        dict set leaves $net 1
+        while 1 {
+            dict update sums $net sum {
+                if {![info exists sum]} {
+                    set sum {0 0 0}
+                }
+                lassign $sum count x y
+                set sum [list [incr count] [expr {$x + [lindex $point 1]}] [expr {$y + [lindex $point 2]}]]
+            }
+            if {[llength [$net getBTerms]]} {
+                if {$net ni $roots} {
+                    lappend roots $net
+                }
+                break
+            }
+            set parent [clock_parent $net]
+            if {![dict exists $below $parent] || $net ni [dict get $below $parent]} {
+                dict lappend below $parent $net
+            }
+            set net $parent
+        }
+    }
+    if {[llength $roots] != 1} {
+        error "the $domain flops hang on [llength $roots] clock ports"
+    }
+    dict for {net sum} $sums {
+        lassign $sum count x y
+        dict set centre $net [list [expr {$x / $count}] [expr {$y / $count}]]
+    }
+    set root [lindex $roots 0]
+    set place [lrange [[lindex [$root getBTerms] 0] getFirstPinLocation] 1 2]
+    set walked {}
+    walk_tree $root
+    if {[llength $walked] != [llength [dict get $flops_by_domain $domain]]} {
+        error "the walk through the $domain tree took [llength $walked] of [llength [dict get $flops_by_domain $domain]] flops"
+    }
+    set count [dict get $chains_of $domain]
+    set length [llength $walked]
+    for {set chain 0} {$chain < $count} {incr chain} {
+        lappend chains [list $domain [lrange $walked [expr {$chain * $length / $count}] \
+            [expr {($chain + 1) * $length / $count - 1}]]]
+    }
+    figure ${domain}_scan_leaves [dict size $leaves]
+}
+figure scan_chain_ends_moved [move_chain_ends chains]
+figure scan_cells_removed [stitch_chains $chains]
+
 # CONSTRAINTS BEHIND THE TREE
 # The port budgets now follow the registers' mean clock arrival.
 set clock_tree_built 1
@@ -114,7 +243,7 @@ keep_scan_enable_tree
 repair_design
 repair_timing -setup -setup_margin $setup_slack_margin
 set before_hold [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_slack_margin
+repair_hold $hold_slack_margin
 figure hold_buffers [expr {[llength [$block getInsts]] - $before_hold}]
 
 # PORT BUFFERS

@@ -38,8 +38,11 @@ if {[tcl::mathop::+ {*}[dict values $left]] == 0} {
     if {[dict get $left setup_endpoints]} {
         repair_timing -setup -setup_margin 0
     }
-    if {[dict get $left hold_endpoints]} {
-        repair_timing -hold -hold_margin $eco_hold_margin
+
+    # Hold is judged again after the repairs above, because a slew repair
+    # that sizes up a weak delay cell speeds its path up.
+    if {[dict get [timing_faults $eco_hold_margin] hold_endpoints]} {
+        repair_hold $eco_hold_margin
     }
 
     # Cells that the repair left as they were are locked for the legalizer,

@@ -490,6 +490,178 @@ proc keep_scan_enable_tree {} {
     }
 }
 
+# HOLD REPAIR
+# The kit's delay cells fall under the ban on weak cells, which keeps them
+# out of setup repair. Hold repair takes them, since one of them gives the
+# delay of two or three buffers of the same area.
+#
+# A delay cell drives weakly, and in front of the write data of the three
+# route tables the extracted wires gave it 450 ps of slew, which the
+# estimates before routing did not show. Delay cells that drive more than
+# one load, a memory among them, therefore become buffers, and hold repair
+# is run again, without delay cells, for what that leaves short.
+proc repair_hold {margin} {
+    global hold_delay_cells memory_hold_buffer
+    set cells [get_lib_cells $hold_delay_cells]
+    unset_dont_use $cells
+    repair_timing -hold -hold_margin $margin
+    set_dont_use $cells
+
+    set buffer [[ord::get_db] findMaster $memory_hold_buffer]
+    set swapped 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ni $hold_delay_cells} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set loads 0
+            set memories 0
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load isInputSignal]} {
+                    incr loads
+                    incr memories [[[$load getInst] getMaster] isBlock]
+                }
+            }
+            if {$loads > 1 && $memories} {
+                $inst swapMaster $buffer
+                incr swapped
+            }
+        }
+    }
+    figure delay_cells_at_memories $swapped
+    if {$swapped} {
+        repair_timing -hold -hold_margin $margin
+    }
+}
+
+# SCAN CHAINS
+# A chain never ends on a register that receives a clock crossing, such as
+# a synchronizer's first stage. The last flop that receives none moves to
+# the end instead. Returns the count of chains changed.
+proc move_chain_ends {chains_name} {
+    upvar $chains_name chains
+    set moved 0
+    for {set index 0} {$index < [llength $chains]} {incr index} {
+        lassign [lindex $chains $index] domain ordered
+        if {![is_crossing_receiver [lindex $ordered end]]} {
+            continue
+        }
+        set last [llength $ordered]
+        while {[incr last -1] >= 0 && [is_crossing_receiver [lindex $ordered $last]]} {}
+        if {$last < 0} {
+            error "chain $index holds crossing receivers only"
+        }
+        set keeper [lindex $ordered $last]
+        set ordered [concat [lreplace $ordered $last $last] [list $keeper]]
+        lset chains $index [list $domain $ordered]
+        incr moved
+    }
+    return $moved
+}
+
+proc output_net {inst pin_name} {
+    set iterm [$inst findITerm $pin_name]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_[string tolower $pin_name]"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+proc port_net {name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "the netlist has no port $name"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+# Logic left driving nothing once a chain leaves it goes too.
+proc remove_dead_logic {net} {
+    if {[llength [$net getBTerms]]} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return 0
+        }
+    }
+    set driver [net_driver $net]
+    set removed 0
+    if {$driver ne "NULL" && ![is_register [$driver getInst]]} {
+        set inst [$driver getInst]
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+        incr removed
+        foreach input $inputs {
+            incr removed [remove_dead_logic $input]
+        }
+    }
+    odb::dbNet_destroy $net
+    return $removed
+}
+
+# Chains are given as {domain flops} in chain order. Every SI pin and scan
+# output is taken off its net first, so that the same procedure restitches
+# chains that exist. Returns the count of cells left driving nothing and
+# removed.
+proc stitch_chains {chains} {
+    set block [ord::get_db_block]
+    set old_nets [dict create]
+    foreach chain $chains {
+        foreach inst [lindex $chain 1] {
+            set si [$inst findITerm SI]
+            if {[$si getNet] ne "NULL"} {
+                dict set old_nets [$si getNet] 1
+                $si disconnect
+            }
+        }
+    }
+    for {set index 0} {$index < [llength $chains]} {incr index} {
+        set scan_out [$block findBTerm "scan_out\[$index\]"]
+        if {$scan_out eq "NULL"} {
+            error "the netlist has no port scan_out\[$index\]"
+        }
+        if {[$scan_out getNet] ne "NULL"} {
+            dict set old_nets [$scan_out getNet] 1
+            $scan_out disconnect
+        }
+    }
+
+    for {set index 0} {$index < [llength $chains]} {incr index} {
+        lassign [lindex $chains $index] domain ordered
+        set previous [port_net "scan_in\[$index\]"]
+        foreach inst $ordered {
+            [$inst findITerm SI] connect $previous
+            set previous [output_net $inst QN]
+        }
+        [$block findBTerm "scan_out\[$index\]"] connect $previous
+        puts [format "scan chain %d: %-7s %5d flops, from %s to %s" $index $domain [llength $ordered] \
+            [[lindex $ordered 0] getName] [[lindex $ordered end] getName]]
+    }
+
+    set removed 0
+    foreach net [dict keys $old_nets] {
+        incr removed [remove_dead_logic $net]
+    }
+    return $removed
+}
+
 # PARASITICS
 # One extraction serves both corners, as in the sign-off timing. The timer
 # takes the result through a SPEF, which is kept beside the stage's database.

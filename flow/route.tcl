@@ -24,13 +24,15 @@ if {$overflow} {
 }
 
 # REPAIR ON GLOBAL ROUTES
+# Hold is left to the ECO stage on the extracted wires. Repaired here on the
+# global routes' estimate, it added some 700 buffers, and the paths it
+# touched then met hold with 10 to 30 ps to spare.
 estimate_parasitics -global_routing
 report_stage_figures
 set before_repair [llength [$block getInsts]]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_slack_margin
-repair_timing -hold -hold_margin $hold_slack_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $reports congestion_repair.rpt]
 figure repair_cells_added [expr {[llength [$block getInsts]] - $before_repair}]

@@ -95,103 +95,12 @@ foreach domain [lsort [dict keys $flops_by_domain]] {
     }
 }
 
-# CHAIN ENDS
-# A chain never ends on a register that receives a clock crossing, such as a
-# synchronizer's first stage. The last flop that receives none moves to the
-# end instead.
-set receivers 0
-for {set index 0} {$index < [llength $chains]} {incr index} {
-    lassign [lindex $chains $index] domain ordered
-    if {![is_crossing_receiver [lindex $ordered end]]} {
-        continue
-    }
-    set last [llength $ordered]
-    while {[incr last -1] >= 0 && [is_crossing_receiver [lindex $ordered $last]]} {}
-    if {$last < 0} {
-        error "chain $index holds crossing receivers only"
-    }
-    set keeper [lindex $ordered $last]
-    set ordered [concat [lreplace $ordered $last $last] [list $keeper]]
-    lset chains $index [list $domain $ordered]
-    incr receivers
-}
-
-# STITCHING
+# CHAIN ENDS AND STITCHING
 # The chain runs from scan_in[i] through SI and QN of each flop to
 # scan_out[i]. The kit's scan flop has QN only, so the data inverts at each
 # stage. The constant that held each scan output low is taken off.
-proc output_net {inst pin_name} {
-    set iterm [$inst findITerm $pin_name]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_[string tolower $pin_name]"]
-        $iterm connect $net
-    }
-    return $net
-}
-
-proc port_net {name} {
-    set block [ord::get_db_block]
-    set bterm [$block findBTerm $name]
-    if {$bterm eq "NULL"} {
-        error "the netlist has no port $name"
-    }
-    set net [$bterm getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block $name]
-        $bterm connect $net
-    }
-    return $net
-}
-
-# Logic left driving nothing once a scan output leaves its constant goes too.
-proc remove_dead_logic {net} {
-    if {[llength [$net getBTerms]]} {
-        return 0
-    }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            return 0
-        }
-    }
-    set driver [net_driver $net]
-    set removed 0
-    if {$driver ne "NULL" && ![is_register [$driver getInst]]} {
-        set inst [$driver getInst]
-        set inputs {}
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                lappend inputs [$iterm getNet]
-            }
-        }
-        odb::dbInst_destroy $inst
-        incr removed
-        foreach input $inputs {
-            incr removed [remove_dead_logic $input]
-        }
-    }
-    odb::dbNet_destroy $net
-    return $removed
-}
-
-set removed_cells 0
-for {set index 0} {$index < [llength $chains]} {incr index} {
-    lassign [lindex $chains $index] domain ordered
-    set previous [port_net "scan_in\[$index\]"]
-    foreach inst $ordered {
-        [$inst findITerm SI] connect $previous
-        set previous [output_net $inst QN]
-    }
-    set scan_out [$block findBTerm "scan_out\[$index\]"]
-    set old_net [$scan_out getNet]
-    if {$old_net ne "NULL"} {
-        $scan_out disconnect
-        incr removed_cells [remove_dead_logic $old_net]
-    }
-    $scan_out connect $previous
-    puts [format "scan chain %d: %-7s %5d flops, from %s to %s" $index $domain [llength $ordered] \
-        [[lindex $ordered 0] getName] [[lindex $ordered end] getName]]
-}
+set receivers [move_chain_ends chains]
+set removed_cells [stitch_chains $chains]
 figure scan_chains [llength $chains]
 figure scan_chain_ends_moved $receivers
 figure scan_output_cells_removed $removed_cells

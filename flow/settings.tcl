@@ -94,6 +94,8 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx1
 set memory_clock_pin clk
 set memory_clock_advance 1          ;# tree levels above the leaves
 set hold_slack_margin 5.0           ;# ps, at the fast corner
+set hold_delay_cells {HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}   ;# HB1xp67 is a weaker BUFx2
+set memory_hold_buffer BUFx4_ASAP7_75t_R
 set reset_tree_fanout 100           ;# unbuffered, a reset or scan enable drives thousands
 
 # ROUTING
@@ -101,7 +103,7 @@ set min_clock_routing_layer M4
 set routing_layer_adjustment 0.25
 set m2_layer_adjustment 0.20        ;# M2 carries a sixth of its tracks, the pin spots are its only crowd
 set m3_layer_adjustment 0.10        ;# the busiest vertical layer, one track short in the core's middle at 0.20 and 0.25
-set grid_layer_adjustment 0.15      ;# M6 and M7, whose straps already block a quarter of the tracks
+set grid_layer_adjustment 0.10      ;# M6 and M7, whose straps already block a quarter of their tracks; one M6 edge stood over at 0.15
 
 # ECO
 set eco_hold_margin 5.0             ;# ps, sign-off takes each corner's own reference register for port paths

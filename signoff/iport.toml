@@ -57,6 +57,19 @@ module = "request_control"
 text = ["(open_length[index] == 6'd63) ? 6'd63"]
 reason = "the length is counted only for a packet not yet requested, which cannot leave, so at most R - 1 (41 at six VCs) of its words are buffered and the count never reaches 63"
 
+# GOALS OF THIS RELEASE
+# The switch places the block 64 times, so the cells that hold repair adds
+# on the scan chains count 64 times over. The block keeps 2.5% of each rail
+# for its own drop, which leaves 0.5% between the switch's supply and the
+# block's pins.
+[[goal]]
+figure = "placed_cells"
+max = 56000
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 2.5
+
 # CLOCK DOMAIN CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
