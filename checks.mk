@@ -82,14 +82,15 @@ scan_shift = mkdir -p $(2) && traced=0 && shifted=0 && \
 check-scan-shift: $(CHECK_NETLIST) $(CHECKS_BUILD)/cells/stamp scripts/check_scan_shift.py scripts/check_scan_shift.sv
 	$(call scan_shift,$(CHECK_NETLIST),$(CHECKS_BUILD)/scan)
 
-# The first flop of chain 2 takes scan_in[3] instead of scan_in[2].
+# The start of chain 2, a flop or the hold buffer ahead of it, takes
+# scan_in[3] instead of scan_in[2].
 SCAN_TEST := $(CHECKS_BUILD)/scan_test
 
 check-scan-shift-test: $(CHECK_NETLIST) $(CHECKS_BUILD)/cells/stamp scripts/check_scan_shift.py scripts/check_scan_shift.sv
 	mkdir -p $(SCAN_TEST)
-	test "$$(grep -c '\.SI(scan_in\[2\])' $(CHECK_NETLIST))" = 1 \
-	    || { echo "no single flop takes scan_in[2] straight from its port"; exit 1; }
-	sed 's/\.SI(scan_in\[2\])/.SI(scan_in[3])/' $(CHECK_NETLIST) > $(SCAN_TEST)/broken.v
+	test "$$(grep -c '(scan_in\[2\])' $(CHECK_NETLIST))" = 1 \
+	    || { echo "scan_in[2] does not drive exactly one pin"; exit 1; }
+	sed 's/(scan_in\[2\])/(scan_in[3])/' $(CHECK_NETLIST) > $(SCAN_TEST)/broken.v
 	! ( $(call scan_shift,$(SCAN_TEST)/broken.v,$(SCAN_TEST)) ) > $(SCAN_TEST)/check.log 2>&1
 	cat $(SCAN_TEST)/check.log
 	grep -q '^FAIL shift chain 2:' $(SCAN_TEST)/check.log
