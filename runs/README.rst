@@ -178,3 +178,13 @@ slow corner (SS, 0.63 V, 100 C) in ``func`` unless the record says otherwise.
      - n/a
      - 59,753
      - n/a
+   * - `hold-1 <hold-1.rst>`_
+     - 467b791 (trial G), trials A to F on working trees before it
+     - ECO stage, seven trials from the tree stage on one placement
+     - +28.5 (flow's own, trial G)
+     - 0
+     - +9.1 (flow's own, trial G)
+     - 0
+     - 0 router violations
+     - 52,636 placed, 1,336 hold buffers (release 1.0 rebuilt: 60,789 and 9,467)
+     - n/a
