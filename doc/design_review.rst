@@ -323,3 +323,70 @@ were found.
        dropped. The model drops a write when the look-ahead keeps the entry,
        with a queue of one region less one.
      - Model ``buffer_pipeline``, buffer assertions.
+
+Review of the scan order, hold repair and grid change
+-----------------------------------------------------
+
+The new order of the scan chains, the hold repair and a proposed change of
+the power grid (M4 straps over the standard cells) were given to a reviewer
+who had only the requirements, the changed sections of the plan, the limits
+and the constraints. The reviewer worked chain cuts between branches, chain
+ends on synchronizers, shift and input hold at every corner, the port skew
+limit, the delay cells at SS and a sheet-resistance model of the grid, and
+found seven faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M4 straps kept out of the memories and their pin channels reach
+       neither the worst point (route table 2) nor the east edge past the
+       data column, and by the reviewer's model lower the drop by 8 to 9%,
+       to 2.69 to 2.71% against 2.5%.
+     - serious
+     - The straps came with wider M5 straps over the memories and the
+       sideband memory moved from the middle of the core to the south end
+       of the data column. Sign-off's drop is measured on each step.
+     - Sign-off ``ir`` and the goal on ``ir_drop_pct`` (runs/grid-1.rst).
+   * - Clocking the input registers one stage early moves them up to 35 ps
+       at SS from the leaves, against 55.6 ps of port skew that the output
+       registers at the leaves share.
+     - serious
+     - Dropped. On a trial layout it also gave 95 ps of clock slew at TT on
+       the credit bus registers.
+     - Sign-off ``clocks`` (runs/hold-1.rst).
+   * - The 0.5% left to the switch is not derived: at about 89 mA a rail it
+       is 3.5 mV, or some 41 mOhm from the switch's supply to all of the
+       block's pins of a rail together.
+     - major
+     - The integration notes state the split and what it asks of the
+       switch's grid.
+     - Statement only.
+   * - M4 straps in the east band and the receive strip cost tracks where
+       the pins enter and where the drop is already low.
+     - major
+     - The straps stop at the east band. They do run over the receive
+       strip, whose drop stays low, and the flow reports their M4 track
+       share; global route has no overflow and the router no violation.
+     - Flow figure ``M4_grid_track_share_pct``, the route stage.
+   * - A chain whose last flop is a synchronizer's first stage was read as
+       passing that flop to the next chain, which would unbalance the
+       chains or leave the domain's last flop off every chain.
+     - major
+     - No flop leaves its chain: the chain's last flop that receives no
+       crossing moves to its end. The plan now says so.
+     - ``make check-scan-shift`` and the floorplan check's chain item.
+   * - Link registers clocked early would move hold repair to the FIFO
+       write data behind them rather than remove it.
+     - minor
+     - Dropped with the early clock above.
+     - Statement only.
+   * - The integration notes gave 1,505 or 1,506 flops on each ``clk``
+       chain, the plan 1,846.
+     - minor
+     - Corrected to 1,846.
+     - Statement only.
