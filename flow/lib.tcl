@@ -43,6 +43,46 @@ proc figure {name value} {
     puts [format "figure %-28s %s" $name $value]
 }
 
+# The band of a given depth in front of the edge that holds a macro's signal
+# pins, as long as that edge plus the halo at both ends.
+proc pin_channel {inst depth halo} {
+    set box [$inst getBBox]
+    set pins ""
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        if {$pins eq ""} {
+            set pins [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
+        } else {
+            lassign $pins left bottom right top
+            set pins [list [expr {min($left, [$pin xMin])}] [expr {min($bottom, [$pin yMin])}] \
+                [expr {max($right, [$pin xMax])}] [expr {max($top, [$pin yMax])}]]
+        }
+    }
+    if {$pins eq ""} {
+        error "[$inst getName] has no signal pins"
+    }
+    lassign $pins left bottom right top
+    set depth [to_dbu $depth]
+    set halo [to_dbu $halo]
+    set x0 [expr {[$box xMin] - $halo}]
+    set y0 [expr {[$box yMin] - $halo}]
+    set x1 [expr {[$box xMax] + $halo}]
+    set y1 [expr {[$box yMax] + $halo}]
+    if {$right - $left < $top - $bottom} {
+        if {$left - [$box xMin] < [$box xMax] - $right} {
+            return [list [expr {[$box xMin] - $depth}] $y0 [$box xMin] $y1]
+        }
+        return [list [$box xMax] $y0 [expr {[$box xMax] + $depth}] $y1]
+    }
+    if {$bottom - [$box yMin] < [$box yMax] - $top} {
+        return [list $x0 [expr {[$box yMin] - $depth}] $x1 [$box yMin]]
+    }
+    return [list $x0 [$box yMax] $x1 [expr {[$box yMax] + $depth}]]
+}
+
 # A macro is legal when it is fixed, inside the core, on the manufacturing
 # grid, in an orientation its LEF allows, and clear of every other macro.
 proc check_macros {} {

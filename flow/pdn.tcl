@@ -40,6 +40,60 @@ add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen
 
+# M4 STRAPS
+# Horizontal M4 straps over the standard-cell rows add the horizontal
+# conductance that M6 alone lacks. They are drawn here and joined to M5 by a
+# second run of the grid generator, which fails when the first strap layer
+# above the rails runs along them. Each strap is centred on a rail of its own
+# net, so that the rail's via stacks land in it.
+set m4_layer [[ord::get_db_tech] findLayer M4]
+set core [$block getCoreArea]
+set halo [to_dbu $macro_halo]
+
+# areas kept free of M4 straps
+set m4_blocked {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend m4_blocked [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+        lappend m4_blocked [pin_channel $inst $pin_channel $macro_halo]
+    }
+}
+set m4_right [expr {[$core xMax] - [to_dbu $east_band_width]}]
+set half_width [expr {[to_dbu $m4_strap_width] / 2}]
+set shortest [to_dbu $m5_strap_pitch]      ;# crosses at least one M5 strap of its net
+set m4_strap_count 0
+foreach net_name {VSS VDD} first [list $m4_strap_offset [expr {$m4_strap_offset + $m4_strap_spacing}]] {
+    set swire [lindex [[$block findNet $net_name] getSWires] 0]
+    for {set y [expr {[$core yMin] + [to_dbu $first]}]} {$y + $half_width < [$core yMax]} {incr y [to_dbu $m4_strap_pitch]} {
+        set cuts {}
+        foreach box $m4_blocked {
+            lassign $box left bottom right top
+            if {$bottom < $y + $half_width && $y - $half_width < $top} {
+                lappend cuts [list $left $right]
+            }
+        }
+        lappend cuts [list $m4_right [$core xMax]]
+        set start [$core xMin]
+        foreach cut [lsort -integer -index 0 $cuts] {
+            lassign $cut left right
+            if {$left - $start >= $shortest} {
+                odb::dbSBox_create $swire $m4_layer $start [expr {$y - $half_width}] $left [expr {$y + $half_width}] STRIPE
+                incr m4_strap_count
+            }
+            set start [expr {max($start, $right)}]
+        }
+    }
+}
+figure M4_straps $m4_strap_count
+
+pdngen -reset
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name existing -existing
+add_pdn_connect -grid existing -layers {M4 M5}
+pdngen
+
 # SUPPLY PINS
 # No layer above M7 reaches the block, so the supply enters at the strap
 # ends: M7 on the north and south edges, M6 on the east and west edges.
@@ -115,7 +169,7 @@ foreach net_name {VDD VSS} {
 close $sources
 
 # TRACK SHARE
-foreach layer_name {M5 M6 M7} {
+foreach layer_name {M4 M5 M6 M7} {
     lassign [grid_track_share $layer_name] share vdd_share vss_share track_count
     figure ${layer_name}_grid_track_share_pct [format "%.1f (VDD %.1f, VSS %.1f, of %d tracks)" \
         [expr {100 * $share}] [expr {100 * $vdd_share}] [expr {100 * $vss_share}] $track_count]

@@ -35,6 +35,10 @@ set tap_reach 25.0                  ;# the kit allows 30 um from a tap
 
 # POWER GRID
 set rail_width 0.018
+set m4_strap_width 0.312            ;# the widest that keeps 72 nm from the other net's via stacks a row away
+set m4_strap_pitch 4.32             ;# 16 rows, per net
+set m4_strap_offset 0.54            ;# VSS on the rail two rows up
+set m4_strap_spacing 2.43           ;# VDD nine rows above VSS, an odd count so it lands on a VDD rail
 set m5_strap_width 0.312
 set m5_strap_spacing 0.072
 set m5_strap_pitch 2.7
@@ -42,7 +46,7 @@ set m5_strap_offset 0.3
 set upper_strap_width 0.544         ;# M6 and M7
 set upper_strap_pitch 5.76          ;# per net, so VSS sits half a pitch from VDD
 set upper_strap_offset 2.4
-set memory_strap_width 0.12
+set memory_strap_width 0.216          ;# the memories draw three quarters of the power
 set memory_strap_pitch 1.08         ;# M5 over the memories
 set v6_cut_pitch {0.08 0.08}
 set supply_pin_depth 1.0
