@@ -79,22 +79,18 @@ foreach table $tables {
     place_on_grid $table $table_left $table_bottom MY
     set table_left [expr {$table_left + $table_width + $pin_channel}]
 }
-set table_right [expr {$table_left - $pin_channel}]
 
 # SIDEBAND MEMORY
-# Just west of the column with its pins facing it across a channel, level
-# with the middle of the core unless the route tables stand there.
+# Just west of the column with its pins facing it across a channel, at the
+# column's south end, beside the look-ahead and request logic that read it.
+# It is kept out of the middle of the core, where the static drop peaks.
 set sideband [instances_of $sideband_memory_master]
 if {[llength $sideband] != 1} {
     error "expected 1 instance of $sideband_memory_master, found [llength $sideband]"
 }
 lassign [master_size $sideband] sideband_width sideband_height
 set sideband_left [expr {[to_um [[[lindex $data_memories 0] getBBox] xMin]] - $pin_channel - $sideband_width}]
-set sideband_bottom [expr {$core_bottom + ($core_height - $sideband_height) / 2}]
-if {$sideband_left < $table_right + $pin_channel} {
-    set sideband_bottom [expr {min($sideband_bottom, $table_bottom - $pin_channel - $sideband_height)}]
-}
-place_on_grid $sideband $sideband_left $sideband_bottom MY
+place_on_grid $sideband $sideband_left $column_bottom MY
 
 check_macros
 figure data_memory_columns $column_count

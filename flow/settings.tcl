@@ -26,7 +26,7 @@ set macro_pitch_y 2.16               ;# eight rows, 45 M4 tracks
 set memory_gap 1.2                  ;# stacked memories keep to the row grid
 set east_band_width 14.0            ;# prefetch, output and allocator registers
 set pin_channel 8.0                 ;# from a macro's pin edge to its neighbour
-set north_band_depth 30.0           ;# tracker and hop choice under the credit bus
+set north_band_depth 8.1            ;# credit bus registers above the route tables
 
 # TAPS
 set tap_master TAPCELL_ASAP7_75t_L
@@ -46,7 +46,7 @@ set m5_strap_offset 0.3
 set upper_strap_width 0.544         ;# M6 and M7
 set upper_strap_pitch 5.76          ;# per net, so VSS sits half a pitch from VDD
 set upper_strap_offset 2.4
-set memory_strap_width 0.216          ;# the memories draw three quarters of the power
+set memory_strap_width 0.216        ;# the memories draw three quarters of the power
 set memory_strap_pitch 1.08         ;# M5 over the memories
 set v6_cut_pitch {0.08 0.08}
 set supply_pin_depth 1.0
