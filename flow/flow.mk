@@ -151,3 +151,22 @@ check-floorplan-test: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/floorplan.odb script
 	    grep -q "^FAIL $$name" $(FLOORPLAN_TEST)/check.log || { echo "the check missed: $$name"; exit 1; }; \
 	done < tests/cases/floorplan_expected.txt
 	echo "check-floorplan-test: the check failed on every planted fault"
+
+# DROP PICTURES
+# One map a rail of the static drop that a sign-off run found, drawn over the
+# DEF that the run read. Sign-off takes the drop at the typical corner.
+DROP_IR     ?= $(BUILD)/signoff/iport/ir
+DROP_DEF    ?= $(FLOW_BUILD)/eco.def
+DROP_SUPPLY ?= 0.7
+DROP_LABEL  ?= $(notdir $(patsubst %/,%,$(dir $(DROP_IR))))
+DROP_SCALE  ?=
+
+.PHONY: drop-pictures
+
+drop-pictures: scripts/drop_picture.py
+	for net in VDD VSS; do \
+	    python3 scripts/drop_picture.py $(DROP_IR)/$$net.voltage.csv $(DROP_DEF) \
+	        runs/ir_$$(echo $$net | tr A-Z a-z).png --net $$net --supply $(DROP_SUPPLY) \
+	        --lef $(PLATFORM_DIR)/fakeram7_256x32.lef $(FLOW_MEMORY_LEFS) --label "run $(DROP_LABEL)" \
+	        $(if $(DROP_SCALE),--scale-mv $(DROP_SCALE)) || exit 1; \
+	done
