@@ -103,13 +103,22 @@ continue its own M6 and M7 straps onto these pins on all four edges, at the
 same positions and width. Sign-off feeds the block at every pin, so a pin
 left unfed raises the drop above the figures below.
 
-With the workload's activity at TT, the block's own static drop from its
-pins is 2.96% on VSS and 2.90% on VDD (20.7 mV, sign-off of commit c442b2e,
-run release-1.0, an estimate). The top's drop from the bumps to these pins
-adds to it. The specification's 3% a rail is for the whole path, so only
-0.04% on VSS and 0.10% on VDD are left for the top as the layout stands.
-Either the top's grid holds its drop to the pins to that, or the 3% is
-shared out between the levels anew.
+The specification's 3% of static drop a rail is for the whole path from
+the switch's supply to the cells, and the drops of the levels add. It is
+shared out as follows:
+
+================================== ================ ==================
+part of the path                   limit a rail     at 0.7 V (TT)
+================================== ================ ==================
+switch, supply to the block's pins 0.5%             3.5 mV
+block, its pins to its cells       2.5%             17.5 mV
+================================== ================ ==================
+
+The switch must keep to its share at every supply pin of every copy.
+With the workload's activity at TT and every pin fed, the block's own drop
+is 2.16% on VDD (15.1 mV) and 2.08% on VSS (14.6 mV), from sign-off run
+ir-2 of commit ec438b3 (runs/grid-1.rst). It is an estimate, since the
+memories' power comes from their typical-only views.
 
 Clocks and timing
 -----------------

@@ -355,8 +355,9 @@ Data flows from west to east. The link pins spread over the west edge flit
 by flit, and the receive domain's registers and clock gates are held in a
 strip along that edge (9.774 um wide, 2,410 cells and 703 um2 at a density
 of 0.4). Header decode and the route unit fill the middle and the north,
-the buffer's memories stand in one column near the east edge, and the
-output registers stand in the band east of them.
+with the route tables along the north edge, the buffer's memories stand in
+one column near the east edge, and the output registers stand in the band
+east of them.
 
 The four data memories (``sram2p_256x64``, 16.72 x 42.0 um) need
 4 x 42.0 + 3 x 1.2 um of gaps + 2 x 2.0 um of halo = 175.6 um, which fits
@@ -369,14 +370,20 @@ a 2.16 um grid in y (eight rows and 45 M4 tracks), so that the memories' M4
 pins land on tracks.
 
 The three route tables (``fakeram7_256x32``, 8.36 x 42.0 um) stand in a row
-in the north half at y = 110.16 um, 30 um below the core top, which leaves a
-band for the congestion tracker and hop choice under the credit bus pins.
-They start 8 um east of the receive strip (x = 19.926, 36.288 and
+by the north edge at y = 131.76 um. The 8.2 um between their tops and the
+core top hold the credit bus registers at their pins, and the congestion
+tracker and hop choice are placed east of the tables and below them. The
+tables start 8 um east of the receive strip (x = 19.926, 36.288 and
 52.650 um). The sideband memory (``sram2p_256x32``) faces the data column
-across an 8 um channel at x = 67.500 um. Level with the core middle it would
-crowd the route tables' channel, so it stands just below them at
-y = 60.48 um. Every memory has a 2.0 um halo, and 8.0 um are kept between a
-memory's pin edge and its neighbour.
+across an 8 um channel at x = 67.500 um, at the column's south end
+(y = 6.48 um), beside the look-ahead and request logic that read it. Every
+memory has a 2.0 um halo, and 8.0 um are kept between a memory's pin edge
+and its neighbour.
+
+The memories draw three quarters of the block's power, so the route tables
+and the sideband memory stand near the supply pins. In the middle of the
+core, where they stood until grid-1, the static drop peaked (section Power
+grid).
 
 The east band (14.0 um) holds the prefetch, output and allocator registers.
 The 340 registers of the east and north ports are placed next to their pins
@@ -400,8 +407,12 @@ Power grid
 ----------
 
 * M1 and M2 carry the rails (0.018 um) along the rows.
+* M4 straps of 0.312 um run along the rows over the standard cells, one
+  VDD and one VSS every 4.32 um (16 rows), each centred on a rail of its own
+  net. They stay out of the memories, their halos and pin channels, and the
+  east band.
 * M5 straps of 0.312 um, VDD and VSS 0.072 um apart, repeat every 2.7 um
-  (ten rows). Over the memories the M5 straps are 0.12 um every 1.08 um and
+  (ten rows). Over the memories the M5 straps are 0.216 um every 1.08 um and
   land on the memories' M4 supply stripes.
 * M6 and M7 straps are 0.544 um wide, the widest entry of those layers'
   width tables, with VDD and VSS half a pitch apart.
@@ -412,21 +423,92 @@ width (0.016 um) on each side, takes 0.72 um, or 11.25 tracks of 0.064 um.
 Two straps (VDD and VSS) per pitch at 25% need a pitch of at least
 2 x 0.72 / 0.25 = 5.76 um, which is the one used. Measured on the routed
 layout, the grid takes 23.9% of the 2,877 M6 tracks and 23.5% of the 1,824
-M7 tracks (signoff-3, and the same on the layout of release-1.0).
+M7 tracks (signoff-3, release-1.0 and grid-1).
 
 The supply enters at the strap ends, because no layer above M7 reaches the
 block. Each strap that meets the die edge gets a pin 1.0 um deep: M7 on the
 north and south edges, M6 on the east and west edges. The abstract has 100
 VDD and 102 VSS pins (``make handoff``, commit c442b2e).
 
-The flow's own drop estimate, at the slow corner with default activity, is
-2.79% on VDD and 2.88% on VSS after placement and 3.31% and 3.32% on the
-routed layout (commit c442b2e). Sign-off, at the typical corner with the
-workload's activity and the supply pins as sources, measured 2.96% on VSS
-and 2.90% on VDD (20.7 mV), against the specification's 3% per rail
-(release-1.0). Both are estimates, since the memories' power comes from
-their typical-only views. A denser grid within the 25% track share gains
-about 1%, and wider M5 straps overflowed the global route (route-3).
+Static drop
+~~~~~~~~~~~
+
+The block's own static drop must stay within 2.5% of each rail (17.5 mV of
+0.7 V at the typical corner). The other 0.5% of the specification's 3% is
+left to the switch, from its supply to the block's pins (integration
+notes, section Power).
+
+A strap of width ``w`` every ``p`` on a layer of sheet resistance ``R``
+gives one net ``R p / w``. With sign-off's sheet resistances:
+
+=================== ===================== ========== ========== ==========
+layer               straps of one net     direction  ohm/sq     one net
+=================== ===================== ========== ========== ==========
+M1 and M2 rails     0.018 um every 0.54   horizontal 1.27, 0.83 15.1
+M4                  0.312 um every 4.32   horizontal 0.487      6.7
+M5                  0.312 um every 2.7    vertical   0.463      4.0
+M5 over memories    0.216 um every 1.08   vertical   0.463      2.3
+M6                  0.544 um every 5.76   horizontal 0.38       4.0
+M7                  0.544 um every 5.76   vertical   0.401      4.3
+=================== ===================== ========== ========== ==========
+
+Without M4 the grid of one net conducts at 3.2 ohm/sq in x over the cells
+(M6 and the rails) and at only 4.0 over the memories, against 2.1 in y (M5
+and M7). The supply enters on all four edges. Scaled by the square root of
+each direction's sheet resistance, the 112 x 180 um core behaves like an
+isotropic sheet of 200 x 260, so the paths to the east and west pins carry
+as much current as those to the north and south, although the core is the
+narrower way. The M4 straps bring the figure in x over the cells to
+2.2 ohm/sq.
+
+The memories decide the drop more than the grid does. They draw 47.0 of
+the 62.4 mW of the workload (ir-0), three quarters of the current, from a
+fifth of the core. In release 1.0 the drop was a dome over the route
+tables, the sideband memory and the middle of the data column, with its
+worst points on route table 2 (20.6 mV, VSS) and on the sideband memory
+(20.5 mV, VDD). M4 cannot pass the memories, and the route tables and
+their pin channels fill x = 18 to 69 um of their row, so the M4 straps and
+the wider M5 straps over the memories gained only 9.6% on VDD and 7.5% on
+VSS (ir-1). The route tables now stand by the north edge and the sideband
+memory at the south end of the data column (section Floorplan), near the
+supply pins and out of the dome.
+
+The M4 width is the widest entry of M4's width table (0.024, 0.12, 0.216,
+0.312, 0.408 um) that keeps the wide-metal spacing of 0.072 um to the M4
+landing (0.024 um tall) of the other net's via stack on the next rail,
+0.27 um away, since 0.27 - 0.012 - 0.156 = 0.102 um. A 0.408 um strap
+would leave 0.054 um. The pitch of 4.32 um (16 rows) puts VDD nine rows
+above VSS, an odd count, so that each strap lies on a rail of its own net.
+A strap with its spacing and half a track on each side takes 0.312 +
+2 x 0.072 + 2 x 0.012 = 0.48 um, or 10 tracks of 0.048 um, so the two
+straps of a pitch take 20 of its 90 tracks (22%) where they run. They touch
+20.5% of the M4 tracks and cover 11.5% of the M4 track length of the die.
+At global route of release 1.0, M4 carried 31.9% of its derated capacity,
+and the east band, where M4 is busiest with the memory and port wires,
+keeps every track. With the straps the global route ended without overflow
+at 31.2% on M4 (grid-1).
+
+============================ ============== ============== ===============
+figure                       release 1.0    grid only      grid and
+                                                           floorplan
+============================ ============== ============== ===============
+drop on VDD                  2.93%, 20.5 mV 2.65%, 18.6 mV 2.16%, 15.1 mV
+drop on VSS                  2.94%, 20.6 mV 2.72%, 19.0 mV 2.08%, 14.6 mV
+worst point on VDD           sideband       sideband       route table 2
+worst point on VSS           route table 2  route table 2  data memory 1
+sign-off run                 ir-0           ir-1           ir-2
+============================ ============== ============== ===============
+
+All three are sign-off's static drop at the typical corner with the
+workload's activity and the supply pins as sources (grid-1). They are
+estimates, since the memories' power comes from their typical-only views.
+The release figures of 2.96% on VSS and 2.90% on VDD (release-1.0) came
+from another run of the same layout. The flow's own estimate, at the slow
+corner with default activity, is 2.93% on VDD and 3.02% on VSS after
+placement and 3.29% and 3.21% on the routed layout (grid-1). It takes the
+memories' Liberty power alone after placement and their assumed power
+alone on the routed layout, where sign-off adds the two, and it rated the
+floorplan change worse than the grid alone, which sign-off did not.
 
 Clock trees and scan
 --------------------

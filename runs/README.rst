@@ -188,3 +188,13 @@ slow corner (SS, 0.63 V, 100 C) in ``func`` unless the record says otherwise.
      - 0 router violations
      - 52,636 placed, 1,336 hold buffers (release 1.0 rebuilt: 60,789 and 9,467)
      - n/a
+   * - `grid-1 <grid-1.rst>`_
+     - 6856f73 and ec438b3
+     - routed, ECO, sign-off power, ir, slack, routing and drc (drop 2.16% VDD, 2.08% VSS)
+     - +71.2
+     - 0
+     - +6.7
+     - 0
+     - 0 router violations
+     - 60,474
+     - core 20,217, die 21,498

@@ -106,9 +106,13 @@ Open:
   about one packet every 13 cycles a VC once the queue has drained. Routing
   them from the look-ahead would need 28 bits of header fields where the
   sideband entry has 25.
-- The static drop leaves little for the top: 0.04% on VSS and 0.10% on VDD of the 3% a rail. A
-  denser grid within the 25% track share gains about 1%, and wider M5 straps
-  overflowed the global route (runs/route-3.rst).
+- The 3% of static drop a rail is now shared out as 2.5% for the block and
+  0.5% for the switch up to the block's pins (doc/integration.rst, section
+  Power). M4 straps over the cells, with the route tables by the north edge
+  and the sideband memory at the south end of the data column, bring the
+  block's own drop from the release's 2.96% to 2.16% on VDD and 2.08% on VSS
+  (runs/grid-1.rst). That layout has had sign-off's power, drop, slack,
+  routing and DRC checks only, not a whole sign-off.
 - At `NUM_VCS` 6 a configuration request and its reply take at most six
   network hops, so a port four hops from the requesting terminal is
   configured from a nearer terminal. The network model checks two-hop routes
