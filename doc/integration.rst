@@ -114,7 +114,10 @@ switch, supply to the block's pins 0.5%             3.5 mV
 block, its pins to its cells       2.5%             17.5 mV
 ================================== ================ ==================
 
-The switch must keep to its share at every supply pin of every copy.
+The switch must keep to its share at every supply pin of every copy. At
+the workload a copy draws about 89 mA a rail (62 mW at 0.7 V), so the
+switch's share comes to about 40 mOhm from its supply to the pins of one
+rail taken together.
 With the workload's activity at TT and every pin fed, the block's own drop
 is 2.16% on VDD (15.1 mV) and 2.08% on VSS (14.6 mV), from sign-off run
 ir-2 of commit ec438b3 (runs/grid-1.rst). It is an estimate, since the
