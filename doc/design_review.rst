@@ -390,3 +390,58 @@ found seven faults.
      - minor
      - Corrected to 1,846.
      - Statement only.
+
+Review of the memory move
+-------------------------
+
+Moving the route tables to the north edge and the sideband memory to the
+south end of the data column came after the review above, so the changed
+Floorplan and Power grid sections, with the drop pictures, went to a second
+reviewer with the requirements, the limits and the constraints alone. The
+reviewer worked the credit bus band above the tables, the tables' and the
+sideband memory's pin channels, the M4 straps against the memory pins, the
+drop against its split and the switch's share, and found five faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The plan does not say which way the route tables face. Facing west,
+       table 0's pin channel to the receive strip would be 7.99 um against
+       8.0 um.
+     - major
+     - The flow mirrors every memory so that its pins face east, as the
+       plan now says; the tables' west sides have no pins.
+     - Floorplan check (memory orientation), statement in the plan.
+   * - The sideband memory's pins face the data column, whose west edge has
+       no pins, so its nets leave the channel on M5 to reach the logic west
+       and north of it.
+     - major
+     - Kept as in release 1.0: global route of the moved floorplan ends
+       without overflow and the router leaves no violation. The plan says
+       why the nets run so.
+     - The route stage (overflow stops it), sign-off ``routing``.
+   * - The switch's 0.5% is not shown to be reachable: with all 64 copies
+       drawing 5.7 A a rail, a shared part of the switch's grid must stay
+       under about 0.6 mOhm, and one pin's 0.9 mA spends 3.5 mV in some
+       5 um of M7 strap.
+     - major
+     - The integration notes give these figures as what the switch's grid
+       must meet. The split itself is the specification's.
+     - Statement only.
+   * - The plan said the flow's drop estimate reads high because of the
+       memories' power, where it takes less memory power than sign-off and
+       the excess comes from the logic at the timer's default activity.
+     - minor
+     - Corrected, with the note that the limit holds at the workload's
+       activity.
+     - Statement only.
+   * - M7's sheet resistance for one net was given as 4.3 ohm/sq (4.25
+       rounds to 4.2), and the M5 pitch as ten rows, where it runs in x.
+     - minor
+     - Corrected to 4.2 ohm/sq and 50 sites.
+     - Statement only.

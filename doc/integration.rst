@@ -114,10 +114,15 @@ switch, supply to the block's pins 0.5%             3.5 mV
 block, its pins to its cells       2.5%             17.5 mV
 ================================== ================ ==================
 
-The switch must keep to its share at every supply pin of every copy. At
-the workload a copy draws about 89 mA a rail (62 mW at 0.7 V), so the
-switch's share comes to about 40 mOhm from its supply to the pins of one
-rail taken together.
+The switch must keep to its share at every supply pin of every copy,
+with all 64 copies drawing. At the workload a copy draws about 89 mA a
+rail (62 mW at 0.7 V), so 64 copies draw about 5.7 A a rail. A part of
+the switch's grid that carries every copy's current must therefore stay
+under about 0.6 mOhm, and the path that carries one copy's current alone,
+from there to the pins of one rail taken together, under about 40 mOhm.
+Each pin carries about 0.9 mA, which spends the whole 3.5 mV in some
+5 um of a 0.544 um M7 strap, so the switch's straps must reach every pin
+from the channels between the copies with little length of their own.
 With the workload's activity at TT and every pin fed, the block's own drop
 is 2.16% on VDD (15.1 mV) and 2.08% on VSS (14.6 mV), from sign-off run
 ir-2 of commit ec438b3 (runs/grid-1.rst). It is an estimate, since the

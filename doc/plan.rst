@@ -373,10 +373,14 @@ The three route tables (``fakeram7_256x32``, 8.36 x 42.0 um) stand in a row
 by the north edge at y = 131.76 um. The 8.2 um between their tops and the
 core top hold the credit bus registers at their pins, and the congestion
 tracker and hop choice are placed east of the tables and below them. The
-tables start 8 um east of the receive strip (x = 19.926, 36.288 and
-52.650 um). The sideband memory (``sram2p_256x32``) faces the data column
-across an 8 um channel at x = 67.500 um, at the column's south end
-(y = 6.48 um), beside the look-ahead and request logic that read it. Every
+tables are mirrored, like every memory, so that their pins face east, and
+start 8 um east of the receive strip (x = 19.926, 36.288 and 52.650 um).
+The sideband memory (``sram2p_256x32``, 8.36 x 42.0 um, also mirrored)
+faces the data column across an 8 um channel at x = 67.500 um, at the
+column's south end (y = 6.48 um), beside the look-ahead and request logic
+that read it. Its pins face the column as in release 1.0, so its address,
+data and enable nets leave that channel on M5 to reach the logic west and
+north of it, and global route ends without overflow (release-1.1). Every
 memory has a 2.0 um halo, and 8.0 um are kept between a memory's pin edge
 and its neighbour.
 
@@ -412,7 +416,7 @@ Power grid
   net. They stay out of the memories, their halos and pin channels, and the
   east band.
 * M5 straps of 0.312 um, VDD and VSS 0.072 um apart, repeat every 2.7 um
-  (ten rows). Over the memories the M5 straps are 0.216 um every 1.08 um and
+  (50 sites). Over the memories the M5 straps are 0.216 um every 1.08 um and
   land on the memories' M4 supply stripes.
 * M6 and M7 straps are 0.544 um wide, the widest entry of those layers'
   width tables, with VDD and VSS half a pitch apart.
@@ -449,7 +453,7 @@ M4                  0.312 um every 4.32   horizontal 0.487      6.7
 M5                  0.312 um every 2.7    vertical   0.463      4.0
 M5 over memories    0.216 um every 1.08   vertical   0.463      2.3
 M6                  0.544 um every 5.76   horizontal 0.38       4.0
-M7                  0.544 um every 5.76   vertical   0.401      4.3
+M7                  0.544 um every 5.76   vertical   0.401      4.2
 =================== ===================== ========== ========== ==========
 
 Without M4 the grid of one net conducts at 3.2 ohm/sq in x over the cells
@@ -507,8 +511,12 @@ from another run of the same layout. The flow's own estimate, at the slow
 corner with default activity, is 2.93% on VDD and 3.02% on VSS after
 placement and 3.29% and 3.21% on the routed layout (grid-1). It takes the
 memories' Liberty power alone after placement and their assumed power
-alone on the routed layout, where sign-off adds the two, and it rated the
-floorplan change worse than the grid alone, which sign-off did not.
+alone on the routed layout, where sign-off adds the two, but it gives the
+logic the timer's default activity, some four times the workload's, so it
+reads more drop than sign-off. It rated the floorplan change worse than the
+grid alone, which sign-off did not. The limit is held at sign-off's typical
+corner with the workload's activity, so logic power well above the
+workload's would use up the margin.
 
 Clock trees and scan
 --------------------
