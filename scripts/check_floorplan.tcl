@@ -272,8 +272,11 @@ check "route tables in the north half" {
         if {[[$table getBBox] yMin] < $middle} {
             error "[$table getName] reaches below the middle of the core"
         }
+        if {![pins_face_east $table]} {
+            error "[$table getName] has its pins away from the logic east of it"
+        }
     }
-    format "3 tables, lowest edge at %s um" [um [tcl::mathfunc::min {*}[lmap table $tables {[$table getBBox] yMin}]]]
+    format "3 tables, pins east, lowest edge at %s um" [um [tcl::mathfunc::min {*}[lmap table $tables {[$table getBBox] yMin}]]]
 }
 
 # SCAN CHAINS
