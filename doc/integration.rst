@@ -59,8 +59,8 @@ exactly the abstract's signal pins.
 
 The memories have project views with typical timing only and no layout.
 Every figure that rests on them is an estimate: the block's internal slack
-through the memories, its power (60.0 mW at TT with the workload, 46.6 mW
-of it in the memories) and its static drop. The port paths themselves
+through the memories, its power (61.2 mW at TT with the workload, 47.0 mW
+of it in the memories, release 1.1) and its static drop. The port paths themselves
 start and end at flops, so the models' arcs do not pass through a memory.
 The GDS holds the three memory masters as empty cells, which the chip's
 merge must fill once layouts exist.
@@ -115,17 +115,18 @@ block, its pins to its cells       2.5%             17.5 mV
 ================================== ================ ==================
 
 The switch must keep to its share at every supply pin of every copy,
-with all 64 copies drawing. At the workload a copy draws about 89 mA a
-rail (62 mW at 0.7 V), so 64 copies draw about 5.7 A a rail. A part of
+with all 64 copies drawing. At the workload a copy draws about 88 mA a
+rail (61.2 mW at 0.7 V), so 64 copies draw about 5.6 A a rail. A part of
 the switch's grid that carries every copy's current must therefore stay
 under about 0.6 mOhm, and the path that carries one copy's current alone,
 from there to the pins of one rail taken together, under about 40 mOhm.
 Each pin carries about 0.9 mA, which spends the whole 3.5 mV in some
 5 um of a 0.544 um M7 strap, so the switch's straps must reach every pin
 from the channels between the copies with little length of their own.
+
 With the workload's activity at TT and every pin fed, the block's own drop
-is 2.16% on VDD (15.1 mV) and 2.08% on VSS (14.6 mV), from sign-off run
-ir-2 of commit ec438b3 (runs/grid-1.rst). It is an estimate, since the
+is 2.28% on VDD (15.9 mV) and 2.14% on VSS (15.0 mV), from the sign-off of
+release 1.1 (runs/release-1.1.rst). It is an estimate, since the
 memories' power comes from their typical-only views.
 
 Clocks and timing

@@ -492,20 +492,25 @@ and the east band, where M4 is busiest with the memory and port wires,
 keeps every track. With the straps the global route ended without overflow
 at 31.2% on M4 (grid-1).
 
-============================ ============== ============== ===============
-figure                       release 1.0    grid only      grid and
+============================ ============== ============== =============== ===============
+figure                       release 1.0    grid only      grid and        release 1.1
                                                            floorplan
-============================ ============== ============== ===============
-drop on VDD                  2.93%, 20.5 mV 2.65%, 18.6 mV 2.16%, 15.1 mV
-drop on VSS                  2.94%, 20.6 mV 2.72%, 19.0 mV 2.08%, 14.6 mV
-worst point on VDD           sideband       sideband       route table 2
-worst point on VSS           route table 2  route table 2  data memory 1
-sign-off run                 ir-0           ir-1           ir-2
-============================ ============== ============== ===============
+============================ ============== ============== =============== ===============
+drop on VDD                  2.93%, 20.5 mV 2.65%, 18.6 mV 2.16%, 15.1 mV  2.28%, 15.9 mV
+drop on VSS                  2.94%, 20.6 mV 2.72%, 19.0 mV 2.08%, 14.6 mV  2.14%, 15.0 mV
+worst point on VDD           sideband       sideband       route table 2   between route
+                                                                           tables 1 and 2
+worst point on VSS           route table 2  route table 2  data memory 1   between route
+                                                                           tables 1 and 2
+sign-off run                 ir-0           ir-1           ir-2            release-1.1
+============================ ============== ============== =============== ===============
 
-All three are sign-off's static drop at the typical corner with the
-workload's activity and the supply pins as sources (grid-1). They are
-estimates, since the memories' power comes from their typical-only views.
+All four are sign-off's static drop at the typical corner with the
+workload's activity and the supply pins as sources (grid-1 and
+release-1.1). The last column adds the hold repair of release 1.1, whose
+placement differs, and its worst point on both rails is a clock buffer at
+(47.2, 141.2 um), between route tables 1 and 2. They are estimates, since
+the memories' power comes from their typical-only views.
 The release figures of 2.96% on VSS and 2.90% on VDD (release-1.0) came
 from another run of the same layout. The flow's own estimate, at the slow
 corner with default activity, is 2.93% on VDD and 3.02% on VSS after
@@ -542,9 +547,9 @@ The clock gates are the kit's ICG with test enable, 186 in all
 ============================== ========= ========== ================================
 figure                         ``clk``   ``rx_clk`` source
 ============================== ========= ========== ================================
-mean arrival at registers, SS  241.9 ps  187.0 ps   release-1.0
-mean arrival at registers, FF  145.0 ps  113.9 ps   release-1.0
-skew at the port registers, SS 45.5 ps   45.5 ps    release-1.0, worst of both clocks
+mean arrival at registers, SS  224.2 ps  182.6 ps   release-1.1
+mean arrival at registers, FF  134.3 ps  113.6 ps   release-1.1
+skew at the port registers     48.7 ps   48.7 ps    release-1.1, worst of both clocks and corners
 ============================== ========= ========== ================================
 
 Scan replaces every flop but the eight reset synchronizer flops, whose
@@ -560,7 +565,7 @@ chains       clock      flops a chain
 6 and 7      ``rx_clk`` 1,196 and 1,197
 ============ ========== ======================
 
-That is 13,469 scan flops (``make eco``, commit c442b2e). Shift runs at
+That is 13,469 scan flops (``make eco``, release-1.1). Shift runs at
 100 MHz, so a load of the longest chain takes 18.5 us.
 
 The chains are stitched twice. After the first global placement each
@@ -595,7 +600,11 @@ one that would drive several loads with a memory among them, such as the
 write data of the three route tables, is replaced by a buffer. Hold is
 repaired after the tree on estimated wires and in the ECO stage on the
 extracted ones, and not on the global routes, whose estimate added some
-700 buffers that the extracted wires did not need.
+700 buffers that the extracted wires did not need. The routed netlist then
+holds 1,065 hold buffers in 52,137 placed cells, where release 1.0 held
+9,467 in 60,789 (``make check-hold-buffers``, release-1.1 and hold-1).
+Of the 1,065, 108 end at a scan input, 593 at a flop's data input and 311
+at a memory pin.
 
 Clocking the input registers one stage early was tried as well. It saved
 about 60 hold buffers, but hung those registers on nets above the leaves
