@@ -87,7 +87,11 @@ Pins
 
 Signal pins stand on M4 on the west and east edges and on M5 on the north
 and south edges, two tracks apart at least. The table below comes from the
-abstract of commit c442b2e.
+abstract of commit 9c10839 (release 1.1). The pins follow the placement
+of the logic behind them, so with the memories moved in release 1.1 they
+stand up to about 30 um along their edges from where release 1.0 had them,
+each on the same edge and layer. A switch built on release 1.0 must take
+the new abstract.
 
 .. include:: pins.rst
 
@@ -141,15 +145,15 @@ arrival, from the block's clock pin driven by the budget's driving cell, is
 given below.
 
 ========== ============== ============== ====================================
-clock      SS             FF             skew at port registers (SS)
+clock      SS             FF             skew at port registers
 ========== ============== ============== ====================================
-``clk``    241.9 ps       145.0 ps       45.5 ps, worst of both clocks
-``rx_clk`` 187.0 ps       113.9 ps       (limit 55.6 ps, 5%)
+``clk``    224.2 ps       134.3 ps       48.7 ps, worst of both clocks
+``rx_clk`` 182.6 ps       113.6 ps       and corners (limit 55.6 ps, 5%)
 ========== ============== ============== ====================================
 
 The arrivals are the mean clock arrivals at the registers and the skew the
-worst at the port registers, from the sign-off of commit c442b2e (run
-release-1.0). The models carry the same insertion as the minimum and
+worst at the port registers, from the sign-off of commit 9c10839 (run
+release-1.1). The models carry the same insertion as the minimum and
 maximum clock tree paths of their clock pins. A top timed with ideal
 clocks gets that insertion taken off every arc, so the top must be timed
 with propagated clocks.
@@ -262,7 +266,7 @@ Checks of the views
 ``make check-views`` holds the abstract to the layout and the netlist: the
 same signal pins and directions as the netlist's ports, every pin shape
 holding the GDS label of its name on its layer and every label on a pin,
-the same outline, and no shape above M7. On the views of commit c442b2e it
+the same outline, and no shape above M7. On the views of commit 9c10839 it
 passes: 633 signal pins, 835 pin shapes with their labels, 116.748 x
 184.140 um on both, and shapes on M1 to M7 and the threshold layers only.
 
@@ -287,17 +291,17 @@ parent's slews and loads, which leaves a few ps.
 ------------------ -------------------- -------------------- -------------
 interface     dir  parent flat   diff   parent flat   diff   setup  hold
 ============= ==== ====== ====== ====== ====== ====== ====== ====== ======
-link          in   474.9  470.6  +4.2   49.5   51.2   -1.7   +3.2   -1.6
-credit bus    in   344.2  339.2  +5.0   73.2   76.2   -3.0   +5.0   -2.9
-allocator     in   153.1  148.3  +4.8   77.4   80.2   -2.8   +3.7   -2.9
-allocator     out  199.6  199.2  +0.3   103.2  99.9   +3.2   -1.0   +3.7
-crossbar      out  192.0  191.9  +0.1   103.7  100.4  +3.3   -1.1   +3.5
-credit return out  340.9  340.8  +0.1   159.7  153.3  +6.4   -1.3   +7.2
+link          in   512.5  507.8  +4.8   33.3   34.8   -1.4   +3.9   -1.2
+credit bus    in   236.6  232.3  +4.3   49.4   51.9   -2.5   +4.6   -2.6
+allocator     in   144.8  140.6  +4.2   66.0   68.7   -2.7   +4.6   -2.9
+allocator     out  184.0  183.3  +0.7   104.9  101.9  +3.0   -1.4   +3.3
+crossbar      out  96.6   98.6   -2.0   104.6  101.6  +3.0   -1.7   +3.3
+credit return out  310.9  311.2  -0.2   165.6  164.4  +1.2   -1.5   +7.3
 ============= ==== ====== ====== ====== ====== ====== ====== ====== ======
 
 Slack and differences are in ps, the parent's less the flat timing's, on
-the views of commit c442b2e (run release-1.0). The check passes: the
-largest difference is 7.2 ps, on the hold of the credit outputs at FF.
+the views of commit 9c10839 (run release-1.1). The check passes: the
+largest difference is 7.3 ps, on the hold of the credit outputs at FF.
 Without the delay derate every output differed by 8 to 40 ps, and before
 outputs were held to 60 ps of slew the setup of ``credit_ready`` differed
 by 16.8 ps. ``make check-parent-timing-test`` requires the check to fail on

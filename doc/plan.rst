@@ -405,7 +405,7 @@ south 20   M5    110.75 um     2,307         ``clk``, ``rst_n``, scan, ``test_mo
 Tracks are 0.048 um apart on both layers. Pins stand 3.0 um clear of the
 corners and at least two tracks apart (0.096 um), so
 the densest edge, the east, uses 295 x 0.096 = 28.3 um of its 178 um. The
-pin counts are those of the abstract of ``make handoff`` at commit c442b2e.
+pin counts are those of the abstract of ``make handoff`` at commit 9c10839.
 
 Power grid
 ----------
@@ -432,7 +432,7 @@ M7 tracks (signoff-3, release-1.0 and grid-1).
 The supply enters at the strap ends, because no layer above M7 reaches the
 block. Each strap that meets the die edge gets a pin 1.0 um deep: M7 on the
 north and south edges, M6 on the east and west edges. The abstract has 100
-VDD and 102 VSS pins (``make handoff``, commit c442b2e).
+VDD and 102 VSS pins (``make handoff``, commit 9c10839).
 
 Static drop
 ~~~~~~~~~~~
