@@ -198,3 +198,13 @@ slow corner (SS, 0.63 V, 100 C) in ``func`` unless the record says otherwise.
      - 0 router violations
      - 60,474
      - core 20,217, die 21,498
+   * - `release-1.1 <release-1.1.rst>`_
+     - 9c10839 (record), 3910352 (release)
+     - sign-off, own checks and hand-off checks, twice from fresh clones
+     - +67.2
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 52,137 placed, 1,065 hold buffers
+     - core 20,217, die 21,498
