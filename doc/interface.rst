@@ -439,6 +439,12 @@ request register, with the wires across the die).
   VCs, are routed only at the head of their VC: once the queue has drained,
   those left drain at about one packet every 13 cycles in each VC. Each
   table access by a configuration request costs one decision.
+* Routing rate of a burst: the number of its packets less one, divided by
+  the core cycles from its first allocator request to its last. The target
+  is 0.5 for a burst of single-word packets on any number of VCs, sent as
+  fast as the link and the upstream's credits allow, also when its headers
+  overfill the route queue. Bursts of about 200 packets on three VCs reach
+  about 0.40 (open item, see the README).
 
 Resets
 ------

@@ -132,6 +132,7 @@ module iport_tb;
     bit           whole_packets = 1'b0;          // start a packet only with credits for all of it
     bit           idle_noise = 1'b0;             // random fields while a valid is low
     bit           link_in_order = 1'b0;          // packets go in the order they were made, one at a time
+    bit           link_fullest_first = 1'b0;     // the VC with the most packets queued goes, the lowest on a tie
     int           link_gap_percent = 0;
     int           link_stay_percent = 50;
     int           link_last_vc = 0;
@@ -867,6 +868,12 @@ module iport_tb;
             vc = oldest_queued();
             if (!may_start(vc))
                 return;
+        end
+        if (link_fullest_first) begin
+            vc = candidates[0];
+            foreach (candidates[index_in_list])
+                if (link_queue[candidates[index_in_list]].size() > link_queue[vc].size())
+                    vc = candidates[index_in_list];
         end
         send_word(vc);
     endtask
@@ -2318,6 +2325,103 @@ module iport_tb;
             overflow_reservation_case();
         endtask
 
+        // SKIPPED ROUTING
+        // Single-word packets arrive at up to 781.25 / 900 = 0.868 a core cycle and are routed at
+        // 0.5 at most, so unrouted headers gain at least 0.37 a cycle while the upstream holds
+        // credits, and the route queue's R - 1 = 31 are full about 75 packets in. With this
+        // testbench's 16 ns link round trip a credit comes back about 29 cycles after the
+        // decision that frees it, so at 0.5 a cycle about 14 credits are away and two VCs (62
+        // credits) still leave about 48 headers unrouted, three VCs about 79. Bursts of 200
+        // packets therefore keep the queue full for more than half of each burst, and 25 a VC
+        // on eight VCs stay within the credits, so that the link runs at its full rate.
+        localparam int SKIPPED_BURST = 200;
+        localparam int SKIPPED_WAIT = 40;              // cycles a packet before a burst times out
+
+        task automatic skipped_burst_case(int vcs [$], output real rate);
+            packet_record burst [$];
+            int count;
+            int deadline;
+            int first_request;
+            int last_request;
+            int first_send;
+            int last_send;
+            int left;
+            grant_mode = GRANT_PROMPT;
+            grant_latency = 3;
+            wait_quiet(8000);
+            wait_credits_settled(2000);
+            count = SKIPPED_BURST - SKIPPED_BURST % vcs.size();
+            for (int index = 0; index < count; index++) begin
+                burst.push_back(data_packet(vcs[index % vcs.size()], random_header() & ~32'h1f00_0000, 1));
+                queue_packet(burst[index]);
+            end
+            prompt_grants = 0;
+            late_prompt_grants = 0;
+            link_fullest_first = 1'b1;
+
+            // wait for every tail
+            deadline = cycle + SKIPPED_WAIT * count;
+            left = 0;
+            while (left < count) begin
+                @(core_tick);
+                left = 0;
+                foreach (burst[index])
+                    if (burst[index].tail_cycle >= 0)
+                        left++;
+                if (cycle > deadline) begin
+                    board.fail($sformatf("skipped routing on %0d VCs: %0d of %0d packets did not leave within %0d cycles",
+                                         vcs.size(), count - left, count, SKIPPED_WAIT * count));
+                    stop_run();
+                end
+            end
+            link_fullest_first = 1'b0;
+
+            // routing rate from the first request to the last
+            first_request = NEVER;
+            last_request = 0;
+            first_send = NEVER;
+            last_send = 0;
+            foreach (burst[index]) begin
+                if (burst[index].request_cycle < first_request)
+                    first_request = burst[index].request_cycle;
+                if (burst[index].request_cycle > last_request)
+                    last_request = burst[index].request_cycle;
+                if (burst[index].send_cycle < first_send)
+                    first_send = burst[index].send_cycle;
+                if (burst[index].send_cycle > last_send)
+                    last_send = burst[index].send_cycle;
+            end
+            rate = real'(count - 1) / real'(last_request - first_request);
+            $display("NOTE: skipped routing on %0d VCs: link from cycle %0d to %0d, requests from cycle %0d to %0d, %0d of %0d prompt grants late, at least %0d headers found the route queue full",
+                     vcs.size(), first_send, last_send, first_request, last_request, late_prompt_grants, prompt_grants,
+                     fewest_skipped(first_send, last_send));
+            $display("skipped routing on %0d VCs: %0d packets, rate %0.4f", vcs.size(), count, rate);
+        endtask
+
+        // Bursts on two, three and all VCs, each on a quiet block. A low rate does not fail the
+        // run: the figure is judged against its goal.
+        task automatic run_skipped_routing();
+            int vcs [$];
+            real rate;
+            real worst;
+            partitions = '{9};
+            common_setup(1'b1);
+            bus_mode = BUS_REFRESH;
+            worst = 1.0;
+            vcs = '{1, 4};
+            skipped_burst_case(vcs, rate);
+            worst = (rate < worst) ? rate : worst;
+            vcs = '{0, 2, 5};
+            skipped_burst_case(vcs, rate);
+            worst = (rate < worst) ? rate : worst;
+            vcs.delete();
+            for (int v = 0; v < board.num_vcs; v++)
+                vcs.push_back(v);
+            skipped_burst_case(vcs, rate);
+            worst = (rate < worst) ? rate : worst;
+            $display("FIGURE skipped_route_decisions_per_cycle %0.4f", worst);
+        endtask
+
         // DOUBLE RESET
         // VC 0 holds R - 1 words, its last packet open, and gets no grant. A receive reset closes
         // that packet in the kept slot, so the balance starts at -1. Then words leave one at a
@@ -3648,7 +3752,11 @@ module iport_tb;
             end
             "listed_config":     steps.run_listed_config();
             "long_link":         steps.run_long_link();
-            "overflow":          steps.run_overflow();
+            "overflow": begin
+                steps.run_overflow();
+                steps.run_skipped_routing();
+            end
+            "skipped_routing":   steps.run_skipped_routing();
             "double_reset":      steps.run_double_reset();
             "allocator_latency": steps.run_allocator_latency();
             "advance_stress":    steps.run_advance_stress();
