@@ -87,11 +87,15 @@ Pins
 
 Signal pins stand on M4 on the west and east edges and on M5 on the north
 and south edges, two tracks apart at least. The table below comes from the
-abstract of commit 9c10839 (release 1.1). The pins follow the placement
-of the logic behind them, so with the memories moved in release 1.1 they
-stand up to about 30 um along their edges from where release 1.0 had them,
-each on the same edge and layer. A switch built on release 1.0 must take
-the new abstract.
+abstract of commit 9c10839 (release 1.1). With the memories moved in
+release 1.1 the pins stand up to about 30 um along their edges from where
+release 1.0 had them, each on the same edge and layer, so a switch built on
+release 1.0 must take the new abstract. From then on the outline and every
+pin stay as release 1.1 has them: the pins stage places each pin from
+``flow/iport_pins.def``, which ``make pin-start`` wrote from release 1.1's
+routed database, and sign-off's ``frozen`` check holds the pin shapes, their
+order along each edge and the outline to that file. A switch laid out
+around release 1.1's abstract needs no change for later releases.
 
 .. include:: pins.rst
 

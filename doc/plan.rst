@@ -359,6 +359,15 @@ with the route tables along the north edge, the buffer's memories stand in
 one column near the east edge, and the output registers stand in the band
 east of them.
 
+The pins were placed from this data flow up to release 1.1. Since then the
+switch is laid out around release 1.1's abstract, so the pins stage places
+every pin where release 1.1 has it, from ``flow/iport_pins.def`` (written by
+``flow/pin_start.tcl`` from that release's routed database, with the die,
+the rows, the memories and every pin), and stops if a port, its direction,
+the die or the core differs. Sign-off's ``frozen`` check holds the pins,
+their order and the outline to the same file. The memories are in the file
+because the check reads a netlist from its start and needs cells in it.
+
 The four data memories (``sram2p_256x64``, 16.72 x 42.0 um) need
 4 x 42.0 + 3 x 1.2 um of gaps + 2 x 2.0 um of halo = 175.6 um, which fits
 the 179.82 um core height, so they stand in one column, centred, from

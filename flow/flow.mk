@@ -13,6 +13,7 @@ FLOW_RCX_RULES    ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 FLOW_CELL_GDS     ?= $(addprefix $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_,L_220121a.gds R_220121a.gds SL_220121a.gds)
 FLOW_LEFS         := $(PLATFORM_DIR)/tech.lef $(PLATFORM_DIR)/cells.lef $(PLATFORM_DIR)/fakeram7_256x32.lef $(FLOW_MEMORY_LEFS)
 FLOW_BLACK_BOXES  := fakeram7_256x32 $(basename $(notdir $(FLOW_MEMORY_LEFS)))
+FLOW_PIN_DEF      ?= flow/iport_pins.def
 
 # Options of the clock tree command that only some place and route tools
 # take, such as a bound on skew, come from the tools' make include.
@@ -21,7 +22,8 @@ PNR_TREE_OPTIONS  ?=
 FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
            NETLIST=$(FLOW_NETLIST) SDC=$(FLOW_SDC) FLOORPLAN_DB=$(FLOW_BUILD)/floorplan.odb \
            MEMORY_LEFS="$(FLOW_MEMORY_LEFS)" MEMORY_LIBS="$(FLOW_MEMORY_LIBS)" \
-           TREE_OPTIONS="$(PNR_TREE_OPTIONS)" RCX_RULES=$(FLOW_RCX_RULES) SIGNOFF_LIMITS=$(FLOW_LIMITS)
+           TREE_OPTIONS="$(PNR_TREE_OPTIONS)" RCX_RULES=$(FLOW_RCX_RULES) SIGNOFF_LIMITS=$(FLOW_LIMITS) \
+           PIN_DEF=$(FLOW_PIN_DEF)
 
 # $(1) is the script and $(2) the database it starts from, none for the
 # floorplan, which reads the synthesized netlist.
@@ -61,7 +63,7 @@ $(FLOW_BUILD)/taps.odb: flow/taps.tcl $(FLOW_BUILD)/macros.odb $(FLOW_COMMON)
 $(FLOW_BUILD)/pdn.odb: flow/pdn.tcl $(FLOW_BUILD)/taps.odb $(FLOW_COMMON)
 	$(call flow_run,$<,$(FLOW_BUILD)/taps.odb)
 
-$(FLOW_BUILD)/pins.odb: flow/pins.tcl $(FLOW_BUILD)/pdn.odb $(FLOW_COMMON)
+$(FLOW_BUILD)/pins.odb: flow/pins.tcl $(FLOW_PIN_DEF) $(FLOW_BUILD)/pdn.odb $(FLOW_COMMON)
 	$(call flow_run,$<,$(FLOW_BUILD)/pdn.odb)
 
 $(FLOW_BUILD)/scan.odb: flow/scan_swap.tcl $(FLOW_BUILD)/pins.odb $(FLOW_COMMON)
@@ -102,6 +104,22 @@ $(FLOW_BUILD)/eco.def $(FLOW_BUILD)/eco.v: $(FLOW_BUILD)/eco.odb
 
 $(FLOW_BUILD)/eco.gds: flow/gds.py $(FLOW_BUILD)/eco.def $(FLOW_PLATFORM) $(FLOW_MEMORY_LEFS)
 	$(call gds_merge,$(FLOW_BUILD)/eco.def,$@)
+
+# PIN START
+# The outline and pins of a release's routed database, which the pins stage
+# places again, so that the abstract stays as released while the logic
+# behind it changes. The memories go along for sign-off's frozen check.
+# Rerun only to renew the start of a new release:
+#   make pin-start PIN_START_DB=<routed eco.odb> PIN_START_RELEASE=1.2 PIN_START_COMMIT=<commit>
+.PHONY: pin-start
+
+pin-start: flow/pin_start.tcl
+	@test -n "$(PIN_START_DB)" -a -n "$(PIN_START_RELEASE)" -a -n "$(PIN_START_COMMIT)" \
+	    || { echo "pin-start needs PIN_START_DB, PIN_START_RELEASE and PIN_START_COMMIT"; exit 1; }
+	mkdir -p $(FLOW_BUILD)/logs && set -o pipefail && \
+	PIN_START_DB=$(PIN_START_DB) PIN_START_DEF=$(FLOW_PIN_DEF).new PIN_START_RELEASE=$(PIN_START_RELEASE) \
+	    PIN_START_COMMIT=$(PIN_START_COMMIT) $(PNR) -no_init -exit -threads 1 $< 2>&1 | tee $(FLOW_BUILD)/logs/pin_start.log
+	mv $(FLOW_PIN_DEF).new $(FLOW_PIN_DEF)
 
 # HANDOFF
 # Views for chip integration, from the database that the ECO stage wrote.

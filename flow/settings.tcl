@@ -54,9 +54,6 @@ set grid_track_share_limit 0.25
 set supply_voltage 0.63             ;# slow corner
 
 # PINS
-set pin_layer_horizontal M4
-set pin_layer_vertical M5
-set pin_corner_avoidance 3.0
 set port_edges {
     link_*    west
     credit_*  west

@@ -77,6 +77,12 @@ max = 2.5
 figure = "bench_skipped_route_decisions_per_cycle"
 min = 0.5
 
+# FROZEN ABSTRACT
+[frozen]
+start = "flow/iport_pins.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "the switch is laid out around 64 copies of the release 1.1 abstract, so the outline and every pin keep their shape, layer, edge and order while the logic behind them changes"
+
 # CLOCK DOMAIN CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
