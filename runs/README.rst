@@ -5,6 +5,38 @@ Each run that decided something has a short record beside this table. Figures
 that rest on the memories' typical-only views are estimates. Slack is at the
 slow corner (SS, 0.63 V, 100 C) in ``func`` unless the record says otherwise.
 
+Releases
+--------
+
+A release is named by the commit that its figures come from. To rebuild one,
+clone the repository into the project's folder, check out that commit and run
+``make signoff``; ``make build/flow/eco.v`` stops at the routed netlist.
+Commits between a release's commit and the one that recorded its figures
+change only documents, run records, pictures and ``signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Figures from
+     - Recorded in
+     - Runs
+     - Placed cells
+   * - 1.0
+     - c442b2e
+     - 1465441
+     - `release-1.0 <release-1.0.rst>`_
+     - 60,789
+   * - 1.1
+     - 9c10839
+     - 3910352
+     - `release-1.1 <release-1.1.rst>`_
+     - 52,137, and again in a rebuild of 9c10839 through the routed netlist
+       (`release-1.1 <release-1.1.rst>`_, section Rebuild)
+
+Runs
+----
+
 .. list-table::
    :header-rows: 1
 

@@ -115,7 +115,7 @@ coverage, lines / branches                99.8% / 99.6%      99.8% / 99.6%
 mutants caught                            27 of 30, 19/20    27 of 30, 19/20
 ========================================= ================== ==================
 
-Release 1.0's hold buffer count comes from a rebuild of its tag in a clone
+Release 1.0's hold buffer count comes from a rebuild of its commit in a clone
 of its own, which gave the same 60,789 placed cells (runs/hold-1.rst).
 Slack, drop and power rest on the memories' typical-only views and are
 estimates. The wire length grew by 4%, since the chains now follow the
@@ -130,3 +130,14 @@ The layout picture (``runs/route.png``) and the drop of each rail
 (``runs/ir_vdd.png``, ``runs/ir_vss.png``) are drawn from the record
 run's build and its sign-off maps. Nothing failed or was waived in these
 runs.
+
+Rebuild
+-------
+
+Release 1.1 was rebuilt once more from a fresh clone of 9c10839 in the
+project's folder with ``make build/flow/eco.v THREADS=8``, which ran
+synthesis and every layout stage through the ECO stage in five minutes. The
+routed netlist is byte for byte the one of the record run (the same MD5 sum
+of ``eco.v``), and its DEF holds the same 257,797 components, so the release
+still gives its 52,137 placed cells. The sign-off command was not run on
+this rebuild.
