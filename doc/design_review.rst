@@ -445,3 +445,93 @@ drop against its split and the switch's share, and found five faults.
      - minor
      - Corrected to 4.2 ohm/sq and 50 sites.
      - Statement only.
+
+Review of the skipped-header change
+-----------------------------------
+
+Routing headers that found the route queue full from decision fields in
+their sideband entries changes the Pipeline section of the plan and the
+sections Hop choice, Ordering of configuration against traffic and
+Throughput of the interface specification. Those sections went to a fresh
+reviewer with the requirements alone, before the RTL, in the form in which
+skipped headers entered a four-entry lookup queue in the order of the
+look-ahead's reads and skipped lookups always went ahead of the queue. The
+reviewer worked configuration packets while the queue is full, a region that
+wraps, packets granted in advance, both resets, an entry still in the write
+buffer, six VCs, the field encoding and the routing rate of bursts with a
+cycle model of the stated rules, and found eight faults. The design that was
+built answers them, so the plan now reads differently in places.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A skipped header of a two-word packet read for its lookup but not
+       kept is read again, and the plan gives no outcome for the second
+       read: it is either decided twice, so that ``reserved`` rises twice
+       and falls once, or never kept.
+     - serious
+     - The look-ahead keeps every header that it reads within four packets
+       of the next request, and only a kept header enters the lookup pool;
+       a header further on is not looked up.
+     - Assertions in the request logic (a result with no packet waiting for
+       it, a result over a routed packet) in ``make bench-assert``; bench
+       run overflow (two-word skipped backlog); 201 stress seeds.
+   * - A one-VC backlog of skipped two-word packets leaves at two thirds of a
+       word a cycle: a skipped header is due 14 cycles after its read, past
+       the twelve entries that the look-ahead keeps, so every header is read
+       twice and the sideband port runs out.
+     - serious
+     - The look-ahead keeps fourteen entries a VC, so the header of a
+       two-word packet is read, kept and looked up before its words are due
+       (twelve gave 0.94 words a cycle).
+     - Bench run overflow, one-VC skipped two-word backlog at one word a
+       cycle.
+   * - Bursts that overfill the queue lose up to three decisions at their
+       end, because a queued header without its route stopped its VC's
+       look-ahead, so a skipped header behind it was read late, and skipped
+       lookups went ahead of older queued headers of their own VC.
+     - serious
+     - The look-ahead keeps a queued header without its route and its write
+       is dropped; the route unit takes whichever of the queue head and the
+       pool's nearest lookup is nearer to its VC's next request, each side
+       behind at most fifteen of the other.
+     - Bench run overflow: skipped routing figure (goal 0.5) on two, three
+       and eight VCs, and the drain from a standing backlog.
+   * - A slot indexed by the packet number could be filled by the read of a
+       packet that was already requested, whose number then maps to the
+       slot of the packet four later, which would leave on the wrong route.
+     - serious
+     - Only a header from the next request to three packets past it fills
+       a slot; an older header fills nothing. The plan says so.
+     - Assertion (a result over a routed packet), 201 stress seeds.
+   * - The plan did not say where the output stage takes a skipped header's
+       output VC, and bits 17:15 of its entry hold offsets.
+     - minor
+     - A skipped header's route goes with its request and grant and is never
+       written to the sideband; the plan says so.
+     - Scoreboard check of ``hops`` and the output VC on every run with
+       skipped headers.
+   * - The reply to a request that writes ``SELF`` would be decided with the
+       old value if it skipped the queue and with the new one otherwise.
+     - minor
+     - The reply's offsets come from the new value, as the interface
+       specification now states.
+     - Bench run config, reply to a write of ``SELF`` with the queue full
+       and not full.
+   * - The plan did not say when a write of ``SELF`` takes effect for the
+       offsets of the headers behind it.
+     - minor
+     - The interface specification states that a register write takes
+       effect in cycle 1 of its request.
+     - Bench run config.
+   * - The widths of ``wr_fields`` and ``overflow_fields`` did not match the
+       23-bit table, and no signal carried the packet number.
+     - minor
+     - Corrected: ``wr_fields[22:0]``, ``overflow_fields[28:0]`` with bit 28
+       for offsets, and ``hdr_sequence[5:0]`` with each queued header.
+     - Statement only.

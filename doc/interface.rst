@@ -214,10 +214,14 @@ it by one, within four cycles of the grant on the pins. A decision sees the
 reservation of the decision before it. At most one route (decision or
 listed) starts every two cycles.
 
-Headers that found the route queue full (see Throughput) are looked up
-ahead of it, but the head of the queue waits behind at most fifteen such
-lookups. When the heads of several VCs wait for such a lookup, they are
-looked up in turn, and the order within a turn is free.
+A header that found the route queue full (see Throughput) waits for its
+lookup until fewer than four older packets of its VC are unrequested. Of the
+headers waiting in the queue or for such a lookup, the one with the fewest
+unrequested packets of its VC ahead of it goes first, but neither kind waits
+behind more than fifteen lookups of the other. Among headers with as many
+packets ahead, the order is free. A header that found the queue full is
+decided with ``SELF`` as it was at its arrival (see Ordering of
+configuration against traffic).
 
 Output VC
 ~~~~~~~~~
@@ -337,7 +341,19 @@ Ordering of configuration against traffic
 * A header that was accepted with a ``hops`` field that leaves no VC for a
   network hop, because all its coordinates matched ``SELF``, goes to its
   terminal port even if ``SELF`` changes before its decision.
-* A register write takes effect at once for every later configuration read.
+* A header that found the route queue full keeps the offset
+  ``m_d = (dest_d - self_d) mod 16`` of each dimension from ``SELF`` at its
+  arrival, and its decision uses these offsets. Its route table entry in
+  dimension ``d`` is word ``{partition, (self_d + m_d) mod 16}`` with ``SELF``
+  at its decision, which is its destination's entry unless ``SELF`` was
+  written while it waited. With all offsets 0, or with a ``hops`` field that
+  leaves no VC for a network hop, it goes to its terminal port.
+* The reply to a request that writes ``SELF`` is checked by the rules of
+  Invalid packets against ``SELF`` before the write, and is decided with the
+  new value, whether it found the route queue full or not.
+* A register write takes effect in cycle 1 of its request, so the header
+  behind the request on the link already sees it, and at once for every
+  later configuration read.
 * ``ERRORS`` counts every discarded header word that arrives after a write to
   it, and none that arrived before.
 
@@ -392,7 +408,7 @@ Requests
   the order between VCs is free.
 * Without contention a request leaves at most 9 core cycles after its header
   word leaves the synchronizer. Without contention means that the route queue is empty,
-  no header that skipped the queue is offered or being looked up, the VC has
+  no header that skipped the queue waits for its lookup or is being looked up, the VC has
   fewer than three requests waiting and no unrequested packet ahead.
 
 Grants
@@ -434,17 +450,15 @@ request register, with the wires across the die).
 * Routing: one decision every two core cycles, so single-word packets at the
   full link rate drain at 0.5 packets per core cycle, on one VC or spread
   over several. The route queue holds ``R - 1`` headers, as many as one VC
-  can buffer, so the headers of one VC always find room in it. Headers that
-  found it full, which takes more than ``R - 1`` unrouted headers of several
-  VCs, are routed only at the head of their VC: once the queue has drained,
-  those left drain at about one packet every 13 cycles in each VC. Each
-  table access by a configuration request costs one decision.
+  can buffer, so the headers of one VC always find room in it. Headers of
+  several VCs can fill it, and the headers that then skip it are looked up
+  from their sideband entries at the same rate. Each table access by a
+  configuration request costs one decision.
 * Routing rate of a burst: the number of its packets less one, divided by
-  the core cycles from its first allocator request to its last. The target
-  is 0.5 for a burst of single-word packets on any number of VCs, sent as
-  fast as the link and the upstream's credits allow, also when its headers
-  overfill the route queue. Bursts of about 200 packets on three VCs reach
-  about 0.40 (open item, see the README).
+  the core cycles from its first allocator request to its last. For a burst
+  of single-word packets on any number of VCs, sent as fast as the link and
+  the upstream's credits allow, it is 0.5, also when its headers overfill
+  the route queue.
 
 Resets
 ------

@@ -27,7 +27,7 @@ cycle what happens
 1     route table addresses leave registers (configuration access first, lookups slip)
 2     table data registered; configuration read data merged into the reply word
 3     word written into its VC region (data memories), sideband written for body words
-      and for headers that skipped a full route queue
+      and for headers that skipped a full route queue, with their decision fields
 3, 4  hop choice: per-dimension best candidate, then the decision and the reservation
 5     route result registered by the buffer, sideband written through the write buffer
 6     request to the allocator
@@ -40,51 +40,99 @@ region (31 headers at eight VCs, 41 at six). A region holds at most
 the queue, whatever the burst, and all traffic on one VC is routed at one
 decision every two cycles. Only headers of several VCs together can fill it.
 
-A header that finds the queue full is written to the sideband on arrival as
-unrouted, and is routed from its VC's prefetch register when it reaches the
-head of the VC. Its route goes into the request logic and is never written to
-the sideband, whose entry was written once on arrival. Such overflow lookups
-go ahead of the queue, but the queue head waits behind at most fifteen of
-them, because neither side is older in general: a header skips the queue only
-because older headers fill it. Up to two overflow lookups are under way at
-once. While the queue holds a header, decisions go on at one every two
-cycles, so a full queue of ``R - 1`` headers keeps the router busy for
-``2(R - 1)`` cycles while the headers that skipped it reach their heads.
+A header that finds the queue full skips it. Its sideband entry is written on
+arrival with the 23 bits that its decision needs in place of the route
+(table below), and the look-ahead, which reads every entry of its VC in
+order, brings it back. Once such a header is among the four packets from its
+VC's next request, the look-ahead keeps it like any entry and puts its fields
+in the lookup pool, eight slots shared by all VCs. Until then it is read
+again after each request of its VC, as every header further on is. If the
+pool is full, the header is read again once a slot is taken.
 
-Within one VC, a header that skipped the queue is routed only once every
-older word of that VC has left, which takes about 13 cycles a packet for
-single-word packets with grants three cycles after each request. This rate
-is reached only after the queue has drained, by headers that skipped it
-while more than ``R - 1`` headers of several VCs waited. Routing such headers
-from the look-ahead would need their header fields in the sideband entry,
-which has 25 bits left beside the count, tail and header flags against 28
-bits of routing fields, and is not done.
+The route unit takes a lookup from the queue head or from the pool. Each
+queued header carries its packet number (six bits, the VC's packets counted
+from 0 in arrival order), so the route unit takes whichever is nearer to its
+VC's next request, the queue head on a tie. Each pool slot keeps how many
+packets separate it from its VC's next request, counted down at each
+request of that VC, and the pool offers its nearest slot. Either side waits behind at most fifteen lookups of the other, or a
+stream of near headers of other VCs could hold it for good. A header skips
+the queue only because older headers fill it, so neither side is older in
+general. Up to two skipped lookups are under way at once, and each result
+carries its VC and packet number.
+
+The request logic keeps routes for four packets a VC, the candidate (the
+oldest unrequested packet) and the three after it, in four places indexed by
+the low two bits of the packet number. The candidate's place empties when it
+is requested, and the packet four later takes it. A place is filled by a route
+result for its packet, whether from the queue or from the pool, or by a
+routed header entry that the look-ahead reads. A place whose header the
+look-ahead kept without a route (a skipped header in the pool, or a queued
+header whose route has not come) waits for its result. A result for a packet
+four or more past the next request is only written to the sideband, and is
+taken from there when the look-ahead reads the header.
+
+Four places are enough for one VC alone to request once every two cycles: a
+skipped header is read when four packets separate it from the candidate,
+and its lookup takes about seven cycles from that read to the result. Bursts
+on two, three and eight VCs that overfill the queue are routed at 0.5 from
+the first request to the last (bench run overflow), because the lookup nearest
+to a request always goes first. The look-ahead holds fourteen entries a VC,
+the packet leaving, two granted, three requested and the candidate at two
+words each, so a skipped header of a two-word packet is read, routed and
+granted before its words are due. With twelve, a one-VC backlog of such
+packets left at 0.94 words a cycle.
+
+The decision fields of a skipped header fit beside the count, tail, header
+and routed flags, where the 28 bits of a queued header would not. The
+offsets from ``SELF`` at arrival take the place of the coordinates. A header
+whose offsets are all zero, or whose ``hops`` field leaves no VC for a
+network hop, goes to its terminal port, so its terminal field takes the place
+of the partition and deroute bits, which it does not need. The route unit
+reads table entry ``{partition, self_d + m_d}`` for such a header, which is
+its destination's entry while ``SELF`` is unchanged. The reply to a request
+that writes ``SELF`` takes its offsets from the new value, which a queued
+reply also sees at its decision.
+
+======= ======================= ==========================================================
+bits    skipped header          routed header
+======= ======================= ==========================================================
+3:0     count                   count
+4       tail                    tail
+5       header (1)              header (1)
+6       routed (0)              routed (1)
+18:7    offsets ``m2 m1 m0``,   route port (12:7), dimension (14:13), output VC (17:15),
+        or list entry 0 (12:7)  listed (18)
+22:19   partition               0
+25:23   deroute bits            0
+28:26   ``hops``                0
+29      listed                  0
+31:30   0                       0
+======= ======================= ==========================================================
+
+With all offsets zero, bits 23:19 hold the terminal field instead of the
+partition and the low deroute bit. A skipped header's route goes into its
+place and from there with the request and the grant; it is never written to
+the sideband, so the output stage never reads bits 18:7 of such an entry.
 
 A queued header's sideband entry is written with its route, through the
 write buffer, which gives arrivals the write port. The write buffer holds
 ``R + 3`` entries: the queue, the decision in flight and the routes waiting
-for the port. When the look-ahead reads an entry whose route is in the
-write buffer, or is being written from it in that cycle, it takes the entry
-from the buffer instead of the memory. If it
-keeps the entry, the buffer drops that write: the look-ahead reads an entry
-again only if it did not keep it (a header past the VC's next request), so
-the dropped write is never needed, and no write can land in a slot after its
-word has left. An entry that it does not keep stays in the buffer, to be
-written or taken again. A packet granted in advance therefore starts in the
-cycle after the tail before it even while arrivals hold the write port. An
-entry whose route has not come yet still stops its VC's look-ahead.
+for the port. When the look-ahead reads an entry that is in the write
+buffer, or is being written from it in that cycle, it takes the entry from
+the buffer instead of the memory, with its route or without it. If it keeps
+the entry, the buffer drops that write, and a dropped entry leaves the
+buffer unwritten once its route has come: the look-ahead reads an entry
+again only if it did not keep it (a header past the places), so the dropped
+write is never needed, and no write can land in a slot after its word has
+left. An entry that it does not keep stays in the buffer, to be written or
+taken again. A packet granted in advance therefore starts in the cycle after
+the tail before it even while arrivals hold the write port.
 
 A route that comes back for a packet that is not its VC's next to request
 (because an older packet of the VC is still unrequested, or three requests
-already wait) is requested later from the look-ahead. That path takes three
-cycles a packet, from a request to the next header's entry and its
-candidate, so one VC's routes, which come every two cycles, would fall
-further behind with each packet and settle at one request every three
-cycles. Each VC therefore keeps, beside its candidate, the routed packet
-after it, filled from a route result one packet ahead or from a routed
-header entry, since the look-ahead now reads one header past the next
-request. The following packet moves up in the edge that sends the request,
-so the next one can go out in the next cycle.
+already wait) waits in its place, or comes back from the sideband through
+the look-ahead. The next packet's place becomes the candidate's in the edge
+that sends the request, so it can go out in the next cycle.
 
 A table access by a configuration request takes the table port in its
 cycle 1, and a lookup due in that cycle waits. A burst of table requests
@@ -119,8 +167,9 @@ Header decode and configuration (``header_decode``, ``config_regs``)
 
   * To the route unit, combinational in cycle 0: ``hdr_push``,
     ``hdr_flit[31:0]``, ``hdr_list[31:0]`` (flit 4 of a listed packet, 0
-    otherwise), ``hdr_vc[2:0]``; ``cfg_valid``, ``cfg_write``,
-    ``cfg_table[1:0]``, ``cfg_addr[7:0]``, ``cfg_wdata[31:0]``.
+    otherwise), ``hdr_vc[2:0]``, ``hdr_sequence[5:0]`` (its packet number);
+    ``cfg_valid``, ``cfg_write``, ``cfg_table[1:0]``, ``cfg_addr[7:0]``,
+    ``cfg_wdata[31:0]``.
   * From the route unit: ``rq_full`` (a push in this cycle would not fit),
     ``cfg_rdata[31:0]`` (combinational, cycle 2 of the request).
   * Register values to the route unit: ``self_coord[11:0]``,
@@ -128,7 +177,9 @@ Header decode and configuration (``header_decode``, ``config_regs``)
   * To the buffer, in cycle 3: ``wr_valid``, ``wr_vc[2:0]``,
     ``wr_data[255:0]``, ``wr_count[3:0]``, ``wr_tail``, ``wr_header``,
     ``wr_queued`` (a header now in the route queue: its sideband entry comes
-    with the route), ``wr_closing``.
+    with the route), ``wr_fields[22:0]`` (the decision fields of a header
+    that skipped the queue, with its offsets taken from ``SELF`` in cycle 0),
+    ``wr_closing``.
   * To the buffer: ``discard_valid``, ``discard_vc[2:0]`` (one credit owed),
     ``link_ready``.
 
@@ -142,11 +193,13 @@ Route unit (``route_unit``: ``route_queue``, ``route_lookup``, ``hop_choice``, `
     on the way out). Queue results come in queue order, in cycle 5 of their
     header at the earliest.
   * From the buffer: ``overflow_valid``, ``overflow_vc[2:0]``,
-    ``overflow_flit[31:0]``, ``overflow_list[31:0]`` (flit 4 of that word), a
-    waiting VC head that skipped the full queue,
-    chosen round robin from the VC after the last one offered. The offer is held until the route unit answers with
-    ``overflow_taken`` (a register, high in the cycle after the lookup
-    starts), and the buffer then offers the next such head. Up to two overflow lookups are under way, and their results
+    ``overflow_sequence[5:0]``, ``overflow_fields[28:0]`` (the decision
+    fields of a skipped header, bit 28 set for offsets in place of
+    coordinates), the pool's slot nearest to its VC's next request, and
+    ``candidate_sequence`` (each VC's next packet to request). The offer is
+    held until the route unit answers with ``overflow_taken`` (a register,
+    high in the cycle after the lookup starts), and the buffer then offers
+    the next one. Up to two such lookups are under way, and their results
     come back in the order they started;
     ``release_valid``, ``release_port[5:0]``, ``release_class[1:0]`` (class of
     the packet's output VC) at a grant.
@@ -159,9 +212,8 @@ VC buffer (``vc_buffer`` and its parts)
   and ``credit_vc``.
 
   The sideband entry of a header holds its output VC (bits 17:15) and the
-  listed flag (bit 18) beside the route. The look-ahead keeps twelve entries
-  a VC, enough for the six two-word packets between the one leaving and the
-  last one requested. A listed word is written with its list already moved
+  listed flag (bit 18) beside the route. The look-ahead keeps fourteen
+  entries a VC (Pipeline). A listed word is written with its list already moved
   up, so the output stage only masks bits behind the memory data, and the
   new ``hops`` comes from the stored output VC on a registered select.
 
