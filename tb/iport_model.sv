@@ -495,6 +495,17 @@ package iport_model;
             change_value.push_back(value);
         endfunction
 
+        // Table entry as the logged writes up to one of them left it.
+        function logic [31:0] logged_entry(int target, int address, int last_change, output bit known);
+            for (int index = last_change; index >= 0; index--)
+                if (change_target[index] == target && change_address[index] == address) begin
+                    known = 1'b1;
+                    return change_value[index];
+                end
+            known = 1'b0;
+            return '0;
+        endfunction
+
         function logic [255:0] configure(logic [255:0] request, int when, output bit known);
             logic [31:0] command;
             logic [31:0] write_data;
@@ -725,6 +736,8 @@ package iport_model;
                 bit known;
                 logic [255:0] reply;
                 reply = state.configure(packet.data[0], cycle, known);
+                if (packet.view != null)
+                    packet.view.self_coord = state.self_coord;
                 entry = new(packet, reply, 4'd5, 1'b1, 1'b1, sample_time);
                 entry.arrival_cycle = cycle;
                 if (!known)
@@ -1084,10 +1097,14 @@ package iport_model;
         endfunction
 
         // Values a decision may have used: those at the header's arrival, and each state after a
-        // later write that arrived before the request, since such a decision may see either.
+        // later write that arrived before the request, since such a decision may see either. A
+        // header that may have skipped the route queue can also have kept its offsets from a
+        // SELF that was written while it waited.
         function void candidate_views(packet_record packet, int last_cycle, ref route_view views [$]);
             route_view current_view;
             int first;
+            int skip_possible;
+            skip_possible = -1;
             views.delete();
             if (packet.view == null)
                 return;
@@ -1127,7 +1144,50 @@ package iport_model;
                     views.push_back(next_view);
                     current_view = next_view;
                 end
+
+                // SELF changed while the header waited: it may have skipped the queue
+                if (next_view.self_coord != packet.view.self_coord) begin
+                    if (skip_possible < 0)
+                        skip_possible = may_have_skipped(packet);
+                    if (skip_possible == 1)
+                        views.push_back(skipped_view(packet, next_view, index));
+                end
             end
+        endfunction
+
+        // The route queue can have been full for a header only if R - 1 headers reached the pins
+        // before it and were not yet requested when it did.
+        function bit may_have_skipped(packet_record packet);
+            int ahead;
+            ahead = 0;
+            foreach (packets[index]) begin
+                packet_record other;
+                other = packets[index];
+                if (other != packet && other.epoch == packet.epoch && other.words_sent > 0
+                    && (other.view != null || other.listed) && other.send_cycle <= packet.send_cycle
+                    && (other.request_cycle < 0 || other.request_cycle > packet.send_cycle))
+                    ahead++;
+            end
+            return ahead >= region - 1;
+        endfunction
+
+        // A header that skipped the queue keeps its offsets from SELF at its arrival, and reads the
+        // table entries that SELF at its decision gives those offsets.
+        function route_view skipped_view(packet_record packet, route_view decided, int last_change);
+            route_view view;
+            view = new();
+            view.self_coord = packet.view.self_coord;
+            view.bias = decided.bias;
+            view.adaptive = decided.adaptive;
+            for (int d = 0; d < 3; d++) begin
+                int address;
+                bit known;
+                address = partition_of(packet.route_header) * 16
+                          + ((int'(decided.self_coord[4*d +: 4]) + minimal_offset(packet.route_header, view.self_coord, d)) & 15);
+                view.entry[d] = state.logged_entry(d, address, last_change, known);
+                view.entry_known[d] = known;
+            end
+            return view;
         endfunction
 
         // The header word as it leaves: deroute flag, hop count and the list moved up.
@@ -1449,7 +1509,10 @@ package iport_model;
             candidate_views(packet, packet.request_cycle, views);
             fault = "no view";
             foreach (views[which])
-                if (fault != "") begin
+                if (fault != "" && views[which].adaptive
+                    && !(views[which].entry_known[0] && views[which].entry_known[1] && views[which].entry_known[2])) begin
+                    fault = "";
+                end else if (fault != "") begin
                     choice.collect(views[which], packet.route_header);
                     for (int index = 0; index < choice.count; index++) begin
                         int pair;

@@ -2422,6 +2422,110 @@ module iport_tb;
             $display("FIGURE skipped_route_decisions_per_cycle %0.4f", worst);
         endtask
 
+        // SKIPPED TWO-WORD BACKLOG
+        // Single-word packets of VCs 1 and up, first alone and then two after each word of VC 0,
+        // keep the route queue full while VC 0 sends R / 2 - 1 two-word packets, so that most
+        // headers of VC 0 skip the queue. VC 0 gets no grant until its region is full and the other
+        // VCs have drained. Then its grants come three cycles after each request, and its backlog
+        // must leave one word a cycle, counted as for the one-VC crossbar figure from its first
+        // word to its last.
+        task automatic skipped_backlog_case(int lead, output real rate);
+            string name;
+            packet_record backlog [$];
+            int count;
+            int other;
+            int first_send;
+            int last_send;
+            int words;
+            int skipped;
+            int deadline;
+            bit busy;
+            name = "skipped two-word backlog";
+            grant_mode = GRANT_PROMPT;
+            grant_latency = 3;
+            wait_quiet(8000);
+            wait_credits_settled(2000);
+            grant_hold[0] = 1'b1;
+            script_stalls = 0;
+            count = (board.region - 1) / 2;
+            other = 1;
+            for (int index = 0; index < lead; index++) begin
+                queue_packet(data_packet(other, random_header() & ~32'h1f00_0000, 1));
+                link_script.push_back(other);
+                other = other % (board.num_vcs - 1) + 1;
+            end
+            for (int index = 0; index < count; index++) begin
+                backlog.push_back(data_packet(0, random_header() & ~32'h1f00_0000, 2));
+                queue_packet(backlog[index]);
+                for (int word = 0; word < 2; word++) begin
+                    link_script.push_back(0);
+                    repeat (2) begin
+                        queue_packet(data_packet(other, random_header() & ~32'h1f00_0000, 1));
+                        link_script.push_back(other);
+                        other = other % (board.num_vcs - 1) + 1;
+                    end
+                end
+            end
+            first_send = cycle;
+            script_only = 1'b1;
+            wait_script_done(4000, 1'b0);
+            script_only = 1'b0;
+            last_send = cycle;
+            if (script_stalls != 0)
+                board.fail($sformatf("%s: %0d scripted link cycles held for credits", name, script_stalls));
+
+            // other VCs drain while VC 0 holds its backlog
+            deadline = cycle + 8000;
+            busy = 1'b1;
+            while (busy) begin
+                @(core_tick);
+                busy = board.in_packet || board.outstanding_on(0) < 2 * count;
+                for (int v = 1; v < MAX_VCS; v++)
+                    busy = busy || board.outstanding_on(v) > 0 || board.requests[v].size() > 0;
+                if (cycle > deadline) begin
+                    board.fail($sformatf("%s: the other VCs did not drain, or VC 0 holds %0d of its %0d words", name,
+                                         board.outstanding_on(0), 2 * count));
+                    stop_run();
+                end
+            end
+            wait_cycles(60);
+
+            // drain of VC 0
+            grant_hold[0] = 1'b0;
+            deadline = cycle + 2000;
+            while (backlog[count - 1].tail_cycle < 0) begin
+                @(core_tick);
+                if (cycle > deadline) begin
+                    board.fail($sformatf("%s: the backlog of VC 0 did not leave within 2000 cycles", name));
+                    stop_run();
+                end
+            end
+            words = 2 * count;
+            rate = real'(words) / real'(backlog[count - 1].tail_cycle - backlog[0].first_cycle + 1);
+            skipped = fewest_skipped(first_send, last_send);
+            $display("NOTE: %s after %0d headers of other VCs: %0d words of VC 0 left from cycle %0d to %0d, %0.4f words per cycle, at least %0d headers found the route queue full",
+                     name, lead, words, backlog[0].first_cycle, backlog[count - 1].tail_cycle, rate, skipped);
+            if (skipped < 1)
+                board.fail($sformatf("%s: no header needs to have skipped the route queue, so the rate went untested", name));
+            if (rate < 1.0)
+                board.fail($sformatf("%s: two-word packets of VC 0 whose headers skipped the route queue left at %0.4f words per cycle, not 1",
+                                     name, rate));
+        endtask
+
+        task automatic run_skipped_backlog();
+            int leads [$];
+            real rate;
+            real worst;
+            worst = 1.0;
+            leads = '{126, 168, 210};
+            foreach (leads[index]) begin
+                skipped_backlog_case(leads[index], rate);
+                worst = (rate < worst) ? rate : worst;
+            end
+            $display("NOTE: figure skipped_backlog_xbar_words_per_cycle = %0.4f (worst of %0d rounds, words of VC 0 over the cycles from its first to its last)",
+                     worst, leads.size());
+        endtask
+
         // DOUBLE RESET
         // VC 0 holds R - 1 words, its last packet open, and gets no grant. A receive reset closes
         // that packet in the kept slot, so the balance starts at -1. Then words leave one at a
@@ -3356,6 +3460,98 @@ module iport_tb;
                 queue_packet(data_packet(v, make_header(generator.range(0, 15), 3, 0, 2, 0, 0, 1, 0), 3));
             end
             wait_quiet(5000);
+            self_reply_case();
+        endtask
+
+        // REPLY TO A WRITE OF SELF
+        // A request with an empty list writes SELF, and its reply goes by destination from the new
+        // value. The two values differ in dimensions 0 and 1, so the reply to (7, 2, 3) takes port 5
+        // from the first and port 23 from the second. A reply that keeps a hops field of 7 is
+        // addressed to the old SELF and must go to its terminal port. Each kind and direction comes
+        // once on a quiet port and twice behind a burst of single-word packets on every VC, which
+        // overfills the route queue, so that the reply can skip it.
+        localparam logic [11:0] SELF_FIRST = 12'h321;
+        localparam logic [11:0] SELF_SECOND = 12'h397;
+
+        task automatic self_reply_case();
+            string name;
+            int mismatches;
+            name = "directed test reply to a write of SELF";
+            mismatches = board.errors;
+            grant_mode = GRANT_PROMPT;
+            set_register(2, 32'd0);
+            set_register(0, {20'(generator.next()), SELF_FIRST});
+            wait_quiet(5000);
+            wait_credits_settled(2000);
+            $display("NOTE: %s started in cycle %0d", name, cycle);
+            for (int round = 0; round < 12; round++) begin
+                packet_record request;
+                logic [11:0] old_self;
+                logic [11:0] new_self;
+                logic [11:0] destination;
+                logic [31:0] header;
+                int hops;
+                int terminal;
+                int expected;
+                int first_cycle;
+                int position;
+                string where;
+                string rule;
+                old_self = board.state.self_coord;
+                new_self = (old_self == SELF_FIRST) ? SELF_SECOND : SELF_FIRST;
+                terminal = generator.range(0, 18);
+                expected = 45 + terminal;
+                if (round / 2 % 2 == 0) begin
+                    destination = 12'h327;
+                    hops = 0;
+                    for (int d = 2; d >= 0; d--)
+                        if (destination[4*d +: 4] != new_self[4*d +: 4])
+                            expected = network_port(d, (int'(destination[4*d +: 4]) - int'(new_self[4*d +: 4])) & 15);
+                    rule = $sformatf("from SELF %h (old SELF %h)", new_self, old_self);
+                end else begin
+                    destination = old_self;
+                    hops = 7;
+                    rule = $sformatf("its terminal port, with SELF now %h", new_self);
+                end
+                header = make_header(int'(destination[3:0]), int'(destination[7:4]), int'(destination[11:8]), terminal, 0,
+                                     0, 0, 0, generator.range(0, 7));
+                request = config_packet(round % board.num_vcs, 1'b1, 3, 0, {20'(generator.next()), new_self}, header, '0,
+                                        hops);
+                first_cycle = cycle;
+
+                // quiet port, then bursts with the request further in each time
+                if (round < 4) begin
+                    queue_packet(request);
+                    where = "on a quiet port";
+                end else begin
+                    position = 96 + 16 * (round - 4);
+                    for (int index = 0; index < board.region - 2; index++)
+                        for (int v = 0; v < board.num_vcs; v++) begin
+                            if (index * board.num_vcs + v == position) begin
+                                queue_packet(request);
+                                link_script.push_back(request.vc);
+                            end
+                            queue_packet(data_packet(v, random_header() & ~32'h1f00_0000, 1));
+                            link_script.push_back(v);
+                        end
+                    script_only = 1'b1;
+                    wait_script_done(4000);
+                    script_only = 1'b0;
+                end
+                wait_quiet(8000);
+                if (round >= 4)
+                    where = $sformatf("behind %0d burst headers (at least %0d found the route queue full)", position,
+                                      fewest_skipped(first_cycle, request.send_cycle));
+                if (request.port != expected)
+                    board.fail($sformatf("%s: reply of hops %0d to %h %s left on port %0d, not on port %0d, %s", name, hops,
+                                         destination, where, request.port, expected, rule));
+                else
+                    $display("NOTE: %s: reply of hops %0d to %h %s left on port %0d, %s, correct", name, hops,
+                             destination, where, request.port, rule);
+            end
+            set_register(0, 32'd0);
+            if (board.errors == mismatches)
+                $display("NOTE: %s: 12 rounds correct", name);
         endtask
 
         task automatic run_invalid();
@@ -3755,6 +3951,7 @@ module iport_tb;
             "overflow": begin
                 steps.run_overflow();
                 steps.run_skipped_routing();
+                steps.run_skipped_backlog();
             end
             "skipped_routing":   steps.run_skipped_routing();
             "double_reset":      steps.run_double_reset();
