@@ -24,7 +24,7 @@
     "rtl/lookahead.v",
     "rtl/read_control.v",
     "rtl/prefetch_bank.v",
-    "rtl/overflow_request.v",
+    "rtl/skip_lookup.v",
     "rtl/request_control.v",
     "rtl/grant_control.v",
     "rtl/credit_return.v",

@@ -14,6 +14,7 @@ module header_decode #(parameter NUM_VCS = 8) (
     output wire [31:0]  hdr_flit,
     output wire [31:0]  hdr_list,
     output wire [2:0]   hdr_vc,
+    output wire [5:0]   hdr_sequence,   // packet number in its VC
     input  wire         rq_full,
     output wire         cfg_valid,
     output wire         cfg_write,
@@ -31,6 +32,7 @@ module header_decode #(parameter NUM_VCS = 8) (
     output wire         wr_tail,
     output wire         wr_header,
     output wire         wr_queued,
+    output wire [22:0]  wr_fields,      // decision fields of a header that skipped the route queue
     output wire         wr_closing,
     output wire         discard_valid,
     output wire [2:0]   discard_vc,
@@ -79,7 +81,8 @@ module header_decode #(parameter NUM_VCS = 8) (
     // A write to SELF in cycle 1 already counts for the header behind it
     wire [11:0] self_now;
     wire network_first = listed ? (checked_list[8:3] < FIRST_TERMINAL_PORT) : (checked_flit[11:0] != self_now);
-    wire hops_bad = network_first & ({1'b0, checked_flit[28:26]} >= HOPS_LIMIT);
+    wire hops_full = {1'b0, checked_flit[28:26]} >= HOPS_LIMIT;
+    wire hops_bad = network_first & hops_full;
 
     // CYCLE 0 CHECKS
     // Nothing is taken in the first cycle of a core reset either, so that a
@@ -97,8 +100,47 @@ module header_decode #(parameter NUM_VCS = 8) (
     wire error_found = accept & is_header & header_bad;
     wire config_taken = header_ok & consumed;
 
+    // PACKET NUMBERS
+    // Packets of a VC are numbered in arrival order, modulo 64, as the buffer numbers them when they are
+    // written, so that the route unit can tell how near a queued header is to its VC's next request.
+    reg [5:0] packet_count [8];
+    integer   code;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            for (code = 0; code < 8; code = code + 1)
+                packet_count[code] <= 6'd0;
+        end else if (header_ok) begin
+            packet_count[fifo_vc] <= packet_count[fifo_vc] + 6'd1;
+        end
+    end
+
     // ROUTE QUEUE PUSH
     assign hdr_push = header_ok & ~rq_full;
+    assign hdr_sequence = packet_count[fifo_vc] & {6{hdr_push}};
+
+    // SKIPPED HEADER FIELDS
+    // A header that finds the queue full keeps its offsets from SELF in place of its coordinates. With no
+    // offset it goes to its terminal, whose field then takes the place of the partition. The reply to a
+    // write of SELF takes its offsets from the new value, which a queued reply sees at its decision too.
+    wire        self_written = consumed & request_write & (request_target == TARGET_REGISTERS)
+                             & (request_address == 8'd0);
+    wire [11:0] self_decided = self_written ? write_flit[11:0] : self_now;
+    wire [11:0] offsets;
+
+    genvar dimension;
+    generate
+        for (dimension = 0; dimension < 3; dimension = dimension + 1) begin : g_offset
+            assign offsets[4*dimension +: 4] = checked_flit[4*dimension +: 4] - self_decided[4*dimension +: 4];
+        end
+    endgenerate
+
+    // A header accepted with no VC left for a network hop stays bound for its terminal
+    wire        terminal_bound = ~listed & ((offsets == 12'd0) | hops_full);
+    wire [11:0] target = listed ? {6'd0, checked_list[8:3]} : (terminal_bound ? 12'd0 : offsets);
+    wire [6:0]  choice_fields = terminal_bound ? {2'd0, checked_flit[16:12]}
+                              : (listed ? 7'd0 : {checked_flit[19:17], checked_flit[23:20]});
+    wire [22:0] skip_fields = {listed, checked_flit[28:26], choice_fields, target};
     assign hdr_flit = checked_flit & {32{hdr_push}};
     assign hdr_list = checked_list & {32{hdr_push & listed}};
     assign hdr_vc = fifo_vc & {3{hdr_push}};
@@ -173,6 +215,7 @@ module header_decode #(parameter NUM_VCS = 8) (
     reg         stage1_queued;
     reg         stage1_closing;
     reg         stage1_config;
+    reg  [22:0] stage1_fields;
 
     always @(posedge stage1_clk) begin
         stage1_data <= fifo_data;
@@ -183,6 +226,7 @@ module header_decode #(parameter NUM_VCS = 8) (
         stage1_queued <= hdr_push;
         stage1_closing <= closing_emit;
         stage1_config <= config_taken;
+        stage1_fields <= skip_fields & {23{header_ok & rq_full}};
     end
 
     // CYCLE 1 REGISTER ACCESS
@@ -243,6 +287,7 @@ module header_decode #(parameter NUM_VCS = 8) (
     reg         stage2_queued;
     reg         stage2_closing;
     reg         stage2_table_read;
+    reg [22:0]  stage2_fields;
 
     always @(posedge stage2_clk) begin
         stage2_data <= stage1_config ? reply_word : stage1_data;
@@ -253,6 +298,7 @@ module header_decode #(parameter NUM_VCS = 8) (
         stage2_queued <= stage1_queued;
         stage2_closing <= stage1_closing;
         stage2_table_read <= stage1_config & ~stage1_register_access & stage1_read;
+        stage2_fields <= stage1_fields;
     end
 
     // STAGE 3
@@ -285,6 +331,7 @@ module header_decode #(parameter NUM_VCS = 8) (
     reg         stage3_header;
     reg         stage3_queued;
     reg         stage3_closing;
+    reg [22:0]  stage3_fields;
 
     // The table read data comes straight from the memory in cycle 2, so it
     // goes through the merge mux alone into this stage.
@@ -298,6 +345,7 @@ module header_decode #(parameter NUM_VCS = 8) (
         stage3_header <= stage2_header;
         stage3_queued <= stage2_queued;
         stage3_closing <= stage2_closing;
+        stage3_fields <= stage2_fields;
     end
 
     // LINK READY
@@ -335,6 +383,7 @@ module header_decode #(parameter NUM_VCS = 8) (
     assign wr_tail = stage3_tail & stage3_valid;
     assign wr_header = stage3_header & stage3_valid;
     assign wr_queued = stage3_queued & stage3_valid;
+    assign wr_fields = stage3_fields & {23{stage3_valid}};
     assign wr_closing = stage3_closing & stage3_valid;
 
     assign discard_valid = discard_reg;

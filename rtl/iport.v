@@ -100,6 +100,7 @@ module iport #(
     wire [31:0]  hdr_flit;
     wire [31:0]  hdr_list;
     wire [2:0]   hdr_vc;
+    wire [5:0]   hdr_sequence;
     wire         rq_full;
     wire         cfg_valid;
     wire         cfg_write;
@@ -117,6 +118,7 @@ module iport #(
     wire         wr_tail;
     wire         wr_header;
     wire         wr_queued;
+    wire [22:0]  wr_fields;
     wire         wr_closing;
     wire         discard_valid;
     wire [2:0]   discard_vc;
@@ -139,6 +141,7 @@ module iport #(
         .hdr_flit      (hdr_flit),
         .hdr_list      (hdr_list),
         .hdr_vc        (hdr_vc),
+        .hdr_sequence  (hdr_sequence),
         .rq_full       (rq_full),
         .cfg_valid     (cfg_valid),
         .cfg_write     (cfg_write),
@@ -156,6 +159,7 @@ module iport #(
         .wr_tail       (wr_tail),
         .wr_header     (wr_header),
         .wr_queued     (wr_queued),
+        .wr_fields     (wr_fields),
         .wr_closing    (wr_closing),
         .discard_valid (discard_valid),
         .discard_vc    (discard_vc),
@@ -174,8 +178,9 @@ module iport #(
     wire        route_listed;
     wire        overflow_valid;
     wire [2:0]  overflow_vc;
-    wire [31:0] overflow_flit;
-    wire [31:0] overflow_list;
+    wire [28:0] overflow_fields;
+    wire [1:0]  overflow_place;
+    wire [NUM_VCS-1:0][5:0] candidate_sequence;
     wire        overflow_taken;
     wire        release_valid;
     wire [5:0]  release_port;
@@ -194,6 +199,7 @@ module iport #(
         .hdr_flit       (hdr_flit),
         .hdr_list       (hdr_list),
         .hdr_vc         (hdr_vc),
+        .hdr_sequence   (hdr_sequence),
         .rq_full        (rq_full),
         .cfg_valid      (cfg_valid),
         .cfg_write      (cfg_write),
@@ -213,8 +219,9 @@ module iport #(
         .route_listed   (route_listed),
         .overflow_valid (overflow_valid),
         .overflow_vc    (overflow_vc),
-        .overflow_flit  (overflow_flit),
-        .overflow_list  (overflow_list),
+        .overflow_fields (overflow_fields),
+        .overflow_place    (overflow_place),
+        .candidate_sequence (candidate_sequence),
         .overflow_taken (overflow_taken),
         .release_valid  (release_valid),
         .release_port   (release_port),
@@ -235,6 +242,7 @@ module iport #(
         .wr_tail           (wr_tail),
         .wr_header         (wr_header),
         .wr_queued         (wr_queued),
+        .wr_fields         (wr_fields),
         .wr_closing        (wr_closing),
         .discard_valid     (discard_valid),
         .discard_vc        (discard_vc),
@@ -248,8 +256,9 @@ module iport #(
         .route_listed      (route_listed),
         .overflow_valid    (overflow_valid),
         .overflow_vc       (overflow_vc),
-        .overflow_flit     (overflow_flit),
-        .overflow_list     (overflow_list),
+        .overflow_fields   (overflow_fields),
+        .overflow_place    (overflow_place),
+        .candidate_sequence (candidate_sequence),
         .overflow_taken    (overflow_taken),
         .release_valid     (release_valid),
         .release_port      (release_port),

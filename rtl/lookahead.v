@@ -8,14 +8,12 @@ module lookahead #(
     input  wire [2:0]              wr_vc,
     output wire                    sideband_read,
     output wire [7:0]              sideband_address,
-    input  wire [18:0]             sideband_data,
+    input  wire [29:0]             sideband_data,
     output wire                    returning,        // the read in flight returns its entry
     output wire [7:0]              returning_address,
     input  wire                    buffer_taken,     // from the write buffer instead of the memory
     input  wire                    buffer_refused,   // a queued header whose route has not come
     input  wire [18:0]             buffer_entry,
-    input  wire                    route_paired,     // a queued header of route_paired_vc is routed
-    input  wire [2:0]              route_paired_vc,
     input  wire                    first_valid,      // VCs of the three granted packets
     input  wire [2:0]              first_vc,
     input  wire                    second_valid,
@@ -31,6 +29,8 @@ module lookahead #(
     output wire [1:0]              event_dim,
     output wire [2:0]              event_out_vc,
     output wire                    event_listed,
+    output wire                    event_queued,     // a queued header whose route has not come
+    output wire [22:0]             event_fields,     // decision fields of a skipped header
     input  wire                    event_hold,       // read it again later
     input  wire                    event_pause,      // and stop this VC until it resumes
     input  wire [NUM_VCS-1:0]      resume,
@@ -46,8 +46,9 @@ module lookahead #(
 
     localparam REGION = 256 / NUM_VCS;
 
-    // Twelve entries hold six two-word packets: the one leaving, two granted in advance and three requested
-    localparam DEPTH = 12;
+    // Sixteen entries hold eight two-word packets: the one leaving, two granted in advance, three requested
+    // and two unrequested, so that a skipped header read here is routed and granted before its words are due
+    localparam DEPTH = 16;
     localparam INDEX = $clog2(DEPTH);
     localparam COUNT = $clog2(DEPTH + 1);
 
@@ -58,7 +59,7 @@ module lookahead #(
     reg         flight;
     reg  [2:0]  flight_vc;
     reg  [7:0]  flight_address;
-    wire [18:0] entry_data;
+    wire [29:0] entry_data;
 
     // READ CHOICE
     // A VC about to send, granted or with a request waiting, comes first while it has fewer than two entries
@@ -205,16 +206,17 @@ module lookahead #(
 
     // RETURNED ENTRY
     // Bits 3:0 count, 4 tail, 5 header, 6 routed, 12:7 route port, 14:13 route dimension, 17:15 output VC,
-    // 18 listed. A queued header still in the write buffer returns from there. One whose route has not
-    // come is read again once it has, and its VC stops until then.
-    wire rewind = flight && (buffer_refused || event_hold);
+    // 18 listed, or the decision fields in 29:7 for a header that skipped the route queue. A queued header
+    // still in the write buffer returns from there, with or without its route.
+    wire rewind = flight && event_hold;
     wire cancel = rewind && choice_valid && (choice == flight_vc);
 
-    assign entry_data = buffer_taken ? buffer_entry : sideband_data;
+    assign entry_data = buffer_taken ? {11'd0, buffer_entry} : sideband_data;
     assign returning = flight;
     assign returning_address = flight_address;
 
-    assign event_valid = flight && !buffer_refused;
+    assign event_valid = flight;
+    assign event_queued = buffer_refused;
     assign event_vc = flight_vc;
     assign event_header = entry_data[5];
     assign event_tail = entry_data[4];
@@ -223,6 +225,7 @@ module lookahead #(
     assign event_dim = entry_data[14:13];
     assign event_out_vc = entry_data[17:15];
     assign event_listed = entry_data[18];
+    assign event_fields = entry_data[29:7];
 
     wire       push = event_valid && !event_hold;
     wire [5:0] push_entry = entry_data[5:0];
@@ -256,13 +259,10 @@ module lookahead #(
             wire advanced = chosen && !rewound;
             wire pushed = push && returned;
             wire popped = pop && (pop_vc == 3'(vc));
-            wire refused = buffer_refused && returned;
-            wire routed = route_paired && (route_paired_vc == 3'(vc));
 
             reg [7:0] pointer;
             reg [5:0] unread;
             reg       paused;
-            reg       blocked;    // next entry waits for its route
             reg [5:0]       queue [DEPTH];
             reg [INDEX-1:0] first;
             reg [INDEX-1:0] last;
@@ -278,7 +278,7 @@ module lookahead #(
             // The read in flight counts toward the queue
             assign committed[vc] = count + COUNT'(returned);
             assign short_queue[vc] = committed[vc] < COUNT'(2);
-            assign eligible[vc] = (unread != 6'd0) && (committed[vc] < COUNT'(DEPTH)) && !paused && !blocked
+            assign eligible[vc] = (unread != 6'd0) && (committed[vc] < COUNT'(DEPTH)) && !paused
                                && !scan_stop[vc];
 
             always @(posedge clk) begin
@@ -286,7 +286,6 @@ module lookahead #(
                     pointer <= FIRST;
                     unread <= 6'd0;
                     paused <= 1'b0;
-                    blocked <= 1'b0;
                     first <= INDEX'(0);
                     last <= INDEX'(0);
                     count <= COUNT'(0);
@@ -303,12 +302,6 @@ module lookahead #(
                         paused <= 1'b0;
                     else if (rewound && event_pause)
                         paused <= 1'b1;
-
-                    // Routes come in queue order, so the next one of this VC is the entry it waits for
-                    if (routed)
-                        blocked <= 1'b0;
-                    else if (refused)
-                        blocked <= 1'b1;
 
                     if (popped)
                         first <= first_next;

@@ -20,7 +20,6 @@ module read_control #(
     output wire                      entry_pop,
     output wire [2:0]                entry_pop_vc,
     input  wire [NUM_VCS-1:0][7:0]   end_held,         // tail held for its end notice, by packet number
-    input  wire [NUM_VCS-1:0]        refill_urgent,    // head waits for an overflow route
     output wire                      memory_read,
     output wire [7:0]                memory_address,
     output wire [NUM_VCS-1:0]        prefetch_load,
@@ -94,14 +93,10 @@ module read_control #(
                                       : (leave ? two_waiting[first_vc] : (!available[first_vc] && one_waiting[first_vc])));
 
     // REFILL READ
-    // An overflow head takes the read port from the stream when no word needs it next cycle, which happens
-    // at every tail, so it is never starved and a packet never pauses for it. A tail followed by a granted
-    // packet of the same VC is not such a cycle, because that packet's first word is the one being read.
+    // A refill takes the read port when the stream does not. A tail followed by a granted packet of the
+    // same VC needs no refill, because that packet's first word is the one being read.
     wire [NUM_VCS-1:0] refill_need = one_waiting & ~available
                                    & ~((first_valid ? NUM_VCS'(1) : {NUM_VCS{1'b0}}) << first_vc);
-    wire [NUM_VCS-1:0] urgent_need = refill_need & refill_urgent;
-    wire               urgent = |urgent_need;
-    wire [NUM_VCS-1:0] refill_pool = urgent ? urgent_need : refill_need;
     wire [2:0]         refill_vc;
     wire               refill_wanted;
     reg  [2:0]         last_refill;
@@ -109,19 +104,16 @@ module read_control #(
     round_robin #(
         .NUM_VCS (NUM_VCS)
     ) u_rotation (
-        .request (refill_pool),
+        .request (refill_need),
         .last    (last_refill),
         .choice  (refill_vc),
         .valid   (refill_wanted)
     );
 
-    wire second_same_vc = second_valid && (second_vc == first_vc);
-    wire spare = !leave || (leave_tail && !second_unready && !second_same_vc);
-    wire use_stream = stream && !(urgent && spare);
-    wire refill = !use_stream && refill_wanted;
+    wire refill = !stream && refill_wanted;
 
-    assign memory_read = use_stream || refill;
-    assign memory_address = use_stream ? next_address : pointer[refill_vc];
+    assign memory_read = stream || refill;
+    assign memory_address = stream ? next_address : pointer[refill_vc];
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -131,7 +123,7 @@ module read_control #(
             started <= 1'b0;
         end else begin
             flight <= memory_read;
-            flight_vc <= use_stream ? next_vc : refill_vc;
+            flight_vc <= stream ? next_vc : refill_vc;
             if (refill)
                 last_refill <= refill_vc;
             if (leave)

@@ -11,11 +11,13 @@ module request_control #(
     input  wire [1:0]              route_dim,
     input  wire [2:0]              route_out_vc,
     input  wire                    route_listed,
-    input  wire [2:0]              overflow_result_vc, // VC of the oldest overflow lookup under way
     input  wire                    route_paired,      // queue result and its header's VC and packet number
     input  wire [2:0]              route_paired_vc,
     input  wire [5:0]              route_sequence,
     input  wire                    route_tail,
+    input  wire [2:0]              skipped_vc,        // oldest skipped lookup under way
+    input  wire [5:0]              skipped_sequence,
+    input  wire                    skipped_tail,
     input  wire                    wr_valid,
     input  wire [2:0]              wr_vc,
     input  wire                    wr_header,
@@ -34,13 +36,22 @@ module request_control #(
     input  wire [1:0]              event_dim,
     input  wire [2:0]              event_out_vc,
     input  wire                    event_listed,
+    input  wire [22:0]             event_fields,      // decision fields of a skipped header
+    input  wire                    event_queued,      // a queued header whose route has not come
     output wire                    event_hold,
     output wire                    event_pause,
     output wire [NUM_VCS-1:0]      resume,
     output wire [NUM_VCS-1:0]      scan_stop,         // the next entry would be a header read again
+    output wire                    lookup_push,
+    output wire [2:0]              lookup_vc,
+    output wire [5:0]              lookup_sequence,
+    output wire                    lookup_tail,
+    output wire [22:0]             lookup_fields,
+    output wire [1:0]              lookup_place,
+    output wire [NUM_VCS-1:0]      requested,         // VCs sending a request this cycle
+    input  wire                    lookup_room,
+    input  wire                    lookup_popped,
     input  wire [NUM_VCS-1:0]      queue_full,
-    input  wire [NUM_VCS-1:0]      head_ready,
-    input  wire [NUM_VCS-1:0][5:0] head_entry,
     input  wire [NUM_VCS-1:0][5:0] head_sequence,
     input  wire [NUM_VCS-1:0][1:0] waiting,           // requests sent and not granted
     output wire                    request_push,
@@ -50,7 +61,7 @@ module request_control #(
     output wire [2:0]              request_push_out_vc,
     output wire                    request_push_listed,
     output wire [NUM_VCS-1:0][7:0] end_held,          // tail may not leave, by the low three bits of the packet number
-    output wire [NUM_VCS-1:0]      overflow_head,     // head is a header waiting for an overflow route
+    output wire [NUM_VCS-1:0][5:0] candidate_sequence,
     output reg                     alloc_req_valid,
     output reg  [2:0]              alloc_req_vc,
     output reg  [5:0]              alloc_req_port,
@@ -61,32 +72,30 @@ module request_control #(
     output reg  [2:0]              alloc_end_vc
 );
 
+    // Packets of a VC are numbered from 0 in arrival order, modulo 64. Routes are kept for six packets a VC,
+    // the candidate (the oldest unrequested packet, next_request) in place 0 and the five after it, and a
+    // place moves down by one when the candidate is requested.
+    localparam PLACES = 4;
+
     // PER-VC STATE
-    // Packets of a VC are numbered from 0 in arrival order, modulo 64
-    reg [5:0] next_request [NUM_VCS];      // oldest unrequested packet
+    reg [5:0] next_request [NUM_VCS];
     reg [5:0] scan_sequence [NUM_VCS];     // last header the look-ahead passed
     reg       scan_inside [NUM_VCS];       // and its tail is not passed yet
     reg [5:0] scan_length [NUM_VCS];
+    reg       lookup_wait [NUM_VCS];       // a skipped header was read again for want of room in the lookup queue
 
-    // The candidate is the oldest unrequested packet (next_request) once its header is known
-    reg       candidate_valid [NUM_VCS];
-    reg       candidate_routed [NUM_VCS];
-    reg [5:0] candidate_port [NUM_VCS];
-    reg [1:0] candidate_dim [NUM_VCS];
-    reg [2:0] candidate_out_vc [NUM_VCS];
-    reg       candidate_listed [NUM_VCS];
-    reg       candidate_known [NUM_VCS];   // its length is known
-    reg [5:0] candidate_length [NUM_VCS];
-
-    // The routed packet after the candidate, kept from its route result or its header entry so that it can be
-    // requested in the cycle after the candidate. Its fields are clock-gated and only the valid bit is reset.
-    reg                     following_valid [NUM_VCS];
-    wire [NUM_VCS-1:0][5:0] following_port;
-    wire [NUM_VCS-1:0][1:0] following_dim;
-    wire [NUM_VCS-1:0][2:0] following_out_vc;
-    wire [NUM_VCS-1:0]      following_listed;
-    wire [NUM_VCS-1:0]      following_known;
-    wire [NUM_VCS-1:0][5:0] following_length;
+    // A place holds a packet whose header is known: routed, or waiting for its lookup. The places of a VC
+    // are four slots indexed by the low two bits of the packet number, and the candidate's is next_request's.
+    wire [NUM_VCS-1:0][PLACES-1:0] slot_valid;
+    wire [NUM_VCS-1:0][PLACES-1:0] slot_routed;
+    wire [NUM_VCS-1:0]      candidate_valid;
+    wire [NUM_VCS-1:0]      candidate_routed;
+    wire [NUM_VCS-1:0][5:0] candidate_port;
+    wire [NUM_VCS-1:0][1:0] candidate_dim;
+    wire [NUM_VCS-1:0][2:0] candidate_out_vc;
+    wire [NUM_VCS-1:0]      candidate_listed;
+    wire [NUM_VCS-1:0]      candidate_known;   // its length is known
+    wire [NUM_VCS-1:0][5:0] candidate_length;
 
     // A tail whose end notice is owed, or was on the pins this cycle or the last, is held. Up to six packets
     // of a VC are requested and not yet gone, three granted and three waiting, so three bits tell them apart.
@@ -101,6 +110,8 @@ module request_control #(
     reg               stored_known [NUM_VCS];
     reg [NUM_VCS-1:0] stored_ready;
     integer           vc;
+
+    wire [5:0] found_length = event_header ? 6'd1 : scan_length[event_vc] + 6'd1;
 
     always @(*) begin
         for (vc = 0; vc < NUM_VCS; vc = vc + 1) begin
@@ -121,27 +132,22 @@ module request_control #(
     end
 
     // ROUTE RESULTS
-    // A result for the next packet to request goes to the pins in the next cycle, ahead of the stored candidates.
-    // Its VC is taken from the header it pairs with or from the oldest overflow lookup, both registers
-    // here, which keeps the route unit's wires out of the selection.
-    wire       route_late = route_valid && route_overflow;
-    wire [2:0] fast_vc = route_late ? overflow_result_vc : route_paired_vc;
-    // A result one packet further on is kept as the following packet, or two on when the candidate is
-    // requested in the same cycle
-    wire [5:0] route_ahead = route_sequence - next_request[route_paired_vc];
-    wire       route_fresh = route_paired && (route_ahead == 6'd0);
-    wire       route_following = route_paired && (route_ahead == 6'd1);
-    wire       route_second = route_paired && (route_ahead == 6'd2);
-    wire       fresh_known = route_tail || (closed_sequence[route_paired_vc] == route_sequence);
-    wire [5:0] fresh_length = route_tail ? 6'd1 : closed_length[route_paired_vc];
-    wire       fresh_open = packet_open[route_paired_vc] && (header_sequence[route_paired_vc] == route_sequence);
-    wire       fast_known = route_late ? stored_known[fast_vc] : fresh_known;
-    wire       fast_open = route_late ? stored_open[fast_vc] : fresh_open;
-    wire       fast_long = route_late && stored_long[fast_vc];
-    wire       fast = (route_fresh || (route_late && candidate_valid[fast_vc]))
-                   && (waiting[fast_vc] != 2'd3) && (fast_known || fast_open || fast_long);
-
-    wire [5:0] found_length = event_header ? 6'd1 : scan_length[event_vc] + 6'd1;
+    // Queue results pair with their header in the write buffer, skipped lookups with the oldest one under
+    // way. A result for the candidate goes to the pins in the next cycle, ahead of the stored candidates; one
+    // for a later place is kept there, and one further on comes back through the sideband.
+    wire       result_skipped = route_valid && route_overflow;
+    wire       result_valid = route_paired || result_skipped;
+    wire [2:0] result_vc = result_skipped ? skipped_vc : route_paired_vc;
+    wire [5:0] result_sequence = result_skipped ? skipped_sequence : route_sequence;
+    wire       result_tail = result_skipped ? skipped_tail : route_tail;
+    wire [5:0] result_ahead = result_sequence - next_request[result_vc];
+    wire       result_near = result_valid && (result_ahead < 6'(PLACES));
+    wire       route_fresh = result_valid && (result_ahead == 6'd0);
+    wire       fresh_known = result_tail || (closed_sequence[result_vc] == result_sequence);
+    wire [5:0] fresh_length = result_tail ? 6'd1 : closed_length[result_vc];
+    wire       fast_known = fresh_known || stored_known[result_vc];
+    wire       fast_open = packet_open[result_vc] && (header_sequence[result_vc] == result_sequence);
+    wire       fast = route_fresh && (waiting[result_vc] != 2'd3) && (fast_known || fast_open || stored_long[result_vc]);
 
     // REQUEST CHOICE
     // Stored candidates take turns from the VC after the last request
@@ -159,17 +165,17 @@ module request_control #(
     );
 
     wire       chosen_valid = fast || rotated_valid;
-    wire [2:0] chosen = fast ? fast_vc : rotated;
+    wire [2:0] chosen = fast ? result_vc : rotated;
     wire       chosen_known = fast ? fast_known : stored_known[rotated];
     wire [5:0] stored_length = candidate_known[chosen] ? candidate_length[chosen] : found_length;
-    wire [5:0] chosen_length = (fast && route_fresh) ? fresh_length : stored_length;
+    wire [5:0] chosen_length = (fast && fresh_known) ? fresh_length : stored_length;
     wire [5:0] chosen_port = fast ? route_port : candidate_port[rotated];
     wire [1:0] chosen_dim = fast ? route_dim : candidate_dim[rotated];
     wire [2:0] chosen_out_vc = fast ? route_out_vc : candidate_out_vc[rotated];
     wire       chosen_listed = fast ? route_listed : candidate_listed[rotated];
     wire [2:0] chosen_tag = next_request[chosen][2:0];
 
-    wire [NUM_VCS-1:0] requested = chosen_valid ? (NUM_VCS'(1) << chosen) : {NUM_VCS{1'b0}};
+    assign requested = chosen_valid ? (NUM_VCS'(1) << chosen) : {NUM_VCS{1'b0}};
 
     assign request_push = chosen_valid;
     assign request_push_vc = chosen;
@@ -177,29 +183,44 @@ module request_control #(
     assign request_push_dim = chosen_dim;
     assign request_push_out_vc = chosen_out_vc;
     assign request_push_listed = chosen_listed;
-    assign resume = requested;
 
     // LOOK-AHEAD ENTRIES
-    // A routed header one past the next packet to request is kept, and a header further on, or an unrouted
-    // one, is read again once that request is sent
+    // A header within the six places is kept, a queued one without its route too, which the queue result then
+    // brings. A skipped header there goes to the lookup queue, and is read again once the queue has room if
+    // it is full. A header further on is read again after the next request.
     wire [5:0] entry_next_request = next_request[event_vc];
     wire [5:0] entry_new_packet = scan_sequence[event_vc] + 6'd1;
     wire [5:0] entry_packet = event_header ? entry_new_packet : scan_sequence[event_vc];
     wire [5:0] entry_distance = entry_new_packet - entry_next_request;
     wire [5:0] entry_offset = entry_packet - entry_next_request;
-    wire       header_next = entry_distance == 6'd0;
-    wire       header_following = (entry_distance == 6'd1) && event_routed;
-    wire       header_accepted = (entry_distance >= 6'd32) || header_next || header_following;
+    wire       header_near = entry_distance < 6'(PLACES);
+    wire       header_old = entry_distance >= 6'd32;
+    wire       entry_place_valid = header_near && slot_valid[event_vc][entry_new_packet[1:0]];
+    wire       needs_lookup = event_header && !event_routed && !event_queued && header_near && !entry_place_valid;
+    wire       header_accepted = header_old || (header_near && (!needs_lookup || lookup_room));
 
     assign event_hold = event_valid && event_header && !header_accepted;
     assign event_pause = event_hold;
 
     wire taken = event_valid && (!event_header || header_accepted);
-    wire create = event_valid && event_header && header_next && !candidate_valid[event_vc];
-    wire follow = event_valid && event_header && header_following;
-    wire owner = candidate_valid[event_vc] && (entry_offset == 6'd0);
-    wire length_found = taken && event_tail && owner;
-    wire following_found = taken && event_tail && following_valid[event_vc] && (entry_offset == 6'd1);
+    wire fill = taken && event_header && header_near && !entry_place_valid;
+    wire length_found = taken && event_tail && (entry_offset < 6'(PLACES));
+
+    assign lookup_push = event_valid && needs_lookup && lookup_room;
+    assign lookup_vc = event_vc;
+    assign lookup_sequence = entry_new_packet;
+    assign lookup_tail = event_tail;
+    assign lookup_fields = event_fields;
+    assign lookup_place = entry_distance[1:0];
+
+    wire lookup_refused = event_valid && needs_lookup && !lookup_room;
+
+    genvar lane;
+    generate
+        for (lane = 0; lane < NUM_VCS; lane = lane + 1) begin : g_resume
+            assign resume[lane] = requested[lane] || (lookup_wait[lane] && lookup_popped);
+        end
+    endgenerate
 
     // END NOTICES
     // A packet requested with length 0 gets its notice once its tail is written, seen from the write side,
@@ -250,15 +271,7 @@ module request_control #(
                 scan_sequence[index] <= 6'd63;
                 scan_inside[index] <= 1'b0;
                 scan_length[index] <= 6'd0;
-                candidate_valid[index] <= 1'b0;
-                candidate_routed[index] <= 1'b0;
-                candidate_port[index] <= 6'd0;
-                candidate_dim[index] <= 2'd0;
-                candidate_out_vc[index] <= 3'd0;
-                candidate_listed[index] <= 1'b0;
-                candidate_known[index] <= 1'b0;
-                candidate_length[index] <= 6'd0;
-                following_valid[index] <= 1'b0;
+                lookup_wait[index] <= 1'b0;
                 owed[index] <= 8'd0;
                 recent[index] <= 8'd0;
                 earlier[index] <= 8'd0;
@@ -282,74 +295,13 @@ module request_control #(
                     end
                 end
 
-                // Candidate, which the following packet replaces when it is requested
-                if (requested[index]) begin
+                if (lookup_refused && event_vc == 3'(index))
+                    lookup_wait[index] <= 1'b1;
+                else if (resume[index])
+                    lookup_wait[index] <= 1'b0;
+
+                if (requested[index])
                     next_request[index] <= next_request[index] + 6'd1;
-                    candidate_valid[index] <= following_valid[index] || (route_following && route_paired_vc == 3'(index))
-                        || (follow && event_vc == 3'(index));
-                    if (following_valid[index]) begin
-                        candidate_routed[index] <= 1'b1;
-                        candidate_port[index] <= following_port[index];
-                        candidate_dim[index] <= following_dim[index];
-                        candidate_out_vc[index] <= following_out_vc[index];
-                        candidate_listed[index] <= following_listed[index];
-                        candidate_known[index] <= following_known[index] || (following_found && event_vc == 3'(index));
-                        candidate_length[index] <= following_known[index] ? following_length[index] : found_length;
-                    end else if (route_following && route_paired_vc == 3'(index)) begin
-                        candidate_routed[index] <= 1'b1;
-                        candidate_port[index] <= route_port;
-                        candidate_dim[index] <= route_dim;
-                        candidate_out_vc[index] <= route_out_vc;
-                        candidate_listed[index] <= route_listed;
-                        candidate_known[index] <= fresh_known;
-                        candidate_length[index] <= fresh_length;
-                    end else if (follow && event_vc == 3'(index)) begin
-                        candidate_routed[index] <= 1'b1;
-                        candidate_port[index] <= event_port;
-                        candidate_dim[index] <= event_dim;
-                        candidate_out_vc[index] <= event_out_vc;
-                        candidate_listed[index] <= event_listed;
-                        candidate_known[index] <= event_tail;
-                        candidate_length[index] <= 6'd1;
-                    end
-                    following_valid[index] <= route_second && route_paired_vc == 3'(index);
-                end else begin
-                    if ((route_following && route_paired_vc == 3'(index)) || (follow && event_vc == 3'(index)))
-                        following_valid[index] <= 1'b1;
-                    if (route_fresh && route_paired_vc == 3'(index)) begin
-                        candidate_valid[index] <= 1'b1;
-                        candidate_routed[index] <= 1'b1;
-                        candidate_port[index] <= route_port;
-                        candidate_dim[index] <= route_dim;
-                        candidate_out_vc[index] <= route_out_vc;
-                        candidate_listed[index] <= route_listed;
-                        candidate_known[index] <= fresh_known;
-                        candidate_length[index] <= fresh_length;
-                    end else if (route_late && overflow_result_vc == 3'(index)) begin
-                        candidate_routed[index] <= 1'b1;
-                        candidate_port[index] <= route_port;
-                        candidate_dim[index] <= route_dim;
-                        candidate_out_vc[index] <= route_out_vc;
-                        candidate_listed[index] <= route_listed;
-                    end else if (create && event_vc == 3'(index)) begin
-                        candidate_valid[index] <= 1'b1;
-                        candidate_routed[index] <= event_routed;
-                        candidate_port[index] <= event_port;
-                        candidate_dim[index] <= event_dim;
-                        candidate_out_vc[index] <= event_out_vc;
-                        candidate_listed[index] <= event_listed;
-                        candidate_known[index] <= event_tail;
-                        candidate_length[index] <= 6'd1;
-                    end
-                    if (length_found && event_vc == 3'(index)) begin
-                        candidate_known[index] <= 1'b1;
-                        candidate_length[index] <= found_length;
-                    end else if (wr_valid && wr_vc == 3'(index) && wr_tail && !wr_header && candidate_valid[index]
-                                 && stored_open[index]) begin
-                        candidate_known[index] <= 1'b1;
-                        candidate_length[index] <= (open_length[index] == 6'd63) ? 6'd63 : open_length[index] + 6'd1;
-                    end
-                end
 
                 // End notices owed
                 if (requested[index] && !chosen_known)
@@ -366,66 +318,122 @@ module request_control #(
         end
     end
 
-    // FOLLOWING PACKET
-    // A packet's route result always comes before its header entry can be read, so the route takes priority.
-    // The length has its own gate, because the look-ahead can still find it after the fields are loaded.
-    genvar channel;
+    // PLACES
+    // A route result fills the slot of its packet unless it went to the pins at once, and a header entry
+    // fills an empty one. A route result always comes before its header entry can be read, so the two
+    // never fill one slot together. The length comes from the look-ahead's tail entry or from the tail
+    // written to the open packet. A tail entry within the places belongs to a packet whose header was
+    // kept there, so its slot is in use. The candidate's slot empties when it is requested.
+    genvar owner;
+    genvar slot;
     generate
-        for (channel = 0; channel < NUM_VCS; channel = channel + 1) begin : g_following
-            wire from_route = route_paired && (route_paired_vc == 3'(channel))
-                && (requested[channel] ? (route_ahead == 6'd2) : (route_ahead == 6'd1));
-            wire from_header = follow && (event_vc == 3'(channel)) && !following_valid[channel] && !requested[channel];
-            wire found = following_found && (event_vc == 3'(channel));
-            wire fields_clk;
-            wire length_clk;
+        for (owner = 0; owner < NUM_VCS; owner = owner + 1) begin : g_places
+            wire [5:0] open_place = header_sequence[owner] - next_request[owner];
+            wire       open_closing = wr_valid && wr_vc == 3'(owner) && wr_tail && !wr_header && packet_open[owner]
+                                   && open_place < 6'(PLACES);
+            wire [5:0] open_total = (open_length[owner] == 6'd63) ? 6'd63 : open_length[owner] + 6'd1;
 
-            reg [5:0] port;
-            reg [1:0] dim;
-            reg [2:0] out_vc;
-            reg       listed;
-            reg       known;
-            reg [5:0] length;
+            wire [PLACES-1:0]      routed;
+            wire [PLACES-1:0][5:0] port;
+            wire [PLACES-1:0][1:0] dim;
+            wire [PLACES-1:0][2:0] out_vc;
+            wire [PLACES-1:0]      listed;
+            wire [PLACES-1:0]      known;
+            wire [PLACES-1:0][5:0] length;
 
-            clock_gate u_fields_gate (
-                .clk         (clk),
-                .enable      (from_route || from_header),
-                .test_enable (scan_en),
-                .gated_clk   (fields_clk)
-            );
+            for (slot = 0; slot < PLACES; slot = slot + 1) begin : g_slot
+                wire from_result = result_near && !fast && result_vc == 3'(owner) && result_sequence[1:0] == 2'(slot);
+                wire from_entry = fill && event_vc == 3'(owner) && entry_new_packet[1:0] == 2'(slot);
+                wire leaving = requested[owner] && next_request[owner][1:0] == 2'(slot);
+                wire found = length_found && event_vc == 3'(owner) && entry_packet[1:0] == 2'(slot);
+                wire closed = open_closing && header_sequence[owner][1:0] == 2'(slot) && slot_valid[owner][slot]
+                           && !known[slot];
+                wire fields_clk;
+                wire length_clk;
 
-            clock_gate u_length_gate (
-                .clk         (clk),
-                .enable      (from_route || from_header || found),
-                .test_enable (scan_en),
-                .gated_clk   (length_clk)
-            );
+                reg       valid_reg;
+                reg       routed_reg;
+                reg       known_reg;
+                reg [5:0] port_reg;
+                reg [1:0] dim_reg;
+                reg [2:0] out_vc_reg;
+                reg       listed_reg;
+                reg [5:0] length_reg;
 
-            always @(posedge fields_clk) begin
-                port <= from_route ? route_port : event_port;
-                dim <= from_route ? route_dim : event_dim;
-                out_vc <= from_route ? route_out_vc : event_out_vc;
-                listed <= from_route ? route_listed : event_listed;
-            end
-
-            always @(posedge length_clk) begin
-                if (from_route) begin
-                    known <= fresh_known;
-                    length <= fresh_length;
-                end else if (from_header) begin
-                    known <= event_tail;
-                    length <= 6'd1;
-                end else begin
-                    known <= 1'b1;
-                    length <= found_length;
+                always @(posedge clk) begin
+                    if (!rst_n || leaving) begin
+                        valid_reg <= 1'b0;
+                        routed_reg <= 1'b0;
+                        known_reg <= 1'b0;
+                    end else begin
+                        if (from_result || from_entry)
+                            valid_reg <= 1'b1;
+                        if (from_result)
+                            routed_reg <= 1'b1;
+                        else if (from_entry)
+                            routed_reg <= event_routed;
+                        if (found || closed)
+                            known_reg <= 1'b1;
+                        else if (from_entry)
+                            known_reg <= event_tail;
+                        else if (from_result && !known_reg)
+                            known_reg <= fresh_known;
+                    end
                 end
+
+                clock_gate u_fields_gate (
+                    .clk         (clk),
+                    .enable      (from_result || from_entry),
+                    .test_enable (scan_en),
+                    .gated_clk   (fields_clk)
+                );
+
+                always @(posedge fields_clk) begin
+                    port_reg <= from_result ? route_port : event_port;
+                    dim_reg <= from_result ? route_dim : event_dim;
+                    out_vc_reg <= from_result ? route_out_vc : event_out_vc;
+                    listed_reg <= from_result ? route_listed : event_listed;
+                end
+
+                clock_gate u_length_gate (
+                    .clk         (clk),
+                    .enable      (found || closed || from_entry || (from_result && !known_reg)),
+                    .test_enable (scan_en),
+                    .gated_clk   (length_clk)
+                );
+
+                always @(posedge length_clk) begin
+                    if (found)
+                        length_reg <= found_length;
+                    else if (closed)
+                        length_reg <= open_total;
+                    else if (from_entry)
+                        length_reg <= 6'd1;
+                    else
+                        length_reg <= fresh_length;
+                end
+
+                assign slot_valid[owner][slot] = valid_reg;
+                assign routed[slot] = routed_reg;
+                assign slot_routed[owner][slot] = routed_reg;
+                assign port[slot] = port_reg;
+                assign dim[slot] = dim_reg;
+                assign out_vc[slot] = out_vc_reg;
+                assign listed[slot] = listed_reg;
+                assign known[slot] = known_reg;
+                assign length[slot] = length_reg;
             end
 
-            assign following_port[channel] = port;
-            assign following_dim[channel] = dim;
-            assign following_out_vc[channel] = out_vc;
-            assign following_listed[channel] = listed;
-            assign following_known[channel] = known;
-            assign following_length[channel] = length;
+            wire [1:0] candidate_slot = next_request[owner][1:0];
+
+            assign candidate_valid[owner] = slot_valid[owner][candidate_slot];
+            assign candidate_routed[owner] = routed[candidate_slot];
+            assign candidate_port[owner] = port[candidate_slot];
+            assign candidate_dim[owner] = dim[candidate_slot];
+            assign candidate_out_vc[owner] = out_vc[candidate_slot];
+            assign candidate_listed[owner] = listed[candidate_slot];
+            assign candidate_known[owner] = known[candidate_slot];
+            assign candidate_length[owner] = length[candidate_slot];
         end
     endgenerate
 
@@ -453,27 +461,25 @@ module request_control #(
     end
 
     // OUTPUTS TO THE OTHER UNITS
-    genvar lane;
     generate
         for (lane = 0; lane < NUM_VCS; lane = lane + 1) begin : g_lane
+            wire [5:0] next_header = scan_sequence[lane] + 6'd1 - next_request[lane];
+
             assign end_held[lane] = owed[lane] | recent[lane] | earlier[lane];
-            assign scan_stop[lane] = !scan_inside[lane] && (6'(scan_sequence[lane] + 6'd1 - next_request[lane]) > 6'd1)
-                && (6'(scan_sequence[lane] + 6'd1 - next_request[lane]) < 6'd32);
-            assign overflow_head[lane] = candidate_valid[lane] && !candidate_routed[lane]
-                && head_ready[lane] && head_entry[lane][5]
-                && (head_sequence[lane] == next_request[lane]);
+            assign candidate_sequence[lane] = next_request[lane];
+            assign scan_stop[lane] = !scan_inside[lane] && (next_header >= 6'(PLACES)) && (next_header < 6'd32);
         end
     endgenerate
 
     // ASSERTIONS
     always @(posedge clk) begin
         if (rst_n) begin
-            assert (!(route_fresh && candidate_valid[route_paired_vc]))
-            else $error("request_control: route result for VC %0d over a waiting candidate", route_paired_vc);
-            assert (!(route_following && following_valid[route_paired_vc] && !requested[route_paired_vc]))
-            else $error("request_control: route result for VC %0d over a kept following packet", route_paired_vc);
-            assert (!(route_late && !(candidate_valid[overflow_result_vc] && !candidate_routed[overflow_result_vc])))
-            else $error("request_control: overflow result for VC %0d with no unrouted candidate", overflow_result_vc);
+            assert (!(result_valid && result_ahead >= 6'd32))
+            else $error("request_control: route result for VC %0d of a packet already requested", result_vc);
+            assert (!(result_near && slot_routed[result_vc][result_sequence[1:0]]))
+            else $error("request_control: route result for VC %0d over a routed packet", result_vc);
+            assert (!(result_skipped && !(result_near && slot_valid[result_vc][result_sequence[1:0]])))
+            else $error("request_control: skipped lookup result for VC %0d with no packet waiting for it", result_vc);
             assert (!(chosen_valid && !chosen_known && owed[chosen][chosen_tag]))
             else $error("request_control: end notice owed twice on VC %0d", chosen);
         end

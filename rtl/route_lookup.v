@@ -11,10 +11,13 @@ module route_lookup #(parameter NUM_VCS = 8) (
     input  wire        queue_valid,
     input  wire [27:0] queue_fields,
     input  wire [2:0]  queue_vc,
+    input  wire [5:0]  queue_sequence,
     output wire        queue_pop,
     input  wire        overflow_valid,
     input  wire [2:0]  overflow_vc,
-    input  wire [27:0] overflow_fields,
+    input  wire [28:0] overflow_fields,  // offsets from SELF at arrival in place of coordinates
+    input  wire [1:0]  overflow_place,   // packets between the offer and its VC's next request
+    input  wire [NUM_VCS-1:0][5:0] candidate_sequence,   // next packet to request, by VC
     output reg         overflow_taken,
     input  wire        result_valid,
     input  wire        result_overflow,
@@ -42,15 +45,19 @@ module route_lookup #(parameter NUM_VCS = 8) (
 
     // ISSUE
     reg       lookup_valid;
-    reg [3:0] queue_passed;     // overflow issues while the queue head waited
+    reg [3:0] queue_passed;     // skipped lookups issued while the queue head waited
+    reg [3:0] overflow_passed;  // queue issues while a skipped lookup waited
 
-    // Overflow requests go first, but the queue head waits behind at most
-    // fifteen of them. Neither side is older in general: a header skips the
-    // queue because older headers fill it, and a backlog of overflow heads
-    // could otherwise hold the queue for good.
+    // Of the queue head and the skipped lookup on offer, the one nearer to its
+    // VC's next request goes first, the queue on a tie, so that requests follow
+    // the decisions. Either waits behind at most fifteen of the other, or a
+    // stream of near headers on other VCs would hold it for good.
+    wire [5:0] queue_place = queue_sequence - candidate_sequence[queue_vc];
     wire port_free = !cfg_valid && !lookup_valid;
     wire queue_first = queue_passed == 4'd15;
-    wire take_overflow = overflow_valid && (!queue_valid || !queue_first);
+    wire overflow_first = overflow_passed == 4'd15;
+    wire overflow_nearer = {4'd0, overflow_place} < queue_place;
+    wire take_overflow = overflow_valid && (!queue_valid || (overflow_nearer && !queue_first) || overflow_first);
     wire issue_overflow = port_free && take_overflow;
 
     assign queue_pop = port_free && !take_overflow && queue_valid;
@@ -65,7 +72,14 @@ module route_lookup #(parameter NUM_VCS = 8) (
             queue_passed <= queue_passed + 4'd1;
     end
 
-    reg [27:0] issue_fields;
+    always @(posedge clk) begin
+        if (!rst_n || issue_overflow)
+            overflow_passed <= 4'd0;
+        else if (queue_pop && overflow_valid)
+            overflow_passed <= overflow_passed + 4'd1;
+    end
+
+    reg [28:0] issue_fields;
     reg [2:0]  issue_vc;
 
     always @* begin
@@ -73,10 +87,10 @@ module route_lookup #(parameter NUM_VCS = 8) (
             issue_fields = overflow_fields;
             issue_vc = overflow_vc;
         end else if (queue_valid) begin
-            issue_fields = queue_fields;
+            issue_fields = {1'b0, queue_fields};
             issue_vc = queue_vc;
         end else begin
-            issue_fields = push_fields;
+            issue_fields = {1'b0, push_fields};
             issue_vc = push_vc;
         end
     end
@@ -84,6 +98,17 @@ module route_lookup #(parameter NUM_VCS = 8) (
     wire [23:0] issue_flit = issue_fields[23:0];
     wire [2:0]  issue_hops = issue_fields[26:24];
     wire        issue_listed = issue_fields[27];
+    wire        issue_offsets = issue_fields[28] && !issue_listed;
+
+    // A skipped header reads the table words of SELF plus its offsets
+    reg [11:0] issue_coordinate;
+    integer    part;
+
+    always @* begin
+        for (part = 0; part < 3; part = part + 1)
+            issue_coordinate[4*part +: 4] = issue_offsets ? self_coord[4*part +: 4] + issue_flit[4*part +: 4]
+                                                          : issue_flit[4*part +: 4];
+    end
 
     // The overflow request is acknowledged from a register in the cycle after
     // its issue. The port is busy in that cycle, so the request still on offer
@@ -137,6 +162,8 @@ module route_lookup #(parameter NUM_VCS = 8) (
     reg [2:0] lookup_derouted;
     reg [2:0] lookup_hops;
     reg       lookup_listed;
+    reg       lookup_offsets;
+    reg [11:0] lookup_offset;
 
     always @(posedge port_clk) begin
         if (cfg_valid) begin
@@ -144,7 +171,7 @@ module route_lookup #(parameter NUM_VCS = 8) (
             table_coordinate <= {3{cfg_addr[3:0]}};
         end else begin
             table_partition <= issue_flit[23:20];
-            table_coordinate <= issue_flit[11:0];
+            table_coordinate <= issue_coordinate;
         end
         config_table <= cfg_table;
         lookup_overflow <= issue_overflow;
@@ -153,6 +180,8 @@ module route_lookup #(parameter NUM_VCS = 8) (
         lookup_derouted <= issue_flit[19:17];
         lookup_hops <= issue_hops;
         lookup_listed <= issue_listed;
+        lookup_offsets <= issue_offsets;
+        lookup_offset <= issue_flit[11:0];
     end
 
     wire wdata_clk;
@@ -193,6 +222,8 @@ module route_lookup #(parameter NUM_VCS = 8) (
     reg [11:0] read_destination;
     reg [2:0]  read_hops;
     reg        read_listed;
+    reg        read_offsets;
+    reg [11:0] read_offset;
     reg        config_read_data;
     reg [1:0]  config_read_table;
 
@@ -224,6 +255,8 @@ module route_lookup #(parameter NUM_VCS = 8) (
         read_destination <= table_coordinate;
         read_hops <= lookup_hops;
         read_listed <= lookup_listed;
+        read_offsets <= lookup_offsets;
+        read_offset <= lookup_offset;
     end
 
     // CONFIGURATION READ DATA
@@ -264,7 +297,8 @@ module route_lookup #(parameter NUM_VCS = 8) (
     // undefined until written and must not reach the decision.
     always @* begin
         for (index = 0; index < 3; index = index + 1) begin
-            offset = (read_destination[4*index +: 4] - self_coord[4*index +: 4]) & {4{destination_route}};
+            offset = (read_offsets ? read_offset[4*index +: 4] : read_destination[4*index +: 4] - self_coord[4*index +: 4])
+                   & {4{destination_route}};
             for (step = 1; step < 16; step = step + 1)
                 minimal[15*index + step - 1] = (offset == step[3:0]) || (read_listed && listed_decode[15*index + step - 1]);
             deroute_allowed = adaptive && !read_derouted[index] && offset != 4'd0;
@@ -274,7 +308,8 @@ module route_lookup #(parameter NUM_VCS = 8) (
     end
 
     // A network hop leaves on VC hops, a terminal keeps the arrival VC
-    wire network_port = read_listed ? listed_port < FIRST_TERMINAL_PORT : destination_route && read_destination != self_coord;
+    wire network_port = read_listed ? listed_port < FIRST_TERMINAL_PORT
+                      : destination_route && (read_offsets ? read_offset != 12'd0 : read_destination != self_coord);
     wire [2:0] out_vc = network_port ? read_hops : read_vc;
     wire [4:0] listed_terminal = listed_port[4:0] - FIRST_TERMINAL_PORT[4:0];
 

@@ -8,11 +8,13 @@ module route_queue #(
     input  wire        push_valid,
     input  wire [27:0] push_fields,
     input  wire [2:0]  push_vc,
+    input  wire [5:0]  push_sequence,
     input  wire        push_taken,    // the push went straight to a lookup
     input  wire        pop,
     output wire        head_valid,
     output wire [27:0] head_fields,
     output wire [2:0]  head_vc,
+    output wire [5:0]  head_sequence,
     output reg         full
 );
 
@@ -21,7 +23,7 @@ module route_queue #(
     localparam STORE = DEPTH - 1;
     localparam INDEX = $clog2(STORE);
     localparam COUNT = $clog2(DEPTH + 1);
-    localparam WIDTH = 31;
+    localparam WIDTH = 37;
 
     // POINTERS
     reg [INDEX-1:0] write_pointer;
@@ -75,7 +77,7 @@ module route_queue #(
             );
 
             always @(posedge entry_clk)
-                entry <= {push_vc, push_fields};
+                entry <= {push_sequence, push_vc, push_fields};
 
             assign entries[index] = entry;
         end
@@ -94,11 +96,12 @@ module route_queue #(
     );
 
     always @(posedge head_clk)
-        head <= head_from_store ? entries[read_pointer] : {push_vc, push_fields};
+        head <= head_from_store ? entries[read_pointer] : {push_sequence, push_vc, push_fields};
 
     assign head_valid = !empty;
     assign head_fields = head[27:0];
     assign head_vc = head[30:28];
+    assign head_sequence = head[36:31];
 
     // ASSERTIONS
     always @(posedge clk) begin

@@ -12,6 +12,7 @@ module route_unit #(parameter NUM_VCS = 8) (
     input  wire [31:0] hdr_flit,
     input  wire [31:0] hdr_list,
     input  wire [2:0]  hdr_vc,
+    input  wire [5:0]  hdr_sequence,
     output wire        rq_full,
     // configuration table access
     input  wire        cfg_valid,
@@ -35,8 +36,9 @@ module route_unit #(parameter NUM_VCS = 8) (
     // from the VC buffer
     input  wire        overflow_valid,
     input  wire [2:0]  overflow_vc,
-    input  wire [31:0] overflow_flit,
-    input  wire [31:0] overflow_list,
+    input  wire [28:0] overflow_fields,
+    input  wire [1:0]  overflow_place,     // packets between the offer and its VC's next request
+    input  wire [NUM_VCS-1:0][5:0] candidate_sequence,   // next packet to request, by VC
     output wire        overflow_taken,
     input  wire        release_valid,
     input  wire [5:0]  release_port,
@@ -49,11 +51,8 @@ module route_unit #(parameter NUM_VCS = 8) (
     // A listed header needs no destination, so entry 0 of its list takes the
     // place of the coordinates on the way to the data stage.
     wire hdr_listed = hdr_list[2:0] != 3'd0 && hdr_list[2:0] <= 3'd4;
-    wire overflow_listed = overflow_list[2:0] != 3'd0 && overflow_list[2:0] <= 3'd4;
 
     wire [27:0] hdr_fields = {hdr_listed, hdr_flit[28:26], hdr_flit[23:12], hdr_listed ? {6'd0, hdr_list[8:3]} : hdr_flit[11:0]};
-    wire [27:0] overflow_fields = {overflow_listed, overflow_flit[28:26], overflow_flit[23:12],
-                                   overflow_listed ? {6'd0, overflow_list[8:3]} : overflow_flit[11:0]};
 
     // HEADER QUEUE
     wire        push_taken;
@@ -61,6 +60,7 @@ module route_unit #(parameter NUM_VCS = 8) (
     wire        queue_valid;
     wire [27:0] queue_fields;
     wire [2:0]  queue_vc;
+    wire [5:0]  queue_sequence;
 
     route_queue #(
         .NUM_VCS (NUM_VCS)
@@ -71,11 +71,13 @@ module route_unit #(parameter NUM_VCS = 8) (
         .push_valid  (hdr_push),
         .push_fields (hdr_fields),
         .push_vc     (hdr_vc),
+        .push_sequence (hdr_sequence),
         .push_taken  (push_taken),
         .pop         (queue_pop),
         .head_valid  (queue_valid),
         .head_fields (queue_fields),
         .head_vc     (queue_vc),
+        .head_sequence (queue_sequence),
         .full        (rq_full)
     );
 
@@ -103,10 +105,13 @@ module route_unit #(parameter NUM_VCS = 8) (
         .queue_valid     (queue_valid),
         .queue_fields    (queue_fields),
         .queue_vc        (queue_vc),
+        .queue_sequence  (queue_sequence),
         .queue_pop       (queue_pop),
         .overflow_valid  (overflow_valid),
         .overflow_vc     (overflow_vc),
         .overflow_fields (overflow_fields),
+        .overflow_place  (overflow_place),
+        .candidate_sequence (candidate_sequence),
         .overflow_taken  (overflow_taken),
         .result_valid    (route_valid),
         .result_overflow (route_overflow),
@@ -189,30 +194,15 @@ module route_unit #(parameter NUM_VCS = 8) (
     );
 
     // ASSERTIONS
-    // Overflow lookups under way, by VC, kept for the checks only
-    reg [7:0] overflow_owed;
-
-    always @(posedge clk) begin
-        if (!rst_n)
-            overflow_owed <= 8'd0;
-        else
-            overflow_owed <= (overflow_owed | ((overflow_valid && overflow_taken) ? (8'd1 << overflow_vc) : 8'd0))
-                & ~((route_valid && route_overflow) ? (8'd1 << route_vc) : 8'd0);
-    end
-
     always @(posedge clk) begin
         if (rst_n) begin
-            assert (!(overflow_valid && !overflow_taken && overflow_owed[overflow_vc]))
-                else $error("route unit: second overflow request for VC %0d while its lookup is under way", overflow_vc);
-            assert (!(route_valid && route_overflow && !overflow_owed[route_vc]))
-                else $error("route unit: overflow result for VC %0d that was not requested", route_vc);
             assert (!hdr_push || {1'b0, hdr_vc} < VC_COUNT) else $error("route unit: header on VC %0d", hdr_vc);
             assert (!overflow_valid || {1'b0, overflow_vc} < VC_COUNT) else $error("route unit: overflow request on VC %0d", overflow_vc);
             assert (!hdr_push || hdr_flit[16:12] < 5'd19) else $error("route unit: terminal code %0d", hdr_flit[16:12]);
-            assert (!overflow_valid || overflow_flit[16:12] < 5'd19) else $error("route unit: terminal code %0d", overflow_flit[16:12]);
+            assert (!overflow_valid || overflow_fields[16:12] < 5'd19) else $error("route unit: terminal code %0d", overflow_fields[16:12]);
             assert (!hdr_push || hdr_list[2:0] <= 3'd4) else $error("route unit: header with a list of %0d entries", hdr_list[2:0]);
-            assert (!overflow_valid || overflow_list[2:0] <= 3'd4)
-                else $error("route unit: overflow head with a list of %0d entries", overflow_list[2:0]);
+            assert (!(overflow_valid && overflow_fields[27] && overflow_fields[11:6] != 6'd0))
+                else $error("route unit: skipped listed header with port %0d", overflow_fields[11:0]);
         end
     end
 

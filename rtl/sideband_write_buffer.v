@@ -11,6 +11,7 @@ module sideband_write_buffer #(
     input  wire         wr_tail,
     input  wire         wr_header,
     input  wire         wr_queued,
+    input  wire [22:0]  wr_fields,
     input  wire [7:0]   write_address,
     input  wire [5:0]   write_sequence,
     input  wire         route_valid,
@@ -32,7 +33,7 @@ module sideband_write_buffer #(
     input  wire [7:0]   read_address,
     input  wire         read_kept,        // the look-ahead keeps it
     output wire         read_taken,       // that entry comes from here
-    output wire         read_refused,     // that entry has no route yet
+    output wire         read_refused,     // and has no route yet
     output reg  [18:0]  taken_entry,
     output wire         entry_dropped     // a taken entry is kept, so its write is dropped
 );
@@ -46,7 +47,7 @@ module sideband_write_buffer #(
 
     // SIDEBAND ENTRY
     // Bits 3:0 count, 4 tail, 5 header, 6 routed, 12:7 route port, 14:13 route dimension, 17:15 output VC,
-    // 18 listed
+    // 18 listed. A header that skipped the route queue has its decision fields in bits 29:7 instead.
 
     // POINTERS
     // Oldest entry, oldest route-waiting entry, next free entry
@@ -72,16 +73,16 @@ module sideband_write_buffer #(
     // passed over without the port.
     wire arrival_write = wr_valid && !(wr_header && wr_queued);
     wire head_live = slot_live[head];
-    wire holding_routed = head_live && slot_routed[head];
-    wire skip = head_live && slot_dropped[head];
-    wire result_on_head = queue_result && !holding_routed;
+    wire holding_routed = head_live && slot_routed[head] && !slot_dropped[head];
+    wire skip = head_live && slot_dropped[head] && slot_routed[head];
+    wire result_on_head = queue_result && !(head_live && (slot_routed[head] || slot_dropped[head]));
     wire buffer_write = !arrival_write && !skip && (holding_routed || result_on_head);
     wire advance = skip || buffer_write;
 
     wire [11:0] route_fields = {route_listed, route_out_vc, route_dim, route_port};
     wire [11:0] head_route = holding_routed ? slot_route[head] : route_fields;
 
-    wire [31:0] arrival_entry = {13'd0, 1'b0, 3'd0, 2'd0, 6'd0, 1'b0, wr_header, wr_tail, wr_count};
+    wire [31:0] arrival_entry = {2'd0, wr_fields, 1'b0, wr_header, wr_tail, wr_count};
     wire [31:0] buffer_entry = {13'd0, head_route, 1'b1, 1'b1, slot_word[head]};
 
     assign sideband_write = arrival_write || buffer_write;
@@ -125,24 +126,25 @@ module sideband_write_buffer #(
     end
 
     // LOOK-AHEAD READS
-    // A returning read whose word is a queued header still here takes its entry from the slot. Its
-    // route is there or the look-ahead must wait for it. Dropped slots are left out, because their
-    // words may have left and their addresses been written again.
+    // A returning read whose word is a queued header still here takes its entry from the slot, with
+    // its route or without it. Once kept, the slot's write is dropped, and a dropped slot leaves when
+    // its route has come, unwritten. Dropped slots are left out of the match, because their words may
+    // have left and their addresses been written again.
     wire [DEPTH-1:0] matched;
-    wire [DEPTH-1:0] taken = matched & slot_routed;
     wire             keep = read_valid && read_kept;
 
-    assign read_taken = |taken;
+    assign read_taken = |matched;
     assign read_refused = |(matched & ~slot_routed);
-    assign entry_dropped = keep && |(taken & slot_live);
+    assign entry_dropped = keep && |(matched & slot_live);
 
     integer index;
 
     always @(*) begin
         taken_entry = 19'd0;
         for (index = 0; index < DEPTH; index = index + 1)
-            if (taken[index])
-                taken_entry = taken_entry | {slot_route[index], 1'b1, 1'b1, slot_word[index]};
+            if (matched[index])
+                taken_entry = taken_entry | {slot_routed[index] ? slot_route[index] : 12'd0, slot_routed[index], 1'b1,
+                                             slot_word[index]};
     end
 
     // SLOTS
@@ -181,7 +183,7 @@ module sideband_write_buffer #(
                         has_route <= 1'b1;
                     if (pushed)
                         dropped <= 1'b0;
-                    else if (keep && taken[slot] && live)
+                    else if (keep && matched[slot] && live)
                         dropped <= 1'b1;
                 end
             end

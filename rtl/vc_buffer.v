@@ -12,6 +12,7 @@ module vc_buffer #(
     input  wire         wr_tail,
     input  wire         wr_header,
     input  wire         wr_queued,
+    input  wire [22:0]  wr_fields,
     input  wire         wr_closing,
     input  wire         discard_valid,
     input  wire [2:0]   discard_vc,
@@ -25,8 +26,9 @@ module vc_buffer #(
     input  wire         route_listed,
     output wire         overflow_valid,
     output wire [2:0]   overflow_vc,
-    output wire [31:0]  overflow_flit,
-    output wire [31:0]  overflow_list,
+    output wire [28:0]  overflow_fields,
+    output wire [1:0]   overflow_place,
+    output wire [NUM_VCS-1:0][5:0] candidate_sequence,
     input  wire         overflow_taken,
     output wire         release_valid,
     output wire [5:0]   release_port,
@@ -130,7 +132,7 @@ module vc_buffer #(
     wire             sideband_read;
     wire [7:0]       sideband_read_address;
     wire [31:0]      sideband_read_data;
-    wire [12:0]      sideband_spare_unused = sideband_read_data[31:19];
+    wire [1:0]       sideband_spare_unused = sideband_read_data[31:30];
 
     sideband_write_buffer #(
         .NUM_VCS (NUM_VCS)
@@ -144,6 +146,7 @@ module vc_buffer #(
         .wr_tail                (wr_tail),
         .wr_header              (wr_header),
         .wr_queued              (wr_queued),
+        .wr_fields              (wr_fields),
         .write_address          (write_address),
         .write_sequence         (write_sequence),
         .route_valid            (route_valid),
@@ -201,6 +204,8 @@ module vc_buffer #(
     wire [1:0]              event_dim;
     wire [2:0]              event_out_vc;
     wire                    event_listed;
+    wire [22:0]             event_fields;
+    wire                    event_queued;
     wire                    event_pause;
     wire [NUM_VCS-1:0]      resume;
     wire [NUM_VCS-1:0]      scan_stop;
@@ -230,14 +235,12 @@ module vc_buffer #(
         .wr_vc            (wr_vc),
         .sideband_read    (sideband_read),
         .sideband_address (sideband_read_address),
-        .sideband_data    (sideband_read_data[18:0]),
+        .sideband_data    (sideband_read_data[29:0]),
         .returning        (returning),
         .returning_address (returning_address),
         .buffer_taken     (buffer_taken),
         .buffer_refused   (buffer_refused),
         .buffer_entry     (buffer_entry),
-        .route_paired     (route_paired),
-        .route_paired_vc  (route_paired_vc),
         .first_valid      (first_valid),
         .first_vc         (first_vc),
         .second_valid     (second_valid),
@@ -253,6 +256,8 @@ module vc_buffer #(
         .event_dim        (event_dim),
         .event_out_vc     (event_out_vc),
         .event_listed     (event_listed),
+        .event_fields     (event_fields),
+        .event_queued     (event_queued),
         .event_hold       (event_hold),
         .event_pause      (event_pause),
         .resume           (resume),
@@ -274,9 +279,19 @@ module vc_buffer #(
     wire [2:0]              request_push_out_vc;
     wire                    request_push_listed;
     wire [NUM_VCS-1:0][7:0] end_held;
-    wire [NUM_VCS-1:0]      overflow_head;
     wire [NUM_VCS-1:0][5:0] head_sequence;
-    wire [2:0]              overflow_result_vc;
+    wire [2:0]              skipped_vc;
+    wire [5:0]              skipped_sequence;
+    wire                    skipped_tail;
+    wire                    lookup_push;
+    wire [2:0]              lookup_vc;
+    wire [5:0]              lookup_sequence;
+    wire                    lookup_tail;
+    wire [22:0]             lookup_fields;
+    wire [1:0]              lookup_place;
+    wire [NUM_VCS-1:0]      requested;
+    wire                    lookup_room;
+    wire                    lookup_popped;
 
     request_control #(
         .NUM_VCS (NUM_VCS)
@@ -290,11 +305,13 @@ module vc_buffer #(
         .route_dim         (route_dim),
         .route_out_vc      (route_out_vc),
         .route_listed      (route_listed),
-        .overflow_result_vc (overflow_result_vc),
         .route_paired      (route_paired),
         .route_paired_vc   (route_paired_vc),
         .route_sequence    (route_sequence),
         .route_tail        (route_tail),
+        .skipped_vc        (skipped_vc),
+        .skipped_sequence  (skipped_sequence),
+        .skipped_tail      (skipped_tail),
         .wr_valid          (wr_valid),
         .wr_vc             (wr_vc),
         .wr_header         (wr_header),
@@ -313,13 +330,22 @@ module vc_buffer #(
         .event_dim         (event_dim),
         .event_out_vc      (event_out_vc),
         .event_listed      (event_listed),
+        .event_fields      (event_fields),
+        .event_queued      (event_queued),
         .event_hold        (event_hold),
         .event_pause       (event_pause),
         .resume            (resume),
         .scan_stop         (scan_stop),
+        .lookup_push       (lookup_push),
+        .lookup_vc         (lookup_vc),
+        .lookup_sequence   (lookup_sequence),
+        .lookup_tail       (lookup_tail),
+        .lookup_fields     (lookup_fields),
+        .lookup_place      (lookup_place),
+        .requested         (requested),
+        .lookup_room       (lookup_room),
+        .lookup_popped     (lookup_popped),
         .queue_full        (queue_full),
-        .head_ready        (head_ready),
-        .head_entry        (head_entry),
         .head_sequence     (head_sequence),
         .waiting           (waiting),
         .request_push      (request_push),
@@ -329,7 +355,7 @@ module vc_buffer #(
         .request_push_out_vc (request_push_out_vc),
         .request_push_listed (request_push_listed),
         .end_held          (end_held),
-        .overflow_head     (overflow_head),
+        .candidate_sequence (candidate_sequence),
         .alloc_req_valid   (alloc_req_valid),
         .alloc_req_vc      (alloc_req_vc),
         .alloc_req_port    (alloc_req_port),
@@ -413,7 +439,6 @@ module vc_buffer #(
         .entry_pop            (entry_pop),
         .entry_pop_vc         (entry_pop_vc),
         .end_held             (end_held),
-        .refill_urgent        (overflow_head),
         .memory_read          (memory_read),
         .memory_address       (memory_address),
         .prefetch_load        (prefetch_load),
@@ -446,38 +471,32 @@ module vc_buffer #(
         .head_data        (head_data)
     );
 
-    // OVERFLOW ROUTE REQUESTS
-    wire [NUM_VCS-1:0][31:0] head_flit;
-    wire [NUM_VCS-1:0][31:0] head_list;
-    wire [NUM_VCS-1:0]       head_single;
-
-    genvar vc;
-    generate
-        for (vc = 0; vc < NUM_VCS; vc = vc + 1) begin : g_flit
-            assign head_flit[vc] = head_data[vc][31:0];
-            assign head_list[vc] = head_data[vc][159:128];
-            assign head_single[vc] = head_entry[vc][4];
-        end
-    endgenerate
-
-    overflow_request #(
+    // LOOKUPS OF SKIPPED HEADERS
+    skip_lookup #(
         .NUM_VCS (NUM_VCS)
-    ) u_overflow (
-        .clk            (clk),
-        .rst_n          (rst_n),
-        .ready          (overflow_head & prefetch_ready),
-        .head_flit      (head_flit),
-        .head_list      (head_list),
-        .head_single    (head_single),
-        .route_valid    (route_valid),
-        .route_overflow (route_overflow),
-        .route_vc       (route_vc),
-        .overflow_valid (overflow_valid),
-        .overflow_vc    (overflow_vc),
-        .overflow_flit  (overflow_flit),
-        .overflow_list  (overflow_list),
-        .overflow_taken (overflow_taken),
-        .result_vc      (overflow_result_vc)
+    ) u_skip (
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .push            (lookup_push),
+        .push_vc         (lookup_vc),
+        .push_sequence   (lookup_sequence),
+        .push_tail       (lookup_tail),
+        .push_fields     (lookup_fields),
+        .push_place      (lookup_place),
+        .room            (lookup_room),
+        .popped          (lookup_popped),
+        .requested       (requested),
+        .overflow_valid  (overflow_valid),
+        .overflow_vc     (overflow_vc),
+        .overflow_fields (overflow_fields),
+        .overflow_taken  (overflow_taken),
+        .overflow_place  (overflow_place),
+        .route_valid     (route_valid),
+        .route_overflow  (route_overflow),
+        .route_vc        (route_vc),
+        .result_vc       (skipped_vc),
+        .result_sequence (skipped_sequence),
+        .result_tail     (skipped_tail)
     );
 
     // CROSSBAR OUTPUT

@@ -54,7 +54,7 @@ reason = "test_mode is 0 in functional operation; the bypass acts only in scan t
 
 [[coverage.exclude]]
 module = "request_control"
-text = ["(open_length[index] == 6'd63) ? 6'd63"]
+text = ["(open_length[owner] == 6'd63) ? 6'd63"]
 reason = "the length is counted only for a packet not yet requested, which cannot leave, so at most R - 1 (41 at six VCs) of its words are buffered and the count never reaches 63"
 
 # GOALS OF THIS RELEASE
@@ -119,7 +119,7 @@ reason = "receive reset pin into its reset synchronizers in rx_clk and in clk"
 name = "assertion_fault"
 patch = "tests/cases/assertion_fault.patch"
 command = "make bench-assert"
-says = "overflow_request: taken with no request on offer"
+says = "skip_lookup: taken with no request on offer"
 
 [[fault]]
 name = "unknown_outputs_no_reset"
