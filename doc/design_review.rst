@@ -486,7 +486,7 @@ built answers them, so the plan now reads differently in places.
        the twelve entries that the look-ahead keeps, so every header is read
        twice and the sideband port runs out.
      - serious
-     - The look-ahead keeps fourteen entries a VC, so the header of a
+     - The look-ahead keeps sixteen entries a VC, so the header of a
        two-word packet is read, kept and looked up before its words are due
        (twelve gave 0.94 words a cycle).
      - Bench run overflow, one-VC skipped two-word backlog at one word a

@@ -76,11 +76,12 @@ skipped header is read when four packets separate it from the candidate,
 and its lookup takes about seven cycles from that read to the result. Bursts
 on two, three and eight VCs that overfill the queue are routed at 0.5 from
 the first request to the last (bench run overflow), because the lookup nearest
-to a request always goes first. The look-ahead holds fourteen entries a VC,
-the packet leaving, two granted, three requested and the candidate at two
-words each, so a skipped header of a two-word packet is read, routed and
-granted before its words are due. With twelve, a one-VC backlog of such
-packets left at 0.94 words a cycle.
+to a request always goes first. The look-ahead holds sixteen entries a VC,
+the packet leaving, two granted, three requested and two more at two words
+each, so a skipped header of a two-word packet is read, routed and granted
+before its words are due. With twelve, a one-VC backlog of such packets
+left at 0.94 words a cycle. Fourteen would do, but synthesized larger in the
+whole design (runs/skipped-2.rst).
 
 The decision fields of a skipped header fit beside the count, tail, header
 and routed flags, where the 28 bits of a queued header would not. The
@@ -212,7 +213,7 @@ VC buffer (``vc_buffer`` and its parts)
   and ``credit_vc``.
 
   The sideband entry of a header holds its output VC (bits 17:15) and the
-  listed flag (bit 18) beside the route. The look-ahead keeps fourteen
+  listed flag (bit 18) beside the route. The look-ahead keeps sixteen
   entries a VC (Pipeline). A listed word is written with its list already moved
   up, so the output stage only masks bits behind the memory data, and the
   new ``hops`` comes from the stored output VC on a registered select.
@@ -375,13 +376,20 @@ deadlock in 12 steps. The first two models changed the plan in four places:
   when seven VCs started packets in consecutive cycles and their second words
   followed at the link rate. The write buffer holds at least four entries.
 
-For the route queue of ``R - 1`` headers the buffer model takes routed
-entries from the write buffer and drops a write when the look-ahead keeps
-its entry. It runs in three size sets, since two VCs of three slots can no
-longer fill a queue of one region less one: two VCs, one VC, and two VCs
-with a one-entry queue that headers do skip. A copy that also drops the
-write of an entry the look-ahead does not keep fails in 20 cycles, with a
-header read again from a slot whose write was dropped.
+For the route queue of ``R - 1`` headers the buffer model takes entries from
+the write buffer, with or without their route, and drops a write when the
+look-ahead keeps its entry; a dropped entry leaves the buffer only once its
+route has come. Headers that skip the queue go through a lookup pool and
+places as the Pipeline section describes, at the model's small sizes (one
+pool slot, one or two places, a limit of one lookup of the other side). It
+runs in four size sets: two VCs, one VC, two VCs with a one-entry queue that
+headers do skip, and the same with two places and table requests that hold
+the lookup port, which is what fills the pool. Copies with one rule taken
+out fail: a dropped entry that leaves before its route pairs the next queue
+result with the wrong header in 8 cycles, and a write dropped for an entry
+that was not kept is read again in 7 to 9. The model also shows that a pool
+of one slot can leave a refused header waiting for another VC's traffic;
+the design's pool has eight.
 
 Floorplan
 ---------

@@ -5,21 +5,35 @@
 -- slots than that size allows, so a second run takes one VC of six slots.
 -- Two VCs of three slots never fill a queue of R - 1 entries, so a third run
 -- shortens it to one entry, with one-word packets only, to reach headers that
--- skip it.
+-- skip it. A fourth run also lets headers be table requests, which hold the
+-- lookup port, so that skipped headers pile up behind it and fill the pool.
+--
+-- The design keeps four places a VC. A region here holds two packets, or five
+-- with one VC, so one place puts the second packet of a VC past them, and the
+-- one-VC run keeps two so that a route can land behind the candidate. The
+-- full-pool run keeps two, because it needs three skipped headers in places at
+-- once. The pool is a quarter of all places, as in the design (8 of 32), but
+-- at least one slot, and each lookup source waits behind at most one of the
+-- other (fifteen in the design) so that the limit is reached.
 const
   ONE_VC: false;
   SHORT_QUEUE: false;
+  FULL_POOL: false;
+  ONE_WORD: SHORT_QUEUE | FULL_POOL;  -- one-word packets and a queue of one entry
   NUM_VCS: ONE_VC ? 1 : 2;
   REGION: ONE_VC ? 6 : 3;     -- slots of one VC region
   CREDITS: REGION - 1;        -- one slot is kept back for a closing word
-  QUEUE_DEPTH: SHORT_QUEUE ? 1 : REGION - 1;
+  QUEUE_DEPTH: ONE_WORD ? 1 : REGION - 1;
   DECISIONS_IN_FLIGHT: 1;
   PORT_WAITING: 3;            -- routes that arrivals can hold back from the port
   WRITE_BUFFER_DEPTH: QUEUE_DEPTH + DECISIONS_IN_FLIGHT + PORT_WAITING;
   ROUTE_STAGES: 5;            -- a header taken at once has its result in cycle 5
   MAX_WAITING: 3;             -- requests of one VC waiting for a grant
   MAX_GRANTED: 3;             -- granted packets of the port whose tail has not left
-  MAX_OWED: 2;                -- overflow lookups under way
+  MAX_OWED: 2;                -- skipped lookups under way
+  PLACES: (ONE_VC | FULL_POOL) ? 2 : 1;  -- routes kept a VC, the candidate first
+  POOL_SLOTS: 1;              -- skipped headers waiting behind the offer
+  PASS_LIMIT: 1;              -- lookups of one source that the other waits behind
 
 type
   VcIndex: 0..NUM_VCS - 1;
@@ -27,7 +41,9 @@ type
   SlotIndex: 0..NUM_VCS * REGION - 1;
   Position: 0..REGION - 1;
   Fill: 0..REGION;
+  Distance: -1..REGION;       -- packets from the next request, -1 once requested
   StageIndex: 1..ROUTE_STAGES;
+  PoolIndex: 0..POOL_SLOTS - 1;
 
   -- HEAD opens a two-word packet, SINGLE is a one-word packet
   Kind: enum { HEAD, SINGLE, BODY };
@@ -39,39 +55,34 @@ type
     queued: boolean;          -- header taken by the route queue
   end;
 
-  Header: record
-    vc: VcIndex;
+  Decision: record
     slot: SlotIndex;
-    kind: Kind;
+    skipped: boolean;         -- taken from the lookup pool
   end;
 
-  Decision: record
-    header: Header;
-    overflow: boolean;        -- routed from the prefetch register
+  BufferEntry: record
+    slot: SlotIndex;
+    routed: boolean;
+    dropped: boolean;         -- the look-ahead kept its entry, so it is never written
   end;
 
   SidebandEntry: record
     written: boolean;         -- holds the entry of the word now in the slot
     routed: boolean;
-    dropped: boolean;         -- its route write was dropped at a look-ahead keep
+    dropped: boolean;         -- its write was dropped at a look-ahead keep
   end;
 
-  -- what the data memory holds, kept for the checks only
+  -- what the data memory holds, kept for the checks only, and the place of a header
   DataEntry: record
-    present: boolean;
-    kind: Kind;
+    kind: Kind;               -- from the allocation in cycle 0
+    present: boolean;         -- written in cycle 3
     decided: boolean;
     requested: boolean;
+    placed: boolean;          -- its VC keeps a place for it
+    place_routed: boolean;
   end;
 
   PrefetchState: enum { EMPTY, LOADING, HOLDING };
-
-  Prefetch: record
-    state: PrefetchState;
-    known: boolean;           -- count and tail known without the look-ahead
-    overflow: boolean;        -- header that skipped a full route queue
-    routed: boolean;
-  end;
 
   State: record
     -- ARRIVAL PIPELINE, CYCLES 1 TO 3
@@ -81,18 +92,24 @@ type
 
     -- ROUTE UNIT
     queue_count: 0..QUEUE_DEPTH;
-    queue: array [0..QUEUE_DEPTH - 1] of Header;
+    queue: array [0..QUEUE_DEPTH - 1] of SlotIndex;
     decision_valid: array [StageIndex] of boolean;
     decision: array [StageIndex] of Decision;
-    overflow_valid: boolean;
-    overflow_taken: boolean;                  -- registered acknowledge of the issue
-    overflow_header: Header;
+    queue_passed: 0..PASS_LIMIT;              -- skipped issues while the queue head waited
+    offer_passed: 0..PASS_LIMIT;              -- queue issues while the offer waited
+
+    -- LOOKUP POOL
+    pool_filled: array [PoolIndex] of boolean;
+    pool: array [PoolIndex] of SlotIndex;
+    offer_valid: boolean;
+    offer_taken: boolean;                     -- registered acknowledge of the issue
+    offer: SlotIndex;
     owed_count: 0..MAX_OWED;
-    owed: array [0..MAX_OWED - 1] of Header;  -- lookups under way, oldest first
+    owed: array [0..MAX_OWED - 1] of SlotIndex; -- lookups under way, oldest first
 
     -- SIDEBAND AND DATA MEMORIES
     write_count: 0..WRITE_BUFFER_DEPTH;
-    write_buffer: array [0..WRITE_BUFFER_DEPTH - 1] of Header;
+    write_buffer: array [0..WRITE_BUFFER_DEPTH - 1] of BufferEntry;
     sideband: array [SlotIndex] of SidebandEntry;
     data: array [SlotIndex] of DataEntry;
 
@@ -101,11 +118,11 @@ type
     allocated: array [VcIndex] of Fill;       -- arrived and not left
     written: array [VcIndex] of Fill;         -- in the data memory
     looked: array [VcIndex] of Fill;          -- sideband entries read ahead and kept
-    kept_routed: array [SlotIndex] of boolean; -- route flag of a kept entry
-    paused: array [VcIndex] of boolean;       -- look-ahead waits for the next request
+    paused: array [VcIndex] of boolean;       -- look-ahead waits to read a header again
+    lookup_wait: array [VcIndex] of boolean;  -- and the wait ends at a pool pop
     next_request: array [VcIndex] of Fill;    -- oldest unrequested header
     waiting: array [VcIndex] of 0..MAX_WAITING;
-    prefetch: array [VcIndex] of Prefetch;
+    prefetch: array [VcIndex] of PrefetchState;
 
     -- ALLOCATOR AND OUTPUT
     granted_count: 0..MAX_GRANTED;
@@ -128,41 +145,14 @@ begin
   return vc * REGION + (head + offset) % REGION;
 end;
 
+function vc_of(slot: SlotIndex): VcIndex;
+begin
+  return slot / REGION;
+end;
+
 function next_vc(vc: VcIndex): VcIndex;
 begin
   return (vc + 1) % NUM_VCS;
-end;
-
--- a queued header keeps its sideband entry unwritten until its route comes
-function route_pending(slot: SlotIndex): boolean;
-begin
-  for i: 0..QUEUE_DEPTH - 1 do
-    if i < s.queue_count then
-      if s.queue[i].slot = slot then
-        return true;
-      end;
-    end;
-  end;
-  for i: StageIndex do
-    if s.decision_valid[i] then
-      if !s.decision[i].overflow & s.decision[i].header.slot = slot then
-        return true;
-      end;
-    end;
-  end;
-  return false;
-end;
-
-function buffered(slot: SlotIndex): boolean;
-begin
-  for i: 0..WRITE_BUFFER_DEPTH - 1 do
-    if i < s.write_count then
-      if s.write_buffer[i].slot = slot then
-        return true;
-      end;
-    end;
-  end;
-  return false;
 end;
 
 function packet_length(kind: Kind): 1..2;
@@ -173,36 +163,130 @@ begin
   return 1;
 end;
 
+-- packets between a header and its VC's next request
+function distance(slot: SlotIndex): Distance;
+var vc: VcIndex;
+var offset: Position;
+var count: Distance;
+begin
+  vc := vc_of(slot);
+  offset := (slot % REGION + REGION - s.head[vc]) % REGION;
+  assert offset < s.allocated[vc] "distance of a free slot";
+  if offset < s.next_request[vc] then
+    return -1;
+  end;
+  count := 0;
+  for i: 0..REGION - 1 do
+    if i >= s.next_request[vc] & i < offset then
+      if s.data[slot_at(vc, s.head[vc], i)].kind != BODY then
+        count := count + 1;
+      end;
+    end;
+  end;
+  return count;
+end;
+
+-- a write-buffer entry that the look-ahead can still take
+function live_entry(slot: SlotIndex): boolean;
+begin
+  for i: 0..WRITE_BUFFER_DEPTH - 1 do
+    if i < s.write_count then
+      if s.write_buffer[i].slot = slot & !s.write_buffer[i].dropped then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+function entry_routed(slot: SlotIndex): boolean;
+begin
+  for i: 0..WRITE_BUFFER_DEPTH - 1 do
+    if i < s.write_count then
+      if s.write_buffer[i].slot = slot & !s.write_buffer[i].dropped then
+        return s.write_buffer[i].routed;
+      end;
+    end;
+  end;
+  error "no live write-buffer entry";
+end;
+
 -- ONE CORE CYCLE
 
-procedure clock(arrival_vc: VcChoice; arrival_kind: Kind; grant_vc: VcChoice);
+procedure clock(arrival_vc: VcChoice; arrival_kind: Kind; table_access: boolean; grant_vc: VcChoice);
 var n: State;
 var departing: boolean;
 var leave_vc: VcIndex;
 var leave_slot: SlotIndex;
 var leave_kind: Kind;
 var from_prefetch: boolean;
-var keep: boolean;
-var dropped: boolean;
 var want_stream: boolean;
 var stream_vc: VcIndex;
 var stream_offset: 0..1;
 var port_busy: boolean;
 var taken: boolean;
-var issue_allowed: boolean;
-var issued: boolean;
 var candidate: VcIndex;
 var slot: SlotIndex;
 var word: Word;
-var header: Header;
+var result_slot: SlotIndex;
+var result_vc: VcIndex;
+var result_distance: Distance;
+var fast: boolean;
+var landed: boolean;
+var found: boolean;
+var paired: 0..WRITE_BUFFER_DEPTH - 1;
+var issue_allowed: boolean;
+var issued: boolean;
+var take_offer: boolean;
+var queue_first: boolean;
+var offer_first: boolean;
+var offer_distance: Distance;
+var queue_distance: Distance;
+var pop: boolean;
+var room: boolean;
+var pool_waiting: boolean;
+var nearest: PoolIndex;
+var nearest_distance: Distance;
+var free_slot: PoolIndex;
+var lookup_push: boolean;
+var push_slot: SlotIndex;
 var from_buffer: boolean;
 var routed: boolean;
-var prefetch_known: boolean;
-var look_known: boolean;
-var overflow_head: boolean;
-var under_way: boolean;
+var skipped: boolean;
+var keep: boolean;
+var fill: boolean;
+var refused: boolean;
+var hold_vc: VcChoice;
+var header_distance: Distance;
+var dropped: boolean;
+var request_vc: VcChoice;
+var resume: boolean;
+var seen_tail_early: boolean;
+var seen_route_dropped: boolean;
+var seen_past_places: boolean;
+var seen_dropped_leaves: boolean;
+var seen_port_held: boolean;
+var seen_unkept_written: boolean;
+var seen_offer_ahead: boolean;
+var seen_queue_limit: boolean;
+var seen_kept_buffer: boolean;
+var seen_kept_unrouted: boolean;
+var seen_unkept_buffer: boolean;
+var seen_landing: boolean;
 begin
   n := s;
+  seen_tail_early := false;
+  seen_route_dropped := false;
+  seen_past_places := false;
+  seen_dropped_leaves := false;
+  seen_port_held := false;
+  seen_unkept_written := false;
+  seen_offer_ahead := false;
+  seen_queue_limit := false;
+  seen_kept_buffer := false;
+  seen_kept_unrouted := false;
+  seen_unkept_buffer := false;
+  seen_landing := false;
 
   -- DEPARTURE
 
@@ -215,7 +299,7 @@ begin
       leave_vc := s.stream_vc;
     elsif !s.started then
       leave_vc := s.granted[0];
-      if s.prefetch[leave_vc].state = HOLDING & s.looked[leave_vc] > 0 then
+      if s.prefetch[leave_vc] = HOLDING & s.looked[leave_vc] > 0 then
         departing := true;
         from_prefetch := true;
       end;
@@ -228,10 +312,10 @@ begin
     leave_slot := slot_at(leave_vc, s.head[leave_vc], 0);
     assert s.written[leave_vc] > 0 & s.data[leave_slot].present "word left before it was written";
     assert s.looked[leave_vc] > 0 "word left before the look-ahead kept its sideband entry";
-    assert !buffered(leave_slot) "word left while its route waits in the write buffer";
+    assert !live_entry(leave_slot) "word left while its entry waits in the write buffer";
     if !from_prefetch then
       assert s.stream_slot = leave_slot "stream read a slot other than the head";
-      assert s.prefetch[leave_vc].state = EMPTY "prefetch register kept a copy of a streamed word";
+      assert s.prefetch[leave_vc] = EMPTY "prefetch register kept a copy of a streamed word";
     end;
     leave_kind := s.data[leave_slot].kind;
 
@@ -254,14 +338,15 @@ begin
       undefine n.granted[n.granted_count];
     end;
 
-    n.data[leave_slot].present := false;
     undefine n.data[leave_slot].kind;
+    n.data[leave_slot].present := false;
     n.data[leave_slot].decided := false;
     n.data[leave_slot].requested := false;
+    n.data[leave_slot].placed := false;
+    n.data[leave_slot].place_routed := false;
     n.sideband[leave_slot].written := false;
     undefine n.sideband[leave_slot].routed;
     n.sideband[leave_slot].dropped := false;
-    undefine n.kept_routed[leave_slot];
 
     if leave_kind != HEAD & s.granted_count > 1 then
       if s.granted[1] = leave_vc then
@@ -269,18 +354,14 @@ begin
       else
         slot := slot_at(s.granted[1], s.head[s.granted[1]], 0);
       end;
-      cover "tail leaves while the next granted header's route has not reached the memory"
-        buffered(slot) | s.sideband[slot].dropped;
+      seen_tail_early := live_entry(slot) | s.sideband[slot].dropped;
     end;
 
     n.head[leave_vc] := (s.head[leave_vc] + 1) % REGION;
     n.allocated[leave_vc] := s.allocated[leave_vc] - 1;
     n.written[leave_vc] := s.written[leave_vc] - 1;
     if from_prefetch then
-      n.prefetch[leave_vc].state := EMPTY;
-      undefine n.prefetch[leave_vc].known;
-      undefine n.prefetch[leave_vc].overflow;
-      undefine n.prefetch[leave_vc].routed;
+      n.prefetch[leave_vc] := EMPTY;
     end;
   end;
 
@@ -329,8 +410,8 @@ begin
   end;
 
   for vc: VcIndex do
-    if s.prefetch[vc].state = LOADING then
-      n.prefetch[vc].state := HOLDING;
+    if s.prefetch[vc] = LOADING then
+      n.prefetch[vc] := HOLDING;
     end;
   end;
 
@@ -339,15 +420,12 @@ begin
     candidate := s.turn;
     for i: VcIndex do
       if !taken
-         & s.prefetch[candidate].state = EMPTY
+         & s.prefetch[candidate] = EMPTY
          & s.written[candidate] > 0
          & !(departing & leave_vc = candidate)
          & !(s.started & s.granted[0] = candidate) then
         taken := true;
-        n.prefetch[candidate].state := LOADING;
-        n.prefetch[candidate].known := false;
-        n.prefetch[candidate].overflow := false;
-        n.prefetch[candidate].routed := false;
+        n.prefetch[candidate] := LOADING;
       end;
       candidate := next_vc(candidate);
     end;
@@ -355,13 +433,15 @@ begin
 
   -- CYCLE 3 WRITES
 
+  -- a skipped header's entry is written now with its decision fields and no
+  -- route, and a queued header's entry joins the write buffer without one
+
   port_busy := false;
   if s.stage_valid[3] then
     word := s.stage[3];
     assert word.slot = slot_at(word.vc, s.head[word.vc], s.written[word.vc]) "word written out of order";
     assert !s.data[word.slot].present "slot overwritten";
     n.data[word.slot].present := true;
-    n.data[word.slot].kind := word.kind;
     n.written[word.vc] := n.written[word.vc] + 1;
 
     if !word.queued then
@@ -373,49 +453,27 @@ begin
 
     -- an empty VC loads its first word straight from the write data
     if s.written[word.vc] = 0
-       & s.prefetch[word.vc].state = EMPTY
+       & s.prefetch[word.vc] = EMPTY
        & !(s.started & s.granted[0] = word.vc) then
-      n.prefetch[word.vc].state := HOLDING;
-      n.prefetch[word.vc].known := true;
-      n.prefetch[word.vc].overflow := word.kind != BODY & !word.queued;
-      n.prefetch[word.vc].routed := false;
+      n.prefetch[word.vc] := HOLDING;
     end;
-  end;
-
-  -- write buffer drains only when no arrival holds the port
-  cover "route held in the write buffer by an arrival write" port_busy & n.write_count > 0;
-  if !port_busy & n.write_count > 0 then
-    header := n.write_buffer[0];
-    assert n.data[header.slot].present "route entry written after its header left";
-    assert !s.sideband[header.slot].written "sideband entry written twice";
-    n.sideband[header.slot].written := true;
-    n.sideband[header.slot].routed := true;
-    cover "entry read and not kept is written to memory"
-      !SHORT_QUEUE | s.paused[header.vc] & slot_at(header.vc, s.head[header.vc], s.looked[header.vc]) = header.slot;
-    for i: 0..WRITE_BUFFER_DEPTH - 1 do
-      if i + 1 < n.write_count then
-        n.write_buffer[i] := n.write_buffer[i + 1];
-      end;
-    end;
-    n.write_count := n.write_count - 1;
-    undefine n.write_buffer[n.write_count];
   end;
 
   -- CYCLE 5 ROUTE RESULT
 
-  if s.decision_valid[ROUTE_STAGES] then
-    header := s.decision[ROUTE_STAGES].header;
-    assert s.data[header.slot].present & s.data[header.slot].kind != BODY "route for a slot that holds no header";
-    assert !s.data[header.slot].decided "header decided twice";
-    n.data[header.slot].decided := true;
+  -- A queue result pairs with the oldest write-buffer entry still waiting for
+  -- its route and a skipped result with the oldest lookup under way. The result
+  -- for the candidate is requested at once, one for a later place waits there,
+  -- and one further on reaches the requests only through the sideband.
 
-    if s.decision[ROUTE_STAGES].overflow then
-      assert s.owed_count > 0 & s.owed[0].slot = header.slot
-        "overflow result does not match the oldest lookup under way";
-      assert s.prefetch[header.vc].state = HOLDING
-             & slot_at(header.vc, s.head[header.vc], 0) = header.slot
-        "overflow header left its prefetch register before its route";
-      n.prefetch[header.vc].routed := true;
+  fast := false;
+  landed := false;
+  if s.decision_valid[ROUTE_STAGES] then
+    if s.decision[ROUTE_STAGES].skipped then
+      assert s.owed_count > 0 "skipped result with no lookup under way";
+      result_slot := s.owed[0];
+      assert result_slot = s.decision[ROUTE_STAGES].slot
+        "skipped result does not match the oldest lookup under way";
       for i: 0..MAX_OWED - 1 do
         if i + 1 < s.owed_count then
           n.owed[i] := s.owed[i + 1];
@@ -424,23 +482,100 @@ begin
       n.owed_count := s.owed_count - 1;
       undefine n.owed[n.owed_count];
     else
-      assert n.write_count < WRITE_BUFFER_DEPTH "sideband write buffer overflow";
-      n.write_buffer[n.write_count] := header;
-      n.write_count := n.write_count + 1;
-
-      -- a route that lands while its header is fetched goes to the prefetch register too
-      if n.prefetch[header.vc].state != EMPTY
-         & slot_at(header.vc, n.head[header.vc], 0) = header.slot then
-        n.prefetch[header.vc].routed := true;
-        n.prefetch[header.vc].known := true;
+      found := false;
+      for i: 0..WRITE_BUFFER_DEPTH - 1 do
+        if !found & i < s.write_count then
+          if !s.write_buffer[i].routed then
+            found := true;
+            paired := i;
+          end;
+        end;
       end;
+      assert found "queue result with no header waiting in the write buffer";
+      result_slot := s.write_buffer[paired].slot;
+      assert result_slot = s.decision[ROUTE_STAGES].slot "queue result paired with another header";
+      n.write_buffer[paired].routed := true;
+      seen_route_dropped := s.write_buffer[paired].dropped & paired = 0;
+    end;
+
+    result_vc := vc_of(result_slot);
+    assert s.data[result_slot].present & s.data[result_slot].kind != BODY "route for a slot that holds no header";
+    assert !s.data[result_slot].decided "header decided twice";
+    n.data[result_slot].decided := true;
+    result_distance := distance(result_slot);
+    assert result_distance >= 0 "route result for a packet already requested";
+    if s.decision[ROUTE_STAGES].skipped then
+      assert result_distance < PLACES & s.data[result_slot].placed & !s.data[result_slot].place_routed
+        "skipped result with no place waiting for it";
+    end;
+
+    if result_distance < PLACES then
+      assert !(s.data[result_slot].placed & s.data[result_slot].place_routed) "route result over a routed place";
+      fast := result_distance = 0 & s.waiting[result_vc] < MAX_WAITING;
+      if !fast then
+        landed := true;
+        n.data[result_slot].placed := true;
+        n.data[result_slot].place_routed := true;
+      end;
+    else
+      seen_past_places := true;
+    end;
+  end;
+
+  -- WRITE BUFFER DRAIN
+
+  -- A dropped entry with its route leaves unwritten and needs no port. It must
+  -- stay until its route has come, or the next result would pair with the
+  -- entry behind it. Otherwise the oldest entry with its route is written in a
+  -- cycle without an arrival write, including a route that comes this cycle.
+
+  if n.write_count > 0 then
+    taken := false;
+    if s.write_buffer[0].dropped then
+      if s.write_buffer[0].routed then
+        taken := true;
+        seen_dropped_leaves := true;
+      end;
+    elsif n.write_buffer[0].routed then
+      seen_port_held := port_busy;
+      if !port_busy then
+        taken := true;
+        slot := n.write_buffer[0].slot;
+        assert n.data[slot].present "route entry written after its header left";
+        assert !s.sideband[slot].written "sideband entry written twice";
+        n.sideband[slot].written := true;
+        n.sideband[slot].routed := true;
+        seen_unkept_written := s.paused[vc_of(slot)]
+          & slot_at(vc_of(slot), s.head[vc_of(slot)], s.looked[vc_of(slot)]) = slot;
+      end;
+    end;
+    if taken then
+      for i: 0..WRITE_BUFFER_DEPTH - 1 do
+        if i + 1 < n.write_count then
+          n.write_buffer[i] := n.write_buffer[i + 1];
+        end;
+      end;
+      n.write_count := n.write_count - 1;
+      undefine n.write_buffer[n.write_count];
+    end;
+  end;
+
+  if s.stage_valid[3] then
+    if s.stage[3].queued then
+      assert n.write_count < WRITE_BUFFER_DEPTH "sideband write buffer overflow";
+      n.write_buffer[n.write_count].slot := s.stage[3].slot;
+      n.write_buffer[n.write_count].routed := false;
+      n.write_buffer[n.write_count].dropped := false;
+      n.write_count := n.write_count + 1;
     end;
   end;
 
   -- ROUTE UNIT ISSUE
 
-  -- one decision every two cycles, the overflow header ahead of the queue,
-  -- acknowledged from a register in the next cycle, when no issue is allowed
+  -- One lookup every two cycles, from the queue head or the pool's offer,
+  -- whichever is nearer to its VC's next request, the queue on a tie. Either
+  -- side waits behind at most PASS_LIMIT lookups of the other. The offer is
+  -- acknowledged from a register in the next cycle, when no issue is allowed.
 
   for i: 2..ROUTE_STAGES do
     n.decision_valid[i] := s.decision_valid[i - 1];
@@ -453,21 +588,40 @@ begin
   n.decision_valid[1] := false;
   undefine n.decision[1];
 
-  issue_allowed := !s.decision_valid[1];
+  issue_allowed := !s.decision_valid[1] & !table_access;
   issued := false;
-  n.overflow_taken := false;
-  if issue_allowed & s.overflow_valid then
-    assert !s.overflow_taken "overflow request issued twice";
+  n.offer_taken := false;
+  take_offer := false;
+  queue_first := s.queue_passed = PASS_LIMIT;
+  offer_first := s.offer_passed = PASS_LIMIT;
+  assert !(queue_first & offer_first) "both lookup sources at their limit";
+  if s.offer_valid then
+    offer_distance := distance(s.offer);
+    if s.queue_count = 0 then
+      take_offer := true;
+    else
+      queue_distance := distance(s.queue[0]);
+      take_offer := offer_distance < queue_distance & !queue_first | offer_first;
+    end;
+  end;
+
+  if issue_allowed & take_offer then
+    assert !s.offer_taken "skipped lookup issued twice";
     issued := true;
     n.decision_valid[1] := true;
-    n.decision[1].header := s.overflow_header;
-    n.decision[1].overflow := true;
-    n.overflow_taken := true;
+    n.decision[1].slot := s.offer;
+    n.decision[1].skipped := true;
+    n.offer_taken := true;
+    n.offer_passed := 0;
+    if s.queue_count > 0 then
+      n.queue_passed := s.queue_passed + 1;
+      seen_offer_ahead := offer_distance < queue_distance;
+    end;
   elsif issue_allowed & s.queue_count > 0 then
     issued := true;
     n.decision_valid[1] := true;
-    n.decision[1].header := s.queue[0];
-    n.decision[1].overflow := false;
+    n.decision[1].slot := s.queue[0];
+    n.decision[1].skipped := false;
     for i: 0..QUEUE_DEPTH - 1 do
       if i + 1 < s.queue_count then
         n.queue[i] := s.queue[i + 1];
@@ -475,6 +629,11 @@ begin
     end;
     n.queue_count := s.queue_count - 1;
     undefine n.queue[n.queue_count];
+    n.queue_passed := 0;
+    if s.offer_valid then
+      n.offer_passed := s.offer_passed + 1;
+      seen_queue_limit := queue_first & offer_distance < queue_distance;
+    end;
   end;
 
   -- CYCLE 0 ARRIVAL
@@ -501,170 +660,220 @@ begin
     n.stage_valid[1] := true;
     n.stage[1] := word;
     n.allocated[arrival_vc] := n.allocated[arrival_vc] + 1;
+    n.data[word.slot].kind := arrival_kind;
     n.upstream_open[arrival_vc] := arrival_kind = HEAD;
 
     if word.queued then
-      header.vc := word.vc;
-      header.slot := word.slot;
-      header.kind := word.kind;
       -- an empty queue and an idle unit take the header at once
       if issue_allowed & !issued & s.queue_count = 0 then
         n.decision_valid[1] := true;
-        n.decision[1].header := header;
-        n.decision[1].overflow := false;
+        n.decision[1].slot := word.slot;
+        n.decision[1].skipped := false;
       else
-        n.queue[n.queue_count] := header;
+        n.queue[n.queue_count] := word.slot;
         n.queue_count := n.queue_count + 1;
       end;
     end;
   end;
 
-  -- OVERFLOW ROUTE REQUEST
+  -- LOOK-AHEAD
 
-  -- the request on offer is held until it is taken and then joins the lookups
-  -- under way, and the next offer leaves out the VCs of both
+  -- One sideband read a cycle, on a VC that is not waiting. A header within the
+  -- places is kept: a skipped one goes into the pool, or is read again after a
+  -- pool pop if the pool is full, and a queued one whose route has not come
+  -- waits in its place for the result. A header past the places is read again
+  -- after its VC's next request, so its write must stay in the buffer. A kept
+  -- entry taken from the buffer has its write dropped.
 
-  if s.overflow_valid & s.overflow_taken then
-    assert n.owed_count < MAX_OWED "more overflow lookups under way than allowed";
-    n.owed[n.owed_count] := s.overflow_header;
-    n.owed_count := n.owed_count + 1;
-  end;
+  pop := (!s.offer_valid | s.offer_taken) & exists i: PoolIndex do s.pool_filled[i] end;
+  room := exists i: PoolIndex do !s.pool_filled[i] end;
+  lookup_push := false;
+  refused := false;
+  hold_vc := NUM_VCS;
 
-  if !s.overflow_valid | s.overflow_taken then
-    n.overflow_valid := false;
-    undefine n.overflow_header;
-    taken := false;
-    candidate := s.turn;
-    for i: VcIndex do
-      under_way := false;
-      if s.overflow_valid then
-        if s.overflow_header.vc = candidate then
-          under_way := true;
-        end;
+  taken := false;
+  candidate := s.turn;
+  for i: VcIndex do
+    if !taken & !s.paused[candidate] & s.looked[candidate] < s.written[candidate] then
+      taken := true;
+      slot := slot_at(candidate, s.head[candidate], s.looked[candidate]);
+      from_buffer := live_entry(slot);
+      if from_buffer then
+        assert s.data[slot].present & s.data[slot].kind != BODY
+          "write buffer holds an entry for a slot without its queued header";
+        routed := entry_routed(slot);
+        assert !routed | s.data[slot].decided "write buffer holds a route for an undecided header";
+      else
+        assert !s.sideband[slot].dropped "look-ahead read a sideband entry whose write was dropped";
+        assert s.sideband[slot].written "look-ahead read a stale sideband entry";
+        routed := s.sideband[slot].routed;
       end;
-      for j: 0..MAX_OWED - 1 do
-        if j < s.owed_count then
-          if s.owed[j].vc = candidate then
-            under_way := true;
+      skipped := s.data[slot].kind != BODY & !from_buffer & !routed;
+
+      keep := true;
+      fill := false;
+      if s.data[slot].kind != BODY then
+        header_distance := distance(slot);
+        if header_distance >= PLACES then
+          keep := false;
+        elsif header_distance >= 0 & !s.data[slot].placed then
+          if skipped & !room then
+            keep := false;
+            refused := true;
+          else
+            fill := true;
+            if skipped then
+              lookup_push := true;
+              push_slot := slot;
+            end;
           end;
         end;
       end;
-      if !taken & !under_way & s.prefetch[candidate].state = HOLDING & !s.prefetch[candidate].routed then
-        slot := slot_at(candidate, s.head[candidate], 0);
-        if s.prefetch[candidate].known then
-          overflow_head := s.prefetch[candidate].overflow;
-        elsif s.looked[candidate] > 0 then
-          overflow_head := s.data[slot].kind != BODY & !s.kept_routed[slot];
-        else
-          overflow_head := false;
+
+      if keep then
+        n.looked[candidate] := s.looked[candidate] + 1;
+        if fill then
+          n.data[slot].placed := true;
+          n.data[slot].place_routed := n.data[slot].place_routed | routed;
         end;
-        if overflow_head then
-          taken := true;
-          n.overflow_valid := true;
-          n.overflow_header.vc := candidate;
-          n.overflow_header.slot := slot;
-          n.overflow_header.kind := s.data[slot].kind;
+        seen_kept_buffer := from_buffer;
+        seen_kept_unrouted := from_buffer & !routed;
+
+        -- drop the write of a kept entry unless the port wrote it this cycle
+        if from_buffer then
+          dropped := false;
+          for j: 0..WRITE_BUFFER_DEPTH - 1 do
+            if !dropped & j < n.write_count then
+              if n.write_buffer[j].slot = slot & !n.write_buffer[j].dropped then
+                dropped := true;
+                n.write_buffer[j].dropped := true;
+                n.sideband[slot].dropped := true;
+              end;
+            end;
+          end;
+        end;
+      else
+        hold_vc := candidate;
+        seen_unkept_buffer := from_buffer;
+      end;
+    end;
+    candidate := next_vc(candidate);
+  end;
+
+  -- LOOKUP POOL
+
+  -- the offer is held until it is taken and then joins the lookups under way,
+  -- and the next offer is the pool's header nearest to its VC's next request
+
+  if s.offer_valid & s.offer_taken then
+    assert n.owed_count < MAX_OWED "more skipped lookups under way than allowed";
+    n.owed[n.owed_count] := s.offer;
+    n.owed_count := n.owed_count + 1;
+  end;
+
+  pool_waiting := exists i: PoolIndex do s.pool_filled[i] end;
+  if !s.offer_valid | s.offer_taken then
+    if pool_waiting then
+      nearest_distance := REGION;
+      for i: PoolIndex do
+        if s.pool_filled[POOL_SLOTS - 1 - i] then
+          if distance(s.pool[POOL_SLOTS - 1 - i]) <= nearest_distance then
+            nearest := POOL_SLOTS - 1 - i;
+            nearest_distance := distance(s.pool[POOL_SLOTS - 1 - i]);
+          end;
+        end;
+      end;
+      n.offer_valid := true;
+      n.offer := s.pool[nearest];
+      n.pool_filled[nearest] := false;
+      undefine n.pool[nearest];
+    elsif lookup_push then
+      n.offer_valid := true;
+      n.offer := push_slot;
+      lookup_push := false;
+    else
+      n.offer_valid := false;
+      undefine n.offer;
+    end;
+  end;
+
+  if lookup_push then
+    for i: PoolIndex do
+      if !s.pool_filled[POOL_SLOTS - 1 - i] then
+        free_slot := POOL_SLOTS - 1 - i;
+      end;
+    end;
+    assert room "push into a full lookup pool";
+    n.pool_filled[free_slot] := true;
+    n.pool[free_slot] := push_slot;
+  end;
+
+  -- REQUESTS
+
+  -- one a cycle, the result for a candidate first, then a candidate whose
+  -- place holds its route; the places move down by one at a request
+
+  request_vc := NUM_VCS;
+  if fast then
+    request_vc := result_vc;
+  else
+    candidate := s.turn;
+    for i: VcIndex do
+      if request_vc = NUM_VCS & s.waiting[candidate] < MAX_WAITING
+         & s.next_request[candidate] < s.allocated[candidate] then
+        slot := slot_at(candidate, s.head[candidate], s.next_request[candidate]);
+        if s.data[slot].placed & s.data[slot].place_routed then
+          request_vc := candidate;
         end;
       end;
       candidate := next_vc(candidate);
     end;
   end;
 
-  -- LOOK-AHEAD
-
-  -- one sideband read a cycle, never at a header whose route is pending and
-  -- never on a VC that waits for its next request
-
-  taken := false;
-  candidate := s.turn;
-  for i: VcIndex do
-    if !taken & !s.paused[candidate] & s.looked[candidate] < s.written[candidate] then
-      slot := slot_at(candidate, s.head[candidate], s.looked[candidate]);
-      if !route_pending(slot) then
-        taken := true;
-        from_buffer := buffered(slot);
-        if from_buffer then
-          assert s.data[slot].present & s.data[slot].kind != BODY & s.data[slot].decided
-            "write buffer holds a route for a slot without its routed header";
-          routed := true;
-        else
-          assert !s.sideband[slot].dropped "look-ahead read a sideband entry whose write was dropped";
-          assert s.sideband[slot].written "look-ahead read a stale sideband entry";
-          routed := s.sideband[slot].routed;
-        end;
-
-        -- A header past the next request is not kept. It is read again once
-        -- that request is sent, so its write must stay in the buffer.
-        keep := s.data[slot].kind = BODY | s.looked[candidate] <= s.next_request[candidate];
-        if keep then
-          n.looked[candidate] := s.looked[candidate] + 1;
-          n.kept_routed[slot] := routed;
-        else
-          n.paused[candidate] := true;
-        end;
-        cover "entry taken from the write buffer and kept" keep & from_buffer;
-        cover "entry taken from the write buffer and not kept"
-          !ONE_VC & !SHORT_QUEUE | !keep & from_buffer;
-
-        -- drop the write of a kept entry unless the port wrote it this cycle
-        if keep & from_buffer then
-          dropped := false;
-          for j: 0..WRITE_BUFFER_DEPTH - 1 do
-            if j < n.write_count then
-              if n.write_buffer[j].slot = slot then
-                dropped := true;
-              elsif dropped then
-                n.write_buffer[j - 1] := n.write_buffer[j];
-              end;
-            end;
-          end;
-          if dropped then
-            n.write_count := n.write_count - 1;
-            undefine n.write_buffer[n.write_count];
-            n.sideband[slot].dropped := true;
-          end;
-        end;
-      end;
-    end;
-    candidate := next_vc(candidate);
+  if request_vc != NUM_VCS then
+    slot := slot_at(request_vc, s.head[request_vc], s.next_request[request_vc]);
+    assert s.data[slot].present & s.data[slot].kind != BODY "request pointer off a header";
+    assert n.data[slot].decided "header requested before it was routed";
+    n.data[slot].requested := true;
+    n.waiting[request_vc] := n.waiting[request_vc] + 1;
+    n.next_request[request_vc] := s.next_request[request_vc] + packet_length(s.data[slot].kind);
+    seen_landing := landed & result_vc = request_vc;
   end;
+
+  -- a wait ends at the VC's next request, and a wait for the pool at its next pop
+
+  for vc: VcIndex do
+    resume := request_vc = vc | s.lookup_wait[vc] & pop;
+    n.paused[vc] := !resume & (hold_vc = vc | s.paused[vc]);
+    n.lookup_wait[vc] := refused & hold_vc = vc | !resume & s.lookup_wait[vc];
+  end;
+
   if departing then
     n.looked[leave_vc] := n.looked[leave_vc] - 1;
-  end;
-
-  -- REQUESTS
-
-  taken := false;
-  candidate := s.turn;
-  for i: VcIndex do
-    if !taken & s.waiting[candidate] < MAX_WAITING then
-      slot := slot_at(candidate, s.head[candidate], s.next_request[candidate]);
-      prefetch_known := s.next_request[candidate] = 0
-                        & s.prefetch[candidate].state != EMPTY
-                        & s.prefetch[candidate].routed;
-      look_known := false;
-      if s.next_request[candidate] < s.looked[candidate] then
-        look_known := s.kept_routed[slot];
-      end;
-      if prefetch_known | look_known then
-        taken := true;
-        n.paused[candidate] := false;
-        assert s.data[slot].present & s.data[slot].kind != BODY "request pointer off a header";
-        assert s.data[slot].decided "header requested before it was routed";
-        n.data[slot].requested := true;
-        n.waiting[candidate] := n.waiting[candidate] + 1;
-        n.next_request[candidate] := s.next_request[candidate] + packet_length(s.data[slot].kind);
-      end;
-    end;
-    candidate := next_vc(candidate);
-  end;
-  if departing then
     assert n.next_request[leave_vc] > 0 "word left ahead of its request";
     n.next_request[leave_vc] := n.next_request[leave_vc] - 1;
   end;
 
   n.turn := next_vc(s.turn);
   s := n;
+
+  -- COLLISIONS OF THIS CYCLE
+
+  -- each cover holds trivially in the runs that need not reach it
+
+  cover "entry taken from the write buffer and kept" seen_kept_buffer;
+  cover "entry taken from the write buffer and not kept" FULL_POOL | seen_unkept_buffer;
+  cover "entry read and not kept is written to memory" !SHORT_QUEUE | seen_unkept_written;
+  cover "queued header kept before its route came" seen_kept_unrouted;
+  cover "route came for a dropped write at the head of the buffer" seen_route_dropped;
+  cover "dropped write leaves the buffer unwritten" seen_dropped_leaves;
+  cover "route held in the write buffer by an arrival write" ONE_VC | ONE_WORD | seen_port_held;
+  cover "tail leaves while the next granted header's route has not reached the memory" seen_tail_early;
+  cover "queue result past the places written to the sideband only" !SHORT_QUEUE | seen_past_places;
+  cover "route result landed in a place as its VC sent a request" !ONE_VC | seen_landing;
+  cover "skipped header read again while the lookup pool is full" !FULL_POOL | refused;
+  cover "skipped lookup issued ahead of a farther queue head" !ONE_WORD | seen_offer_ahead;
+  cover "queue head issued at its limit ahead of a nearer skipped lookup" !FULL_POOL | seen_queue_limit;
 end;
 
 -- START
@@ -679,8 +888,13 @@ begin
   for i: StageIndex do
     s.decision_valid[i] := false;
   end;
-  s.overflow_valid := false;
-  s.overflow_taken := false;
+  s.queue_passed := 0;
+  s.offer_passed := 0;
+  for i: PoolIndex do
+    s.pool_filled[i] := false;
+  end;
+  s.offer_valid := false;
+  s.offer_taken := false;
   s.owed_count := 0;
   s.write_count := 0;
   for slot: SlotIndex do
@@ -689,6 +903,8 @@ begin
     s.data[slot].present := false;
     s.data[slot].decided := false;
     s.data[slot].requested := false;
+    s.data[slot].placed := false;
+    s.data[slot].place_routed := false;
   end;
   for vc: VcIndex do
     s.upstream_open[vc] := false;
@@ -697,9 +913,10 @@ begin
     s.written[vc] := 0;
     s.looked[vc] := 0;
     s.paused[vc] := false;
+    s.lookup_wait[vc] := false;
     s.next_request[vc] := 0;
     s.waiting[vc] := 0;
-    s.prefetch[vc].state := EMPTY;
+    s.prefetch[vc] := EMPTY;
   end;
   s.granted_count := 0;
   s.started := false;
@@ -713,20 +930,23 @@ end;
 -- waiting request while fewer than three of this port's packets are granted.
 -- The grant input stands for the output of the grant register, and the
 -- allocator may grant in any later cycle, so every delay after the request or
--- after the tail that freed a place is explored, three cycles included.
-ruleset arrival_vc: VcChoice; arrival_kind: Kind; grant_vc: VcChoice do
+-- after the tail that freed a place is explored, three cycles included. In the
+-- full-pool run a header may be a table request, whose table access takes the
+-- lookup port in the header's cycle 0, so no lookup starts in that cycle.
+ruleset arrival_vc: VcChoice; arrival_kind: Kind; table_access: boolean; grant_vc: VcChoice do
   rule "cycle"
-    (arrival_vc = NUM_VCS -> arrival_kind = HEAD)
+    (arrival_vc = NUM_VCS -> arrival_kind = HEAD & !table_access)
+    & (arrival_kind = BODY | !FULL_POOL -> !table_access)
     & (arrival_vc != NUM_VCS ->
          s.allocated[arrival_vc] < CREDITS
-         & (SHORT_QUEUE -> arrival_kind = SINGLE)
+         & (ONE_WORD -> arrival_kind = SINGLE)
          & (s.upstream_open[arrival_vc] -> arrival_kind = BODY)
          & (!s.upstream_open[arrival_vc] -> arrival_kind != BODY))
     & (grant_vc != NUM_VCS ->
          s.waiting[grant_vc] > 0 & s.granted_count < MAX_GRANTED)
   ==>
   begin
-    clock(arrival_vc, arrival_kind, grant_vc);
+    clock(arrival_vc, arrival_kind, table_access, grant_vc);
   end;
 end;
 
@@ -745,29 +965,23 @@ cover "route queue full"
   ONE_VC | s.queue_count = QUEUE_DEPTH;
 
 cover "header skipped a full route queue"
-  !SHORT_QUEUE
+  !ONE_WORD
   | exists i: 1..3 do s.stage_valid[i] & s.stage[i].kind != BODY & !s.stage[i].queued end;
 
-cover "overflow header waits while the queue holds a header"
-  !SHORT_QUEUE | s.overflow_valid & s.queue_count > 0;
+cover "two skipped lookups under way"
+  !ONE_WORD | s.owed_count = MAX_OWED;
 
-cover "two overflow lookups under way"
-  !SHORT_QUEUE | s.owed_count = MAX_OWED;
-
-cover "overflow request offered while a lookup is under way"
-  !SHORT_QUEUE | s.overflow_valid & !s.overflow_taken & s.owed_count > 0;
-
-cover "look-ahead stopped at a header whose route is pending"
-  exists vc: VcIndex do
-    s.looked[vc] < s.written[vc] & route_pending(slot_at(vc, s.head[vc], s.looked[vc]))
-  end;
-
-cover "route landed while its header was loading"
-  exists vc: VcIndex do s.prefetch[vc].state = LOADING & s.prefetch[vc].routed end;
+cover "skipped and queue results of one VC in flight together"
+  !ONE_WORD
+  | exists i: StageIndex do exists j: StageIndex do
+      s.decision_valid[i] & s.decision_valid[j]
+      & s.decision[i].skipped & !s.decision[j].skipped
+      & vc_of(s.decision[i].slot) = vc_of(s.decision[j].slot)
+    end end;
 
 cover "granted header at the head whose route has not reached the memory"
   s.granted_count > 0 & !s.started
-  & (buffered(slot_at(s.granted[0], s.head[s.granted[0]], 0))
+  & (live_entry(slot_at(s.granted[0], s.head[s.granted[0]], 0))
      | s.sideband[slot_at(s.granted[0], s.head[s.granted[0]], 0)].dropped);
 
 cover "next packet of the same VC streams after the tail"
@@ -778,7 +992,7 @@ cover "three requests of one VC waiting"
   !ONE_VC | exists vc: VcIndex do s.waiting[vc] = MAX_WAITING end;
 
 cover "three grants held while the first packet streams"
-  SHORT_QUEUE | s.granted_count = MAX_GRANTED & s.started;
+  ONE_WORD | s.granted_count = MAX_GRANTED & s.started;
 
 cover "two grants held in advance of a header at the head"
   s.granted_count = MAX_GRANTED & !s.started;

@@ -2,7 +2,8 @@
 
 MODEL_DIR     := model
 MODEL_BUILD   := $(BUILD)/model
-MODEL_RUNS    := credit_protocol buffer_pipeline buffer_pipeline_one_vc buffer_pipeline_short_queue vc_order
+MODEL_RUNS    := credit_protocol buffer_pipeline buffer_pipeline_one_vc buffer_pipeline_short_queue \
+                 buffer_pipeline_full_pool vc_order
 MODEL_THREADS ?= 4
 MODEL_TIMEOUT ?= 300
 RUMUR         ?= rumur
@@ -29,6 +30,11 @@ $(MODEL_BUILD)/buffer_pipeline_short_queue.m: $(MODEL_DIR)/buffer_pipeline.m
 	@mkdir -p $(MODEL_BUILD)
 	sed 's/^  SHORT_QUEUE: false;/  SHORT_QUEUE: true;/' $< > $@
 	@grep -q '^  SHORT_QUEUE: true;' $@ || { echo "model: queue switch not found in $<" >&2; rm -f $@; exit 1; }
+
+$(MODEL_BUILD)/buffer_pipeline_full_pool.m: $(MODEL_DIR)/buffer_pipeline.m
+	@mkdir -p $(MODEL_BUILD)
+	sed 's/^  FULL_POOL: false;/  FULL_POOL: true;/' $< > $@
+	@grep -q '^  FULL_POOL: true;' $@ || { echo "model: pool switch not found in $<" >&2; rm -f $@; exit 1; }
 
 # NETWORK WITHOUT THE OUTPUT VC RULE
 
