@@ -59,8 +59,8 @@ exactly the abstract's signal pins.
 
 The memories have project views with typical timing only and no layout.
 Every figure that rests on them is an estimate: the block's internal slack
-through the memories, its power (61.2 mW at TT with the workload, 47.0 mW
-of it in the memories, release 1.1) and its static drop. The port paths themselves
+through the memories, its power (62.6 mW at TT with the workload, 47.0 mW
+of it in the memories, release 1.2) and its static drop. The port paths themselves
 start and end at flops, so the models' arcs do not pass through a memory.
 The GDS holds the three memory masters as empty cells, which the chip's
 merge must fill once layouts exist.
@@ -87,7 +87,8 @@ Pins
 
 Signal pins stand on M4 on the west and east edges and on M5 on the north
 and south edges, two tracks apart at least. The table below comes from the
-abstract of commit 9c10839 (release 1.1). With the memories moved in
+abstract of commit 9c10839 (release 1.1), and regenerated from release
+1.2's abstract (commit b4e36f0) it is the same. With the memories moved in
 release 1.1 the pins stand up to about 30 um along their edges from where
 release 1.0 had them, each on the same edge and layer, so a switch built on
 release 1.0 must take the new abstract. From then on the outline and every
@@ -124,7 +125,7 @@ block, its pins to its cells       2.5%             17.5 mV
 
 The switch must keep to its share at every supply pin of every copy,
 with all 64 copies drawing. At the workload a copy draws about 88 mA a
-rail (61.2 mW at 0.7 V), so 64 copies draw about 5.6 A a rail. A part of
+rail (62.6 mW at 0.7 V), so 64 copies draw about 5.7 A a rail. A part of
 the switch's grid that carries every copy's current must therefore stay
 under about 0.6 mOhm, and the path that carries one copy's current alone,
 from there to the pins of one rail taken together, under about 40 mOhm.
@@ -133,8 +134,8 @@ Each pin carries about 0.9 mA, which spends the whole 3.5 mV in some
 from the channels between the copies with little length of their own.
 
 With the workload's activity at TT and every pin fed, the block's own drop
-is 2.28% on VDD (15.9 mV) and 2.14% on VSS (15.0 mV), from the sign-off of
-release 1.1 (runs/release-1.1.rst). It is an estimate, since the
+is 2.15% on VDD (15.1 mV) and 2.09% on VSS (14.7 mV), from the sign-off of
+release 1.2 (runs/release-1.2.rst; release 1.1: 2.28% and 2.14%). It is an estimate, since the
 memories' power comes from their typical-only views.
 
 Clocks and timing
@@ -151,13 +152,15 @@ given below.
 ========== ============== ============== ====================================
 clock      SS             FF             skew at port registers
 ========== ============== ============== ====================================
-``clk``    224.2 ps       134.3 ps       48.7 ps, worst of both clocks
-``rx_clk`` 182.6 ps       113.6 ps       and corners (limit 55.6 ps, 5%)
+``clk``    233.2 ps       139.0 ps       36.8 ps, worst of both clocks
+``rx_clk`` 203.6 ps       125.9 ps       and corners (limit 55.6 ps, 5%)
 ========== ============== ============== ====================================
 
 The arrivals are the mean clock arrivals at the registers and the skew the
-worst at the port registers, from the sign-off of commit 9c10839 (run
-release-1.1). The models carry the same insertion as the minimum and
+worst at the port registers, from the sign-off of commit b4e36f0 (run
+release-1.2). Release 1.1 had 224.2 and 134.3 ps on ``clk`` and 182.6 and
+113.6 ps on ``rx_clk``, so a top balanced against release 1.1 must move its
+own arrivals by up to 21 ps. The models carry the same insertion as the minimum and
 maximum clock tree paths of their clock pins. A top timed with ideal
 clocks gets that insertion taken off every arc, so the top must be timed
 with propagated clocks.
@@ -270,8 +273,8 @@ Checks of the views
 ``make check-views`` holds the abstract to the layout and the netlist: the
 same signal pins and directions as the netlist's ports, every pin shape
 holding the GDS label of its name on its layer and every label on a pin,
-the same outline, and no shape above M7. On the views of commit 9c10839 it
-passes: 633 signal pins, 835 pin shapes with their labels, 116.748 x
+the same outline, and no shape above M7. On the views of commit b4e36f0 it
+passes, as on those of release 1.1: 633 signal pins, 835 pin shapes with their labels, 116.748 x
 184.140 um on both, and shapes on M1 to M7 and the threshold layers only.
 
 ``make check-parent-timing`` builds a parent (``iport_pair``, written by
@@ -295,17 +298,18 @@ parent's slews and loads, which leaves a few ps.
 ------------------ -------------------- -------------------- -------------
 interface     dir  parent flat   diff   parent flat   diff   setup  hold
 ============= ==== ====== ====== ====== ====== ====== ====== ====== ======
-link          in   512.5  507.8  +4.8   33.3   34.8   -1.4   +3.9   -1.2
-credit bus    in   236.6  232.3  +4.3   49.4   51.9   -2.5   +4.6   -2.6
-allocator     in   144.8  140.6  +4.2   66.0   68.7   -2.7   +4.6   -2.9
-allocator     out  184.0  183.3  +0.7   104.9  101.9  +3.0   -1.4   +3.3
-crossbar      out  96.6   98.6   -2.0   104.6  101.6  +3.0   -1.7   +3.3
-credit return out  310.9  311.2  -0.2   165.6  164.4  +1.2   -1.5   +7.3
+link          in   485.0  480.4  +4.6   27.4   33.0   -5.6   +3.8   -3.1
+credit bus    in   280.5  275.8  +4.8   71.2   74.4   -3.2   +5.0   -1.7
+allocator     in   143.8  139.0  +4.7   62.6   65.4   -2.8   +4.3   -2.9
+allocator     out  197.5  197.3  +0.2   101.2  97.9   +3.4   -1.4   +3.6
+crossbar      out  157.8  149.4  +8.4   99.5   96.1   +3.5   -2.1   +3.6
+credit return out  277.7  278.8  -1.1   167.1  164.8  +2.3   +0.7   +6.4
 ============= ==== ====== ====== ====== ====== ====== ====== ====== ======
 
 Slack and differences are in ps, the parent's less the flat timing's, on
-the views of commit 9c10839 (run release-1.1). The check passes: the
-largest difference is 7.3 ps, on the hold of the credit outputs at FF.
+the views of commit b4e36f0 (run release-1.2). The check passes: the
+largest difference is 8.4 ps, on the setup of the crossbar outputs at SS
+(release 1.1: 7.3 ps).
 Without the delay derate every output differed by 8 to 40 ps, and before
 outputs were held to 60 ps of slew the setup of ``credit_ready`` differed
 by 16.8 ps. ``make check-parent-timing-test`` requires the check to fail on

@@ -115,6 +115,12 @@ partition and the low deroute bit. A skipped header's route goes into its
 place and from there with the request and the grant; it is never written to
 the sideband, so the output stage never reads bits 18:7 of such an entry.
 
+Against release 1.1 the change costs 1,186 registers (14,663 in all), 3,394
+synthesized cells (49,931) and 3,713 placed cells (55,850, against the goal
+of 56,000), with 8.2% more cell area and 1.3 mW more power at the workload
+(run release-1.2, estimates on the memories' typical views). The places
+hold 672 registers (8 VCs x 4 x 21 bits) and the pool 264 (8 x 33 bits).
+
 A queued header's sideband entry is written with its route, through the
 write buffer, which gives arrivals the write port. The write buffer holds
 ``R + 3`` entries: the queue, the decision in flight and the routes waiting

@@ -33,6 +33,11 @@ change only documents, run records, pictures and ``signoff.csv``.
      - `release-1.1 <release-1.1.rst>`_
      - 52,137, and again in a rebuild of 9c10839 through the routed netlist
        (`release-1.1 <release-1.1.rst>`_, section Rebuild)
+   * - 1.2
+     - b4e36f0
+     - b17402c
+     - `release-1.2 <release-1.2.rst>`_
+     - 55,850
 
 Runs
 ----
@@ -239,4 +244,34 @@ Runs
      - 0
      - 0
      - 52,137 placed, 1,065 hold buffers
+     - core 20,217, die 21,498
+   * - `skipped-1 <skipped-1.rst>`_
+     - 559734c (bench), trial on a working tree
+     - bench: routing rate of bursts that overfill the route queue
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0.4029 decisions a cycle on release 1.1's RTL (goal 0.5)
+     - n/a
+   * - `skipped-2 <skipped-2.rst>`_
+     - 46d5a99 and b4e36f0, steps on working trees before them
+     - bench steps, then synthesis to routed and ECO stage for each size step
+     - +35.7 (flow's own, b4e36f0)
+     - 0
+     - +7.4 (flow's own)
+     - 0 (2 tracks before the reserves changed)
+     - 0 router violations
+     - 55,850 placed (first form: 52,038 synthesized)
+     - cell area 9,222
+   * - `release-1.2 <release-1.2.rst>`_
+     - b4e36f0 (record), b17402c (release)
+     - sign-off, own checks and hand-off checks, twice from fresh clones
+     - +59.9
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 55,850 placed, 1,164 hold buffers
      - core 20,217, die 21,498

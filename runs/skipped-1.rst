@@ -66,4 +66,5 @@ skipped header only once it is within the places. The overflow run's drain
 from a standing backlog fell just below its bound of 0.5: the route unit
 started a lookup every second cycle throughout the window, but the requests
 fell three behind the decisions, for a reason not found yet. Neither the
-layout nor sign-off was run on the trial.
+layout nor sign-off was run on the trial. Its later form, which was taken,
+is in runs/skipped-2.rst.
