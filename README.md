@@ -179,9 +179,11 @@ views (`make handoff-checks`). The own checks cover the scan shift through
 every chain, unknown control outputs after reset, the SLVT share, the grid
 track share, GDS shapes above M7, the clock trees on the routed database's
 extracted wires, the hold buffers of the routed netlist (at most 1,500), and
-the stress and long-packet runs. `make drop-pictures` draws the static drop
-of each rail from a sign-off run's maps (`runs/ir_vdd.png`,
-`runs/ir_vss.png`). `make model` runs the protocol and network
+the stress and long-packet runs. `make pin-start` writes the outline and
+pins that the pins stage keeps (`flow/iport_pins.def`) from a release's
+routed database, and is run only to renew the abstract for a new switch
+layout. `make drop-pictures` draws the static drop of each rail from a
+sign-off run's maps (`runs/ir_vdd.png`, `runs/ir_vss.png`). `make model` runs the protocol and network
 models (outside CI, needs the `rumur` package).
 
 The block needs the sign-off command `signoff`, whose SIGNOFF PASS alone signs
