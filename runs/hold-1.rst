@@ -1,7 +1,7 @@
 Hold buffers on the scan chains
 ===============================
 
-Release 1.0, rebuilt from its tag in a clone of its own, holds 9,467 cells
+Release 1.0, rebuilt from commit 6107ea2 (c442b2e with its run records) in a clone of its own, holds 9,467 cells
 named by hold repair in its routed netlist and 60,789 placed cells, the same
 count as the release. Two thirds of the hold buffers drive a scan input,
 and 2,479 more drive another hold buffer, mostly on the way to a scan input
