@@ -125,13 +125,16 @@ Open:
   which no port shows apart from timing the interface specification leaves
   free; 19 (the receive reset synchronizer's first stage without reset)
   moves the rise of `credit_ready` by one link cycle, which section Resets
-  leaves free; and 104 (the route lookup's count of skipped lookups issued
-  while the queue head waits, kept across a core reset) lets the queue head
-  go ahead of a nearer skipped lookup after a reset, before the fifteen
-  lookups that section Hop choice allows. 104 is in logic that release 1.2
-  changed, and no test yet checks which header is decided first in the
-  cycles after a core reset, since the testbench sees decisions only
-  through the allocator requests that follow them.
+  leaves free. 104 (the route lookup's count of skipped lookups issued while
+  the queue head waits, kept across a core reset) is in logic that release
+  1.2 changed, and no test catches it, because it does not show at the ports
+  at the specified clocks: after a core reset the queue and the pool start
+  empty, and the link cannot bring the 31 headers that fill the queue
+  without a queue decision between them, which clears the count before a
+  skipped lookup can read it. A copy of the RTL with a second, correctly
+  reset count showed this over all bench runs, and a case built to carry
+  the count across a reset gave the same port trace with and without the
+  mutant. Only a core clock slower than the link clock could show it.
 - The block's drop leaves 0.35% on VDD of its 2.5% share, and the switch's
   0.5% asks its grid for about 0.6 mOhm in any part shared by all 64
   copies; no switch-level estimate backs the split yet
