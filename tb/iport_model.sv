@@ -607,6 +607,7 @@ package iport_model;
         int           xbar_words;
         int           requests_seen;
         int           reset_fall_cycle;
+        int           queue_settled_cycle;        // every header sent before it that found room in the route queue was decided by then
 
         // congestion history, one list per (port, class)
         int           history_cycle [PAIRS][$];
@@ -644,6 +645,7 @@ package iport_model;
             xbar_words = 0;
             requests_seen = 0;
             reset_fall_cycle = -100;
+            queue_settled_cycle = -1;
             core_in_reset = 1'b1;
             for (int v = 0; v < MAX_VCS; v++) begin
                 credits[v] = 0;
@@ -1099,11 +1101,13 @@ package iport_model;
         // Values a decision may have used: those at the header's arrival, and each state after a
         // later write that arrived before the request, since such a decision may see either. A
         // header that may have skipped the route queue can also have kept its offsets from a
-        // SELF that was written while it waited.
+        // SELF that was written while it waited. Once the route queue has settled, a write can
+        // only reach the headers sent before that which skipped the queue.
         function void candidate_views(packet_record packet, int last_cycle, ref route_view views [$]);
             route_view current_view;
             int first;
             int skip_possible;
+            bit settled;
             skip_possible = -1;
             views.delete();
             if (packet.view == null)
@@ -1140,13 +1144,15 @@ package iport_model;
                 end else begin
                     relevant = 1'b0;
                 end
+                settled = packet.send_cycle < queue_settled_cycle && state.change_cycle[index] >= queue_settled_cycle;
                 if (relevant) begin
-                    views.push_back(next_view);
+                    if (!settled)
+                        views.push_back(next_view);
                     current_view = next_view;
                 end
 
                 // SELF changed while the header waited: it may have skipped the queue
-                if (next_view.self_coord != packet.view.self_coord) begin
+                if (next_view.self_coord != packet.view.self_coord || settled && relevant) begin
                     if (skip_possible < 0)
                         skip_possible = may_have_skipped(packet);
                     if (skip_possible == 1)

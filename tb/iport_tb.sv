@@ -3604,6 +3604,218 @@ module iport_tb;
             wait_quiet(5000);
         endtask
 
+        // SELF WRITTEN WHILE SKIPPED HEADERS WAIT
+        // With adaptive routing on and grants held, single-word bursts on every VC overfill the
+        // route queue. The queue then drains, but a skipped header with four older packets of its
+        // VC unrequested keeps waiting for its lookup, and SELF is written in all three dimensions
+        // while it does. Each burst header is aligned with the old SELF, or one to four ahead of it
+        // in dimension 0 alone. The entries of these destinations hold no deroute candidate, and
+        // the four entries that the new SELF gives the same offsets hold offsets 5 to 8, whose
+        // ports stand at level 0 against 15 on the minimal ones. A header decided before the write
+        // takes its minimal port, a skipped one decided after it a deroute, and the offsets from the
+        // new SELF would lead to neither. Packets sent after the write are addressed from the new
+        // SELF, and the reply to the write must take offset 8 in dimension 0. The old SELF is 4 or
+        // 12 in dimension 0, so that a lookup that left SELF out of the table address would find no
+        // candidate either.
+        localparam int SELF_MOVE0 = 8;
+        localparam int SELF_MOVE1 = 5;
+        localparam int SELF_MOVE2 = 3;
+        localparam int SKIPPED_SELF_PARTITION = 6;
+        localparam logic [14:0] SKIPPED_SELF_MASK = 15'b000_0000_1111_0000;   // offsets 5 to 8
+
+        function automatic logic [31:0] skipped_self_header(logic [11:0] own, bit aligned);
+            int ahead;
+            int terminal;
+            int kind;
+            int hops;
+            int user;
+            ahead = aligned ? 0 : generator.range(1, 4);
+            terminal = generator.range(0, 18);
+            kind = generator.chance(50) ? 0 : 3;
+            hops = generator.range(0, 3);
+            user = generator.range(0, 7);
+            return make_header((int'(own[3:0]) + ahead) & 15, int'(own[7:4]), int'(own[11:8]), terminal, 0,
+                               SKIPPED_SELF_PARTITION, kind, hops, user);
+        endfunction
+
+        // Burst headers that surely skipped the route queue and still wait at the write. Of the
+        // headers that reach the pins within W cycles, at most W / 2 + 2 are decided when the last
+        // arrives, and at most R - 1 of the rest are queued. With grants held, only the four
+        // packets of a VC after its requested ones can start a skipped lookup later on.
+        function automatic int skipped_waiting(packet_record burst [$]);
+            int arrivals [$];
+            int best;
+            foreach (burst[index])
+                arrivals.push_back(burst[index].send_cycle);
+            arrivals.sort();
+            best = 0;
+            for (int start = 0; start < arrivals.size(); start++)
+                for (int stop = start; stop < arrivals.size(); stop++) begin
+                    int bound;
+                    bound = (stop - start + 1) - ((arrivals[stop] - arrivals[start] + 1) / 2 + 2) - (board.region - 1);
+                    if (bound > best)
+                        best = bound;
+                end
+            for (int v = 0; v < board.num_vcs; v++) begin
+                int sent;
+                int free;
+                sent = 0;
+                foreach (burst[index])
+                    if (burst[index].vc == v)
+                        sent++;
+                free = sent - board.requests[v].size();
+                best -= (free > 4) ? 4 : (free < 0 ? 0 : free);
+            end
+            return (best > 0) ? best : 0;
+        endfunction
+
+        task automatic run_skipped_self();
+            string name;
+            int mismatches;
+            int count;
+            int waiting;
+            int write_cycle;
+            int first_send;
+            int last_send;
+            int minimal;
+            int derouted;
+            int terminal;
+            int later_checked;
+            logic [11:0] old_self;
+            logic [11:0] new_self;
+            packet_record burst [$];
+            packet_record later [$];
+            packet_record request;
+            name = "SELF written while skipped headers wait";
+            mismatches = board.errors;
+            grant_mode = GRANT_PROMPT;
+            grant_latency = 3;
+            wait_quiet(8000);
+
+            // registers, tables and levels
+            old_self = 12'(generator.next());
+            old_self[3:0] = generator.chance(50) ? 4'd4 : 4'd12;
+            new_self[3:0] = old_self[3:0] + 4'(SELF_MOVE0);
+            new_self[7:4] = old_self[7:4] + 4'(SELF_MOVE1);
+            new_self[11:8] = old_self[11:8] + 4'(SELF_MOVE2);
+            set_register(2, 32'd0);
+            set_register(0, {20'(generator.next()), old_self});
+            set_register(1, 32'd0);
+            for (int d = 0; d < 3; d++)
+                for (int coordinate_value = 0; coordinate_value < 16; coordinate_value++) begin
+                    logic [31:0] entry;
+                    entry = generator.next();
+                    entry[18:0] = '0;
+                    if (d == 0 && ((coordinate_value - int'(new_self[3:0])) & 15) inside {[1:4]})
+                        entry[14:0] = SKIPPED_SELF_MASK;
+                    config_any_vc(1'b1, d, SKIPPED_SELF_PARTITION * 16 + coordinate_value, entry, 1'b0);
+                end
+            for (int p = 0; p < PORTS; p++)
+                port_levels[p] = {4{4'd8}};
+            for (int k = 1; k <= 8; k++)
+                port_levels[network_port(0, k)] = (k <= 4) ? {4{4'd15}} : '0;
+            bus_mode = BUS_REFRESH;
+            wait_cycles(PORTS);
+            wait_quiet(5000);
+            set_register(2, 32'd1);
+            wait_quiet(5000);
+            wait_credits_settled(2000);
+            $display("NOTE: %s started in cycle %0d, SELF %h", name, cycle, old_self);
+
+            // burst under held grants, R - 4 packets a VC, leaving three credits each
+            grant_mode = GRANT_HOLD;
+            script_stalls = 0;
+            count = board.region - 4;
+            for (int index = 0; index < count; index++)
+                for (int v = 0; v < board.num_vcs; v++) begin
+                    burst.push_back(data_packet(v, skipped_self_header(old_self, generator.chance(20)), 1));
+                    queue_packet(burst[$]);
+                    link_script.push_back(v);
+                end
+            script_only = 1'b1;
+            wait_script_done(4000);
+            script_only = 1'b0;
+            if (script_stalls != 0)
+                board.fail($sformatf("%s: %0d link cycles of the burst held for credits", name, script_stalls));
+            first_send = burst[0].send_cycle;
+            last_send = burst[$].send_cycle;
+
+            // Every queued header is decided within the progress bound, so after it the write can
+            // only reach headers that skipped the queue.
+            wait_cycles(progress_bound() + PROGRESS_ARRIVAL);
+            board.queue_settled_cycle = cycle;
+
+            // write of SELF through the port
+            request = config_packet(0, 1'b1, 3, 0, {20'(generator.next()), new_self},
+                                    make_header(int'(old_self[3:0]), int'(old_self[7:4]), int'(old_self[11:8]),
+                                                generator.range(0, 18), 0, SKIPPED_SELF_PARTITION, 0, 0),
+                                    '0, generator.range(0, 3));
+            queue_packet(request);
+            while (request.words_sent == 0)
+                @(core_tick);
+            write_cycle = cycle;
+            waiting = skipped_waiting(burst);
+            $display("NOTE: %s: SELF %h to %h in cycle %0d with CONTROL.adaptive %0d, burst of %0d headers sent in cycles %0d to %0d, at least %0d skipped headers waiting",
+                     name, old_self, new_self, write_cycle, board.state.adaptive, burst.size(), first_send, last_send,
+                     waiting);
+            if (!board.state.adaptive)
+                board.fail($sformatf("%s: CONTROL.adaptive is 0 at the write", name));
+            if (waiting < 1)
+                board.fail($sformatf("%s: no skipped header surely waits at the write, so the case went untested", name));
+
+            // later packets from the new SELF, then the drain
+            for (int index = 0; index < 2; index++)
+                for (int v = 0; v < board.num_vcs; v++) begin
+                    later.push_back(data_packet(v, skipped_self_header(new_self, generator.chance(20)), 1));
+                    queue_packet(later[$]);
+                end
+            wait_script_done(2000);
+            wait_cycles(40);
+            grant_mode = GRANT_PROMPT;
+            wait_quiet(8000);
+
+            // ports against the rules
+            minimal = 0;
+            derouted = 0;
+            terminal = 0;
+            foreach (burst[index]) begin
+                logic [31:0] header;
+                int ahead;
+                header = burst[index].route_header;
+                ahead = minimal_offset(header, old_self, 0);
+                if (ahead == 0 && burst[index].port == FIRST_TERMINAL_PORT + terminal_of(header))
+                    terminal++;
+                else if (ahead != 0 && burst[index].port == network_port(0, ahead))
+                    minimal++;
+                else if (ahead != 0 && burst[index].port >= network_port(0, 5) && burst[index].port <= network_port(0, 8))
+                    derouted++;
+                else
+                    board.fail($sformatf("%s: packet %0d (VC %0d, header %h, sent in cycle %0d) left on port %0d, which its offsets from SELF %h at arrival do not give",
+                                         name, burst[index].id, burst[index].vc, header, burst[index].send_cycle,
+                                         burst[index].port, old_self));
+            end
+            later_checked = 0;
+            foreach (later[index]) begin
+                logic [31:0] header;
+                header = later[index].route_header;
+                if (minimal_offset(header, new_self, 0) == 0 ? later[index].port == FIRST_TERMINAL_PORT + terminal_of(header)
+                    : later[index].port >= network_port(0, 5) && later[index].port <= network_port(0, 8))
+                    later_checked++;
+                else
+                    board.fail($sformatf("%s: packet %0d (VC %0d, header %h) sent after the write left on port %0d, not as SELF %h gives",
+                                         name, later[index].id, later[index].vc, header, later[index].port, new_self));
+            end
+            if (request.port != network_port(0, SELF_MOVE0))
+                board.fail($sformatf("%s: reply to the write left on port %0d, not on port %0d from SELF %h", name, request.port,
+                                     network_port(0, SELF_MOVE0), new_self));
+            if (derouted < waiting)
+                board.fail($sformatf("%s: %0d burst headers derouted, but at least %0d skipped headers waited at the write",
+                                     name, derouted, waiting));
+            $display("NOTE: %s: at least %0d skipped headers waiting at the write, %0d burst packets checked (%0d minimal as decided before it, %0d derouted from the entries of the new SELF, %0d terminal), %0d later packets and the reply checked, %0d mismatches",
+                     name, waiting, minimal + derouted + terminal, minimal, derouted, terminal, later_checked,
+                     board.errors - mismatches);
+        endtask
+
         // Assert the receive reset between clock edges, for more than four cycles of both clocks.
         task automatic pulse_rx_reset(real length);
             #(0.41);
@@ -3936,6 +4148,7 @@ module iport_tb;
             "config": begin
                 steps.run_config();
                 steps.run_invalid();
+                steps.run_skipped_self();
             end
             "resets": begin
                 steps.run_rx_reset();
