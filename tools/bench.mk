@@ -114,3 +114,9 @@ bench-overflow-all-vcs:
     else \
         echo "FAIL bench-overflow-all-vcs"; grep -v 'warning:' $$log | grep -m 5 -iE '^MISMATCH|error|assert|BENCH FAIL'; exit 1; \
     fi
+
+# ONE RUN OF ANOTHER BENCH TOP
+# $(1) is the file list, $(2) the bench top and $(3) the plusargs; the
+# output goes to standard output.
+bench_top_run = $(SIM) sim -f $(1) --top $(2) --timescale 1ns/1ps --seed 1 \
+    --threads $(BENCH_THREADS) --build-threads $(BENCH_THREADS) $(3) +period_ns=$(BENCH_PERIOD)
