@@ -3422,7 +3422,15 @@ module iport_tb;
             link_in_order = 1'b1;
             config_access(1, 1'b1, 3, 0, 32'h0000_0456, 1'b0);
             route_case("SELF written just before", 2, make_header(6, 5, 4, 7, 0, 0, 0, 0), 45 + 7, 1'b0);
-            config_access(1, 1'b1, 3, 0, 32'h0000_0000, 1'b0);
+            // The reply to this write takes port 5 just ahead of the header, and its reservation still
+            // stands at the header's decision. Hop count 2 puts that reservation in class 2, so the
+            // header, in class 0, still finds port 5 the cheapest.
+            begin
+                packet_record packet;
+                packet = config_packet(1, 1'b1, 3, 0, 32'h0000_0000, self_header(generator.range(0, 18)));
+                packet.data[0][28:26] = 3'd2;
+                queue_packet(packet);
+            end
             route_case("SELF written back", 2, make_header(6, 5, 4, 7, 0, 0, 0, 0), 5, 1'b0);
             set_level(5, 2, 9);
             set_level(9, 2, 0);
