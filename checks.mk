@@ -19,7 +19,7 @@ MEMORY_MODELS    := views/sram2p_256x64.v views/sram2p_256x32.v views/fakeram7_2
 include tools/checks_sim.mk
 
 CHECK_TARGETS := check-scan-shift check-unknown-outputs check-slvt-share check-grid-share \
-                 check-gds-layers check-clocks check-hold-buffers
+                 check-gds-layers check-clocks check-hold-buffers check-spares
 
 .PHONY: checks checks-test $(CHECK_TARGETS) $(addsuffix -test,$(CHECK_TARGETS))
 
@@ -254,11 +254,35 @@ check-hold-buffers-test: scripts/hold_buffers.py $(HOLD_CASE)
 	    $(HOLD_TEST)/by_order.log
 	@echo "$@: the check failed on too many hold buffers and on both netlists it cannot parse, as it must"
 
+# SPARE CELLS
+# SPARE_USED names a file that lists the spares a metal-only change has
+# taken into use, one a line.
+SPARE_USED ?=
+
+check-spares: $(CHECK_FINAL_DB) scripts/check_spares.tcl flow/settings.tcl flow/lib.tcl
+	$(call check_db_run,scripts/check_spares.tcl,CHECK_DB=$(CHECK_FINAL_DB) SPARE_USED=$(SPARE_USED),$(CHECKS_BUILD)/spares/check.log)
+
+# Every spare cluster that lies in the northern third of the core removed,
+# which leaves the route tables and the credit bus registers far from any
+# spare.
+SPARES_TEST := $(CHECKS_BUILD)/spares_test
+
+check-spares-test: $(CHECK_FINAL_DB) scripts/check_spares.tcl flow/settings.tcl flow/lib.tcl \
+                   tests/cases/spares_region_removed.tcl
+	mkdir -p $(SPARES_TEST)
+	CHECK_DB=$(CHECK_FINAL_DB) CHECK_OUTPUT=$(SPARES_TEST)/region_removed.odb \
+	    $(PNR) -no_init -exit -threads $(CHECK_THREADS) tests/cases/spares_region_removed.tcl > $(SPARES_TEST)/remove.log 2>&1 \
+	    || { tail -n 20 $(SPARES_TEST)/remove.log; exit 1; }
+	grep '^removed ' $(SPARES_TEST)/remove.log
+	! ( $(call check_db_run,scripts/check_spares.tcl,CHECK_DB=$(SPARES_TEST)/region_removed.odb SPARE_USED=,$(SPARES_TEST)/check.log) )
+	grep -q '^FAIL spare distance ' $(SPARES_TEST)/check.log
+	@echo "$@: the check failed on the spares missing from the northern third, as it must"
+
 # PLANTED FAULTS
 # The sign-off faults check plants each of these in a copy of the project
 # and its build, then runs the check on the damaged file, which make must
 # not rebuild (make -o). Each overwrites the file that its check reads.
-.PHONY: fault-slvt-swap fault-grid-straps fault-gds-m8 fault-floorplan
+.PHONY: fault-slvt-swap fault-grid-straps fault-gds-m8 fault-floorplan fault-spares
 
 fault-slvt-swap:
 	CHECK_DB=$(CHECK_FINAL_DB) CHECK_OUTPUT=$(CHECK_FINAL_DB) \
@@ -271,6 +295,10 @@ fault-grid-straps:
 fault-gds-m8:
 	$(CHECK_PYTHON) tests/cases/gds_with_m8.py $(CHECK_GDS)
 
+fault-spares:
+	CHECK_DB=$(CHECK_FINAL_DB) CHECK_OUTPUT=$(CHECK_FINAL_DB) \
+	    $(PNR) -no_init -exit -threads $(CHECK_THREADS) tests/cases/spares_region_removed.tcl
+
 # The floorplan faults, read with the settings that ask for a square core
 # and M8, replace the placed database.
 fault-floorplan:
@@ -278,3 +306,4 @@ fault-floorplan:
 	$(call flow_run,tests/cases/floorplan_faults.tcl,$(FLOW_BUILD)/place.odb)
 	cp $(FLOW_BUILD)/check_test/faulty.odb $(FLOW_BUILD)/place.odb
 	sed -n '/^# A square core/,$$p' tests/cases/floorplan_settings.tcl >> flow/settings.tcl
+

@@ -16,7 +16,7 @@ PARENT_CORNERS   := SS FF
 # both. That leaves a few ps, so 10 ps is allowed.
 INTERFACE_TOLERANCE := 10
 
-.PHONY: pin-table check-views check-views-test check-parent-timing check-parent-timing-test handoff-checks
+.PHONY: pin-table spare-table check-views check-views-test check-parent-timing check-parent-timing-test handoff-checks
 
 # SHIFT MODE CONSTRAINTS
 # The timing models are written in functional mode. The shift mode's
@@ -31,6 +31,12 @@ $(HANDOFF_DIR)/iport_shift.sdc: constraints/shift.sdc $(HANDOFF_DIR)/iport.lef
 pin-table: $(VIEW_LEF) scripts/pin_table.py scripts/lef_pins.py
 	python3 scripts/pin_table.py $(VIEW_LEF) iport > doc/pins.rst.new
 	mv doc/pins.rst.new doc/pins.rst
+
+# SPARE TABLE
+# The spare clusters of this build's routed DEF, for the integration notes.
+spare-table: $(FLOW_BUILD)/eco.def scripts/spare_table.py
+	python3 scripts/spare_table.py $(FLOW_BUILD)/eco.def spare_ $(PLATFORM_DIR)/cells.lef > doc/spares.rst.new
+	mv doc/spares.rst.new doc/spares.rst
 
 # VIEWS AGAINST EACH OTHER
 check-views: $(VIEW_LEF) $(VIEW_GDS) $(VIEW_NETLIST) scripts/check_views.py scripts/lef_pins.py

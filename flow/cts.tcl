@@ -103,7 +103,7 @@ foreach {clock_pin clock_net} $memory_clocks {
 # cut into the domain's chains, of equal length.
 set flops_by_domain [dict create]
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SI] ne "NULL" && [is_register $inst]} {
+    if {[$inst findITerm SI] ne "NULL" && [is_register $inst] && ![is_spare $inst]} {
         dict lappend flops_by_domain [register_domain $inst] $inst
     }
 }

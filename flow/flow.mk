@@ -40,10 +40,11 @@ gds_merge = mkdir -p $(FLOW_BUILD)/logs && set -o pipefail && \
 # A stage writes its DEF, netlist and SPEF beside its database. Their rules
 # run a recipe, so that make reads their new dates and the GDS merge and the
 # later checks follow them.
-.PHONY: floorplan global-place place cts route final gds eco handoff check-floorplan check-floorplan-test
+.PHONY: floorplan global-place spares place cts route final gds eco handoff check-floorplan check-floorplan-test
 
 floorplan: $(FLOW_BUILD)/scan.odb
 global-place: $(FLOW_BUILD)/stitch.odb
+spares: $(FLOW_BUILD)/spares.odb
 place: $(FLOW_BUILD)/place.odb
 cts: $(FLOW_BUILD)/cts.odb
 route: $(FLOW_BUILD)/route.odb
@@ -72,8 +73,13 @@ $(FLOW_BUILD)/scan.odb: flow/scan_swap.tcl $(FLOW_BUILD)/pins.odb $(FLOW_COMMON)
 $(FLOW_BUILD)/stitch.odb: flow/scan_stitch.tcl $(FLOW_BUILD)/scan.odb $(FLOW_COMMON)
 	$(call flow_run,$<,$(FLOW_BUILD)/scan.odb)
 
-$(FLOW_BUILD)/place.odb: flow/place.tcl $(FLOW_BUILD)/stitch.odb $(FLOW_COMMON)
+# Spare cells go in once the logic has its global places, so that their
+# clusters follow the registers, and stay fixed from here on.
+$(FLOW_BUILD)/spares.odb: flow/spares.tcl $(FLOW_BUILD)/stitch.odb $(FLOW_COMMON)
 	$(call flow_run,$<,$(FLOW_BUILD)/stitch.odb)
+
+$(FLOW_BUILD)/place.odb: flow/place.tcl $(FLOW_BUILD)/spares.odb $(FLOW_COMMON)
+	$(call flow_run,$<,$(FLOW_BUILD)/spares.odb)
 
 $(FLOW_BUILD)/place.def $(FLOW_BUILD)/place.v: $(FLOW_BUILD)/place.odb
 	@test -e $@ || { echo "$@ was not written with its database"; exit 1; }
@@ -188,3 +194,4 @@ drop-pictures: scripts/drop_picture.py
 	        --lef $(PLATFORM_DIR)/fakeram7_256x32.lef $(FLOW_MEMORY_LEFS) --label "run $(DROP_LABEL)" \
 	        $(if $(DROP_SCALE),--scale-mv $(DROP_SCALE)) || exit 1; \
 	done
+

@@ -270,6 +270,11 @@ proc register_domain {inst} {
     return [clock_source [$clock_pin getNet]]
 }
 
+proc is_spare {inst} {
+    global spare_prefix
+    return [string match "${spare_prefix}*" [$inst getName]]
+}
+
 proc is_register {inst} {
     set master [$inst getMaster]
     return [expr {[$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ASYNC)} [$master getName]]}]
@@ -322,12 +327,32 @@ proc is_crossing_receiver {inst} {
 # Inputs are not held to an input delay here: the asynchronous resets are
 # bounded by set_max_delay instead, and every path they start still ends at
 # a constrained endpoint.
+# Spare registers have their clock pins tied until a change takes them into
+# use, so they alone may stand unclocked.
 proc check_constraints {} {
-    if {![check_setup -verbose -unconstrained_endpoints -no_output_delay -no_clock -multiple_clock \
+    global spare_prefix
+    if {![check_setup -verbose -unconstrained_endpoints -no_output_delay -multiple_clock \
             -loops -generated_clocks]} {
-        error "the constraints leave endpoints, outputs or registers untimed (check_setup)"
+        error "the constraints leave endpoints or outputs untimed (check_setup)"
     }
-    puts "check_constraints: every endpoint is constrained"
+    utl::teeStringBegin
+    set clocked [check_setup -verbose -no_clock]
+    set report [utl::teeStringEnd]
+    set spares 0
+    foreach line [split $report "\n"] {
+        set line [string trim $line]
+        if {$line eq "" || [regexp {^Warning: There are \d+ unclocked register/latch pins\.$} $line]} {
+            continue
+        }
+        if {![string match "${spare_prefix}*" $line]} {
+            error "register pin $line is unclocked"
+        }
+        incr spares
+    }
+    if {!$clocked && !$spares} {
+        error "check_setup found unclocked registers that it did not list"
+    }
+    puts "check_constraints: every endpoint is constrained, $spares spare register clock pins tied"
 }
 
 # A track counts as taken where a minimum-width wire on it would break the

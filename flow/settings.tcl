@@ -111,3 +111,38 @@ set eco_hold_margin 5.0             ;# ps, sign-off takes each corner's own refe
 
 # FILL
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# SPARE CELLS
+# One cluster's cells, and the cells that tie their inputs. The derivation
+# is in the plan's section Spare cells.
+set spare_prefix spare_
+set spare_cluster_cells {
+    INVx1_ASAP7_75t_R       2
+    BUFx2_ASAP7_75t_R       1
+    NAND2xp33_ASAP7_75t_R   1
+    NOR2xp33_ASAP7_75t_R    1
+    AND2x2_ASAP7_75t_R      1
+    OR2x2_ASAP7_75t_R       1
+    XNOR2xp5_ASAP7_75t_R    1
+    OAI22xp33_ASAP7_75t_R   1
+    AOI21xp33_ASAP7_75t_R   1
+    OAI21xp33_ASAP7_75t_R   1
+    AO22x1_ASAP7_75t_R      1
+    SDFHx1_ASAP7_75t_L      1
+    DFFASRHQNx1_ASAP7_75t_L 1
+    ICGx1_ASAP7_75t_L       1
+}
+set spare_tie_low TIELOx1_ASAP7_75t_L
+set spare_tie_high TIEHIx1_ASAP7_75t_L
+set spare_tie_low_count 1             ;# 36 inputs
+set spare_high_pins {SETN RESETN}     ;# held inactive, so a used register leaves reset by its own pin
+set spare_cluster_rows 3
+set spare_base_clusters 24            ;# spread over all registers of the logic
+set spare_fix_clusters 10             ;# added over the units where fixes are likeliest
+set spare_fix_units {u_route.* u_buffer.u_request.* u_buffer.u_lookahead.* u_buffer.u_skip.* u_decode.*}
+set spare_port_clearance 2.0          ;# um from a register at a port
+set spare_channel_depth 4.0           ;# um of a memory's pin channel kept clear
+set spare_macro_clearance 3.0         ;# um from a memory, pin channels aside
+set spare_candidate_pitch 1.08        ;# um between candidate cluster corners
+set spare_distance_limit 35.0         ;# um from any register of the logic to the nearest spare of each type, routed
+set spare_fix_distance_limit 28.0     ;# um, the same over the registers of the fix units

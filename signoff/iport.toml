@@ -62,9 +62,13 @@ reason = "the length is counted only for a packet not yet requested, which canno
 # on the scan chains count 64 times over. The block keeps 2.5% of each rail
 # for its own drop, which leaves 0.5% between the switch's supply and the
 # block's pins.
+# The base layers hold 578 spare cells (34 clusters of 17, the plan's
+# section Spare cells), so that a later fix can change metal only. They are
+# placed cells too, and the goal rises by exactly that many: the logic,
+# repair and hold buffers keep the 56,000 of the release before.
 [[goal]]
 figure = "placed_cells"
-max = 56000
+max = 56578
 
 [[goal]]
 figure = "ir_drop_pct"
@@ -154,3 +158,10 @@ build = "make fault-floorplan"
 command = "make -o build/flow/place.odb -o build/flow/floorplan.odb check-floorplan"
 says = "FAIL data memory column"
 needs = ["build/flow/place.odb", "build/flow/floorplan.odb"]
+
+[[fault]]
+name = "spares_region_removed"
+build = "make fault-spares"
+command = "make -o build/flow/eco.odb check-spares"
+says = "FAIL spare distance"
+needs = ["build/flow/eco.odb"]
