@@ -685,3 +685,81 @@ Clocking the input registers one stage early was tried as well. It saved
 about 60 hold buffers, but hung those registers on nets above the leaves
 with up to 55 loads, where the credit bus registers saw 95 ps of clock slew
 at TT against the limit of 60 ps, so it was not kept.
+
+Spare cells
+-----------
+
+The switch places this block 64 times, so once its masks are made a fix to
+the block may change metal only. The base layers therefore hold spare cells,
+placed by the flow's spares stage (``flow/spares.tcl``, database
+``spares.odb``) after the first global placement, fixed from then on, and
+named ``spare_cNN_TYPE_K`` (cluster, cell type, index). The settings' section
+SPARE CELLS holds every number below.
+
+Mix. A late fix in this RTL is most likely in control logic: a qualifier on
+an enable, a compare, a mux of state, a registered flag. Synthesized, such a
+cone is made of the netlist's own commonest cells (release 1.2's routed
+netlist, commit b4e36f0: OAI22xp33 6,871, INVx1 3,327, NOR2xp33 3,043,
+AND2x2 1,198, NOR2x1 1,166, BUFx3 1,090, BUFx2 1,067, AOI21xp33 929,
+NAND2xp33 853; XNOR2 and XOR2 580 for compares) and of one register. Each
+cluster therefore holds:
+
+==================== ===== ==========================================================
+cell                 count for
+==================== ===== ==========================================================
+INVx1                2     inversions, and the select of a mux
+BUFx2                1     a long new net, and hold or slew repair in a change
+NAND2xp33, NOR2xp33  1, 1  two-input logic of either polarity
+AND2x2, OR2x2        1, 1  qualifiers on enables, a synchronous reset in front of D
+XNOR2xp5             1     a bit of a compare
+OAI22xp33            1     the netlist's commonest cell, the inverted 2:1 mux
+AOI21xp33, OAI21xp33 1, 1  and-or terms
+AO22x1               1     a 2:1 mux with an inverter on the select; the kit has no mux cell
+SDFHx1 (LVT)         1     the design's register, without reset (the logic resets synchronously)
+DFFASRHQNx1 (LVT)    1     a register with asynchronous reset, as in the reset synchronizers
+ICGx1 (LVT)          1     a clock gate, for a fix that adds an enabled register group
+TIELOx1, TIEHIx1     1, 1  the ties of the cluster's inputs
+==================== ===== ==========================================================
+
+That is 15 cells a cluster and two ties. A fix of two to five gates and a
+register comes from one cluster, a larger one from the two or three nearest.
+
+Count. 34 clusters of 17 cells, 578 cells in all, of which 510 can take
+logic: 1.03% of release 1.2's 55,850 placed cells. The goal on placed cells
+rises by the same 578 (sign-off configuration, goals).
+
+Ties. The set and reset pins of the asynchronous register go to the
+cluster's TIEHI, so that a register taken into use leaves reset by its own
+pin; every other input, clock, scan and enable pins included, goes to its
+TIELO (36 inputs). No output drives a net. The spare registers are therefore
+on no scan chain and load no clock tree; the flow's constraint check allows
+their tied clock pins, by the prefix, and nothing else unclocked. The spares
+and their tie nets are do-not-touch, so that no repair sizes, buffers or
+removes them.
+
+Where. Clusters stay 3 um clear of every memory, out of the first 4 um of
+each memory's pin channel, where the memory pins' wires fan out, and 2 um
+clear of each of the 615 registers at a port, so that they move no port
+register and lengthen no wire of the port budgets. The first 24 clusters are
+spread over all 14,663 registers of the logic: each goes, farthest first, to
+the free place nearest the register farthest from every cluster so far, and
+then, ten rounds, to the place nearest the Manhattan centre of the registers
+nearest to it. Ten more go the same way over the 7,394 registers of the units
+where fixes are likeliest: the route unit, request control, the look-ahead,
+the skipped-header lookup and header decode. The spares stage found the
+farthest register of the logic 27.6 um from a cluster and the farthest of
+those units 23.9 um. The logic still moves after that stage: the
+legalizer and the repairs push registers by the die's south-west corner up
+to 10 um further out, into the corner where no cluster may stand. On the
+routed database of the release 1.3 flow the farthest register is 32.7 um
+from a spare of each type and the farthest of the units 25.9 um. The bounds
+that ``make check-spares`` holds on the routed database are therefore
+35 um and 28 um. A 35 um wire has about 1.1 kOhm and 6 fF by the flow's
+signal wire figures (32 Ohm and 0.17 fF a um), so a weak spare gate spends
+some 20 to 30 ps of the slow corner on each such wire, there and back. That
+is an estimate and not a timed path; a change that cannot spare it takes a
+spare buffer as well, and the rehearsal's timed paths are in its run record.
+
+Change. ``make metal-eco`` maps a change file's gates and registers onto the
+nearest free spares of their types and routes only the nets whose pins
+change (section Metal-only change of the integration notes).
