@@ -321,10 +321,12 @@ proc scan_outputs_reached {net {depth 0}} {
     return [lsearch -all -inline -glob $reached scan_out*]
 }
 
+# Spare registers have scan pins but stay off the chains until a change
+# takes them into use.
 check "eight chains split by domain" {
     set scan_flops {}
     foreach inst [$block getInsts] {
-        if {[$inst findITerm SI] ne "NULL" && [is_register $inst]} {
+        if {[$inst findITerm SI] ne "NULL" && [is_register $inst] && ![is_spare $inst]} {
             lappend scan_flops $inst
         }
     }

@@ -4,6 +4,7 @@ import sys
 CHAIN_COUNT = 8
 CLOCK_PORTS = ("clk", "rx_clk")
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN"}
+SPARE_PREFIX = "spare_"  # spare registers stay off the chains until a change uses them
 TOKEN = re.compile(r"\\(\S+)|([A-Za-z_][A-Za-z0-9_$]*)|(\d+'[bBhHdD][0-9a-fA-FxXzZ_]+)|(\d+)|(\S)")
 
 
@@ -92,7 +93,10 @@ def main():
     # Each chain is traced back from its scan output through the SI pins,
     # across buffers and inverters. Every scan flop inverts, and so does
     # every inverter on the way.
-    scan_flops = {name for name, (master, _pins) in instances.items() if kind(master) == "scan"}
+    scan_flops = {name for name, (master, _pins) in instances.items()
+                  if kind(master) == "scan" and not name.startswith(SPARE_PREFIX)}
+    spares = sum(1 for name, (master, _pins) in instances.items()
+                 if kind(master) == "scan" and name.startswith(SPARE_PREFIX))
     on_chain = set()
     lengths = []
     inverts = []
@@ -128,7 +132,7 @@ def main():
             failures += 1
 
     verdict = "PASS" if len(on_chain) == len(scan_flops) else "FAIL"
-    print(f"{verdict} trace scan flops on chains: {len(on_chain)} of {len(scan_flops)}")
+    print(f"{verdict} trace scan flops on chains: {len(on_chain)} of {len(scan_flops)}, {spares} spare registers left out")
     failures += verdict == "FAIL"
 
     # LENGTHS FOR THE TESTBENCH
