@@ -31,6 +31,29 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$e
 # inputs, which need 55 ps of hold with the derate, and gives the read data
 # that time back. Only buffers are climbed, since an inverter would turn the
 # edge over.
+#
+# A memory's clock pin and its wire load the net above the leaf, and with
+# it every leaf below. Three route tables on one such net slowed a leaf of
+# the credit bus registers by 35 ps and broke the port skew, so each net
+# takes one memory at most. Keeping the memories off every net above a port
+# register's leaf as well put them later in the tree and cost some 370 hold
+# buffers more (runs/spares-1.rst).
+proc memory_clock_parent {net} {
+    global memory_clock_advance
+    for {set level 0} {$level < $memory_clock_advance} {incr level} {
+        set buffer [[net_driver $net] getInst]
+        if {![is_buffer $buffer] || ![string match BUF* [[$buffer getMaster] getName]]} {
+            break
+        }
+        foreach iterm [$buffer getITerms] {
+            if {[$iterm isInputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+    }
+    return [list $net $level]
+}
+set memory_parents_taken [dict create]
 foreach {clock_pin clock_net} $memory_clocks {
     lassign [buffer_tree $clock_net] nets
     lassign [$clock_pin getAvgXY] found pin_x pin_y
@@ -47,6 +70,10 @@ foreach {clock_pin clock_net} $memory_clocks {
         if {!$leaf || $driver eq "NULL"} {
             continue
         }
+        set parent [lindex [memory_clock_parent $net] 0]
+        if {[dict exists $memory_parents_taken $parent]} {
+            continue
+        }
         lassign [$driver getAvgXY] found x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$nearest eq "" || $distance < $best} {
@@ -57,17 +84,8 @@ foreach {clock_pin clock_net} $memory_clocks {
     if {$nearest eq ""} {
         error "no leaf of [$clock_net getName] for [[$clock_pin getInst] getName]"
     }
-    for {set level 0} {$level < $memory_clock_advance} {incr level} {
-        set buffer [[net_driver $nearest] getInst]
-        if {![is_buffer $buffer] || ![string match BUF* [[$buffer getMaster] getName]]} {
-            break
-        }
-        foreach iterm [$buffer getITerms] {
-            if {[$iterm isInputSignal]} {
-                set nearest [$iterm getNet]
-            }
-        }
-    }
+    lassign [memory_clock_parent $nearest] nearest level
+    dict set memory_parents_taken $nearest 1
     $clock_pin connect $nearest
     puts [format "memory %-52s on %-24s %d levels above the leaves" [[$clock_pin getInst] getName] \
         [$nearest getName] $level]
