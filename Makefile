@@ -15,6 +15,7 @@ include flow/flow.mk
 -include model/model.mk
 include checks.mk
 include handoff.mk
+-include rehearsal/rehearsal.mk
 
 .PHONY: all platform views test bench early signoff clean
 

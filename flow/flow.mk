@@ -195,3 +195,28 @@ drop-pictures: scripts/drop_picture.py
 	        $(if $(DROP_SCALE),--scale-mv $(DROP_SCALE)) || exit 1; \
 	done
 
+# METAL-ONLY CHANGE
+# Maps the change file's gates and registers onto free spare cells of the
+# routed database and routes only the nets whose pins change. Its outputs
+# stand beside each other in a folder of their own, for a sign-off
+# configuration of the change.
+METAL_ECO_CHANGE ?= rehearsal/change.eco
+METAL_ECO_BUILD  ?= $(BUILD)/rehearsal/flow
+
+.PHONY: metal-eco
+
+metal-eco: $(METAL_ECO_BUILD)/eco.gds
+
+$(METAL_ECO_BUILD)/eco.odb: flow/metal_eco.tcl $(METAL_ECO_CHANGE) $(FLOW_BUILD)/eco.odb $(FLOW_COMMON)
+	mkdir -p $(METAL_ECO_BUILD)/logs && set -o pipefail && \
+	$(FLOW_ENV) FLOW_BUILD=$(METAL_ECO_BUILD) STAGE_INPUT=$(FLOW_BUILD)/eco.odb ECO_CHANGE=$(METAL_ECO_CHANGE) \
+	    $(PNR) -no_init -exit -threads $(FLOW_THREADS) $< 2>&1 | tee $(METAL_ECO_BUILD)/logs/metal_eco.log
+
+$(METAL_ECO_BUILD)/eco.def $(METAL_ECO_BUILD)/eco.v: $(METAL_ECO_BUILD)/eco.odb
+	@test -e $@ || { echo "$@ was not written with its database"; exit 1; }
+
+$(METAL_ECO_BUILD)/eco.gds: flow/gds.py $(METAL_ECO_BUILD)/eco.def $(FLOW_PLATFORM) $(FLOW_MEMORY_LEFS)
+	set -o pipefail && \
+	klayout -zz -r flow/gds.py -rd def_file=$(METAL_ECO_BUILD)/eco.def -rd gds_file=$@ -rd tech_file=$(PLATFORM_DIR)/asap7.lyt \
+	    -rd lef_files="$(FLOW_LEFS)" -rd cell_gds="$(FLOW_CELL_GDS)" -rd black_boxes="$(FLOW_BLACK_BOXES)" \
+	    2>&1 | tee $(METAL_ECO_BUILD)/logs/eco_gds.log
