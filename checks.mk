@@ -307,3 +307,55 @@ fault-floorplan:
 	cp $(FLOW_BUILD)/check_test/faulty.odb $(FLOW_BUILD)/place.odb
 	sed -n '/^# A square core/,$$p' tests/cases/floorplan_settings.tcl >> flow/settings.tcl
 
+# DRC ON FURTHER SEEDS
+# Sign-off's drc checks a sample of the die's 10 um windows, and each seed
+# draws another sample from the same routed layout. make -j2 THREADS=4 runs
+# two seeds at a time.
+DRC_SEEDS        ?= 11 12 13 14
+DRC_MAIN         ?= $(BUILD)/signoff/iport/drc
+DRC_SEED_REPORTS := $(foreach seed,$(DRC_SEEDS),$(BUILD)/signoff/drc-seed-$(seed)/report.json)
+DRC_WINDOWS      := $(BUILD)/signoff/drc_windows.txt
+
+.PHONY: drc-seeds drc-seeds-test
+
+# A seed whose drc finds a marker ends in SIGNOFF FAIL but keeps its report,
+# so that drc_windows.py prints the marker beside the windows and fails the
+# target. A run that leaves no report fails here. The log stays beside the
+# folder, which every run empties first.
+$(BUILD)/signoff/drc-seed-%/report.json: $(CHECK_GDS)
+	mkdir -p $(@D)
+	start=$$SECONDS; \
+	$(SIGNOFF) run $(CONFIG) --only drc --seed $* -j $(THREADS) --out $(@D) > $(@D).log 2>&1; \
+	status=$$?; \
+	echo "drc seed $*: exit $$status after $$((SECONDS - start)) s" | tee -a $(@D).log; \
+	grep '^SIGNOFF' $(@D).log; \
+	test -f $@
+
+drc-seeds: $(DRC_SEED_REPORTS) scripts/drc_windows.py
+	set -o pipefail; \
+	$(CHECK_PYTHON) scripts/drc_windows.py --def $(FLOW_BUILD)/eco.def main=$(DRC_MAIN) \
+	    $(foreach seed,$(DRC_SEEDS),$(seed)=$(BUILD)/signoff/drc-seed-$(seed)/drc) \
+	| tee $(DRC_WINDOWS)
+
+# Copies of the main folder with a window log cut short, a window above the
+# die, a window spread over it, a drc that could not run and a marker in a
+# judged rule, beside a missing folder and one with no window file.
+DRC_WINDOWS_TEST  := $(CHECKS_BUILD)/drc_windows_test
+DRC_WINDOWS_CASES := missing empty unfinished outside spread error marker
+
+drc-seeds-test: scripts/drc_windows.py tests/cases/drc_window_faults.py
+	mkdir -p $(DRC_WINDOWS_TEST)
+	$(CHECK_PYTHON) tests/cases/drc_window_faults.py $(DRC_MAIN) $(DRC_WINDOWS_TEST)/cases
+	! $(CHECK_PYTHON) scripts/drc_windows.py --def $(FLOW_BUILD)/eco.def \
+	    $(foreach case,$(DRC_WINDOWS_CASES),$(case)=$(DRC_WINDOWS_TEST)/cases/$(case)/drc) \
+	    > $(DRC_WINDOWS_TEST)/check.log 2>&1
+	grep '^FAIL' $(DRC_WINDOWS_TEST)/check.log
+	grep -q '^FAIL drc windows missing: .* is not a folder$$' $(DRC_WINDOWS_TEST)/check.log
+	grep -q '^FAIL drc windows empty: .* holds no window file$$' $(DRC_WINDOWS_TEST)/check.log
+	grep -q "^FAIL drc windows unfinished: window0 did not run to its end" $(DRC_WINDOWS_TEST)/check.log
+	grep -q '^FAIL drc windows outside: .*window1.gds: 1 shape outside the die' $(DRC_WINDOWS_TEST)/check.log
+	grep -q "^FAIL drc windows spread: .*window0.gds: no window of the die's grid holds its shapes" $(DRC_WINDOWS_TEST)/check.log
+	grep -q '^FAIL drc windows error: drc in .* ended as fail: deck.drc stopped early$$' $(DRC_WINDOWS_TEST)/check.log
+	grep -q '^FAIL drc windows marker: 1 marker in M2.W.1$$' $(DRC_WINDOWS_TEST)/check.log
+	grep -q '^  MARKER M2.W.1 30.0 120.0 30.1 120.018$$' $(DRC_WINDOWS_TEST)/check.log
+	@echo "$@: the check failed on each of the seven bad folders, as it must"
