@@ -16,7 +16,7 @@ PARENT_CORNERS   := SS FF
 # both. That leaves a few ps, so 10 ps is allowed.
 INTERFACE_TOLERANCE := 10
 
-.PHONY: pin-table spare-table check-views check-views-test check-parent-timing check-parent-timing-test handoff-checks
+.PHONY: pin-table spare-table layout-picture check-views check-views-test check-parent-timing check-parent-timing-test handoff-checks
 
 # SHIFT MODE CONSTRAINTS
 # The timing models are written in functional mode. The shift mode's
@@ -113,3 +113,12 @@ handoff-checks:
 	done; \
 	echo "$@: $$failed of 4 failed"; \
 	test $$failed -eq 0
+
+# LAYOUT PICTURE
+# The routed layout with M1, M4 and M7 shown and the spare clusters marked
+# in green, for the README and the run records.
+PICTURE_PNG ?= runs/route.png
+
+layout-picture: $(FLOW_BUILD)/eco.def scripts/picture.py scripts/spare_table.py
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FLOW_BUILD)/eco.def PICTURE_PNG=$(PICTURE_PNG) PICTURE_SPARES=spare_ \
+	    klayout -zz -r scripts/picture.py

@@ -1,5 +1,10 @@
 import os
+import sys
+
 import pya
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from spare_table import read_clusters  # noqa: E402
 
 platform = os.environ["PLATFORM_DIR"]
 options = pya.LoadLayoutOptions()
@@ -30,6 +35,23 @@ while not layer.at_end():
         properties.width = 1
     view.set_layer_properties(layer, properties)
     layer.next()
+
+# Spare clusters, drawn 2 um larger than they are so that they show
+spare_prefix = os.environ.get("PICTURE_SPARES", "")
+if spare_prefix:
+    clusters, _die = read_clusters(os.environ["PICTURE_DEF"], spare_prefix, lefdef.lef_files[1:2])
+    layout = view.cellview(0).layout()
+    mark = layout.layer(pya.LayerInfo(1000, 0, "spare clusters"))
+    top = layout.top_cell()
+    for x0, y0, x1, y1, _count in clusters.values():
+        top.shapes(mark).insert(pya.DBox(x0 - 2.0, y0 - 2.0, x1 + 2.0, y1 + 2.0))
+    properties = pya.LayerPropertiesNode()
+    properties.source = "1000/0@1"
+    properties.fill_color = 0xff00c000
+    properties.frame_color = 0xff006000
+    properties.dither_pattern = 0
+    properties.width = 1
+    view.insert_layer(view.end_layers(), properties)
 
 view.set_config("background-color", "#ffffff")
 view.set_config("text-visible", "false")
