@@ -267,6 +267,57 @@ The block relies on the switch and the network to keep these rules:
   tail that freed its place (sections Grants and Throughput). Slower grants
   cost throughput, not correctness.
 
+Spare cells and metal-only changes
+----------------------------------
+
+The base layers hold 578 spare cells in 34 clusters of 17 (plan, section
+Spare cells): per cluster two INVx1, one each of BUFx2, NAND2xp33,
+NOR2xp33, AND2x2, OR2x2, XNOR2xp5, OAI22xp33, AOI21xp33, OAI21xp33, AO22x1,
+an SDFHx1 and a DFFASRHQNx1 register and an ICGx1 clock gate, and the
+cluster's TIELOx1 and TIEHIx1. Their names start with ``spare_`` (cluster
+``spare_cNN_``), they are fixed, every input is tied (set and reset pins
+high, all others low, clock pins included), no output drives a net, and the
+registers load no clock tree and are on no scan chain. ``doc/spares.rst``
+lists each cluster's box, written by ``make spare-table`` from the routed
+layout. No cluster stands within 3 um of a memory, in the first 4 um of a
+memory's pin channel or within 2 um of a register at a port. ``make
+check-spares`` measures the spares on the routed database (counts, the
+largest distance from a register of the logic to a spare of each type,
+ties); its figures for the release are in the release's run record.
+
+A change that the switch's masks can still take is made in the metal
+layers only, from the release's routed database:
+
+1. The fix is made in the RTL and synthesized, and written by hand as a
+   change file against the routed netlist: the spare types it uses, its
+   new nets, each new pin's net (a new net or the net on an existing pin),
+   each new register's clock domain, and the loads that move to a new net
+   (format in ``flow/metal_eco.tcl``; example ``rehearsal/change.eco``).
+   Register names are the anchors, since synthesis keeps them and not the
+   names of gates and nets.
+2. ``make metal-eco METAL_ECO_CHANGE=FILE`` maps each new cell onto the
+   free spare of its type nearest its pins, joins a new register's clock
+   pin to the nearest ungated leaf of its domain's tree, unties the pins it
+   uses, and routes only the nets whose pins changed, on M2 to M7. It stops
+   if any cell was added, removed, moved or resized, if any other net's
+   wires changed, on a router or antenna violation, and on a setup or hold
+   miss at the new cells or moved loads; a miss is mended in the change
+   file with a spare buffer. A used register keeps its scan pins tied, so
+   it is on no chain and scan test does not cover it.
+3. A sign-off configuration of the change (``signoff/rehearsal.toml`` is
+   the pattern) holds the layout to the release's with ``[frozen]``
+   (``base_layers``, ``pins``, ``pin_order``, ``outline``) and runs
+   ``rtl`` and ``equiv`` against the changed RTL, ``lvs``, ``drc``,
+   ``routing``, ``slack`` and the bench with the fix's own case.
+
+Of the hand-off views, a metal-only change renews the GDS (metal and via
+layers only), the netlist, the SPEF and, where its timing moved, the timing
+models. The abstract, the pin table, the outline and the base layers stay
+as released, so the switch's floorplan and its copies' placement need no
+change. The rehearsal in ``rehearsal/`` (a change of ``ERRORS`` that the
+block does not carry) went through these steps; its record is
+``runs/rehearsal-1.rst``.
+
 Checks of the views
 -------------------
 
