@@ -535,3 +535,81 @@ built answers them, so the plan now reads differently in places.
      - Corrected: ``wr_fields[22:0]``, ``overflow_fields[28:0]`` with bit 28
        for offsets, and ``hdr_sequence[5:0]`` with each queued header.
      - Statement only.
+
+Review of the spare cells and the metal-only change
+---------------------------------------------------
+
+The plan's section Spare cells, the integration notes' section on
+metal-only changes, the cluster table, the rehearsal's change file and the
+change stage's file format went to a fresh reviewer with the requirements,
+after release 1.3's layout was signed off (the spare cells were placed
+before this review, against the requirements' order; the base layers were
+not changed for it). The reviewer recomputed the wire estimate from the
+kit's Liberty tables, worked a per-VC flag, a clock gate's enable, a
+partial reconnection and a receive-domain fix through the procedure, and
+found five faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix, or why none
+     - Test
+   * - Scan breaks unseen. A fix that changes a clock gate's enable takes a
+       spare ICG and moves the gated clock's 291 loads onto it; with its
+       test enable tied low, as the stage left every scan pin of a used
+       spare, the gate passes no clock in shift and chains 0 to 5 break in
+       every copy. A buffer that drives a scan input and functional loads
+       would take that scan input behind the change. The change's checks
+       ran no scan check, and equivalence holds scan enable at 0.
+     - serious
+     - A used clock gate takes its test enable from the nearest net of the
+       scan enable tree; a buffer with scan and functional loads stops the
+       stage; the change's checks run the scan shift check on the changed
+       netlist. A used register stays off the chains, so the record of a
+       change names its registers and the new logic that scan test cannot
+       reach, and new test patterns are made for it (integration notes).
+     - ``make rehearsal-signoff`` runs ``check-scan-shift`` on the changed
+       netlist (runs/rehearsal-1.rst). No change of a clock gate was
+       rehearsed.
+   * - The plan's wire estimate was four to five times low: a NAND2xp33
+       driving 35 um of wire (6.7 fF with its load) takes 143 ps at SS
+       against 34 ps at 1 fF, with 292 ps of slew, close to the kit's
+       320 ps limit; five of the eleven logic types of a cluster are xp33
+       cells.
+     - moderate
+     - The plan now gives the Liberty figures and says that a long net of a
+       change is driven by the cluster's AND2x2, OR2x2, AO22x1 or BUFx2. The
+       mix stays as signed off in release 1.3; x1 drives for those five
+       types wait for the next change of the base layers.
+     - Statement only; open in the README.
+   * - A per-VC fix, such as an eight-bit flag like ``lookup_wait`` with its
+       set, clear and reset, needs at least four clusters, and the fourth is
+       30 to 39 um from the request logic, beyond the 28 um bound.
+     - moderate
+     - None in the base layers of release 1.3; the plan says that a change
+       of more than two registers in one unit reaches clusters beyond the
+       bound, with the delays above.
+     - Statement only; open in the README.
+   * - The change file could not move one existing pin: ``move`` takes every
+       load of a net and ``connect`` only pins of new cells, so a gate
+       between a driver and some of its loads, or one input of an existing
+       gate tied off, could not be written.
+     - moderate
+     - A ``reconnect pin:INSTANCE/PIN NETREF`` statement moves one existing
+       input to a new net or to the net of another pin.
+     - Not run by the rehearsal, which needs none.
+   * - The stage's own checks: a spare output put on a net that already has
+       a driver passed to routing; a new register could join a leaf of port
+       registers and move their clock and the models' port arcs; the
+       change's checks left out clock skew and crossings.
+     - minor
+     - The stage stops when a changed net has other than one driver, and
+       passes over leaves of port registers; the change's checks run
+       ``clocks`` and ``crossings``; the integration notes say to renew the
+       timing models and run the hand-off checks after every change, and
+       that a new crossing needs its constraint, which then changes too.
+     - ``make metal-eco-test`` (a second driver, refused before routing);
+       ``clocks`` and ``crossings`` in ``make rehearsal-signoff``.

@@ -59,8 +59,8 @@ exactly the abstract's signal pins.
 
 The memories have project views with typical timing only and no layout.
 Every figure that rests on them is an estimate: the block's internal slack
-through the memories, its power (62.6 mW at TT with the workload, 47.0 mW
-of it in the memories, release 1.2) and its static drop. The port paths themselves
+through the memories, its power (62.4 mW at TT with the workload, 47.0 mW
+of it in the memories, release 1.3) and its static drop. The port paths themselves
 start and end at flops, so the models' arcs do not pass through a memory.
 The GDS holds the three memory masters as empty cells, which the chip's
 merge must fill once layouts exist.
@@ -87,8 +87,9 @@ Pins
 
 Signal pins stand on M4 on the west and east edges and on M5 on the north
 and south edges, two tracks apart at least. The table below comes from the
-abstract of commit 9c10839 (release 1.1), and regenerated from release
-1.2's abstract (commit b4e36f0) it is the same. With the memories moved in
+abstract of commit 9c10839 (release 1.1), and regenerated from the
+abstracts of release 1.2 (commit b4e36f0) and release 1.3 (commit 9c67654)
+it is the same. With the memories moved in
 release 1.1 the pins stand up to about 30 um along their edges from where
 release 1.0 had them, each on the same edge and layer, so a switch built on
 release 1.0 must take the new abstract. From then on the outline and every
@@ -134,8 +135,8 @@ Each pin carries about 0.9 mA, which spends the whole 3.5 mV in some
 from the channels between the copies with little length of their own.
 
 With the workload's activity at TT and every pin fed, the block's own drop
-is 2.15% on VDD (15.1 mV) and 2.09% on VSS (14.7 mV), from the sign-off of
-release 1.2 (runs/release-1.2.rst; release 1.1: 2.28% and 2.14%). It is an estimate, since the
+is 2.20% on VDD (15.4 mV) and 2.09% on VSS (14.6 mV), from the sign-off of
+release 1.3 (runs/release-1.3.rst; release 1.2: 2.15% and 2.09%). It is an estimate, since the
 memories' power comes from their typical-only views.
 
 Clocks and timing
@@ -152,15 +153,16 @@ given below.
 ========== ============== ============== ====================================
 clock      SS             FF             skew at port registers
 ========== ============== ============== ====================================
-``clk``    233.2 ps       139.0 ps       36.8 ps, worst of both clocks
-``rx_clk`` 203.6 ps       125.9 ps       and corners (limit 55.6 ps, 5%)
+``clk``    225.3 ps       134.0 ps       15.9 ps, worst of both clocks
+``rx_clk`` 195.9 ps       121.5 ps       and corners (limit 55.6 ps, 5%)
 ========== ============== ============== ====================================
 
 The arrivals are the mean clock arrivals at the registers and the skew the
-worst at the port registers, from the sign-off of commit b4e36f0 (run
-release-1.2). Release 1.1 had 224.2 and 134.3 ps on ``clk`` and 182.6 and
-113.6 ps on ``rx_clk``, so a top balanced against release 1.1 must move its
-own arrivals by up to 21 ps. The models carry the same insertion as the minimum and
+worst at the port registers, from the sign-off of commit 9c67654 (run
+release-1.3). Release 1.1 had 224.2 and 134.3 ps on ``clk`` and 182.6 and
+113.6 ps on ``rx_clk``, and release 1.2 233.2 and 139.0 ps and 203.6 and
+125.9 ps, so a top balanced against release 1.1 must move its own arrivals
+by up to 13 ps, and one balanced against release 1.2 by up to 8 ps. The models carry the same insertion as the minimum and
 maximum clock tree paths of their clock pins. A top timed with ideal
 clocks gets that insertion taken off every arc, so the top must be timed
 with propagated clocks.
@@ -291,28 +293,41 @@ layers only, from the release's routed database:
 1. The fix is made in the RTL and synthesized, and written by hand as a
    change file against the routed netlist: the spare types it uses, its
    new nets, each new pin's net (a new net or the net on an existing pin),
-   each new register's clock domain, and the loads that move to a new net
-   (format in ``flow/metal_eco.tcl``; example ``rehearsal/change.eco``).
+   each new register's clock domain, the loads that move to a new net, and
+   single existing inputs that move to another net (format in
+   ``flow/metal_eco.tcl``; example ``rehearsal/change.eco``).
    Register names are the anchors, since synthesis keeps them and not the
    names of gates and nets.
 2. ``make metal-eco METAL_ECO_CHANGE=FILE`` maps each new cell onto the
    free spare of its type nearest its pins, joins a new register's clock
-   pin to the nearest ungated leaf of its domain's tree, unties the pins it
-   uses, and routes only the nets whose pins changed, on M2 to M7. It stops
-   if any cell was added, removed, moved or resized, if any other net's
-   wires changed, on a router or antenna violation, and on a setup or hold
-   miss at the new cells or moved loads; a miss is mended in the change
-   file with a spare buffer. A used register keeps its scan pins tied, so
-   it is on no chain and scan test does not cover it.
+   pin to the nearest ungated leaf of its domain's tree that clocks no port
+   register, gives a used clock gate its test enable from the nearest net
+   of the scan enable tree, unties the pins it uses, and routes only the
+   nets whose pins changed, on M2 to M7. It stops if any cell was added,
+   removed, moved or resized, if any other net's wires changed, if a
+   changed net has other than one driver, if a buffer drives scan inputs
+   and functional loads that the change would separate, on a router or
+   antenna violation, and on a setup or hold miss at the new cells or
+   moved loads; a miss is mended in the change file with a spare buffer. A
+   used register keeps its scan pins tied, so it is on no chain: scan test
+   can neither load nor observe it, and the change's record names it and
+   the logic that only functional patterns now reach. New test patterns
+   are made for the changed netlist.
 3. A sign-off configuration of the change (``signoff/rehearsal.toml`` is
    the pattern) holds the layout to the release's with ``[frozen]``
    (``base_layers``, ``pins``, ``pin_order``, ``outline``) and runs
    ``rtl`` and ``equiv`` against the changed RTL, ``lvs``, ``drc``,
-   ``routing``, ``slack`` and the bench with the fix's own case.
+   ``routing``, ``slack``, ``clocks``, ``crossings`` and the bench with the
+   fix's own case; the scan shift check and the spare check run on the
+   changed netlist and database (``make rehearsal-signoff``). A change that
+   adds a clock domain crossing needs its constraint as well, and the
+   constraints then change with it.
+4. The timing models are written again and the hand-off checks run on them
+   after every change, since a rerouted net can move a port path.
 
 Of the hand-off views, a metal-only change renews the GDS (metal and via
-layers only), the netlist, the SPEF and, where its timing moved, the timing
-models. The abstract, the pin table, the outline and the base layers stay
+layers only), the netlist, the SPEF and the timing models, and the
+constraints where it adds a crossing. The abstract, the pin table, the outline and the base layers stay
 as released, so the switch's floorplan and its copies' placement need no
 change. The rehearsal in ``rehearsal/`` (a change of ``ERRORS`` that the
 block does not carry) went through these steps; its record is
@@ -324,8 +339,8 @@ Checks of the views
 ``make check-views`` holds the abstract to the layout and the netlist: the
 same signal pins and directions as the netlist's ports, every pin shape
 holding the GDS label of its name on its layer and every label on a pin,
-the same outline, and no shape above M7. On the views of commit b4e36f0 it
-passes, as on those of release 1.1: 633 signal pins, 835 pin shapes with their labels, 116.748 x
+the same outline, and no shape above M7. On the views of commit 9c67654 it
+passes, as on those of releases 1.1 and 1.2: 633 signal pins, 835 pin shapes with their labels, 116.748 x
 184.140 um on both, and shapes on M1 to M7 and the threshold layers only.
 
 ``make check-parent-timing`` builds a parent (``iport_pair``, written by
@@ -349,18 +364,20 @@ parent's slews and loads, which leaves a few ps.
 ------------------ -------------------- -------------------- -------------
 interface     dir  parent flat   diff   parent flat   diff   setup  hold
 ============= ==== ====== ====== ====== ====== ====== ====== ====== ======
-link          in   485.0  480.4  +4.6   27.4   33.0   -5.6   +3.8   -3.1
-credit bus    in   280.5  275.8  +4.8   71.2   74.4   -3.2   +5.0   -1.7
-allocator     in   143.8  139.0  +4.7   62.6   65.4   -2.8   +4.3   -2.9
-allocator     out  197.5  197.3  +0.2   101.2  97.9   +3.4   -1.4   +3.6
-crossbar      out  157.8  149.4  +8.4   99.5   96.1   +3.5   -2.1   +3.6
-credit return out  277.7  278.8  -1.1   167.1  164.8  +2.3   +0.7   +6.4
+link          in   507.9  504.3  +3.6   16.5   20.5   -4.0   +3.8   -2.8
+credit bus    in   338.1  334.2  +3.8   57.7   60.6   -2.9   +4.2   -2.7
+allocator     in   158.5  154.8  +3.8   63.2   65.4   -2.1   +3.8   -2.4
+allocator     out  202.9  202.1  +0.8   95.7   93.2   +2.5   -0.8   +3.0
+crossbar      out  186.6  186.3  +0.3   90.4   87.9   +2.5   -1.8   +3.1
+credit return out  285.3  285.3  -0.0   169.6  166.8  +2.7   -1.1   +5.5
 ============= ==== ====== ====== ====== ====== ====== ====== ====== ======
 
 Slack and differences are in ps, the parent's less the flat timing's, on
-the views of commit b4e36f0 (run release-1.2). The check passes: the
-largest difference is 8.4 ps, on the setup of the crossbar outputs at SS
-(release 1.1: 7.3 ps).
+the views of commit 9c67654 (run release-1.3). The check passes: the
+largest difference is 5.5 ps, on the hold of the credit return outputs at
+FF (release 1.2: 8.4 ps). The link inputs' hold at FF is +0.5 ps in the
+parent and +3.2 ps flat: the block meets it, with little to spare for the
+switch's own variation. At SS the parent gives +16.5 ps, where release 1.2 gave +27.4 ps.
 Without the delay derate every output differed by 8 to 40 ps, and before
 outputs were held to 60 ps of slew the setup of ``credit_ready`` differed
 by 16.8 ps. ``make check-parent-timing-test`` requires the check to fail on

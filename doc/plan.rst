@@ -754,11 +754,27 @@ to 10 um further out, into the corner where no cluster may stand. On the
 routed database of the release 1.3 flow the farthest register is 32.7 um
 from a spare of each type and the farthest of the units 25.9 um. The bounds
 that ``make check-spares`` holds on the routed database are therefore
-35 um and 28 um. A 35 um wire has about 1.1 kOhm and 6 fF by the flow's
-signal wire figures (32 Ohm and 0.17 fF a um), so a weak spare gate spends
-some 20 to 30 ps of the slow corner on each such wire, there and back. That
-is an estimate and not a timed path; a change that cannot spare it takes a
-spare buffer as well, and the rehearsal's timed paths are in its run record.
+35 um and 28 um.
+
+A spare gate so far from the logic pays mostly for the wire's capacitance,
+not its resistance: 35 um has about 1.1 kOhm and 6.1 fF by the flow's
+signal wire figures (32 Ohm and 0.17 fF a um), and the wire's own RC is
+some 3 ps. By the kit's slow-corner tables (20 ps input slew), going from
+1 fF to 6.7 fF of load costs a NAND2xp33 109 ps (143 ps in all, 292 ps of
+slew against the kit's 320 ps limit), the NOR2, AOI21, OAI21 and OAI22 of
+the cluster about as much, an XNOR2xp5 50 ps, an INVx1 36 ps, an AO22x1
+32 ps, and a BUFx2 or AND2x2 15 ps. A change's long net is therefore
+driven by the cluster's AND2x2, OR2x2, AO22x1 or BUFx2, and an xp33 gate
+stays next to its loads. The five xp33 types keep the commonest cells'
+footprints; x1 drives for them wait for the next change of the base
+layers (design review, section Review of the spare cells and the
+metal-only change).
+
+A cluster holds two cells that keep a bit (the SDFHx1, and the DFFASRHQNx1
+with its set and reset tied off) and two that make a mux. A change of more
+than two registers in one unit, such as a flag for each of the eight VCs,
+takes four clusters or more, and in the request logic the fourth lies 30 to
+39 um away, beyond the 28 um bound, with the delays above.
 
 Change. ``make metal-eco`` maps a change file's gates and registers onto the
 nearest free spares of their types and routes only the nets whose pins

@@ -220,3 +220,16 @@ $(METAL_ECO_BUILD)/eco.gds: flow/gds.py $(METAL_ECO_BUILD)/eco.def $(FLOW_PLATFO
 	klayout -zz -r flow/gds.py -rd def_file=$(METAL_ECO_BUILD)/eco.def -rd gds_file=$@ -rd tech_file=$(PLATFORM_DIR)/asap7.lyt \
 	    -rd lef_files="$(FLOW_LEFS)" -rd cell_gds="$(FLOW_CELL_GDS)" -rd black_boxes="$(FLOW_BLACK_BOXES)" \
 	    2>&1 | tee $(METAL_ECO_BUILD)/logs/eco_gds.log
+
+# The stage must stop on a change that puts a second driver on a net, before
+# it routes anything.
+METAL_ECO_TEST := $(BUILD)/metal_eco_test
+
+.PHONY: metal-eco-test
+
+metal-eco-test: flow/metal_eco.tcl tests/cases/metal_eco_two_drivers.eco $(FLOW_BUILD)/eco.odb
+	mkdir -p $(METAL_ECO_TEST)/logs
+	! $(FLOW_ENV) FLOW_BUILD=$(METAL_ECO_TEST) STAGE_INPUT=$(FLOW_BUILD)/eco.odb ECO_CHANGE=tests/cases/metal_eco_two_drivers.eco \
+	    $(PNR) -no_init -exit -threads $(FLOW_THREADS) $< > $(METAL_ECO_TEST)/logs/metal_eco.log 2>&1
+	grep -E "has 2 drivers after the change" $(METAL_ECO_TEST)/logs/metal_eco.log
+	@echo "$@: the stage refused a second driver on a net, as it must"

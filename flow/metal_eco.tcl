@@ -39,6 +39,7 @@ foreach net [$block getNets] {
 #   connect NAME PIN NETREF    NETREF: a new net, or pin:INSTANCE/PIN
 #   clock NAME DOMAIN          clock pin to the nearest ungated leaf of DOMAIN
 #   move pin:INSTANCE/PIN NET except NAME ...
+#   reconnect pin:INSTANCE/PIN NETREF   one existing input to another net
 proc find_pin {ref} {
     if {![regexp {^pin:(.+)/([^/]+)$} $ref -> inst_name pin_name]} {
         error "not a pin reference: $ref"
@@ -65,7 +66,7 @@ while {[gets $change line] >= 0} {
     }
     set words [regexp -inline -all {\S+} $line]
     set keyword [lindex $words 0]
-    set counts {use 3 net 2 connect 4 clock 3}
+    set counts {use 3 net 2 connect 4 clock 3 reconnect 3}
     if {[dict exists $counts $keyword] ? [llength $words] != [dict get $counts $keyword]
         : !($keyword eq "move" && [llength $words] >= 3 && ([llength $words] == 3 || [lindex $words 3] eq "except"))} {
         error "$env(ECO_CHANGE):$line_number: cannot read '$line'"
@@ -99,6 +100,10 @@ proc net_of {ref} {
 
 # A load that reaches scan inputs alone, through buffers or inverters, is
 # the scan chain's and stays where it is.
+#
+# A buffer that drives scan inputs and functional loads together would take
+# those scan inputs behind the change, so it stops the stage: the change
+# file must then split the buffer's loads itself.
 proc scan_only {iterm} {
     if {[[$iterm getMTerm] getName] in {SI SE}} {
         return 1
@@ -107,17 +112,27 @@ proc scan_only {iterm} {
     if {![is_buffer $inst]} {
         return 0
     }
+    set scan 0
+    set functional 0
     foreach output [$inst getITerms] {
         if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
             continue
         }
         foreach load [[$output getNet] getITerms] {
-            if {[$load isInputSignal] && ![scan_only $load]} {
-                return 0
+            if {![$load isInputSignal]} {
+                continue
+            }
+            if {[scan_only $load]} {
+                incr scan
+            } else {
+                incr functional
             }
         }
     }
-    return 1
+    if {$scan && $functional} {
+        error "[$inst getName] drives scan inputs and functional loads together; split its loads in the change file"
+    }
+    return [expr {$scan > 0}]
 }
 
 # SPARES CHOSEN
@@ -288,13 +303,32 @@ foreach words $statements {
             }
             figure eco_loads_moved_[lindex $words 2] $moved
         }
+        reconnect {
+            set iterm [find_pin [lindex $words 1]]
+            if {![$iterm isInputSignal]} {
+                error "[lindex $words 1] is no input"
+            }
+            reconnect $iterm [net_of [lindex $words 2]]
+        }
     }
 }
 
 # CLOCKS
 # A used register joins the ungated leaf of its domain's tree whose driver
 # stands nearest, so that its clock sees about the same insertion as the
-# registers around it.
+# registers around it. Leaves of port registers are passed over, so that the
+# change moves no port register's clock and the timing models' port arcs.
+set port_register_set [dict create]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] ne "SIGNAL" || [lsearch -exact $ports_without_buffer $name] >= 0
+            || [string match scan_* $name] || [string match *rst_n $name]} {
+        continue
+    }
+    foreach inst [port_registers [string map {[ \\[ ] \\]} $name]] {
+        dict set port_register_set $inst 1
+    }
+}
 foreach words $statements {
     if {[lindex $words 0] ne "clock"} {
         continue
@@ -314,14 +348,17 @@ foreach words $statements {
             continue
         }
         set leaf 0
+        set port_leaf 0
         foreach iterm [$net getITerms] {
             if {[$iterm isInputSignal] && [is_register [$iterm getInst]] && ![is_spare [$iterm getInst]]
                 && [[$iterm getMTerm] getName] eq "CLK"} {
                 set leaf 1
-                break
+            }
+            if {[dict exists $port_register_set [$iterm getInst]]} {
+                set port_leaf 1
             }
         }
-        if {!$leaf} {
+        if {!$leaf || $port_leaf} {
             continue
         }
         lassign [pin_point $driver] dx dy
@@ -336,6 +373,68 @@ foreach words $statements {
     }
     reconnect [$inst findITerm CLK] $nearest
     figure eco_clock_$name "[$nearest getName] driven [format %.1f [to_um $best_distance]] um away"
+}
+
+# SCAN
+# A used clock gate takes its test enable from the nearest net of the scan
+# enable tree, as every clock gate of the design does, or its registers
+# would get no clock in shift. A used register keeps its scan pins tied: it
+# is on no chain, which the record of the change must say.
+set enable_nets [lindex [buffer_tree [[$block findBTerm scan_en] getNet]] 0]
+set connected_pins [dict create]
+foreach words $statements {
+    if {[lindex $words 0] eq "connect"} {
+        dict set connected_pins "[lindex $words 1]/[lindex $words 2]" 1
+    }
+}
+dict for {name inst} $used {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        if {[$inst findITerm SI] ne "NULL"} {
+            puts "metal_eco: register $name ([$inst getName]) is on no scan chain"
+        }
+        continue
+    }
+    if {[dict exists $connected_pins "$name/SE"]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set nearest ""
+    foreach net $enable_nets {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            set box [[lindex [$net getBTerms] 0] getBBox]
+            set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+            set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+        } else {
+            lassign [pin_point $driver] dx dy
+        }
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$nearest eq "" || $distance < $best_distance} {
+            set nearest $net
+            set best_distance $distance
+        }
+    }
+    reconnect [$inst findITerm SE] $nearest
+    figure eco_scan_enable_$name "[$nearest getName] driven [format %.1f [to_um $best_distance]] um away"
+}
+
+# DRIVERS
+# Every changed net has one driver, a cell's output or an input port.
+dict for {name net} $touched {
+    set drivers 0
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            incr drivers
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            incr drivers
+        }
+    }
+    if {$drivers != 1} {
+        error "net $name has $drivers drivers after the change"
+    }
 }
 
 # No used pin may stay on a tie net, and no new net may lack a driver.

@@ -69,8 +69,9 @@ rehearsal-bench-release: $(REHEARSAL_DESIGN)
 # The checks that a metal-only change must pass, on the changed layout, the
 # changed RTL and its resynthesis; the verdict is PARTIAL because --only
 # leaves the other checks out. The spare check runs on the changed database
-# with the used spares named.
-REHEARSAL_CHECKS := frozen,rtl,equiv,lvs,drc,routing,slack,bench
+# with the used spares named, and the scan shift check on the changed
+# netlist, since equivalence holds scan enable at 0 and sees no chain.
+REHEARSAL_CHECKS := frozen,rtl,equiv,lvs,drc,routing,slack,clocks,crossings,bench
 
 .PHONY: rehearsal-signoff
 
@@ -78,3 +79,5 @@ rehearsal-signoff: rehearsal-rtl rehearsal-synth metal-eco
 	$(SIGNOFF) run signoff/rehearsal.toml --only $(REHEARSAL_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/rehearsal
 	$(MAKE) --no-print-directory check-spares CHECK_FINAL_DB=$(METAL_ECO_BUILD)/eco.odb \
 	    SPARE_USED=$(METAL_ECO_BUILD)/spares_used.txt CHECKS_BUILD=$(BUILD)/rehearsal/checks
+	$(MAKE) --no-print-directory check-scan-shift CHECK_NETLIST=$(METAL_ECO_BUILD)/eco.v \
+	    CHECKS_BUILD=$(BUILD)/rehearsal/checks
