@@ -38,6 +38,11 @@ change only documents, run records, pictures and ``signoff.csv``.
      - b17402c
      - `release-1.2 <release-1.2.rst>`_
      - 55,850
+   * - 1.3
+     - 9c67654
+     - c4ca980
+     - `release-1.3 <release-1.3.rst>`_, `rehearsal-1 <rehearsal-1.rst>`_
+     - 56,393, of them 578 spare cells
 
 Runs
 ----
@@ -275,3 +280,43 @@ Runs
      - 0
      - 55,850 placed, 1,164 hold buffers
      - core 20,217, die 21,498
+   * - `bench-self-1 <bench-self-1.rst>`_
+     - 9501778 and 605f04f
+     - sign-off bench: SELF written while skipped headers wait, adaptive on
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - passes on release 1.2's RTL (at least 30 headers waiting, 224 packets checked)
+     - n/a
+   * - `spares-1 <spares-1.rst>`_
+     - 7738546 and trials on working trees before it
+     - spares stage trials, routed layout, whole sign-off (SIGNOFF PASS on 7738546)
+     - +51.8
+     - 0
+     - +2.7
+     - 0 (1 track in the dropped 36-cluster trial)
+     - 0
+     - 56,379 placed, 578 spares
+     - core 20,217, die 21,498
+   * - `release-1.3 <release-1.3.rst>`_
+     - 9c67654 (record), c4ca980 (release)
+     - sign-off, own checks and hand-off checks, twice from fresh clones; drc on four further seeds
+     - +48.1
+     - 0
+     - +2.7
+     - 0
+     - 0
+     - 56,393 placed (578 spares), 1,340 hold buffers
+     - core 20,217, die 21,498
+   * - `rehearsal-1 <rehearsal-1.rst>`_
+     - 9c67654 (layout), ``rehearsal/``
+     - metal-only change on spares, sign-off --only frozen, rtl, equiv, lvs, drc, routing, slack, bench: all pass (PARTIAL)
+     - +48.1
+     - 0
+     - +2.7
+     - n/a
+     - 0
+     - 0 cells added, removed, resized or moved; 11 nets rerouted
+     - n/a
