@@ -27,9 +27,9 @@ rest on typical-only views, so slack, power and IR drop are estimates.
 
 Release 1.3 holds 578 spare cells in its base layers (34 clusters marked
 green above), so that a fix after the switch's masks are made changes metal
-only, and a scripted metal-only change stage proven on a rehearsal. Its RTL,
-outline and pins are release 1.2's, and the outline and pins release 1.1's:
-sign-off's `frozen` check holds them to `flow/iport_pins.def`.
+only, and a scripted metal-only change stage proven on a rehearsal. Its RTL
+is release 1.2's, and its outline and pins are release 1.1's: sign-off's
+`frozen` check holds them to `flow/iport_pins.def`.
 
 | target | limit | measured |
 |---|---|---|
