@@ -311,8 +311,8 @@ Runs
      - 56,393 placed (578 spares), 1,340 hold buffers
      - core 20,217, die 21,498
    * - `rehearsal-1 <rehearsal-1.rst>`_
-     - 9c67654 (layout), ``rehearsal/``
-     - metal-only change on spares, sign-off --only frozen, rtl, equiv, lvs, drc, routing, slack, bench: all pass (PARTIAL)
+     - 9c67654 (layout), 9799577 (stage), ``rehearsal/``
+     - metal-only change on spares, sign-off --only frozen, rtl, equiv, lvs, drc, routing, slack, clocks, crossings, bench: all pass (PARTIAL)
      - +48.1
      - 0
      - +2.7

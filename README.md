@@ -83,11 +83,12 @@ Closed:
   with the change; on release 1.3's routed database it took six spares,
   changed 11 nets, rerouted no other net and moved no cell. Its sign-off
   (`make rehearsal-signoff`, an `--only` run, so SIGNOFF PARTIAL) passed all
-  eight checks it ran: `frozen` with `base_layers`, `pins`, `pin_order` and
+  ten checks it ran: `frozen` with `base_layers`, `pins`, `pin_order` and
   `outline` (0 cells added, removed, resized or moved, 11 nets rerouted),
   `rtl` and `equiv` against the changed RTL, `lvs`, `drc`, `routing`,
-  `slack` in both modes at every corner, and the bench with the rehearsal's
-  case (runs/rehearsal-1.rst).
+  `slack` in both modes at every corner, `clocks`, `crossings` and the
+  bench with the rehearsal's case; the scan shift and spare checks passed
+  on the changed netlist and database (runs/rehearsal-1.rst).
 - The case that no bench run covered: the `config` run now writes `SELF`
   while at least 30 skipped headers wait with adaptive routing on, and
   checks every packet's port; it passes on release 1.2's RTL, so the RTL is
