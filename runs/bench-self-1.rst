@@ -1,5 +1,5 @@
 bench-self-1: SELF written while skipped headers wait, adaptive routing on
-=======================================================================
+==========================================================================
 
 Until release 1.2 no sign-off bench run wrote ``SELF`` while headers that
 skipped the full route queue waited with ``CONTROL.adaptive`` at 1, so the
