@@ -121,7 +121,8 @@ What sign-off checked and what it did not:
   of 10 um. Four further seeds on the same routed layout (`make
   drc-seeds`) drew others; the five samples together covered 140 windows
   (61.4%) with no marker in a judged rule, and 88 windows were never
-  checked, among them every window over the data memories' middle column.
+  checked, among them every window of the grid column that lies over the
+  data memories.
   Markers in the 17 rules that stock ASAP7 blocks also break (some 110,000
   in each run: grid via arrays, spacing inside and between the kit's cells,
   M4 and M5 wire spacing) are counted and not judged, so a real fault of
