@@ -6,14 +6,14 @@
 BENCH_ASSERT_DIR  := $(BUILD)/bench_assert
 BENCH_MODELS      := views/sram2p_256x64.v views/sram2p_256x32.v views/fakeram7_256x32.v tb/models/ICGx2_ASAP7_75t_L.v
 BENCH_THREADS     ?= 3
-BENCH_PERIOD      := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+BENCH_PERIOD      := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 
 # $(1) is the folder of the RTL files (rtl for the design itself)
 bench_assert = mkdir -p $(2) && \
-    python3 -c 'import json, sys; d = json.load(open("design.json")); \
+    python3 -c 'import json, sys; d = json.load(open("$(DESIGN_JSON)")); \
         print("\n".join([f.replace("rtl/", sys.argv[1] + "/", 1) for f in d["files"]] + sys.argv[2:] + d["bench"]["files"]))' \
         $(1) $(BENCH_MODELS) > $(2)/files.f && \
-    python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(2)/runs.txt && \
+    python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))' > $(2)/runs.txt && \
     failed=0; number=0; \
     while read -r run; do \
         number=$$((number + 1)); \
@@ -67,7 +67,7 @@ bench-stress-slice:
 
 bench-stress:
 	@rm -rf $(BENCH_STRESS_DIR)/seeds && mkdir -p $(BENCH_STRESS_DIR)/seeds && \
-    python3 -c 'import json, sys; d = json.load(open("design.json")); \
+    python3 -c 'import json, sys; d = json.load(open("$(DESIGN_JSON)")); \
         print("\n".join(d["files"] + sys.argv[1:] + d["bench"]["files"]))' \
         $(BENCH_MODELS) > $(BENCH_STRESS_DIR)/files.f && \
     printf '%s\n' $(BENCH_STRESS_SEEDS) | xargs -P $(BENCH_THREADS) -I SEED sh -c \
@@ -103,7 +103,7 @@ BENCH_ALL_VCS_DIR := $(BUILD)/bench_all_vcs
 
 bench-overflow-all-vcs:
 	@mkdir -p $(BENCH_ALL_VCS_DIR) && \
-    python3 -c 'import json, sys; d = json.load(open("design.json")); \
+    python3 -c 'import json, sys; d = json.load(open("$(DESIGN_JSON)")); \
         print("\n".join(d["files"] + sys.argv[1:] + d["bench"]["files"]))' \
         $(BENCH_MODELS) > $(BENCH_ALL_VCS_DIR)/files.f && \
     log=$(BENCH_ALL_VCS_DIR)/overflow.log; \

@@ -13,7 +13,19 @@ PLATFORM_DIR ?= $(BUILD)/platform
 PLATFORM_STAMP ?= $(PLATFORM_DIR)/checked
 MEMORY_LIBS  ?= views/sram2p_256x64.lib views/sram2p_256x32.lib
 MEMORY_LEFS  ?= views/sram2p_256x64.lef views/sram2p_256x32.lef
+
+# A grade's constraints file sets the core period ahead of the functional
+# constraints; the copy that joins them is what synthesis, the flow and the
+# hand-off views read in that grade.
+ifeq ($(GRADE_SDC),)
 FUNC_SDC     ?= constraints/func.sdc
+else
+FUNC_SDC     ?= $(BUILD)/constraints/func.sdc
+
+$(FUNC_SDC): $(GRADE_SDC) constraints/func.sdc
+	mkdir -p $(@D)
+	cat $^ > $@
+endif
 
 # SYNTHESIS
 SYNTH_DIR     := $(BUILD)/synth
@@ -23,7 +35,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): tools/synth.tcl tools/tools.mk design.json $(DESIGN_FILES) $(FUNC_SDC) $(MEMORY_LIBS) $(MEMORY_LEFS) $(PLATFORM_STAMP)
+$(SYNTH_NETLIST): tools/synth.tcl tools/tools.mk $(DESIGN_JSON) $(DESIGN_FILES) $(FUNC_SDC) $(MEMORY_LIBS) $(MEMORY_LEFS) $(PLATFORM_STAMP)
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH) tools/synth.tcl out=$(SYNTH_DIR) top=$(DESIGN_TOP) sdc=$(FUNC_SDC) \
 	    platform=$(PLATFORM_DIR) threads=$(TOOL_THREADS) \
