@@ -4,10 +4,32 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 
-BUILD   ?= build
 THREADS ?= 8
 SIGNOFF ?= signoff
-CONFIG  := signoff/iport.toml
+
+# SPEED GRADE
+# GRADE=1000mhz builds and signs off the 1.0 GHz grade in a build folder of
+# its own, so that both grades build side by side from the same RTL, flow
+# and frozen abstract. The 900 MHz grade is the default.
+GRADE ?= 900mhz
+ifeq ($(GRADE),900mhz)
+BUILD       ?= build
+CONFIG      := signoff/iport.toml
+LIMITS      := signoff/iport.limits.toml
+DESIGN_JSON := design.json
+GRADE_SDC   :=
+else ifeq ($(GRADE),1000mhz)
+BUILD       ?= build-1000mhz
+CONFIG      := signoff/iport_1000mhz.toml
+LIMITS      := signoff/iport_1000mhz.limits.toml
+DESIGN_JSON := design_1000mhz.json
+GRADE_SDC   := constraints/grade_1000mhz.sdc
+else
+$(error GRADE is 900mhz or 1000mhz, not $(GRADE))
+endif
+GRADE_SUFFIX := $(if $(filter 900mhz,$(GRADE)),,_$(GRADE))
+SIGNOFF_NAME := $(basename $(notdir $(CONFIG)))
+SIGNOFF_OUT  := $(BUILD)/signoff/$(SIGNOFF_NAME)
 
 include tools/tools.mk
 include tools/bench.mk
@@ -30,7 +52,7 @@ $(PLATFORM_STAMP): scripts/derive_stack.tcl
 	    || { tail -n 30 $(BUILD)/platform.log; exit 1; }
 
 # CI: bench, flow through placement, equivalence, early sign-off, floorplan check
-TEST_STEPS := bench bench-assert bench-assert-test bench-stress-slice bench-overflow-all-vcs place equivalence early check-floorplan check-floorplan-test
+TEST_STEPS := check-grade-design bench bench-assert bench-assert-test bench-stress-slice bench-overflow-all-vcs place equivalence early check-floorplan check-floorplan-test
 
 test:
 	@mkdir -p $(BUILD); passed=0; failed=0; \
@@ -63,10 +85,26 @@ $(BUILD)/views/sram2p_256x64.lib: scripts/make_sram_views.tcl
 # sign-off command fails, and the target fails if any of the three did.
 signoff: views eco handoff
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory handoff-checks || status=1; \
 	exit $$status
+
+# GRADE DESIGN DESCRIPTION
+# design_1000mhz.json is generated from design.json with the core clock at
+# 1.0 ns and the grade's constraints ahead of the functional ones; the check
+# fails when the committed copy differs from a new one.
+.PHONY: grade-design check-grade-design
+
+grade-design: scripts/grade_design.py design.json
+	python3 scripts/grade_design.py design.json 1.0 constraints/grade_1000mhz.sdc design_1000mhz.json
+
+check-grade-design: scripts/grade_design.py design.json design_1000mhz.json constraints/grade_1000mhz.sdc
+	@mkdir -p $(BUILD)
+	python3 scripts/grade_design.py design.json 1.0 constraints/grade_1000mhz.sdc $(BUILD)/design_1000mhz.json
+	diff -u design_1000mhz.json $(BUILD)/design_1000mhz.json \
+	    || { echo "design_1000mhz.json differs from design.json beyond the core clock: run make grade-design"; exit 1; }
+	@echo "check-grade-design: design_1000mhz.json is design.json with the core clock at 1.0 ns"
 
 clean:
 	rm -rf $(BUILD)/*

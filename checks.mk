@@ -312,7 +312,7 @@ fault-floorplan:
 # draws another sample from the same routed layout. make -j2 THREADS=4 runs
 # two seeds at a time.
 DRC_SEEDS        ?= 11 12 13 14
-DRC_MAIN         ?= $(BUILD)/signoff/iport/drc
+DRC_MAIN         ?= $(SIGNOFF_OUT)/drc
 DRC_SEED_REPORTS := $(foreach seed,$(DRC_SEEDS),$(BUILD)/signoff/drc-seed-$(seed)/report.json)
 DRC_WINDOWS      := $(BUILD)/signoff/drc_windows.txt
 

@@ -61,8 +61,8 @@ check-views-test: $(VIEW_LEF) $(VIEW_GDS) $(VIEW_NETLIST) scripts/check_views.py
 # $(1) is the corner, $(2) the timing model and $(3) the folder of the run.
 PARENT_DIR := $(VIEWS_BUILD)/parent
 
-$(PARENT_DIR)/iport_pair.v $(PARENT_DIR)/interfaces.tcl: $(VIEW_LEF) signoff/iport.limits.toml scripts/make_parent.py scripts/lef_pins.py
-	python3 scripts/make_parent.py $(VIEW_LEF) signoff/iport.limits.toml iport $(PARENT_DIR)
+$(PARENT_DIR)/iport_pair.v $(PARENT_DIR)/interfaces.tcl: $(VIEW_LEF) $(LIMITS) scripts/make_parent.py scripts/lef_pins.py
+	python3 scripts/make_parent.py $(VIEW_LEF) $(LIMITS) iport $(PARENT_DIR)
 
 $(PARENT_DIR)/flat_%.txt: $(VIEW_NETLIST) $(VIEW_SPEF) $(FUNC_SDC) $(PARENT_DIR)/interfaces.tcl scripts/flat_interface_timing.tcl $(PLATFORM_STAMP)
 	TIMING_CORNER=$* PLATFORM_DIR=$(PLATFORM_DIR) INTERFACES=$(PARENT_DIR)/interfaces.tcl \
@@ -117,7 +117,7 @@ handoff-checks:
 # LAYOUT PICTURE
 # The routed layout with M1, M4 and M7 shown and the spare clusters marked
 # in green, for the README and the run records.
-PICTURE_PNG ?= runs/route.png
+PICTURE_PNG ?= runs/route$(GRADE_SUFFIX).png
 
 layout-picture: $(FLOW_BUILD)/eco.def scripts/picture.py scripts/spare_table.py
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FLOW_BUILD)/eco.def PICTURE_PNG=$(PICTURE_PNG) PICTURE_SPARES=spare_ \

@@ -1,5 +1,16 @@
+# CORE PERIOD
+# In ps. The 900 MHz grade's period stands unless a grade's constraints,
+# read ahead of this file, set another (constraints/grade_1000mhz.sdc). Every
+# bound below that follows the core period is derived from it; the port
+# budgets of the switch's wires and allocator stay in ps in every grade.
+if {![info exists ::core_period]} {
+    set ::core_period 1111
+}
+set core_scan_budget [expr {int(0.3 * $::core_period)}]
+set gray_bound [expr {int(0.5 * $::core_period)}]
+
 # CLOCKS
-create_clock -name clk -period 1111 [get_ports clk]
+create_clock -name clk -period $::core_period [get_ports clk]
 create_clock -name rx_clk -period 1280 [get_ports rx_clk]
 set_clock_uncertainty -setup 30 [get_clocks {clk rx_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk rx_clk}]
@@ -80,9 +91,9 @@ set_output_delay {*}$core_clock -min 0 $xbar_outputs
 # SCAN CHAINS 0 TO 5 (clk)
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
-set_input_delay {*}$core_clock -max 333 $core_scan_inputs
+set_input_delay {*}$core_clock -max $core_scan_budget $core_scan_inputs
 set_input_delay {*}$core_clock -min 0 $core_scan_inputs
-set_output_delay {*}$core_clock -max 333 $core_scan_outputs
+set_output_delay {*}$core_clock -max $core_scan_budget $core_scan_outputs
 set_output_delay {*}$core_clock -min 0 $core_scan_outputs
 
 # RESETS
@@ -90,7 +101,7 @@ set_output_delay {*}$core_clock -min 0 $core_scan_outputs
 # in each domain. Their paths are bounded to one core period instead of being
 # timed against a clock, and hold is cut because the synchronizers release
 # the reset in step with their own clock.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n rx_rst_n}]
+set_max_delay $::core_period -ignore_clock_latency -from [get_ports {rst_n rx_rst_n}]
 set_false_path -hold -from [get_ports {rst_n rx_rst_n}]
 
 # CLOCK CROSSINGS
@@ -102,17 +113,17 @@ set_false_path -hold -from [get_ports {rst_n rx_rst_n}]
 # The Gray pointer bits are bounded to half a core period so that their skew
 # stays well inside one period of either clock, and a synchronizer never sees
 # bits of two different updates.
-set_max_delay 555 -ignore_clock_latency -from [get_cells {u_ingress.u_fifo.write_gray*}] -to [get_cells {u_ingress.u_fifo.g_sync*.u_write_sync.first_stage*}]
+set_max_delay $gray_bound -ignore_clock_latency -from [get_cells {u_ingress.u_fifo.write_gray*}] -to [get_cells {u_ingress.u_fifo.g_sync*.u_write_sync.first_stage*}]
 set_false_path -hold -from [get_cells {u_ingress.u_fifo.write_gray*}] -to [get_cells {u_ingress.u_fifo.g_sync*.u_write_sync.first_stage*}]
-set_max_delay 555 -ignore_clock_latency -from [get_cells {u_ingress.u_fifo.read_gray*}] -to [get_cells {u_ingress.u_fifo.g_sync*.u_read_sync.first_stage*}]
+set_max_delay $gray_bound -ignore_clock_latency -from [get_cells {u_ingress.u_fifo.read_gray*}] -to [get_cells {u_ingress.u_fifo.g_sync*.u_read_sync.first_stage*}]
 set_false_path -hold -from [get_cells {u_ingress.u_fifo.read_gray*}] -to [get_cells {u_ingress.u_fifo.g_sync*.u_read_sync.first_stage*}]
 
 # A FIFO entry is read only after its write pointer has passed the two-stage
 # synchronizer, at least two core cycles after the entry was written, so one
 # core period bounds the storage read with room to spare.
-set_max_delay 1111 -ignore_clock_latency -from [get_cells {u_ingress.u_fifo.g_entry*.word*}] -to [get_cells {u_ingress.u_fifo.read_word*}]
+set_max_delay $::core_period -ignore_clock_latency -from [get_cells {u_ingress.u_fifo.g_entry*.word*}] -to [get_cells {u_ingress.u_fifo.read_word*}]
 set_false_path -hold -from [get_cells {u_ingress.u_fifo.g_entry*.word*}] -to [get_cells {u_ingress.u_fifo.read_word*}]
 
 # The receive side's ready level enters a two-stage synchronizer.
-set_max_delay 1111 -ignore_clock_latency -from [get_cells {u_reset.rx_side_active*}] -to [get_cells {u_reset.u_ready_sync.first_stage*}]
+set_max_delay $::core_period -ignore_clock_latency -from [get_cells {u_reset.rx_side_active*}] -to [get_cells {u_reset.u_ready_sync.first_stage*}]
 set_false_path -hold -from [get_cells {u_reset.rx_side_active*}] -to [get_cells {u_reset.u_ready_sync.first_stage*}]

@@ -6,9 +6,10 @@ FLOW_SDC          ?= $(FUNC_SDC)
 FLOW_PLATFORM     := $(PLATFORM_STAMP)
 FLOW_MEMORY_LEFS  := $(MEMORY_LEFS)
 FLOW_MEMORY_LIBS  := $(MEMORY_LIBS)
-FLOW_COMMON       := flow/setup.tcl flow/settings.tcl flow/lib.tcl $(FLOW_SDC) $(FLOW_PLATFORM) \
+FLOW_GRADE_TCL    := $(wildcard flow/grade_$(GRADE).tcl)
+FLOW_COMMON       := flow/setup.tcl flow/settings.tcl flow/lib.tcl $(FLOW_GRADE_TCL) $(FLOW_SDC) $(FLOW_PLATFORM) \
                      $(FLOW_MEMORY_LEFS) $(FLOW_MEMORY_LIBS)
-FLOW_LIMITS       := signoff/iport.limits.toml
+FLOW_LIMITS       := $(LIMITS)
 FLOW_RCX_RULES    ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 FLOW_CELL_GDS     ?= $(addprefix $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_,L_220121a.gds R_220121a.gds SL_220121a.gds)
 FLOW_LEFS         := $(PLATFORM_DIR)/tech.lef $(PLATFORM_DIR)/cells.lef $(PLATFORM_DIR)/fakeram7_256x32.lef $(FLOW_MEMORY_LEFS)
@@ -19,7 +20,7 @@ FLOW_PIN_DEF      ?= flow/iport_pins.def
 # take, such as a bound on skew, come from the tools' make include.
 PNR_TREE_OPTIONS  ?=
 
-FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+FLOW_ENV = FLOW_GRADE=$(GRADE) FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
            NETLIST=$(FLOW_NETLIST) SDC=$(FLOW_SDC) FLOORPLAN_DB=$(FLOW_BUILD)/floorplan.odb \
            MEMORY_LEFS="$(FLOW_MEMORY_LEFS)" MEMORY_LIBS="$(FLOW_MEMORY_LIBS)" \
            TREE_OPTIONS="$(PNR_TREE_OPTIONS)" RCX_RULES=$(FLOW_RCX_RULES) SIGNOFF_LIMITS=$(FLOW_LIMITS) \
@@ -179,7 +180,7 @@ check-floorplan-test: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/floorplan.odb script
 # DROP PICTURES
 # One map a rail of the static drop that a sign-off run found, drawn over the
 # DEF that the run read. Sign-off takes the drop at the typical corner.
-DROP_IR     ?= $(BUILD)/signoff/iport/ir
+DROP_IR     ?= $(SIGNOFF_OUT)/ir
 DROP_DEF    ?= $(FLOW_BUILD)/eco.def
 DROP_SUPPLY ?= 0.7
 DROP_LABEL  ?= $(notdir $(patsubst %/,%,$(dir $(DROP_IR))))
@@ -190,7 +191,7 @@ DROP_SCALE  ?=
 drop-pictures: scripts/drop_picture.py
 	for net in VDD VSS; do \
 	    python3 scripts/drop_picture.py $(DROP_IR)/$$net.voltage.csv $(DROP_DEF) \
-	        runs/ir_$$(echo $$net | tr A-Z a-z).png --net $$net --supply $(DROP_SUPPLY) \
+	        runs/ir_$$(echo $$net | tr A-Z a-z)$(GRADE_SUFFIX).png --net $$net --supply $(DROP_SUPPLY) \
 	        --lef $(PLATFORM_DIR)/fakeram7_256x32.lef $(FLOW_MEMORY_LEFS) --label "run $(DROP_LABEL)" \
 	        $(if $(DROP_SCALE),--scale-mv $(DROP_SCALE)) || exit 1; \
 	done
@@ -233,3 +234,26 @@ metal-eco-test: flow/metal_eco.tcl tests/cases/metal_eco_two_drivers.eco $(FLOW_
 	    $(PNR) -no_init -exit -threads $(FLOW_THREADS) $< > $(METAL_ECO_TEST)/logs/metal_eco.log 2>&1
 	grep -E "has 2 drivers after the change" $(METAL_ECO_TEST)/logs/metal_eco.log
 	@echo "$@: the stage refused a second driver on a net, as it must"
+
+# TIMING AT ANOTHER GRADE
+# A routed netlist and its SPEF timed at the slow corner in functional mode
+# with this grade's constraints: the failing endpoints by unit and the worst
+# paths. Run on the 900 MHz grade's layout with GRADE=1000mhz, it shows what
+# the 1.0 GHz grade must fix:
+#   make grade-timing GRADE=1000mhz GRADE_TIMING_FROM=build/flow
+GRADE_TIMING_FROM  ?= $(FLOW_BUILD)
+GRADE_TIMING_OUT   ?= $(BUILD)/grade_timing/timing.txt
+GRADE_TIMING_PATHS ?= 40
+
+.PHONY: grade-timing
+
+grade-timing: scripts/grade_timing.tcl $(FUNC_SDC) $(PLATFORM_STAMP)
+	@test -e $(GRADE_TIMING_FROM)/eco.v -a -e $(GRADE_TIMING_FROM)/eco.spef \
+	    || { echo "grade-timing: $(GRADE_TIMING_FROM) holds no routed netlist and SPEF"; exit 1; }
+	mkdir -p $(dir $(GRADE_TIMING_OUT))
+	PLATFORM_DIR=$(PLATFORM_DIR) MEMORY_LIBS="$(FLOW_MEMORY_LIBS)" MEMORY_LEFS="$(FLOW_MEMORY_LEFS)" \
+	    NETLIST=$(GRADE_TIMING_FROM)/eco.v SPEF=$(GRADE_TIMING_FROM)/eco.spef SDC=$(FUNC_SDC) \
+	    OUTPUT=$(GRADE_TIMING_OUT) PATHS=$(GRADE_TIMING_PATHS) \
+	    openroad -no_init -exit -threads 4 scripts/grade_timing.tcl > $(dir $(GRADE_TIMING_OUT))/grade_timing.log 2>&1 \
+	    || { grep -v STA-1212 $(dir $(GRADE_TIMING_OUT))/grade_timing.log | tail -n 20; exit 1; }
+	cat $(GRADE_TIMING_OUT)

@@ -146,3 +146,10 @@ set spare_macro_clearance 3.0         ;# um from a memory, pin channels aside
 set spare_candidate_pitch 1.08        ;# um between candidate cluster corners
 set spare_distance_limit 35.0         ;# um from any register of the logic to the nearest spare of each type, routed
 set spare_fix_distance_limit 28.0     ;# um, the same over the registers of the fix units
+
+# SPEED GRADE
+# A faster grade's file changes only the settings that it names; the
+# 900 MHz grade has none.
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne "900mhz"} {
+    source [file join [file dirname [file normalize [info script]]] grade_$::env(FLOW_GRADE).tcl]
+}

@@ -35,6 +35,20 @@ def interfaces_of(limits_path, macro):
     return found
 
 
+def clock_periods(limits_path):
+    # {clock: period in ps} of the functional clocks, from the grade's limits.
+    with open(limits_path, "rb") as handle:
+        limits = tomllib.load(handle)
+    periods = {}
+    for entry in limits.get("timing", {}).get("clock", []):
+        if "func" in entry.get("modes", []) and entry["name"] in ("clk", "rx_clk"):
+            periods[entry["name"]] = round(1000 * entry["period_ns"])
+    if sorted(periods) != ["clk", "rx_clk"]:
+        sys.exit(f"make_parent: {limits_path} gives no functional period for " + " and ".join(
+            clock for clock in ("clk", "rx_clk") if clock not in periods))
+    return periods
+
+
 def buses(pins, macro):
     # {bus: (width or None, direction)} in the abstract's order.
     found = {}
@@ -134,6 +148,10 @@ def main():
     for interface in interfaces:
         text += f"    {interface['name']} {interface['clock']}\n"
     text += f"}}\nset parent_instances {{{' '.join(INSTANCES)}}}\n"
+    text += "set clock_periods {\n"
+    for clock, period in clock_periods(limits_path).items():
+        text += f"    {clock} {period}\n"
+    text += "}\n"
     path = os.path.join(folder, "interfaces.tcl")
     if not os.path.exists(path) or open(path).read() != text:
         with open(path, "w") as handle:

@@ -62,8 +62,8 @@ foreach name $parent_instances {
 # set below instead of a tree.
 set core_clock_pins [lmap name $parent_instances {string cat $name _clk}]
 set link_clock_pins [lmap name $parent_instances {string cat $name _rx_clk}]
-create_clock -name clk -period 1111 [get_ports [concat clk $core_clock_pins]]
-create_clock -name rx_clk -period 1280 [get_ports [concat rx_clk $link_clock_pins]]
+create_clock -name clk -period [dict get $clock_periods clk] [get_ports [concat clk $core_clock_pins]]
+create_clock -name rx_clk -period [dict get $clock_periods rx_clk] [get_ports [concat rx_clk $link_clock_pins]]
 set_clock_uncertainty -setup 30 [get_clocks {clk rx_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk rx_clk}]
 set_case_analysis 0 [get_ports scan_en]
