@@ -264,6 +264,12 @@ set before_hold [llength [$block getInsts]]
 repair_hold $hold_slack_margin
 figure hold_buffers [expr {[llength [$block getInsts]] - $before_hold}]
 
+# LINK INPUT HOLD
+# Longer delay cells where the link inputs' hold is thin, in place of the
+# ones that hold repair put there (lengthen_link_hold).
+figure link_hold_cells_lengthened [lengthen_link_hold $link_hold_inputs $link_hold_margin]
+figure link_hold_worst_ps [format %.1f [link_hold_worst $link_hold_inputs]]
+
 # PORT BUFFERS
 # After hold repair, which puts buffers on most input ports anyway.
 buffer_ports_alone $port_buffer_cell $ports_without_buffer

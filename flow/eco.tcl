@@ -13,6 +13,7 @@ file mkdir $reports
 # patches from the database that this stage writes.
 read_wires final
 set left [timing_faults $eco_hold_margin]
+dict set left link_hold_inputs [link_hold_short $link_hold_inputs $link_hold_margin]
 dict for {name count} $left {
     figure eco_${name}_before $count
 }
@@ -43,6 +44,9 @@ if {[tcl::mathop::+ {*}[dict values $left]] == 0} {
     # that sizes up a weak delay cell speeds its path up.
     if {[dict get [timing_faults $eco_hold_margin] hold_endpoints]} {
         repair_hold $eco_hold_margin
+    }
+    if {[link_hold_short $link_hold_inputs $link_hold_margin]} {
+        figure eco_link_hold_cells_lengthened [lengthen_link_hold $link_hold_inputs $link_hold_margin]
     }
 
     # Cells that the repair left as they were are locked for the legalizer,
@@ -118,6 +122,8 @@ report_stage_figures
 dict for {name count} [timing_faults $eco_hold_margin] {
     figure eco_${name}_after $count
 }
+figure eco_link_hold_inputs_after [link_hold_short $link_hold_inputs $link_hold_margin]
+figure link_hold_worst_ps [format %.1f [link_hold_worst $link_hold_inputs]]
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators

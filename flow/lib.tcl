@@ -602,6 +602,91 @@ proc repair_hold {margin} {
     }
 }
 
+# LINK INPUT HOLD
+# The link inputs' hold budget counts from the mean receive clock arrival,
+# which the FIFO entries behind their clock gates pull early, while the
+# capture registers at the west edge are clocked some 17 ps after it; the
+# path from the pin is one delay cell and a short wire. Each input whose hold
+# slack at the fast corner lies under the margin gets the next longer delay
+# cell of the ladder in place of the one on its path, so that the count of
+# cells stays as it is. Setup has some 600 ps to spare there. Returns the
+# count of cells changed; inputs left under the margin are named.
+proc lengthen_link_hold {ports margin} {
+    global hold_delay_cells
+    set changed 0
+    for {set round 0} {$round < [llength $hold_delay_cells]} {incr round} {
+        set short {}
+        foreach port [get_ports $ports] {
+            set path [lindex [find_timing_paths -from $port -path_delay min -group_path_count 1] 0]
+            if {$path ne "" && [get_property $path slack] < $margin} {
+                lappend short $path
+            }
+        }
+        if {![llength $short]} {
+            break
+        }
+        set swapped 0
+        foreach path $short {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] ne "output"} {
+                    continue
+                }
+                set cell [get_cells -quiet -of_objects $pin]
+                if {$cell eq ""} {
+                    continue
+                }
+                set at [lsearch -exact $hold_delay_cells [get_property [get_lib_cells -of_objects $cell] name]]
+                if {$at >= 0 && $at + 1 < [llength $hold_delay_cells]} {
+                    # A delay cell that is all a port reaches stands as the
+                    # port's buffer, kept from repair: it keeps that mark.
+                    set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+                    set kept [$inst isDoNotTouch]
+                    $inst setDoNotTouch 0
+                    $inst swapMaster [[ord::get_db] findMaster [lindex $hold_delay_cells [expr {$at + 1}]]]
+                    $inst setDoNotTouch $kept
+                    incr swapped
+                    break
+                }
+            }
+        }
+        if {!$swapped} {
+            break
+        }
+        incr changed $swapped
+    }
+    foreach port [get_ports $ports] {
+        set path [lindex [find_timing_paths -from $port -path_delay min -group_path_count 1] 0]
+        if {$path ne "" && [get_property $path slack] < $margin} {
+            puts [format "link hold: %s stays at %.1f ps, under the %.1f ps margin" [get_full_name $port] \
+                [get_property $path slack] $margin]
+        }
+    }
+    return $changed
+}
+
+proc link_hold_short {ports margin} {
+    set short 0
+    foreach port [get_ports $ports] {
+        set path [lindex [find_timing_paths -from $port -path_delay min -group_path_count 1] 0]
+        if {$path ne "" && [get_property $path slack] < $margin} {
+            incr short
+        }
+    }
+    return $short
+}
+
+proc link_hold_worst {ports} {
+    set worst ""
+    foreach port [get_ports $ports] {
+        set path [lindex [find_timing_paths -from $port -path_delay min -group_path_count 1] 0]
+        if {$path ne "" && ($worst eq "" || [get_property $path slack] < $worst)} {
+            set worst [get_property $path slack]
+        }
+    }
+    return $worst
+}
+
 # SCAN CHAINS
 # A chain never ends on a register that receives a clock crossing, such as
 # a synchronizer's first stage. The last flop that receives none moves to
