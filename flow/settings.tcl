@@ -105,7 +105,7 @@ set reset_tree_fanout 100           ;# unbuffered, a reset or scan enable drives
 set min_clock_routing_layer M4
 set routing_layer_adjustment 0.25
 set m2_layer_adjustment 0.20        ;# M2 carries a sixth of its tracks; release 1.2 lowered it to 0.15, and the spare layout routes at 0.20 again
-set m3_layer_adjustment 0.10        ;# the busiest vertical layer; 0.05 in release 1.2, 0.10 again with M2 at 0.20 (one track over with M2 at 0.20 and M3 at 0.05)
+set m3_layer_adjustment 0.05        ;# the busiest vertical layer; 0.10 in release 1.3, which left one M3 track over in one gcell in each grade of release 1.4
 set grid_layer_adjustment 0.10      ;# M6 and M7, whose straps already block a quarter of their tracks; one M6 edge stood over at 0.15
 
 # ECO
