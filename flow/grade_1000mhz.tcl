@@ -11,3 +11,8 @@
 # timing arcs are those of the 900 MHz grade.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL*}
 lappend register_dont_use DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL DH*_ASAP7_75t_SL DL*_ASAP7_75t_SL
+
+# FILL
+# SLVT cells sit on their own implant, which the filler placer fills with
+# fillers of the same flavour only.
+lappend filler_cells FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
