@@ -262,13 +262,20 @@ repair_design
 repair_timing -setup -setup_margin $setup_slack_margin
 set before_hold [llength [$block getInsts]]
 repair_hold $hold_slack_margin
-figure hold_buffers [expr {[llength [$block getInsts]] - $before_hold}]
 
 # LINK INPUT HOLD
 # Longer delay cells where the link inputs' hold is thin, in place of the
-# ones that hold repair put there (lengthen_link_hold).
+# ones that hold repair put there, and capture leaves lifted where that is
+# not enough.
 figure link_hold_cells_lengthened [lengthen_link_hold $link_hold_inputs $link_hold_margin]
+figure link_capture_offset_ps [format %.1f [link_capture_offset $link_hold_inputs rx_clk]]
+set lifted [lift_link_capture_leaves $link_hold_inputs $link_hold_margin $link_capture_levels $env(SDC)]
+figure link_capture_levels_lifted $lifted
+if {$lifted} {
+    repair_hold $hold_slack_margin
+}
 figure link_hold_worst_ps [format %.1f [link_hold_worst $link_hold_inputs]]
+figure hold_buffers [expr {[llength [$block getInsts]] - $before_hold}]
 
 # PORT BUFFERS
 # After hold repair, which puts buffers on most input ports anyway.

@@ -665,6 +665,127 @@ proc lengthen_link_hold {ports margin} {
     return $changed
 }
 
+# The registers whose data input a link input reaches through buffers
+# alone, and the buffers that drive their clock leaves.
+proc link_capture_leaves {ports} {
+    set block [ord::get_db_block]
+    set leaves [dict create]
+    foreach port [get_ports $ports] {
+        set nets [list [[$block findBTerm [get_full_name $port]] getNet]]
+        for {set index 0} {$index < [llength $nets]} {incr index} {
+            foreach iterm [[lindex $nets $index] getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                if {[is_register $inst]} {
+                    set leaf [[$inst findITerm CLK] getNet]
+                    set driver [net_driver $leaf]
+                    if {$driver ne "NULL"} {
+                        dict set leaves [$driver getInst] $leaf
+                    }
+                } elseif {[is_buffer $inst]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend nets [$output getNet]
+                        }
+                    }
+                }
+            }
+        }
+    }
+    return [dict keys $leaves]
+}
+
+# LINK CAPTURE CLOCK
+# The link inputs' hold counts from the register nearest the mean receive
+# clock arrival, at its early arrival, and the capture registers' late
+# arrival lies well after it: their own spread and 10% of derate on a tree
+# of some 140 ps. Where the longest delay cell still leaves a link input
+# under the margin, every capture leaf buffer moves up to the net above its
+# parent, one level a round, and a parent buffer that then drives nothing
+# is removed. Leaves under a clock gate or on the port's own net stay.
+# Returns the levels lifted.
+proc link_capture_offset {ports clock} {
+    set captured [dict create]
+    foreach buffer [link_capture_leaves $ports] {
+        set net ""
+        foreach iterm [$buffer getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
+                dict set captured [[$iterm getInst] getName] 1
+            }
+        }
+    }
+    set all {}
+    set capture {}
+    dict for {pin latency} [dict get [::clock_arrival::sinks $clock] fast] {
+        lappend all $latency
+        if {[dict exists $captured [get_full_name [get_cells -of_objects $pin]]]} {
+            lappend capture $latency
+        }
+    }
+    if {![llength $capture]} {
+        error "no register behind the link inputs is clocked by $clock"
+    }
+    return [expr {[tcl::mathop::+ {*}$capture] / [llength $capture] - [tcl::mathop::+ {*}$all] / [llength $all]}]
+}
+
+proc lift_link_capture_leaves {ports margin levels sdc} {
+    set lifted 0
+    while {$lifted < $levels && [set worst [link_hold_worst $ports]] < $margin} {
+        set moved 0
+        set parents [dict create]
+        foreach buffer [link_capture_leaves $ports] {
+            if {![string match BUF* [[$buffer getMaster] getName]]} {
+                continue
+            }
+            foreach iterm [$buffer getITerms] {
+                if {[$iterm isInputSignal]} {
+                    set input $iterm
+                }
+            }
+            set parent [net_driver [$input getNet]]
+            if {$parent eq "NULL" || [llength [[$input getNet] getBTerms]]
+                || ![string match BUF* [[[$parent getInst] getMaster] getName]]} {
+                continue
+            }
+            foreach iterm [[$parent getInst] getITerms] {
+                if {[$iterm isInputSignal]} {
+                    set above [$iterm getNet]
+                }
+            }
+            $input disconnect
+            $input connect $above
+            dict set parents [$parent getInst] 1
+            incr moved
+        }
+        if {!$moved} {
+            break
+        }
+        foreach parent [dict keys $parents] {
+            foreach iterm [$parent getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set net [$iterm getNet]
+                }
+            }
+            if {[net_fanout $net] == 0} {
+                odb::dbInst_destroy $parent
+                odb::dbNet_destroy $net
+            }
+        }
+        incr lifted
+        read_constraints $sdc
+        estimate_parasitics -placement
+        puts [format "link capture: %d leaves lifted one level at a worst link input of %.1f ps" $moved $worst]
+    }
+    return $lifted
+}
+
 proc link_hold_short {ports margin} {
     set short 0
     foreach port [get_ports $ports] {

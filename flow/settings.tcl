@@ -98,7 +98,8 @@ set hold_slack_margin 5.0           ;# ps, at the fast corner
 set hold_delay_cells {HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}   ;# HB1xp67 is a weaker BUFx2
 set memory_hold_buffer BUFx4_ASAP7_75t_R
 set link_hold_inputs {link_valid link_data[*] link_count[*] link_tail link_vc[*]}
-set link_hold_margin 14.0           ;# ps, at the fast corner in the flow's timing, which read 4.3 ps more than sign-off on release 1.3's link inputs
+set link_hold_margin 14.0           ;# ps, at the fast corner in the flow's timing, which read 4 to 6 ps more than sign-off on the link inputs
+set link_capture_levels 0          ;# tree levels that the link capture leaves may move up; here the delay cells suffice, and a lift cost 100 hold buffers on the FIFO writes
 set reset_tree_fanout 100           ;# unbuffered, a reset or scan enable drives thousands
 
 # ROUTING
