@@ -39,7 +39,7 @@ include checks.mk
 include handoff.mk
 -include rehearsal/rehearsal.mk
 
-.PHONY: all platform views test bench early signoff clean
+.PHONY: all platform views test bench early early-grade signoff clean
 
 all: eco handoff
 
@@ -52,7 +52,7 @@ $(PLATFORM_STAMP): scripts/derive_stack.tcl
 	    || { tail -n 30 $(BUILD)/platform.log; exit 1; }
 
 # CI: bench, flow through placement, equivalence, early sign-off, floorplan check
-TEST_STEPS := check-grade-design bench bench-assert bench-assert-test bench-stress-slice bench-overflow-all-vcs place equivalence early check-floorplan check-floorplan-test
+TEST_STEPS := check-grade-design bench bench-assert bench-assert-test bench-stress-slice bench-overflow-all-vcs place equivalence early early-grade check-floorplan check-floorplan-test
 
 test:
 	@mkdir -p $(BUILD); passed=0; failed=0; \
@@ -72,6 +72,12 @@ bench:
 
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/flow/place.def -j $(THREADS) --out $(BUILD)/signoff/early
+
+# The 1.0 GHz grade's constraints, in every mode and corner, on this
+# build's synthesized netlist, whose registers and ports are the grade's.
+early-grade: $(SYNTH_NETLIST) $(PLATFORM_STAMP)
+	$(SIGNOFF) run signoff/iport_1000mhz.toml -D platform=$(PLATFORM_DIR) --early $(SYNTH_NETLIST) -j $(THREADS) \
+	    --out $(BUILD)/signoff/early-grade
 
 # Memory views, rebuilt for sign-off's comparison with the committed ones
 views: $(BUILD)/views/sram2p_256x64.lib

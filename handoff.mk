@@ -23,8 +23,8 @@ INTERFACE_TOLERANCE := 10
 # constraints go out beside the functional ones.
 handoff: $(HANDOFF_DIR)/iport_shift.sdc
 
-$(HANDOFF_DIR)/iport_shift.sdc: constraints/shift.sdc $(HANDOFF_DIR)/iport.lef
-	cp $< $@
+$(HANDOFF_DIR)/iport_shift.sdc: $(GRADE_SDC) constraints/shift.sdc $(HANDOFF_DIR)/iport.lef
+	cat $(GRADE_SDC) constraints/shift.sdc > $@
 
 # PIN TABLE
 # Written into the integration notes' folder from the abstract of this build.

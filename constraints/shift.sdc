@@ -1,3 +1,12 @@
+# CORE PERIOD
+# In ps, as in func.sdc: the bounds on resets and crossings below follow the
+# functional core period, which a grade's constraints read ahead of this
+# file may set.
+if {![info exists ::core_period]} {
+    set ::core_period 1111
+}
+set gray_bound [expr {int(0.5 * $::core_period)}]
+
 # CLOCKS
 # Both clocks come from the tester at the shift rate.
 create_clock -name clk -period 10000 [get_ports clk]
@@ -63,7 +72,7 @@ set_output_delay {*}$core_clock -min 0 $core_outputs
 # bypassed they reach every reset register directly. Their paths are bounded
 # to one core period instead of being timed against a clock, and hold is cut
 # because the tester holds them still around the shift clock.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n rx_rst_n}]
+set_max_delay $::core_period -ignore_clock_latency -from [get_ports {rst_n rx_rst_n}]
 set_false_path -hold -from [get_ports {rst_n rx_rst_n}]
 
 # CLOCK CROSSINGS
@@ -74,16 +83,16 @@ set_false_path -hold -from [get_ports {rst_n rx_rst_n}]
 
 # The Gray pointer bits are bounded to half a core period so that their skew
 # stays well inside one period of either functional clock.
-set_max_delay 555 -ignore_clock_latency -from [get_cells {u_ingress.u_fifo.write_gray*}] -to [get_cells {u_ingress.u_fifo.g_sync*.u_write_sync.first_stage*}]
+set_max_delay $gray_bound -ignore_clock_latency -from [get_cells {u_ingress.u_fifo.write_gray*}] -to [get_cells {u_ingress.u_fifo.g_sync*.u_write_sync.first_stage*}]
 set_false_path -hold -from [get_cells {u_ingress.u_fifo.write_gray*}] -to [get_cells {u_ingress.u_fifo.g_sync*.u_write_sync.first_stage*}]
-set_max_delay 555 -ignore_clock_latency -from [get_cells {u_ingress.u_fifo.read_gray*}] -to [get_cells {u_ingress.u_fifo.g_sync*.u_read_sync.first_stage*}]
+set_max_delay $gray_bound -ignore_clock_latency -from [get_cells {u_ingress.u_fifo.read_gray*}] -to [get_cells {u_ingress.u_fifo.g_sync*.u_read_sync.first_stage*}]
 set_false_path -hold -from [get_cells {u_ingress.u_fifo.read_gray*}] -to [get_cells {u_ingress.u_fifo.g_sync*.u_read_sync.first_stage*}]
 
 # A FIFO entry is read only after its write pointer has passed the two-stage
 # synchronizer, so one core period bounds the storage read.
-set_max_delay 1111 -ignore_clock_latency -from [get_cells {u_ingress.u_fifo.g_entry*.word*}] -to [get_cells {u_ingress.u_fifo.read_word*}]
+set_max_delay $::core_period -ignore_clock_latency -from [get_cells {u_ingress.u_fifo.g_entry*.word*}] -to [get_cells {u_ingress.u_fifo.read_word*}]
 set_false_path -hold -from [get_cells {u_ingress.u_fifo.g_entry*.word*}] -to [get_cells {u_ingress.u_fifo.read_word*}]
 
 # The receive side's ready level enters a two-stage synchronizer.
-set_max_delay 1111 -ignore_clock_latency -from [get_cells {u_reset.rx_side_active*}] -to [get_cells {u_reset.u_ready_sync.first_stage*}]
+set_max_delay $::core_period -ignore_clock_latency -from [get_cells {u_reset.rx_side_active*}] -to [get_cells {u_reset.u_ready_sync.first_stage*}]
 set_false_path -hold -from [get_cells {u_reset.rx_side_active*}] -to [get_cells {u_reset.u_ready_sync.first_stage*}]

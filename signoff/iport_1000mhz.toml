@@ -9,8 +9,11 @@ synth = "build-1000mhz/synth/iport.v"
 def = "build-1000mhz/flow/eco.def"
 gds = "build-1000mhz/flow/eco.gds"
 
+[vars]
+platform = "build-1000mhz/platform"
+
 [platform]
-lef = ["build-1000mhz/platform/tech.lef", "build-1000mhz/platform/cells.lef"]
+lef = ["$platform/tech.lef", "$platform/cells.lef"]
 
 [[mode]]
 name = "func"
@@ -18,7 +21,7 @@ sdc = ["constraints/grade_1000mhz.sdc", "constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/grade_1000mhz.sdc", "constraints/shift.sdc"]
 
 [[macro]]
 name = "sram2p_256x64"
@@ -60,26 +63,27 @@ module = "request_control"
 text = ["(open_length[owner] == 6'd63) ? 6'd63"]
 reason = "the length is counted only for a packet not yet requested, which cannot leave, so at most R - 1 (41 at six VCs) of its words are buffered and the count never reaches 63"
 
-# GOALS OF THIS RELEASE
-# The switch places the block 64 times, so the cells that hold repair adds
-# on the scan chains count 64 times over. The block keeps 2.5% of each rail
-# for its own drop, which leaves 0.5% between the switch's supply and the
-# block's pins.
-# The base layers hold 578 spare cells (34 clusters of 17, the plan's
-# section Spare cells), so that a later fix can change metal only. They are
-# placed cells too, and the goal rises by exactly that many: the logic,
-# repair and hold buffers keep the 56,000 of the release before.
+# GOALS OF THIS GRADE
+# The switch places the block 64 times in either grade, so the grade keeps
+# the 900 MHz grade's count of placed cells: 56,000 for the logic, repair
+# and hold buffers, and the 578 spare cells of the base layers (34 clusters
+# of 17, the plan's section Spare cells). Synthesis at 1.0 ns maps some
+# 260 cells more, which the grade's repairs, with SLVT cells to swap, take
+# back.
 [[goal]]
 figure = "placed_cells"
 max = 56578
 
+# The block keeps 2.5% of each rail for its own drop in either grade, which
+# leaves 0.5% between the switch's supply and the block's pins. The
+# memories' power rises with the clock, so this grade's drop is the higher.
 [[goal]]
 figure = "ir_drop_pct"
 max = 2.5
 
 # One decision every two cycles also for a burst whose headers skip the full
 # route queue: the worst of the overflow run's bursts on two, three and
-# eight VCs.
+# eight VCs, at the grade's clocks.
 [[goal]]
 figure = "bench_skipped_route_decisions_per_cycle"
 min = 0.5
