@@ -613,3 +613,180 @@ found five faults.
        that a new crossing needs its constraint, which then changes too.
      - ``make metal-eco-test`` (a second driver, refused before routing);
        ``clocks`` and ``crossings`` in ``make rehearsal-signoff``.
+
+Review of the 1.0 GHz grade
+---------------------------
+
+The plan's section 1.0 GHz speed grade went to a fresh reviewer with the
+requirements, the locked limits of both grades, the grade's sign-off
+configuration, the functional, shift and grade constraints, the flow
+settings and the grade's settings file, the link hold procedures of the
+flow and run grade-timing-1, after the grade's trial and before its
+sign-off. The reviewer recomputed the port budgets, the power table, the
+drop estimate and the placed-cells prediction, checked the SLVT delay and
+leakage ratios against the kit's Liberty tables, followed the core period
+through synthesis, the flow, sign-off, the hand-off views, the parent
+timing check and the bench, and read the flow logs and routed netlists of
+both grades' current builds, which are not yet recorded as runs. The
+grade's early sign-off was run on its placed layout. The reviewer found
+eight faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix, or why none
+     - Test
+   * - The shift mode keeps the 900 MHz grade's bounds.
+       ``constraints/shift.sdc`` gives the reset, FIFO storage and
+       ready-level bounds as 1,111 ps and the Gray pointers as 555 ps, and
+       the grade's shift mode reads that file alone, so the grade is held
+       to a longest ``set_max_delay`` of 1.111 ns against its
+       ``max_delay_ns`` of 1.0. The grade's early sign-off on
+       ``build-1000mhz/flow/place.def`` failed ``sdc`` with
+       ``limits/shift: set_max_delay: 1.111 (at most 1)``. The hand-off's
+       ``iport_shift.sdc`` is a copy of the same file, so the switch gets
+       these bounds too. The section says the bounds follow the period and
+       names ``func.sdc`` alone.
+     - serious
+     - The shift mode now takes its bounds from the core period as the
+       functional mode does (``constraints/shift.sdc``), and the grade's
+       sign-off configuration reads ``constraints/grade_1000mhz.sdc`` ahead
+       of it in both modes. The hand-off's ``iport_shift.sdc`` joins the
+       two files, so the switch gets 1,000 ps and 500 ps.
+     - ``make test`` runs ``early-grade``, the grade's early sign-off on the
+       synthesized netlist: ``sdc`` passes 23 of 23 items with the fix,
+       where the reviewer's run above failed. The grade's record run
+       passes ``sdc``.
+   * - The lift reruns hold repair over the whole design, and in the
+       900 MHz grade that broke two limits. In that grade's build of the
+       current flow the lift moved 14 leaves at a worst link input of
+       +9.0 ps. The paths from the capture registers into the FIFO entries
+       then read +2.9 ps (``u_ingress.u_fifo.g_entry[1].word[14]``), not
+       the 40 ps that the section gives, and the rerun added 110 hold
+       buffers. The routed netlist held 1,557 hold buffers, over the 1,500
+       of ``make check-hold-buffers``, and 56,602 placed cells, over the
+       goal of 56,578, although the section says the link change adds no
+       cell. The settings now set ``link_capture_levels`` to 0 in the
+       900 MHz grade, whose tree stage then leaves +9.0 ps, under the
+       14 ps margin. The section still says that the lift holds for both
+       grades.
+     - serious
+     - The lift is the 1.0 GHz grade's alone (``link_capture_levels`` 1 in
+       ``flow/grade_1000mhz.tcl``, 0 in the settings), and the plan says
+       so. In the 900 MHz grade the delay cells alone leave +15.6 ps on the
+       extracted wires, no link input under the margin after the ECO
+       stage, and +9.3 ps at sign-off, with 1,022 hold buffers at the tree
+       and 56,400 placed cells. Hold repair after a lift still covers the
+       whole design; in the 1.0 GHz grade it added no buffer.
+     - runs/link-hold-1.rst; ``check-hold-buffers`` and the ``placed_cells``
+       goal in both grades' record runs (release-1.4).
+   * - The drop's split is not carried to the switch. The integration
+       notes size the switch's 0.5% (3.5 mV) for 88 mA a rail a copy
+       (0.6 mOhm common, 40 mOhm a copy). At the section's 69.4 mW a copy
+       draws about 98 mA and 64 copies 6.3 A, so a switch built to those
+       figures drops 3.9 mV (0.55%). With the block's estimate of 17.1 mV
+       on VDD the path reaches 21.0 mV, the whole 3% of 0.7 V, before the
+       spread of 0.13% between releases that the section cites. Its first
+       remedy, a lower placement density around the route tables, spreads
+       the congestion tracker and hop choice, whose classes E and F hold
+       249 of the endpoints that failed at 1.0 ns.
+     - moderate
+     - The integration notes give each grade's power and what the switch's
+       0.5% asks of its grid at the 1.0 GHz grade's current. The grade's
+       own drop came out at 2.37% on VDD in run grade-1, under the plan's
+       estimate of 2.45%, so the remedy by placement density was not
+       used and the logic of classes E and F stays where it was.
+     - Sign-off's ``ir`` and the ``ir_drop_pct`` goal in the grade's record
+       run (release-1.4).
+   * - The M3 reserve is now 0.05 with M2 at 0.20, the pair that left one
+       M3 track over on release 1.3's tree stage (spares-1), while 0.10 left
+       one over in both grades after the link hold change (the settings'
+       own comment), so neither value has a margin. The setting is shared.
+       The 900 MHz grade's routed layout is no longer release 1.3's, and
+       the metal-only change, rehearsed at 0.10 on release 1.3's database
+       (rehearsal-1), has fewer free M3 tracks in both grades. The section
+       names only the trial's overflow and no new release of the 900 MHz
+       grade.
+     - moderate
+     - The 900 MHz grade is released again (release 1.4), with its own
+       record and release runs. Global route alone on both grades' tree
+       stages ended without overflow at 0.20 and 0.05, 0.15 and 0.10, and
+       0.15 and 0.05 on M2 and M3, and left one track over at 0.20 and
+       0.10 (runs/grade-1.rst). The change stage routes with the same
+       reserves. The rehearsal's sign-off was not run again on the new
+       database, since the RTL did not change.
+     - ``global_route_overflow`` 0 in both grades' record runs. Not run:
+       ``make rehearsal-signoff`` on release 1.4's database.
+   * - The grade's spares cannot serve a fix on the paths that it closed
+       with SLVT cells. Every spare gate is RVT (do-not-touch, so all 578
+       stand unchanged in the grade's routed netlist), and by the kit's SS
+       tables an RVT AND2x2 at 2 fF takes 35.7 ps against 22.4 ps for its
+       SLVT twin. Each spare gate on such a path then costs some 13 ps
+       against the tree stage's +5.1 ps, before its wire of up to 35 um.
+       Most of the 1,232 endpoints that failed at 1.0 ns are in request
+       control and the look-ahead, the units that the spare mix serves.
+       ``make check-spares`` checks distance only, and the rehearsal's
+       configuration includes the 900 MHz limits alone.
+     - moderate
+     - None in the base layers: the grade keeps the plan's spare mix, as the
+       900 MHz grade does. The plan and the integration notes say that a
+       metal-only fix in the 1.0 GHz grade on a path that SLVT cells closed
+       needs the slack of RVT gates and their wire, some 13 ps a gate more
+       than an SLVT twin, and that the change was rehearsed on the 900 MHz
+       grade only.
+     - Statement only; open in the README. ``make check-spares`` on the
+       grade's routed database passes (34.91 um against 35 um).
+   * - Nothing in CI builds or checks the grade. ``make test`` runs
+       ``check-grade-design`` and the 900 MHz grade's steps, and ``make
+       signoff`` takes one grade. The grade shares ``func.sdc``,
+       ``shift.sdc``, the settings and the flow's procedures, and the
+       changes of this section to them reached the other grade unchecked.
+       The fault of the first row passes CI.
+     - moderate
+     - ``make test`` runs ``early-grade``: the grade's early sign-off on the
+       synthesized netlist, with lock, ``sdc``, ``constrained`` and
+       ``exceptions`` in both modes at every corner, in about two minutes.
+       The grade's flow through placement stays out of CI, where it would
+       add some ten minutes to a run of about twelve. ``make signoff``
+       takes one grade a run, and the release signs off both.
+     - The reviewer's early run failed ``sdc`` on the first row's fault;
+       ``early-grade`` passes with the fix.
+   * - The section predicts 56,951 placed cells, 370 over the goal of
+       56,578 that the grade's configuration keeps (with a comment that
+       SLVT cells add none), and plans to bar buffers from the grade's
+       setup repair. The prediction adds the placement-stage difference to
+       release 1.3's count and leaves out the tree stage, whose setup
+       repair in the trial removed 520 buffers and inserted 177. The
+       grade's current build ends at 56,540. The bar would take away part
+       of what closed the grade, such as the 50 SLVT BUFx4 of rebuffering
+       in its routed netlist.
+     - minor
+     - The plan gives the grade's routed count, 56,540 placed cells, 38
+       under the goal, and the configuration's comment now says that
+       synthesis at 1.0 ns maps some 260 cells more, which the grade's
+       repairs take back. No bar on buffers was needed.
+     - The ``placed_cells`` goal in the grade's record run.
+   * - The lift's figures and claims do not hold. The tree stage now takes
+       ``hold_buffers`` as the change in instance count after the lift,
+       which removes emptied parent clock buffers, so the trial's 948 hold
+       buffers read 937. The section's "11 fewer hold buffers" are 11
+       removed clock buffers, since the rerun found no violation. Sign-off
+       measures port skew from the domain's mean arrival, so lifting the
+       capture registers one stage (12 to 15 ps at FF) moves them further
+       from it (they lay 4.0 ps before it), and their port skew does not
+       stay as it was. The chains were cut on the tree before the lift, so
+       a link from a lifted leaf to a sibling loses the removed parent's
+       common path.
+     - minor
+     - The plan's figures are corrected: the lift removed 11 clock buffers
+       and the hold repair after it added none. The tree stage's
+       ``hold_buffers`` figure is the change in instance count and so nets
+       out removed clock buffers; ``make check-hold-buffers`` counts the
+       delay cells of the routed netlist by master (987 in the grade's
+       build). Sign-off's shift mode met hold at every corner with the
+       chains as stitched before the lift.
+     - Sign-off's ``clocks`` (port skew) and ``slack`` in both modes in the
+       grade's record run.

@@ -341,7 +341,8 @@ Link round trip
   ``credit_ready`` low and discards link words for 256 core cycles (284 ns)
   after each fall, against a specified round trip of at most 256 ns and
   about 7 ns of its own input register, FIFO and synchronizer. A reset
-  shorter than that still holds the link down for the whole time.
+  shorter than that still holds the link down for the whole time. At
+  1.0 GHz the same count is only 256 ns (section 1.0 GHz speed grade).
 
 Kept slot across repeated resets
   The credit balance of a VC starts at the free slots less one, closing
@@ -779,3 +780,583 @@ takes four clusters or more, and in the request logic the fourth lies 30 to
 Change. ``make metal-eco`` maps a change file's gates and registers onto the
 nearest free spares of their types and routes only the nets whose pins
 change (section Metal-only change of the integration notes).
+
+1.0 GHz speed grade
+-------------------
+
+The switch takes a second grade of this block, with ``clk`` at 1.0 GHz at
+SS, in the same switch floorplan. The grade keeps the outline, the pins and
+their order, the receive clock at the link rate and every port budget in
+picoseconds, because the switch's wires and the allocator across the die do
+not get faster. Its limits are those of the 900 MHz grade with a core period
+of 1.0 ns, one period for the crossings and the memories' power scaled with
+the clock: 4.45 mW for a data memory and 2.78 mW for the sideband memory and
+for each route table.
+
+Both grades build from one RTL, one flow and one frozen abstract. ``make
+GRADE=1000mhz`` builds the grade into ``build-1000mhz/`` and signs it off
+with ``signoff/iport_1000mhz.toml``. Its constraints read
+``constraints/grade_1000mhz.sdc`` ahead of ``constraints/func.sdc``, which
+derives the bounds that follow the period from it: crossings and resets
+one period, the Gray pointers half a period and the scan ports 30%. The
+flow differs only where SLVT cells need it, in ``flow/grade_1000mhz.tcl``:
+setup repair may use them, and fill takes SLVT fillers beside them (SLVT
+cells, below).
+
+============== ============ ======== ============== ==============
+interface      clock        delay    inside the     inside the
+                                     block, 900 MHz block, 1.0 GHz
+============== ============ ======== ============== ==============
+``link_``      ``rx_clk``   576 ps   674 ps         674 ps
+``credit_``    ``clk``      444 ps   637 ps         526 ps
+``cbus_``      ``clk``      500 ps   581 ps         470 ps
+``alloc_``     ``clk``      722 ps   359 ps         248 ps each way
+``xbar_``      ``clk``      722 ps   359 ps         248 ps
+============== ============ ======== ============== ==============
+
+The east interfaces keep a quarter of the period inside the block. Their
+registers stand next to their pins as in the 900 MHz grade, and no failing
+endpoint of the 900 MHz layout timed at 1.0 ns is a port (grade-timing-1).
+
+Times counted in core cycles
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every cycle bound of the specification (two cycles from a hop choice to
+the reservation that the next choice sees, nine from a header to its
+request, the throughputs) holds in core cycles and so in either grade. One
+count stands for a time instead: ``credit_ready`` stays low after each fall
+until words that the upstream sent before it saw the fall have arrived,
+one link round trip of at most 256 ns and the block's own input register,
+FIFO and synchronizer. Header decode counts 256 core cycles, 284 ns at
+900 MHz but only 256 ns at 1.0 GHz. The grade's sign-off found it: the
+bench's long link run at the grade's clocks accepted words sent before a
+receive reset as new ones after ``credit_ready`` rose (48 mismatches, the
+first a header on VC 4 with nothing buffered, then credits that no word
+had earned; ``credit_ready`` low for 256 and 262 cycles).
+
+The fix is a count of 284 cycles (``QUIET_LAST`` 283 on a 9-bit counter),
+at least 284 ns in both grades and 316 ns at 900 MHz, with the interface
+specification's section Credit flow changed to match. We built it: the
+sign-off bench passed 16 of 16 runs in both grades, with coverage and
+mutants, but the new netlist placed differently. The 900 MHz grade's
+routed layout ended at 56,938 placed cells (goal 56,578) and its link
+inputs at +6.8 ps in the flow's timing, the 1.0 GHz grade's at 56,841
+cells. Release 1.4 therefore keeps release 1.3's RTL, and the 1.0 GHz
+grade's long link run stays on the pending list until both grades are
+closed again on the new count.
+
+Outline, pins and spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade is laid out in release 1.1's abstract, like the 900 MHz grade:
+core 112.428 x 179.820 um in a die of 116.748 x 184.140 um (21,498 um2),
+each pin where ``flow/iport_pins.def`` has it. The pins stage stops on any
+difference, and sign-off's ``frozen`` check in the grade's configuration
+holds the pins, their order and the outline to the same file. Memories,
+bands, grid and clock entry points are those of sections Floorplan, Power
+grid and Clock trees and scan.
+
+The spare cells are those of section Spare cells: 34 clusters of 17 cells,
+578 in all, placed by the same stage. The flow names their masters (RVT
+gates, LVT registers and clock gate) and makes them do-not-touch, so the
+SLVT swap passes them over. ``make check-spares`` holds the grade to the
+same bounds of 35 um and 28 um.
+
+Failing paths at 1.0 ns
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Run grade-timing-1 timed release 1.3's routed netlist with the flow's own
+SPEF at SS in ``func`` with the grade's constraints: WNS -85.6 ps, TNS
+-32.2 ns, 1,232 failing endpoints. The same timing at 1.111 ns reads
++25.0 ps where sign-off reads +48.1 ps, so sign-off would likely read these
+paths some 20 ps kinder. Paths into the memories rest on their typical-only
+views and are estimates. We sorted the failing endpoints into classes by
+cause, from the 40 worst paths that the run lists and the RTL of the units.
+A unit's count can hold more than one class.
+
+========================== ======================= ======= ========= =======
+unit                       module                  failing worst     classes
+========================== ======================= ======= ========= =======
+``u_buffer.u_request``     ``request_control``     628     -71.3 ps  B, C, D
+``u_buffer.u_lookahead``   ``lookahead``           204     -72.5 ps  A, B
+``u_route.u_tracker``      ``congestion_tracker``  185     -55.9 ps  F
+``u_route.u_hop``          ``hop_choice``          64      -59.5 ps  E
+``u_buffer.u_skip``        ``skip_lookup``         30      -62.6 ps  B, C
+``u_buffer.g_data[0..3]``  data memories           30      -57.9 ps  G
+``u_buffer.u_sideband``    sideband memory         22      -85.6 ps  A, H
+``u_buffer.u_xbar``        ``xbar_output``         21      -20.8 ps  I
+``u_route.u_queue``        ``route_queue``         17      -35.0 ps  J
+``u_route.u_lookup``       ``route_lookup``        9       -42.3 ps  J
+``u_decode``               ``header_decode``       9       -23.7 ps  J
+``u_buffer.u_credit``      ``credit_return``       6       -22.9 ps  K
+``u_buffer.u_grant``       ``grant_control``       3       -52.9 ps  B
+``u_buffer.u_read``        ``read_control``        2       -34.2 ps  K
+``u_buffer.u_prefetch``    ``prefetch_bank``       2       -4.2 ps   K
+========================== ======================= ======= ========= =======
+
+We keep one RTL for both grades and close the grade with SLVT cells on the
+failing paths, placed by setup repair's threshold swap, in the 900 MHz
+floorplan. Each class below has a next step, an RTL restructuring that keeps
+every cycle count of the specification (two cycles from a hop choice to the
+reservation that the next choice sees, at most nine from a header to its
+request, and every throughput), to be taken only for a class that the swap
+does not close. Since the RTL is shared, such a step changes the 900 MHz
+grade as well, which then needs a new release.
+
+A, sideband read choice (``lookahead``, fed by ``request_control``)
+  Each cycle the look-ahead picks the VC whose next entry it reads and
+  sends that VC's pointer to the sideband memory's read address. A VC may
+  read only while request control's ``scan_stop`` for it is low, which
+  comes from the difference of its scan position and its next request, a
+  6-bit subtract and two compares. Eligibility then passes four round-robin
+  arbiters, the priority among the leaving, granted and waiting VCs and an
+  8:1 select of 8-bit pointers, some 24 gates, and the address runs to the
+  memory's pins at the south end of the data column, with 50 ps of setup
+  and the 10% derate. This is logic depth into a memory. Next step: request
+  control keeps that difference for each VC as a register (8 x 6 bits),
+  raised when the look-ahead takes a header of the VC and lowered at each
+  request of it, so that ``scan_stop`` becomes two compares of a register.
+  The register holds in each cycle the value that is subtracted today, so
+  no cycle changes, and class B's keep decision takes the same difference.
+
+B, returning sideband entry (``lookahead``, ``sideband_write_buffer``, ``request_control``, ``skip_lookup``)
+  The entry read in the cycle before returns from the memory, 218 ps after
+  the clock, or from the sideband write buffer when one of its 35 slots
+  holds that address, found by comparing each slot's address with it. In
+  the same cycle request control decides whether to keep the entry or to
+  rewind and pause the look-ahead's VC, whether a skipped header goes to
+  the lookup pool and skip lookup's offer, and whether a returning tail
+  gives the candidate its length so that it can be requested now (the
+  request choice, its round robin and the allocator registers). This is
+  logic depth after a memory output or a 35-way compare. Next step: the
+  write buffer compares each slot with the read address when the read is
+  issued and registers the 35 match bits beside the read in flight. A slot
+  written in that cycle gets a 0, since the look-ahead cannot read a word
+  in the cycle it is written. The choice between buffer and memory then
+  comes from registers. Request control forms its choice for both values of
+  the returning tail bit and lets the bit select last.
+
+C, route results (``hop_choice`` into ``sideband_write_buffer``, ``skip_lookup`` and ``request_control``)
+  A route result leaves hop choice's result registers and is paired in the
+  buffer with its packet: a queue result with the write buffer's oldest
+  route-waiting slot (a 35:1 select of VC and packet number), a skipped
+  lookup's result with skip lookup's oldest lookup under way. Request
+  control subtracts the VC's next request (an 8:1 select) to find the
+  packet's place, and enables one of the 32 places' clock gates or
+  requests at once. The three units stand apart, and in release 1.3 the
+  ``route_overflow`` register stood by the write buffer in the south-west,
+  some 90 um from request control. This is logic depth and a wire across
+  the die into clock gate enables. Next step: form the place of both
+  sources' packets before the result comes, from registers alone, decode
+  the 32 place enables for each, and let ``route_valid`` and
+  ``route_overflow`` select only at the last AND-OR before the gates. A
+  register on the route result would keep the nine-cycle bound (7 of 9),
+  but a skipped lookup would then take eight cycles from its read to its
+  result instead of about seven, which is all the time that four places
+  give at one request every two cycles, so we do not plan it.
+
+D, end notices (``write_control`` into ``request_control``)
+  Whether a VC may send its next end notice depends on its open packet:
+  write control's number of its last header, that packet's distance from
+  the head packet, and its tag compared with the notices owed. A round
+  robin among the VCs and the chosen VC's tag follow, into ``recent`` and
+  ``owed``. This is logic depth. Next step: write control keeps the one-hot
+  tag of each VC's open packet as a register, and request control registers
+  whether the open packet lies within six of the head packet, formed from
+  the next values of both numbers, so that each VC's readiness to send
+  comes from registers.
+
+E, hop choice, first stage (``route_lookup`` into ``hop_choice``, through ``congestion_tracker``)
+  This is the loop that the specification names among its known risks.
+  The class of the decision's output VC, registered in the lookup's data
+  stage, selects each network port's cost from its four classes in the
+  tracker, a select that a buffer tree fans out to 225 multiplexers. The
+  costs then pass the minimal cost's select, the biased deroute costs, the
+  15 x 15 compares, the winner and its cost, into ``stage_cost``. The loop
+  takes two cycles, since the reservation of one decision's second stage is
+  in the costs that the next decision's first stage reads, and it can take
+  no register. Next step: the tracker keeps a class-selected cost for each
+  port (45 x 5 bits), loaded every cycle with the next cost in the class of
+  the decision whose first stage comes next. That class is known a cycle
+  ahead, from the ``hops`` field in the lookup's read stage, for each
+  decision that the costs can change (those for a terminal and listed ones
+  cannot). The register holds what the first stage reads today, so the
+  loop stays at two cycles. The class select and its fan-out move into the
+  tracker's update, which class F's step must then carry, and the tracker
+  gains 225 flops.
+
+F, tracker update (``congestion_tracker``, fed by ``hop_choice`` and ``grant_control``)
+  Each pair's count takes a reservation from hop choice's second stage or a
+  release from grant control in the buffer, in release 1.3 up to some 70 um
+  south of the tracker's far end, and the pair's cost register takes the
+  new level plus the new count, a 4-bit step and a 5-bit add in full-adder
+  cells after the hit. None of the 185 endpoints is among the 40 paths that
+  the run lists. Next step: the cost register selects one of three sums
+  formed before the hits are known (the cost, or the bus level plus the
+  count on a bus update, and that sum plus or minus one, with the count's
+  limits at 0 and 15 read from registers), so that the hits only select.
+  The release is registered again beside the tracker, so that it lowers the
+  count one cycle later, still within the four cycles after the grant on
+  the pins that the interface specification allows.
+
+G, data memory read address (``read_control`` into the four data memories)
+  Read control forms the read address from the granted packets and the
+  leave decision in the cycle before the word leaves, since one word a
+  cycle needs the next read in flight, and one 8-bit net takes it to all
+  four memories over 172 um of the column. Memory 3 at the north end misses
+  by 57.9 ps, memory 0 by 28.2 ps. This is a wire along the die into
+  memories, whose views are typical-only, so the figures are estimates.
+  Next step: read control keeps one copy of the final address select for
+  each memory, kept apart in synthesis and placed by its memory, so that
+  each net reaches one memory. The address cannot take a register.
+
+H, sideband write port (``sideband_write_buffer`` into the sideband memory)
+  The sideband memory's 22 endpoints are its pins: the read address of
+  class A, whose paths the run lists, and at least 13 write pins, since the
+  read side has nine. The write buffer drives the write address and data
+  from its head slot, a 35:1 select of the slot's address, word and route
+  (or the route result itself when it comes for the head), or from an
+  arrival, which takes the port first. This is logic depth into a memory.
+  Next step: the write buffer keeps a copy of its head slot's fields in
+  registers, loaded with the next head's fields when the head moves or its
+  slot takes its route, so that the 35:1 select leaves the path.
+
+I, crossbar select (``read_control`` into ``xbar_output``)
+  The leave decision selects one of eight prefetch registers or the memory
+  output into the 256 output registers that line the east band. This is
+  fan-out along the band. Next step: a copy of the leave decision's selects
+  for each quarter of the band.
+
+J, header in cycle 0 (the FIFO's output register into ``header_decode``, ``route_queue`` and ``route_lookup``)
+  The word in the FIFO's output register is checked and, in the same cycle,
+  pushed into the route queue (the slots' clock gate enables), issued to
+  the table port when the queue is empty, and registered by header decode.
+  This is logic depth into clock gate enables. Next step: open the gate of
+  the queue slot at the write pointer whenever the FIFO word is valid and
+  let the checks decide only whether the pointer moves, as the tracker
+  already opens its groups' gates on the early best offset. The slot at the
+  write pointer is free, so a word written there and not pushed is not
+  read.
+
+K, others (``read_control``, ``credit_return``, ``prefetch_bank``)
+  Read control's waiting counts, credit return's choice among the VCs and
+  the prefetch registers' gate enables, 34.2 ps short or less. This is
+  logic depth, and no step beyond SLVT is planned.
+
+The grade's trial (run grade-trial-1) built the grade through the clock
+tree and stopped at global route. Its figures are the flow's estimates, on
+estimated wires and the memories' typical views:
+
+=================================== ================= ======================
+figure                              900 MHz grade     grade-trial-1
+=================================== ================= ======================
+synthesized cells                   49,939            50,202
+synthesis slack estimate            -42 ps            -83 ps
+placed instances, taps included     59,028            59,660
+SLVT cells at placement             0                 1,851 of 59,652 (3.1%)
+setup after placement               \-                +56.8 ps
+setup after the tree and repair     \-                +5.1 ps
+hold after the tree and repair      \-                +6.1 ps
+hold buffers after the tree         1,022             948
+=================================== ================= ======================
+
+The swap closed all classes at the tree stage. By the kit's SS tables an
+SLVT gate is some 35% faster than its RVT twin and 17% faster than its LVT
+twin (INVx1, AND2x2 and BUFx2 at 20 ps input slew), so the worst path of
+grade-timing-1, about 24 gates, needs some seven of them moved from RVT to
+SLVT. The margin of +5.1 ps is thin, and the extracted wires and the
+ECO stage decide the grade.
+
+The routed layout met timing with room to spare: sign-off reads +34.5 ps
+at SS in ``func`` with no failing endpoint (release-1.4), and the flow's
+ECO stage found nothing to repair. The repairs after placement took back
+most of the swaps: the routed database holds 486 SLVT cells, 0.86% of its
+cells.
+
+Global route of the trial stopped on one track of overflow in one vertical
+gcell at (70.1, 162.45 um), east of route table 2's pin channel among the
+tracker's cells. Global route alone on that tree, with the M3 reserve at
+0.05 in place of 0.10 or M2 at 0.15 in place of 0.20, ended without
+overflow. The flow now takes M3 at 0.05 in both grades, release 1.2's
+value and the lowest the project takes, which leaves fewer free tracks for
+a metal-only change than release 1.3's 0.10.
+
+With M3 at 0.05 both grades route globally without overflow, and
+detailed routing ends with no violation (runs/grade-1.rst).
+
+SLVT cells
+~~~~~~~~~~
+
+Synthesis maps to LVT and RVT as in the 900 MHz grade. From placement on,
+setup repair in each stage (placement, tree, route and ECO) may change a
+logic cell on a failing path to its SLVT twin, and the buffers it adds there
+may be SLVT. The flow's cell list bars the xp sizes in both grades, so an
+xp33 gate on such a path becomes an SLVT cell of size x1 or larger. Of the
+1,851 SLVT cells at the trial's placement, 877 are inverters and buffers.
+The other cells keep their thresholds:
+
+=============================== =============== ==========================================
+cells                           threshold       kept by
+=============================== =============== ==========================================
+registers, clock gates, latches LVT             the flow's register list
+clock buffers                   LVT             the tree's buffer list
+hold delay cells                RVT             hold repair's list (HB2xp67 to HB4xp67)
+port buffers                    LVT             named by master, kept from repair
+spare cells                     RVT gates,      named by master, do-not-touch
+                                LVT registers
+=============================== =============== ==========================================
+
+An SLVT cell sits on an implant of its own, which the filler placer fills
+only with fillers of the same flavour, so the grade's fill takes SLVT
+fillers too. The share leaves fill out.
+
+The tree, route and ECO stages swap only what still fails at their stage.
+We expect the routed share to stay at a few percent, far under the
+specification's 25% (some 14,000 cells). ``make check-slvt-share``
+(``scripts/check_slvt_share.tcl``) counts the instances of the routed
+database other than fill and tap cells and the memories, with clock and tie
+cells, and fails above 25%. A planted
+fault of the grade's sign-off shows that it fails.
+
+``make check-slvt-share`` counts 486 SLVT cells of 56,540, 0.86%, on the
+grade's routed database (release-1.4). Their leakage at TT is 5.8 uW in
+sign-off's power report.
+
+The SLVT cells cost leakage. The kit's TT Liberty (0.7 V, 25 C) gives no
+``cell_leakage_power``, so the figures below are its leakage without a
+state condition:
+
+============= ========== ========== ========== ======= =======
+cell          LVT        RVT        SLVT       SLVT /  SLVT /
+                                               LVT     RVT
+============= ========== ========== ========== ======= =======
+INVx1         503 pW     51 pW      5,104 pW   10.1    100
+NAND2xp33     284 pW     30 pW      2,846 pW   10.0    94
+NOR2x1        807 pW     82 pW      8,269 pW   10.3    101
+AOI21xp33     448 pW     47 pW      4,538 pW   10.1    97
+OAI22xp33     548 pW     59 pW      5,538 pW   10.1    94
+AND2x2        1,456 pW   150 pW     14,870 pW  10.2    99
+BUFx3         2,012 pW   205 pW     20,420 pW  10.1    100
+============= ========== ========== ========== ======= =======
+
+An SLVT cell leaks ten times its LVT twin and some 90 to 100 times its RVT
+twin. The 1,851 SLVT cells of the trial's placement leak 24.4 uW at TT,
+where their RVT twins would leak 0.25 uW and their LVT twins 2.4 uW. They
+add some 24 uW to the 51 uW that release 1.3's standard cells leak (sign-off's
+power report of release-1.3), a few hundredths of a percent of the block's
+power. At the 25% ceiling, some 14,000 cells at the trial's mean of
+13.2 nW, they would add about 0.2 mW.
+
+Clock trees
+~~~~~~~~~~~
+
+The trees are built with the settings of the 900 MHz grade: a BUFx16f root
+for each clock, M5 wires, LVT clock buffers, the tree builder's skew bound
+at 25 ps, and each memory on a tree net of its own one level above the
+leaf. The targets are sign-off's: skew at the port registers within 5% of
+the period, 50.0 ps on ``clk`` (release 1.3: 15.9 ps, worst of both
+clocks), and clock-pin slew at TT within 60 ps (release 1.3: 30.7 ps).
+
+========================== ===================== ==================
+insertion, SS / FF         900 MHz grade, same   grade-trial-1
+                           stage
+========================== ===================== ==================
+``clk``                    235.9 / 143.0 ps      246.3 / 150.6 ps
+``rx_clk``                 205.7 / 128.7 ps      224.4 / 140.8 ps
+========================== ===================== ==================
+
+The trial's trees are 10.4 ps (``clk``) and 18.7 ps (``rx_clk``) later at
+SS than the 900 MHz grade's. Port budgets count from the mean arrival at
+the registers, so this moves no budget, and the switch sees the grade's
+arrivals in its timing models.
+
+.. FIGURE: port skew, clock-pin slew and mean clock arrivals of the grade's sign-off
+
+Hold
+~~~~
+
+Hold is judged as in the 900 MHz grade, at FF (and SS and TT) in ``func``
+and ``shift`` with 8 ps of uncertainty, and the core period does not enter
+it. SLVT cells are faster at FF too, 27 to 29% below their RVT twins in the
+kit's FF tables. The swap takes only cells of failing setup paths, which
+are long (36 to 60 timing points in grade-timing-1). Where such a cell also
+lies on a short path, that path loses the difference, and hold repair, which
+follows setup repair in the tree and ECO stages, makes it up with the RVT
+delay cells.
+
+The routed netlist may hold at most 1,500 hold buffers (``make
+check-hold-buffers``). The trial left 948 after the tree, against 1,022 in
+the 900 MHz grade at the same stage, whose routed netlist in release 1.3
+holds 1,340.
+
+The grade's routed netlist holds 987 hold buffers (``make
+check-hold-buffers``), and sign-off's worst hold is +5.4 ps at FF
+(release-1.4).
+
+Link input hold
+~~~~~~~~~~~~~~~
+
+This part holds for both grades. The link inputs have the thinnest hold of
+the block: sign-off's worst hold in release 1.3 is +2.7 ps at FF on
+``link_data[59]`` (release 1.2: +8.0 ps), and the hand-off check's parent
+design gives the link inputs +0.5 ps.
+
+The input budget lets data change at the mean ``rx_clk`` arrival, and
+sign-off counts the input delay from the register whose arrival lies
+nearest to that mean, ``u_ingress.u_fifo.g_entry[4].word[78]`` (early
+arrival 110.1 ps at FF, behind an ICGx8DC clock gate). The capture register
+``u_ingress.captured_data[59]``, a leaf at the west edge five buffer levels
+down, is clocked at 126.8 ps, 16.7 ps after it. The data path is the pin
+wire (2.5 ps) and one HB3xp67 (31.3 ps). Of those 33.8 ps, the later clock
+takes 16.7 ps, the library's hold 6.3 ps and the uncertainty 8 ps, which
+leaves the +2.7 ps that sign-off reports, to rounding.
+
+The flow's timing of the same layout reads the worst link input at +6.8 ps
+(+7.0 ps on ``link_data[59]``), 4.3 ps more than sign-off there. Of the 265
+link inputs, 219 carry an HB4xp67 on their path and read +14.5 ps or more in
+the flow's timing, and 38 carry only an HB3xp67 and read +6.8 to +13.8 ps.
+
+The flow now lengthens the thin ones in place (``lengthen_link_hold`` in
+``flow/lib.tcl``, after hold repair in the tree stage and again on the
+extracted wires in the ECO stage). Each link input under 14 ps in the
+flow's timing (``link_hold_margin``) takes the next longer delay cell of the
+ladder HB2xp67, HB3xp67, HB4xp67 in place of the one on its path, so that
+no cell is added. Adding one would not do, because the 900 MHz grade has
+185 placed cells left under its goal of 56,578 and a buffer on each of 265
+inputs takes more. On release 1.3's routed database the change took 38
+cells and moved the worst link input from +6.8 to +14.5 ps in the flow's
+timing, about +10 ps at sign-off. The link keeps some 600 ps of setup to
+spare (a 576 ps budget of a 1,280 ps period), which the longer cells hardly
+touch.
+
+The other cause is the spread of the capture registers' clock about the
+mean. The mean is set by the FIFO entries, 2,112 of the 2,393 scan flops on
+``rx_clk``, which sit behind their clock gates, and sign-off compares the
+reference register's early arrival with a capture register's late arrival,
+so 10% of derate on a tree of some 140 ps at FF comes on top of the spread
+itself. The first 1.0 GHz build shows how much the tree alone decides. Its
+capture registers hung two levels deeper than the 900 MHz grade's (eight
+buffers from the pin against five), although their mean arrival still lay
+4 ps before the domain's. Every link path already carried an HB4xp67, and
+the flow's timing read 229 link inputs under 14 ps, the worst at +6.5 ps.
+A longer delay cell was not to be had, and a second one on each input would
+have taken more cells than either grade's goal allows.
+
+The 1.0 GHz grade's tree stage therefore also lifts the capture leaves
+(``lift_link_capture_leaves``). Where a link input is still under the
+margin after the delay cells, every leaf buffer that clocks a capture
+register moves up to the net above its parent, and a parent that then
+drives nothing is removed. All capture leaves move together, so their own
+skew stays, and about one buffer stage (12 to 15 ps at FF) comes off their
+clock. Hold repair then runs again, for the paths from the capture
+registers into the FIFO entries above all. One level is allowed
+(``link_capture_levels``, 1 in ``flow/grade_1000mhz.tcl``). In the grade's
+build it lifted 23 leaves, removed 11 clock buffers, and took the worst link
+input from +9.4 to +18.9 ps in the tree stage's timing and to +16.2 ps on
+the extracted wires, with no link input left under the margin.
+
+The 900 MHz grade keeps its leaves where the tree puts them
+(``link_capture_levels`` 0). Its capture registers lie 10.4 ps before the
+domain's mean, against 4.0 ps in the 1.0 GHz grade, and the delay cells
+alone bring its worst link input to +15.6 ps on the extracted wires and
++9.3 ps at sign-off. A lift there was tried: the FIFO write paths fell to
++2.9 ps, the second hold repair added 110 buffers, and the build ended with
+1,557 hold buffers and 56,602 placed cells, over both bounds.
+
+In the 1.0 GHz grade the link path is the same: the receive clock and its
+tree settings, the capture registers (LVT) and the delay cells (RVT). No
+logic cell lies on it, so the SLVT swap does not reach it and faster cells
+cannot take its hold lower. The grade's record run shows this in sign-off's
+hold at FF on the link inputs, whose path report names the cells, and in
+the flow's figures ``link_hold_worst_ps`` after the tree and ECO stages and
+``eco_link_hold_inputs_after``, the link inputs still under the margin,
+which must be 0.
+
+The grade's routed layout leaves no link input under the margin after
+the ECO stage, the worst at +16.2 ps in the flow's timing, and +15.6 ps in
+the flat interface timing of sign-off's own netlist and FF parasitics
+(runs/link-hold-1.rst). The 900 MHz grade's worst link input reads +9.3 ps
+in sign-off.
+
+Placed cells
+~~~~~~~~~~~~
+
+The grade's configuration keeps the goal of 56,578 placed cells (56,000 and
+the 578 spares), since the switch counts them 64 times in either grade. The
+trial placed 632 more instances than the 900 MHz grade at the same stage
+(59,660 against 59,028, taps in both), 263 more cells from synthesis at
+1.0 ns and 369 from the repairs at placement. That difference does not
+carry to the routed layout: the tree stage's setup repair, with SLVT twins
+to swap, removed 520 buffers and inserted 177 in the trial, and the grade
+left fewer hold buffers than the 900 MHz grade. Setup repair keeps its
+buffering, since the grade's routed netlist holds some 50 SLVT BUFx4 of
+rebuffering on paths that the swap alone did not close. The RTL steps of
+classes E and F would add cells of their own.
+
+The grade's routed layout holds 56,540 placed cells, 55,962 without the
+spares, 38 under the goal (release-1.4).
+
+Power
+~~~~~
+
+At the same activity per cycle the logic's dynamic power scales with the
+clock, by 10/9. So does the memories' power, at the limits' scaled figures
+for the part that sign-off assumes and by 10/9 for the dynamic part of their
+views. Leakage stays, and gains the SLVT cells. From release 1.3's 62.4 mW,
+split by sign-off's power report of release-1.3:
+
+================================== ============= ============= ================================
+part, workload at TT               release 1.3   1.0 GHz       from
+================================== ============= ============= ================================
+memories, the limits' figures      26.0 mW       28.9 mW       4 x 4.45 + 4 x 2.78 mW
+memories, their views              21.0 mW       23.2 mW       19.5 mW dynamic x 10/9, 1.5 mW
+                                                               leakage
+logic, dynamic                     15.35 mW      17.2 mW       x 10/9, and 1.1% more cells
+logic, leakage                     0.05 mW       0.08 mW       and 0.024 mW of SLVT cells
+total                              62.4 mW       69.4 mW
+================================== ============= ============= ================================
+
+The estimate is 69.4 mW, 11% above release 1.3, of which 52.1 mW are the
+memories'. It rests on the memories' typical-only views and the limits'
+figures, and takes the logic's activity per cycle as the 900 MHz workload's.
+
+.. FIGURE: sign-off's power of the grade at the workload, TT
+
+Static drop at 1.0 GHz
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grid and the floorplan are the 900 MHz grade's, so the drop scales with
+the current, by 69.4 / 62.4 = 1.11 from release 1.3's. The block's share is
+2.5% of each rail (17.5 mV).
+
+====== ================ ================ ================
+rail   release 1.3      1.0 GHz,         left of the
+                        estimate         block's 2.5%
+====== ================ ================ ================
+VDD    2.20%, 15.4 mV   2.45%, 17.1 mV   0.05%, 0.4 mV
+VSS    2.09%, 14.6 mV   2.32%, 16.2 mV   0.18%, 1.3 mV
+====== ================ ================ ================
+
+The margin on VDD is smaller than the spread between releases on the same
+grid (2.15% to 2.28% on VDD in releases 1.1 to 1.3), so the
+grade's run may exceed 2.5% on VDD. If it does, the first step stays inside
+the grade: the worst VDD point of release 1.3 is a clock buffer by route
+table 1, in the dome of the memories' current, and a lower placement density
+for the logic around the route tables, set in the grade's file, takes logic
+current out of that dome. The grid itself is shared. A wider change, such as
+M4 straps at a closer pitch over the logic, would change the 900 MHz
+grade's layout too, and both grades would be rebuilt and signed off again.
+
+.. FIGURE: static drop on VDD and VSS of the grade's sign-off, with its worst points
+
+Grid share
+~~~~~~~~~~
+
+The grid is unchanged, so its share of the M6 and M7 tracks is the 900 MHz
+grade's. The grid stage reports 24.5% of the 2,877 M6 tracks and 23.5% of
+the 1,824 M7 tracks in both grades, and ``make check-grid-share`` measured
+23.9% and 23.5% on release 1.3's routed database, against the
+specification's 25%.
+
+``make check-grid-share`` measures 23.9% on M6 and 23.5% on M7 on the
+grade's routed database, as on the 900 MHz grade's.
