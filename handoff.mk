@@ -33,10 +33,11 @@ pin-table: $(VIEW_LEF) scripts/pin_table.py scripts/lef_pins.py
 	mv doc/pins.rst.new doc/pins.rst
 
 # SPARE TABLE
-# The spare clusters of this build's routed DEF, for the integration notes.
+# The spare clusters of this build's routed DEF, for the integration notes,
+# one table a grade.
 spare-table: $(FLOW_BUILD)/eco.def scripts/spare_table.py
-	python3 scripts/spare_table.py $(FLOW_BUILD)/eco.def spare_ $(PLATFORM_DIR)/cells.lef > doc/spares.rst.new
-	mv doc/spares.rst.new doc/spares.rst
+	python3 scripts/spare_table.py $(FLOW_BUILD)/eco.def spare_ $(PLATFORM_DIR)/cells.lef > doc/spares$(GRADE_SUFFIX).rst.new
+	mv doc/spares$(GRADE_SUFFIX).rst.new doc/spares$(GRADE_SUFFIX).rst
 
 # VIEWS AGAINST EACH OTHER
 check-views: $(VIEW_LEF) $(VIEW_GDS) $(VIEW_NETLIST) scripts/check_views.py scripts/lef_pins.py
