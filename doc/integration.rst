@@ -3,17 +3,99 @@ Integration of the input port
 
 ``iport`` is one input port of the 64-port HyperX switch, hardened as one
 flat block and placed 64 times. It is built for the seven-layer stack
-(ASAP7 without M8 and M9) and closes at 900 MHz at the slow corner. These
-notes give what the switch needs to place, feed, clock, reset and test the
+(ASAP7 without M8 and M9) in two speed grades, with the core clock at
+900 MHz and at 1.0 GHz at the slow corner. These notes give what the switch
+needs to place, feed, clock, reset and test the
 copies. What is seen at the ports is specified in the interface
 specification (Interface of the input port), and the floorplan, grid and
 clock trees are derived in the plan (Input port plan).
+
+Speed grades
+------------
+
+The block comes in two grades, with the core clock at 900 MHz and at
+1.0 GHz at the slow corner. Both are built from the same RTL, constraints,
+flow and frozen abstract; ``make`` and ``make signoff`` build the 900 MHz
+grade into ``build/``, and ``GRADE=1000mhz`` builds the 1.0 GHz grade into
+``build-1000mhz/``, each with its own hand-off views in ``flow/handoff/``
+of its build folder. The switch chooses one grade for all 64 copies.
+
+These are the same in both grades:
+
+* The abstract: outline, pins, their layers and their order along each
+  edge, supply pins and obstructions. Sign-off's ``frozen`` check holds
+  both grades to release 1.1's abstract (``flow/iport_pins.def``), so a
+  switch laid out for one grade takes the other without a change of its
+  floorplan.
+* The receive clock at 781.25 MHz, every port budget in picoseconds, the
+  driving cells and loads, the scan chains and the shift mode at 100 MHz.
+* The spare cells (34 clusters of 17, the same mix and placement rule) and
+  the metal-only change procedure of section Spare cells and metal-only
+  changes. The clusters stand in the same places only where the logic
+  around them places alike, so each grade has its own cluster table
+  (``make spare-table GRADE=...``).
+
+These differ:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - item
+     - 900 MHz grade
+     - 1.0 GHz grade
+   * - constraints
+     - ``iport.sdc``: core period 1,111 ps, crossings and resets bounded
+       to 1,111 ps, scan ports 333 ps
+     - ``iport.sdc`` with the grade's file ahead: 1,000 ps, 1,000 ps,
+       300 ps
+   * - timing models
+     - ``iport_SS.lib``, ``iport_TT.lib``, ``iport_FF.lib`` of the grade's
+       own layout
+     - the same files of the grade's layout; use only the grade's
+       models with the grade's constraints
+   * - power at the workload, TT
+     - 62.4 mW, 47.0 mW of it in the memories
+     - 68.1 mW, 51.0 mW of it in the memories
+   * - static drop of the block, VDD and VSS
+     - 2.21% and 2.09%
+     - 2.37% and 2.30%, so the switch's 0.5% asks a stiffer grid (section
+       Power)
+   * - SLVT cells
+     - none
+     - 486 of 56,540 (0.86%), logic cells on setup paths only; 5.8 uW of
+       leakage at TT
+   * - hold at the link inputs, FF
+     - +9.3 ps in sign-off, +8.3 ps in the parent design
+     - +15.6 ps in the flat timing of sign-off's parasitics, +13.2 ps in the
+       parent design; the capture registers' clock leaves hang one level
+       higher
+   * - worst setup at SS
+     - +52.5 ps
+     - +34.5 ps, on the allocator input ``alloc_grant_vc[2]``
+   * - spare clusters
+     - ``doc/spares.rst``
+     - ``doc/spares_1000mhz.rst``: the same 34 clusters of 17, placed by
+       the same rule around this grade's registers
+
+The 1.0 GHz grade is not signed off, for one open item. After a fall of
+``credit_ready`` the block keeps the link down for 256 core cycles, which is
+256 ns at 1.0 GHz, no longer than the longest link round trip that the
+interface specification allows (section Credit flow). Words that the
+upstream sent before it saw the fall can then be taken after the rise, as
+the testbench's long link run shows. A switch that uses the 1.0 GHz grade
+must keep its link round trip under about 249 ns, the 256 ns less the
+block's own input register, FIFO and synchronizer, until a release carries
+the fix, a count of 284 cycles (plan, section Times counted in core
+cycles).
 
 Views
 -----
 
 ``make handoff`` builds every view from the database of the ECO stage into
-``build/flow/handoff/``.
+``build/flow/handoff/``, and ``make handoff GRADE=1000mhz`` builds the
+1.0 GHz grade's into ``build-1000mhz/flow/handoff/`` (section Speed
+grades).
 
 .. list-table::
    :header-rows: 1
@@ -59,8 +141,9 @@ exactly the abstract's signal pins.
 
 The memories have project views with typical timing only and no layout.
 Every figure that rests on them is an estimate: the block's internal slack
-through the memories, its power (62.4 mW at TT with the workload, 47.0 mW
-of it in the memories, release 1.3) and its static drop. The port paths themselves
+through the memories, its power (62.4 mW at TT with the workload in the
+900 MHz grade and 68.1 mW in the 1.0 GHz grade, release 1.4) and its
+static drop. The port paths themselves
 start and end at flops, so the models' arcs do not pass through a memory.
 The GDS holds the three memory masters as empty cells, which the chip's
 merge must fill once layouts exist.
@@ -88,8 +171,8 @@ Pins
 Signal pins stand on M4 on the west and east edges and on M5 on the north
 and south edges, two tracks apart at least. The table below comes from the
 abstract of commit 9c10839 (release 1.1), and regenerated from the
-abstracts of release 1.2 (commit b4e36f0) and release 1.3 (commit 9c67654)
-it is the same. With the memories moved in
+abstracts of release 1.2 (commit b4e36f0), release 1.3 (commit 9c67654)
+and both grades of release 1.4 it is the same. With the memories moved in
 release 1.1 the pins stand up to about 30 um along their edges from where
 release 1.0 had them, each on the same edge and layer, so a switch built on
 release 1.0 must take the new abstract. From then on the outline and every
@@ -125,24 +208,28 @@ block, its pins to its cells       2.5%             17.5 mV
 ================================== ================ ==================
 
 The switch must keep to its share at every supply pin of every copy,
-with all 64 copies drawing. At the workload a copy draws about 88 mA a
-rail (62.6 mW at 0.7 V), so 64 copies draw about 5.7 A a rail. A part of
-the switch's grid that carries every copy's current must therefore stay
-under about 0.6 mOhm, and the path that carries one copy's current alone,
-from there to the pins of one rail taken together, under about 40 mOhm.
-Each pin carries about 0.9 mA, which spends the whole 3.5 mV in some
-5 um of a 0.544 um M7 strap, so the switch's straps must reach every pin
-from the channels between the copies with little length of their own.
+with all 64 copies drawing. At the workload a copy of the 900 MHz grade
+draws about 89 mA a rail (62.4 mW at 0.7 V) and one of the 1.0 GHz
+grade about 97 mA (68.1 mW), so 64 copies draw about 5.7 A
+and 6.2 A a rail. A part of the switch's grid that carries every copy's
+current must therefore stay under about 0.61 mOhm with the 900 MHz
+grade and 0.56 mOhm with the 1.0 GHz grade, and the path that carries
+one copy's current alone, from there to the pins of one rail taken
+together, under about 39 and 36 mOhm. Each pin carries about
+1 mA, which spends the whole 3.5 mV in some 5 um of a 0.544 um M7 strap,
+so the switch's straps must reach every pin from the channels between the
+copies with little length of their own.
 
 With the workload's activity at TT and every pin fed, the block's own drop
-is 2.20% on VDD (15.4 mV) and 2.09% on VSS (14.6 mV), from the sign-off of
-release 1.3 (runs/release-1.3.rst; release 1.2: 2.15% and 2.09%). It is an estimate, since the
-memories' power comes from their typical-only views.
+is 2.21% on VDD (15.5 mV) and 2.09% on VSS (14.7 mV) in the 900 MHz grade and 2.37% on VDD (16.6 mV) and 2.30% on VSS (16.1 mV) in the 1.0 GHz grade, from the
+record runs of release 1.4 (runs/release-1.4.rst; release 1.3: 2.20% and
+2.09%). It is an estimate, since the memories' power comes from their
+typical-only views.
 
 Clocks and timing
 -----------------
 
-``clk`` (900 MHz, pin in the middle of the south edge) and ``rx_clk``
+``clk`` (900 MHz or 1.0 GHz by grade, pin in the middle of the south edge) and ``rx_clk``
 (781.25 MHz, pin in the middle of the west edge) each drive a tree inside
 the block. ``rx_clk`` is asynchronous to ``clk``: the top must not time
 paths between them, and every crossing is bounded inside the block. The
@@ -150,19 +237,21 @@ top's tree must balance its registers against the block's, whose mean clock
 arrival, from the block's clock pin driven by the budget's driving cell, is
 given below.
 
-========== ============== ============== ====================================
-clock      SS             FF             skew at port registers
-========== ============== ============== ====================================
-``clk``    225.3 ps       134.0 ps       15.9 ps, worst of both clocks
-``rx_clk`` 195.9 ps       121.5 ps       and corners (limit 55.6 ps, 5%)
-========== ============== ============== ====================================
+========== ========== ========== ========== =======================
+clock      grade      SS         FF         skew at port registers
+========== ========== ========== ========== =======================
+``clk``    900 MHz    224.6 ps   133.4 ps   16.8 ps
+``rx_clk`` 900 MHz    194.8 ps   120.9 ps
+``clk``    1.0 GHz    232.5 ps   138.7 ps   11.4 ps
+``rx_clk`` 1.0 GHz    209.7 ps   130.3 ps
+========== ========== ========== ========== =======================
 
 The arrivals are the mean clock arrivals at the registers and the skew the
-worst at the port registers, from the sign-off of commit 9c67654 (run
-release-1.3). Release 1.1 had 224.2 and 134.3 ps on ``clk`` and 182.6 and
-113.6 ps on ``rx_clk``, and release 1.2 233.2 and 139.0 ps and 203.6 and
-125.9 ps, so a top balanced against release 1.1 must move its own arrivals
-by up to 13 ps, and one balanced against release 1.2 by up to 8 ps. The models carry the same insertion as the minimum and
+worst at the port registers of both clocks and all corners (limit 5% of
+the core period), from the record runs of release 1.4 (run release-1.4).
+Release 1.3 had 225.3 and 134.0 ps on ``clk`` and 195.9 and 121.5 ps on
+``rx_clk``. A top balances its registers against the grade that it
+places, from that grade's timing models. The models carry the same insertion as the minimum and
 maximum clock tree paths of their clock pins. A top timed with ideal
 clocks gets that insertion taken off every arc, so the top must be timed
 with propagated clocks.
@@ -202,7 +291,7 @@ scan            the chain's in, out    30% of the  ``scan_in``, ``scan_out``
 
 Every hold budget is 0 ps: data may change at the mean clock arrival and
 not before. The resets (``rst_n``, ``rx_rst_n``) are asynchronous and are
-bounded to 1,111 ps from the pin.
+bounded to one core period from the pin (1,111 ps or 1,000 ps).
 
 Resets
 ------
@@ -339,9 +428,11 @@ Checks of the views
 ``make check-views`` holds the abstract to the layout and the netlist: the
 same signal pins and directions as the netlist's ports, every pin shape
 holding the GDS label of its name on its layer and every label on a pin,
-the same outline, and no shape above M7. On the views of commit 9c67654 it
-passes, as on those of releases 1.1 and 1.2: 633 signal pins, 835 pin shapes with their labels, 116.748 x
-184.140 um on both, and shapes on M1 to M7 and the threshold layers only.
+the same outline, and no shape above M7. On the views of both grades of
+release 1.4 it passes, as on those of releases 1.1 to 1.3: 633 signal
+pins, 835 pin shapes with their labels, 116.748 x 184.140 um on both, and
+shapes on M1 to M7 and the threshold layers only (SLVT's among them in the
+1.0 GHz grade).
 
 ``make check-parent-timing`` builds a parent (``iport_pair``, written by
 ``scripts/make_parent.py`` from the abstract) with two copies placed side by
@@ -364,20 +455,32 @@ parent's slews and loads, which leaves a few ps.
 ------------------ -------------------- -------------------- -------------
 interface     dir  parent flat   diff   parent flat   diff   setup  hold
 ============= ==== ====== ====== ====== ====== ====== ====== ====== ======
-link          in   507.9  504.3  +3.6   16.5   20.5   -4.0   +3.8   -2.8
-credit bus    in   338.1  334.2  +3.8   57.7   60.6   -2.9   +4.2   -2.7
-allocator     in   158.5  154.8  +3.8   63.2   65.4   -2.1   +3.8   -2.4
-allocator     out  202.9  202.1  +0.8   95.7   93.2   +2.5   -0.8   +3.0
-crossbar      out  186.6  186.3  +0.3   90.4   87.9   +2.5   -1.8   +3.1
-credit return out  285.3  285.3  -0.0   169.6  166.8  +2.7   -1.1   +5.5
+**900 MHz**
+link          in   507.8  504.2  +3.6   27.4   31.6   -4.2   +3.9   -2.7
+credit bus    in   341.5  337.6  +3.9   60.0   63.0   -3.0   +4.3   -2.8
+allocator     in   162.3  158.4  +3.8   67.3   69.5   -2.2   +3.9   -2.5
+allocator     out  199.2  198.3  +0.8   91.7   89.1   +2.5   -0.9   +3.0
+crossbar      out  179.7  179.2  +0.5   86.9   84.3   +2.6   -1.9   +3.0
+credit return out  279.7  279.4  +0.2   163.9  159.8  +4.1   +1.4   +5.8
+**1.0 GHz**
+link          in   457.9  455.2  +2.7   40.1   42.5   -2.4   +3.0   -2.3
+credit bus    in   247.6  242.8  +4.7   28.6   31.2   -2.6   +4.9   -2.8
+allocator     in   36.7   32.2   +4.5   55.1   54.9   +0.2   +4.8   -2.8
+allocator     out  113.4  113.8  -0.4   96.8   93.6   +3.2   -0.5   +3.5
+crossbar      out  69.7   65.2   +4.4   86.2   83.5   +2.8   -0.8   +3.4
+credit return out  215.7  209.7  +5.9   204.4  201.6  +2.8   +1.7   +5.8
 ============= ==== ====== ====== ====== ====== ====== ====== ====== ======
 
 Slack and differences are in ps, the parent's less the flat timing's, on
-the views of commit 9c67654 (run release-1.3). The check passes: the
-largest difference is 5.5 ps, on the hold of the credit return outputs at
-FF (release 1.2: 8.4 ps). The link inputs' hold at FF is +0.5 ps in the
-parent and +3.2 ps flat: the block meets it, with little to spare for the
-switch's own variation. At SS the parent gives +16.5 ps, where release 1.2 gave +27.4 ps.
+the views of the record runs of release 1.4 (run release-1.4). The check
+passes in both grades: the largest difference is 5.8 ps in the 900 MHz
+grade and 5.9 ps in the 1.0 GHz grade (release 1.3: 5.5 ps). The link
+inputs' hold at FF is +8.3 ps in the parent and +11.0 ps flat in the
+900 MHz grade, and +13.2 ps and +15.5 ps in the 1.0 GHz grade (release 1.3:
++0.5 ps in the parent). The credit bus inputs' hold at FF is the thinnest
+of the 1.0 GHz grade's, +4.1 ps in the parent. The 1.0 GHz grade's
+allocator inputs keep +36.7 ps of setup at SS, since its budget leaves
+248 ps inside the block.
 Without the delay derate every output differed by 8 to 40 ps, and before
 outputs were held to 60 ps of slew the setup of ``credit_ready`` differed
 by 16.8 ps. ``make check-parent-timing-test`` requires the check to fail on

@@ -373,6 +373,9 @@ it holds a credit for ``v``, spending one per word.
   way at 5 ns/m and 56 ns for the serializers and the upstream's reaction.
   The remaining 28 ns cover the block's own input register, FIFO and
   synchronizer, so no word sent before a fall is accepted after the rise.
+  That holds at 900 MHz. In the 1.0 GHz grade the 256 cycles are 256 ns,
+  and the round trip must stay under about 249 ns (the block's own path
+  takes about 7 ns) until the count is raised to 284 cycles.
 * ``credit_valid`` is only asserted while ``credit_ready`` is 1.
 * After ``credit_ready`` rises, the block returns one credit for each free
   slot of each region, less the kept slot, at one credit a cycle over all VCs.

@@ -1170,7 +1170,10 @@ SS than the 900 MHz grade's. Port budgets count from the mean arrival at
 the registers, so this moves no budget, and the switch sees the grade's
 arrivals in its timing models.
 
-.. FIGURE: port skew, clock-pin slew and mean clock arrivals of the grade's sign-off
+In the grade's record run (release-1.4) the mean arrivals are 232.5 and
+138.7 ps on ``clk`` and 209.7 and 130.3 ps on ``rx_clk`` at SS and FF, the
+port skew is 11.4 ps and the clock-pin slew 30.2 ps, against 224.6, 133.4,
+194.8 and 120.9 ps, 16.8 ps and 31.7 ps in the 900 MHz grade's.
 
 Hold
 ~~~~
@@ -1320,7 +1323,10 @@ The estimate is 69.4 mW, 11% above release 1.3, of which 52.1 mW are the
 memories'. It rests on the memories' typical-only views and the limits'
 figures, and takes the logic's activity per cycle as the 900 MHz workload's.
 
-.. FIGURE: sign-off's power of the grade at the workload, TT
+Sign-off gives the grade 68.1 mW at the workload, 51.0 mW of it in the
+memories and 1.61 mW of leakage, 5.8 uW of that in the SLVT cells, against
+62.4 mW and 47.0 mW in the 900 MHz grade (release-1.4). The estimate above
+read 1.3 mW high, most of it in the logic's dynamic power.
 
 Static drop at 1.0 GHz
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1347,7 +1353,11 @@ current out of that dome. The grid itself is shared. A wider change, such as
 M4 straps at a closer pitch over the logic, would change the 900 MHz
 grade's layout too, and both grades would be rebuilt and signed off again.
 
-.. FIGURE: static drop on VDD and VSS of the grade's sign-off, with its worst points
+Sign-off's drop in the grade's record run is 2.37% on VDD (16.6 mV, at
+route table 2's memory) and 2.30% on VSS (16.1 mV, among the cells beside
+it), under the 2.5% share, so the remedy above was not used
+(runs/ir_vdd_1000mhz.png, runs/ir_vss_1000mhz.png). The 900 MHz grade reads
+2.21% and 2.09%.
 
 Grid share
 ~~~~~~~~~~

@@ -43,6 +43,16 @@ change only documents, run records, pictures and ``signoff.csv``.
      - c4ca980
      - `release-1.3 <release-1.3.rst>`_, `rehearsal-1 <rehearsal-1.rst>`_
      - 56,393, of them 578 spare cells
+   * - 1.4, 900 MHz grade
+     - 7bd4802
+     - c332152
+     - `release-1.4 <release-1.4.rst>`_, `link-hold-1 <link-hold-1.rst>`_
+     - 56,400, of them 578 spare cells
+   * - 1.4, 1.0 GHz grade (not signed off: the long link run, release-1.4)
+     - 7bd4802
+     - c332152
+     - `release-1.4 <release-1.4.rst>`_, `grade-1 <grade-1.rst>`_, `grade-timing-1 <grade-timing-1.rst>`_
+     - 56,540, of them 578 spare cells
 
 Runs
 ----
@@ -320,3 +330,43 @@ Runs
      - 0
      - 0 cells added, removed, resized or moved; 11 nets rerouted
      - n/a
+   * - `grade-timing-1 <grade-timing-1.rst>`_
+     - 9c67654 (layout), 095fb7c (timer)
+     - release 1.3's routed netlist timed at 1.0 ns, the flow's SPEF
+     - -85.6
+     - -32,200
+     - n/a
+     - n/a
+     - n/a
+     - 1,232 failing endpoints
+     - n/a
+   * - `grade-1 <grade-1.rst>`_
+     - working trees before 0099892 and 278c076, then 6db18cb
+     - 1.0 GHz grade: trial to global route (1 track over), then routed; sign-off --only timing,layout
+     - +34.5
+     - 0
+     - +5.4
+     - 1, then 0
+     - 0
+     - 56,540 placed, 486 SLVT
+     - core 20,217, die 21,498
+   * - `link-hold-1 <link-hold-1.rst>`_
+     - d789f26, 6db18cb
+     - both grades routed, sign-off --only timing (and layout), flat interface timing
+     - +52.5 and +34.5
+     - 0
+     - link +9.3 and +15.6
+     - 0
+     - 0
+     - 56,400 and 56,540 placed; 56,602 with the lift in the 900 MHz grade
+     - core 20,217, die 21,498
+   * - `release-1.4 <release-1.4.rst>`_
+     - 7bd4802 (record), c332152 (release)
+     - both grades: sign-off, own checks and hand-off checks, twice from fresh clones
+     - +52.5 (900 MHz), +34.5 (1.0 GHz)
+     - 0
+     - +7.1, +5.4
+     - 0
+     - 0
+     - 56,400 and 56,540 placed (578 spares each); 1,347 and 987 hold buffers
+     - core 20,217, die 21,498
