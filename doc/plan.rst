@@ -843,7 +843,7 @@ routed layout ended at 56,938 placed cells (goal 56,578) and its link
 inputs at +6.8 ps in the flow's timing, the 1.0 GHz grade's at 56,841
 cells. Release 1.4 therefore keeps release 1.3's RTL, and the 1.0 GHz
 grade's long link run stays on the pending list until both grades are
-closed again on the new count.
+closed again on the new count (runs/quiet-count-1.rst).
 
 Outline, pins and spare cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -370,3 +370,13 @@ Runs
      - 0
      - 56,400 and 56,540 placed (578 spares each); 1,347 and 987 hold buffers
      - core 20,217, die 21,498
+   * - `quiet-count-1 <quiet-count-1.rst>`_
+     - 81101f1 with the count of 284 cycles (working tree)
+     - sign-off bench, coverage and mutants of both grades; both grades through the ECO stage
+     - +17.3 and +11.8 (flow)
+     - 0
+     - link +6.8 and +22.9 (flow)
+     - 0
+     - 0
+     - 56,938 and 56,841 placed, over the goal
+     - core 20,217, die 21,498

@@ -18,8 +18,19 @@ synthesis, every layout stage and the hand-off views of its grade:
   minutes each. Each renewed its grade's rows of ``runs/signoff.csv``,
   which commit c332152 holds with both.
 * Release runs, clones of c332152: ``make signoff SIGNOFF_FLAGS=--release
-  THREADS=5`` and the same with ``GRADE=1000mhz``, side by side.
-  {RELEASE}
+  THREADS=5`` and the same with ``GRADE=1000mhz``, side by side, in 63 and
+  61 minutes beside ``make test``.
+  The 900 MHz grade gave SIGNOFF PASS (32 checks, ``record`` 23 of
+  23 with the same figures), every goal met, and its own checks (10 of 10)
+  and hand-off checks (4 of 4) passed again. The 1.0 GHz grade gave
+  SIGNOFF FAIL (28 checks pass, ``record`` 23 of 23), failing ``bench``,
+  ``gatesim``, ``coverage`` and ``mutants`` on the long link run, since a
+  release run takes no pending item; its own checks (10 of 10) and
+  hand-off checks (4 of 4) passed.
+
+``make test`` on a fresh clone of c332152 with an empty ``HOME`` and
+``THREADS=4`` passed 12 of 12 steps in 18 minutes, ``early-grade`` among
+them (CI runs 8 threads).
 
 Commits between 7bd4802 and c332152 change the recorded figures and the
 testbench's pending list, which names the 1.0 GHz grade's failing runs.
@@ -33,7 +44,7 @@ run                             900 MHz grade          1.0 GHz grade
 =============================== ====================== ======================
 record, 7bd4802                 SIGNOFF PASS, 31       SIGNOFF FAIL, 27
                                 checks                 checks pass
-release, c332152                {V900}                 {V1000}
+release, c332152                SIGNOFF PASS, 32 checks                 SIGNOFF FAIL, 28 checks pass
 own checks (``make checks``)    10 of 10, both runs    10 of 10, both runs
 hand-off checks                 4 of 4, both runs      4 of 4, both runs
 =============================== ====================== ======================
