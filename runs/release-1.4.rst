@@ -44,7 +44,8 @@ run                             900 MHz grade          1.0 GHz grade
 =============================== ====================== ======================
 record, 7bd4802                 SIGNOFF PASS, 31       SIGNOFF FAIL, 27
                                 checks                 checks pass
-release, c332152                SIGNOFF PASS, 32 checks                 SIGNOFF FAIL, 28 checks pass
+release, c332152                SIGNOFF PASS, 32       SIGNOFF FAIL, 28
+                                checks                 checks pass
 own checks (``make checks``)    10 of 10, both runs    10 of 10, both runs
 hand-off checks                 4 of 4, both runs      4 of 4, both runs
 =============================== ====================== ======================
