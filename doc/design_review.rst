@@ -716,10 +716,11 @@ eight faults.
        stages ended without overflow at 0.20 and 0.05, 0.15 and 0.10, and
        0.15 and 0.05 on M2 and M3, and left one track over at 0.20 and
        0.10 (runs/grade-1.rst). The change stage routes with the same
-       reserves. The rehearsal's sign-off was not run again on the new
-       database, since the RTL did not change.
-     - ``global_route_overflow`` 0 in both grades' record runs. Not run:
-       ``make rehearsal-signoff`` on release 1.4's database.
+       reserves.
+     - ``global_route_overflow`` 0 in both grades' record runs. ``make
+       rehearsal-signoff`` on release 1.4's database stopped in the change
+       stage, the router having moved one other net on M2
+       (runs/rehearsal-2.rst): open.
    * - The grade's spares cannot serve a fix on the paths that it closed
        with SLVT cells. Every spare gate is RVT (do-not-touch, so all 578
        stand unchanged in the grade's routed netlist), and by the kit's SS

@@ -380,3 +380,13 @@ Runs
      - 0
      - 56,938 and 56,841 placed, over the goal
      - core 20,217, die 21,498
+   * - `rehearsal-2 <rehearsal-2.rst>`_
+     - c332152 (layout and stage), ``rehearsal/``
+     - metal-only change on release 1.4's 900 MHz layout: stopped in the change stage, one other net moved
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 cells changed; 11 nets changed, 1 other net rerouted
+     - n/a

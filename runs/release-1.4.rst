@@ -237,10 +237,12 @@ grade, route table 2 (VDD) and a cell beside it (VSS) in the 1.0 GHz grade.
 What was not run
 ----------------
 
-* The rehearsal's sign-off (``make rehearsal-signoff``) was not run on
-  release 1.4's layout: the RTL did not change. The layout did, by the link
-  delay cells and the M3 reserve, so its result of release 1.3
-  (runs/rehearsal-1.rst) is not shown again for this database.
+* The rehearsal's sign-off (``make rehearsal-signoff``) ran on the
+  900 MHz grade's layout after the release run, although the RTL did not
+  change, and stopped in the change stage: the router moved a wire of one
+  net outside the change, which the stage refuses (runs/rehearsal-2.rst).
+  No sign-off of the change ran, and a metal-only change on release 1.4's
+  layout has not been shown.
 * ``drc`` ran its sample of 46 of 228 windows in each grade; the further
   seeds (``make drc-seeds``) were not run.
 * Releases 1.0 to 1.3 were not rebuilt.

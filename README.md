@@ -147,12 +147,16 @@ Open:
   flow's timing, and the 1.0 GHz grade 56,841 cells, over the goal of
   56,578; one attempt was made (runs/quiet-count-1.rst). Until both grades are closed on the new count, a switch with
   the 1.0 GHz grade must keep its link round trip under about 249 ns.
+- The rehearsal's metal-only change, run again on release 1.4's 900 MHz
+  layout, stopped in the change stage: the router cleared an M2 spacing
+  violation by moving a wire of one net outside the change, which the
+  stage refuses (runs/rehearsal-2.rst). A metal-only change on release
+  1.4's layout has not been shown; it needs other spares or a hold on the
+  neighbouring wires.
 - From the review: every spare gate is RVT, so a metal-only fix in the
   1.0 GHz grade on a path that SLVT closed needs some 13 ps a gate of
-  slack; the change was rehearsed on the 900 MHz grade only, and its
-  sign-off was not run again on release 1.4's layout (the RTL did not
-  change). The metal-only change has fewer free M3 tracks at the 0.05
-  reserve.
+  slack, and the change was rehearsed on the 900 MHz grade only. The
+  metal-only change has fewer free M3 tracks at the 0.05 reserve.
 - Five of a cluster's eleven spare logic types are xp33 cells (about 110 ps
   on 35 um of wire at SS), a per-VC change of more than two registers
   reaches clusters beyond the 28 um bound, and a used spare register is on
