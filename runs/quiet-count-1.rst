@@ -52,11 +52,20 @@ to +6.8 ps with the lift off in that grade. We stopped after this one
 attempt and kept release 1.3's RTL for release 1.4, with the failing runs
 on ``tb/pending``.
 
+In the 900 MHz grade the placed database held 602 more cells than
+release 1.4's. Counted by master against release 1.4's ``place.def``, most
+of them are inverters (INVx1 LVT +286, INVx2 LVT +113, BUFx3 LVT +111, with
+RVT gates traded for LVT ones), which the placement stage's setup repair
+adds when it rebuilds cones of logic: it ran eleven rounds with four
+rebuilds, against five rounds and one rebuild for release 1.4, and kept
+going after the worst slack passed +25 ps.
+
 Next
 ----
 
 The count of 284 cycles stands as the fix. Closing both grades on it needs
 the placed cells brought back under the goal, where the ECO stage's hold
-padding (187 and 378 buffers for a few failing endpoints here) and the placement
-repair's buffering are the largest parts, and the lift of the capture
-leaves decided by the tree that each build gets rather than set by grade.
+padding (187 and 378 buffers for a few failing endpoints here) and the
+placement repair's rebuilt logic are the largest parts, and the lift of
+the capture leaves decided by the tree that each build gets rather than
+set by grade.
