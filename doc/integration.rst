@@ -302,7 +302,7 @@ while the other clock keeps running. What the ports show follows the
 interface specification's section Resets:
 
 ================ ================ =================================================================
-reset            domain           ports while it is asserted
+reset            domain           ports from the first core edge after it is asserted until it ends
 ================ ================ =================================================================
 ``rx_rst_n``     ``rx_clk``       ``credit_ready`` 0, link words discarded and the FIFO emptied, while
                                   buffered packets are still requested and sent on the crossbar

@@ -14,7 +14,9 @@ Conventions
 * Every functional port is sampled or driven on the rising edge of its clock.
   Cycle ``n`` of a port is the clock period that ends with edge ``n``.
 * A valid signal qualifies the fields of its group. While a valid output is
-  low, every other output of its group is driven to zero.
+  low, the outputs that it qualifies (``credit_vc``, the other
+  ``alloc_req_`` outputs, ``alloc_end_vc``, the other ``xbar_`` outputs) are
+  0.
 * ``NUM_VCS`` is a parameter of 6, 7 or 8 (delivered value: 8). VC ``v`` is
   in VC class ``v mod 4``.
 * The region size is ``R = floor(256 / NUM_VCS)`` words (32, 36 or 42). The
@@ -55,6 +57,15 @@ port            dir   width  meaning
 
 The block does not interpret ``link_count`` or the flits beyond the header
 flit, and carries them to the crossbar unchanged.
+
+A word sampled on the ``link_`` pins leaves the synchronizer at most one
+receive cycle and four core cycles after its sampling edge (5.72 ns at
+900 MHz, 5.28 ns at 1.0 GHz), and is written into the buffer at the fourth
+core edge after that (10.17 ns and 9.28 ns). The rules below that count from
+a header's leaving the synchronizer, or that depend on whether a word is
+buffered, count from these two times. A receive reset keeps every word
+sampled more than one receive cycle and four core cycles before ``rx_rst_n``
+is asserted.
 
 Credit return (west, ``clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -150,6 +161,7 @@ Invalid packets
 * A single-word packet of type 1 or 2 whose list length (flit 4, bits 2:0) is
   5 to 7 is discarded, and one credit is returned.
 * The error counter (register ``ERRORS``) counts each discarded header word.
+  Words discarded while ``credit_ready`` is 0 are not counted.
 
 Routing
 -------
@@ -210,7 +222,8 @@ A listed packet takes the first port of its list without a decision.
 
 Every routed header reserves its port and the class of its output VC:
 ``reserved[p][c]`` rises by one. The grant of that packet's request lowers
-it by one, within four cycles of the grant on the pins. A decision sees the
+it by one: a grant on the pins in cycle ``n`` lowers it for every decision
+whose first stage is in cycle ``n + 3`` or later. A decision sees the
 reservation of the decision before it. At most one route (decision or
 listed) starts every two cycles.
 
@@ -310,8 +323,8 @@ or 8. At 6 a port four hops away is configured from a terminal nearer to it.
 
 A listed packet is checked like a data packet. A request that is consumed is
 checked only on its reply: one whose reply would be an invalid packet, by
-the rules of Invalid packets applied at this switch, is discarded and has no
-effect.
+the rules of Invalid packets applied at this switch, is discarded and
+counted in ``ERRORS``, and has no other effect.
 
 Registers
 ~~~~~~~~~
@@ -351,11 +364,15 @@ Ordering of configuration against traffic
 * The reply to a request that writes ``SELF`` is checked by the rules of
   Invalid packets against ``SELF`` before the write, and is decided with the
   new value, whether it found the route queue full or not.
+* A configuration request sees the writes of every request before it on the
+  link, to tables and registers alike. The reply to a table write is decided
+  with the new entry.
 * A register write takes effect in cycle 1 of its request, so the header
   behind the request on the link already sees it, and at once for every
   later configuration read.
 * ``ERRORS`` counts every discarded header word that arrives after a write to
-  it, and none that arrived before.
+  it, and none that arrived before. A read of ``ERRORS`` counts every
+  discarded header word that arrived before the request.
 
 Credit flow
 -----------
@@ -470,16 +487,19 @@ Each reset is asserted asynchronously and released in step with its own clock
 inside the block. A reset lasts at least four cycles of both clocks. The other
 clock keeps running.
 
-* While either reset is active ``credit_ready`` is 0, and the asynchronous
-  FIFO is held empty. Link words are discarded from the start of either reset
-  until ``credit_ready`` rises again.
+* ``credit_ready`` is 0 from the first core edge after either reset is
+  asserted, and the asynchronous FIFO is held empty while either is active.
+  Link words are discarded from the start of either reset until
+  ``credit_ready`` rises again.
 * ``credit_ready`` rises when both domains are out of reset, every closing
   word is written, the receive side has seen the core side leave reset, and
   it has been 0 for 256 core cycles. The number of cycles from the release of
   a reset pin to the rise is not specified.
-* No port accepts a transfer while the logic behind it is in reset, and every
+* No port accepts a transfer while the logic behind it is in reset. Every
   functional output other than ``credit_ready`` and ``alloc_in_reset`` is 0
-  while ``rst_n`` is active.
+  from the first core edge after ``rst_n`` is asserted until the reset ends.
+  Asserted within a core cycle, either reset leaves the outputs as they were
+  until that edge.
 
 Receive reset alone (``rx_rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -501,9 +521,15 @@ Core reset alone (``rst_n``)
 * The buffer, the route unit, the congestion state, the registers and the
   credit state are cleared. Route table contents stay.
 * ``alloc_in_reset`` is 1 from the first clock edge of the reset until the
-  first edge after it ends. While it is 1 the allocator drops this port's
+  first edge after it ends. The core reset ends inside the block at the
+  second or third core edge after ``rst_n`` rises, and ``alloc_in_reset``
+  falls at the next edge. While it is 1 the allocator drops this port's
   requests and grants and closes any packet that the port left open at the
   crossbar. Grants received while it is 1 are ignored.
+* Credit-bus updates are used from the cycle that ends with the edge at which
+  ``alloc_in_reset`` falls, and grants from the cycle after it.
+* A table write whose request is still in the block when ``rst_n`` is
+  asserted is made whole or not at all.
 * After the reset, the first request is sent no earlier than the second cycle
   after ``alloc_in_reset`` falls.
 
