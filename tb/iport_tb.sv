@@ -2900,6 +2900,10 @@ module iport_tb;
         task automatic run_workload();
             int words;
             int target;
+            int link_shortest = 2;
+            int link_longest = 8;
+            void'($value$plusargs("link_shortest=%d", link_shortest));
+            void'($value$plusargs("link_longest=%d", link_longest));
             partitions = '{0, 5};
             common_setup(1'b1);
             bus_mode = BUS_REFRESH;
@@ -2907,8 +2911,8 @@ module iport_tb;
 
             // link rate with prompt grants
             grant_mode = GRANT_PROMPT;
-            feed_shortest = 2;
-            feed_longest = 8;
+            feed_shortest = link_shortest;
+            feed_longest = link_longest;
             feed_enable = 1'b1;
             measure_link(3000, link_figure);
             feed_enable = 1'b0;
@@ -2949,8 +2953,8 @@ module iport_tb;
             grant_latency = 3;
             for (int v = 0; v < MAX_VCS; v++)
                 feed_mask[v] = (v == 0);
-            feed_shortest = 2;
-            feed_longest = 8;
+            feed_shortest = link_shortest;
+            feed_longest = link_longest;
             feed_enable = 1'b1;
             measure_link(2000, one_vc_link_figure);
             feed_enable = 1'b0;

@@ -1,0 +1,58 @@
+Link round trip and link throughput
+===================================
+
+The interface specification's Credit flow allows a link round trip of up
+to 256 ns, but each VC has only ``R - 1`` credits, so the link rate of one
+VC falls once the credit loop is longer than those credits cover. We
+measured where, with the workload run's two link phases (all VCs, then VC 0
+alone, prompt grants three cycles after each request), with the testbench's
+``+round_trip_ns`` split between the link and the credit return as usual
+and the packet lengths set by ``+link_shortest`` and ``+link_longest``
+(default 2 and 8). Each figure is words per link cycle from
+``FIGURE one_vc_link_words_per_cycle`` and ``FIGURE link_words_per_cycle``.
+
+Runs, in the simulator, one thread each::
+
+    +test=workload +round_trip_ns=T +link_shortest=A +link_longest=B
+    the same built with -DBENCH_NUM_VCS=6 for six VCs
+
+Eight VCs were run on release 1.4's RTL, six VCs on the same RTL with the
+request window mended for six VCs (packets numbered modulo 64 with 48 as
+the split between packets ahead of the next request and behind it).
+
+Eight VCs (``R - 1`` = 31 credits):
+
+=========== ========= ========= ========= ========= ========= ========= =========
+lengths     20 ns     22 ns     26 ns     44 ns     48 ns     64 ns     256 ns
+=========== ========= ========= ========= ========= ========= ========= =========
+2 to 8      1.00/1.00 0.96/1.00 0.88/1.00 n/r       n/r       0.49/1.00 0.14/0.79
+2 to 16     1.00/1.00 0.97/1.00 0.89/1.00 0.65/1.00 0.61/1.00 0.49/0.99 n/r
+8           1.00/1.00 0.97/1.00 0.88/1.00 n/r       0.60/1.00 0.48/1.00 n/r
+16          1.00/1.00 0.97/1.00 0.89/1.00 0.64/1.00 0.60/0.99 0.48/0.92 n/r
+=========== ========= ========= ========= ========= ========= ========= =========
+
+Six VCs (41 credits):
+
+=========== ========= ========= ========= ========= ========= =========
+lengths     30 ns     34 ns     42 ns     48 ns     64 ns     128 ns
+=========== ========= ========= ========= ========= ========= =========
+2 to 8      1.00/1.00 0.98/1.00 0.86/1.00 0.79/1.00 0.64/1.00 0.35/1.00
+2 to 16     1.00/1.00 0.98/1.00 0.87/1.00 0.80/1.00 0.64/1.00 0.35/1.00
+8           1.00/1.00 0.98/1.00 0.87/1.00 0.81/1.00 0.65/1.00 0.36/1.00
+16          1.00/1.00 0.98/1.00 0.88/1.00 0.81/1.00 0.66/0.97 0.36/0.88
+=========== ========= ========= ========= ========= ========= =========
+
+Each cell is one VC / all VCs; n/r is not run. One VC keeps the full rate
+up to 20 ns at eight VCs and 30 ns at six, whatever the lengths, and then
+falls about in proportion to the round trip. Across VCs the full rate holds
+up to 44 ns at eight VCs and 48 ns at six for the longest packets, and
+further for shorter ones (80 ns at eight VCs for 2 to 12 words). The
+across-VC figure of long packets beyond that point moves with the VC mix of
+the run and is not monotonic (16 words at eight VCs: 0.90 at 56 ns, 0.99 at
+80 ns).
+
+These limits go into the interface specification's Throughput and the
+integration notes' Link round trip rule. The run at 256 ns also reported
+one mismatch from the workload run's own one-VC routing burst, which
+assumes a short credit loop ("35 link cycles held for credits"); every
+other run passed.
