@@ -67,7 +67,13 @@ module iport_tb;
     wire          xbar_tail;
     wire  [2:0]   xbar_vc;
 
+    // The sign-off bench builds the delivered NUM_VCS of 8. Other values are
+    // given as a define, since the sign-off bench overrides no parameter.
+`ifdef BENCH_NUM_VCS
+    iport #(.NUM_VCS(`BENCH_NUM_VCS)) dut (
+`else
     iport dut (
+`endif
         .clk               (clk),
         .rx_clk            (rx_clk),
         .rst_n             (rst_n),
@@ -2844,6 +2850,74 @@ module iport_tb;
                      long_packets.size());
         endtask
 
+        // FULL REGION ON ONE VC
+        // Single-word packets to terminal ports fill one VC's region at the full link rate,
+        // and the allocator grants each request 120 cycles after it and after the tail that
+        // freed its place. The first three are requested and wait while the rest are routed,
+        // up to R - 2 packets ahead of the VC's next request (40 at six VCs). Every packet
+        // must be requested once, in order, with its own port.
+        localparam int SLOW_GRANT = 120;
+
+        task automatic region_burst_case(int vc, int count);
+            string name;
+            packet_record burst [$];
+            int known_requests;
+            int deadline;
+            int saved_latency;
+            name = $sformatf("directed test region burst of %0d packets on VC %0d", count, vc);
+            saved_latency = grant_latency;
+            grant_mode = GRANT_PROMPT;
+            wait_quiet(8000);
+            wait_credits_settled(2000);
+            $display("NOTE: %s started in cycle %0d", name, cycle);
+            expect_credits(vc, board.region - 1, name, "at the start");
+            known_requests = board.request_log[vc].size();
+            grant_latency = SLOW_GRANT;
+            script_stalls = 0;
+            for (int index = 0; index < count; index++) begin
+                burst.push_back(data_packet(vc, fixed_header(45 + index % 19), 1));
+                queue_packet(burst[index]);
+                link_script.push_back(vc);
+            end
+            script_only = 1'b1;
+            wait_script_done(1000);
+            script_only = 1'b0;
+            if (script_stalls != 0)
+                board.fail($sformatf("%s: %0d link cycles held for credits", name, script_stalls));
+
+            deadline = cycle + count * SLOW_GRANT + 2000;
+            while (burst[count - 1].tail_cycle < 0) begin
+                @(core_tick);
+                if (cycle > deadline) begin
+                    board.fail($sformatf("%s: the last packet did not leave within %0d cycles", name, deadline - cycle));
+                    stop_run();
+                end
+            end
+            grant_latency = saved_latency;
+
+            // one request a packet, in order, each with its packet's port
+            if (board.request_log[vc].size() - known_requests != count)
+                board.fail($sformatf("%s: %0d requests for %0d packets", name, board.request_log[vc].size() - known_requests, count));
+            foreach (burst[index]) begin
+                if (burst[index].port != 45 + index % 19)
+                    board.fail($sformatf("%s: packet %0d of %0d left with port %0d, not %0d", name, index + 1, count,
+                                         burst[index].port, 45 + index % 19));
+                if (index > 0 && burst[index].request_cycle <= burst[index - 1].request_cycle)
+                    board.fail($sformatf("%s: packet %0d of %0d requested in cycle %0d, packet %0d in cycle %0d", name, index + 1,
+                                         count, burst[index].request_cycle, index, burst[index - 1].request_cycle));
+            end
+            $display("NOTE: %s: requests from cycle %0d to %0d, last tail in cycle %0d", name, burst[0].request_cycle,
+                     burst[count - 1].request_cycle, burst[count - 1].tail_cycle);
+        endtask
+
+        // A burst of 36 packets and one of the whole region, R - 1 (41 at six VCs, 31 at eight).
+        task automatic run_region_burst();
+            int count;
+            count = (board.region - 1 < 36) ? board.region - 1 : 36;
+            region_burst_case(1, count);
+            region_burst_case(board.num_vcs - 1, board.region - 1);
+        endtask
+
         // ALLOCATOR LATENCY
         // Crossbar rate from a backlog of two-word packets in one VC and across VCs, with each
         // grant exactly three cycles after its request and after the tail that freed its place.
@@ -4178,6 +4252,7 @@ module iport_tb;
             "double_reset":      steps.run_double_reset();
             "allocator_latency": steps.run_allocator_latency();
             "advance_stress":    steps.run_advance_stress();
+            "region_burst":      steps.run_region_burst();
             default: begin
                 $display("MISMATCH: unknown test %s", test_name);
                 $display("BENCH FAIL");
