@@ -8,16 +8,19 @@ BENCH_MODELS      := views/sram2p_256x64.v views/sram2p_256x32.v views/fakeram7_
 BENCH_THREADS     ?= 3
 BENCH_PERIOD      := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 
-# $(1) is the folder of the RTL files (rtl for the design itself)
+# $(1) is the folder of the RTL files (rtl for the design itself), $(2) the
+# output folder, $(3) more Poppy options and $(4) more runs, each quoted,
+# after those of design.json.
 bench_assert = mkdir -p $(2) && \
     python3 -c 'import json, sys; d = json.load(open("$(DESIGN_JSON)")); \
         print("\n".join([f.replace("rtl/", sys.argv[1] + "/", 1) for f in d["files"]] + sys.argv[2:] + d["bench"]["files"]))' \
         $(1) $(BENCH_MODELS) > $(2)/files.f && \
-    python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))' > $(2)/runs.txt && \
+    { python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))'; \
+      $(if $(4),printf '%s\n' $(4);) } > $(2)/runs.txt && \
     failed=0; number=0; \
     while read -r run; do \
         number=$$((number + 1)); \
-        if $(SIM) sim -f $(2)/files.f --top iport_tb --timescale 1ns/1ps --seed 1 \
+        if $(SIM) sim -f $(2)/files.f --top iport_tb --timescale 1ns/1ps --seed 1 $(3) \
                --threads $(BENCH_THREADS) --build-threads $(BENCH_THREADS) $$run +period_ns=$(BENCH_PERIOD) \
                > $(2)/run$$number.log 2>&1 \
            && [ "$$(grep -v '^poppy:' $(2)/run$$number.log | tail -n 1)" = "BENCH PASS" ]; then \
@@ -44,6 +47,19 @@ bench-assert-test:
 
 bench-assert-fault:
 	@$(call bench_assert,$(BENCH_ASSERT_DIR)/fault/rtl,$(BENCH_ASSERT_DIR)/fault)
+
+# SIX VCS
+# Every run of design.json and the directed tests below, with the RTL
+# assertions on, at NUM_VCS 6, where a region holds R - 1 = 41 packets
+# against 31 at the delivered 8. The sign-off bench builds only the
+# delivered value.
+BENCH_SIX_VCS_DIR  := $(BUILD)/bench_six_vcs
+BENCH_SIX_VCS_RUNS := '+test=region_burst'
+
+.PHONY: bench-six-vcs
+
+bench-six-vcs:
+	@$(call bench_assert,rtl,$(BENCH_SIX_VCS_DIR),-DBENCH_NUM_VCS=6,$(BENCH_SIX_VCS_RUNS))
 
 # STRESS OF GRANTS HELD IN ADVANCE
 # Packets of one to three words at the full link rate on a few VCs, with
