@@ -2850,6 +2850,97 @@ module iport_tb;
                      long_packets.size());
         endtask
 
+        // ROUTED PACKET BEHIND TWO WAITING REQUESTS
+        // Packets A (two words), B and X (seven words each) to terminal ports are requested on
+        // one VC and wait, since the allocator grants nothing on it. Then 24 single-word
+        // packets of another VC go back to back ahead of packets C (five words) and D (one
+        // word) of the first VC, so that C is routed only after its tail and D's have arrived.
+        // Once A alone is granted, C is routed, whole and the oldest unrequested packet of a VC
+        // with two requests waiting, so it must be requested with its length within the nine
+        // cycles that the specification allows a request without contention.
+        localparam int WAITING_LIMIT = 9;
+
+        task automatic two_waiting_case(int vc, int other_vc);
+            string name;
+            request_record entry;
+            int known_requests;
+            int grant_cycle;
+            int deadline;
+            name = $sformatf("directed test request behind two waiting on VC %0d", vc);
+            grant_mode = GRANT_PROMPT;
+            wait_quiet(8000);
+            wait_credits_settled(2000);
+            $display("NOTE: %s started in cycle %0d", name, cycle);
+            known_requests = board.request_log[vc].size();
+            grant_hold[vc] = 1'b1;
+            script_stalls = 0;
+            script_only = 1'b1;
+
+            // A, B and X requested and waiting
+            queue_packet(data_packet(vc, fixed_header(45), 2));
+            queue_packet(data_packet(vc, fixed_header(46), 7));
+            queue_packet(data_packet(vc, fixed_header(47), 7));
+            for (int word = 0; word < 16; word++)
+                link_script.push_back(vc);
+            wait_script_done(1000);
+            deadline = cycle + 300;
+            while (board.waiting(vc) < 3) begin
+                @(core_tick);
+                if (cycle > deadline) begin
+                    board.fail($sformatf("%s: %0d of A, B and X requested", name, board.waiting(vc)));
+                    stop_run();
+                end
+            end
+            wait_cycles(20);
+
+            // another VC's headers ahead of C and D
+            for (int index = 0; index < 24; index++) begin
+                queue_packet(data_packet(other_vc, fixed_header(48 + index % 12), 1));
+                link_script.push_back(other_vc);
+            end
+            queue_packet(data_packet(vc, fixed_header(60), 5));
+            queue_packet(data_packet(vc, fixed_header(61), 1));
+            for (int word = 0; word < 6; word++)
+                link_script.push_back(vc);
+            wait_script_done(1000);
+            script_only = 1'b0;
+            if (script_stalls != 0)
+                board.fail($sformatf("%s: %0d scripted link cycles held for credits", name, script_stalls));
+            wait_cycles(300);
+            if (board.outstanding_on(other_vc) != 0 || board.request_log[vc].size() != known_requests + 3)
+                board.fail($sformatf("%s: %0d words of VC %0d buffered and %0d requests on VC %0d before the grant, not 0 and 3", name,
+                                     board.outstanding_on(other_vc), other_vc, board.request_log[vc].size() - known_requests, vc));
+
+            // A alone granted
+            grant_mode = GRANT_MANUAL;
+            manual_grants.push_back(vc);
+            while (manual_grants.size() > 0)
+                @(core_tick);
+            grant_cycle = board.request_log[vc][known_requests].grant_cycle;
+            deadline = grant_cycle + 300;
+            while (board.request_log[vc].size() < known_requests + 4 && cycle < deadline)
+                @(core_tick);
+            if (board.request_log[vc].size() < known_requests + 4) begin
+                board.fail($sformatf("%s: C (routed, 5 words, all buffered) not requested in the %0d cycles after A's grant in cycle %0d",
+                                     name, deadline - grant_cycle, grant_cycle));
+            end else begin
+                entry = board.request_log[vc][known_requests + 3];
+                if (entry.cycle - grant_cycle > WAITING_LIMIT || entry.length != 5)
+                    board.fail($sformatf("%s: C requested %0d cycles after A's grant in cycle %0d with length %0d, not within %0d with length 5",
+                                         name, entry.cycle - grant_cycle, grant_cycle, entry.length, WAITING_LIMIT));
+                else
+                    $display("NOTE: %s: C requested %0d cycles after A's grant, with length 5", name, entry.cycle - grant_cycle);
+            end
+            grant_hold[vc] = 1'b0;
+            grant_mode = GRANT_PROMPT;
+            wait_quiet(8000);
+        endtask
+
+        task automatic run_two_waiting();
+            two_waiting_case(2, 5);
+            two_waiting_case(board.num_vcs - 1, 0);
+        endtask
+
         // FULL REGION ON ONE VC
         // Single-word packets to terminal ports fill one VC's region at the full link rate,
         // and the allocator grants each request 120 cycles after it and after the tail that
@@ -2968,6 +3059,7 @@ module iport_tb;
             late_grant_case();
             route_race_case();
             known_length_case();
+            run_two_waiting();
         endtask
 
         // RUNS
@@ -4253,6 +4345,7 @@ module iport_tb;
             "allocator_latency": steps.run_allocator_latency();
             "advance_stress":    steps.run_advance_stress();
             "region_burst":      steps.run_region_burst();
+            "two_waiting":       steps.run_two_waiting();
             default: begin
                 $display("MISMATCH: unknown test %s", test_name);
                 $display("BENCH FAIL");
