@@ -2343,27 +2343,31 @@ module iport_tb;
         localparam int SKIPPED_BURST = 200;
         localparam int SKIPPED_WAIT = 40;              // cycles a packet before a burst times out
 
-        task automatic skipped_burst_case(int vcs [$], output real rate);
+        // The fullest VC goes first on the link, or with random_order a VC drawn at random among
+        // those with a packet and a credit. Grants come latency cycles after the request and
+        // after the tail that freed their place.
+        task automatic skipped_burst_case(int vcs [$], int count, int latency, bit random_order, output real rate);
             packet_record burst [$];
-            int count;
             int deadline;
             int first_request;
             int last_request;
             int first_send;
             int last_send;
             int left;
+            int saved_stay;
             grant_mode = GRANT_PROMPT;
-            grant_latency = 3;
+            grant_latency = latency;
             wait_quiet(8000);
             wait_credits_settled(2000);
-            count = SKIPPED_BURST - SKIPPED_BURST % vcs.size();
             for (int index = 0; index < count; index++) begin
                 burst.push_back(data_packet(vcs[index % vcs.size()], random_header() & ~32'h1f00_0000, 1));
                 queue_packet(burst[index]);
             end
             prompt_grants = 0;
             late_prompt_grants = 0;
-            link_fullest_first = 1'b1;
+            saved_stay = link_stay_percent;
+            link_fullest_first = !random_order;
+            link_stay_percent = 0;
 
             // wait for every tail
             deadline = cycle + SKIPPED_WAIT * count;
@@ -2381,6 +2385,7 @@ module iport_tb;
                 end
             end
             link_fullest_first = 1'b0;
+            link_stay_percent = saved_stay;
 
             // routing rate from the first request to the last
             first_request = NEVER;
@@ -2398,14 +2403,62 @@ module iport_tb;
                     last_send = burst[index].send_cycle;
             end
             rate = real'(count - 1) / real'(last_request - first_request);
-            $display("NOTE: skipped routing on %0d VCs: link from cycle %0d to %0d, requests from cycle %0d to %0d, %0d of %0d prompt grants late, at least %0d headers found the route queue full",
-                     vcs.size(), first_send, last_send, first_request, last_request, late_prompt_grants, prompt_grants,
-                     fewest_skipped(first_send, last_send));
-            $display("skipped routing on %0d VCs: %0d packets, rate %0.4f", vcs.size(), count, rate);
+            if (last_request - first_request > 2 * (count - 1))
+                board.fail($sformatf("skipped routing on VCs %s in %s order, grants %0d cycles late: %0d packets requested from cycle %0d to %0d, rate %0.4f, below 0.5",
+                                     vc_list(vcs), random_order ? "random" : "fullest first", latency, count, first_request,
+                                     last_request, rate));
+            if (!random_order) begin
+                $display("NOTE: skipped routing on %0d VCs: link from cycle %0d to %0d, requests from cycle %0d to %0d, %0d of %0d prompt grants late, at least %0d headers found the route queue full",
+                         vcs.size(), first_send, last_send, first_request, last_request, late_prompt_grants, prompt_grants,
+                         fewest_skipped(first_send, last_send));
+                $display("skipped routing on %0d VCs: %0d packets, rate %0.4f", vcs.size(), count, rate);
+            end
         endtask
 
-        // Bursts on two, three and all VCs, each on a quiet block. A low rate does not fail the
-        // run: the figure is judged against its goal.
+        function automatic string vc_list(int vcs [$]);
+            string text;
+            text = "";
+            foreach (vcs[index])
+                text = {text, (index == 0) ? "" : " ", $sformatf("%0d", vcs[index])};
+            return text;
+        endfunction
+
+        // Bursts that fill every region of three to NUM_VCS VCs with single-word packets, R - 1
+        // a VC on all the credits the upstream holds, in random link order. Each number of VCs
+        // takes its VCs at random, RANDOM_BURST_ROUNDS times (or +burst_rounds=N) with grants
+        // one cycle late and as often three cycles late.
+        localparam int RANDOM_BURST_ROUNDS = 4;
+
+        task automatic random_bursts(inout real worst);
+            int rounds;
+            rounds = RANDOM_BURST_ROUNDS;
+            void'($value$plusargs("burst_rounds=%d", rounds));
+            for (int used = 3; used <= board.num_vcs; used++)
+                for (int latency = 1; latency <= 3; latency += 2) begin
+                    int below;
+                    real lowest;
+                    below = 0;
+                    lowest = 1.0;
+                    for (int round = 0; round < rounds; round++) begin
+                        int vcs [$];
+                        real rate;
+                        for (int v = 0; v < board.num_vcs; v++)
+                            vcs.push_back(v);
+                        while (vcs.size() > used)
+                            vcs.delete(generator.range(0, vcs.size() - 1));
+                        skipped_burst_case(vcs, used * (board.region - 1), latency, 1'b1, rate);
+                        if (rate < 0.5)
+                            below++;
+                        lowest = (rate < lowest) ? rate : lowest;
+                    end
+                    worst = (lowest < worst) ? lowest : worst;
+                    $display("NOTE: skipped routing on %0d VCs in random order, grants %0d cycles late: %0d bursts of %0d packets, lowest rate %0.4f, %0d below 0.5",
+                             used, latency, rounds, used * (board.region - 1), lowest, below);
+                end
+        endtask
+
+        // Bursts on two, three and all VCs with the fullest VC first, then the random bursts,
+        // each on a quiet block. Every burst must reach 0.5, and the figure is the lowest rate.
         task automatic run_skipped_routing();
             int vcs [$];
             real rate;
@@ -2415,16 +2468,17 @@ module iport_tb;
             bus_mode = BUS_REFRESH;
             worst = 1.0;
             vcs = '{1, 4};
-            skipped_burst_case(vcs, rate);
+            skipped_burst_case(vcs, SKIPPED_BURST, 3, 1'b0, rate);
             worst = (rate < worst) ? rate : worst;
             vcs = '{0, 2, 5};
-            skipped_burst_case(vcs, rate);
+            skipped_burst_case(vcs, SKIPPED_BURST - SKIPPED_BURST % 3, 3, 1'b0, rate);
             worst = (rate < worst) ? rate : worst;
             vcs.delete();
             for (int v = 0; v < board.num_vcs; v++)
                 vcs.push_back(v);
-            skipped_burst_case(vcs, rate);
+            skipped_burst_case(vcs, SKIPPED_BURST - SKIPPED_BURST % board.num_vcs, 3, 1'b0, rate);
             worst = (rate < worst) ? rate : worst;
+            random_bursts(worst);
             $display("FIGURE skipped_route_decisions_per_cycle %0.4f", worst);
         endtask
 
