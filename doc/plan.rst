@@ -71,6 +71,13 @@ header whose route has not come) waits for its result. A result for a packet
 four or more past the next request is only written to the sideband, and is
 taken from there when the look-ahead reads the header.
 
+Packet numbers wrap at 64. A VC holds at most ``R - 1`` packets (41 at six
+VCs), and at most six of them are requested and not yet gone, so a packet
+lies up to ``R - 2`` past its VC's next request or up to six before it. The
+request logic takes a distance of 48 or more as a packet before the next
+request, one that is already requested, and its assertion fails on a route
+result ``R - 1`` or more past the next request.
+
 Four places are enough for one VC alone to request once every two cycles: a
 skipped header is read when four packets separate it from the candidate,
 and its lookup takes about seven cycles from that read to the result. Bursts

@@ -72,10 +72,15 @@ module request_control #(
     output reg  [2:0]              alloc_end_vc
 );
 
-    // Packets of a VC are numbered from 0 in arrival order, modulo 64. Routes are kept for six packets a VC,
-    // the candidate (the oldest unrequested packet, next_request) in place 0 and the five after it, and a
-    // place moves down by one when the candidate is requested.
+    // Packets of a VC are numbered from 0 in arrival order, modulo 64. Routes are kept for four packets a VC,
+    // the candidate (the oldest unrequested packet, next_request) and the three after it.
     localparam PLACES = 4;
+
+    // A VC holds at most R - 1 packets (41 at six VCs), and at most six of them are requested and not gone,
+    // so a packet lies up to R - 2 past the next request or up to six before it. Distances from 48 on are
+    // packets before it.
+    localparam       HELD = 256 / NUM_VCS - 1;
+    localparam [5:0] BEHIND = 6'd48;
 
     // PER-VC STATE
     reg [5:0] next_request [NUM_VCS];
@@ -194,7 +199,7 @@ module request_control #(
     wire [5:0] entry_distance = entry_new_packet - entry_next_request;
     wire [5:0] entry_offset = entry_packet - entry_next_request;
     wire       header_near = entry_distance < 6'(PLACES);
-    wire       header_old = entry_distance >= 6'd32;
+    wire       header_old = entry_distance >= BEHIND;
     wire       entry_place_valid = header_near && slot_valid[event_vc][entry_new_packet[1:0]];
     wire       needs_lookup = event_header && !event_routed && !event_queued && header_near && !entry_place_valid;
     wire       header_accepted = header_old || (header_near && (!needs_lookup || lookup_room));
@@ -467,14 +472,14 @@ module request_control #(
 
             assign end_held[lane] = owed[lane] | recent[lane] | earlier[lane];
             assign candidate_sequence[lane] = next_request[lane];
-            assign scan_stop[lane] = !scan_inside[lane] && (next_header >= 6'(PLACES)) && (next_header < 6'd32);
+            assign scan_stop[lane] = !scan_inside[lane] && (next_header >= 6'(PLACES)) && (next_header < BEHIND);
         end
     endgenerate
 
     // ASSERTIONS
     always @(posedge clk) begin
         if (rst_n) begin
-            assert (!(result_valid && result_ahead >= 6'd32))
+            assert (!(result_valid && result_ahead >= 6'(HELD)))
             else $error("request_control: route result for VC %0d of a packet already requested", result_vc);
             assert (!(result_near && slot_routed[result_vc][result_sequence[1:0]]))
             else $error("request_control: route result for VC %0d over a routed packet", result_vc);
