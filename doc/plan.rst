@@ -148,6 +148,27 @@ already wait) waits in its place, or comes back from the sideband through
 the look-ahead. The next packet's place becomes the candidate's in the edge
 that sends the request, so it can go out in the next cycle.
 
+A request carries its packet's length when the place knows it, and 0
+otherwise. The place learns the length from a tail written while its packet
+is among the four places, whether or not the place is filled yet, from the
+look-ahead's read of the tail entry, or with the route result when the
+packet is the newest closed one of its VC. A routed candidate is requested
+once fewer than three requests of its VC wait and its length is known, its
+tail is not written yet, or it starts at the head of its VC and fills the
+look-ahead's sixteen entries by itself, which makes it longer than eight
+words. Otherwise it waits for the look-ahead to read its tail.
+
+This covers every candidate whose tail was written and whose route came back
+while it was among the places. A packet that was four or more past its VC's
+next request when its route came back, or when its tail was written, has its
+route and length only in the sideband. The look-ahead reaches those entries
+only where the older packets of the VC that are still buffered leave room
+among its sixteen entries, so while older requests that the allocator does
+not grant hold them, such a packet is not requested, even with fewer than
+three requests waiting. Two waiting packets of seven words each, then a
+packet of five words that was four past the next request when its tail was
+written, show it.
+
 A table access by a configuration request takes the table port in its
 cycle 1, and a lookup due in that cycle waits. A burst of table requests
 therefore routes fewer than one header every two cycles, one decision slot

@@ -329,6 +329,10 @@ module request_control #(
     // never fill one slot together. The length comes from the look-ahead's tail entry or from the tail
     // written to the open packet. A tail entry within the places belongs to a packet whose header was
     // kept there, so its slot is in use. The candidate's slot empties when it is requested.
+    // A tail written within the places gives its length to the slot even before the slot is filled, and a
+    // header entry or route result that fills the slot later keeps it. The write side holds the length of
+    // its newest closed packet only, and the look-ahead may be unable to read the tail entry while older
+    // packets of the VC wait for their grants with all its entries.
     genvar owner;
     genvar slot;
     generate
@@ -351,8 +355,8 @@ module request_control #(
                 wire from_entry = fill && event_vc == 3'(owner) && entry_new_packet[1:0] == 2'(slot);
                 wire leaving = requested[owner] && next_request[owner][1:0] == 2'(slot);
                 wire found = length_found && event_vc == 3'(owner) && entry_packet[1:0] == 2'(slot);
-                wire closed = open_closing && header_sequence[owner][1:0] == 2'(slot) && slot_valid[owner][slot]
-                           && !known[slot];
+                wire closed = open_closing && header_sequence[owner][1:0] == 2'(slot) && !known[slot];
+                wire entry_length = from_entry && !known[slot];
                 wire fields_clk;
                 wire length_clk;
 
@@ -379,7 +383,7 @@ module request_control #(
                             routed_reg <= event_routed;
                         if (found || closed)
                             known_reg <= 1'b1;
-                        else if (from_entry)
+                        else if (entry_length)
                             known_reg <= event_tail;
                         else if (from_result && !known_reg)
                             known_reg <= fresh_known;
@@ -402,7 +406,7 @@ module request_control #(
 
                 clock_gate u_length_gate (
                     .clk         (clk),
-                    .enable      (found || closed || from_entry || (from_result && !known_reg)),
+                    .enable      (found || closed || entry_length || (from_result && !known_reg)),
                     .test_enable (scan_en),
                     .gated_clk   (length_clk)
                 );
@@ -412,7 +416,7 @@ module request_control #(
                         length_reg <= found_length;
                     else if (closed)
                         length_reg <= open_total;
-                    else if (from_entry)
+                    else if (entry_length)
                         length_reg <= 6'd1;
                     else
                         length_reg <= fresh_length;
