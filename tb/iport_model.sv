@@ -608,6 +608,11 @@ package iport_model;
         int           requests_seen;
         int           reset_fall_cycle;
         int           queue_settled_cycle;        // every header sent before it that found room in the route queue was decided by then
+        int           buffered_margin;            // cycles from the link pins after which a word counts as buffered
+        int           ended_vc [2];               // VCs of the last two packets whose tails left, the latest first
+        int           ended_words [2];
+        int           advance_after_single;       // packets granted in advance behind a one-word packet of another VC
+        int           late_after_single;          // buffered packets granted one cycle before such a tail
 
         // congestion history, one list per (port, class)
         int           history_cycle [PAIRS][$];
@@ -646,6 +651,13 @@ package iport_model;
             requests_seen = 0;
             reset_fall_cycle = -100;
             queue_settled_cycle = -1;
+            buffered_margin = BUFFERED_MARGIN;
+            for (int index = 0; index < 2; index++) begin
+                ended_vc[index] = -1;
+                ended_words[index] = 0;
+            end
+            advance_after_single = 0;
+            late_after_single = 0;
             core_in_reset = 1'b1;
             for (int v = 0; v < MAX_VCS; v++) begin
                 credits[v] = 0;
@@ -926,6 +938,8 @@ package iport_model;
             in_packet = 1'b0;
             current = null;
             last_tail_cycle = -1;
+            for (int index = 0; index < 2; index++)
+                ended_vc[index] = -1;
             for (int pair = 0; pair < PAIRS; pair++)
                 record_level(pair, when, 0, 1'b0);
         endfunction
@@ -1232,7 +1246,7 @@ package iport_model;
             if (packet.may_be_cut || packet.abandoned || packet.words_sent < packet.length)
                 return 1'b0;
             for (int index = 0; index < expected[vc].size() && expected[vc][index].packet == packet; index++)
-                if (expected[vc][index].arrival_cycle + BUFFERED_MARGIN > cycle)
+                if (expected[vc][index].arrival_cycle + buffered_margin > cycle)
                     return 1'b0;
             return 1'b1;
         endfunction
@@ -1301,9 +1315,15 @@ package iport_model;
                 check_request(current, entry.packet);
                 current_buffered = all_buffered(vc, entry.packet);
                 if (last_tail_cycle >= 0 && cycle > last_tail_cycle + 1 && current.grant_cycle <= last_tail_cycle - 2
-                    && entry.arrival_cycle + BUFFERED_MARGIN <= last_tail_cycle)
+                    && entry.arrival_cycle + buffered_margin <= last_tail_cycle)
                     fail($sformatf("VC %0d: packet granted in advance in cycle %0d started %0d cycles after the tail before it",
                                    vc, current.grant_cycle, cycle - last_tail_cycle));
+                if (last_tail_cycle >= 0 && ended_words[0] == 1 && ended_vc[0] != vc && ended_vc[1] == vc) begin
+                    if (current.grant_cycle <= last_tail_cycle - 2 && entry.arrival_cycle + buffered_margin <= last_tail_cycle)
+                        advance_after_single++;
+                    if (current.grant_cycle == last_tail_cycle - 1 && current_buffered && entry.packet.length > 1)
+                        late_after_single++;
+                end
                 last_word_cycle = cycle - 1;
                 entry.packet.request_cycle = current.cycle;
                 entry.packet.grant_cycle = current.grant_cycle;
@@ -1367,6 +1387,10 @@ package iport_model;
                 return;
             in_packet = 1'b0;
             last_tail_cycle = cycle;
+            ended_vc[1] = ended_vc[0];
+            ended_words[1] = ended_words[0];
+            ended_vc[0] = (current != null) ? current.vc : -1;
+            ended_words[0] = (packet != null) ? packet.words_out : 0;
             granted_open--;
             tails_done++;
             if (current != null) begin

@@ -112,6 +112,9 @@ module iport_tb;
     );
 
     // TESTBENCH STATE
+    localparam longint HOLD_ADVANCE = 64'd436001312;   // generator values of the hold phases, found by search
+    localparam longint HOLD_GAP = 64'd487001465;
+    localparam int HOLD_UNTIL = 2600;                  // cycles of their traffic from the start
     localparam int GRANT_HOLD = 0;
     localparam int GRANT_PROMPT = 1;
     localparam int GRANT_RANDOM = 2;
@@ -2904,6 +2907,63 @@ module iport_tb;
                      long_packets.size());
         endtask
 
+        // HOLD PHASES
+        // Terminal traffic of one to eight words on every VC right after the start, with an
+        // allocator that grants at random within a few cycles and toggles the hold of one VC
+        // after another. A word counts as buffered 16 cycles after it was on the link pins,
+        // twice the 7 ns or so that the block's input register, FIFO and synchronizer take
+        // (interface specification, Credit flow), so the scoreboard holds each packet granted in
+        // advance and each packet buffered whole to its rule far closer to the link than
+        // elsewhere. The traffic comes from a generator value of its own, set before the start
+        // (HOLD_ADVANCE and HOLD_GAP), which at eight VCs meets the order that the phase is for:
+        // a packet granted in advance behind a one-word packet of another VC that followed a
+        // packet of its own VC, or a buffered packet granted one cycle before such a tail. The
+        // phase fails when that order did not occur, since the rule then went unchecked.
+        task automatic run_hold_phases(bit gap_order);
+            int first_advance;
+            int first_late;
+            int reached;
+            first_advance = board.advance_after_single;
+            first_late = board.late_after_single;
+            board.buffered_margin = 16;
+            partitions.delete();
+            partitions.push_back(generator.range(0, 15));
+            common_setup(1'b0);
+            aligned_percent = 100;
+            bus_mode = BUS_REFRESH;
+            feed_shortest = 1;
+            feed_longest = generator.range(2, 8);
+            link_gap_percent = generator.range(0, 30);
+            link_stay_percent = generator.range(0, 90);
+            feed_enable = 1'b1;
+            grant_mode = GRANT_RANDOM;
+            grant_delay_max = generator.range(0, 6);
+            $display("NOTE: hold phases started in cycle %0d", cycle);
+            while (cycle < HOLD_UNTIL) begin
+                int vc;
+                vc = generator.range(0, board.num_vcs - 1);
+                grant_hold[vc] = !grant_hold[vc];
+                if (generator.chance(30))
+                    grant_delay_max = generator.range(0, 6);
+                wait_cycles(generator.range(50, 400));
+            end
+            for (int v = 0; v < MAX_VCS; v++)
+                grant_hold[v] = 1'b0;
+            feed_enable = 1'b0;
+            wait_quiet(20000);
+            board.buffered_margin = BUFFERED_MARGIN;
+            aligned_percent = 30;
+            link_gap_percent = 0;
+            link_stay_percent = 50;
+            grant_mode = GRANT_PROMPT;
+            reached = gap_order ? board.late_after_single - first_late : board.advance_after_single - first_advance;
+            $display("NOTE: hold phases: %0d packets granted in advance and %0d buffered packets granted a cycle before the tail ahead, each behind a one-word packet of another VC, checked up to cycle %0d",
+                     board.advance_after_single - first_advance, board.late_after_single - first_late, cycle);
+            if (reached == 0)
+                board.fail($sformatf("hold phases: no %s behind a one-word packet of another VC, so the rule went unchecked",
+                                     gap_order ? "buffered packet granted a cycle before the tail ahead" : "packet granted in advance"));
+        endtask
+
         // ROUTED PACKET BEHIND TWO WAITING REQUESTS
         // Packets A (two words), B and X (seven words each) to terminal ports are requested on
         // one VC and wait, since the allocator grants nothing on it. Then 24 single-word
@@ -4367,9 +4427,22 @@ module iport_tb;
     test_steps steps;
 
     initial begin
+        bit hold_first;
+        bit gap_order;
         steps = new();
         steps.wait_cycles(1);
+        gap_order = (test_name == "buffered_gap" || test_name == "random" && !$test$plusargs("resets"));
+        hold_first = gap_order || test_name == "advance_single" || test_name == "allocator_latency";
+
+        // A hold phase draws from its own value from the start, and a run that holds one then
+        // draws as from its own start.
+        if (hold_first)
+            generator = new(gap_order ? HOLD_GAP : HOLD_ADVANCE);
         steps.start_port();
+        if (hold_first && test_name != "advance_single" && test_name != "buffered_gap") begin
+            steps.run_hold_phases(gap_order);
+            generator = new(64'(seed) * 64'd1000003 + 64'(test_name.len()));
+        end
         case (test_name)
             "workload":          steps.run_workload();
             "deroute":           steps.run_deroute();
@@ -4400,6 +4473,8 @@ module iport_tb;
             "advance_stress":    steps.run_advance_stress();
             "region_burst":      steps.run_region_burst();
             "two_waiting":       steps.run_two_waiting();
+            "advance_single":    steps.run_hold_phases(1'b0);
+            "buffered_gap":      steps.run_hold_phases(1'b1);
             default: begin
                 $display("MISMATCH: unknown test %s", test_name);
                 $display("BENCH FAIL");
