@@ -75,8 +75,9 @@ figure = "ir_drop_pct"
 max = 2.5
 
 # One decision every two cycles also for a burst whose headers skip the full
-# route queue: the worst of the overflow run's bursts on two, three and
-# eight VCs.
+# route queue: the worst of the overflow run's bursts, on two, three and
+# eight VCs with the fullest VC first and on three to eight VCs in random
+# order.
 [[goal]]
 figure = "bench_skipped_route_decisions_per_cycle"
 min = 0.5

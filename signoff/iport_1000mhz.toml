@@ -82,8 +82,9 @@ figure = "ir_drop_pct"
 max = 2.5
 
 # One decision every two cycles also for a burst whose headers skip the full
-# route queue: the worst of the overflow run's bursts on two, three and
-# eight VCs, at the grade's clocks.
+# route queue: the worst of the overflow run's bursts, on two, three and
+# eight VCs with the fullest VC first and on three to eight VCs in random
+# order, at the grade's clocks.
 [[goal]]
 figure = "bench_skipped_route_decisions_per_cycle"
 min = 0.5
