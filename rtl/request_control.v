@@ -355,7 +355,7 @@ module request_control #(
                 wire from_entry = fill && event_vc == 3'(owner) && entry_new_packet[1:0] == 2'(slot);
                 wire leaving = requested[owner] && next_request[owner][1:0] == 2'(slot);
                 wire found = length_found && event_vc == 3'(owner) && entry_packet[1:0] == 2'(slot);
-                wire closed = open_closing && header_sequence[owner][1:0] == 2'(slot) && !known[slot];
+                wire closed = open_closing && header_sequence[owner][1:0] == 2'(slot);
                 wire entry_length = from_entry && !known[slot];
                 wire fields_clk;
                 wire length_clk;
