@@ -40,7 +40,9 @@ region (31 headers at eight VCs, 41 at six). A region holds at most
 the queue, whatever the burst, and all traffic on one VC is routed at one
 decision every two cycles. Only headers of several VCs together can fill it.
 
-A header that finds the queue full skips it. Its sideband entry is written on
+A header that finds the queue full skips it, and so does every later header
+of its VC until each skipped header of that VC has its route, even once the
+queue has room again. A skipped header's sideband entry is written on
 arrival with the 23 bits that its decision needs in place of the route
 (table below), and the look-ahead, which reads every entry of its VC in
 order, brings it back. Once such a header is among the four packets from its
@@ -54,11 +56,13 @@ queued header carries its packet number (six bits, the VC's packets counted
 from 0 in arrival order), so the route unit takes whichever is nearer to its
 VC's next request, the queue head on a tie. Each pool slot keeps how many
 packets separate it from its VC's next request, counted down at each
-request of that VC, and the pool offers its nearest slot. Either side waits behind at most fifteen lookups of the other, or a
-stream of near headers of other VCs could hold it for good. A header skips
-the queue only because older headers fill it, so neither side is older in
-general. Up to two skipped lookups are under way at once, and each result
-carries its VC and packet number.
+request of that VC, and the pool offers its nearest slot. Either side waits
+behind at most fifteen lookups of the other, or a stream of near headers of
+other VCs could hold it for good. Within a VC every queued header is older
+than every skipped one, and the route unit takes the offer only while the
+queue holds no header of the offer's VC, so the packets of a VC are decided
+in arrival order. Up to two skipped lookups are under way at once, and each
+result carries its VC and packet number.
 
 The request logic keeps routes for four packets a VC, the candidate (the
 oldest unrequested packet) and the three after it, in four places indexed by
@@ -81,9 +85,16 @@ result ``R - 1`` or more past the next request.
 Four places are enough for one VC alone to request once every two cycles: a
 skipped header is read when four packets separate it from the candidate,
 and its lookup takes about seven cycles from that read to the result. Bursts
-on two, three and eight VCs that overfill the queue are routed at 0.5 from
-the first request to the last (bench run overflow), because the lookup nearest
-to a request always goes first. The look-ahead holds sixteen entries a VC,
+that overfill the queue are routed at 0.5 from the first request to the last,
+on two, three and eight VCs and in random link order on three to eight VCs,
+with grants one or three cycles late (bench run overflow). The lookup
+nearest to a request goes first, and each VC's packets are decided in order,
+so each request follows its own decision. A packet decided before an older
+one of its VC would wait for it and then be requested right behind it. The
+allocator grants such runs of requests after the other VCs' older ones, at
+most 0.6 grants a cycle when it grants three cycles after a request or a
+freed place, and at the end of a burst the last VC then has three requests
+waiting when its last route comes. The look-ahead holds sixteen entries a VC,
 the packet leaving, two granted, three requested and two more at two words
 each, so a skipped header of a two-word packet is read, routed and granted
 before its words are due. With twelve, a one-VC backlog of such packets
@@ -206,7 +217,11 @@ Header decode and configuration (``header_decode``, ``config_regs``)
     ``cfg_valid``, ``cfg_write``, ``cfg_table[1:0]``, ``cfg_addr[7:0]``,
     ``cfg_wdata[31:0]``.
   * From the route unit: ``rq_full`` (a push in this cycle would not fit),
-    ``cfg_rdata[31:0]`` (combinational, cycle 2 of the request).
+    ``cfg_rdata[31:0]`` (combinational, cycle 2 of the request),
+    ``route_valid``, ``route_overflow``, ``route_vc[2:0]``, and from the
+    buffer ``skipped_sequence[5:0]``, the packet number of a skipped
+    header's result. A VC's headers skip the queue while its newest skipped
+    header has no route.
   * Register values to the route unit: ``self_coord[11:0]``,
     ``deroute_bias[3:0]``, ``adaptive``.
   * To the buffer, in cycle 3: ``wr_valid``, ``wr_vc[2:0]``,
@@ -421,10 +436,11 @@ runs in four size sets: two VCs, one VC, two VCs with a one-entry queue that
 headers do skip, and the same with two places and table requests that hold
 the lookup port, which is what fills the pool. Copies with one rule taken
 out fail: a dropped entry that leaves before its route pairs the next queue
-result with the wrong header in 8 cycles, and a write dropped for an entry
-that was not kept is read again in 7 to 9. The model also shows that a pool
-of one slot can leave a refused header waiting for another VC's traffic;
-the design's pool has eight.
+result with the wrong header in 8 cycles, a write dropped for an entry that
+was not kept is read again in 7 to 9, and with headers that skip only a full
+queue a VC's packets are decided out of order. The model also shows that a
+pool of one slot can leave a refused header waiting for another VC's
+traffic; the design's pool has eight.
 
 Floorplan
 ---------

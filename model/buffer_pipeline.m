@@ -2,13 +2,14 @@
 
 -- Two VCs of three slots let requests of different VCs meet at every shared
 -- port. Packets of one VC follow each other on the crossbar only with more
--- slots than that size allows, so a second run takes one VC of six slots.
+-- slots than that size allows, so a second run takes one VC of seven slots,
+-- where a header lies past the places behind three waiting requests.
 -- Two VCs of three slots never fill a queue of R - 1 entries, so a third run
 -- shortens it to one entry, with one-word packets only, to reach headers that
 -- skip it. A fourth run also lets headers be table requests, which hold the
 -- lookup port, so that skipped headers pile up behind it and fill the pool.
 --
--- The design keeps four places a VC. A region here holds two packets, or five
+-- The design keeps four places a VC. A region here holds two packets, or six
 -- with one VC, so one place puts the second packet of a VC past them, and the
 -- one-VC run keeps two so that a route can land behind the candidate. The
 -- full-pool run keeps two, because it needs three skipped headers in places at
@@ -21,7 +22,7 @@ const
   FULL_POOL: false;
   ONE_WORD: SHORT_QUEUE | FULL_POOL;  -- one-word packets and a queue of one entry
   NUM_VCS: ONE_VC ? 1 : 2;
-  REGION: ONE_VC ? 6 : 3;     -- slots of one VC region
+  REGION: ONE_VC ? 7 : 3;     -- slots of one VC region
   CREDITS: REGION - 1;        -- one slot is kept back for a closing word
   QUEUE_DEPTH: ONE_WORD ? 1 : REGION - 1;
   DECISIONS_IN_FLIGHT: 1;
@@ -80,6 +81,7 @@ type
     requested: boolean;
     placed: boolean;          -- its VC keeps a place for it
     place_routed: boolean;
+    skipped: boolean;         -- a header that skipped the route queue
   end;
 
   PrefetchState: enum { EMPTY, LOADING, HOLDING };
@@ -186,6 +188,34 @@ begin
   return count;
 end;
 
+-- a skipped header of the VC still waits for its route
+function skipping(vc: VcIndex): boolean;
+var slot: SlotIndex;
+begin
+  for i: 0..REGION - 1 do
+    if i < s.allocated[vc] then
+      slot := slot_at(vc, s.head[vc], i);
+      if s.data[slot].skipped & !s.data[slot].decided then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+-- the route queue holds a header of the VC
+function queue_holds(vc: VcIndex): boolean;
+begin
+  for i: 0..QUEUE_DEPTH - 1 do
+    if i < s.queue_count then
+      if vc_of(s.queue[i]) = vc then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
 -- a write-buffer entry that the look-ahead can still take
 function live_entry(slot: SlotIndex): boolean;
 begin
@@ -231,6 +261,7 @@ var word: Word;
 var result_slot: SlotIndex;
 var result_vc: VcIndex;
 var result_distance: Distance;
+var result_offset: Position;
 var fast: boolean;
 var landed: boolean;
 var found: boolean;
@@ -268,11 +299,11 @@ var seen_dropped_leaves: boolean;
 var seen_port_held: boolean;
 var seen_unkept_written: boolean;
 var seen_offer_ahead: boolean;
-var seen_queue_limit: boolean;
 var seen_kept_buffer: boolean;
 var seen_kept_unrouted: boolean;
 var seen_unkept_buffer: boolean;
 var seen_landing: boolean;
+var seen_sticky_skip: boolean;
 begin
   n := s;
   seen_tail_early := false;
@@ -282,11 +313,11 @@ begin
   seen_port_held := false;
   seen_unkept_written := false;
   seen_offer_ahead := false;
-  seen_queue_limit := false;
   seen_kept_buffer := false;
   seen_kept_unrouted := false;
   seen_unkept_buffer := false;
   seen_landing := false;
+  seen_sticky_skip := false;
 
   -- DEPARTURE
 
@@ -344,6 +375,7 @@ begin
     n.data[leave_slot].requested := false;
     n.data[leave_slot].placed := false;
     n.data[leave_slot].place_routed := false;
+    n.data[leave_slot].skipped := false;
     n.sideband[leave_slot].written := false;
     undefine n.sideband[leave_slot].routed;
     n.sideband[leave_slot].dropped := false;
@@ -502,6 +534,15 @@ begin
     assert s.data[result_slot].present & s.data[result_slot].kind != BODY "route for a slot that holds no header";
     assert !s.data[result_slot].decided "header decided twice";
     n.data[result_slot].decided := true;
+
+    -- the packets of a VC are decided in arrival order
+    result_offset := (result_slot % REGION + REGION - s.head[result_vc]) % REGION;
+    for i: 0..REGION - 1 do
+      if i < result_offset then
+        slot := slot_at(result_vc, s.head[result_vc], i);
+        assert s.data[slot].kind = BODY | s.data[slot].decided "route result ahead of an older header of its VC";
+      end;
+    end;
     result_distance := distance(result_slot);
     assert result_distance >= 0 "route result for a packet already requested";
     if s.decision[ROUTE_STAGES].skipped then
@@ -574,8 +615,9 @@ begin
 
   -- One lookup every two cycles, from the queue head or the pool's offer,
   -- whichever is nearer to its VC's next request, the queue on a tie. Either
-  -- side waits behind at most PASS_LIMIT lookups of the other. The offer is
-  -- acknowledged from a register in the next cycle, when no issue is allowed.
+  -- side waits behind at most PASS_LIMIT lookups of the other. The offer waits
+  -- while the queue holds a header of its VC. The offer is acknowledged from a
+  -- register in the next cycle, when no issue is allowed.
 
   for i: 2..ROUTE_STAGES do
     n.decision_valid[i] := s.decision_valid[i - 1];
@@ -597,7 +639,9 @@ begin
   assert !(queue_first & offer_first) "both lookup sources at their limit";
   if s.offer_valid then
     offer_distance := distance(s.offer);
-    if s.queue_count = 0 then
+    if queue_holds(vc_of(s.offer)) then
+      take_offer := false;
+    elsif s.queue_count = 0 then
       take_offer := true;
     else
       queue_distance := distance(s.queue[0]);
@@ -632,7 +676,6 @@ begin
     n.queue_passed := 0;
     if s.offer_valid then
       n.offer_passed := s.offer_passed + 1;
-      seen_queue_limit := queue_first & offer_distance < queue_distance;
     end;
   end;
 
@@ -654,13 +697,16 @@ begin
     word.vc := arrival_vc;
     word.kind := arrival_kind;
     word.slot := slot_at(arrival_vc, s.head[arrival_vc], s.allocated[arrival_vc]);
-    -- rq_full is registered, and a pop in the same cycle does not clear it
-    word.queued := arrival_kind != BODY & s.queue_count < QUEUE_DEPTH;
+    -- rq_full is registered, and a pop in the same cycle does not clear it. A
+    -- header also skips while a skipped header of its VC waits for its route.
+    word.queued := arrival_kind != BODY & s.queue_count < QUEUE_DEPTH & !skipping(arrival_vc);
     assert !ONE_VC | arrival_kind = BODY | word.queued "header of the only VC skipped the route queue";
     n.stage_valid[1] := true;
     n.stage[1] := word;
     n.allocated[arrival_vc] := n.allocated[arrival_vc] + 1;
     n.data[word.slot].kind := arrival_kind;
+    n.data[word.slot].skipped := arrival_kind != BODY & !word.queued;
+    seen_sticky_skip := arrival_kind != BODY & !word.queued & s.queue_count < QUEUE_DEPTH;
     n.upstream_open[arrival_vc] := arrival_kind = HEAD;
 
     if word.queued then
@@ -863,17 +909,17 @@ begin
 
   cover "entry taken from the write buffer and kept" seen_kept_buffer;
   cover "entry taken from the write buffer and not kept" FULL_POOL | seen_unkept_buffer;
-  cover "entry read and not kept is written to memory" !SHORT_QUEUE | seen_unkept_written;
+  cover "entry read and not kept is written to memory" !ONE_VC | seen_unkept_written;
   cover "queued header kept before its route came" seen_kept_unrouted;
   cover "route came for a dropped write at the head of the buffer" seen_route_dropped;
   cover "dropped write leaves the buffer unwritten" seen_dropped_leaves;
   cover "route held in the write buffer by an arrival write" ONE_VC | ONE_WORD | seen_port_held;
   cover "tail leaves while the next granted header's route has not reached the memory" seen_tail_early;
-  cover "queue result past the places written to the sideband only" !SHORT_QUEUE | seen_past_places;
+  cover "queue result past the places written to the sideband only" !ONE_VC | seen_past_places;
   cover "route result landed in a place as its VC sent a request" !ONE_VC | seen_landing;
   cover "skipped header read again while the lookup pool is full" !FULL_POOL | refused;
   cover "skipped lookup issued ahead of a farther queue head" !ONE_WORD | seen_offer_ahead;
-  cover "queue head issued at its limit ahead of a nearer skipped lookup" !FULL_POOL | seen_queue_limit;
+  cover "header skipped a queue with room behind a skipped header of its VC" !ONE_WORD | seen_sticky_skip;
 end;
 
 -- START
@@ -905,6 +951,7 @@ begin
     s.data[slot].requested := false;
     s.data[slot].placed := false;
     s.data[slot].place_routed := false;
+    s.data[slot].skipped := false;
   end;
   for vc: VcIndex do
     s.upstream_open[vc] := false;
@@ -972,7 +1019,7 @@ cover "two skipped lookups under way"
   !ONE_WORD | s.owed_count = MAX_OWED;
 
 cover "skipped and queue results of one VC in flight together"
-  !ONE_WORD
+  !FULL_POOL
   | exists i: StageIndex do exists j: StageIndex do
       s.decision_valid[i] & s.decision_valid[j]
       & s.decision[i].skipped & !s.decision[j].skipped

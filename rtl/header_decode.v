@@ -16,6 +16,10 @@ module header_decode #(parameter NUM_VCS = 8) (
     output wire [2:0]   hdr_vc,
     output wire [5:0]   hdr_sequence,   // packet number in its VC
     input  wire         rq_full,
+    input  wire         route_valid,    // a route result, and the VC and packet number of a skipped header's
+    input  wire         route_overflow,
+    input  wire [2:0]   route_vc,
+    input  wire [5:0]   route_sequence,
     output wire         cfg_valid,
     output wire         cfg_write,
     output wire [1:0]   cfg_table,
@@ -116,8 +120,35 @@ module header_decode #(parameter NUM_VCS = 8) (
     end
 
     // ROUTE QUEUE PUSH
-    assign hdr_push = header_ok & ~rq_full;
+    // Once a header of a VC skips the full route queue, the VC's later headers skip it too until every
+    // skipped header of the VC has its route, so that the route unit decides the packets of a VC in arrival
+    // order. A later header that found room in the queue would be decided ahead of the skipped one, and its
+    // request would wait for the older packet's and then go out right behind it, a run of requests that the
+    // allocator grants after those of the other VCs.
+    reg  [5:0]         last_skipped [NUM_VCS];   // newest skipped header of the VC
+    reg  [NUM_VCS-1:0] skipping;                 // and its route has not come
+    integer            lane;
+
+    wire [7:0] skip_codes = 8'(skipping);
+    wire       header_skips = header_ok & ~hdr_push;
+    wire       last_routed = route_valid & route_overflow & (route_sequence == last_skipped[route_vc]);
+
+    assign hdr_push = header_ok & ~rq_full & ~skip_codes[fifo_vc];
     assign hdr_sequence = packet_count[fifo_vc] & {6{hdr_push}};
+
+    // A VC's skipped headers are looked up in order, so the route of its newest one comes last
+    always @(posedge clk) begin
+        for (lane = 0; lane < NUM_VCS; lane = lane + 1) begin
+            if (!rst_n)
+                skipping[lane] <= 1'b0;
+            else if (header_skips && fifo_vc == 3'(lane))
+                skipping[lane] <= 1'b1;
+            else if (last_routed && route_vc == 3'(lane))
+                skipping[lane] <= 1'b0;
+            if (header_skips && fifo_vc == 3'(lane))
+                last_skipped[lane] <= packet_count[fifo_vc];
+        end
+    end
 
     // SKIPPED HEADER FIELDS
     // A header that finds the queue full keeps its offsets from SELF in place of its coordinates. With no
@@ -226,7 +257,7 @@ module header_decode #(parameter NUM_VCS = 8) (
         stage1_queued <= hdr_push;
         stage1_closing <= closing_emit;
         stage1_config <= config_taken;
-        stage1_fields <= skip_fields & {23{header_ok & rq_full}};
+        stage1_fields <= skip_fields & {23{header_skips}};
     end
 
     // CYCLE 1 REGISTER ACCESS

@@ -102,6 +102,10 @@ module iport #(
     wire [2:0]   hdr_vc;
     wire [5:0]   hdr_sequence;
     wire         rq_full;
+    wire         route_valid;
+    wire         route_overflow;
+    wire [2:0]   route_vc;
+    wire [5:0]   skipped_sequence;
     wire         cfg_valid;
     wire         cfg_write;
     wire [1:0]   cfg_table;
@@ -143,6 +147,10 @@ module iport #(
         .hdr_vc        (hdr_vc),
         .hdr_sequence  (hdr_sequence),
         .rq_full       (rq_full),
+        .route_valid   (route_valid),
+        .route_overflow (route_overflow),
+        .route_vc      (route_vc),
+        .route_sequence (skipped_sequence),
         .cfg_valid     (cfg_valid),
         .cfg_write     (cfg_write),
         .cfg_table     (cfg_table),
@@ -169,9 +177,6 @@ module iport #(
     assign credit_ready = link_ready;
 
     // ROUTE UNIT
-    wire        route_valid;
-    wire        route_overflow;
-    wire [2:0]  route_vc;
     wire [5:0]  route_port;
     wire [1:0]  route_dim;
     wire [2:0]  route_out_vc;
@@ -260,6 +265,7 @@ module iport #(
         .overflow_place    (overflow_place),
         .candidate_sequence (candidate_sequence),
         .overflow_taken    (overflow_taken),
+        .skipped_sequence  (skipped_sequence),
         .release_valid     (release_valid),
         .release_port      (release_port),
         .release_class     (release_class),

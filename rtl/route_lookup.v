@@ -18,6 +18,7 @@ module route_lookup #(parameter NUM_VCS = 8) (
     input  wire [28:0] overflow_fields,  // offsets from SELF at arrival in place of coordinates
     input  wire [1:0]  overflow_place,   // packets between the offer and its VC's next request
     input  wire [NUM_VCS-1:0][5:0] candidate_sequence,   // next packet to request, by VC
+    input  wire [NUM_VCS-1:0] queue_holding,   // VCs with a header in the queue
     output reg         overflow_taken,
     input  wire        result_valid,
     input  wire        result_overflow,
@@ -51,13 +52,17 @@ module route_lookup #(parameter NUM_VCS = 8) (
     // Of the queue head and the skipped lookup on offer, the one nearer to its
     // VC's next request goes first, the queue on a tie, so that requests follow
     // the decisions. Either waits behind at most fifteen of the other, or a
-    // stream of near headers on other VCs would hold it for good.
+    // stream of near headers on other VCs would hold it for good. The offer
+    // also waits while the queue holds a header of its VC, an older packet of
+    // that VC, so that the packets of a VC are decided in arrival order.
     wire [5:0] queue_place = queue_sequence - candidate_sequence[queue_vc];
     wire port_free = !cfg_valid && !lookup_valid;
     wire queue_first = queue_passed == 4'd15;
     wire overflow_first = overflow_passed == 4'd15;
     wire overflow_nearer = {4'd0, overflow_place} < queue_place;
-    wire take_overflow = overflow_valid && (!queue_valid || (overflow_nearer && !queue_first) || overflow_first);
+    wire [7:0] holding = 8'(queue_holding);
+    wire take_overflow = overflow_valid && !holding[overflow_vc]
+                      && (!queue_valid || (overflow_nearer && !queue_first) || overflow_first);
     wire issue_overflow = port_free && take_overflow;
 
     assign queue_pop = port_free && !take_overflow && queue_valid;

@@ -15,7 +15,8 @@ module route_queue #(
     output wire [27:0] head_fields,
     output wire [2:0]  head_vc,
     output wire [5:0]  head_sequence,
-    output reg         full
+    output reg         full,
+    output wire [NUM_VCS-1:0] holding     // the queue holds a header of the VC
 );
 
     // R - 1 headers: the head register and the store behind it
@@ -59,6 +60,24 @@ module route_queue #(
             full <= (count_next == COUNT'(DEPTH));
         end
     end
+
+    // HEADERS OF EACH VC
+    reg [COUNT-1:0] held [NUM_VCS];
+    integer         lane;
+
+    always @(posedge clk)
+        for (lane = 0; lane < NUM_VCS; lane = lane + 1)
+            if (!rst_n)
+                held[lane] <= '0;
+            else
+                held[lane] <= held[lane] + COUNT'(enqueue && push_vc == 3'(lane)) - COUNT'(pop && head_vc == 3'(lane));
+
+    genvar vc;
+    generate
+        for (vc = 0; vc < NUM_VCS; vc = vc + 1) begin : g_holding
+            assign holding[vc] = held[vc] != '0;
+        end
+    endgenerate
 
     // STORE
     wire [STORE-1:0][WIDTH-1:0] entries;

@@ -61,6 +61,7 @@ module route_unit #(parameter NUM_VCS = 8) (
     wire [27:0] queue_fields;
     wire [2:0]  queue_vc;
     wire [5:0]  queue_sequence;
+    wire [NUM_VCS-1:0] queue_holding;
 
     route_queue #(
         .NUM_VCS (NUM_VCS)
@@ -78,6 +79,7 @@ module route_unit #(parameter NUM_VCS = 8) (
         .head_fields (queue_fields),
         .head_vc     (queue_vc),
         .head_sequence (queue_sequence),
+        .holding     (queue_holding),
         .full        (rq_full)
     );
 
@@ -112,6 +114,7 @@ module route_unit #(parameter NUM_VCS = 8) (
         .overflow_fields (overflow_fields),
         .overflow_place  (overflow_place),
         .candidate_sequence (candidate_sequence),
+        .queue_holding   (queue_holding),
         .overflow_taken  (overflow_taken),
         .result_valid    (route_valid),
         .result_overflow (route_overflow),

@@ -30,6 +30,7 @@ module vc_buffer #(
     output wire [1:0]   overflow_place,
     output wire [NUM_VCS-1:0][5:0] candidate_sequence,
     input  wire         overflow_taken,
+    output wire [5:0]   skipped_sequence,    // packet number of the oldest skipped lookup under way
     output wire         release_valid,
     output wire [5:0]   release_port,
     output wire [1:0]   release_class,
@@ -281,7 +282,6 @@ module vc_buffer #(
     wire [NUM_VCS-1:0][7:0] end_held;
     wire [NUM_VCS-1:0][5:0] head_sequence;
     wire [2:0]              skipped_vc;
-    wire [5:0]              skipped_sequence;
     wire                    skipped_tail;
     wire                    lookup_push;
     wire [2:0]              lookup_vc;
