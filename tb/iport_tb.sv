@@ -3055,6 +3055,132 @@ module iport_tb;
             two_waiting_case(board.num_vcs - 1, 0);
         endtask
 
+        // ROUTED PACKET BEHIND A HELD PACKET THAT FILLS THE LOOK-AHEAD
+        // Single-word packets W1 to W3 to terminal ports are requested on one VC and wait, as
+        // the allocator grants nothing on it. Then P1 to P3 (one word each), A (20 words) and
+        // B (two words) go back to back, so that B is routed and whole while it is four
+        // packets past the VC's next request. W1 to W3 and P1 to P3 are then granted and A is
+        // held, so A is the only request waiting and its words fill the look-ahead's sixteen
+        // entries of the VC. B is routed, whole and the oldest unrequested packet, so it must be
+        // requested with its length within the nine cycles that the specification allows a
+        // request without contention, counted from A's request.
+        localparam int LOOKAHEAD_DEPTH = 16;
+        localparam int LONG_WORDS = LOOKAHEAD_DEPTH + 4;
+
+        task automatic full_lookahead_case(int vc);
+            string name;
+            packet_record early [$];
+            packet_record long_packet;
+            packet_record last_packet;
+            request_record entry;
+            int known_requests;
+            int long_request;
+            int deadline;
+            name = $sformatf("directed test request behind a held packet that fills the look-ahead on VC %0d", vc);
+            grant_mode = GRANT_PROMPT;
+            wait_quiet(8000);
+            wait_credits_settled(2000);
+            $display("NOTE: %s started in cycle %0d", name, cycle);
+            expect_credits(vc, board.region - 1, name, "at the start");
+            known_requests = board.request_log[vc].size();
+            grant_hold[vc] = 1'b1;
+            script_stalls = 0;
+            script_only = 1'b1;
+
+            // W1 to W3 requested and waiting
+            for (int index = 0; index < 3; index++) begin
+                early.push_back(data_packet(vc, fixed_header(45 + index), 1));
+                queue_packet(early[index]);
+                link_script.push_back(vc);
+            end
+            wait_script_done(1000);
+            deadline = cycle + 300;
+            while (board.waiting(vc) < 3) begin
+                @(core_tick);
+                if (cycle > deadline) begin
+                    board.fail($sformatf("%s: order not reached, %0d of W1 to W3 requested", name, board.waiting(vc)));
+                    stop_run();
+                end
+            end
+
+            // P1 to P3, A and B
+            for (int index = 3; index < 6; index++) begin
+                early.push_back(data_packet(vc, fixed_header(45 + index), 1));
+                queue_packet(early[index]);
+                link_script.push_back(vc);
+            end
+            long_packet = data_packet(vc, fixed_header(51), LONG_WORDS);
+            last_packet = data_packet(vc, fixed_header(52), 2);
+            queue_packet(long_packet);
+            queue_packet(last_packet);
+            for (int word = 0; word < LONG_WORDS + 2; word++)
+                link_script.push_back(vc);
+            wait_script_done(1000);
+            script_only = 1'b0;
+            if (script_stalls != 0)
+                board.fail($sformatf("%s: order not reached, %0d scripted link cycles held for credits", name, script_stalls));
+            wait_cycles(300);
+            if (board.request_log[vc].size() != known_requests + 3) begin
+                board.fail($sformatf("%s: order not reached, %0d requests on VC %0d before the grants, not 3", name,
+                                     board.request_log[vc].size() - known_requests, vc));
+                stop_run();
+            end
+
+            // W1 to W3 and P1 to P3 granted, A held
+            grant_mode = GRANT_MANUAL;
+            for (int index = 0; index < 6; index++)
+                manual_grants.push_back(vc);
+            deadline = cycle + 300;
+            while (manual_grants.size() > 0 || early[5].tail_cycle < 0 || board.request_log[vc].size() < known_requests + 7) begin
+                @(core_tick);
+                if (cycle > deadline) begin
+                    board.fail($sformatf("%s: order not reached, %0d of 6 grants given, P3 %s, %0d of W1 to W3, P1 to P3 and A requested",
+                                         name, 6 - manual_grants.size(), (early[5].tail_cycle < 0) ? "not left" : "left",
+                                         board.request_log[vc].size() - known_requests));
+                    stop_run();
+                end
+            end
+            for (int index = 0; index < 7; index++)
+                if (board.request_log[vc][known_requests + index].port != 45 + index) begin
+                    board.fail($sformatf("%s: request %0d on VC %0d for port %0d, not %0d", name, index + 1, vc,
+                                         board.request_log[vc][known_requests + index].port, 45 + index));
+                    stop_run();
+                end
+            long_request = board.request_log[vc][known_requests + 6].cycle;
+            $display("NOTE: %s: P3 requested in cycle %0d, A in cycle %0d with length %0d, P3's tail left in cycle %0d", name,
+                     board.request_log[vc][known_requests + 5].cycle, long_request,
+                     board.request_log[vc][known_requests + 6].length, early[5].tail_cycle);
+
+            // B requested behind A alone
+            deadline = long_request + 300;
+            while (board.request_log[vc].size() < known_requests + 8 && cycle < deadline)
+                @(core_tick);
+            if (board.waiting(vc) == 0 || board.oldest_waiting(vc) != board.request_log[vc][known_requests + 6])
+                board.fail($sformatf("%s: order not reached, A not the oldest request waiting", name));
+            if (board.request_log[vc].size() < known_requests + 8) begin
+                board.fail($sformatf("%s: B (routed, 2 words, all buffered) not requested in the %0d cycles after A's request in cycle %0d, with A alone waiting",
+                                     name, deadline - long_request, long_request));
+            end else begin
+                entry = board.request_log[vc][known_requests + 7];
+                if (entry.cycle - long_request > WAITING_LIMIT || entry.length != 2 || entry.port != 52)
+                    board.fail($sformatf("%s: B requested %0d cycles after A's request in cycle %0d with length %0d for port %0d, not within %0d with length 2 for port 52",
+                                         name, entry.cycle - long_request, long_request, entry.length, entry.port, WAITING_LIMIT));
+                else
+                    $display("NOTE: %s: B requested %0d cycles after A's request, with length 2", name, entry.cycle - long_request);
+            end
+            grant_hold[vc] = 1'b0;
+            grant_mode = GRANT_PROMPT;
+            wait_quiet(8000);
+            if (last_packet.request_cycle >= 0)
+                $display("NOTE: %s: B requested in cycle %0d with length %0d, after A's first word left in cycle %0d", name,
+                         last_packet.request_cycle, last_packet.request_length, long_packet.first_cycle);
+        endtask
+
+        task automatic run_full_lookahead();
+            full_lookahead_case(3);
+            full_lookahead_case(board.num_vcs - 1);
+        endtask
+
         // FULL REGION ON ONE VC
         // Single-word packets to terminal ports fill one VC's region at the full link rate,
         // and the allocator grants each request 120 cycles after it and after the tail that
@@ -3174,6 +3300,7 @@ module iport_tb;
             route_race_case();
             known_length_case();
             run_two_waiting();
+            run_full_lookahead();
         endtask
 
         // RUNS
@@ -4477,6 +4604,7 @@ module iport_tb;
             "advance_stress":    steps.run_advance_stress();
             "region_burst":      steps.run_region_burst();
             "two_waiting":       steps.run_two_waiting();
+            "full_lookahead":    steps.run_full_lookahead();
             "advance_single":    steps.run_hold_phases(1'b0);
             "buffered_gap":      steps.run_hold_phases(1'b1);
             default: begin
