@@ -227,14 +227,17 @@ whose first stage is in cycle ``n + 3`` or later. A decision sees the
 reservation of the decision before it. At most one route (decision or
 listed) starts every two cycles.
 
-A header that found the route queue full (see Throughput) waits for its
-lookup until fewer than four older packets of its VC are unrequested. Of the
-headers waiting in the queue or for such a lookup, the one with the fewest
-unrequested packets of its VC ahead of it goes first, but neither kind waits
-behind more than fifteen lookups of the other. Among headers with as many
-packets ahead, the order is free. A header that found the queue full is
-decided with ``SELF`` as it was at its arrival (see Ordering of
-configuration against traffic).
+A header skips the route queue when it finds the queue full, and also when
+an older header of its VC skipped it and has no route yet (see Throughput).
+A skipped header waits for its lookup until fewer than four older packets of
+its VC are unrequested and no older header of its VC is in the queue, so the
+headers of a VC are decided in arrival order. Of the headers waiting in the
+queue or for such a lookup, the one with the fewest unrequested packets of
+its VC ahead of it goes first. Neither kind waits behind more than fifteen
+lookups of the other, except that a skipped header waits for every queued
+header of its own VC. Among headers with as many packets ahead, the order is
+free. A skipped header is decided with ``SELF`` as it was at its arrival
+(see Ordering of configuration against traffic).
 
 Output VC
 ~~~~~~~~~
@@ -354,7 +357,7 @@ Ordering of configuration against traffic
 * A header that was accepted with a ``hops`` field that leaves no VC for a
   network hop, because all its coordinates matched ``SELF``, goes to its
   terminal port even if ``SELF`` changes before its decision.
-* A header that found the route queue full keeps the offset
+* A header that skipped the route queue (see Hop choice) keeps the offset
   ``m_d = (dest_d - self_d) mod 16`` of each dimension from ``SELF`` at its
   arrival, and its decision uses these offsets. Its route table entry in
   dimension ``d`` is word ``{partition, (self_d + m_d) mod 16}`` with ``SELF``
@@ -363,7 +366,7 @@ Ordering of configuration against traffic
   leaves no VC for a network hop, it goes to its terminal port.
 * The reply to a request that writes ``SELF`` is checked by the rules of
   Invalid packets against ``SELF`` before the write, and is decided with the
-  new value, whether it found the route queue full or not.
+  new value, whether it skipped the route queue or not.
 * A configuration request sees the writes of every request before it on the
   link, to tables and registers alike. The reply to a table write is decided
   with the new entry.
@@ -475,10 +478,12 @@ request register, with the wires across the die).
 * Routing: one decision every two core cycles, so single-word packets at the
   full link rate drain at 0.5 packets per core cycle, on one VC or spread
   over several. The route queue holds ``R - 1`` headers, as many as one VC
-  can buffer, so the headers of one VC always find room in it. Headers of
-  several VCs can fill it, and the headers that then skip it are looked up
-  from their sideband entries at the same rate. Each table access by a
-  configuration request costs one decision.
+  can buffer, so the headers of one VC alone never fill it. Headers of
+  several VCs can fill it. A header that then finds it full skips it, and so
+  does every later header of its VC until the skipped ones have their
+  routes. Skipped headers are looked up from their sideband entries at the
+  same rate. Each table access by a configuration request costs one
+  decision.
 * Routing rate of a burst: the number of its packets less one, divided by
   the core cycles from its first allocator request to its last. For a burst
   of single-word packets on any number of VCs, sent as fast as the link and
