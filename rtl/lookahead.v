@@ -66,7 +66,8 @@ module lookahead #(
     // queued, or three for the leaving packet's VC, which uses one a cycle: the leaving packet's VC, then the
     // next granted one, then the one granted after it, then VCs whose next packet may be granted now and
     // has no entry read, then the others in turn. A VC whose packet has its tail queued needs no more
-    // entries for it and steps back. After that the leaving packet's VC, the next granted VC, VCs with
+    // entries for it and steps back, but the leaving packet's VC stays urgent for the packet granted after
+    // next when that packet is its own. After that the leaving packet's VC, the next granted VC, VCs with
     // requests waiting and the rest, each group in turn from the VC after the last read.
     wire [NUM_VCS-1:0][COUNT-1:0] committed;
     wire [NUM_VCS-1:0]      short_queue;
@@ -100,7 +101,8 @@ module lookahead #(
     wire                    second_ending = second_apart && tail_queued[second_vc];
     wire [NUM_VCS-1:0]      second_ending_mask = second_ending ? second_mask : {NUM_VCS{1'b0}};
     wire [NUM_VCS-1:0]      covered = tail_queued & ~first_mask & ~second_mask;
-    wire [NUM_VCS-1:0]      urgent = eligible & sending & short_queue & ~ending_mask & ~second_ending_mask & ~covered;
+    wire [NUM_VCS-1:0]      short_sending = eligible & sending & short_queue & ~second_ending_mask & ~covered;
+    wire [NUM_VCS-1:0]      urgent = short_sending & ~ending_mask;
 
     // Past the tail of its granted packet a VC reads only for a request waiting
     wire                    first_wants = |(eligible & first_mask) && (!first_ending || requested[first_vc]);
@@ -108,7 +110,7 @@ module lookahead #(
     wire                    first_urgent = first_valid && eligible[first_vc] && (committed[first_vc] < COUNT'(3))
                                         && !first_yields;
     wire                    second_urgent = |(urgent & second_mask);
-    wire                    third_urgent = |(urgent & third_mask);
+    wire                    third_urgent = |(short_sending & third_mask);   // header due before the next granted tail
     wire [2:0]              rotated;
     wire                    choice_valid;
     wire [2:0]              rotated_urgent;
