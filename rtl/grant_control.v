@@ -17,6 +17,7 @@ module grant_control #(
     output wire [NUM_VCS-1:0]      grantable,         // one of them was on the pins before this cycle
     output wire                    first_valid,       // oldest granted packet
     output wire [2:0]              first_vc,
+    output wire                    first_new,         // its grant is the registered one, with no other held
     output wire [1:0]              first_dim,
     output wire [2:0]              first_out_vc,
     output wire                    first_listed,
@@ -165,6 +166,7 @@ module grant_control #(
     end
 
     assign first_vc = first_entry[9:7];
+    assign first_new = granted_count == 2'd0;
     assign first_dim = first_entry[6:5];
     assign first_out_vc = first_entry[4:2];
     assign first_listed = first_entry[1];

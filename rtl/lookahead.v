@@ -41,6 +41,7 @@ module lookahead #(
     input  wire [2:0]              pop_vc,
     output wire [NUM_VCS-1:0]      head_ready,
     output wire [NUM_VCS-1:0][5:0] head_entry,       // header, tail, count
+    output wire [NUM_VCS-1:0]      head_alone,       // no entry behind it is kept or returning, and one waits to be read
     output wire [NUM_VCS-1:0]      queue_full
 );
 
@@ -328,6 +329,7 @@ module lookahead #(
             assign read_pointer[vc] = pointer;
             assign head_ready[vc] = count != COUNT'(0);
             assign head_entry[vc] = front;
+            assign head_alone[vc] = (count == COUNT'(1)) && !returned && (unread != 6'd0);
             assign queue_full[vc] = count == COUNT'(DEPTH);
             assign tail_queued[vc] = tails != COUNT'(0);
 

@@ -8,6 +8,7 @@ module read_control #(
     input  wire [2:0]                wr_vc,
     input  wire                      first_valid,      // oldest granted packet
     input  wire [2:0]                first_vc,
+    input  wire                      first_new,        // its grant is registered in this cycle
     input  wire [1:0]                first_dim,
     input  wire [2:0]                first_out_vc,
     input  wire                      first_listed,
@@ -17,6 +18,7 @@ module read_control #(
     output wire                      first_done,       // its tail leaves
     input  wire [NUM_VCS-1:0]        entry_ready,      // look-ahead holds the head entry
     input  wire [NUM_VCS-1:0][5:0]   entry_head,       // header, tail, count
+    input  wire [NUM_VCS-1:0]        entry_alone,      // the next entry is neither kept nor returning, but written
     output wire                      entry_pop,
     output wire [2:0]                entry_pop_vc,
     input  wire [NUM_VCS-1:0][7:0]   end_held,         // tail held for its end notice, by packet number
@@ -174,8 +176,14 @@ module read_control #(
             assign head_in_flight[vc] = flight && (flight_vc == 3'(vc));
             assign tail_allowed[vc] = !end_held[vc][packet[2:0]];
             assign head_tails[vc] = entry_head[vc][4];
+
+            // A packet granted while no other is held, too late to count as granted in advance, waits a
+            // cycle while its second entry is unread. The look-ahead reads that entry in this cycle for
+            // the oldest granted VC, and the header would otherwise leave a pause behind it.
+            wire second_unread = first_new && entry_head[vc][5] && !entry_head[vc][4] && entry_alone[vc];
+
             assign can_leave[vc] = (held || head_in_flight[vc]) && entry_ready[vc]
-                                && (!entry_head[vc][4] || tail_allowed[vc]);
+                                && (!entry_head[vc][4] || tail_allowed[vc]) && !second_unread;
             assign head_sequence[vc] = packet;
         end
     endgenerate

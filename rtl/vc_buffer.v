@@ -186,6 +186,7 @@ module vc_buffer #(
     // LOOK-AHEAD
     wire                    first_valid;
     wire [2:0]              first_vc;
+    wire                    first_new;
     wire [1:0]              first_dim;
     wire [2:0]              first_out_vc;
     wire                    first_listed;
@@ -224,6 +225,7 @@ module vc_buffer #(
     wire [2:0]              entry_pop_vc;
     wire [NUM_VCS-1:0]      head_ready;
     wire [NUM_VCS-1:0][5:0] head_entry;
+    wire [NUM_VCS-1:0]      head_alone;
     wire [NUM_VCS-1:0]      queue_full;
 
     lookahead #(
@@ -268,6 +270,7 @@ module vc_buffer #(
         .pop_vc           (entry_pop_vc),
         .head_ready       (head_ready),
         .head_entry       (head_entry),
+        .head_alone       (head_alone),
         .queue_full       (queue_full)
     );
 
@@ -386,6 +389,7 @@ module vc_buffer #(
         .grantable         (grantable),
         .first_valid       (first_valid),
         .first_vc          (first_vc),
+        .first_new         (first_new),
         .first_dim         (first_dim),
         .first_out_vc      (first_out_vc),
         .first_listed      (first_listed),
@@ -427,6 +431,7 @@ module vc_buffer #(
         .wr_vc                (wr_vc),
         .first_valid          (first_valid),
         .first_vc             (first_vc),
+        .first_new            (first_new),
         .first_dim            (first_dim),
         .first_out_vc         (first_out_vc),
         .first_listed         (first_listed),
@@ -436,6 +441,7 @@ module vc_buffer #(
         .first_done           (first_done),
         .entry_ready          (head_ready),
         .entry_head           (head_entry),
+        .entry_alone          (head_alone),
         .entry_pop            (entry_pop),
         .entry_pop_vc         (entry_pop_vc),
         .end_held             (end_held),
