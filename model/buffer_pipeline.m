@@ -128,6 +128,7 @@ type
     granted_count: 0..MAX_GRANTED;
     granted: array [0..MAX_GRANTED - 1] of VcIndex;
     started: boolean;                         -- oldest granted packet has begun
+    granted_new: boolean;                     -- and was granted last cycle with no other held
     stream_valid: boolean;                    -- data read last cycle leaves now
     stream_vc: VcIndex;
     stream_slot: SlotIndex;
@@ -273,6 +274,7 @@ var seen_kept_buffer: boolean;
 var seen_kept_unrouted: boolean;
 var seen_unkept_buffer: boolean;
 var seen_landing: boolean;
+var seen_late_wait: boolean;
 begin
   n := s;
   seen_tail_early := false;
@@ -287,6 +289,7 @@ begin
   seen_kept_unrouted := false;
   seen_unkept_buffer := false;
   seen_landing := false;
+  seen_late_wait := false;
 
   -- DEPARTURE
 
@@ -298,8 +301,12 @@ begin
       departing := true;
       leave_vc := s.stream_vc;
     elsif !s.started then
+      -- a packet granted too late to count as granted in advance waits one
+      -- cycle while its second word is buffered and its entry not kept
       leave_vc := s.granted[0];
-      if s.prefetch[leave_vc] = HOLDING & s.looked[leave_vc] > 0 then
+      seen_late_wait := s.granted_new & s.data[slot_at(leave_vc, s.head[leave_vc], 0)].kind = HEAD
+                        & s.looked[leave_vc] = 1 & s.written[leave_vc] > 1;
+      if s.prefetch[leave_vc] = HOLDING & s.looked[leave_vc] > 0 & !seen_late_wait then
         departing := true;
         from_prefetch := true;
       end;
@@ -367,6 +374,7 @@ begin
 
   -- GRANT
 
+  n.granted_new := grant_vc != NUM_VCS & n.granted_count = 0;
   if grant_vc != NUM_VCS then
     n.waiting[grant_vc] := s.waiting[grant_vc] - 1;
     assert n.granted_count < MAX_GRANTED "more grants held than allowed";
@@ -874,6 +882,7 @@ begin
   cover "skipped header read again while the lookup pool is full" !FULL_POOL | refused;
   cover "skipped lookup issued ahead of a farther queue head" !ONE_WORD | seen_offer_ahead;
   cover "queue head issued at its limit ahead of a nearer skipped lookup" !FULL_POOL | seen_queue_limit;
+  cover "packet granted late waits for its second entry" ONE_WORD | seen_late_wait;
 end;
 
 -- START
@@ -920,6 +929,7 @@ begin
   end;
   s.granted_count := 0;
   s.started := false;
+  s.granted_new := false;
   s.stream_valid := false;
   s.turn := 0;
 end;
