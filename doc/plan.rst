@@ -146,6 +146,88 @@ cycle 1, and a lookup due in that cycle waits. A burst of table requests
 therefore routes fewer than one header every two cycles, one decision slot
 lost for each table access.
 
+Look-ahead read choice
+~~~~~~~~~~~~~~~~~~~~~~
+
+The look-ahead has one sideband read a cycle. An entry read in cycle c
+returns in c + 1 and is queued in c + 2, and a word leaves only once its
+entry is queued. A packet that leaves one word a cycle from cycle s needs
+its header entry read by s - 2 and each later entry one cycle later. If T is
+the cycle in which a tail leaves, the packet granted in advance behind it
+starts in T + 1 (interface specification, Grants), so its header entry is
+due in T - 1 and its second entry in T. The granted packets need at most
+one entry a cycle between them, in grant order, and the port reads them in
+that order.
+
+In normal operation the port serves, in this order:
+
+* the leaving packet's VC, while it has fewer than three entries queued or
+  returning,
+* the next granted VC, then the VC of the packet granted after it, each
+  while it has fewer than two,
+* VCs whose next packet may be granted now and has no entry read,
+* other VCs with a request waiting and fewer than two entries,
+* then the leaving VC, the next granted VC, VCs with requests waiting and
+  the rest, each group in turn from the VC after the last read.
+
+The leaving VC and the next granted VC step back once the entry of their
+packet's tail is queued, because the packet needs no more entries, unless
+the packet granted after it is on the same VC. The returning entry only
+selects between finished choices, to keep the memory output off the long
+path.
+
+The table gives the cases in which the leaving packet P, on VC A, has its
+tail entry returning or queued. Q is the next granted packet and S the one
+after it. P's tail leaves in T, and its entry returns in R, T - 1 at the
+latest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - case
+     - the port serves
+     - why the Grants rules hold
+   * - R, Q on another VC
+     - Q's VC while it has fewer than two entries, if Q has none yet or a
+       VC that may be granted now has none, then S's VC and that VC.
+       Otherwise A keeps its place at the head of the order and reads S's
+       header when S is on A.
+     - Q's header is due in T - 1, which is R at the earliest, and its
+       second entry in T. A grant on the pins in R starts after a tail that
+       leaves in R + 1 at the earliest.
+   * - R + 1 to T, Q on another VC
+     - Q's VC while Q has fewer than two entries and its tail entry is not
+       queued, then S's VC while S has fewer than two
+     - Q is read first, as its entries are due first.
+   * - R + 1 to T, Q on another VC, S on A
+     - A for S once A holds at most one entry, which is P's tail in T. The
+       packet granted after next keeps its urgency on the leaving VC.
+     - S's header is due one cycle before Q's tail, in T with a one-word
+       Q. A longer Q takes the port in T, and S is then read as the next
+       granted packet while Q leaves, by the cycle before Q's tail.
+   * - R + 1 to T, no next grant seen
+     - A while it has a request waiting, since that grant is most likely
+       its own, unless a VC that may be granted now has no entry read and
+       A's own next packet needs no second entry
+     - A grant on the pins in T - 1 is in advance and needs its header read
+       in T - 1. A grant on the pins in T is late.
+   * - a packet that may start from its prefetch register with its second
+       entry unread
+     - its VC, as Q from the cycle in which P's tail entry is queued if it
+       was granted in advance. A late grant with no other held waits in read
+       control (below).
+     - Its second entry is due in T, and as Q it is served in R + 1 to T.
+
+A packet granted while no other is held came too late to count as granted
+in advance, and may start from its prefetch register as soon as its header
+entry is queued. If its second word is buffered and its entry neither
+queued nor returning, read control holds the packet for one cycle. The
+look-ahead reads that entry in the same cycle, because the packet's VC is
+then the leaving packet's VC and comes first, and the packet leaves one
+word a cycle from the next cycle. The Grants section leaves the delay of a
+late grant free, and a packet granted in advance is never held.
+
 Units and their internal interfaces
 -----------------------------------
 
