@@ -67,7 +67,13 @@ module iport_tb;
     wire          xbar_tail;
     wire  [2:0]   xbar_vc;
 
+    // The sign-off bench builds the delivered NUM_VCS of 8. Other values are
+    // given as a define, since the sign-off bench overrides no parameter.
+`ifdef BENCH_NUM_VCS
+    iport #(.NUM_VCS(`BENCH_NUM_VCS)) dut (
+`else
     iport dut (
+`endif
         .clk               (clk),
         .rx_clk            (rx_clk),
         .rst_n             (rst_n),
@@ -106,6 +112,9 @@ module iport_tb;
     );
 
     // TESTBENCH STATE
+    localparam longint HOLD_ADVANCE = 64'd436001312;   // generator values of the hold phases, found by search
+    localparam longint HOLD_GAP = 64'd487001465;
+    localparam int HOLD_UNTIL = 2600;                  // cycles of their traffic from the start
     localparam int GRANT_HOLD = 0;
     localparam int GRANT_PROMPT = 1;
     localparam int GRANT_RANDOM = 2;
@@ -2337,27 +2346,31 @@ module iport_tb;
         localparam int SKIPPED_BURST = 200;
         localparam int SKIPPED_WAIT = 40;              // cycles a packet before a burst times out
 
-        task automatic skipped_burst_case(int vcs [$], output real rate);
+        // The fullest VC goes first on the link, or with random_order a VC drawn at random among
+        // those with a packet and a credit. Grants come latency cycles after the request and
+        // after the tail that freed their place.
+        task automatic skipped_burst_case(int vcs [$], int count, int latency, bit random_order, output real rate);
             packet_record burst [$];
-            int count;
             int deadline;
             int first_request;
             int last_request;
             int first_send;
             int last_send;
             int left;
+            int saved_stay;
             grant_mode = GRANT_PROMPT;
-            grant_latency = 3;
+            grant_latency = latency;
             wait_quiet(8000);
             wait_credits_settled(2000);
-            count = SKIPPED_BURST - SKIPPED_BURST % vcs.size();
             for (int index = 0; index < count; index++) begin
                 burst.push_back(data_packet(vcs[index % vcs.size()], random_header() & ~32'h1f00_0000, 1));
                 queue_packet(burst[index]);
             end
             prompt_grants = 0;
             late_prompt_grants = 0;
-            link_fullest_first = 1'b1;
+            saved_stay = link_stay_percent;
+            link_fullest_first = !random_order;
+            link_stay_percent = 0;
 
             // wait for every tail
             deadline = cycle + SKIPPED_WAIT * count;
@@ -2375,6 +2388,7 @@ module iport_tb;
                 end
             end
             link_fullest_first = 1'b0;
+            link_stay_percent = saved_stay;
 
             // routing rate from the first request to the last
             first_request = NEVER;
@@ -2392,14 +2406,62 @@ module iport_tb;
                     last_send = burst[index].send_cycle;
             end
             rate = real'(count - 1) / real'(last_request - first_request);
-            $display("NOTE: skipped routing on %0d VCs: link from cycle %0d to %0d, requests from cycle %0d to %0d, %0d of %0d prompt grants late, at least %0d headers found the route queue full",
-                     vcs.size(), first_send, last_send, first_request, last_request, late_prompt_grants, prompt_grants,
-                     fewest_skipped(first_send, last_send));
-            $display("skipped routing on %0d VCs: %0d packets, rate %0.4f", vcs.size(), count, rate);
+            if (last_request - first_request > 2 * (count - 1))
+                board.fail($sformatf("skipped routing on VCs %s in %s order, grants %0d cycles late: %0d packets requested from cycle %0d to %0d, rate %0.4f, below 0.5",
+                                     vc_list(vcs), random_order ? "random" : "fullest first", latency, count, first_request,
+                                     last_request, rate));
+            if (!random_order) begin
+                $display("NOTE: skipped routing on %0d VCs: link from cycle %0d to %0d, requests from cycle %0d to %0d, %0d of %0d prompt grants late, at least %0d headers found the route queue full",
+                         vcs.size(), first_send, last_send, first_request, last_request, late_prompt_grants, prompt_grants,
+                         fewest_skipped(first_send, last_send));
+                $display("skipped routing on %0d VCs: %0d packets, rate %0.4f", vcs.size(), count, rate);
+            end
         endtask
 
-        // Bursts on two, three and all VCs, each on a quiet block. A low rate does not fail the
-        // run: the figure is judged against its goal.
+        function automatic string vc_list(int vcs [$]);
+            string text;
+            text = "";
+            foreach (vcs[index])
+                text = {text, (index == 0) ? "" : " ", $sformatf("%0d", vcs[index])};
+            return text;
+        endfunction
+
+        // Bursts that fill every region of three to NUM_VCS VCs with single-word packets, R - 1
+        // a VC on all the credits the upstream holds, in random link order. Each number of VCs
+        // takes its VCs at random, RANDOM_BURST_ROUNDS times (or +burst_rounds=N) with grants
+        // one cycle late and as often three cycles late.
+        localparam int RANDOM_BURST_ROUNDS = 4;
+
+        task automatic random_bursts(inout real worst);
+            int rounds;
+            rounds = RANDOM_BURST_ROUNDS;
+            void'($value$plusargs("burst_rounds=%d", rounds));
+            for (int used = 3; used <= board.num_vcs; used++)
+                for (int latency = 1; latency <= 3; latency += 2) begin
+                    int below;
+                    real lowest;
+                    below = 0;
+                    lowest = 1.0;
+                    for (int round = 0; round < rounds; round++) begin
+                        int vcs [$];
+                        real rate;
+                        for (int v = 0; v < board.num_vcs; v++)
+                            vcs.push_back(v);
+                        while (vcs.size() > used)
+                            vcs.delete(generator.range(0, vcs.size() - 1));
+                        skipped_burst_case(vcs, used * (board.region - 1), latency, 1'b1, rate);
+                        if (rate < 0.5)
+                            below++;
+                        lowest = (rate < lowest) ? rate : lowest;
+                    end
+                    worst = (lowest < worst) ? lowest : worst;
+                    $display("NOTE: skipped routing on %0d VCs in random order, grants %0d cycles late: %0d bursts of %0d packets, lowest rate %0.4f, %0d below 0.5",
+                             used, latency, rounds, used * (board.region - 1), lowest, below);
+                end
+        endtask
+
+        // Bursts on two, three and all VCs with the fullest VC first, then the random bursts,
+        // each on a quiet block. Every burst must reach 0.5, and the figure is the lowest rate.
         task automatic run_skipped_routing();
             int vcs [$];
             real rate;
@@ -2409,16 +2471,17 @@ module iport_tb;
             bus_mode = BUS_REFRESH;
             worst = 1.0;
             vcs = '{1, 4};
-            skipped_burst_case(vcs, rate);
+            skipped_burst_case(vcs, SKIPPED_BURST, 3, 1'b0, rate);
             worst = (rate < worst) ? rate : worst;
             vcs = '{0, 2, 5};
-            skipped_burst_case(vcs, rate);
+            skipped_burst_case(vcs, SKIPPED_BURST - SKIPPED_BURST % 3, 3, 1'b0, rate);
             worst = (rate < worst) ? rate : worst;
             vcs.delete();
             for (int v = 0; v < board.num_vcs; v++)
                 vcs.push_back(v);
-            skipped_burst_case(vcs, rate);
+            skipped_burst_case(vcs, SKIPPED_BURST - SKIPPED_BURST % board.num_vcs, 3, 1'b0, rate);
             worst = (rate < worst) ? rate : worst;
+            random_bursts(worst);
             $display("FIGURE skipped_route_decisions_per_cycle %0.4f", worst);
         endtask
 
@@ -2844,6 +2907,222 @@ module iport_tb;
                      long_packets.size());
         endtask
 
+        // HOLD PHASES
+        // Terminal traffic of one to eight words on every VC right after the start, with an
+        // allocator that grants at random within a few cycles and toggles the hold of one VC
+        // after another. A word counts as buffered 16 cycles after it was on the link pins,
+        // twice the 7 ns or so that the block's input register, FIFO and synchronizer take
+        // (interface specification, Credit flow), so the scoreboard holds each packet granted in
+        // advance and each packet buffered whole to its rule far closer to the link than
+        // elsewhere. The traffic comes from a generator value of its own, set before the start
+        // (HOLD_ADVANCE and HOLD_GAP), which at eight VCs meets the order that the phase is for:
+        // a packet granted in advance behind a one-word packet of another VC that followed a
+        // packet of its own VC, or a buffered packet granted one cycle before such a tail. The
+        // phase fails when that order did not occur, since the rule then went unchecked.
+        task automatic run_hold_phases(bit gap_order);
+            int first_advance;
+            int first_late;
+            int reached;
+            first_advance = board.advance_after_single;
+            first_late = board.late_after_single;
+            board.buffered_margin = 16;
+            partitions.delete();
+            partitions.push_back(generator.range(0, 15));
+            common_setup(1'b0);
+            aligned_percent = 100;
+            bus_mode = BUS_REFRESH;
+            feed_shortest = 1;
+            feed_longest = generator.range(2, 8);
+            link_gap_percent = generator.range(0, 30);
+            link_stay_percent = generator.range(0, 90);
+            feed_enable = 1'b1;
+            grant_mode = GRANT_RANDOM;
+            grant_delay_max = generator.range(0, 6);
+            $display("NOTE: hold phases started in cycle %0d", cycle);
+            while (cycle < HOLD_UNTIL) begin
+                int vc;
+                vc = generator.range(0, board.num_vcs - 1);
+                grant_hold[vc] = !grant_hold[vc];
+                if (generator.chance(30))
+                    grant_delay_max = generator.range(0, 6);
+                wait_cycles(generator.range(50, 400));
+            end
+            for (int v = 0; v < MAX_VCS; v++)
+                grant_hold[v] = 1'b0;
+            feed_enable = 1'b0;
+            wait_quiet(20000);
+            board.buffered_margin = BUFFERED_MARGIN;
+            aligned_percent = 30;
+            link_gap_percent = 0;
+            link_stay_percent = 50;
+            grant_mode = GRANT_PROMPT;
+            reached = gap_order ? board.late_after_single - first_late : board.advance_after_single - first_advance;
+            $display("NOTE: hold phases: %0d packets granted in advance and %0d buffered packets granted a cycle before the tail ahead, each behind a one-word packet of another VC, checked up to cycle %0d",
+                     board.advance_after_single - first_advance, board.late_after_single - first_late, cycle);
+            if (reached == 0)
+                board.fail($sformatf("hold phases: no %s behind a one-word packet of another VC, so the rule went unchecked",
+                                     gap_order ? "buffered packet granted a cycle before the tail ahead" : "packet granted in advance"));
+        endtask
+
+        // ROUTED PACKET BEHIND TWO WAITING REQUESTS
+        // Packets A (two words), B and X (seven words each) to terminal ports are requested on
+        // one VC and wait, since the allocator grants nothing on it. Then 24 single-word
+        // packets of another VC go back to back ahead of packets C (five words) and D (one
+        // word) of the first VC, so that C is routed only after its tail and D's have arrived.
+        // Once A alone is granted, C is routed, whole and the oldest unrequested packet of a VC
+        // with two requests waiting, so it must be requested with its length within the nine
+        // cycles that the specification allows a request without contention.
+        localparam int WAITING_LIMIT = 9;
+
+        task automatic two_waiting_case(int vc, int other_vc);
+            string name;
+            request_record entry;
+            int known_requests;
+            int grant_cycle;
+            int deadline;
+            name = $sformatf("directed test request behind two waiting on VC %0d", vc);
+            grant_mode = GRANT_PROMPT;
+            wait_quiet(8000);
+            wait_credits_settled(2000);
+            $display("NOTE: %s started in cycle %0d", name, cycle);
+            known_requests = board.request_log[vc].size();
+            grant_hold[vc] = 1'b1;
+            script_stalls = 0;
+            script_only = 1'b1;
+
+            // A, B and X requested and waiting
+            queue_packet(data_packet(vc, fixed_header(45), 2));
+            queue_packet(data_packet(vc, fixed_header(46), 7));
+            queue_packet(data_packet(vc, fixed_header(47), 7));
+            for (int word = 0; word < 16; word++)
+                link_script.push_back(vc);
+            wait_script_done(1000);
+            deadline = cycle + 300;
+            while (board.waiting(vc) < 3) begin
+                @(core_tick);
+                if (cycle > deadline) begin
+                    board.fail($sformatf("%s: %0d of A, B and X requested", name, board.waiting(vc)));
+                    stop_run();
+                end
+            end
+            wait_cycles(20);
+
+            // another VC's headers ahead of C and D
+            for (int index = 0; index < 24; index++) begin
+                queue_packet(data_packet(other_vc, fixed_header(48 + index % 12), 1));
+                link_script.push_back(other_vc);
+            end
+            queue_packet(data_packet(vc, fixed_header(60), 5));
+            queue_packet(data_packet(vc, fixed_header(61), 1));
+            for (int word = 0; word < 6; word++)
+                link_script.push_back(vc);
+            wait_script_done(1000);
+            script_only = 1'b0;
+            if (script_stalls != 0)
+                board.fail($sformatf("%s: %0d scripted link cycles held for credits", name, script_stalls));
+            wait_cycles(300);
+            if (board.outstanding_on(other_vc) != 0 || board.request_log[vc].size() != known_requests + 3)
+                board.fail($sformatf("%s: %0d words of VC %0d buffered and %0d requests on VC %0d before the grant, not 0 and 3", name,
+                                     board.outstanding_on(other_vc), other_vc, board.request_log[vc].size() - known_requests, vc));
+
+            // A alone granted
+            grant_mode = GRANT_MANUAL;
+            manual_grants.push_back(vc);
+            while (manual_grants.size() > 0)
+                @(core_tick);
+            grant_cycle = board.request_log[vc][known_requests].grant_cycle;
+            deadline = grant_cycle + 300;
+            while (board.request_log[vc].size() < known_requests + 4 && cycle < deadline)
+                @(core_tick);
+            if (board.request_log[vc].size() < known_requests + 4) begin
+                board.fail($sformatf("%s: C (routed, 5 words, all buffered) not requested in the %0d cycles after A's grant in cycle %0d",
+                                     name, deadline - grant_cycle, grant_cycle));
+            end else begin
+                entry = board.request_log[vc][known_requests + 3];
+                if (entry.cycle - grant_cycle > WAITING_LIMIT || entry.length != 5)
+                    board.fail($sformatf("%s: C requested %0d cycles after A's grant in cycle %0d with length %0d, not within %0d with length 5",
+                                         name, entry.cycle - grant_cycle, grant_cycle, entry.length, WAITING_LIMIT));
+                else
+                    $display("NOTE: %s: C requested %0d cycles after A's grant, with length 5", name, entry.cycle - grant_cycle);
+            end
+            grant_hold[vc] = 1'b0;
+            grant_mode = GRANT_PROMPT;
+            wait_quiet(8000);
+        endtask
+
+        task automatic run_two_waiting();
+            two_waiting_case(2, 5);
+            two_waiting_case(board.num_vcs - 1, 0);
+        endtask
+
+        // FULL REGION ON ONE VC
+        // Single-word packets to terminal ports fill one VC's region at the full link rate,
+        // and the allocator grants each request 120 cycles after it and after the tail that
+        // freed its place. The first three are requested and wait while the rest are routed,
+        // up to R - 2 packets ahead of the VC's next request (40 at six VCs). Every packet
+        // must be requested once, in order, with its own port.
+        localparam int SLOW_GRANT = 120;
+
+        task automatic region_burst_case(int vc, int count);
+            string name;
+            packet_record burst [$];
+            int known_requests;
+            int deadline;
+            int saved_latency;
+            name = $sformatf("directed test region burst of %0d packets on VC %0d", count, vc);
+            saved_latency = grant_latency;
+            grant_mode = GRANT_PROMPT;
+            wait_quiet(8000);
+            wait_credits_settled(2000);
+            $display("NOTE: %s started in cycle %0d", name, cycle);
+            expect_credits(vc, board.region - 1, name, "at the start");
+            known_requests = board.request_log[vc].size();
+            grant_latency = SLOW_GRANT;
+            script_stalls = 0;
+            for (int index = 0; index < count; index++) begin
+                burst.push_back(data_packet(vc, fixed_header(45 + index % 19), 1));
+                queue_packet(burst[index]);
+                link_script.push_back(vc);
+            end
+            script_only = 1'b1;
+            wait_script_done(1000);
+            script_only = 1'b0;
+            if (script_stalls != 0)
+                board.fail($sformatf("%s: %0d link cycles held for credits", name, script_stalls));
+
+            deadline = cycle + count * SLOW_GRANT + 2000;
+            while (burst[count - 1].tail_cycle < 0) begin
+                @(core_tick);
+                if (cycle > deadline) begin
+                    board.fail($sformatf("%s: the last packet did not leave within %0d cycles", name, deadline - cycle));
+                    stop_run();
+                end
+            end
+            grant_latency = saved_latency;
+
+            // one request a packet, in order, each with its packet's port
+            if (board.request_log[vc].size() - known_requests != count)
+                board.fail($sformatf("%s: %0d requests for %0d packets", name, board.request_log[vc].size() - known_requests, count));
+            foreach (burst[index]) begin
+                if (burst[index].port != 45 + index % 19)
+                    board.fail($sformatf("%s: packet %0d of %0d left with port %0d, not %0d", name, index + 1, count,
+                                         burst[index].port, 45 + index % 19));
+                if (index > 0 && burst[index].request_cycle <= burst[index - 1].request_cycle)
+                    board.fail($sformatf("%s: packet %0d of %0d requested in cycle %0d, packet %0d in cycle %0d", name, index + 1,
+                                         count, burst[index].request_cycle, index, burst[index - 1].request_cycle));
+            end
+            $display("NOTE: %s: requests from cycle %0d to %0d, last tail in cycle %0d", name, burst[0].request_cycle,
+                     burst[count - 1].request_cycle, burst[count - 1].tail_cycle);
+        endtask
+
+        // A burst of 36 packets and one of the whole region, R - 1 (41 at six VCs, 31 at eight).
+        task automatic run_region_burst();
+            int count;
+            count = (board.region - 1 < 36) ? board.region - 1 : 36;
+            region_burst_case(1, count);
+            region_burst_case(board.num_vcs - 1, board.region - 1);
+        endtask
+
         // ALLOCATOR LATENCY
         // Crossbar rate from a backlog of two-word packets in one VC and across VCs, with each
         // grant exactly three cycles after its request and after the tail that freed its place.
@@ -2894,6 +3173,7 @@ module iport_tb;
             late_grant_case();
             route_race_case();
             known_length_case();
+            run_two_waiting();
         endtask
 
         // RUNS
@@ -4147,9 +4427,22 @@ module iport_tb;
     test_steps steps;
 
     initial begin
+        bit hold_first;
+        bit gap_order;
         steps = new();
         steps.wait_cycles(1);
+        gap_order = (test_name == "buffered_gap" || test_name == "random" && !$test$plusargs("resets"));
+        hold_first = gap_order || test_name == "advance_single" || test_name == "allocator_latency";
+
+        // A hold phase draws from its own value from the start, and a run that holds one then
+        // draws as from its own start.
+        if (hold_first)
+            generator = new(gap_order ? HOLD_GAP : HOLD_ADVANCE);
         steps.start_port();
+        if (hold_first && test_name != "advance_single" && test_name != "buffered_gap") begin
+            steps.run_hold_phases(gap_order);
+            generator = new(64'(seed) * 64'd1000003 + 64'(test_name.len()));
+        end
         case (test_name)
             "workload":          steps.run_workload();
             "deroute":           steps.run_deroute();
@@ -4178,6 +4471,10 @@ module iport_tb;
             "double_reset":      steps.run_double_reset();
             "allocator_latency": steps.run_allocator_latency();
             "advance_stress":    steps.run_advance_stress();
+            "region_burst":      steps.run_region_burst();
+            "two_waiting":       steps.run_two_waiting();
+            "advance_single":    steps.run_hold_phases(1'b0);
+            "buffered_gap":      steps.run_hold_phases(1'b1);
             default: begin
                 $display("MISMATCH: unknown test %s", test_name);
                 $display("BENCH FAIL");
