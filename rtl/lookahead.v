@@ -102,8 +102,7 @@ module lookahead #(
     wire                    second_ending = second_apart && tail_queued[second_vc];
     wire [NUM_VCS-1:0]      second_ending_mask = second_ending ? second_mask : {NUM_VCS{1'b0}};
     wire [NUM_VCS-1:0]      covered = tail_queued & ~first_mask & ~second_mask;
-    wire [NUM_VCS-1:0]      short_sending = eligible & sending & short_queue & ~second_ending_mask & ~covered;
-    wire [NUM_VCS-1:0]      urgent = short_sending & ~ending_mask;
+    wire [NUM_VCS-1:0]      urgent = eligible & sending & short_queue & ~ending_mask & ~second_ending_mask & ~covered;
 
     // Past the tail of its granted packet a VC reads only for a request waiting
     wire                    first_wants = |(eligible & first_mask) && (!first_ending || requested[first_vc]);
@@ -111,7 +110,8 @@ module lookahead #(
     wire                    first_urgent = first_valid && eligible[first_vc] && (committed[first_vc] < COUNT'(3))
                                         && !first_yields;
     wire                    second_urgent = |(urgent & second_mask);
-    wire                    third_urgent = |(short_sending & third_mask);   // header due before the next granted tail
+    wire                    third_urgent = |(eligible & sending & short_queue & ~second_ending_mask & ~covered
+                                             & third_mask);   // without the leaving VC's step back
     wire [2:0]              rotated;
     wire                    choice_valid;
     wire [2:0]              rotated_urgent;
@@ -329,7 +329,7 @@ module lookahead #(
             assign read_pointer[vc] = pointer;
             assign head_ready[vc] = count != COUNT'(0);
             assign head_entry[vc] = front;
-            assign head_alone[vc] = (count == COUNT'(1)) && !returned && (unread != 6'd0);
+            assign head_alone[vc] = short_queue[vc] && (unread != 6'd0);
             assign queue_full[vc] = count == COUNT'(DEPTH);
             assign tail_queued[vc] = tails != COUNT'(0);
 
