@@ -41,6 +41,7 @@ module lookahead #(
     input  wire [2:0]              pop_vc,
     output wire [NUM_VCS-1:0]      head_ready,
     output wire [NUM_VCS-1:0][5:0] head_entry,       // header, tail, count
+    output wire [NUM_VCS-1:0]      head_alone,       // no entry behind it is kept or returning, and one waits to be read
     output wire [NUM_VCS-1:0]      queue_full
 );
 
@@ -66,7 +67,8 @@ module lookahead #(
     // queued, or three for the leaving packet's VC, which uses one a cycle: the leaving packet's VC, then the
     // next granted one, then the one granted after it, then VCs whose next packet may be granted now and
     // has no entry read, then the others in turn. A VC whose packet has its tail queued needs no more
-    // entries for it and steps back. After that the leaving packet's VC, the next granted VC, VCs with
+    // entries for it and steps back, but the leaving packet's VC stays urgent for the packet granted after
+    // next when that packet is its own. After that the leaving packet's VC, the next granted VC, VCs with
     // requests waiting and the rest, each group in turn from the VC after the last read.
     wire [NUM_VCS-1:0][COUNT-1:0] committed;
     wire [NUM_VCS-1:0]      short_queue;
@@ -108,7 +110,8 @@ module lookahead #(
     wire                    first_urgent = first_valid && eligible[first_vc] && (committed[first_vc] < COUNT'(3))
                                         && !first_yields;
     wire                    second_urgent = |(urgent & second_mask);
-    wire                    third_urgent = |(urgent & third_mask);
+    wire                    third_urgent = |(eligible & sending & short_queue & ~second_ending_mask & ~covered
+                                             & third_mask);   // without the leaving VC's step back
     wire [2:0]              rotated;
     wire                    choice_valid;
     wire [2:0]              rotated_urgent;
@@ -326,6 +329,7 @@ module lookahead #(
             assign read_pointer[vc] = pointer;
             assign head_ready[vc] = count != COUNT'(0);
             assign head_entry[vc] = front;
+            assign head_alone[vc] = short_queue[vc] && (unread != 6'd0);
             assign queue_full[vc] = count == COUNT'(DEPTH);
             assign tail_queued[vc] = tails != COUNT'(0);
 
