@@ -81,3 +81,8 @@ $(EQUIV_DIR)/passed: $(EQUIV_NETLIST) $(SYNTH_NETLIST) tools/eqcheck/job.yaml to
 # CLOCK TREE
 # The tree builder spends skew on timing unless it is bounded.
 PNR_TREE_OPTIONS := -max_skew 25
+
+# HOLD REPAIR
+# Without this option the router's hold repair also pads endpoints that
+# already meet the hold margin, some hundreds of cells a stage.
+PNR_HOLD_OPTIONS := -hold_missed_only
