@@ -20,10 +20,14 @@ FLOW_PIN_DEF      ?= flow/iport_pins.def
 # take, such as a bound on skew, come from the tools' make include.
 PNR_TREE_OPTIONS  ?=
 
+# Options of hold repair that only some place and route tools take, such as
+# repairing only the endpoints that miss the margin.
+PNR_HOLD_OPTIONS  ?=
+
 FLOW_ENV = FLOW_GRADE=$(GRADE) FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
            NETLIST=$(FLOW_NETLIST) SDC=$(FLOW_SDC) FLOORPLAN_DB=$(FLOW_BUILD)/floorplan.odb \
            MEMORY_LEFS="$(FLOW_MEMORY_LEFS)" MEMORY_LIBS="$(FLOW_MEMORY_LIBS)" \
-           TREE_OPTIONS="$(PNR_TREE_OPTIONS)" RCX_RULES=$(FLOW_RCX_RULES) SIGNOFF_LIMITS=$(FLOW_LIMITS) \
+           TREE_OPTIONS="$(PNR_TREE_OPTIONS)" HOLD_OPTIONS="$(PNR_HOLD_OPTIONS)" RCX_RULES=$(FLOW_RCX_RULES) SIGNOFF_LIMITS=$(FLOW_LIMITS) \
            PIN_DEF=$(FLOW_PIN_DEF)
 
 # $(1) is the script and $(2) the database it starts from, none for the

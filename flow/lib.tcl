@@ -564,12 +564,14 @@ proc keep_scan_enable_tree {} {
 # route tables the extracted wires gave it 450 ps of slew, which the
 # estimates before routing did not show. Delay cells that drive more than
 # one load, a memory among them, therefore become buffers, and hold repair
-# is run again, without delay cells, for what that leaves short.
+# is run again, without delay cells, for what that leaves short. Some
+# routers also pad endpoints that already meet the margin unless told not
+# to, which HOLD_OPTIONS from the tools' make include does.
 proc repair_hold {margin} {
-    global hold_delay_cells memory_hold_buffer
+    global env hold_delay_cells memory_hold_buffer
     set cells [get_lib_cells $hold_delay_cells]
     unset_dont_use $cells
-    repair_timing -hold -hold_margin $margin
+    repair_timing -hold -hold_margin $margin {*}$env(HOLD_OPTIONS)
     set_dont_use $cells
 
     set buffer [[ord::get_db] findMaster $memory_hold_buffer]
@@ -598,7 +600,7 @@ proc repair_hold {margin} {
     }
     figure delay_cells_at_memories $swapped
     if {$swapped} {
-        repair_timing -hold -hold_margin $margin
+        repair_timing -hold -hold_margin $margin {*}$env(HOLD_OPTIONS)
     }
 }
 

@@ -8,17 +8,29 @@ file mkdir $reports
 
 # GLOBAL ROUTE
 # Any overflow left in the congestion table stops the stage before detailed
-# routing, and the congestion report shows where it lies.
+# routing, and the congestion report shows where it lies. The adjustments
+# hold tracks back for detailed routing. A route that overfills only a few
+# gcell edges against those reserves is tried once more with each reserve
+# lowered by 0.05, so that single tracks over in one or two gcells do not
+# stop a layout whose map is otherwise clear.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_layer_adjustment
-set_global_routing_layer_adjustment M2 $m2_layer_adjustment
-set_global_routing_layer_adjustment M3 $m3_layer_adjustment
-set_global_routing_layer_adjustment M6 $grid_layer_adjustment
-set_global_routing_layer_adjustment M7 $grid_layer_adjustment
-utl::teeStringBegin
-global_route -congestion_report_file [file join $reports congestion.rpt] -verbose
-set overflow [global_route_overflow [utl::teeStringEnd]]
+set overflow 0
+set retry_overflow_limit 10    ;# tracks
+foreach relief {0.0 0.05} {
+    set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer [expr {max(0.0, $routing_layer_adjustment - $relief)}]
+    set_global_routing_layer_adjustment M2 [expr {max(0.0, $m2_layer_adjustment - $relief)}]
+    set_global_routing_layer_adjustment M3 [expr {max(0.0, $m3_layer_adjustment - $relief)}]
+    set_global_routing_layer_adjustment M6 [expr {max(0.0, $grid_layer_adjustment - $relief)}]
+    set_global_routing_layer_adjustment M7 [expr {max(0.0, $grid_layer_adjustment - $relief)}]
+    utl::teeStringBegin
+    global_route -congestion_report_file [file join $reports congestion.rpt] -verbose
+    set overflow [global_route_overflow [utl::teeStringEnd]]
+    if {!$overflow || $overflow > $retry_overflow_limit} {
+        break
+    }
+}
 figure global_route_overflow $overflow
+figure global_route_relief $relief
 if {$overflow} {
     error "the global route left $overflow tracks of overflow, listed in [file join $reports congestion.rpt]"
 }
