@@ -791,3 +791,79 @@ eight faults.
        chains as stitched before the lift.
      - Sign-off's ``clocks`` (port skew) and ``slack`` in both modes in the
        grade's record run.
+
+Review of the request window, decision order and look-ahead change
+------------------------------------------------------------------
+
+The plan's changes to the request window, the decision order within a VC,
+the request rule and the look-ahead's read choice went to a fresh reviewer
+with the requirements, the interface specification and the plan, before
+the layouts of both grades. The reviewer worked the cases by hand and read
+no RTL. The packet-number window (a split at 48 for ``R - 1`` up to 41), the
+decision order within a VC through header decode's skip state, the
+nine-cycle bound, the 0.6 grants a cycle of a three-cycle allocator and the
+look-ahead's deadlines for one- to three-word packets were found sound. The
+reviewer found six faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix, or why none
+     - Test or run
+   * - A header that finds room in the queue but skips it because an older
+       header of its VC has no route keeps its offsets from ``SELF`` at its
+       arrival. A ``SELF`` write while it waits gives it neither the old nor
+       the new route, which the interface specification allowed only for a
+       header that found the queue full, and its Throughput said that the
+       headers of one VC always find room in the queue.
+     - serious
+     - The interface specification now defines a skipped header as one that
+       found the queue full or came after a skipped header of its VC that
+       has no route yet, and gives every skipped header the offsets rule.
+       Which headers skip is not seen at the ports.
+     - Specification change. The config run writes ``SELF`` while skipped
+       headers wait only without sticky skips (see Open in the README).
+   * - A skipped header on offer waits while a header of its VC is in the
+       queue, some 30 queue lookups at eight VCs, against the fifteen that
+       Hop choice allowed. Enforcing the fifteen would stall the route unit.
+     - serious
+     - The fifteen stay as they are and do not override the wait: a skipped
+       header waits for every queued header of its own VC, which is how the
+       packets of a VC are decided in arrival order. Hop choice states it.
+       The pool offers its nearest slot, so a held offer also delays skipped
+       headers of other VCs behind it.
+     - Overflow run, bursts in random order on three to eight VCs at 0.5000;
+       ``make bench-overflow-all-vcs``.
+   * - A packet four or more past its VC's next request when its tail was
+       written (a 16-word packet behind seven two-word packets, three of
+       them waiting) is requested only when it reaches the head of its VC,
+       which leaves a gap of six cycles in a standing one-VC backlog.
+     - serious
+     - Not mended. Its route or length is then only in the sideband, behind
+       entries of older packets in the look-ahead, and a mend needs per
+       packet storage of lengths or a second read pointer on the look-ahead's
+       critical read address. The plan states the bound, and the README
+       lists it as open.
+     - ``+test=full_lookahead`` fails (B not requested while A, alone
+       waiting, holds the look-ahead); ``make bench-open``.
+   * - The read-choice text let the leaving VC step back only when its tail
+       entry was queued, while the table took a returning one too.
+     - minor
+     - The plan says queued or returning.
+     - Hold phases of allocator_latency and random, 201 stress seeds.
+   * - A grant on the pins in the cycle of the tail before it is neither in
+       advance nor a grant while no packet is held, and the hold of a packet
+       whose second entry is unread did not say which applies.
+     - minor
+     - The plan says that every packet not granted in advance is held until
+       its second entry is read, judged in the cycle in which read control
+       first sees the grant.
+     - Hold phases, 201 stress seeds.
+   * - If a receive reset cleared the skip state, a later header could be
+       decided before an older skipped one.
+     - minor
+     - Only a core reset clears it, which the plan now says.
+     - Random run with resets, 201 stress seeds.

@@ -42,7 +42,8 @@ decision every two cycles. Only headers of several VCs together can fill it.
 
 A header that finds the queue full skips it, and so does every later header
 of its VC until each skipped header of that VC has its route, even once the
-queue has room again. A skipped header's sideband entry is written on
+queue has room again. Only a core reset clears that state, since a receive
+reset leaves buffered headers to be routed. A skipped header's sideband entry is written on
 arrival with the 23 bits that its decision needs in place of the route
 (table below), and the look-ahead, which reads every entry of its VC in
 order, brings it back. Once such a header is among the four packets from its
