@@ -211,8 +211,8 @@ In normal operation the port serves, in this order:
   the rest, each group in turn from the VC after the last read.
 
 The leaving VC and the next granted VC step back once the entry of their
-packet's tail is queued, because the packet needs no more entries, unless
-the packet granted after it is on the same VC. The returning entry only
+packet's tail is queued or returning, because the packet needs no more
+entries, unless the packet granted after it is on the same VC. The returning entry only
 selects between finished choices, to keep the memory output off the long
 path.
 
@@ -261,7 +261,9 @@ latest.
 
 A packet granted while no other is held came too late to count as granted
 in advance, and may start from its prefetch register as soon as its header
-entry is queued. If its second word is buffered and its entry neither
+entry is queued. Which case applies is judged in the cycle in which read
+control first sees the registered grant, so a grant on the pins in the
+cycle of the tail before it counts as one with no other held. If its second word is buffered and its entry neither
 queued nor returning, read control holds the packet for one cycle. The
 look-ahead reads that entry in the same cycle, because the packet's VC is
 then the leaving packet's VC and comes first, and the packet leaves one
