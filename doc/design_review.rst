@@ -858,9 +858,10 @@ reviewer found six faults.
        advance nor a grant while no packet is held, and the hold of a packet
        whose second entry is unread did not say which applies.
      - minor
-     - The plan says that every packet not granted in advance is held until
-       its second entry is read, judged in the cycle in which read control
-       first sees the grant.
+     - The plan says that the case is judged in the cycle in which read
+       control first sees the registered grant, so a grant on the pins in
+       the cycle of the tail counts as one with no other held, and such a
+       packet waits one cycle while its second entry is read.
      - Hold phases, 201 stress seeds.
    * - If a receive reset cleared the skip state, a later header could be
        decided before an older skipped one.
