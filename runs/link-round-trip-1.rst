@@ -51,6 +51,19 @@ across-VC figure of long packets beyond that point moves with the VC mix of
 the run and is not monotonic (16 words at eight VCs: 0.90 at 56 ns, 0.99 at
 80 ns).
 
+The knees were run again on the RTL of commit 24121c0, with the request
+window, decision order and look-ahead mends, and moved by no more than the
+noise of the runs:
+
+=========== ======================= ===========================================
+VCs         one VC                  all VCs
+=========== ======================= ===========================================
+8           1.00 at 20 ns (2 to 8,  1.00 at 44 ns and 0.99 at 48 ns (16 words),
+            16), 0.96 at 22 ns      1.00 at 64 ns and 0.81 at 256 ns (2 to 8)
+6           1.00 at 30 ns (2 to 8,  1.00 at 64 ns (16 words)
+            16), 0.98 at 34 ns
+=========== ======================= ===========================================
+
 These limits go into the interface specification's Throughput and the
 integration notes' Link round trip rule. The run at 256 ns also reported
 one mismatch from the workload run's own one-VC routing burst, which
