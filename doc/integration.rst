@@ -55,31 +55,34 @@ These differ:
      - the same files of the grade's layout; use only the grade's
        models with the grade's constraints
    * - power at the workload, TT
-     - 62.4 mW, 47.0 mW of it in the memories
-     - 68.1 mW, 51.0 mW of it in the memories
+     - 62.9 mW, 47.0 mW of it in the memories
+     - 67.6 mW, 50.9 mW of it in the memories
    * - static drop of the block, VDD and VSS
-     - 2.21% and 2.09%
-     - 2.37% and 2.30%, so the switch's 0.5% asks a stiffer grid (section
+     - 2.16% and 2.10%
+     - 2.38% and 2.27%, so the switch's 0.5% asks a stiffer grid (section
        Power)
    * - SLVT cells
      - none
-     - 486 of 56,540 (0.86%), logic cells on setup paths only; 5.8 uW of
-       leakage at TT
+     - 665 of 58,352 (1.14%), logic cells on setup paths only
    * - hold at the link inputs, FF
-     - +9.3 ps in sign-off, +8.3 ps in the parent design
-     - +15.6 ps in the flat timing of sign-off's parasitics, +13.2 ps in the
-       parent design; the capture registers' clock leaves hang one level
+     - +6.0 ps in the flat timing of sign-off's parasitics, +4.2 ps in the
+       parent design
+     - +13.8 ps in the flat timing, +9.4 ps in the parent design; the capture registers' clock leaves hang one level
        higher
    * - worst setup at SS
-     - +52.5 ps
-     - +34.5 ps, on the allocator input ``alloc_grant_vc[2]``
+     - +35.0 ps, from request control to the sideband memory's read
+       address
+     - +29.9 ps, on the allocator input ``alloc_grant_vc[2]`` (shift mode:
+       +29.5 ps)
    * - spare clusters
      - ``doc/spares.rst``
      - ``doc/spares_1000mhz.rst``: the same 34 clusters of 17, placed by
        the same rule around this grade's registers
 
-The 1.0 GHz grade is not signed off, for one open item. After a fall of
-``credit_ready`` the block keeps the link down for 256 core cycles, which is
+Neither grade of release 1.5 is signed off: both place more cells than the
+goal of 56,578 (56,934 and 58,352), which costs area but changes nothing
+at the block's boundary. The 1.0 GHz grade also has one open item. After a
+fall of ``credit_ready`` the block keeps the link down for 256 core cycles, which is
 256 ns at 1.0 GHz, no longer than the longest link round trip that the
 interface specification allows (section Credit flow). Words that the
 upstream sent before it saw the fall can then be taken after the rise, as
@@ -141,8 +144,8 @@ exactly the abstract's signal pins.
 
 The memories have project views with typical timing only and no layout.
 Every figure that rests on them is an estimate: the block's internal slack
-through the memories, its power (62.4 mW at TT with the workload in the
-900 MHz grade and 68.1 mW in the 1.0 GHz grade, release 1.4) and its
+through the memories, its power (62.9 mW at TT with the workload in the
+900 MHz grade and 67.6 mW in the 1.0 GHz grade, release 1.5) and its
 static drop. The port paths themselves
 start and end at flops, so the models' arcs do not pass through a memory.
 The GDS holds the three memory masters as empty cells, which the chip's
@@ -172,7 +175,8 @@ Signal pins stand on M4 on the west and east edges and on M5 on the north
 and south edges, two tracks apart at least. The table below comes from the
 abstract of commit 9c10839 (release 1.1), and regenerated from the
 abstracts of release 1.2 (commit b4e36f0), release 1.3 (commit 9c67654)
-and both grades of release 1.4 it is the same. With the memories moved in
+and both grades of release 1.4 it is the same; sign-off's ``frozen``
+check holds both grades of release 1.5 to it. With the memories moved in
 release 1.1 the pins stand up to about 30 um along their edges from where
 release 1.0 had them, each on the same edge and layer, so a switch built on
 release 1.0 must take the new abstract. From then on the outline and every
@@ -209,11 +213,11 @@ block, its pins to its cells       2.5%             17.5 mV
 
 The switch must keep to its share at every supply pin of every copy,
 with all 64 copies drawing. At the workload a copy of the 900 MHz grade
-draws about 89 mA a rail (62.4 mW at 0.7 V) and one of the 1.0 GHz
-grade about 97 mA (68.1 mW), so 64 copies draw about 5.7 A
+draws about 90 mA a rail (62.9 mW at 0.7 V) and one of the 1.0 GHz
+grade about 97 mA (67.6 mW), so 64 copies draw about 5.8 A
 and 6.2 A a rail. A part of the switch's grid that carries every copy's
 current must therefore stay under about 0.61 mOhm with the 900 MHz
-grade and 0.56 mOhm with the 1.0 GHz grade, and the path that carries
+grade and 0.57 mOhm with the 1.0 GHz grade, and the path that carries
 one copy's current alone, from there to the pins of one rail taken
 together, under about 39 and 36 mOhm. Each pin carries about
 1 mA, which spends the whole 3.5 mV in some 5 um of a 0.544 um M7 strap,
@@ -221,9 +225,10 @@ so the switch's straps must reach every pin from the channels between the
 copies with little length of their own.
 
 With the workload's activity at TT and every pin fed, the block's own drop
-is 2.21% on VDD (15.5 mV) and 2.09% on VSS (14.7 mV) in the 900 MHz grade and 2.37% on VDD (16.6 mV) and 2.30% on VSS (16.1 mV) in the 1.0 GHz grade, from the
-record runs of release 1.4 (runs/release-1.4.rst; release 1.3: 2.20% and
-2.09%). It is an estimate, since the memories' power comes from their
+is 2.16% on VDD (15.1 mV) and 2.10% on VSS (14.7 mV) in the 900 MHz
+grade and 2.38% on VDD (16.6 mV) and 2.27% on VSS (15.9 mV) in the 1.0 GHz
+grade, from the record runs of release 1.5 (runs/release-1.5.rst; release
+1.4: 2.21% and 2.37% on VDD). It is an estimate, since the memories' power comes from their
 typical-only views.
 
 Clocks and timing
@@ -240,17 +245,17 @@ given below.
 ========== ========== ========== ========== =======================
 clock      grade      SS         FF         skew at port registers
 ========== ========== ========== ========== =======================
-``clk``    900 MHz    224.6 ps   133.4 ps   16.8 ps
-``rx_clk`` 900 MHz    194.8 ps   120.9 ps
-``clk``    1.0 GHz    232.5 ps   138.7 ps   11.4 ps
-``rx_clk`` 1.0 GHz    209.7 ps   130.3 ps
+``clk``    900 MHz    219.9 ps   131.8 ps   17.5 ps
+``rx_clk`` 900 MHz    217.8 ps   134.6 ps
+``clk``    1.0 GHz    217.3 ps   128.9 ps   41.8 ps
+``rx_clk`` 1.0 GHz    208.2 ps   130.6 ps
 ========== ========== ========== ========== =======================
 
 The arrivals are the mean clock arrivals at the registers and the skew the
 worst at the port registers of both clocks and all corners (limit 5% of
-the core period), from the record runs of release 1.4 (run release-1.4).
-Release 1.3 had 225.3 and 134.0 ps on ``clk`` and 195.9 and 121.5 ps on
-``rx_clk``. A top balances its registers against the grade that it
+the core period), from the record runs of release 1.5 (run release-1.5).
+Release 1.4 had 224.6 and 133.4 ps on ``clk`` and 194.8 and 120.9 ps on
+``rx_clk`` in the 900 MHz grade. A top balances its registers against the grade that it
 places, from that grade's timing models. The models carry the same insertion as the minimum and
 maximum clock tree paths of their clock pins. A top timed with ideal
 clocks gets that insertion taken off every arc, so the top must be timed
@@ -432,7 +437,7 @@ Checks of the views
 same signal pins and directions as the netlist's ports, every pin shape
 holding the GDS label of its name on its layer and every label on a pin,
 the same outline, and no shape above M7. On the views of both grades of
-release 1.4 it passes, as on those of releases 1.1 to 1.3: 633 signal
+release 1.5 it passes, as on those of releases 1.1 to 1.4: 633 signal
 pins, 835 pin shapes with their labels, 116.748 x 184.140 um on both, and
 shapes on M1 to M7 and the threshold layers only (SLVT's among them in the
 1.0 GHz grade).
@@ -459,31 +464,30 @@ parent's slews and loads, which leaves a few ps.
 interface     dir  parent flat   diff   parent flat   diff   setup  hold
 ============= ==== ====== ====== ====== ====== ====== ====== ====== ======
 **900 MHz**
-link          in   507.8  504.2  +3.6   27.4   31.6   -4.2   +3.9   -2.7
-credit bus    in   341.5  337.6  +3.9   60.0   63.0   -3.0   +4.3   -2.8
-allocator     in   162.3  158.4  +3.8   67.3   69.5   -2.2   +3.9   -2.5
-allocator     out  199.2  198.3  +0.8   91.7   89.1   +2.5   -0.9   +3.0
-crossbar      out  179.7  179.2  +0.5   86.9   84.3   +2.6   -1.9   +3.0
-credit return out  279.7  279.4  +0.2   163.9  159.8  +4.1   +1.4   +5.8
+link          in   484.9  481.2  +3.7   27.8   29.5   -1.6   +5.8   -1.8
+credit bus    in   346.2  342.0  +4.2   51.9   54.2   -2.3   +4.6   -2.8
+allocator     in   136.0  131.8  +4.2   42.3   45.2   -2.9   +4.6   -2.9
+allocator     out  202.2  201.8  +0.4   103.3  100.3  +3.0   -1.1   +3.2
+crossbar      out  181.5  180.1  +1.4   100.5  97.6   +2.9   -2.2   +3.3
+credit return out  279.1  278.7  +0.4   208.6  204.9  +3.8   -1.4   +4.0
 **1.0 GHz**
-link          in   457.9  455.2  +2.7   40.1   42.5   -2.4   +3.0   -2.3
-credit bus    in   247.6  242.8  +4.7   28.6   31.2   -2.6   +4.9   -2.8
-allocator     in   36.7   32.2   +4.5   55.1   54.9   +0.2   +4.8   -2.8
-allocator     out  113.4  113.8  -0.4   96.8   93.6   +3.2   -0.5   +3.5
-crossbar      out  69.7   65.2   +4.4   86.2   83.5   +2.8   -0.8   +3.4
-credit return out  215.7  209.7  +5.9   204.4  201.6  +2.8   +1.7   +5.8
+link          in   474.1  471.0  +3.1   24.8   32.6   -7.8   +3.1   -4.4
+credit bus    in   97.7   93.5   +4.2   46.5   48.9   -2.4   +4.6   -2.7
+allocator     in   31.8   27.5   +4.3   72.0   74.3   -2.3   +4.6   -2.6
+allocator     out  113.0  114.2  -1.2   90.2   87.4   +2.9   -1.6   +3.3
+crossbar      out  78.3   78.7   -0.3   94.0   91.2   +2.9   -2.2   +3.3
+credit return out  206.8  206.2  +0.5   167.3  166.7  +0.6   -1.2   +7.9
 ============= ==== ====== ====== ====== ====== ====== ====== ====== ======
 
 Slack and differences are in ps, the parent's less the flat timing's, on
-the views of the record runs of release 1.4 (run release-1.4). The check
+the views of the record runs of release 1.5 (run release-1.5). The check
 passes in both grades: the largest difference is 5.8 ps in the 900 MHz
-grade and 5.9 ps in the 1.0 GHz grade (release 1.3: 5.5 ps). The link
-inputs' hold at FF is +8.3 ps in the parent and +11.0 ps flat in the
-900 MHz grade, and +13.2 ps and +15.5 ps in the 1.0 GHz grade (release 1.3:
-+0.5 ps in the parent). The credit bus inputs' hold at FF is the thinnest
-of the 1.0 GHz grade's, +4.1 ps in the parent. The 1.0 GHz grade's
-allocator inputs keep +36.7 ps of setup at SS, since its budget leaves
-248 ps inside the block.
+grade and 7.9 ps in the 1.0 GHz grade (release 1.4: 5.8 and 5.9 ps). The
+link inputs' hold at FF is the thinnest of both grades: +4.2 ps in the
+parent and +6.0 ps flat in the 900 MHz grade, and +9.4 ps and +13.8 ps in
+the 1.0 GHz grade (release 1.4: +8.3 and +13.2 ps in the parent). The
+1.0 GHz grade's allocator inputs keep +31.8 ps of setup at SS, since its
+budget leaves 248 ps inside the block.
 Without the delay derate every output differed by 8 to 40 ps, and before
 outputs were held to 60 ps of slew the setup of ``credit_ready`` differed
 by 16.8 ps. ``make check-parent-timing-test`` requires the check to fail on

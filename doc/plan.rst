@@ -922,6 +922,13 @@ of 1.0 ns, one period for the crossings and the memories' power scaled with
 the clock: 4.45 mW for a data memory and 2.78 mW for the sideband memory and
 for each route table.
 
+The figures of this section come from the grade's trial and its record
+run of release 1.4, on release 1.3's RTL. On release 1.5's RTL, with the
+request window, decision order and look-ahead mends, the grade's record run
+(release-1.5) reads +29.9 ps of setup, 665 SLVT cells of 58,352 placed
+cells (1.14%), 67.6 mW and 2.38% of drop on VDD, and it misses the goal of
+56,578 placed cells.
+
 Both grades build from one RTL, one flow and one frozen abstract. ``make
 GRADE=1000mhz`` builds the grade into ``build-1000mhz/`` and signs it off
 with ``signoff/iport_1000mhz.toml``. Its constraints read

@@ -53,6 +53,16 @@ change only documents, run records, pictures and ``signoff.csv``.
      - c332152
      - `release-1.4 <release-1.4.rst>`_, `grade-1 <grade-1.rst>`_, `grade-timing-1 <grade-timing-1.rst>`_
      - 56,540, of them 578 spare cells
+   * - 1.5, 900 MHz grade (not signed off: placed cells)
+     - 24121c0
+     - a739c78
+     - `release-1.5 <release-1.5.rst>`_, `link-round-trip-1 <link-round-trip-1.rst>`_
+     - 56,934, of them 578 spare cells, over the goal of 56,578
+   * - 1.5, 1.0 GHz grade (not signed off: placed cells and the long link run)
+     - 24121c0
+     - a739c78
+     - `release-1.5 <release-1.5.rst>`_
+     - 58,352, of them 578 spare cells, over the goal of 56,578
 
 Runs
 ----
@@ -390,3 +400,23 @@ Runs
      - 0
      - 0 cells changed; 11 nets changed, 1 other net rerouted
      - n/a
+   * - `link-round-trip-1 <link-round-trip-1.rst>`_
+     - 0bbfe90 and 24121c0 (RTL), testbench with ``+link_shortest`` and ``+link_longest``
+     - workload run at credit round trips of 8 to 256 ns, eight and six VCs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `release-1.5 <release-1.5.rst>`_
+     - 24121c0 (record), a739c78 (release)
+     - both grades: sign-off, own checks and hand-off checks, from fresh clones
+     - +35.0 (900 MHz), +29.9 (1.0 GHz)
+     - 0
+     - +3.8, +1.9
+     - 0
+     - 0
+     - 56,934 and 58,352 placed (578 spares each), over the goal; 820 and 937 hold buffers
+     - core 20,217, die 21,498
