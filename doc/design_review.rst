@@ -825,7 +825,8 @@ reviewer found six faults.
        has no route yet, and gives every skipped header the offsets rule.
        Which headers skip is not seen at the ports.
      - Specification change. The config run writes ``SELF`` while skipped
-       headers wait only without sticky skips (see Open in the README).
+       headers wait; no run was built for a header that found room and
+       skips behind an unrouted one (open in the README).
    * - A skipped header on offer waits while a header of its VC is in the
        queue, some 30 queue lookups at eight VCs, against the fifteen that
        Hop choice allowed. Enforcing the fifteen would stall the route unit.

@@ -176,9 +176,9 @@ Open:
   search (`advance_single`, `buffered_gap`), which reach the pattern at
   eight VCs and 900 MHz only and fail with their own message if the
   pattern does not occur; no directed case of these orders was found.
-- The config run writes `SELF` while skipped headers wait only as release
-  1.2 did, not for headers that skip behind an unrouted one (review of
-  release 1.5, first row).
+- The config run writes `SELF` while skipped headers wait, but no run was
+  built to write it while a header that found room skips behind an
+  unrouted one (review of release 1.5, first row).
 - The rehearsal's metal-only change on release 1.4's layout stopped in the
   change stage (runs/rehearsal-2.rst) and was not run on release 1.5.
 - From earlier reviews: every spare gate is RVT, so a metal-only fix in
