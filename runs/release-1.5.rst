@@ -63,7 +63,9 @@ every layout stage and the hand-off views of its grade.
   38 minutes. Commit a739c78 holds both grades' rows of
   ``runs/signoff.csv``, the layout and drop pictures and the spare tables.
 * Release runs, clones of a739c78: ``make signoff SIGNOFF_FLAGS=--release
-  THREADS=6`` and the same with ``GRADE=1000mhz``, side by side.
+  THREADS=6`` and the same with ``GRADE=1000mhz``, side by side, in 35 and
+  36 minutes. ``record`` passed 23 of 23 in each grade, with the same
+  figures.
 * ``make test`` on a fresh clone of 24121c0 with an empty ``HOME`` and
   ``THREADS=3``, beside the record runs: 13 of 13 steps passed in 19
   minutes, ``bench-six-vcs`` among them.
@@ -79,8 +81,13 @@ record, 24121c0                 SIGNOFF FAIL, 30       SIGNOFF FAIL, 26
                                 fail (placed cells)    fail, bench, coverage,
                                                        mutants and gatesim
                                                        open (long link)
-own checks (``make checks``)    10 of 10               10 of 10
-hand-off checks                 4 of 4                 4 of 4
+release, a739c78                SIGNOFF FAIL, 31       SIGNOFF FAIL, 27
+                                checks pass; goals     checks pass; goals,
+                                fail (placed cells)    bench, coverage,
+                                                       mutants and gatesim
+                                                       fail (long link)
+own checks (``make checks``)    10 of 10, both runs    10 of 10, both runs
+hand-off checks                 4 of 4, both runs      4 of 4, both runs
 =============================== ====================== ======================
 
 Sign-off report of the 900 MHz grade's record run::

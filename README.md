@@ -26,8 +26,14 @@ check passed (30), and so did its own checks (10 of 10) and the checks of
 its hand-off views (4 of 4). The 1.0 GHz grade gave SIGNOFF FAIL on the same
 goal (58,352 cells), with the long link run and the netlist, coverage and
 mutant runs that it stops open on the pending list; its own checks and
-hand-off checks passed. The release runs of a739c78 are in
-[runs/release-1.5.rst](runs/release-1.5.rst). Releases are named by their
+hand-off checks passed. Then `make signoff SIGNOFF_FLAGS=--release` on
+fresh clones of a739c78 gave the same verdicts with the same figures
+(`record` 23 of 23 in each grade): SIGNOFF FAIL in the 900 MHz grade on
+placed cells alone (31 checks pass), and in the 1.0 GHz grade on placed
+cells and on the long link run's bench, netlist, coverage and mutant
+checks, which a release run takes as failures (27 checks pass). Own checks
+(10 of 10) and hand-off checks (4 of 4) passed in all four runs
+([runs/release-1.5.rst](runs/release-1.5.rst)). Releases are named by their
 commits in the table Releases of [runs/README.rst](runs/README.rst):
 release 1.0 is c442b2e, 1.1 is 9c10839, 1.2 is b4e36f0, 1.3 is 9c67654,
 1.4 is 7bd4802 and 1.5 is 24121c0. To rebuild a release, clone the
@@ -49,7 +55,7 @@ doc/integration.rst, section Speed grades.
 
 | target | limit | 900 MHz grade | 1.0 GHz grade |
 |---|---|---|---|
-| status | SIGNOFF PASS with `--release` | SIGNOFF FAIL in the record run, on placed cells alone | SIGNOFF FAIL in the record run, on placed cells and the long link run |
+| status | SIGNOFF PASS with `--release` | SIGNOFF FAIL in the record and release runs, on placed cells alone | SIGNOFF FAIL in the record and release runs, on placed cells and the long link run |
 | core clock `clk`, setup at SS, func | 1.111 ns / 1.0 ns | +35.0 ps WNS, TNS 0 | +29.9 ps WNS, TNS 0 (shift mode +29.5 ps) |
 | receive clock `rx_clk` | 1.28 ns | met | met |
 | hold at FF (and SS, TT), func and shift | 0 | +3.8 ps worst | +1.9 ps worst |
