@@ -35,6 +35,12 @@ module lookahead #(
     input  wire                    event_pause,      // and stop this VC until it resumes
     input  wire [NUM_VCS-1:0]      resume,
     input  wire [NUM_VCS-1:0]      scan_stop,
+    input  wire [NUM_VCS-1:0]      request_sent,     // VCs sending a request this cycle
+    input  wire                    peek_stop,        // the peek's next entry would be a header beyond the places
+    output wire                    peek_event,       // the entry returning this cycle is the peek's
+    output wire                    peek_begin,
+    output wire [2:0]              peek_begin_vc,
+    output reg  [2:0]              peek_vc,
     input  wire [NUM_VCS-1:0]      requested,        // VCs with a request waiting for its grant
     input  wire [NUM_VCS-1:0]      grantable,        // and one that can be granted on the pins now
     input  wire                    pop,
@@ -55,6 +61,8 @@ module lookahead #(
 
     wire [NUM_VCS-1:0]      eligible;
     wire [NUM_VCS-1:0][7:0] read_pointer;
+    wire [NUM_VCS-1:0][5:0] unread_count;
+    wire [NUM_VCS-1:0]      written_mask = wr_valid ? (NUM_VCS'(1) << wr_vc) : {NUM_VCS{1'b0}};
 
     // Read in flight, whose entry returns in the next cycle
     reg         flight;
@@ -204,18 +212,90 @@ module lookahead #(
             choice = other_choice;
     end
 
-    assign sideband_read = choice_valid;
-    assign sideband_address = read_pointer[choice];
+    // PEEK
+    // While a VC's sixteen entries are held by packets that wait for their grants, its own reads stop, and
+    // a packet behind them cannot show its route or its length. The peek reads on from the VC's pointer
+    // without keeping the entries, so that request control can fill its places, up to a header beyond
+    // them or the last entry written. It starts on a VC whose queue is full and goes on until the VC's own
+    // reads catch up with it. It takes the port only when no read is urgent, and serves one VC at a time.
+    // A VC that it left with nothing more to read waits until it sends a request, gets a word or has room.
+    reg                peek_active;
+    reg  [7:0]         peek_pointer;
+    reg  [5:0]         peek_ahead;        // entries read past the VC's own pointer
+    reg                peek_flight;
+    reg  [NUM_VCS-1:0] peek_done;
+    wire               peek_found;
+    wire [2:0]         peek_found_vc;
+    wire [NUM_VCS-1:0] peek_ready;
+
+    round_robin #(
+        .NUM_VCS (NUM_VCS)
+    ) u_peek_rotation (
+        .request (peek_ready),
+        .last    (peek_vc),
+        .choice  (peek_found_vc),
+        .valid   (peek_found)
+    );
+
+    wire peek_rewind = peek_flight && event_hold;
+    wire peek_going = peek_active && (queue_full[peek_vc] || peek_ahead != 6'd0);
+    wire peek_idle = peek_stop || (peek_ahead == unread_count[peek_vc]);
+    wire peek_take = peek_going && !peek_idle
+                  && !first_urgent && !second_urgent && !third_urgent && !headless_valid && !urgent_valid;
+    wire read_taken = choice_valid && !peek_take;
+    wire [NUM_VCS-1:0] peek_left = (peek_going && peek_begin) ? (NUM_VCS'(1) << peek_vc) : {NUM_VCS{1'b0}};
+
+    assign peek_begin = !peek_flight && peek_found && (!peek_going || peek_idle);
+
+    // The VC's own reads move its pointer toward the peek's
+    wire [NUM_VCS-1:0] own_advanced;
+    wire [NUM_VCS-1:0] own_rewound;
+    wire [6:0]         peek_ahead_next = {1'b0, peek_ahead} + 7'(peek_take && !peek_rewind) - 7'(peek_rewind)
+                                       - 7'(own_advanced[peek_vc]) + 7'(own_rewound[peek_vc]);
+    assign peek_begin_vc = peek_found_vc;
+    assign peek_event = peek_flight;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            peek_active <= 1'b0;
+            peek_vc <= 3'd0;
+            peek_pointer <= 8'd0;
+            peek_ahead <= 6'd0;
+            peek_flight <= 1'b0;
+            peek_done <= {NUM_VCS{1'b0}};
+        end else begin
+            peek_done <= (peek_done | peek_left) & queue_full & ~request_sent & ~written_mask;
+            peek_flight <= peek_take && !peek_rewind;
+            if (peek_begin) begin
+                peek_active <= 1'b1;
+                peek_vc <= peek_found_vc;
+                peek_pointer <= read_pointer[peek_found_vc];
+                peek_ahead <= 6'd0;
+            end else begin
+                if (!peek_going || peek_ahead_next[6])
+                    peek_active <= 1'b0;
+                peek_ahead <= peek_ahead_next[5:0];
+                if (peek_rewind)
+                    peek_pointer <= flight_address;
+                else if (peek_take)
+                    peek_pointer <= (peek_pointer == 8'(peek_vc * REGION + REGION - 1)) ? 8'(peek_vc * REGION)
+                                                                                       : peek_pointer + 8'd1;
+            end
+        end
+    end
+
+    assign sideband_read = choice_valid || peek_take;
+    assign sideband_address = peek_take ? peek_pointer : read_pointer[choice];
 
     // RETURNED ENTRY
     // Bits 3:0 count, 4 tail, 5 header, 6 routed, 12:7 route port, 14:13 route dimension, 17:15 output VC,
     // 18 listed, or the decision fields in 29:7 for a header that skipped the route queue. A queued header
     // still in the write buffer returns from there, with or without its route.
     wire rewind = flight && event_hold;
-    wire cancel = rewind && choice_valid && (choice == flight_vc);
+    wire cancel = rewind && read_taken && (choice == flight_vc);
 
     assign entry_data = buffer_taken ? {11'd0, buffer_entry} : sideband_data;
-    assign returning = flight;
+    assign returning = flight || peek_flight;
     assign returning_address = flight_address;
 
     assign event_valid = flight;
@@ -240,10 +320,10 @@ module lookahead #(
             flight_address <= 8'd0;
             last_vc <= 3'(NUM_VCS - 1);
         end else begin
-            flight <= choice_valid && !cancel;
-            flight_vc <= choice;
+            flight <= read_taken && !cancel;
+            flight_vc <= peek_take ? peek_vc : choice;
             flight_address <= sideband_address;
-            if (choice_valid && (!preferred || urgent_valid))
+            if (read_taken && (!preferred || urgent_valid))
                 last_vc <= choice;
         end
     end
@@ -256,7 +336,7 @@ module lookahead #(
             localparam [7:0] LAST = 8'(vc * REGION + REGION - 1);
 
             wire written = wr_valid && (wr_vc == 3'(vc));
-            wire chosen = choice_valid && (choice == 3'(vc));
+            wire chosen = read_taken && (choice == 3'(vc));
             wire returned = flight && (flight_vc == 3'(vc));
             wire rewound = rewind && returned;
             wire advanced = chosen && !rewound;
@@ -327,6 +407,11 @@ module lookahead #(
             end
 
             assign read_pointer[vc] = pointer;
+            assign own_advanced[vc] = advanced;
+            assign own_rewound[vc] = rewound;
+            assign unread_count[vc] = unread;
+            assign peek_ready[vc] = (count == COUNT'(DEPTH)) && (unread != 6'd0) && !peek_done[vc]
+                                 && !(peek_active && peek_vc == 3'(vc));
             assign head_ready[vc] = count != COUNT'(0);
             assign head_entry[vc] = front;
             assign head_alone[vc] = short_queue[vc] && (unread != 6'd0);

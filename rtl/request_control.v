@@ -42,6 +42,11 @@ module request_control #(
     output wire                    event_pause,
     output wire [NUM_VCS-1:0]      resume,
     output wire [NUM_VCS-1:0]      scan_stop,         // the next entry would be a header read again
+    input  wire                    peek_event,        // the returning entry is the peek's, past the VC's own reads
+    input  wire                    peek_begin,
+    input  wire [2:0]              peek_begin_vc,
+    input  wire [2:0]              peek_vc,
+    output wire                    peek_stop,
     output wire                    lookup_push,
     output wire [2:0]              lookup_vc,
     output wire [5:0]              lookup_sequence,
@@ -89,6 +94,16 @@ module request_control #(
     reg [5:0] scan_length [NUM_VCS];
     reg       lookup_wait [NUM_VCS];       // a skipped header was read again for want of room in the lookup queue
 
+    // The peek's own scan position, on peek_vc
+    reg [5:0] peek_sequence;
+    reg       peek_inside;
+    reg [5:0] peek_length;
+
+    wire [5:0] event_sequence = peek_event ? peek_sequence : scan_sequence[event_vc];
+    wire       event_inside = peek_event ? peek_inside : scan_inside[event_vc];
+    wire [5:0] event_length = peek_event ? peek_length : scan_length[event_vc];
+    wire       entry_valid = event_valid || peek_event;
+
     // A place holds a packet whose header is known: routed, or waiting for its lookup. The places of a VC
     // are four slots indexed by the low two bits of the packet number, and the candidate's is next_request's.
     wire [NUM_VCS-1:0][PLACES-1:0] slot_valid;
@@ -116,7 +131,7 @@ module request_control #(
     reg [NUM_VCS-1:0] stored_ready;
     integer           vc;
 
-    wire [5:0] found_length = event_header ? 6'd1 : scan_length[event_vc] + 6'd1;
+    wire [5:0] found_length = event_header ? 6'd1 : event_length + 6'd1;
 
     always @(*) begin
         for (vc = 0; vc < NUM_VCS; vc = vc + 1) begin
@@ -194,8 +209,8 @@ module request_control #(
     // brings. A skipped header there goes to the lookup queue, and is read again once the queue has room if
     // it is full. A header further on is read again after the next request.
     wire [5:0] entry_next_request = next_request[event_vc];
-    wire [5:0] entry_new_packet = scan_sequence[event_vc] + 6'd1;
-    wire [5:0] entry_packet = event_header ? entry_new_packet : scan_sequence[event_vc];
+    wire [5:0] entry_new_packet = event_sequence + 6'd1;
+    wire [5:0] entry_packet = event_header ? entry_new_packet : event_sequence;
     wire [5:0] entry_distance = entry_new_packet - entry_next_request;
     wire [5:0] entry_offset = entry_packet - entry_next_request;
     wire       header_near = entry_distance < 6'(PLACES);
@@ -204,14 +219,14 @@ module request_control #(
     wire       needs_lookup = event_header && !event_routed && !event_queued && header_near && !entry_place_valid;
     wire       header_accepted = header_old || (header_near && (!needs_lookup || lookup_room));
 
-    assign event_hold = event_valid && event_header && !header_accepted;
+    assign event_hold = entry_valid && event_header && !header_accepted;
     assign event_pause = event_hold;
 
-    wire taken = event_valid && (!event_header || header_accepted);
+    wire taken = entry_valid && (!event_header || header_accepted);
     wire fill = taken && event_header && header_near && !entry_place_valid;
     wire length_found = taken && event_tail && (entry_offset < 6'(PLACES));
 
-    assign lookup_push = event_valid && needs_lookup && lookup_room;
+    assign lookup_push = entry_valid && needs_lookup && lookup_room;
     assign lookup_vc = event_vc;
     assign lookup_sequence = entry_new_packet;
     assign lookup_tail = event_tail;
@@ -283,11 +298,33 @@ module request_control #(
             end
             last_vc <= 3'(NUM_VCS - 1);
             last_notice <= 3'(NUM_VCS - 1);
+            peek_sequence <= 6'd63;
+            peek_inside <= 1'b0;
+            peek_length <= 6'd0;
         end else begin
+            // Peek position, from the VC's own when the peek begins
+            if (peek_begin) begin
+                peek_sequence <= scan_sequence[peek_begin_vc];
+                peek_inside <= scan_inside[peek_begin_vc];
+                peek_length <= scan_length[peek_begin_vc];
+            end else if (taken && peek_event) begin
+                if (event_header) begin
+                    peek_sequence <= entry_new_packet;
+                    peek_inside <= !event_tail;
+                    peek_length <= 6'd1;
+                end else begin
+                    if (peek_length != 6'd63)
+                        peek_length <= peek_length + 6'd1;
+                    if (event_tail)
+                        peek_inside <= 1'b0;
+                end
+            end
+
+
             for (index = 0; index < NUM_VCS; index = index + 1) begin
 
                 // Scan position
-                if (taken && event_vc == 3'(index)) begin
+                if (taken && !peek_event && event_vc == 3'(index)) begin
                     if (event_header) begin
                         scan_sequence[index] <= entry_new_packet;
                         scan_inside[index] <= !event_tail;
@@ -480,6 +517,10 @@ module request_control #(
         end
     endgenerate
 
+    wire [5:0] peek_next_header = peek_sequence + 6'd1 - next_request[peek_vc];
+
+    assign peek_stop = !peek_inside && (peek_next_header >= 6'(PLACES)) && (peek_next_header < BEHIND);
+
     // ASSERTIONS
     always @(posedge clk) begin
         if (rst_n) begin
@@ -491,6 +532,8 @@ module request_control #(
             else $error("request_control: skipped lookup result for VC %0d with no packet waiting for it", result_vc);
             assert (!(chosen_valid && !chosen_known && owed[chosen][chosen_tag]))
             else $error("request_control: end notice owed twice on VC %0d", chosen);
+            assert (!(peek_event && (event_vc != peek_vc || event_valid)))
+            else $error("request_control: peek entry for VC %0d while the peek is on VC %0d", event_vc, peek_vc);
         end
     end
 

@@ -126,6 +126,12 @@ module vc_buffer #(
     wire             returning;
     wire [7:0]       returning_address;
     wire             event_hold;
+    wire             peek_stop;
+    wire [NUM_VCS-1:0] requested;
+    wire             peek_event;
+    wire             peek_begin;
+    wire [2:0]       peek_begin_vc;
+    wire [2:0]       peek_vc;
     wire             buffer_taken;
     wire             buffer_refused;
     wire [18:0]      buffer_entry;
@@ -167,7 +173,7 @@ module vc_buffer #(
         .entry_written          (entry_written),
         .read_valid             (returning),
         .read_address           (returning_address),
-        .read_kept              (!event_hold),
+        .read_kept              (!event_hold && !peek_event),
         .read_taken             (buffer_taken),
         .read_refused           (buffer_refused),
         .taken_entry            (buffer_entry),
@@ -265,6 +271,12 @@ module vc_buffer #(
         .event_pause      (event_pause),
         .resume           (resume),
         .scan_stop        (scan_stop),
+        .request_sent     (requested),
+        .peek_stop        (peek_stop),
+        .peek_event       (peek_event),
+        .peek_begin       (peek_begin),
+        .peek_begin_vc    (peek_begin_vc),
+        .peek_vc          (peek_vc),
         .requested        (requests_waiting),
         .grantable        (grantable),
         .pop              (entry_pop),
@@ -292,7 +304,6 @@ module vc_buffer #(
     wire                    lookup_tail;
     wire [22:0]             lookup_fields;
     wire [1:0]              lookup_place;
-    wire [NUM_VCS-1:0]      requested;
     wire                    lookup_room;
     wire                    lookup_popped;
 
@@ -339,6 +350,11 @@ module vc_buffer #(
         .event_pause       (event_pause),
         .resume            (resume),
         .scan_stop         (scan_stop),
+        .peek_event        (peek_event),
+        .peek_begin        (peek_begin),
+        .peek_begin_vc     (peek_begin_vc),
+        .peek_vc           (peek_vc),
+        .peek_stop         (peek_stop),
         .lookup_push       (lookup_push),
         .lookup_vc         (lookup_vc),
         .lookup_sequence   (lookup_sequence),
