@@ -3300,6 +3300,7 @@ module iport_tb;
             route_race_case();
             known_length_case();
             run_two_waiting();
+            run_full_lookahead();
         endtask
 
         // RUNS
