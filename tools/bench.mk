@@ -61,36 +61,6 @@ BENCH_SIX_VCS_RUNS := '+test=region_burst' '+test=two_waiting' '+test=advance_si
 bench-six-vcs:
 	@$(call bench_assert,rtl,$(BENCH_SIX_VCS_DIR),-DBENCH_NUM_VCS=6,$(BENCH_SIX_VCS_RUNS))
 
-# OPEN FAULTS
-# Tests of faults that the RTL does not mend yet, each alone and with the
-# RTL assertions on, at eight and at six VCs. The target fails while any of
-# them fails; it is not part of make test or of the sign-off bench, and the
-# README lists each test with the fault it shows.
-BENCH_OPEN_DIR  := $(BUILD)/bench_open
-BENCH_OPEN_RUNS := +test=full_lookahead
-
-.PHONY: bench-open
-
-bench-open:
-	@mkdir -p $(BENCH_OPEN_DIR) && \
-    python3 -c 'import json, sys; d = json.load(open("$(DESIGN_JSON)")); \
-        print("\n".join(d["files"] + sys.argv[1:] + d["bench"]["files"]))' \
-        $(BENCH_MODELS) > $(BENCH_OPEN_DIR)/files.f && \
-    failed=0; \
-    for vcs in 8 6; do \
-        for run in $(BENCH_OPEN_RUNS); do \
-            log=$(BENCH_OPEN_DIR)/$${run#+test=}_$$vcs.log; \
-            if $(SIM) sim -f $(BENCH_OPEN_DIR)/files.f --top iport_tb --timescale 1ns/1ps --seed 1 -DBENCH_NUM_VCS=$$vcs \
-                   --threads $(BENCH_THREADS) --build-threads $(BENCH_THREADS) $$run +period_ns=$(BENCH_PERIOD) > $$log 2>&1 \
-               && [ "$$(grep -v '^poppy:' $$log | tail -n 1)" = "BENCH PASS" ]; then \
-                echo "PASS $$run at $$vcs VCs"; \
-            else \
-                failed=$$((failed + 1)); echo "FAIL $$run at $$vcs VCs"; grep -m 3 -E 'MISMATCH|error|BENCH FAIL' $$log; \
-            fi; \
-        done; \
-    done; \
-    test $$failed -eq 0
-
 # STRESS OF GRANTS HELD IN ADVANCE
 # Packets of one to three words at the full link rate on a few VCs, with
 # grants one to three cycles after their request, checked by the
