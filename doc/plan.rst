@@ -170,16 +170,21 @@ tail is not written yet, or it starts at the head of its VC and fills the
 look-ahead's sixteen entries by itself, which makes it longer than eight
 words. Otherwise it waits for the look-ahead to read its tail.
 
-This covers every candidate whose tail was written and whose route came back
-while it was among the places. A packet that was four or more past its VC's
-next request when its route came back, or when its tail was written, has its
-route and length only in the sideband. The look-ahead reaches those entries
-only where the older packets of the VC that are still buffered leave room
-among its sixteen entries, so while older requests that the allocator does
-not grant hold them, such a packet is not requested, even with fewer than
-three requests waiting. Two waiting packets of seven words each, then a
-packet of five words that was four past the next request when its tail was
-written, show it.
+A packet that was four or more past its VC's next request when its route
+came back, or when its tail was written, has its route and length only in
+the sideband, and the look-ahead reads a VC's entries in order into sixteen
+entries. Older packets that wait for their grants can hold all sixteen, so
+the look-ahead keeps a peek for that case. When a VC's sixteen entries are
+full and entries are left to read, the peek reads on from the VC's pointer
+without keeping what it reads. Its entries fill the places as the
+look-ahead's would, with the peek's own scan position (packet number, inside
+a packet, words counted), and it stops at a header beyond the places and at
+the last entry written. It serves one VC at a time and follows it until the
+VC's own reads catch up with it. A VC that it leaves with nothing more to
+read is passed over until it sends a request, gets a word or has room again.
+A header that the peek reads is read again later by the look-ahead, which
+then finds its place filled or its packet requested and keeps only the
+entry.
 
 A table access by a configuration request takes the table port in its
 cycle 1, and a lookup due in that cycle waits. A burst of table requests
@@ -207,6 +212,7 @@ In normal operation the port serves, in this order:
   while it has fewer than two,
 * VCs whose next packet may be granted now and has no entry read,
 * other VCs with a request waiting and fewer than two entries,
+* the peek, on a VC whose sixteen entries are full (Pipeline),
 * then the leaving VC, the next granted VC, VCs with requests waiting and
   the rest, each group in turn from the VC after the last read.
 
