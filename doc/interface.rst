@@ -385,17 +385,16 @@ it holds a credit for ``v``, spending one per word.
 
 * While ``credit_ready`` is 0 the upstream holds no credits, sends nothing and
   ignores ``credit_valid``. Words that arrive while it is 0 are discarded.
-* ``credit_ready`` stays 0 for at least 256 core cycles (284 ns) each time it
-  falls, and link words are discarded until it rises.
+* ``credit_ready`` stays 0 for at least 284 core cycles (316 ns at 900 MHz,
+  284 ns at 1.0 GHz) each time it falls, and link words are discarded until
+  it rises.
 * The link round trip, from a fall of ``credit_ready`` at this block's pin to
   the arrival on the ``link_`` pins of the last word that the upstream sent
   before it saw the fall, must not exceed 256 ns. That is 20 m of cable each
   way at 5 ns/m and 56 ns for the serializers and the upstream's reaction.
-  The remaining 28 ns cover the block's own input register, FIFO and
-  synchronizer, so no word sent before a fall is accepted after the rise.
-  That holds at 900 MHz. In the 1.0 GHz grade the 256 cycles are 256 ns,
-  and the round trip must stay under about 249 ns (the block's own path
-  takes about 7 ns) until the count is raised to 284 cycles.
+  The remaining 28 ns of the 284 cover the block's own input register, FIFO
+  and synchronizer, so no word sent before a fall is accepted after the
+  rise, in either grade.
 * ``credit_valid`` is only asserted while ``credit_ready`` is 1.
 * After ``credit_ready`` rises, the block returns one credit for each free
   slot of each region, less the kept slot, at one credit a cycle over all VCs.
@@ -503,7 +502,7 @@ clock keeps running.
   ``credit_ready`` rises again.
 * ``credit_ready`` rises when both domains are out of reset, every closing
   word is written, the receive side has seen the core side leave reset, and
-  it has been 0 for 256 core cycles. The number of cycles from the release of
+  it has been 0 for 284 core cycles. The number of cycles from the release of
   a reset pin to the rise is not specified.
 * No port accepts a transfer while the logic behind it is in reset. Every
   functional output other than ``credit_ready`` and ``alloc_in_reset`` is 0

@@ -472,11 +472,11 @@ Allocator loop
 Link round trip
   After a fall of ``credit_ready`` the upstream goes on sending until it sees
   the fall, and its words arrive up to one round trip later. The block keeps
-  ``credit_ready`` low and discards link words for 256 core cycles (284 ns)
-  after each fall, against a specified round trip of at most 256 ns and
-  about 7 ns of its own input register, FIFO and synchronizer. A reset
-  shorter than that still holds the link down for the whole time. At
-  1.0 GHz the same count is only 256 ns (section 1.0 GHz speed grade).
+  ``credit_ready`` low and discards link words for 284 core cycles after
+  each fall (316 ns at 900 MHz, 284 ns at 1.0 GHz), against a specified
+  round trip of at most 256 ns and about 7 ns of its own input register,
+  FIFO and synchronizer. A reset shorter than that still holds the link
+  down for the whole time.
 
 Kept slot across repeated resets
   The credit balance of a VC starts at the free slots less one, closing
@@ -969,23 +969,13 @@ request, the throughputs) holds in core cycles and so in either grade. One
 count stands for a time instead: ``credit_ready`` stays low after each fall
 until words that the upstream sent before it saw the fall have arrived,
 one link round trip of at most 256 ns and the block's own input register,
-FIFO and synchronizer. Header decode counts 256 core cycles, 284 ns at
-900 MHz but only 256 ns at 1.0 GHz. The grade's sign-off found it: the
-bench's long link run at the grade's clocks accepted words sent before a
-receive reset as new ones after ``credit_ready`` rose (48 mismatches, the
-first a header on VC 4 with nothing buffered, then credits that no word
-had earned; ``credit_ready`` low for 256 and 262 cycles).
+FIFO and synchronizer. Header decode counts 284 core cycles (``QUIET_LAST``
+283 on a 9-bit counter), at least 284 ns in both grades and 316 ns at
+900 MHz. A count of 256 cycles, 284 ns at 900 MHz, was only 256 ns at
+1.0 GHz, and the bench's long link run at that grade's clocks accepted words
+sent before a receive reset as new ones after ``credit_ready`` rose
+(runs/quiet-count-1.rst).
 
-The fix is a count of 284 cycles (``QUIET_LAST`` 283 on a 9-bit counter),
-at least 284 ns in both grades and 316 ns at 900 MHz, with the interface
-specification's section Credit flow changed to match. We built it: the
-sign-off bench passed 16 of 16 runs in both grades, with coverage and
-mutants, but the new netlist placed differently. The 900 MHz grade's
-routed layout ended at 56,938 placed cells (goal 56,578) and its link
-inputs at +6.8 ps in the flow's timing, the 1.0 GHz grade's at 56,841
-cells. Release 1.4 therefore keeps release 1.3's RTL, and the 1.0 GHz
-grade's long link run stays on the pending list until both grades are
-closed again on the new count (runs/quiet-count-1.rst).
 
 Outline, pins and spare cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -380,18 +380,19 @@ module header_decode #(parameter NUM_VCS = 8) (
     end
 
     // LINK READY
-    // The count runs to 255 while link-ready is low, so the level stays low
-    // for 256 cycles after each fall. Words that the upstream sent before it
-    // saw the fall arrive up to one link round trip later and are dropped.
-    localparam [7:0] QUIET_LAST = 8'd255;
+    // The count runs to 283 while link-ready is low, so the level stays low
+    // for 284 cycles after each fall, at least 284 ns in either grade. Words
+    // that the upstream sent before it saw the fall arrive up to one link
+    // round trip (256 ns) and the block's own 28 ns later, and are dropped.
+    localparam [8:0] QUIET_LAST = 9'd283;
 
-    reg [7:0] quiet_count;
+    reg [8:0] quiet_count;
 
     always @(posedge clk) begin
         if (!rst_n || link_ready_reg)
-            quiet_count <= 8'd0;
+            quiet_count <= 9'd0;
         else if (quiet_count != QUIET_LAST)
-            quiet_count <= quiet_count + 8'd1;
+            quiet_count <= quiet_count + 9'd1;
     end
 
     wire closing_in_flight = (stage1_valid & stage1_closing) | (stage2_valid & stage2_closing) | (stage3_valid & stage3_closing);

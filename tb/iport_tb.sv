@@ -224,7 +224,7 @@ module iport_tb;
 
     // request latency without contention
     localparam int LATENCY_LIMIT = 9;
-    localparam int READY_LOW_CYCLES = 256;
+    localparam int READY_LOW_CYCLES = 284;
     localparam int READY_WAIT = 1000;             // cycles from a reset to the rise of credit_ready, with room to spare
     int           unrequested = 0;               // routed headers taken and not yet requested
     bit           unrequested_unsure = 1'b1;     // a reset may have lost some, until the port is idle
