@@ -3249,6 +3249,88 @@ module iport_tb;
             region_burst_case(board.num_vcs - 1, board.region - 1);
         endtask
 
+        // ROUTE OF A PACKET BEHIND EIGHT CLOSED PACKETS
+        // Single-word packets of another VC go back to back ahead of packet P (two words) and
+        // packets P1 to P8 (one word each) of the VC under test, so that P's header waits in the
+        // route queue until P8's tail is written. P's route then comes back while P is the oldest
+        // unrequested packet of its VC and P8 is the newest closed one, and P must be requested
+        // with length 2. The block numbers the packets of a VC modulo 64. The second round starts
+        // 24 packets after the first, so that in one of the two rounds the numbers of P and P8
+        // differ in bit 3 alone, whatever traffic the run sent before.
+        localparam int LATE_ROUTE_AHEAD = 26;
+        localparam int LATE_ROUTE_BEHIND = 8;
+        localparam int LATE_ROUTE_FILL = 15;
+        localparam int WRITE_CYCLES = 12;         // link pins to the buffer, one link cycle and 10.17 ns, with a cycle spare
+
+        task automatic late_route_round(string name, int vc, int other_vc);
+            packet_record late_packet;
+            packet_record newest;
+            int deadline;
+            script_stalls = 0;
+            script_only = 1'b1;
+            for (int index = 0; index < LATE_ROUTE_AHEAD; index++) begin
+                queue_packet(data_packet(other_vc, fixed_header(45 + index % 19), 1));
+                link_script.push_back(other_vc);
+            end
+            late_packet = data_packet(vc, fixed_header(45), 2);
+            queue_packet(late_packet);
+            link_script.push_back(vc);
+            link_script.push_back(vc);
+            for (int index = 0; index < LATE_ROUTE_BEHIND; index++) begin
+                newest = data_packet(vc, fixed_header(46 + index), 1);
+                queue_packet(newest);
+                link_script.push_back(vc);
+            end
+            wait_script_done(1000);
+            script_only = 1'b0;
+            if (script_stalls != 0)
+                board.fail($sformatf("%s: order not reached, %0d scripted link cycles held for credits", name, script_stalls));
+            deadline = cycle + 1000;
+            while (newest.tail_cycle < 0) begin
+                @(core_tick);
+                if (cycle > deadline) begin
+                    board.fail($sformatf("%s: P8 did not leave within 1000 cycles", name));
+                    stop_run();
+                end
+            end
+            if (late_packet.request_cycle < newest.send_cycle + WRITE_CYCLES) begin
+                board.fail($sformatf("%s: order not reached, P requested in cycle %0d, before P8's tail was surely written (on the pins in cycle %0d)",
+                                     name, late_packet.request_cycle, newest.send_cycle));
+            end else if (late_packet.request_length != 2) begin
+                board.fail($sformatf("%s: P (two words, routed after P8 closed) requested with length %0d, not 2",
+                                     name, late_packet.request_length));
+            end else begin
+                $display("NOTE: %s: P requested in cycle %0d with length 2, %0d cycles after P8's tail reached the pins", name,
+                         late_packet.request_cycle, late_packet.request_cycle - newest.send_cycle);
+            end
+            wait_quiet(8000);
+        endtask
+
+        task automatic late_route_case(int vc, int other_vc);
+            string name;
+            name = $sformatf("directed test route behind eight closed packets on VC %0d", vc);
+            grant_mode = GRANT_PROMPT;
+            wait_quiet(8000);
+            wait_credits_settled(2000);
+            $display("NOTE: %s started in cycle %0d", name, cycle);
+            late_route_round($sformatf("%s, first round", name), vc, other_vc);
+
+            // packets between the rounds
+            for (int index = 0; index < LATE_ROUTE_FILL; index++) begin
+                queue_packet(data_packet(vc, fixed_header(45 + index), 1));
+                link_script.push_back(vc);
+            end
+            wait_script_done(1000);
+            wait_quiet(8000);
+            wait_credits_settled(2000);
+            late_route_round($sformatf("%s, second round", name), vc, other_vc);
+        endtask
+
+        task automatic run_late_route();
+            late_route_case(2, 5);
+            late_route_case(board.num_vcs - 1, 0);
+        endtask
+
         // ALLOCATOR LATENCY
         // Crossbar rate from a backlog of two-word packets in one VC and across VCs, with each
         // grant exactly three cycles after its request and after the tail that freed its place.
@@ -3300,6 +3382,7 @@ module iport_tb;
             route_race_case();
             known_length_case();
             run_two_waiting();
+            run_late_route();
         endtask
 
         // RUNS
@@ -4604,6 +4687,7 @@ module iport_tb;
             "region_burst":      steps.run_region_burst();
             "two_waiting":       steps.run_two_waiting();
             "full_lookahead":    steps.run_full_lookahead();
+            "late_route":        steps.run_late_route();
             "advance_single":    steps.run_hold_phases(1'b0);
             "buffered_gap":      steps.run_hold_phases(1'b1);
             default: begin
