@@ -175,9 +175,12 @@ Open:
   layout keeps the capture leaves where they are, and the delay cells alone
   left its inputs at +6.6 ps in the flow's timing (margin 14 ps).
 - Mutants 3 (the newest closed packet's number) and 25 (VC 5's count of
-  waiting requests) survive beside 4, 19 and 104; no test yet shows them
-  at the ports. Mutant 3 needs a route result for a packet while the
-  newest closed packet of its VC lies eight packets on.
+  waiting requests) survived release 1.5's sign-off draw beside 4, 19 and
+  104. Test `late_route`, in the allocator latency run, fails on mutant 3
+  made by hand, but no sign-off draw has run on it yet. No test shows
+  mutant 25 at the ports. Run beside the RTL on the same inputs, it moved
+  only what the specification leaves free: the order of requests between
+  VCs and the start of packets granted late (runs/bench-cases.rst).
 - The tests of the look-ahead's two faults rest on random traffic found by
   search (`advance_single`, `buffered_gap`), which reach the pattern at
   eight VCs and 900 MHz only and fail with their own message if the
