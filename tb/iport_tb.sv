@@ -4503,6 +4503,68 @@ module iport_tb;
             feed_invalid_percent = 0;
         endtask
 
+        // FULL LOOK-AHEADS UNDER RANDOM TRAFFIC
+        // Packets of one word up to a few more than the look-ahead holds, with grants that come late
+        // or are held on one VC after another, so that the requests of a VC wait while its sixteen
+        // entries are full and later packets are routed behind them. Bursts of single words on
+        // several VCs make headers skip the route queue and wait for their lookups. Resets come in
+        // the middle of the traffic with +resets.
+        task automatic run_peek_stress();
+            bit resets;
+            resets = $test$plusargs("resets");
+            idle_noise = 1'b1;
+            for (int round = 0; round < 4; round++) begin
+                partitions.delete();
+                partitions.push_back(generator.range(0, 15));
+                partitions.push_back(generator.range(0, 15));
+                common_setup(generator.chance(60));
+                aligned_percent = generator.range(10, 60);
+                bus_mode = generator.chance(50) ? BUS_RANDOM : BUS_REFRESH;
+                bus_busy_percent = generator.range(20, 100);
+                bus_change_percent = generator.range(1, 10);
+                grant_mode = GRANT_RANDOM;
+                grant_delay_max = generator.range(0, 80);
+                feed_shortest = 1;
+                feed_longest = generator.range(3, 24);
+                feed_long_percent = generator.range(0, 6);
+                feed_invalid_percent = generator.range(0, 3);
+                link_gap_percent = generator.range(0, 20);
+                link_stay_percent = generator.range(30, 95);
+                for (int v = 0; v < MAX_VCS; v++)
+                    feed_mask[v] = generator.chance(60);
+                feed_mask[generator.range(0, board.num_vcs - 1)] = 1'b1;
+                feed_enable = 1'b1;
+                for (int step = 0; step < 16; step++) begin
+                    int vc;
+                    vc = generator.range(0, board.num_vcs - 1);
+                    grant_hold[vc] = !grant_hold[vc];
+                    wait_cycles(generator.range(50, 400));
+                    case (generator.range(0, 7))
+                        0: begin
+                            feed_shortest = 1;
+                            feed_longest = 1;
+                            wait_cycles(generator.range(50, 200));
+                            feed_longest = generator.range(3, 24);
+                        end
+                        1: config_any_vc(1'b0, generator.range(0, 3), generator.range(0, 7), 0, 1'b0);
+                        2: grant_delay_max = generator.range(0, 80);
+                        3: if (resets && step == 7) pulse_rx_reset(generator.range(5, 9) * RX_PERIOD);
+                        4: if (resets && step == 11) pulse_core_reset(generator.range(5, 9) * period);
+                        default: feed_longest = generator.range(3, 24);
+                    endcase
+                    if (!ready_seen)
+                        wait_ready(READY_WAIT);
+                end
+                for (int v = 0; v < MAX_VCS; v++)
+                    grant_hold[v] = 1'b0;
+                feed_enable = 1'b0;
+                wait_quiet(20000);
+            end
+            link_gap_percent = 0;
+            feed_long_percent = 0;
+            feed_invalid_percent = 0;
+        endtask
+
         // Packets of one to three words at the full link rate on a few VCs, with grants held, prompt
         // 1 to 3 cycles after the request, or random. The scoreboard's rules for a packet granted in
         // advance and for a packet buffered whole do the checking.
@@ -4602,6 +4664,7 @@ module iport_tb;
             "double_reset":      steps.run_double_reset();
             "allocator_latency": steps.run_allocator_latency();
             "advance_stress":    steps.run_advance_stress();
+            "peek_stress":       steps.run_peek_stress();
             "region_burst":      steps.run_region_burst();
             "two_waiting":       steps.run_two_waiting();
             "full_lookahead":    steps.run_full_lookahead();
