@@ -3176,6 +3176,171 @@ module iport_tb;
                          last_packet.request_cycle, last_packet.request_length, long_packet.first_cycle);
         endtask
 
+        // SKIPPED HEADERS BEHIND A FULL LOOK-AHEAD
+        // W1 to W3 (one word each) are requested on one VC and wait, and A (20 words) follows, so
+        // that the VC's sixteen look-ahead entries are full. Single words of the other VCs then
+        // fill the route queue, and B1 to B4 (two words each) of the first VC come each word
+        // between three single words of other VCs, so that their headers can skip the route queue
+        // while the VC's entries are full. Once the other VCs have drained, W1 to W3 are granted
+        // and A is held. B1 and B2 are whole, and must be requested behind A with their lengths.
+        // Then every packet is granted and must leave once, with its own port and length.
+        task automatic peek_skipped_case(int vc, int lead);
+            string name;
+            packet_record early [$];
+            packet_record long_packet;
+            packet_record behind [$];
+            int known_requests;
+            int long_request;
+            int other;
+            int first_send;
+            int last_send;
+            int skipped;
+            int deadline;
+            bit busy;
+            name = $sformatf("directed test skipped headers behind a full look-ahead on VC %0d", vc);
+            grant_mode = GRANT_PROMPT;
+            grant_latency = 3;
+            wait_quiet(8000);
+            wait_credits_settled(2000);
+            $display("NOTE: %s started in cycle %0d", name, cycle);
+            known_requests = board.request_log[vc].size();
+            grant_hold[vc] = 1'b1;
+            script_stalls = 0;
+            script_only = 1'b1;
+
+            // W1 to W3 requested and waiting
+            for (int index = 0; index < 3; index++) begin
+                early.push_back(data_packet(vc, fixed_header(45 + index), 1));
+                queue_packet(early[index]);
+                link_script.push_back(vc);
+            end
+            wait_script_done(1000);
+            deadline = cycle + 300;
+            while (board.waiting(vc) < 3) begin
+                @(core_tick);
+                if (cycle > deadline) begin
+                    board.fail($sformatf("%s: order not reached, %0d of W1 to W3 requested", name, board.waiting(vc)));
+                    stop_run();
+                end
+            end
+
+            // A, a full route queue, then B1 to B4 among single words of other VCs
+            long_packet = data_packet(vc, fixed_header(48), LONG_WORDS);
+            queue_packet(long_packet);
+            for (int word = 0; word < LONG_WORDS; word++)
+                link_script.push_back(vc);
+            other = (vc + 1) % board.num_vcs;
+            for (int index = 0; index < lead; index++) begin
+                queue_packet(data_packet(other, random_header() & ~32'h1f00_0000, 1));
+                link_script.push_back(other);
+                other = (other + 1) % board.num_vcs;
+                if (other == vc)
+                    other = (other + 1) % board.num_vcs;
+            end
+            for (int index = 0; index < 4; index++) begin
+                behind.push_back(data_packet(vc, fixed_header(49 + index), 2));
+                queue_packet(behind[index]);
+            end
+            for (int word = 0; word < 8; word++) begin
+                link_script.push_back(vc);
+                repeat (3) begin
+                    queue_packet(data_packet(other, random_header() & ~32'h1f00_0000, 1));
+                    link_script.push_back(other);
+                    other = (other + 1) % board.num_vcs;
+                    if (other == vc)
+                        other = (other + 1) % board.num_vcs;
+                end
+            end
+            first_send = cycle;
+            wait_script_done(4000, 1'b0);
+            script_only = 1'b0;
+            last_send = cycle;
+            if (script_stalls != 0)
+                board.fail($sformatf("%s: order not reached, %0d scripted link cycles held for credits", name, script_stalls));
+
+            // the other VCs drain
+            deadline = cycle + 8000;
+            busy = 1'b1;
+            while (busy) begin
+                @(core_tick);
+                busy = board.in_packet;
+                for (int v = 0; v < MAX_VCS; v++)
+                    if (v != vc)
+                        busy = busy || board.outstanding_on(v) > 0 || board.requests[v].size() > 0;
+                if (cycle > deadline) begin
+                    board.fail($sformatf("%s: order not reached, the other VCs did not drain", name));
+                    stop_run();
+                end
+            end
+            wait_cycles(60);
+            skipped = fewest_skipped(first_send, last_send);
+            if (board.request_log[vc].size() != known_requests + 3) begin
+                board.fail($sformatf("%s: order not reached, %0d requests on VC %0d before the grants, not 3", name,
+                                     board.request_log[vc].size() - known_requests, vc));
+                stop_run();
+            end
+
+            // W1 to W3 granted, A held
+            grant_mode = GRANT_MANUAL;
+            for (int index = 0; index < 3; index++)
+                manual_grants.push_back(vc);
+            deadline = cycle + 300;
+            while (manual_grants.size() > 0 || early[2].tail_cycle < 0 || board.request_log[vc].size() < known_requests + 4) begin
+                @(core_tick);
+                if (cycle > deadline) begin
+                    board.fail($sformatf("%s: order not reached, %0d of 3 grants given, %0d of W1 to W3 and A requested", name,
+                                         3 - manual_grants.size(), board.request_log[vc].size() - known_requests));
+                    stop_run();
+                end
+            end
+            long_request = board.request_log[vc][known_requests + 3].cycle;
+            $display("NOTE: %s: A requested in cycle %0d with length %0d, at least %0d headers found the route queue full",
+                     name, long_request, board.request_log[vc][known_requests + 3].length, skipped);
+            if (skipped < 1)
+                board.fail($sformatf("%s: order not reached, no header needs to have skipped the route queue", name));
+
+            // B1 and B2 requested behind A alone
+            deadline = long_request + 300;
+            while (board.request_log[vc].size() < known_requests + 6 && cycle < deadline)
+                @(core_tick);
+            for (int index = 0; index < 2; index++)
+                if (board.request_log[vc].size() < known_requests + 5 + index)
+                    board.fail($sformatf("%s: B%0d (2 words, all buffered) not requested in the %0d cycles after A's request in cycle %0d",
+                                         name, index + 1, deadline - long_request, long_request));
+                else if (board.request_log[vc][known_requests + 4 + index].length != 2
+                         || board.request_log[vc][known_requests + 4 + index].port != 49 + index)
+                    board.fail($sformatf("%s: B%0d requested in cycle %0d with length %0d for port %0d, not length 2 for port %0d",
+                                         name, index + 1, board.request_log[vc][known_requests + 4 + index].cycle,
+                                         board.request_log[vc][known_requests + 4 + index].length,
+                                         board.request_log[vc][known_requests + 4 + index].port, 49 + index));
+                else
+                    $display("NOTE: %s: B%0d requested %0d cycles after A's request, with length 2", name, index + 1,
+                             board.request_log[vc][known_requests + 4 + index].cycle - long_request);
+
+            // every packet leaves
+            grant_hold[vc] = 1'b0;
+            grant_mode = GRANT_PROMPT;
+            deadline = cycle + 3000;
+            while (behind[3].tail_cycle < 0) begin
+                @(core_tick);
+                if (cycle > deadline) begin
+                    board.fail($sformatf("%s: B4 did not leave within 3000 cycles of the release", name));
+                    stop_run();
+                end
+            end
+            foreach (behind[index])
+                if (behind[index].port != 49 + index || behind[index].request_length != 2)
+                    board.fail($sformatf("%s: B%0d left with port %0d after a request with length %0d, not port %0d and length 2",
+                                         name, index + 1, behind[index].port, behind[index].request_length, 49 + index));
+            wait_quiet(8000);
+            grant_latency = 1;
+        endtask
+
+        task automatic run_peek_skipped();
+            peek_skipped_case(0, 126);
+            peek_skipped_case(board.num_vcs - 1, 168);
+        endtask
+
         task automatic run_full_lookahead();
             full_lookahead_case(3);
             full_lookahead_case(board.num_vcs - 1);
@@ -4668,6 +4833,7 @@ module iport_tb;
             "region_burst":      steps.run_region_burst();
             "two_waiting":       steps.run_two_waiting();
             "full_lookahead":    steps.run_full_lookahead();
+            "peek_skipped":      steps.run_peek_skipped();
             "advance_single":    steps.run_hold_phases(1'b0);
             "buffered_gap":      steps.run_hold_phases(1'b1);
             default: begin
