@@ -3176,6 +3176,171 @@ module iport_tb;
                          last_packet.request_cycle, last_packet.request_length, long_packet.first_cycle);
         endtask
 
+        // SKIPPED HEADERS BEHIND A FULL LOOK-AHEAD
+        // W1 to W3 (one word each) are requested on one VC and wait, and A (20 words) follows, so
+        // that the VC's sixteen look-ahead entries are full. Single words of the other VCs then
+        // fill the route queue, and B1 to B4 (two words each) of the first VC come each word
+        // between three single words of other VCs, so that their headers can skip the route queue
+        // while the VC's entries are full. Once the other VCs have drained, W1 to W3 are granted
+        // and A is held. B1 and B2 are whole, and must be requested behind A with their lengths.
+        // Then every packet is granted and must leave once, with its own port and length.
+        task automatic peek_skipped_case(int vc, int lead);
+            string name;
+            packet_record early [$];
+            packet_record long_packet;
+            packet_record behind [$];
+            int known_requests;
+            int long_request;
+            int other;
+            int first_send;
+            int last_send;
+            int skipped;
+            int deadline;
+            bit busy;
+            name = $sformatf("directed test skipped headers behind a full look-ahead on VC %0d", vc);
+            grant_mode = GRANT_PROMPT;
+            grant_latency = 3;
+            wait_quiet(8000);
+            wait_credits_settled(2000);
+            $display("NOTE: %s started in cycle %0d", name, cycle);
+            known_requests = board.request_log[vc].size();
+            grant_hold[vc] = 1'b1;
+            script_stalls = 0;
+            script_only = 1'b1;
+
+            // W1 to W3 requested and waiting
+            for (int index = 0; index < 3; index++) begin
+                early.push_back(data_packet(vc, fixed_header(45 + index), 1));
+                queue_packet(early[index]);
+                link_script.push_back(vc);
+            end
+            wait_script_done(1000);
+            deadline = cycle + 300;
+            while (board.waiting(vc) < 3) begin
+                @(core_tick);
+                if (cycle > deadline) begin
+                    board.fail($sformatf("%s: order not reached, %0d of W1 to W3 requested", name, board.waiting(vc)));
+                    stop_run();
+                end
+            end
+
+            // A, a full route queue, then B1 to B4 among single words of other VCs
+            long_packet = data_packet(vc, fixed_header(48), LONG_WORDS);
+            queue_packet(long_packet);
+            for (int word = 0; word < LONG_WORDS; word++)
+                link_script.push_back(vc);
+            other = (vc + 1) % board.num_vcs;
+            for (int index = 0; index < lead; index++) begin
+                queue_packet(data_packet(other, random_header() & ~32'h1f00_0000, 1));
+                link_script.push_back(other);
+                other = (other + 1) % board.num_vcs;
+                if (other == vc)
+                    other = (other + 1) % board.num_vcs;
+            end
+            for (int index = 0; index < 4; index++) begin
+                behind.push_back(data_packet(vc, fixed_header(49 + index), 2));
+                queue_packet(behind[index]);
+            end
+            for (int word = 0; word < 8; word++) begin
+                link_script.push_back(vc);
+                repeat (3) begin
+                    queue_packet(data_packet(other, random_header() & ~32'h1f00_0000, 1));
+                    link_script.push_back(other);
+                    other = (other + 1) % board.num_vcs;
+                    if (other == vc)
+                        other = (other + 1) % board.num_vcs;
+                end
+            end
+            first_send = cycle;
+            wait_script_done(4000, 1'b0);
+            script_only = 1'b0;
+            last_send = cycle;
+            if (script_stalls != 0)
+                board.fail($sformatf("%s: order not reached, %0d scripted link cycles held for credits", name, script_stalls));
+
+            // the other VCs drain
+            deadline = cycle + 8000;
+            busy = 1'b1;
+            while (busy) begin
+                @(core_tick);
+                busy = board.in_packet;
+                for (int v = 0; v < MAX_VCS; v++)
+                    if (v != vc)
+                        busy = busy || board.outstanding_on(v) > 0 || board.requests[v].size() > 0;
+                if (cycle > deadline) begin
+                    board.fail($sformatf("%s: order not reached, the other VCs did not drain", name));
+                    stop_run();
+                end
+            end
+            wait_cycles(60);
+            skipped = fewest_skipped(first_send, last_send);
+            if (board.request_log[vc].size() != known_requests + 3) begin
+                board.fail($sformatf("%s: order not reached, %0d requests on VC %0d before the grants, not 3", name,
+                                     board.request_log[vc].size() - known_requests, vc));
+                stop_run();
+            end
+
+            // W1 to W3 granted, A held
+            grant_mode = GRANT_MANUAL;
+            for (int index = 0; index < 3; index++)
+                manual_grants.push_back(vc);
+            deadline = cycle + 300;
+            while (manual_grants.size() > 0 || early[2].tail_cycle < 0 || board.request_log[vc].size() < known_requests + 4) begin
+                @(core_tick);
+                if (cycle > deadline) begin
+                    board.fail($sformatf("%s: order not reached, %0d of 3 grants given, %0d of W1 to W3 and A requested", name,
+                                         3 - manual_grants.size(), board.request_log[vc].size() - known_requests));
+                    stop_run();
+                end
+            end
+            long_request = board.request_log[vc][known_requests + 3].cycle;
+            $display("NOTE: %s: A requested in cycle %0d with length %0d, at least %0d headers found the route queue full",
+                     name, long_request, board.request_log[vc][known_requests + 3].length, skipped);
+            if (skipped < 1)
+                board.fail($sformatf("%s: order not reached, no header needs to have skipped the route queue", name));
+
+            // B1 and B2 requested behind A alone
+            deadline = long_request + 300;
+            while (board.request_log[vc].size() < known_requests + 6 && cycle < deadline)
+                @(core_tick);
+            for (int index = 0; index < 2; index++)
+                if (board.request_log[vc].size() < known_requests + 5 + index)
+                    board.fail($sformatf("%s: B%0d (2 words, all buffered) not requested in the %0d cycles after A's request in cycle %0d",
+                                         name, index + 1, deadline - long_request, long_request));
+                else if (board.request_log[vc][known_requests + 4 + index].length != 2
+                         || board.request_log[vc][known_requests + 4 + index].port != 49 + index)
+                    board.fail($sformatf("%s: B%0d requested in cycle %0d with length %0d for port %0d, not length 2 for port %0d",
+                                         name, index + 1, board.request_log[vc][known_requests + 4 + index].cycle,
+                                         board.request_log[vc][known_requests + 4 + index].length,
+                                         board.request_log[vc][known_requests + 4 + index].port, 49 + index));
+                else
+                    $display("NOTE: %s: B%0d requested %0d cycles after A's request, with length 2", name, index + 1,
+                             board.request_log[vc][known_requests + 4 + index].cycle - long_request);
+
+            // every packet leaves
+            grant_hold[vc] = 1'b0;
+            grant_mode = GRANT_PROMPT;
+            deadline = cycle + 3000;
+            while (behind[3].tail_cycle < 0) begin
+                @(core_tick);
+                if (cycle > deadline) begin
+                    board.fail($sformatf("%s: B4 did not leave within 3000 cycles of the release", name));
+                    stop_run();
+                end
+            end
+            foreach (behind[index])
+                if (behind[index].port != 49 + index || behind[index].request_length != 2)
+                    board.fail($sformatf("%s: B%0d left with port %0d after a request with length %0d, not port %0d and length 2",
+                                         name, index + 1, behind[index].port, behind[index].request_length, 49 + index));
+            wait_quiet(8000);
+            grant_latency = 1;
+        endtask
+
+        task automatic run_peek_skipped();
+            peek_skipped_case(0, 126);
+            peek_skipped_case(board.num_vcs - 1, 168);
+        endtask
+
         task automatic run_full_lookahead();
             full_lookahead_case(3);
             full_lookahead_case(board.num_vcs - 1);
@@ -4586,6 +4751,68 @@ module iport_tb;
             feed_invalid_percent = 0;
         endtask
 
+        // FULL LOOK-AHEADS UNDER RANDOM TRAFFIC
+        // Packets of one word up to a few more than the look-ahead holds, with grants that come late
+        // or are held on one VC after another, so that the requests of a VC wait while its sixteen
+        // entries are full and later packets are routed behind them. Bursts of single words on
+        // several VCs make headers skip the route queue and wait for their lookups. Resets come in
+        // the middle of the traffic with +resets.
+        task automatic run_peek_stress();
+            bit resets;
+            resets = $test$plusargs("resets");
+            idle_noise = 1'b1;
+            for (int round = 0; round < 4; round++) begin
+                partitions.delete();
+                partitions.push_back(generator.range(0, 15));
+                partitions.push_back(generator.range(0, 15));
+                common_setup(generator.chance(60));
+                aligned_percent = generator.range(10, 60);
+                bus_mode = generator.chance(50) ? BUS_RANDOM : BUS_REFRESH;
+                bus_busy_percent = generator.range(20, 100);
+                bus_change_percent = generator.range(1, 10);
+                grant_mode = GRANT_RANDOM;
+                grant_delay_max = generator.range(0, 80);
+                feed_shortest = 1;
+                feed_longest = generator.range(3, 24);
+                feed_long_percent = generator.range(0, 6);
+                feed_invalid_percent = generator.range(0, 3);
+                link_gap_percent = generator.range(0, 20);
+                link_stay_percent = generator.range(30, 95);
+                for (int v = 0; v < MAX_VCS; v++)
+                    feed_mask[v] = generator.chance(60);
+                feed_mask[generator.range(0, board.num_vcs - 1)] = 1'b1;
+                feed_enable = 1'b1;
+                for (int step = 0; step < 16; step++) begin
+                    int vc;
+                    vc = generator.range(0, board.num_vcs - 1);
+                    grant_hold[vc] = !grant_hold[vc];
+                    wait_cycles(generator.range(50, 400));
+                    case (generator.range(0, 7))
+                        0: begin
+                            feed_shortest = 1;
+                            feed_longest = 1;
+                            wait_cycles(generator.range(50, 200));
+                            feed_longest = generator.range(3, 24);
+                        end
+                        1: config_any_vc(1'b0, generator.range(0, 3), generator.range(0, 7), 0, 1'b0);
+                        2: grant_delay_max = generator.range(0, 80);
+                        3: if (resets && step == 7) pulse_rx_reset(generator.range(5, 9) * RX_PERIOD);
+                        4: if (resets && step == 11) pulse_core_reset(generator.range(5, 9) * period);
+                        default: feed_longest = generator.range(3, 24);
+                    endcase
+                    if (!ready_seen)
+                        wait_ready(READY_WAIT);
+                end
+                for (int v = 0; v < MAX_VCS; v++)
+                    grant_hold[v] = 1'b0;
+                feed_enable = 1'b0;
+                wait_quiet(20000);
+            end
+            link_gap_percent = 0;
+            feed_long_percent = 0;
+            feed_invalid_percent = 0;
+        endtask
+
         // Packets of one to three words at the full link rate on a few VCs, with grants held, prompt
         // 1 to 3 cycles after the request, or random. The scoreboard's rules for a packet granted in
         // advance and for a packet buffered whole do the checking.
@@ -4685,10 +4912,12 @@ module iport_tb;
             "double_reset":      steps.run_double_reset();
             "allocator_latency": steps.run_allocator_latency();
             "advance_stress":    steps.run_advance_stress();
+            "peek_stress":       steps.run_peek_stress();
             "region_burst":      steps.run_region_burst();
             "two_waiting":       steps.run_two_waiting();
             "full_lookahead":    steps.run_full_lookahead();
             "late_route":        steps.run_late_route();
+            "peek_skipped":      steps.run_peek_skipped();
             "advance_single":    steps.run_hold_phases(1'b0);
             "buffered_gap":      steps.run_hold_phases(1'b1);
             default: begin
