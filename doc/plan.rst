@@ -212,9 +212,10 @@ In normal operation the port serves, in this order:
   while it has fewer than two,
 * VCs whose next packet may be granted now and has no entry read,
 * other VCs with a request waiting and fewer than two entries,
+* then the leaving VC and the next granted VC,
 * the peek, on a VC whose sixteen entries are full (Pipeline),
-* then the leaving VC, the next granted VC, VCs with requests waiting and
-  the rest, each group in turn from the VC after the last read.
+* then VCs with requests waiting and the rest, each group in turn from the
+  VC after the last read.
 
 The leaving VC and the next granted VC step back once the entry of their
 packet's tail is queued or returning, because the packet needs no more

@@ -217,7 +217,9 @@ module lookahead #(
     // a packet behind them cannot show its route or its length. The peek reads on from the VC's pointer
     // without keeping the entries, so that request control can fill its places, up to a header beyond
     // them or the last entry written. It starts on a VC whose queue is full and goes on until the VC's own
-    // reads catch up with it. It takes the port only when no read is urgent, and serves one VC at a time.
+    // reads catch up with it. It takes the port only when no read is urgent and neither the leaving VC nor
+    // the next granted VC wants one, because those reads keep the queues of granted packets deep. It serves
+    // one VC at a time.
     // A VC that it left with nothing more to read waits until it sends a request, gets a word or has room.
     reg                peek_active;
     reg  [7:0]         peek_pointer;
@@ -241,7 +243,8 @@ module lookahead #(
     wire peek_going = peek_active && (queue_full[peek_vc] || peek_ahead != 6'd0);
     wire peek_idle = peek_stop || (peek_ahead == unread_count[peek_vc]);
     wire peek_take = peek_going && !peek_idle
-                  && !first_urgent && !second_urgent && !third_urgent && !headless_valid && !urgent_valid;
+                  && !first_urgent && !second_urgent && !third_urgent && !headless_valid && !urgent_valid
+                  && !first_wants && !second_wants;
     wire read_taken = choice_valid && !peek_take;
     wire [NUM_VCS-1:0] peek_left = (peek_going && peek_begin) ? (NUM_VCS'(1) << peek_vc) : {NUM_VCS{1'b0}};
 
