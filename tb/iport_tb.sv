@@ -1232,7 +1232,10 @@ module iport_tb;
         task automatic wait_credits_settled(int limit);
             int deadline;
             deadline = cycle + limit;
-            while (cycle - last_credit_cycle < 40 || cycle - ready_rise_cycle < 40 || credits_owed() > 0) begin
+            // A word that left the crossbar earns its credit a few cycles later, which credits_owed() does not
+            // see while a receive reset has left the credits uncertain.
+            while (cycle - last_credit_cycle < 40 || cycle - ready_rise_cycle < 40 || cycle - last_xbar_cycle < 40
+                   || credits_owed() > 0) begin
                 @(core_tick);
                 if (cycle > deadline) begin
                     board.fail($sformatf("credits still owed (%0d) or arriving after %0d cycles", credits_owed(), limit));
