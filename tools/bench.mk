@@ -107,6 +107,54 @@ bench-stress:
     echo "bench-stress: $$failed of $$total seeds failed"; \
     test $$total -gt 0 && test $$failed -eq 0
 
+# LOOK-AHEAD PEEK
+# Random traffic that keeps the requests of one VC after another waiting
+# while its sixteen look-ahead entries are full, with headers that skip the
+# route queue behind them (peek_stress), at eight and six VCs, with and
+# without resets. A run is TEST/VCS/SEED, with /resets for +resets. All 160
+# runs go in make checks and the slice in make test. The slice holds the
+# runs in which a packet granted in advance started a cycle late while the
+# peek held the port ahead of the leaving VC, the run whose drain was
+# checked before the last word's credit came back, and the directed test of
+# skipped headers behind a full look-ahead.
+BENCH_PEEK_DIR   ?= $(BUILD)/bench_peek
+BENCH_PEEK_RUNS  ?= $(foreach vcs,8 6,$(foreach seed,$(shell seq 1 40),peek_stress/$(vcs)/$(seed) peek_stress/$(vcs)/$(seed)/resets))
+BENCH_PEEK_SLICE := peek_stress/8/10 peek_stress/8/39/resets peek_stress/6/8 peek_stress/6/14 \
+                    random/6/9 random/6/35 peek_skipped/8/1 peek_skipped/6/1
+
+.PHONY: bench-peek bench-peek-slice
+
+bench-peek-slice:
+	@$(MAKE) --no-print-directory bench-peek BENCH_PEEK_RUNS="$(BENCH_PEEK_SLICE)" \
+	    BENCH_PEEK_DIR=$(BUILD)/bench_peek_slice
+
+bench-peek:
+	@rm -rf $(BENCH_PEEK_DIR)/runs && mkdir -p $(BENCH_PEEK_DIR)/runs && \
+    python3 -c 'import json, sys; d = json.load(open("$(DESIGN_JSON)")); \
+        print("\n".join(d["files"] + sys.argv[1:] + d["bench"]["files"]))' \
+        $(BENCH_MODELS) > $(BENCH_PEEK_DIR)/files.f && \
+    printf '%s\n' $(BENCH_PEEK_RUNS) | xargs -P $(BENCH_THREADS) -I RUN sh -c \
+        'set -- $$(echo RUN | tr / " "); name=$$(echo RUN | tr / _); \
+         $(SIM) sim -f $(BENCH_PEEK_DIR)/files.f --top iport_tb --timescale 1ns/1ps --seed 1 -DBENCH_NUM_VCS=$$2 \
+             --threads 1 --build-threads 1 +test=$$1 +seed=$$3 $${4:++$$4} +period_ns=$(BENCH_PERIOD) \
+             > $(BENCH_PEEK_DIR)/runs/$$name.log 2>&1; \
+         echo $$? > $(BENCH_PEEK_DIR)/runs/$$name.status'; \
+    failed=0; total=0; \
+    for run in $(BENCH_PEEK_RUNS); do \
+        total=$$((total + 1)); name=$$(echo $$run | tr / _); log=$(BENCH_PEEK_DIR)/runs/$$name.log; \
+        if [ "$$(cat $(BENCH_PEEK_DIR)/runs/$$name.status 2>/dev/null)" = 0 ] \
+           && [ "$$(grep -v '^poppy:' $$log | tail -n 1)" = "BENCH PASS" ]; then \
+            echo "PASS $$run"; \
+        else \
+            failed=$$((failed + 1)); \
+            line=$$(grep -v 'warning:' $$log 2>/dev/null | grep -m 1 -iE '^MISMATCH|error|assert|BENCH FAIL'); \
+            [ -n "$$line" ] || line=$$(grep -v '^poppy:' $$log 2>/dev/null | tail -n 1); \
+            echo "FAIL $$run: $${line:-no log $$log}"; \
+        fi; \
+    done; \
+    echo "bench-peek: $$failed of $$total runs failed"; \
+    test $$total -gt 0 && test $$failed -eq 0
+
 # OVERFLOWED LONG PACKETS ON EVERY VC
 # The overflow run's case of a single-word and a ten-word packet that both
 # skip the full route queue, taken on every VC in turn (+all_vcs) instead of
