@@ -52,7 +52,7 @@ $(PLATFORM_STAMP): scripts/derive_stack.tcl
 	    || { tail -n 30 $(BUILD)/platform.log; exit 1; }
 
 # CI: bench, flow through placement, equivalence, early sign-off, floorplan check
-TEST_STEPS := check-grade-design bench bench-assert bench-assert-test bench-stress-slice bench-overflow-all-vcs bench-six-vcs place equivalence early early-grade check-floorplan check-floorplan-test
+TEST_STEPS := check-grade-design bench bench-assert bench-assert-test bench-stress-slice bench-peek-slice bench-overflow-all-vcs bench-six-vcs place equivalence early early-grade check-floorplan check-floorplan-test
 
 test:
 	@mkdir -p $(BUILD); passed=0; failed=0; \

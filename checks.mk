@@ -29,7 +29,7 @@ CHECK_TARGETS := check-scan-shift check-unknown-outputs check-slvt-share check-g
 # look-ahead took routes from the sideband write buffer.
 checks checks-test:
 	@failed=0; \
-	targets="$(addsuffix $(if $(filter checks-test,$@),-test),$(CHECK_TARGETS)) $(if $(filter checks,$@),bench-stress bench-overflow-all-vcs)"; \
+	targets="$(addsuffix $(if $(filter checks-test,$@),-test),$(CHECK_TARGETS)) $(if $(filter checks,$@),bench-stress bench-peek bench-overflow-all-vcs)"; \
 	for target in $$targets; do \
 	    echo "== $$target"; \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed=$$((failed + 1)); \
