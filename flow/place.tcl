@@ -4,7 +4,7 @@ set block [ord::get_db_block]
 
 # GLOBAL PLACEMENT
 # Incremental, so that the chains and the scan enable tree settle in.
-global_placement -timing_driven -routability_driven -density $placement_density -incremental
+global_placement -timing_driven -routability_driven -density $placement_density -keep_resize_below_overflow $placement_keeps_buffers -incremental
 
 # ELECTRICAL REPAIR
 estimate_parasitics -placement

@@ -10,13 +10,14 @@ file mkdir $reports
 # Any overflow left in the congestion table stops the stage before detailed
 # routing, and the congestion report shows where it lies. The adjustments
 # hold tracks back for detailed routing. A route that overfills only a few
-# gcell edges against those reserves is tried once more with each reserve
-# lowered by 0.05, so that single tracks over in one or two gcells do not
-# stop a layout whose map is otherwise clear.
+# gcell edges against those reserves is tried again with each reserve
+# lowered by 0.05, and once more by 0.10, so that single tracks over in one
+# or two gcells do not stop a layout whose map is otherwise clear. The
+# detailed router's own check then judges those gcells.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set overflow 0
 set retry_overflow_limit 10    ;# tracks
-foreach relief {0.0 0.05} {
+foreach relief {0.0 0.05 0.10} {
     set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer [expr {max(0.0, $routing_layer_adjustment - $relief)}]
     set_global_routing_layer_adjustment M2 [expr {max(0.0, $m2_layer_adjustment - $relief)}]
     set_global_routing_layer_adjustment M3 [expr {max(0.0, $m3_layer_adjustment - $relief)}]

@@ -3,7 +3,7 @@ source [file join [file dirname [file normalize [info script]]] setup.tcl]
 set block [ord::get_db_block]
 
 # FIRST GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven -density $placement_density
+global_placement -timing_driven -routability_driven -density $placement_density -keep_resize_below_overflow $placement_keeps_buffers
 
 # PORT REGISTERS AT THEIR PINS
 # The east budgets leave about a third of the period inside the block, and

@@ -76,12 +76,13 @@ set scan_flop_map {
     DFFHQNx2 SDFHx2
     DFFHQNx3 SDFHx3
 }
-set scan_enable_buffer BUFx4f_ASAP7_75t_L
-set scan_enable_fanout 24
+set scan_enable_buffer BUFx6f_ASAP7_75t_L
+set scan_enable_fanout 48             ;# the enable is a constant in every mode that is timed, so only slew and load limit a net
 set scan_band_height 10.0           ;# serpentine band inside each chain's strip
 
 # PLACEMENT
 set placement_density 0.62
+set placement_keeps_buffers 0        ;# timing-driven placement buffers no net itself; repair after it buffers only what breaks a limit
 set setup_slack_margin 0.0
 
 # PORT BUFFERS
