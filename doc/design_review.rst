@@ -843,13 +843,12 @@ reviewer found six faults.
        them waiting) is requested only when it reaches the head of its VC,
        which leaves a gap of six cycles in a standing one-VC backlog.
      - serious
-     - Not mended. Its route or length is then only in the sideband, behind
-       entries of older packets in the look-ahead, and a mend needs per
-       packet storage of lengths or a second read pointer on the look-ahead's
-       critical read address. The plan states the bound, and the README
-       lists it as open.
-     - ``+test=full_lookahead`` fails (B not requested while A, alone
-       waiting, holds the look-ahead); ``make bench-open``.
+     - Its route or length is then only in the sideband, behind entries of
+       older packets in the look-ahead. The look-ahead's peek reads on past
+       a VC's full sixteen entries and fills the places (plan, Pipeline;
+       review below).
+     - ``+test=full_lookahead``, in ``allocator_latency``: B is requested
+       one cycle after A's request, with length 2.
    * - The read-choice text let the leaving VC step back only when its tail
        entry was queued, while the table took a returning one too.
      - minor
@@ -869,3 +868,45 @@ reviewer found six faults.
      - minor
      - Only a core reset clears it, which the plan now says.
      - Random run with resets, 201 stress seeds.
+
+
+Review of the look-ahead's peek
+-------------------------------
+
+The peek went to a review with the requirements, the interface
+specification, the plan and the RTL change, before the layouts. The review
+built two tests (``peek_stress``, random traffic that keeps one VC after
+another full while its requests wait, with and without resets, and
+``peek_skipped``, skipped headers behind a full look-ahead) and ran them
+with the existing random test at eight and six VCs. A route result in the
+cycle of the peek's entry for the same packet, a peek held for lookup room,
+the VC's own reads resuming behind the peek, the peek falling behind them,
+a request by the fast path on the peek's VC, reads from the write buffer,
+resets during a peek and the scan position taken at its start were each
+reached and passed. The review found two faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix, or why none
+     - Test or run
+   * - The peek gave way only to urgent reads, so while it ran the leaving
+       VC read nothing ahead. Its queue fell to the one entry a cycle that
+       its words use, and the next packet granted in advance started a
+       cycle late, against Grants.
+     - serious
+     - The peek also waits while the leaving VC or the next granted VC
+       wants a read. The plan's read order puts it after them.
+     - ``make bench-peek-slice``: ``peek_stress`` seed 10 at eight VCs,
+       seeds 8 and 14 at six, ``random`` seeds 9 and 35 at six.
+   * - At the end of a run after a receive reset, the drain check read the
+       upstream's credits two cycles after the last word left, before its
+       credit came back.
+     - minor (testbench)
+     - The wait before the check also lets 40 cycles pass after the last
+       crossbar word.
+     - ``peek_stress`` seed 39 with resets, in ``make bench-peek-slice``.
+
