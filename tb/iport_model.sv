@@ -190,6 +190,7 @@ package iport_model;
         bit          listed;                    // routed by the list in route_list, with no decision
         logic [31:0] route_list;
         route_view   view;                  // values when the header arrived
+        bit          skip_sure;                 // skipped the route queue for certain, as its test showed
         int          epoch;
         int          send_cycle;
         int          words_sent;
@@ -221,6 +222,7 @@ package iport_model;
             listed = 1'b0;
             route_list = '0;
             view = null;
+            skip_sure = 1'b0;
             epoch = 0;
             send_cycle = 0;
             words_sent = 0;
@@ -607,7 +609,7 @@ package iport_model;
         int           xbar_words;
         int           requests_seen;
         int           reset_fall_cycle;
-        int           queue_settled_cycle;        // every header sent before it that found room in the route queue was decided by then
+        int           queue_settled_cycles [$];   // every header sent before one that found room in the route queue was decided by then
         int           buffered_margin;            // cycles from the link pins after which a word counts as buffered
         int           ended_vc [2];               // VCs of the last two packets whose tails left, the latest first
         int           ended_words [2];
@@ -650,7 +652,6 @@ package iport_model;
             xbar_words = 0;
             requests_seen = 0;
             reset_fall_cycle = -100;
-            queue_settled_cycle = -1;
             buffered_margin = BUFFERED_MARGIN;
             for (int index = 0; index < 2; index++) begin
                 ended_vc[index] = -1;
@@ -1116,7 +1117,8 @@ package iport_model;
         // later write that arrived before the request, since such a decision may see either. A
         // header that may have skipped the route queue can also have kept its offsets from a
         // SELF that was written while it waited. Once the route queue has settled, a write can
-        // only reach the headers sent before that which skipped the queue.
+        // only reach the headers sent before that which skipped the queue. A header that surely
+        // skipped it keeps its offsets through every write of SELF.
         function void candidate_views(packet_record packet, int last_cycle, ref route_view views [$]);
             route_view current_view;
             int first;
@@ -1158,9 +1160,12 @@ package iport_model;
                 end else begin
                     relevant = 1'b0;
                 end
-                settled = packet.send_cycle < queue_settled_cycle && state.change_cycle[index] >= queue_settled_cycle;
+                settled = 1'b0;
+                foreach (queue_settled_cycles[which])
+                    if (packet.send_cycle < queue_settled_cycles[which] && state.change_cycle[index] >= queue_settled_cycles[which])
+                        settled = 1'b1;
                 if (relevant) begin
-                    if (!settled)
+                    if (!settled && !(packet.skip_sure && next_view.self_coord != packet.view.self_coord))
                         views.push_back(next_view);
                     current_view = next_view;
                 end
@@ -1168,7 +1173,7 @@ package iport_model;
                 // SELF changed while the header waited: it may have skipped the queue
                 if (next_view.self_coord != packet.view.self_coord || settled && relevant) begin
                     if (skip_possible < 0)
-                        skip_possible = may_have_skipped(packet);
+                        skip_possible = packet.skip_sure || may_have_skipped(packet);
                     if (skip_possible == 1)
                         views.push_back(skipped_view(packet, next_view, index));
                 end

@@ -4339,30 +4339,13 @@ module iport_tb;
             return (best > 0) ? best : 0;
         endfunction
 
-        task automatic run_skipped_self();
-            string name;
-            int mismatches;
-            int count;
-            int waiting;
-            int write_cycle;
-            int first_send;
-            int last_send;
-            int minimal;
-            int derouted;
-            int terminal;
-            int later_checked;
-            logic [11:0] old_self;
-            logic [11:0] new_self;
-            packet_record burst [$];
-            packet_record later [$];
-            packet_record request;
-            name = "SELF written while skipped headers wait";
-            mismatches = board.errors;
+        // Registers, tables and levels that deroute a skipped header to offsets 5 to 8 only by the
+        // entries of the new SELF.
+        task automatic skipped_self_setup(output logic [11:0] old_self, output logic [11:0] new_self);
             grant_mode = GRANT_PROMPT;
             grant_latency = 3;
             wait_quiet(8000);
 
-            // registers, tables and levels
             old_self = 12'(generator.next());
             old_self[3:0] = generator.chance(50) ? 4'd4 : 4'd12;
             new_self[3:0] = old_self[3:0] + 4'(SELF_MOVE0);
@@ -4390,9 +4373,13 @@ module iport_tb;
             set_register(2, 32'd1);
             wait_quiet(5000);
             wait_credits_settled(2000);
-            $display("NOTE: %s started in cycle %0d, SELF %h", name, cycle, old_self);
+        endtask
 
-            // burst under held grants, R - 4 packets a VC, leaving three credits each
+        // Burst under held grants, R - 4 packets a VC, which leaves three credits each. Every queued
+        // header is decided within the progress bound, so after it a write can only reach headers
+        // that skipped the queue.
+        task automatic skipped_self_burst(string name, logic [11:0] old_self, output packet_record burst [$]);
+            int count;
             grant_mode = GRANT_HOLD;
             script_stalls = 0;
             count = board.region - 4;
@@ -4407,13 +4394,34 @@ module iport_tb;
             script_only = 1'b0;
             if (script_stalls != 0)
                 board.fail($sformatf("%s: %0d link cycles of the burst held for credits", name, script_stalls));
+            wait_cycles(progress_bound() + PROGRESS_ARRIVAL);
+            board.queue_settled_cycles.push_back(cycle);
+        endtask
+
+        task automatic run_skipped_self();
+            string name;
+            int mismatches;
+            int waiting;
+            int write_cycle;
+            int first_send;
+            int last_send;
+            int minimal;
+            int derouted;
+            int terminal;
+            int later_checked;
+            logic [11:0] old_self;
+            logic [11:0] new_self;
+            packet_record burst [$];
+            packet_record later [$];
+            packet_record request;
+            name = "SELF written while skipped headers wait";
+            mismatches = board.errors;
+            skipped_self_setup(old_self, new_self);
+            $display("NOTE: %s started in cycle %0d, SELF %h", name, cycle, old_self);
+
+            skipped_self_burst(name, old_self, burst);
             first_send = burst[0].send_cycle;
             last_send = burst[$].send_cycle;
-
-            // Every queued header is decided within the progress bound, so after it the write can
-            // only reach headers that skipped the queue.
-            wait_cycles(progress_bound() + PROGRESS_ARRIVAL);
-            board.queue_settled_cycle = cycle;
 
             // write of SELF through the port
             request = config_packet(0, 1'b1, 3, 0, {20'(generator.next()), new_self},
@@ -4484,6 +4492,90 @@ module iport_tb;
             $display("NOTE: %s: at least %0d skipped headers waiting at the write, %0d burst packets checked (%0d minimal as decided before it, %0d derouted from the entries of the new SELF, %0d terminal), %0d later packets and the reply checked, %0d mismatches",
                      name, waiting, minimal + derouted + terminal, minimal, derouted, terminal, later_checked,
                      board.errors - mismatches);
+        endtask
+
+        // SELF WRITTEN BEHIND A SKIPPED HEADER
+        // The burst leaves skipped headers without a route under held grants, and once the queue
+        // has settled one more header on each VC finds it empty. A VC that still has such a header
+        // must skip the new one as well, and decide it with SELF at its arrival, although the write
+        // of SELF behind it on the link comes first. Which VCs skip is not seen at the ports, so it
+        // is read from the routes afterwards: a burst header that left derouted to offsets 5 to 8
+        // was decided with the entries of the new SELF, after the write, so it had no route when
+        // the last header of its VC arrived.
+        task automatic run_self_behind_skipped();
+            string name;
+            int mismatches;
+            int write_cycle;
+            int confirmed;
+            logic [11:0] old_self;
+            logic [11:0] new_self;
+            packet_record burst [$];
+            packet_record behind [$];
+            packet_record request;
+            name = "directed test SELF written behind a skipped header";
+            mismatches = board.errors;
+            skipped_self_setup(old_self, new_self);
+            $display("NOTE: %s started in cycle %0d, SELF %h", name, cycle, old_self);
+            skipped_self_burst(name, old_self, burst);
+
+            // one header a VC into the settled queue, then the write of SELF
+            script_stalls = 0;
+            for (int v = 0; v < board.num_vcs; v++) begin
+                behind.push_back(data_packet(v, skipped_self_header(old_self, 1'b0), 1));
+                queue_packet(behind[$]);
+                link_script.push_back(v);
+            end
+            script_only = 1'b1;
+            wait_script_done(1000);
+            script_only = 1'b0;
+            if (script_stalls != 0)
+                board.fail($sformatf("%s: %0d link cycles of the headers behind the burst held for credits", name,
+                                     script_stalls));
+            request = config_packet(0, 1'b1, 3, 0, {20'(generator.next()), new_self},
+                                    make_header(int'(old_self[3:0]), int'(old_self[7:4]), int'(old_self[11:8]),
+                                                generator.range(0, 18), 0, SKIPPED_SELF_PARTITION, 0, 0),
+                                    '0, generator.range(0, 3));
+            queue_packet(request);
+            while (request.words_sent == 0)
+                @(core_tick);
+            write_cycle = cycle;
+            $display("NOTE: %s: headers behind the burst sent in cycles %0d to %0d, %0d cycles after the burst, SELF %h to %h in cycle %0d",
+                     name, behind[0].send_cycle, behind[$].send_cycle, behind[0].send_cycle - burst[$].send_cycle,
+                     old_self, new_self, write_cycle);
+            wait_cycles(40);
+            grant_mode = GRANT_PROMPT;
+            wait_quiet(8000);
+
+            // headers that skipped with room against SELF at their arrival
+            confirmed = 0;
+            foreach (behind[index]) begin
+                packet_record packet;
+                logic [31:0] header;
+                int skipped;
+                int ahead;
+                packet = behind[index];
+                header = packet.route_header;
+                skipped = -1;
+                foreach (burst[older])
+                    if (burst[older].vc == packet.vc && burst[older].port >= network_port(0, 5)
+                        && burst[older].port <= network_port(0, 8))
+                        skipped = older;
+                if (skipped >= 0) begin
+                    confirmed++;
+                    packet.skip_sure = 1'b1;
+                    ahead = minimal_offset(header, old_self, 0);
+                    if (packet.port < network_port(0, 5) || packet.port > network_port(0, 8))
+                        board.fail($sformatf("%s: packet %0d (VC %0d, header %h) found room in the route queue behind skipped packet %0d, which had no route, and left on port %0d, not on offsets 5 to 8 from its offset %0d from SELF %h at its arrival and the entries of SELF %h (its minimal port from SELF %h is %0d)",
+                                             name, packet.id, packet.vc, header, burst[skipped].id, packet.port, ahead,
+                                             old_self, new_self, new_self,
+                                             network_port(0, minimal_offset(header, new_self, 0))));
+                end
+            end
+            if (confirmed == 0)
+                board.fail($sformatf("%s: order not reached, no burst header left derouted after the write, so no header surely skipped the route queue with room in it",
+                                     name));
+            $display("NOTE: %s: %0d of %0d headers sent into the empty route queue skipped it behind an unrouted header of their VC and were checked, %0d mismatches",
+                     name, confirmed, behind.size(), board.errors - mismatches);
         endtask
 
         // Assert the receive reset between clock edges, for more than four cycles of both clocks.
@@ -4894,6 +4986,7 @@ module iport_tb;
                 steps.run_config();
                 steps.run_invalid();
                 steps.run_skipped_self();
+                steps.run_self_behind_skipped();
             end
             "resets": begin
                 steps.run_rx_reset();
@@ -4921,6 +5014,7 @@ module iport_tb;
             "full_lookahead":    steps.run_full_lookahead();
             "late_route":        steps.run_late_route();
             "peek_skipped":      steps.run_peek_skipped();
+            "self_behind_skipped": steps.run_self_behind_skipped();
             "advance_single":    steps.run_hold_phases(1'b0);
             "buffered_gap":      steps.run_hold_phases(1'b1);
             default: begin
