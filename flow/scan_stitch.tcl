@@ -107,25 +107,45 @@ figure scan_output_cells_removed $removed_cells
 
 # SCAN ENABLE TREE
 # Every scan enable, the clock gates' test enables included, hangs on a tree
-# of buffers. Loads are taken in chain order, so each buffer serves flops
-# that lie together, and the buffers of one level are grouped the same way.
+# of buffers. The flops' enables are taken in chain order, so each buffer
+# serves flops that lie together. The clock gates lie all over the core, so
+# their enables are taken in rows of the core and in fewer to a buffer, and
+# so are the buffers of each level above. The enable is a constant under
+# case analysis, which the repairs leave alone, so the fanouts alone hold
+# the slews to the limit.
 set enable_net [port_net scan_en]
-set loads {}
+set flop_loads {}
 foreach chain $chains {
     foreach inst [lindex $chain 1] {
-        lappend loads [$inst findITerm SE]
+        lappend flop_loads [$inst findITerm SE]
     }
 }
-foreach iterm [$enable_net getITerms] {
-    lappend loads $iterm
+
+proc by_rows {iterms row_height} {
+    set keyed {}
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        set row [expr {$y / $row_height}]
+        lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $iterm]
+    }
+    return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
 }
+
+set band_height [expr {round($scan_enable_band / [ord::dbu_to_microns 1])}]
+set gate_loads [by_rows [$enable_net getITerms] $band_height]
 set buffer_master [[ord::get_db] findMaster $scan_enable_buffer]
 set level 0
 set buffer_count 0
-while {[llength $loads] > $scan_enable_fanout} {
+set groups {}
+for {set first 0} {$first < [llength $flop_loads]} {incr first $scan_enable_fanout} {
+    lappend groups [lrange $flop_loads $first [expr {$first + $scan_enable_fanout - 1}]]
+}
+for {set first 0} {$first < [llength $gate_loads]} {incr first $scan_enable_upper_fanout} {
+    lappend groups [lrange $gate_loads $first [expr {$first + $scan_enable_upper_fanout - 1}]]
+}
+while {[llength $groups] > 1 || [llength [lindex $groups 0]] > $scan_enable_upper_fanout} {
     set drivers {}
-    for {set first 0} {$first < [llength $loads]} {incr first $scan_enable_fanout} {
-        set group [lrange $loads $first [expr {$first + $scan_enable_fanout - 1}]]
+    foreach group $groups {
         set name "scan_enable_${level}_[llength $drivers]"
         set net [odb::dbNet_create $block $name]
         set buffer [odb::dbInst_create $block $buffer_master "${name}_buffer"]
@@ -144,10 +164,14 @@ while {[llength $loads] > $scan_enable_fanout} {
         lappend drivers [$buffer findITerm A]
         incr buffer_count
     }
-    set loads $drivers
+    set drivers [by_rows $drivers $band_height]
+    set groups {}
+    for {set first 0} {$first < [llength $drivers]} {incr first $scan_enable_upper_fanout} {
+        lappend groups [lrange $drivers $first [expr {$first + $scan_enable_upper_fanout - 1}]]
+    }
     incr level
 }
-foreach iterm $loads {
+foreach iterm [lindex $groups 0] {
     $iterm connect $enable_net
 }
 figure scan_enable_buffers "$buffer_count in $level levels"

@@ -77,7 +77,9 @@ set scan_flop_map {
     DFFHQNx3 SDFHx3
 }
 set scan_enable_buffer BUFx6f_ASAP7_75t_L
-set scan_enable_fanout 48             ;# the enable is a constant in every mode that is timed, so only slew and load limit a net
+set scan_enable_fanout 48             ;# flops in chain order; the enable is a constant in every timed mode, so only slew limits a net
+set scan_enable_upper_fanout 16       ;# clock gates and buffers, taken in rows: 48 such loads a net broke the 320 ps slew limit
+set scan_enable_band 20.0             ;# um, height of the rows in which those loads are taken
 set scan_band_height 10.0           ;# serpentine band inside each chain's strip
 
 # PLACEMENT
