@@ -258,7 +258,7 @@ foreach clock {clk rx_clk} {
 # Setup is repaired at the slow corner and hold at the fast one, with both
 # corners timed throughout.
 keep_scan_enable_tree
-repair_design
+repair_electrical
 repair_timing -setup -setup_margin $setup_slack_margin
 set before_hold [llength [$block getInsts]]
 repair_hold $hold_slack_margin

@@ -34,7 +34,7 @@ if {[tcl::mathop::+ {*}[dict values $left]] == 0} {
     keep_scan_enable_tree
     global_route -start_incremental
     if {[dict get $left slew_pins] || [dict get $left capacitance_pins]} {
-        repair_design
+        repair_electrical
     }
     if {[dict get $left setup_endpoints]} {
         repair_timing -setup -setup_margin 0

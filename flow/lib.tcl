@@ -1015,9 +1015,24 @@ proc timing_faults {{hold_margin 0}} {
         set paths [find_timing_paths -path_delay $delay -slack_max $margin -group_path_count 100000 -endpoint_path_count 1]
         dict set faults ${name}_endpoints [llength $paths]
     }
+    set ports [get_ports test_mode]
+    unset_case_analysis $ports
     dict set faults slew_pins [sta::max_slew_violation_count]
     dict set faults capacitance_pins [sta::max_capacitance_violation_count]
+    set_case_analysis 0 $ports
     return $faults
+}
+
+# ELECTRICAL REPAIR
+# The nets behind test_mode are constant in both modes, so a repair under
+# the constraints passes them over, but sign-off holds their slews to the
+# limit all the same (an inverter of test_mode drove five pins at 482 ps).
+# The repair therefore runs with that case lifted.
+proc repair_electrical {} {
+    set ports [get_ports test_mode]
+    unset_case_analysis $ports
+    repair_design
+    set_case_analysis 0 $ports
 }
 
 proc report_stage_figures {} {

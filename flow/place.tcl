@@ -7,8 +7,10 @@ set block [ord::get_db_block]
 global_placement -timing_driven -routability_driven -density $placement_density -keep_resize_below_overflow $placement_keeps_buffers -incremental
 
 # ELECTRICAL REPAIR
+# The scan enable tree was sized at stitching and is left as it stands.
 estimate_parasitics -placement
-repair_design
+keep_scan_enable_tree
+repair_electrical
 detailed_placement
 
 # TIMING REPAIR AT SS

@@ -44,7 +44,7 @@ estimate_parasitics -global_routing
 report_stage_figures
 set before_repair [llength [$block getInsts]]
 global_route -start_incremental
-repair_design
+repair_electrical
 repair_timing -setup -setup_margin $setup_slack_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $reports congestion_repair.rpt]
