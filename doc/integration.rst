@@ -315,8 +315,8 @@ reset            domain           ports from the first core edge after it is ass
                                   output 0, with grants ignored
 ================ ================ =================================================================
 
-After either reset, ``credit_ready`` stays 0 for at least 256 core cycles
-(284 ns at 900 MHz, 256 ns at 1.0 GHz) from its fall. After a core reset, the allocator must drop the
+After either reset, ``credit_ready`` stays 0 for at least 284 core cycles
+(316 ns at 900 MHz, 284 ns at 1.0 GHz) from its fall. After a core reset, the allocator must drop the
 port's requests and grants and close any packet that the port left open at
 the crossbar while ``alloc_in_reset`` is 1, and the first request comes no
 earlier than the second cycle after it falls.
