@@ -3499,6 +3499,294 @@ module iport_tb;
             late_route_case(board.num_vcs - 1, 0);
         endtask
 
+        // PACKETS GRANTED BEHIND A ONE-WORD PACKET OF ANOTHER VC
+        // In both tests a packet X of 14 words leaves first, while its VC reads the entries of X2
+        // (17 words, requested) behind it. The leaving VC's reads then take the sideband port in
+        // every cycle in which no read is urgent, so the look-ahead reads the entries of the
+        // packets granted after X only as their words fall due. The words that matter reach the
+        // buffer while X leaves, and the grants are placed by X's tail on the crossbar. A VC
+        // queued for a manual grant after cycle c has its grant on the pins in cycle c + 2. A
+        // word counts as buffered NEAR_MARGIN cycles after the link pins, as in the hold phases.
+        localparam int NEAR_MARGIN = 16;
+        localparam int DEEP_WORDS = 14;
+        localparam int DEEP_BEHIND = 17;          // X and X2 take the 31 credits of a VC at eight VCs
+        localparam int LATE_LEAD = 9;             // cycles from the last link words to X's grant
+        localparam int PINS_TO_BUFFER = 10;       // link pins to the buffer at either grade (interface specification, Link ingress)
+
+        // Cycle in which a word of the packet was on the link pins, read while the word is
+        // still buffered. NEVER if it has not reached the pins.
+        function automatic int arrival_of(packet_record packet, int word);
+            foreach (board.expected[packet.vc][index])
+                if (board.expected[packet.vc][index].packet == packet) begin
+                    if (word == 0)
+                        return board.expected[packet.vc][index].arrival_cycle;
+                    word--;
+                end
+            return NEVER;
+        endfunction
+
+        task automatic wait_until(int when, string name);
+            if (cycle > when) begin
+                board.fail($sformatf("%s: order not reached, cycle %0d had passed", name, when));
+                stop_run();
+            end
+            while (cycle < when)
+                @(core_tick);
+        endtask
+
+        // X and X2 on one VC, two packets on each of two other VCs, and the first words of the
+        // packets that come late. Every request must then wait, and the late words follow.
+        task automatic send_behind_deep(string name, packet_record deep, packet_record deep_next, packet_record packets [$],
+                                        int early_words [$], int waiting [MAX_VCS]);
+            queue_packet(deep);
+            queue_packet(deep_next);
+            foreach (packets[index])
+                queue_packet(packets[index]);
+            for (int word = 0; word < DEEP_WORDS + DEEP_BEHIND; word++)
+                link_script.push_back(deep.vc);
+            foreach (early_words[index])
+                link_script.push_back(early_words[index]);
+            wait_script_done(1000, 1'b0);
+            wait_cycles(60);
+            for (int v = 0; v < MAX_VCS; v++)
+                if (board.waiting(v) != waiting[v]) begin
+                    board.fail($sformatf("%s: order not reached, %0d requests wait on VC %0d, not %0d", name, board.waiting(v), v,
+                                         waiting[v]));
+                    stop_run();
+                end
+        endtask
+
+        // P (four words) on one VC is requested before its tail arrives. X and P are granted,
+        // and P's last two words reach the buffer while X leaves, followed by S (one word) on
+        // P's VC and Q2 (two words) behind Q (one word) on a third VC. Q is granted in the cycle
+        // before X's tail and S in P's first cycle. Q2 then waits with no entry read while P's
+        // tail entry returns, and Q's VC reads on for Q2 once that entry is queued. S is
+        // granted in advance of Q's tail, so it must start in the cycle after it.
+        task automatic advance_behind_single_case(int vc, int other_vc, int deep_vc);
+            string name;
+            string missed;
+            packet_record deep;
+            packet_record deep_next;
+            packet_record leading;
+            packet_record single;
+            packet_record single_next;
+            packet_record behind;
+            int waiting [MAX_VCS];
+            int start;
+            int third_arrival;
+            int tail_arrival;
+            int behind_arrival;
+            name = $sformatf("directed test packet granted in advance behind a one-word packet on VCs %0d, %0d and %0d",
+                             vc, other_vc, deep_vc);
+            grant_mode = GRANT_PROMPT;
+            wait_quiet(8000);
+            wait_credits_settled(2000);
+            $display("NOTE: %s started in cycle %0d", name, cycle);
+            board.buffered_margin = NEAR_MARGIN;
+            grant_mode = GRANT_MANUAL;
+            script_stalls = 0;
+            script_only = 1'b1;
+
+            // X, X2, Q, and P's first two words
+            deep = data_packet(deep_vc, fixed_header(45), DEEP_WORDS);
+            deep_next = data_packet(deep_vc, fixed_header(46), DEEP_BEHIND);
+            single = data_packet(other_vc, fixed_header(47), 1);
+            single_next = data_packet(other_vc, fixed_header(48), 2);
+            leading = data_packet(vc, fixed_header(49), 4);
+            behind = data_packet(vc, fixed_header(50), 1);
+            for (int v = 0; v < MAX_VCS; v++)
+                waiting[v] = 0;
+            waiting[deep_vc] = 2;
+            waiting[other_vc] = 1;
+            waiting[vc] = 1;
+            send_behind_deep(name, deep, deep_next, '{single, single_next, leading, behind}, '{other_vc, vc, vc}, waiting);
+            if (board.oldest_waiting(vc).length != 0) begin
+                board.fail($sformatf("%s: order not reached, P requested with length %0d, not 0", name, board.oldest_waiting(vc).length));
+                stop_run();
+            end
+
+            // P's last words, S and Q2, then X and P granted
+            repeat (3)
+                link_script.push_back(vc);
+            repeat (2)
+                link_script.push_back(other_vc);
+            wait_cycles(LATE_LEAD);
+            manual_grants.push_back(deep_vc);
+            manual_grants.push_back(vc);
+            wait_words_out(deep, 1, name);
+            start = deep.first_cycle + DEEP_WORDS;
+
+            // Q in the cycle before X's tail, S in P's first cycle
+            wait_until(start - 4, name);
+            manual_grants.push_back(other_vc);
+            wait_until(start - 2, name);
+            manual_grants.push_back(vc);
+            wait_until(start - 1, name);
+            third_arrival = arrival_of(leading, 2);
+            tail_arrival = arrival_of(leading, 3);
+            behind_arrival = arrival_of(behind, 0);
+            wait_words_out(behind, 1, name);
+            script_only = 1'b0;
+
+            // Q2 and X2 released
+            manual_grants.push_back(other_vc);
+            manual_grants.push_back(deep_vc);
+            wait_words_out(deep_next, DEEP_BEHIND, name);
+            board.buffered_margin = BUFFERED_MARGIN;
+            grant_mode = GRANT_PROMPT;
+            wait_quiet(8000);
+
+            missed = "";
+            if (script_stalls != 0)
+                missed = $sformatf("%0d scripted link cycles held for credits", script_stalls);
+            else if (deep.tail_cycle != start - 1)
+                missed = $sformatf("X left from cycle %0d to %0d, not one word a cycle", deep.first_cycle, deep.tail_cycle);
+            else if (leading.grant_cycle > deep.tail_cycle - 2)
+                missed = $sformatf("P granted in cycle %0d, not two cycles before X's tail in cycle %0d", leading.grant_cycle,
+                                   deep.tail_cycle);
+            else if (third_arrival < deep.first_cycle - PINS_TO_BUFFER)
+                missed = $sformatf("P's third word on the link pins in cycle %0d, buffered before X started in cycle %0d",
+                                   third_arrival, deep.first_cycle);
+            else if (tail_arrival + NEAR_MARGIN > start)
+                missed = $sformatf("P's tail on the link pins in cycle %0d, not buffered by cycle %0d", tail_arrival, start);
+            else if (single.grant_cycle != deep.tail_cycle - 1)
+                missed = $sformatf("Q granted in cycle %0d, not in the cycle before X's tail in cycle %0d", single.grant_cycle,
+                                   deep.tail_cycle);
+            else if (single_next.request_cycle > start)
+                missed = $sformatf("Q2 requested in cycle %0d, after P's first cycle %0d", single_next.request_cycle, start);
+            else if (behind.grant_cycle != leading.first_cycle)
+                missed = $sformatf("S granted in cycle %0d, not in P's first cycle %0d", behind.grant_cycle, leading.first_cycle);
+            else if (behind_arrival + NEAR_MARGIN > single.tail_cycle)
+                missed = $sformatf("S on the link pins in cycle %0d, not buffered by Q's tail in cycle %0d", behind_arrival,
+                                   single.tail_cycle);
+            if (missed != "")
+                board.fail($sformatf("%s: order not reached, %s", name, missed));
+            else if (behind.first_cycle != single.tail_cycle + 1)
+                board.fail($sformatf("%s: S, granted in advance in cycle %0d, started %0d cycles after Q's tail in cycle %0d, not 1",
+                                     name, behind.grant_cycle, behind.first_cycle - single.tail_cycle, single.tail_cycle));
+            else
+                $display("NOTE: %s: P left from cycle %0d to %0d, Q in %0d, and S, granted in cycle %0d, in %0d", name,
+                         leading.first_cycle, leading.tail_cycle, single.first_cycle, behind.grant_cycle, behind.first_cycle);
+        endtask
+
+        task automatic run_advance_behind_single();
+            advance_behind_single_case(2, 4, board.num_vcs - 1);
+            advance_behind_single_case(board.num_vcs - 1, 0, 3);
+        endtask
+
+        // U (one word) and V (two words) on one VC, T (one word) and T2 (two words) on another.
+        // V is requested before its tail arrives. X and U are granted, and V's tail and T2 reach
+        // the buffer while X leaves. T is granted in the cycle before X's tail and V in the cycle
+        // before T's tail, too late to count as granted in advance. T2 then waits with no entry
+        // read, and T's VC keeps its reads for T2 while T's tail leaves. V is buffered whole,
+        // so its two words must leave in consecutive cycles.
+        task automatic late_grant_gap_case(int vc, int other_vc, int deep_vc);
+            string name;
+            string missed;
+            packet_record deep;
+            packet_record deep_next;
+            packet_record single;
+            packet_record late;
+            packet_record ahead;
+            packet_record ahead_next;
+            int waiting [MAX_VCS];
+            int start;
+            int tail_arrival;
+            name = $sformatf("directed test buffered packet granted a cycle before the tail ahead on VCs %0d, %0d and %0d",
+                             vc, other_vc, deep_vc);
+            grant_mode = GRANT_PROMPT;
+            wait_quiet(8000);
+            wait_credits_settled(2000);
+            $display("NOTE: %s started in cycle %0d", name, cycle);
+            board.buffered_margin = NEAR_MARGIN;
+            grant_mode = GRANT_MANUAL;
+            script_stalls = 0;
+            script_only = 1'b1;
+
+            // X, X2, T, U and V's header
+            deep = data_packet(deep_vc, fixed_header(45), DEEP_WORDS);
+            deep_next = data_packet(deep_vc, fixed_header(46), DEEP_BEHIND);
+            ahead = data_packet(other_vc, fixed_header(47), 1);
+            ahead_next = data_packet(other_vc, fixed_header(48), 2);
+            single = data_packet(vc, fixed_header(49), 1);
+            late = data_packet(vc, fixed_header(50), 2);
+            for (int v = 0; v < MAX_VCS; v++)
+                waiting[v] = 0;
+            waiting[deep_vc] = 2;
+            waiting[other_vc] = 1;
+            waiting[vc] = 2;
+            send_behind_deep(name, deep, deep_next, '{ahead, ahead_next, single, late}, '{other_vc, vc, vc}, waiting);
+            if (board.request_log[vc][$].length != 0) begin
+                board.fail($sformatf("%s: order not reached, V requested with length %0d, not 0", name, board.request_log[vc][$].length));
+                stop_run();
+            end
+
+            // V's tail and T2, then X and U granted
+            link_script.push_back(vc);
+            repeat (2)
+                link_script.push_back(other_vc);
+            wait_cycles(LATE_LEAD);
+            manual_grants.push_back(deep_vc);
+            manual_grants.push_back(vc);
+            wait_words_out(deep, 1, name);
+            start = deep.first_cycle + DEEP_WORDS;
+
+            // T in the cycle before X's tail, V in the cycle before T's tail
+            wait_until(start - 4, name);
+            manual_grants.push_back(other_vc);
+            wait_until(start - 2, name);
+            manual_grants.push_back(vc);
+            wait_until(start - 1, name);
+            tail_arrival = arrival_of(late, 1);
+            wait_words_out(late, 2, name);
+            script_only = 1'b0;
+
+            // T2 and X2 released
+            manual_grants.push_back(other_vc);
+            manual_grants.push_back(deep_vc);
+            wait_words_out(deep_next, DEEP_BEHIND, name);
+            board.buffered_margin = BUFFERED_MARGIN;
+            grant_mode = GRANT_PROMPT;
+            wait_quiet(8000);
+
+            missed = "";
+            if (script_stalls != 0)
+                missed = $sformatf("%0d scripted link cycles held for credits", script_stalls);
+            else if (deep.tail_cycle != start - 1)
+                missed = $sformatf("X left from cycle %0d to %0d, not one word a cycle", deep.first_cycle, deep.tail_cycle);
+            else if (single.grant_cycle > deep.tail_cycle - 2)
+                missed = $sformatf("U granted in cycle %0d, not two cycles before X's tail in cycle %0d", single.grant_cycle,
+                                   deep.tail_cycle);
+            else if (ahead.grant_cycle != deep.tail_cycle - 1)
+                missed = $sformatf("T granted in cycle %0d, not in the cycle before X's tail in cycle %0d", ahead.grant_cycle,
+                                   deep.tail_cycle);
+            else if (ahead_next.request_cycle > ahead.grant_cycle)
+                missed = $sformatf("T2 requested in cycle %0d, after T's grant in cycle %0d", ahead_next.request_cycle,
+                                   ahead.grant_cycle);
+            else if (late.grant_cycle != ahead.tail_cycle - 1)
+                missed = $sformatf("V granted in cycle %0d, not in the cycle before T's tail in cycle %0d", late.grant_cycle,
+                                   ahead.tail_cycle);
+            else if (tail_arrival < deep.first_cycle - PINS_TO_BUFFER)
+                missed = $sformatf("V's tail on the link pins in cycle %0d, buffered before X started in cycle %0d", tail_arrival,
+                                   deep.first_cycle);
+            else if (tail_arrival + NEAR_MARGIN > late.first_cycle)
+                missed = $sformatf("V's tail on the link pins in cycle %0d, not buffered by V's first word in cycle %0d",
+                                   tail_arrival, late.first_cycle);
+            if (missed != "")
+                board.fail($sformatf("%s: order not reached, %s", name, missed));
+            else if (late.tail_cycle != late.first_cycle + 1)
+                board.fail($sformatf("%s: V, buffered whole and granted in cycle %0d, left its header in cycle %0d and its second word %0d cycles later",
+                                     name, late.grant_cycle, late.first_cycle, late.tail_cycle - late.first_cycle));
+            else
+                $display("NOTE: %s: U left in cycle %0d, T in %0d, and V, granted in cycle %0d, in %0d and %0d", name,
+                         single.first_cycle, ahead.first_cycle, late.grant_cycle, late.first_cycle, late.tail_cycle);
+        endtask
+
+        task automatic run_late_grant_gap();
+            late_grant_gap_case(2, 4, board.num_vcs - 1);
+            late_grant_gap_case(board.num_vcs - 1, 0, 3);
+        endtask
+
         // ALLOCATOR LATENCY
         // Crossbar rate from a backlog of two-word packets in one VC and across VCs, with each
         // grant exactly three cycles after its request and after the tail that freed its place.
@@ -5013,6 +5301,8 @@ module iport_tb;
             "two_waiting":       steps.run_two_waiting();
             "full_lookahead":    steps.run_full_lookahead();
             "late_route":        steps.run_late_route();
+            "advance_behind_single": steps.run_advance_behind_single();
+            "late_grant_gap":    steps.run_late_grant_gap();
             "peek_skipped":      steps.run_peek_skipped();
             "self_behind_skipped": steps.run_self_behind_skipped();
             "advance_single":    steps.run_hold_phases(1'b0);
