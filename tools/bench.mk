@@ -54,7 +54,8 @@ bench-assert-fault:
 # against 31 at the delivered 8. The sign-off bench builds only the
 # delivered value.
 BENCH_SIX_VCS_DIR  := $(BUILD)/bench_six_vcs
-BENCH_SIX_VCS_RUNS := '+test=region_burst' '+test=two_waiting' '+test=advance_single' '+test=buffered_gap' '+test=late_route'
+BENCH_SIX_VCS_RUNS := '+test=region_burst' '+test=two_waiting' '+test=advance_single' '+test=buffered_gap' '+test=late_route' \
+                      '+test=advance_behind_single' '+test=late_grant_gap'
 
 .PHONY: bench-six-vcs
 
