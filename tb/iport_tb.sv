@@ -3840,6 +3840,8 @@ module iport_tb;
             run_two_waiting();
             run_full_lookahead();
             run_late_route();
+            run_advance_behind_single();
+            run_late_grant_gap();
         endtask
 
         // RUNS
