@@ -16,9 +16,3 @@ lappend register_dont_use DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL 
 # SLVT cells sit on their own implant, which the filler placer fills with
 # fillers of the same flavour only.
 lappend filler_cells FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
-
-# LINK CAPTURE CLOCK
-# This grade's tree hangs the link capture registers two levels deeper than
-# the 900 MHz grade's, and the longest delay cell left 229 link inputs under
-# the hold margin, so their leaves may move up one level.
-set link_capture_levels 1

@@ -102,7 +102,7 @@ set hold_delay_cells {HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_
 set memory_hold_buffer BUFx4_ASAP7_75t_R
 set link_hold_inputs {link_valid link_data[*] link_count[*] link_tail link_vc[*]}
 set link_hold_margin 14.0           ;# ps, at the fast corner in the flow's timing, which read 4 to 6 ps more than sign-off on the link inputs
-set link_capture_levels 0          ;# tree levels that the link capture leaves may move up; here the delay cells suffice, and a lift cost 100 hold buffers on the FIFO writes
+set link_capture_levels 1          ;# tree levels that the link capture leaves may move up, only while a link input misses the margin; delay cells alone left +2.5 ps flat and -0.3 ps in the parent design
 set reset_tree_fanout 100           ;# unbuffered, a reset or scan enable drives thousands
 
 # ROUTING
