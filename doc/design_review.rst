@@ -825,8 +825,8 @@ reviewer found six faults.
        has no route yet, and gives every skipped header the offsets rule.
        Which headers skip is not seen at the ports.
      - Specification change. The config run writes ``SELF`` while skipped
-       headers wait; no run was built for a header that found room and
-       skips behind an unrouted one (open in the README).
+       headers wait, and its case ``self_behind_skipped`` writes it while a
+       header that found room skips behind an unrouted one.
    * - A skipped header on offer waits while a header of its VC is in the
        queue, some 30 queue lookups at eight VCs, against the fifteen that
        Hop choice allowed. Enforcing the fifteen would stall the route unit.

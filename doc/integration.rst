@@ -55,42 +55,32 @@ These differ:
      - the same files of the grade's layout; use only the grade's
        models with the grade's constraints
    * - power at the workload, TT
-     - 62.9 mW, 47.0 mW of it in the memories
-     - 67.6 mW, 50.9 mW of it in the memories
+     - 62.8 mW, 47.1 mW of it in the memories
+     - 69.2 mW, 51.1 mW of it in the memories
    * - static drop of the block, VDD and VSS
-     - 2.16% and 2.10%
-     - 2.38% and 2.27%, so the switch's 0.5% asks a stiffer grid (section
+     - 2.17% and 2.11%
+     - 2.38% and 2.29%, so the switch's 0.5% asks a stiffer grid (section
        Power)
    * - SLVT cells
      - none
-     - 665 of 58,352 (1.14%), logic cells on setup paths only
+     - 603 of 56,334 (1.07%), logic cells on setup paths only
    * - hold at the link inputs, FF
-     - +6.0 ps in the flat timing of sign-off's parasitics, +4.2 ps in the
+     - +11.4 ps in the flat timing of sign-off's parasitics, +9.6 ps in the
        parent design
-     - +13.8 ps in the flat timing, +9.4 ps in the parent design; the capture registers' clock leaves hang one level
-       higher
+     - +16.0 ps in the flat timing, +11.9 ps in the parent design
    * - worst setup at SS
-     - +35.0 ps, from request control to the sideband memory's read
+     - +52.6 ps, from request control to the sideband memory's read
        address
-     - +29.9 ps, on the allocator input ``alloc_grant_vc[2]`` (shift mode:
-       +29.5 ps)
+     - +28.1 ps, on the same path
    * - spare clusters
      - ``doc/spares.rst``
      - ``doc/spares_1000mhz.rst``: the same 34 clusters of 17, placed by
        the same rule around this grade's registers
 
-Neither grade of release 1.5 is signed off: both place more cells than the
-goal of 56,578 (56,934 and 58,352), which costs area but changes nothing
-at the block's boundary. The 1.0 GHz grade also has one open item. After a
-fall of ``credit_ready`` the block keeps the link down for 256 core cycles, which is
-256 ns at 1.0 GHz, no longer than the longest link round trip that the
-interface specification allows (section Credit flow). Words that the
-upstream sent before it saw the fall can then be taken after the rise, as
-the testbench's long link run shows. A switch that uses the 1.0 GHz grade
-must keep its link round trip under about 249 ns, the 256 ns less the
-block's own input register, FIFO and synchronizer, until a release carries
-the fix, a count of 284 cycles (plan, section Times counted in core
-cycles).
+Both grades of release 1.6 are signed off. In both, the capture registers'
+clock leaves of the link inputs hang one tree level higher than the tree
+builder put them, which the flow does whenever a link input misses its
+hold margin.
 
 Views
 -----
@@ -144,8 +134,8 @@ exactly the abstract's signal pins.
 
 The memories have project views with typical timing only and no layout.
 Every figure that rests on them is an estimate: the block's internal slack
-through the memories, its power (62.9 mW at TT with the workload in the
-900 MHz grade and 67.6 mW in the 1.0 GHz grade, release 1.5) and its
+through the memories, its power (62.8 mW at TT with the workload in the
+900 MHz grade and 69.2 mW in the 1.0 GHz grade, release 1.6) and its
 static drop. The port paths themselves
 start and end at flops, so the models' arcs do not pass through a memory.
 The GDS holds the three memory masters as empty cells, which the chip's
@@ -176,7 +166,7 @@ and south edges, two tracks apart at least. The table below comes from the
 abstract of commit 9c10839 (release 1.1), and regenerated from the
 abstracts of release 1.2 (commit b4e36f0), release 1.3 (commit 9c67654)
 and both grades of release 1.4 it is the same; sign-off's ``frozen``
-check holds both grades of release 1.5 to it. With the memories moved in
+check holds both grades of releases 1.5 and 1.6 to it. With the memories moved in
 release 1.1 the pins stand up to about 30 um along their edges from where
 release 1.0 had them, each on the same edge and layer, so a switch built on
 release 1.0 must take the new abstract. From then on the outline and every
@@ -225,10 +215,10 @@ so the switch's straps must reach every pin from the channels between the
 copies with little length of their own.
 
 With the workload's activity at TT and every pin fed, the block's own drop
-is 2.16% on VDD (15.1 mV) and 2.10% on VSS (14.7 mV) in the 900 MHz
-grade and 2.38% on VDD (16.6 mV) and 2.27% on VSS (15.9 mV) in the 1.0 GHz
-grade, from the record runs of release 1.5 (runs/release-1.5.rst; release
-1.4: 2.21% and 2.37% on VDD). It is an estimate, since the memories' power comes from their
+is 2.17% on VDD (15.2 mV) and 2.11% on VSS (14.8 mV) in the 900 MHz
+grade and 2.38% on VDD (16.6 mV) and 2.29% on VSS (16.1 mV) in the 1.0 GHz
+grade, from the record runs of release 1.6 (runs/release-1.6.rst; release
+1.5: 2.16% and 2.38% on VDD). It is an estimate, since the memories' power comes from their
 typical-only views.
 
 Clocks and timing
@@ -245,17 +235,18 @@ given below.
 ========== ========== ========== ========== =======================
 clock      grade      SS         FF         skew at port registers
 ========== ========== ========== ========== =======================
-``clk``    900 MHz    219.9 ps   131.8 ps   17.5 ps
-``rx_clk`` 900 MHz    217.8 ps   134.6 ps
-``clk``    1.0 GHz    217.3 ps   128.9 ps   41.8 ps
-``rx_clk`` 1.0 GHz    208.2 ps   130.6 ps
+``clk``    900 MHz    227.5 ps   134.6 ps   29.3 ps
+``rx_clk`` 900 MHz    164.1 ps   101.3 ps
+``clk``    1.0 GHz    233.6 ps   141.6 ps   17.1 ps
+``rx_clk`` 1.0 GHz    206.0 ps   125.9 ps
 ========== ========== ========== ========== =======================
 
 The arrivals are the mean clock arrivals at the registers and the skew the
 worst at the port registers of both clocks and all corners (limit 5% of
-the core period), from the record runs of release 1.5 (run release-1.5).
-Release 1.4 had 224.6 and 133.4 ps on ``clk`` and 194.8 and 120.9 ps on
-``rx_clk`` in the 900 MHz grade. A top balances its registers against the grade that it
+the core period), from the record runs of release 1.6 (run release-1.6).
+Release 1.5 had 219.9 and 131.8 ps on ``clk`` and 217.8 and 134.6 ps on
+``rx_clk`` in the 900 MHz grade; the lifted capture leaves of release 1.6
+bring the receive clock's mean forward. A top balances its registers against the grade that it
 places, from that grade's timing models. The models carry the same insertion as the minimum and
 maximum clock tree paths of their clock pins. A top timed with ideal
 clocks gets that insertion taken off every arc, so the top must be timed
@@ -437,7 +428,7 @@ Checks of the views
 same signal pins and directions as the netlist's ports, every pin shape
 holding the GDS label of its name on its layer and every label on a pin,
 the same outline, and no shape above M7. On the views of both grades of
-release 1.5 it passes, as on those of releases 1.1 to 1.4: 633 signal
+release 1.6 it passes, as on those of releases 1.1 to 1.5: 633 signal
 pins, 835 pin shapes with their labels, 116.748 x 184.140 um on both, and
 shapes on M1 to M7 and the threshold layers only (SLVT's among them in the
 1.0 GHz grade).
@@ -464,29 +455,29 @@ parent's slews and loads, which leaves a few ps.
 interface     dir  parent flat   diff   parent flat   diff   setup  hold
 ============= ==== ====== ====== ====== ====== ====== ====== ====== ======
 **900 MHz**
-link          in   484.9  481.2  +3.7   27.8   29.5   -1.6   +5.8   -1.8
-credit bus    in   346.2  342.0  +4.2   51.9   54.2   -2.3   +4.6   -2.8
-allocator     in   136.0  131.8  +4.2   42.3   45.2   -2.9   +4.6   -2.9
-allocator     out  202.2  201.8  +0.4   103.3  100.3  +3.0   -1.1   +3.2
-crossbar      out  181.5  180.1  +1.4   100.5  97.6   +2.9   -2.2   +3.3
-credit return out  279.1  278.7  +0.4   208.6  204.9  +3.8   -1.4   +4.0
+link          in   497.3  494.2  +3.0   33.4   34.0   -0.6   +3.7   -1.7
+credit bus    in   351.1  346.6  +4.5   45.0   48.0   -3.0   +4.7   -2.9
+allocator     in   144.3  140.2  +4.1   68.2   70.8   -2.6   +3.4   -2.7
+allocator     out  206.3  207.6  -1.3   104.0  101.0  +3.0   -1.8   +3.1
+crossbar      out  164.0  159.0  +5.0   102.4  99.5   +2.8   -2.1   +3.3
+credit return out  361.7  362.0  -0.3   129.3  127.1  +2.2   -1.7   +3.0
 **1.0 GHz**
-link          in   474.1  471.0  +3.1   24.8   32.6   -7.8   +3.1   -4.4
-credit bus    in   97.7   93.5   +4.2   46.5   48.9   -2.4   +4.6   -2.7
-allocator     in   31.8   27.5   +4.3   72.0   74.3   -2.3   +4.6   -2.6
-allocator     out  113.0  114.2  -1.2   90.2   87.4   +2.9   -1.6   +3.3
-crossbar      out  78.3   78.7   -0.3   94.0   91.2   +2.9   -2.2   +3.3
-credit return out  206.8  206.2  +0.5   167.3  166.7  +0.6   -1.2   +7.9
+link          in   467.6  464.4  +3.2   45.3   50.0   -4.7   +3.6   -4.1
+credit bus    in   233.2  228.1  +5.1   39.0   42.0   -3.0   +5.2   -3.0
+allocator     in   33.1   28.3   +4.8   45.0   45.8   -0.8   +5.0   -3.2
+allocator     out  108.7  110.4  -1.7   94.4   91.4   +3.0   -2.0   +3.0
+crossbar      out  80.3   79.8   +0.5   89.0   86.0   +3.0   -2.2   +3.2
+credit return out  204.9  197.0  +7.9   152.9  150.5  +2.4   +3.2   +5.5
 ============= ==== ====== ====== ====== ====== ====== ====== ====== ======
 
 Slack and differences are in ps, the parent's less the flat timing's, on
-the views of the record runs of release 1.5 (run release-1.5). The check
-passes in both grades: the largest difference is 5.8 ps in the 900 MHz
-grade and 7.9 ps in the 1.0 GHz grade (release 1.4: 5.8 and 5.9 ps). The
-link inputs' hold at FF is the thinnest of both grades: +4.2 ps in the
-parent and +6.0 ps flat in the 900 MHz grade, and +9.4 ps and +13.8 ps in
-the 1.0 GHz grade (release 1.4: +8.3 and +13.2 ps in the parent). The
-1.0 GHz grade's allocator inputs keep +31.8 ps of setup at SS, since its
+the views of the record runs of release 1.6 (run release-1.6). The check
+passes in both grades: the largest difference is 5.0 ps in the 900 MHz
+grade and 7.9 ps in the 1.0 GHz grade (release 1.5: 5.8 and 7.9 ps). The
+link inputs' hold at FF is the thinnest of both grades: +9.6 ps in the
+parent and +11.4 ps flat in the 900 MHz grade, and +11.9 ps and +16.0 ps in
+the 1.0 GHz grade (release 1.5: +4.2 and +9.4 ps in the parent). The
+1.0 GHz grade's allocator inputs keep +33.1 ps of setup at SS, since its
 budget leaves 248 ps inside the block.
 Without the delay derate every output differed by 8 to 40 ps, and before
 outputs were held to 60 ps of slew the setup of ``credit_ready`` differed

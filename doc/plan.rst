@@ -930,11 +930,10 @@ the clock: 4.45 mW for a data memory and 2.78 mW for the sideband memory and
 for each route table.
 
 The figures of this section come from the grade's trial and its record
-run of release 1.4, on release 1.3's RTL. On release 1.5's RTL, with the
-request window, decision order and look-ahead mends, the grade's record run
-(release-1.5) reads +29.9 ps of setup, 665 SLVT cells of 58,352 placed
-cells (1.14%), 67.6 mW and 2.38% of drop on VDD, and it misses the goal of
-56,578 placed cells.
+run of release 1.4, on release 1.3's RTL. On release 1.6's RTL and flow the
+grade's record run (release-1.6) reads +28.1 ps of setup, 603 SLVT cells
+of 56,334 placed cells (1.07%), 69.2 mW and 2.38% of drop on VDD, and it
+meets the goal of 56,578 placed cells.
 
 Both grades build from one RTL, one flow and one frozen abstract. ``make
 GRADE=1000mhz`` builds the grade into ``build-1000mhz/`` and signs it off
@@ -1386,18 +1385,19 @@ drives nothing is removed. All capture leaves move together, so their own
 skew stays, and about one buffer stage (12 to 15 ps at FF) comes off their
 clock. Hold repair then runs again, for the paths from the capture
 registers into the FIFO entries above all. One level is allowed
-(``link_capture_levels``, 1 in ``flow/grade_1000mhz.tcl``). In the grade's
+(``link_capture_levels``, 1 in ``flow/settings.tcl`` for both grades). In the grade's
 build it lifted 23 leaves, removed 11 clock buffers, and took the worst link
 input from +9.4 to +18.9 ps in the tree stage's timing and to +16.2 ps on
 the extracted wires, with no link input left under the margin.
 
-The 900 MHz grade keeps its leaves where the tree puts them
-(``link_capture_levels`` 0). Its capture registers lie 10.4 ps before the
-domain's mean, against 4.0 ps in the 1.0 GHz grade, and the delay cells
-alone bring its worst link input to +15.6 ps on the extracted wires and
-+9.3 ps at sign-off. A lift there was tried: the FIFO write paths fell to
-+2.9 ps, the second hold repair added 110 buffers, and the build ended with
-1,557 hold buffers and 56,602 placed cells, over both bounds.
+The 900 MHz grade kept its leaves where the tree put them up to release
+1.5, where the delay cells alone brought its worst link input to +15.6 ps
+on the extracted wires (release 1.4). A lift then cost 110 hold buffers on
+the FIFO write paths. Release 1.6's tree hangs the capture registers
+deeper, and the delay cells alone left +6.3 ps in the flow's timing, +2.5 ps
+flat and -0.3 ps in the hand-off parent design. With the lift allowed in
+this grade too, the worst link input reads +13.5 ps in the flow's timing
+after the ECO stage.
 
 In the 1.0 GHz grade the link path is the same: the receive clock and its
 tree settings, the capture registers (LVT) and the delay cells (RVT). No
@@ -1429,8 +1429,8 @@ buffering, since the grade's routed netlist holds some 50 SLVT BUFx4 of
 rebuffering on paths that the swap alone did not close. The RTL steps of
 classes E and F would add cells of their own.
 
-The grade's routed layout holds 56,540 placed cells, 55,962 without the
-spares, 38 under the goal (release-1.4).
+The grade's routed layout of release 1.6 holds 56,334 placed cells, 55,756
+without the spares, 244 under the goal (release-1.6, cells-1).
 
 Power
 ~~~~~

@@ -63,6 +63,16 @@ change only documents, run records, pictures and ``signoff.csv``.
      - a739c78
      - `release-1.5 <release-1.5.rst>`_
      - 58,352, of them 578 spare cells, over the goal of 56,578
+   * - 1.6, 900 MHz grade
+     - f02fc16
+     - db7788a
+     - `release-1.6 <release-1.6.rst>`_, `peek-1 <peek-1.rst>`_, `cells-1 <cells-1.rst>`_
+     - 56,180, of them 578 spare cells
+   * - 1.6, 1.0 GHz grade
+     - f02fc16
+     - db7788a
+     - `release-1.6 <release-1.6.rst>`_, `peek-1 <peek-1.rst>`_, `cells-1 <cells-1.rst>`_
+     - 56,334, of them 578 spare cells
 
 Runs
 ----
@@ -419,4 +429,34 @@ Runs
      - 0
      - 0
      - 56,934 and 58,352 placed (578 spares each), over the goal; 820 and 937 hold buffers
+     - core 20,217, die 21,498
+   * - `peek-1 <peek-1.rst>`_
+     - 0a0a9ea to 2b85ffa (RTL), 799dce0 (testbench)
+     - look-ahead's peek: directed, stress and random runs at eight and six VCs with the RTL assertions on
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `cells-1 <cells-1.rst>`_
+     - 24121c0 and the peek's RTL, flow settings of bd72e9a to f02fc16
+     - both grades through the ECO stage; sign-off's electrical and slack checks on the last layouts
+     - +52.6 and +28.1 (sign-off, last layouts)
+     - 0
+     - +2.9 and +1.9
+     - 0
+     - n/a
+     - 56,180 and 56,334 placed (578 spares each), under the goal
+     - core 20,217, die 21,498
+   * - `release-1.6 <release-1.6.rst>`_
+     - f02fc16 (record), db7788a (release)
+     - both grades: sign-off, own checks and hand-off checks, from fresh clones
+     - +52.6 (900 MHz), +28.1 (1.0 GHz)
+     - 0
+     - +2.9, +1.9
+     - 0
+     - 0
+     - 56,180 and 56,334 placed (578 spares each); 824 and 843 hold buffers
      - core 20,217, die 21,498

@@ -46,7 +46,8 @@ Changes
 Results
 -------
 
-Each layout ran through the ECO stage at four threads (flow timing).
+Each layout ran through the ECO stage at four threads. Slacks are the
+flow's own, except in the last two rows, which are sign-off's.
 
 ====================================== =========== =========== =========== ===========
 run                                    900 MHz     1.0 GHz     setup, ps   hold, ps
@@ -60,6 +61,10 @@ release 1.5 (24121c0)                  56,934      58,352      +18.5,      +5.2,
 900 MHz netlist                                    (overflow)
 final RTL (peek, 284-cycle count)      56,185      56,452      +29.1,      +5.3,
                                                                +32.3       +5.2
+and enable tree sized for slew,        56,181      56,334      +33.3,      +3.5,
+test_mode nets repaired (sign-off)                             +28.1       +1.9
+and capture leaves lifted in the       56,180      56,334      +52.6,      +2.9,
+900 MHz grade (record runs, sign-off)                          +28.1       +1.9
 ====================================== =========== =========== =========== ===========
 
 The final RTL's routed databases hold, in the same order as the first
@@ -74,6 +79,19 @@ grade mapped 50,990 cells on release 1.5's RTL and 51,126, 50,658 and
 1.0 GHz grade built from the 900 MHz grade's netlist placed 616 fewer
 cells after the tree, but its global route left one track over at the
 lowest reserves, and we kept each grade's own synthesis.
+
+Sign-off then found the tree of 48 loads a net too weak where the loads
+spread: 48 clock-gate test enables in the 900 MHz grade and 47 buffers of
+the level above in the 1.0 GHz grade reached 364 and 365 ps against
+320 ps. The flops' enables stay 48 a buffer in chain order, and the clock
+gates and every upper level take 16 loads a buffer, in rows of 20 um (347
+buffers). The same check found an inverter of ``test_mode`` driving five
+pins at 482 ps, a net that the repairs passed over because ``test_mode``
+is a constant in both modes; the electrical repair now runs with that case
+lifted, with the scan enable tree marked to be kept. Last, the 900 MHz
+grade's link inputs reached only +2.5 ps of hold flat and -0.3 ps in the
+hand-off parent design, and its capture leaves now may move up a tree
+level as the 1.0 GHz grade's do (release-1.6).
 
 Not done: the placement density (0.62) and the repair's own options were
 not changed, and setup slack is spent for cells only as far as the table

@@ -14,33 +14,26 @@ clock.
 
 <img src="runs/route.png" width="150" alt="routed iport, 900 MHz grade, with its 34 spare cell clusters marked in green: route tables by the north edge, data memory column in the east with the sideband memory at its south end">
 
-The figures below come from commit 24121c0, release 1.5, which mends five
-faults of request control and the look-ahead found at the ports (Status).
-For each grade a fresh clone in the project's folder ran `make signoff
-SIGNOFF_FLAGS=--record` (with `GRADE=1000mhz` for the faster grade), which
-rebuilt synthesis, every layout stage and the hand-off views and renewed
-that grade's rows of `runs/signoff.csv` (commit a739c78). Neither grade is
-signed off. The 900 MHz grade gave SIGNOFF FAIL on one goal alone: the
-mended RTL placed 56,934 cells against the goal of 56,578. Every other
-check passed (30), and so did its own checks (10 of 10) and the checks of
-its hand-off views (4 of 4). The 1.0 GHz grade gave SIGNOFF FAIL on the same
-goal (58,352 cells), with the long link run and the netlist, coverage and
-mutant runs that it stops open on the pending list; its own checks and
-hand-off checks passed. Then `make signoff SIGNOFF_FLAGS=--release` on
-fresh clones of a739c78 gave the same verdicts with the same figures
-(`record` 23 of 23 in each grade): SIGNOFF FAIL in the 900 MHz grade on
-placed cells alone (31 checks pass), and in the 1.0 GHz grade on placed
-cells and on the long link run's bench, netlist, coverage and mutant
-checks, which a release run takes as failures (27 checks pass). Own checks
-(10 of 10) and hand-off checks (4 of 4) passed in all four runs
-([runs/release-1.5.rst](runs/release-1.5.rst)). Releases are named by their
-commits in the table Releases of [runs/README.rst](runs/README.rst):
-release 1.0 is c442b2e, 1.1 is 9c10839, 1.2 is b4e36f0, 1.3 is 9c67654,
-1.4 is 7bd4802 and 1.5 is 24121c0. To rebuild a release, clone the
-repository into the project's folder, check out the release's commit and
-run `make signoff` (and `make signoff GRADE=1000mhz` from release 1.4 on).
-Memory timing and power rest on typical-only views, so slack, power and IR
-drop are estimates.
+The figures below come from commit f02fc16, release 1.6, which requests a
+packet whose route and length lie behind a VC's full look-ahead, holds
+`credit_ready` low for 284 core cycles after each fall, and brings both
+grades' placed cells back under the goal (Status). For each grade a fresh
+clone in the project's folder ran `make signoff SIGNOFF_FLAGS=--record`
+(with `GRADE=1000mhz` for the faster grade), which rebuilt synthesis, every
+layout stage and the hand-off views and renewed that grade's rows of
+`runs/signoff.csv` (commit db7788a). Both gave SIGNOFF PASS (31 checks
+pass; antenna, levels and record not applicable), with their own checks
+(11 of 11) and the checks of their hand-off views (4 of 4). Then `make
+signoff SIGNOFF_FLAGS=--release` on fresh clones of db7788a gave
+SIGNOFF PASS in both grades (32 checks pass, `record` 23 of 23 with the same
+figures), with own checks 11 of 11 and hand-off checks 4 of 4 ([runs/release-1.6.rst](runs/release-1.6.rst)). Releases are
+named by their commits in the table Releases of
+[runs/README.rst](runs/README.rst): release 1.0 is c442b2e, 1.1 is 9c10839,
+1.2 is b4e36f0, 1.3 is 9c67654, 1.4 is 7bd4802, 1.5 is 24121c0 and 1.6 is
+f02fc16. To rebuild a release, clone the repository into the project's
+folder, check out the release's commit and run `make signoff` (and `make
+signoff GRADE=1000mhz` from release 1.4 on). Memory timing and power rest
+on typical-only views, so slack, power and IR drop are estimates.
 
 Both grades share the RTL, the outline and pins of release 1.1 (sign-off's
 `frozen` check holds them to `flow/iport_pins.def` in both), the 578 spare
@@ -49,147 +42,106 @@ constraints (`constraints/grade_1000mhz.sdc`, read ahead of the functional
 and shift constraints), its design description (`design_1000mhz.json`),
 its sign-off configuration (`signoff/iport_1000mhz.toml` with the locked
 `signoff/iport_1000mhz.limits.toml`) and its flow settings
-(`flow/grade_1000mhz.tcl`: SLVT cells for setup repair, SLVT fillers, the
-link capture leaves lifted). What differs for the switch is in
-doc/integration.rst, section Speed grades.
+(`flow/grade_1000mhz.tcl`: SLVT cells for setup repair and SLVT fillers).
+What differs for the switch is in doc/integration.rst, section Speed
+grades.
 
 | target | limit | 900 MHz grade | 1.0 GHz grade |
 |---|---|---|---|
-| status | SIGNOFF PASS with `--release` | SIGNOFF FAIL in the record and release runs, on placed cells alone | SIGNOFF FAIL in the record and release runs, on placed cells and the long link run |
-| core clock `clk`, setup at SS, func | 1.111 ns / 1.0 ns | +35.0 ps WNS, TNS 0 | +29.9 ps WNS, TNS 0 (shift mode +29.5 ps) |
+| status | SIGNOFF PASS with `--release` | SIGNOFF PASS in the record run and with `--release` | SIGNOFF PASS in the record run and with `--release` |
+| core clock `clk`, setup at SS, func | 1.111 ns / 1.0 ns | +52.6 ps WNS, TNS 0 | +28.1 ps WNS, TNS 0 |
 | receive clock `rx_clk` | 1.28 ns | met | met |
-| hold at FF (and SS, TT), func and shift | 0 | +3.8 ps worst | +1.9 ps worst |
-| hold at the link inputs, FF (flat timing; hand-off parent design) | release 1.2's +8.0 ps or more | +6.0 ps; +4.2 ps (release 1.4: +9.3 ps; +8.3 ps) | +13.8 ps; +9.4 ps |
-| port budgets (link 576, credit 444, cbus 500, alloc and xbar 722 ps) | as the limits | sign-off passes; hand-off models within 5.8 ps of flat timing | sign-off passes; hand-off models within 7.9 ps of flat timing |
-| clock skew at port registers | 5% of the period | 17.5 ps (limit 55.6 ps) | 41.8 ps (limit 50.0 ps) |
-| clock-pin slew at TT | 60 ps | 31.7 ps | 33.1 ps |
+| hold at FF (and SS, TT), func and shift | 0 | +2.9 ps worst | +1.9 ps worst |
+| hold at the link inputs, FF (flat timing; hand-off parent design) | release 1.2's +8.0 ps or more | +11.4 ps; +9.6 ps | +16.0 ps; +11.9 ps |
+| port budgets (link 576, credit 444, cbus 500, alloc and xbar 722 ps) | as the limits | sign-off passes; hand-off models within 5.0 ps of flat timing | sign-off passes; hand-off models within 7.9 ps of flat timing |
+| clock skew at port registers | 5% of the period | 29.3 ps (limit 55.6 ps) | 17.1 ps (limit 50.0 ps) |
+| clock-pin slew at TT | 60 ps | 35.6 ps | 29.4 ps |
 | outline (die area) | 21,498 um2, frozen | release 1.1's, `frozen` passes | release 1.1's, `frozen` passes |
-| placed cells, with and without the 578 spares | at most 56,578 with them | **56,934** and 56,356 (missed by 356) | **58,352** and 57,774 (missed by 1,774) |
-| spare cells, largest distance from a register (all / fix units) | 35 / 28 um | 30.8 / 24.5 um | 31.1 / 24.6 um |
-| hold buffers in the routed netlist | at most 1,500 | 820 | 937 |
-| SLVT cells | at most 25% | 0 | 665 of 58,352 (1.14%) |
+| placed cells, with and without the 578 spares | at most 56,578 with them | 56,180 and 55,602 | 56,334 and 55,756 |
+| spare cells, largest distance from a register (all / fix units) | 35 / 28 um | 34.9 / 24.8 um | 33.9 / 25.0 um |
+| hold buffers in the routed netlist | at most 1,500 | 824 | 843 |
+| SLVT cells | at most 25% | 0 | 603 of 56,334 (1.07%) |
 | signal layers | M2 to M7 | sign-off `routing` pass, GDS check pass | the same |
-| global route reserves on M2 and M3 | none | 0.20 and 0.05, no overflow | 0.15 and 0.0 after one overflow at 0.20 and 0.05, no overflow |
+| global route reserves on M2 and M3 | none | 0.15 and 0.0 after one overflow at 0.20 and 0.05, no overflow | 0.20 and 0.05, no overflow |
 | grid track share on M6 / M7 | 25% | 23.9% / 23.5% | 23.9% / 23.5% |
-| static IR drop at TT, VDD / VSS | 2.5% for the block (3% a rail) | 2.16% (15.1 mV) / 2.10% (14.7 mV) | 2.38% (16.6 mV) / 2.27% (15.9 mV) |
-| power (workload, TT), of which memories; leakage | none | 62.9 mW, 47.0 mW; 1.60 mW | 67.6 mW, 50.9 mW; 1.61 mW |
-| link, crossbar, routing throughput; routing rate of bursts over a full route queue | 1.0, 1.0, 0.5; 0.5 | 1.0, 1.0, 0.561; 0.500 | 1.0, 1.0, 0.570; 0.500, at 1.0 ns; the long link run fails (below) |
-| header to allocator request, uncontended | 9 core cycles | 6 in the plan's pipeline; the bench holds 512 requests to 9 | the same, at 1.0 ns |
-| coverage of lines and branches; mutants caught (all / control) | 90%; 85% / 70% | 99.8%, 99.8%; 26 of 30 / 19 of 20 | not measured while the long link run fails |
+| static IR drop at TT, VDD / VSS | 2.5% for the block (3% a rail) | 2.17% (15.2 mV) / 2.11% (14.8 mV) | 2.38% (16.6 mV) / 2.29% (16.1 mV) |
+| power (workload, TT), of which memories; leakage | none | 62.8 mW, 47.1 mW; 1.60 mW | 69.2 mW, 51.1 mW; 1.61 mW |
+| link, crossbar, routing throughput; routing rate of bursts over a full route queue | 1.0, 1.0, 0.5; 0.5 | 1.0, 1.0, 0.534; 0.500 | 1.0, 1.0, 0.562; 0.500, at 1.0 ns |
+| header to allocator request, uncontended | 9 core cycles | 6 in the plan's pipeline; the bench holds 1,167 uncontended requests to 6 | 6; the bench holds 1,299 to 6, at 1.0 ns |
+| coverage of lines and branches; mutants caught (all / control) | 90%; 85% / 70% | 99.8%, 99.6%; 28 of 30 / 19 of 20 | 99.8%, 99.6%; 28 of 30 / 19 of 20 |
 
 All slack, power and drop figures are sign-off's from the record runs of
-24121c0 and rest on the memories' typical-only views, so they are
+f02fc16 and rest on the memories' typical-only views, so they are
 estimates. The link inputs' hold comes from the hand-off checks of the same
 runs.
 
 ## Status
 
-Signed off: neither grade of release 1.5. Release 1.4 (7bd4802) stays the
-signed-off 900 MHz grade of the earlier RTL. Release 1.5's 900 MHz grade
-fails sign-off on the placed-cell goal alone, and its 1.0 GHz grade on the
-same goal and on the long link run (below).
+Signed off: both grades of release 1.6 (f02fc16), with SIGNOFF PASS in
+their record runs and with `--release`. Releases 1.4 and 1.5 are
+superseded.
 
-Closed in release 1.5 (runs/release-1.5.rst):
+Closed in release 1.6 (runs/release-1.6.rst, runs/peek-1.rst,
+runs/cells-1.rst):
 
-- Route results more than 31 packets ahead at six and seven VCs fired
-  request control's own assertion: packet numbers wrap at 64 and the split
-  between packets ahead of a VC's next request and behind it was 32. It is
-  48 now, which covers the `R - 1` packets of a VC at every `NUM_VCS`
-  (test `region_burst`; `make bench-six-vcs` in `make test` runs every
-  bench run and the new directed tests at six VCs with the RTL assertions
-  on).
-- Bursts that overfilled the route queue were requested at 0.498. The
-  cause was a later header of a VC decided before an older skipped one.
-  Once a header skips the full queue, every later header of its VC skips
-  too until the skipped ones have their routes, and a skipped header waits
-  for the queued headers of its own VC, so the packets of a VC are decided
-  in arrival order. The overflow run now adds bursts in random VC order on
-  three to eight VCs with grants one and three cycles late: all at 0.5000.
-  The interface specification's Hop choice and Throughput say which
-  headers skip.
-- A routed packet behind two waiting requests was not requested: a place
-  now takes the length of a tail written while its packet is among the
-  four places, whether the place is filled or not (test `two_waiting`).
-- A packet granted in advance started a cycle late after a one-word packet
-  of another VC: the look-ahead keeps the packet granted after next urgent
-  on the leaving VC (test `advance_single`).
-- A packet granted one cycle before the tail ahead of it paused after its
-  header: a late-granted packet whose second entry is not read waits one
-  cycle in read control (test `buffered_gap`).
-- The plan's Pipeline section, the buffer model (`make model`, six runs
-  pass) and a fresh review of the change (doc/design_review.rst, six
-  findings, each answered) follow the mends.
-- The interface specification and the integration notes state the outputs
-  at the edges of each reset, which outputs each valid qualifies, the
-  times from the link pins to the synchronizer and the buffer, the order of
-  configuration requests, `ERRORS` and the hop reservation, the end of a
-  core reset inside the block, and the credit round trip up to which the
-  link keeps one word a cycle (runs/link-round-trip-1.rst).
-- Hold repair now repairs only the endpoints that miss its margin (820
-  hold buffers in the 900 MHz grade where padding gave 1,115), and the
-  global route is tried once more with 0.05 less reserve when a few gcell
-  edges overflow the reserves, as in the 1.0 GHz grade.
+- A routed packet that was four or more past its VC's next request when
+  its route came back or its tail was written is now requested while older
+  packets that the allocator holds fill its VC's sixteen look-ahead
+  entries. The look-ahead's peek reads on past a full VC without keeping
+  the entries, in cycles in which no read is urgent and neither the leaving
+  nor the next granted VC wants one (plan, Pipeline). `full_lookahead`
+  requests B one cycle after A; a review with new stress tests found two
+  faults, both mended (doc/design_review.rst).
+- `credit_ready` stays low for 284 core cycles after each fall, at least
+  284 ns in both grades, so the 1.0 GHz grade's long link run passes and
+  its pending rows are gone. The interface specification's Credit flow and
+  Resets give the new count.
+- Placed cells are under the goal in both grades: global placement keeps
+  no buffers of its own repair passes, and the scan enable tree takes 48
+  flops or 16 other loads a net (runs/cells-1.rst). The electrical repair
+  now also covers the nets behind `test_mode`, and the link capture leaves
+  may move up one tree level in both grades.
+- New directed tests: `advance_behind_single` and `late_grant_gap` for
+  release 1.5's faults 4 and 5 (the random-search phases no longer reach
+  them on this RTL), `late_route` (the newest closed packet's number,
+  mutant 3 of release 1.5's draw, which this release's draw catches) and `self_behind_skipped` (`SELF` written
+  while a header that found room skips behind an unrouted one).
 
 What sign-off checked and what it did not:
 
 - `drc` ran the kit's flow deck on its sample of 46 of the die's 228
-  windows of 10 um in each grade; `make drc-seeds` was not run. Markers in
-  the 17 rules that stock ASAP7 blocks also break are counted and not
-  judged.
+  windows of 10 um in each grade; `make drc-seeds` ran four more seeds on each record build and
+  covered 137 (900 MHz) and 139 (1.0 GHz) of the 228 windows, with no marker
+  in a judged rule. Markers in the 16 rules that
+  stock ASAP7 blocks also break are counted and not judged.
 - `lvs` traced metal and vias to every pin and compared each cell's layout
   with the kit's; it extracts no device, since the kit has no LVS deck.
-- `rtl` left 45 of 45,112 compare points of the grant path (52 in the
-  1.0 GHz grade) to 20,000 random cycles; `equiv` proved the routed netlists equal to the
-  synthesized ones.
+- `rtl` proved the next states of 14,770 of 14,809 registers (14,766 in
+  the 1.0 GHz grade) and left the rest to 64 random runs of 20,000 cycles;
+  `equiv` proved the routed netlists equal to the synthesized ones.
 - The memories have no GDS and typical-only timing: they are black boxes in
   `drc`, `lvs`, `rtl` and `equiv`, and the figures through them are
   estimates. The flow extracts one SPEF for all corners.
 
 Open:
 
-- Placed cells: 56,934 in the 900 MHz grade and 58,352 in the 1.0 GHz
-  grade, against the goal of 56,578. The mends add 105 registers, and
-  synthesis at a fixed thread count maps the mended RTL to 50,990 cells
-  (49,931 in release 1.4) at 900 MHz and 52,023 at 1.0 GHz. One layout of
-  each grade was made; the goal is not relaxed.
-- A routed packet is still not requested while older packets that the
-  allocator holds fill its VC's sixteen look-ahead entries, if it was four
-  or more packets past its VC's next request when its route came back or
-  its tail was written: its route and length are then only in the
-  sideband. `+test=full_lookahead` (`make bench-open`) fails at eight and
-  six VCs: B, routed, is not requested while A alone waits. The review's
-  case of a 16-word packet behind a one-VC backlog shows the same cause as
-  a six-cycle gap on the crossbar. The plan states the bound; a mend needs
-  stored lengths or a second read pointer on the look-ahead's critical read
-  address, and was not made.
-- The 1.0 GHz grade's long link run fails with 79 mismatches (48 in release
-  1.4), the first a header that the scoreboard counts as sent before a
-  receive reset: after a fall of `credit_ready` the block keeps the link
-  down for 256 core cycles, 256 ns at 1.0 GHz, no longer than the link
-  round trip that the interface specification allows (`tb/pending`). The
-  count of 284 cycles tried in release 1.4 (runs/quiet-count-1.rst) was not
-  built again. A switch with the 1.0 GHz grade must keep its link round
-  trip under about 249 ns.
-- The link inputs' hold in the 900 MHz grade is +6.0 ps in flat timing and
-  +4.2 ps in the hand-off parent design, under release 1.2's +8.0 ps: the
-  layout keeps the capture leaves where they are, and the delay cells alone
-  left its inputs at +6.6 ps in the flow's timing (margin 14 ps).
-- Mutants 3 (the newest closed packet's number) and 25 (VC 5's count of
-  waiting requests) survived release 1.5's sign-off draw beside 4, 19 and
-  104. Test `late_route`, in the allocator latency run, fails on mutant 3
-  made by hand, but no sign-off draw has run on it yet. No test shows
-  mutant 25 at the ports. Run beside the RTL on the same inputs, it moved
-  only what the specification leaves free: the order of requests between
-  VCs and the start of packets granted late (runs/bench-cases.rst).
-- The tests of the look-ahead's two faults rest on random traffic found by
-  search (`advance_single`, `buffered_gap`), which reach the pattern at
-  eight VCs and 900 MHz only and fail with their own message if the
-  pattern does not occur; no directed case of these orders was found.
-- The config run writes `SELF` while skipped headers wait, but no run was
-  built to write it while a header that found room skips behind an
-  unrouted one (review of release 1.5, first row).
+- Synthesis draws its cells anew with any change of the RTL, by some 500
+  cells either way, and the placed cells stand 398 (900 MHz grade) and 244 (1.0 GHz grade) under the goal.
+- The peek takes the sideband read port only in cycles that no urgent or
+  leaving-VC read wants, so while granted packets use every read a packet
+  behind a full VC waits. A tail entry that the peek returns in the cycle
+  of its packet's request is not used for it, and the request goes out
+  with length 0 and an end notice (a packet of sixteen words or more). The
+  protocol models do not model the look-ahead's depth, so the peek is
+  outside them.
+- Mutants 4, 19 and 103 (control) survived the sign-off draw. No test shows release
+  1.5's mutant 25 (VC 5's count of waiting requests) at the ports: run
+  beside the RTL on the same inputs, it moved only what the specification
+  leaves free, the order of requests between VCs and the start of packets
+  granted late.
 - The rehearsal's metal-only change on release 1.4's layout stopped in the
-  change stage (runs/rehearsal-2.rst) and was not run on release 1.5.
+  change stage (runs/rehearsal-2.rst) and was not run on releases 1.5 and
+  1.6.
 - From earlier reviews: every spare gate is RVT, so a metal-only fix in
   the 1.0 GHz grade on a path that SLVT closed needs some 13 ps a gate of
   slack. Five of a cluster's eleven spare logic types are xp33 cells, a
@@ -208,7 +160,8 @@ The test command, which CI runs, is
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the bench again with the RTL assertions on and its failing run, ten
-seeds of the stress test and the long-packet case on every VC, every
+seeds of the stress test, eight runs of the look-ahead peek's stress and
+directed tests (`bench-peek-slice`), the long-packet case on every VC, every
 bench run and the directed tests of request control and the look-ahead at
 six VCs with the RTL assertions on (`bench-six-vcs`), the flow
 from synthesis through placement, the equivalence check of the placed
@@ -218,7 +171,7 @@ that `design_1000mhz.json` is `design.json` with the grade's clock, and the
 floorplan and scan check with its failing run. `make` builds the 900 MHz grade through the routed GDS,
 the ECO stage and the hand-off views in `build/flow/handoff/`, and
 `make signoff` runs its whole sign-off, the project's own checks
-(`make checks`, with all 201 stress seeds) and the checks of the hand-off
+(`make checks`, with all 201 stress seeds and the 160 peek runs) and the checks of the hand-off
 views (`make handoff-checks`). The own checks cover the scan shift through
 every chain, unknown control outputs after reset, the SLVT share, the grid
 track share, GDS shapes above M7, the clock trees on the routed database's
@@ -241,9 +194,7 @@ pins that the pins stage keeps (`flow/iport_pins.def`) from a release's
 routed database, and is run only to renew the abstract for a new switch
 layout. `make drop-pictures` draws the static drop of each rail from a
 sign-off run's maps (`runs/ir_vdd.png`, `runs/ir_vss.png`). `make model` runs the protocol and network
-models (outside CI, needs the `rumur` package). `make bench-open` runs the
-tests of faults that the RTL does not mend yet, at eight and six VCs, and
-fails while any of them fails (Status, Open).
+models (outside CI, needs the `rumur` package).
 
 The block needs the sign-off command `signoff`, whose SIGNOFF PASS alone signs
 the block off, the ASAP7 kit with the OpenROAD flow scripts' platform
