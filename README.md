@@ -139,6 +139,11 @@ Open:
   beside the RTL on the same inputs, it moved only what the specification
   leaves free, the order of requests between VCs and the start of packets
   granted late.
+- Thin margins: the 900 MHz grade's farthest register lies 34.9 um from a
+  spare NAND2xp33 against the 35 um bound, and the worst hold is +2.9 ps
+  and +1.9 ps. The workload's routing throughput fell from 0.561 to 0.534
+  in the 900 MHz grade (limit 0.5), and which change moved it was not
+  traced.
 - The rehearsal's metal-only change on release 1.4's layout stopped in the
   change stage (runs/rehearsal-2.rst) and was not run on releases 1.5 and
   1.6.
