@@ -3343,6 +3343,189 @@ module iport_tb;
             peek_skipped_case(0, 126);
             peek_skipped_case(board.num_vcs - 1, 168);
         endtask
+        // ROUTED PACKET WITH ITS TAIL UNREAD UNDER LOAD
+        // W1 to W3 (one word each) are requested on one VC and wait, as the allocator grants
+        // nothing on it. U1 to U3 (one word), U4 (16 words) and P (eight words) follow, so that
+        // P's tail is written while P is four packets past the VC's next request and its length
+        // can only come from the look-ahead's read of that entry. The other VCs then fill their
+        // regions with eight-word packets to terminal ports while their grants are held. Every
+        // grant is released, and the upstream keeps sending on the other VCs as fast as the link
+        // and its credits allow. Once U4 is requested and fewer than three requests of the VC
+        // wait, P is routed, whole and the oldest unrequested packet of a VC with no request
+        // waiting, and it must be requested with length 8 while the load goes on.
+        // The limit allows two passes over the 256 entries of the buffer at one sideband read a
+        // cycle, one for the entries written before P's tail and one for the words that arrive
+        // meanwhile, and then the nine cycles of a request without contention.
+        localparam int UNREAD_TAIL_LIMIT = 2 * 256 + 9;
+        localparam int UNREAD_TAIL_WORDS = 8;          // words of each packet of the load
+        localparam int UNREAD_TAIL_WAIT = 4000;        // cycles from the release to P's turn
+
+        function automatic void load_other_vcs(int vc, int length);
+            for (int v = 0; v < board.num_vcs; v++)
+                if (v != vc)
+                    while (link_queue[v].size() < 2)
+                        queue_packet(data_packet(v, fixed_header(45 + generator.range(0, 18)), length));
+        endfunction
+
+        // Pin cycle from which P may be requested: U4 requested and fewer than three requests of
+        // the VC waiting. NEVER until then.
+        function automatic int unread_tail_turn(int vc, int known_requests);
+            request_record ahead;
+            request_record last_ahead;
+            int waiting;
+            if (board.request_log[vc].size() < known_requests + 7)
+                return NEVER;
+            last_ahead = board.request_log[vc][known_requests + 6];
+            waiting = 0;
+            ahead = null;
+            for (int index = known_requests; index < known_requests + 7; index++)
+                if (!board.request_log[vc][index].granted || board.request_log[vc][index].grant_cycle > last_ahead.cycle) begin
+                    if (ahead == null)
+                        ahead = board.request_log[vc][index];
+                    waiting++;
+                end
+            if (waiting < 3)
+                return last_ahead.cycle;
+            if (!ahead.granted)
+                return NEVER;
+            return ahead.grant_cycle;
+        endfunction
+
+        task automatic unread_tail_case(int vc);
+            string name;
+            packet_record early [$];
+            packet_record last_packet;
+            request_record entry;
+            int known_requests;
+            int tail_written;
+            int released;
+            int turn;
+            int deadline;
+            longint xbar_released;
+            longint xbar_turn;
+            name = $sformatf("directed test routed packet with its tail unread under load on VC %0d", vc);
+            grant_mode = GRANT_PROMPT;
+            grant_latency = 1;
+            wait_quiet(8000);
+            wait_credits_settled(2000);
+            $display("NOTE: %s started in cycle %0d", name, cycle);
+            expect_credits(vc, board.region - 1, name, "at the start");
+            known_requests = board.request_log[vc].size();
+            for (int v = 0; v < MAX_VCS; v++)
+                grant_hold[v] = 1'b1;
+            script_stalls = 0;
+            script_only = 1'b1;
+
+            // W1 to W3 requested and waiting
+            for (int index = 0; index < 3; index++) begin
+                early.push_back(data_packet(vc, fixed_header(45 + index), 1));
+                queue_packet(early[index]);
+                link_script.push_back(vc);
+            end
+            wait_script_done(1000);
+            deadline = cycle + 300;
+            while (board.waiting(vc) < 3) begin
+                @(core_tick);
+                if (cycle > deadline) begin
+                    board.fail($sformatf("%s: order not reached, %0d of W1 to W3 requested", name, board.waiting(vc)));
+                    stop_run();
+                end
+            end
+
+            // U1 to U4 and P
+            for (int index = 3; index < 7; index++) begin
+                early.push_back(data_packet(vc, fixed_header(45 + index), (index == 6) ? LOOKAHEAD_DEPTH : 1));
+                queue_packet(early[index]);
+            end
+            last_packet = data_packet(vc, fixed_header(52), 8);
+            queue_packet(last_packet);
+            repeat (3 + LOOKAHEAD_DEPTH + 8)
+                link_script.push_back(vc);
+            wait_script_done(1000);
+            script_only = 1'b0;
+            tail_written = cycle + BUFFERED_MARGIN;
+            if (script_stalls != 0)
+                board.fail($sformatf("%s: order not reached, %0d scripted link cycles held for credits", name, script_stalls));
+
+            // the other VCs fill their regions
+            deadline = cycle + 3000;
+            while (!link_starved() || rx_cycle - last_send_rx_cycle < 40) begin
+                load_other_vcs(vc, UNREAD_TAIL_WORDS);
+                @(core_tick);
+                if (cycle > deadline) begin
+                    board.fail($sformatf("%s: order not reached, the other VCs did not fill their regions", name));
+                    stop_run();
+                end
+            end
+            if (board.request_log[vc].size() != known_requests + 3) begin
+                board.fail($sformatf("%s: order not reached, %0d requests on VC %0d before the release, not 3", name,
+                                     board.request_log[vc].size() - known_requests, vc));
+                stop_run();
+            end
+
+            // every grant released under load
+            for (int v = 0; v < MAX_VCS; v++)
+                grant_hold[v] = 1'b0;
+            released = cycle;
+            xbar_released = xbar_total;
+            xbar_turn = xbar_total;
+            deadline = cycle + UNREAD_TAIL_WAIT;
+            turn = NEVER;
+            while (board.request_log[vc].size() < known_requests + 8 && cycle <= deadline) begin
+                load_other_vcs(vc, UNREAD_TAIL_WORDS);
+                @(core_tick);
+                if (turn == NEVER) begin
+                    turn = unread_tail_turn(vc, known_requests);
+                    if (turn != NEVER) begin
+                        deadline = turn + UNREAD_TAIL_LIMIT;
+                        xbar_turn = xbar_total;
+                    end
+                end
+            end
+
+            // W1 to W3 and U1 to U4 in order, P's turn under load
+            for (int index = 0; index < 7 && index < board.request_log[vc].size() - known_requests; index++)
+                if (board.request_log[vc][known_requests + index].port != 45 + index) begin
+                    board.fail($sformatf("%s: order not reached, request %0d on VC %0d for port %0d, not %0d", name, index + 1, vc,
+                                         board.request_log[vc][known_requests + index].port, 45 + index));
+                    stop_run();
+                end
+            if (turn == NEVER) begin
+                board.fail($sformatf("%s: order not reached, U4 not requested with fewer than three requests waiting within %0d cycles of the release",
+                                     name, UNREAD_TAIL_WAIT));
+                stop_run();
+            end
+            if (board.request_log[vc][known_requests + 3].cycle < tail_written) begin
+                board.fail($sformatf("%s: order not reached, U1 requested in cycle %0d, before P's tail was surely written in cycle %0d",
+                                     name, board.request_log[vc][known_requests + 3].cycle, tail_written));
+                stop_run();
+            end
+            if (2 * (xbar_turn - xbar_released) < turn - released) begin
+                board.fail($sformatf("%s: order not reached, the crossbar carried %0d words in the %0d cycles from the release to P's turn",
+                                     name, xbar_turn - xbar_released, turn - released));
+                stop_run();
+            end
+
+            // P requested with its length
+            if (board.request_log[vc].size() < known_requests + 8) begin
+                board.fail($sformatf("%s: P (routed, eight words, all buffered) not requested in the %0d cycles after its turn in cycle %0d, while the crossbar carried %0d words",
+                                     name, UNREAD_TAIL_LIMIT, turn, xbar_total - xbar_turn));
+            end else begin
+                entry = board.request_log[vc][known_requests + 7];
+                if (entry.cycle - turn > UNREAD_TAIL_LIMIT || entry.length != 8 || entry.port != 52)
+                    board.fail($sformatf("%s: P requested %0d cycles after its turn in cycle %0d, with length %0d for port %0d, not within %0d with length 8 for port 52",
+                                         name, entry.cycle - turn, turn, entry.length, entry.port, UNREAD_TAIL_LIMIT));
+                else
+                    $display("NOTE: %s: P requested %0d cycles after its turn in cycle %0d, with length 8, the crossbar carrying %0d words meanwhile",
+                             name, entry.cycle - turn, turn, xbar_total - xbar_turn);
+            end
+            wait_quiet(20000);
+        endtask
+
+        task automatic run_unread_tail();
+            unread_tail_case(2);
+            unread_tail_case(board.num_vcs - 1);
+        endtask
 
         task automatic run_full_lookahead();
             full_lookahead_case(3);
@@ -5306,6 +5489,7 @@ module iport_tb;
             "advance_behind_single": steps.run_advance_behind_single();
             "late_grant_gap":    steps.run_late_grant_gap();
             "peek_skipped":      steps.run_peek_skipped();
+            "unread_tail":       steps.run_unread_tail();
             "self_behind_skipped": steps.run_self_behind_skipped();
             "advance_single":    steps.run_hold_phases(1'b0);
             "buffered_gap":      steps.run_hold_phases(1'b1);
