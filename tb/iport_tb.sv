@@ -3343,6 +3343,7 @@ module iport_tb;
             peek_skipped_case(0, 126);
             peek_skipped_case(board.num_vcs - 1, 168);
         endtask
+
         // ROUTED PACKET WITH ITS TAIL UNREAD UNDER LOAD
         // W1 to W3 (one word each) are requested on one VC and wait, as the allocator grants
         // nothing on it. U1 to U3 (one word), U4 (16 words) and P (eight words) follow, so that
@@ -3525,6 +3526,126 @@ module iport_tb;
         task automatic run_unread_tail();
             unread_tail_case(2);
             unread_tail_case(board.num_vcs - 1);
+        endtask
+
+        // SKIPPED HEADERS OF VC 0 UNDER LOAD
+        // VCs 1 and up send single-word packets to terminal ports as fast as the link and their
+        // credits allow, in random order of VCs, and the allocator grants every request one cycle
+        // after it and after the tail that freed its place. VC 0's grants are held, and three
+        // single-word packets to terminal port 1 come on VC 0, one or two link cycles apart. Each
+        // must be requested within the progress bound of the routing (progress_bound), counted
+        // from its arrival and from the request before it, while the load goes on.
+        // VC 0's headers skip the route queue only when they find it full. Under a steady load of
+        // this kind every busy VC skips the queue and it stays empty, so each round starts the
+        // load on the lower VCs alone and lets the last three VCs join after LOADED_WARM cycles.
+        // Their headers fill the queue again, and VC 0's packets come 5 to 40 cycles after the
+        // join. Only some rounds meet the queue full, so the test runs up to LOADED_ROUNDS.
+        localparam int LOADED_ROUNDS = 24;
+        localparam int LOADED_WARM = 600;
+        localparam int JOINING_VCS = 3;
+
+        function automatic void load_single_words(int highest);
+            for (int v = 1; v <= highest; v++)
+                while (link_queue[v].size() < 2)
+                    queue_packet(data_packet(v, fixed_header(45 + generator.range(0, 18)), 1));
+        endfunction
+
+        task automatic load_cycles(int count, int highest);
+            repeat (count) begin
+                load_single_words(highest);
+                @(core_tick);
+            end
+        endtask
+
+        function automatic int other_requests();
+            int total;
+            total = 0;
+            for (int v = 1; v < board.num_vcs; v++)
+                total += board.request_log[v].size();
+            return total;
+        endfunction
+
+        task automatic skipped_under_load_round(string name, int round, inout int worst [3], output bit failed);
+            string which [3];
+            packet_record packets [3];
+            int known_requests;
+            int others;
+            int since;
+            int gap;
+            which = '{"first", "second", "third"};
+            failed = 1'b0;
+            wait_quiet(20000);
+
+            // the lower VCs, then all
+            load_cycles(LOADED_WARM, board.num_vcs - 1 - JOINING_VCS);
+            load_cycles(generator.range(5, 40), board.num_vcs - 1);
+
+            // VC 0's packets among the load
+            grant_hold[0] = 1'b1;
+            known_requests = board.request_log[0].size();
+            gap = generator.range(1, 2);
+            for (int index = 0; index < 3; index++) begin
+                packets[index] = data_packet(0, fixed_header(46), 1);
+                queue_packet(packets[index]);
+                link_script.push_back(0);
+                if (index < 2)
+                    repeat (gap)
+                        link_script.push_back(-1);
+            end
+            while (packets[2].words_sent == 0)
+                load_cycles(1, board.num_vcs - 1);
+
+            // each requested in time
+            for (int index = 0; index < 3 && !failed; index++) begin
+                since = packets[index].send_cycle + PROGRESS_ARRIVAL;
+                if (index > 0 && board.request_log[0][known_requests + index - 1].cycle > since)
+                    since = board.request_log[0][known_requests + index - 1].cycle;
+                others = other_requests();
+                while (board.request_log[0].size() <= known_requests + index && cycle <= since + progress_bound())
+                    load_cycles(1, board.num_vcs - 1);
+                if (board.request_log[0].size() <= known_requests + index) begin
+                    board.fail($sformatf("%s: round %0d, the %s packet of VC 0 (one word, on the link pins in cycle %0d) not requested in the %0d cycles from cycle %0d, while the other VCs sent %0d requests",
+                                         name, round + 1, which[index], packets[index].send_cycle, progress_bound(), since,
+                                         other_requests() - others));
+                    failed = 1'b1;
+                end else begin
+                    request_record entry;
+                    entry = board.request_log[0][known_requests + index];
+                    if (entry.port != 46 || entry.length != 1) begin
+                        board.fail($sformatf("%s: round %0d, the %s packet of VC 0 requested for port %0d with length %0d, not port 46 and length 1",
+                                             name, round + 1, which[index], entry.port, entry.length));
+                        failed = 1'b1;
+                    end
+                    if (entry.cycle - since > worst[index])
+                        worst[index] = entry.cycle - since;
+                end
+            end
+            grant_hold[0] = 1'b0;
+        endtask
+
+        task automatic run_skipped_under_load();
+            string name;
+            int worst [3];
+            int rounds;
+            bit failed;
+            name = "directed test skipped headers of VC 0 under load on the other VCs";
+            grant_mode = GRANT_PROMPT;
+            grant_latency = 1;
+            link_stay_percent = 0;
+            wait_quiet(8000);
+            wait_credits_settled(2000);
+            $display("NOTE: %s started in cycle %0d", name, cycle);
+            worst = '{0, 0, 0};
+            failed = 1'b0;
+            rounds = 0;
+            while (rounds < LOADED_ROUNDS && !failed) begin
+                skipped_under_load_round(name, rounds, worst, failed);
+                rounds++;
+            end
+            link_stay_percent = 50;
+            wait_quiet(20000);
+            $display("NOTE: %s: %0d rounds, the three packets requested at most %0d, %0d and %0d cycles after their turns",
+                     name, rounds, worst[0], worst[1], worst[2]);
         endtask
 
         task automatic run_full_lookahead();
@@ -5490,6 +5611,7 @@ module iport_tb;
             "late_grant_gap":    steps.run_late_grant_gap();
             "peek_skipped":      steps.run_peek_skipped();
             "unread_tail":       steps.run_unread_tail();
+            "skipped_under_load": steps.run_skipped_under_load();
             "self_behind_skipped": steps.run_self_behind_skipped();
             "advance_single":    steps.run_hold_phases(1'b0);
             "buffered_gap":      steps.run_hold_phases(1'b1);
