@@ -3787,6 +3787,147 @@ module iport_tb;
             late_grant_gap_case(board.num_vcs - 1, 0, 3);
         endtask
 
+        // PACKETS GRANTED IN ADVANCE ON THE LEAVING PACKET'S VC
+        // Another order built as above. S (one word) is granted in advance and P2 on S's VC
+        // leaves while S's header entry falls due. The late words end with the headers of
+        // another VC, which must be requested from X's tail on, so X is granted a set number
+        // of cycles after the first late word is on the link pins. From 0 to 2 cycles reach
+        // the order at eight and six VCs, with periods of 1.111 and 1.0 ns.
+        localparam int ADVANCE_LEAD = 1;          // cycles from the first late word on the link pins to X's grant
+
+        task automatic wait_arrival(packet_record packet, int word, string name);
+            int deadline;
+            deadline = cycle + 1000;
+            while (arrival_of(packet, word) == NEVER) begin
+                @(core_tick);
+                if (cycle > deadline) begin
+                    board.fail($sformatf("%s: word %0d of packet %0d on VC %0d not on the link pins within 1000 cycles", name, word,
+                                         packet.id, packet.vc));
+                    stop_run();
+                end
+            end
+        endtask
+
+        // P (four words) on one VC is requested before its last two words arrive. X and P are
+        // granted, and P's last words, P2 (three words) and S (one word) on P's VC reach the
+        // buffer while X leaves, followed by Q and Q2 (one word each) on another VC. P2 is
+        // granted once it is requested and Q once it is requested after X's tail, so Q's
+        // header is read in the cycle in which P2's tail entry returns, with Q2 unread behind
+        // it. S is granted in P2's first cycle, in advance of Q's tail, so it must start in the
+        // cycle after that tail.
+        task automatic advance_after_pair_case(int vc, int other_vc, int deep_vc);
+            string name;
+            string missed;
+            packet_record deep;
+            packet_record deep_next;
+            packet_record leading;
+            packet_record second;
+            packet_record behind;
+            packet_record single;
+            packet_record single_next;
+            int waiting [MAX_VCS];
+            int start;
+            int third_arrival;
+            int tail_arrival;
+            int behind_arrival;
+            name = $sformatf("directed test packet granted in advance behind two packets of its VC and one of another on VCs %0d, %0d and %0d",
+                             vc, other_vc, deep_vc);
+            grant_mode = GRANT_PROMPT;
+            wait_quiet(8000);
+            wait_credits_settled(2000);
+            $display("NOTE: %s started in cycle %0d", name, cycle);
+            board.buffered_margin = NEAR_MARGIN;
+            grant_mode = GRANT_MANUAL;
+            script_stalls = 0;
+            script_only = 1'b1;
+
+            // X, X2 and P's first two words
+            deep = data_packet(deep_vc, fixed_header(45), DEEP_WORDS);
+            deep_next = data_packet(deep_vc, fixed_header(46), DEEP_BEHIND);
+            leading = data_packet(vc, fixed_header(47), 4);
+            second = data_packet(vc, fixed_header(48), 3);
+            behind = data_packet(vc, fixed_header(49), 1);
+            single = data_packet(other_vc, fixed_header(50), 1);
+            single_next = data_packet(other_vc, fixed_header(51), 1);
+            for (int v = 0; v < MAX_VCS; v++)
+                waiting[v] = 0;
+            waiting[deep_vc] = 2;
+            waiting[vc] = 1;
+            send_behind_deep(name, deep, deep_next, '{leading, second, behind, single, single_next}, '{vc, vc}, waiting);
+
+            // P's last words, P2, S, Q and Q2, then X, P and P2 granted
+            repeat (6)
+                link_script.push_back(vc);
+            repeat (2)
+                link_script.push_back(other_vc);
+            wait_arrival(leading, 2, name);
+            wait_cycles(ADVANCE_LEAD);
+            manual_grants.push_back(deep_vc);
+            manual_grants.push_back(vc);
+            manual_grants.push_back(vc);
+            wait_words_out(deep, 1, name);
+            start = deep.first_cycle + DEEP_WORDS;
+            manual_grants.push_back(other_vc);
+
+            // S in P2's first cycle
+            wait_until(start - 1, name);
+            third_arrival = arrival_of(leading, 2);
+            tail_arrival = arrival_of(leading, 3);
+            behind_arrival = arrival_of(behind, 0);
+            wait_until(start + 2, name);
+            manual_grants.push_back(vc);
+            wait_words_out(behind, 1, name);
+            script_only = 1'b0;
+
+            // Q2 and X2 released
+            manual_grants.push_back(other_vc);
+            manual_grants.push_back(deep_vc);
+            wait_words_out(deep_next, DEEP_BEHIND, name);
+            board.buffered_margin = BUFFERED_MARGIN;
+            grant_mode = GRANT_PROMPT;
+            wait_quiet(8000);
+
+            missed = "";
+            if (script_stalls != 0)
+                missed = $sformatf("%0d scripted link cycles held for credits", script_stalls);
+            else if (deep.tail_cycle != start - 1)
+                missed = $sformatf("X left from cycle %0d to %0d, not one word a cycle", deep.first_cycle, deep.tail_cycle);
+            else if (third_arrival < deep.first_cycle - PINS_TO_BUFFER)
+                missed = $sformatf("P's third word on the link pins in cycle %0d, buffered before X started in cycle %0d",
+                                   third_arrival, deep.first_cycle);
+            else if (tail_arrival + NEAR_MARGIN > start)
+                missed = $sformatf("P's tail on the link pins in cycle %0d, not buffered by cycle %0d", tail_arrival, start);
+            else if (leading.first_cycle != start || second.first_cycle != start + 4 || second.tail_cycle != start + 6)
+                missed = $sformatf("P and P2 left from cycle %0d to %0d and from %0d to %0d, not one word a cycle from cycle %0d",
+                                   leading.first_cycle, leading.tail_cycle, second.first_cycle, second.tail_cycle, start);
+            else if (single.request_cycle < deep.tail_cycle)
+                missed = $sformatf("Q requested in cycle %0d, before X's tail in cycle %0d", single.request_cycle, deep.tail_cycle);
+            else if (single.grant_cycle > second.tail_cycle - 2)
+                missed = $sformatf("Q granted in cycle %0d, not two cycles before P2's tail in cycle %0d", single.grant_cycle,
+                                   second.tail_cycle);
+            else if (single.first_cycle != second.tail_cycle + 1)
+                missed = $sformatf("Q left in cycle %0d, not in the cycle after P2's tail in cycle %0d", single.first_cycle,
+                                   second.tail_cycle);
+            else if (behind.grant_cycle != second.first_cycle)
+                missed = $sformatf("S granted in cycle %0d, not in P2's first cycle %0d", behind.grant_cycle, second.first_cycle);
+            else if (behind_arrival + NEAR_MARGIN > single.tail_cycle)
+                missed = $sformatf("S on the link pins in cycle %0d, not buffered by Q's tail in cycle %0d", behind_arrival,
+                                   single.tail_cycle);
+            if (missed != "")
+                board.fail($sformatf("%s: order not reached, %s", name, missed));
+            else if (behind.first_cycle != single.tail_cycle + 1)
+                board.fail($sformatf("%s: S, granted in advance in cycle %0d, started %0d cycles after Q's tail in cycle %0d, not 1",
+                                     name, behind.grant_cycle, behind.first_cycle - single.tail_cycle, single.tail_cycle));
+            else
+                $display("NOTE: %s: P2 left from cycle %0d to %0d, Q in %0d, and S, granted in cycle %0d, in %0d", name,
+                         second.first_cycle, second.tail_cycle, single.first_cycle, behind.grant_cycle, behind.first_cycle);
+        endtask
+
+        task automatic run_advance_after_pair();
+            advance_after_pair_case(2, 4, board.num_vcs - 1);
+            advance_after_pair_case(board.num_vcs - 1, 0, 3);
+        endtask
+
         // ALLOCATOR LATENCY
         // Crossbar rate from a backlog of two-word packets in one VC and across VCs, with each
         // grant exactly three cycles after its request and after the tail that freed its place.
@@ -5305,6 +5446,7 @@ module iport_tb;
             "late_route":        steps.run_late_route();
             "advance_behind_single": steps.run_advance_behind_single();
             "late_grant_gap":    steps.run_late_grant_gap();
+            "advance_after_pair": steps.run_advance_after_pair();
             "peek_skipped":      steps.run_peek_skipped();
             "self_behind_skipped": steps.run_self_behind_skipped();
             "advance_single":    steps.run_hold_phases(1'b0);
