@@ -3788,11 +3788,11 @@ module iport_tb;
         endtask
 
         // PACKETS GRANTED IN ADVANCE ON THE LEAVING PACKET'S VC
-        // Another order built as above. S (one word) is granted in advance and P2 on S's VC
-        // leaves while S's header entry falls due. The late words end with the headers of
-        // another VC, which must be requested from X's tail on, so X is granted a set number
-        // of cycles after the first late word is on the link pins. From 0 to 2 cycles reach
-        // the order at eight and six VCs, with periods of 1.111 and 1.0 ns.
+        // Two more orders built as above. In both, S (one word) is granted in advance and P2 on
+        // S's VC leaves while S's header entry falls due. The late words end with the headers
+        // of one or two other VCs, which must be requested from X's tail on, so X is granted a
+        // set number of cycles after the first late word is on the link pins. From 0 to 2
+        // cycles reach both orders at eight and six VCs, with periods of 1.111 and 1.0 ns.
         localparam int ADVANCE_LEAD = 1;          // cycles from the first late word on the link pins to X's grant
 
         task automatic wait_arrival(packet_record packet, int word, string name);
@@ -3926,6 +3926,135 @@ module iport_tb;
         task automatic run_advance_after_pair();
             advance_after_pair_case(2, 4, board.num_vcs - 1);
             advance_after_pair_case(board.num_vcs - 1, 0, 3);
+        endtask
+
+        // P (five words) on one VC is requested before its last three words arrive, and Q (one
+        // word) on another VC is buffered. X, P and Q are granted, and P's last words, P2 (two
+        // words) and S (one word) on P's VC reach the buffer while X leaves, followed by E and
+        // F (one word each) on two more VCs, which are requested from X's tail on and held. P2
+        // is granted after X's tail, and S in Q's cycle, two cycles before P2's tail. E takes
+        // the read in the cycle in which P's tail entry returns, so P2's tail entry returns in
+        // P2's first cycle, before S's grant is registered, while F waits with no entry read.
+        // S is granted in advance of P2's tail, so it must start in the cycle after that tail.
+        task automatic advance_new_requests_case(int vc, int other_vc, int deep_vc, int held_vc, int last_vc);
+            string name;
+            string missed;
+            packet_record deep;
+            packet_record deep_next;
+            packet_record leading;
+            packet_record single;
+            packet_record second;
+            packet_record behind;
+            packet_record held;
+            packet_record held_last;
+            int waiting [MAX_VCS];
+            int start;
+            int third_arrival;
+            int tail_arrival;
+            int behind_arrival;
+            name = $sformatf("directed test packet granted in advance beside new requests on VCs %0d, %0d, %0d, %0d and %0d",
+                             vc, other_vc, deep_vc, held_vc, last_vc);
+            grant_mode = GRANT_PROMPT;
+            wait_quiet(8000);
+            wait_credits_settled(2000);
+            $display("NOTE: %s started in cycle %0d", name, cycle);
+            board.buffered_margin = NEAR_MARGIN;
+            grant_mode = GRANT_MANUAL;
+            script_stalls = 0;
+            script_only = 1'b1;
+
+            // X, X2, P's first two words and Q
+            deep = data_packet(deep_vc, fixed_header(45), DEEP_WORDS);
+            deep_next = data_packet(deep_vc, fixed_header(46), DEEP_BEHIND);
+            leading = data_packet(vc, fixed_header(47), 5);
+            second = data_packet(vc, fixed_header(48), 2);
+            behind = data_packet(vc, fixed_header(49), 1);
+            single = data_packet(other_vc, fixed_header(50), 1);
+            held = data_packet(held_vc, fixed_header(51), 1);
+            held_last = data_packet(last_vc, fixed_header(52), 1);
+            for (int v = 0; v < MAX_VCS; v++)
+                waiting[v] = 0;
+            waiting[deep_vc] = 2;
+            waiting[vc] = 1;
+            waiting[other_vc] = 1;
+            send_behind_deep(name, deep, deep_next, '{leading, second, behind, single, held, held_last}, '{vc, vc, other_vc},
+                             waiting);
+
+            // P's last words, P2, S, E and F, then X, P and Q granted
+            repeat (6)
+                link_script.push_back(vc);
+            link_script.push_back(held_vc);
+            link_script.push_back(last_vc);
+            wait_arrival(leading, 2, name);
+            wait_cycles(ADVANCE_LEAD);
+            manual_grants.push_back(deep_vc);
+            manual_grants.push_back(vc);
+            manual_grants.push_back(other_vc);
+            wait_words_out(deep, 1, name);
+            start = deep.first_cycle + DEEP_WORDS;
+            manual_grants.push_back(vc);
+
+            // S in Q's cycle
+            wait_until(start - 1, name);
+            third_arrival = arrival_of(leading, 2);
+            tail_arrival = arrival_of(leading, 4);
+            behind_arrival = arrival_of(behind, 0);
+            wait_until(start + 3, name);
+            manual_grants.push_back(vc);
+            wait_words_out(behind, 1, name);
+            script_only = 1'b0;
+
+            // E, F and X2 released
+            manual_grants.push_back(held_vc);
+            manual_grants.push_back(last_vc);
+            manual_grants.push_back(deep_vc);
+            wait_words_out(deep_next, DEEP_BEHIND, name);
+            board.buffered_margin = BUFFERED_MARGIN;
+            grant_mode = GRANT_PROMPT;
+            wait_quiet(8000);
+
+            missed = "";
+            if (script_stalls != 0)
+                missed = $sformatf("%0d scripted link cycles held for credits", script_stalls);
+            else if (deep.tail_cycle != start - 1)
+                missed = $sformatf("X left from cycle %0d to %0d, not one word a cycle", deep.first_cycle, deep.tail_cycle);
+            else if (third_arrival < deep.first_cycle - PINS_TO_BUFFER)
+                missed = $sformatf("P's third word on the link pins in cycle %0d, buffered before X started in cycle %0d",
+                                   third_arrival, deep.first_cycle);
+            else if (tail_arrival + NEAR_MARGIN > start)
+                missed = $sformatf("P's tail on the link pins in cycle %0d, not buffered by cycle %0d", tail_arrival, start);
+            else if (leading.first_cycle != start || leading.tail_cycle != start + 4 || single.first_cycle != start + 5
+                     || second.first_cycle != start + 6 || second.tail_cycle != start + 7)
+                missed = $sformatf("P left from cycle %0d to %0d, Q in %0d and P2 from %0d to %0d, not one word a cycle from cycle %0d",
+                                   leading.first_cycle, leading.tail_cycle, single.first_cycle, second.first_cycle,
+                                   second.tail_cycle, start);
+            else if (single.grant_cycle > leading.tail_cycle - 2 || second.grant_cycle > single.tail_cycle - 2)
+                missed = $sformatf("Q granted in cycle %0d and P2 in %0d, not two cycles before the tail ahead of each", single.grant_cycle,
+                                   second.grant_cycle);
+            else if (held.request_cycle < deep.tail_cycle || held_last.request_cycle > leading.tail_cycle)
+                missed = $sformatf("E and F requested in cycles %0d and %0d, not from X's tail in cycle %0d to P's tail in cycle %0d",
+                                   held.request_cycle, held_last.request_cycle, deep.tail_cycle, leading.tail_cycle);
+            else if (held.grant_cycle <= behind.first_cycle || held_last.grant_cycle <= behind.first_cycle)
+                missed = $sformatf("E and F granted in cycles %0d and %0d, before S left", held.grant_cycle, held_last.grant_cycle);
+            else if (behind.grant_cycle != single.first_cycle)
+                missed = $sformatf("S granted in cycle %0d, not in Q's cycle %0d", behind.grant_cycle, single.first_cycle);
+            else if (behind_arrival + NEAR_MARGIN > second.tail_cycle)
+                missed = $sformatf("S on the link pins in cycle %0d, not buffered by P2's tail in cycle %0d", behind_arrival,
+                                   second.tail_cycle);
+            if (missed != "")
+                board.fail($sformatf("%s: order not reached, %s", name, missed));
+            else if (behind.first_cycle != second.tail_cycle + 1)
+                board.fail($sformatf("%s: S, granted in advance in cycle %0d, started %0d cycles after P2's tail in cycle %0d, not 1",
+                                     name, behind.grant_cycle, behind.first_cycle - second.tail_cycle, second.tail_cycle));
+            else
+                $display("NOTE: %s: E and F requested in cycles %0d and %0d, P2 left in %0d and %0d, and S, granted in cycle %0d, in %0d",
+                         name, held.request_cycle, held_last.request_cycle, second.first_cycle, second.tail_cycle,
+                         behind.grant_cycle, behind.first_cycle);
+        endtask
+
+        task automatic run_advance_new_requests();
+            advance_new_requests_case(2, 4, board.num_vcs - 1, 0, 1);
+            advance_new_requests_case(board.num_vcs - 1, 0, 3, 1, 2);
         endtask
 
         // ALLOCATOR LATENCY
@@ -5447,6 +5576,7 @@ module iport_tb;
             "advance_behind_single": steps.run_advance_behind_single();
             "late_grant_gap":    steps.run_late_grant_gap();
             "advance_after_pair": steps.run_advance_after_pair();
+            "advance_new_requests": steps.run_advance_new_requests();
             "peek_skipped":      steps.run_peek_skipped();
             "self_behind_skipped": steps.run_self_behind_skipped();
             "advance_single":    steps.run_hold_phases(1'b0);
