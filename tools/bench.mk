@@ -55,7 +55,8 @@ bench-assert-fault:
 # delivered value.
 BENCH_SIX_VCS_DIR  := $(BUILD)/bench_six_vcs
 BENCH_SIX_VCS_RUNS := '+test=region_burst' '+test=two_waiting' '+test=advance_single' '+test=buffered_gap' '+test=late_route' \
-                      '+test=advance_behind_single' '+test=late_grant_gap'
+                      '+test=advance_behind_single' '+test=late_grant_gap' '+test=advance_after_pair' \
+                      '+test=advance_new_requests'
 
 .PHONY: bench-six-vcs
 
