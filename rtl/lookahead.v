@@ -43,6 +43,8 @@ module lookahead #(
     output reg  [2:0]              peek_vc,
     input  wire [NUM_VCS-1:0]      requested,        // VCs with a request waiting for its grant
     input  wire [NUM_VCS-1:0]      grantable,        // and one that can be granted on the pins now
+    input  wire [NUM_VCS-1:0]      read_needed,      // the oldest unrequested packet waits for entries
+    input  wire [NUM_VCS-1:0]      lookup_waiting,   // a skipped header waits for its turn in the lookup queue
     input  wire                    pop,
     input  wire [2:0]              pop_vc,
     output wire [NUM_VCS-1:0]      head_ready,
@@ -76,8 +78,10 @@ module lookahead #(
     // next granted one, then the one granted after it, then VCs whose next packet may be granted now and
     // has no entry read, then the others in turn. A VC whose packet has its tail queued needs no more
     // entries for it and steps back, but the leaving packet's VC stays urgent for the packet granted after
-    // next when that packet is its own. After that the leaving packet's VC, the next granted VC, VCs with
-    // requests waiting and the rest, each group in turn from the VC after the last read.
+    // next when that packet is its own. Then VCs whose oldest unrequested packet waits for its header or
+    // its tail, in turn, and the peek for such a VC. These reads are kept, so they are bounded by the words
+    // that leave, and every other read waits behind them. After that the leaving packet's VC, the next
+    // granted VC, VCs with requests waiting and the rest, each group in turn from the VC after the last read.
     wire [NUM_VCS-1:0][COUNT-1:0] committed;
     wire [NUM_VCS-1:0]      short_queue;
     wire [NUM_VCS-1:0]      tail_queued;
@@ -128,6 +132,10 @@ module lookahead #(
     wire                    waiting_valid;
     wire [2:0]              rotated_headless;
     wire                    headless_valid;
+    wire [NUM_VCS-1:0]      needy = eligible & read_needed;
+    reg  [2:0]              needy_last;
+    wire [2:0]              rotated_needy;
+    wire                    needy_valid;
     wire                    preferred = |(eligible & sending);
     reg  [2:0]              choice;
 
@@ -160,6 +168,15 @@ module lookahead #(
 
     round_robin #(
         .NUM_VCS (NUM_VCS)
+    ) u_needy_rotation (
+        .request (needy),
+        .last    (needy_last),
+        .choice  (rotated_needy),
+        .valid   (needy_valid)
+    );
+
+    round_robin #(
+        .NUM_VCS (NUM_VCS)
     ) u_waiting_rotation (
         .request (eligible & requested),
         .last    (last_vc),
@@ -175,9 +192,9 @@ module lookahead #(
     // returning entry only selects between finished choices, to keep the memory output off the long path.
     wire       second_missing = second_valid && !second_same_vc && eligible[second_vc]
                              && (committed[second_vc] == COUNT'(0));
-    wire       first_gives = second_missing || (header_missing && !second_same_vc);
+    wire       first_gives = second_missing || (header_missing && !second_same_vc && (second_valid || !requested[first_vc]));
     wire       tail_returning = event_valid && (flight_vc == first_vc) && entry_data[4];
-    wire       third_missing = second_apart && third_valid && (third_vc != first_vc) && eligible[third_vc]
+    wire       third_missing = second_apart && third_valid && eligible[third_vc]
                             && short_queue[third_vc];
     wire       second_gives = third_missing || (second_apart && !third_valid && header_missing);
     wire       second_tail_returning = event_valid && (flight_vc == second_vc) && entry_data[4];
@@ -193,6 +210,8 @@ module lookahead #(
             other_choice = rotated_headless;
         else if (urgent_valid)
             other_choice = rotated_urgent;
+        else if (needy_valid)
+            other_choice = rotated_needy;
         else if (first_wants)
             other_choice = first_vc;
         else if (second_wants)
@@ -217,9 +236,11 @@ module lookahead #(
     // a packet behind them cannot show its route or its length. The peek reads on from the VC's pointer
     // without keeping the entries, so that request control can fill its places, up to a header beyond
     // them or the last entry written. It starts on a VC whose queue is full and goes on until the VC's own
-    // reads catch up with it. It takes the port only when no read is urgent and neither the leaving VC nor
-    // the next granted VC wants one, because those reads keep the queues of granted packets deep. It serves
-    // one VC at a time.
+    // reads catch up with it. For a VC whose oldest unrequested packet waits for entries it reads after
+    // the urgent reads and the VCs' own reads for such packets. Otherwise it takes the port only when neither
+    // the leaving VC nor the next granted VC wants one either, because those reads keep the queues of
+    // granted packets deep. It serves one VC at a time, such a VC first, and leaves a VC that no longer
+    // needs it for one that does. It waits while its VC's skipped header waits for room in the lookup queue.
     // A VC that it left with nothing more to read waits until it sends a request, gets a word or has room.
     reg                peek_active;
     reg  [7:0]         peek_pointer;
@@ -229,11 +250,12 @@ module lookahead #(
     wire               peek_found;
     wire [2:0]         peek_found_vc;
     wire [NUM_VCS-1:0] peek_ready;
+    wire [NUM_VCS-1:0] peek_wanted = peek_ready & read_needed;
 
     round_robin #(
         .NUM_VCS (NUM_VCS)
     ) u_peek_rotation (
-        .request (peek_ready),
+        .request ((|peek_wanted) ? peek_wanted : peek_ready),
         .last    (peek_vc),
         .choice  (peek_found_vc),
         .valid   (peek_found)
@@ -242,13 +264,15 @@ module lookahead #(
     wire peek_rewind = peek_flight && event_hold;
     wire peek_going = peek_active && (queue_full[peek_vc] || peek_ahead != 6'd0);
     wire peek_idle = peek_stop || (peek_ahead == unread_count[peek_vc]);
-    wire peek_take = peek_going && !peek_idle
+    wire peek_needed = read_needed[peek_vc];
+    wire peek_leaving = !peek_needed && |peek_wanted;
+    wire peek_take = peek_going && !peek_idle && !peek_leaving && !lookup_waiting[peek_vc]
                   && !first_urgent && !second_urgent && !third_urgent && !headless_valid && !urgent_valid
-                  && !first_wants && !second_wants;
+                  && !needy_valid && (peek_needed || (!first_wants && !second_wants));
     wire read_taken = choice_valid && !peek_take;
     wire [NUM_VCS-1:0] peek_left = (peek_going && peek_begin) ? (NUM_VCS'(1) << peek_vc) : {NUM_VCS{1'b0}};
 
-    assign peek_begin = !peek_flight && peek_found && (!peek_going || peek_idle);
+    assign peek_begin = !peek_flight && peek_found && (!peek_going || peek_idle || peek_leaving);
 
     // The VC's own reads move its pointer toward the peek's
     wire [NUM_VCS-1:0] own_advanced;
@@ -322,12 +346,15 @@ module lookahead #(
             flight_vc <= 3'd0;
             flight_address <= 8'd0;
             last_vc <= 3'(NUM_VCS - 1);
+            needy_last <= 3'(NUM_VCS - 1);
         end else begin
             flight <= read_taken && !cancel;
             flight_vc <= peek_take ? peek_vc : choice;
             flight_address <= sideband_address;
             if (read_taken && (!preferred || urgent_valid))
                 last_vc <= choice;
+            if (read_taken && needy[choice])
+                needy_last <= choice;
         end
     end
 

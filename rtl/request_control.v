@@ -42,6 +42,8 @@ module request_control #(
     output wire                    event_pause,
     output wire [NUM_VCS-1:0]      resume,
     output wire [NUM_VCS-1:0]      scan_stop,         // the next entry would be a header read again
+    output reg  [NUM_VCS-1:0]      read_needed,       // the candidate waits for entries of its VC
+    output wire [NUM_VCS-1:0]      lookup_waiting,    // a skipped header waits for room in the lookup queue
     input  wire                    peek_event,        // the returning entry is the peek's, past the VC's own reads
     input  wire                    peek_begin,
     input  wire [2:0]              peek_begin_vc,
@@ -55,7 +57,7 @@ module request_control #(
     output wire [1:0]              lookup_place,
     output wire [NUM_VCS-1:0]      requested,         // VCs sending a request this cycle
     input  wire                    lookup_room,
-    input  wire                    lookup_popped,
+    input  wire                    lookup_spare,      // and at least one more
     input  wire [NUM_VCS-1:0]      queue_full,
     input  wire [NUM_VCS-1:0][5:0] head_sequence,
     input  wire [NUM_VCS-1:0][1:0] waiting,           // requests sent and not granted
@@ -129,6 +131,7 @@ module request_control #(
     reg               racing [NUM_VCS];
     reg               stored_known [NUM_VCS];
     reg [NUM_VCS-1:0] stored_ready;
+    reg [NUM_VCS-1:0] need_now;
     integer           vc;
 
     wire [5:0] found_length = event_header ? 6'd1 : event_length + 6'd1;
@@ -148,6 +151,11 @@ module request_control #(
             stored_long[vc] = queue_full[vc] && (head_sequence[vc] == next_request[vc]);
             stored_ready[vc] = candidate_valid[vc] && candidate_routed[vc] && (waiting[vc] != 2'd3)
                 && (stored_known[vc] || stored_open[vc] || stored_long[vc]);
+
+            // The candidate's header or its tail is still to be read. It is registered, so a read or two
+            // more may go to the VC once the entry has come.
+            need_now[vc] = (waiting[vc] != 2'd3)
+                && (!candidate_valid[vc] || !(candidate_known[vc] || stored_open[vc] || stored_long[vc]));
         end
     end
 
@@ -217,7 +225,8 @@ module request_control #(
     wire       header_old = entry_distance >= BEHIND;
     wire       entry_place_valid = header_near && slot_valid[event_vc][entry_new_packet[1:0]];
     wire       needs_lookup = event_header && !event_routed && !event_queued && header_near && !entry_place_valid;
-    wire       header_accepted = header_old || (header_near && (!needs_lookup || lookup_room));
+    wire       lookup_fits;
+    wire       header_accepted = header_old || (header_near && (!needs_lookup || lookup_fits));
 
     assign event_hold = entry_valid && event_header && !header_accepted;
     assign event_pause = event_hold;
@@ -226,21 +235,51 @@ module request_control #(
     wire fill = taken && event_header && header_near && !entry_place_valid;
     wire length_found = taken && event_tail && (entry_offset < 6'(PLACES));
 
-    assign lookup_push = entry_valid && needs_lookup && lookup_room;
+    assign lookup_push = entry_valid && needs_lookup && lookup_fits;
     assign lookup_vc = event_vc;
     assign lookup_sequence = entry_new_packet;
     assign lookup_tail = event_tail;
     assign lookup_fields = event_fields;
     assign lookup_place = entry_distance[1:0];
 
-    wire lookup_refused = event_valid && needs_lookup && !lookup_room;
+    wire lookup_refused = entry_valid && needs_lookup && !lookup_fits;
+
+    // LOOKUP TURNS
+    // A header refused for want of room waits for its VC's turn. The turns go round the waiting VCs, one
+    // at a time, and the last free slot is kept for the VC whose turn it is. Otherwise, under load, the
+    // headers of busy VCs take every slot that opens and a waiting VC is read again only to be refused.
+    reg                turn_active;
+    reg  [2:0]         turn_vc;
+    wire [NUM_VCS-1:0] wait_vector;
+    wire [2:0]         turn_next;
+    wire               turn_found;
+
+    round_robin #(
+        .NUM_VCS (NUM_VCS)
+    ) u_turn_rotation (
+        .request (wait_vector),
+        .last    (turn_vc),
+        .choice  (turn_next),
+        .valid   (turn_found)
+    );
+
+    // A turn whose header does not come back within 64 cycles gives the slot up, since that VC may have
+    // no read in reach, for one with its look-ahead full and the peek busy elsewhere
+    reg  [5:0] turn_age;
+    wire       turn_start = !turn_active && turn_found && lookup_room;
+    wire       turn_over = (entry_valid && event_header && (event_vc == turn_vc)) || (turn_age == 6'd63);
+
+    assign lookup_fits = lookup_room && (lookup_spare || !turn_active || (event_vc == turn_vc));
 
     genvar lane;
     generate
         for (lane = 0; lane < NUM_VCS; lane = lane + 1) begin : g_resume
-            assign resume[lane] = requested[lane] || (lookup_wait[lane] && lookup_popped);
+            assign wait_vector[lane] = lookup_wait[lane];
+            assign resume[lane] = requested[lane] || (turn_start && turn_next == 3'(lane));
         end
     endgenerate
+
+    assign lookup_waiting = wait_vector;
 
     // END NOTICES
     // A packet requested with length 0 gets its notice once its tail is written, seen from the write side,
@@ -298,10 +337,25 @@ module request_control #(
             end
             last_vc <= 3'(NUM_VCS - 1);
             last_notice <= 3'(NUM_VCS - 1);
+            turn_active <= 1'b0;
+            turn_vc <= 3'(NUM_VCS - 1);
+            turn_age <= 6'd0;
+            read_needed <= {NUM_VCS{1'b0}};
             peek_sequence <= 6'd63;
             peek_inside <= 1'b0;
             peek_length <= 6'd0;
         end else begin
+            read_needed <= need_now;
+            if (turn_start) begin
+                turn_active <= 1'b1;
+                turn_vc <= turn_next;
+                turn_age <= 6'd0;
+            end else if (turn_over) begin
+                turn_active <= 1'b0;
+            end else if (turn_active) begin
+                turn_age <= turn_age + 6'd1;
+            end
+
             // Peek position, from the VC's own when the peek begins
             if (peek_begin) begin
                 peek_sequence <= scan_sequence[peek_begin_vc];

@@ -11,7 +11,7 @@ module skip_lookup #(
     input  wire [22:0] push_fields,
     input  wire [1:0]  push_place,       // packets between it and its VC's next request
     output wire        room,             // a push fits in this cycle
-    output wire        popped,           // an entry moved on to the offer
+    output wire        spare,            // and at least one slot more
     input  wire [NUM_VCS-1:0]      requested,            // VCs sending a request this cycle
     output reg         overflow_valid,
     output reg  [2:0]  overflow_vc,
@@ -32,28 +32,45 @@ module skip_lookup #(
     // WAITING LOOKUPS
     // VC, packet number, tail and the decision fields as the sideband holds them, and how many packets
     // stand between each and its VC's next request, which falls by one at each request of that VC. The
-    // offer takes the nearest slot, the lowest on a tie.
+    // offer takes the nearest slot, and slots as near take turns. The lowest on a tie would let the headers
+    // of busy VCs, which keep filling the lowest free slots, hold a slot further up for good.
     reg [WIDTH-1:0]   entry [SLOTS];
     reg [1:0]         entry_place [SLOTS];
     reg [SLOTS-1:0]   filled;
-    reg [2:0]         nearest;
+    wire [2:0]        nearest;
     reg [1:0]         nearest_place;
+    reg [SLOTS-1:0]   nearest_slots;
+    reg [2:0]         last_offered;
     reg [2:0]         free_slot;
+    reg [3:0]         free_count;
     integer           slot;
 
     always @(*) begin
-        nearest = 3'd0;
         nearest_place = 2'd3;
         free_slot = 3'd0;
+        free_count = 4'd0;
         for (slot = SLOTS - 1; slot >= 0; slot = slot - 1) begin
-            if (filled[slot] && entry_place[slot] <= nearest_place) begin
-                nearest = 3'(slot);
+            if (filled[slot] && entry_place[slot] < nearest_place)
                 nearest_place = entry_place[slot];
-            end
-            if (!filled[slot])
+            if (!filled[slot]) begin
                 free_slot = 3'(slot);
+                free_count = free_count + 4'd1;
+            end
         end
+        for (slot = 0; slot < SLOTS; slot = slot + 1)
+            nearest_slots[slot] = filled[slot] && (entry_place[slot] == nearest_place);
     end
+
+    wire nearest_found;
+
+    round_robin #(
+        .NUM_VCS (SLOTS)
+    ) u_slot_rotation (
+        .request (nearest_slots),
+        .last    (last_offered),
+        .choice  (nearest),
+        .valid   (nearest_found)
+    );
 
     wire [WIDTH-1:0] pushed = {push_vc, push_sequence, push_tail, push_fields};
     wire [1:0]       pushed_place = (requested[push_vc] && push_place != 2'd0) ? push_place - 2'd1 : push_place;
@@ -66,14 +83,18 @@ module skip_lookup #(
     wire [1:0]       next_place = pop ? nearest_place : push_place;
 
     assign room = !(&filled);
-    assign popped = pop;
+    assign spare = free_count >= 4'd2;
 
     always @(posedge clk) begin
-        if (!rst_n)
+        if (!rst_n) begin
             filled <= {SLOTS{1'b0}};
-        else
+            last_offered <= 3'(SLOTS - 1);
+        end else begin
             filled <= (filled & ~((pop ? SLOTS'(1) : SLOTS'(0)) << nearest))
                     | ((store ? SLOTS'(1) : SLOTS'(0)) << free_slot);
+            if (pop)
+                last_offered <= nearest;
+        end
     end
 
     always @(posedge clk)
@@ -170,6 +191,8 @@ module skip_lookup #(
             else $error("skip_lookup: taken with no request on offer");
             assert (!(push && !room))
             else $error("skip_lookup: push into a full queue");
+            assert (!(waiting && !nearest_found))
+            else $error("skip_lookup: no nearest slot among the waiting lookups");
         end
     end
 

@@ -220,6 +220,8 @@ module vc_buffer #(
     wire [NUM_VCS-1:0][1:0] waiting;
     wire [NUM_VCS-1:0]      requests_waiting;
     wire [NUM_VCS-1:0]      grantable;
+    wire [NUM_VCS-1:0]      read_needed;
+    wire [NUM_VCS-1:0]      lookup_waiting;
 
     genvar lane;
     generate
@@ -279,6 +281,8 @@ module vc_buffer #(
         .peek_vc          (peek_vc),
         .requested        (requests_waiting),
         .grantable        (grantable),
+        .read_needed      (read_needed),
+        .lookup_waiting   (lookup_waiting),
         .pop              (entry_pop),
         .pop_vc           (entry_pop_vc),
         .head_ready       (head_ready),
@@ -305,7 +309,7 @@ module vc_buffer #(
     wire [22:0]             lookup_fields;
     wire [1:0]              lookup_place;
     wire                    lookup_room;
-    wire                    lookup_popped;
+    wire                    lookup_spare;
 
     request_control #(
         .NUM_VCS (NUM_VCS)
@@ -363,7 +367,9 @@ module vc_buffer #(
         .lookup_place      (lookup_place),
         .requested         (requested),
         .lookup_room       (lookup_room),
-        .lookup_popped     (lookup_popped),
+        .lookup_spare      (lookup_spare),
+        .read_needed       (read_needed),
+        .lookup_waiting    (lookup_waiting),
         .queue_full        (queue_full),
         .head_sequence     (head_sequence),
         .waiting           (waiting),
@@ -506,7 +512,7 @@ module vc_buffer #(
         .push_fields     (lookup_fields),
         .push_place      (lookup_place),
         .room            (lookup_room),
-        .popped          (lookup_popped),
+        .spare           (lookup_spare),
         .requested       (requested),
         .overflow_valid  (overflow_valid),
         .overflow_vc     (overflow_vc),
