@@ -348,9 +348,10 @@ The block relies on the switch and the network to keep these rules:
 * Link round trip. From a fall of ``credit_ready`` at the block's pin to the
   last word that the upstream sent before it saw the fall, at most 256 ns
   (section Credit flow). The link carries one word per link cycle only while
-  the credit round trip is at most 20 ns on one VC and 44 ns across VCs
-  (30 ns and 48 ns at six VCs). A longer cable costs link throughput, about
-  in proportion on one VC (section Throughput).
+  the credit round trip is at most 20 ns on one VC and 44 ns across VCs at
+  seven or eight VCs (30 ns and 48 ns at six). A longer cable costs link
+  throughput, about in proportion on one VC and more for longer packets
+  across VCs (section Throughput).
 * Allocator. Grants of one VC come in request order, at most three granted
   packets of the port have not left, and the port's throughput holds while
   each grant comes at most three cycles after its request and after the

@@ -411,8 +411,8 @@ Runs
      - 0 cells changed; 11 nets changed, 1 other net rerouted
      - n/a
    * - `link-round-trip-1 <link-round-trip-1.rst>`_
-     - 0bbfe90 and 24121c0 (RTL), testbench with ``+link_shortest`` and ``+link_longest``
-     - workload run at credit round trips of 8 to 256 ns, eight and six VCs
+     - 0bbfe90, 24121c0 and 0870018 (RTL), testbench with ``+link_shortest`` and ``+link_longest``
+     - workload run at credit round trips of 8 to 256 ns, eight, seven and six VCs
      - n/a
      - n/a
      - n/a

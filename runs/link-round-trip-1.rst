@@ -3,8 +3,8 @@ Link round trip and link throughput
 
 The interface specification's Credit flow allows a link round trip of up
 to 256 ns, but each VC has only ``R - 1`` credits, so the link rate of one
-VC falls once the credit loop is longer than those credits cover. We
-measured where, with the workload run's two link phases (all VCs, then VC 0
+VC falls once the credit loop is longer than those credits cover. The
+runs below find where, with the workload run's two link phases (all VCs, then VC 0
 alone, prompt grants three cycles after each request), with the testbench's
 ``+round_trip_ns`` split between the link and the credit return as usual
 and the packet lengths set by ``+link_shortest`` and ``+link_longest``
@@ -69,3 +69,34 @@ integration notes' Link round trip rule. The run at 256 ns also reported
 one mismatch from the workload run's own one-VC routing burst, which
 assumes a short credit loop ("35 link cycles held for credits"); every
 other run passed.
+
+Seven VCs and longer packets at 256 ns
+--------------------------------------
+
+The same runs on the RTL of commit 0870018, built with
+``-DBENCH_NUM_VCS=7`` for seven VCs (36 credits a VC), one thread each:
+
+=========== ========= ========= ========= ========= =========
+lengths     20 ns     22 ns     30 ns     44 ns     48 ns
+=========== ========= ========= ========= ========= =========
+2 to 8      1.00/1.00 1.00/1.00 0.91/1.00 0.72/1.00 0.68/1.00
+16          1.00/1.00 1.00/1.00 0.93/1.00 0.75/1.00 0.71/1.00
+=========== ========= ========= ========= ========= =========
+
+Seven VCs keep the full rate up to the eight-VC limits, 20 ns on one VC
+and 44 ns across VCs, with a little to spare on one VC.
+
+Eight VCs with packets of two to twelve words:
+
+=========== ========= ========= ========= =========
+lengths     20 ns     44 ns     64 ns     256 ns
+=========== ========= ========= ========= =========
+2 to 12     1.00/1.00 0.64/1.00 0.49/1.00 0.14/0.72
+2 to 8      n/r       n/r       n/r       0.14/0.81
+=========== ========= ========= ========= =========
+
+Across VCs at 256 ns the rate falls with longer packets, and the
+interface specification gives both figures. The cause of the fall was not
+traced. The two runs
+at 256 ns again reported the one-VC routing burst's mismatch (34 and 35
+link cycles held for credits), and the other thirteen runs passed.
