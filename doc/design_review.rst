@@ -910,3 +910,55 @@ reached and passed. The review found two faults.
        crossbar word.
      - ``peek_stress`` seed 39 with resets, in ``make bench-peek-slice``.
 
+
+Review of the read choice under load
+------------------------------------
+
+Tests driven through the ports alone, against the interface specification,
+found three faults in release 1.6, all in the look-ahead's read choice and
+the lookup pool that it feeds. Each now has a directed test that fails on
+release 1.6 and passes on the mended RTL at eight and six VCs with the RTL
+assertions on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix, or why none
+     - Test or run
+   * - A VC with no request waiting ranked last in the read choice, behind
+       VCs with requests waiting and the peek, so under load its routed
+       eight-word packet waited some 5,000 cycles for its tail entry to be
+       read and then for its request (Requests).
+     - serious
+     - Request control registers which VCs' candidates wait for their
+       header or tail entry, and the look-ahead serves them in turn right
+       after the urgent reads, with the peek for such a VC behind them. The
+       peek starts on such a VC first.
+     - ``unread_tail``: requested at most 102 cycles after its turn in
+       seeds 1 to 30, against a limit of 521. Release 1.6 took 4,550 and
+       7,913 cycles in seed 1.
+   * - Under single-word load on the other VCs, a skipped header refused by
+       the full lookup pool was read again at each pop together with every
+       other refused VC, and the pool offered the lowest of its nearest
+       slots, which busy VCs kept refilling. The header waited for as long
+       as the load lasted.
+     - serious
+     - Refused VCs wait for their turn, one at a time, and the last free
+       slot is kept for the VC whose turn it is. Slots as near to their
+       VC's next request take turns at the offer.
+     - ``skipped_under_load``: 24 rounds pass in seeds 1 to 30, each packet
+       requested at most 172 cycles after its turn, against a limit of
+       1,001. Release 1.6 fails every seed by round 16.
+   * - A packet granted in advance started a cycle late in two orders at
+       eight VCs: behind a packet of its own VC and a one-word packet of
+       another, and as the next packet of the leaving VC while other VCs
+       had new requests with no entry read (Grants).
+     - serious
+     - The next granted VC gives its pick to the third packet also when
+       that packet is on the leaving VC. With no next grant seen, the
+       leaving VC keeps its read in the cycle its tail entry returns while
+       its own request waits.
+     - ``advance_after_pair`` and ``advance_new_requests``, two cases each.

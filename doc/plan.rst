@@ -50,14 +50,23 @@ order, brings it back. Once such a header is among the four packets from its
 VC's next request, the look-ahead keeps it like any entry and puts its fields
 in the lookup pool, eight slots shared by all VCs. Until then it is read
 again after each request of its VC, as every header further on is. If the
-pool is full, the header is read again once a slot is taken.
+pool is full, the header waits for its VC's turn. The VCs so refused take
+turns, one at a time from the VC after the last turn, each as soon as a
+slot is free, and the last free slot is kept for the VC whose turn it is.
+The VC reads the header again and puts it into that slot. A turn lapses
+after 64 cycles if the header has not come back, since its VC may have no
+read in reach. Without turns every refused VC was read again at each pop,
+and under load the headers of busy VCs took every slot that opened.
 
 The route unit takes a lookup from the queue head or from the pool. Each
 queued header carries its packet number (six bits, the VC's packets counted
 from 0 in arrival order), so the route unit takes whichever is nearer to its
 VC's next request, the queue head on a tie. Each pool slot keeps how many
 packets separate it from its VC's next request, counted down at each
-request of that VC, and the pool offers its nearest slot. Either side waits
+request of that VC, and the pool offers its nearest slot. Slots as near
+take turns, because headers of busy VCs keep filling the lowest free slots
+and a lowest-first offer would pass over a slot further up for good. Either
+side waits
 behind at most fifteen lookups of the other, or a stream of near headers of
 other VCs could hold it for good. Within a VC every queued header is older
 than every skipped one, and the route unit takes the offer only while the
@@ -180,8 +189,11 @@ without keeping what it reads. Its entries fill the places as the
 look-ahead's would, with the peek's own scan position (packet number, inside
 a packet, words counted), and it stops at a header beyond the places and at
 the last entry written. It serves one VC at a time and follows it until the
-VC's own reads catch up with it. A VC that it leaves with nothing more to
-read is passed over until it sends a request, gets a word or has room again.
+VC's own reads catch up with it. It starts on a VC whose candidate waits for
+entries first, and leaves a VC whose candidate no longer does for one that
+does. It waits while its VC's skipped header waits for a turn in the pool.
+A VC that it leaves with nothing more to read is passed over until it sends
+a request, gets a word or has room again.
 A header that the peek reads is read again later by the look-ahead, which
 then finds its place filled or its packet requested and keeps only the
 entry.
@@ -212,10 +224,20 @@ In normal operation the port serves, in this order:
   while it has fewer than two,
 * VCs whose next packet may be granted now and has no entry read,
 * other VCs with a request waiting and fewer than two entries,
+* VCs whose candidate waits for its header entry or its tail entry while
+  fewer than three requests of the VC wait, in turn, and then the peek for
+  such a VC,
 * then the leaving VC and the next granted VC,
-* the peek, on a VC whose sixteen entries are full (Pipeline),
+* the peek, on another VC whose sixteen entries are full (Pipeline),
 * then VCs with requests waiting and the rest, each group in turn from the
   VC after the last read.
+
+Request control registers which candidates wait for entries, so such a VC
+may get a read or two after its entry has come. The reads above that group
+are kept entries of packets about to leave, a few a VC beyond the words
+that leave, so a routed packet gets its length, and a skipped header its
+lookup, within a bound under any load. The reads below it, and the peek's,
+wait until no such VC is left.
 
 The leaving VC and the next granted VC step back once the entry of their
 packet's tail is queued or returning, because the packet needs no more
@@ -253,6 +275,17 @@ latest.
      - S's header is due one cycle before Q's tail, in T with a one-word
        Q. A longer Q takes the port in T, and S is then read as the next
        granted packet while Q leaves, by the cycle before Q's tail.
+   * - Q's tail entry returning, S granted
+     - S's VC, whether S is on A or on a third VC, while that VC has fewer
+       than two entries queued or returning
+     - S's header is due in the cycle before Q's tail, and Q needs no more
+       entries.
+   * - R, no next grant seen
+     - A while it has a request waiting, since that grant is most likely
+       its own and its header follows the returning tail. Otherwise a VC
+       that may be granted now and has no entry read.
+     - A grant on the pins in R is in advance of a tail in R + 2 and needs
+       its header read in R, before the grant is registered.
    * - R + 1 to T, no next grant seen
      - A while it has a request waiting, since that grant is most likely
        its own, unless a VC that may be granted now has no entry read and
