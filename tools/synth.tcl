@@ -64,9 +64,12 @@ read_rtl {*}$read_words {*}$sources
 read_sdc -read_dir /opt/signoff [dict get $options sdc]
 
 # SYNTHESIS
+# The mapping depends on the order in which gates are met, some 500 cells
+# either way with any change of the RTL, which the placed-cell goal cannot
+# absorb. Four draws are built and the best by the estimate is kept.
 file mkdir $out_dir
 file delete -force [file join $out_dir stages]
-synthesize -effort high -stages [file join $out_dir stages]
+synthesize -effort high -tries 4 -stages [file join $out_dir stages]
 
 # NETLIST AND REPORTS
 set top [dict get $options top]
