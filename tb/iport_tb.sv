@@ -4416,6 +4416,10 @@ module iport_tb;
             run_late_route();
             run_advance_behind_single();
             run_late_grant_gap();
+            run_advance_after_pair();
+            run_advance_new_requests();
+            run_unread_tail();
+            run_skipped_under_load();
         endtask
 
         // RUNS
