@@ -103,6 +103,9 @@ type
     -- LOOKUP POOL
     pool_filled: array [PoolIndex] of boolean;
     pool: array [PoolIndex] of SlotIndex;
+    last_offered: PoolIndex;                  -- slots as near take turns from the next one
+    pool_turn: boolean;                       -- the last free slot is kept for pool_turn_vc
+    pool_turn_vc: VcIndex;                    -- kept when idle, the next turn starts after it
     offer_valid: boolean;
     offer_taken: boolean;                     -- registered acknowledge of the issue
     offer: SlotIndex;
@@ -121,7 +124,7 @@ type
     written: array [VcIndex] of Fill;         -- in the data memory
     looked: array [VcIndex] of Fill;          -- sideband entries read ahead and kept
     paused: array [VcIndex] of boolean;       -- look-ahead waits to read a header again
-    lookup_wait: array [VcIndex] of boolean;  -- and the wait ends at a pool pop
+    lookup_wait: array [VcIndex] of boolean;  -- and the wait ends at the VC's pool turn
     next_request: array [VcIndex] of Fill;    -- oldest unrequested header
     waiting: array [VcIndex] of 0..MAX_WAITING;
     prefetch: array [VcIndex] of PrefetchState;
@@ -274,11 +277,17 @@ var queue_first: boolean;
 var offer_first: boolean;
 var offer_distance: Distance;
 var queue_distance: Distance;
-var pop: boolean;
+var free_slots: 0..POOL_SLOTS;
 var room: boolean;
+var fits: boolean;
+var turn_start: boolean;
+var turn_over: boolean;
+var turn_vc: VcIndex;
 var pool_waiting: boolean;
 var nearest: PoolIndex;
 var nearest_distance: Distance;
+var nearest_found: boolean;
+var pool_slot: PoolIndex;
 var free_slot: PoolIndex;
 var lookup_push: boolean;
 var push_slot: SlotIndex;
@@ -306,6 +315,8 @@ var seen_unkept_buffer: boolean;
 var seen_landing: boolean;
 var seen_sticky_skip: boolean;
 var seen_late_wait: boolean;
+var seen_slot_kept: boolean;
+var seen_turn_push: boolean;
 begin
   n := s;
   seen_tail_early := false;
@@ -321,6 +332,8 @@ begin
   seen_landing := false;
   seen_sticky_skip := false;
   seen_late_wait := false;
+  seen_slot_kept := false;
+  seen_turn_push := false;
 
   -- DEPARTURE
 
@@ -733,17 +746,23 @@ begin
   -- LOOK-AHEAD
 
   -- One sideband read a cycle, on a VC that is not waiting. A header within the
-  -- places is kept: a skipped one goes into the pool, or is read again after a
-  -- pool pop if the pool is full, and a queued one whose route has not come
-  -- waits in its place for the result. A header past the places is read again
-  -- after its VC's next request, so its write must stay in the buffer. A kept
-  -- entry taken from the buffer has its write dropped.
+  -- places is kept: a skipped one goes into the pool, or is read again at its
+  -- VC's pool turn if the pool has no slot for it, and a queued one whose route
+  -- has not come waits in its place for the result. A header past the places
+  -- is read again after its VC's next request, so its write must stay in the
+  -- buffer. A kept entry taken from the buffer has its write dropped.
 
-  pop := (!s.offer_valid | s.offer_taken) & exists i: PoolIndex do s.pool_filled[i] end;
-  room := exists i: PoolIndex do !s.pool_filled[i] end;
+  free_slots := 0;
+  for i: PoolIndex do
+    if !s.pool_filled[i] then
+      free_slots := free_slots + 1;
+    end;
+  end;
+  room := free_slots > 0;
   lookup_push := false;
   refused := false;
   hold_vc := NUM_VCS;
+  turn_over := false;
 
   taken := false;
   candidate := s.turn;
@@ -764,21 +783,28 @@ begin
       end;
       skipped := s.data[slot].kind != BODY & !from_buffer & !routed;
 
+      -- while a turn is under way only its VC may take the last free slot
+      fits := room & (free_slots > 1 | !s.pool_turn | s.pool_turn_vc = candidate);
+
       keep := true;
       fill := false;
       if s.data[slot].kind != BODY then
+        turn_over := s.pool_turn & s.pool_turn_vc = candidate;
         header_distance := distance(slot);
         if header_distance >= PLACES then
           keep := false;
         elsif header_distance >= 0 & !s.data[slot].placed then
-          if skipped & !room then
+          if skipped & !fits then
             keep := false;
             refused := true;
+            seen_slot_kept := room;
           else
             fill := true;
             if skipped then
               lookup_push := true;
               push_slot := slot;
+              seen_turn_push := s.pool_turn & s.pool_turn_vc = candidate & free_slots = 1
+                & exists vc: VcIndex do vc != candidate & s.lookup_wait[vc] end;
             end;
           end;
         end;
@@ -816,8 +842,9 @@ begin
 
   -- LOOKUP POOL
 
-  -- the offer is held until it is taken and then joins the lookups under way,
-  -- and the next offer is the pool's header nearest to its VC's next request
+  -- The offer is held until it is taken and then joins the lookups under way.
+  -- The next offer is the pool's header nearest to its VC's next request, and
+  -- slots as near take turns from the one after the slot offered last.
 
   if s.offer_valid & s.offer_taken then
     assert n.owed_count < MAX_OWED "more skipped lookups under way than allowed";
@@ -830,13 +857,23 @@ begin
     if pool_waiting then
       nearest_distance := REGION;
       for i: PoolIndex do
-        if s.pool_filled[POOL_SLOTS - 1 - i] then
-          if distance(s.pool[POOL_SLOTS - 1 - i]) <= nearest_distance then
-            nearest := POOL_SLOTS - 1 - i;
-            nearest_distance := distance(s.pool[POOL_SLOTS - 1 - i]);
+        if s.pool_filled[i] then
+          if distance(s.pool[i]) < nearest_distance then
+            nearest_distance := distance(s.pool[i]);
           end;
         end;
       end;
+      nearest_found := false;
+      for i: 1..POOL_SLOTS do
+        pool_slot := (s.last_offered + i) % POOL_SLOTS;
+        if !nearest_found & s.pool_filled[pool_slot] then
+          if distance(s.pool[pool_slot]) = nearest_distance then
+            nearest_found := true;
+            nearest := pool_slot;
+          end;
+        end;
+      end;
+      n.last_offered := nearest;
       n.offer_valid := true;
       n.offer := s.pool[nearest];
       n.pool_filled[nearest] := false;
@@ -894,10 +931,39 @@ begin
     seen_landing := landed & result_vc = request_vc;
   end;
 
-  -- a wait ends at the VC's next request, and a wait for the pool at its next pop
+  -- POOL TURNS
+
+  -- With no turn under way and room in the pool, the next waiting VC after the
+  -- last turn's gets a turn and reads again. The turn ends when a header entry
+  -- of its VC returns, kept or not.
+
+  turn_start := false;
+  if !s.pool_turn & room then
+    candidate := s.pool_turn_vc;
+    for i: VcIndex do
+      candidate := next_vc(candidate);
+      if !turn_start & s.lookup_wait[candidate] then
+        turn_start := true;
+        turn_vc := candidate;
+      end;
+    end;
+  end;
+
+  -- A turn here goes to a VC paused on its refused header, which it reads
+  -- again within two cycles, so the design's lapse after 64 cycles is left out.
+  assert !turn_start | s.paused[turn_vc] "pool turn for a VC that reads on";
+
+  if turn_start then
+    n.pool_turn := true;
+    n.pool_turn_vc := turn_vc;
+  elsif turn_over then
+    n.pool_turn := false;
+  end;
+
+  -- a wait ends at the VC's next request, and a wait for the pool also at its turn
 
   for vc: VcIndex do
-    resume := request_vc = vc | s.lookup_wait[vc] & pop;
+    resume := request_vc = vc | turn_start & turn_vc = vc;
     n.paused[vc] := !resume & (hold_vc = vc | s.paused[vc]);
     n.lookup_wait[vc] := refused & hold_vc = vc | !resume & s.lookup_wait[vc];
   end;
@@ -925,7 +991,9 @@ begin
   cover "tail leaves while the next granted header's route has not reached the memory" seen_tail_early;
   cover "queue result past the places written to the sideband only" !ONE_VC | seen_past_places;
   cover "route result landed in a place as its VC sent a request" !ONE_VC | seen_landing;
-  cover "skipped header read again while the lookup pool is full" !FULL_POOL | refused;
+  cover "skipped header read again while the lookup pool is full" !FULL_POOL | refused & !room;
+  cover "skipped header refused by the slot kept for another VC's pool turn" !FULL_POOL | seen_slot_kept;
+  cover "pool turn's VC takes its kept slot while another VC waits" !FULL_POOL | seen_turn_push;
   cover "skipped lookup issued ahead of a farther queue head" !ONE_WORD | seen_offer_ahead;
   cover "header skipped a queue with room behind a skipped header of its VC" !ONE_WORD | seen_sticky_skip;
   cover "packet granted late waits for its second entry" ONE_WORD | seen_late_wait;
@@ -948,6 +1016,9 @@ begin
   for i: PoolIndex do
     s.pool_filled[i] := false;
   end;
+  s.last_offered := POOL_SLOTS - 1;
+  s.pool_turn := false;
+  s.pool_turn_vc := NUM_VCS - 1;
   s.offer_valid := false;
   s.offer_taken := false;
   s.owed_count := 0;
