@@ -1137,6 +1137,32 @@ module iport_tb;
     real one_vc_xbar_figure;
     real one_vc_route_figure;
 
+    // One order of packets granted in advance. Slot 0 is F's VC, and each higher slot another VC.
+    class order_case;
+        int number;
+        int slot [4];          // F, S, T and G
+        int length [4];
+        int lead;              // cycles from G's grant on the pins to T's tail
+        int held;              // other VCs whose new request the allocator holds
+        bit fresh;             // G is itself such a new request
+        bit behind;            // T's VC holds one as well, behind its packets of the order
+        int gap;               // idle link cycles ahead of T's header
+
+        function int top_slot();
+            int top;
+            top = 0;
+            foreach (slot[role])
+                if (slot[role] > top)
+                    top = slot[role];
+            return top;
+        endfunction
+
+        // X's VC, the slots and the held VCs
+        function int vcs_needed();
+            return top_slot() + 2 + held;
+        endfunction
+    endclass
+
     // TEST STEPS
     // Kept in a class, so that each step is compiled once rather than at every call.
     class test_steps;
@@ -4057,6 +4083,478 @@ module iport_tb;
             advance_new_requests_case(board.num_vcs - 1, 0, 3, 1, 2);
         endtask
 
+        // SWEEP OF ORDERS GRANTED IN ADVANCE
+        // X leaves as in the directed tests above, then F, S and T in grant order, and G, which is granted
+        // once F's tail has freed its place, exactly two or three cycles before T's tail. F and S are granted
+        // with X, and T once X's tail has freed a place. F's first two words, and S when it is on another
+        // VC, are buffered before X is granted, and the other words arrive while X leaves. G on a VC of its
+        // own is buffered early as well, unless it is a new request. The headers of new requests on other
+        // VCs, held ones and G in that role, go at the sixth late word or last, so that they are requested
+        // about X's tail, and a held packet behind T follows the last word of T's VC. Where T's header
+        // comes late, G's late words go ahead of it if they can, so that G is still requested in time.
+        // Each case checks that its grants, buffered words and leaving cycles reached the order. One
+        // that missed is run again with X granted at another lead, and fails the run if no lead reaches it.
+        localparam int ORDER_PARTS = 71;          // prime, so that each part takes every kind of case
+        localparam int ORDER_NEW_SLOT = 6;        // late word at which the headers of new requests go
+        localparam int ORDER_HELD = 4;            // late word roles after F, S, T and G: the held VCs, then the packet behind T
+        localparam int ORDER_IDLE = -1;
+
+        packet_record order_packets [4];          // F, S, T and G
+        int           order_arrival [4][5];       // cycle in which each of their words was on the link pins
+
+        function automatic int order_x_lead(int attempt);
+            return (attempt == 0) ? 1 : (attempt == 1) ? 0 : attempt;
+        endfunction
+
+        function automatic string order_role(int role);
+            case (role)
+                0: return "F";
+                1: return "S";
+                2: return "T";
+                default: return "G";
+            endcase
+        endfunction
+
+        function automatic string order_count(int count, string unit);
+            return $sformatf("%0d %s%s", count, unit, (count == 1) ? "" : "s");
+        endfunction
+
+        // VC slots of S, T and G, as next * 16 + after * 4 + advance. Each takes F's slot, one taken
+        // before it or the next new one. G takes only a new one when it is a new request.
+        function automatic void order_relations(bit fresh, ref int relations [$]);
+            for (int next = 0; next < 2; next++)
+                for (int after = 0; after <= next + 1; after++) begin
+                    int top;
+                    top = (after > next) ? after : next;
+                    for (int advance = fresh ? top + 1 : 0; advance <= top + 1; advance++)
+                        relations.push_back(next * 16 + after * 4 + advance);
+                end
+        endfunction
+
+        // Lengths, T's gap and G's lead. G needs a place that F's tail has freed.
+        function automatic void order_shapes(ref order_case cases [$], input int relation, int held, bit fresh, bit behind);
+            for (int leaving = 1; leaving <= 5; leaving++)
+                for (int next = 1; next <= 3; next++)
+                    for (int after = 1; after <= 3; after++)
+                        for (int advance = 1; advance <= 2; advance++)
+                            for (int gap = 0; gap <= 2; gap += 2)
+                                for (int lead = 2; lead <= 3; lead++)
+                                    if (next + after > lead) begin
+                                        order_case entry;
+                                        entry = new();
+                                        entry.number = cases.size();
+                                        entry.slot = '{0, relation / 16, relation / 4 % 4, relation % 4};
+                                        entry.length = '{leaving, next, after, advance};
+                                        entry.lead = lead;
+                                        entry.held = held;
+                                        entry.fresh = fresh;
+                                        entry.behind = behind;
+                                        entry.gap = gap;
+                                        cases.push_back(entry);
+                                    end
+        endfunction
+
+        function automatic void order_build(ref order_case cases [$]);
+            for (int behind = 0; behind < 2; behind++)
+                for (int fresh = 0; fresh < 2; fresh++)
+                    for (int held = 0; held < 3 - fresh; held++) begin
+                        int relations [$];
+                        order_relations(fresh, relations);
+                        foreach (relations[index])
+                            order_shapes(cases, relations[index], held, fresh, behind);
+                    end
+        endfunction
+
+        // One cycle, noting the link pins cycle of every word of F, S, T and G still buffered
+        task automatic order_tick();
+            @(core_tick);
+            for (int role = 0; role < 4; role++) begin
+                int position;
+                int vc;
+                position = 0;
+                vc = order_packets[role].vc;
+                foreach (board.expected[vc][index])
+                    if (board.expected[vc][index].packet == order_packets[role]) begin
+                        int word;
+                        word = order_packets[role].words_out + position;
+                        if (word < 5 && order_arrival[role][word] == NEVER)
+                            order_arrival[role][word] = board.expected[vc][index].arrival_cycle;
+                        position++;
+                    end
+            end
+        endtask
+
+        task automatic order_wait_words(packet_record packet, int words, string name);
+            int deadline;
+            deadline = cycle + 3000;
+            while (packet.words_out < words) begin
+                order_tick();
+                if (cycle > deadline) begin
+                    board.fail($sformatf("advance_orders %s: packet %0d on VC %0d left %0d words, not %0d", name, packet.id,
+                                         packet.vc, packet.words_out, words));
+                    stop_run();
+                end
+            end
+        endtask
+
+        // Drained, and every credit back at the upstream
+        task automatic order_settle();
+            int deadline;
+            bit settled;
+            deadline = cycle + 2000;
+            settled = 1'b0;
+            while (!settled) begin
+                settled = link_idle() && board.outstanding_words() == 0 && board.outstanding_requests() == 0 && !board.in_packet;
+                for (int v = 0; v < board.num_vcs; v++)
+                    if (upstream_credits[v] != board.region - 1)
+                        settled = 1'b0;
+                if (!settled) begin
+                    @(core_tick);
+                    if (cycle > deadline) begin
+                        board.fail("advance_orders: traffic and credits did not settle within 2000 cycles");
+                        stop_run();
+                    end
+                end
+            end
+        endtask
+
+        function automatic bit order_waiting(int waiting [MAX_VCS]);
+            for (int v = 0; v < MAX_VCS; v++)
+                if (board.waiting(v) != waiting[v])
+                    return 1'b0;
+            return 1'b1;
+        endfunction
+
+        function automatic string order_name(order_case entry, int deep_vc, int vcs [4], packet_record held [$]);
+            string text;
+            text = $sformatf("case %0d: behind X on VC %0d", entry.number, deep_vc);
+            for (int role = 0; role < 4; role++)
+                text = {text, $sformatf(", %s %s on VC %0d", order_role(role), order_count(entry.length[role], "word"), vcs[role])};
+            text = {text, $sformatf(" granted %0d cycles before T's tail", entry.lead)};
+            if (entry.fresh)
+                text = {text, " as a new request"};
+            if (entry.gap > 0)
+                text = {text, $sformatf(", T's header %s late", order_count(entry.gap, "link cycle"))};
+            for (int index = 0; index < entry.held; index++)
+                text = {text, $sformatf("%s%0d", (index == 0) ? ", new requests held on VC " : " and ", held[index].vc)};
+            if (entry.behind)
+                text = {text, ", a new request held behind T"};
+            return text;
+        endfunction
+
+        function automatic string order_cycles(packet_record deep, packet_record held [$]);
+            string text;
+            text = $sformatf("X granted in cycle %0d left from %0d to %0d", deep.grant_cycle, deep.first_cycle, deep.tail_cycle);
+            for (int role = 0; role < 4; role++)
+                text = {text, $sformatf(", %s requested %0d granted %0d left from %0d to %0d", order_role(role),
+                                        order_packets[role].request_cycle, order_packets[role].grant_cycle,
+                                        order_packets[role].first_cycle, order_packets[role].tail_cycle)};
+            foreach (held[index])
+                text = {text, $sformatf(", held on VC %0d requested %0d", held[index].vc, held[index].request_cycle)};
+            return text;
+        endfunction
+
+        function automatic void order_fail(string text);
+            board.fail(text);
+            if (board.errors > MAX_PRINTED_ERRORS)
+                board.note(text);
+        endfunction
+
+        task automatic order_case_run(order_case entry, int x_lead, output bit failed, output bit reached, output string text);
+            string name;
+            string missed;
+            string broken;
+            packet_record deep;
+            packet_record deep_next;
+            packet_record held [$];     // on the held VCs, then behind T
+            int vcs [4];
+            int stream_vcs [8];         // VC of each late word role
+            int early [4];
+            bit advance [4];            // granted in advance, with the header buffered by the tail before it
+            int waiting [MAX_VCS];
+            int roles [4];              // order of the late packets
+            int stream [$];             // role of each late word
+            int new_words [$];
+            int rotation;
+            int deep_vc;
+            int position;
+            int first_role;
+            int first_arrival;
+            int start;
+            int grant_target;
+            int errors_before;
+            int deadline;
+
+            // VCs rotated by the case number
+            rotation = entry.number % board.num_vcs;
+            deep_vc = rotation;
+            foreach (vcs[role]) begin
+                vcs[role] = (rotation + 1 + entry.slot[role]) % board.num_vcs;
+                stream_vcs[role] = vcs[role];
+            end
+            for (int index = 0; index < entry.held; index++)
+                stream_vcs[ORDER_HELD + index] = (rotation + 2 + entry.top_slot() + index) % board.num_vcs;
+            stream_vcs[ORDER_HELD + entry.held] = vcs[2];
+            errors_before = board.errors;
+            script_stalls = 0;
+
+            // Packets
+            deep = data_packet(deep_vc, fixed_header(45), DEEP_WORDS);
+            deep_next = data_packet(deep_vc, fixed_header(46), DEEP_BEHIND);
+            for (int role = 0; role < 4; role++) begin
+                order_packets[role] = data_packet(vcs[role], fixed_header(47 + role), entry.length[role]);
+                for (int word = 0; word < 5; word++)
+                    order_arrival[role][word] = NEVER;
+            end
+            for (int index = 0; index < entry.held + entry.behind; index++)
+                held.push_back(data_packet(stream_vcs[ORDER_HELD + index], fixed_header(51 + index), 1));
+            name = order_name(entry, deep_vc, vcs, held);
+            queue_packet(deep);
+            queue_packet(deep_next);
+            for (int role = 0; role < 4; role++)
+                queue_packet(order_packets[role]);
+            foreach (held[index])
+                queue_packet(held[index]);
+
+            // X, X2 and the early words
+            early[0] = (entry.length[0] < 2) ? entry.length[0] : 2;
+            early[1] = (entry.slot[1] != 0) ? entry.length[1] : 0;
+            early[2] = 0;
+            early[3] = (!entry.fresh && entry.slot[3] > entry.slot[1] && entry.slot[3] > entry.slot[2]) ? entry.length[3] : 0;
+            for (int word = 0; word < DEEP_WORDS + DEEP_BEHIND; word++)
+                link_script.push_back(deep_vc);
+            for (int role = 0; role < 4; role++)
+                repeat (early[role])
+                    link_script.push_back(vcs[role]);
+            wait_script_done(1000, 1'b0);
+            for (int v = 0; v < MAX_VCS; v++)
+                waiting[v] = 0;
+            waiting[deep_vc] = 2;
+            waiting[vcs[0]]++;
+            if (early[1] > 0)
+                waiting[vcs[1]]++;
+            if (early[3] > 0)
+                waiting[vcs[3]]++;
+            deadline = cycle + 60;
+            while (!order_waiting(waiting) && cycle < deadline)
+                order_tick();
+            if (!order_waiting(waiting)) begin
+                board.fail($sformatf("advance_orders %s: the early packets were not requested within 60 cycles", name));
+                stop_run();
+            end
+
+            // Late words, the packet behind T and the new requests
+            roles = '{0, 1, 2, 3};
+            if (entry.gap > 0 && vcs[3] != vcs[2])
+                roles = '{0, 1, 3, 2};
+            foreach (roles[index])
+                if (roles[index] < 3 || (early[3] == 0 && !entry.fresh)) begin
+                    if (roles[index] == 2)
+                        repeat (entry.gap)
+                            stream.push_back(ORDER_IDLE);
+                    for (int word = early[roles[index]]; word < entry.length[roles[index]]; word++)
+                        stream.push_back(roles[index]);
+                end
+            if (entry.behind) begin
+                position = 0;
+                foreach (stream[index])
+                    if (stream[index] == 2 || stream[index] == 3 && vcs[3] == vcs[2])
+                        position = index + 1;
+                stream.insert(position, ORDER_HELD + entry.held);
+            end
+            if (entry.fresh)
+                repeat (entry.length[3])
+                    new_words.push_back(3);
+            for (int index = 0; index < entry.held; index++)
+                new_words.push_back(ORDER_HELD + index);
+            position = (stream.size() < ORDER_NEW_SLOT) ? stream.size() : ORDER_NEW_SLOT;
+            foreach (new_words[index])
+                stream.insert(position + index, new_words[index]);
+            foreach (stream[index])
+                link_script.push_back((stream[index] == ORDER_IDLE) ? -1 : stream_vcs[stream[index]]);
+
+            // X, F and S granted
+            first_role = (stream[0] == ORDER_IDLE) ? 2 : stream[0];
+            deadline = cycle + 1000;
+            while (order_arrival[first_role][early[first_role]] == NEVER) begin
+                order_tick();
+                if (cycle > deadline) begin
+                    board.fail($sformatf("advance_orders %s: the first late word was not on the link pins within 1000 cycles", name));
+                    stop_run();
+                end
+            end
+            repeat (x_lead)
+                order_tick();
+            manual_grants.push_back(deep_vc);
+            manual_grants.push_back(vcs[0]);
+            manual_grants.push_back(vcs[1]);
+            order_wait_words(deep, 1, name);
+            start = deep.first_cycle + DEEP_WORDS;
+
+            // T once X's tail has gone, G at its lead
+            manual_grants.push_back(vcs[2]);
+            grant_target = start + entry.length[0] + entry.length[1] + entry.length[2] - 1 - entry.lead;
+            missed = "";
+            if (cycle > grant_target - 2)
+                missed = $sformatf("G's grant for cycle %0d placed too late in cycle %0d", grant_target, cycle);
+            while (cycle < grant_target - 2)
+                order_tick();
+            manual_grants.push_back(vcs[3]);
+            order_wait_words(order_packets[3], entry.length[3], name);
+
+            // Held requests and X2 released
+            foreach (held[index])
+                manual_grants.push_back(held[index].vc);
+            manual_grants.push_back(deep_vc);
+            order_wait_words(deep_next, DEEP_BEHIND, name);
+            order_settle();
+
+            // Order reached
+            first_arrival = order_arrival[first_role][early[first_role]];
+            if (missed == "" && script_stalls != 0)
+                missed = $sformatf("%0d scripted link cycles held for credits", script_stalls);
+            if (missed == "" && first_arrival < deep.first_cycle - PINS_TO_BUFFER)
+                missed = $sformatf("the first late word on the link pins in cycle %0d, buffered before X started in cycle %0d",
+                                   first_arrival, deep.first_cycle);
+            if (missed == "" && deep.tail_cycle != start - 1)
+                missed = $sformatf("X left from cycle %0d to %0d, not one word a cycle", deep.first_cycle, deep.tail_cycle);
+            for (int role = 0; role < 4; role++) begin
+                int before_tail;
+                before_tail = (role == 0) ? deep.tail_cycle : order_packets[role - 1].tail_cycle;
+                advance[role] = order_packets[role].grant_cycle <= before_tail - 2 && order_arrival[role][0] + NEAR_MARGIN <= before_tail;
+                for (int word = 0; word < entry.length[role]; word++)
+                    if (missed == "" && order_arrival[role][word] + NEAR_MARGIN > before_tail + 1)
+                        missed = $sformatf("%s's word %0d on the link pins in cycle %0d, not buffered by cycle %0d", order_role(role),
+                                           word, order_arrival[role][word], before_tail + 1);
+
+                // T is granted in advance only where F and S leave for three cycles or more
+                if (missed == "" && !advance[role] && (role != 2 || entry.length[0] + entry.length[1] >= 3))
+                    missed = $sformatf("%s granted in cycle %0d with its header on the link pins in cycle %0d, not in advance of the tail ahead in cycle %0d",
+                                       order_role(role), order_packets[role].grant_cycle, order_arrival[role][0], before_tail);
+                if (missed == "" && role == 2 && order_packets[role].grant_cycle > before_tail - 1)
+                    missed = $sformatf("T granted in cycle %0d, not before S's tail in cycle %0d", order_packets[role].grant_cycle,
+                                       before_tail);
+                if (missed == "" && !advance[role] && order_packets[role].first_cycle != before_tail + 1)
+                    missed = $sformatf("%s, granted in cycle %0d, left its header in cycle %0d, not in the cycle after the tail ahead in %0d",
+                                       order_role(role), order_packets[role].grant_cycle, order_packets[role].first_cycle,
+                                       before_tail);
+                if (missed == "" && order_packets[role].tail_cycle != order_packets[role].first_cycle + entry.length[role] - 1)
+                    missed = $sformatf("%s left from cycle %0d to %0d, not one word a cycle", order_role(role),
+                                       order_packets[role].first_cycle, order_packets[role].tail_cycle);
+            end
+            if (missed == "" && order_packets[3].grant_cycle != order_packets[2].tail_cycle - entry.lead)
+                missed = $sformatf("G granted in cycle %0d, %0d cycles before T's tail in cycle %0d", order_packets[3].grant_cycle,
+                                   order_packets[2].tail_cycle - order_packets[3].grant_cycle, order_packets[2].tail_cycle);
+            if (missed == "" && entry.fresh && order_packets[3].request_cycle <= deep.grant_cycle)
+                missed = $sformatf("G requested in cycle %0d, not after X's grant in cycle %0d", order_packets[3].request_cycle,
+                                   deep.grant_cycle);
+            foreach (held[index])
+                if (missed == "" && (held[index].request_cycle <= deep.grant_cycle
+                                     || held[index].request_cycle > order_packets[2].tail_cycle - 2
+                                     || held[index].grant_cycle <= order_packets[3].tail_cycle))
+                    missed = $sformatf("held packet on VC %0d requested in cycle %0d and granted in %0d, not after X's grant in cycle %0d and two cycles before T's tail in %0d, then after G's tail in %0d",
+                                       held[index].vc, held[index].request_cycle, held[index].grant_cycle, deep.grant_cycle,
+                                       order_packets[2].tail_cycle, order_packets[3].tail_cycle);
+
+            // Rule of a packet granted in advance
+            broken = "";
+            for (int role = 0; role < 4; role++) begin
+                int before_tail;
+                before_tail = (role == 0) ? deep.tail_cycle : order_packets[role - 1].tail_cycle;
+                if (advance[role] && order_packets[role].first_cycle != before_tail + 1)
+                    broken = {broken, (broken == "") ? "" : ", and ",
+                              $sformatf("%s, granted in advance in cycle %0d, started %0d cycles after %s's tail in cycle %0d, not 1",
+                                        order_role(role), order_packets[role].grant_cycle,
+                                        order_packets[role].first_cycle - before_tail, (role == 0) ? "X" : order_role(role - 1),
+                                        before_tail)};
+            end
+            if (broken == "" && board.errors != errors_before)
+                broken = $sformatf("%0d mismatches of the scoreboard", board.errors - errors_before);
+
+            failed = broken != "";
+            reached = missed == "";
+            text = $sformatf("%s, X granted %s after the first late word", name, order_count(x_lead, "cycle"));
+            if (failed)
+                text = {text, ": ", broken};
+            if (!reached)
+                text = {text, failed ? ", and " : ": ", "order not reached, ", missed};
+            text = {text, " (", order_cycles(deep, held), ")"};
+        endtask
+
+        task automatic run_advance_orders();
+            order_case cases [$];
+            int part;
+            int only;
+            int run;
+            int reached_count;
+            int failed_count;
+            int failed_reached;
+            int other_lead;
+            int skipped;
+            part = 0;
+            only = -1;
+            void'($value$plusargs("part=%d", part));
+
+            // A case run alone starts on a fresh port, so its clock phase and arbitration state can differ
+            // from its run in a part, after other cases. A part reproduces its cases exactly.
+            void'($value$plusargs("case=%d", only));
+            run = 0;
+            reached_count = 0;
+            failed_count = 0;
+            failed_reached = 0;
+            other_lead = 0;
+            skipped = 0;
+            order_build(cases);
+            grant_mode = GRANT_PROMPT;
+            wait_quiet(8000);
+            wait_credits_settled(2000);
+            board.buffered_margin = NEAR_MARGIN;
+            grant_mode = GRANT_MANUAL;
+            script_only = 1'b1;
+
+            foreach (cases[index]) begin
+                bit failed;
+                bit reached;
+                string text;
+                if (only >= 0 ? index != only : index % ORDER_PARTS != part)
+                    continue;
+                if (cases[index].vcs_needed() > board.num_vcs) begin
+                    skipped++;
+                    continue;
+                end
+                run++;
+                for (int attempt = 0; attempt < 6; attempt++) begin
+                    order_case_run(cases[index], order_x_lead(attempt), failed, reached, text);
+                    if (reached && attempt > 0)
+                        other_lead++;
+                    if (failed || reached)
+                        break;
+                end
+                if (reached)
+                    reached_count++;
+                if (failed) begin
+                    failed_count++;
+                    if (reached)
+                        failed_reached++;
+                end
+                if (failed)
+                    order_fail({"advance_orders failed ", text});
+                else if (!reached)
+                    order_fail({"advance_orders ", text});
+                else
+                    $display("NOTE: advance_orders passed %s", text);
+            end
+
+            $display("NOTE: advance_orders %s at NUM_VCS %0d: %0d cases run, %0d reached their order (%0d of them with X at another lead), %0d not reached, %0d failed (%0d of them in a reached order), %0d need more VCs",
+                     (only >= 0) ? $sformatf("case %0d", only) : $sformatf("part %0d of %0d", part, ORDER_PARTS), board.num_vcs, run,
+                     reached_count, other_lead, run - reached_count, failed_count, failed_reached, skipped);
+            if (run == 0)
+                board.fail("advance_orders: no case ran");
+            board.buffered_margin = BUFFERED_MARGIN;
+            grant_mode = GRANT_PROMPT;
+            script_only = 1'b0;
+        endtask
+
         // ALLOCATOR LATENCY
         // Crossbar rate from a backlog of two-word packets in one VC and across VCs, with each
         // grant exactly three cycles after its request and after the tail that freed its place.
@@ -5577,6 +6075,7 @@ module iport_tb;
             "late_grant_gap":    steps.run_late_grant_gap();
             "advance_after_pair": steps.run_advance_after_pair();
             "advance_new_requests": steps.run_advance_new_requests();
+            "advance_orders":    steps.run_advance_orders();
             "peek_skipped":      steps.run_peek_skipped();
             "self_behind_skipped": steps.run_self_behind_skipped();
             "advance_single":    steps.run_hold_phases(1'b0);
