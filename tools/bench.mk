@@ -157,6 +157,53 @@ bench-peek:
     echo "bench-peek: $$failed of $$total runs failed"; \
     test $$total -gt 0 && test $$failed -eq 0
 
+# SWEEP OF ORDERS GRANTED IN ADVANCE
+# Every part of +test=advance_orders at NUM_VCS 8 and 6, each in Poppy on one
+# thread, BENCH_THREADS parts at a time, on the RTL in BENCH_ORDERS_RTL. A
+# part passes when Poppy exits 0 and the log ends in BENCH PASS, which needs
+# every case of the part to reach its order and keep the rule of a packet
+# granted in advance. The case counts of the parts are summed for each VC
+# count. The parts of one VC count take about two minutes of one thread.
+BENCH_ORDERS_DIR   ?= $(BUILD)/bench_orders
+BENCH_ORDERS_RTL   ?= rtl
+BENCH_ORDERS_PARTS := 71
+BENCH_ORDERS_RUNS  ?= $(foreach vcs,8 6,$(foreach part,$(shell seq 0 $$(($(BENCH_ORDERS_PARTS) - 1))),$(vcs)/$(part)))
+
+.PHONY: bench-advance-orders
+
+bench-advance-orders:
+	@rm -rf $(BENCH_ORDERS_DIR)/runs && mkdir -p $(BENCH_ORDERS_DIR)/runs && \
+    python3 -c 'import json, sys; d = json.load(open("$(DESIGN_JSON)")); \
+        print("\n".join([f.replace("rtl/", sys.argv[1] + "/", 1) for f in d["files"]] + sys.argv[2:] + d["bench"]["files"]))' \
+        $(BENCH_ORDERS_RTL) $(BENCH_MODELS) > $(BENCH_ORDERS_DIR)/files.f && \
+    printf '%s\n' $(BENCH_ORDERS_RUNS) | xargs -P $(BENCH_THREADS) -I RUN sh -c \
+        'set -- $$(echo RUN | tr / " "); name=$$(echo RUN | tr / _); \
+         $(SIM) sim -f $(BENCH_ORDERS_DIR)/files.f --top iport_tb --timescale 1ns/1ps --seed 1 -DBENCH_NUM_VCS=$$1 \
+             --threads 1 --build-threads 1 +test=advance_orders +part=$$2 +period_ns=$(BENCH_PERIOD) \
+             > $(BENCH_ORDERS_DIR)/runs/$$name.log 2>&1; \
+         echo $$? > $(BENCH_ORDERS_DIR)/runs/$$name.status'; \
+    failed=0; total=0; \
+    for run in $(BENCH_ORDERS_RUNS); do \
+        total=$$((total + 1)); name=$$(echo $$run | tr / _); log=$(BENCH_ORDERS_DIR)/runs/$$name.log; \
+        if [ "$$(cat $(BENCH_ORDERS_DIR)/runs/$$name.status 2>/dev/null)" != 0 ] \
+           || [ "$$(grep -v '^poppy:' $$log | tail -n 1)" != "BENCH PASS" ]; then \
+            failed=$$((failed + 1)); \
+            line=$$(grep -v 'warning:' $$log 2>/dev/null | grep -m 1 -iE '^MISMATCH|error|assert|BENCH FAIL'); \
+            [ -n "$$line" ] || line=$$(grep -v '^poppy:' $$log 2>/dev/null | tail -n 1); \
+            echo "FAIL $$run: $${line:-no log $$log}"; \
+        fi; \
+    done; \
+    for vcs in 8 6; do \
+        ls $(BENCH_ORDERS_DIR)/runs/$${vcs}_*.log > /dev/null 2>&1 || continue; \
+        cat $(BENCH_ORDERS_DIR)/runs/$${vcs}_*.log | \
+        sed -n 's/^NOTE: advance_orders part .*: \([0-9]*\) cases run, \([0-9]*\) reached .*), \([0-9]*\) not reached, \([0-9]*\) failed .*, \([0-9]*\) need more VCs$$/\1 \2 \3 \4 \5/p' | \
+        awk -v vcs=$$vcs '{parts++; run += $$1; reached += $$2; missed += $$3; broken += $$4; skipped += $$5} \
+            END {printf "bench-advance-orders: NUM_VCS %d, %d parts counted: %d cases run, %d reached their order, %d not reached, %d failed, %d need more VCs\n", \
+                         vcs, parts, run, reached, missed, broken, skipped}'; \
+    done; \
+    echo "bench-advance-orders: $$failed of $$total parts failed"; \
+    test $$total -gt 0 && test $$failed -eq 0
+
 # OVERFLOWED LONG PACKETS ON EVERY VC
 # The overflow run's case of a single-word and a ten-word packet that both
 # skip the full route queue, taken on every VC in turn (+all_vcs) instead of
