@@ -1,5 +1,5 @@
 name,figure,value
-iport,bench_cycles,19509
+iport,bench_cycles,19450
 iport,bench_link_words_per_cycle,1
 iport,bench_one_vc_link_words_per_cycle,1
 iport,bench_one_vc_route_decisions_per_cycle,0.5
@@ -7,20 +7,20 @@ iport,bench_one_vc_xbar_words_per_cycle,1
 iport,bench_route_decisions_per_cycle,0.534
 iport,bench_skipped_route_decisions_per_cycle,0.5
 iport,bench_xbar_words_per_cycle,1
-iport,cell_area_um2,9294.55
+iport,cell_area_um2,9397.71
 iport,core_area_um2,20216.8
 iport,die_area_um2,21498
-iport,excepted_endpoints,13296
+iport,excepted_endpoints,13342
 iport,exceptions,24
-iport,hold_slack_ns,0.002873
+iport,hold_slack_ns,0.004107
 iport,max_delays_ns,1.666
 iport,period_ns,1.111
-iport,power_mw,62.8014
-iport,setup_slack_ns,0.052568
-iport,synth_cells,50866
-iport,timed_endpoints,61313
-iport,wire_length_um,418211
-iport_1000mhz,bench_cycles,20260
+iport,power_mw,63.3127
+iport,setup_slack_ns,0.059449
+iport,synth_cells,51248
+iport,timed_endpoints,61409
+iport,wire_length_um,413666
+iport_1000mhz,bench_cycles,20277
 iport_1000mhz,bench_link_words_per_cycle,1
 iport_1000mhz,bench_one_vc_link_words_per_cycle,1
 iport_1000mhz,bench_one_vc_route_decisions_per_cycle,0.5
@@ -28,16 +28,16 @@ iport_1000mhz,bench_one_vc_xbar_words_per_cycle,1
 iport_1000mhz,bench_route_decisions_per_cycle,0.5615
 iport_1000mhz,bench_skipped_route_decisions_per_cycle,0.5
 iport_1000mhz,bench_xbar_words_per_cycle,1
-iport_1000mhz,cell_area_um2,9335.03
+iport_1000mhz,cell_area_um2,9340.17
 iport_1000mhz,core_area_um2,20216.8
 iport_1000mhz,die_area_um2,21498
-iport_1000mhz,excepted_endpoints,13294
+iport_1000mhz,excepted_endpoints,13342
 iport_1000mhz,exceptions,24
-iport_1000mhz,hold_slack_ns,0.001873
+iport_1000mhz,hold_slack_ns,0.001876
 iport_1000mhz,max_delays_ns,1.5
 iport_1000mhz,period_ns,1
-iport_1000mhz,power_mw,69.1532
-iport_1000mhz,setup_slack_ns,0.028111
-iport_1000mhz,synth_cells,51058
-iport_1000mhz,timed_endpoints,61313
-iport_1000mhz,wire_length_um,415279
+iport_1000mhz,power_mw,68.1823
+iport_1000mhz,setup_slack_ns,0.042965
+iport_1000mhz,synth_cells,51864
+iport_1000mhz,timed_endpoints,61409
+iport_1000mhz,wire_length_um,409709
