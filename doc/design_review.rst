@@ -917,8 +917,9 @@ Review of the read choice under load
 Tests driven through the ports alone, against the interface specification,
 found three faults in release 1.6, all in the look-ahead's read choice and
 the lookup pool that it feeds. Each now has a directed test that fails on
-release 1.6 and passes on the mended RTL at eight and six VCs with the RTL
-assertions on.
+release 1.6 at eight VCs and passes on the mended RTL at eight and six VCs
+with the RTL assertions on. At six VCs release 1.6 passes
+``skipped_under_load``.
 
 .. list-table::
    :header-rows: 1

@@ -55,29 +55,30 @@ These differ:
      - the same files of the grade's layout; use only the grade's
        models with the grade's constraints
    * - power at the workload, TT
-     - 62.8 mW, 47.1 mW of it in the memories
-     - 69.2 mW, 51.1 mW of it in the memories
+     - 63.3 mW, 47.0 mW of it in the memories
+     - 68.2 mW, 51.1 mW of it in the memories
    * - static drop of the block, VDD and VSS
-     - 2.17% and 2.11%
-     - 2.38% and 2.29%, so the switch's 0.5% asks a stiffer grid (section
+     - 2.20% and 2.14%
+     - 2.42% and 2.35%, so the switch's 0.5% asks a stiffer grid (section
        Power)
    * - SLVT cells
      - none
-     - 603 of 56,334 (1.07%), logic cells on setup paths only
+     - 398 of 56,548 (0.70%), logic cells on setup paths only
    * - hold at the link inputs, FF
-     - +11.4 ps in the flat timing of sign-off's parasitics, +9.6 ps in the
+     - +14.6 ps in the flat timing of sign-off's parasitics, +12.1 ps in the
        parent design
-     - +16.0 ps in the flat timing, +11.9 ps in the parent design
+     - +18.6 ps in the flat timing, +17.9 ps in the parent design
    * - worst setup at SS
-     - +52.6 ps, from request control to the sideband memory's read
+     - +59.4 ps, from request control to the sideband memory's read
        address
-     - +28.1 ps, on the same path
+     - +43.0 ps, from ``alloc_grant_valid`` to the grant register, within
+       the port budget
    * - spare clusters
      - ``doc/spares.rst``
      - ``doc/spares_1000mhz.rst``: the same 34 clusters of 17, placed by
        the same rule around this grade's registers
 
-Both grades of release 1.6 are signed off. In both, the capture registers'
+Both grades of release 1.7 are signed off. In both, the capture registers'
 clock leaves of the link inputs hang one tree level higher than the tree
 builder put them, which the flow does whenever a link input misses its
 hold margin.
@@ -134,8 +135,8 @@ exactly the abstract's signal pins.
 
 The memories have project views with typical timing only and no layout.
 Every figure that rests on them is an estimate: the block's internal slack
-through the memories, its power (62.8 mW at TT with the workload in the
-900 MHz grade and 69.2 mW in the 1.0 GHz grade, release 1.6) and its
+through the memories, its power (63.3 mW at TT with the workload in the
+900 MHz grade and 68.2 mW in the 1.0 GHz grade, release 1.7) and its
 static drop. The port paths themselves
 start and end at flops, so the models' arcs do not pass through a memory.
 The GDS holds the three memory masters as empty cells, which the chip's
@@ -215,10 +216,10 @@ so the switch's straps must reach every pin from the channels between the
 copies with little length of their own.
 
 With the workload's activity at TT and every pin fed, the block's own drop
-is 2.17% on VDD (15.2 mV) and 2.11% on VSS (14.8 mV) in the 900 MHz
-grade and 2.38% on VDD (16.6 mV) and 2.29% on VSS (16.1 mV) in the 1.0 GHz
-grade, from the record runs of release 1.6 (runs/release-1.6.rst; release
-1.5: 2.16% and 2.38% on VDD). It is an estimate, since the memories' power comes from their
+is 2.20% on VDD (15.4 mV) and 2.14% on VSS (15.0 mV) in the 900 MHz
+grade and 2.42% on VDD (16.9 mV) and 2.35% on VSS (16.4 mV) in the 1.0 GHz
+grade, from the record runs of release 1.7 (runs/release-1.7.rst; release
+1.6: 2.17% and 2.38% on VDD). It is an estimate, since the memories' power comes from their
 typical-only views.
 
 Clocks and timing
@@ -235,18 +236,18 @@ given below.
 ========== ========== ========== ========== =======================
 clock      grade      SS         FF         skew at port registers
 ========== ========== ========== ========== =======================
-``clk``    900 MHz    227.5 ps   134.6 ps   29.3 ps
-``rx_clk`` 900 MHz    164.1 ps   101.3 ps
-``clk``    1.0 GHz    233.6 ps   141.6 ps   17.1 ps
-``rx_clk`` 1.0 GHz    206.0 ps   125.9 ps
+``clk``    900 MHz    236.1 ps   142.3 ps   22.2 ps
+``rx_clk`` 900 MHz    213.5 ps   130.9 ps
+``clk``    1.0 GHz    227.3 ps   135.0 ps   22.0 ps
+``rx_clk`` 1.0 GHz    165.3 ps   101.0 ps
 ========== ========== ========== ========== =======================
 
 The arrivals are the mean clock arrivals at the registers and the skew the
 worst at the port registers of both clocks and all corners (limit 5% of
-the core period), from the record runs of release 1.6 (run release-1.6).
-Release 1.5 had 219.9 and 131.8 ps on ``clk`` and 217.8 and 134.6 ps on
-``rx_clk`` in the 900 MHz grade; the lifted capture leaves of release 1.6
-bring the receive clock's mean forward. A top balances its registers against the grade that it
+the core period), from the record runs of release 1.7 (run release-1.7).
+Release 1.6 had 227.5 and 134.6 ps on ``clk`` and 164.1 and 101.3 ps on
+``rx_clk`` in the 900 MHz grade. The arrivals move with every layout, so a
+top takes them from the views of the release that it places. A top balances its registers against the grade that it
 places, from that grade's timing models. The models carry the same insertion as the minimum and
 maximum clock tree paths of their clock pins. A top timed with ideal
 clocks gets that insertion taken off every arc, so the top must be timed
@@ -429,7 +430,7 @@ Checks of the views
 same signal pins and directions as the netlist's ports, every pin shape
 holding the GDS label of its name on its layer and every label on a pin,
 the same outline, and no shape above M7. On the views of both grades of
-release 1.6 it passes, as on those of releases 1.1 to 1.5: 633 signal
+release 1.7 it passes, as on those of releases 1.1 to 1.6: 633 signal
 pins, 835 pin shapes with their labels, 116.748 x 184.140 um on both, and
 shapes on M1 to M7 and the threshold layers only (SLVT's among them in the
 1.0 GHz grade).
@@ -456,29 +457,28 @@ parent's slews and loads, which leaves a few ps.
 interface     dir  parent flat   diff   parent flat   diff   setup  hold
 ============= ==== ====== ====== ====== ====== ====== ====== ====== ======
 **900 MHz**
-link          in   497.3  494.2  +3.0   33.4   34.0   -0.6   +3.7   -1.7
-credit bus    in   351.1  346.6  +4.5   45.0   48.0   -3.0   +4.7   -2.9
-allocator     in   144.3  140.2  +4.1   68.2   70.8   -2.6   +3.4   -2.7
-allocator     out  206.3  207.6  -1.3   104.0  101.0  +3.0   -1.8   +3.1
-crossbar      out  164.0  159.0  +5.0   102.4  99.5   +2.8   -2.1   +3.3
-credit return out  361.7  362.0  -0.3   129.3  127.1  +2.2   -1.7   +3.0
+link          in   468.2  464.0  +4.2   41.0   42.9   -1.9   +4.5   -2.5
+credit bus    in   319.0  315.2  +3.8   46.3   48.7   -2.3   +4.3   -2.3
+allocator     in   134.1  130.4  +3.7   77.8   79.9   -2.1   +4.1   -2.3
+allocator     out  180.4  181.0  -0.6   94.5   92.7   +1.8   +0.3   +1.9
+crossbar      out  160.9  154.6  +6.3   100.7  98.5   +2.2   -1.7   +2.7
+credit return out  339.1  331.2  +7.9   187.6  186.9  +0.6   -1.3   +2.9
 **1.0 GHz**
-link          in   467.6  464.4  +3.2   45.3   50.0   -4.7   +3.6   -4.1
-credit bus    in   233.2  228.1  +5.1   39.0   42.0   -3.0   +5.2   -3.0
-allocator     in   33.1   28.3   +4.8   45.0   45.8   -0.8   +5.0   -3.2
-allocator     out  108.7  110.4  -1.7   94.4   91.4   +3.0   -2.0   +3.0
-crossbar      out  80.3   79.8   +0.5   89.0   86.0   +3.0   -2.2   +3.2
-credit return out  204.9  197.0  +7.9   152.9  150.5  +2.4   +3.2   +5.5
+link          in   500.8  497.0  +3.8   46.6   47.6   -1.0   +3.3   -0.7
+credit bus    in   243.4  238.8  +4.6   33.6   36.2   -2.6   +5.0   -2.8
+allocator     in   44.0   36.1   +7.9   66.6   69.3   -2.7   +3.8   -3.1
+allocator     out  113.9  115.4  -1.5   88.6   85.6   +3.0   -2.0   +2.8
+crossbar      out  85.4   87.0   -1.5   80.5   77.4   +3.1   -2.4   +2.9
+credit return out  280.1  280.4  -0.2   124.5  117.6  +6.9   -1.6   +5.3
 ============= ==== ====== ====== ====== ====== ====== ====== ====== ======
 
 Slack and differences are in ps, the parent's less the flat timing's, on
-the views of the record runs of release 1.6 (run release-1.6). The check
-passes in both grades: the largest difference is 5.0 ps in the 900 MHz
-grade and 7.9 ps in the 1.0 GHz grade (release 1.5: 5.8 and 7.9 ps). The
-link inputs' hold at FF is the thinnest of both grades: +9.6 ps in the
-parent and +11.4 ps flat in the 900 MHz grade, and +11.9 ps and +16.0 ps in
-the 1.0 GHz grade (release 1.5: +4.2 and +9.4 ps in the parent). The
-1.0 GHz grade's allocator inputs keep +33.1 ps of setup at SS, since its
+the views of the record runs of release 1.7 (run release-1.7). The check
+passes in both grades: the largest difference is 7.9 ps in each (release
+1.6: 5.0 and 7.9 ps). The link inputs' hold at FF is +12.1 ps in the
+parent and +14.6 ps flat in the 900 MHz grade, and +17.9 ps and +18.6 ps in
+the 1.0 GHz grade (release 1.6: +9.6 and +11.9 ps in the parent). The
+1.0 GHz grade's allocator inputs keep +44.0 ps of setup at SS, since its
 budget leaves 248 ps inside the block.
 Without the delay derate every output differed by 8 to 40 ps, and before
 outputs were held to 60 ps of slew the setup of ``credit_ready`` differed

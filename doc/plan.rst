@@ -963,9 +963,9 @@ the clock: 4.45 mW for a data memory and 2.78 mW for the sideband memory and
 for each route table.
 
 The figures of this section come from the grade's trial and its record
-run of release 1.4, on release 1.3's RTL. On release 1.6's RTL and flow the
-grade's record run (release-1.6) reads +28.1 ps of setup, 603 SLVT cells
-of 56,334 placed cells (1.07%), 69.2 mW and 2.38% of drop on VDD, and it
+run of release 1.4, on release 1.3's RTL. On release 1.7's RTL and flow the
+grade's record run (release-1.7) reads +43.0 ps of setup, 398 SLVT cells
+of 56,548 placed cells (0.70%), 68.2 mW and 2.42% of drop on VDD, and it
 meets the goal of 56,578 placed cells.
 
 Both grades build from one RTL, one flow and one frozen abstract. ``make
@@ -1462,8 +1462,10 @@ buffering, since the grade's routed netlist holds some 50 SLVT BUFx4 of
 rebuffering on paths that the swap alone did not close. The RTL steps of
 classes E and F would add cells of their own.
 
-The grade's routed layout of release 1.6 holds 56,334 placed cells, 55,756
-without the spares, 244 under the goal (release-1.6, cells-1).
+The grade's routed layout of release 1.7 holds 56,548 placed cells, 55,970
+without the spares, 30 under the goal (release-1.7). Synthesis keeps the
+best of four draws, since one draw of the same RTL ended at 56,607 placed
+cells by the flow's own count.
 
 Power
 ~~~~~

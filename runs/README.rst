@@ -12,7 +12,10 @@ A release is named by the commit that its figures come from. To rebuild one,
 clone the repository into the project's folder, check out that commit and run
 ``make signoff``; ``make build/flow/eco.v`` stops at the routed netlist.
 Commits between a release's commit and the one that recorded its figures
-change only documents, run records, pictures and ``signoff.csv``.
+change only documents, run records, pictures and ``signoff.csv``, except in
+release 1.7, where they also add the order sweep ``advance_orders`` to the
+testbench and the pool turns to the buffer model. Its release runs, on the
+recording commit, reproduce the record's figures.
 
 .. list-table::
    :header-rows: 1
@@ -73,6 +76,16 @@ change only documents, run records, pictures and ``signoff.csv``.
      - db7788a
      - `release-1.6 <release-1.6.rst>`_, `peek-1 <peek-1.rst>`_, `cells-1 <cells-1.rst>`_
      - 56,334, of them 578 spare cells
+   * - 1.7, 900 MHz grade
+     - e2ce2f3
+     - 288e71a
+     - `release-1.7 <release-1.7.rst>`_, `read-choice-1 <read-choice-1.rst>`_
+     - 56,449, of them 578 spare cells
+   * - 1.7, 1.0 GHz grade
+     - e2ce2f3
+     - 288e71a
+     - `release-1.7 <release-1.7.rst>`_, `read-choice-1 <read-choice-1.rst>`_
+     - 56,548, of them 578 spare cells
 
 Runs
 ----
@@ -459,4 +472,24 @@ Runs
      - 0
      - 0
      - 56,180 and 56,334 placed (578 spares each); 824 and 843 hold buffers
+     - core 20,217, die 21,498
+   * - `read-choice-1 <read-choice-1.rst>`_
+     - deb73dc and 0870018 (RTL), the directed tests and the order sweep
+     - read choice and lookup pool: directed tests, order sweep and stress runs at eight and six VCs with the RTL assertions on
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `release-1.7 <release-1.7.rst>`_
+     - e2ce2f3 (record), 288e71a (release)
+     - both grades: sign-off, own checks and hand-off checks, from fresh clones
+     - +59.4 (900 MHz), +43.0 (1.0 GHz)
+     - 0
+     - +4.1, +1.9
+     - 0
+     - 0
+     - 56,449 and 56,548 placed (578 spares each); 947 and 649 hold buffers
      - core 20,217, die 21,498
