@@ -60,6 +60,9 @@ every layout stage and the hand-off views of its grade.
 * ``make test`` on a fresh clone of 45b7134 (after the last change of the
   testbench and of ``tools/``) with an empty ``HOME`` and ``THREADS=3``:
   14 of 14 steps passed in 15 minutes, beside the record runs.
+* ``make drc-seeds`` on the record builds: seeds 11 to 14 beside the main
+  sample covered 137 of the 228 windows (60.1%) in the 900 MHz grade and
+  138 (60.5%) in the 1.0 GHz grade, with no marker in a judged rule.
 
 Verdicts
 --------

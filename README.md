@@ -114,8 +114,9 @@ What sign-off checked and what it did not:
 - `drc` ran the kit's flow deck on its sample of 46 of the die's 228
   windows of 10 um in each grade, with no marker in a judged rule. Markers
   in the 16 rules that stock ASAP7 blocks also break are counted and not
-  judged. `make drc-seeds`, which runs four more seeds, has not been run on
-  release 1.7's layouts.
+  judged. `make drc-seeds` ran four more seeds on each record build and
+  covered 137 (900 MHz) and 138 (1.0 GHz) of the 228 windows, with no
+  marker in a judged rule.
 - `lvs` traced metal and vias to every pin and compared each cell's layout
   with the kit's; it extracts no device, since the kit has no LVS deck.
 - `rtl` proved the next states of 14,808 of 14,833 registers (14,785 in
