@@ -391,10 +391,12 @@ module request_control #(
                     end
                 end
 
-                if (lookup_refused && event_vc == 3'(index))
-                    lookup_wait[index] <= 1'b1;
-                else if (resume[index])
+                // A request in the cycle of the refusal lets the VC read on, as in the look-ahead, so it
+                // must not wait for a turn
+                if (resume[index])
                     lookup_wait[index] <= 1'b0;
+                else if (lookup_refused && event_vc == 3'(index))
+                    lookup_wait[index] <= 1'b1;
 
                 if (requested[index])
                     next_request[index] <= next_request[index] + 6'd1;
@@ -588,6 +590,8 @@ module request_control #(
             else $error("request_control: end notice owed twice on VC %0d", chosen);
             assert (!(peek_event && (event_vc != peek_vc || event_valid)))
             else $error("request_control: peek entry for VC %0d while the peek is on VC %0d", event_vc, peek_vc);
+            assert (!(taken && !peek_event && event_header && lookup_wait[event_vc]))
+            else $error("request_control: header of VC %0d taken while the VC waits for its lookup turn", event_vc);
         end
     end
 
