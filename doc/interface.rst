@@ -472,7 +472,7 @@ request register, with the wires across the die).
   seven or eight VCs, 30 ns and 48 ns at six. Beyond that the upstream waits
   for credits. At eight VCs one VC then carries 0.48 words per link cycle at
   a 64 ns round trip and 0.14 at 256 ns. All VCs together carry 0.81 at
-  256 ns with packets of two to eight words and 0.72 with two to twelve.
+  256 ns with packets of two to eight words and 0.70 with two to twelve.
 * Crossbar: one word per core cycle from a standing backlog of packets of two
   words or more, in one VC or across VCs.
 * Routing: one decision every two core cycles, so single-word packets at the

@@ -104,7 +104,7 @@ Closed in release 1.7 (runs/release-1.7.rst, runs/read-choice-1.rst):
   layouts ended at 56,992 and 56,607 placed cells by the flow's own count.
 - The interface specification gives the link rate across VCs at a 256 ns
   round trip for packets of two to eight words (0.81) and of two to twelve
-  (0.72), and the round trip limits at seven VCs
+  (0.70), and the round trip limits at seven VCs
   (runs/link-round-trip-1.rst).
 - The buffer model has the pool turns and the offer's turns, and `make
   model` passes its six runs.
