@@ -18,7 +18,9 @@ dict for {name count} $left {
     figure eco_${name}_before $count
 }
 
-if {[tcl::mathop::+ {*}[dict values $left]] == 0} {
+set trimmed [llength [memory_hold_trim_candidates $memory_hold_trim_threshold $memory_hold_trim_setup_guard]]
+figure eco_memory_hold_candidates $trimmed
+if {[tcl::mathop::+ {*}[dict values $left]] == 0 && !$trimmed} {
     puts "eco: nothing is left to repair, so the database is written as it came"
 } else {
     # CELLS AS THEY STAND
@@ -33,6 +35,7 @@ if {[tcl::mathop::+ {*}[dict values $left]] == 0} {
     remove_fillers
     keep_scan_enable_tree
     global_route -start_incremental
+    set rejoined [trim_memory_hold_buffers $memory_hold_trim_threshold $memory_hold_trim_setup_guard]
     if {[dict get $left slew_pins] || [dict get $left capacitance_pins]} {
         repair_electrical
     }
@@ -81,6 +84,9 @@ if {[tcl::mathop::+ {*}[dict values $left]] == 0} {
                 dict set touched $net 1
             }
         }
+    }
+    foreach net $rejoined {
+        dict set touched $net 1
     }
     foreach net [dict keys $touched] {
         if {[$net getWire] ne "NULL"} {

@@ -1023,6 +1023,134 @@ proc timing_faults {{hold_margin 0}} {
     return $faults
 }
 
+# HOLD BUFFERS IN FRONT OF THE MEMORIES
+# Hold repair pads the memories' inputs for their 55 ps of hold on wires
+# that placement estimates, and the routed wires leave most of those paths
+# 20 ps or more over the margin. A hold buffer whose loads are memory pins,
+# directly or through further hold buffers, is taken out where the slack of
+# every such pin, less the delays of the buffers already taken and of this
+# one, stays at the threshold. The delays come from the routed timing; the
+# driver that takes over the buffer's load only slows the path. Returns the
+# nets to be routed again.
+proc memory_hold_loads {inst} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            if {![$load isInputSignal]} {
+                continue
+            }
+            set next [$load getInst]
+            if {[[$next getMaster] isBlock]} {
+                lappend pins $load
+            } elseif {[string match hold* [$next getName]] && [is_buffer $next]} {
+                set further [memory_hold_loads $next]
+                if {![llength $further]} {
+                    return {}
+                }
+                lappend pins {*}$further
+            } else {
+                return {}
+            }
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+proc sta_pin {iterm} {
+    set name [[$iterm getInst] getName]/[string map {\[ \\\[ \] \\\]} [[$iterm getMTerm] getName]]
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+        error "no single timing pin for $name"
+    }
+    return $pin
+}
+
+proc memory_hold_trim_candidates {threshold setup_guard} {
+    set block [ord::get_db_block]
+    set taken [dict create]
+    set chosen {}
+    foreach inst [$block getInsts] {
+        if {![string match hold* [$inst getName]] || ![is_buffer $inst] || [$inst isDoNotTouch]} {
+            continue
+        }
+        set loads [memory_hold_loads $inst]
+        if {![llength $loads]} {
+            continue
+        }
+        set input ""
+        set output ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                set input [sta_pin $iterm]
+            } elseif {[$iterm isOutputSignal]} {
+                set output [sta_pin $iterm]
+            }
+        }
+        if {[get_property $output slack_max] < $setup_guard} {
+            continue
+        }
+        set delay 0.0
+        foreach edge {rise fall} {
+            set delay [expr {max($delay, [get_property $output arrival_min_$edge] - [get_property $input arrival_min_$edge])}]
+        }
+        set fits 1
+        foreach load $loads {
+            if {![dict exists $taken $load]} {
+                dict set taken $load 0.0
+            }
+            if {[get_property [sta_pin $load] slack_min] - [dict get $taken $load] - $delay < $threshold} {
+                set fits 0
+            }
+        }
+        if {!$fits} {
+            continue
+        }
+        foreach load $loads {
+            dict set taken $load [expr {[dict get $taken $load] + $delay}]
+        }
+        lappend chosen $inst
+    }
+    return $chosen
+}
+
+proc trim_memory_hold_buffers {threshold setup_guard} {
+    set chosen [memory_hold_trim_candidates $threshold $setup_guard]
+
+    # The pins that stay on the nets of the buffers taken out
+    set chosen_names [dict create]
+    foreach inst $chosen {
+        dict set chosen_names [$inst getName] 1
+    }
+    set neighbours {}
+    foreach inst $chosen {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} {
+                continue
+            }
+            foreach other [[$iterm getNet] getITerms] {
+                if {![dict exists $chosen_names [[$other getInst] getName]]} {
+                    lappend neighbours $other
+                }
+            }
+        }
+    }
+    figure eco_memory_hold_buffers_removed [llength $chosen]
+    if {![llength $chosen]} {
+        return {}
+    }
+    remove_buffers [get_cells [dict keys $chosen_names]]
+    set nets [dict create]
+    foreach iterm $neighbours {
+        if {[$iterm getNet] ne "NULL"} {
+            dict set nets [$iterm getNet] 1
+        }
+    }
+    return [dict keys $nets]
+}
+
 # ELECTRICAL REPAIR
 # The nets behind test_mode are constant in both modes, so a repair under
 # the constraints passes them over, but sign-off holds their slews to the

@@ -114,6 +114,8 @@ set grid_layer_adjustment 0.10      ;# M6 and M7, whose straps already block a q
 
 # ECO
 set eco_hold_margin 5.0             ;# ps, sign-off takes each corner's own reference register for port paths
+set memory_hold_trim_threshold 12.0 ;# ps, the ECO margin and 7 ps for the rejoined net's wire and the typical corner
+set memory_hold_trim_setup_guard 50.0 ;# ps
 
 # FILL
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
