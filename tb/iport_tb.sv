@@ -2514,6 +2514,208 @@ module iport_tb;
             $display("FIGURE skipped_route_decisions_per_cycle %0.4f", worst);
         endtask
 
+        // BURSTS OVER THE LOOKUP TURNS
+        // Bursts like the random ones above, to terminal ports and sent by a link script, so that
+        // one order of VCs can be sent again, with grants one cycle after each request and after
+        // each freeing tail. Whether the end of such a burst stalls the lookups of headers that
+        // skipped the route queue depends on the order and on where the words fall against the
+        // core clock. Each order of turn_orders() is therefore sent TURN_PHASES times, its first
+        // word on the pins at points spread evenly over the core period, each time from idle with
+        // every credit held. A core reset ahead of each order keeps its bursts apart from the
+        // traffic that the run sent before. The orders are generator values found by search: on
+        // release 1.7, which kept such lookups waiting for a lookup turn that a VC with nothing
+        // left to read held for 64 cycles, the first two of each list fell below 0.5 at some of
+        // these points at 1.111 ns and the other two at 1.0 ns.
+        localparam int TURN_PHASES = 16;
+
+        function automatic void turn_orders(output longint orders [$]);
+            case (board.num_vcs)
+                6: orders = '{64'd589, 64'd500, 64'd344, 64'd420};
+                7: orders = '{64'd136, 64'd106, 64'd199, 64'd438};
+                default: orders = '{64'd537, 64'd209, 64'd310, 64'd98};
+            endcase
+        endfunction
+
+        function automatic logic [31:0] terminal_header();
+            logic [11:0] own;
+            int terminal;
+            int user;
+            own = board.state.self_coord;
+            terminal = generator.range(0, 18);
+            user = generator.range(0, 7);
+            return make_header(int'(own[3:0]), int'(own[7:4]), int'(own[11:8]), terminal, 0, 0, 0, 0, user);
+        endfunction
+
+        // Returns at a receive edge whose next link word reaches the pins from fraction to
+        // fraction + 1 / TURN_PHASES of a core period after a core edge.
+        task automatic wait_link_phase(real fraction);
+            real phase;
+            do begin
+                @(rx_tick);
+                phase = ($realtime + (link_delay + 1) * RX_PERIOD - period / 2.0) / period;
+                phase -= $floor(phase);
+            end while (phase < fraction || phase >= fraction + 1.0 / TURN_PHASES);
+        endtask
+
+        task automatic turn_burst(string name, int vcs [$], random_source order, real fraction, output real rate);
+            packet_record burst [$];
+            packet_record ends [$];
+            int script [$];
+            int left [MAX_VCS];
+            int requests [$];
+            int count;
+            int first_send;
+            int last_send;
+            int deadline;
+            int done;
+            int gap;
+            int gap_cycle;
+            int gap_vc;
+            int gap_left;
+            grant_mode = GRANT_PROMPT;
+            grant_latency = 1;
+            wait_quiet(8000);
+            wait_credits_settled(2000);
+
+            // R - 1 packets a VC in a random order of VCs
+            count = vcs.size() * (board.region - 1);
+            foreach (vcs[index])
+                left[vcs[index]] = board.region - 1;
+            while (script.size() < count) begin
+                int open [$];
+                int vc;
+                foreach (vcs[index])
+                    if (left[vcs[index]] > 0)
+                        open.push_back(vcs[index]);
+                vc = open[order.range(0, open.size() - 1)];
+                left[vc]--;
+                burst.push_back(data_packet(vc, terminal_header(), 1));
+                queue_packet(burst[burst.size() - 1]);
+                script.push_back(vc);
+            end
+
+            // The packets of a VC leave in order, so the burst is out once the last of each VC is.
+            foreach (vcs[index])
+                for (int packet = burst.size() - 1; packet >= 0; packet--)
+                    if (burst[packet].vc == vcs[index]) begin
+                        ends.push_back(burst[packet]);
+                        break;
+                    end
+
+            // send from the chosen point of the core period
+            script_stalls = 0;
+            script_only = 1'b1;
+            wait_link_phase(fraction);
+            link_script = script;
+            deadline = cycle + SKIPPED_WAIT * count;
+            while (ends.size() > 0) begin
+                @(core_tick);
+                while (ends.size() > 0 && ends[0].tail_cycle >= 0)
+                    void'(ends.pop_front());
+                if (cycle > deadline) begin
+                    done = 0;
+                    foreach (burst[index])
+                        if (burst[index].tail_cycle >= 0)
+                            done++;
+                    board.fail($sformatf("%s: %0d of %0d packets did not leave within %0d cycles", name, count - done, count,
+                                         SKIPPED_WAIT * count));
+                    stop_run();
+                end
+            end
+            script_only = 1'b0;
+            if (script_stalls != 0)
+                board.fail($sformatf("%s: %0d link cycles of the burst held for credits", name, script_stalls));
+
+            // routing rate from the first request to the last, and the longest pause between requests
+            first_send = NEVER;
+            last_send = 0;
+            foreach (burst[index]) begin
+                requests.push_back(burst[index].request_cycle);
+                if (burst[index].send_cycle < first_send)
+                    first_send = burst[index].send_cycle;
+                if (burst[index].send_cycle > last_send)
+                    last_send = burst[index].send_cycle;
+            end
+            requests.sort();
+            gap = 0;
+            gap_cycle = requests[0];
+            for (int index = 1; index < count; index++)
+                if (requests[index] - requests[index - 1] > gap) begin
+                    gap = requests[index] - requests[index - 1];
+                    gap_cycle = requests[index];
+                end
+            gap_vc = 0;
+            gap_left = 0;
+            foreach (burst[index])
+                if (burst[index].request_cycle == gap_cycle)
+                    gap_vc = burst[index].vc;
+            foreach (burst[index])
+                if (burst[index].vc == gap_vc && burst[index].request_cycle >= gap_cycle)
+                    gap_left++;
+            if (fewest_skipped(first_send, last_send) < 1)
+                board.fail($sformatf("%s: no header of the %0d needs to have found the route queue full", name, count));
+            rate = real'(count - 1) / real'(requests[count - 1] - requests[0]);
+            if (requests[count - 1] - requests[0] > 2 * (count - 1))
+                board.fail($sformatf("%s: %0d packets requested from cycle %0d to %0d, %0d cycles for at most %0d, rate %0.4f, below 0.5, with a pause of %0d cycles before the last %0d requests of VC %0d",
+                                     name, count, requests[0], requests[count - 1], requests[count - 1] - requests[0],
+                                     2 * (count - 1), rate, gap, gap_left, gap_vc));
+        endtask
+
+        // The found orders on every VC from each point of the core period, then a random order on
+        // each number of VCs from three up, from a random point
+        task automatic run_burst_turns();
+            longint orders [$];
+            int vcs [$];
+            int below;
+            real rate;
+            real lowest;
+            real worst;
+            worst = 1.0;
+            turn_orders(orders);
+            for (int v = 0; v < board.num_vcs; v++)
+                vcs.push_back(v);
+            foreach (orders[number]) begin
+                below = 0;
+                lowest = 1.0;
+                wait_quiet(8000);
+                pulse_core_reset(6.4 * period);
+                wait_ready(READY_WAIT);
+                for (int point = 0; point < TURN_PHASES; point++) begin
+                    random_source order;
+                    order = new(orders[number]);
+                    turn_burst($sformatf("burst turns, order %0d on %0d VCs from %0d/%0d of the core period", number, vcs.size(),
+                                         point, TURN_PHASES), vcs, order, real'(point) / TURN_PHASES, rate);
+                    if (rate < 0.5)
+                        below++;
+                    lowest = (rate < lowest) ? rate : lowest;
+                end
+                worst = (lowest < worst) ? lowest : worst;
+                $display("NOTE: burst turns, order %0d on %0d VCs: %0d bursts of %0d packets, lowest rate %0.4f, %0d below 0.5",
+                         number, vcs.size(), TURN_PHASES, vcs.size() * (board.region - 1), lowest, below);
+            end
+
+            below = 0;
+            lowest = 1.0;
+            for (int used = 3; used <= board.num_vcs; used++) begin
+                random_source order;
+                vcs.delete();
+                for (int v = 0; v < board.num_vcs; v++)
+                    vcs.push_back(v);
+                while (vcs.size() > used)
+                    vcs.delete(generator.range(0, vcs.size() - 1));
+                order = new(64'(generator.next()));
+                turn_burst($sformatf("burst turns in a random order on VCs %s", vc_list(vcs)), vcs, order,
+                           real'(generator.range(0, TURN_PHASES - 1)) / TURN_PHASES, rate);
+                if (rate < 0.5)
+                    below++;
+                lowest = (rate < lowest) ? rate : lowest;
+            end
+            worst = (lowest < worst) ? lowest : worst;
+            $display("NOTE: burst turns in random orders on 3 to %0d VCs: lowest rate %0.4f, %0d below 0.5", board.num_vcs, lowest,
+                     below);
+            $display("FIGURE burst_turn_decisions_per_cycle %0.4f", worst);
+        endtask
+
         // SKIPPED TWO-WORD BACKLOG
         // Single-word packets of VCs 1 and up, first alone and then two after each word of VC 0,
         // keep the route queue full while VC 0 sends R / 2 - 1 two-word packets, so that most
@@ -4918,6 +5120,7 @@ module iport_tb;
             run_advance_new_requests();
             run_unread_tail();
             run_skipped_under_load();
+            run_burst_turns();
         endtask
 
         // RUNS
@@ -6371,6 +6574,7 @@ module iport_tb;
                 steps.run_skipped_backlog();
             end
             "skipped_routing":   steps.run_skipped_routing();
+            "burst_turns":       steps.run_burst_turns();
             "double_reset":      steps.run_double_reset();
             "allocator_latency": steps.run_allocator_latency();
             "advance_stress":    steps.run_advance_stress();
