@@ -56,7 +56,7 @@ bench-assert-fault:
 BENCH_SIX_VCS_DIR  := $(BUILD)/bench_six_vcs
 BENCH_SIX_VCS_RUNS := '+test=region_burst' '+test=two_waiting' '+test=advance_single' '+test=buffered_gap' '+test=late_route' \
                       '+test=advance_behind_single' '+test=late_grant_gap' '+test=unread_tail' '+test=skipped_under_load' \
-                      '+test=advance_after_pair' '+test=advance_new_requests'
+                      '+test=advance_after_pair' '+test=advance_new_requests' '+test=burst_turns'
 
 .PHONY: bench-six-vcs
 
