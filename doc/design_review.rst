@@ -963,3 +963,40 @@ with the RTL assertions on. At six VCs release 1.6 passes
        leaving VC keeps its read in the cycle its tail entry returns while
        its own request waits.
      - ``advance_after_pair`` and ``advance_new_requests``, two cases each.
+
+
+Review of the lookup turns at the ports
+---------------------------------------
+
+Tests driven through the ports alone, against the interface specification,
+found one fault in release 1.7, brought in by the lookup turns. The repair
+is in request control and is shared by both grades. The directed test fails
+on release 1.7 at eight and six VCs and passes on the mended RTL at six,
+seven and eight VCs with the RTL assertions on, at both periods.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix, or why none
+     - Test or run
+   * - Bursts of single-word packets over a full route queue, sent in a
+       random order of VCs with grants one cycle late, were routed at 0.46
+       to 0.48 at six to eight VCs (Throughput). A VC whose skipped header
+       was refused in the cycle that its own request was chosen read on, as
+       the look-ahead lets the request resume it, but kept its lookup wait.
+       It was later given a turn that it did not need, and the kept slot
+       held every other refused VC paused until the turn lapsed after 64
+       cycles.
+     - serious
+     - The wait clears on resume ahead of a refusal in the same cycle, as
+       the look-ahead's pause does, so a VC that reads on never waits and
+       a turn goes only to a paused VC. An RTL assertion reports a header
+       taken by a VC's own reads while its wait is set.
+     - ``burst_turns`` (also at the end of ``allocator_latency``): four
+       orders of VCs for each VC count, each sent at 16 points of the core
+       period. Release 1.7 falls below 0.5 in 9 and 7 of the 64 bursts at
+       eight VCs (1.111 ns and 1.0 ns, lowest 0.4652) and in 7 and 15 at
+       six (lowest 0.4588). The mended RTL holds 0.5 in every burst.

@@ -50,7 +50,10 @@ order, brings it back. Once such a header is among the four packets from its
 VC's next request, the look-ahead keeps it like any entry and puts its fields
 in the lookup pool, eight slots shared by all VCs. Until then it is read
 again after each request of its VC, as every header further on is. If the
-pool is full, the header waits for its VC's turn. The VCs so refused take
+pool is full, the header waits for its VC's turn, unless a request of its
+VC is chosen in the same cycle. That request lets the VC read on, as after
+any request, so the VC does not wait, and a VC that reads on never holds a
+turn. The VCs so refused take
 turns, one at a time from the VC after the last turn, each as soon as a
 slot is free, and the last free slot is kept for the VC whose turn it is.
 The VC reads the header again and puts it into that slot. A turn lapses
