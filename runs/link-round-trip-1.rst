@@ -100,3 +100,26 @@ interface specification gives both figures. The cause of the fall was not
 traced. The two runs
 at 256 ns again reported the one-VC routing burst's mismatch (34 and 35
 link cycles held for credits), and the other thirteen runs passed.
+
+Long windows at 256 ns
+----------------------
+
+The workload's link window of 3,000 link cycles is short for packets of up
+to twelve words on 31 credits a VC: on the RTL of 810122b four draws
+(``+seed`` 1 to 4) gave 0.70 to 0.72 at 1.111 ns and 0.68 to 0.74 at
+1.0 ns. The same runs with the window set to 34,000 link cycles (about
+40,000 core cycles at 900 MHz), in a copy of the testbench that differs in
+that number alone, twelve draws at each period, packets of two to twelve
+words, eight VCs:
+
+========== ======== ======== ========
+period     lowest   mean     highest
+========== ======== ======== ========
+1.111 ns   0.6982   0.7064   0.7182
+1.0 ns     0.6965   0.7104   0.7178
+========== ======== ======== ========
+
+The interface specification gives 0.70 for these packets, which every draw
+meets to two decimals. Each of the 24 runs again reported the one-VC
+routing burst's mismatch (link cycles held for credits), which the runs
+at 256 ns above show as well.
