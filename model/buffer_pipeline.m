@@ -960,12 +960,14 @@ begin
     n.pool_turn := false;
   end;
 
-  -- a wait ends at the VC's next request, and a wait for the pool also at its turn
+  -- A wait ends at the VC's next request, and a wait for the pool also at its
+  -- turn. A resume in the cycle of a refusal lets the VC read on, so it clears
+  -- the lookup wait as it clears the pause.
 
   for vc: VcIndex do
     resume := request_vc = vc | turn_start & turn_vc = vc;
     n.paused[vc] := !resume & (hold_vc = vc | s.paused[vc]);
-    n.lookup_wait[vc] := refused & hold_vc = vc | !resume & s.lookup_wait[vc];
+    n.lookup_wait[vc] := !resume & (refused & hold_vc = vc | s.lookup_wait[vc]);
   end;
 
   if departing then
@@ -1082,6 +1084,10 @@ end;
 
 liveness "every buffered packet can leave"
   forall vc: VcIndex do s.allocated[vc] = 0 end;
+
+-- a VC that waits for its pool turn reads nothing until the turn
+invariant "lookup wait only while the look-ahead is paused"
+  forall vc: VcIndex do s.lookup_wait[vc] -> s.paused[vc] end;
 
 -- the header issued last is still buffered, so at most R - 2 are queued
 invariant "the only VC never fills the route queue"
