@@ -245,9 +245,26 @@ begin
   error "no live write-buffer entry";
 end;
 
+-- the look-ahead's next read is a skipped header's entry in the memory
+function skipped_read_next(): boolean;
+var candidate: VcIndex;
+var slot: SlotIndex;
+begin
+  candidate := s.turn;
+  for i: VcIndex do
+    if !s.paused[candidate] & s.looked[candidate] < s.written[candidate] then
+      slot := slot_at(candidate, s.head[candidate], s.looked[candidate]);
+      return s.data[slot].kind != BODY & !live_entry(slot) & !s.sideband[slot].routed;
+    end;
+    candidate := next_vc(candidate);
+  end;
+  return false;
+end;
+
 -- ONE CORE CYCLE
 
-procedure clock(arrival_vc: VcChoice; arrival_kind: Kind; table_access: boolean; grant_vc: VcChoice);
+procedure clock(arrival_vc: VcChoice; arrival_kind: Kind; table_access: boolean; read_held: boolean;
+                grant_vc: VcChoice);
 var n: State;
 var departing: boolean;
 var leave_vc: VcIndex;
@@ -317,6 +334,8 @@ var seen_sticky_skip: boolean;
 var seen_late_wait: boolean;
 var seen_slot_kept: boolean;
 var seen_turn_push: boolean;
+var seen_refused_candidate: boolean;
+var seen_turn_refused: boolean;
 begin
   n := s;
   seen_tail_early := false;
@@ -334,6 +353,8 @@ begin
   seen_late_wait := false;
   seen_slot_kept := false;
   seen_turn_push := false;
+  seen_refused_candidate := false;
+  seen_turn_refused := false;
 
   -- DEPARTURE
 
@@ -767,7 +788,7 @@ begin
   taken := false;
   candidate := s.turn;
   for i: VcIndex do
-    if !taken & !s.paused[candidate] & s.looked[candidate] < s.written[candidate] then
+    if !taken & !read_held & !s.paused[candidate] & s.looked[candidate] < s.written[candidate] then
       taken := true;
       slot := slot_at(candidate, s.head[candidate], s.looked[candidate]);
       from_buffer := live_entry(slot);
@@ -798,6 +819,8 @@ begin
             keep := false;
             refused := true;
             seen_slot_kept := room;
+            seen_refused_candidate := header_distance = 0;
+            seen_turn_refused := s.pool_turn & s.pool_turn_vc = candidate;
           else
             fill := true;
             if skipped then
@@ -949,8 +972,9 @@ begin
     end;
   end;
 
-  -- A turn here goes to a VC paused on its refused header, which it reads
-  -- again within two cycles, so the design's lapse after 64 cycles is left out.
+  -- A turn here goes to a VC paused on its refused header, so the design's
+  -- lapse after 64 cycles is left out. The turn lasts while the look-ahead
+  -- holds the read of that header.
   assert !turn_start | s.paused[turn_vc] "pool turn for a VC that reads on";
 
   if turn_start then
@@ -996,6 +1020,9 @@ begin
   cover "skipped header read again while the lookup pool is full" !FULL_POOL | refused & !room;
   cover "skipped header refused by the slot kept for another VC's pool turn" !FULL_POOL | seen_slot_kept;
   cover "pool turn's VC takes its kept slot while another VC waits" !FULL_POOL | seen_turn_push;
+  cover "skipped header refused in the cycle of its VC's request" !FULL_POOL | refused & request_vc = hold_vc;
+  cover "skipped header refused as its VC's candidate" !FULL_POOL | seen_refused_candidate;
+  cover "pool turn's VC refused again" !FULL_POOL | seen_turn_refused;
   cover "skipped lookup issued ahead of a farther queue head" !ONE_WORD | seen_offer_ahead;
   cover "header skipped a queue with room behind a skipped header of its VC" !ONE_WORD | seen_sticky_skip;
   cover "packet granted late waits for its second entry" ONE_WORD | seen_late_wait;
@@ -1063,10 +1090,16 @@ end;
 -- after the tail that freed a place is explored, three cycles included. In the
 -- full-pool run a header may be a table request, whose table access takes the
 -- lookup port in the header's cycle 0, so no lookup starts in that cycle.
-ruleset arrival_vc: VcChoice; arrival_kind: Kind; table_access: boolean; grant_vc: VcChoice do
+--
+-- The look-ahead may also hold the read of a skipped header's entry, for any
+-- number of cycles, as the design's read priorities can under load. Without
+-- that no refusal falls in the cycle of its VC's own request. Other reads are
+-- never held, because the state count then grows too far.
+ruleset arrival_vc: VcChoice; arrival_kind: Kind; table_access: boolean; read_held: boolean; grant_vc: VcChoice do
   rule "cycle"
     (arrival_vc = NUM_VCS -> arrival_kind = HEAD & !table_access)
     & (arrival_kind = BODY | !FULL_POOL -> !table_access)
+    & (read_held -> skipped_read_next())
     & (arrival_vc != NUM_VCS ->
          s.allocated[arrival_vc] < CREDITS
          & (ONE_WORD -> arrival_kind = SINGLE)
@@ -1076,7 +1109,7 @@ ruleset arrival_vc: VcChoice; arrival_kind: Kind; table_access: boolean; grant_v
          s.waiting[grant_vc] > 0 & s.granted_count < MAX_GRANTED)
   ==>
   begin
-    clock(arrival_vc, arrival_kind, table_access, grant_vc);
+    clock(arrival_vc, arrival_kind, table_access, read_held, grant_vc);
   end;
 end;
 

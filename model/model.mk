@@ -9,9 +9,10 @@ MODEL_TIMEOUT ?= 300
 RUMUR         ?= rumur
 MODEL_CC      ?= cc
 
-.PHONY: model model-check-tools model-keep-vc
+.PHONY: model model-check-tools model-keep-vc model-refusal-wins
 .SECONDARY: $(MODEL_RUNS:%=$(MODEL_BUILD)/%.c) $(MODEL_RUNS:%=$(MODEL_BUILD)/%.verifier) \
-            $(MODEL_BUILD)/vc_order_keep_vc.c $(MODEL_BUILD)/vc_order_keep_vc.verifier
+            $(MODEL_BUILD)/vc_order_keep_vc.c $(MODEL_BUILD)/vc_order_keep_vc.verifier \
+            $(MODEL_BUILD)/buffer_pipeline_refusal_wins.c $(MODEL_BUILD)/buffer_pipeline_refusal_wins.verifier
 
 model: $(MODEL_RUNS:%=model-run-%)
 
@@ -36,6 +37,20 @@ $(MODEL_BUILD)/buffer_pipeline_full_pool.m: $(MODEL_DIR)/buffer_pipeline.m
 	sed 's/^  FULL_POOL: false;/  FULL_POOL: true;/' $< > $@
 	@grep -q '^  FULL_POOL: true;' $@ || { echo "model: pool switch not found in $<" >&2; rm -f $@; exit 1; }
 
+# REFUSAL AHEAD OF A RESUME
+
+# The lookup wait is set by a refusal even in the cycle of the VC's resume, as
+# request control did before the fix.
+$(MODEL_BUILD)/buffer_pipeline_refusal_wins.m: $(MODEL_DIR)/buffer_pipeline.m
+	@mkdir -p $(MODEL_BUILD)
+	sed -e 's/^  FULL_POOL: false;/  FULL_POOL: true;/' \
+	    -e 's/:= !resume & (refused & hold_vc = vc | s\.lookup_wait\[vc\]);/:= refused \& hold_vc = vc | !resume \& s.lookup_wait[vc];/' \
+	    $< > $@
+	@grep -q '^  FULL_POOL: true;' $@ && grep -q ':= refused & hold_vc = vc | !resume & s.lookup_wait\[vc\];' $@ \
+	  || { echo "model: pool switch or lookup wait rule not found in $<" >&2; rm -f $@; exit 1; }
+
+$(MODEL_BUILD)/buffer_pipeline_refusal_wins.c: MODEL_THREADS = 1
+
 # NETWORK WITHOUT THE OUTPUT VC RULE
 
 $(MODEL_BUILD)/vc_order_keep_vc.m: $(MODEL_DIR)/vc_order.m
@@ -47,6 +62,10 @@ $(MODEL_BUILD)/vc_order_keep_vc.m: $(MODEL_DIR)/vc_order.m
 $(MODEL_BUILD)/vc_order_keep_vc.c: MODEL_THREADS = 1
 
 # GENERATE, COMPILE AND RUN
+
+# The full-pool run takes nine to ten minutes on four threads, most of it in
+# the liveness proof.
+model-run-buffer_pipeline_full_pool: MODEL_TIMEOUT = 900
 
 $(MODEL_BUILD)/%.c: $(MODEL_DIR)/%.m | model-check-tools
 	@mkdir -p $(MODEL_BUILD)
@@ -74,6 +93,18 @@ model-run-%: $(MODEL_BUILD)/%.verifier
 	  echo "model: $* FAILED (status $$status), trace in $(MODEL_BUILD)/$*.log" >&2; exit 1; \
 	fi; \
 	echo "model: $* passed, $$(grep -o '[0-9]* states' $(MODEL_BUILD)/$*.log | tail -1) in $$seconds s"
+
+# This variant must break the lookup wait invariant, so it passes only on that
+# report. It is not part of make model.
+model-refusal-wins: $(MODEL_BUILD)/buffer_pipeline_refusal_wins.verifier
+	@echo "model: checking buffer_pipeline_full_pool with a refusal ahead of a resume (must fail)"
+	@timeout $(MODEL_TIMEOUT) $< > $(MODEL_BUILD)/buffer_pipeline_refusal_wins.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 0 ] || [ $$status -eq 124 ] \
+	   || ! grep -q 'invariant "lookup wait only while the look-ahead is paused" failed' $(MODEL_BUILD)/buffer_pipeline_refusal_wins.log; then \
+	  echo "model: buffer_pipeline_refusal_wins FAILED, lookup wait invariant held (status $$status)" >&2; exit 1; \
+	fi; \
+	echo "model: buffer_pipeline_refusal_wins breaks the lookup wait invariant after $$(grep -c 'Rule .* fired' $(MODEL_BUILD)/buffer_pipeline_refusal_wins.log) cycles, trace in $(MODEL_BUILD)/buffer_pipeline_refusal_wins.log"
 
 # This variant must deadlock, so it passes only on the verifier's deadlock
 # report. It is not part of make model.
