@@ -86,6 +86,16 @@ recording commit, reproduce the record's figures.
      - 288e71a
      - `release-1.7 <release-1.7.rst>`_, `read-choice-1 <read-choice-1.rst>`_
      - 56,548, of them 578 spare cells
+   * - 1.8, 900 MHz grade (record run only)
+     - 25722d9
+     - 7f666ad
+     - `release-1.8 <release-1.8.rst>`_, `lookup-wait-1 <lookup-wait-1.rst>`_, `memory-hold-1 <memory-hold-1.rst>`_
+     - 56,181, of them 578 spare cells
+   * - 1.8, 1.0 GHz grade (record run only)
+     - 25722d9
+     - 7f666ad
+     - `release-1.8 <release-1.8.rst>`_, `lookup-wait-1 <lookup-wait-1.rst>`_, `memory-hold-1 <memory-hold-1.rst>`_
+     - 56,534, of them 578 spare cells
 
 Runs
 ----

@@ -14,27 +14,26 @@ clock.
 
 <img src="runs/route.png" width="150" alt="routed iport, 900 MHz grade, with its 34 spare cell clusters marked in green: route tables by the north edge, data memory column in the east with the sideband memory at its south end">
 
-The figures below come from commit e2ce2f3, release 1.7, which gives every
-sideband read that a VC needs the look-ahead's read port within a bound
-under any load, keeps the rule for packets granted in advance in two more
-orders, and synthesizes four draws and keeps the best (Status). For each
-grade a fresh clone in the project's folder ran `make signoff
-SIGNOFF_FLAGS=--record` (with `GRADE=1000mhz` for the faster grade), which
-rebuilt synthesis, every layout stage and the hand-off views and renewed
-that grade's rows of `runs/signoff.csv` (commit 288e71a). Both gave SIGNOFF
-PASS (31 checks pass; antenna, levels and record not applicable), with
-their own checks (11 of 11) and the checks of their hand-off views (4 of
-4). Then `make signoff SIGNOFF_FLAGS=--release` on fresh clones of
-288e71a gave SIGNOFF PASS in both grades (32 checks pass, `record` 23 of 23
-with the same figures), with own checks 11 of 11 and hand-off checks 4 of
-4 ([runs/release-1.7.rst](runs/release-1.7.rst)). Releases are named by their commits in the table
-Releases of [runs/README.rst](runs/README.rst): release 1.0 is c442b2e, 1.1
-is 9c10839, 1.2 is b4e36f0, 1.3 is 9c67654, 1.4 is 7bd4802, 1.5 is
-24121c0, 1.6 is f02fc16 and 1.7 is e2ce2f3. To rebuild a release, clone
-the repository into the project's folder, check out the release's commit
-and run `make signoff` (and `make signoff GRADE=1000mhz` from release 1.4
-on). Memory timing and power rest on typical-only views, so slack, power
-and IR drop are estimates.
+The figures below come from commit 25722d9, release 1.8, which mends the
+lookup wait of a VC whose own request is chosen in the cycle of a lookup
+refusal, so that bursts over a full route queue are routed at 0.5 again,
+and takes out hold buffers in front of the memories that the routed wires
+do not need (Status). For each grade a fresh clone in the project's folder
+ran `make signoff SIGNOFF_FLAGS=--record` (with `GRADE=1000mhz` for the
+faster grade), which rebuilt synthesis, every layout stage and the hand-off
+views and renewed that grade's rows of `runs/signoff.csv` (commit
+7f666ad). Both gave SIGNOFF PASS (31 checks pass; antenna, levels and
+record not applicable), with their own checks (11 of 11) and the checks of
+their hand-off views (4 of 4). The release runs (`--release`) of 7f666ad
+were not run ([runs/release-1.8.rst](runs/release-1.8.rst)). Releases are
+named by their commits in the table Releases of
+[runs/README.rst](runs/README.rst): release 1.0 is c442b2e, 1.1 is
+9c10839, 1.2 is b4e36f0, 1.3 is 9c67654, 1.4 is 7bd4802, 1.5 is 24121c0,
+1.6 is f02fc16, 1.7 is e2ce2f3 and 1.8 is 25722d9. To rebuild a release,
+clone the repository into the project's folder, check out the release's
+commit and run `make signoff` (and `make signoff GRADE=1000mhz` from
+release 1.4 on). Memory timing and power rest on typical-only views, so
+slack, power and IR drop are estimates.
 
 Both grades share the RTL, the outline and pins of release 1.1 (sign-off's
 `frozen` check holds them to `flow/iport_pins.def` in both), the 578 spare
@@ -49,65 +48,64 @@ grades.
 
 | target | limit | 900 MHz grade | 1.0 GHz grade |
 |---|---|---|---|
-| status | SIGNOFF PASS with `--release` | SIGNOFF PASS in the record run and with `--release` | SIGNOFF PASS in the record run and with `--release` |
-| core clock `clk`, setup at SS, func | 1.111 ns / 1.0 ns | +59.4 ps WNS, TNS 0 | +43.0 ps WNS, TNS 0 |
+| status | SIGNOFF PASS with `--release` | SIGNOFF PASS in the record run; `--release` not run | SIGNOFF PASS in the record run; `--release` not run |
+| core clock `clk`, setup at SS, func | 1.111 ns / 1.0 ns | +50.4 ps WNS, TNS 0 | +38.3 ps WNS, TNS 0 |
 | receive clock `rx_clk` | 1.28 ns | met | met |
-| hold at FF (and SS, TT), func and shift | 0 | +4.1 ps worst | +1.9 ps worst |
-| hold at the link inputs, FF (flat timing; hand-off parent design) | release 1.2's +8.0 ps or more | +14.6 ps; +12.1 ps | +18.6 ps; +17.9 ps |
+| hold at FF (and SS, TT), func and shift | 0 | +2.6 ps worst | +3.0 ps worst |
+| hold at the link inputs, FF (flat timing; hand-off parent design) | release 1.2's +8.0 ps or more | +18.5 ps; +14.6 ps | +15.2 ps; +11.8 ps |
 | port budgets (link 576, credit 444, cbus 500, alloc and xbar 722 ps) | as the limits | sign-off passes; hand-off models within 7.9 ps of flat timing | sign-off passes; hand-off models within 7.9 ps of flat timing |
-| clock skew at port registers | 5% of the period | 22.2 ps (limit 55.6 ps) | 22.0 ps (limit 50.0 ps) |
-| clock-pin slew at TT | 60 ps | 32.5 ps | 32.7 ps |
+| clock skew at port registers | 5% of the period | 14.8 ps (limit 55.6 ps) | 20.7 ps (limit 50.0 ps) |
+| clock-pin slew at TT | 60 ps | 32.0 ps | 30.7 ps |
 | outline (die area) | 21,498 um2, frozen | release 1.1's, `frozen` passes | release 1.1's, `frozen` passes |
-| placed cells, with and without the 578 spares | at most 56,578 with them | 56,449 and 55,871 | 56,548 and 55,970 |
-| spare cells, largest distance from a register (all / fix units) | 35 / 28 um | 29.9 / 24.1 um | 30.5 / 24.8 um |
-| hold buffers in the routed netlist | at most 1,500 | 947 | 649 |
-| SLVT cells | at most 25% | 0 | 398 of 56,548 (0.70%) |
+| placed cells, with and without the 578 spares | at most 56,578 with them | 56,181 and 55,603 | 56,534 and 55,956 |
+| spare cells, largest distance from a register (all / fix units) | 35 / 28 um | 30.1 um (all) | 34.9 um (all) |
+| hold buffers in the routed netlist | at most 1,500 | 750 | 827 |
+| SLVT cells | at most 25% | 0 | 421 of 56,534 (0.74%) |
 | signal layers | M2 to M7 | sign-off `routing` pass, GDS check pass | the same |
-| global route reserves on M2 and M3 | none | 0.20 and 0.05, no overflow | 0.15 and 0.0 after one overflow at 0.20 and 0.05, no overflow |
+| global route overflow | none | 0 | 0 |
 | grid track share on M6 / M7 | 25% | 23.9% / 23.5% | 23.9% / 23.5% |
-| static IR drop at TT, VDD / VSS | 2.5% for the block (3% a rail) | 2.20% (15.4 mV) / 2.14% (15.0 mV) | 2.42% (16.9 mV) / 2.35% (16.4 mV) |
-| power (workload, TT), of which memories; leakage | none | 63.3 mW, 47.0 mW; 1.60 mW | 68.2 mW, 51.1 mW; 1.61 mW |
-| link, crossbar, routing throughput; routing rate of bursts over a full route queue | 1.0, 1.0, 0.5; 0.5 | 1.0, 1.0, 0.534; 0.500 | 1.0, 1.0, 0.562; 0.500, at 1.0 ns |
-| header to allocator request, uncontended | 9 core cycles | 6 in the plan's pipeline; the bench holds 1,246 uncontended requests to 6 | 6; the bench holds 1,321 to 6, at 1.0 ns |
+| static IR drop at TT, VDD / VSS | 2.5% for the block (3% a rail) | 2.28% (16.0 mV), worst rail | 2.48% (17.3 mV), worst rail |
+| power (workload, TT), of which memories; leakage | none | 63.3 mW, 47.1 mW; 1.60 mW | 68.7 mW, 51.1 mW; 1.61 mW |
+| link, crossbar, routing throughput; routing rate of bursts over a full route queue | 1.0, 1.0, 0.5; 0.5 | 1.0, 1.0, 0.534; 0.500, and 0.500 in `burst_turns` | 1.0, 1.0, 0.562; 0.500 and 0.500, at 1.0 ns |
+| header to allocator request, uncontended | 9 core cycles | 6 in the plan's pipeline; the bench holds every uncontended request to 6 (count not read in release 1.8) | 6, the same at 1.0 ns |
 | coverage of lines and branches; mutants caught (all / control) | 90%; 85% / 70% | 99.8%, 99.6%; 28 of 30 / 19 of 20 | 99.8%, 99.6%; 28 of 30 / 19 of 20 |
 
 All slack, power and drop figures are sign-off's from the record runs of
-e2ce2f3 and rest on the memories' typical-only views, so they are
+25722d9 and rest on the memories' typical-only views, so they are
 estimates. The link inputs' hold comes from the hand-off checks of the same
 runs.
 
 ## Status
 
-Signed off: both grades of release 1.7 (e2ce2f3), with SIGNOFF PASS in
-their record runs and with `--release`. Release 1.6 is superseded.
+Release 1.8 (25722d9): both grades give SIGNOFF PASS in their record
+runs, with own checks 11 of 11 and hand-off checks 4 of 4. The release
+runs with `--release` were not run, so release 1.8 is not yet signed off
+as a release. Release 1.7 (e2ce2f3) is the last release signed off with
+`--release`.
 
-Closed in release 1.7 (runs/release-1.7.rst, runs/read-choice-1.rst):
+Closed in release 1.8 (runs/lookup-wait-1.rst, runs/memory-hold-1.rst):
 
-- A VC whose oldest unrequested packet waits for its header or tail entry
-  now gets sideband reads right after the urgent reads, and the peek for
-  such a VC behind them, so a routed packet gets its length, and its
-  request, within a bound under any load (plan, Look-ahead read choice).
-  `unread_tail` requests the packet at most 102 cycles after its turn,
-  where release 1.6 took 4,550 cycles and more.
-- A skipped header refused by the full lookup pool waits for its VC's
-  turn, and the last free slot is kept for that VC; slots as near to their
-  VC's next request take turns at the pool's offer (plan, Pipeline).
-  `skipped_under_load` passes 24 rounds, where release 1.6 held VC 0's
-  header for as long as the other VCs kept sending.
-- Packets granted in advance start after the tail before them in the two
-  orders that release 1.6 missed (`advance_after_pair`,
-  `advance_new_requests`). The sweep `make bench-advance-orders` runs
-  30,800 orders at eight VCs and 30,240 at six, at both periods, with no
-  failure; release 1.6 failed 1,682 to 2,086 of them.
-- Synthesis builds four draws and keeps the best by its estimate, which
-  brings both grades under the placed-cell goal; with one draw this RTL's
-  layouts ended at 56,992 and 56,607 placed cells by the flow's own count.
-- The interface specification gives the link rate across VCs at a 256 ns
-  round trip for packets of two to eight words (0.81) and of two to twelve
-  (0.70), and the round trip limits at seven VCs
-  (runs/link-round-trip-1.rst).
-- The buffer model has the pool turns and the offer's turns, and `make
-  model` passes its six runs.
+- A request chosen in the cycle of its VC's lookup refusal now clears the
+  VC's lookup wait, as it clears the look-ahead's pause, so a VC that
+  reads on never takes a lookup turn and never holds the kept pool slot
+  (plan, Pipeline). `burst_turns`, also run at the end of
+  `allocator_latency`, sends fixed orders of single-word bursts over a
+  full route queue with grants one cycle late; release 1.7 fell to 0.4588
+  to 0.4732 in 7 to 15 of 64 bursts, and 25722d9 holds 0.5 in all, at
+  eight and six VCs and both periods. An RTL assertion reports a header
+  taken while its VC waits.
+- The ECO stage takes out hold buffers in front of the memories where the
+  routed timing leaves every memory pin 12 ps or more of hold slack
+  without them: 55 at 900 MHz and 77 at 1.0 GHz, which brings the
+  1.0 GHz grade under the placed-cell goal.
+- The interface specification gives 0.70 for the link rate across VCs at a
+  256 ns round trip with packets of two to twelve words; 24 long draws on
+  the mended RTL gave 0.6965 to 0.7182 (runs/link-round-trip-1.rst).
+- The buffer model follows the mended rule, lets the look-ahead hold a
+  skipped header's read so that a refusal can meet its VC's own request,
+  and checks that a VC waits only while it is paused; `make model` passes
+  its six runs, and the old rule fails the new invariant after 9 cycles
+  (`make model-refusal-wins`).
 
 What sign-off checked and what it did not:
 
@@ -128,22 +126,22 @@ What sign-off checked and what it did not:
 
 Open:
 
-- Synthesis draws its cells anew with any change of the RTL, and even the
-  best of four draws leaves the placed cells only 129 (900 MHz grade) and
-  30 (1.0 GHz grade) under the goal.
+- The release runs of 7f666ad with `--release` and `make drc-seeds` were
+  not run on release 1.8, and `make test` was not run on its last commit.
+- Synthesis draws its cells anew with any change of the RTL. The placed
+  cells are 397 (900 MHz grade) and 44 (1.0 GHz grade) under the goal.
 - `make bench-advance-orders` fails, because its script does not reach 10
   and 11 orders at 1.111 ns (eight and six VCs) and 180 and 175 at 1.0 ns,
   each with the third packet's header two link cycles late, and it counts
   an order not reached as a failure. No reached order failed. It runs
   outside `make test` and `make checks`, and takes exact grant leads of two
   and three cycles only for the last packet.
-- A VC whose skipped header is refused in the cycle of its own request
-  keeps its wait flag while it reads on, so it later takes a lookup turn
-  that it does not need and holds the last free pool slot until one of its
-  header entries returns or the turn lapses after 64 cycles. It costs pool
-  time, not order or data, and no test measures it.
-- The buffer model has one pool slot and no read priorities, so it checks
-  neither the kept slot's fairness nor the read choice's bound.
+- `burst_turns` reaches the fault only through orders found by search,
+  which depend on the block's timing as in release 1.7; a later change of
+  the RTL can move the failing points.
+- The buffer model has one pool slot and no read priorities beyond the
+  held read, so it checks neither the kept slot's fairness nor the read
+  choice's bound.
 - A tail entry that the peek returns in the cycle of its packet's request
   is not used for it, and the request goes out with length 0 and an end
   notice (a packet of sixteen words or more).
@@ -154,13 +152,13 @@ Open:
   the start of a packet granted one cycle before the tail ahead, which the
   specification's Grants section leaves free, so no test was written.
   Release 1.5's mutant 25 has no port-visible effect and no test.
-- Thin margins: the 1.0 GHz grade's worst hold is +1.9 ps and its drop on
-  VDD 2.42% against 2.5%. The workload's routing throughput in the
+- Thin margins in the 1.0 GHz grade: the drop is 2.48% against 2.5%, and
+  the largest spare distance 34.9 um against 35 um. The workload's routing throughput in the
   900 MHz grade stays at 0.534 (limit 0.5), below release 1.5's 0.561, and
   which change moved it was not traced.
 - The rehearsal's metal-only change on release 1.4's layout stopped in the
   change stage (runs/rehearsal-2.rst) and was not run on releases 1.5 to
-  1.7.
+  1.8.
 - From earlier reviews: every spare gate is RVT, so a metal-only fix in
   the 1.0 GHz grade on a path that SLVT closed needs some 13 ps a gate of
   slack. Five of a cluster's eleven spare logic types are xp33 cells, a
